@@ -1,0 +1,37 @@
+# Pequin-RMS top, scan capture mode
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Test controls
+# Hold scan shift off, because this mode times the capture cycle through the functional paths.
+set_case_analysis 0 [get_ports scan_en]
+# Hold the test mode on, because the tester asserts it for the whole test. The divider's gate then passes every
+# edge, so the register domain runs on the scan clock and needs no clock of its own.
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the directory SRAMs by 10%, because they have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Port budgets against the mean clock arrival, at 40% of the period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [get_ports -filter "direction == output" {agent* mesh_* axi_* irq scan_out[*]}]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

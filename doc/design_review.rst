@@ -1,0 +1,79 @@
+Pequin-RMS design review
+========================
+
+Reviewers with no part in the plan worked concrete cases through it before design work (R1 to R14) and through
+the revised plan (E1 to E6), and each case that broke it is listed here with its fix and the check that covers it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 40, 7, 35, 14
+
+   R1, "Two READs of one region reach M1 on consecutive cycles and read the same presence vector, so the second write
+   drops the first requester's bit and that tile is never snooped. A snoop then a REQ, or two allocations in one set,
+   lose a write the same way.", serious, "M1 holds an operation while one on its set is in M2 or M3, while a write to
+   its set waits, or while the tracker holds its region. E1 and E6 refine the rule.", "``directory_pipeline``,
+   ``test=same_set``"
+   R2, "The mesh receive register was both M0 for snoops and the landing register for RSPs. While M1 stalls on a
+   write, an RSP sent on its own credits is lost or overwrites the waiting snoop.", serious, "The register drains
+   every cycle into a snoop FIFO, bypassed when empty, or the RSP entries of the bridge inject queue, each as deep as
+   its credits.", "``test=rsp_flood``"
+   R3, "Tile 2's READ of region Q hits and goes to the mesh, and a miss of tile 5 evicts Q. Tile 2 answers the
+   back-invalidation before its data arrives, then caches Q with no entry, and a later snoop of Q misses.", serious, "An
+   agent answers a snoop only after its outstanding REQs of the region have their RSP, and then drops what they
+   brought (agent rule 5).", "``snoop_protocol``, ``test=evict_race``"
+   R4, "Tiles 0 to 2 starve together with tokens on flits for tile 5, whose agent returns credits slowly. Token flits
+   bounce off its full eject queue, and tile 2 inserts 22 cycles past the bound.", serious, "Agents return each credit
+   within two cycles. Token flits take the reserved last eject entry and leave first. The bound is derived, model
+   checked and asserted.", "``ring_reservation``, ``test=reserve``"
+   R5, "A lookup reads set S, then an allocation writes region X into way 3. At M3 the lookup finds a single-bit error
+   in the old word and scrubs it back over X, so later snoops of X miss.", serious, "A single-bit error replays the
+   lookup with a scrub flag, and the scrub writes the word corrected from the replay's own read.", "``directory_pipeline``,
+   ``test=ecc``"
+   R6, "With seven tracker entries busy, an accepted REQ misses and needs an entry for its back-invalidation, but a
+   snoop ahead of it has taken the last one at M3.", serious, "An entry is reserved when a REQ is accepted and when a
+   lookup leaves M1, and released at M3 if unused. With none free, REQs are retried and snoops wait.", "``directory_pipeline``,
+   ``test=tracker_full``"
+   R7, "Data for tile 5 bounces off a full eject queue and the completion sent after it arrives first, against the
+   order promised within a lane. A retried REQ is overtaken the same way.", serious, "Order on the ring is free.
+   Endpoints match by tag, and a cluster has one request per region outstanding.", "``test=eject_full``"
+   R8, "BIST started during traffic takes every SRAM for 2,560 cycles and leaves words that read as clean invalid
+   entries, so every cached region is forgotten.", serious, "BIST starts only with the ring and filter disabled and
+   the tracker empty, agents hold no regions, and the directory is initialised after it.", "``test=bist``"
+   R9, "A top IR budget of 1.6% at the workload cannot be met with one bump per rail every 100 um, which gives about
+   2.4% at 1.25 times the workload with pad-sized sources and 5% with one point per bump.", serious, "Budgets of 0.4%
+   for the tile and 2.0% for the top. Bumps are points over each pad, M8 and M9 are nearly solid, and IR drop is run
+   before the floorplan is frozen.", "IR drop at both levels, at placement and at sign-off"
+   R10, "The hop kept 300 ps only with 40 ps of skew, no clock OCV and a 140 ps launch. With 100 ps of skew, clock OCV
+   and the real scan flop about 130 ps remain, and the shortest hop misses hold at FF by about 45 ps.", minor, "A 40
+   ps target between neighbouring tiles' slot registers, and hold buffers on the mux data branch after the decoder
+   fork.", "flat timing at SS and FF, skew script"
+   R11, "Port registers of one clock must stay within 5% of the period of their mean at every corner and level, but a
+   trunk balanced by buffer padding drifts about 40 ps between SS and FF.", minor, "Port registers within 40 ps of
+   their mean at SS and FF, and trunk branches balanced by wire length.", "skew script at SS and FF"
+   R12, "Error status and snoop counters on the divided clock miss ring events that last one ring cycle.", minor, "Counters
+   and sticky status live in the ring domain and are read directly.", "``test=counters``"
+   R13, "The divider's toggle flop has no reset and stays unknown in four-state simulation. Cleared by the ring reset
+   instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is set to a known value
+   only while both resets are low.", "four-state reset simulation, ``test=resets``"
+   R14, "During a ring reset alone the register port accepted writes to BIST start, error injection and counter
+   clears, and dropped them.", minor, "The AXI ready signals stay low while the ring domain is in reset or
+   initialising.", "``test=resets``"
+   E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The agent holds its answer
+   until the READ returns, the READ waits for the tracker, and the bridge hangs.", serious, "A READ or EVICT that
+   reaches M1 while the tracker holds its region is answered RETRY. The retry counts as the read's return, so the
+   agent can answer.", "``directory_pipeline``, ``test=same_set``"
+   E2, "An agent writes a dirty line back and then answers a snoop of that region CLEAN. The answer overtakes the
+   WRITE on the ring, and the mesh serves stale data.", serious, "Agent rule 5 answers only after every outstanding
+   REQ of the region, writes included, has its RSP. Mesh rule 2 answers writes while snoops are pending.", "``test=evict_race``"
+   E3, "A back-invalidated region with several dirty lines needs several DIRTY answers from one stop, but the tracker
+   expects one answer per target.", serious, "The agent writes its dirty lines back as WRITE REQs before its single
+   CLEAN answer, so each snoop has exactly one SRSP per target (agent rule 6).", "``test=evict_race``"
+   E4, "After a double-bit error the lookup was treated as a hit, but a later allocation or presence update wrote the
+   failing way and overwrote the entry of a region that was still cached.", serious, "A way with a double-bit error is
+   never written or allocated until the next initialisation, and every snoop of that set goes to all stops.", "``test=ecc``"
+   E5, "``rst_n`` alone cleared the credits and the directory, but the agents and the mesh adapter kept their old
+   credits and cached regions.", serious, "``rst_n`` is also the reset of the agents and the mesh adapter, as
+   *Pequin-RMS interface* states. The block ignores transfers during reset and initialisation.", "``test=resets``"
+   E6, "Snoops of one set waited at M1 while the one ahead was in M2 or M3, so they were filtered at one per three
+   cycles.", minor, "Snoop lookups of one set proceed every cycle while none writes. A lookup is replayed only when an
+   operation just ahead hit the same region or will write that set.", "``test=same_set``, ``directory_pipeline``"

@@ -1,0 +1,437 @@
+Pequin-RMS interface
+====================
+
+Pequin-RMS is the coherent ring fabric of the compute die. You connect eight
+cluster agents, one die-to-die mesh adapter and one AXI4-Lite register master
+to it. This document gives what is seen at every port and register, and the
+rules that the agents and the mesh adapter must keep. Every figure here is
+normative for the RTL, the reference model and the testbench.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Ring clock, 943 ps. Every register of the ring domain is clocked on its
+       rising edge.
+   * - ``rst_n``
+     - in
+     - Ring reset, active low, synchronous to ``clk``. It is also the reset of
+       the eight cluster agents and of the mesh adapter (see `Reset`_).
+   * - ``axi_aclk``
+     - out
+     - Register clock, ``clk`` divided by two, forwarded for the AXI4-Lite
+       master. Every AXI4-Lite input is sampled and every AXI4-Lite output is
+       launched on its rising edge.
+   * - ``axi_aresetn``
+     - in
+     - Register reset, active low, synchronous to ``axi_aclk``.
+
+Both resets are registered on entry, so a reset takes effect one cycle of its
+own clock after the port changes.
+
+Flit format
+-----------
+
+Every link carries 288-bit flits. Bits 287:256 are the header and bits 255:0
+are the data. In the header (``h = flit[287:256]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``h[31]``
+     - valid
+     - 1 for a flit. Ignored on agent and mesh inputs, where ``*_valid`` marks
+       a transfer, and driven 1 on every output transfer.
+   * - ``h[30:29]``
+     - class
+     - 0 REQ, 1 RSP, 2 SNP, 3 SRSP
+   * - ``h[28:25]``
+     - source
+     - Source stop. Tiles are stops 0 to 7 from north to south, and the bridge
+       is stop 8. Flits that come from the mesh carry 8.
+   * - ``h[24:17]``
+     - destination
+     - For REQ, RSP and SRSP: destination stop in ``h[20:17]``, with
+       ``h[24:21]`` zero. For SNP: target mask, bit *i* for tile *i*.
+   * - ``h[16:11]``
+     - tag
+     - Transaction tag. Responses carry the tag of their request.
+   * - ``h[10:7]``
+     - opcode
+     - See `Opcodes`_.
+   * - ``h[6:0]``
+     - reservation
+     - Used on the ring only (``h[6]`` present, ``h[5:2]`` owner stop,
+       ``h[1]`` owner lane, 0 southbound and 1 northbound, ``h[0]`` zero).
+       Ignored on inputs and driven zero on outputs.
+
+A flit that names an address carries the 52-bit physical address in data bits
+51:0. A region is 1 KB, so address bits 51:10 name the region, bits 17:10 the
+directory set and bits 51:18 the tag stored in the directory.
+
+Opcodes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Opcode
+     - Name
+     - Meaning
+   * - REQ
+     - 0
+     - ``READ``
+     - Cacheable read of a line in data[51:0]. Looked up in the directory on
+       its way to the mesh, and the requester's presence bit is set.
+   * - REQ
+     - 1
+     - ``READ_NC``
+     - Uncached read. Forwarded to the mesh without a lookup.
+   * - REQ
+     - 2
+     - ``WRITE``
+     - Write of a line. Forwarded to the mesh without a lookup. The fabric
+       carries data bits 255:52 unchanged.
+   * - REQ
+     - 3
+     - ``EVICT``
+     - The cluster drops the region of data[51:0]. The directory clears the
+       requester's presence bit, then forwards the REQ to the mesh.
+   * - RSP
+     - 0
+     - ``DATA``
+     - Read data for the request with this tag.
+   * - RSP
+     - 1
+     - ``DONE``
+     - Completion of a write or eviction.
+   * - RSP
+     - 2
+     - ``RETRY``
+     - The bridge did not take the request. The agent may send it again. A
+       retry counts as the request's response.
+   * - SNP
+     - 0
+     - ``SNOOP_SHARED``
+     - Cross-die snoop of the line in data[51:0]. The cluster keeps the region
+       and returns a dirty line.
+   * - SNP
+     - 1
+     - ``SNOOP_INVALIDATE``
+     - Cross-die snoop. The cluster returns a dirty line and drops the line.
+       When the directory sees the answer of every target, it clears their
+       presence bits.
+   * - SNP
+     - 2
+     - ``BACK_INVALIDATE``
+     - Issued by the bridge when an allocation evicts a region. data[51:0] is
+       the region's base address. The cluster writes back its dirty lines of
+       the region, drops the region, and then answers.
+   * - SRSP
+     - 0
+     - ``CLEAN``
+     - Snoop answer without data.
+   * - SRSP
+     - 1
+     - ``DIRTY``
+     - Snoop answer with the line's data in data[255:0].
+   * - SRSP
+     - 2
+     - ``NOT_PRESENT``
+     - Bridge to mesh: the directory holds no stop for that region.
+   * - SRSP
+     - 3
+     - ``COMPLETE``
+     - Bridge to mesh: every target stop has answered.
+
+Agent ports
+-----------
+
+Each tile has one agent port. At the top level the ports of tile *i* are named
+``agent<i>_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``agent_rx_valid``
+     - in
+     - The agent sends a flit. Allowed only while the agent holds a credit.
+   * - ``agent_rx_flit[287:0]``
+     - in
+     - The flit. Class REQ (destination 8) or SRSP (destination 8), or RSP to
+       another tile is allowed too. Header bits 31 and 6:0 are ignored, and
+       the source field is overwritten with the stop number.
+   * - ``agent_rx_credit``
+     - out
+     - One pulse returns one credit to the agent.
+   * - ``agent_tx_valid``
+     - out
+     - The stop delivers a flit to the agent.
+   * - ``agent_tx_flit[287:0]``
+     - out
+     - The flit.
+   * - ``agent_tx_credit``
+     - in
+     - One pulse returns one credit to the stop.
+
+The stop's receive buffer is its 4-entry inject queue. After reset and the
+directory initialisation, and while the ring is enabled, the stop grants the
+agent 4 credits, one per cycle, and then one credit for each entry that leaves
+the inject queue. An SRSP that matches no snoop is dropped in the stop, and
+its credit is returned in the same way. The agent's receive buffer holds 4
+flits: the stop starts with 4 transmit credits after reset and spends one for
+each flit it delivers. A SNP is delivered with only the receiving tile's bit
+set in its target mask.
+An ``agent_rx_valid`` without a credit, during reset or during initialisation
+is ignored.
+
+The ``agent_rx_valid`` and ``agent_rx_flit`` inputs are registered in the
+stop, and ``agent_tx_valid`` and ``agent_tx_flit`` come straight from
+registers.
+
+Agent rules
+~~~~~~~~~~~
+
+The fabric relies on every cluster agent to keep these rules.
+
+1. An agent takes every flit delivered to it and returns its credit within two
+   cycles, whatever it is sending.
+2. An agent has at most one outstanding REQ for a region. A REQ is outstanding
+   until its RSP (``DATA``, ``DONE`` or ``RETRY``) arrives.
+3. An agent matches every RSP to its REQ by tag. Order on the ring is free, so
+   a completion can arrive before the data of an earlier request.
+4. An agent answers each SNP with exactly one SRSP, which carries the SNP's
+   tag and destination 8, and opcode ``CLEAN`` or ``DIRTY``.
+5. An agent answers a SNP only after every outstanding REQ of the same region
+   has its RSP. For ``SNOOP_INVALIDATE`` and ``BACK_INVALIDATE`` it then drops
+   what those REQs brought.
+6. For ``BACK_INVALIDATE`` the agent writes back the region's dirty lines as
+   ``WRITE`` REQs, waits for their ``DONE``, and then answers ``CLEAN``.
+7. The agent holds no region while BIST runs.
+
+Mesh port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``mesh_rx_valid``
+     - in
+     - The mesh adapter sends a SNP or RSP flit.
+   * - ``mesh_rx_flit[287:0]``
+     - in
+     - The flit. An RSP names the destination tile and carries the REQ's tag.
+       A SNP carries the mesh's tag and the address.
+   * - ``mesh_rx_credit[1:0]``
+     - out
+     - Credit return to the adapter: bit 0 for SNP, bit 1 for RSP.
+   * - ``mesh_tx_valid``
+     - out
+     - The bridge sends a REQ or SRSP flit to the adapter.
+   * - ``mesh_tx_flit[287:0]``
+     - out
+     - The flit.
+   * - ``mesh_tx_credit[1:0]``
+     - in
+     - Credit return from the adapter: bit 0 for REQ, bit 1 for SRSP.
+
+The bridge holds 4 SNP buffers (the snoop FIFO) and 4 RSP buffers (the RSP
+share of the bridge inject queue). After reset and initialisation, and while
+the ring is enabled, it grants the adapter 4 credits of each class. The
+adapter's receive buffers hold 4 REQ and 4 SRSP flits, so the bridge starts
+with 4 transmit credits of each class after reset.
+
+A REQ reaches the mesh unchanged. For a cross-die snoop the bridge answers on
+the SRSP class with the mesh's tag: ``NOT_PRESENT`` at once for a miss, or, for
+a hit, each ``DIRTY`` answer of a stop as it arrives (with that stop as source)
+and then one ``COMPLETE``.
+
+Mesh rules
+~~~~~~~~~~
+
+1. The adapter returns every REQ and SRSP credit within a bounded time, also
+   while snoops of its own are pending.
+2. The adapter answers every ``WRITE`` with ``DONE`` also while it waits for a
+   snoop answer.
+3. The adapter is reset by ``rst_n`` with the fabric.
+
+Registers
+---------
+
+The AXI4-Lite slave has a 12-bit address and 32-bit data. Channels are named
+``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*`` and ``axi_r*``:
+``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and
+``axi_rresp[1:0]``. ``irq`` is high while any enabled interrupt status bit is
+set.
+
+The slave takes one write and one read at a time. A write completes when both
+its address and data have arrived. Every access is answered ``OKAY``. Reads of
+an unmapped address return zero, and writes to it are ignored. Byte lanes whose
+``axi_wstrb`` bit is low are not written. While ``axi_aresetn`` is low, or
+while the ring domain is in reset or initialising, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D5301
+     - Identification.
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x3
+     - [0] ring enable, [1] filter enable.
+   * - 0x008
+     - ``RESERVE``
+     - RW
+     - 0x20
+     - [7:0] reservation count, in cycles.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 
+     - [0] directory initialised, [1] tracker empty, [2] BIST busy.
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] corrected ECC error, [1] uncorrectable ECC error, [2] BIST done,
+       [3] unmatched SRSP at a stop. Sticky, in the ring domain.
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [3:0], as ``IRQ_STATUS``.
+   * - 0x018
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - [15:0] corrected errors, [31:16] uncorrectable errors. Saturating.
+   * - 0x01C
+     - ``ERR_WHERE``
+     - RO
+     - 0
+     - [7:0] set and [10:8] way of the last ECC error.
+   * - 0x020
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [0] flip data bit 0 of the next directory write, [1] flip data bits 0
+       and 1 of the next directory write. Each bit clears when the write is
+       made.
+   * - 0x024
+     - ``BIST_CTRL``
+     - W, RO
+     - 0
+     - Write [0] = 1 to start. Read: [1] busy, [2] done, [3] pass, [4]
+       refused. A start is refused unless ring and filter are disabled and the
+       tracker is empty.
+   * - 0x028
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - [7:0] ways that failed.
+   * - 0x02C
+     - ``SNOOP_LOOKUPS``
+     - RO
+     - 0
+     - Cross-die snoops looked up in the directory.
+   * - 0x030
+     - ``SNOOP_HITS``
+     - RO
+     - 0
+     - Cross-die snoops that hit.
+   * - 0x034
+     - ``COUNT_CLEAR``
+     - WO
+     - 
+     - [0] clears both snoop counters, [1] clears ``ERR_COUNT``.
+
+Counters and sticky status live in the ring domain and are read directly,
+because the clocks are synchronous. A write that acts in the ring domain (a
+W1C, a clear, a BIST start, an injection) acts exactly once.
+
+Test ports
+----------
+
+``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In the RTL
+``scan_out`` is tied low, and the chains are stitched after placement.
+
+Reset
+-----
+
+``rst_n`` alone clears the ring, queues, tracker, snoop tables and BIST, and
+then initialises every directory set to invalid over 256 cycles. Credits are
+granted, and the register port raises its ready signals, only after that. The
+agents and the mesh adapter are reset by the same ``rst_n`` and return with no
+credits and no cached region, so nothing is lost across the reset. The register
+file keeps its values through a ring reset alone, the counters, ``ERR_COUNT``,
+``ERR_WHERE`` and ``IRQ_STATUS`` included, so that software can read what
+happened before it. The BIST state is cleared (``BIST_CTRL`` reads zero and
+``BIST_RESULT`` zero), and ``STATUS`` shows the live state.
+
+``axi_aresetn`` alone returns every register to its reset value, the counters
+and the sticky status included, and holds the AXI4-Lite ready signals low. Ring
+traffic continues with those values.
+
+Cluster stop tile
+-----------------
+
+The tile ``ring_tile`` is hardened once and placed eight times. Besides the
+agent port above, it has these ports, which the top ties or wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_sb_in[287:0]``, ``ring_sb_out[287:0]``
+     - in, out
+     - Southbound lane, in on the north edge, out on the south edge.
+   * - ``ring_nb_in[287:0]``, ``ring_nb_out[287:0]``
+     - in, out
+     - Northbound lane, in on the south edge, out on the north edge.
+   * - ``stop_id[2:0]``
+     - in
+     - Stop number, tied at the top.
+   * - ``cfg_ring_enable``
+     - in
+     - High while the ring is enabled and the directory is initialised.
+   * - ``cfg_reserve_count[7:0]``
+     - in
+     - Reservation count.
+   * - ``stat_error``
+     - out
+     - One-cycle pulse for each SRSP from the agent that matched no snoop.
+
+Ring outputs come straight from the slot registers. Ring inputs feed the slot
+check of the receiving tile.

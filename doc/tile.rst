@@ -1,0 +1,248 @@
+Cluster stop tile
+=================
+
+The cluster stop tile ``ring_tile`` joins one cluster agent to both lanes of
+the ring. It holds one slot position on each lane, an inject queue shared by
+the lanes, an eject queue per lane, the agent port, a table of outstanding
+snoops and the reservation logic of each lane. Its ports are listed in the
+Pequin-RMS interface, section Cluster stop tile.
+
+=====================  ==========================================================
+Module                 Contents
+=====================  ==========================================================
+``rms_slot``           Slot register, header decode, decision, insert mux
+``rms_reserve``        Wait counter, token and claim state of one lane
+``rms_inject_queue``   4 entries of 288 bits for both lanes, oldest first
+``rms_eject_queue``    ``EJECT_DEPTH`` entries of 288 bits, the last one kept
+``rms_agent_port``     Flit registers, credit counters, choice between lanes
+``rms_snoop_table``    8 entries, one per snoop tag
+``rms_clock_gate``     Clock gate in front of every queue and table entry
+=====================  ==========================================================
+
+The tile has one parameter, ``EJECT_DEPTH``, which is 4 by default and may be
+set from 2 to 6. The top level does not override it.
+
+Slot decision
+-------------
+
+Each cycle, each slot position decides in three steps what its slot register
+holds next.
+
+1. Eject. A REQ, RSP or SRSP is for this stop when its destination
+   (``h[20:17]``) equals the stop number, and a SNP is for this stop when its
+   mask bit is set. The flit is written into the eject queue of the lane if
+   the queue has room for it (see `Eject queues`_). A SNP also needs the entry
+   of its tag in the snoop table to be free. An ejected SNP is copied, its
+   mask bit is cleared, and the slot stays full while other mask bits remain.
+   A flit that cannot be ejected passes on unchanged.
+2. Insert. If the slot is empty after step 1, the stop inserts the oldest
+   inject queue entry of this lane. A slot that carries a claim of another
+   owner is left empty. Inserting into the stop's own claim clears the
+   reservation field.
+3. Token. If the lane wants a token and the slot is full after step 1 and
+   carries no reservation, the stop writes its token into the slot.
+
+A stop can eject and insert in the same slot in one cycle.
+
+======================  ============================  ===============================
+Arriving slot           Condition                     Slot register holds
+======================  ============================  ===============================
+empty, no reservation   head of this lane waiting     the head, no reservation
+empty, own claim        head of this lane waiting     the head, reservation cleared
+empty, own claim        no head on this lane          empty, reservation cleared
+empty, other claim      none                          the same claim
+full                    flit ejected, slot freed      as an empty slot, same reservation
+full                    flit stays                    the flit, mask bit cleared after
+                                                      a snoop copy, token if wanted
+======================  ============================  ===============================
+
+The lane of a new flit is chosen when it enters the inject queue. A flit for a
+tile further south goes southbound. Every other flit goes northbound, which
+includes flits for the bridge and for the stop's own number.
+
+Reservation
+-----------
+
+Each lane counts the cycles for which the head of its inject queue has waited.
+The counter is zero in the first cycle of a head, saturates at 255 and
+restarts when the head is inserted. From the cycle in which it reaches
+``cfg_reserve_count``, the lane wants a token, unless it already holds a token
+or claim. The token is ``{present, owner, lane}`` in ``h[6:1]``. It stays with
+its slot. When the flit in that slot is ejected anywhere, the slot becomes
+empty and the token becomes a claim, which only the owner can fill. When the
+claim reaches its owner, the owner inserts its head into it or, with nothing
+to insert on that lane, clears it. Either way the lane may ask for a new token.
+
+A lane's head waits at most ``cfg_reserve_count`` + 36 cycles. You can derive
+the bound from the rules in three steps.
+
+1. The head waits ``cfg_reserve_count`` cycles before the lane wants a token.
+2. Within the next 18 cycles the head is inserted or the token is placed. At
+   most 16 other owner positions exist (both lanes of eight tiles and the
+   bridge departure, less your own), each with at most one reservation. An
+   owner places its next token only after its last reservation has come back
+   to it, which is at least 19 cycles after that reservation passed you. In
+   18 consecutive cycles, all 18 slots pass you, and at most 16 of them carry
+   another owner's reservation. The first one without is either empty and
+   takes the head, or full and takes the token. If the lane still holds a
+   reservation of an earlier head, that reservation comes back within the same
+   18 cycles and takes the head.
+3. A token slot comes back to its owner exactly 18 cycles after the token was
+   placed. On the way it passes every stop once, so its flit has reached its
+   destination, or every target of a snoop, and the slot arrives as a claim
+   that takes the head.
+
+The head is therefore inserted at most ``cfg_reserve_count`` + 35 cycles after
+it became the head, one cycle inside the bound.
+
+Step 3 holds only if every flit in a token slot is ejected where it first
+reaches its destination. The bound depends on each of these provisions.
+
+* A token flit may use every entry of the eject queue, and the kept last entry
+  leaves for the agent before any other flit. Agents must take every flit and
+  return each credit within two cycles (agent rule 1), so that the agent port
+  delivers one flit per cycle.
+* Each SNP is answered with exactly one SRSP that carries its tag (agent rule
+  4), and the bridge has at most one snoop per tag on the ring. The snoop
+  table entry of an arriving snoop is then always free.
+* The bridge never turns a REQ away. A REQ it cannot queue becomes an RSP
+  ``RETRY`` in the same slot, and that RSP reaches its source before the slot
+  comes back to any owner that could have put a token on the REQ, because REQs
+  travel northbound and the RETRY returns southbound. The bridge must also have
+  room for every SRSP.
+
+While the agent port delivers one flit per cycle, one lane can take a token
+flit every cycle, the first into the kept entry and later ones into FIFO
+entries freed by the port. A token flit is turned away only when both lanes of
+one stop receive token flits faster than the port delivers them for longer
+than their free entries last. The ring model and the testbench run with every
+stop starving toward one destination check that this does not happen.
+
+Eject queues
+------------
+
+Each lane has its own eject queue of ``EJECT_DEPTH`` entries. Entries 0 to
+``EJECT_DEPTH`` - 2 form a FIFO, and the last entry is kept for flits that
+ride in a token slot.
+
+==================================  ===============================
+Arriving flit                       Goes into
+==================================  ===============================
+in a slot without token             the FIFO, if it is not full
+in a token slot, kept entry free    the kept entry
+in a token slot, kept entry busy    the FIFO, if it is not full
+==================================  ===============================
+
+The queue offers the kept entry first and otherwise the FIFO head. Its room
+flags are registers that account for the flit leaving in the same cycle, so a
+flit can enter in the cycle after an entry has left.
+
+Agent port
+----------
+
+``agent_rx_valid`` and ``agent_rx_flit`` are registered on entry. In the next
+cycle the flit enters a free inject queue entry with valid set, its source set
+to the stop number and its reservation field cleared. The stop counts the
+credits that the agent holds from the cycle of each ``agent_rx_credit`` pulse,
+and ignores a flit that arrives while the agent holds none. After reset the stop grants 4 credits, one per cycle, and then one
+credit for each entry that leaves the inject queue and for each SRSP that it
+drops. Credits are granted only while ``cfg_ring_enable`` is high. An entry
+that leaves in cycle *t* raises ``agent_rx_credit`` in cycle *t* + 1, so the
+credit loop is 4 cycles long and 4 credits carry one flit per cycle.
+
+The stop starts with 4 transmit credits after reset. Each ``agent_tx_credit``
+pulse is registered and can be spent in the cycle after it arrives. When the
+agent returns each credit within two cycles, the port delivers one flit every
+cycle. The port takes a flit from the kept entry of either eject queue before
+any other flit, and otherwise alternates between the lanes. A delivered flit
+has ``h[31]`` set and the reservation field zero. A SNP is delivered with only
+this tile's bit set in its target mask.
+
+Snoop table
+-----------
+
+The snoop table has one entry per value of the SNP tag bits 2:0. An entry is
+taken when a SNP is ejected and records tag bits 5:3. An SRSP from the agent
+matches when the entry of its tag bits 2:0 is taken and holds its tag bits
+5:3. A matching SRSP frees the entry and enters the inject queue. An SRSP that
+matches no entry is dropped, its credit is returned, and ``stat_error`` pulses
+for one cycle, two cycles after the ``agent_rx_valid`` of that SRSP. A SNP
+whose entry is taken is not ejected and passes on.
+
+Reset and enable
+----------------
+
+``rst_n``, ``stop_id``, ``cfg_ring_enable`` and ``cfg_reserve_count`` are
+registered on entry, and every state register of the tile is reset
+synchronously from the registered ``rst_n``. Reset empties both slots and
+clears the valid bits of queues and table, the wait counters, tokens and
+claims, and the credit counters. Entry storage is not reset. Flits in the tile
+are lost, which is safe because the agents are reset by the same ``rst_n``.
+
+``cfg_ring_enable`` only holds back receive credits. Flits already in the tile
+are still inserted, ejected and delivered, so the ring drains while it is
+disabled.
+
+``scan_en`` is the test enable of every clock gate. ``test_mode`` and
+``scan_in`` are not used in the RTL, and ``scan_out`` is tied low until the
+chains are stitched after placement.
+
+Pipeline
+--------
+
+A hop is one cycle. The slot register of one stop drives the ring input of the
+next, and the receiving stop decodes the header, makes the decision and steers
+the 288-bit insert mux in the same cycle.
+
+==============  ===========  =================================================
+Path            Latency      Registers passed
+==============  ===========  =================================================
+agent to ring   3 cycles     receive register, inject queue entry, slot
+                             register (``agent_rx_valid`` in cycle *t*, flit on
+                             the ring output in cycle *t* + 3)
+ring to ring    1 cycle      slot register of the next stop
+ring to agent   2 cycles     eject queue entry, transmit register (ejected in
+                             cycle *v*, ``agent_tx_valid`` in cycle *v* + 2)
+==============  ===========  =================================================
+
+The decision uses only the arriving header and registered state: the stop
+number, the head valid flag and token request of each lane, the room flags of
+each eject queue and the snoop table valid bits. The head flit of each lane is
+selected by registered valid, lane and age bits well before the ring input
+arrives. The 256 data bits choose between the arriving flit and the head by a
+single signal (the flit stays), which fans out a few gate levels after the
+decision. The late results (eject, insert, token placed, claim taken) only
+pick among next values that the queues, counters and credit logic have
+already prepared.
+
+Slot check at the bridge
+------------------------
+
+The bridge builds its arrival and departure positions from ``rms_slot``, and
+may use ``rms_reserve`` for its departure lane. Inputs marked registered must
+come straight from registers or through a gate or two from them.
+
+=============================================  ===================================
+Parameter or port                              Use
+=============================================  ===================================
+``LANE``                                       0 southbound, 1 northbound
+``RETRY``                                      1 turns a REQ for this stop that
+                                               cannot be ejected into an RSP
+                                               ``RETRY`` to its source (source 8,
+                                               tag, data and reservation kept)
+``stop[3:0]``                                  Stop number, 8 at the bridge
+``room_normal[3:0]``, ``room_token[3:0]``      Registered eject room by class, for
+                                               a flit without and with a token
+``room_allocate``                              Registered, a READ or EVICT may be
+                                               ejected (tiles tie it high)
+``snoop_free[7:0]``                            Registered, snoop entry free by tag
+``head_valid``, ``head_flit[287:0]``           Registered insert candidate, whose
+                                               valid bit and reservation field
+                                               are replaced on insertion
+``want_token``                                 Token request from ``rms_reserve``
+``eject``, ``eject_token``                     Write ``ring_in`` into the eject
+                                               queue of its class, in a token slot
+``insert``, ``token_placed``, ``claim_taken``  Head taken, token written, own
+                                               claim used or cleared
+``ring_in[287:0]``, ``ring_out[287:0]``        Arriving slot and slot register
+=============================================  ===================================

@@ -1,0 +1,188 @@
+Top level
+=========
+
+The top ``pequin_rms`` wires the eight tiles ``u_tile_0`` to ``u_tile_7`` and
+the directory to four units of its own: the bridge stop ``rms_bridge``, the
+mesh port ``rms_mesh_port``, the register file ``rms_regs`` and the clock
+divider ``rms_clock_divider``. The ring runs from the bridge departure position
+through the southbound slots of tiles 0 to 7, turns at tile 7, whose
+``ring_sb_out`` feeds its own ``ring_nb_in``, and returns through the
+northbound slots of tiles 7 to 0 to the bridge arrival position. Tile *i* has
+``stop_id`` tied to *i*. Every tile gets the registered ring reset, the
+registered ``cfg_ring_enable`` and ``cfg_reserve_count``, and the test pins.
+The ``stat_error`` pulses of the tiles are ORed into ``IRQ_STATUS`` bit 3.
+
+Bridge stop
+-----------
+
+The bridge is stop 8. It holds two ``rms_slot`` positions, each with its own
+288-bit slot register.
+
+=============  ==========  ================================================================
+Position       Lane        Work
+=============  ==========  ================================================================
+arrival        northbound  ejects REQ and SRSP flits for stop 8 into the eject queue of
+                           their class, turns a REQ that cannot be queued into a ``RETRY``
+departure      southbound  inserts from the inject queue, places and uses the bridge's
+                           tokens
+=============  ==========  ================================================================
+
+The arrival position takes room by class. A REQ needs room in the REQ queue,
+and a ``READ`` or ``EVICT`` also needs ``req_accept_ok`` from the directory.
+When such a REQ is ejected, the bridge pulses ``req_accept`` so that the
+directory reserves a tracker entry for it. A REQ without room leaves the
+position in the same slot as ``RETRY`` to its source, with source 8 and its tag
+kept. An SRSP without room passes on and comes round again. An RSP addressed to
+stop 8 is ejected and dropped, because nothing would ever take it off the ring.
+
+Each eject queue is an ``rms_eject_queue`` of 3 entries. Two are shared and
+one is kept for flits that ride in a token slot, which is the least that
+sustains one flit per cycle. The REQ queue head goes to the directory when it
+is a ``READ`` or ``EVICT``, and to the mesh REQ output otherwise. That output
+alternates between the queue head and the directory's ``mesh_req`` flits when
+both wait. The SRSP queue head goes to the directory's ``srsp_in``.
+
+The inject queue has two shares, each an ``rms_inject_queue`` of 4 entries.
+The RSP share takes mesh RSPs and is as deep as the mesh RSP credits, so it
+never refuses one. The directory share takes the directory's ``ring_out``
+flits (SNPs and ``RETRY``) and is ready while it is not full. The departure
+position offers one head per cycle and alternates between the shares when both
+have one. An ``rms_reserve`` counts the wait of that head against
+``RESERVE[7:0]`` and places the bridge's tokens on the southbound lane.
+
+Mesh port
+---------
+
+The mesh port registers every input and drives every output from a register.
+
+=================  ==================================================================
+Register           Contents
+=================  ==================================================================
+receive            ``mesh_rx_valid`` and the flit (M0), drained every cycle
+transmit           ``mesh_tx_valid`` and the flit
+credit return      ``mesh_rx_credit[1:0]``, one pulse per credit
+credit input       ``mesh_tx_credit[1:0]``, counted one cycle after it arrives
+=================  ==================================================================
+
+The receive register drains every cycle. A SNP goes to the snoop FIFO, and an
+RSP goes to the RSP share of the bridge inject queue. The header of a received
+flit leaves with valid set, source 8 and the reservation field zero.
+
+For each receive class (bit 0 SNP, bit 1 RSP) the port counts the credits that
+the adapter holds and the credits that are out, held or buffered. While
+``cfg_ring_enable`` is high and fewer than 4 credits are out, it returns one
+credit per cycle. A SNP buffer is freed when the directory takes the snoop, and
+an RSP buffer when the RSP leaves the inject queue for the ring. A flit that
+arrives while the adapter holds no credit of its class is ignored, and so are
+REQ and SRSP flits. An RSP whose destination is not a tile is dropped and its
+credit returned.
+
+The snoop FIFO holds 4 flits, one per SNP credit. When it is empty, the snoop
+in the receive register goes straight to the directory's ``snp_in``, and it is
+written into the FIFO only if the directory does not take it in that cycle.
+
+The transmit side starts with 4 REQ and 4 SRSP credits after a ring reset. It
+sends one flit per cycle. When both classes have a flit and a credit, it
+alternates between them. Each flit leaves with valid set and the reservation
+field zero.
+
+Snoop path
+----------
+
+The table follows a cross-die snoop that hits, with nothing in its way. Cycle
+0 is the edge that loads the receive register.
+
+=====  ========  ===================================================================
+Stage  Loaded    Work
+=====  ========  ===================================================================
+M0     0         mesh receive register
+M1     1         FIFO bypass, operation choice, SRAM address (registered in the SRAMs)
+M2     2         SRAM read, tag compare, hit select, into the directory's M3 registers
+M3     none      SECDED check and snoop flit, through the empty ring queue of the
+                 directory
+M4     3         directory share of the bridge inject queue
+M5     4         departure slot register
+=====  ========  ===================================================================
+
+The snoop is in the departure slot 4 cycles after the receive register and 5
+cycles after it was on ``mesh_rx_flit``, and tile 0's southbound slot holds it
+one cycle later. That is one cycle inside the six-cycle limit. A miss is
+answered ``NOT_PRESENT`` from M3 on the SRSP class.
+
+Registers
+---------
+
+``rms_regs`` is the AXI4-Lite slave. Its channels and the register file of
+*Pequin-RMS interface* run on the divided clock ``axi_clk``, and the fields
+that count or latch ring events run on ``clk``.
+
+=================================================================  ===========  ===============
+Fields                                                             Clock        Cleared by
+=================================================================  ===========  ===============
+``CTRL``, ``RESERVE``, ``IRQ_ENABLE``                              ``axi_clk``  ``axi_aresetn``
+``IRQ_STATUS``, ``ERR_COUNT``, ``ERR_WHERE``, the snoop counters   ``clk``      ``axi_aresetn``
+``BIST_CTRL`` done and refused, ``BIST_RESULT``                    ``clk``      either reset
+``STATUS``, ``BIST_CTRL`` busy, ``ECC_INJECT``                     directory    ``rst_n``
+=================================================================  ===========  ===============
+
+Each ready signal is a register. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are high while the slave is idle, the register reset is over,
+the ring reset is over and the initialisation after it has finished. BIST and
+the initialisation that follows it leave them high, so that you can poll
+``STATUS`` and ``BIST_CTRL``. A write acts on the first ``axi_aclk`` edge after
+both its address and its data have been taken, and ``axi_bvalid`` rises on that
+edge. A write that is held while the ring domain is in reset waits until the
+reset and the initialisation are over. ``axi_rvalid`` rises on the first edge
+after the one that takes the read address. Ring-domain fields are read
+directly, because ``axi_clk`` is divided from ``clk``.
+
+A write that acts in the ring domain raises a pulse for one ``axi_clk`` cycle,
+which is two ``clk`` cycles. The ring domain takes it only on the ``clk`` edge
+between two divided edges, so each W1C, clear, BIST start and injection acts
+once. A BIST start is refused, and ``BIST_CTRL`` bit 4 set, unless ``CTRL`` is
+zero, the tracker is empty and BIST is not already running. ``BIST_RESULT``
+reads zero until BIST is done. ``ERR_COUNT`` halves saturate, and the snoop
+counters wrap at 2^32. ``cfg_ring_enable`` is ``CTRL[0]`` and the directory's
+``init_done``, registered on ``clk`` and low during a ring reset. ``irq`` is
+registered on ``axi_clk``.
+
+Clock divider
+-------------
+
+A toggle flop on ``clk`` drives the enable of an ``rms_clock_gate``, whose
+output is ``axi_clk``. The gate passes every second ``clk`` edge, and every
+edge while ``test_mode`` is high. ``axi_clk`` is forwarded to the port
+``axi_aclk`` through ``rms_clock_buffer``, a ``BUFx4_ASAP7_75t_R`` that gives
+the forwarded clock a fixed source pin. The flop (``u_clock_divider`` register
+``pass_q``) has no reset and is the only flop outside the scan chains. While
+the registered ring reset is high and ``axi_aresetn`` is low, it is held set,
+so the gate passes every edge and both domains see their reset. As soon as
+either reset ends, the flop toggles again. You therefore see ``axi_aclk`` at
+the ring rate while both resets are low, and halved in every other case.
+
+The flop samples ``axi_aresetn`` only on the edges that the gate passes,
+because on the others its next value is set whatever the port does. The path
+from ``axi_aresetn`` to the flop is therefore a two-cycle path of ``clk``. The
+flop's output, ``divided_edge_next``, tells the register file which ``clk``
+edge is a divided one.
+
+Reset
+-----
+
+``rst_n`` is registered on ``clk`` and ``axi_aresetn`` on ``axi_clk``.
+
+=====================  ==============================================  ===============================
+Reset                  Ring domain                                     Register port
+=====================  ==============================================  ===============================
+``rst_n`` alone        bridge, mesh port, directory, BIST and tiles    ready signals low until the
+                       cleared, then 256 cycles of initialisation.     initialisation ends, writes
+                       Mesh and agent credits are granted after it,    wait, register values kept
+                       and mesh transfers are ignored until then.      except the BIST fields
+``axi_aresetn`` alone  traffic continues with ``CTRL`` 0x3 and         every field of ``rms_regs`` to
+                       ``RESERVE`` 0x20                                its reset value, ready signals
+                                                                       low
+both                   as ``rst_n`` alone                              as ``axi_aresetn`` alone, with
+                                                                       ``axi_aclk`` at the ring rate
+=====================  ==============================================  ===============================
+
+The directory's armed ECC injection is cleared by ``rst_n`` only.

@@ -1,0 +1,143 @@
+# Global placement and scan stitching
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+open_stage $build_dir/2_3_pins.odb SS
+prepare_timing $sdc_dir/func.sdc
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set block [ord::get_db_block]
+
+# Drop the synthesis buffers and give each tie load its own tie cell
+remove_buffers
+set primary [lindex $flavours 0]
+repair_tie_fanout TIELOx1_ASAP7_75t_$primary/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_$primary/H
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Place for timing and routability, guided by the fixed pins
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Collect the scan flops with their locations
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -decreasing -index 2 $flops]
+set per_chain [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
+puts "scan: [llength $flops] flops in $scan_chains chains of up to $per_chain"
+
+# Stitch each chain through one band of the tile, north to south
+# Each band is walked in an even number of strips of alternating direction, so that a chain starts and ends on
+# the east edge beside its pins. The scan flops have only an inverted output, so every chain inverts.
+set strip_height [expr {2.0 * [$block getDbUnitsPerMicron]}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set top [lindex $members 0 2]
+  set bottom [lindex $members end 2]
+  set strips [expr {max(2, 2 * int(round(($top - $bottom) / $strip_height / 2.0)))}]
+  set height [expr {max(1.0, double($top - $bottom + 1) / $strips)}]
+
+  # Order by strip, then along the strip in its direction
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set strip [expr {min($strips - 1, int(($top - $y) / $height))}]
+    set along [expr {$strip % 2 == 0 ? -$x : $x}]
+    lappend keyed [list $strip $along $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+
+  # Link the scan input through a buffer, the flops and the scan output
+  set input [$block findBTerm scan_in\[$chain\]]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in\[$chain\]]
+    $input connect $previous
+  }
+  set first [odb::dbNet_create $block scan_in_$chain]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $first
+  $buffer setLocation {*}[[lindex $keyed 0 2] getLocation]
+  $buffer setPlacementStatus PLACED
+  set previous $first
+  foreach entry $keyed {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $previous
+    }
+  }
+
+  # Hand the chain's end to the level's own script where it has one
+  if {[info exists scan_exit_script]} {
+    source $scan_exit_script
+    continue
+  }
+
+  # Drive the scan output through its buffer from the last flop
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set cell [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
+  if {$cell ne "" && [string match BUF* [$cell getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    if {$driver ne ""} {
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[[lindex $keyed end 2] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "scan: chain $chain links [llength $keyed] flops in $strips strips"
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set loads 0
+  foreach net $nets {
+    incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  }
+  if {$loads == 0} {
+    puts "scan: removing unused [$inst getName]"
+    set names {}
+    foreach net $nets {
+      lappend names [$net getName]
+    }
+    delete_instance [$inst getName]
+    foreach name $names {
+      delete_net $name
+    }
+  }
+}
+
+# Connect the supplies of every new cell
+global_connect
+
+write_db $build_dir/3_1_global_place.odb
+puts "global_place: wrote $build_dir/3_1_global_place.odb"

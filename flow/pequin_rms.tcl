@@ -1,0 +1,118 @@
+# Top level settings
+
+# Design
+set design pequin_rms
+set build_dir build/pequin_rms
+set sdc_dir constraints/pequin_rms
+set rtl_files {
+  rtl/rms_pkg.sv
+  rtl/rms_clock_gate.sv
+  rtl/rms_clock_buffer.sv
+  rtl/rms_clock_divider.sv
+  rtl/rms_reserve.sv
+  rtl/rms_slot.sv
+  rtl/rms_inject_queue.sv
+  rtl/rms_eject_queue.sv
+  rtl/rms_agent_port.sv
+  rtl/rms_snoop_table.sv
+  rtl/ring_tile.sv
+  rtl/rms_secded_encode.sv
+  rtl/rms_secded_decode.sv
+  rtl/rms_sram_256x64.sv
+  rtl/rms_snoop_tracker.sv
+  rtl/rms_allocator.sv
+  rtl/rms_mbist.sv
+  rtl/rms_directory.sv
+  rtl/rms_mesh_port.sv
+  rtl/rms_regs.sv
+  rtl/rms_bridge.sv
+  rtl/pequin_rms.sv
+}
+
+# Synthesis
+# The tile is hardened on its own, so only its ports are read here, and its sizing parameter is dropped from the
+# instances. The directory SRAMs come from the kit's view.
+set clock_period 943
+set trial_parameters {}
+set black_boxes {ring_tile {EJECT_DEPTH}}
+set synth_liberty [list $kit_dir/lib/NLDM/fakeram_256x64.lib]
+set flavours {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set flop_dont_use {DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASR*}
+set input_driver BUFx4_ASAP7_75t_R
+set output_load 3
+set abc_script {+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}}
+
+# Macros
+# The tile abstract is written after the tile's placement. Until then the floorplan takes an abstract of the
+# tile's pin stage, which has the same outline and pins.
+set tile_master ring_tile
+set tile_lef build/ring_tile/ring_tile.lef
+set tile_early_odb build/ring_tile/2_3_pins.odb
+set tile_liberty {SS build/ring_tile/ring_tile_SS.lib FF build/ring_tile/ring_tile_FF.lib}
+set sram_master fakeram_256x64
+set sram_lef $kit_dir/lef/fakeram_256x64.lef
+set macro_liberty [dict create \
+  SS [list $kit_dir/lib/NLDM/fakeram_256x64.lib build/ring_tile/ring_tile_SS.lib] \
+  FF [list $kit_dir/lib/NLDM/fakeram_256x64.lib build/ring_tile/ring_tile_FF.lib]]
+
+# Floorplan
+# Tiles and SRAMs sit on a 2.16 um grid in y, where rows and M4 tracks meet, and the strip's side margin keeps
+# the M3 and M5 tracks of the tiles on the top's tracks.
+set utilization 0.52
+set core_margin {1.296 1.08}
+set macro_grid_y 2.16
+set tile_channel_min 6.48
+set tile_channel_max 10.0
+set sram_columns 2
+set sram_rows 4
+set sram_pitch_y 43.2
+set sram_halo {1.08 0.54}
+set tile_halo {0.0 0.27}
+set scan_enable_port scan_en
+set divider_gate_pattern *u_clock_divider*u_gate*
+
+# Power grid
+# The tile's grid ends on M6. The top adds M7 straps across every tile strap, an M8 and M9 mesh that is nearly
+# solid, and M5 straps in the channels on the tile's own M5 strap positions, which the ring pins keep clear of.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set tile_strap_offset 1.38
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.2 pitch 5.4 offset 0.6}
+  M8 {width 1.6 spacing 0.4 pitch 4.0 offset 0.4}
+  M9 {width 1.6 spacing 0.4 pitch 4.0 offset 0.4}
+}
+set cut_pitches {M6 0.078 M8 0.114}
+
+# Package bumps on a 50 um grid, rails alternating along the strip
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_point_pitch 4.0
+set bump_point_size 1.0
+set supply_voltage 0.7
+
+# Pins, each group spread over its span of an edge (fractions from west or south)
+# The agent ports are placed with the floorplan beside their tile's pins, and clk beside the middle channel.
+set pin_length 0.4
+set pin_groups {
+  {edge north layers {M3 M5} span {0.02 0.98} ports {mesh_rx_flit mesh_tx_flit} order interleave}
+  {edge north layers {M3 M5} span {0.30 0.40} ports {mesh_rx_valid mesh_rx_credit mesh_tx_valid mesh_tx_credit}}
+  {edge north layers {M3 M5} span {0.55 0.95} ports {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp irq}}
+  {edge north layers {M3 M5} span {0.40 0.55} ports {axi_aclk axi_aresetn rst_n scan_en test_mode scan_in}}
+  {edge south layers {M3 M5} span {0.80 0.95} ports {scan_out}}
+}
+
+# Scan chains from scan_in through the top's flops into tile 0, then through the tiles to scan_out
+set scan_chains 8
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_exit_script flow/top_scan_exit.tcl
+
+# Placement
+set place_density 0.62
+set routing_layers {M2 M7}
+set place_repair_timing 1
+set place_max_utilization 95

@@ -1,0 +1,67 @@
+# ASAP7 kit
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set kit_site asap7sc7p5t
+set kit_row_height 0.27
+set kit_site_width 0.054
+
+# Name the cell LEFs of the chosen threshold flavours
+proc kit_cell_lefs {flavours} {
+  global kit_dir
+  set files {}
+  foreach flavour $flavours {
+    lappend files $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  return $files
+}
+
+# Name the Liberty files of one corner (SS, TT or FF)
+proc kit_liberty {corner flavours} {
+  global kit_dir
+  set files {}
+  foreach flavour $flavours {
+    set vt ${flavour}VT
+    foreach group {AO OA SIMPLE} {
+      lappend files $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Read the Liberty of one corner, without the kit's known warnings
+proc read_kit_liberty {corner} {
+  global kit_dir flavours
+  source $kit_dir/liberty_suppressions.tcl
+  foreach file [kit_liberty $corner $flavours] {
+    read_liberty $file
+  }
+}
+
+# Open a stage database with the Liberty of one corner
+proc open_stage {database corner} {
+  global macro_liberty
+  read_kit_liberty $corner
+
+  # Read the level's macro views that exist by now
+  if {[info exists macro_liberty]} {
+    foreach file [dict get $macro_liberty $corner] {
+      if {[file exists $file]} {
+        read_liberty $file
+      } else {
+        puts "open_stage: no view $file yet"
+      }
+    }
+  }
+  read_db $database
+}
+
+# Apply the settings that every placement and timing stage shares
+proc prepare_timing {sdc} {
+  global kit_dir dont_use
+  source $kit_dir/setRC.tcl
+  set_dont_use $dont_use
+  read_sdc $sdc
+}

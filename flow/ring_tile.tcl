@@ -1,0 +1,76 @@
+# Cluster stop tile settings
+
+# Design
+set design ring_tile
+set build_dir build/ring_tile
+set sdc_dir constraints/ring_tile
+set rtl_files {
+  rtl/rms_pkg.sv
+  rtl/rms_clock_gate.sv
+  rtl/rms_reserve.sv
+  rtl/rms_slot.sv
+  rtl/rms_inject_queue.sv
+  rtl/rms_eject_queue.sv
+  rtl/rms_agent_port.sv
+  rtl/rms_snoop_table.sv
+  rtl/ring_tile.sv
+}
+
+# Synthesis
+set clock_period 943
+set trial_parameters {EJECT_DEPTH}
+set flavours {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set flop_dont_use {DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASR*}
+set input_driver BUFx4_ASAP7_75t_R
+set output_load 3
+set abc_script {+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}}
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 3.0
+set core_margin {1.08 1.08}
+set scan_enable_port scan_en
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# Power grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set grid_pin_layer M6
+set rail_width 0.018
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+
+# Extra straps over the ring spine, which carries the workload current
+set spine_span {0.3 0.7}
+set spine_strap_offset 2.7
+
+# Pins, each group spread over its span of an edge (fractions from west or south)
+# Interleaved groups alternate their buses bit by bit, and the north and south groups give each bit the same x.
+set pin_length 0.4
+set pin_groups {
+  {edge north layers {M3 M5} span {0.02 0.98} ports {ring_sb_in ring_nb_out} order interleave}
+  {edge south layers {M3 M5} span {0.02 0.98} ports {ring_sb_out ring_nb_in} order interleave}
+  {edge west layers {M4} span {0.01 0.99} ports {agent_rx_flit agent_tx_flit} order interleave}
+  {edge west layers {M6} span {0.48 0.52} ports {agent_rx_valid agent_rx_credit agent_tx_valid agent_tx_credit}}
+  {edge east layers {M4} span {0.45 0.55} ports {rst_n stop_id cfg_ring_enable cfg_reserve_count clk stat_error scan_en test_mode}}
+}
+
+# Scan chains, one band of the tile each from north to south with its pins beside it
+set scan_chains 8
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set centre [expr {1.0 - ($chain + 0.5) / $scan_chains}]
+  lappend pin_groups [list edge east layers {M4} span [list [expr {$centre - 0.01}] [expr {$centre + 0.01}]] \
+    ports [list scan_in\[$chain\] scan_out\[$chain\]]]
+}
+
+# Placement
+set place_density 0.62
+set routing_layers {M2 M6}
+set place_repair_timing 1
+set place_max_utilization 70
+
+# Views
+set view_corners {SS FF}

@@ -1,0 +1,97 @@
+# Top level taps and power grid
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+read_db $build_dir/2_1_floorplan.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $units}]
+
+# Cut the rows around the macros and insert well taps and end caps
+lassign $sram_halo halo_x halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Connect the supplies of cells, SRAMs and tiles
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the tile's M5 strap pairs from the gaps between its ring pins
+# The tile keeps its ring pins clear of its own M5 straps, so the channels between tiles get their M5 straps at
+# the same x, and the straight ring wires pass between them.
+set tile_inst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set tile_inst $inst
+    break
+  }
+}
+set m5 [$tech findLayer M5]
+set tile_box [$tile_inst getBBox]
+set pin_x {}
+foreach iterm [$tile_inst getITerms] {
+  if {![string match ring_* [[$iterm getMTerm] getName]]} continue
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $m5} continue
+      set y [expr {[$box yMax] + [$tile_box yMin]}]
+      if {$y == [$tile_box yMax]} {
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2 + [$tile_box xMin]}]
+      }
+    }
+  }
+}
+set pin_x [lsort -integer $pin_x]
+set m5_strap [dict get $strap_layers M5]
+set pair_width [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set needed [expr {round(($pair_width + 2 * [$m5 getSpacing] / double($units)) * $units)}]
+set pair_starts {}
+foreach left [lrange $pin_x 0 end-1] right [lrange $pin_x 1 end] {
+  if {$right - $left - [$m5 getWidth] >= $needed} {
+    lappend pair_starts [expr {($left + $right) / 2.0 / $units - $pair_width / 2 - $core_x}]
+  }
+}
+puts "pdn: [llength $pair_starts] M5 strap pairs on the tile's positions"
+
+# Build the rails and straps
+# M8 and M9 carry only power and are nearly solid, so that the bumps, one per rail every 100 um, feed the strip
+# with little drop.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach start $pair_starts {
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+    -pitch [dict get $m5_strap pitch] -offset $start -number_of_straps 1
+}
+foreach layer {M6 M7 M8 M9} {
+  set strap [dict get $strap_layers $layer]
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+
+# Connect the layers
+# The default via arrays break the kit's cut spacing above M5, so those connections take a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitches M6]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitches M8]
+
+# Join the tiles' M6 grid from the M7 straps, and the SRAMs' M4 pins from the M5 straps
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $cut_pitches M6]
+define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# Check the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/2_2_pdn.odb
+puts "pdn: wrote $build_dir/2_2_pdn.odb"

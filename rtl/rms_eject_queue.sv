@@ -1,0 +1,130 @@
+// Eject queue
+
+module rms_eject_queue
+  import rms_pkg::*;
+#(
+  parameter int DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic                  push_token,
+  input  logic [FLIT_WIDTH-1:0] push_flit,
+  output logic                  room_normal,
+  output logic                  room_token,
+  output logic                  out_valid,
+  output logic                  out_token,
+  output logic [FLIT_WIDTH-1:0] out_flit,
+  input  logic                  pop
+);
+
+  // Entries 0 to DEPTH-2 form a FIFO, and entry DEPTH-1 is kept for token flits
+  localparam int SHARED = DEPTH - 1;
+
+  logic [SHARED-1:0]     fifo_valid;
+  logic [SHARED-1:0]     write_pointer;
+  logic [SHARED-1:0]     read_pointer;
+  logic                  reserved_valid;
+  logic [SHARED-1:0]     fifo_valid_next;
+  logic [SHARED-1:0]     write_pointer_next;
+  logic [SHARED-1:0]     read_pointer_next;
+  logic                  reserved_next;
+  logic [SHARED-1:0]     fifo_after_pop;
+  logic                  reserved_after_pop;
+  logic                  full_idle;
+  logic                  full_shared_push;
+  logic                  to_reserved;
+  logic                  room_normal_idle;
+  logic                  room_token_idle;
+  logic                  room_normal_push;
+  logic                  room_token_push;
+  logic                  push_reserved;
+  logic                  push_shared;
+  logic                  pop_reserved;
+  logic                  pop_shared;
+  logic [DEPTH-1:0]      write_enable;
+  logic [FLIT_WIDTH-1:0] entry [DEPTH];
+  logic [FLIT_WIDTH-1:0] fifo_head;
+
+  function automatic logic [SHARED-1:0] advance(input logic [SHARED-1:0] pointer);
+    for (int i = 0; i < SHARED; i++) begin
+      advance[(i + 1) % SHARED] = pointer[i];
+    end
+  endfunction
+
+  // Route a token flit to the kept entry while it is free
+  assign push_reserved = push && to_reserved;
+  assign push_shared = push && !push_reserved;
+  assign pop_reserved = pop && reserved_valid;
+  assign pop_shared = pop && !reserved_valid;
+
+  // Update the FIFO and the kept entry
+  assign write_pointer_next = push_shared ? advance(write_pointer) : write_pointer;
+  assign read_pointer_next = pop_shared ? advance(read_pointer) : read_pointer;
+  assign reserved_next = (reserved_valid && !pop_reserved) || push_reserved;
+  assign fifo_valid_next = fifo_after_pop | (push_shared ? write_pointer : '0);
+
+  // Prepare the room flags with and without a push, since the push is decided late
+  assign fifo_after_pop = fifo_valid & ~(pop_shared ? read_pointer : '0);
+  assign reserved_after_pop = reserved_valid && !pop_reserved;
+  assign full_idle = |(fifo_after_pop & write_pointer);
+  assign full_shared_push = |((fifo_after_pop | write_pointer) & advance(write_pointer));
+  assign to_reserved = push_token && !reserved_valid;
+  assign room_normal_idle = !full_idle;
+  assign room_token_idle = !reserved_after_pop || !full_idle;
+  assign room_normal_push = to_reserved ? !full_idle : !full_shared_push;
+  assign room_token_push = to_reserved ? !full_idle : !reserved_after_pop || !full_shared_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_valid <= '0;
+      write_pointer <= SHARED'(1);
+      read_pointer <= SHARED'(1);
+      reserved_valid <= 1'b0;
+      room_normal <= 1'b1;
+      room_token <= 1'b1;
+    end else begin
+      fifo_valid <= fifo_valid_next;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      reserved_valid <= reserved_next;
+      room_normal <= push ? room_normal_push : room_normal_idle;
+      room_token <= push ? room_token_push : room_token_idle;
+    end
+  end
+
+  // Entry storage
+  assign write_enable = {push_reserved, push_shared ? write_pointer : SHARED'(0)};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                  entry_clk;
+    logic [FLIT_WIDTH-1:0] stored;
+
+    rms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_flit;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // Present the kept entry first
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < SHARED; i++) begin
+      fifo_head = fifo_head | (entry[i] & {FLIT_WIDTH{read_pointer[i]}});
+    end
+  end
+
+  assign out_valid = reserved_valid || |(fifo_valid & read_pointer);
+  assign out_token = reserved_valid;
+  assign out_flit = reserved_valid ? entry[SHARED] : fifo_head;
+
+endmodule

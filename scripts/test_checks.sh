@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# Tests of the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+groups=${*:-floorplan reset scan}
+stage=${STAGE:-3_2_place}
+out=build/checks/tests
+openroad="openroad -no_init -no_splash -threads 4 -exit"
+failures=()
+passes=0
+mkdir -p $out
+
+# Run one case and expect a pass
+expect_pass() {
+  local name=$1
+  shift
+  echo "test_checks: $name, expecting a pass"
+  "$@" > $out/$name.log 2>&1
+  local status=$?
+  local verdict=$(tail -n 1 $out/$name.log)
+  if [ $status -eq 0 ] && [[ $verdict == *": PASS"* ]]; then
+    echo "test_checks: ok    $name: $verdict"
+    passes=$((passes + 1))
+  else
+    echo "test_checks: WRONG $name: status $status, $verdict (log in $out/$name.log)"
+    failures+=($name)
+  fi
+}
+
+# Run one case and expect a failure with a message that matches a pattern
+expect_fail() {
+  local name=$1 message=$2
+  shift 2
+  echo "test_checks: $name, expecting a failure with \"$message\""
+  "$@" > $out/$name.log 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qE -- "$message" $out/$name.log; then
+    echo "test_checks: ok    $name: failed as expected"
+    passes=$((passes + 1))
+  else
+    echo "test_checks: WRONG $name: status $status, $(tail -n 1 $out/$name.log) (log in $out/$name.log)"
+    failures+=($name)
+  fi
+}
+
+# Make a bad input, failing the case when that cannot be done
+prepare() {
+  local name=$1
+  shift
+  if ! "$@" > $out/$name.prepare.log 2>&1; then
+    echo "test_checks: WRONG $name: cannot make the bad input (log in $out/$name.prepare.log)"
+    failures+=($name)
+    return 1
+  fi
+}
+
+for group in $groups; do
+  case $group in
+
+    # Check both floorplans, then a bad setting, a moved pin, a cut chain and a turned SRAM
+    floorplan)
+      for level in ring_tile pequin_rms; do
+        expect_pass floorplan_$level env LEVEL=$level STAGE=$stage SCAN=stitched \
+          $openroad scripts/check_floorplan.tcl
+      done
+      expect_fail floorplan_routing_m7 "FAIL  routing layer setting: routing_layers M2 M7" \
+        env LEVEL=ring_tile STAGE=$stage SETTINGS=tests/cases/ring_tile_routing_m7.tcl \
+        $openroad scripts/check_floorplan.tcl
+      if prepare floorplan_moved_pin env INPUT=build/ring_tile/$stage.odb OUTPUT=$out/moved_pin.odb \
+          $openroad tests/cases/move_ring_pin.tcl; then
+        expect_fail floorplan_moved_pin "ring_sb_in\[5\] on the south edge, expected north" \
+          env LEVEL=ring_tile DATABASE=$out/moved_pin.odb $openroad scripts/check_floorplan.tcl
+      fi
+      if prepare floorplan_broken_chain env INPUT=build/ring_tile/$stage.odb OUTPUT=$out/broken_chain.odb \
+          $openroad tests/cases/break_scan_chain.tcl; then
+        expect_fail floorplan_broken_chain "FAIL  chains: .*chain 3 ends in a break" \
+          env LEVEL=ring_tile DATABASE=$out/broken_chain.odb $openroad scripts/check_floorplan.tcl
+      fi
+      if prepare floorplan_turned_sram env INPUT=build/pequin_rms/$stage.odb OUTPUT=$out/turned_sram.odb \
+          $openroad tests/cases/turn_sram.tcl; then
+        expect_fail floorplan_turned_sram "FAIL  SRAM orientation: .*in the west column faces west" \
+          env LEVEL=pequin_rms DATABASE=$out/turned_sram.odb $openroad scripts/check_floorplan.tcl
+      fi
+      ;;
+
+    # Simulate the reset of the design, then of a copy whose divider flop is never cleared
+    reset)
+      expect_pass reset_sim scripts/reset_sim.sh
+      bad=$out/divider_without_clear
+      rm -rf $bad
+      mkdir -p $bad/rtl
+      if prepare reset_divider cp rtl/rms_clock_divider.sv $bad/rtl/ &&
+          prepare reset_divider patch -d $bad -p1 -i $PWD/tests/cases/divider_without_clear.patch &&
+          prepare reset_divider python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [sys.argv[2] if name == "rtl/rms_clock_divider.sv" else name for name in design["files"]]
+json.dump(design, open(sys.argv[3], "w"))
+' designs/pequin_rms.json $bad/rtl/rms_clock_divider.sv $bad/pequin_rms.json; then
+        expect_fail reset_divider "reset_sim: FAIL \(unknown after reset: axi_aclk\)" \
+          scripts/reset_sim.sh $bad/pequin_rms.json
+      fi
+      ;;
+
+    # Shift through the tile's and the top's chains, then through copies with chain 3 cut or inverted
+    scan)
+      expect_pass scan_ring_tile env STAGE=$stage scripts/scan_shift.sh ring_tile
+      expect_pass scan_pequin_rms env STAGE=$stage scripts/scan_shift.sh pequin_rms
+      cp build/checks/scan_shift/ring_tile/ring_tile.v $out/ring_tile.v 2> /dev/null
+      for fault in break_chain_3 invert_chain_3; do
+        if prepare scan_$fault sh -c "sed -f tests/cases/$fault.sed $out/ring_tile.v > $out/$fault.v &&
+            ! cmp -s $out/ring_tile.v $out/$fault.v"; then
+          case $fault in
+            break_chain_3) message="chain 3: scan_out\[3\] left the input" ;;
+            invert_chain_3) message="chain 3: [0-9]+ flops, but the output is" ;;
+          esac
+          expect_fail scan_$fault "$message" env DATABASE=$out/$fault.v scripts/scan_shift.sh ring_tile
+        fi
+      done
+      ;;
+
+    *)
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset and scan)"
+      exit 1
+      ;;
+  esac
+done
+
+# Give the verdict
+if [ ${#failures[@]} -ne 0 ]; then
+  echo "test_checks: FAIL (${#failures[@]} wrong: ${failures[*]}; $passes as expected)"
+  exit 1
+fi
+echo "test_checks: PASS ($passes cases as expected)"

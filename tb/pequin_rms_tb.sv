@@ -1,0 +1,1466 @@
+// Pequin-RMS top-level testbench
+
+module pequin_rms_tb;
+  import rms_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk;
+  logic rst_n;
+  logic axi_aresetn;
+  real  period_ns;
+
+  // Agent ports, indexed by stop
+  logic  agent_rx_valid [STOPS];
+  flit_t agent_rx_flit [STOPS];
+  logic  agent_rx_credit [STOPS];
+  logic  agent_tx_valid [STOPS];
+  flit_t agent_tx_flit [STOPS];
+  logic  agent_tx_credit [STOPS];
+
+  // Mesh port
+  logic       mesh_rx_valid;
+  flit_t      mesh_rx_flit;
+  logic [1:0] mesh_rx_credit;
+  logic       mesh_tx_valid;
+  flit_t      mesh_tx_flit;
+  logic [1:0] mesh_tx_credit;
+
+  // Register port
+  logic        axi_aclk;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  // Design
+  pequin_rms dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .agent0_rx_valid  (agent_rx_valid[0]),
+    .agent0_rx_flit   (agent_rx_flit[0]),
+    .agent0_rx_credit (agent_rx_credit[0]),
+    .agent0_tx_valid  (agent_tx_valid[0]),
+    .agent0_tx_flit   (agent_tx_flit[0]),
+    .agent0_tx_credit (agent_tx_credit[0]),
+    .agent1_rx_valid  (agent_rx_valid[1]),
+    .agent1_rx_flit   (agent_rx_flit[1]),
+    .agent1_rx_credit (agent_rx_credit[1]),
+    .agent1_tx_valid  (agent_tx_valid[1]),
+    .agent1_tx_flit   (agent_tx_flit[1]),
+    .agent1_tx_credit (agent_tx_credit[1]),
+    .agent2_rx_valid  (agent_rx_valid[2]),
+    .agent2_rx_flit   (agent_rx_flit[2]),
+    .agent2_rx_credit (agent_rx_credit[2]),
+    .agent2_tx_valid  (agent_tx_valid[2]),
+    .agent2_tx_flit   (agent_tx_flit[2]),
+    .agent2_tx_credit (agent_tx_credit[2]),
+    .agent3_rx_valid  (agent_rx_valid[3]),
+    .agent3_rx_flit   (agent_rx_flit[3]),
+    .agent3_rx_credit (agent_rx_credit[3]),
+    .agent3_tx_valid  (agent_tx_valid[3]),
+    .agent3_tx_flit   (agent_tx_flit[3]),
+    .agent3_tx_credit (agent_tx_credit[3]),
+    .agent4_rx_valid  (agent_rx_valid[4]),
+    .agent4_rx_flit   (agent_rx_flit[4]),
+    .agent4_rx_credit (agent_rx_credit[4]),
+    .agent4_tx_valid  (agent_tx_valid[4]),
+    .agent4_tx_flit   (agent_tx_flit[4]),
+    .agent4_tx_credit (agent_tx_credit[4]),
+    .agent5_rx_valid  (agent_rx_valid[5]),
+    .agent5_rx_flit   (agent_rx_flit[5]),
+    .agent5_rx_credit (agent_rx_credit[5]),
+    .agent5_tx_valid  (agent_tx_valid[5]),
+    .agent5_tx_flit   (agent_tx_flit[5]),
+    .agent5_tx_credit (agent_tx_credit[5]),
+    .agent6_rx_valid  (agent_rx_valid[6]),
+    .agent6_rx_flit   (agent_rx_flit[6]),
+    .agent6_rx_credit (agent_rx_credit[6]),
+    .agent6_tx_valid  (agent_tx_valid[6]),
+    .agent6_tx_flit   (agent_tx_flit[6]),
+    .agent6_tx_credit (agent_tx_credit[6]),
+    .agent7_rx_valid  (agent_rx_valid[7]),
+    .agent7_rx_flit   (agent_rx_flit[7]),
+    .agent7_rx_credit (agent_rx_credit[7]),
+    .agent7_tx_valid  (agent_tx_valid[7]),
+    .agent7_tx_flit   (agent_tx_flit[7]),
+    .agent7_tx_credit (agent_tx_credit[7]),
+    .mesh_rx_valid    (mesh_rx_valid),
+    .mesh_rx_flit     (mesh_rx_flit),
+    .mesh_rx_credit   (mesh_rx_credit),
+    .mesh_tx_valid    (mesh_tx_valid),
+    .mesh_tx_flit     (mesh_tx_flit),
+    .mesh_tx_credit   (mesh_tx_credit),
+    .axi_aclk         (axi_aclk),
+    .axi_aresetn      (axi_aresetn),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .irq              (irq),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'h00),
+    .scan_out         (scan_out)
+  );
+
+  // Cluster agents, mesh adapter and register master
+  rms_tb_agents u_agents (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rx_valid  (agent_rx_valid),
+    .rx_flit   (agent_rx_flit),
+    .rx_credit (agent_rx_credit),
+    .tx_valid  (agent_tx_valid),
+    .tx_flit   (agent_tx_flit),
+    .tx_credit (agent_tx_credit)
+  );
+
+  rms_tb_mesh u_mesh (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rx_valid  (mesh_rx_valid),
+    .rx_flit   (mesh_rx_flit),
+    .rx_credit (mesh_rx_credit),
+    .tx_valid  (mesh_tx_valid),
+    .tx_flit   (mesh_tx_flit),
+    .tx_credit (mesh_tx_credit)
+  );
+
+  rms_tb_axi u_axi (
+    .axi_aclk (axi_aclk),
+    .awvalid  (axi_awvalid),
+    .awready  (axi_awready),
+    .awaddr   (axi_awaddr),
+    .wvalid   (axi_wvalid),
+    .wready   (axi_wready),
+    .wdata    (axi_wdata),
+    .wstrb    (axi_wstrb),
+    .bvalid   (axi_bvalid),
+    .bready   (axi_bready),
+    .bresp    (axi_bresp),
+    .arvalid  (axi_arvalid),
+    .arready  (axi_arready),
+    .araddr   (axi_araddr),
+    .rvalid   (axi_rvalid),
+    .rready   (axi_rready),
+    .rdata    (axi_rdata),
+    .rresp    (axi_rresp)
+  );
+
+  // Scoreboard
+  rms_ref_model u_ref (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .agent_rx_valid  (agent_rx_valid),
+    .agent_rx_flit   (agent_rx_flit),
+    .agent_rx_credit (agent_rx_credit),
+    .agent_tx_valid  (agent_tx_valid),
+    .agent_tx_flit   (agent_tx_flit),
+    .agent_tx_credit (agent_tx_credit),
+    .mesh_rx_valid   (mesh_rx_valid),
+    .mesh_rx_flit    (mesh_rx_flit),
+    .mesh_rx_credit  (mesh_rx_credit),
+    .mesh_tx_valid   (mesh_tx_valid),
+    .mesh_tx_flit    (mesh_tx_flit),
+    .mesh_tx_credit  (mesh_tx_credit)
+  );
+
+  // Bench state
+  string  test;
+  int     errors;
+  longint cycle;
+  longint watchdog_limit;
+  longint axi_edges;
+  longint ring_reset_cycle;
+  longint ring_release_cycle;
+  longint axi_reset_cycle;
+  bit     axi_in_reset;
+  bit     stray_sent;
+  bit     ecc_expected;
+  bit     bist_ran;
+  bit     started;
+
+  initial begin
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    errors = 0;
+    cycle = 0;
+    axi_edges = 0;
+    watchdog_limit = 40000;
+    ring_reset_cycle = 0;
+    ring_release_cycle = 1 << 40;
+    axi_reset_cycle = 0;
+    axi_in_reset = 1'b1;
+    stray_sent = 1'b0;
+    ecc_expected = 1'b0;
+    bist_ran = 1'b0;
+  end
+
+  // Drive the ring clock from the period given to the run
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns - period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    axi_edges++;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL t=%0t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // Count cycles, stop a hung run, and hold the register port to its resets
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_limit));
+      report_all();
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (u_ref.errors >= 20) begin
+      report_all();
+      $display("BENCH FAIL after %0d scoreboard errors", u_ref.errors);
+      $finish;
+    end
+    if (cycle > 8 && ((rst_n === 1'b0 && cycle > ring_reset_cycle + 4) ||
+                      (rst_n === 1'b1 && cycle > 8 && cycle < ring_release_cycle + INIT_CYCLES - 4) ||
+                      (axi_in_reset && cycle > axi_reset_cycle + 6))) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) begin
+        fail("AXI4-Lite ready high while a reset or the initialisation holds the register port");
+      end
+    end
+  end
+
+  function automatic void report_all();
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.report(s);
+    end
+    u_mesh.report();
+    u_ref.report();
+  endfunction
+
+  // End a run that cannot go on
+  function automatic void abort(string message);
+    fail(message);
+    report_all();
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Register accesses go through the master's queue, so that the sequence
+  // only waits here
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    longint id;
+    id = u_axi.post(1'b1, address, data, strobe);
+    while (u_axi.completed < id) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    longint id;
+    id = u_axi.post(1'b0, address, 32'h0, 4'h0);
+    while (u_axi.completed < id) begin
+      @(negedge clk);
+    end
+    data = u_axi.last_data;
+  endtask
+
+  function automatic void check_register(logic [11:0] address, logic [31:0] data, logic [31:0] mask,
+                                         logic [31:0] value, string what);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %03h (%s) read %08h, expected %08h under mask %08h", address, what, data, value,
+                     mask));
+    end else begin
+      $display("[%0d] register %03h (%s) = %08h", cycle, address, what, data);
+    end
+  endfunction
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    check_register(address, data, mask, value, what);
+  endtask
+
+  // Conditions that the sequence waits for
+  localparam int UNTIL_QUIET = 0;
+  localparam int UNTIL_AGENTS_DONE = 1;
+  localparam int UNTIL_CREDITS = 2;
+  localparam int UNTIL_HELD = 3;
+
+  int until_argument;
+
+  function automatic bit reached(int condition);
+    bit all;
+    case (condition)
+      UNTIL_QUIET: return u_agents.all_idle() && u_mesh.idle() && u_ref.open_items() == 0;
+      UNTIL_AGENTS_DONE: return u_agents.all_idle() && u_ref.open_items() == 0;
+      UNTIL_CREDITS: begin
+        all = u_mesh.snoop_credits == MESH_CREDITS && u_mesh.rsp_credits == MESH_CREDITS;
+        for (int s = 0; s < STOPS; s++) begin
+          all &= u_agents.credits[s] == AGENT_CREDITS;
+        end
+        return all;
+      end
+      default: return u_mesh.held_count() >= until_argument;
+    endcase
+  endfunction
+
+  task automatic wait_until(int condition, int stable, int limit, string label);
+    int waited;
+    int held;
+    waited = 0;
+    held = 0;
+    while (held < stable) begin
+      @(negedge clk);
+      waited++;
+      held = reached(condition) ? held + 1 : 0;
+      if (waited > limit) begin
+        abort($sformatf("%s: not reached within %0d cycles", label, limit));
+      end
+    end
+  endtask
+
+  // Addresses used by the runs: pool tags keep address bits 51:50 at 00, so
+  // that the mesh's miss addresses (10) and uncached traffic (11) never meet them
+  function automatic region_t pool_region(int set, int index);
+    return make_region({2'b00, 8'h5A, 16'hC3E1, 8'(index)}, 8'(set));
+  endfunction
+
+  function automatic logic [51:0] line_of(region_t region, int line);
+    return {region, 5'(line), 5'd0};
+  endfunction
+
+  // Issue a REQ from the sequence, waiting until the agent's region is free
+  task automatic agent_request(int s, int opcode, logic [51:0] address);
+    int tries;
+    tries = 0;
+    while (!u_agents.request(s, opcode, address)) begin
+      @(negedge clk);
+      tries++;
+      if (tries > 5000) begin
+        abort($sformatf("agent %0d could not issue opcode %0d to %013h", s, opcode, address));
+      end
+    end
+  endtask
+
+  task automatic mesh_snoop(int opcode, logic [51:0] address);
+    int tries;
+    tries = 0;
+    while (!u_mesh.snoop(opcode, address)) begin
+      @(negedge clk);
+      tries++;
+      if (tries > 5000) begin
+        abort($sformatf("mesh could not issue a snoop to %013h", address));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(string label, int limit);
+    wait_until(UNTIL_QUIET, 16, limit, label);
+  endtask
+
+  task automatic wait_agents_done(string label, int limit);
+    wait_until(UNTIL_AGENTS_DONE, 1, limit, label);
+  endtask
+
+  task automatic wait_held(int count, string label);
+    until_argument = count;
+    wait_until(UNTIL_HELD, 1, 3000, label);
+  endtask
+
+  function automatic void check_credits(string label);
+    for (int s = 0; s < STOPS; s++) begin
+      if (u_ref.agent_credits[s] != AGENT_CREDITS || u_ref.agent_tx_open[s] != 0) begin
+        fail($sformatf("%s: agent %0d holds %0d credits with %0d deliveries unreturned after draining", label, s,
+                       u_ref.agent_credits[s], u_ref.agent_tx_open[s]));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (u_ref.mesh_rx_credits[k] != MESH_CREDITS || u_ref.mesh_tx_open[k] != 0) begin
+        fail($sformatf("%s: mesh holds %0d credits of class %0d after draining", label, u_ref.mesh_rx_credits[k], k));
+      end
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    u_agents.stop_all();
+    u_mesh.snoop_on = 1'b0;
+    u_mesh.unsolicited_on = 1'b0;
+    u_mesh.release_holds();
+  endfunction
+
+  // Stop new traffic, let everything finish and check that every credit came back
+  task automatic drain(string label);
+    $display("[%0d] %s: draining", cycle, label);
+    stop_traffic();
+    wait_quiet(label, 20000);
+    check_credits(label);
+    $display("[%0d] %s: drained", cycle, label);
+  endtask
+
+  // Reset both domains together, as at power-up
+  task automatic reset_both();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    ring_reset_cycle = cycle;
+    axi_reset_cycle = cycle;
+    wait_cycles(16);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    axi_aresetn <= 1'b1;
+    ring_release_cycle = cycle;
+    axi_in_reset = 1'b0;
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS after reset");
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after reset");
+    $display("[%0d] reset done, credits granted", cycle);
+  endtask
+
+  // Random traffic on every agent
+  function automatic void agents_random(int rate, int read, int read_nc, int write, int evict, int peer,
+                                        int outstanding);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.generate_on[s] = 1'b1;
+      u_agents.rate[s] = rate;
+      u_agents.weight[s][0] = read;
+      u_agents.weight[s][1] = read_nc;
+      u_agents.weight[s][2] = write;
+      u_agents.weight[s][3] = evict;
+      u_agents.weight[s][4] = peer;
+      u_agents.queue_target[s] = 2;
+      u_agents.max_outstanding[s] = outstanding;
+      u_agents.credit_delay_min[s] = 1;
+      u_agents.credit_delay_max[s] = 2;
+      u_agents.peer_destination[s][0] = -1;
+      u_agents.peer_destination[s][1] = -1;
+    end
+  endfunction
+
+  function automatic void set_pool(int first_set, int sets, int per_set);
+    u_agents.pool.delete();
+    for (int set = first_set; set < first_set + sets; set++) begin
+      for (int k = 0; k < per_set; k++) begin
+        u_agents.pool.push_back(pool_region(set, k));
+      end
+    end
+    u_mesh.snoop_pool = u_agents.pool;
+  endfunction
+
+  function automatic void mesh_random(int snoop_rate, int invalidate, int miss);
+    u_mesh.snoop_on = snoop_rate > 0;
+    u_mesh.snoop_rate = snoop_rate;
+    u_mesh.invalidate_percent = invalidate;
+    u_mesh.miss_percent = miss;
+    u_mesh.workload_snoops = 1'b0;
+    u_mesh.round_robin = 1'b0;
+  endfunction
+
+  // Read every region of a list with a cross-die snoop, so that the scoreboard
+  // checks each against the presence it expects
+  task automatic probe(region_t regions [$], int opcode);
+    foreach (regions[i]) begin
+      mesh_snoop(opcode, line_of(regions[i], i % 32));
+    end
+    wait_quiet("probe", 5000);
+  endtask
+
+  function automatic longint lookup_count();
+    return u_mesh.not_present_count + u_mesh.complete_count;
+  endfunction
+
+  // Final checks common to every run
+  task automatic finish_run();
+    logic [31:0] value;
+    int total;
+    if (rst_n === 1'b1 && axi_aresetn === 1'b1) begin
+      reg_read(REG_STATUS, value);
+      if (value[1] !== 1'b1) begin
+        fail($sformatf("STATUS %08h: tracker not empty at the end", value));
+      end
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[3] !== 1'b0 && !stray_sent) begin
+        fail($sformatf("IRQ_STATUS %08h: a stop saw an SRSP that matched no snoop", value));
+      end
+      if (value[1:0] !== 2'b00 && !ecc_expected) begin
+        fail($sformatf("IRQ_STATUS %08h: ECC error without injection", value));
+      end
+    end
+    $display("statistics: lookups %0d hits %0d retries %0d back-invalidations %0d dirty forwards %0d flits %0d",
+             u_ref.lookups, u_ref.hits, u_ref.retries, u_ref.back_invalidations, u_ref.dirty_forwards,
+             u_ref.delivered_count);
+    $display("FIGURE cycles %0d", cycle);
+    total = errors + u_ref.errors + u_axi.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // Reset, then start the test named on the command line
+  initial begin
+    int seed;
+    started = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "mixed";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("[0] run %s, clock period %0.3f ns", test, period_ns);
+    if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full", "ecc", "bist", "counters", "resets", "workload"})) begin
+      abort($sformatf("unknown test %s", test));
+    end
+    reset_both();
+    started = 1'b1;
+  end
+
+  // Each test runs in a process of its own, which keeps the compiled bench small
+  initial begin
+    wait (started);
+    if (test == "mixed") begin
+      run_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "reserve") begin
+      run_reserve();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "same_set") begin
+      run_same_set();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "rsp_flood") begin
+      run_rsp_flood();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "evict_race") begin
+      run_evict_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "tracker_full") begin
+      run_tracker_full();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "eject_full") begin
+      run_eject_full();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ecc") begin
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "counters") begin
+      run_counters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  // Mixed traffic on all nine ports
+  task automatic run_mixed();
+    watchdog_limit = 30000;
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL reset value");
+    expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE reset value");
+    set_pool(16, 3, 11);
+    agents_random(35, 40, 10, 15, 10, 25, 6);
+    u_agents.answer_delay_max = 6;
+    u_mesh.answer_delay_min = 2;
+    u_mesh.answer_delay_max = 30;
+    mesh_random(15, 40, 25);
+    for (int phase = 0; phase < 10; phase++) begin
+      wait_cycles(500);
+      expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS during traffic");
+    end
+    drain("mixed");
+    if (u_ref.back_invalidations == 0 || u_ref.hits == 0 || u_ref.dirty_forwards == 0) begin
+      fail("mixed traffic saw no back-invalidation, snoop hit or forwarded DIRTY");
+    end
+  endtask
+
+  // Every stop starving toward one slow destination
+  task automatic reserve_phase(int count, int destination);
+    $display("[%0d] reserve: count %0d toward stop %0d", cycle, count, destination);
+    u_ref.reserve_count = count;
+    u_ref.reserve_worst = 0;
+    u_ref.reserve_check_on = 1'b1;
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.credit_delay_min[s] = 2;
+      u_agents.credit_delay_max[s] = 2;
+      if (s != destination) begin
+        u_agents.generate_on[s] = 1'b1;
+        u_agents.rate[s] = 100;
+        for (int k = 0; k < 4; k++) begin
+          u_agents.weight[s][k] = 0;
+        end
+        u_agents.weight[s][4] = 1;
+        u_agents.queue_target[s] = 4;
+        u_agents.peer_destination[s][0] = destination;
+        u_agents.peer_destination[s][1] = destination;
+      end
+    end
+    u_mesh.unsolicited_destination = destination;
+    u_mesh.unsolicited_on = 1'b1;
+    u_mesh.rsp_percent = 100;
+    wait_cycles(2000);
+    drain("reserve");
+    u_ref.reserve_check_on = 1'b0;
+    $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d", cycle,
+             u_ref.reserve_worst, u_ref.reserve_worst_stop, count, u_ref.reserve_allowance);
+    $display("FIGURE reserve_wait_max_%0d %0d", count, u_ref.reserve_worst);
+  endtask
+
+  task automatic run_reserve();
+    watchdog_limit = 12000;
+    u_ref.reserve_sources = 9'h1DF;
+    reserve_phase(32, 5);
+    reg_write(REG_RESERVE, 32'd18);
+    expect_reg(REG_RESERVE, 32'hFF, 32'd18, "RESERVE");
+    reserve_phase(18, 5);
+  endtask
+
+  // Back-to-back REQs and snoops to one set
+  task automatic run_same_set();
+    region_t regions [$];
+    region_t misses [$];
+    longint  first;
+    longint  sent;
+    longint  answered;
+    real     rate;
+    watchdog_limit = 20000;
+    for (int k = 0; k < 12; k++) begin
+      regions.push_back(pool_region(33, k));
+    end
+    u_agents.answer_delay_max = 3;
+
+    // fill the eight ways in one burst, then read again from other agents
+    $display("[%0d] same_set: eight allocations in one cycle", cycle);
+    for (int s = 0; s < STOPS; s++) begin
+      void'(u_agents.request(s, OP_READ, line_of(regions[s], s)));
+    end
+    wait_agents_done("same_set fill", 3000);
+    for (int round = 1; round < 4; round++) begin
+      $display("[%0d] same_set: hit round %0d", cycle, round);
+      for (int s = 0; s < STOPS; s++) begin
+        void'(u_agents.request(s, OP_READ, line_of(regions[(s + round) % 8], round)));
+      end
+      wait_agents_done("same_set hits", 3000);
+    end
+
+    // every agent reads one new region at once, which evicts a way
+    $display("[%0d] same_set: eight READs of one new region", cycle);
+    for (int s = 0; s < STOPS; s++) begin
+      void'(u_agents.request(s, OP_READ, line_of(regions[8], s)));
+    end
+    wait_agents_done("same_set one region", 4000);
+    probe(regions, OP_SNOOP_SHARED);
+
+    // snoops of one set, one per cycle, all missing
+    $display("[%0d] same_set: 400 snoops to one set", cycle);
+    for (int k = 0; k < 64; k++) begin
+      misses.push_back(make_region({2'b10, 24'h3C3C3C, 8'(k)}, 8'd34));
+    end
+    u_mesh.snoop_pool = misses;
+    u_mesh.round_robin = 1'b1;
+    u_mesh.invalidate_percent = 0;
+    u_mesh.miss_percent = 0;
+    u_mesh.snoop_rate = 100;
+    u_mesh.snoop_limit = 400;
+    u_mesh.first_send_cycle = -1;
+    first = cycle;
+    sent = u_mesh.snoops_sent;
+    answered = u_mesh.not_present_count;
+    u_mesh.snoop_on = 1'b1;
+    wait_quiet("same_set misses", 5000);
+    rate = real'(u_mesh.not_present_count - answered) / real'(u_mesh.last_answer_cycle - u_mesh.first_send_cycle);
+    $display("FIGURE same_set_snoops_per_cycle %0.3f", rate);
+    if (u_mesh.not_present_count - answered != 400) begin
+      fail($sformatf("same_set: %0d of 400 snoops answered", u_mesh.not_present_count - answered));
+    end
+    if (rate < 0.95) begin
+      fail($sformatf("same_set: snoops to one set filtered at %0.3f per cycle, below one per cycle", rate));
+    end
+    u_mesh.snoop_on = 1'b0;
+    u_mesh.round_robin = 1'b0;
+    u_mesh.snoop_limit = -1;
+
+    // hit snoops to one set back to back
+    $display("[%0d] same_set: hit snoops to one set back to back", cycle);
+    for (int k = 0; k < 9; k++) begin
+      mesh_snoop(k % 3 == 0 ? OP_SNOOP_INVALIDATE : OP_SNOOP_SHARED, line_of(regions[k], k));
+    end
+    wait_quiet("same_set hit snoops", 5000);
+
+    // a snoop and a READ of one region meeting at every offset
+    $display("[%0d] same_set: snoop against READ of one region", cycle);
+    for (int i = 0; i < 28; i++) begin
+      region_t     region;
+      int          s;
+      int          offset;
+      int          opcode;
+      region = regions[i % 9];
+      s = i % 8;
+      offset = i % 7 - 3;
+      opcode = i % 2 == 0 ? OP_SNOOP_INVALIDATE : OP_SNOOP_SHARED;
+      if (offset < 0) begin
+        mesh_snoop(opcode, line_of(region, 3));
+        wait_cycles(-offset);
+        agent_request(s, OP_READ, line_of(region, i));
+      end else begin
+        agent_request(s, OP_READ, line_of(region, i));
+        wait_cycles(offset);
+        mesh_snoop(opcode, line_of(region, 3));
+      end
+      wait_quiet("same_set collision", 3000);
+    end
+    probe(regions, OP_SNOOP_SHARED);
+    drain("same_set");
+  endtask
+
+  // RSPs from the mesh every cycle while snoops wait at M1
+  task automatic run_rsp_flood();
+    region_t held [$];
+    region_t others [$];
+    longint  start;
+    longint  rsps;
+    watchdog_limit = 12000;
+    for (int s = 0; s < STOPS; s++) begin
+      held.push_back(pool_region(48 + s, 1));
+      others.push_back(pool_region(48 + s, 2));
+      agent_request(s, OP_READ, line_of(held[s], 0));
+    end
+    wait_agents_done("rsp_flood fill", 3000);
+
+    // keep the second READ of each region unanswered, so that its snoop waits
+    u_mesh.hold_on = 1'b1;
+    foreach (held[i]) begin
+      u_mesh.hold_region[held[i]] = 1'b1;
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      agent_request(s, OP_READ, line_of(held[s], 7));
+    end
+    wait_held(STOPS, "rsp_flood held answers");
+    $display("[%0d] rsp_flood: eight snoop hits that cannot be answered yet", cycle);
+    for (int s = 0; s < STOPS; s++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(held[s], 3));
+    end
+    wait_cycles(60);
+    for (int s = 0; s < STOPS; s++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(others[s], 3));
+    end
+    wait_cycles(40);
+
+    // flood the RSP class while the tracker is full
+    $display("[%0d] rsp_flood: RSPs every cycle", cycle);
+    u_mesh.unsolicited_destination = -1;
+    u_mesh.rsp_percent = 100;
+    u_mesh.unsolicited_on = 1'b1;
+    start = cycle;
+    rsps = u_mesh.rsp_sent;
+    wait_cycles(400);
+    u_mesh.unsolicited_on = 1'b0;
+    $display("FIGURE flood_rsp_per_cycle %0.3f", real'(u_mesh.rsp_sent - rsps) / real'(cycle - start));
+    if (u_mesh.complete_count != 0) begin
+      fail("rsp_flood: a snoop completed while its target's READ was unanswered");
+    end
+    u_mesh.release_holds();
+    drain("rsp_flood");
+    probe(held, OP_SNOOP_SHARED);
+  endtask
+
+  // A back-invalidation racing a READ that hit, and a snoop racing a write-back
+  task automatic run_evict_race();
+    region_t regions [$];
+    region_t extra [$];
+    region_t written;
+    watchdog_limit = 20000;
+    u_agents.dirty_percent = 0;
+    for (int k = 0; k < 8; k++) begin
+      regions.push_back(pool_region(64, k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      extra.push_back(pool_region(64, 8 + k));
+    end
+    for (int round = 0; round < 3; round++) begin
+      region_t current [$];
+      int      reader;
+
+      // fill the set, one holder per region, half of them dirty
+      for (int k = 0; k < 8; k++) begin
+        current.push_back(round == 0 ? regions[k] : (k < round ? extra[k - 1] : regions[k]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (!u_agents.holds(k, current[k])) begin
+          agent_request(k, OP_READ, line_of(current[k], 1));
+        end
+      end
+      wait_agents_done("evict_race fill", 4000);
+      for (int k = 0; k < 8; k += 2) begin
+        u_agents.make_dirty(k, current[k]);
+      end
+
+      // a second stop reads each region, and its data is held back
+      u_mesh.hold_on = 1'b1;
+      foreach (current[k]) begin
+        u_mesh.hold_region[current[k]] = 1'b1;
+        agent_request((k + 2) % 8, OP_READ, line_of(current[k], 9));
+      end
+      wait_held(8, "evict_race held answers");
+
+      // a miss in the full set evicts one of them
+      $display("[%0d] evict_race: round %0d, miss in a full set", cycle, round);
+      agent_request(5, OP_READ, line_of(extra[round], 4));
+      wait_cycles(200);
+      if (u_agents.request_done(5, extra[round])) begin
+        fail("evict_race: the allocating READ finished before a reader of the evicted region answered");
+      end
+      u_mesh.release_holds();
+      wait_agents_done("evict_race release", 4000);
+      probe(current, OP_SNOOP_SHARED);
+      probe(extra, OP_SNOOP_SHARED);
+    end
+
+    // a snoop that hits while the stop's write-back waits for its DONE
+    $display("[%0d] evict_race: snoop against a waiting write-back", cycle);
+    written = pool_region(65, 0);
+    agent_request(3, OP_READ, line_of(written, 2));
+    wait_agents_done("evict_race write fill", 3000);
+    u_agents.make_dirty(3, written);
+    u_mesh.hold_on = 1'b1;
+    u_mesh.hold_writes = 1'b1;
+    u_mesh.hold_region[written] = 1'b1;
+    if (!u_agents.write_back(3, written)) begin
+      fail("evict_race: agent 3 had no dirty line to write back");
+    end
+    wait_held(1, "evict_race held write");
+    mesh_snoop(OP_SNOOP_INVALIDATE, line_of(written, 2));
+    wait_cycles(150);
+    if (!u_mesh.snoop_outstanding(written)) begin
+      fail("evict_race: the snoop completed before the write-back had its DONE");
+    end
+    u_mesh.hold_writes = 1'b0;
+    u_mesh.release_holds();
+    drain("evict_race");
+  endtask
+
+  // The tracker full of snoop hits while REQ misses arrive
+  task automatic run_tracker_full();
+    region_t full [$];
+    region_t hits [$];
+    region_t misses [$];
+    longint  retries;
+    watchdog_limit = 20000;
+    for (int k = 0; k < 8; k++) begin
+      full.push_back(pool_region(80, k));
+      hits.push_back(pool_region(88 + k, 0));
+      misses.push_back(pool_region(80, 8 + k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      agent_request(k, OP_READ, line_of(full[k], 0));
+      agent_request(k, OP_READ, line_of(hits[k], 0));
+    end
+    wait_agents_done("tracker_full fill", 4000);
+
+    // hold the data of a second READ of each hit region
+    u_mesh.hold_on = 1'b1;
+    foreach (hits[k]) begin
+      u_mesh.hold_region[hits[k]] = 1'b1;
+      agent_request((k + 1) % 8, OP_READ, line_of(hits[k], 5));
+    end
+    wait_held(8, "tracker_full held answers");
+
+    // eight snoop hits fill the tracker, then misses and more snoops arrive
+    $display("[%0d] tracker_full: filling the tracker", cycle);
+    foreach (hits[k]) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(hits[k], 1));
+    end
+    wait_cycles(80);
+    retries = u_ref.retries;
+    $display("[%0d] tracker_full: misses and snoops against a full tracker", cycle);
+    for (int k = 0; k < 8; k++) begin
+      void'(u_agents.request(k, OP_READ, line_of(misses[k], 2)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      mesh_snoop(OP_SNOOP_INVALIDATE, line_of(full[k], 1));
+    end
+    wait_cycles(300);
+    $display("FIGURE tracker_full_retries %0d", u_ref.retries - retries);
+    if (u_ref.retries == retries) begin
+      fail("tracker_full: no READ was retried while every tracker entry was busy");
+    end
+    u_mesh.release_holds();
+    wait_agents_done("tracker_full release", 8000);
+    wait_quiet("tracker_full", 8000);
+    probe(full, OP_SNOOP_SHARED);
+    probe(misses, OP_SNOOP_SHARED);
+    probe(hits, OP_SNOOP_SHARED);
+    drain("tracker_full");
+  endtask
+
+  // Eject queues kept full by two slow hot spots
+  task automatic run_eject_full();
+    watchdog_limit = 20000;
+    set_pool(96, 4, 10);
+    agents_random(80, 25, 20, 15, 5, 35, 4);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.peer_destination[s][0] = s == 2 ? 5 : 2;
+      u_agents.peer_destination[s][1] = s == 5 ? 2 : 5;
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      if (s == 2 || s == 5) begin
+        u_agents.credit_delay_min[s] = 2;
+        u_agents.credit_delay_max[s] = 2;
+        u_agents.max_outstanding[s] = 16;
+        u_agents.weight[s][4] = 5;
+      end
+    end
+    u_mesh.answer_delay_min = 1;
+    u_mesh.answer_delay_max = 6;
+    u_mesh.credit_delay_min[0] = 1;
+    u_mesh.credit_delay_max[0] = 12;
+    mesh_random(10, 30, 30);
+    wait_cycles(3000);
+    drain("eject_full");
+    $display("FIGURE eject_full_reordered %0d", u_agents.reordered[2] + u_agents.reordered[5]);
+  endtask
+
+  // Single-bit errors during allocations to one set, then a double-bit error
+  task automatic run_ecc();
+    region_t     regions [$];
+    region_t     second [$];
+    logic [31:0] value;
+    int          injections;
+    watchdog_limit = 30000;
+    ecc_expected = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      regions.push_back(pool_region(96, k));
+      second.push_back(pool_region(97, k));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    for (int k = 0; k < 4; k++) begin
+      agent_request(k, OP_READ, line_of(regions[k], 0));
+    end
+    wait_agents_done("ecc fill", 3000);
+
+    // arm a single-bit error, then allocate and look up the set together
+    injections = 0;
+    for (int round = 0; round < 6; round++) begin
+      $display("[%0d] ecc: single-bit injection %0d", cycle, round);
+      reg_write(REG_ECC_INJECT, 32'h1);
+      agent_request(4 + round % 4, OP_READ, line_of(regions[4 + round], 1));
+      for (int k = 0; k < 4; k++) begin
+        mesh_snoop(OP_SNOOP_SHARED, line_of(regions[k], round));
+      end
+      agent_request((5 + round) % 8, OP_READ, line_of(regions[(round + 7) % 12], 2));
+      value = 32'h1;
+      for (int poll = 0; poll < 50 && value[0]; poll++) begin
+        reg_read(REG_ECC_INJECT, value);
+      end
+      if (value[0]) begin
+        fail("ecc: ECC_INJECT[0] did not clear");
+      end
+      injections++;
+      wait_quiet("ecc single", 5000);
+      probe(regions, OP_SNOOP_SHARED);
+    end
+    reg_read(REG_ERR_COUNT, value);
+    $display("[%0d] ecc: ERR_COUNT %08h after %0d injections", cycle, value, injections);
+    if (int'(value[15:0]) < injections || value[31:16] != 0) begin
+      fail($sformatf("ecc: ERR_COUNT %08h after %0d single-bit injections", value, injections));
+    end
+    expect_reg(REG_ERR_WHERE, 32'hFF, 32'd96, "ERR_WHERE set");
+    expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS corrected");
+    if (irq !== 1'b1) begin
+      fail("ecc: irq low with a corrected error enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    expect_reg(REG_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS cleared");
+    wait_cycles(4);
+    if (irq !== 1'b0) begin
+      fail("ecc: irq high after its status was cleared");
+    end
+    reg_write(REG_COUNT_CLEAR, 32'h2);
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT cleared");
+
+    // a double-bit error in one way must not lose the regions of the others
+    $display("[%0d] ecc: double-bit injection", cycle);
+    agent_request(1, OP_READ, line_of(second[0], 0));
+    agent_request(2, OP_READ, line_of(second[1], 0));
+    wait_agents_done("ecc double fill", 3000);
+    reg_write(REG_ECC_INJECT, 32'h2);
+    agent_request(3, OP_READ, line_of(second[2], 0));
+    value = 32'h2;
+    for (int poll = 0; poll < 50 && value[1]; poll++) begin
+      reg_read(REG_ECC_INJECT, value);
+    end
+    if (value[1]) begin
+      fail("ecc: ECC_INJECT[1] did not clear");
+    end
+    u_ref.relaxed_set[97] = 1'b1;
+    wait_agents_done("ecc double", 3000);
+    begin
+      region_t first_three [$];
+      for (int k = 0; k < 3; k++) begin
+        first_three.push_back(second[k]);
+      end
+      probe(first_three, OP_SNOOP_SHARED);
+    end
+    for (int k = 3; k < 10; k++) begin
+      agent_request(k % 8, OP_READ, line_of(second[k], 1));
+    end
+    wait_agents_done("ecc double allocations", 6000);
+    probe(second, OP_SNOOP_SHARED);
+    probe(second, OP_SNOOP_INVALIDATE);
+    reg_read(REG_ERR_COUNT, value);
+    $display("[%0d] ecc: ERR_COUNT %08h after the double-bit injection", cycle, value);
+    if (value[31:16] == 0) begin
+      fail($sformatf("ecc: ERR_COUNT %08h counts no uncorrectable error", value));
+    end
+    expect_reg(REG_ERR_WHERE, 32'hFF, 32'd97, "ERR_WHERE set");
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS uncorrectable");
+    if (irq !== 1'b1) begin
+      fail("ecc: irq low with an uncorrectable error enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    drain("ecc");
+  endtask
+
+  // BIST refused during traffic, then run with ring and filter disabled
+  task automatic run_bist();
+    logic [31:0] value;
+    bit          busy_seen;
+    int          polls;
+    watchdog_limit = 20000;
+    set_pool(112, 2, 10);
+    agents_random(30, 40, 10, 15, 10, 25, 4);
+    mesh_random(10, 30, 30);
+    wait_cycles(600);
+    $display("[%0d] bist: start during traffic", cycle);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_CTRL, 32'h12, 32'h10, "BIST_CTRL refused");
+    expect_reg(REG_STATUS, 32'h4, 32'h0, "STATUS not busy");
+    wait_cycles(200);
+    drain("bist traffic");
+
+    // drop every region before BIST
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.evict_all[s] = 1'b1;
+    end
+    wait_cycles(50);
+    wait_quiet("bist eviction", 5000);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.evict_all[s] = 1'b0;
+      if (u_agents.holdings(s) != 0) begin
+        fail($sformatf("bist: agent %0d still holds %0d regions", s, u_agents.holdings(s)));
+      end
+    end
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_CTRL, 32'h12, 32'h10, "BIST_CTRL refused with the filter on");
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_CTRL, 32'h12, 32'h10, "BIST_CTRL refused with the ring on");
+
+    // run it
+    $display("[%0d] bist: start with ring and filter disabled", cycle);
+    reg_write(REG_CTRL, 32'h0);
+    u_ref.filter_enable = 1'b0;
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS tracker empty");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    u_ref.clear_directory();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    busy_seen = 1'b0;
+    value = '0;
+    polls = 0;
+    while (!value[2]) begin
+      reg_read(REG_BIST_CTRL, value);
+      busy_seen |= value[1];
+      polls++;
+      if (polls > 4000) begin
+        abort("bist: BIST_CTRL never showed done");
+      end
+    end
+    bist_ran = 1'b1;
+    $display("[%0d] bist: done, BIST_CTRL %08h", cycle, value);
+    if (!busy_seen) begin
+      fail("bist: BIST_CTRL never showed busy");
+    end
+    if (!value[3] || value[4]) begin
+      fail($sformatf("bist: BIST_CTRL %08h, expected pass and not refused", value));
+    end
+    expect_reg(REG_BIST_RESULT, 32'hFF, 32'h0, "BIST_RESULT");
+    expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS BIST done");
+    if (irq !== 1'b1) begin
+      fail("bist: irq low with BIST done enabled");
+    end
+    value = '0;
+    polls = 0;
+    while (!value[0]) begin
+      reg_read(REG_STATUS, value);
+      polls++;
+      if (polls > 1000) begin
+        abort("bist: the directory was not initialised again");
+      end
+    end
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_write(REG_CTRL, 32'h3);
+    u_ref.filter_enable = 1'b1;
+
+    // every region that was cached before must now miss
+    $display("[%0d] bist: traffic after BIST", cycle);
+    probe(u_agents.pool, OP_SNOOP_SHARED);
+    if (u_mesh.complete_count != 0 && u_ref.hits != 0) begin
+      $display("  snoop hits so far %0d", u_ref.hits);
+    end
+    agents_random(30, 40, 10, 15, 10, 25, 4);
+    mesh_random(10, 30, 30);
+    wait_cycles(800);
+    drain("bist");
+  endtask
+
+  // Snoop counters at one lookup per cycle, and register behaviour
+  task automatic run_counters();
+    region_t     held [$];
+    region_t     burst [$];
+    logic [31:0] value;
+    longint      lookups;
+    longint      hits;
+    longint      start;
+    longint      answered;
+    watchdog_limit = 12000;
+
+    // register file
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(REG_RESERVE, 32'h0000_0055, 4'h1);
+    reg_write(REG_RESERVE, 32'h0000_AB00, 4'h2);
+    expect_reg(REG_RESERVE, 32'hFF, 32'h55, "RESERVE under byte strobes");
+    reg_write(REG_RESERVE, 32'h0000_0077, 4'h0);
+    expect_reg(REG_RESERVE, 32'hFF, 32'h55, "RESERVE without strobes");
+    reg_write(REG_RESERVE, 32'h20);
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    expect_reg(12'h100, 32'hFFFF_FFFF, 32'h0, "unmapped");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT");
+    expect_reg(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS");
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE");
+
+    // regions held by one agent each, in sets of their own
+    for (int s = 0; s < STOPS; s++) begin
+      held.push_back(pool_region(120 + s, 0));
+      agent_request(s, OP_READ, line_of(held[s], 0));
+    end
+    wait_agents_done("counters fill", 3000);
+    reg_write(REG_COUNT_CLEAR, 32'h1);
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS cleared");
+    expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, 32'h0, "SNOOP_HITS cleared");
+    lookups = u_ref.lookups;
+    hits = u_ref.hits;
+
+    // one snoop per cycle, every eighth one a hit
+    for (int k = 0; k < 64; k++) begin
+      if (k % 8 == 0) begin
+        burst.push_back(held[k / 8]);
+      end else begin
+        burst.push_back(make_region({2'b10, 24'h0F0F0F, 8'(k)}, 8'(k)));
+      end
+    end
+    u_mesh.snoop_pool = burst;
+    u_mesh.round_robin = 1'b1;
+    u_mesh.invalidate_percent = 0;
+    u_mesh.miss_percent = 0;
+    u_mesh.snoop_rate = 100;
+    u_mesh.snoop_limit = 480;
+    u_mesh.first_send_cycle = -1;
+    start = cycle;
+    answered = lookup_count();
+    u_mesh.snoop_on = 1'b1;
+    wait_quiet("counters burst", 6000);
+    $display("FIGURE counter_snoops_per_cycle %0.3f",
+             real'(lookup_count() - answered) / real'(u_mesh.last_answer_cycle - u_mesh.first_send_cycle));
+    u_mesh.snoop_on = 1'b0;
+    u_mesh.round_robin = 1'b0;
+    u_mesh.snoop_limit = -1;
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.lookups - lookups), "SNOOP_LOOKUPS");
+    expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, 32'(u_ref.hits - hits), "SNOOP_HITS");
+    reg_write(REG_COUNT_CLEAR, 32'h1);
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS cleared again");
+
+    // an SRSP that answers nothing raises IRQ_STATUS[3]
+    stray_sent = 1'b1;
+    u_ref.stray_expected[3]++;
+    u_agents.stray_answer(3);
+    wait_cycles(60);
+    expect_reg(REG_IRQ_STATUS, 32'hF, 32'h8, "IRQ_STATUS unmatched SRSP");
+    if (irq !== 1'b1) begin
+      fail("counters: irq low with an unmatched SRSP enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    expect_reg(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS cleared");
+    wait_cycles(4);
+    if (irq !== 1'b0) begin
+      fail("counters: irq high after its status was cleared");
+    end
+    drain("counters");
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] value;
+    longint      edges;
+    longint      lookups_before;
+    longint      write_done;
+    watchdog_limit = 20000;
+    set_pool(40, 3, 10);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(600);
+
+    // the register reset alone, while the ring carries traffic
+    u_mesh.snoop_on = 1'b0;
+    wait_cycles(200);
+    reg_write(REG_RESERVE, 32'h40);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    reg_read(REG_SNOOP_LOOKUPS, value);
+    $display("[%0d] resets: axi_aresetn alone, SNOOP_LOOKUPS %0d", cycle, value);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    edges = axi_edges;
+    repeat (24) @(negedge axi_aclk);
+    if (axi_edges - edges < 23) begin
+      fail($sformatf("resets: axi_aclk gave %0d edges in 24 of its cycles during axi_aresetn", axi_edges - edges));
+    end
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE after axi_aresetn");
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after axi_aresetn");
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS after axi_aresetn");
+    mesh_random(15, 30, 30);
+    wait_cycles(400);
+
+    // the ring reset alone, with agents and mesh reset by it
+    u_mesh.snoop_on = 1'b0;
+    wait_cycles(200);
+    reg_read(REG_SNOOP_LOOKUPS, value);
+    lookups_before = value;
+    u_agents.noise_in_reset = 1'b1;
+    u_mesh.noise_in_reset = 1'b1;
+    $display("[%0d] resets: rst_n alone in mid-traffic", cycle);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_reset_cycle = cycle;
+    edges = axi_edges;
+    fork
+      begin
+        wait_cycles(40);
+        if (axi_edges - edges < 18) begin
+          fail($sformatf("resets: axi_aclk gave %0d edges in 40 ring cycles during rst_n", axi_edges - edges));
+        end
+        rst_n <= 1'b1;
+        ring_release_cycle = cycle;
+      end
+      begin
+
+        // an access during the ring reset completes only after initialisation
+        wait_cycles(10);
+        reg_write(REG_RESERVE, 32'h33);
+        write_done = cycle;
+      end
+    join
+    expect_reg(REG_RESERVE, 32'hFF, 32'h33, "RESERVE written during rst_n");
+    if (write_done < ring_release_cycle + INIT_CYCLES) begin
+      fail($sformatf("resets: AXI write taken at cycle %0d, before initialisation ended", write_done));
+    end
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(lookups_before), "SNOOP_LOOKUPS kept over rst_n");
+
+    // every port sends in the first cycle it holds a credit
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.peer(s, (s + 3) % 8);
+    end
+    mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(40, 0), 0));
+    u_agents.noise_in_reset = 1'b0;
+    u_mesh.noise_in_reset = 1'b0;
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after rst_n");
+    $display("[%0d] resets: traffic after rst_n", cycle);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(600);
+    drain("resets");
+  endtask
+
+  // Power virus: every tile slot busy, a lookup every cycle
+  task automatic run_workload();
+    int     destinations [STOPS][2];
+    longint sent [STOPS];
+    longint received [STOPS];
+    longint answered;
+    longint start;
+    real    lowest;
+    real    lookups;
+    longint counted;
+    watchdog_limit = 8000;
+
+    // each tile sends two hops on, alternating lanes, so that every tile slot
+    // between two stops carries a flit each cycle
+    destinations = '{'{1, 2}, '{3, 0}, '{4, 0}, '{5, 1}, '{6, 2}, '{7, 3}, '{7, 4}, '{6, 5}};
+    reg_write(REG_COUNT_CLEAR, 32'h1);
+    counted = u_ref.lookups;
+    u_agents.alternating_data = 1'b1;
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.generate_on[s] = 1'b1;
+      u_agents.rate[s] = 100;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.weight[s][k] = 0;
+      end
+      u_agents.weight[s][4] = 1;
+      u_agents.queue_target[s] = 4;
+      u_agents.credit_delay_min[s] = 1;
+      u_agents.credit_delay_max[s] = 1;
+      u_agents.peer_destination[s][0] = destinations[s][0];
+      u_agents.peer_destination[s][1] = destinations[s][1];
+    end
+    u_mesh.credit_delay_min[1] = 1;
+    u_mesh.credit_delay_max[1] = 1;
+    u_mesh.workload_snoops = 1'b1;
+    u_mesh.snoop_rate = 100;
+    u_mesh.snoop_on = 1'b1;
+    wait_cycles(300);
+
+    // measure over 2000 cycles
+    start = cycle;
+    for (int s = 0; s < STOPS; s++) begin
+      sent[s] = u_agents.sent[s];
+      received[s] = u_agents.received[s];
+    end
+    answered = u_mesh.not_present_count;
+    wait_cycles(2000);
+    lowest = 1.0e9;
+    for (int s = 0; s < STOPS; s++) begin
+      real in_rate;
+      real out_rate;
+      in_rate = real'(u_agents.sent[s] - sent[s]) / real'(cycle - start);
+      out_rate = real'(u_agents.received[s] - received[s]) / real'(cycle - start);
+      $display("  agent %0d: %0.3f flits per cycle in, %0.3f out", s, in_rate, out_rate);
+      lowest = in_rate < lowest ? in_rate : lowest;
+      lowest = out_rate < lowest ? out_rate : lowest;
+    end
+    lookups = real'(u_mesh.not_present_count - answered) / real'(cycle - start);
+    $display("FIGURE agent_flits_per_cycle %0.3f", lowest);
+    $display("FIGURE snoop_lookups_per_cycle %0.3f", lookups);
+    if (lowest < 0.95) begin
+      fail($sformatf("workload: slowest agent port carried %0.3f flits per cycle, below 0.95", lowest));
+    end
+    if (lookups < 0.95) begin
+      fail($sformatf("workload: %0.3f snoop lookups per cycle, below 0.95", lookups));
+    end
+    drain("workload");
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.lookups - counted), "SNOOP_LOOKUPS");
+  endtask
+
+endmodule

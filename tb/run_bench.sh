@@ -1,0 +1,81 @@
+#!/bin/bash
+# Build the top-level testbench with Verilator and run its tests
+#   tb/run_bench.sh            build, then run all twelve tests
+#   tb/run_bench.sh NAME ...   build, then run the named tests
+#   NOBUILD=1 tb/run_bench.sh  run without building again
+set -u
+cd "$(dirname "$0")/.."
+out=build/tb
+jobs=${JOBS:-2}
+tests_all="mixed reserve same_set rsp_flood evict_race tracker_full eject_full ecc bist counters resets workload"
+tests=${*:-$tests_all}
+
+# Collect the RTL with its package first, and the bench
+rtl="rtl/rms_pkg.sv $(ls rtl/*.sv | grep -v rms_pkg.sv | tr '\n' ' ')"
+bench="tb/rms_tb_pkg.sv tb/rms_tb_agents.sv tb/rms_tb_mesh.sv tb/rms_tb_axi.sv tb/rms_ref_model.sv tb/pequin_rms_tb.sv"
+
+# Write plain models of the kit cells and the SRAM that the RTL instantiates.
+# The kit's SRAM model ORs each write into the word, so it is not used.
+mkdir -p $out
+cat > $out/models.sv <<'MODELS'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enabled;
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enabled;
+endmodule
+
+module BUFx4_ASAP7_75t_R (output logic Y, input logic A);
+  assign Y = A;
+endmodule
+
+module fakeram_256x64 (output logic [63:0] rd_out, input logic [7:0] addr_in, input logic we_in,
+                       input logic [63:0] wd_in, input logic clk, input logic ce_in);
+  logic [63:0] memory [256];
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+endmodule
+MODELS
+if [ -z "${NOBUILD:-}" ]; then
+  echo "building into $out"
+  start=$(date +%s)
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 \
+      --top-module pequin_rms_tb --Mdir $out/obj -o bench -j $jobs \
+      $rtl $out/models.sv $bench > $out/build.log 2>&1; then
+    grep -m 5 '%Error' $out/build.log
+    echo "build failed, see $out/build.log"
+    exit 1
+  fi
+  echo "built in $(( $(date +%s) - start )) s"
+fi
+
+# Run each test and print its verdict
+failed=0
+total_start=$(date +%s.%N)
+for name in $tests; do
+  start=$(date +%s.%N)
+  $out/obj/bench +verilator+seed+1 +test=$name +period_ns=0.943 > $out/run.$name.log 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v '^- ' $out/run.$name.log | grep -v '^FIGURE' | tail -n 1)
+  figures=$(grep '^FIGURE' $out/run.$name.log | grep -v cycles | sed 's/^FIGURE //' | tr '\n' ' ')
+  if grep -q 'BENCH FAIL' $out/run.$name.log || [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    printf '%-13s FAIL %6.1f s  %s\n' "$name" "$seconds" "$(grep -m 1 'BENCH FAIL' $out/run.$name.log)"
+  else
+    printf '%-13s PASS %6.1f s  %s\n' "$name" "$seconds" "$figures"
+  fi
+done
+printf 'total %.1f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
+[ $failed -eq 0 ]
