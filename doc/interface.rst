@@ -155,6 +155,13 @@ Opcodes
      - ``COMPLETE``
      - Bridge to mesh: every target stop has answered.
 
+Besides a REQ that the bridge cannot queue, the directory answers a ``READ``
+or ``EVICT`` with ``RETRY`` when a snoop in flight holds its region, when its
+set has an allocation in flight or no way that may be evicted, when both
+allocation slots are busy, or when a single-bit error in its set outlasts the
+request's own scrub. Such a ``RETRY`` carries the request's address in data
+bits 51:0 and zero above. *Pequin-RMS directory* gives the rules.
+
 Agent ports
 -----------
 
@@ -258,10 +265,13 @@ the ring is enabled, it grants the adapter 4 credits of each class. The
 adapter's receive buffers hold 4 REQ and 4 SRSP flits, so the bridge starts
 with 4 transmit credits of each class after reset.
 
-A REQ reaches the mesh unchanged. For a cross-die snoop the bridge answers on
-the SRSP class with the mesh's tag: ``NOT_PRESENT`` at once for a miss, or, for
-a hit, each ``DIRTY`` answer of a stop as it arrives (with that stop as source)
-and then one ``COMPLETE``.
+A REQ reaches the mesh unchanged, except that a ``READ`` or ``EVICT``, which
+names its region in data bits 51:0, arrives with data bits 255:52 zero. For a
+cross-die snoop the bridge answers on the SRSP class with the mesh's tag:
+``NOT_PRESENT`` at once for a miss, or, for a hit, each ``DIRTY`` answer of a
+stop as it arrives (with that stop as source and its data) and then one
+``COMPLETE``. These flits carry destination 8, and ``NOT_PRESENT`` and
+``COMPLETE`` carry source 8 and zero data.
 
 Mesh rules
 ~~~~~~~~~~
@@ -377,7 +387,9 @@ while the ring domain is in reset or initialising, ``axi_awready``,
 
 Counters and sticky status live in the ring domain and are read directly,
 because the clocks are synchronous. A write that acts in the ring domain (a
-W1C, a clear, a BIST start, an injection) acts exactly once.
+W1C, a clear, a BIST start, an injection) acts exactly once. A word with a
+double-bit error is not rewritten until the next initialisation, so every
+lookup of its set counts it again in ``ERR_COUNT``.
 
 Test ports
 ----------

@@ -52,6 +52,7 @@ module rms_allocator #(
   logic [SLOTS-1:0]       write_match;
   logic [63:0]            match_word;
   int unsigned            release_slot;
+
   // Offer the way under the round-robin pointer as the victim. It comes
   // straight from a register, because M2 selects the victim's word with it.
   assign victim_way = pointer_q;

@@ -50,7 +50,7 @@ module rms_directory
 );
 
   localparam int RING_DEPTH = 4;
-  localparam int ABSENT_DEPTH = 4;
+  localparam int ABSENT_DEPTH = 8;
   localparam int REQUEST_DEPTH = 4;
   localparam int REPLAY_DEPTH = 4;
   localparam int ALLOCATION_SLOTS = 2;
@@ -59,12 +59,13 @@ module rms_directory
   localparam int ABSENT_POINTER = $clog2(ABSENT_DEPTH);
   localparam int REQUEST_POINTER = $clog2(REQUEST_DEPTH);
 
+  // Entry fields: check 63:57, tag 56:23, state 22:21, presence 20:13, reserved 12:0
   localparam logic [1:0] STATE_SHARED = 2'd1;
+
   localparam logic [1:0] SNOOP_INVALIDATE = OP_SNOOP_INVALIDATE[1:0];
   localparam logic [1:0] SNOOP_BACK = OP_BACK_INVALIDATE[1:0];
   localparam logic [1:0] REQUEST_EVICT = OP_EVICT[1:0];
 
-  // Entry fields: check 63:57, tag 56:23, state 22:21, presence 20:13, reserved 12:0
   typedef struct packed {
     logic        request;
     logic [1:0]  opcode;
@@ -73,6 +74,7 @@ module rms_directory
     logic [51:0] address;
     logic        scrub;
     logic [2:0]  scrub_way;
+    logic        scrubbed;
   } operation_t;
 
   typedef struct packed {
@@ -199,17 +201,25 @@ module rms_directory
   logic                   issue;
   logic                   issue_lookup;
   logic                   prefer_request_q;
-  logic [2:0][7:0]        candidate_set;
-  logic [2:0]             candidate_conflict;
+  logic [1:0][7:0]        candidate_set;
+  logic [1:0]             candidate_conflict;
   logic                   write_waiting;
   logic                   ring_room;
   logic                   absent_room;
   logic                   request_room;
   logic                   replay_room;
-  logic [2:0]             ring_committed_q;
-  logic [2:0]             absent_committed_q;
-  logic [2:0]             request_committed_q;
-  logic [2:0]             replay_committed_q;
+  logic [3:0]             ring_committed_q;
+  logic [3:0]             absent_committed_q;
+  logic [3:0]             request_committed_q;
+  logic [3:0]             replay_committed_q;
+  logic [3:0]             ring_committed;
+  logic [3:0]             absent_committed;
+  logic [3:0]             request_committed;
+  logic [3:0]             replay_committed;
+  logic [2:0]             ring_events_q;
+  logic [2:0]             absent_events_q;
+  logic [2:0]             request_events_q;
+  logic [1:0]             replay_events_q;
   logic                   ring_take;
   logic                   ring_drop;
   logic                   absent_take;
@@ -258,9 +268,12 @@ module rms_directory
 
   logic [7:0]             single_way;
   logic [7:0]             double_way;
+  logic [7:0]             poisoned_way;
+  logic                   any_poisoned;
+  logic                   stubborn;
+  logic                   uncorrectable;
   logic                   scrub_single;
   logic                   any_single;
-  logic                   any_double;
   logic [7:0]             clean_hit;
   logic                   hit_clean;
   logic [2:0]             clean_way;
@@ -300,6 +313,12 @@ module rms_directory
   logic [2:0]             write_load_way;
   logic [43:0]            write_load_entry;
   logic [6:0]             write_load_check;
+  logic [7:0]             new_presence;
+  logic                   new_zero;
+  logic [6:0]             base_check;
+  logic [6:0]             presence_check;
+  logic [6:0]             requester_check;
+  logic [6:0]             scrub_check;
   logic                   request_push;
   logic                   request_fresh;
   logic                   ring_push;
@@ -353,8 +372,10 @@ module rms_directory
   logic [REPLAY_DEPTH-1:0]  replay_waiting_q;
   logic [2:0]               replay_wait_q [REPLAY_DEPTH];
   operation_t               replay_operation_q [REPLAY_DEPTH];
-  logic                     replay_pick_valid;
   int unsigned              replay_pick;
+  logic [REPLAY_DEPTH-1:0]  replay_ready;
+  logic [REPLAY_DEPTH-1:0]  replay_conflict_q;
+  logic [REPLAY_DEPTH-1:0]  replay_conflict_next;
   int unsigned              replay_free;
 
   // Output queues
@@ -367,7 +388,7 @@ module rms_directory
   logic [5:0]               absent_entry_q [ABSENT_DEPTH];
   logic [ABSENT_POINTER-1:0] absent_head_q;
   logic [ABSENT_POINTER-1:0] absent_tail_q;
-  logic [2:0]               absent_count_q;
+  logic [3:0]               absent_count_q;
   logic                     absent_pop;
   request_entry_t           request_entry_q [REQUEST_DEPTH];
   logic [REQUEST_POINTER-1:0] request_head_q;
@@ -387,6 +408,7 @@ module rms_directory
   logic [1:0]               srsp_last_q;
   logic                     srsp_load;
   logic                     srsp_out_valid_q;
+  logic                     srsp_clk;
   flit_t                    srsp_next;
 
   assign snoop_in = flit_t'(snp_in_flit);
@@ -520,45 +542,59 @@ module rms_directory
     request_operation.address = request_in.data[51:0];
   end
 
-  // Pick the first replay that waits for nothing
+  // Check every replay in parallel and pick the first that may go. A replay
+  // already owns its replay entry, so it needs no replay room.
   always_comb begin
-    replay_pick_valid = 1'b0;
     replay_pick = 0;
     replay_free = 0;
     for (int s = REPLAY_DEPTH - 1; s >= 0; s--) begin
-      if (replay_valid_q[s] && !replay_waiting_q[s]) begin
-        replay_pick_valid = 1'b1;
+      replay_ready[s] = replay_valid_q[s] & ~replay_waiting_q[s] & ~replay_conflict_q[s] & ~write_waiting & ring_room
+                      & (replay_operation_q[s].request ? request_room : (absent_room & snoop_room));
+      if (replay_ready[s]) begin
         replay_pick = s;
       end
       if (!replay_valid_q[s]) begin
         replay_free = s;
       end
     end
+    replay_eligible = replay_ready != '0;
     replay_operation = replay_operation_q[replay_pick];
   end
 
-  // Hold a candidate while M2 or M3 holds an operation that will write its set
+  // Find a cycle ahead which replays the next M2 and M3 will hold, to keep the
+  // set compares off the path into M1. A replay that writes holds all others
+  // for one cycle, which saves comparing the replays with each other.
   always_comb begin
-    candidate_set[0] = replay_operation.address[17:10];
-    candidate_set[1] = snoop_operation.address[17:10];
-    candidate_set[2] = request_operation.address[17:10];
-    for (int c = 0; c < 3; c++) begin
+    for (int s = 0; s < REPLAY_DEPTH; s++) begin
+      logic [7:0] set;
+      set = (replay_push && replay_free == s) ? m3_set : replay_operation_q[s].address[17:10];
+      replay_conflict_next[s] = (issue_request & cfg_filter_enable & (request_operation.address[17:10] == set))
+                              | (issue_replay & issue_control.writer)
+                              | (m2_control_q.valid & m2_control_q.writer & (m2_operation_q.address[17:10] == set));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_conflict_q <= '0;
+    end else begin
+      replay_conflict_q <= replay_conflict_next;
+    end
+  end
+
+  // Hold a new candidate while M2 or M3 holds an operation that will write its set
+  always_comb begin
+    candidate_set[0] = snoop_operation.address[17:10];
+    candidate_set[1] = request_operation.address[17:10];
+    for (int c = 0; c < 2; c++) begin
       candidate_conflict[c] = (m2_control_q.valid & m2_control_q.writer & (m2_operation_q.address[17:10] == candidate_set[c]))
                             | (m3_control_q.valid & m3_control_q.writer & (m3_operation_q.address[17:10] == candidate_set[c]));
     end
   end
 
-  // Reserve room for every result the operation may give in M3. Each count
-  // holds the queue's entries plus the reservations of M2 and M3.
-  always_comb begin
-    ring_room = ring_committed_q < 3'(RING_DEPTH);
-    absent_room = absent_committed_q < 3'(ABSENT_DEPTH);
-    request_room = request_committed_q < 3'(REQUEST_DEPTH);
-    replay_room = replay_committed_q < 3'(REPLAY_DEPTH);
-  end
-
-  // Count a reservation in when its operation leaves M1, and out when the
-  // result leaves the queue or M3 did not need it
+  // Count each queue's entries plus the reservations of M2 and M3. A
+  // reservation counts in when its operation leaves M1, and out when its
+  // result leaves the queue or M3 did not need it.
   always_comb begin
     ring_take = issue & issue_control.room_ring;
     ring_drop = m3_control_q.valid & m3_control_q.room_ring & ~ring_push;
@@ -570,28 +606,59 @@ module rms_directory
     replay_drop = m3_control_q.valid & m3_control_q.room_replay & ~replay_push;
   end
 
+  // Add the events a cycle late, so that the late ones stay off the counts
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_committed_q <= 3'd0;
-      absent_committed_q <= 3'd0;
-      request_committed_q <= 3'd0;
-      replay_committed_q <= 3'd0;
+      ring_committed_q <= 4'd0;
+      absent_committed_q <= 4'd0;
+      request_committed_q <= 4'd0;
+      replay_committed_q <= 4'd0;
+      ring_events_q <= 3'd0;
+      absent_events_q <= 3'd0;
+      request_events_q <= 3'd0;
+      replay_events_q <= 2'd0;
     end else begin
-      ring_committed_q <= ring_committed_q + 3'(ring_take) - 3'(ring_drop) - 3'(ring_out_valid & ring_out_ready);
-      absent_committed_q <= absent_committed_q + 3'(absent_take) - 3'(absent_drop) - 3'(absent_pop);
-      request_committed_q <= request_committed_q + 3'(request_take) - 3'(request_drop) - 3'(request_pop);
-      replay_committed_q <= replay_committed_q + 3'(replay_take) - 3'(replay_drop);
+      ring_committed_q <= ring_committed;
+      absent_committed_q <= absent_committed;
+      request_committed_q <= request_committed;
+      replay_committed_q <= replay_committed;
+      ring_events_q <= {ring_take, ring_drop, ring_out_valid & ring_out_ready};
+      absent_events_q <= {absent_take, absent_drop, absent_pop};
+      request_events_q <= {request_take, request_drop, request_pop};
+      replay_events_q <= {replay_take, replay_drop};
     end
   end
 
-  // Check each candidate. A replay already owns its replay entry.
   always_comb begin
-    replay_eligible = replay_pick_valid & ~candidate_conflict[0] & ~write_waiting & ring_room
-                    & (replay_operation.request ? request_room : (absent_room & snoop_room));
+    ring_committed = ring_committed_q + 4'(ring_events_q[2]) - 4'(ring_events_q[1]) - 4'(ring_events_q[0]);
+    absent_committed = absent_committed_q + 4'(absent_events_q[2]) - 4'(absent_events_q[1]) - 4'(absent_events_q[0]);
+    request_committed = request_committed_q + 4'(request_events_q[2]) - 4'(request_events_q[1]) - 4'(request_events_q[0]);
+    replay_committed = replay_committed_q + 4'(replay_events_q[1]) - 4'(replay_events_q[0]);
+  end
+
+  // Keep the room flags in registers, off the path into M1. They count this
+  // cycle's reservation but not yet this cycle's departures, which arrive late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_room <= 1'b1;
+      absent_room <= 1'b1;
+      request_room <= 1'b1;
+      replay_room <= 1'b1;
+    end else begin
+      ring_room <= ring_take ? (ring_committed < 4'(RING_DEPTH - 1)) : (ring_committed < 4'(RING_DEPTH));
+      absent_room <= absent_take ? (absent_committed < 4'(ABSENT_DEPTH - 1)) : (absent_committed < 4'(ABSENT_DEPTH));
+      request_room <= request_take ? (request_committed < 4'(REQUEST_DEPTH - 1)) : (request_committed < 4'(REQUEST_DEPTH));
+      replay_room <= replay_take ? (replay_committed < 4'(REPLAY_DEPTH - 1)) : (replay_committed < 4'(REPLAY_DEPTH));
+    end
+  end
+
+  // Check the new snoop and the new read. While a tracker write waits, every
+  // lookup is held.
+  always_comb begin
     snoop_eligible = snp_in_valid & snoop_room & ring_room
-                   & (~cfg_filter_enable | (absent_room & replay_room & ~candidate_conflict[1] & ~write_waiting));
+                   & (~cfg_filter_enable | (absent_room & replay_room & ~candidate_conflict[0] & ~write_waiting));
     request_eligible = req_in_valid & request_room
-                     & (~cfg_filter_enable | (ring_room & ~candidate_conflict[2] & ~write_waiting));
+                     & (~cfg_filter_enable | (ring_room & ~candidate_conflict[1] & ~write_waiting));
   end
 
   // Writes first, then replays, then new snoops and reads in turn
@@ -679,7 +746,7 @@ module rms_directory
   // snoop that is itself replayed can still hold the one behind it.
   always_comb begin
     ahead_holds = m3_control_q.valid & ~m3_operation_q.request
-                & (~m3_control_q.lookup | (m3_hit_q != 8'd0) | any_double)
+                & (~m3_control_q.lookup | (m3_hit_q != 8'd0) | any_poisoned)
                 & (m3_operation_q.address[51:10] == m2_operation_q.address[51:10]);
     m2_held = lookup_held | ahead_holds;
     m2_wait_index = ahead_holds ? m3_control_q.index : lookup_held_index;
@@ -724,15 +791,19 @@ module rms_directory
     .double_error ()
   );
 
-  // Classify every way's word
+  // Classify every way's word. An operation scrubs once. A single-bit error
+  // that outlasts its own scrub, such as a stuck bit, sends a snoop to all
+  // stops and retries a read, because a later scrub could clear it.
   always_comb begin
     for (int way = 0; way < 8; way++) begin
       single_way[way] = m3_syndrome_q[way][6];
       double_way[way] = ~m3_syndrome_q[way][6] & (m3_syndrome_q[way][5:0] != 6'd0);
     end
-    any_single = single_way != 8'd0;
-    any_double = double_way != 8'd0;
-    clean_hit = m3_hit_q & ~double_way;
+    stubborn = (single_way != 8'd0) & m3_operation_q.scrubbed;
+    poisoned_way = double_way | (single_way & {8{m3_operation_q.scrubbed}});
+    any_single = (single_way != 8'd0) & ~m3_operation_q.scrubbed;
+    any_poisoned = poisoned_way != 8'd0;
+    clean_hit = m3_hit_q & ~poisoned_way;
     hit_clean = clean_hit != 8'd0;
     clean_way = lowest(clean_hit);
   end
@@ -754,15 +825,17 @@ module rms_directory
     error_case = m3_lookup & any_single;
     scrub_write = error_case & m3_operation_q.scrub & scrub_single;
     scrub_clean = m3_lookup & ~any_single & m3_operation_q.scrub;
-    held_case = m3_lookup & ~any_single & ~m3_operation_q.scrub & m3_held_q;
-    normal = m3_lookup & ~any_single & ~m3_operation_q.scrub & ~m3_held_q;
+    held_case = m3_lookup & ~any_single & ~m3_operation_q.scrub & (m3_held_q | (is_request & stubborn));
+    normal = m3_lookup & ~any_single & ~m3_operation_q.scrub & ~m3_held_q & ~(is_request & stubborn);
 
-    snoop_hit = normal & is_snoop & (any_double | hit_clean);
-    snoop_miss = normal & is_snoop & ~any_double & ~hit_clean;
+    snoop_hit = normal & is_snoop & (any_poisoned | hit_clean);
+    snoop_miss = normal & is_snoop & ~any_poisoned & ~hit_clean;
     read_hit = normal & is_read & hit_clean;
-    read_double = normal & is_read & ~hit_clean & any_double;
-    read_miss = normal & is_read & ~hit_clean & ~any_double;
+    read_double = normal & is_read & ~hit_clean & any_poisoned;
+    read_miss = normal & is_read & ~hit_clean & ~any_poisoned;
     evict_lookup = normal & is_evict;
+
+    uncorrectable = (normal & any_poisoned) | (held_case & ~m3_held_q);
 
     read_presence = m3_presence_q | requester;
     evict_presence = m3_presence_q & ~requester;
@@ -779,30 +852,52 @@ module rms_directory
     replay_entry = m3_operation_q;
     replay_entry.scrub = error_case & ~scrub_write;
     replay_entry.scrub_way = lowest(single_way);
+    replay_entry.scrubbed = m3_operation_q.scrubbed | scrub_write;
     replay_waits = held_case & ~freed[m3_wait_index_q];
   end
 
-  // Write a hit's new presence, a filled way, or a scrubbed word. The new
-  // entry of a miss is encoded here also when it is parked for a back-invalidation.
+  // Write a hit's new presence, a filled way, or a scrubbed word
   always_comb begin
     write_load = scrub_write | read_update | fill | evict_update;
-    write_load_way = clean_way;
+    if (read_update) begin
+      new_presence = read_presence;
+    end else if (evict_update) begin
+      new_presence = evict_presence;
+    end else begin
+      new_presence = requester;
+    end
+    new_zero = evict_update & (evict_presence == 8'd0);
+    write_load_way = (read_update | evict_update) ? clean_way : fill_way;
+    write_load_entry = new_zero ? 44'd0 : {m3_operation_q.address[51:18], STATE_SHARED, new_presence};
+    write_load_check = new_zero ? 7'd0 : (base_check ^ presence_check);
     if (scrub_write) begin
       write_load_way = m3_operation_q.scrub_way;
       write_load_entry = scrub_entry[56:13];
-    end else if (read_update) begin
-      write_load_entry = {m3_operation_q.address[51:18], STATE_SHARED, read_presence};
-    end else if (evict_update) begin
-      write_load_entry = (evict_presence == 8'd0) ? 44'd0 : {m3_operation_q.address[51:18], STATE_SHARED, evict_presence};
-    end else begin
-      write_load_way = fill_way;
-      write_load_entry = {m3_operation_q.address[51:18], STATE_SHARED, requester};
+      write_load_check = scrub_check;
     end
   end
 
-  rms_secded_encode u_encode (
-    .data  ({write_load_entry, 13'd0}),
-    .check (write_load_check)
+  // Encode the tag and the presence vector apart, since the code is linear
+  // and the vector is chosen late. The requester alone gives the check bits
+  // of an entry parked for a back-invalidation.
+  rms_secded_encode u_encode_base (
+    .data  ({m3_operation_q.address[51:18], STATE_SHARED, 8'd0, 13'd0}),
+    .check (base_check)
+  );
+
+  rms_secded_encode u_encode_presence (
+    .data  ({36'd0, new_presence, 13'd0}),
+    .check (presence_check)
+  );
+
+  rms_secded_encode u_encode_requester (
+    .data  ({36'd0, requester, 13'd0}),
+    .check (requester_check)
+  );
+
+  rms_secded_encode u_encode_scrub (
+    .data  ({scrub_entry[56:13], 13'd0}),
+    .check (scrub_check)
   );
 
   // Send the REQ on to the mesh. One that comes with a write is held back a cycle.
@@ -816,7 +911,7 @@ module rms_directory
     snoop_push = snoop_hit | (m3_bypass & is_snoop);
     snoop_entry.retry = 1'b0;
     snoop_entry.opcode = m3_operation_q.opcode;
-    snoop_entry.target = (m3_control_q.lookup & ~any_double) ? m3_presence_q : 8'hFF;
+    snoop_entry.target = (m3_control_q.lookup & ~any_poisoned) ? m3_presence_q : 8'hFF;
     snoop_entry.tag = {3'd0, m3_control_q.index};
     snoop_entry.address = m3_operation_q.address;
 
@@ -841,7 +936,7 @@ module rms_directory
     activate_region = allocate_evict ? {aux_tag, m3_set} : m3_operation_q.address[51:10];
     if (allocate_evict) begin
       activate_targets = aux_presence;
-    end else if (snoop_hit && !any_double) begin
+    end else if (snoop_hit && !any_poisoned) begin
       activate_targets = m3_presence_q;
     end else begin
       activate_targets = 8'hFF;
@@ -865,10 +960,10 @@ module rms_directory
       count_lookup <= normal & is_snoop;
       count_hit <= snoop_hit;
       ecc_corrected <= issue_pipe_write & write_corrected_q;
-      ecc_uncorrectable <= normal & any_double;
-      if (normal && any_double) begin
+      ecc_uncorrectable <= uncorrectable;
+      if (uncorrectable) begin
         ecc_set <= m3_set;
-        ecc_way <= lowest(double_way);
+        ecc_way <= lowest(poisoned_way);
       end else if (issue_pipe_write && write_corrected_q) begin
         ecc_set <= write_set_q;
         ecc_way <= write_way_q;
@@ -958,7 +1053,7 @@ module rms_directory
     .miss_address    (m3_operation_q.address),
     .miss_source     (m3_operation_q.source),
     .miss_tag        (m3_operation_q.tag),
-    .miss_check      (write_load_check),
+    .miss_check      (base_check ^ requester_check),
     .fill            (fill),
     .fill_way        (fill_way),
     .evict           (allocate_evict),
@@ -1122,11 +1217,11 @@ module rms_directory
     if (rst) begin
       absent_head_q <= '0;
       absent_tail_q <= '0;
-      absent_count_q <= 3'd0;
+      absent_count_q <= 4'd0;
     end else begin
       absent_head_q <= absent_head_q + ABSENT_POINTER'(absent_pop);
       absent_tail_q <= absent_tail_q + ABSENT_POINTER'(absent_push);
-      absent_count_q <= absent_count_q + 3'(absent_push) - 3'(absent_pop);
+      absent_count_q <= absent_count_q + 4'(absent_push) - 4'(absent_pop);
     end
   end
 
@@ -1139,7 +1234,7 @@ module rms_directory
   // Take an answer at once unless it carries data for the mesh
   assign forward_needed = srsp_in_valid & (answer_in.header.tag[5:3] == 3'd0) & answer_forward
                         & (answer_in.header.opcode == OP_DIRTY);
-  assign srsp_request = {forward_needed, complete_request, absent_count_q != 3'd0};
+  assign srsp_request = {forward_needed, complete_request, absent_count_q != 4'd0};
 
   // Serve the three sources in turn
   always_comb begin
@@ -1192,8 +1287,6 @@ module rms_directory
   end
 
   // Load the flit through a clock gate
-  logic srsp_clk;
-
   rms_clock_gate u_srsp_gate (
     .clk         (clk),
     .enable      (srsp_load),

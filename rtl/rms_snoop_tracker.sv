@@ -95,7 +95,8 @@ module rms_snoop_tracker (
   logic [7:0]          region_match;
   logic [7:0]          set_match;
   logic [7:0]          done;
-  logic [7:0]          write_ready;
+  logic [7:0]          write_next;
+  logic [7:0]          write_first_q;
   logic [7:0]          answer_bit;
   logic [2:0]          complete_index;
 
@@ -109,7 +110,6 @@ module rms_snoop_tracker (
     end
   end
 
-
   // Compare the lookup in M2 with every entry that holds a region
   always_comb begin
     lookup_held_index = 3'd0;
@@ -122,7 +122,7 @@ module rms_snoop_tracker (
       if (set_match[i] && way_valid_q[i]) begin
         lookup_busy_ways[way_q[i]] = 1'b1;
       end
-      if (set_match[i] && back_q[i] && state_q[i] != COMPLETE) begin
+      if (set_match[i] && back_q[i]) begin
         lookup_allocating = 1'b1;
       end
     end
@@ -135,22 +135,32 @@ module rms_snoop_tracker (
   end
 
   // Offer the lowest waiting write once no operation in M2 or M3 will write.
-  // Any set counts, which keeps the set compares off the path into M1.
+  // Any set counts, which keeps the set compares off the path into M1, and
+  // the choice is made a cycle ahead from the next states for the same reason.
   always_comb begin
-    write_index = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      write_ready[i] = state_q[i] == WRITE;
-    end
+    write_next = 8'd0;
     for (int i = 7; i >= 0; i--) begin
-      if (write_ready[i]) begin
-        write_index = 3'(i);
+      if (state_next[i] == WRITE) begin
+        write_next = 8'(1 << i);
       end
     end
-    write_waiting = write_ready != 8'd0;
+  end
+
+  always_comb begin
+    write_index = 3'd0;
+    write_set = 8'd0;
+    write_way = 3'd0;
+    write_back = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (write_first_q[i]) begin
+        write_index = 3'(i);
+        write_set = region_q[i][7:0];
+        write_way = way_q[i];
+        write_back = back_q[i];
+      end
+    end
+    write_waiting = write_first_q != 8'd0;
     write_request = write_waiting & ~hazard;
-    write_set = region_q[write_index][7:0];
-    write_way = way_q[write_index];
-    write_back = back_q[write_index];
   end
 
   // Match an answer to its entry
@@ -249,6 +259,7 @@ module rms_snoop_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= {8{FREE}};
+      write_first_q <= 8'd0;
       spare_q <= 4'd8;
       freed_count_q <= 2'd0;
       freed <= 8'd0;
@@ -256,6 +267,7 @@ module rms_snoop_tracker (
       snoop_room <= 1'b0;
     end else begin
       state_q <= state_next;
+      write_first_q <= write_next;
       spare_q <= 4'(spare_base - 5'(spare_taken));
       freed <= freeing;
       freed_count_q <= freed_count;
