@@ -13,11 +13,15 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image
+	tile-cts tile-route tile-final tile-gds tile-ir \
+	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
+	top-bumps top-ir
 
 help:
 	@echo "Stages by level: tile-* for $(TILE), top-* for $(TOP)"
 	@echo "  synth floorplan pdn pins global-place place abstract views image"
+	@echo "  tile-cts tile-route tile-final tile-gds take the tile on to its stream, and tile-ir estimates its drop"
+	@echo "  top-bumps writes the bump feed points for sign-off, and top-ir estimates the top's drop"
 	@echo "  ci-flow runs the tile through global placement and checks its constraints and supplies"
 	@echo "  EJECT_DEPTH=N overrides the eject queue depth in a sizing trial of tile-synth"
 
@@ -52,6 +56,8 @@ settings_$(2) = flow/platform.tcl flow/$(2).tcl
 sdc_$(2) = $$(addprefix constraints/$(2)/,$$(addsuffix .sdc,$(MODES)))
 floorplan_script_$(2) ?= flow/floorplan.tcl
 pdn_script_$(2) ?= flow/pdn.tcl
+image_script_$(2) ?= flow/layout_image.py
+final_$(2) = $$(wildcard $(BUILD)/$(2)/6_final.odb.sha256)
 
 $(1)-synth:
 	$$(call stage,$(2),synth,1_synth.v,$(YOSYS) -c flow/synth.tcl,$$(rtl_$(2)) $$(settings_$(2)) flow/synth.tcl,EJECT_DEPTH=$$(EJECT_DEPTH))
@@ -72,27 +78,55 @@ $(1)-place: $(1)-global-place
 	$$(call stage,$(2),place,3_2_place.odb,$$(OPENROAD) flow/place.tcl,$(BUILD)/$(2)/3_1_global_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/place.tcl $$(place_inputs_$(2)))
 
 $(1)-abstract: $(1)-place
-	$$(call stage,$(2),abstract,$(2).lef,$$(OPENROAD) flow/abstract.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) flow/abstract.tcl)
+	$$(call stage,$(2),abstract,$(2).lef,$$(OPENROAD) flow/abstract.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) flow/abstract.tcl)
 
 # Write each corner's timing view in a session of its own, so that no view takes another corner's delays
+# The abstract and the views are taken from the routed database once it exists.
 $(1)-views: $(1)-place
-	$$(call stage,$(2),view_SS,$(2)_SS.lib,env CORNER=SS $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
-	$$(call stage,$(2),view_FF,$(2)_FF.lib,env CORNER=FF $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
+	$$(call stage,$(2),view_SS,$(2)_SS.lib,env CORNER=SS $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
+	$$(call stage,$(2),view_FF,$(2)_FF.lib,env CORNER=FF $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
 
 $(1)-image: $(1)-place
-	$$(call stage,$(2),image,$(2)_placed.png,$$(PYTHON_EXE) flow/layout_image.py,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) flow/layout_image.py)
+	$$(call stage,$(2),image,$(2)_placed.png,$$(PYTHON_EXE) $$(image_script_$(2)),$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(image_script_$(2)))
 endef
 
-# Give the top its own floorplan and grid scripts, the tile's views and its scan chain ends
+# Give the top its own floorplan, grid and picture scripts, the tile's views and its scan chain ends
 # The top takes an abstract of the tile's pin stage until the tile's own abstract is written.
 floorplan_script_$(TOP) := flow/top_floorplan.tcl
 pdn_script_$(TOP) := flow/top_pdn.tcl
+image_script_$(TOP) := flow/top_image.py
 floorplan_inputs_$(TOP) = $(BUILD)/$(TILE)/2_3_pins.odb.sha256 $(wildcard $(BUILD)/$(TILE)/$(TILE).lef)
 place_inputs_$(TOP) = flow/top_scan_exit.tcl $(wildcard $(BUILD)/$(TILE)/$(TILE)_SS.lib)
 top-floorplan: tile-pins
 
 $(eval $(call level_stages,tile,$(TILE)))
 $(eval $(call level_stages,top,$(TOP)))
+
+# Back end of the tile, from the placed database to the stream
+tile-cts: tile-place
+	$(call stage,$(TILE),cts,4_cts.odb,$(OPENROAD) flow/cts.tcl,$(BUILD)/$(TILE)/3_2_place.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/cts.tcl)
+
+tile-route: tile-cts
+	$(call stage,$(TILE),route,5_route.odb,$(OPENROAD) flow/route.tcl,$(BUILD)/$(TILE)/4_cts.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/route.tcl)
+
+tile-final: tile-route
+	$(call stage,$(TILE),final,6_final.odb,$(OPENROAD) flow/finish.tcl,$(BUILD)/$(TILE)/5_route.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/finish.tcl)
+
+tile-gds: tile-final
+	$(call stage,$(TILE),gds,6_final.gds,$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(TILE)/6_final.odb.sha256 flow/platform.tcl flow/gds.py)
+
+# Estimate the placed tile's static drop on the workload
+tile-ir: tile-place
+	$(call stage,$(TILE),ir,reports/ir_3_2_place_summary.txt,$(OPENROAD) flow/tile_ir.tcl,$(BUILD)/$(TILE)/3_2_place.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/tile_ir.tcl)
+	$(call stage,$(TILE),ir_image,$(TILE)_ir_3_2_place.png,$(PYTHON_EXE) flow/ir_image.py,$(BUILD)/$(TILE)/reports/ir_3_2_place_summary.txt.sha256 flow/ir_image.py)
+
+# Write the bump feed points of the top's grid, as sign-off's power sources and for the drop estimate
+top-bumps: top-pdn
+	$(call stage,$(TOP),bumps,bump_sources.toml,$(OPENROAD) flow/bump_sources.tcl,$(BUILD)/$(TOP)/2_2_pdn.odb.sha256 $(settings_$(TOP)) flow/bump_sources.tcl)
+
+# Estimate the placed top's static drop on the workload, with each tile at its own estimate
+top-ir: top-place top-bumps tile-ir
+	$(call stage,$(TOP),ir,reports/ir_3_2_place_summary.txt,$(OPENROAD) flow/top_ir.tcl,$(BUILD)/$(TOP)/3_2_place.odb.sha256 $(BUILD)/$(TOP)/bump_sources.toml.sha256 $(BUILD)/$(TILE)/reports/ir_3_2_place_summary.txt.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_ir.tcl)
 
 # Check the tile after global placement in every mode
 # The check fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an

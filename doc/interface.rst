@@ -218,14 +218,18 @@ The fabric relies on every cluster agent to keep these rules.
 1. An agent takes every flit delivered to it and returns its credit within two
    cycles, whatever it is sending.
 2. An agent has at most one outstanding REQ for a region. A REQ is outstanding
-   until its RSP (``DATA``, ``DONE`` or ``RETRY``) arrives.
+   until its RSP (``DATA``, ``DONE`` or ``RETRY``) arrives. The ``WRITE`` REQs
+   of rule 6 are the one exception: they may be sent while a ``READ`` of the
+   region is outstanding, each with a tag of its own.
 3. An agent matches every RSP to its REQ by tag. Order on the ring is free, so
    a completion can arrive before the data of an earlier request.
 4. An agent answers each SNP with exactly one SRSP, which carries the SNP's
    tag and destination 8, and opcode ``CLEAN`` or ``DIRTY``.
-5. An agent answers a SNP only after every outstanding REQ of the same region
-   has its RSP. For ``SNOOP_INVALIDATE`` and ``BACK_INVALIDATE`` it then drops
-   what those REQs brought.
+5. An agent answers a SNP only after every outstanding ``WRITE`` of the same
+   region has its RSP. It does not wait for a ``READ`` or ``EVICT`` of the
+   region, because the mesh may hold a ``READ`` until its own snoop of the line
+   is answered. When it answers ``SNOOP_INVALIDATE`` or ``BACK_INVALIDATE``, it
+   drops the data of every ``READ`` of the region that is still outstanding.
 6. For ``BACK_INVALIDATE`` the agent writes back the region's dirty lines as
    ``WRITE`` REQs, waits for their ``DONE``, and then answers ``CLEAN``.
 7. The agent holds no region while BIST runs.

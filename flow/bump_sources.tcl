@@ -76,7 +76,7 @@ foreach net {VDD VSS} voltage [list $supply_voltage 0.0] {
   set file [open $build_dir/bump_sources_$net.txt w]
   foreach point [dict get $points $net] {
     lassign $point x y
-    puts $file [format "%.3f %.3f %.3f %.3f" [expr {double($x) / $units}] [expr {double($y) / $units}] \
+    puts $file [format "%.3f,%.3f,%.3f,%.3f" [expr {double($x) / $units}] [expr {double($y) / $units}] \
       $bump_point_size $voltage]
   }
   close $file

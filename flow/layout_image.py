@@ -1,4 +1,4 @@
-# Placement picture
+# Layout pictures
 
 import glob
 import os
@@ -10,6 +10,35 @@ import klayout.lay as lay
 level = os.environ["LEVEL"]
 build = f"build/{level}"
 kit_lef = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
+
+# Draw the routed layers from the stream once ROUTED is set
+# Each metal gets its own colour, lower layers underneath, and the cells' own layers are left out.
+if os.environ.get("ROUTED"):
+    stream = f"{build}/6_final.gds"
+    metals = [("M1", 19, 0x909090), ("M2", 20, 0x1f77b4), ("M3", 30, 0x2ca02c), ("M4", 40, 0xd62728),
+              ("M5", 50, 0x9467bd), ("M6", 60, 0xff7f0e)]
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.load_layout(stream, True)
+    for name, number, colour in metals:
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@{index + 1}"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 5
+        properties.name = name
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    box = view.cellview(index).layout().top_cell().dbbox()
+    height = 2000
+    width = int(height * box.width() / box.height()) + 40
+    output = f"{build}/{level}_routed.png"
+    view.save_image_with_options(output, width, height, 0, 1, 0, db.DBox(), False)
+    print(f"image: drew {' '.join(name for name, _, _ in metals)} of {stream}, wrote {output}")
+    raise SystemExit(0)
 
 # Colour groups, matched on instance names in this order
 groups = [

@@ -49,7 +49,6 @@ set abc_script {+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D}
 set tile_master ring_tile
 set tile_lef build/ring_tile/ring_tile.lef
 set tile_early_odb build/ring_tile/2_3_pins.odb
-set tile_liberty {SS build/ring_tile/ring_tile_SS.lib FF build/ring_tile/ring_tile_FF.lib}
 set sram_master fakeram_256x64
 set sram_lef $kit_dir/lef/fakeram_256x64.lef
 set macro_liberty [dict create \
@@ -58,7 +57,8 @@ set macro_liberty [dict create \
 
 # Floorplan
 # Tiles and SRAMs sit on a 2.16 um grid in y, where rows and M4 tracks meet, and the strip's side margin keeps
-# the M3 and M5 tracks of the tiles on the top's tracks.
+# the M3 and M5 tracks of the tiles on the top's tracks. The macro halo keeps cells off the SRAMs' pin edges and
+# off the tiles' ring edges.
 set utilization 0.52
 set core_margin {1.296 1.08}
 set macro_grid_y 2.16
@@ -67,14 +67,14 @@ set tile_channel_max 10.0
 set sram_columns 2
 set sram_rows 4
 set sram_pitch_y 43.2
-set sram_halo {1.08 0.54}
-set tile_halo {0.0 0.27}
+set macro_halo {1.08 0.54}
 set scan_enable_port scan_en
 set divider_gate_pattern *u_clock_divider*u_gate*
 
 # Power grid
-# The tile's grid ends on M6. The top adds M7 straps across every tile strap, an M8 and M9 mesh that is nearly
-# solid, and M5 straps in the channels on the tile's own M5 strap positions, which the ring pins keep clear of.
+# The tile's grid ends on M6. The top adds M7 straps across every tile M6 strap, above each of the tile's M5
+# strap pairs, and an M8 and M9 mesh that is nearly solid. Its M5 straps in the channels sit on the tile's own
+# M5 strap positions, which the ring pins keep clear of.
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_width 0.018
@@ -82,7 +82,7 @@ set tile_strap_offset 1.38
 set strap_layers {
   M5 {width 0.12 spacing 0.072 pitch 5.4}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  M7 {width 0.544 spacing 0.2 pitch 5.4 offset 0.6}
+  M7 {width 0.544 spacing 0.2 pitch 5.4}
   M8 {width 1.6 spacing 0.4 pitch 4.0 offset 0.4}
   M9 {width 1.6 spacing 0.4 pitch 4.0 offset 0.4}
 }

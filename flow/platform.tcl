@@ -58,6 +58,23 @@ proc open_stage {database corner} {
   read_db $database
 }
 
+# Open a stage database with the slow (SS) and fast (FF) corners loaded
+proc open_stage_corners {database} {
+  global kit_dir flavours macro_liberty
+  source $kit_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} kit_corner {SS FF} {
+    set files [kit_liberty $kit_corner $flavours]
+    if {[info exists macro_liberty]} {
+      lappend files {*}[dict get $macro_liberty $kit_corner]
+    }
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $database
+}
+
 # Apply the settings that every placement and timing stage shares
 proc prepare_timing {sdc} {
   global kit_dir dont_use

@@ -72,5 +72,24 @@ set routing_layers {M2 M6}
 set place_repair_timing 1
 set place_max_utilization 70
 
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is a third of the platform's default clock wire.
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set insertion_target 250
+set skew_limit 80
+
+# Timing repair after the tree
+# Hold is repaired with 5 ps to spare, because flat timing across the levels reads hold inside a tile 4 to 6 ps
+# worse than the tile alone.
+set hold_margin 5
+set repair_max_utilization 70
+
+# Routing, on the placement's layers
+set route_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Views
 set view_corners {SS FF}

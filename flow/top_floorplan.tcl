@@ -30,7 +30,6 @@ foreach file [dict get $macro_liberty SS] {
 read_verilog $build_dir/1_synth.v
 link_design $design
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 
 # Convert between microns and database units
 proc dbu {microns} {
@@ -121,7 +120,6 @@ set sram_master_db [[lindex $srams 0] getMaster]
 set tile_width [microns [$tile_master_db getWidth]]
 set tile_height [microns [$tile_master_db getHeight]]
 set sram_width [microns [$sram_master_db getWidth]]
-set sram_height [microns [$sram_master_db getHeight]]
 
 # Measure the top's own cells by unit
 set areas {bridge 0.0 directory 0.0 other 0.0}
@@ -166,7 +164,7 @@ set tile_top [expr {[dict get $tile_bottoms 0] + $tile_height}]
 
 # Size the bridge band above tile 0 and the band at the north edge for their cells at the utilization
 # The directory's cells go between the SRAM columns first and spill into the north band.
-lassign $sram_halo halo_x halo_y
+lassign $macro_halo halo_x halo_y
 set stack_height [expr {$sram_rows * $sram_pitch_y}]
 set between [expr {$core_width - $sram_columns * $sram_width - 2 * $halo_x}]
 set between_area [expr {$between * $stack_height * $utilization}]
@@ -223,7 +221,6 @@ foreach inst $srams {
 suppress_message PPL 70
 set placed 0
 foreach inst $tiles {
-  regexp {([0-9]+)$} [$inst getName] -> index
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![string match agent* [[$iterm getMTerm] getName]]} continue

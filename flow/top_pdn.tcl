@@ -10,7 +10,7 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $units}]
 
 # Cut the rows around the macros and insert well taps and end caps
-lassign $sram_halo halo_x halo_y
+lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
@@ -67,7 +67,17 @@ foreach start $pair_starts {
   add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
     -pitch [dict get $m5_strap pitch] -offset $start -number_of_straps 1
 }
-foreach layer {M6 M7 M8 M9} {
+
+# Centre an M7 pair on each M5 pair, so that every tile strap crossing below is fed straight from above
+set m7_strap [dict get $strap_layers M7]
+set m7_width [dict get $m7_strap width]
+set m7_spacing [dict get $m7_strap spacing]
+foreach start $pair_starts {
+  set centre [expr {$start + $pair_width / 2}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [dict get $m7_strap pitch] \
+    -offset [expr {$centre - $m7_width - $m7_spacing / 2}] -number_of_straps 1
+}
+foreach layer {M6 M8 M9} {
   set strap [dict get $strap_layers $layer]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]

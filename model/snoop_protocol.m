@@ -6,21 +6,30 @@ const
   ENTRY_COUNT: 2;
   QUEUE_DEPTH: 2;
 
+  -- Each run is limited to this many agent operations and cross-die snoops, so every run ends.
+  OPERATION_LIMIT: 5;
+  SNOOP_LIMIT: 2;
+
   -- Rule choices. Each false value reproduces one counterexample.
   RETRY_ON_HELD_REGION: true;
   ANSWER_BESIDE_READ: true;
   WRITE_BACK_BESIDE_READ: true;
   RETRY_ON_HELD_VICTIM: true;
 
+  -- A home that orders each line answers a READ only when no snoop of its region is open.
+  HOME_ORDERS_READS: true;
+
 type
-  stop_t: 0..STOP_COUNT-1;
-  region_t: 0..REGION_COUNT-1;
+  stop_t: scalarset(STOP_COUNT);
+  region_t: scalarset(REGION_COUNT);
   entry_t: 0..ENTRY_COUNT-1;
   slot_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
   fifo_t: 0..REGION_COUNT-1;
   fifo_count_t: 0..REGION_COUNT;
   reserve_t: 0..ENTRY_COUNT;
+  operation_count_t: 0..OPERATION_LIMIT;
+  snoop_limit_t: 0..SNOOP_LIMIT;
 
   -- Channel 0 carries the region's own REQ, channel 1 a write-back for a back-invalidation.
   channel_t: 0..1;
@@ -115,6 +124,9 @@ var
   snoop_count: fifo_count_t;
 
   mesh: mesh_t;
+
+  operations_left: operation_count_t;
+  snoops_left: snoop_limit_t;
 
 -- Helpers
 
@@ -325,6 +337,19 @@ begin
     mesh.open[r] := false;
     mesh.current[r] := true;
   end;
+  operations_left := OPERATION_LIMIT;
+  snoops_left := SNOOP_LIMIT;
+end;
+
+-- Environment
+
+-- Let the agents and the mesh stop early, so that the shortest trace to a deadlock carries no padding.
+rule "environment stops"
+  operations_left > 0 | snoops_left > 0
+==>
+begin
+  operations_left := 0;
+  snoops_left := 0;
 end;
 
 -- Agent rules
@@ -332,9 +357,10 @@ end;
 ruleset s: stop_t; r: region_t do
 
   rule "agent sends READ"
-    !agent[s].outstanding[r][0].valid & !agent[s].outstanding[r][1].valid
+    operations_left > 0 & !agent[s].outstanding[r][0].valid & !agent[s].outstanding[r][1].valid
   ==>
   begin
+    operations_left := operations_left - 1;
     agent[s].outstanding[r][0].valid := true;
     agent[s].outstanding[r][0].opcode := READ;
     agent[s].drop[r] := false;
@@ -342,10 +368,16 @@ ruleset s: stop_t; r: region_t do
     request_ring[s][r][0].opcode := READ;
   end;
 
+  -- Count a write-back against the limit unless a back-invalidation asks for it.
   rule "agent writes back"
-    agent[s].cache[r] = DIRTY & !any_outstanding(s, r)
+    agent[s].cache[r] = DIRTY & !any_outstanding(s, r) & (operations_left > 0 | back_invalidate_pending(s, r))
   ==>
   begin
+    if back_invalidate_pending(s, r) then
+      cover "write-back for a back-invalidation" true;
+    else
+      operations_left := operations_left - 1;
+    end;
     agent[s].outstanding[r][0].valid := true;
     agent[s].outstanding[r][0].opcode := WRITE;
     request_ring[s][r][0].valid := true;
@@ -365,9 +397,10 @@ ruleset s: stop_t; r: region_t do
   end;
 
   rule "agent sends EVICT"
-    agent[s].cache[r] = CLEAN & !any_outstanding(s, r)
+    operations_left > 0 & agent[s].cache[r] = CLEAN & !any_outstanding(s, r)
   ==>
   begin
+    operations_left := operations_left - 1;
     agent[s].cache[r] := INVALID;
     agent[s].outstanding[r][0].valid := true;
     agent[s].outstanding[r][0].opcode := EVICT;
@@ -378,9 +411,10 @@ ruleset s: stop_t; r: region_t do
   -- The home grants a line to one writer, and only while it has the latest data and no snoop of it open.
   rule "agent modifies line"
     agent[s].cache[r] = CLEAN & !any_outstanding(s, r) & mesh.current[r] & !mesh.open[r]
-    & forall u: stop_t do agent[u].cache[r] != DIRTY end
+    & forall u: stop_t do agent[u].cache[r] != DIRTY end & operations_left > 0
   ==>
   begin
+    operations_left := operations_left - 1;
     agent[s].cache[r] := DIRTY;
     mesh.current[r] := false;
   end;
@@ -485,8 +519,10 @@ ruleset s: stop_t; r: region_t; c: channel_t do
     undefine request_ring[s][r][c].opcode;
 
     if queue_count = QUEUE_DEPTH then
+      cover "REQ retried on a full queue" true;
       send_reply(s, r, c, RETRY);
     elsif opcode != WRITE & free_entries() = reserved then
+      cover "REQ retried with no unreserved tracker entry" true;
       send_reply(s, r, c, RETRY);
     else
       queue[queue_count].stop := s;
@@ -516,6 +552,7 @@ rule "directory retries REQ on held region"
   queue_count > 0 & queue[0].opcode != WRITE & region_held(queue[0].region) & RETRY_ON_HELD_REGION
 ==>
 begin
+  cover "REQ retried on a held region" true;
   send_reply(queue[0].stop, queue[0].region, queue[0].channel, RETRY);
   reserved := reserved - 1;
   pop_queue();
@@ -532,6 +569,7 @@ rule "directory retries READ on held victim"
   & RETRY_ON_HELD_VICTIM
 ==>
 begin
+  cover "READ retried on a held victim" true;
   send_reply(queue[0].stop, queue[0].region, queue[0].channel, RETRY);
   reserved := reserved - 1;
   pop_queue();
@@ -613,6 +651,7 @@ begin
       end;
     end;
   else
+    cover "cross-die snoop miss" true;
     for i: stop_t do
       assert !holding(i, r) "snoop miss on a region that a stop holds";
     end;
@@ -638,6 +677,7 @@ ruleset t: entry_t; s: stop_t do
 
     if tracker[t].state = TRACK_SNOOP then
       if answer_ring[t][s].opcode = ANSWER_DIRTY then
+        cover "DIRTY answer forwarded to the mesh" true;
         assert mesh.open[r] "DIRTY forwarded with no snoop open";
         mesh.current[r] := true;
       end;
@@ -652,6 +692,7 @@ ruleset t: entry_t; s: stop_t do
     -- Finish when every target has answered
     if forall i: stop_t do tracker[t].answered[i] = tracker[t].target[i] end then
       if tracker[t].state = TRACK_SNOOP then
+        cover "cross-die snoop hit completes" true;
         close_mesh_snoop(r);
         if tracker[t].kind = SNOOP_INVALIDATE then
           assert directory.state = DIR_VALID & directory.tag = r "invalidated entry changed under the tracker";
@@ -666,6 +707,7 @@ ruleset t: entry_t; s: stop_t do
         end;
       else
         -- Write the new entry, then release the parked READ to the mesh
+        cover "back-invalidation completes" true;
         for i: stop_t do
           assert !holding(i, r) "evicted region still held";
         end;
@@ -687,9 +729,10 @@ end;
 ruleset r: region_t; kind: snoop_t do
 
   rule "mesh sends SNP"
-    kind != BACK_INVALIDATE & !mesh.open[r]
+    kind != BACK_INVALIDATE & !mesh.open[r] & snoops_left > 0
   ==>
   begin
+    snoops_left := snoops_left - 1;
     mesh.open[r] := true;
     snoop_fifo[snoop_count].region := r;
     snoop_fifo[snoop_count].kind := kind;
@@ -698,11 +741,10 @@ ruleset r: region_t; kind: snoop_t do
 
 end;
 
--- The home answers a READ only when no snoop of its region is open, as a home that orders each line would.
 ruleset s: stop_t; r: region_t; c: channel_t do
 
   rule "mesh answers REQ"
-    mesh.pending[s][r][c].valid & !(mesh.pending[s][r][c].opcode = READ & mesh.open[r])
+    mesh.pending[s][r][c].valid & !(HOME_ORDERS_READS & mesh.pending[s][r][c].opcode = READ & mesh.open[r])
   ==>
   begin
     send_reply(s, r, c, (mesh.pending[s][r][c].opcode = READ ? DATA : DONE));
@@ -727,9 +769,30 @@ invariant "data: at most one dirty copy of a region"
 invariant "tracker reservations within free entries"
   reserved <= free_entries();
 
-liveness "deadlock: every request, snoop and back-invalidation completes"
-  queue_count = 0 & snoop_count = 0 & reserved = 0
-  & (forall t: entry_t do tracker[t].state = TRACK_FREE end)
-  & (forall r: region_t do !mesh.open[r] end)
-  & (forall s: stop_t do forall r: region_t do forall c: channel_t do
-       !agent[s].outstanding[r][c].valid end end end);
+-- Cover the new agent behaviour only where its rule choice is on
+cover "write-back beside an outstanding READ"
+  !WRITE_BACK_BESIDE_READ
+  | exists s: stop_t do exists r: region_t do agent[s].outstanding[r][1].valid end end;
+
+cover "READ data dropped after an invalidating snoop"
+  !ANSWER_BESIDE_READ
+  | exists s: stop_t do exists r: region_t do
+      agent[s].drop[r] & reply_ring[s][r][0].valid & reply_ring[s][r][0].opcode = DATA
+    end end;
+
+-- A run ends only when every request, snoop and back-invalidation has completed. The verifier is run with
+-- deadlock detection on stuck states, so any other end is reported as a deadlock.
+function quiescent(): boolean;
+begin
+  return queue_count = 0 & snoop_count = 0 & reserved = 0
+    & (forall t: entry_t do tracker[t].state = TRACK_FREE end)
+    & (forall r: region_t do !mesh.open[r] end)
+    & (forall s: stop_t do forall r: region_t do forall c: channel_t do
+         !agent[s].outstanding[r][c].valid end end end);
+end;
+
+rule "fabric idle"
+  quiescent()
+==>
+begin
+end;

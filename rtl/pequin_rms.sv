@@ -107,6 +107,9 @@ module pequin_rms
   logic                  cfg_inject_single;
   logic                  cfg_inject_double;
   logic [7:0]            stat_error;
+  logic [7:0]            tile_rst_n;
+  logic [7:0]            tile_ring_enable;
+  logic [7:0]            tile_reserve_count [8];
 
   logic [FLIT_WIDTH-1:0] ring_sb [8];
   logic [FLIT_WIDTH-1:0] ring_fold;
@@ -160,6 +163,20 @@ module pequin_rms
   // Register the ring reset
   always_ff @(posedge clk) begin
     ring_rst <= ~rst_n;
+  end
+
+  // Carry the reset and settings down the strip
+  // One register stage a tile keeps every path within one tile pitch. Tile i
+  // leaves reset i cycles after tile 0, long before the directory is ready.
+  always_ff @(posedge clk) begin
+    tile_rst_n[0] <= ~ring_rst;
+    tile_ring_enable[0] <= cfg_ring_enable;
+    tile_reserve_count[0] <= cfg_reserve_count;
+    for (int tile = 1; tile < 8; tile++) begin
+      tile_rst_n[tile] <= tile_rst_n[tile - 1];
+      tile_ring_enable[tile] <= tile_ring_enable[tile - 1];
+      tile_reserve_count[tile] <= tile_reserve_count[tile - 1];
+    end
   end
 
   // Divide the ring clock for the register port
@@ -335,7 +352,7 @@ module pequin_rms
   // the northbound one.
   ring_tile u_tile_0 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[0]),
     .ring_sb_in        (ring_sb[0]),
     .ring_sb_out       (ring_sb[1]),
     .ring_nb_in        (ring_nb[0]),
@@ -347,8 +364,8 @@ module pequin_rms
     .agent_tx_flit     (agent0_tx_flit),
     .agent_tx_credit   (agent0_tx_credit),
     .stop_id           (3'd0),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[0]),
+    .cfg_reserve_count (tile_reserve_count[0]),
     .stat_error        (stat_error[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -359,7 +376,7 @@ module pequin_rms
   // Cluster stop 1
   ring_tile u_tile_1 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[1]),
     .ring_sb_in        (ring_sb[1]),
     .ring_sb_out       (ring_sb[2]),
     .ring_nb_in        (ring_nb[1]),
@@ -371,8 +388,8 @@ module pequin_rms
     .agent_tx_flit     (agent1_tx_flit),
     .agent_tx_credit   (agent1_tx_credit),
     .stop_id           (3'd1),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[1]),
+    .cfg_reserve_count (tile_reserve_count[1]),
     .stat_error        (stat_error[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -383,7 +400,7 @@ module pequin_rms
   // Cluster stop 2
   ring_tile u_tile_2 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[2]),
     .ring_sb_in        (ring_sb[2]),
     .ring_sb_out       (ring_sb[3]),
     .ring_nb_in        (ring_nb[2]),
@@ -395,8 +412,8 @@ module pequin_rms
     .agent_tx_flit     (agent2_tx_flit),
     .agent_tx_credit   (agent2_tx_credit),
     .stop_id           (3'd2),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[2]),
+    .cfg_reserve_count (tile_reserve_count[2]),
     .stat_error        (stat_error[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -407,7 +424,7 @@ module pequin_rms
   // Cluster stop 3
   ring_tile u_tile_3 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[3]),
     .ring_sb_in        (ring_sb[3]),
     .ring_sb_out       (ring_sb[4]),
     .ring_nb_in        (ring_nb[3]),
@@ -419,8 +436,8 @@ module pequin_rms
     .agent_tx_flit     (agent3_tx_flit),
     .agent_tx_credit   (agent3_tx_credit),
     .stop_id           (3'd3),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[3]),
+    .cfg_reserve_count (tile_reserve_count[3]),
     .stat_error        (stat_error[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -431,7 +448,7 @@ module pequin_rms
   // Cluster stop 4
   ring_tile u_tile_4 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[4]),
     .ring_sb_in        (ring_sb[4]),
     .ring_sb_out       (ring_sb[5]),
     .ring_nb_in        (ring_nb[4]),
@@ -443,8 +460,8 @@ module pequin_rms
     .agent_tx_flit     (agent4_tx_flit),
     .agent_tx_credit   (agent4_tx_credit),
     .stop_id           (3'd4),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[4]),
+    .cfg_reserve_count (tile_reserve_count[4]),
     .stat_error        (stat_error[4]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -455,7 +472,7 @@ module pequin_rms
   // Cluster stop 5
   ring_tile u_tile_5 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[5]),
     .ring_sb_in        (ring_sb[5]),
     .ring_sb_out       (ring_sb[6]),
     .ring_nb_in        (ring_nb[5]),
@@ -467,8 +484,8 @@ module pequin_rms
     .agent_tx_flit     (agent5_tx_flit),
     .agent_tx_credit   (agent5_tx_credit),
     .stop_id           (3'd5),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[5]),
+    .cfg_reserve_count (tile_reserve_count[5]),
     .stat_error        (stat_error[5]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -479,7 +496,7 @@ module pequin_rms
   // Cluster stop 6
   ring_tile u_tile_6 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[6]),
     .ring_sb_in        (ring_sb[6]),
     .ring_sb_out       (ring_sb[7]),
     .ring_nb_in        (ring_nb[6]),
@@ -491,8 +508,8 @@ module pequin_rms
     .agent_tx_flit     (agent6_tx_flit),
     .agent_tx_credit   (agent6_tx_credit),
     .stop_id           (3'd6),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[6]),
+    .cfg_reserve_count (tile_reserve_count[6]),
     .stat_error        (stat_error[6]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
@@ -503,7 +520,7 @@ module pequin_rms
   // Cluster stop 7, with the fold
   ring_tile u_tile_7 (
     .clk               (clk),
-    .rst_n             (~ring_rst),
+    .rst_n             (tile_rst_n[7]),
     .ring_sb_in        (ring_sb[7]),
     .ring_sb_out       (ring_fold),
     .ring_nb_in        (ring_fold),
@@ -515,8 +532,8 @@ module pequin_rms
     .agent_tx_flit     (agent7_tx_flit),
     .agent_tx_credit   (agent7_tx_credit),
     .stop_id           (3'd7),
-    .cfg_ring_enable   (cfg_ring_enable),
-    .cfg_reserve_count (cfg_reserve_count),
+    .cfg_ring_enable   (tile_ring_enable[7]),
+    .cfg_reserve_count (tile_reserve_count[7]),
     .stat_error        (stat_error[7]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),

@@ -269,23 +269,17 @@ if {[catch {
 
   # Check the keep-outs around the macros
   if {$top_level} {
-    lassign $sram_halo sram_x sram_y
-    lassign $tile_halo tile_x tile_y
-    judge "halo settings" [expr {$sram_x > 0 && $sram_y > 0 && ($tile_x > 0 || $tile_y > 0)}] \
-      "SRAM halo $sram_halo um, tile halo $tile_halo um"
+    lassign $macro_halo halo_x halo_y
+    judge "halo setting" [expr {$halo_x > 0 && $halo_y > 0}] "macro_halo $macro_halo um"
     judge "channel setting" [expr {$tile_channel_max <= $channel_limit}] \
       "tile_channel_max $tile_channel_max um, limit $channel_limit um"
 
-    # Grow each macro by its halo and look for cells inside
+    # Grow each macro by the halo and look for cells inside
+    set dx [expr {round($halo_x * $units)}]
+    set dy [expr {round($halo_y * $units)}]
     set zones {}
     foreach inst $macros {
       set box [$inst getBBox]
-      if {[[$inst getMaster] getName] eq $sram_master} {
-        set halo [list [expr {round($sram_x * $units)}] [expr {round($sram_y * $units)}]]
-      } else {
-        set halo [list [expr {round($tile_x * $units)}] [expr {round($tile_y * $units)}]]
-      }
-      lassign $halo dx dy
       lappend zones [list [$inst getName] [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
         [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
     }

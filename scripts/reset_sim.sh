@@ -46,16 +46,18 @@ sed -e '/^ *specify/,/^ *endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' 
 grep -q 'mem\[addr_in\] <= wd_in;' $out/fakeram_256x64.v || fail "the SRAM model's write was not found"
 
 # Compile, reading the clock gate and buffer from the kit's cell models
-# The kit's sequential models contain edge paths under ifnone that Icarus declines; those warnings are counted.
+# Two of Icarus's notes are harmless and only counted. The kit's sequential models have edge paths under ifnone,
+# which Icarus skips with its specify blocks, and a constant select in an always_comb block only widens the
+# block's sensitivity.
 echo "reset_sim: compiling with $(iverilog -V 2>&1 | head -n 1)"
 iverilog -g2012 -o $out/reset_tb.vvp -s reset_tb scripts/reset_tb.sv $rtl $out/fakeram_256x64.v \
   -l $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -l $kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   > $out/compile.log 2>&1
 status=$?
-kit_warnings=$(grep -c 'ifnone with an edge-sensitive path' $out/compile.log)
-grep -v 'ifnone with an edge-sensitive path' $out/compile.log > $out/compile_own.log
-problems=$(grep -iE 'error|sorry' $out/compile_own.log | sort -u)
-echo "reset_sim: $kit_warnings kit model warnings about ifnone edge paths"
+harmless='ifnone with an edge-sensitive path|constant selects in always_\* processes are not fully supported'
+echo "reset_sim: $(grep -cE "$harmless" $out/compile.log) harmless notes from Icarus"
+problems=$(grep -vE "$harmless" $out/compile.log | grep -iE 'error|sorry|assert' | sort -u)
+[ $status -ne 0 ] && [ -z "$problems" ] && problems=$(grep -vE "$harmless" $out/compile.log | tail -n 5)
 if [ $status -ne 0 ] || [ -n "$problems" ]; then
   echo "$problems" | sed 's/^/reset_sim: icarus: /'
   where=$(echo "$problems" | grep -oE '^[^: ]+:[0-9]+' | sort -u | paste -sd ' ')

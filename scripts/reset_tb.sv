@@ -240,6 +240,7 @@ module reset_tb;
     $fflush();
   endtask
 
+  // Report a phase
   task automatic end_phase();
     $display("reset_sim: %s: %0d samples, %0d unknown, %0d agent0 credits, %0d divided clock edges",
              phase, samples, unknown_count, credits, divided_edges);
@@ -281,11 +282,12 @@ module reset_tb;
     end_phase();
 
     // Give the verdict
-    if (credits_after_both == 0 || credits_after_ring == 0) begin
+    // A design held in reset would show no unknown output either, so each ring reset must end in agent credits.
+    if (reported != '0) begin
+      $display("reset_sim: FAIL (unknown after reset: %s)", unknown_names);
+    end else if (credits_after_both == 0 || credits_after_ring == 0) begin
       $display("reset_sim: FAIL (no agent credit granted after %s)",
                credits_after_both == 0 ? "both resets" : "the ring reset");
-    end else if (reported != '0) begin
-      $display("reset_sim: FAIL (unknown after reset: %s)", unknown_names);
     end else begin
       $display("reset_sim: PASS (%0d control outputs known in every sample after reset)", WATCHED);
     end

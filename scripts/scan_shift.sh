@@ -9,7 +9,7 @@ database=${DATABASE:-build/$level/$stage.odb}
 tile_database=${TILE_DATABASE:-build/ring_tile/$stage.odb}
 out=build/checks/scan_shift/$level
 kit=${FLOW_HOME:-}/platforms/asap7/verilog
-time_limit=${TIME_LIMIT:-3600}
+time_limit=${TIME_LIMIT:-$([ "$level" = pequin_rms ] && echo 7200 || echo 1800)}
 
 fail() {
   echo "scan_shift: FAIL ($*)"
@@ -25,7 +25,10 @@ for tool in iverilog vvp openroad timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-inputs="$database scripts/scan_shift_tb.sv $kit/stdcell/empty.v $kit/fakeram_256x64.v"
+kit_models="$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  $kit/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v $kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+  $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/stdcell/empty.v"
+inputs="$database scripts/scan_shift_tb.sv $kit/fakeram_256x64.v $kit_models"
 [ $level = pequin_rms ] && inputs="$inputs $tile_database"
 for file in $inputs; do
   [ -f "$file" ] || fail "no file $file"
@@ -66,13 +69,12 @@ echo "scan_shift: $flops scan flops in $netlists"
 
 # Make cell models of every threshold flavour from the kit's RVT models
 # The kit ships RVT models only, so the LVT and SLVT names are copies with the primitives left out. Each flop
-# and latch output gets a 10 ps delay, because the zero-delay clock tree and clock gates would otherwise race
-# the data from one flop into the next.
+# and latch output gets a 10 ps delay, so that data launched on a clock edge cannot reach the next flop before
+# that edge does, however many zero-delay buffers and gates the clock passes.
 models=""
 for flavour in R L SL; do
   file=$out/cells_$flavour.v
-  cat $kit/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-      $kit/stdcell/empty.v |
+  cat $kit_models |
     sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
       -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' > $file.all
   if [ $flavour = R ]; then
@@ -94,7 +96,9 @@ echo "scan_shift: compiling with $(iverilog -V 2>&1 | head -n 1)"
 iverilog -g2012 -DDUT=$level -Pscan_shift_tb.FLOPS=$flops -o $out/scan_shift.vvp -s scan_shift_tb \
   scripts/scan_shift_tb.sv $netlists -l $out/fakeram_256x64.v $models > $out/compile.log 2>&1
 status=$?
-problems=$(grep -v 'ifnone with an edge-sensitive path' $out/compile.log | grep -iE 'error|sorry' | sort -u)
+# The kit's sequential models have edge paths under ifnone, which Icarus skips with its specify blocks.
+problems=$(grep -v 'ifnone with an edge-sensitive path' $out/compile.log | grep -iE 'error|sorry|assert' | sort -u)
+[ $status -ne 0 ] && [ -z "$problems" ] && problems=$(grep -v 'ifnone with an edge' $out/compile.log | tail -n 5)
 if [ $status -ne 0 ] || [ -n "$problems" ]; then
   echo "$problems" | head -n 20 | sed 's/^/scan_shift: icarus: /'
   fail "Icarus cannot compile the netlist, log in $out/compile.log"

@@ -92,8 +92,8 @@ module scan_shift_tb;
         $display("scan_shift: chain %0d: scan_out[%0d] stayed unknown for %0d cycles", c, c, LAST);
         failures++;
       end else if (broken_at[c] >= 0) begin
-        $display("scan_shift: chain %0d: scan_out[%0d] left the input delayed by %0d cycles at cycle %0d",
-                 c, c, length[c], broken_at[c]);
+        $display("scan_shift: chain %0d: scan_out[%0d] stopped following scan_in[%0d], %0d cycles late, at cycle %0d",
+                 c, c, c, length[c], broken_at[c]);
         failures++;
       end else if (checked[c] < WINDOW) begin
         $display("scan_shift: chain %0d: only %0d of %0d bits seen", c, checked[c], WINDOW);
@@ -110,12 +110,10 @@ module scan_shift_tb;
         total += length[c];
       end
     end
-    if (failures == 0 && total != FLOPS) begin
-      $display("scan_shift: the chains hold %0d flops, the netlist %0d scan flops", total, FLOPS);
-      failures++;
-    end
     if (failures) begin
-      $display("scan_shift: FAIL (%0d faults in %0d chains)", failures, CHAINS);
+      $display("scan_shift: FAIL (%0d of %0d chains wrong)", failures, CHAINS);
+    end else if (total != FLOPS) begin
+      $display("scan_shift: FAIL (the chains hold %0d flops, the netlist %0d scan flops)", total, FLOPS);
     end else begin
       $display("scan_shift: PASS (%0d chains, %0d flops)", CHAINS, total);
     end

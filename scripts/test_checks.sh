@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 
 groups=${*:-floorplan reset scan}
 stage=${STAGE:-3_2_place}
+design=${DESIGN:-designs/pequin_rms.json}
 out=build/checks/tests
+case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
 failures=()
 passes=0
@@ -16,7 +18,7 @@ expect_pass() {
   local name=$1
   shift
   echo "test_checks: $name, expecting a pass"
-  "$@" > $out/$name.log 2>&1
+  timeout $case_limit "$@" > $out/$name.log 2>&1
   local status=$?
   local verdict=$(tail -n 1 $out/$name.log)
   if [ $status -eq 0 ] && [[ $verdict == *": PASS"* ]]; then
@@ -33,9 +35,9 @@ expect_fail() {
   local name=$1 message=$2
   shift 2
   echo "test_checks: $name, expecting a failure with \"$message\""
-  "$@" > $out/$name.log 2>&1
+  timeout $case_limit "$@" > $out/$name.log 2>&1
   local status=$?
-  if [ $status -ne 0 ] && grep -qE -- "$message" $out/$name.log; then
+  if [ $status -ne 0 ] && [ $status -ne 124 ] && grep -qE -- "$message" $out/$name.log; then
     echo "test_checks: ok    $name: failed as expected"
     passes=$((passes + 1))
   else
@@ -86,7 +88,7 @@ for group in $groups; do
 
     # Simulate the reset of the design, then of a copy whose divider flop is never cleared
     reset)
-      expect_pass reset_sim scripts/reset_sim.sh
+      expect_pass reset_sim scripts/reset_sim.sh $design
       bad=$out/divider_without_clear
       rm -rf $bad
       mkdir -p $bad/rtl
@@ -97,7 +99,7 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 design["files"] = [sys.argv[2] if name == "rtl/rms_clock_divider.sv" else name for name in design["files"]]
 json.dump(design, open(sys.argv[3], "w"))
-' designs/pequin_rms.json $bad/rtl/rms_clock_divider.sv $bad/pequin_rms.json; then
+' $design $bad/rtl/rms_clock_divider.sv $bad/pequin_rms.json; then
         expect_fail reset_divider "reset_sim: FAIL \(unknown after reset: axi_aclk\)" \
           scripts/reset_sim.sh $bad/pequin_rms.json
       fi
@@ -112,7 +114,7 @@ json.dump(design, open(sys.argv[3], "w"))
         if prepare scan_$fault sh -c "sed -f tests/cases/$fault.sed $out/ring_tile.v > $out/$fault.v &&
             ! cmp -s $out/ring_tile.v $out/$fault.v"; then
           case $fault in
-            break_chain_3) message="chain 3: scan_out\[3\] left the input" ;;
+            break_chain_3) message="chain 3: scan_out\[3\] stopped following scan_in\[3\]" ;;
             invert_chain_3) message="chain 3: [0-9]+ flops, but the output is" ;;
           esac
           expect_fail scan_$fault "$message" env DATABASE=$out/$fault.v scripts/scan_shift.sh ring_tile

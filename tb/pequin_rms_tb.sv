@@ -205,7 +205,6 @@ module pequin_rms_tb;
   bit     axi_in_reset;
   bit     stray_sent;
   bit     ecc_expected;
-  bit     bist_ran;
   bit     started;
 
   initial begin
@@ -221,7 +220,6 @@ module pequin_rms_tb;
     axi_in_reset = 1'b1;
     stray_sent = 1'b0;
     ecc_expected = 1'b0;
-    bist_ran = 1'b0;
   end
 
   // Drive the ring clock from the period given to the run
@@ -256,9 +254,9 @@ module pequin_rms_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (u_ref.errors >= 20) begin
+    if (u_ref.model.errors >= 20) begin
       report_all();
-      $display("BENCH FAIL after %0d scoreboard errors", u_ref.errors);
+      $display("BENCH FAIL after %0d scoreboard errors", u_ref.model.errors);
       $finish;
     end
     if (cycle > 8 && ((rst_n === 1'b0 && cycle > ring_reset_cycle + 4) ||
@@ -272,10 +270,10 @@ module pequin_rms_tb;
 
   function automatic void report_all();
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.report(s);
+      u_agents.model.report(s);
     end
-    u_mesh.report();
-    u_ref.report();
+    u_mesh.model.report();
+    u_ref.model.report();
   endfunction
 
   // End a run that cannot go on
@@ -337,16 +335,16 @@ module pequin_rms_tb;
   function automatic bit reached(int condition);
     bit all;
     case (condition)
-      UNTIL_QUIET: return u_agents.all_idle() && u_mesh.idle() && u_ref.open_items() == 0;
-      UNTIL_AGENTS_DONE: return u_agents.all_idle() && u_ref.open_items() == 0;
+      UNTIL_QUIET: return u_agents.model.all_idle() && u_mesh.model.idle() && u_ref.model.open_items() == 0;
+      UNTIL_AGENTS_DONE: return u_agents.model.all_idle() && u_ref.model.open_items() == 0;
       UNTIL_CREDITS: begin
-        all = u_mesh.snoop_credits == MESH_CREDITS && u_mesh.rsp_credits == MESH_CREDITS;
+        all = u_mesh.model.snoop_credits == MESH_CREDITS && u_mesh.model.rsp_credits == MESH_CREDITS;
         for (int s = 0; s < STOPS; s++) begin
-          all &= u_agents.credits[s] == AGENT_CREDITS;
+          all &= u_agents.model.credits[s] == AGENT_CREDITS;
         end
         return all;
       end
-      default: return u_mesh.held_count() >= until_argument;
+      default: return u_mesh.model.held_count() >= until_argument;
     endcase
   endfunction
 
@@ -379,7 +377,7 @@ module pequin_rms_tb;
   task automatic agent_request(int s, int opcode, logic [51:0] address);
     int tries;
     tries = 0;
-    while (!u_agents.request(s, opcode, address)) begin
+    while (!u_agents.model.request(s, opcode, address)) begin
       @(negedge clk);
       tries++;
       if (tries > 5000) begin
@@ -391,7 +389,7 @@ module pequin_rms_tb;
   task automatic mesh_snoop(int opcode, logic [51:0] address);
     int tries;
     tries = 0;
-    while (!u_mesh.snoop(opcode, address)) begin
+    while (!u_mesh.model.snoop(opcode, address)) begin
       @(negedge clk);
       tries++;
       if (tries > 5000) begin
@@ -415,23 +413,24 @@ module pequin_rms_tb;
 
   function automatic void check_credits(string label);
     for (int s = 0; s < STOPS; s++) begin
-      if (u_ref.agent_credits[s] != AGENT_CREDITS || u_ref.agent_tx_open[s] != 0) begin
+      if (u_ref.model.agent_credits[s] != AGENT_CREDITS || u_ref.model.agent_tx_open[s] != 0) begin
         fail($sformatf("%s: agent %0d holds %0d credits with %0d deliveries unreturned after draining", label, s,
-                       u_ref.agent_credits[s], u_ref.agent_tx_open[s]));
+                       u_ref.model.agent_credits[s], u_ref.model.agent_tx_open[s]));
       end
     end
     for (int k = 0; k < 2; k++) begin
-      if (u_ref.mesh_rx_credits[k] != MESH_CREDITS || u_ref.mesh_tx_open[k] != 0) begin
-        fail($sformatf("%s: mesh holds %0d credits of class %0d after draining", label, u_ref.mesh_rx_credits[k], k));
+      if (u_ref.model.mesh_rx_credits[k] != MESH_CREDITS || u_ref.model.mesh_tx_open[k] != 0) begin
+        fail($sformatf("%s: mesh holds %0d credits of class %0d after draining", label,
+                       u_ref.model.mesh_rx_credits[k], k));
       end
     end
   endfunction
 
   function automatic void stop_traffic();
-    u_agents.stop_all();
-    u_mesh.snoop_on = 1'b0;
-    u_mesh.unsolicited_on = 1'b0;
-    u_mesh.release_holds();
+    u_agents.model.stop_all();
+    u_mesh.model.snoop_on = 1'b0;
+    u_mesh.model.unsolicited_on = 1'b0;
+    u_mesh.model.release_holds();
   endfunction
 
   // Stop new traffic, let everything finish and check that every credit came back
@@ -466,39 +465,39 @@ module pequin_rms_tb;
   function automatic void agents_random(int rate, int read, int read_nc, int write, int evict, int peer,
                                         int outstanding);
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.generate_on[s] = 1'b1;
-      u_agents.rate[s] = rate;
-      u_agents.weight[s][0] = read;
-      u_agents.weight[s][1] = read_nc;
-      u_agents.weight[s][2] = write;
-      u_agents.weight[s][3] = evict;
-      u_agents.weight[s][4] = peer;
-      u_agents.queue_target[s] = 2;
-      u_agents.max_outstanding[s] = outstanding;
-      u_agents.credit_delay_min[s] = 1;
-      u_agents.credit_delay_max[s] = 2;
-      u_agents.peer_destination[s][0] = -1;
-      u_agents.peer_destination[s][1] = -1;
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = rate;
+      u_agents.model.weight[s][0] = read;
+      u_agents.model.weight[s][1] = read_nc;
+      u_agents.model.weight[s][2] = write;
+      u_agents.model.weight[s][3] = evict;
+      u_agents.model.weight[s][4] = peer;
+      u_agents.model.queue_target[s] = 2;
+      u_agents.model.max_outstanding[s] = outstanding;
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+      u_agents.model.peer_destination[s][0] = -1;
+      u_agents.model.peer_destination[s][1] = -1;
     end
   endfunction
 
   function automatic void set_pool(int first_set, int sets, int per_set);
-    u_agents.pool.delete();
+    u_agents.model.pool.delete();
     for (int set = first_set; set < first_set + sets; set++) begin
       for (int k = 0; k < per_set; k++) begin
-        u_agents.pool.push_back(pool_region(set, k));
+        u_agents.model.pool.push_back(pool_region(set, k));
       end
     end
-    u_mesh.snoop_pool = u_agents.pool;
+    u_mesh.model.snoop_pool = u_agents.model.pool;
   endfunction
 
   function automatic void mesh_random(int snoop_rate, int invalidate, int miss);
-    u_mesh.snoop_on = snoop_rate > 0;
-    u_mesh.snoop_rate = snoop_rate;
-    u_mesh.invalidate_percent = invalidate;
-    u_mesh.miss_percent = miss;
-    u_mesh.workload_snoops = 1'b0;
-    u_mesh.round_robin = 1'b0;
+    u_mesh.model.snoop_on = snoop_rate > 0;
+    u_mesh.model.snoop_rate = snoop_rate;
+    u_mesh.model.invalidate_percent = invalidate;
+    u_mesh.model.miss_percent = miss;
+    u_mesh.model.workload_snoops = 1'b0;
+    u_mesh.model.round_robin = 1'b0;
   endfunction
 
   // Read every region of a list with a cross-die snoop, so that the scoreboard
@@ -511,7 +510,7 @@ module pequin_rms_tb;
   endtask
 
   function automatic longint lookup_count();
-    return u_mesh.not_present_count + u_mesh.complete_count;
+    return u_mesh.model.not_present_count + u_mesh.model.complete_count;
   endfunction
 
   // Final checks common to every run
@@ -532,10 +531,14 @@ module pequin_rms_tb;
       end
     end
     $display("statistics: lookups %0d hits %0d retries %0d back-invalidations %0d dirty forwards %0d flits %0d",
-             u_ref.lookups, u_ref.hits, u_ref.retries, u_ref.back_invalidations, u_ref.dirty_forwards,
-             u_ref.delivered_count);
+             u_ref.model.lookups, u_ref.model.hits, u_ref.model.retries, u_ref.model.back_invalidations,
+             u_ref.model.dirty_forwards, u_ref.model.delivered_count);
+    for (int s = 0; s < STOPS; s++) begin
+      $display("  agent %0d: sent %0d received %0d retried %0d snoops answered %0d", s, u_agents.model.sent[s],
+               u_agents.model.received[s], u_agents.model.retried[s], u_agents.model.answered[s]);
+    end
     $display("FIGURE cycles %0d", cycle);
-    total = errors + u_ref.errors + u_axi.errors;
+    total = errors + u_ref.model.errors + u_axi.errors;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -555,7 +558,8 @@ module pequin_rms_tb;
       void'($urandom(seed));
     end
     $display("[0] run %s, clock period %0.3f ns", test, period_ns);
-    if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full", "ecc", "bist", "counters", "resets", "workload"})) begin
+    if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full",
+                       "ecc", "bist", "counters", "resets", "workload"})) begin
       abort($sformatf("unknown test %s", test));
     end
     reset_both();
@@ -659,101 +663,238 @@ module pequin_rms_tb;
     end
   end
 
+  // Send one flit at a time on the idle ring. From agent_rx_valid to
+  // agent_tx_valid a flit takes 3 cycles onto the ring, one per slot position
+  // passed and 2 off the ring, so 4 + |i - j| cycles from tile i to tile j on
+  // the shorter lane. A mesh RSP spends 3 cycles to the departure slot, and a
+  // REQ leaves the arrival position for the mesh in 2.
+  task automatic latency_sweep();
+    $display("[%0d] mixed: latency of every path on an idle ring", cycle);
+    for (int s = 0; s < STOPS; s++) begin
+      string line;
+      line = "";
+      for (int d = 0; d < STOPS; d++) begin
+        if (d != s) begin
+          u_agents.model.peer(s, d);
+          wait_until(UNTIL_QUIET, 2, 300, "latency");
+          line = {line, $sformatf(" %0d:%0d", d, u_ref.model.last_latency)};
+          if (u_ref.model.last_latency != 4 + (s > d ? s - d : d - s)) begin
+            fail($sformatf("mixed: tile %0d to tile %0d took %0d cycles on an idle ring", s, d,
+                           u_ref.model.last_latency));
+          end
+        end
+      end
+      u_mesh.model.push_rsp(s);
+      wait_until(UNTIL_QUIET, 2, 300, "latency");
+      line = {line, $sformatf(" mesh:%0d", u_ref.model.last_latency)};
+      if (u_ref.model.last_latency != 5 + s) begin
+        fail($sformatf("mixed: mesh RSP to tile %0d took %0d cycles on an idle ring", s, u_ref.model.last_latency));
+      end
+      agent_request(s, OP_WRITE, line_of(pool_region(200, s), s));
+      wait_until(UNTIL_QUIET, 2, 300, "latency");
+      line = {line, $sformatf(" write:%0d", u_ref.model.last_mesh_latency)};
+      if (u_ref.model.last_mesh_latency != 5 + s) begin
+        fail($sformatf("mixed: WRITE from tile %0d took %0d cycles to the mesh", s, u_ref.model.last_mesh_latency));
+      end
+      $display("  from %0d:%s", s, line);
+    end
+  endtask
+
+  // Both lanes of tiles 1 to 6 at full rate, with room on the ring
+  task automatic two_lane_phase();
+    longint sent [STOPS];
+    longint received [STOPS];
+    longint start;
+    real    lowest;
+    $display("[%0d] mixed: both lanes at full rate", cycle);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = (s == 0 || s == 7) ? 50 : 100;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.weight[s][k] = 0;
+      end
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+      u_agents.model.peer_destination[s][0] = s == 7 ? 6 : s + 1;
+      u_agents.model.peer_destination[s][1] = s == 0 ? 1 : s - 1;
+    end
+    wait_cycles(200);
+    start = cycle;
+    for (int s = 0; s < STOPS; s++) begin
+      sent[s] = u_agents.model.sent[s];
+      received[s] = u_agents.model.received[s];
+    end
+    wait_cycles(1000);
+    // tiles 1 and 6 receive half their flits from the end tiles, which send at
+    // random, so only tiles 2 to 5 are held to full rate on delivery
+    lowest = 1.0e9;
+    for (int s = 1; s < STOPS - 1; s++) begin
+      real in_rate;
+      real out_rate;
+      in_rate = real'(u_agents.model.sent[s] - sent[s]) / real'(cycle - start);
+      out_rate = real'(u_agents.model.received[s] - received[s]) / real'(cycle - start);
+      $display("  agent %0d: %0.3f flits per cycle in, %0.3f out", s, in_rate, out_rate);
+      lowest = in_rate < lowest ? in_rate : lowest;
+      if (s > 1 && s < STOPS - 2) begin
+        lowest = out_rate < lowest ? out_rate : lowest;
+      end
+    end
+    $display("FIGURE two_lane_flits_per_cycle %0.3f", lowest);
+    if (lowest < 0.95) begin
+      fail($sformatf("mixed: a tile using both lanes carried %0.3f flits per cycle, below 0.95", lowest));
+    end
+    drain("mixed both lanes");
+  endtask
+
   // Mixed traffic on all nine ports
   task automatic run_mixed();
-    watchdog_limit = 30000;
+    watchdog_limit = 40000;
     expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL reset value");
     expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE reset value");
+    latency_sweep();
+    two_lane_phase();
     set_pool(16, 3, 11);
-    agents_random(35, 40, 10, 15, 10, 25, 6);
-    u_agents.answer_delay_max = 6;
-    u_mesh.answer_delay_min = 2;
-    u_mesh.answer_delay_max = 30;
+    agents_random(12, 40, 10, 15, 10, 25, 6);
+    u_agents.model.answer_delay_max = 6;
+    u_mesh.model.answer_delay_min = 2;
+    u_mesh.model.answer_delay_max = 30;
     mesh_random(15, 40, 25);
     for (int phase = 0; phase < 10; phase++) begin
       wait_cycles(500);
       expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS during traffic");
     end
     drain("mixed");
-    if (u_ref.back_invalidations == 0 || u_ref.hits == 0 || u_ref.dirty_forwards == 0) begin
+    if (u_ref.model.back_invalidations == 0 || u_ref.model.hits == 0 || u_ref.model.dirty_forwards == 0) begin
       fail("mixed traffic saw no back-invalidation, snoop hit or forwarded DIRTY");
     end
   endtask
 
   // Every stop starving toward one slow destination
   task automatic reserve_phase(int count, int destination);
+    longint received;
+    longint southbound;
+    longint northbound;
     $display("[%0d] reserve: count %0d toward stop %0d", cycle, count, destination);
-    u_ref.reserve_count = count;
-    u_ref.reserve_worst = 0;
-    u_ref.reserve_check_on = 1'b1;
+    u_ref.model.reserve_count = count;
+    u_ref.model.reserve_sources = 9'h1FF & ~(9'h1 << destination);
+    u_ref.model.reserve_worst = 0;
+    u_ref.model.reserve_check_on = 1'b1;
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.credit_delay_min[s] = 2;
-      u_agents.credit_delay_max[s] = 2;
+      u_agents.model.credit_delay_min[s] = 2;
+      u_agents.model.credit_delay_max[s] = 2;
       if (s != destination) begin
-        u_agents.generate_on[s] = 1'b1;
-        u_agents.rate[s] = 100;
+        u_agents.model.generate_on[s] = 1'b1;
+        u_agents.model.rate[s] = 100;
         for (int k = 0; k < 4; k++) begin
-          u_agents.weight[s][k] = 0;
+          u_agents.model.weight[s][k] = 0;
         end
-        u_agents.weight[s][4] = 1;
-        u_agents.queue_target[s] = 4;
-        u_agents.peer_destination[s][0] = destination;
-        u_agents.peer_destination[s][1] = destination;
+        u_agents.model.weight[s][4] = 1;
+        u_agents.model.queue_target[s] = 4;
+        u_agents.model.peer_destination[s][0] = destination;
+        u_agents.model.peer_destination[s][1] = destination;
       end
     end
-    u_mesh.unsolicited_destination = destination;
-    u_mesh.unsolicited_on = 1'b1;
-    u_mesh.rsp_percent = 100;
-    wait_cycles(2000);
+    u_mesh.model.unsolicited_destination = destination;
+    u_mesh.model.unsolicited_on = 1'b1;
+    u_mesh.model.rsp_percent = 100;
+    wait_cycles(200);
+    received = u_agents.model.received[destination];
+    southbound = lane_count(destination, 1'b0);
+    northbound = lane_count(destination, 1'b1);
+    wait_cycles(1400);
+    $display("FIGURE reserve_destination_flits_per_cycle_%0d %0.3f", count,
+             real'(u_agents.model.received[destination] - received) / 1400.0);
+    southbound = lane_count(destination, 1'b0) - southbound;
+    northbound = lane_count(destination, 1'b1) - northbound;
+    $display("[%0d] reserve: %0d flits arrived southbound and %0d northbound", cycle, southbound, northbound);
+
+    // only tile 2 has several senders on each lane, so only there both lanes stay busy
+    if (destination == 2 &&
+        (southbound * 10 < (southbound + northbound) * 4 || northbound * 10 < (southbound + northbound) * 4)) begin
+      fail("reserve: the agent port did not alternate between two busy lanes");
+    end
     drain("reserve");
-    u_ref.reserve_check_on = 1'b0;
+    u_ref.model.reserve_check_on = 1'b0;
     $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d", cycle,
-             u_ref.reserve_worst, u_ref.reserve_worst_stop, count, u_ref.reserve_allowance);
-    $display("FIGURE reserve_wait_max_%0d %0d", count, u_ref.reserve_worst);
+             u_ref.model.reserve_worst, u_ref.model.reserve_worst_stop, count, u_ref.model.reserve_allowance);
+    $display("FIGURE reserve_wait_max_%0d %0d", count, u_ref.model.reserve_worst);
   endtask
 
+  // Deliveries to a tile so far that came along one lane
+  function automatic longint lane_count(int destination, bit northbound);
+    longint total;
+    total = 0;
+    for (int k = 0; k < 9; k++) begin
+      if ((k > destination && k < BRIDGE) == northbound) begin
+        total += u_agents.model.received_from[destination][k];
+      end
+    end
+    return total;
+  endfunction
+
+  // Tile 2 takes flits on both lanes, tile 0 on the northbound lane only and
+  // tile 7 on the southbound one, so that every lane of every stop starves once
   task automatic run_reserve();
     watchdog_limit = 12000;
-    u_ref.reserve_sources = 9'h1DF;
-    reserve_phase(32, 5);
+    reserve_phase(32, 2);
+    reg_write(REG_RESERVE, 32'd24);
+    expect_reg(REG_RESERVE, 32'hFF, 32'd24, "RESERVE");
+    reserve_phase(24, 0);
     reg_write(REG_RESERVE, 32'd18);
     expect_reg(REG_RESERVE, 32'hFF, 32'd18, "RESERVE");
-    reserve_phase(18, 5);
+    reserve_phase(18, 7);
   endtask
 
   // Back-to-back REQs and snoops to one set
   task automatic run_same_set();
     region_t regions [$];
     region_t misses [$];
-    longint  first;
-    longint  sent;
     longint  answered;
     real     rate;
     watchdog_limit = 20000;
     for (int k = 0; k < 12; k++) begin
       regions.push_back(pool_region(33, k));
     end
-    u_agents.answer_delay_max = 3;
+    u_agents.model.answer_delay_max = 3;
 
     // fill the eight ways in one burst, then read again from other agents
     $display("[%0d] same_set: eight allocations in one cycle", cycle);
     for (int s = 0; s < STOPS; s++) begin
-      void'(u_agents.request(s, OP_READ, line_of(regions[s], s)));
+      void'(u_agents.model.request(s, OP_READ, line_of(regions[s], s)));
     end
     wait_agents_done("same_set fill", 3000);
     for (int round = 1; round < 4; round++) begin
       $display("[%0d] same_set: hit round %0d", cycle, round);
       for (int s = 0; s < STOPS; s++) begin
-        void'(u_agents.request(s, OP_READ, line_of(regions[(s + round) % 8], round)));
+        void'(u_agents.model.request(s, OP_READ, line_of(regions[(s + round) % 8], round)));
       end
       wait_agents_done("same_set hits", 3000);
+    end
+
+    // every agent reads or evicts one region in the same cycle, so that REQs
+    // of one region follow each other through the directory
+    $display("[%0d] same_set: READ and EVICT bursts to one region", cycle);
+    for (int round = 0; round < 12; round++) begin
+      region_t burst [$];
+      burst.push_back(regions[round % 8]);
+      for (int s = 0; s < STOPS; s++) begin
+        if (u_agents.model.holds(s, burst[0]) && (s + round) % 3 != 0) begin
+          void'(u_agents.model.request(s, OP_EVICT, region_base(burst[0])));
+        end else begin
+          void'(u_agents.model.request(s, OP_READ, line_of(burst[0], 16 + s)));
+        end
+      end
+      wait_agents_done("same_set bursts", 3000);
+      probe(burst, OP_SNOOP_SHARED);
     end
 
     // every agent reads one new region at once, which evicts a way
     $display("[%0d] same_set: eight READs of one new region", cycle);
     for (int s = 0; s < STOPS; s++) begin
-      void'(u_agents.request(s, OP_READ, line_of(regions[8], s)));
+      void'(u_agents.model.request(s, OP_READ, line_of(regions[8], s)));
     end
     wait_agents_done("same_set one region", 4000);
     probe(regions, OP_SNOOP_SHARED);
@@ -763,29 +904,30 @@ module pequin_rms_tb;
     for (int k = 0; k < 64; k++) begin
       misses.push_back(make_region({2'b10, 24'h3C3C3C, 8'(k)}, 8'd34));
     end
-    u_mesh.snoop_pool = misses;
-    u_mesh.round_robin = 1'b1;
-    u_mesh.invalidate_percent = 0;
-    u_mesh.miss_percent = 0;
-    u_mesh.snoop_rate = 100;
-    u_mesh.snoop_limit = 400;
-    u_mesh.first_send_cycle = -1;
-    first = cycle;
-    sent = u_mesh.snoops_sent;
-    answered = u_mesh.not_present_count;
-    u_mesh.snoop_on = 1'b1;
+    u_mesh.model.snoop_pool = misses;
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 1;
+    u_mesh.model.round_robin = 1'b1;
+    u_mesh.model.invalidate_percent = 0;
+    u_mesh.model.miss_percent = 0;
+    u_mesh.model.snoop_rate = 100;
+    u_mesh.model.snoop_limit = 400;
+    u_mesh.model.first_send_cycle = -1;
+    answered = u_mesh.model.not_present_count;
+    u_mesh.model.snoop_on = 1'b1;
     wait_quiet("same_set misses", 5000);
-    rate = real'(u_mesh.not_present_count - answered) / real'(u_mesh.last_answer_cycle - u_mesh.first_send_cycle);
+    rate = real'(u_mesh.model.not_present_count - answered) /
+           real'(u_mesh.model.last_answer_cycle - u_mesh.model.first_send_cycle);
     $display("FIGURE same_set_snoops_per_cycle %0.3f", rate);
-    if (u_mesh.not_present_count - answered != 400) begin
-      fail($sformatf("same_set: %0d of 400 snoops answered", u_mesh.not_present_count - answered));
+    if (u_mesh.model.not_present_count - answered != 400) begin
+      fail($sformatf("same_set: %0d of 400 snoops answered", u_mesh.model.not_present_count - answered));
     end
     if (rate < 0.95) begin
       fail($sformatf("same_set: snoops to one set filtered at %0.3f per cycle, below one per cycle", rate));
     end
-    u_mesh.snoop_on = 1'b0;
-    u_mesh.round_robin = 1'b0;
-    u_mesh.snoop_limit = -1;
+    u_mesh.model.snoop_on = 1'b0;
+    u_mesh.model.round_robin = 1'b0;
+    u_mesh.model.snoop_limit = -1;
 
     // hit snoops to one set back to back
     $display("[%0d] same_set: hit snoops to one set back to back", cycle);
@@ -826,6 +968,7 @@ module pequin_rms_tb;
     region_t others [$];
     longint  start;
     longint  rsps;
+    longint  answered;
     watchdog_limit = 12000;
     for (int s = 0; s < STOPS; s++) begin
       held.push_back(pool_region(48 + s, 1));
@@ -835,9 +978,9 @@ module pequin_rms_tb;
     wait_agents_done("rsp_flood fill", 3000);
 
     // keep the second READ of each region unanswered, so that its snoop waits
-    u_mesh.hold_on = 1'b1;
+    u_mesh.model.hold_on = 1'b1;
     foreach (held[i]) begin
-      u_mesh.hold_region[held[i]] = 1'b1;
+      u_mesh.model.hold_region[held[i]] = 1'b1;
     end
     for (int s = 0; s < STOPS; s++) begin
       agent_request(s, OP_READ, line_of(held[s], 7));
@@ -853,20 +996,21 @@ module pequin_rms_tb;
     end
     wait_cycles(40);
 
-    // flood the RSP class while the tracker is full
+    // flood the RSP class while the tracker is full and the misses wait at M1
     $display("[%0d] rsp_flood: RSPs every cycle", cycle);
-    u_mesh.unsolicited_destination = -1;
-    u_mesh.rsp_percent = 100;
-    u_mesh.unsolicited_on = 1'b1;
+    answered = u_mesh.model.not_present_count + u_mesh.model.complete_count;
+    u_mesh.model.unsolicited_destination = -1;
+    u_mesh.model.rsp_percent = 100;
+    u_mesh.model.unsolicited_on = 1'b1;
     start = cycle;
-    rsps = u_mesh.rsp_sent;
+    rsps = u_mesh.model.rsp_sent;
     wait_cycles(400);
-    u_mesh.unsolicited_on = 1'b0;
-    $display("FIGURE flood_rsp_per_cycle %0.3f", real'(u_mesh.rsp_sent - rsps) / real'(cycle - start));
-    if (u_mesh.complete_count != 0) begin
-      fail("rsp_flood: a snoop completed while its target's READ was unanswered");
+    u_mesh.model.unsolicited_on = 1'b0;
+    $display("FIGURE flood_rsp_per_cycle %0.3f", real'(u_mesh.model.rsp_sent - rsps) / real'(cycle - start));
+    if (u_mesh.model.not_present_count + u_mesh.model.complete_count != answered) begin
+      fail("rsp_flood: a snoop was answered while every tracker entry was held");
     end
-    u_mesh.release_holds();
+    u_mesh.model.release_holds();
     drain("rsp_flood");
     probe(held, OP_SNOOP_SHARED);
   endtask
@@ -877,7 +1021,7 @@ module pequin_rms_tb;
     region_t extra [$];
     region_t written;
     watchdog_limit = 20000;
-    u_agents.dirty_percent = 0;
+    u_agents.model.dirty_percent = 0;
     for (int k = 0; k < 8; k++) begin
       regions.push_back(pool_region(64, k));
     end
@@ -886,26 +1030,25 @@ module pequin_rms_tb;
     end
     for (int round = 0; round < 3; round++) begin
       region_t current [$];
-      int      reader;
 
       // fill the set, one holder per region, half of them dirty
       for (int k = 0; k < 8; k++) begin
         current.push_back(round == 0 ? regions[k] : (k < round ? extra[k - 1] : regions[k]));
       end
       for (int k = 0; k < 8; k++) begin
-        if (!u_agents.holds(k, current[k])) begin
+        if (!u_agents.model.holds(k, current[k])) begin
           agent_request(k, OP_READ, line_of(current[k], 1));
         end
       end
       wait_agents_done("evict_race fill", 4000);
       for (int k = 0; k < 8; k += 2) begin
-        u_agents.make_dirty(k, current[k]);
+        u_agents.model.make_dirty(k, current[k]);
       end
 
       // a second stop reads each region, and its data is held back
-      u_mesh.hold_on = 1'b1;
+      u_mesh.model.hold_on = 1'b1;
       foreach (current[k]) begin
-        u_mesh.hold_region[current[k]] = 1'b1;
+        u_mesh.model.hold_region[current[k]] = 1'b1;
         agent_request((k + 2) % 8, OP_READ, line_of(current[k], 9));
       end
       wait_held(8, "evict_race held answers");
@@ -914,10 +1057,10 @@ module pequin_rms_tb;
       $display("[%0d] evict_race: round %0d, miss in a full set", cycle, round);
       agent_request(5, OP_READ, line_of(extra[round], 4));
       wait_cycles(200);
-      if (u_agents.request_done(5, extra[round])) begin
+      if (u_agents.model.request_done(5, extra[round])) begin
         fail("evict_race: the allocating READ finished before a reader of the evicted region answered");
       end
-      u_mesh.release_holds();
+      u_mesh.model.release_holds();
       wait_agents_done("evict_race release", 4000);
       probe(current, OP_SNOOP_SHARED);
       probe(extra, OP_SNOOP_SHARED);
@@ -928,22 +1071,26 @@ module pequin_rms_tb;
     written = pool_region(65, 0);
     agent_request(3, OP_READ, line_of(written, 2));
     wait_agents_done("evict_race write fill", 3000);
-    u_agents.make_dirty(3, written);
-    u_mesh.hold_on = 1'b1;
-    u_mesh.hold_writes = 1'b1;
-    u_mesh.hold_region[written] = 1'b1;
-    if (!u_agents.write_back(3, written)) begin
+    u_agents.model.make_dirty(3, written);
+    u_mesh.model.hold_on = 1'b1;
+    u_mesh.model.hold_writes = 1'b1;
+    u_mesh.model.hold_region[written] = 1'b1;
+    if (!u_agents.model.write_back(3, written)) begin
       fail("evict_race: agent 3 had no dirty line to write back");
     end
     wait_held(1, "evict_race held write");
     mesh_snoop(OP_SNOOP_INVALIDATE, line_of(written, 2));
     wait_cycles(150);
-    if (!u_mesh.snoop_outstanding(written)) begin
+    if (!u_mesh.model.snoop_outstanding(written)) begin
       fail("evict_race: the snoop completed before the write-back had its DONE");
     end
-    u_mesh.hold_writes = 1'b0;
-    u_mesh.release_holds();
+    u_mesh.model.hold_writes = 1'b0;
+    u_mesh.model.release_holds();
     drain("evict_race");
+    $display("FIGURE evict_race_writebacks %0d", u_agents.model.total_writebacks());
+    if (u_agents.model.total_writebacks() == 0) begin
+      fail("evict_race: no BACK_INVALIDATE found a dirty region to write back");
+    end
   endtask
 
   // The tracker full of snoop hits while REQ misses arrive
@@ -965,9 +1112,9 @@ module pequin_rms_tb;
     wait_agents_done("tracker_full fill", 4000);
 
     // hold the data of a second READ of each hit region
-    u_mesh.hold_on = 1'b1;
+    u_mesh.model.hold_on = 1'b1;
     foreach (hits[k]) begin
-      u_mesh.hold_region[hits[k]] = 1'b1;
+      u_mesh.model.hold_region[hits[k]] = 1'b1;
       agent_request((k + 1) % 8, OP_READ, line_of(hits[k], 5));
     end
     wait_held(8, "tracker_full held answers");
@@ -978,20 +1125,20 @@ module pequin_rms_tb;
       mesh_snoop(OP_SNOOP_SHARED, line_of(hits[k], 1));
     end
     wait_cycles(80);
-    retries = u_ref.retries;
+    retries = u_ref.model.retries;
     $display("[%0d] tracker_full: misses and snoops against a full tracker", cycle);
     for (int k = 0; k < 8; k++) begin
-      void'(u_agents.request(k, OP_READ, line_of(misses[k], 2)));
+      void'(u_agents.model.request(k, OP_READ, line_of(misses[k], 2)));
     end
     for (int k = 0; k < 4; k++) begin
       mesh_snoop(OP_SNOOP_INVALIDATE, line_of(full[k], 1));
     end
     wait_cycles(300);
-    $display("FIGURE tracker_full_retries %0d", u_ref.retries - retries);
-    if (u_ref.retries == retries) begin
+    $display("FIGURE tracker_full_retries %0d", u_ref.model.retries - retries);
+    if (u_ref.model.retries == retries) begin
       fail("tracker_full: no READ was retried while every tracker entry was busy");
     end
-    u_mesh.release_holds();
+    u_mesh.model.release_holds();
     wait_agents_done("tracker_full release", 8000);
     wait_quiet("tracker_full", 8000);
     probe(full, OP_SNOOP_SHARED);
@@ -1006,25 +1153,25 @@ module pequin_rms_tb;
     set_pool(96, 4, 10);
     agents_random(80, 25, 20, 15, 5, 35, 4);
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.peer_destination[s][0] = s == 2 ? 5 : 2;
-      u_agents.peer_destination[s][1] = s == 5 ? 2 : 5;
+      u_agents.model.peer_destination[s][0] = s == 2 ? 5 : 2;
+      u_agents.model.peer_destination[s][1] = s == 5 ? 2 : 5;
     end
     for (int s = 0; s < STOPS; s++) begin
       if (s == 2 || s == 5) begin
-        u_agents.credit_delay_min[s] = 2;
-        u_agents.credit_delay_max[s] = 2;
-        u_agents.max_outstanding[s] = 16;
-        u_agents.weight[s][4] = 5;
+        u_agents.model.credit_delay_min[s] = 2;
+        u_agents.model.credit_delay_max[s] = 2;
+        u_agents.model.max_outstanding[s] = 16;
+        u_agents.model.weight[s][4] = 5;
       end
     end
-    u_mesh.answer_delay_min = 1;
-    u_mesh.answer_delay_max = 6;
-    u_mesh.credit_delay_min[0] = 1;
-    u_mesh.credit_delay_max[0] = 12;
-    mesh_random(10, 30, 30);
+    u_mesh.model.answer_delay_min = 1;
+    u_mesh.model.answer_delay_max = 6;
+    u_mesh.model.credit_delay_min[0] = 1;
+    u_mesh.model.credit_delay_max[0] = 12;
+    mesh_random(25, 30, 20);
     wait_cycles(3000);
     drain("eject_full");
-    $display("FIGURE eject_full_reordered %0d", u_agents.reordered[2] + u_agents.reordered[5]);
+    $display("FIGURE eject_full_reordered %0d", u_agents.model.reordered[2] + u_agents.model.reordered[5]);
   endtask
 
   // Single-bit errors during allocations to one set, then a double-bit error
@@ -1099,7 +1246,7 @@ module pequin_rms_tb;
     if (value[1]) begin
       fail("ecc: ECC_INJECT[1] did not clear");
     end
-    u_ref.relaxed_set[97] = 1'b1;
+    u_ref.model.relaxed_set[97] = 1'b1;
     wait_agents_done("ecc double", 3000);
     begin
       region_t first_three [$];
@@ -1147,14 +1294,14 @@ module pequin_rms_tb;
 
     // drop every region before BIST
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.evict_all[s] = 1'b1;
+      u_agents.model.evict_all[s] = 1'b1;
     end
     wait_cycles(50);
     wait_quiet("bist eviction", 5000);
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.evict_all[s] = 1'b0;
-      if (u_agents.holdings(s) != 0) begin
-        fail($sformatf("bist: agent %0d still holds %0d regions", s, u_agents.holdings(s)));
+      u_agents.model.evict_all[s] = 1'b0;
+      if (u_agents.model.holdings(s) != 0) begin
+        fail($sformatf("bist: agent %0d still holds %0d regions", s, u_agents.model.holdings(s)));
       end
     end
     reg_write(REG_CTRL, 32'h2);
@@ -1167,10 +1314,10 @@ module pequin_rms_tb;
     // run it
     $display("[%0d] bist: start with ring and filter disabled", cycle);
     reg_write(REG_CTRL, 32'h0);
-    u_ref.filter_enable = 1'b0;
+    u_ref.model.filter_enable = 1'b0;
     expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS tracker empty");
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    u_ref.clear_directory();
+    u_ref.model.clear_directory();
     reg_write(REG_BIST_CTRL, 32'h1);
     busy_seen = 1'b0;
     value = '0;
@@ -1183,7 +1330,6 @@ module pequin_rms_tb;
         abort("bist: BIST_CTRL never showed done");
       end
     end
-    bist_ran = 1'b1;
     $display("[%0d] bist: done, BIST_CTRL %08h", cycle, value);
     if (!busy_seen) begin
       fail("bist: BIST_CTRL never showed busy");
@@ -1207,13 +1353,13 @@ module pequin_rms_tb;
     end
     reg_write(REG_IRQ_STATUS, 32'h4);
     reg_write(REG_CTRL, 32'h3);
-    u_ref.filter_enable = 1'b1;
+    u_ref.model.filter_enable = 1'b1;
 
     // every region that was cached before must now miss
     $display("[%0d] bist: traffic after BIST", cycle);
-    probe(u_agents.pool, OP_SNOOP_SHARED);
-    if (u_mesh.complete_count != 0 && u_ref.hits != 0) begin
-      $display("  snoop hits so far %0d", u_ref.hits);
+    probe(u_agents.model.pool, OP_SNOOP_SHARED);
+    if (u_mesh.model.complete_count != 0 && u_ref.model.hits != 0) begin
+      $display("  snoop hits so far %0d", u_ref.model.hits);
     end
     agents_random(30, 40, 10, 15, 10, 25, 4);
     mesh_random(10, 30, 30);
@@ -1225,10 +1371,8 @@ module pequin_rms_tb;
   task automatic run_counters();
     region_t     held [$];
     region_t     burst [$];
-    logic [31:0] value;
     longint      lookups;
     longint      hits;
-    longint      start;
     longint      answered;
     watchdog_limit = 12000;
 
@@ -1258,8 +1402,8 @@ module pequin_rms_tb;
     reg_write(REG_COUNT_CLEAR, 32'h1);
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS cleared");
     expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, 32'h0, "SNOOP_HITS cleared");
-    lookups = u_ref.lookups;
-    hits = u_ref.hits;
+    lookups = u_ref.model.lookups;
+    hits = u_ref.model.hits;
 
     // one snoop per cycle, every eighth one a hit
     for (int k = 0; k < 64; k++) begin
@@ -1269,31 +1413,32 @@ module pequin_rms_tb;
         burst.push_back(make_region({2'b10, 24'h0F0F0F, 8'(k)}, 8'(k)));
       end
     end
-    u_mesh.snoop_pool = burst;
-    u_mesh.round_robin = 1'b1;
-    u_mesh.invalidate_percent = 0;
-    u_mesh.miss_percent = 0;
-    u_mesh.snoop_rate = 100;
-    u_mesh.snoop_limit = 480;
-    u_mesh.first_send_cycle = -1;
-    start = cycle;
+    u_mesh.model.snoop_pool = burst;
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 1;
+    u_mesh.model.round_robin = 1'b1;
+    u_mesh.model.invalidate_percent = 0;
+    u_mesh.model.miss_percent = 0;
+    u_mesh.model.snoop_rate = 100;
+    u_mesh.model.snoop_limit = 480;
+    u_mesh.model.first_send_cycle = -1;
     answered = lookup_count();
-    u_mesh.snoop_on = 1'b1;
+    u_mesh.model.snoop_on = 1'b1;
     wait_quiet("counters burst", 6000);
     $display("FIGURE counter_snoops_per_cycle %0.3f",
-             real'(lookup_count() - answered) / real'(u_mesh.last_answer_cycle - u_mesh.first_send_cycle));
-    u_mesh.snoop_on = 1'b0;
-    u_mesh.round_robin = 1'b0;
-    u_mesh.snoop_limit = -1;
-    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.lookups - lookups), "SNOOP_LOOKUPS");
-    expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, 32'(u_ref.hits - hits), "SNOOP_HITS");
+             real'(lookup_count() - answered) / real'(u_mesh.model.last_answer_cycle - u_mesh.model.first_send_cycle));
+    u_mesh.model.snoop_on = 1'b0;
+    u_mesh.model.round_robin = 1'b0;
+    u_mesh.model.snoop_limit = -1;
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - lookups), "SNOOP_LOOKUPS");
+    expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, 32'(u_ref.model.hits - hits), "SNOOP_HITS");
     reg_write(REG_COUNT_CLEAR, 32'h1);
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS cleared again");
 
     // an SRSP that answers nothing raises IRQ_STATUS[3]
     stray_sent = 1'b1;
-    u_ref.stray_expected[3]++;
-    u_agents.stray_answer(3);
+    u_ref.model.stray_expected[3]++;
+    u_agents.model.stray_answer(3);
     wait_cycles(60);
     expect_reg(REG_IRQ_STATUS, 32'hF, 32'h8, "IRQ_STATUS unmatched SRSP");
     if (irq !== 1'b1) begin
@@ -1314,6 +1459,7 @@ module pequin_rms_tb;
     longint      edges;
     longint      lookups_before;
     longint      write_done;
+    longint      first_read;
     watchdog_limit = 20000;
     set_pool(40, 3, 10);
     agents_random(35, 40, 10, 15, 10, 25, 4);
@@ -1321,7 +1467,7 @@ module pequin_rms_tb;
     wait_cycles(600);
 
     // the register reset alone, while the ring carries traffic
-    u_mesh.snoop_on = 1'b0;
+    u_mesh.model.snoop_on = 1'b0;
     wait_cycles(200);
     reg_write(REG_RESERVE, 32'h40);
     reg_write(REG_IRQ_ENABLE, 32'h4);
@@ -1332,30 +1478,40 @@ module pequin_rms_tb;
     axi_in_reset = 1'b1;
     axi_reset_cycle = cycle;
     edges = axi_edges;
-    repeat (24) @(negedge axi_aclk);
-    if (axi_edges - edges < 23) begin
-      fail($sformatf("resets: axi_aclk gave %0d edges in 24 of its cycles during axi_aresetn", axi_edges - edges));
+    wait_cycles(46);
+    if (axi_edges - edges < 22) begin
+      fail($sformatf("resets: axi_aclk gave %0d edges in 46 ring cycles during axi_aresetn", axi_edges - edges));
     end
+
+    // post a read so that the master raises arvalid on the edge that ends the reset
+    @(posedge axi_aclk);
+    first_read = u_axi.post(1'b0, REG_RESERVE, 32'h0, 4'h0);
+    @(negedge axi_aclk);
     axi_aresetn <= 1'b1;
     axi_in_reset = 1'b0;
-    expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE after axi_aresetn");
+    while (u_axi.completed < first_read) begin
+      @(negedge clk);
+    end
+    check_register(REG_RESERVE, u_axi.last_data, 32'hFF, 32'h20, "RESERVE read from the first cycle after axi_aresetn");
     expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after axi_aresetn");
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "SNOOP_LOOKUPS after axi_aresetn");
     mesh_random(15, 30, 30);
     wait_cycles(400);
 
     // the ring reset alone, with agents and mesh reset by it
-    u_mesh.snoop_on = 1'b0;
+    u_mesh.model.snoop_on = 1'b0;
     wait_cycles(200);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
     reg_read(REG_SNOOP_LOOKUPS, value);
     lookups_before = value;
-    u_agents.noise_in_reset = 1'b1;
-    u_mesh.noise_in_reset = 1'b1;
+    u_agents.model.noise_in_reset = 1'b1;
+    u_mesh.model.noise_in_reset = 1'b1;
     $display("[%0d] resets: rst_n alone in mid-traffic", cycle);
     @(negedge clk);
     rst_n <= 1'b0;
     ring_reset_cycle = cycle;
     edges = axi_edges;
+    stop_traffic();
     fork
       begin
         wait_cycles(40);
@@ -1364,6 +1520,13 @@ module pequin_rms_tb;
         end
         rst_n <= 1'b1;
         ring_release_cycle = cycle;
+
+        // queue a flit at every port, to go in the first cycle it holds a credit
+        wait_cycles(2);
+        for (int s = 0; s < STOPS; s++) begin
+          u_agents.model.peer(s, (s + 3) % 8);
+        end
+        u_mesh.model.push_rsp(6);
       end
       begin
 
@@ -1378,15 +1541,22 @@ module pequin_rms_tb;
       fail($sformatf("resets: AXI write taken at cycle %0d, before initialisation ended", write_done));
     end
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(lookups_before), "SNOOP_LOOKUPS kept over rst_n");
-
-    // every port sends in the first cycle it holds a credit
-    for (int s = 0; s < STOPS; s++) begin
-      u_agents.peer(s, (s + 3) % 8);
-    end
-    mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(40, 0), 0));
-    u_agents.noise_in_reset = 1'b0;
-    u_mesh.noise_in_reset = 1'b0;
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE kept over rst_n");
+    u_agents.model.noise_in_reset = 1'b0;
+    u_mesh.model.noise_in_reset = 1'b0;
     wait_until(UNTIL_CREDITS, 1, 2000, "credits after rst_n");
+    for (int s = 0; s < STOPS; s++) begin
+      if (u_agents.model.first_send[s] != u_agents.model.first_credit[s] + 1) begin
+        fail($sformatf("resets: agent %0d sent in cycle %0d after its first credit in cycle %0d", s,
+                       u_agents.model.first_send[s], u_agents.model.first_credit[s]));
+      end
+    end
+    if (u_mesh.model.first_rsp_send_cycle != u_mesh.model.first_rsp_credit_cycle + 1) begin
+      fail($sformatf("resets: mesh sent an RSP in cycle %0d after its first RSP credit in cycle %0d",
+                     u_mesh.model.first_rsp_send_cycle, u_mesh.model.first_rsp_credit_cycle));
+    end
+    $display("[%0d] resets: first transfers one cycle after the first credits, agent 0 in cycle %0d", cycle,
+             u_agents.model.first_send[0]);
     $display("[%0d] resets: traffic after rst_n", cycle);
     agents_random(35, 40, 10, 15, 10, 25, 4);
     mesh_random(15, 30, 30);
@@ -1406,51 +1576,52 @@ module pequin_rms_tb;
     longint counted;
     watchdog_limit = 8000;
 
-    // each tile sends two hops on, alternating lanes, so that every tile slot
-    // between two stops carries a flit each cycle
-    destinations = '{'{1, 2}, '{3, 0}, '{4, 0}, '{5, 1}, '{6, 2}, '{7, 3}, '{7, 4}, '{6, 5}};
+    // each tile sends to the next one south and tile 7 to tile 0, so that a
+    // tile inserts into the slot it has just ejected from, and every tile slot
+    // but the two at the ends of the lanes carries a flit each cycle
+    destinations = '{'{1, 1}, '{2, 2}, '{3, 3}, '{4, 4}, '{5, 5}, '{6, 6}, '{7, 7}, '{0, 0}};
     reg_write(REG_COUNT_CLEAR, 32'h1);
-    counted = u_ref.lookups;
-    u_agents.alternating_data = 1'b1;
+    counted = u_ref.model.lookups;
+    u_agents.model.alternating_data = 1'b1;
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.generate_on[s] = 1'b1;
-      u_agents.rate[s] = 100;
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = 100;
       for (int k = 0; k < 4; k++) begin
-        u_agents.weight[s][k] = 0;
+        u_agents.model.weight[s][k] = 0;
       end
-      u_agents.weight[s][4] = 1;
-      u_agents.queue_target[s] = 4;
-      u_agents.credit_delay_min[s] = 1;
-      u_agents.credit_delay_max[s] = 1;
-      u_agents.peer_destination[s][0] = destinations[s][0];
-      u_agents.peer_destination[s][1] = destinations[s][1];
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 1;
+      u_agents.model.peer_destination[s][0] = destinations[s][0];
+      u_agents.model.peer_destination[s][1] = destinations[s][1];
     end
-    u_mesh.credit_delay_min[1] = 1;
-    u_mesh.credit_delay_max[1] = 1;
-    u_mesh.workload_snoops = 1'b1;
-    u_mesh.snoop_rate = 100;
-    u_mesh.snoop_on = 1'b1;
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 1;
+    u_mesh.model.workload_snoops = 1'b1;
+    u_mesh.model.snoop_rate = 100;
+    u_mesh.model.snoop_on = 1'b1;
     wait_cycles(300);
 
     // measure over 2000 cycles
     start = cycle;
     for (int s = 0; s < STOPS; s++) begin
-      sent[s] = u_agents.sent[s];
-      received[s] = u_agents.received[s];
+      sent[s] = u_agents.model.sent[s];
+      received[s] = u_agents.model.received[s];
     end
-    answered = u_mesh.not_present_count;
+    answered = u_mesh.model.not_present_count;
     wait_cycles(2000);
     lowest = 1.0e9;
     for (int s = 0; s < STOPS; s++) begin
       real in_rate;
       real out_rate;
-      in_rate = real'(u_agents.sent[s] - sent[s]) / real'(cycle - start);
-      out_rate = real'(u_agents.received[s] - received[s]) / real'(cycle - start);
+      in_rate = real'(u_agents.model.sent[s] - sent[s]) / real'(cycle - start);
+      out_rate = real'(u_agents.model.received[s] - received[s]) / real'(cycle - start);
       $display("  agent %0d: %0.3f flits per cycle in, %0.3f out", s, in_rate, out_rate);
       lowest = in_rate < lowest ? in_rate : lowest;
       lowest = out_rate < lowest ? out_rate : lowest;
     end
-    lookups = real'(u_mesh.not_present_count - answered) / real'(cycle - start);
+    lookups = real'(u_mesh.model.not_present_count - answered) / real'(cycle - start);
     $display("FIGURE agent_flits_per_cycle %0.3f", lowest);
     $display("FIGURE snoop_lookups_per_cycle %0.3f", lookups);
     if (lowest < 0.95) begin
@@ -1460,7 +1631,7 @@ module pequin_rms_tb;
       fail($sformatf("workload: %0.3f snoop lookups per cycle, below 0.95", lookups));
     end
     drain("workload");
-    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.lookups - counted), "SNOOP_LOOKUPS");
+    expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - counted), "SNOOP_LOOKUPS");
   endtask
 
 endmodule

@@ -74,7 +74,8 @@ module rms_tb_axi (
   always @(negedge axi_aclk) begin
     if (!running && queue.size() != 0) begin
       access_t access;
-      access = queue.pop_front();
+      access = queue[0];
+      queue.delete(0);
       running = 1'b1;
       if (access.write) begin
         write(access.address, access.data, access.strobe);

@@ -13,388 +13,429 @@ module rms_tb_mesh
   output logic [1:0] tx_credit
 );
 
-  typedef struct packed {
-    flit_t       flit;
-    logic [63:0] ready;
-  } timed_t;
+  class adapter_model;
 
-  // Knobs set by the test sequence
-  int      answer_delay_min;
-  int      answer_delay_max;
-  int      credit_delay_min [2];
-  int      credit_delay_max [2];
-  bit      snoop_on;
-  int      snoop_rate;
-  int      invalidate_percent;
-  int      miss_percent;
-  bit      workload_snoops;
-  bit      unsolicited_on;
-  int      unsolicited_destination;
-  int      rsp_percent;
-  bit      noise_in_reset;
-  bit      hold_on;
-  bit      hold_writes;
-  bit      hold_region [region_t];
-  bit      round_robin;
-  int      snoop_limit;
-  region_t snoop_pool [$];
+    typedef struct packed {
+      flit_t       flit;
+      logic [63:0] ready;
+    } timed_t;
 
-  // Adapter state
-  longint  cycle;
-  longint  reset_rise_cycle;
-  bit      was_in_reset;
-  int      snoop_credits;
-  int      rsp_credits;
-  timed_t  rsp_queue [$];
-  timed_t  held_rsps [$];
-  flit_t   snoop_queue [$];
-  region_t snoop_tag_region [int];
-  int      snoop_busy [region_t];
-  longint  credit_due [2][$];
-  longint  last_credit_due [2];
-  logic    next_valid;
-  flit_t   next_flit;
-  logic [1:0] next_credit;
-  int      next_snoop_tag;
-  int      round_robin_index;
-  int      unsolicited_count;
-  longint  workload_count;
+    // Knobs set by the test sequence
+    int      answer_delay_min;
+    int      answer_delay_max;
+    int      credit_delay_min [2];
+    int      credit_delay_max [2];
+    bit      snoop_on;
+    int      snoop_rate;
+    int      invalidate_percent;
+    int      miss_percent;
+    bit      workload_snoops;
+    bit      unsolicited_on;
+    int      unsolicited_destination;
+    int      rsp_percent;
+    bit      noise_in_reset;
+    bit      hold_on;
+    bit      hold_writes;
+    bit      hold_region [region_t];
+    bit      round_robin;
+    int      snoop_limit;
+    region_t snoop_pool [$];
 
-  // Statistics read by the test sequence
-  longint  snoops_sent;
-  longint  not_present_count;
-  longint  complete_count;
-  longint  dirty_count;
-  longint  rsp_sent;
-  longint  req_received;
-  longint  last_answer_cycle;
-  longint  first_send_cycle;
+    // Adapter state
+    longint  cycle;
+    longint  reset_rise_cycle;
+    bit      was_in_reset;
+    int      snoop_credits;
+    int      rsp_credits;
+    timed_t  rsp_queue [$];
+    timed_t  held_rsps [$];
+    flit_t   snoop_queue [$];
+    region_t snoop_tag_region [int];
+    int      snoop_busy [region_t];
+    longint  credit_due [2][$];
+    longint  last_credit_due [2];
+    logic    next_valid;
+    flit_t   next_flit;
+    logic [1:0] next_credit;
+    int      next_snoop_tag;
+    int      round_robin_index;
+    int      unsolicited_count;
+    longint  workload_count;
 
-  initial begin
-    cycle = 0;
-    reset_rise_cycle = 0;
-    was_in_reset = 1'b1;
-    answer_delay_min = 2;
-    answer_delay_max = 20;
-    for (int k = 0; k < 2; k++) begin
-      credit_delay_min[k] = 1;
-      credit_delay_max[k] = 2;
-    end
-    snoop_on = 1'b0;
-    snoop_rate = 0;
-    invalidate_percent = 50;
-    miss_percent = 20;
-    workload_snoops = 1'b0;
-    unsolicited_on = 1'b0;
-    unsolicited_destination = 0;
-    rsp_percent = 50;
-    noise_in_reset = 1'b0;
-    hold_on = 1'b0;
-    hold_writes = 1'b0;
-    round_robin = 1'b0;
-    round_robin_index = 0;
-    snoop_limit = -1;
-    first_send_cycle = -1;
-    rx_valid = 1'b0;
-    rx_flit = '0;
-    tx_credit = '0;
-    snoops_sent = 0;
-    not_present_count = 0;
-    complete_count = 0;
-    dirty_count = 0;
-    rsp_sent = 0;
-    req_received = 0;
-    last_answer_cycle = 0;
-    workload_count = 0;
-    clear();
-  end
+    // Statistics read by the test sequence
+    longint  snoops_sent;
+    longint  not_present_count;
+    longint  complete_count;
+    longint  dirty_count;
+    longint  rsp_sent;
+    longint  req_received;
+    longint  last_answer_cycle;
+    longint  first_send_cycle;
+    longint  first_rsp_credit_cycle;
+    longint  first_rsp_send_cycle;
 
-  // Clear the adapter as its reset does
-  function automatic void clear();
-    snoop_credits = 0;
-    rsp_credits = 0;
-    rsp_queue.delete();
-    held_rsps.delete();
-    snoop_queue.delete();
-    snoop_tag_region.delete();
-    snoop_busy.delete();
-    for (int k = 0; k < 2; k++) begin
-      credit_due[k].delete();
-      last_credit_due[k] = 0;
-    end
-    next_valid = 1'b0;
-    next_flit = '0;
-    next_credit = '0;
-    next_snoop_tag = 0;
-    unsolicited_count = 0;
-  endfunction
-
-  function automatic int random_between(int low, int high);
-    if (high <= low) begin
-      return low;
-    end
-    return low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic void schedule_credit(int kind);
-    longint due;
-    due = cycle + random_between(credit_delay_min[kind], credit_delay_max[kind]);
-    if (due <= last_credit_due[kind]) begin
-      due = last_credit_due[kind] + 1;
-    end
-    credit_due[kind].push_back(due);
-    last_credit_due[kind] = due;
-  endfunction
-
-  function automatic int free_snoop_tag();
-    for (int k = 0; k < 64; k++) begin
-      int tag;
-      tag = (next_snoop_tag + k) % 64;
-      if (!snoop_tag_region.exists(tag)) begin
-        next_snoop_tag = (tag + 1) % 64;
-        return tag;
+    function new();
+      cycle = 0;
+      reset_rise_cycle = 0;
+      was_in_reset = 1'b1;
+      answer_delay_min = 2;
+      answer_delay_max = 20;
+      for (int k = 0; k < 2; k++) begin
+        credit_delay_min[k] = 1;
+        credit_delay_max[k] = 2;
       end
-    end
-    return -1;
-  endfunction
+      snoop_on = 1'b0;
+      snoop_rate = 0;
+      invalidate_percent = 50;
+      miss_percent = 20;
+      workload_snoops = 1'b0;
+      unsolicited_on = 1'b0;
+      unsolicited_destination = 0;
+      rsp_percent = 50;
+      noise_in_reset = 1'b0;
+      hold_on = 1'b0;
+      hold_writes = 1'b0;
+      round_robin = 1'b0;
+      round_robin_index = 0;
+      snoop_limit = -1;
+      first_send_cycle = -1;
+      snoops_sent = 0;
+      not_present_count = 0;
+      complete_count = 0;
+      dirty_count = 0;
+      rsp_sent = 0;
+      req_received = 0;
+      last_answer_cycle = 0;
+      workload_count = 0;
+      clear();
+    endfunction
 
-  // Queue a cross-die snoop, one at a time per region
-  function automatic bit snoop(int opcode, logic [51:0] address);
-    int      tag;
-    region_t region;
-    logic [255:0] data;
-    region = region_of(address);
-    if (snoop_busy.exists(region)) begin
-      return 1'b0;
-    end
-    tag = free_snoop_tag();
-    if (tag < 0) begin
-      return 1'b0;
-    end
-    snoop_tag_region[tag] = region;
-    snoop_busy[region] = tag;
-    data = random_data();
-    data[51:0] = address;
-    snoop_queue.push_back(make_flit(CLASS_SNP, BRIDGE, 0, tag, opcode, data));
-    return 1'b1;
-  endfunction
-
-  function automatic bit snoop_outstanding(region_t region);
-    return snoop_busy.exists(region);
-  endfunction
-
-  // Answer a REQ with DATA or DONE
-  function automatic void answer(flit_t request);
-    timed_t entry;
-    int     opcode;
-    opcode = (flit_opcode(request) == OP_WRITE || flit_opcode(request) == OP_EVICT) ? OP_DONE : OP_DATA;
-    entry.flit = make_flit(CLASS_RSP, BRIDGE, flit_source(request), flit_tag(request), opcode, random_data());
-    entry.ready = 64'(cycle + random_between(answer_delay_min, answer_delay_max));
-    if (hold_on && hold_region.exists(region_of(flit_address(request))) &&
-        (flit_opcode(request) != OP_WRITE || hold_writes)) begin
-      held_rsps.push_back(entry);
-    end else begin
-      rsp_queue.push_back(entry);
-    end
-  endfunction
-
-  // Let held answers go
-  function automatic void release_holds();
-    hold_on = 1'b0;
-    hold_region.delete();
-    while (held_rsps.size() != 0) begin
-      timed_t entry;
-      entry = held_rsps.pop_front();
-      entry.ready = 64'(cycle + random_between(1, 8));
-      rsp_queue.push_back(entry);
-    end
-  endfunction
-
-  function automatic int held_count();
-    return held_rsps.size();
-  endfunction
-
-  // Make up cross-die snoops
-  function automatic void generate_snoops();
-    region_t     region;
-    logic [51:0] address;
-    int          opcode;
-    if (!snoop_on || snoop_limit == 0 || snoop_queue.size() >= 2 || int'($urandom_range(99)) >= snoop_rate) begin
-      return;
-    end
-    if (workload_snoops) begin
-
-      // misses on alternating address patterns, a new region each time
-      address = workload_count[0] ? 52'hA_AAAA_AAAA_AAAA : 52'h5_5555_5555_5555;
-      address[14:10] = 5'(workload_count >> 1);
-      if (snoop(OP_SNOOP_SHARED, address)) begin
-        workload_count++;
+    // Clear the adapter as its reset does
+    function void clear();
+      snoop_credits = 0;
+      rsp_credits = 0;
+      rsp_queue.delete();
+      held_rsps.delete();
+      snoop_queue.delete();
+      snoop_tag_region.delete();
+      snoop_busy.delete();
+      for (int k = 0; k < 2; k++) begin
+        credit_due[k].delete();
+        last_credit_due[k] = 0;
       end
-      return;
-    end
-    if (snoop_pool.size() == 0) begin
-      return;
-    end
+      next_valid = 1'b0;
+      next_flit = '0;
+      next_credit = '0;
+      next_snoop_tag = 0;
+      unsolicited_count = 0;
+      first_send_cycle = -1;
+      first_rsp_credit_cycle = -1;
+      first_rsp_send_cycle = -1;
+    endfunction
 
-    // a fixed order keeps one snoop per cycle going without waiting on a busy region
-    if (round_robin) begin
-      region = snoop_pool[round_robin_index % snoop_pool.size()];
-      if (snoop(OP_SNOOP_SHARED, {region, 5'(round_robin_index), 5'd0})) begin
-        round_robin_index++;
-        if (snoop_limit > 0) begin
-          snoop_limit--;
+    function int random_between(int low, int high);
+      if (high <= low) begin
+        return low;
+      end
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    function void schedule_credit(int kind);
+      longint due;
+      due = cycle + random_between(credit_delay_min[kind], credit_delay_max[kind]);
+      if (due <= last_credit_due[kind]) begin
+        due = last_credit_due[kind] + 1;
+      end
+      credit_due[kind].push_back(due);
+      last_credit_due[kind] = due;
+    endfunction
+
+    function int free_snoop_tag();
+      for (int k = 0; k < 64; k++) begin
+        int tag;
+        tag = (next_snoop_tag + k) % 64;
+        if (!snoop_tag_region.exists(tag)) begin
+          next_snoop_tag = (tag + 1) % 64;
+          return tag;
         end
       end
-      return;
-    end
-    region = snoop_pool[$urandom_range(snoop_pool.size() - 1)];
-    if (int'($urandom_range(99)) < miss_percent) begin
-      region[41:40] = 2'b10;
-    end
-    address = {region, 5'($urandom_range(31)), 5'd0};
-    opcode = int'($urandom_range(99)) < invalidate_percent ? OP_SNOOP_INVALIDATE : OP_SNOOP_SHARED;
-    void'(snoop(opcode, address));
-  endfunction
+      return -1;
+    endfunction
 
-  function automatic bit idle();
-    return rsp_queue.size() == 0 && held_rsps.size() == 0 && snoop_queue.size() == 0 &&
-           snoop_tag_region.num() == 0 && credit_due[0].size() == 0 && credit_due[1].size() == 0 &&
-           !next_valid;
-  endfunction
+    // Queue a cross-die snoop, one at a time per region
+    function bit snoop(int opcode, logic [51:0] address);
+      int      tag;
+      region_t region;
+      logic [255:0] data;
+      region = region_of(address);
+      if (snoop_busy.exists(region)) begin
+        return 1'b0;
+      end
+      tag = free_snoop_tag();
+      if (tag < 0) begin
+        return 1'b0;
+      end
+      snoop_tag_region[tag] = region;
+      snoop_busy[region] = tag;
+      data = random_data();
+      data[51:0] = address;
+      snoop_queue.push_back(make_flit(CLASS_SNP, BRIDGE, 0, tag, opcode, data));
+      return 1'b1;
+    endfunction
 
-  function automatic void report();
-    int tag;
-    $display("  mesh: credits snp %0d rsp %0d queued rsp %0d held %0d snp %0d outstanding snoops %0d",
-             snoop_credits, rsp_credits, rsp_queue.size(), held_rsps.size(), snoop_queue.size(),
-             snoop_tag_region.num());
-    if (snoop_tag_region.first(tag)) begin
-      do begin
-        $display("    snoop tag %0d region %011h", tag, snoop_tag_region[tag]);
-      end while (snoop_tag_region.next(tag));
-    end
-  endfunction
+    // Queue an RSP that answers no request, with a tag that agents leave alone
+    function void push_rsp(int destination);
+      timed_t entry;
+      entry.flit = make_flit(CLASS_RSP, BRIDGE, destination, 48 + unsolicited_count % 16, OP_DATA, random_data());
+      entry.ready = 64'(cycle);
+      rsp_queue.push_back(entry);
+      unsolicited_count++;
+    endfunction
 
-  // Run the adapter once per cycle, on the falling edge
-  always @(negedge clk) begin
-    cycle++;
-    rx_valid <= next_valid;
-    rx_flit <= next_flit;
-    tx_credit <= next_credit;
+    function bit snoop_outstanding(region_t region);
+      return snoop_busy.exists(region);
+    endfunction
 
-    if (!rst_n) begin
+    // Answer a REQ with DATA or DONE
+    function void answer(flit_t request);
+      timed_t entry;
+      int     opcode;
+      opcode = (flit_opcode(request) == OP_WRITE || flit_opcode(request) == OP_EVICT) ? OP_DONE : OP_DATA;
+      entry.flit = make_flit(CLASS_RSP, BRIDGE, flit_source(request), flit_tag(request), opcode, random_data());
+      entry.ready = 64'(cycle + random_between(answer_delay_min, answer_delay_max));
+      if (hold_on && hold_region.exists(region_of(flit_address(request))) &&
+          (flit_opcode(request) != OP_WRITE || hold_writes)) begin
+        held_rsps.push_back(entry);
+      end else begin
+        rsp_queue.push_back(entry);
+      end
+    endfunction
+
+    // Let held answers go
+    function void release_holds();
+      hold_on = 1'b0;
+      hold_region.delete();
+      while (held_rsps.size() != 0) begin
+        timed_t entry;
+        entry = held_rsps[0];
+        held_rsps.delete(0);
+        entry.ready = 64'(cycle + random_between(1, 8));
+        rsp_queue.push_back(entry);
+      end
+    endfunction
+
+    function int held_count();
+      return held_rsps.size();
+    endfunction
+
+    // Make up cross-die snoops
+    function void generate_snoops();
+      region_t     region;
+      logic [51:0] address;
+      int          opcode;
+      if (!snoop_on || snoop_limit == 0 || snoop_queue.size() >= 2 || int'($urandom_range(99)) >= snoop_rate) begin
+        return;
+      end
+      if (workload_snoops) begin
+
+        // misses on alternating address patterns, a new region each time
+        address = workload_count[0] ? 52'hA_AAAA_AAAA_AAAA : 52'h5_5555_5555_5555;
+        address[14:10] = 5'(workload_count >> 1);
+        if (snoop(OP_SNOOP_SHARED, address)) begin
+          workload_count++;
+        end
+        return;
+      end
+      if (snoop_pool.size() == 0) begin
+        return;
+      end
+
+      // a fixed order keeps one snoop per cycle going without waiting on a busy region
+      if (round_robin) begin
+        region = snoop_pool[round_robin_index % snoop_pool.size()];
+        if (snoop(OP_SNOOP_SHARED, {region, 5'(round_robin_index), 5'd0})) begin
+          round_robin_index++;
+          if (snoop_limit > 0) begin
+            snoop_limit--;
+          end
+        end
+        return;
+      end
+      region = snoop_pool[$urandom_range(snoop_pool.size() - 1)];
+      if (int'($urandom_range(99)) < miss_percent) begin
+        region[41:40] = 2'b10;
+      end
+      address = {region, 5'($urandom_range(31)), 5'd0};
+      opcode = int'($urandom_range(99)) < invalidate_percent ? OP_SNOOP_INVALIDATE : OP_SNOOP_SHARED;
+      void'(snoop(opcode, address));
+    endfunction
+
+    function bit idle();
+      return rsp_queue.size() == 0 && held_rsps.size() == 0 && snoop_queue.size() == 0 &&
+             snoop_tag_region.num() == 0 && credit_due[0].size() == 0 && credit_due[1].size() == 0 &&
+             !next_valid;
+    endfunction
+
+    function void report();
+      int tag;
+      $display("  mesh: credits snp %0d rsp %0d queued rsp %0d held %0d snp %0d outstanding snoops %0d",
+               snoop_credits, rsp_credits, rsp_queue.size(), held_rsps.size(), snoop_queue.size(),
+               snoop_tag_region.num());
+      if (snoop_tag_region.first(tag)) begin
+        do begin
+          $display("    snoop tag %0d region %011h", tag, snoop_tag_region[tag]);
+        end while (snoop_tag_region.next(tag));
+      end
+    endfunction
+
+    // Hold the adapter in reset
+    function void hold_in_reset();
       was_in_reset = 1'b1;
       clear();
       next_valid = noise_in_reset && $urandom_range(1) == 1;
       next_flit = {32'($urandom()), random_data()};
-    end else begin
+    endfunction
+
+    function void leave_reset();
       if (was_in_reset) begin
         reset_rise_cycle = cycle;
         was_in_reset = 1'b0;
       end
-      step();
-    end
-  end
+    endfunction
 
-  function automatic void step();
-    int  ready_index;
-    bit  send_snoop;
-    bit  send_rsp;
+    function void step(logic [1:0] credit_in, logic valid_in, flit_t flit_in);
+      int  ready_index;
+      bit  send_snoop;
+      bit  send_rsp;
 
-    // take credits and flits
-    if (rx_credit[0] === 1'b1) begin
-      snoop_credits++;
-    end
-    if (rx_credit[1] === 1'b1) begin
-      rsp_credits++;
-    end
-    if (tx_valid === 1'b1) begin
-      case (flit_class(tx_flit))
-        CLASS_REQ: begin
-          schedule_credit(0);
-          req_received++;
-          answer(tx_flit);
+      // take credits and flits
+      if (credit_in[0] === 1'b1) begin
+        snoop_credits++;
+      end
+      if (credit_in[1] === 1'b1) begin
+        rsp_credits++;
+        if (first_rsp_credit_cycle < 0) begin
+          first_rsp_credit_cycle = cycle;
         end
-        CLASS_SRSP: begin
-          int tag;
-          schedule_credit(1);
-          tag = flit_tag(tx_flit);
-          if (flit_opcode(tx_flit) == OP_DIRTY) begin
-            dirty_count++;
+      end
+      if (valid_in === 1'b1) begin
+        case (flit_class(flit_in))
+          CLASS_REQ: begin
+            schedule_credit(0);
+            req_received++;
+            answer(flit_in);
           end
-          if ((flit_opcode(tx_flit) == OP_NOT_PRESENT || flit_opcode(tx_flit) == OP_COMPLETE) &&
-              snoop_tag_region.exists(tag)) begin
-            snoop_busy.delete(snoop_tag_region[tag]);
-            snoop_tag_region.delete(tag);
-            last_answer_cycle = cycle;
-            if (flit_opcode(tx_flit) == OP_NOT_PRESENT) begin
-              not_present_count++;
-            end else begin
-              complete_count++;
+          CLASS_SRSP: begin
+            int tag;
+            schedule_credit(1);
+            tag = flit_tag(flit_in);
+            if (flit_opcode(flit_in) == OP_DIRTY) begin
+              dirty_count++;
+            end
+            if ((flit_opcode(flit_in) == OP_NOT_PRESENT || flit_opcode(flit_in) == OP_COMPLETE) &&
+                snoop_tag_region.exists(tag)) begin
+              snoop_busy.delete(snoop_tag_region[tag]);
+              snoop_tag_region.delete(tag);
+              last_answer_cycle = cycle;
+              if (flit_opcode(flit_in) == OP_NOT_PRESENT) begin
+                not_present_count++;
+              end else begin
+                complete_count++;
+              end
             end
           end
+          default: begin
+            schedule_credit(0);
+          end
+        endcase
+      end
+
+      // make up snoops and responses
+      generate_snoops();
+      if (unsolicited_on && rsp_queue.size() < 4) begin
+        timed_t entry;
+        entry.flit = make_flit(CLASS_RSP, BRIDGE,
+                               unsolicited_destination < 0 ? unsolicited_count % STOPS : unsolicited_destination,
+                               48 + unsolicited_count % 16, OP_DATA, random_data());
+        entry.ready = 64'(cycle);
+        rsp_queue.push_back(entry);
+        unsolicited_count++;
+      end
+
+      // pick one flit for the next cycle
+      ready_index = -1;
+      for (int i = 0; i < rsp_queue.size(); i++) begin
+        if (rsp_queue[i].ready <= 64'(cycle)) begin
+          ready_index = i;
+          break;
         end
-        default: begin
-          schedule_credit(0);
+      end
+      send_snoop = snoop_credits > 0 && snoop_queue.size() != 0 && cycle - reset_rise_cycle >= 200;
+      send_rsp = rsp_credits > 0 && ready_index >= 0 && cycle - reset_rise_cycle >= 200;
+      if (send_snoop && send_rsp) begin
+        if (int'($urandom_range(99)) < rsp_percent) begin
+          send_snoop = 1'b0;
+        end else begin
+          send_rsp = 1'b0;
         end
-      endcase
-    end
+      end
+      next_valid = 1'b0;
+      if (cycle - reset_rise_cycle < 200) begin
+        next_valid = noise_in_reset && $urandom_range(1) == 1;
+        next_flit = {32'($urandom()), random_data()};
+      end else if (send_snoop) begin
+        next_valid = 1'b1;
+        next_flit = with_noise(snoop_queue[0], $urandom());
+        snoop_queue.delete(0);
+        snoop_credits--;
+        snoops_sent++;
+        if (first_send_cycle < 0) begin
+          first_send_cycle = cycle + 1;
+        end
+      end else if (send_rsp) begin
+        next_valid = 1'b1;
+        next_flit = with_noise(rsp_queue[ready_index].flit, $urandom());
+        rsp_queue.delete(ready_index);
+        rsp_credits--;
+        rsp_sent++;
+        if (first_rsp_send_cycle < 0) begin
+          first_rsp_send_cycle = cycle + 1;
+        end
+      end
 
-    // make up snoops and responses
-    generate_snoops();
-    if (unsolicited_on && rsp_queue.size() < 4) begin
-      timed_t entry;
-      entry.flit = make_flit(CLASS_RSP, BRIDGE, unsolicited_destination, 48 + unsolicited_count % 16, OP_DATA,
-                             random_data());
-      entry.ready = 64'(cycle);
-      rsp_queue.push_back(entry);
-      unsolicited_count++;
-    end
+      // return one credit per class per cycle as scheduled
+      for (int k = 0; k < 2; k++) begin
+        next_credit[k] = 1'b0;
+        if (credit_due[k].size() != 0 && credit_due[k][0] <= cycle + 1) begin
+          next_credit[k] = 1'b1;
+          credit_due[k].delete(0);
+        end
+      end
+    endfunction
 
-    // pick one flit for the next cycle
-    ready_index = -1;
-    for (int i = 0; i < rsp_queue.size(); i++) begin
-      if (rsp_queue[i].ready <= 64'(cycle)) begin
-        ready_index = i;
-        break;
-      end
-    end
-    send_snoop = snoop_credits > 0 && snoop_queue.size() != 0 && cycle - reset_rise_cycle >= 200;
-    send_rsp = rsp_credits > 0 && ready_index >= 0 && cycle - reset_rise_cycle >= 200;
-    if (send_snoop && send_rsp) begin
-      if (int'($urandom_range(99)) < rsp_percent) begin
-        send_snoop = 1'b0;
-      end else begin
-        send_rsp = 1'b0;
-      end
-    end
-    next_valid = 1'b0;
-    if (cycle - reset_rise_cycle < 200) begin
-      next_valid = noise_in_reset && $urandom_range(1) == 1;
-      next_flit = {32'($urandom()), random_data()};
-    end else if (send_snoop) begin
-      next_valid = 1'b1;
-      next_flit = with_noise(snoop_queue.pop_front(), $urandom());
-      snoop_credits--;
-      snoops_sent++;
-      if (first_send_cycle < 0) begin
-        first_send_cycle = cycle + 1;
-      end
-    end else if (send_rsp) begin
-      next_valid = 1'b1;
-      next_flit = with_noise(rsp_queue[ready_index].flit, $urandom());
-      rsp_queue.delete(ready_index);
-      rsp_credits--;
-      rsp_sent++;
-    end
+  endclass
 
-    // return one credit per class per cycle as scheduled
-    for (int k = 0; k < 2; k++) begin
-      next_credit[k] = 1'b0;
-      if (credit_due[k].size() != 0 && credit_due[k][0] <= cycle + 1) begin
-        next_credit[k] = 1'b1;
-        void'(credit_due[k].pop_front());
-      end
+  adapter_model model;
+
+  initial begin
+    model = new();
+    rx_valid = 1'b0;
+    rx_flit = '0;
+    tx_credit = '0;
+  end
+
+  // Run the adapter once per cycle, on the falling edge
+  always @(negedge clk) begin
+    rx_valid <= model.next_valid;
+    rx_flit <= model.next_flit;
+    tx_credit <= model.next_credit;
+    model.cycle++;
+    if (!rst_n) begin
+      model.hold_in_reset();
+    end else begin
+      model.leave_reset();
+      model.step(rx_credit, tx_valid, tx_flit);
     end
-  endfunction
+  end
 
 endmodule

@@ -15,14 +15,16 @@ rtl="rtl/rms_pkg.sv $(ls rtl/*.sv | grep -v rms_pkg.sv | tr '\n' ' ')"
 bench="tb/rms_tb_pkg.sv tb/rms_tb_agents.sv tb/rms_tb_mesh.sv tb/rms_tb_axi.sv tb/rms_ref_model.sv tb/pequin_rms_tb.sv"
 
 # Write plain models of the kit cells and the SRAM that the RTL instantiates.
-# The kit's SRAM model ORs each write into the word, so it is not used.
+# The latch is written the way sign-off writes it, with a nonblocking assignment
+# so that it opens after the flops on the same edge. The kit's SRAM model ORs
+# each write into the word, so it is not used.
 mkdir -p $out
 cat > $out/models.sv <<'MODELS'
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enabled;
-  always_latch begin
+  always @(edge CLK or edge ENA or edge SE) begin
     if (!CLK) begin
-      enabled = ENA | SE;
+      enabled <= ENA | SE;
     end
   end
   assign GCLK = CLK & enabled;
@@ -50,6 +52,7 @@ MODELS
 if [ -z "${NOBUILD:-}" ]; then
   echo "building into $out"
   start=$(date +%s)
+  rm -rf $out/obj
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 \
       --top-module pequin_rms_tb --Mdir $out/obj -o bench -j $jobs \
@@ -66,7 +69,7 @@ failed=0
 total_start=$(date +%s.%N)
 for name in $tests; do
   start=$(date +%s.%N)
-  $out/obj/bench +verilator+seed+1 +test=$name +period_ns=0.943 > $out/run.$name.log 2>&1
+  $out/obj/bench +verilator+seed+1 +test=$name ${PLUSARGS:-} +period_ns=0.943 > $out/run.$name.log 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v '^- ' $out/run.$name.log | grep -v '^FIGURE' | tail -n 1)
   figures=$(grep '^FIGURE' $out/run.$name.log | grep -v cycles | sed 's/^FIGURE //' | tr '\n' ' ')

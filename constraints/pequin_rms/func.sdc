@@ -24,6 +24,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold the test mode off, because it is asserted only by the tester in the scan modes.
 set_case_analysis 0 [get_ports test_mode]
 
+# Tile outputs held constant
+# Each tile drives the valid bit of its agent flit high, so its view has no arc to that pin.
+set_case_analysis 1 [get_pins {u_tile_*/agent_tx_flit[287]}]
+# Each tile drives the reservation field of its agent flit low, so its view has no arc to those pins.
+set_case_analysis 0 [get_pins {u_tile_*/agent_tx_flit[256] u_tile_*/agent_tx_flit[257] u_tile_*/agent_tx_flit[258]
+  u_tile_*/agent_tx_flit[259] u_tile_*/agent_tx_flit[260] u_tile_*/agent_tx_flit[261] u_tile_*/agent_tx_flit[262]}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -67,6 +74,14 @@ set_input_delay {*}$axi_outside -max 1040 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1040 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Divider's toggle flop against the register reset
+# The toggle flop reads axi_aresetn only on the ring edges that the gate passes. On the other edges its next
+# state is 1 whatever the port does, because it is the OR of its own inverse and the reset term. So the port,
+# launched on an axi_clk edge, has two ring periods to reach it. The flop keeps its output net's name.
+set divider_toggle [get_cells -filter "ref_name =~ DFF*" divided_edge_next*]
+set_multicycle_path -setup 2 -from [get_ports axi_aresetn] -to $divider_toggle
+set_multicycle_path -hold 1 -from [get_ports axi_aresetn] -to $divider_toggle
 
 # Ring reset and test ports, at 40% of the ring period
 set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]

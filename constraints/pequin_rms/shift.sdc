@@ -12,6 +12,13 @@ set_case_analysis 1 [get_ports scan_en]
 # edge, so the register domain runs on the scan clock and needs no clock of its own.
 set_case_analysis 1 [get_ports test_mode]
 
+# Tile outputs held constant
+# Each tile drives the valid bit of its agent flit high, so its view has no arc to that pin.
+set_case_analysis 1 [get_pins {u_tile_*/agent_tx_flit[287]}]
+# Each tile drives the reservation field of its agent flit low, so its view has no arc to those pins.
+set_case_analysis 0 [get_pins {u_tile_*/agent_tx_flit[256] u_tile_*/agent_tx_flit[257] u_tile_*/agent_tx_flit[258]
+  u_tile_*/agent_tx_flit[259] u_tile_*/agent_tx_flit[260] u_tile_*/agent_tx_flit[261] u_tile_*/agent_tx_flit[262]}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

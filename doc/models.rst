@@ -1,0 +1,148 @@
+Protocol models
+===============
+
+Three Murphi models check the snoop protocol, the directory pipeline and the
+ring reservation. Each is as small as it can be while requests still collide,
+and each limits its environment to a few operations per run, so every run ends
+and a run that stops short of completion is reported as a deadlock. A boolean
+constant at the top of a model selects each rule that a counterexample changed,
+so you can run the rule as first written beside the rule as decided.
+
+You run all three with ``make model``. Each verifier is generated with rumur
+into ``build/model/``, compiled with ``cc -O2 -mcx16`` and run on two threads
+with a limit of 300 s, and the target fails when a model finds an error or
+runs out of time. ``make model-counterexamples`` reruns every line of
+``model/counterexamples.list`` on one thread, so that each trace is the
+shortest one, and writes the traces to ``build/model/counterexamples/``.
+
+==================  =====================================================  ==========  =====
+Model               Size                                                   States      Time
+==================  =====================================================  ==========  =====
+snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707,228   51 s
+                    entries, REQ queue of 2, 5 agent operations and
+                    2 snoops per run
+directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,195,886   96 s
+                    entries, REQ queue of 2, 4 REQs, 3 snoops and one
+                    single-bit error per run
+ring_reservation    4 slot positions, 3 starving stops, counts 4 to 6,     1,454       0 s
+                    eject queue depths 3 to 6
+==================  =====================================================  ==========  =====
+
+Snoop protocol
+--------------
+
+The message model holds two stops that keep the agent rules of *Pequin-RMS
+interface*, the bridge REQ queue with its retry on arrival, the directory entry,
+the tracker with its reservations, allocation with back-invalidation, and the
+mesh as the home of every line. Ring messages arrive in any order. A lookup
+with its write and tracker decision is one step here, and the pipeline model
+checks their timing. The home answers ``WRITE`` and ``EVICT`` at once, answers
+a ``READ`` only while no snoop of its region is open, and lets one stop at a
+time make a line dirty. Any message that its receiver does not expect stops the
+run, for example a second RSP on a tag, ``DATA`` for an ``EVICT``, or an SRSP
+from a stop that was not snooped.
+
+* Ownership: every stop that caches a region, or will keep the data of a
+  ``READ`` that has passed the directory, is in the entry's presence vector,
+  so no snoop misses it.
+* Data: when the mesh receives ``NOT_PRESENT`` or ``COMPLETE``, every dirty
+  line of the region has reached it, as a ``DIRTY`` answer or a ``WRITE``.
+* Order: every RSP and SRSP matches one outstanding REQ or SNP by tag.
+* Deadlock: every run ends with no REQ, snoop or back-invalidation open.
+
+It leaves out ``READ_NC``, the filter disable, ECC, BIST, more than one line
+per region, and the ring's flow control, so every flit arrives in the end.
+
+Directory pipeline
+------------------
+
+The cycle model steps M1, M2 and M3 once per clock with the words of one set,
+the tracker, the pipeline write, a replay register, the bridge REQ queue (a
+``WRITE`` at its head goes to the mesh, a ``READ`` or ``EVICT`` to M1) and the
+snoop input. M1 takes a write first, then a replay, then a REQ or a snoop, and
+a victim is chosen freely among the ways in use. A stop answers a SNP at any
+time after its own ``WRITE`` of the region has returned. A single-bit error is
+a flag on a word whose fields hold the corrected value. The rules are those of
+section *Holds and replays* of *Pequin-RMS directory*. A lookup is held at M1
+while M2 or M3 holds a REQ or a replay, and a snoop also behind a snoop of the
+same region. A REQ may follow a snoop and is retried at M3 when that snoop's
+hit holds its region. Every lookup, a replay too, waits or is retried while the
+tracker holds its region, and a tracker write waits while M2 or M3 holds a REQ
+or a replay.
+
+* No write lost: a stop whose ``READ`` went to the mesh stays in the presence
+  vector until it answers an invalidating snoop, and one way holds a region.
+* A snoop at M3 never misses such a stop, and a scrub never changes an entry.
+* An allocation always finds its tracker entry, and every run ends.
+
+It leaves out double-bit errors, the filter disable, output queue room, a
+second set, and the second replay that the RTL makes after a scrub.
+
+Ring reservation
+----------------
+
+The ring model has one lane of 4 slot positions: the hot destination at
+position 0 and three stops that always have a flit for it. The ring of 18
+positions is scaled to 4, so a round trip is 4 cycles, the bound of the count
+plus 36 cycles becomes the count plus 8, and the count of at least 18 that the
+bound is derived for becomes at least 4. Tokens, claims, kept eject entries and
+token flits first out follow section *Reservation* of *Pequin-RMS
+specification*. The destination's agent port takes a flit from the queue at
+least every second cycle, because the port delivers one flit per cycle (agents
+return each credit within two cycles) and may serve the other lane every other
+cycle. It checks that every head waits at most the count plus two round trips,
+and that every token flit is ejected the first time it reaches its
+destination, which the derivation of the bound needs. It leaves out the second
+lane, other destinations and stops that pause.
+
+Counterexamples
+---------------
+
+Each counterexample below is a run of ``model/counterexamples.list`` and a
+case for the testbench. The rule named first is the one that failed.
+
+.. csv-table::
+   :header: "Run", "Rule as first written", "Failing case", "Decision"
+   :widths: 16, 16, 42, 26
+
+   "``snoop_answer_waits_for_read``", "Agent rule 5 waits for every REQ", "Stop 1's READ of A reaches the mesh, the mesh opens a snoop of A and holds the READ behind it, and the snoop hits stop 1, which waits for that READ. Deadlock in 8 steps.", "Agent rule 5 waits for WRITEs only and drops the data of READs outstanding at an invalidating answer."
+   "``snoop_write_back_waits_for_read``", "Agent rule 2 with rule 6", "Stop 1 holds A dirty and has a READ of A at the mesh. Stop 0's READ of B evicts A, stop 1 may not send its write-back, and the mesh's snoop of A waits behind the back-invalidation.", "A write-back for a back-invalidation may go beside an outstanding READ."
+   "``snoop_held_read_blocks_write_back``, ``pipeline_read_held_in_m1``", "M1 holds a REQ whose region the tracker holds", "A snoop of A hits stop 1, stop 0's READ of A waits at the head of the bridge REQ queue, and stop 1's write-back behind it never reaches the mesh.", "The REQ is answered ``RETRY``."
+   "``snoop_victim_held_by_snoop``, ``pipeline_victim_held``", "Any way may be the victim", "A READ of B evicts A while a ``SNOOP_INVALIDATE`` of A is open. The back-invalidation writes B, then the snoop's completion clears the way that now holds B.", "A READ whose victim the tracker holds is retried."
+   "``pipeline_no_set_interlock``", "None (R1)", "Two READs of one region read the set in consecutive cycles, and the second write drops the first requester.", "Set interlock (R1)."
+   "``pipeline_same_region_snoops``", "Snoops of one set every cycle", "Two snoops of A both hit. The first invalidation clears the way, a READ of B fills it, and the second invalidation clears B.", "Snoops of one region never overlap."
+   "``pipeline_scrub_from_first_read``", "Scrub from the lookup's read (R5)", "A snoop reads a word with an error, the tracker invalidates the word, and the scrub writes the old word back.", "Replay, and the write rule below."
+   "``pipeline_write_under_replay``, ``pipeline_write_under_read``", "Writes go first at any time", "A tracker write lands while a replay or a READ is in M2 or M3. The replay scrubs the old word back, or the READ back-invalidates a way already free, which a second READ then fills and the back-invalidation overwrites.", "A tracker write waits while M2 or M3 holds a REQ or a replay."
+   "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A replays on a single-bit error, a READ of C that followed it evicts A, and the replay then opens a second entry on A whose invalidation clears C.", "A replay is checked against the tracker like any lookup."
+   "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
+   "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
+   "``ring_one_kept_entry_depth_two``", "One kept entry", "At depth 2 and count 5, stop 2's token flit meets a full queue twice, and its head waits 14 cycles against a bound of 13.", "Two kept entries, depth 3 to 6."
+   "``ring_one_kept_entry``", "One kept entry", "At depth 3, two stops put tokens on adjacent slots in one cycle. The first flit takes the kept entry, and the second meets a full FIFO while the port serves the other lane.", "As above."
+   "``ring_one_kept_entry_five_stops``", "One kept entry", "With five starving stops on 6 positions the bound itself fails.", "Open, see below."
+   "``ring_count_below_round_trip``", "Counts below 18", "Counts 0 to 3 of the small ring break the bound.", "The bound holds from a count of 18."
+   "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that takes a flit only every third cycle, breaks the bound.", "Kept entries and agent rule 1 (R4)."
+
+Decisions
+---------
+
+The agent rules changed in *Pequin-RMS interface*: rule 5 no longer waits for
+``READ`` or ``EVICT``, and rule 2 lets the write-backs of rule 6 go beside a
+``READ``. With a home that answers every ``READ`` at once, the rules as first
+written also pass (run ``snoop_free_home_first_rules``), but no home can do that
+when it needs the dirty line of another stop on this die. Both homes pass with
+the new rules.
+
+The directory rules above all appear in *Pequin-RMS directory*, which already
+retries a second allocation in a set and holds snoops behind a snoop hit of the
+same region.
+
+The ring needs more kept entries as more stops converge. While the port serves
+a lane every second cycle, three stops need two kept entries, five need three
+and seven need four, which is half the stops plus one. While the port serves
+the lane every cycle, one kept entry holds at any count up to seven stops (run
+``ring_port_for_one_lane``). One lane of the full ring can receive tokens from
+up to 17 lanes, so no depth from 2 to 6 keeps every token flit from passing its
+destination, and a pass costs 18 cycles against the one cycle that the
+derivation leaves. The model therefore does not establish the bound at full
+size. ``test=reserve`` is the check there, and it must assert that no token
+flit passes its destination as well as the bound.

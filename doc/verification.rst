@@ -1,0 +1,118 @@
+Pequin-RMS verification
+=======================
+
+The self-checking testbench ``pequin_rms_tb`` drives all nine ports of
+``pequin_rms`` and checks what leaves them against a reference model written
+from *Pequin-RMS interface* and the specification's chapters, never from the
+RTL, without reaching inside the design. It builds with Verilator, and each of
+its twelve runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Structure
+---------
+
+====================  ===============================================================
+File                  Contents
+====================  ===============================================================
+``rms_tb_pkg.sv``     flit fields, opcodes, register offsets
+``rms_tb_agents.sv``  the eight cluster agents, which keep the agent rules
+``rms_tb_mesh.sv``    the die-to-die adapter, which keeps the mesh rules
+``rms_tb_axi.sv``     AXI4-Lite master with a queue of accesses
+``rms_ref_model.sv``  reference model of fabric and directory, used as the scoreboard
+``pequin_rms_tb.sv``  clock, resets, the design as ``dut``, the runs, watchdog, figures
+``run_bench.sh``      builds into ``build/tb`` and runs all tests or the ones you name
+====================  ===============================================================
+
+The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
+``axi_aclk``), read the outputs of the cycle and drive the inputs of the next,
+like partners with registered ports. The agents keep the agent rules exactly:
+credits back within two cycles, one REQ per region, a SNP answered only after
+the region's REQs have their RSP (a ``RETRY`` counts), write-backs done before
+a ``BACK_INVALIDATE`` is answered, one SRSP per SNP. The mesh model answers
+every REQ, returns credits in bounded time and keeps one snoop per region. All
+models are reset by ``rst_n`` and put noise in the header bits that inputs
+ignore.
+
+Reference model
+---------------
+
+The model watches the ports only. Each flit sent in becomes an expectation,
+and each flit that leaves must match one, by tag and whole content, in any
+order. A REQ is owed to the mesh (``READ`` and ``EVICT`` with data bits 255:52
+zero) or as a ``RETRY`` with its tag and address to its agent, never both. A
+cross-die snoop ends in ``NOT_PRESENT``, or in SNPs, a forwarded ``DIRTY`` per
+dirty answer and ``COMPLETE``. Credits are counted per port and class: no
+grant beyond 4, no delivery without a credit, none during reset and
+initialisation, and all of them home after a drain.
+
+For each region the model keeps which stops hold it, as far as the ports tell.
+A ``READ`` at the mesh sets the stop's presence, an ``EVICT`` there clears it,
+and the answers to ``SNOOP_INVALIDATE`` clear it at ``COMPLETE``. A change in
+flight leaves the bit open. A snoop is looked up between its arrival and its
+first result: a stop present throughout that window must get the SNP, and a
+stop absent throughout must not. A ``BACK_INVALIDATE`` may only reach a stop
+that may hold the region while a ``READ`` of its set is in flight. After a
+double-bit injection, snoops of that set may reach any stop but miss no holder.
+
+The reservation bound is measured at the receive credits while an agent keeps
+flits queued for one destination. From the later of a flit's send and the
+previous credit to the flit's own credit is the head's wait plus at most 3
+cycles (receive register, inject queue write, credit register). A gap above
+``RESERVE`` + 36 + 3 fails the run.
+
+Runs
+----
+
+Every run starts with both resets and ends with a drain: every flit delivered,
+every REQ and snoop answered, every credit home, no unmatched SRSP flagged.
+
+================  ==================================================================  ========
+Run               What it does                                                        Cases
+================  ==================================================================  ========
+``mixed``         random REQs, peer RSPs, snoops and evictions on three sets          all
+``reserve``       all ports send to tile 5, which returns credits after two cycles    R4
+``same_set``      eight allocations and hits to one set at once, 400 misses of one    R1, 1, 6
+                  set at one per cycle, snoop against ``READ`` at offsets -3 to 3
+``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
+                  the mesh sends RSPs as fast as its credits allow
+``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
+                  a snoop hits a region whose write-back waits for ``DONE``
+``tracker_full``  eight unanswered hits, then ``READ`` misses that must be retried    R6
+``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
+                  slowly, with many REQs outstanding
+``ecc``           six single-bit injections during allocations of one set, then a     R5, 4
+                  double-bit one, with the error registers and ``irq``
+``bist``          start refused in traffic and with ring or filter on, run after      R8
+                  eviction, old regions miss afterwards
+``counters``      480 snoops at one per cycle against the counters, register rules,   R12
+                  an unmatched SRSP in ``IRQ_STATUS[3]``
+``resets``        each reset alone in traffic, an AXI write held by ``rst_n``, noise  R13, R14,
+                  on ignored inputs, first-cycle transfers, ``axi_aclk`` running      5
+``workload``      tile *i* sends to *i* + 1, tile 7 to tile 0, with alternating       power
+                  data, and the mesh snoops a missing region every cycle
+================  ==================================================================  ========
+
+Figures
+-------
+
+==========================================  =========================================
+Figure                                      Meaning
+==========================================  =========================================
+``agent_flits_per_cycle``                   ``workload``, slowest port and way, >= 0.95
+``snoop_lookups_per_cycle``                 ``workload``, snoops per cycle, >= 0.95
+``same_set_snoops_per_cycle``               misses of one set per cycle, >= 0.95
+``reserve_wait_max_N``                      longest head wait at count *N*
+``reserve_destination_flits_per_cycle_N``   deliveries per cycle to the slow agent
+``flood_rsp_per_cycle``                     mesh RSPs per cycle during the flood
+``tracker_full_retries``                    ``RETRY`` answers while the tracker was full
+==========================================  =========================================
+
+Running
+-------
+
+``tb/run_bench.sh`` builds with two threads and runs all twelve tests in about
+5 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
+build, and ``PLUSARGS="+trace +seed=3"`` prints every transfer with another
+seed. The script writes plain models of the clock gate (its latch opens after
+the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
+models keep their work in class methods, because Verilator inlines a module's
+tasks into every process that calls them and the build would take many minutes.

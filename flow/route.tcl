@@ -1,0 +1,87 @@
+# Global and detailed routing
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+open_stage_corners $build_dir/4_cts.odb
+set ::clock_tree_built 1
+prepare_timing $sdc_dir/func.sdc
+set layers [join $routing_layers -]
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $route_adjustment
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+
+# Route globally
+# global_route stops with an error on any overflow, so a result here is free of it.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
+puts [format "route: at global route, worst setup %.1f ps, worst hold %.1f ps" $routed_setup $routed_hold]
+
+# Repair with the global route's parasitics
+# The test controls are released and the delay cells freed for the hold repair only, as in the clock tree stage.
+repair_design
+repair_timing -setup -max_utilization $repair_max_utilization
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+set_false_path -hold -from $test_controls
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -max_buffer_percent 40
+set_case_analysis 0 $test_controls
+
+# Legalize the new cells and route their nets again
+global_route -start_incremental
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Report timing at global route
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/route_global_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/route_global_hold_paths.txt
+set summary [open $build_dir/reports/route_summary.txt w]
+puts $summary [format "global route before repair, worst setup %.1f ps, worst hold %.1f ps" $routed_setup $routed_hold]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} check {setup hold} {
+    puts $summary [format "global route %-5s %-5s worst %7.1f ps, total %9.1f ps" $corner $check \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+
+# Keep the globally routed database
+write_db $build_dir/5_1_global_route.odb
+
+# Route in detail, on the layers set above
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/route_maze.log -verbose 1
+
+# Repair antennas, and route again where a diode was added
+# The kit's LEF has no antenna rules, so the check normally finds nothing.
+set antenna_nets [check_antennas -report_file $build_dir/reports/route_antennas.txt]
+if {$antenna_nets > 0} {
+  repair_antennas
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/reports/route_antennas.txt]
+}
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+  set channel [open $build_dir/reports/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts $summary "global route overflow 0"
+puts $summary "antenna violations $antenna_nets"
+puts $summary "router violations $violations"
+close $summary
+puts [read [open $build_dir/reports/route_summary.txt]]
+
+write_db $build_dir/5_route.odb
+puts "route: wrote $build_dir/5_route.odb"

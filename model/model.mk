@@ -1,0 +1,33 @@
+# Protocol models
+
+BUILD ?= build
+MODEL_BUILD := $(BUILD)/model
+MODELS := snoop_protocol directory_pipeline ring_reservation
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model model-counterexamples
+
+# Check every model with its chosen rules
+model:
+	@failed=0; \
+	for name in $(MODELS); do \
+	  MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	    sh model/run_model.sh $(MODEL_BUILD) pass $$name $$name || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
+	echo "model: PASS"
+
+# Reproduce each counterexample with the rule that it broke, and the variant runs beside them.
+# One thread keeps each trace the shortest one and the same from run to run.
+model-counterexamples:
+	@mkdir -p $(MODEL_BUILD)/counterexamples
+	@grep -v -e '^#' -e '^$$' model/counterexamples.list > $(MODEL_BUILD)/counterexamples/runs; \
+	failed=0; \
+	while read expect name model settings; do \
+	  MODEL_THREADS=1 MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	    sh model/run_model.sh $(MODEL_BUILD)/counterexamples $$expect $$name $$model $$settings < /dev/null \
+	    || failed=1; \
+	done < $(MODEL_BUILD)/counterexamples/runs; \
+	if [ $$failed -ne 0 ]; then echo "model-counterexamples: FAIL"; exit 1; fi; \
+	echo "model-counterexamples: PASS"
