@@ -85,6 +85,7 @@ $(1)-abstract: $(1)-place
 $(1)-views: $(1)-place
 	$$(call stage,$(2),view_SS,$(2)_SS.lib,env CORNER=SS $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
 	$$(call stage,$(2),view_FF,$(2)_FF.lib,env CORNER=FF $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
+	$$(call stage,$(2),view_TT,$(2)_TT.lib,env CORNER=TT $$(OPENROAD) flow/timing_view.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(final_$(2)) $$(settings_$(2)) $$(sdc_$(2)) flow/timing_view.tcl)
 
 $(1)-image: $(1)-place
 	$$(call stage,$(2),image,$(2)_placed.png,$$(PYTHON_EXE) $$(image_script_$(2)),$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(image_script_$(2)))
@@ -114,6 +115,7 @@ tile-final: tile-route
 
 tile-gds: tile-final
 	$(call stage,$(TILE),gds,6_final.gds,$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(TILE)/6_final.odb.sha256 flow/platform.tcl flow/gds.py)
+	$(call stage,$(TILE),routed_image,$(TILE)_routed.png,env ROUTED=1 $(PYTHON_EXE) flow/layout_image.py,$(BUILD)/$(TILE)/6_final.gds.sha256 flow/layout_image.py)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place
@@ -141,4 +143,50 @@ ci-flow: tile-global-place
 	    exit 1; \
 	  fi; \
 	done
+	@echo "ci-flow: checking the floorplan and scan chains of $(TILE)"
+	@log=$(BUILD)/$(TILE)/logs/check_floorplan.log; \
+	LEVEL=$(TILE) STAGE=3_1_global_place SCAN=stitched $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1 || \
+	  { tail -n 30 $$log; exit 1; }; \
+	tail -n 1 $$log
 	@echo "ci-flow: passed"
+
+# Protocol models, run outside CI
+include model/model.mk
+
+# Project checks
+# The scan shift simulation needs the final databases, which take hours to build, so it is run outside CI.
+.PHONY: check-floorplan check-reset check-scan test-checks
+
+# Hold both placed levels to the floorplan and scan targets
+check-floorplan: tile-place top-place
+	@failed=0; \
+	for level in $(TILE) $(TOP); do \
+	  LEVEL=$$level STAGE=3_2_place SCAN=stitched $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# Simulate both synthesized netlists from power-up through each reset
+check-reset: tile-synth top-synth
+	@scripts/reset_sim.sh
+
+# Shift through every chain of both final databases
+check-scan: tile-final
+	@failed=0; \
+	for level in $(TILE) $(TOP); do \
+	  scripts/scan_shift.sh $$level || failed=1; \
+	done; \
+	exit $$failed
+
+# Run each check on the built design and on the bad cases in tests/cases
+test-checks: tile-place top-place
+	@scripts/test_checks.sh
+
+# Test command: function and mutants at both levels, the tile through global placement with its checks, and the
+# early sign-off of both levels, the top on its netlist with the tile's placed views
+SIGNOFF_CORES ?= 8
+ci: ci-flow tile-views top-synth
+	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)
+	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP).early
+	@echo "ci: passed"

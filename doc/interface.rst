@@ -34,7 +34,8 @@ Clocks and resets
      - Register reset, active low, synchronous to ``axi_aclk``.
 
 Both resets are registered on entry, so a reset takes effect one cycle of its
-own clock after the port changes.
+own clock after the port changes. The tiles take the ring reset later, as
+`Reset`_ gives.
 
 Flit format
 -----------
@@ -405,7 +406,13 @@ Reset
 -----
 
 ``rst_n`` alone clears the ring, queues, tracker, snoop tables and BIST, and
-then initialises every directory set to invalid over 256 cycles. Credits are
+then initialises every directory set to invalid over 256 cycles. The ring reset
+runs down the strip through one register stage a tile, because no single
+cycle reaches from the reset register to tile 7. The bridge, the directory and
+the register file enter and leave reset one cycle after ``rst_n`` changes, and
+tile *i* enters and leaves reset *i* + 3 cycles after it. A tile's agent port
+takes transfers until its own reset starts, and none from then until the
+directory is initialised. Credits are
 granted, and the register port raises its ready signals, only after that. The
 agents and the mesh adapter are reset by the same ``rst_n`` and return with no
 credits and no cached region, so nothing is lost across the reset. The register

@@ -15,18 +15,18 @@ runs out of time. ``make model-counterexamples`` reruns every line of
 ``model/counterexamples.list`` on one thread, so that each trace is the
 shortest one, and writes the traces to ``build/model/counterexamples/``.
 
-==================  =====================================================  ==========  =====
+==================  =====================================================  ==========  ======
 Model               Size                                                   States      Time
-==================  =====================================================  ==========  =====
-snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707,228   51 s
+==================  =====================================================  ==========  ======
+snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707,212   51 s
                     entries, REQ queue of 2, 5 agent operations and
                     2 snoops per run
-directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,195,886   96 s
+directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,785,228   110 s
                     entries, REQ queue of 2, 4 REQs, 3 snoops and one
                     single-bit error per run
 ring_reservation    4 slot positions, 3 starving stops, counts 4 to 6,     1,454       0 s
                     eject queue depths 3 to 6
-==================  =====================================================  ==========  =====
+==================  =====================================================  ==========  ======
 
 Snoop protocol
 --------------
@@ -99,7 +99,7 @@ Counterexamples
 ---------------
 
 Each counterexample below is a run of ``model/counterexamples.list`` and a
-case for the testbench. The rule named first is the one that failed.
+case for the testbench.
 
 .. csv-table::
    :header: "Run", "Rule as first written", "Failing case", "Decision"
@@ -109,15 +109,15 @@ case for the testbench. The rule named first is the one that failed.
    "``snoop_write_back_waits_for_read``", "Agent rule 2 with rule 6", "Stop 1 holds A dirty and has a READ of A at the mesh. Stop 0's READ of B evicts A, stop 1 may not send its write-back, and the mesh's snoop of A waits behind the back-invalidation.", "A write-back for a back-invalidation may go beside an outstanding READ."
    "``snoop_held_read_blocks_write_back``, ``pipeline_read_held_in_m1``", "M1 holds a REQ whose region the tracker holds", "A snoop of A hits stop 1, stop 0's READ of A waits at the head of the bridge REQ queue, and stop 1's write-back behind it never reaches the mesh.", "The REQ is answered ``RETRY``."
    "``snoop_victim_held_by_snoop``, ``pipeline_victim_held``", "Any way may be the victim", "A READ of B evicts A while a ``SNOOP_INVALIDATE`` of A is open. The back-invalidation writes B, then the snoop's completion clears the way that now holds B.", "A READ whose victim the tracker holds is retried."
-   "``pipeline_no_set_interlock``", "None (R1)", "Two READs of one region read the set in consecutive cycles, and the second write drops the first requester.", "Set interlock (R1)."
+   "``pipeline_no_set_interlock``", "None (R1)", "A READ of A and a snoop of A read the set in consecutive cycles. The READ's write makes stop 1 present, and the snoop still answers ``NOT_PRESENT``.", "Set interlock (R1)."
    "``pipeline_same_region_snoops``", "Snoops of one set every cycle", "Two snoops of A both hit. The first invalidation clears the way, a READ of B fills it, and the second invalidation clears B.", "Snoops of one region never overlap."
-   "``pipeline_scrub_from_first_read``", "Scrub from the lookup's read (R5)", "A snoop reads a word with an error, the tracker invalidates the word, and the scrub writes the old word back.", "Replay, and the write rule below."
-   "``pipeline_write_under_replay``, ``pipeline_write_under_read``", "Writes go first at any time", "A tracker write lands while a replay or a READ is in M2 or M3. The replay scrubs the old word back, or the READ back-invalidates a way already free, which a second READ then fills and the back-invalidation overwrites.", "A tracker write waits while M2 or M3 holds a REQ or a replay."
+   "``pipeline_scrub_from_first_read``", "Scrub from the lookup's read (R5)", "A READ reads a word with a single-bit error, the tracker's invalidation of that word lands while the READ is in M3, and the READ's scrub writes the old word back.", "Replay, and the write rule below."
+   "``pipeline_write_under_replay``, ``pipeline_write_under_read``", "Writes go first at any time", "A tracker write lands while a replay or a READ is in M2 or M3. The replay scrubs the old word back, or the READ back-invalidates a way already free, and a second READ that fills that way and the back-invalidation overwrite each other.", "A tracker write waits while M2 or M3 holds a REQ or a replay."
    "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A replays on a single-bit error, a READ of C that followed it evicts A, and the replay then opens a second entry on A whose invalidation clears C.", "A replay is checked against the tracker like any lookup."
    "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
    "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
    "``ring_one_kept_entry_depth_two``", "One kept entry", "At depth 2 and count 5, stop 2's token flit meets a full queue twice, and its head waits 14 cycles against a bound of 13.", "Two kept entries, depth 3 to 6."
-   "``ring_one_kept_entry``", "One kept entry", "At depth 3, two stops put tokens on adjacent slots in one cycle. The first flit takes the kept entry, and the second meets a full FIFO while the port serves the other lane.", "As above."
+   "``ring_one_kept_entry``", "One kept entry", "At depth 3 and count 4, three token flits reach the destination in consecutive cycles. Two of them and a plain flit fill the queue, and the third passes while the port serves the other lane.", "As above."
    "``ring_one_kept_entry_five_stops``", "One kept entry", "With five starving stops on 6 positions the bound itself fails.", "Open, see below."
    "``ring_count_below_round_trip``", "Counts below 18", "Counts 0 to 3 of the small ring break the bound.", "The bound holds from a count of 18."
    "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that takes a flit only every third cycle, breaks the bound.", "Kept entries and agent rule 1 (R4)."
@@ -127,14 +127,13 @@ Decisions
 
 The agent rules changed in *Pequin-RMS interface*: rule 5 no longer waits for
 ``READ`` or ``EVICT``, and rule 2 lets the write-backs of rule 6 go beside a
-``READ``. With a home that answers every ``READ`` at once, the rules as first
-written also pass (run ``snoop_free_home_first_rules``), but no home can do that
-when it needs the dirty line of another stop on this die. Both homes pass with
-the new rules.
+``READ``. Both homes pass with the new rules. With a home that answers every
+``READ`` at once the first rules pass too (``snoop_free_home_first_rules``), but
+no home can do that when it needs the dirty line of another stop on this die.
 
-The directory rules above all appear in *Pequin-RMS directory*, which already
-retries a second allocation in a set and holds snoops behind a snoop hit of the
-same region.
+The directory rules above all appear in *Pequin-RMS directory*. The RTL also
+retries a second allocation in a set, which the model does without, and sends a
+snoop behind a same-region snoop hit to its replay queue instead of M1.
 
 The ring needs more kept entries as more stops converge. While the port serves
 a lane every second cycle, three stops need two kept entries, five need three

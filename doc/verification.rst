@@ -4,8 +4,7 @@ Pequin-RMS verification
 The self-checking testbench ``pequin_rms_tb`` drives all nine ports of
 ``pequin_rms`` and checks what leaves them against a reference model written
 from *Pequin-RMS interface* and the specification's chapters, never from the
-RTL, without reaching inside the design. It builds with Verilator, and each of
-its twelve runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
+RTL. Each of its twelve runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Structure
 ---------
@@ -23,26 +22,22 @@ File                  Contents
 ====================  ===============================================================
 
 The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
-``axi_aclk``), read the outputs of the cycle and drive the inputs of the next,
-like partners with registered ports. The agents keep the agent rules exactly:
-credits back within two cycles, one REQ per region, a SNP answered only after
-the region's REQs have their RSP (a ``RETRY`` counts), write-backs done before
-a ``BACK_INVALIDATE`` is answered, one SRSP per SNP. The mesh model answers
-every REQ, returns credits in bounded time and keeps one snoop per region. All
-models are reset by ``rst_n`` and put noise in the header bits that inputs
-ignore.
+``axi_aclk``) and act like partners with registered ports. The agents keep the
+agent rules exactly, the mesh model keeps the mesh rules with one snoop per
+region, and all of them are reset by ``rst_n`` and put noise on the inputs
+that the design ignores.
 
 Reference model
 ---------------
 
-The model watches the ports only. Each flit sent in becomes an expectation,
-and each flit that leaves must match one, by tag and whole content, in any
-order. A REQ is owed to the mesh (``READ`` and ``EVICT`` with data bits 255:52
+Each flit sent in becomes an expectation, and each flit that leaves must match
+one, by tag and whole content, in any order. A REQ is owed to the mesh (``READ`` and ``EVICT`` with data bits 255:52
 zero) or as a ``RETRY`` with its tag and address to its agent, never both. A
 cross-die snoop ends in ``NOT_PRESENT``, or in SNPs, a forwarded ``DIRTY`` per
 dirty answer and ``COMPLETE``. Credits are counted per port and class: no
 grant beyond 4, no delivery without a credit, none during reset and
-initialisation, and all of them home after a drain.
+initialisation, and all of them home after a drain. Outputs in the two cycles
+after the one in which ``rst_n`` falls are not judged.
 
 For each region the model keeps which stops hold it, as far as the ports tell.
 A ``READ`` at the mesh sets the stop's presence, an ``EVICT`` there clears it,
@@ -54,24 +49,28 @@ that may hold the region while a ``READ`` of its set is in flight. After a
 double-bit injection, snoops of that set may reach any stop but miss no holder.
 
 The reservation bound is measured at the receive credits while an agent keeps
-flits queued for one destination. From the later of a flit's send and the
-previous credit to the flit's own credit is the head's wait plus at most 3
-cycles (receive register, inject queue write, credit register). A gap above
-``RESERVE`` + 36 + 3 fails the run.
+flits queued for one destination: the gap to a flit's credit from its send or
+the previous credit, whichever is later, may exceed the head's wait by 3
+cycles (receive register, inject queue write, credit register), and must stay
+within ``RESERVE`` + 36 + 3.
 
 Runs
 ----
 
 Every run starts with both resets and ends with a drain: every flit delivered,
 every REQ and snoop answered, every credit home, no unmatched SRSP flagged.
+Failing runs are listed in ``tb/pending``.
 
 ================  ==================================================================  ========
 Run               What it does                                                        Cases
 ================  ==================================================================  ========
-``mixed``         random REQs, peer RSPs, snoops and evictions on three sets          all
-``reserve``       all ports send to tile 5, which returns credits after two cycles    R4
-``same_set``      eight allocations and hits to one set at once, 400 misses of one    R1, 1, 6
-                  set at one per cycle, snoop against ``READ`` at offsets -3 to 3
+``mixed``         latency of every path on an idle ring (4 + hops from tile to        all
+                  tile), also past a blocked lane, both lanes at full rate, then
+                  random REQs, peer RSPs, snoops and evictions on three sets
+``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
+                  after two cycles, at counts 32, 24 and 18, then 2 without bound
+``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
+                  once, 400 misses of one set, snoop against ``READ`` at -3 to 3
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
@@ -104,15 +103,16 @@ Figure                                      Meaning
 ``reserve_destination_flits_per_cycle_N``   deliveries per cycle to the slow agent
 ``flood_rsp_per_cycle``                     mesh RSPs per cycle during the flood
 ``tracker_full_retries``                    ``RETRY`` answers while the tracker was full
+``two_lane_flits_per_cycle``                ``mixed``, tiles using both lanes, >= 0.95
 ==========================================  =========================================
 
 Running
 -------
 
 ``tb/run_bench.sh`` builds with two threads and runs all twelve tests in about
-5 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
+4 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
 build, and ``PLUSARGS="+trace +seed=3"`` prints every transfer with another
 seed. The script writes plain models of the clock gate (its latch opens after
 the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
-models keep their work in class methods, because Verilator inlines a module's
-tasks into every process that calls them and the build would take many minutes.
+models work in class methods, because Verilator inlines a module's tasks into
+every process that calls them, which makes the build take many minutes.

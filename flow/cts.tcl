@@ -44,7 +44,7 @@ puts [format "cts: before repair, worst setup %.1f ps, worst hold %.1f ps" $unre
 # pattern *xp* bars, are freed for this repair, so that it needs fewer cells. Nearly every scan path needs one,
 # so the buffer count may reach 40% of the cells.
 repair_design
-repair_timing -setup -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_false_path -hold -from $test_controls

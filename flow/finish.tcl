@@ -10,8 +10,15 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Fill every gap in the rows
-# Plain fillers only, because decap cells added after routing can break spacing to the wires.
-filler_placement $fill_cells
+# Plain fillers only, because decap cells added after routing can break spacing to the wires. Each gap takes the
+# filler of its neighbours' threshold flavour, so the settings' fillers are taken in every flavour used.
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour $flavours {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -16,6 +16,14 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_$primary/H
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Pad the ring port buffers
+# Every ring port buffer switches each cycle on the workload, and packed into the edge rows beside their pins
+# they drew more current than those rows' rails carry to the straps. The padding spreads them over more rows.
+if {[info exists port_buffer_padding]} {
+  set padded [pad_port_buffers ring_* $port_buffer_padding]
+  puts "global_place: $padded ring port buffers padded by $port_buffer_padding sites a side"
+}
+
 # Place for timing and routability, guided by the fixed pins
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -18,6 +18,10 @@ repair_design
 set_case_analysis 0 $test_controls
 
 # Legalize and connect the supplies of every new cell
+# The ring port buffers keep the padding of global placement, so that they spread over more rows.
+if {[info exists port_buffer_padding]} {
+  pad_port_buffers ring_* $port_buffer_padding
+}
 global_connect
 detailed_placement
 optimize_mirroring

@@ -82,3 +82,17 @@ proc prepare_timing {sdc} {
   set_dont_use $dont_use
   read_sdc $sdc
 }
+
+# Pad the buffers of the ports that match a pattern, for the placers
+# The padding lives in the session only, so each stage that legalizes sets it again.
+proc pad_port_buffers {pattern sites} {
+  set padded {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend padded [[$iterm getInst] getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+  return [llength $padded]
+}

@@ -25,6 +25,9 @@ set flop_dont_use {DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL* DFFASR*}
 set input_driver BUFx4_ASAP7_75t_R
 set output_load 3
 set abc_script {+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}}
+# ABC times every input from zero, but the ring inputs arrive 250 ps into the cycle and the slot decision must
+# then steer 288 selects, so the logic is mapped for a target well inside the period.
+set abc_delay_target 550
 
 # Floorplan
 set utilization 0.52
@@ -68,6 +71,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Placement
 set place_density 0.62
+set port_buffer_padding 10
 set routing_layers {M2 M6}
 set place_repair_timing 1
 set place_max_utilization 70
@@ -80,9 +84,13 @@ set insertion_target 250
 set skew_limit 80
 
 # Timing repair after the tree
-# Hold is repaired with 5 ps to spare, because flat timing across the levels reads hold inside a tile 4 to 6 ps
-# worse than the tile alone.
-set hold_margin 5
+# Hold is repaired with 6 ps to spare, because flat timing across the levels reads hold inside a tile 4 to 6 ps
+# worse than the tile alone. The repair at global route asks for 10 ps and setup for 35 ps, because the
+# legalization and routing after it took about 3.5 ps of hold, and the extracted wires about 32 ps of setup.
+set hold_margin 6
+set setup_margin 15
+set route_hold_margin 10
+set route_setup_margin 35
 set repair_max_utilization 70
 
 # Routing, on the placement's layers

@@ -72,7 +72,7 @@ puts $channel "set_driving_cell $input_driver"
 puts $channel "set_load $output_load"
 close $channel
 
-# Map the logic for delay at the clock period
+# Map the logic for delay at the level's target, the clock period unless it sets its own
 set liberty_args {}
 foreach file $liberty_files {
   lappend liberty_args -liberty $file
@@ -81,7 +81,8 @@ set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -D $clock_period -constr $constraint_file
+set delay_target [expr {[info exists abc_delay_target] ? $abc_delay_target : $clock_period}]
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -D $delay_target -constr $constraint_file
 
 # Tie constants and buffer feedthroughs
 setundef -zero

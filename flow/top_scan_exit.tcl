@@ -12,6 +12,45 @@ set chain_tiles [lsort -integer -index 0 $chain_tiles]
 set first_tile [lindex $chain_tiles 0 1]
 set last_tile [lindex $chain_tiles end 1]
 
+# Fold the chain through the flops that lie among the tiles
+# The settings' pipeline flops sit beside every tile down the strip. Walked in placement order, the chain would
+# end beside tile 7 and return to tile 0 in one hop of over a millimetre, which misses even the functional
+# check at tile 0's scan input. They are walked south on every second flop and back north on the others, so
+# that no hop is longer than about two tile pitches and the chain ends beside tile 0.
+set fold_y [[$first_tile getBBox] yMax]
+set north {}
+set among {}
+foreach entry $keyed {
+  set inst [lindex $entry 2]
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $fold_y} {
+    lappend among [list $inst $y]
+  } else {
+    lappend north $inst
+  }
+}
+if {[llength $among]} {
+  set among [lsort -integer -decreasing -index 1 $among]
+  set south {}
+  set back {}
+  foreach entry $among {
+    if {[llength $south] == [llength $back]} {
+      lappend south [lindex $entry 0]
+    } else {
+      set back [linsert $back 0 [lindex $entry 0]]
+    }
+  }
+  set order [concat $north $south $back]
+  set previous $first
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts "scan: chain $chain folds [llength $among] flops among the tiles"
+}
+
 # Feed the tile chains from the top's last flop instead of the scan input
 set tile_input [$first_tile findITerm scan_in\[$chain\]]
 $tile_input disconnect

@@ -107,6 +107,7 @@ module pequin_rms
   logic                  cfg_inject_single;
   logic                  cfg_inject_double;
   logic [7:0]            stat_error;
+  logic [7:0]            stat_chain;
   logic [7:0]            tile_rst_n;
   logic [7:0]            tile_ring_enable;
   logic [7:0]            tile_reserve_count [8];
@@ -179,6 +180,17 @@ module pequin_rms
     end
   end
 
+  // Carry the tiles' error pulses up the strip
+  // The same one stage a tile as the settings, so that tile 7's pulse never
+  // crosses the strip in one cycle. Pulses that meet merge, which is enough
+  // for a sticky status bit.
+  always_ff @(posedge clk) begin
+    stat_chain[7] <= stat_error[7];
+    for (int tile = 6; tile >= 0; tile--) begin
+      stat_chain[tile] <= stat_chain[tile + 1] | stat_error[tile];
+    end
+  end
+
   // Divide the ring clock for the register port
   rms_clock_divider u_clock_divider (
     .clk               (clk),
@@ -240,7 +252,7 @@ module pequin_rms
     .ecc_set           (ecc_set),
     .ecc_way           (ecc_way),
     .inject_armed      (inject_armed),
-    .stop_error        (|stat_error)
+    .stop_error        (stat_chain[0])
   );
 
   // Mesh port

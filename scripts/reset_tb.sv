@@ -6,7 +6,7 @@ module reset_tb;
 
   localparam int FLIT = 288;
   localparam int WATCHED = 26;
-  localparam int SETTLE = 8;
+  localparam int SETTLE = 16;
   localparam int HALF_LOW = 471;
   localparam int HALF_HIGH = 472;
 
@@ -255,6 +255,9 @@ module reset_tb;
     reported = '0;
     unknown_names = "";
     begin_phase("both resets from power-up");
+
+    // Start checking once the ring reset has passed down the strip, because tile 7 clears its outputs only
+    // eleven ring cycles after rst_n falls.
     cycles(SETTLE);
     checking = 1'b1;
     cycles(32);

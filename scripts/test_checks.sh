@@ -5,7 +5,6 @@ cd "$(dirname "$0")/.."
 
 groups=${*:-floorplan reset scan}
 stage=${STAGE:-3_2_place}
-design=${DESIGN:-designs/pequin_rms.json}
 out=build/checks/tests
 case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
@@ -86,22 +85,19 @@ for group in $groups; do
       fi
       ;;
 
-    # Simulate the reset of the design, then of a copy whose divider flop is never cleared
+    # Simulate the reset of both netlists, then of a top synthesized with the divider flop never cleared
     reset)
-      expect_pass reset_sim scripts/reset_sim.sh $design
+      expect_pass reset_sim env OUT=$out/reset_sim scripts/reset_sim.sh
       bad=$out/divider_without_clear
       rm -rf $bad
-      mkdir -p $bad/rtl
-      if prepare reset_divider cp rtl/rms_clock_divider.sv $bad/rtl/ &&
+      mkdir -p $bad/flow
+      echo "test_checks: synthesizing the top with tests/cases/divider_without_clear.patch in $bad"
+      if prepare reset_divider cp -r rtl $bad/ &&
+          prepare reset_divider cp flow/platform.tcl flow/pequin_rms.tcl flow/synth.tcl $bad/flow/ &&
           prepare reset_divider patch -d $bad -p1 -i $PWD/tests/cases/divider_without_clear.patch &&
-          prepare reset_divider python3 -c '
-import json, sys
-design = json.load(open(sys.argv[1]))
-design["files"] = [sys.argv[2] if name == "rtl/rms_clock_divider.sv" else name for name in design["files"]]
-json.dump(design, open(sys.argv[3], "w"))
-' $design $bad/rtl/rms_clock_divider.sv $bad/pequin_rms.json; then
-        expect_fail reset_divider "reset_sim: FAIL \(unknown after reset: axi_aclk\)" \
-          scripts/reset_sim.sh $bad/pequin_rms.json
+          prepare reset_divider env -C $bad LEVEL=pequin_rms yosys -c flow/synth.tcl; then
+        expect_fail reset_divider "reset_sim: FAIL \(unknown after reset: axi_aclk[,)]" \
+          env NETLIST=$bad/build/pequin_rms/1_synth.v OUT=$bad/reset_sim scripts/reset_sim.sh
       fi
       ;;
 

@@ -59,3 +59,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The top's RTL, which the bench builds around the tile, holds the directory SRAMs
+[[macro]]
+name = "fakeram_256x64"
+
+# Header bits that the agent port fixes
+[[allow]]
+what = "constant_output"
+names = ["agent_tx_flit[256]", "agent_tx_flit[257]", "agent_tx_flit[258]", "agent_tx_flit[259]",
+         "agent_tx_flit[260]", "agent_tx_flit[261]", "agent_tx_flit[262]", "agent_tx_flit[287]"]
+reason = "the agent port drives the valid bit high and the reservation field low on every delivered flit"
+
+[[allow]]
+what = "unread_input"
+names = ["agent_rx_flit[256]", "agent_rx_flit[257]", "agent_rx_flit[258]", "agent_rx_flit[259]",
+         "agent_rx_flit[260]", "agent_rx_flit[261]", "agent_rx_flit[262]", "agent_rx_flit[281]",
+         "agent_rx_flit[282]", "agent_rx_flit[283]", "agent_rx_flit[284]", "agent_rx_flit[287]", "test_mode"]
+reason = "the stop ignores the valid bit and reservation field of a sent flit and writes its own stop number as the source; the tile has no test-mode logic of its own"

@@ -700,6 +700,43 @@ module pequin_rms_tb;
     end
   endtask
 
+  // Fill a tile's inject queue with flits for a lane that a stream from its
+  // neighbour keeps busy, then send one flit on the other lane. That flit sits
+  // in the last queue entry, and must still be inserted at once.
+  task automatic blocked_lane_sweep();
+    $display("[%0d] mixed: one lane blocked, a flit for the other behind three waiting ones", cycle);
+    for (int k = 1; k < STOPS - 1; k++) begin
+      for (int north = 0; north < 2; north++) begin
+        int blocker;
+        int free_destination;
+        blocker = north ? k + 1 : k - 1;
+        free_destination = north ? k + 1 : k - 1;
+        u_agents.model.generate_on[blocker] = 1'b1;
+        u_agents.model.rate[blocker] = 100;
+        for (int j = 0; j < 4; j++) begin
+          u_agents.model.weight[blocker][j] = 0;
+        end
+        u_agents.model.weight[blocker][4] = 1;
+        u_agents.model.queue_target[blocker] = 4;
+        u_agents.model.peer_destination[blocker][0] = north ? k - 1 : k + 1;
+        u_agents.model.peer_destination[blocker][1] = north ? k - 1 : k + 1;
+        wait_cycles(20);
+        for (int j = 0; j < 3; j++) begin
+          u_agents.model.peer(k, north ? 0 : 7);
+        end
+        u_agents.model.peer(k, free_destination);
+        u_ref.model.latency_to[free_destination] = -1;
+        wait_cycles(20);
+        if (u_ref.model.latency_to[free_destination] != 5) begin
+          fail($sformatf("mixed: tile %0d took %0d cycles to tile %0d while its other lane was blocked", k,
+                         u_ref.model.latency_to[free_destination], free_destination));
+        end
+        u_agents.model.generate_on[blocker] = 1'b0;
+        wait_until(UNTIL_QUIET, 2, 2000, "blocked lane");
+      end
+    end
+  endtask
+
   // Both lanes of tiles 1 to 6 at full rate, with room on the ring
   task automatic two_lane_phase();
     longint sent [STOPS];
@@ -755,6 +792,7 @@ module pequin_rms_tb;
     expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL reset value");
     expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE reset value");
     latency_sweep();
+    blocked_lane_sweep();
     two_lane_phase();
     set_pool(16, 3, 11);
     agents_random(12, 40, 10, 15, 10, 25, 6);
@@ -781,7 +819,7 @@ module pequin_rms_tb;
     u_ref.model.reserve_count = count;
     u_ref.model.reserve_sources = 9'h1FF & ~(9'h1 << destination);
     u_ref.model.reserve_worst = 0;
-    u_ref.model.reserve_check_on = 1'b1;
+    u_ref.model.reserve_check_on = count >= 18;
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.credit_delay_min[s] = 2;
       u_agents.model.credit_delay_max[s] = 2;
@@ -846,6 +884,12 @@ module pequin_rms_tb;
     reg_write(REG_RESERVE, 32'd18);
     expect_reg(REG_RESERVE, 32'hFF, 32'd18, "RESERVE");
     reserve_phase(18, 7);
+
+    // below 18 the bound is not derived, so only delivery is checked, with
+    // tokens on nearly every slot that reaches the destination
+    reg_write(REG_RESERVE, 32'd2);
+    expect_reg(REG_RESERVE, 32'hFF, 32'd2, "RESERVE");
+    reserve_phase(2, 7);
   endtask
 
   // Back-to-back REQs and snoops to one set
@@ -1280,6 +1324,7 @@ module pequin_rms_tb;
     logic [31:0] value;
     bit          busy_seen;
     int          polls;
+    longint      hits;
     watchdog_limit = 20000;
     set_pool(112, 2, 10);
     agents_random(30, 40, 10, 15, 10, 25, 4);
@@ -1357,9 +1402,10 @@ module pequin_rms_tb;
 
     // every region that was cached before must now miss
     $display("[%0d] bist: traffic after BIST", cycle);
+    hits = u_ref.model.hits;
     probe(u_agents.model.pool, OP_SNOOP_SHARED);
-    if (u_mesh.model.complete_count != 0 && u_ref.model.hits != 0) begin
-      $display("  snoop hits so far %0d", u_ref.model.hits);
+    if (u_ref.model.hits != hits) begin
+      fail("bist: a region cached before BIST still hit after it");
     end
     agents_random(30, 40, 10, 15, 10, 25, 4);
     mesh_random(10, 30, 30);
@@ -1542,6 +1588,10 @@ module pequin_rms_tb;
     end
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(lookups_before), "SNOOP_LOOKUPS kept over rst_n");
     expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE kept over rst_n");
+
+    // the noise that agents drove during rst_n must have been ignored
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS[3] after noise on agent_rx during rst_n");
+    reg_write(REG_IRQ_STATUS, 32'h8);
     u_agents.model.noise_in_reset = 1'b0;
     u_mesh.model.noise_in_reset = 1'b0;
     wait_until(UNTIL_CREDITS, 1, 2000, "credits after rst_n");

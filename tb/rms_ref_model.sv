@@ -84,6 +84,7 @@ module rms_ref_model
     longint dirty_forwards;
     longint delivered_count;
     int     last_latency;
+    int     latency_to [STOPS];
     int     last_mesh_latency;
     int     reserve_worst;
     int     reserve_worst_stop;
@@ -243,6 +244,7 @@ module rms_ref_model
       if (expect_agent[s].exists(flit) && expect_agent[s][flit] > 0) begin
         if (sent_at.exists(flit)) begin
           last_latency = int'(cycle - sent_at[flit]);
+          latency_to[s] = last_latency;
           sent_at.delete(flit);
         end
         expect_agent[s][flit]--;
@@ -685,14 +687,14 @@ module rms_ref_model
       start = sent > last_leave[source] ? sent : last_leave[source];
       last_leave[source] = cycle;
       measured = int'(cycle - start);
-      if (!reserve_check_on || !reserve_sources[source]) begin
+      if (!reserve_sources[source]) begin
         return;
       end
       if (measured > reserve_worst) begin
         reserve_worst = measured;
         reserve_worst_stop = source;
       end
-      if (measured > reserve_count + 36 + reserve_allowance) begin
+      if (reserve_check_on && measured > reserve_count + 36 + reserve_allowance) begin
         fail($sformatf("stop %0d inject head waited %0d cycles, bound %0d + 36 + %0d", source, measured,
                        reserve_count, reserve_allowance));
       end
@@ -748,12 +750,11 @@ module rms_ref_model
       end
     endfunction
 
-    // Follow the ring reset and say whether the ports are judged this cycle
+    // Follow the ring reset and say whether the ports are judged this cycle.
+    // An output register that is not reset may still show in the second cycle
+    // after rst_n falls what the logic computed before the reset took effect.
     function bit follow_reset(logic reset_port);
       cycle++;
-      if (in_reset && cycle < reset_low_cycle + 40) begin
-        $display("DEBUG [%0d] rst_n %b", cycle, reset_port);
-      end
       if (reset_port !== 1'b1) begin
         if (!in_reset) begin
           clear_all();
@@ -765,12 +766,13 @@ module rms_ref_model
         in_reset = 1'b0;
         reset_rise_cycle = cycle - 1;
       end
-      return seen_reset && !(in_reset && cycle < reset_low_cycle + 4);
+      return seen_reset && !(in_reset && cycle < reset_low_cycle + 3);
     endfunction
 
     function bit quiet();
       return in_reset || cycle < reset_rise_cycle + INIT_CYCLES;
     endfunction
+
 
     // Inputs of one agent port, of the cycle before
     function void agent_inputs(int s, logic credit, logic valid, flit_t flit);
@@ -850,8 +852,7 @@ module rms_ref_model
       end
       if (valid !== 1'b0) begin
         if (quiet()) begin
-          fail($sformatf("stop %0d delivered a flit during reset or initialisation (reset low in cycle %0d)", s,
-                         reset_low_cycle));
+          fail($sformatf("stop %0d delivered a flit during reset or initialisation", s));
         end else begin
           agent_tx_open[s]++;
           if (agent_tx_open[s] > AGENT_CREDITS) begin
@@ -914,11 +915,6 @@ module rms_ref_model
   // Check the ports once per cycle, on the falling edge. Inputs read here are
   // those of the cycle before, because the drivers update them on this edge.
   always @(negedge clk) begin
-    for (int s = 0; s < STOPS; s++) begin
-      if (model.in_reset && model.cycle < model.reset_low_cycle + 40 && (agent_tx_valid[s] || agent_rx_credit[s])) begin
-        $display("DEBUG [%0d] stop %0d valid %b credit %b", model.cycle + 1, s, agent_tx_valid[s], agent_rx_credit[s]);
-      end
-    end
     if (model.follow_reset(rst_n)) begin
       for (int s = 0; s < STOPS; s++) begin
         model.agent_inputs(s, agent_tx_credit[s], agent_rx_valid[s], agent_rx_flit[s]);

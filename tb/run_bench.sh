@@ -1,8 +1,5 @@
 #!/bin/bash
-# Build the top-level testbench with Verilator and run its tests
-#   tb/run_bench.sh            build, then run all twelve tests
-#   tb/run_bench.sh NAME ...   build, then run the named tests
-#   NOBUILD=1 tb/run_bench.sh  run without building again
+# Top-level testbench build and runs
 set -u
 cd "$(dirname "$0")/.."
 out=build/tb
