@@ -19,12 +19,17 @@ the revised plan (E1 to E6), and each case that broke it is listed here with its
    its credits.", "``test=rsp_flood``"
    R3, "Tile 2's READ of region Q hits and goes to the mesh, and a miss of tile 5 evicts Q. Tile 2 answers the
    back-invalidation before its data arrives, then caches Q with no entry, and a later snoop of Q misses.", serious, "An
-   agent answers a snoop only after its outstanding REQs of the region have their RSP, and then drops what they
-   brought (agent rule 5).", "``snoop_protocol``, ``test=evict_race``"
+   agent that answers an invalidating snoop drops the data of every READ of the region still outstanding (agent rule
+   5). It does not wait for those READs, because the mesh may hold a READ behind its own snoop
+   (``snoop_answer_waits_for_read``).", "``snoop_protocol``, ``test=evict_race``"
    R4, "Tiles 0 to 2 starve together with tokens on flits for tile 5, whose agent returns credits slowly. Token flits
    bounce off its full eject queue, and tile 2 inserts 22 cycles past the bound.", serious, "Agents return each credit
-   within two cycles. Token flits take the reserved last eject entry and leave first. The bound is derived, model
-   checked and asserted.", "``ring_reservation``, ``test=reserve``"
+   within two cycles. Token flits take the reserved last eject entry and leave first. The bound is derived and
+   asserted. The model holds it at three stops only with two kept entries, and with the one kept entry as built a
+   token flit can pass its destination (at depth 2, 14 cycles against a scaled bound of 13). No depth from 2 to 6
+   is shown to be enough on the full ring. The bench's scenario meets the bound (53 cycles at count 32 against 68,
+   36 at count 18 against 54, ``bench_reserve_wait_max_32`` and ``_18`` of the sign-off bench), so the bound is open
+   and listed in signoff/pending.", "``ring_reservation``, ``test=reserve``"
    R5, "A lookup reads set S, then an allocation writes region X into way 3. At M3 the lookup finds a single-bit error
    in the old word and scrubs it back over X, so later snoops of X miss.", serious, "A single-bit error replays the
    lookup with a scrub flag, and the scrub writes the word corrected from the replay's own read.", "``directory_pipeline``,
@@ -35,7 +40,8 @@ the revised plan (E1 to E6), and each case that broke it is listed here with its
    ``test=tracker_full``"
    R7, "Data for tile 5 bounces off a full eject queue and the completion sent after it arrives first, against the
    order promised within a lane. A retried REQ is overtaken the same way.", serious, "Order on the ring is free.
-   Endpoints match by tag, and a cluster has one request per region outstanding.", "``test=eject_full``"
+   Endpoints match by tag, and a cluster has one request per region outstanding besides the write-backs of a
+   back-invalidation (agent rule 2).", "``test=eject_full``"
    R8, "BIST started during traffic takes every SRAM for 2,560 cycles and leaves words that read as clean invalid
    entries, so every cached region is forgotten.", serious, "BIST starts only with the ring and filter disabled and
    the tracker empty, agents hold no regions, and the directory is initialised after it.", "``test=bist``"
@@ -53,18 +59,21 @@ the revised plan (E1 to E6), and each case that broke it is listed here with its
    R12, "Error status and snoop counters on the divided clock miss ring events that last one ring cycle.", minor, "Counters
    and sticky status live in the ring domain and are read directly.", "``test=counters``"
    R13, "The divider's toggle flop has no reset and stays unknown in four-state simulation. Cleared by the ring reset
-   instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is set to a known value
-   only while both resets are low.", "four-state reset simulation, ``test=resets``"
+   instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is held at 1 while
+   both resets are low, so the gate passes every edge. Its path from ``axi_aresetn`` has a two-cycle exception, with
+   its reason in the top's functional constraints.", "four-state reset simulation of the synthesized netlists in
+   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``"
    R14, "During a ring reset alone the register port accepted writes to BIST start, error injection and counter
    clears, and dropped them.", minor, "The AXI ready signals stay low while the ring domain is in reset or
    initialising.", "``test=resets``"
-   E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The agent holds its answer
-   until the READ returns, the READ waits for the tracker, and the bridge hangs.", serious, "A READ or EVICT that
-   reaches M1 while the tracker holds its region is answered RETRY. The retry counts as the read's return, so the
-   agent can answer.", "``directory_pipeline``, ``test=same_set``"
+   E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The READ waits for the
+   tracker at the head of the bridge REQ queue, the agent's write-back of Q waits behind it, and the bridge hangs.",
+   serious, "A READ or EVICT that reaches M1 while the tracker holds its region is answered RETRY, so the REQ queue
+   keeps moving.", "``directory_pipeline``, ``test=same_set``"
    E2, "An agent writes a dirty line back and then answers a snoop of that region CLEAN. The answer overtakes the
-   WRITE on the ring, and the mesh serves stale data.", serious, "Agent rule 5 answers only after every outstanding
-   REQ of the region, writes included, has its RSP. Mesh rule 2 answers writes while snoops are pending.", "``test=evict_race``"
+   WRITE on the ring, and the mesh serves stale data.", serious, "Agent rule 5 answers only after every
+   outstanding WRITE of the region has its RSP, and waits for no READ or EVICT. Mesh rule 2 answers writes while
+   snoops are pending.", "``test=evict_race``"
    E3, "A back-invalidated region with several dirty lines needs several DIRTY answers from one stop, but the tracker
    expects one answer per target.", serious, "The agent writes its dirty lines back as WRITE REQs before its single
    CLEAN answer, so each snoop has exactly one SRSP per target (agent rule 6).", "``test=evict_race``"

@@ -64,8 +64,9 @@ M1 takes, in order, the pipeline write loaded by M3 in the cycle before, a
 write of the tracker, a waiting replay, and then new snoops and reads in turn.
 So a REQ's presence write is made in the cycle after its M3. A snoop that
 meets no other operation leaves M1 in the cycle after the mesh receive
-register, and its SNP is offered to the bridge in M3, six cycles from the
-receive register to the departure slot. Only that SNP bypasses the ring output
+register, and its SNP is offered to the bridge in M3. It reaches the departure
+slot 4 cycles after the receive register, inside the required six (*Top
+level*, section Snoop path). Only that SNP bypasses the ring output
 queue, and a retry or a back-invalidation leaves a cycle later.
 
 With ``cfg_filter_enable`` low, an operation passes M1 to M3 without an SRAM

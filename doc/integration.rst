@@ -1,8 +1,8 @@
 Pequin-RMS integration notes
 ============================
 
-You place Pequin-RMS as one hard block, a strip about 51 by 1,520 um with its
-long side north to south, between the core clusters to the west and the
+You place Pequin-RMS as one hard block, a strip of 48.60 by 1,450.98 um (run
+record pequin_rms_place.txt) with its long side north to south, between the core clusters to the west and the
 graphics engine to the east. The block holds its eight cluster stop tiles, the
 bridge and the eight directory SRAMs. What is seen at its ports is in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
@@ -89,12 +89,14 @@ need no synchronizer between them.
 
 Connect the one ``rst_n`` to the block, to the eight cluster agents and to the
 mesh adapter, so that they leave reset together with no credits and no cached
-region. After ``rst_n`` rises, the block initialises its directory for 256
-cycles before it grants any credit. Until then it ignores every agent and mesh
-transfer and holds the AXI4-Lite ready signals low. ``axi_aresetn`` is
+region. The reset reaches tile *i* *i* + 3 cycles after ``rst_n`` falls, and
+the tile's agent port takes transfers until then (*Pequin-RMS interface*,
+section Reset). After ``rst_n`` rises, the block initialises its directory for
+256 cycles before it grants any credit. Until then it ignores every agent and
+mesh transfer and holds the AXI4-Lite ready signals low. ``axi_aresetn`` is
 synchronous to ``axi_aclk`` and may be asserted alone. At power-up assert both
-resets together, because the divider's toggle flop is set only while both
-are low, and the register clock then starts from a known phase.
+resets together, because the divider's toggle flop is held at 1 only while
+both are low, and the register clock then starts from a known phase.
 
 In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 ``test_mode`` and drive ``clk`` at 100 MHz. The divider then passes every edge,

@@ -116,7 +116,7 @@ case for the testbench.
    "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A replays on a single-bit error, a READ of C that followed it evicts A, and the replay then opens a second entry on A whose invalidation clears C.", "A replay is checked against the tracker like any lookup."
    "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
    "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
-   "``ring_one_kept_entry_depth_two``", "One kept entry", "At depth 2 and count 5, stop 2's token flit meets a full queue twice, and its head waits 14 cycles against a bound of 13.", "Two kept entries, depth 3 to 6."
+   "``ring_one_kept_entry_depth_two``", "One kept entry", "At depth 2 and count 5, stop 2's token flit meets a full queue twice, and its head waits 14 cycles against a bound of 13.", "Open. Two kept entries hold the bound here, and the tile keeps one."
    "``ring_one_kept_entry``", "One kept entry", "At depth 3 and count 4, three token flits reach the destination in consecutive cycles. Two of them and a plain flit fill the queue, and the third passes while the port serves the other lane.", "As above."
    "``ring_one_kept_entry_five_stops``", "One kept entry", "With five starving stops on 6 positions the bound itself fails.", "Open, see below."
    "``ring_count_below_round_trip``", "Counts below 18", "Counts 0 to 3 of the small ring break the bound.", "The bound holds from a count of 18."
@@ -143,5 +143,10 @@ the lane every cycle, one kept entry holds at any count up to seven stops (run
 up to 17 lanes, so no depth from 2 to 6 keeps every token flit from passing its
 destination, and a pass costs 18 cycles against the one cycle that the
 derivation leaves. The model therefore does not establish the bound at full
-size. ``test=reserve`` is the check there, and it must assert that no token
-flit passes its destination as well as the bound.
+size, nor for the one kept entry per lane that the tile has. ``test=reserve``
+is the check there, and it must assert that no token flit passes its
+destination as well as the bound. In the sign-off bench run it measured a
+worst wait of 53 cycles at count 32 (bound 68) and 36 at count 18 (bound 54)
+(``bench_reserve_wait_max_32`` and ``bench_reserve_wait_max_18``). The bound
+is met in that scenario but not proved for the full ring, and it is listed in
+signoff/pending as an open item of the design.

@@ -60,8 +60,10 @@ that cannot be queued passes on and comes round again.
 
 Order on the ring is free, because a flit that cannot eject is overtaken by
 later ones. Endpoints match responses by tag, and a cluster has at most one
-request per region outstanding. A stop can eject and insert in the same slot,
-so each stop inserts and ejects one flit per lane per cycle.
+request per region outstanding, except the write-backs of a
+back-invalidation (agent rule 2 in *Pequin-RMS interface*). A stop can eject
+and insert in the same slot, so each stop inserts and ejects one flit per lane
+per cycle.
 
 Reservation
 -----------
@@ -98,9 +100,26 @@ its destination. The fabric relies on two things for that. The reserved last
 entry takes token flits alone and empties first to the agent port, and every
 agent returns each credit within two cycles (agent rule 1 in *Pequin-RMS
 interface*). A token flit that passes its destination costs its owner another
-round trip. The ``ring_reservation`` model checks the bound at three stops,
-and ``test=reserve`` asserts it with every stop starving toward one
-destination.
+round trip.
+
+The bound is met in the testbench's scenario but is not proved for the full
+ring. The ``ring_reservation`` model holds it at three stops only with two kept
+eject entries. With the one kept entry per lane that the tile has, a token flit
+can pass its destination, and at an eject depth of 2 a head waits 14 cycles
+against the scaled bound of 13 (run ``ring_one_kept_entry_depth_two``). On the
+full ring no eject depth from 2 to 6 is shown to be enough (*Protocol models*,
+section Decisions). ``test=reserve`` asserts the bound with every stop starving
+toward one destination, and the sign-off bench run measured these worst waits.
+
+=====  =========  ============  ==============================
+Count  Bound      Worst wait    Figure of the sign-off bench
+=====  =========  ============  ==============================
+32     68         53            ``bench_reserve_wait_max_32``
+18     54         36            ``bench_reserve_wait_max_18``
+=====  =========  ============  ==============================
+
+The bound for the design as built is therefore an open item of the design, and
+it is listed in signoff/pending.
 
 Cluster stop tile
 -----------------
@@ -170,7 +189,7 @@ SRAMs are single-port, so a write takes the cycle of a lookup.
 Field      Bits   Contents
 =========  =====  ==============================================================
 tag        34     address bits 51:18
-state      2      region state, one of four listed in the chapter *Directory*
+state      2      invalid, shared, owned or evicting
 presence   8      one bit per tile that may hold the region
 reserved   13     written as zero
 check      7      SECDED over the other 57 bits
@@ -190,8 +209,9 @@ M5     southbound departure slot
 
 The receive register drains every cycle, an RSP into the RSP entries of the
 bridge inject queue and a SNP into the snoop FIFO ahead of M1, which is
-bypassed when empty. A snoop therefore reaches a ring slot six cycles after
-the mesh port when nothing is in its way, and one snoop is filtered per cycle
+bypassed when empty. A snoop reaches the departure slot 4 cycles after the
+mesh receive register when nothing is in its way (*Top level*, section Snoop
+path), inside the required six cycles, and one snoop is filtered per cycle
 between directory writes. A miss is answered ``NOT_PRESENT`` from M3. A hit
 goes out as one SNP flit whose mask is the presence vector. Each ``DIRTY``
 answer of a stop is forwarded to the mesh as it arrives, and ``COMPLETE``
@@ -208,8 +228,9 @@ guards every operation with these rules.
   replayed only when an operation just ahead of it hit the same region or will
   write that set.
 * A ``READ`` or ``EVICT`` that reaches M1 while the tracker holds its region is
-  answered ``RETRY``. The retry counts as the read's response, so the agent can
-  answer the snoop that holds the region. A snoop whose region the tracker
+  answered ``RETRY``. A held read would block the bridge REQ queue, and with it
+  the agent's ``WRITE`` REQs of the region, whose ``DONE`` the agent waits for
+  before it answers the snoop (agent rule 5). A snoop whose region the tracker
   holds waits at M1.
 * A tracker entry is reserved when a REQ is accepted and when a lookup leaves
   M1, and released at M3 if unused. With no unreserved entry, REQs are retried
@@ -227,7 +248,7 @@ the word corrected from the replay's own read. A double-bit error is logged
 and treated as a hit with every presence bit set. A way that shows a
 double-bit error is never written or allocated again until the next
 initialisation, so every later lookup of that set sees the error again and
-sends its snoop to all stops. The chapter *Directory* gives the pipeline
+sends its snoop to all stops. *Pequin-RMS directory* gives the pipeline
 cycle by cycle.
 
 Clocks
@@ -289,7 +310,17 @@ Reset
 
 Both resets are active low and synchronous to their own clock, ``rst_n`` to
 ``clk`` and ``axi_aresetn`` to ``axi_aclk``. Each is registered on entry, so it
-takes effect one cycle of its own clock after the port changes.
+takes effect one cycle of its own clock after the port changes. That holds for
+the bridge, the directory and the register file.
+
+The tiles take the ring reset later. No single cycle reaches from the north
+band to tile 7. Sent in one cycle, the ring reset missed setup at tile 7 by
+310 ps in the placed top (run record pequin_rms_place.txt). The ring reset,
+the ring enable and the reservation count therefore run down the strip through
+one register stage a tile, and the tiles' error pulses run back up through one stage a
+tile. Tile *i* enters and leaves reset *i* + 3 cycles after ``rst_n`` changes,
+and its agent port takes transfers until its own reset starts (*Pequin-RMS
+interface*, section Reset).
 
 ``rst_n`` alone clears the ring, the queues, the tracker, the snoop tables and
 BIST. After it rises, the directory initialises every set to invalid over 256
@@ -305,25 +336,29 @@ the whole register file, counters and sticky status included, to its reset
 values and holds the AXI4-Lite ready signals low. Ring traffic continues with
 those values.
 
-The divider's toggle flop is set to a known value only while both resets are
-low. A reset of either domain alone therefore leaves ``axi_clk`` running, and a
-reset of both starts it from a known phase. The flop is kept out of the scan
-chains.
+The divider's toggle flop is held at 1 while both resets are low, so the gate
+passes every edge and both domains see their reset. A reset of either domain
+alone leaves ``axi_clk`` divided and running, and a reset of both starts it
+from a known phase. The flop reads ``axi_aresetn`` only on the edges that the
+gate passes, so its path from that port has a two-cycle exception, with its
+reason, in the functional constraints of the top. The flop is kept out of the
+scan chains.
 
 Floorplan
 ---------
 
-The tile is about 49 by 149 um at 52% utilization, with its long side north
-to south. The slot registers and insert muxes form a spine down the middle,
-the queues lie between the spine and the agent pins on the west edge, and the
-snoop table and reservation logic lie on the east side with the control and
-test pins. The ring pins sit on the north and south edges, 576 on each. Bits
-of the two lanes alternate along the edge on M3 and M5, and each pin has the
-same x on both edges, so the wires between tiles are straight and the fold
-below tile 7 is a short U-turn. The tile routes on M1 to M6.
+The tile core is 43.85 by 131.76 um (die 46.01 by 133.92 um) at 52%
+utilization, with its long side north to south (run record
+ring_tile_place.txt). The slot registers and insert muxes form a spine down
+the middle, the queues lie between the spine and the agent pins on the west
+edge, and the snoop table and reservation logic lie on the east side with the
+control and test pins. The ring pins sit on the north and south edges, 576
+on each. Bits of the two lanes alternate along the edge on M3 and M5, and each
+pin has the same x on both edges, so the wires between tiles are straight and
+the fold below tile 7 is a short U-turn. The tile routes on M1 to M6.
 
-The top is a strip one tile wide, about 51 by 1,520 um. From north to south it
-holds these parts.
+The top is a strip one tile wide, 48.60 by 1,450.98 um (run record
+pequin_rms_place.txt). From north to south it holds these parts.
 
 * The mesh and register ports on the north edge.
 * A band with the mesh port, the tracker, the registers, BIST and the divider.
@@ -331,8 +366,8 @@ holds these parts.
   that their pins face a central channel about 17 um wide, where the tag
   compare and hit select sit.
 * The bridge stop, right above tile 0.
-* Tiles 0 to 7, with channels of at most 10 um that hold the top's repeaters
-  and clock buffers.
+* Tiles 0 to 7, with channels of 6.48 um that hold the top's repeaters and
+  clock buffers.
 
 The clock enters at mid-strip on the east edge. A trunk on M7, balanced by
 wire length, runs north and south with buffers in the channels and feeds each
@@ -354,24 +389,54 @@ north end of the strip before the floorplan is frozen.
 Sizes and margins
 -----------------
 
-The tile was sized before synthesis from about 5,200 scan flops at 0.36 um2
+The tile was planned before synthesis from about 5,200 scan flops at 0.36 um2
 and 21,000 other cells at 0.09 um2. That is 3,800 um2 of cells, and 52%
 utilization needs 7,300 um2 of core, about 49 by 149 um at 3 to 1. The eject
 queues move the size most, at 576 flops for each step of depth.
-``EJECT_DEPTH`` is 4 by plan. It is set after the first synthesis to the value
-from 2 to 6 whose tile comes nearest 26,000 cells, and throughput does not
-depend on it. The cell counts at each depth are recorded in the run records in
-runs/.
+``EJECT_DEPTH`` is 4 by plan, and it is set to the value from 2 to 6 whose
+tile comes nearest 26,000 cells. Throughput does not depend on it. The trial
+synthesis (``make tile-synth EJECT_DEPTH=N``) gave these counts, so
+``EJECT_DEPTH`` is 6.
 
-=================================  ======================================
-Area                               Figure
-=================================  ======================================
-tile core                          about 49 by 149 um (7,300 um2)
-eight tiles and channels           about 1,270 um of strip
-SRAM columns                       4 by 42 = 168 um of strip
-ports, band and bridge stop        about 80 um of strip
-strip                              about 51 by 1,520 um
-=================================  ======================================
+===========  ========  ==========================================
+Depth        Cells     Source
+===========  ========  ==========================================
+2            11,094    trial synthesis
+3            12,123    trial synthesis
+4            13,344    trial synthesis
+5            14,013    trial synthesis
+6            15,520    run record ring_tile_place.txt
+===========  ========  ==========================================
+
+With the parameter set, the tile stays about 40% under the plan. The plan
+assumed 21,000 cells besides the flops, and the RTL needs far fewer, because
+the queue and table storage sits behind clock gates and has no hold
+multiplexers. No function is padded or cut to reach the planned size. The
+tile placed at 17,527 cells (run record ring_tile_place.txt) and routed at
+23,514 cells, which include the clock tree and 4,693 hold buffers (run record
+ring_tile_route.rst).
+
+The top's own logic came to 25,053 cells at synthesis, against a plan of
+17,000 and a sign-off limit of 34,000 (run record pequin_rms_place.txt). The
+bridge's queues and the directory's buffers make the difference. The bridge
+holds two eject queues of 3 entries and an inject queue of two 4-entry shares
+(*Top level*, section Bridge stop), and the directory keeps room for every
+result of a lookup in its ring output, ``NOT_PRESENT``, mesh REQ and replay
+queues (*Pequin-RMS directory*, section Holds and replays).
+
+===================================  =====================  ======================
+Area                                 Plan                   As built
+===================================  =====================  ======================
+tile core                            about 49 by 149 um     43.85 by 131.76 um
+tile die                                                    46.01 by 133.92 um
+channels between tiles               at most 10 um          6.48 um
+SRAM columns                         4 by 42 = 168 um       172.80 um
+north band and bridge stop           about 80 um            97.74 and 54.00 um
+strip                                about 51 by 1,520 um   48.60 by 1,450.98 um
+===================================  =====================  ======================
+
+The as-built figures come from the run records ring_tile_place.txt and
+pequin_rms_place.txt.
 
 The ring hop is the critical path of the tile. Its budget at SS with 5% OCV:
 
@@ -439,7 +504,7 @@ checked in Murphi (``snoop_protocol``, ``directory_pipeline`` and
 ``ring_reservation``), and the chapter *Protocol models* gives their sizes,
 what they leave out and what they decided. The self-checking testbench drives
 every port and checks every delivered flit against a SystemVerilog reference
-model. Its runs are listed in the chapter *Verification*. The workload run
+model. Its runs are listed in *Pequin-RMS verification*. The workload run
 (``test=workload``) fills every slot in both lanes, inserts and ejects at every
 stop, and looks the directory up every cycle. It must measure at least 0.95
 flits per cycle at the slowest agent port and direction, and at least 0.95

@@ -19,8 +19,9 @@ Module                 Contents
 ``rms_clock_gate``     Clock gate in front of every queue and table entry
 =====================  ==========================================================
 
-The tile has one parameter, ``EJECT_DEPTH``, which is 4 by default and may be
-set from 2 to 6. The top level does not override it.
+The tile has one parameter, ``EJECT_DEPTH``, which is 6. Depths from 2 to 6
+are allowed, and 6 comes nearest the planned size (*Pequin-RMS specification*,
+section Sizes and margins). The top level does not override it.
 
 Slot decision
 -------------
@@ -113,10 +114,21 @@ reaches its destination. The bound depends on each of these provisions.
 
 While the agent port delivers one flit per cycle, one lane can take a token
 flit every cycle, the first into the kept entry and later ones into FIFO
-entries freed by the port. A token flit is turned away only when both lanes of
-one stop receive token flits faster than the port delivers them for longer
-than their free entries last. The ring model and the testbench run with every
-stop starving toward one destination check that this does not happen.
+entries freed by the port. A token flit is turned away when both lanes of one
+stop receive token flits faster than the port delivers them for longer than
+their free entries last, and then step 3 fails.
+
+This can happen in the tile as built, so the bound is met in the testbench's
+scenario but is not proved for the full ring. The ``ring_reservation`` model
+holds the bound at three stops with two kept eject entries, but with the one
+kept entry per lane that the tile has, a token flit can pass its destination.
+At an eject depth of 2 a head then waits 14 cycles against the scaled bound of
+13 (run ``ring_one_kept_entry_depth_two``), and on the full ring no depth from
+2 to 6 is shown to be enough. The testbench run ``test=reserve`` measured a
+worst wait of 53 cycles at a count of 32 (bound 68) and 36 cycles at a count of
+18 (bound 54), the figures ``bench_reserve_wait_max_32`` and
+``bench_reserve_wait_max_18`` of the sign-off bench run. The bound is an open
+item of the design and is listed in signoff/pending.
 
 Eject queues
 ------------

@@ -8,9 +8,16 @@ divider ``rms_clock_divider``. The ring runs from the bridge departure position
 through the southbound slots of tiles 0 to 7, turns at tile 7, whose
 ``ring_sb_out`` feeds its own ``ring_nb_in``, and returns through the
 northbound slots of tiles 7 to 0 to the bridge arrival position. Tile *i* has
-``stop_id`` tied to *i*. Every tile gets the registered ring reset, the
-registered ``cfg_ring_enable`` and ``cfg_reserve_count``, and the test pins.
-The ``stat_error`` pulses of the tiles are ORed into ``IRQ_STATUS`` bit 3.
+``stop_id`` tied to *i*, and every tile gets the test pins.
+
+The ring reset, ``cfg_ring_enable`` and ``cfg_reserve_count`` run down the
+strip through one register stage a tile, and the tiles' ``stat_error`` pulses
+run back up through one stage a tile, where each tile's pulse is ORed with the
+one from the south. The chain's north end sets ``IRQ_STATUS`` bit 3. The
+stages are there because no single cycle reaches from the north band to tile
+7. When the reset ran to the tiles in one cycle, the placed top missed setup
+on it by 310 ps (run record pequin_rms_place.txt). Tile *i* therefore enters
+and leaves reset *i* + 3 cycles after ``rst_n`` changes.
 
 Bridge stop
 -----------
@@ -162,7 +169,8 @@ the ring rate while both resets are low, and halved in every other case.
 
 The flop samples ``axi_aresetn`` only on the edges that the gate passes,
 because on the others its next value is set whatever the port does. The path
-from ``axi_aresetn`` to the flop is therefore a two-cycle path of ``clk``. The
+from ``axi_aresetn`` to the flop is therefore a two-cycle path of ``clk``, and
+the top's functional constraints give it that exception with this reason. The
 flop's output, ``divided_edge_next``, tells the register file which ``clk``
 edge is a divided one.
 
@@ -175,9 +183,11 @@ Reset
 Reset                  Ring domain                                     Register port
 =====================  ==============================================  ===============================
 ``rst_n`` alone        bridge, mesh port, directory, BIST and tiles    ready signals low until the
-                       cleared, then 256 cycles of initialisation.     initialisation ends, writes
-                       Mesh and agent credits are granted after it,    wait, register values kept
-                       and mesh transfers are ignored until then.      except the BIST fields
+                       cleared (tile *i* *i* + 3 cycles after          initialisation ends, writes
+                       ``rst_n`` falls), then 256 cycles of            wait, register values kept
+                       initialisation. Mesh and agent credits are      except the BIST fields
+                       granted after it, and mesh transfers are
+                       ignored until then.
 ``axi_aresetn`` alone  traffic continues with ``CTRL`` 0x3 and         every field of ``rms_regs`` to
                        ``RESERVE`` 0x20                                its reset value, ready signals
                                                                        low

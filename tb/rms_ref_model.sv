@@ -113,6 +113,13 @@ module rms_ref_model
     longint reset_rise_cycle;
     bit     in_reset;
 
+    // Rising edges, with the first that samples rst_n low and the first that
+    // samples it high again
+    longint edge_count;
+    longint reset_edge;
+    longint release_edge;
+    bit     edge_in_reset;
+
     function new();
       trace = $test$plusargs("trace");
       filter_enable = 1'b1;
@@ -126,6 +133,10 @@ module rms_ref_model
       in_reset = 1'b0;
       reset_low_cycle = 0;
       reset_rise_cycle = 0;
+      edge_count = 0;
+      reset_edge = 0;
+      release_edge = 0;
+      edge_in_reset = 1'b0;
       lookups = 0;
       hits = 0;
       retries = 0;
@@ -750,12 +761,40 @@ module rms_ref_model
       end
     endfunction
 
-    // Follow the ring reset and say whether the ports are judged this cycle.
-    // An output register that is not reset may still show in the second cycle
-    // after rst_n falls what the logic computed before the reset took effect.
-    function bit follow_reset(logic reset_port);
+    // Follow the ring reset on the rising edge
+    function void follow_edge(logic reset_port);
+      edge_count++;
+      if (reset_port !== 1'b1 && !edge_in_reset) begin
+        reset_edge = edge_count;
+      end
+      if (reset_port === 1'b1 && edge_in_reset) begin
+        release_edge = edge_count;
+      end
+      edge_in_reset = reset_port !== 1'b1;
+    endfunction
+
+    // Say where a stop stands at the last rising edge. The bridge enters reset
+    // one edge after rst_n is sampled low and tile i after i + 3 edges. Until
+    // then the stop still runs while its agent is in reset, so its outputs are
+    // not judged. From then until the directory is initialised it must be
+    // silent.
+    function int stop_phase(int s);
+      longint start;
+      if (!seen_reset) begin
+        return PHASE_RUN;
+      end
+      if (!edge_in_reset && edge_count >= release_edge + 1 + INIT_CYCLES) begin
+        return PHASE_RUN;
+      end
+      start = reset_edge + (s == BRIDGE ? 1 : s + 3);
+      return edge_count < start ? PHASE_DRAIN : PHASE_QUIET;
+    endfunction
+
+    // Follow the ring reset as the last rising edge sampled it, and say
+    // whether the ports are judged this cycle
+    function bit follow_reset();
       cycle++;
-      if (reset_port !== 1'b1) begin
+      if (edge_in_reset) begin
         if (!in_reset) begin
           clear_all();
           reset_low_cycle = cycle - 1;
@@ -766,16 +805,15 @@ module rms_ref_model
         in_reset = 1'b0;
         reset_rise_cycle = cycle - 1;
       end
-      return seen_reset && !(in_reset && cycle < reset_low_cycle + 3);
-    endfunction
-
-    function bit quiet();
-      return in_reset || cycle < reset_rise_cycle + INIT_CYCLES;
+      return seen_reset;
     endfunction
 
 
     // Inputs of one agent port, of the cycle before
     function void agent_inputs(int s, logic credit, logic valid, flit_t flit);
+      if (valid === 1'b1 && in_reset && stop_phase(s) == PHASE_DRAIN) begin
+        fail($sformatf("bench: agent %0d sent in reset before its stop's reset started", s));
+      end
       if (credit === 1'b1) begin
         agent_tx_open[s]--;
         if (agent_tx_open[s] < 0) begin
@@ -836,9 +874,15 @@ module rms_ref_model
 
     // Outputs of one agent port, of this cycle
     function void agent_outputs(int s, logic credit, logic valid, flit_t flit);
+      int phase;
+      phase = stop_phase(s);
+      if (phase == PHASE_DRAIN) begin
+        return;
+      end
       if (credit !== 1'b0) begin
-        if (quiet()) begin
-          fail($sformatf("stop %0d granted a credit during reset or initialisation", s));
+        if (phase == PHASE_QUIET) begin
+          fail($sformatf("stop %0d granted a credit %0d edges after rst_n fell or %0d after it rose, in its reset or the initialisation",
+                         s, edge_count - reset_edge, edge_count - release_edge));
         end else begin
           agent_credits[s]++;
           if (trace) begin
@@ -851,8 +895,9 @@ module rms_ref_model
         end
       end
       if (valid !== 1'b0) begin
-        if (quiet()) begin
-          fail($sformatf("stop %0d delivered a flit during reset or initialisation", s));
+        if (phase == PHASE_QUIET) begin
+          fail($sformatf("stop %0d delivered a flit %0d edges after rst_n fell or %0d after it rose, in its reset or the initialisation",
+                         s, edge_count - reset_edge, edge_count - release_edge));
         end else begin
           agent_tx_open[s]++;
           if (agent_tx_open[s] > AGENT_CREDITS) begin
@@ -868,9 +913,14 @@ module rms_ref_model
 
     // Outputs of the mesh port, of this cycle
     function void mesh_outputs(logic [1:0] credit, logic valid, flit_t flit);
+      int phase;
+      phase = stop_phase(BRIDGE);
+      if (phase == PHASE_DRAIN) begin
+        return;
+      end
       for (int k = 0; k < 2; k++) begin
         if (credit[k] !== 1'b0) begin
-          if (quiet()) begin
+          if (phase == PHASE_QUIET) begin
             fail($sformatf("bridge granted a mesh credit of class %0d during reset or initialisation", k));
           end else begin
             mesh_rx_credits[k]++;
@@ -887,7 +937,7 @@ module rms_ref_model
         end
       end
       if (valid !== 1'b0) begin
-        if (quiet()) begin
+        if (phase == PHASE_QUIET) begin
           fail("bridge sent to the mesh during reset or initialisation");
         end else begin
           int kind;
@@ -914,8 +964,12 @@ module rms_ref_model
 
   // Check the ports once per cycle, on the falling edge. Inputs read here are
   // those of the cycle before, because the drivers update them on this edge.
+  always @(posedge clk) begin
+    model.follow_edge(rst_n);
+  end
+
   always @(negedge clk) begin
-    if (model.follow_reset(rst_n)) begin
+    if (model.follow_reset()) begin
       for (int s = 0; s < STOPS; s++) begin
         model.agent_inputs(s, agent_tx_credit[s], agent_rx_valid[s], agent_rx_flit[s]);
       end

@@ -68,6 +68,8 @@ module rms_tb_agents
 
     // Agent state
     longint   cycle;
+    longint   edge_count;
+    longint   reset_edge;
     longint   reset_rise_cycle;
     bit       was_in_reset;
     int       credits [STOPS];
@@ -102,6 +104,8 @@ module rms_tb_agents
 
     function new();
       cycle = 0;
+      edge_count = 0;
+      reset_edge = 0;
       reset_rise_cycle = 0;
       was_in_reset = 1'b1;
       answer_delay_min = 0;
@@ -638,6 +642,15 @@ module rms_tb_agents
       next_flit[s] = {32'($urandom()), random_data()};
     endfunction
 
+    // Drive noise in reset only from the first edge at which the stop's own
+    // reset has started, because the stop still takes transfers before it
+    function void drive_reset_noise(int s);
+      drive_noise(s);
+      if (edge_count + 1 < reset_edge + s + 3) begin
+        next_valid[s] = 1'b0;
+      end
+    endfunction
+
     // Take the next flit to send, answers first. A wide element popped inside
     // nested branches reads as zero in Verilator 5.046, so it is taken here.
     function flit_t next_to_send(int s);
@@ -657,7 +670,7 @@ module rms_tb_agents
       was_in_reset = 1'b1;
       for (int s = 0; s < STOPS; s++) begin
         clear_stop(s);
-        drive_noise(s);
+        drive_reset_noise(s);
       end
     endfunction
 
@@ -761,17 +774,30 @@ module rms_tb_agents
     end
   end
 
-  // Run every agent once per cycle, on the falling edge
+  // Note the first rising edge that samples rst_n low
+  bit edge_in_reset = 1'b1;
+  always @(posedge clk) begin
+    model.edge_count++;
+    if (rst_n !== 1'b1 && !edge_in_reset) begin
+      model.reset_edge = model.edge_count;
+    end
+    edge_in_reset = rst_n !== 1'b1;
+  end
+
+  // Run every agent once per cycle, on the falling edge, in reset from the
+  // edge that samples rst_n low. In reset an agent drives its ports at once,
+  // so nothing it queued before reaches the stop.
   always @(negedge clk) begin
+    model.cycle++;
+    if (edge_in_reset) begin
+      model.hold_in_reset();
+    end
     for (int s = 0; s < STOPS; s++) begin
       rx_valid[s] <= model.next_valid[s];
       rx_flit[s] <= model.next_flit[s];
       tx_credit[s] <= model.next_credit[s];
     end
-    model.cycle++;
-    if (!rst_n) begin
-      model.hold_in_reset();
-    end else begin
+    if (!edge_in_reset) begin
       model.leave_reset();
       for (int s = 0; s < STOPS; s++) begin
         model.step(s, rx_credit[s], tx_valid[s], tx_flit[s]);

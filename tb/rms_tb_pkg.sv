@@ -33,6 +33,11 @@ package rms_tb_pkg;
   localparam int MESH_CREDITS = 4;
   localparam int INIT_CYCLES = 256;
 
+  // Where a stop stands in a ring reset
+  localparam int PHASE_RUN = 0;
+  localparam int PHASE_DRAIN = 1;
+  localparam int PHASE_QUIET = 2;
+
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
