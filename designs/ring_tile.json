@@ -52,7 +52,15 @@
     "plusargs": [
       "+test=mixed",
       "+test=reserve",
+      "+test=same_set",
+      "+test=rsp_flood",
+      "+test=evict_race",
+      "+test=tracker_full",
       "+test=eject_full",
+      "+test=ecc",
+      "+test=bist",
+      "+test=counters",
+      "+test=resets",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

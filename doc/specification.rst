@@ -81,7 +81,7 @@ flit ejected from a token slot goes into the last eject queue entry, which
 other flits never take, and it is the first to leave for the agent port.
 
 The head of a lane waits at most the count plus two round trips, 36 cycles.
-The bound follows from the rules above. Each stop holds at most one
+It is derived from the rules above as follows. Each stop holds at most one
 reservation per lane, so at most 16 of the 18 slots carry a reservation that
 is not the waiting lane's own (14 of other tiles, 1 of the bridge and 1 of the
 stop's other lane). With a count of at least 18, a stop that has used or

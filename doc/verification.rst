@@ -36,8 +36,21 @@ zero) or as a ``RETRY`` with its tag and address to its agent, never both. A
 cross-die snoop ends in ``NOT_PRESENT``, or in SNPs, a forwarded ``DIRTY`` per
 dirty answer and ``COMPLETE``. Credits are counted per port and class: no
 grant beyond 4, no delivery without a credit, none during reset and
-initialisation, and all of them home after a drain. Outputs in the two cycles
-after the one in which ``rst_n`` falls are not judged.
+initialisation, and all of them home after a drain.
+
+The ring reset is followed per stop, in rising edges counted from the first
+that samples ``rst_n`` low. The bridge enters reset one edge later and tile *i*
+*i* + 3 edges later, as *Pequin-RMS interface*, section Reset, gives. Until then
+a stop still runs while its agent is already in reset, so its outputs are not
+judged. From that edge until the directory has been initialised (256 edges
+after the bridge leaves reset) a stop that grants a credit or delivers a flit
+fails the run. The agents put noise on their inputs only from the edge at which
+their own tile is in reset, because a tile takes transfers until then.
+
+Flits that one tile sends on one lane to a destination that nothing else
+reaches must arrive in the order they were sent, because the inject queue
+gives each lane its oldest entry first. The model checks this while
+``mixed`` blocks a lane.
 
 For each region the model keeps which stops hold it, as far as the ports tell.
 A ``READ`` at the mesh sets the stop's presence, an ``EVICT`` there clears it,
@@ -65,8 +78,10 @@ Failing runs are listed in ``tb/pending``.
 Run               What it does                                                        Cases
 ================  ==================================================================  ========
 ``mixed``         latency of every path on an idle ring (4 + hops from tile to        all
-                  tile), also past a blocked lane, both lanes at full rate, then
-                  random REQs, peer RSPs, snoops and evictions on three sets
+                  tile), a second snoop and flits with a held snoop's tag while
+                  every agent holds a snoop, a blocked lane with order kept,
+                  both lanes at full rate, then random REQs, peer RSPs, snoops
+                  and evictions on three sets
 ``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
                   after two cycles, at counts 32, 24 and 18, then 2 without bound
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
@@ -85,7 +100,9 @@ Run               What it does                                                  
 ``counters``      480 snoops at one per cycle against the counters, register rules,   R12
                   an unmatched SRSP in ``IRQ_STATUS[3]``
 ``resets``        each reset alone in traffic, an AXI write held by ``rst_n``, noise  R13, R14,
-                  on ignored inputs, first-cycle transfers, ``axi_aclk`` running      5
+                  on ignored inputs, first-cycle transfers, ``axi_aclk`` running,     5
+                  a ring reset while every stop grants credits at full rate and
+                  one while the end tiles' eject queues are full, count 2
 ``workload``      tile *i* sends to *i* + 1, tile 7 to tile 0, with alternating       power
                   data, and the mesh snoops a missing region every cycle
 ================  ==================================================================  ========

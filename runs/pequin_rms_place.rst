@@ -37,11 +37,16 @@ clocks after the flow's setup repair, from
      - -224.3 ps
      - -523.9 ps
      - ``u_regs.irq_status_q[3]``
-   * - 5 (4a05e75)
+   * - 5 (not committed)
      - tiles' error pulses up the strip, one stage a tile
      - -113.0 ps
      - -267.8 ps
      - ``u_tile_0/scan_in[7]``
+   * - 6 (4a05e75)
+     - each chain folded through the flops among the tiles
+     - -5.2 ps
+     - -51.5 ps
+     - ``mesh_srsp_flit[246]``
 
 Run 1
 -----
@@ -82,9 +87,16 @@ each chain's flops from north to south, so chain 7 ended beside tile 7 and then
 returned to ``u_tile_0/scan_in[7]`` in one hop, which the functional mode
 times at 943 ps through the tile's setup arc (-113.0 ps). The top's scan exit
 script now walks the flops among the tiles south on every second flop and back
-north on the others, so that the chain ends beside tile 0. The remaining
-misses, up to -23.5 ps, are on the bridge departure slot (``ring_sb[2291]``
-and its neighbours), inside the -47 ps allowed at placement.
+north on the others, so that the chain ends beside tile 0 (chain 7 folds 73
+flops). In run 6 the worst setup slack is -5.2 ps, with 51.5 ps in all, on the
+mesh send register and the bridge's slot positions, inside the -47 ps allowed
+at placement. The top's own logic is 24,982 cells at synthesis and 28,405 as
+placed, besides 3,115 taps, on a die of 48.600 x 1,452.060 um. The picture is
+``pequin_rms_placed.png``: the strip is cut into three pieces, each turned a
+quarter clockwise so that north is on the right and west on top, and stacked
+with the north end in the top row. The top row holds, from the right, the north
+band, the two SRAM columns, the bridge band and tile 0, the middle row tiles 1
+to 4 and the bottom row tiles 5 to 7.
 
 Not checked here: the clock tree, routing, parasitics, hold at FF, and the
 shift and capture modes beyond sign-off's early constraint checks.

@@ -721,6 +721,9 @@ module pequin_rms_tb;
         u_agents.model.peer_destination[blocker][0] = north ? k - 1 : k + 1;
         u_agents.model.peer_destination[blocker][1] = north ? k - 1 : k + 1;
         wait_cycles(20);
+        if (u_agents.model.peer_destination[blocker][0] != (north ? 0 : 7)) begin
+          u_ref.model.order_watch[k] = north ? 0 : 7;
+        end
         for (int j = 0; j < 3; j++) begin
           u_agents.model.peer(k, north ? 0 : 7);
         end
@@ -731,10 +734,82 @@ module pequin_rms_tb;
           fail($sformatf("mixed: tile %0d took %0d cycles to tile %0d while its other lane was blocked", k,
                          u_ref.model.latency_to[free_destination], free_destination));
         end
+
+        // queue two more for the blocked lane, into the entries that came free,
+        // and check that the lane still leaves oldest first
+        for (int j = 0; j < 2; j++) begin
+          u_agents.model.peer(k, north ? 0 : 7);
+        end
+        wait_cycles(60);
         u_agents.model.generate_on[blocker] = 1'b0;
         wait_until(UNTIL_QUIET, 2, 2000, "blocked lane");
+        u_ref.model.order_watch[k] = -1;
+        u_ref.model.order_queue[k].delete();
       end
     end
+  endtask
+
+  // Hold a snoop unanswered at every agent, with the filter off so that it
+  // goes to all stops. A second snoop, and peer flits that carry the held tag
+  // on either lane, must still be taken on their first pass.
+  task automatic busy_table_phase();
+    int     tags [2];
+    int     tag;
+    longint start;
+    int     latency [2][STOPS];
+    $display("[%0d] mixed: snoop table entries held busy", cycle);
+    reg_write(REG_CTRL, 32'h1);
+    u_ref.model.filter_enable = 1'b0;
+    wait_cycles(8);
+    u_agents.model.answer_delay_min = 400;
+    u_agents.model.answer_delay_max = 400;
+    for (int k = 0; k < 2; k++) begin
+      start = cycle;
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(210, k), k));
+      wait_cycles(40);
+      tags[k] = -1;
+      if (u_ref.model.owner[0].first(tag)) begin
+        do begin
+          if (k == 0 || tag != tags[0]) begin
+            tags[k] = tag;
+          end
+        end while (u_ref.model.owner[0].next(tag));
+      end
+      if (tags[k] < 0) begin
+        abort("mixed: snoop with the filter off never reached agent 0");
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        latency[k][s] = int'(u_ref.model.last_snoop_cycle[s] - start);
+        if (u_ref.model.last_snoop_cycle[s] < start || latency[k][s] != latency[0][s]) begin
+          fail($sformatf("mixed: snoop %0d reached agent %0d after %0d cycles, the first after %0d", k, s,
+                         latency[k][s], latency[0][s]));
+        end
+      end
+    end
+
+    // one round per lane and held tag, each tile to its neighbour
+    for (int k = 0; k < 2; k++) begin
+      for (int north = 0; north < 2; north++) begin
+        for (int s = 0; s < STOPS; s++) begin
+          u_ref.model.latency_to[s] = -1;
+        end
+        for (int s = north; s < STOPS - 1 + north; s++) begin
+          u_agents.model.peer_tagged(s, north ? s - 1 : s + 1, tags[k]);
+        end
+        wait_cycles(12);
+        for (int d = 1 - north; d < STOPS - north; d++) begin
+          if (u_ref.model.latency_to[d] != 5) begin
+            fail($sformatf("mixed: flit with held tag %0d took %0d cycles to tile %0d on the %s lane", tags[k],
+                           u_ref.model.latency_to[d], d, north ? "northbound" : "southbound"));
+          end
+        end
+      end
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 0;
+    wait_until(UNTIL_QUIET, 2, 1500, "busy table");
+    reg_write(REG_CTRL, 32'h3);
+    u_ref.model.filter_enable = 1'b1;
   endtask
 
   // Both lanes of tiles 1 to 6 at full rate, with room on the ring
@@ -792,6 +867,7 @@ module pequin_rms_tb;
     expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL reset value");
     expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE reset value");
     latency_sweep();
+    busy_table_phase();
     blocked_lane_sweep();
     two_lane_phase();
     set_pool(16, 3, 11);
@@ -1544,12 +1620,15 @@ module pequin_rms_tb;
     mesh_random(15, 30, 30);
     wait_cycles(400);
 
-    // the ring reset alone, with agents and mesh reset by it
+    // the ring reset alone, with agents and mesh reset by it, while every
+    // stop grants a credit nearly every cycle
     u_mesh.model.snoop_on = 1'b0;
     wait_cycles(200);
     reg_write(REG_IRQ_ENABLE, 32'h5);
     reg_read(REG_SNOOP_LOOKUPS, value);
     lookups_before = value;
+    agents_stream(1, 3);
+    wait_cycles(30);
     u_agents.model.noise_in_reset = 1'b1;
     u_mesh.model.noise_in_reset = 1'b1;
     $display("[%0d] resets: rst_n alone in mid-traffic", cycle);
@@ -1610,9 +1689,64 @@ module pequin_rms_tb;
     $display("[%0d] resets: traffic after rst_n", cycle);
     agents_random(35, 40, 10, 15, 10, 25, 4);
     mesh_random(15, 30, 30);
-    wait_cycles(600);
+    wait_cycles(400);
+
+    // a second ring reset while slow agents at both ends and a short
+    // reservation count keep the end tiles' eject queues full and their kept
+    // entries taken by token slots
+    u_mesh.model.snoop_on = 1'b0;
+    wait_cycles(100);
+    reg_write(REG_RESERVE, 32'h2);
+    agents_to_ends();
+    wait_cycles(250);
+    drain("resets ends");
+    agents_to_ends();
+    wait_cycles(250);
+    $display("[%0d] resets: rst_n alone with the eject queues full", cycle);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_reset_cycle = cycle;
+    stop_traffic();
+    wait_cycles(12);
+    rst_n <= 1'b1;
+    ring_release_cycle = cycle;
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after the second rst_n");
+    reg_write(REG_RESERVE, 32'h20);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    wait_cycles(200);
     drain("resets");
   endtask
+
+  // Peer traffic at full rate toward the two end tiles, whose agents are slow
+  function automatic void agents_to_ends();
+    agents_stream(1, 4);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.peer_destination[s][0] = s == STOPS - 1 ? 0 : STOPS - 1;
+      u_agents.model.peer_destination[s][1] = s == 0 ? STOPS - 1 : 0;
+    end
+    for (int s = 0; s < STOPS; s += STOPS - 1) begin
+      u_agents.model.credit_delay_min[s] = 12;
+      u_agents.model.credit_delay_max[s] = 12;
+    end
+  endfunction
+
+  // Peer traffic at full rate from every agent, each sending a distance away
+  // on both lanes and returning credits after the given delay
+  function automatic void agents_stream(int credit_delay, int distance);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = 100;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.weight[s][k] = 0;
+      end
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = credit_delay;
+      u_agents.model.credit_delay_max[s] = credit_delay;
+      u_agents.model.peer_destination[s][0] = (s + distance) % STOPS;
+      u_agents.model.peer_destination[s][1] = (s + STOPS - distance) % STOPS;
+    end
+  endfunction
 
   // Power virus: every tile slot busy, a lookup every cycle
   task automatic run_workload();

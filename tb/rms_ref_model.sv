@@ -85,6 +85,9 @@ module rms_ref_model
     longint delivered_count;
     int     last_latency;
     int     latency_to [STOPS];
+    longint last_snoop_cycle [STOPS];
+    int     order_watch [STOPS];
+    flit_t  order_queue [STOPS][$];
     int     last_mesh_latency;
     int     reserve_worst;
     int     reserve_worst_stop;
@@ -147,6 +150,8 @@ module rms_ref_model
       reserve_worst_stop = -1;
       for (int s = 0; s < STOPS; s++) begin
         stray_expected[s] = 0;
+        last_snoop_cycle[s] = -1;
+        order_watch[s] = -1;
       end
       clear_all();
     endfunction
@@ -267,6 +272,28 @@ module rms_ref_model
       return 1'b0;
     endfunction
 
+    // Flits of one lane from a watched stop, to a destination that never
+    // refuses them, leave the inject queue oldest first and so arrive in order
+    function void check_order(int d, flit_t flit);
+      int source;
+      source = flit_source(flit);
+      if (source >= STOPS || order_watch[source] != d || order_queue[source].size() == 0) begin
+        return;
+      end
+      if (flit != order_queue[source][0]) begin
+        fail($sformatf("tile %0d to tile %0d out of order: %s arrived before %s", source, d, describe(flit),
+                       describe(order_queue[source][0])));
+        foreach (order_queue[source][i]) begin
+          if (order_queue[source][i] == flit) begin
+            order_queue[source].delete(i);
+            break;
+          end
+        end
+        return;
+      end
+      order_queue[source].delete(0);
+    endfunction
+
     function void expect_at_agent(int s, flit_t flit);
       sent_at[flit] = cycle - 1;
       if (expect_agent[s].exists(flit)) begin
@@ -311,6 +338,9 @@ module rms_ref_model
         end
         CLASS_RSP: begin
           expect_at_agent(flit_destination(flit), delivered);
+          if (order_watch[s] == flit_destination(flit)) begin
+            order_queue[s].push_back(delivered);
+          end
         end
         CLASS_SRSP: begin
           agent_answered(s, flit);
@@ -591,6 +621,7 @@ module rms_ref_model
           if (!expected_at_agent(s, flit)) begin
             fail($sformatf("agent %0d received a flit that nobody sent: %s", s, describe(flit)));
           end
+          check_order(s, flit);
         end
         CLASS_SNP: begin
           if (flit_source(flit) != BRIDGE || flit_mask(flit) != 8'(1 << s)) begin
@@ -599,6 +630,7 @@ module rms_ref_model
           if (owner[s].exists(tag)) begin
             fail($sformatf("agent %0d got SNP ring tag %0d while the last one of that tag is unanswered", s, tag));
           end
+          last_snoop_cycle[s] = cycle;
           if (flit_opcode(flit) == OP_BACK_INVALIDATE) begin
             back_received(s, flit);
           end else begin
@@ -811,8 +843,11 @@ module rms_ref_model
 
     // Inputs of one agent port, of the cycle before
     function void agent_inputs(int s, logic credit, logic valid, flit_t flit);
-      if (valid === 1'b1 && in_reset && stop_phase(s) == PHASE_DRAIN) begin
-        fail($sformatf("bench: agent %0d sent in reset before its stop's reset started", s));
+      if (in_reset) begin
+        if (valid === 1'b1 && edge_count > reset_edge && stop_phase(s) == PHASE_DRAIN) begin
+          fail($sformatf("bench: agent %0d sent in reset before its stop's reset started", s));
+        end
+        return;
       end
       if (credit === 1'b1) begin
         agent_tx_open[s]--;
@@ -839,6 +874,9 @@ module rms_ref_model
 
     // Inputs of the mesh port, of the cycle before
     function void mesh_inputs(logic [1:0] credit, logic valid, flit_t flit);
+      if (in_reset) begin
+        return;
+      end
       for (int k = 0; k < 2; k++) begin
         if (credit[k] === 1'b1) begin
           mesh_tx_open[k]--;

@@ -563,6 +563,12 @@ module rms_tb_agents
       send_peer(s, destination);
     endfunction
 
+    // Send a peer flit with a chosen tag
+    function void peer_tagged(int s, int destination, int tag);
+      send_queue[s].push_back(make_flit(CLASS_RSP, s, destination, tag, OP_DATA, peer_data(s)));
+      peer_count[s]++;
+    endfunction
+
     // Send an SRSP that answers no snoop
     function void stray_answer(int s);
       answer_queue[s].push_back(make_flit(CLASS_SRSP, s, BRIDGE, 5, OP_CLEAN, random_data()));

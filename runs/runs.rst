@@ -1,0 +1,117 @@
+Runs
+====
+
+Each run of the flow that decided something, in order. Timing is setup at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, with ideal clocks up
+to placement and the clock tree after it. Hold is at FF. A dash means that the
+stage did not produce the figure. The records beside this table give the
+causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``ring_tile`` trial synthesis, EJECT_DEPTH 2 to 6
+     - 28ad5e1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,094 to 15,520 cells
+     - ``ring_tile_place.txt``
+   * - ``ring_tile`` placement
+     - 28ad5e1
+     - placement
+     - +0.9 ps
+     - 0.0 ps
+     - -
+     - -
+     - -
+     - 3,226.5 um2
+     - ``ring_tile_place.txt``
+   * - ``ring_tile`` first route
+     - 4a05e75
+     - GDS, sign-off
+     - -27.6 ps
+     - -231.8 ps
+     - +1.6 ps
+     - 0
+     - 0
+     - 3,919.8 um2
+     - ``ring_tile_route.rst``
+   * - ``pequin_rms`` placement 1
+     - 28ad5e1
+     - placement
+     - -310.2 ps
+     - -1,914.8 ps
+     - +12.6 ps (SS)
+     - -
+     - -
+     - 4,351.3 um2 of own cells
+     - ``pequin_rms_place.rst``
+   * - ``pequin_rms`` placement 2
+     - 69c6fa5
+     - placement
+     - -29.1 ps
+     - -472.7 ps
+     - -
+     - -
+     - -
+     - 4,396.8 um2 of own cells
+     - ``pequin_rms_place.rst``
+   * - ``pequin_rms`` placement 3
+     - not committed
+     - placement
+     - -830.5 ps
+     - -15,812.8 ps
+     - -
+     - -
+     - -
+     - -
+     - ``pequin_rms_place.rst``
+   * - ``pequin_rms`` placement 4
+     - 69c6fa5
+     - placement
+     - -224.3 ps
+     - -523.9 ps
+     - -
+     - -
+     - -
+     - -
+     - ``pequin_rms_place.rst``
+   * - ``pequin_rms`` placement 5
+     - not committed
+     - placement
+     - -113.0 ps
+     - -267.8 ps
+     - -
+     - -
+     - -
+     - -
+     - ``pequin_rms_place.rst``
+   * - ``pequin_rms`` placement 6
+     - 4a05e75
+     - placement
+     - -5.2 ps
+     - -51.5 ps
+     - -
+     - -
+     - -
+     - 4,374.0 um2 of own cells
+     - ``pequin_rms_place.rst``
+
+The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
+0.89% against its share of 0.4%) and ``pequin_rms_place.txt`` (top, VDD 1.24%
+and VSS 1.81% against 2.0%). Both rest on hand-set activity of the workload,
+not on its simulation.

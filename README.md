@@ -27,7 +27,7 @@ in `runs/` and the commit whose files made it.
 | Hold at FF, tile routed | no negative slack | +1.6 ps | `ring_tile_route.rst`, 4a05e75 |
 | Ring clock, top placed | 943 ps, within -47 ps at placement | -5.2 ps setup, -51.5 ps total | `pequin_rms_place.rst` run 6, 4a05e75 |
 | Tile cells | about 26,000 (limit 52,000) | 15,520 synthesized, 17,527 placed, 23,514 routed (EJECT_DEPTH 6) | `ring_tile_place.txt`, `ring_tile_route.rst` |
-| Top cells of its own | about 17,000 (limit 34,000) | 25,756 synthesized | `pequin_rms_place.rst`, 4a05e75 |
+| Top cells of its own | about 17,000 (limit 34,000) | 24,982 synthesized, 28,405 placed | `pequin_rms_place.rst`, 4a05e75 |
 | Tile outline | about 3:1, north-south, 52% | 43.85 x 131.76 um core (3.0:1), 51.9% at the floorplan, 55.8% placed | `ring_tile_place.txt` |
 | Channels between tiles | at most 10 um | 6.48 um | `pequin_rms_place.rst` |
 | SLVT share | at most 35% of cells | tile 0.2%, top 2.7% (placed) | `ring_tile_place.txt`, `pequin_rms_place.rst` |
