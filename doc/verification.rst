@@ -72,7 +72,7 @@ Runs
 
 Every run starts with both resets and ends with a drain: every flit delivered,
 every REQ and snoop answered, every credit home, no unmatched SRSP flagged.
-Failing runs are listed in ``tb/pending``.
+Failing runs are listed in ``signoff/pending``.
 
 ================  ==================================================================  ========
 Run               What it does                                                        Cases

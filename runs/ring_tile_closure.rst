@@ -155,16 +155,16 @@ first column is the first routed run, the second this rebuild.
      - 750
    * - Extracted in the flow, worst and total setup, hold FF
      - -32.4, -264.1, 1.5
-     - FINAL_FLOW
+     - not yet run
    * - Sign-off, setup SS (outputs and registers), hold FF and SS
      - -27.6 and -9.7 (totals -144.4 and -87.4), 1.6, 10.3
-     - SIGNOFF_FIGURES
+     - not yet run
    * - Static drop estimate after placement, VDD and VSS
      - 0.89%, 0.85%
      - 0.52%, 0.53% (edge rows 0.40%, 0.44%)
    * - Cell area placed, and final without fill and taps
      - 3,226.5 um2, 3,919.8 um2
-     - 3,247.6 um2, FINAL_AREA
+     - 3,247.6 um2, not yet known
    * - Core, and utilization at the floorplan
      - 43.848 x 131.760 um, 51.9%
      - 44.010 x 132.300 um, 51.8%
@@ -193,7 +193,8 @@ What failed or was not checked
      - State
    * - Detailed route, extraction, stream, views and sign-off
      - Still running when this record was written (detailed route in its
-       second iteration after 33 minutes, on a machine loaded to 10). The
+       third iteration after 52 minutes, 1,569 violations after the second,
+       on a machine loaded to 10). The
        figures after extraction, the sign-off verdict and a new
        ``ring_tile_routed.png`` are not here yet.
    * - Slot registers held near mid-tile

@@ -13,7 +13,7 @@ south edges, agent pins on the west edge.
 
 **Status: not signed off.** The RTL, the testbench, the Murphi models and the flow through placement of both
 levels are in place. The tile is routed to GDS. The top is placed, not routed. The open items stand in
-`signoff/pending` and `tb/pending`, each with its figure.
+`signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -22,22 +22,24 @@ in `runs/` and the commit whose files made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ring clock, tile placed | 943 ps, within -47 ps at placement | +0.9 ps setup (-35.7 before repair) | `ring_tile_place.txt`, 28ad5e1 |
+| Ring clock, tile placed | 943 ps, within -47 ps at placement | -1.0 ps setup after repair, -3.7 ps before (first flow: +0.9 and -35.7) | `ring_tile_closure.rst`, be42ac1 |
 | Ring clock, tile routed | 943 ps, no negative slack | -27.6 ps output setup, -9.7 ps register setup | `ring_tile_route.rst`, 4a05e75 |
 | Hold at FF, tile routed | no negative slack | +1.6 ps | `ring_tile_route.rst`, 4a05e75 |
 | Ring clock, top placed | 943 ps, within -47 ps at placement | -5.2 ps setup, -51.5 ps total | `pequin_rms_place.rst` run 6, 4a05e75 |
 | Tile cells | about 26,000 (limit 52,000) | 15,520 synthesized, 17,527 placed, 23,514 routed (EJECT_DEPTH 6) | `ring_tile_place.txt`, `ring_tile_route.rst` |
 | Top cells of its own | about 17,000 (limit 34,000) | 24,982 synthesized, 28,405 placed | `pequin_rms_place.rst`, 4a05e75 |
-| Tile outline | about 3:1, north-south, 52% | 43.85 x 131.76 um core (3.0:1), 51.9% at the floorplan, 55.8% placed | `ring_tile_place.txt` |
+| Tile outline | about 3:1, north-south, 52% | 44.01 x 132.30 um core (3.0:1), 51.8% at the floorplan | `ring_tile_closure.rst` |
 | Channels between tiles | at most 10 um | 6.48 um | `pequin_rms_place.rst` |
 | SLVT share | at most 35% of cells | tile 0.2%, top 2.7% (placed) | `ring_tile_place.txt`, `pequin_rms_place.rst` |
 | Clock tree, tile | insertion within 600 ps with the trunk, skew 80 ps | 247.8 ps insertion, 41.4 ps skew (sign-off) | `ring_tile_route.rst` |
-| IR drop, tile share | 0.4% at the workload | 0.89% (estimate at placement, hand-set activity) | `ring_tile_ir_place.txt` |
+| IR drop, tile share | 0.4% at the workload | 0.52% VDD, 0.53% VSS (estimate at placement, hand-set activity; 0.89% before the port buffers were padded) | `ring_tile_closure.rst`, `ring_tile_ir_place.txt` |
 | IR drop, top share | 2.0% at the workload | VDD 1.24%, VSS 1.81% (estimate at placement) | `pequin_rms_place.txt` |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | bench run `test=workload` |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 | bench run `test=workload` |
-| Reservation bound | count + 36 cycles | 53 at count 32, 36 at count 18 (bench); not proved for the full ring | `doc/models.rst` |
-| Bench, twelve runs | all pass | 11 of 12 at the last full run; see `tb/pending` | `doc/verification.rst` |
+| Reservation bound | count + 36 cycles | 50 at count 32, 36 at count 18 (bench); not proved for the full ring | `doc/models.rst`, bench run `test=reserve` |
+| Bench, twelve runs | all pass, under 40 s together | 12 of 12 pass, 1.8 s of simulation | sign-off bench check, be42ac1 |
+| Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants check, be42ac1 |
+| Mutants, tile | 85% of 30, 70% of 20 in control | 23 of 30 (miss, in `signoff/pending`), 15 of 20 | sign-off mutants check, be42ac1 |
 | DRC and LVS, tile | clean | 0 beyond stock, LVS pass | `ring_tile_route.rst` |
 
 Not measured yet: the top's clock tree and routing, flat timing across the levels, skew between neighbouring
@@ -52,8 +54,9 @@ size, the self-checking testbench with its reference model, constraints for the 
 end to GDS with clean DRC and LVS, and the project's own checks of the floorplan, the four-state reset and the
 scan shift.
 
-Open, each with its figure in `signoff/pending` or `tb/pending`: the tile's setup and hold margins after routing,
-the tile's IR share, the reservation bound on the full ring, the mutant score, and the top's back end and sign-off.
+Open, each with its figure in `signoff/pending`: the tile's setup after routing, the tile's IR
+share, the reservation bound on the full ring and the tile's mutant score. The top's clock tree, routing and whole
+sign-off have not run yet.
 
 ## Tools
 
