@@ -127,7 +127,7 @@ var
   snoops_left: snoop_limit_t;
   errors_left: error_limit_t;
 
--- Helpers
+-- Functions
 
 procedure clear_word(var w: word_t);
 begin

@@ -52,7 +52,7 @@ var
   plain_count: depth_t;
   idle_cycles: gap_t;
 
--- Helpers
+-- Functions
 
 function outstanding(p: position_t): boolean;
 begin

@@ -128,7 +128,7 @@ var
   operations_left: operation_count_t;
   snoops_left: snoop_limit_t;
 
--- Helpers
+-- Functions
 
 function region_held(r: region_t): boolean;
 begin

@@ -50,6 +50,16 @@ causes and fixes.
      - 0
      - 3,919.8 um2
      - ``ring_tile_route.rst``
+   * - ``ring_tile`` closure rebuild
+     - be42ac1
+     - global route (detailed route unfinished)
+     - +29.3 ps
+     - -
+     - +9.2 ps
+     - 0
+     - -
+     - 3,247.6 um2 placed
+     - ``ring_tile_closure.rst``
    * - ``pequin_rms`` placement 1
      - 28ad5e1
      - placement
@@ -112,6 +122,7 @@ causes and fixes.
      - ``pequin_rms_place.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
-0.89% against its share of 0.4%) and ``pequin_rms_place.txt`` (top, VDD 1.24%
+0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
+the ring port buffers, in ``ring_tile_closure.rst``) and ``pequin_rms_place.txt`` (top, VDD 1.24%
 and VSS 1.81% against 2.0%). Both rest on hand-set activity of the workload,
 not on its simulation.
