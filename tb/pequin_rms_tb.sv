@@ -207,6 +207,13 @@ module pequin_rms_tb;
   bit     ecc_expected;
   bit     started;
 
+  // One agent's flit followed from its send to the credit of its leaving the
+  // inject queue, in rising edges
+  int     head_stop;
+  longint head_edges;
+  longint head_sent;
+  longint head_left;
+
   initial begin
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -220,6 +227,10 @@ module pequin_rms_tb;
     axi_in_reset = 1'b1;
     stray_sent = 1'b0;
     ecc_expected = 1'b0;
+    head_stop = -1;
+    head_edges = 0;
+    head_sent = -1;
+    head_left = -1;
   end
 
   // Drive the ring clock from the period given to the run
@@ -238,6 +249,17 @@ module pequin_rms_tb;
 
   always @(posedge axi_aclk) begin
     axi_edges++;
+  end
+
+  always @(posedge clk) begin
+    head_edges++;
+    if (head_stop >= 0) begin
+      if (head_sent < 0 && agent_rx_valid[head_stop] === 1'b1) begin
+        head_sent = head_edges;
+      end else if (head_sent >= 0 && head_left < 0 && agent_rx_credit[head_stop] === 1'b1) begin
+        head_left = head_edges;
+      end
+    end
   end
 
   function automatic void fail(string message);
@@ -784,6 +806,12 @@ module pequin_rms_tb;
           fail($sformatf("mixed: snoop %0d reached agent %0d after %0d cycles, the first after %0d", k, s,
                          latency[k][s], latency[0][s]));
         end
+
+        // each tile takes its copy on the first pass, one hop after the one before
+        if (latency[k][s] != latency[k][0] + s) begin
+          fail($sformatf("mixed: snoop %0d reached agent %0d after %0d cycles and agent 0 after %0d", k, s,
+                         latency[k][s], latency[k][0]));
+        end
       end
     end
 
@@ -860,6 +888,45 @@ module pequin_rms_tb;
     drain("mixed both lanes");
   endtask
 
+  // Fill both eject queues of a tile at once, four mesh RSPs on the
+  // southbound lane and four flits from the tile south of it on the
+  // northbound lane, timed to arrive together. The port must alternate, and
+  // since the last flit before them came southbound, start northbound.
+  task automatic alternation_phase();
+    $display("[%0d] mixed: both eject queues of a tile filled at once", cycle);
+    for (int s = 0; s < STOPS - 1; s++) begin
+      int    changes;
+      string line;
+      u_mesh.model.push_rsp(s);
+      wait_until(UNTIL_QUIET, 2, 300, "alternation");
+      u_ref.model.source_log[s].delete();
+      u_ref.model.source_log_on = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        u_mesh.model.push_rsp(s);
+      end
+
+      // a mesh RSP takes 5 + s cycles to tile s, the neighbour's flit 5
+      wait_cycles(s);
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.peer(s + 1, s);
+      end
+      wait_until(UNTIL_QUIET, 2, 300, "alternation");
+      u_ref.model.source_log_on = 1'b0;
+      changes = 0;
+      line = "";
+      foreach (u_ref.model.source_log[s][i]) begin
+        line = {line, $sformatf(" %0d", u_ref.model.source_log[s][i])};
+        if (i > 0 && (u_ref.model.source_log[s][i] == BRIDGE) != (u_ref.model.source_log[s][i - 1] == BRIDGE)) begin
+          changes++;
+        end
+      end
+      $display("  tile %0d took flits from%s", s, line);
+      if (u_ref.model.source_log[s].size() != 8 || changes < 5 || u_ref.model.source_log[s][0] == BRIDGE) begin
+        fail($sformatf("mixed: tile %0d did not alternate between its full eject queues, sources%s", s, line));
+      end
+    end
+  endtask
+
   // Mixed traffic on all nine ports
   task automatic run_mixed();
     watchdog_limit = 40000;
@@ -867,6 +934,7 @@ module pequin_rms_tb;
     expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL reset value");
     expect_reg(REG_RESERVE, 32'hFF, 32'h20, "RESERVE reset value");
     latency_sweep();
+    alternation_phase();
     busy_table_phase();
     blocked_lane_sweep();
     two_lane_phase();
@@ -937,6 +1005,122 @@ module pequin_rms_tb;
     $display("FIGURE reserve_wait_max_%0d %0d", count, u_ref.model.reserve_worst);
   endtask
 
+  // Fill the bridge REQ queue while the mesh keeps its REQ credits, so that
+  // every later REQ turns into a RETRY in its own slot and keeps it full
+  task automatic hold_req_queue(int holder, int hold_cycles);
+    u_mesh.model.credit_delay_min[0] = hold_cycles;
+    u_mesh.model.credit_delay_max[0] = hold_cycles;
+    for (int k = 0; k < MESH_CREDITS + 2; k++) begin
+      agent_request(holder, OP_WRITE, line_of(pool_region(220, k), k));
+    end
+    for (int waited = 0; u_agents.model.outstanding[holder].num() > 2; waited++) begin
+      if (waited > 500) begin
+        abort("reserve: the mesh did not answer the WRITEs that fill the REQ queue");
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // WRITEs at full rate from one agent
+  function automatic void stream_writes(int s, bit on);
+    u_agents.model.generate_on[s] = on;
+    u_agents.model.rate[s] = 100;
+    for (int k = 0; k < 5; k++) begin
+      u_agents.model.weight[s][k] = k == 2;
+    end
+    u_agents.model.queue_target[s] = 4;
+    u_agents.model.max_outstanding[s] = 40;
+    u_agents.model.credit_delay_min[s] = 1;
+    u_agents.model.credit_delay_max[s] = 1;
+  endfunction
+
+  // Send one flit from a tile into a lane whose every slot is full, and return
+  // how long its head waited, from the send to its credit
+  task automatic measure_head(int s, bit north, output longint waited);
+    head_sent = -1;
+    head_left = -1;
+    head_stop = s;
+    if (north) begin
+      agent_request(s, OP_WRITE, line_of(pool_region(221, s), s));
+    end else begin
+      u_agents.model.peer(s, s + 3);
+    end
+    for (int k = 0; head_left < 0; k++) begin
+      if (k > 1000) begin
+        abort($sformatf("reserve: the head of tile %0d never left", s));
+      end
+      @(negedge clk);
+    end
+    head_stop = -1;
+    waited = head_left - head_sent;
+  endtask
+
+  // The head of a lane whose slots are all full leaves only through its own
+  // claim. The token goes on the slot passing when the wait counter reaches
+  // the count, and the slot comes back one round trip later, so the wait from
+  // send to credit is exactly the count plus 18 plus the receive register,
+  // the queue write and the credit register.
+  task automatic reserve_exact_phase(int count);
+    longint waited;
+    longint start;
+    $display("[%0d] reserve: count %0d, tile 0 behind a lane of RETRYs", cycle, count);
+    reg_write(REG_RESERVE, 32'(count));
+    expect_reg(REG_RESERVE, 32'hFF, 32'(count), "RESERVE");
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 1;
+    end
+
+    // tile 1's WRITEs fill the northbound slots into tile 0, and as RETRYs the
+    // southbound ones out of the bridge
+    hold_req_queue(4, 3 * count + 200);
+    stream_writes(1, 1'b1);
+    wait_cycles(40);
+    for (int north = 0; north < 2; north++) begin
+      measure_head(0, north, waited);
+      $display("[%0d] reserve: tile 0 %s head waited %0d cycles", cycle, north ? "northbound" : "southbound",
+               waited);
+      if (waited < count + 21 || waited > count + 36 + 3) begin
+        fail($sformatf("reserve: tile 0 %s head waited %0d cycles in a full lane, expected %0d to %0d",
+                       north ? "northbound" : "southbound", waited, count + 21, count + 36 + 3));
+      end
+      wait_cycles(20);
+    end
+    stream_writes(1, 1'b0);
+    u_mesh.model.credit_delay_min[0] = 1;
+    u_mesh.model.credit_delay_max[0] = 2;
+    drain("reserve exact");
+
+    // tile 0's own WRITEs come back as RETRYs in every slot out of the bridge,
+    // so a mesh RSP leaves only through the bridge's claim. Its token rides a
+    // RETRY to tile 0, which must go into the kept entry on its first pass.
+    hold_req_queue(4, 3 * count + 200);
+    stream_writes(0, 1'b1);
+    wait_cycles(40);
+    u_ref.model.retry_latency_worst[0] = 0;
+    u_ref.model.latency_to[3] = -1;
+    u_mesh.model.push_rsp(3);
+    start = cycle;
+    wait_cycles(count + 80);
+    $display("[%0d] reserve: mesh RSP behind RETRYs took %0d cycles, worst RETRY to tile 0 %0d", cycle,
+             u_ref.model.latency_to[3], u_ref.model.retry_latency_worst[0]);
+    if (u_ref.model.latency_to[3] < count + 18 + 8 || u_ref.model.latency_to[3] > count + 36 + 8) begin
+      fail($sformatf("reserve: mesh RSP to tile 3 took %0d cycles behind a full lane, expected %0d to %0d",
+                     u_ref.model.latency_to[3], count + 18 + 8, count + 36 + 8));
+    end
+
+    // a RETRY takes 8 cycles from tile 0 back to tile 0 when it is ejected on
+    // its first pass, as the scoreboard counts a REQ's time
+    if (u_ref.model.retry_latency_worst[0] != 8) begin
+      fail($sformatf("reserve: a RETRY took %0d cycles back to tile 0, so it was not ejected on its first pass",
+                     u_ref.model.retry_latency_worst[0]));
+    end
+    stream_writes(0, 1'b0);
+    u_mesh.model.credit_delay_min[0] = 1;
+    u_mesh.model.credit_delay_max[0] = 2;
+    drain("reserve exact bridge");
+  endtask
+
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
     longint total;
@@ -952,7 +1136,7 @@ module pequin_rms_tb;
   // Tile 2 takes flits on both lanes, tile 0 on the northbound lane only and
   // tile 7 on the southbound one, so that every lane of every stop starves once
   task automatic run_reserve();
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
     reserve_phase(32, 2);
     reg_write(REG_RESERVE, 32'd24);
     expect_reg(REG_RESERVE, 32'hFF, 32'd24, "RESERVE");
@@ -966,6 +1150,11 @@ module pequin_rms_tb;
     reg_write(REG_RESERVE, 32'd2);
     expect_reg(REG_RESERVE, 32'hFF, 32'd2, "RESERVE");
     reserve_phase(2, 7);
+
+    // 67 has a bit above the low six, and 255 keeps the counter saturated
+    // while the claim comes round
+    reserve_exact_phase(67);
+    reserve_exact_phase(255);
   endtask
 
   // Back-to-back REQs and snoops to one set
@@ -1267,9 +1456,40 @@ module pequin_rms_tb;
     drain("tracker_full");
   endtask
 
+  // Tile 0 takes flits on both lanes faster than its port delivers them, while
+  // snoops go to every stop, so that snoops pass tile 0 on the southbound lane
+  // and are taken on the northbound one
+  task automatic hot_tile_phase();
+    $display("[%0d] eject_full: tile 0 flooded on both lanes, snoops to every stop", cycle);
+    reg_write(REG_CTRL, 32'h1);
+    u_ref.model.filter_enable = 1'b0;
+    wait_cycles(8);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.generate_on[s] = s == 1;
+      u_agents.model.rate[s] = 50;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.weight[s][k] = 0;
+      end
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = s == 0 ? 2 : 1;
+      u_agents.model.credit_delay_max[s] = 2;
+      u_agents.model.peer_destination[s][0] = 0;
+      u_agents.model.peer_destination[s][1] = 0;
+    end
+    u_mesh.model.unsolicited_destination = 0;
+    u_mesh.model.unsolicited_on = 1'b1;
+    u_mesh.model.rsp_percent = 50;
+    mesh_random(30, 30, 0);
+    wait_cycles(1500);
+    drain("eject_full tile 0");
+    reg_write(REG_CTRL, 32'h3);
+    u_ref.model.filter_enable = 1'b1;
+  endtask
+
   // Eject queues kept full by two slow hot spots
   task automatic run_eject_full();
-    watchdog_limit = 20000;
+    watchdog_limit = 24000;
     set_pool(96, 4, 10);
     agents_random(80, 25, 20, 15, 5, 35, 4);
     for (int s = 0; s < STOPS; s++) begin
@@ -1292,6 +1512,7 @@ module pequin_rms_tb;
     wait_cycles(3000);
     drain("eject_full");
     $display("FIGURE eject_full_reordered %0d", u_agents.model.reordered[2] + u_agents.model.reordered[5]);
+    hot_tile_phase();
   endtask
 
   // Single-bit errors during allocations to one set, then a double-bit error

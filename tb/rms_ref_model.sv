@@ -93,6 +93,9 @@ module rms_ref_model
     int     reserve_worst_stop;
     int     agent_credits [STOPS];
     int     agent_tx_open [STOPS];
+    int     retry_latency_worst [STOPS];
+    bit     source_log_on;
+    int     source_log [STOPS][$];
     int     mesh_rx_credits [2];
     int     mesh_tx_open [2];
 
@@ -130,6 +133,7 @@ module rms_ref_model
       reserve_count = 32;
       reserve_allowance = 3;
       reserve_sources = '0;
+      source_log_on = 1'b0;
       errors = 0;
       cycle = 0;
       seen_reset = 1'b0;
@@ -150,6 +154,7 @@ module rms_ref_model
       reserve_worst_stop = -1;
       for (int s = 0; s < STOPS; s++) begin
         stray_expected[s] = 0;
+        retry_latency_worst[s] = 0;
         last_snoop_cycle[s] = -1;
         order_watch[s] = -1;
       end
@@ -589,6 +594,9 @@ module rms_ref_model
       int tag;
       tag = flit_tag(flit);
       delivered_count++;
+      if (source_log_on) begin
+        source_log[s].push_back(flit_source(flit));
+      end
       if (flit[287] !== 1'b1 || flit_reservation(flit) != 0) begin
         fail($sformatf("agent %0d flit with valid bit or reservation wrong: %s", s, describe(flit)));
       end
@@ -600,6 +608,9 @@ module rms_ref_model
             if (!pending[s].exists(tag)) begin
               fail($sformatf("RETRY at agent %0d for tag %0d, which has no REQ outstanding", s, tag));
               return;
+            end
+            if (int'(cycle - pending[s][tag].sent) > retry_latency_worst[s]) begin
+              retry_latency_worst[s] = int'(cycle - pending[s][tag].sent);
             end
             if (flit_source(flit) != BRIDGE || flit[280:273] != 8'(s) ||
                 flit_address(flit) != flit_address(pending[s][tag].flit)) begin
