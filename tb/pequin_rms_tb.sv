@@ -922,7 +922,8 @@ module pequin_rms_tb;
       end
       $display("  tile %0d took flits from%s", s, line);
       if (u_ref.model.source_log[s].size() != 8 || changes < 5 || u_ref.model.source_log[s][0] == BRIDGE) begin
-        fail($sformatf("mixed: tile %0d did not alternate between its full eject queues, sources%s", s, line));
+        fail($sformatf("mixed: tile %0d did not alternate between its full eject queues from the northbound one, sources%s",
+                       s, line));
       end
     end
   endtask
@@ -1482,6 +1483,10 @@ module pequin_rms_tb;
     u_mesh.model.rsp_percent = 50;
     mesh_random(30, 30, 0);
     wait_cycles(1500);
+
+    // a snoop whose answer a stop dropped never completes, so fail early
+    stop_traffic();
+    wait_quiet("eject_full tile 0", 3000);
     drain("eject_full tile 0");
     reg_write(REG_CTRL, 32'h3);
     u_ref.model.filter_enable = 1'b1;

@@ -7,8 +7,24 @@ jobs=${JOBS:-2}
 tests_all="mixed reserve same_set rsp_flood evict_race tracker_full eject_full ecc bist counters resets workload"
 tests=${*:-$tests_all}
 
+# Build against a patched copy of the RTL when RTL_PATCH names one, so that a
+# bad case from tests/cases can be seen to fail
+rtl_dir=rtl
+if [ -n "${RTL_PATCH:-}" ]; then
+  out=build/tb_patched
+  rtl_dir=$out/rtl
+  rm -rf $rtl_dir
+  mkdir -p $out
+  cp -r rtl $rtl_dir
+  echo "applying $RTL_PATCH to a copy of the RTL in $rtl_dir"
+  if ! patch -s -d $out -p1 -i "$PWD/$RTL_PATCH"; then
+    echo "patch $RTL_PATCH does not apply"
+    exit 1
+  fi
+fi
+
 # Collect the RTL with its package first, and the bench
-rtl="rtl/rms_pkg.sv $(ls rtl/*.sv | grep -v rms_pkg.sv | tr '\n' ' ')"
+rtl="$rtl_dir/rms_pkg.sv $(ls $rtl_dir/*.sv | grep -v rms_pkg.sv | tr '\n' ' ')"
 bench="tb/rms_tb_pkg.sv tb/rms_tb_agents.sv tb/rms_tb_mesh.sv tb/rms_tb_axi.sv tb/rms_ref_model.sv tb/pequin_rms_tb.sv"
 
 # Write plain models of the kit cells and the SRAM that the RTL instantiates.
