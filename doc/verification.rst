@@ -78,12 +78,19 @@ Failing runs are listed in ``signoff/pending``.
 Run               What it does                                                        Cases
 ================  ==================================================================  ========
 ``mixed``         latency of every path on an idle ring (4 + hops from tile to        all
-                  tile), a second snoop and flits with a held snoop's tag while
-                  every agent holds a snoop, a blocked lane with order kept,
-                  both lanes at full rate, then random REQs, peer RSPs, snoops
-                  and evictions on three sets
+                  tile), both eject queues of a tile filled at once (the port
+                  alternates, northbound first after a southbound flit), a
+                  snoop to every stop one hop apart, a second snoop and flits
+                  with a held snoop's tag while every agent holds a snoop, a
+                  blocked lane with order kept, both lanes at full rate, then
+                  random REQs, peer RSPs, snoops and evictions on three sets
 ``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
-                  after two cycles, at counts 32, 24 and 18, then 2 without bound
+                  after two cycles, at counts 32, 24 and 18, then 2 without bound,
+                  then at counts 67 and 255 with the REQ queue held full so that
+                  WRITEs and their RETRYs fill every slot at tile 0: each head
+                  of tile 0 waits exactly the count + 21 to its credit, the
+                  bridge's RSP leaves through its claim, and the RETRY that
+                  carries the bridge's token is taken on its first pass
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
@@ -92,7 +99,9 @@ Run               What it does                                                  
                   a snoop hits a region whose write-back waits for ``DONE``
 ``tracker_full``  eight unanswered hits, then ``READ`` misses that must be retried    R6
 ``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
-                  slowly, with many REQs outstanding
+                  slowly, with many REQs outstanding, then tile 0 is flooded on
+                  both lanes while snoops go to every stop, so that snoops pass
+                  it southbound and are taken northbound
 ``ecc``           six single-bit injections during allocations of one set, then a     R5, 4
                   double-bit one, with the error registers and ``irq``
 ``bist``          start refused in traffic and with ring or filter on, run after      R8
@@ -129,7 +138,8 @@ Running
 ``tb/run_bench.sh`` builds with two threads and runs all twelve tests in about
 4 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
 build, and ``PLUSARGS="+trace +seed=3"`` prints every transfer with another
-seed. The script writes plain models of the clock gate (its latch opens after
+seed. ``RTL_PATCH=tests/cases/NAME.patch`` builds against a patched copy of
+the RTL, so that you can see a run fail on one of the bad cases kept there. The script writes plain models of the clock gate (its latch opens after
 the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
 models work in class methods, because Verilator inlines a module's tasks into
 every process that calls them, which makes the build take many minutes.

@@ -39,7 +39,7 @@ in `runs/` and the commit whose files made it.
 | Reservation bound | count + 36 cycles | 50 at count 32, 36 at count 18 (bench); not proved for the full ring | `doc/models.rst`, bench run `test=reserve` |
 | Bench, twelve runs | all pass, under 40 s together | 12 of 12 pass, 1.8 s of simulation | sign-off bench check, be42ac1 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants check, be42ac1 |
-| Mutants, tile | 85% of 30, 70% of 20 in control | 23 of 30 (miss, in `signoff/pending`), 15 of 20 | sign-off mutants check, be42ac1 |
+| Mutants, tile | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants check, 84cd5f1 |
 | DRC and LVS, tile | clean | 0 beyond stock, LVS pass | `ring_tile_route.rst` |
 
 Not measured yet: the top's clock tree and routing, flat timing across the levels, skew between neighbouring
@@ -55,7 +55,7 @@ end to GDS with clean DRC and LVS, and the project's own checks of the floorplan
 scan shift.
 
 Open, each with its figure in `signoff/pending`: the tile's setup after routing, the tile's IR
-share, the reservation bound on the full ring and the tile's mutant score. The top's clock tree, routing and whole
+share and the reservation bound on the full ring. The top's clock tree, routing and whole
 sign-off have not run yet.
 
 ## Tools
