@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-final tile-gds tile-ir \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -103,19 +103,30 @@ top-floorplan: tile-pins
 $(eval $(call level_stages,tile,$(TILE)))
 $(eval $(call level_stages,top,$(TOP)))
 
-# Back end of the tile, from the placed database to the stream
-tile-cts: tile-place
-	$(call stage,$(TILE),cts,4_cts.odb,$(OPENROAD) flow/cts.tcl,$(BUILD)/$(TILE)/3_2_place.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/cts.tcl)
+# Back end of one level, from the placed database to the stream
+# Arguments: target prefix, level
+define backend_stages
+$(1)-cts: $(1)-place
+	$$(call stage,$(2),cts,4_cts.odb,$$(OPENROAD) flow/cts.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/cts.tcl $$(macro_inputs_$(2)))
 
-tile-route: tile-cts
-	$(call stage,$(TILE),route,5_route.odb,$(OPENROAD) flow/route.tcl,$(BUILD)/$(TILE)/4_cts.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/route.tcl)
+$(1)-route: $(1)-cts
+	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl)
 
-tile-final: tile-route
-	$(call stage,$(TILE),final,6_final.odb,$(OPENROAD) flow/finish.tcl,$(BUILD)/$(TILE)/5_route.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/finish.tcl)
+$(1)-final: $(1)-route
+	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl)
 
-tile-gds: tile-final
-	$(call stage,$(TILE),gds,6_final.gds,$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(TILE)/6_final.odb.sha256 flow/platform.tcl flow/gds.py)
-	$(call stage,$(TILE),routed_image,$(TILE)_routed.png,env ROUTED=1 $(PYTHON_EXE) flow/layout_image.py,$(BUILD)/$(TILE)/6_final.gds.sha256 flow/layout_image.py)
+$(1)-gds: $(1)-final
+	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))
+	$$(call stage,$(2),routed_image,$(2)_routed.png,env ROUTED=1 $$(PYTHON_EXE) flow/layout_image.py,$(BUILD)/$(2)/6_final.gds.sha256 flow/layout_image.py)
+endef
+
+# The top's tree and stream take the tile's routed views
+macro_inputs_$(TOP) = $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
+gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
+top-cts: tile-views
+
+$(eval $(call backend_stages,tile,$(TILE)))
+$(eval $(call backend_stages,top,$(TOP)))
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place
@@ -155,7 +166,7 @@ include model/model.mk
 
 # Project checks
 # The scan shift simulation needs the final databases, which take hours to build, so it is run outside CI.
-.PHONY: check-floorplan check-reset check-scan test-checks
+.PHONY: check-floorplan check-reset check-scan check-divider test-checks
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: tile-place top-place
@@ -177,6 +188,14 @@ check-scan: tile-final
 	done; \
 	exit $$failed
 
+# Prove the divider's two-cycle path from axi_aresetn
+check-divider:
+	@mkdir -p $(BUILD)/formal
+	@sby -f -d $(BUILD)/formal/divider_multicycle formal/divider_multicycle.sby > $(BUILD)/formal/divider_multicycle.log 2>&1; \
+	status=$$?; \
+	tail -n 1 $(BUILD)/formal/divider_multicycle.log; \
+	grep -q 'DONE (PASS' $(BUILD)/formal/divider_multicycle.log && [ $$status -eq 0 ]
+
 # Run each check on the built design and on the bad cases in tests/cases
 test-checks: tile-place top-place
 	@scripts/test_checks.sh
@@ -184,7 +203,7 @@ test-checks: tile-place top-place
 # Test command: function and mutants at both levels, the tile through global placement with its checks, and the
 # early sign-off of both levels, the top on its netlist with the tile's placed views
 SIGNOFF_CORES ?= 8
-ci: ci-flow tile-views top-synth
+ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)
 	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE).early

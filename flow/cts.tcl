@@ -8,9 +8,57 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $build_dir/reports
 
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+set sram_clocks {}
+if {[info exists sram_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+  puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
+}
+
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+# A leaf is a clock buffer whose net reaches a flop's clock pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $leaf_distance < $distance} {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register tree leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts [format "cts: clock of %s hung on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
 
 # Legalize the clock buffers and connect their supplies
 global_connect

@@ -27,6 +27,10 @@ technology.load(os.path.join(kit, "KLayout/asap7.lyt"))
 options = technology.load_layout_options
 lefs = [os.path.join(kit, "lef/asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(kit, f"lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
+macros = {}
+if level == "pequin_rms":
+    lefs += [os.path.join(kit, "lef/fakeram_256x64.lef"), "build/ring_tile/ring_tile.lef"]
+    macros["ring_tile"] = "build/ring_tile/6_final.gds"
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
@@ -41,11 +45,20 @@ for cell in layout.each_cell():
 for flavour in flavours:
     layout.read(os.path.join(kit, f"gds/asap7sc7p5t_28_{flavour}_220121a.gds"))
 
+# Read each hardened block's stream over its abstract
+# Its standard cells and vias replace the ones of the same name, which the same kit and rules made.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for name, stream in macros.items():
+    layout.read(stream, block_options)
+    print(f"gds: read {name} from {stream}")
+
 # Copy the top cell and what it instantiates into a clean layout
 streamed = db.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(level).copy_tree(top)
-empty = [cell.name for cell in streamed.each_cell() if cell.is_empty()]
+# The directory SRAMs have no layout in the kit, and stay as empty cells of their abstract's name
+empty = [cell.name for cell in streamed.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
 orphans = [cell.name for cell in streamed.each_cell() if cell.name != level and cell.parent_cells() == 0]
 if empty or orphans:
     print(f"gds: {len(empty)} cells without layout ({' '.join(empty[:10])}), {len(orphans)} orphans")

@@ -16,7 +16,7 @@ kit_lef = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
 if os.environ.get("ROUTED"):
     stream = f"{build}/6_final.gds"
     metals = [("M1", 19, 0x909090), ("M2", 20, 0x1f77b4), ("M3", 30, 0x2ca02c), ("M4", 40, 0xd62728),
-              ("M5", 50, 0x9467bd), ("M6", 60, 0xff7f0e)]
+              ("M5", 50, 0x9467bd), ("M6", 60, 0xff7f0e), ("M7", 70, 0x8c564b)]
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

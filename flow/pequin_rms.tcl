@@ -116,3 +116,28 @@ set place_density 0.62
 set routing_layers {M2 M7}
 set place_repair_timing 1
 set place_max_utilization 95
+
+# Clock tree
+# The tiles' clock pins form the tree builder's macro tree, balanced against each tile's own insertion from its
+# view. The SRAM clock pins are taken off before the tree and hung on the register tree's nearest leaf after it,
+# because on the macro tree they would arrive far from the registers that read them.
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set insertion_target 600
+set skew_limit 100
+
+# Timing repair after the tree, with the tile's margins
+set hold_margin 6
+set setup_margin 15
+set route_hold_margin 10
+set route_setup_margin 35
+set repair_max_utilization 95
+
+# Routing
+set route_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Views
+set view_corners {SS FF}

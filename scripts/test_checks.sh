@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-groups=${*:-floorplan reset scan}
+groups=${*:-floorplan reset scan divider}
 stage=${STAGE:-3_2_place}
 out=build/checks/tests
 case_limit=${CASE_LIMIT:-10800}
@@ -118,8 +118,22 @@ for group in $groups; do
       done
       ;;
 
+    # Prove the divider's two-cycle path, then on a divider that reads the reset on every edge
+    divider)
+      expect_pass divider_proof sh -c "make -s check-divider BUILD=$out/divider && echo 'divider_proof: PASS'"
+      bad=$out/divider_on_blocked_edge
+      rm -rf $bad
+      mkdir -p $bad/formal $bad/rtl
+      if prepare divider_on_blocked_edge sh -c "cp formal/* $bad/formal/ && cp rtl/rms_clock_*.sv $bad/rtl/ &&
+          sed -i -f tests/cases/divider_reset_on_blocked_edge.sed $bad/rtl/rms_clock_divider.sv &&
+          ! cmp -s rtl/rms_clock_divider.sv $bad/rtl/rms_clock_divider.sv"; then
+        expect_fail divider_on_blocked_edge "DONE \(FAIL" \
+          env -C $bad sby -f -d proof formal/divider_multicycle.sby
+      fi
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset and scan)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan and divider)"
       exit 1
       ;;
   esac

@@ -78,7 +78,8 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # Divider's toggle flop against the register reset
 # The toggle flop reads axi_aresetn only on the ring edges that the gate passes. On the other edges its next
 # state is 1 whatever the port does, because it is the OR of its own inverse and the reset term. So the port,
-# launched on an axi_clk edge, has two ring periods to reach it. The flop keeps its output net's name.
+# launched on an axi_clk edge, has two ring periods to reach it. 'make check-divider' proves that a blocked
+# edge always loads 1. The flop keeps its output net's name.
 set divider_toggle [get_cells -filter "ref_name =~ DFF*" divided_edge_next*]
 set_multicycle_path -setup 2 -from [get_ports axi_aresetn] -to $divider_toggle
 set_multicycle_path -hold 1 -from [get_ports axi_aresetn] -to $divider_toggle
