@@ -181,7 +181,7 @@ check-reset: tile-synth top-synth
 	@scripts/reset_sim.sh
 
 # Shift through every chain of both final databases
-check-scan: tile-final
+check-scan: tile-final top-final
 	@failed=0; \
 	for level in $(TILE) $(TOP); do \
 	  scripts/scan_shift.sh $$level || failed=1; \
@@ -200,9 +200,29 @@ check-divider:
 test-checks: tile-place top-place
 	@scripts/test_checks.sh
 
+# Rebuild every level to its stream, run sign-off at both levels and the project's own checks, and write the
+# sign-off table. Each level is made in its own make run, so that the tile's views and abstract are taken from
+# its routed database. A failing check does not stop the others, and the target fails at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds
+	$(MAKE) tile-abstract tile-views
+	$(MAKE) top-gds
+	@failed=""; \
+	for level in $(TILE) $(TOP); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(PYTHON_EXE) scripts/signoff_table.py || failed="$$failed signoff_table"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
+
 # Test command: function and mutants at both levels, the tile through global placement with its checks, and the
 # early sign-off of both levels, the top on its netlist with the tile's placed views
 SIGNOFF_CORES ?= 8
+SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan
 ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)

@@ -170,8 +170,10 @@ the ring rate while both resets are low, and halved in every other case.
 The flop samples ``axi_aresetn`` only on the edges that the gate passes,
 because on the others its next value is set whatever the port does. The path
 from ``axi_aresetn`` to the flop is therefore a two-cycle path of ``clk``, and
-the top's functional constraints give it that exception with this reason. The
-flop's output, ``divided_edge_next``, tells the register file which ``clk``
+the top's functional constraints give it that exception with this reason.
+``make check-divider`` proves it with SymbiYosys: from any state and with the
+ports changing freely, the flop holds 1 after every edge at which it was 0.
+The flop's output, ``divided_edge_next``, tells the register file which ``clk``
 edge is a divided one.
 
 Reset

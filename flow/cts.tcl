@@ -26,15 +26,36 @@ if {[info exists sram_master]} {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
 
+# Tell whether a clock buffer is reached from the clock port through buffers alone
+proc ungated_buffer {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 # Hang each SRAM clock pin on the nearest leaf of the register tree
-# A leaf is a clock buffer whose net reaches a flop's clock pin.
+# A leaf is an ungated clock buffer whose net reaches a flop's clock pin.
 set leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $sram_clocks] ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] getName] ne $clock_buffer} continue
   set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]] && [ungated_buffer $inst]} {
       lappend leaves $inst
       break
     }
