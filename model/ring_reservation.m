@@ -1,43 +1,59 @@
 -- Ring reservation model
 
 const
-  POSITION_COUNT: 4;
+  POSITION_COUNT: 6;
 
-  -- The hot destination sits at position 0 and every other position holds a starving stop.
-  DESTINATION: 0;
+  -- The hot destination ejects at two positions, its token lane at position 0 and its other lane at
+  -- OTHER_POSITION. Every other position holds a starving stop.
+  OTHER_POSITION: 3;
 
-  -- The ring of 18 positions is scaled to 4, so two round trips are 8 cycles instead of 36.
+  -- The ring of 18 positions is scaled to POSITION_COUNT, so two round trips are 2 * POSITION_COUNT
+  -- cycles instead of 36.
   ROUND_TRIP: POSITION_COUNT;
 
-  -- Entries of the eject queue that only flits from token slots may use
-  TOKEN_ENTRIES: 2;
-  TOKEN_FIRST_OUT: true;
+  -- Only the token lane keeps an eject entry for flits from token slots. The other lane treats them
+  -- like any other flit.
+  TOKEN_LANE_ONLY: true;
+
+  -- The kept entry has room when the agent port takes it in the same cycle.
+  ROOM_AHEAD: true;
+
+  -- The token lane's queue keeps an entry for flits from token slots.
+  KEPT_ENTRY: true;
 
   -- Every run starts with one count and one eject queue depth from these ranges. The bound is derived
   -- for a count of at least one round trip.
   COUNT_MIN: ROUND_TRIP;
   COUNT_MAX: ROUND_TRIP + 2;
-  DEPTH_MIN: TOKEN_ENTRIES + 1;
+  DEPTH_MIN: 2;
   DEPTH_MAX: 6;
 
-  -- The agent port takes the queue head at least every DRAIN_GAP cycles.
-  DRAIN_GAP: 2;
+  -- The agent port sends a flit at least every PORT_GAP cycles while one waits.
+  PORT_GAP: 1;
 
-  -- The derivation of the bound needs every token flit ejected the first time it reaches its destination.
+  -- The derivation of the bound needs every token flit ejected at the latest at its destination's token
+  -- lane.
   CHECK_FIRST_PASS: true;
 
 type
   position_t: 0..POSITION_COUNT-1;
+  lane_t: 0..1;
   count_t: 0..COUNT_MAX;
   depth_t: 0..DEPTH_MAX;
   wait_t: 0..COUNT_MAX+2*ROUND_TRIP+1;
-  gap_t: 0..DRAIN_GAP-1;
+  gap_t: 0..PORT_GAP-1;
   reservation_t: enum {NO_RESERVATION, TOKEN, CLAIM};
+  port_choice_t: enum {PORT_IDLE, PORT_TOKEN_LANE, PORT_OTHER_LANE};
 
   slot_t: record
     full: boolean;
     reservation: reservation_t;
     owner: position_t;
+  end;
+
+  queue_t: record
+    kept: boolean;
+    shared: depth_t;
   end;
 
 var
@@ -47,31 +63,70 @@ var
   ring: array[position_t] of slot_t;
   wait: array[position_t] of wait_t;
 
-  -- eject queue of the destination: flits from token slots, and the rest
-  token_count: depth_t;
-  plain_count: depth_t;
+  -- eject queues of the destination, lane 0 the token lane
+  queue: array[lane_t] of queue_t;
   idle_cycles: gap_t;
 
 -- Functions
+
+function is_stop(p: position_t): boolean;
+begin
+  return p != 0 & p != OTHER_POSITION;
+end;
+
+function lane_at(p: position_t): lane_t;
+begin
+  if p = 0 then
+    return 0;
+  end;
+  return 1;
+end;
+
+function has_kept(l: lane_t): boolean;
+begin
+  return KEPT_ENTRY & (l = 0 | !TOKEN_LANE_ONLY);
+end;
+
+function shared_size(l: lane_t): depth_t;
+begin
+  if has_kept(l) then
+    return eject_depth - 1;
+  end;
+  return eject_depth;
+end;
+
+function queued(l: lane_t): boolean;
+begin
+  return queue[l].kept | queue[l].shared > 0;
+end;
 
 function outstanding(p: position_t): boolean;
 begin
   return exists q: position_t do ring[q].reservation != NO_RESERVATION & ring[q].owner = p end;
 end;
 
-function queue_room(token_slot: boolean): boolean;
-var used: 0..2*DEPTH_MAX;
-begin
-  used := token_count + plain_count;
-  if token_slot then
-    return used < eject_depth;
-  end;
-  return used + TOKEN_ENTRIES < eject_depth;
-end;
-
 function wait_bound(): wait_t;
 begin
   return reserve_count + 2 * ROUND_TRIP;
+end;
+
+-- The port takes the kept entries first, and otherwise either lane
+function port_allowed(choice: port_choice_t): boolean;
+begin
+  switch choice
+  case PORT_IDLE:
+    return !(queued(0) | queued(1)) | idle_cycles < PORT_GAP - 1;
+  case PORT_TOKEN_LANE:
+    return queued(0) & !(queue[1].kept & !queue[0].kept);
+  case PORT_OTHER_LANE:
+    return queued(1) & !(queue[0].kept & !queue[1].kept);
+  end;
+  return false;
+end;
+
+function port_takes(choice: port_choice_t; l: lane_t): boolean;
+begin
+  return (choice = PORT_TOKEN_LANE & l = 0) | (choice = PORT_OTHER_LANE & l = 1);
 end;
 
 procedure clear_reservation(var s: slot_t);
@@ -91,45 +146,56 @@ ruleset count: COUNT_MIN..COUNT_MAX; depth: DEPTH_MIN..DEPTH_MAX do
       clear_reservation(ring[p]);
       wait[p] := 0;
     end;
-    token_count := 0;
-    plain_count := 0;
+    for l: lane_t do
+      queue[l].kept := false;
+      queue[l].shared := 0;
+    end;
     idle_cycles := 0;
   end;
 
 end;
 
--- Clock: every position checks its incoming slot, then every slot moves one position on
+-- Clock: the port makes its choice, every position checks its incoming slot, then every slot moves one
+-- position on
 
-ruleset drain: boolean do
+ruleset choice: port_choice_t do
 
   rule "clock"
-    (drain & token_count + plain_count > 0)
-    | (!drain & (idle_cycles < DRAIN_GAP - 1 | token_count + plain_count = 0))
+    port_allowed(choice)
   ==>
   var next: array[position_t] of slot_t;
       s: slot_t;
-      eject_token: boolean;
-      eject_plain: boolean;
+      l: lane_t;
+      token_slot: boolean;
+      kept_free: boolean;
+      to_kept: array[lane_t] of boolean;
+      to_shared: array[lane_t] of boolean;
   begin
-    eject_token := false;
-    eject_plain := false;
+    for k: lane_t do
+      to_kept[k] := false;
+      to_shared[k] := false;
+    end;
 
     for p: position_t do
       s := ring[(p + POSITION_COUNT - 1) % POSITION_COUNT];
 
-      if p = DESTINATION then
-        -- Eject into the queue when there is room, and turn a token into a claim
-        if s.full & queue_room(s.reservation = TOKEN) then
+      if !is_stop(p) then
+        -- Eject into the kept entry or the shared entries, and turn a token into a claim
+        l := lane_at(p);
+        token_slot := s.reservation = TOKEN & has_kept(l);
+        kept_free := !queue[l].kept | (ROOM_AHEAD & port_takes(choice, l));
+        if s.full & token_slot & kept_free then
+          to_kept[l] := true;
+        elsif s.full & queue[l].shared < shared_size(l) then
+          to_shared[l] := true;
+        elsif s.full & s.reservation = TOKEN & (l = 0 | !TOKEN_LANE_ONLY) then
+          assert !CHECK_FIRST_PASS "token flit passes its destination";
+        end;
+        if to_kept[l] | to_shared[l] then
           if s.reservation = TOKEN then
             s.reservation := CLAIM;
-            eject_token := TOKEN_FIRST_OUT;
-            eject_plain := !TOKEN_FIRST_OUT;
-          else
-            eject_plain := true;
           end;
           s.full := false;
-        elsif s.full & s.reservation = TOKEN then
-          assert !CHECK_FIRST_PASS "token flit passes its destination";
         end;
 
       else
@@ -158,22 +224,31 @@ ruleset drain: boolean do
       next[p] := s;
     end;
 
-    -- Drain one flit to the agent, token flits first
-    if drain then
-      if token_count > 0 then
-        token_count := token_count - 1;
-      else
-        plain_count := plain_count - 1;
+    -- Send one flit to the agent, the kept entry first
+    for k: lane_t do
+      if port_takes(choice, k) then
+        if queue[k].kept then
+          queue[k].kept := false;
+        else
+          queue[k].shared := queue[k].shared - 1;
+        end;
       end;
-      idle_cycles := 0;
-    elsif token_count + plain_count > 0 then
+    end;
+    if choice = PORT_IDLE & (queued(0) | queued(1)) then
       idle_cycles := idle_cycles + 1;
+    else
+      idle_cycles := 0;
     end;
-    if eject_token then
-      token_count := token_count + 1;
-    end;
-    if eject_plain then
-      plain_count := plain_count + 1;
+
+    -- Write the ejected flits
+    for k: lane_t do
+      if to_kept[k] then
+        cover "kept entry written" true;
+        queue[k].kept := true;
+      end;
+      if to_shared[k] then
+        queue[k].shared := queue[k].shared + 1;
+      end;
     end;
 
     ring := next;
@@ -186,5 +261,5 @@ end;
 invariant "every head waits at most the count plus two round trips"
   forall p: position_t do wait[p] <= wait_bound() end;
 
-invariant "eject queue within its depth"
-  token_count + plain_count <= eject_depth;
+invariant "eject queues within their depth"
+  forall l: lane_t do queue[l].shared <= shared_size(l) end;

@@ -72,6 +72,7 @@ module ring_tile
   logic                  north_token;
   logic [FLIT_WIDTH-1:0] north_flit;
   logic                  north_pop;
+  logic                  send_next;
 
   // Register the reset and the control inputs
   always_ff @(posedge clk) begin
@@ -109,7 +110,8 @@ module ring_tile
     .north_valid     (north_valid),
     .north_token     (north_token),
     .north_flit      (north_flit),
-    .north_pop       (north_pop)
+    .north_pop       (north_pop),
+    .send_next       (send_next)
   );
 
   // Check an SRSP against the snoop table
@@ -198,8 +200,10 @@ module ring_tile
     .want_token    (south_want_token)
   );
 
+  // Keep no entry for token flits on this lane, which takes them like any other flit
   rms_eject_queue #(
-    .DEPTH (EJECT_DEPTH)
+    .DEPTH      (EJECT_DEPTH),
+    .KEEP_ENTRY (1'b0)
   ) u_eject_south (
     .clk         (clk),
     .rst         (rst),
@@ -212,7 +216,8 @@ module ring_tile
     .out_valid   (south_valid),
     .out_token   (south_token),
     .out_flit    (south_flit),
-    .pop         (south_pop)
+    .pop         (south_pop),
+    .pop_next    (1'b0)
   );
 
   // Northbound lane
@@ -250,8 +255,10 @@ module ring_tile
     .want_token    (north_want_token)
   );
 
+  // Keep one entry for token flits, which the port takes first
   rms_eject_queue #(
-    .DEPTH (EJECT_DEPTH)
+    .DEPTH      (EJECT_DEPTH),
+    .KEEP_ENTRY (1'b1)
   ) u_eject_north (
     .clk         (clk),
     .rst         (rst),
@@ -264,7 +271,8 @@ module ring_tile
     .out_valid   (north_valid),
     .out_token   (north_token),
     .out_flit    (north_flit),
-    .pop         (north_pop)
+    .pop         (north_pop),
+    .pop_next    (send_next)
   );
 
 endmodule

@@ -26,7 +26,8 @@ module rms_agent_port
   input  logic                  north_valid,
   input  logic                  north_token,
   input  logic [FLIT_WIDTH-1:0] north_flit,
-  output logic                  north_pop
+  output logic                  north_pop,
+  output logic                  send_next
 );
 
   logic                  rx_sampled;
@@ -38,6 +39,7 @@ module rms_agent_port
   logic                  grant;
   logic                  tx_credit_sampled;
   logic [2:0]            tx_credits;
+  logic [2:0]            tx_credits_next;
   logic                  can_send;
   logic                  pick_north;
   logic                  send;
@@ -104,6 +106,12 @@ module rms_agent_port
   // Count transmit credits, using a returned credit in the cycle after it arrives
   assign can_send = tx_credits != 3'd0 || tx_credit_sampled;
 
+  // Tell the queues whether a flit can leave in the next cycle
+  // The credit pulse enters here unregistered, so that a kept entry is seen to leave in the cycle after
+  // it while the agent returns each credit at the latest allowed cycle.
+  assign tx_credits_next = tx_credits + 3'(tx_credit_sampled) - 3'(send);
+  assign send_next = tx_credits_next != 3'd0 || agent_tx_credit;
+
   // Send the kept entries first, then alternate between the lanes
   assign pick_north = north_valid && (!south_valid || (north_token && !south_token) || (north_token == south_token && last_south));
   assign send = can_send && (south_valid || north_valid);
@@ -118,7 +126,7 @@ module rms_agent_port
       agent_tx_valid <= 1'b0;
     end else begin
       tx_credit_sampled <= agent_tx_credit;
-      tx_credits <= tx_credits + 3'(tx_credit_sampled) - 3'(send);
+      tx_credits <= tx_credits_next;
       if (send) begin
         last_south <= !pick_north;
       end

@@ -142,7 +142,8 @@ module rms_bridge
     .out_valid   (req_valid),
     .out_token   (unused_req_token),
     .out_flit    (req_head),
-    .pop         (req_pop)
+    .pop         (req_pop),
+    .pop_next    (1'b0)
   );
 
   rms_eject_queue #(
@@ -159,7 +160,8 @@ module rms_bridge
     .out_valid   (srsp_valid),
     .out_token   (unused_srsp_token),
     .out_flit    (srsp_head),
-    .pop         (dir_srsp_valid & dir_srsp_ready)
+    .pop         (dir_srsp_valid & dir_srsp_ready),
+    .pop_next    (1'b0)
   );
 
   // Route the REQ head. Reads and evictions go through the directory, and

@@ -3,7 +3,8 @@
 module rms_eject_queue
   import rms_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit KEEP_ENTRY = 1'b1
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -16,11 +17,12 @@ module rms_eject_queue
   output logic                  out_valid,
   output logic                  out_token,
   output logic [FLIT_WIDTH-1:0] out_flit,
-  input  logic                  pop
+  input  logic                  pop,
+  input  logic                  pop_next
 );
 
-  // Entries 0 to DEPTH-2 form a FIFO, and entry DEPTH-1 is kept for token flits
-  localparam int SHARED = DEPTH - 1;
+  // Entries 0 to SHARED-1 form a FIFO, and entry SHARED is kept for token flits
+  localparam int SHARED = KEEP_ENTRY ? DEPTH - 1 : DEPTH;
 
   logic [SHARED-1:0]     fifo_valid;
   logic [SHARED-1:0]     write_pointer;
@@ -36,16 +38,19 @@ module rms_eject_queue
   logic                  full_shared_push;
   logic                  to_reserved;
   logic                  room_normal_idle;
-  logic                  room_token_idle;
   logic                  room_normal_push;
+  logic                  kept_room_idle;
+  logic                  kept_room_push;
+  logic                  room_token_idle;
   logic                  room_token_push;
   logic                  push_reserved;
   logic                  push_shared;
   logic                  pop_reserved;
   logic                  pop_shared;
-  logic [DEPTH-1:0]      write_enable;
-  logic [FLIT_WIDTH-1:0] entry [DEPTH];
+  logic [SHARED-1:0]     write_enable;
+  logic [FLIT_WIDTH-1:0] entry [SHARED];
   logic [FLIT_WIDTH-1:0] fifo_head;
+  logic [FLIT_WIDTH-1:0] kept_flit;
 
   function automatic logic [SHARED-1:0] advance(input logic [SHARED-1:0] pointer);
     for (int i = 0; i < SHARED; i++) begin
@@ -53,7 +58,8 @@ module rms_eject_queue
     end
   endfunction
 
-  // Route a token flit to the kept entry while it is free
+  // Route a token flit to the kept entry while it is free or leaving
+  assign to_reserved = KEEP_ENTRY && push_token && (!reserved_valid || pop);
   assign push_reserved = push && to_reserved;
   assign push_shared = push && !push_reserved;
   assign pop_reserved = pop && reserved_valid;
@@ -66,15 +72,18 @@ module rms_eject_queue
   assign fifo_valid_next = fifo_after_pop | (push_shared ? write_pointer : '0);
 
   // Prepare the room flags with and without a push, since the push is decided late
+  // The kept entry also has room when the port takes it in the next cycle, because a token flit arriving
+  // in that cycle is written as the old one leaves.
   assign fifo_after_pop = fifo_valid & ~(pop_shared ? read_pointer : '0);
   assign reserved_after_pop = reserved_valid && !pop_reserved;
   assign full_idle = |(fifo_after_pop & write_pointer);
   assign full_shared_push = |((fifo_after_pop | write_pointer) & advance(write_pointer));
-  assign to_reserved = push_token && !reserved_valid;
   assign room_normal_idle = !full_idle;
-  assign room_token_idle = !reserved_after_pop || !full_idle;
   assign room_normal_push = to_reserved ? !full_idle : !full_shared_push;
-  assign room_token_push = to_reserved ? !full_idle : !reserved_after_pop || !full_shared_push;
+  assign kept_room_idle = KEEP_ENTRY && (!reserved_after_pop || pop_next);
+  assign kept_room_push = to_reserved ? KEEP_ENTRY && pop_next : kept_room_idle;
+  assign room_token_idle = room_normal_idle || kept_room_idle;
+  assign room_token_push = room_normal_push || kept_room_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,10 +103,10 @@ module rms_eject_queue
     end
   end
 
-  // Entry storage
-  assign write_enable = {push_reserved, push_shared ? write_pointer : SHARED'(0)};
+  // Shared entry storage
+  assign write_enable = push_shared ? write_pointer : '0;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < SHARED; i++) begin : g_entry
     logic                  entry_clk;
     logic [FLIT_WIDTH-1:0] stored;
 
@@ -115,6 +124,27 @@ module rms_eject_queue
     assign entry[i] = stored;
   end
 
+  // Kept entry storage
+  if (KEEP_ENTRY) begin : g_kept
+    logic                  kept_clk;
+    logic [FLIT_WIDTH-1:0] stored;
+
+    rms_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_reserved),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+      stored <= push_flit;
+    end
+
+    assign kept_flit = stored;
+  end else begin : g_no_kept
+    assign kept_flit = '0;
+  end
+
   // Present the kept entry first
   always_comb begin
     fifo_head = '0;
@@ -125,6 +155,6 @@ module rms_eject_queue
 
   assign out_valid = reserved_valid || |(fifo_valid & read_pointer);
   assign out_token = reserved_valid;
-  assign out_flit = reserved_valid ? entry[SHARED] : fifo_head;
+  assign out_flit = reserved_valid ? kept_flit : fifo_head;
 
 endmodule
