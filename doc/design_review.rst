@@ -24,12 +24,12 @@ the revised plan (E1 to E6), and each case that broke it is listed here with its
    (``snoop_answer_waits_for_read``).", "``snoop_protocol``, ``test=evict_race``"
    R4, "Tiles 0 to 2 starve together with tokens on flits for tile 5, whose agent returns credits slowly. Token flits
    bounce off its full eject queue, and tile 2 inserts 22 cycles past the bound.", serious, "Agents return each credit
-   within two cycles. Token flits take the reserved last eject entry and leave first. The bound is derived and
-   asserted. The model holds it at three stops only with two kept entries, and with the one kept entry as built a
-   token flit can pass its destination (at depth 2, 14 cycles against a scaled bound of 13). No depth from 2 to 6
-   is shown to be enough on the full ring. The bench's scenario meets the bound (53 cycles at count 32 against 68,
-   36 at count 18 against 54, ``bench_reserve_wait_max_32`` and ``_18`` of the sign-off bench), so the bound is open
-   and listed in signoff/pending.", "``ring_reservation``, ``test=reserve``"
+   within two cycles. Only the northbound eject queue keeps an entry for token flits. It leaves first and has room
+   when the port takes it in the next cycle, so a token flit is always ejected at its destination's northbound
+   position. With a kept entry on each lane, as first built, a token flit passed its destination
+   (``ring_kept_entry_per_lane``). The model holds the bound up to 12 of the 18 positions, and the bench measures 50
+   cycles at count 32 against 68 and 36 at count 18 against 54. The full size and the bridge's room for SRSPs stay
+   open and listed in signoff/pending.", "``ring_reservation``, ``test=reserve``"
    R5, "A lookup reads set S, then an allocation writes region X into way 3. At M3 the lookup finds a single-bit error
    in the old word and scrubs it back over X, so later snoops of X miss.", serious, "A single-bit error replays the
    lookup with a scrub flag, and the scrub writes the word corrected from the replay's own read.", "``directory_pipeline``,

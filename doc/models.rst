@@ -24,8 +24,9 @@ snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707
 directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,785,228   110 s
                     entries, REQ queue of 2, 4 REQs, 3 snoops and one
                     single-bit error per run
-ring_reservation    4 slot positions, 3 starving stops, counts 4 to 6,     1,454       0 s
-                    eject queue depths 3 to 6
+ring_reservation    6 slot positions, both lanes of the destination, 4     62,846      1 s
+                    starving stops, counts 6 to 8, eject queue depths
+                    2 to 6
 ==================  =====================================================  ==========  ======
 
 Snoop protocol
@@ -81,19 +82,38 @@ second set, and the second replay that the RTL makes after a scrub.
 Ring reservation
 ----------------
 
-The ring model has one lane of 4 slot positions: the hot destination at
-position 0 and three stops that always have a flit for it. The ring of 18
-positions is scaled to 4, so a round trip is 4 cycles, the bound of the count
-plus 36 cycles becomes the count plus 8, and the count of at least 18 that the
-bound is derived for becomes at least 4. Tokens, claims, kept eject entries and
-token flits first out follow section *Reservation* of *Pequin-RMS
-specification*. The destination's agent port takes a flit from the queue at
-least every second cycle, because the port delivers one flit per cycle (agents
-return each credit within two cycles) and may serve the other lane every other
-cycle. It checks that every head waits at most the count plus two round trips,
-and that every token flit is ejected the first time it reaches its
-destination, which the derivation of the bound needs. It leaves out the second
-lane, other destinations and stops that pause.
+The ring model has one loop of 6 slot positions. The hot destination ejects at
+two of them, its northbound position at position 0 and its southbound one at
+position 3, and the other four positions hold stops that always have a flit
+for it. The ring of 18 positions is scaled to 6, so a round trip is 6 cycles,
+the bound of the count plus 36 cycles becomes the count plus 12, and the count
+of at least 18 that the bound is derived for becomes at least 6. Tokens,
+claims, the kept entry of the northbound eject queue and its room when the
+port takes it follow section *Reservation* of *Pequin-RMS specification*. A
+flit in a token slot that reaches the southbound position is ejected there
+when the FIFO has room and passes on otherwise. The agent port sends a flit in
+every cycle in which one waits, because agents return each credit within two
+cycles, and it takes the kept entry first and otherwise either lane, which
+covers its alternation. It checks that every head waits at most the count plus
+two round trips, and that every token flit is ejected at the latest at the
+northbound position of its destination, which the derivation of the bound
+needs. It leaves out the bridge, other destinations, stops that pause and the
+destination's own inserts. Larger loops run from ``model/counterexamples.list``.
+
+==========================  ============================  ==========  ======
+Run                         Size                          States      Time
+==========================  ============================  ==========  ======
+``ring_token_lane_eight``   8 positions, 6 stops          166,235     1 s
+``ring_token_lane_ten``     10 positions, 8 stops         689,970     8 s
+``ring_token_lane_twelve``  12 positions, 10 stops        2,959,489   78 s
+==========================  ============================  ==========  ======
+
+The full ring has 16 starving lanes and the bridge, which the model cannot
+reach within five minutes. A loop of 14 positions with 12 stops passes in
+287 s on one thread (8,601,028 states), too close to the limit for the list. The rule does not depend on the number of stops,
+because token flits reach one northbound position at most once per cycle
+however many owners there are, and the port empties the kept entry in every
+cycle.
 
 Counterexamples
 ---------------
@@ -116,11 +136,10 @@ case for the testbench.
    "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A replays on a single-bit error, a READ of C that followed it evicts A, and the replay then opens a second entry on A whose invalidation clears C.", "A replay is checked against the tracker like any lookup."
    "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
    "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
-   "``ring_one_kept_entry_depth_two``", "One kept entry", "At depth 2 and count 5, stop 2's token flit meets a full queue twice, and its head waits 14 cycles against a bound of 13.", "Open. Two kept entries hold the bound here, and the tile keeps one."
-   "``ring_one_kept_entry``", "One kept entry", "At depth 3 and count 4, three token flits reach the destination in consecutive cycles. Two of them and a plain flit fill the queue, and the third passes while the port serves the other lane.", "As above."
-   "``ring_one_kept_entry_five_stops``", "One kept entry", "With five starving stops on 6 positions the bound itself fails.", "Open, see below."
-   "``ring_count_below_round_trip``", "Counts below 18", "Counts 0 to 3 of the small ring break the bound.", "The bound holds from a count of 18."
-   "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that takes a flit only every third cycle, breaks the bound.", "Kept entries and agent rule 1 (R4)."
+   "``ring_kept_entry_per_lane``, ``ring_kept_entry_per_lane_seven``", "A kept entry on each lane", "At depth 3 and count 6, token flits reach both lanes of the destination in consecutive cycles. The port takes the southbound kept entry while the northbound kept entry and FIFO are full, and the next token flit passes its destination.", "Only the northbound lane keeps an entry."
+   "``ring_count_below_round_trip``", "Counts below 18", "With a kept entry on each lane, counts 0 to 3 of the small ring break the bound.", "The bound is derived from a count of 18. The token lane rule holds it at counts 0 to 3 of the small ring too (``ring_token_lane_six_short_counts``)."
+   "``ring_no_room_ahead``, ``ring_room_ahead_on_both_lanes``", "Kept entry room from its state alone", "A token flit fills the kept entry while the port serves the other lane, and the next one, a cycle later, finds the FIFO full.", "The kept entry has room when the port takes it in the next cycle."
+   "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that sends only every second cycle, breaks the bound.", "Kept entry and agent rule 1 (R4)."
 
 Decisions
 ---------
@@ -135,18 +154,12 @@ The directory rules above all appear in *Pequin-RMS directory*. The RTL also
 retries a second allocation in a set, which the model does without, and sends a
 snoop behind a same-region snoop hit to its replay queue instead of M1.
 
-The ring needs more kept entries as more stops converge. While the port serves
-a lane every second cycle, three stops need two kept entries, five need three
-and seven need four, which is half the stops plus one. While the port serves
-the lane every cycle, one kept entry holds at any count up to seven stops (run
-``ring_port_for_one_lane``). One lane of the full ring can receive tokens from
-up to 17 lanes, so no depth from 2 to 6 keeps every token flit from passing its
-destination, and a pass costs 18 cycles against the one cycle that the
-derivation leaves. The model therefore does not establish the bound at full
-size, nor for the one kept entry per lane that the tile has. ``test=reserve``
-is the check there, and it must assert that no token flit passes its
-destination as well as the bound. In the sign-off bench run it measured a
-worst wait of 53 cycles at count 32 (bound 68) and 36 at count 18 (bound 54)
-(``bench_reserve_wait_max_32`` and ``bench_reserve_wait_max_18``). The bound
-is met in that scenario but not proved for the full ring, and it is listed in
-signoff/pending as an open item of the design.
+The ring first had a kept entry on each lane. Token flits can then reach both
+lanes of one stop in every cycle, while the agent port takes one flit per
+cycle, so no depth from 2 to 6 kept every token flit from passing. With the
+kept entry on the northbound lane alone, token flits reach it at most once per
+cycle, and the port takes it in the next cycle. The kept entry is then free
+for every token flit, whatever the number of stops, and the bound holds in
+every run from 6 to 12 positions. On the full ring ``test=reserve`` asserts it
+and measured a worst wait of 50 cycles at count 32 (bound 68) and 36 at count
+18 (bound 54).

@@ -40,10 +40,11 @@ Each cycle, each slot position makes one decision on the slot that arrives.
 
 1. Eject. A REQ, RSP or SRSP whose destination is this stop, or a SNP whose
    mask bit for this stop is set, is written into the lane's eject queue if
-   there is room. A flit in a slot that carries a token may use every entry,
-   and any other flit all but the last entry. A SNP also needs the snoop table
-   entry of its tag (tag bits 2:0) to be free. The stop clears its mask bit,
-   and the slot stays full until the mask is zero. A flit that cannot eject
+   there is room. On the northbound lane a flit in a slot that carries a
+   token may use every entry, and any other flit all but the last entry. A
+   SNP also needs the snoop table entry of its tag (tag bits 2:0) to be free.
+   The stop clears its mask bit, and the slot stays full until the mask is
+   zero. A flit that cannot eject
    passes on unchanged.
 2. Insert. A slot that is empty after step 1 takes the oldest inject queue
    entry for this lane, unless it carries a claim of another stop or lane. A
@@ -76,9 +77,19 @@ and carries no reservation. The token holds the stop number and the lane. It
 stays with the slot, and when the flit in the slot is ejected at any stop, the
 empty slot carries the token on as a claim that only its owner may fill. The
 owner clears the field when it inserts into the claim, or when the claim reaches
-it with nothing to insert. The counter restarts when the head is inserted. A
-flit ejected from a token slot goes into the last eject queue entry, which
-other flits never take, and it is the first to leave for the agent port.
+it with nothing to insert. The counter restarts when the head is inserted.
+
+A stop takes token flits into a kept entry on its northbound lane only. A flit
+ejected there from a token slot goes into the last entry of the northbound
+eject queue, which other flits never take, and it is the first to leave for
+the agent port. The kept entry has room when it is free or when the agent port
+will take it in the next cycle, so a token flit can arrive in every cycle. A
+token flit that finds the kept entry held goes into the FIFO if it has room. On
+the southbound lane a flit in a token slot is ejected like any other flit if
+there is room, and otherwise passes on to the northbound position of the same
+stop. The bridge ejects only at its arrival position, which is on the
+northbound lane, and it keeps the last entry of its REQ and SRSP queues for
+token flits.
 
 The head of a lane waits at most the count plus two round trips, 36 cycles.
 It is derived from the rules above as follows. Each stop holds at most one
@@ -90,36 +101,25 @@ those 16 lanes' reservations therefore passes the waiting stop at most once in
 the 18 cycles after the count is reached, and at least two unreserved slots
 pass. The first of them takes either the head, if it is empty, or the token,
 if it is full. The token slot comes back to its owner exactly one round trip
-later. If its flit was ejected on the way, it comes back as the owner's claim
-and the head goes in, at most 36 cycles after the count was reached. For a
-count below 18 a stop can reserve twice within one round trip, and the bound
-is not derived.
+later, and on the way it passes the northbound position of its destination,
+or of every target of a snoop. The flit is ejected there at the latest, so the
+slot comes back as the owner's claim and the head goes in, at most 36 cycles
+after the count was reached. For a count below 18 a stop can reserve twice
+within one round trip, and the bound is not derived.
 
-The derivation needs every token flit to be ejected the first time it reaches
-its destination. The fabric relies on two things for that. The reserved last
-entry takes token flits alone and empties first to the agent port, and every
-agent returns each credit within two cycles (agent rule 1 in *Pequin-RMS
-interface*). A token flit that passes its destination costs its owner another
-round trip.
-
-The bound is met in the testbench's scenario but is not proved for the full
-ring. The ``ring_reservation`` model holds it at three stops only with two kept
-eject entries. With the one kept entry per lane that the tile has, a token flit
-can pass its destination, and at an eject depth of 2 a head waits 14 cycles
-against the scaled bound of 13 (run ``ring_one_kept_entry_depth_two``). On the
-full ring no eject depth from 2 to 6 is shown to be enough (*Protocol models*,
-section Decisions). ``test=reserve`` asserts the bound with every stop starving
-toward one destination, and the sign-off bench run measured these worst waits.
-
-=====  =========  ============  ==============================
-Count  Bound      Worst wait    Figure of the sign-off bench
-=====  =========  ============  ==============================
-32     68         53            ``bench_reserve_wait_max_32``
-18     54         36            ``bench_reserve_wait_max_18``
-=====  =========  ============  ==============================
-
-The bound for the design as built is therefore an open item of the design, and
-it is listed in signoff/pending.
+The derivation needs every token flit to be ejected at the latest at the
+northbound position of its destination. Token flits reach one northbound
+position at most once per cycle, and the agent port takes the kept entry
+before any other flit, so the kept entry is free again for the next one. This
+holds while every agent returns each credit within two cycles (agent rule 1 in
+*Pequin-RMS interface*), because the port then delivers a flit in every cycle.
+At the bridge a REQ in a token slot is queued or turned into a ``RETRY`` in the
+same slot, and that RSP reaches its source before the slot comes back to its
+owner. The bridge must also have room for every SRSP. The ``ring_reservation``
+model checks the rule with both lanes of the destination and up to ten
+starving stops (*Protocol models*, section Ring reservation), and
+``test=reserve`` asserts the bound with every stop starving toward one
+destination.
 
 Cluster stop tile
 -----------------
@@ -134,8 +134,8 @@ Module                     Contents
                            decision, 288-bit insert mux
 ``rms_inject_queue``       4 entries of 288 bits used by both lanes, oldest first within a
                            lane
-``rms_eject_queue``        one per lane, ``EJECT_DEPTH`` entries of 288 bits, the last kept
-                           for token flits
+``rms_eject_queue``        one per lane, ``EJECT_DEPTH`` entries of 288 bits, on the
+                           northbound lane the last kept for token flits
 ``rms_agent_port``         flit registers each way, credit counters, arbitration of the two
                            eject queues with token flits first
 ``rms_snoop_table``        8 entries, one per tracker entry, matching each SRSP to its snoop

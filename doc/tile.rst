@@ -13,7 +13,7 @@ Module                 Contents
 ``rms_slot``           Slot register, header decode, decision, insert mux
 ``rms_reserve``        Wait counter, token and claim state of one lane
 ``rms_inject_queue``   4 entries of 288 bits for both lanes, oldest first
-``rms_eject_queue``    ``EJECT_DEPTH`` entries of 288 bits, the last one kept
+``rms_eject_queue``    ``EJECT_DEPTH`` entries of 288 bits, northbound the last kept
 ``rms_agent_port``     Flit registers, credit counters, choice between lanes
 ``rms_snoop_table``    8 entries, one per snoop tag
 ``rms_clock_gate``     Clock gate in front of every queue and table entry
@@ -89,18 +89,22 @@ the bound from the rules in three steps.
    reservation of an earlier head, that reservation comes back within the same
    18 cycles and takes the head.
 3. A token slot comes back to its owner exactly 18 cycles after the token was
-   placed. On the way it passes every stop once, so its flit has reached its
-   destination, or every target of a snoop, and the slot arrives as a claim
-   that takes the head.
+   placed. On the way it passes every position once, the northbound position
+   of its destination too, or of every target of a snoop. Its flit is ejected
+   there at the latest, and the slot arrives as a claim that takes the head.
 
 The head is therefore inserted at most ``cfg_reserve_count`` + 35 cycles after
 it became the head, one cycle inside the bound.
 
-Step 3 holds only if every flit in a token slot is ejected where it first
-reaches its destination. The bound depends on each of these provisions.
+Step 3 holds only if every flit in a token slot is ejected at the latest at
+the northbound position of its destination. The bound depends on each of these
+provisions.
 
-* A token flit may use every entry of the eject queue, and the kept last entry
-  leaves for the agent before any other flit. Agents must take every flit and
+* Only the northbound eject queue keeps an entry for token flits. Token flits
+  reach one northbound position at most once per cycle, and the agent port
+  takes the kept entry before any other flit. The kept entry has room when it
+  is free or when the port will take it in the next cycle, so a token flit
+  arriving in every cycle always finds room. Agents must take every flit and
   return each credit within two cycles (agent rule 1), so that the agent port
   delivers one flit per cycle.
 * Each SNP is answered with exactly one SRSP that carries its tag (agent rule
@@ -112,42 +116,39 @@ reaches its destination. The bound depends on each of these provisions.
   travel northbound and the RETRY returns southbound. The bridge must also have
   room for every SRSP.
 
-While the agent port delivers one flit per cycle, one lane can take a token
-flit every cycle, the first into the kept entry and later ones into FIFO
-entries freed by the port. A token flit is turned away when both lanes of one
-stop receive token flits faster than the port delivers them for longer than
-their free entries last, and then step 3 fails.
-
-This can happen in the tile as built, so the bound is met in the testbench's
-scenario but is not proved for the full ring. The ``ring_reservation`` model
-holds the bound at three stops with two kept eject entries, but with the one
-kept entry per lane that the tile has, a token flit can pass its destination.
-At an eject depth of 2 a head then waits 14 cycles against the scaled bound of
-13 (run ``ring_one_kept_entry_depth_two``), and on the full ring no depth from
-2 to 6 is shown to be enough. The testbench run ``test=reserve`` measured a
-worst wait of 53 cycles at a count of 32 (bound 68) and 36 cycles at a count of
-18 (bound 54), the figures ``bench_reserve_wait_max_32`` and
-``bench_reserve_wait_max_18`` of the sign-off bench run. The bound is an open
-item of the design and is listed in signoff/pending.
+If both lanes kept an entry, token flits could reach the two lanes of one stop
+in the same cycles while the port serves one of them, and a token flit would
+pass its destination. The ``ring_reservation`` model finds this case at an
+eject depth of 3 (run ``ring_kept_entry_per_lane``). With the kept entry on the
+northbound lane alone, it holds the bound with up to ten starving stops and
+both lanes of the destination. The testbench run ``test=reserve`` measured a
+worst wait of 50 cycles at a count of 32 (bound 68), 42 at 24 (bound 60) and
+36 at 18 (bound 54).
 
 Eject queues
 ------------
 
-Each lane has its own eject queue of ``EJECT_DEPTH`` entries. Entries 0 to
-``EJECT_DEPTH`` - 2 form a FIFO, and the last entry is kept for flits that
-ride in a token slot.
+Each lane has its own eject queue of ``EJECT_DEPTH`` entries. On the
+southbound lane all entries form a FIFO, and a flit in a token slot is taken
+like any other flit. On the northbound lane entries 0 to ``EJECT_DEPTH`` - 2
+form a FIFO, and the last entry is kept for flits that ride in a token slot.
 
-==================================  ===============================
-Arriving flit                       Goes into
-==================================  ===============================
-in a slot without token             the FIFO, if it is not full
-in a token slot, kept entry free    the kept entry
-in a token slot, kept entry busy    the FIFO, if it is not full
-==================================  ===============================
+=======================================  ===============================
+Flit arriving northbound                 Goes into
+=======================================  ===============================
+in a slot without token                  the FIFO, if it is not full
+in a token slot, kept entry free         the kept entry
+in a token slot, kept entry leaving      the kept entry
+in a token slot, kept entry held         the FIFO, if it is not full
+=======================================  ===============================
 
 The queue offers the kept entry first and otherwise the FIFO head. Its room
 flags are registers that account for the flit leaving in the same cycle, so a
-flit can enter in the cycle after an entry has left.
+flit can enter in the cycle after an entry has left. The kept entry also
+counts as free when the agent port can send in the next cycle, because the
+port then takes it in that cycle and the arriving token flit is written in its
+place. The port reports this from its credit count and the
+``agent_tx_credit`` pulse of the current cycle.
 
 Agent port
 ----------
@@ -165,8 +166,8 @@ credit loop is 4 cycles long and 4 credits carry one flit per cycle.
 The stop starts with 4 transmit credits after reset. Each ``agent_tx_credit``
 pulse is registered and can be spent in the cycle after it arrives. When the
 agent returns each credit within two cycles, the port delivers one flit every
-cycle. The port takes a flit from the kept entry of either eject queue before
-any other flit, and otherwise alternates between the lanes. A delivered flit
+cycle. The port takes a flit from the kept entry of the northbound eject queue
+before any other flit, and otherwise alternates between the lanes. A delivered flit
 has ``h[31]`` set and the reservation field zero. A SNP is delivered with only
 this tile's bit set in its target mask.
 

@@ -107,12 +107,12 @@ module rms_agent_port
   assign can_send = tx_credits != 3'd0 || tx_credit_sampled;
 
   // Tell the queues whether a flit can leave in the next cycle
-  // The credit pulse enters here unregistered, so that a kept entry is seen to leave in the cycle after
-  // it while the agent returns each credit at the latest allowed cycle.
+  // The credit pulse of this cycle is used unregistered, because an agent that returns each credit at the
+  // latest allowed cycle keeps the count at zero while the port still sends in every cycle.
   assign tx_credits_next = tx_credits + 3'(tx_credit_sampled) - 3'(send);
   assign send_next = tx_credits_next != 3'd0 || agent_tx_credit;
 
-  // Send the kept entries first, then alternate between the lanes
+  // Send the kept entry first, then alternate between the lanes
   assign pick_north = north_valid && (!south_valid || (north_token && !south_token) || (north_token == south_token && last_south));
   assign send = can_send && (south_valid || north_valid);
   assign south_pop = send && !pick_north;

@@ -36,7 +36,7 @@ in `runs/` and the commit whose files made it.
 | IR drop, top share | 2.0% at the workload | VDD 1.24%, VSS 1.81% (estimate at placement) | `pequin_rms_place.txt` |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | bench run `test=workload` |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 | bench run `test=workload` |
-| Reservation bound | count + 36 cycles | 50 at count 32, 36 at count 18 (bench); not proved for the full ring | `doc/models.rst`, bench run `test=reserve` |
+| Reservation bound | count + 36 cycles | 50 at count 32, 36 at count 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, bench run `test=reserve` |
 | Bench, twelve runs | all pass, under 40 s together | 12 of 12 pass, 1.8 s of simulation | sign-off bench check, be42ac1 |
 | Mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants check, be42ac1 |
 | Mutants, tile | 85% of 30, 70% of 20 in control | 23 of 30 (miss, in `signoff/pending`), 15 of 20 | sign-off mutants check, be42ac1 |
