@@ -98,22 +98,22 @@ covers its alternation. It checks that every head waits at most the count plus
 two round trips, and that every token flit is ejected at the latest at the
 northbound position of its destination, which the derivation of the bound
 needs. It leaves out the bridge, other destinations, stops that pause and the
-destination's own inserts. Larger loops run from ``model/counterexamples.list``.
+destination's own inserts. Larger loops run from ``model/counterexamples.list`` on one thread.
 
 ==========================  ============================  ==========  ======
 Run                         Size                          States      Time
 ==========================  ============================  ==========  ======
-``ring_token_lane_eight``   8 positions, 6 stops          166,235     1 s
-``ring_token_lane_ten``     10 positions, 8 stops         689,970     8 s
-``ring_token_lane_twelve``  12 positions, 10 stops        2,959,489   78 s
+``ring_token_lane_eight``   8 positions, 6 stops          166,235     2 s
+``ring_token_lane_ten``     10 positions, 8 stops         689,970     13 s
+``ring_token_lane_twelve``  12 positions, 10 stops        2,959,489   72 s
 ==========================  ============================  ==========  ======
 
 The full ring has 16 starving lanes and the bridge, which the model cannot
 reach within five minutes. A loop of 14 positions with 12 stops passes in
-287 s on one thread (8,601,028 states), too close to the limit for the list. The rule does not depend on the number of stops,
-because token flits reach one northbound position at most once per cycle
-however many owners there are, and the port empties the kept entry in every
-cycle.
+287 s on one thread (8,601,028 states), too close to the limit for the list.
+The rule does not depend on the number of stops, because token flits reach
+one northbound position at most once per cycle however many owners there are,
+and the port empties the kept entry in every cycle.
 
 Counterexamples
 ---------------
