@@ -1,8 +1,10 @@
 Pequin-RMS design review
 ========================
 
-Reviewers with no part in the plan worked concrete cases through it before design work (R1 to R14) and through
-the revised plan (E1 to E6), and each case that broke it is listed here with its fix and the check that covers it.
+Reviewers with no part in the plan worked concrete cases through it before design work (R1 to R14), through
+the revised plan (E1 to E6) and through the rule that takes token flits into a kept entry on the northbound lane
+only (T1 to T6). Each case they raised is listed here with its fix, or the reason for none, and the check that
+covers it.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -86,3 +88,47 @@ the revised plan (E1 to E6), and each case that broke it is listed here with its
    E6, "Snoops of one set waited at M1 while the one ahead was in M2 or M3, so they were filtered at one per three
    cycles.", minor, "Snoop lookups of one set proceed every cycle while none writes. A lookup is replayed only when an
    operation just ahead hit the same region or will write that set.", "``test=same_set``, ``directory_pipeline``"
+   T1, "At count 18 the mesh adapter holds its 4 SRSP credits for 100 cycles, which mesh rule 1 allows because it
+   names no figure, and tiles 4 to 7 answer snoops ``DIRTY``. The answers of tiles 6 and 7 fill the two shared entries
+   of the bridge SRSP queue, and agents 4 to 7 send RSPs to tile 0 in every cycle, so the northbound heads of tiles 3
+   and 2 wait. Tile 3's token rides tile 5's answer into the kept SRSP entry, which cannot drain. Tile 2's token rides
+   tile 4's answer, finds the kept entry held and the shared entries full, and passes. The slot goes round full every
+   18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "None
+   yet. Either the bridge takes every SRSP, with room for the data of ``DIRTY`` answers sized by a stated agent rule,
+   or a mesh rule returns SRSP credits within a stated number of cycles that sizes the queue. Open and listed in
+   signoff/pending under ``reservation_bound``.", "None yet. A ``test=reserve`` phase toward the bridge while the mesh
+   holds its SRSP credits is to be added."
+   T2, "The ring reset reaches the bridge one cycle after ``rst_n`` and tile *i* *i* + 3 cycles after it. With
+   ``rst_n`` low in cycles 0 and 1, a ``WRITE`` in tile 3's northbound slot in cycle 0 moves through tiles 2, 1 and 0
+   before their resets start, and the bridge ejects it after its own reset has ended, so it reaches the adapter that
+   has just been reset. A low time of 3 cycles or more clears every flit. The case is older than the kept entry
+   rule.", serious, "*Pequin-RMS interface*, section Reset, asks for ``rst_n`` low for at least 12 cycles of ``clk``,
+   so that tile 7 enters reset before the bridge leaves it.", "``test=resets`` holds ``rst_n`` low for 40 and then
+   12 cycles, and every run starts with 18 cycles of reset."
+   T3, "An agent that breaks the interface rules can send a flit that no stop ejects, an RSP with 12 in ``h[20:17]``
+   or a flit of class SNP with mask 0. It goes round for ever, and a token placed on it leaves its owner waiting
+   without bound.", minor, "None. *Pequin-RMS interface*, section Agent ports, lets an agent send only REQs and SRSPs
+   to the bridge and RSPs to another tile, and the fabric does not check destinations. Open.", "None. No run breaks
+   the interface rules."
+   T4, "The specification said that a stop reserves when its wait counter reaches the reservation count. Read as an
+   equality test, lowering ``RESERVE`` below the wait of a head would never start a reservation.", minor, "The
+   specification and *Cluster stop tile* now say that the counter is at least the count, which is the comparison that
+   ``rms_reserve`` makes.", "None. The comparison was read in the RTL, and no run lowers ``RESERVE`` while a head
+   waits."
+   T5, "The derivation of the bound was worded wrongly in three places. It gave two reservations within one round
+   trip as the reason for a count of at least 18, but a lane's claim returns exactly 18 cycles after its token was
+   placed and the next token follows a cycle later at the earliest, so one lane's reservations pass any position at
+   least 19 cycles apart at every count. It said that a reservation comes back at least 19 cycles after it passed
+   you, but it comes back 1 to 17 cycles after, and the next reservation passes you at least 19 cycles after. A
+   southbound token flit that passes on seemed to reach the northbound position of its stop in one hop, which holds
+   only at tile 7. From tile *j* it takes 2(7 - *j*) + 1 cycles, 15 from tile 0.", minor, "The specification and
+   *Cluster stop tile*, both in section Reservation, give the 19-cycle spacing at every count, claim the bound for
+   counts of at least 18 with no step that relies on the count, and say that the argument does not depend on the
+   spacing of a stop's two positions.", "``ring_token_lane_six_short_counts`` holds the bound at the scaled counts 0
+   to 3."
+   T6, "Agent rule 1 has no slack. An ``agent_tx_credit`` pulse one cycle later than the rule allows makes the credit
+   loop 5 cycles long, so the 4 credits carry 0.8 flit per cycle, the kept entry is not free for every token flit,
+   and the bound can break.", minor, "None needed. Rule 1 in *Pequin-RMS interface*, section Agent rules, names the
+   latest cycle of the pulse, the second after the one in which ``agent_tx_valid`` delivered the flit, and says that
+   it has no slack.", "``test=reserve`` returns every credit in the latest allowed cycle and holds the bound, and
+   ``ring_slow_agent`` breaks it with a port at half rate. No run returns credits one cycle late."

@@ -217,7 +217,11 @@ Agent rules
 The fabric relies on every cluster agent to keep these rules.
 
 1. An agent takes every flit delivered to it and returns its credit within two
-   cycles, whatever it is sending.
+   cycles, whatever it is sending. The ``agent_tx_credit`` pulse for a flit
+   comes at the latest in the second cycle after the one in which
+   ``agent_tx_valid`` delivered it, and the 4 credits then carry one flit per
+   cycle. The rule has no slack. A pulse one cycle later gives 0.8 flit per
+   cycle and can break the reservation bound.
 2. An agent has at most one outstanding REQ for a region. A REQ is outstanding
    until its RSP (``DATA``, ``DONE`` or ``RETRY``) arrives. The ``WRITE`` REQs
    of rule 6 are the one exception: they may be sent while a ``READ`` of the
@@ -420,6 +424,13 @@ file keeps its values through a ring reset alone, the counters, ``ERR_COUNT``,
 ``ERR_WHERE`` and ``IRQ_STATUS`` included, so that software can read what
 happened before it. The BIST state is cleared (``BIST_CTRL`` reads zero and
 ``BIST_RESULT`` zero), and ``STATUS`` shows the live state.
+
+Hold ``rst_n`` low for at least 12 cycles of ``clk``. Tile 7 then enters reset,
+10 cycles after ``rst_n`` falls, before the bridge leaves it, and no flit from
+before the reset is left on the ring. With ``rst_n`` low for fewer than 3
+cycles, a flit that moves north ahead of the reset can reach the bridge after
+the bridge's reset has ended, and go on to the adapter that has just been
+reset.
 
 ``axi_aresetn`` alone returns every register to its reset value, the counters
 and the sticky status included, and holds the AXI4-Lite ready signals low. Ring

@@ -87,7 +87,7 @@ two of them, its northbound position at position 0 and its southbound one at
 position 3, and the other four positions hold stops that always have a flit
 for it. The ring of 18 positions is scaled to 6, so a round trip is 6 cycles,
 the bound of the count plus 36 cycles becomes the count plus 12, and the count
-of at least 18 that the bound is derived for becomes at least 6. Tokens,
+of at least 18 that the bound is claimed for becomes at least 6. Tokens,
 claims, the kept entry of the northbound eject queue and its room when the
 port takes it follow section *Reservation* of *Pequin-RMS specification*. A
 flit in a token slot that reaches the southbound position is ejected there
@@ -137,7 +137,7 @@ case for the testbench.
    "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
    "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
    "``ring_kept_entry_per_lane``, ``ring_kept_entry_per_lane_seven``", "A kept entry on each lane", "At depth 3 and count 6, token flits reach both lanes of the destination in consecutive cycles. The port takes the southbound kept entry while the northbound kept entry and FIFO are full, and the next token flit passes its destination.", "Only the northbound lane keeps an entry."
-   "``ring_count_below_round_trip``", "Counts below 18", "With a kept entry on each lane, counts 0 to 3 of the small ring break the bound.", "The bound is derived from a count of 18. The token lane rule holds it at counts 0 to 3 of the small ring too (``ring_token_lane_six_short_counts``)."
+   "``ring_count_below_round_trip``", "Counts below 18", "With a kept entry on each lane, counts 0 to 3 of the small ring break the bound.", "The bound is claimed for counts of at least 18. The token lane rule holds it at counts 0 to 3 of the small ring too (``ring_token_lane_six_short_counts``)."
    "``ring_no_room_ahead``, ``ring_room_ahead_on_both_lanes``", "Kept entry room from its state alone", "A token flit fills the kept entry while the port serves the other lane, and the next one, a cycle later, finds the FIFO full.", "The kept entry has room when the port takes it in the next cycle."
    "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that sends only every second cycle, breaks the bound.", "Kept entry and agent rule 1 (R4)."
 

@@ -70,56 +70,64 @@ Reservation
 -----------
 
 Each stop counts, per lane, the cycles for which the head of its inject queue
-has waited. When the counter reaches the reservation count (``RESERVE[7:0]``)
-and the stop has no token or claim outstanding on that lane, the stop writes a
-token into the reservation field of the next slot that is full after step 1
-and carries no reservation. The token holds the stop number and the lane. It
-stays with the slot, and when the flit in the slot is ejected at any stop, the
-empty slot carries the token on as a claim that only its owner may fill. The
-owner clears the field when it inserts into the claim, or when the claim reaches
-it with nothing to insert. The counter restarts when the head is inserted.
+has waited. When the counter is at least the reservation count
+(``RESERVE[7:0]``) and the stop has no token or claim outstanding on that lane,
+the stop writes a token into the reservation field of the next slot that is
+full after step 1 and carries no reservation. The token holds the stop number
+and the lane. It stays with the slot, and when the flit in the slot is ejected
+at any stop, the empty slot carries the token on as a claim that only its owner
+may fill. The owner clears the field when it inserts into the claim, or when
+the claim reaches it with nothing to insert. The counter restarts when the head
+is inserted.
 
 A stop takes token flits into a kept entry on its northbound lane only. A flit
 ejected there from a token slot goes into the last entry of the northbound
-eject queue, which other flits never take, and it is the first to leave for
-the agent port. The kept entry has room when it is free or when the agent port
-will take it in the next cycle, so a token flit can arrive in every cycle. A
-token flit that finds the kept entry held goes into the FIFO if it has room. On
-the southbound lane a flit in a token slot is ejected like any other flit if
-there is room, and otherwise passes on to the northbound position of the same
-stop. The bridge ejects only at its arrival position, which is on the
-northbound lane, and it keeps the last entry of its REQ and SRSP queues for
-token flits.
+eject queue, which other flits never take, and it is the first to leave for the
+agent port. The kept entry has room when it is free or when the agent port will
+take it in the next cycle, so a token flit can arrive in every cycle. A token
+flit that finds the kept entry held goes into the FIFO if it has room. On the
+southbound lane a flit in a token slot is ejected like any other flit if there
+is room, and otherwise passes on. It reaches the northbound position of the
+same stop later in the round trip, 2(7 - *j*) + 1 cycles later from tile *j*,
+which is one hop at tile 7 and 15 cycles at tile 0. The derivation below does
+not depend on that spacing. The bridge ejects only at its arrival position,
+which is on the northbound lane, and it keeps the last entry of its REQ and
+SRSP queues for token flits.
 
-The head of a lane waits at most the count plus two round trips, 36 cycles.
-It is derived from the rules above as follows. Each stop holds at most one
-reservation per lane, so at most 16 of the 18 slots carry a reservation that
-is not the waiting lane's own (14 of other tiles, 1 of the bridge and 1 of the
-stop's other lane). With a count of at least 18, a stop that has used or
-cleared a reservation writes no new token for the next 18 cycles. Each of
-those 16 lanes' reservations therefore passes the waiting stop at most once in
-the 18 cycles after the count is reached, and at least two unreserved slots
-pass. The first of them takes either the head, if it is empty, or the token,
-if it is full. The token slot comes back to its owner exactly one round trip
-later, and on the way it passes the northbound position of its destination,
-or of every target of a snoop. The flit is ejected there at the latest, so the
-slot comes back as the owner's claim and the head goes in, at most 36 cycles
-after the count was reached. For a count below 18 a stop can reserve twice
-within one round trip, and the bound is not derived.
+The head of a lane waits at most the count plus two round trips, 36 cycles. It
+is derived from the rules above as follows. Each stop holds at most one
+reservation per lane, so at most 16 of the 18 slots carry a reservation that is
+not the waiting lane's own (14 of other tiles, 1 of the bridge and 1 of the
+stop's other lane). A lane's claim comes back exactly one round trip after its
+token was placed, and its next token follows at the earliest in the next cycle,
+so the reservations of one lane pass any position at least 19 cycles apart.
+Each of those 16 lanes' reservations therefore passes the waiting stop at most
+once in the 18 cycles after the count is reached, and at least two unreserved
+slots pass. The first of them takes either the head, if it is empty, or the
+token, if it is full. The token slot comes back to its owner exactly one round
+trip later, and on the way it passes the northbound position of its
+destination, or of every target of a snoop. The flit is ejected there at the
+latest, so the slot comes back as the owner's claim and the head goes in, at
+most 36 cycles after the count was reached. The bound is claimed for counts of
+at least 18, one round trip, although no step above relies on the count. The
+``ring_reservation`` model holds it at the scaled counts 0 to 3 as well (run
+``ring_token_lane_six_short_counts``).
 
 The derivation needs every token flit to be ejected at the latest at the
 northbound position of its destination. Token flits reach one northbound
-position at most once per cycle, and the agent port takes the kept entry
-before any other flit, so the kept entry is free again for the next one. This
-holds while every agent returns each credit within two cycles (agent rule 1 in
+position at most once per cycle, and the agent port takes the kept entry before
+any other flit, so the kept entry is free again for the next one. This holds
+while every agent returns each credit within two cycles (agent rule 1 in
 *Pequin-RMS interface*), because the port then delivers a flit in every cycle.
 At the bridge a REQ in a token slot is queued or turned into a ``RETRY`` in the
 same slot, and that RSP reaches its source before the slot comes back to its
-owner. The bridge must also have room for every SRSP. The ``ring_reservation``
-model checks the rule with both lanes of the destination and up to ten
-starving stops (*Protocol models*, section Ring reservation), and
-``test=reserve`` asserts the bound with every stop starving toward one
-destination.
+owner. The bridge must also have room for every SRSP, which is not yet shown.
+While the mesh adapter holds its SRSP credits, ``DIRTY`` answers can fill the
+bridge's SRSP queue, and a token flit then passes the bridge (*Pequin-RMS
+design review*, T1). The ``ring_reservation`` model checks the rule with both
+lanes of the destination and up to ten starving stops (*Protocol models*,
+section Ring reservation), and ``test=reserve`` asserts the bound with every
+stop starving toward one destination.
 
 Cluster stop tile
 -----------------

@@ -65,14 +65,14 @@ Reservation
 -----------
 
 Each lane counts the cycles for which the head of its inject queue has waited.
-The counter is zero in the first cycle of a head, saturates at 255 and
-restarts when the head is inserted. From the cycle in which it reaches
+The counter is zero in the first cycle of a head, saturates at 255 and restarts
+when the head is inserted. From the first cycle in which it is at least
 ``cfg_reserve_count``, the lane wants a token, unless it already holds a token
 or claim. The token is ``{present, owner, lane}`` in ``h[6:1]``. It stays with
 its slot. When the flit in that slot is ejected anywhere, the slot becomes
 empty and the token becomes a claim, which only the owner can fill. When the
-claim reaches its owner, the owner inserts its head into it or, with nothing
-to insert on that lane, clears it. Either way the lane may ask for a new token.
+claim reaches its owner, the owner inserts its head into it or, with nothing to
+insert on that lane, clears it. Either way the lane may ask for a new token.
 
 A lane's head waits at most ``cfg_reserve_count`` + 36 cycles. You can derive
 the bound from the rules in three steps.
@@ -80,21 +80,24 @@ the bound from the rules in three steps.
 1. The head waits ``cfg_reserve_count`` cycles before the lane wants a token.
 2. Within the next 18 cycles the head is inserted or the token is placed. At
    most 16 other owner positions exist (both lanes of eight tiles and the
-   bridge departure, less your own), each with at most one reservation. An
-   owner places its next token only after its last reservation has come back
-   to it, which is at least 19 cycles after that reservation passed you. In
-   18 consecutive cycles, all 18 slots pass you, and at most 16 of them carry
-   another owner's reservation. The first one without is either empty and
-   takes the head, or full and takes the token. If the lane still holds a
-   reservation of an earlier head, that reservation comes back within the same
-   18 cycles and takes the head.
+   bridge departure, less your own), each with at most one reservation. A
+   reservation comes back to its owner 18 cycles after the token was placed, 1
+   to 17 cycles after it passed you, and the owner places its next token at the
+   earliest in the following cycle. Its next reservation therefore passes you
+   at least 19 cycles after the last one did. In 18 consecutive cycles, all 18
+   slots pass you, and at most 16 of them carry another owner's reservation.
+   The first one without is either empty and takes the head, or full and takes
+   the token. If the lane still holds a reservation of an earlier head, that
+   reservation comes back within the same 18 cycles and takes the head.
 3. A token slot comes back to its owner exactly 18 cycles after the token was
    placed. On the way it passes every position once, the northbound position
    of its destination too, or of every target of a snoop. Its flit is ejected
    there at the latest, and the slot arrives as a claim that takes the head.
 
 The head is therefore inserted at most ``cfg_reserve_count`` + 35 cycles after
-it became the head, one cycle inside the bound.
+it became the head, one cycle inside the bound. No step relies on the count,
+but the bound is claimed for counts of at least 18, one round trip, and
+``test=reserve`` asserts it only there.
 
 Step 3 holds only if every flit in a token slot is ejected at the latest at
 the northbound position of its destination. The bound depends on each of these
@@ -114,7 +117,8 @@ provisions.
   ``RETRY`` in the same slot, and that RSP reaches its source before the slot
   comes back to any owner that could have put a token on the REQ, because REQs
   travel northbound and the RETRY returns southbound. The bridge must also have
-  room for every SRSP.
+  room for every SRSP, which is not yet shown (*Pequin-RMS design review*,
+  T1).
 
 If both lanes kept an entry, token flits could reach the two lanes of one stop
 in the same cycles while the port serves one of them, and a token flit would
@@ -165,11 +169,13 @@ credit loop is 4 cycles long and 4 credits carry one flit per cycle.
 
 The stop starts with 4 transmit credits after reset. Each ``agent_tx_credit``
 pulse is registered and can be spent in the cycle after it arrives. When the
-agent returns each credit within two cycles, the port delivers one flit every
-cycle. The port takes a flit from the kept entry of the northbound eject queue
-before any other flit, and otherwise alternates between the lanes. A delivered flit
-has ``h[31]`` set and the reservation field zero. A SNP is delivered with only
-this tile's bit set in its target mask.
+agent raises ``agent_tx_credit`` at the latest in the second cycle after the
+one in which ``agent_tx_valid`` delivered the flit, the credit loop is 4 cycles
+long and the port delivers one flit every cycle. The port takes a flit from the
+kept entry of the northbound eject queue before any other flit, and otherwise
+alternates between the lanes. A delivered flit has ``h[31]`` set and the
+reservation field zero. A SNP is delivered with only this tile's bit set in its
+target mask.
 
 Snoop table
 -----------
