@@ -107,7 +107,7 @@ $(eval $(call level_stages,top,$(TOP)))
 # Arguments: target prefix, level
 define backend_stages
 $(1)-cts: $(1)-place
-	$$(call stage,$(2),cts,4_cts.odb,$$(OPENROAD) flow/cts.tcl,$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/cts.tcl $$(macro_inputs_$(2)))
+	$$(call stage,$(2),cts,4_cts.odb,$$(OPENROAD) $$(cts_script_$(2)),$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) $$(cts_script_$(2)) flow/cts_repair.tcl $$(macro_inputs_$(2)))
 
 $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl)
@@ -120,7 +120,9 @@ $(1)-gds: $(1)-final
 	$$(call stage,$(2),routed_image,$(2)_routed.png,env ROUTED=1 $$(PYTHON_EXE) flow/layout_image.py,$(BUILD)/$(2)/6_final.gds.sha256 flow/layout_image.py)
 endef
 
-# The top's tree and stream take the tile's routed views
+# The top builds its own trunk, and its tree and stream take the tile's routed views
+cts_script_$(TILE) := flow/cts.tcl
+cts_script_$(TOP) := flow/top_cts.tcl
 macro_inputs_$(TOP) = $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
 top-cts: tile-views

@@ -240,15 +240,11 @@ foreach inst $tiles {
 }
 puts "floorplan: placed $placed agent pins beside their tiles"
 
-# Place clk on the east edge beside the channel nearest the middle of the strip
+# Place clk on the east edge beside the channel between tiles 3 and 4
+# That channel is the middle of the tile column, where the clock trunk's root sits, so the port reaches the
+# root without a level of its own.
 set middle [expr {$die_height / 2}]
-set best ""
-for {set index 0} {$index < 7} {incr index} {
-  set centre [expr {[dict get $tile_bottoms $index] - $channel / 2}]
-  if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} {
-    set best $centre
-  }
-}
+set best [expr {[dict get $tile_bottoms 3] - $channel / 2}]
 set m4 [[ord::get_db_tech] findLayer M4]
 set tracks [[$block findTrackGrid $m4] getGridY]
 set track [lindex $tracks [lsearch -bisect -integer -sorted $tracks [dbu $best]]]

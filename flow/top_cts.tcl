@@ -1,0 +1,257 @@
+# Top level clock trunk and trees
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+open_stage_corners $build_dir/3_2_place.odb
+prepare_timing $sdc_dir/func.sdc
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+
+# Take the SRAM clock pins off the tree
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
+
+# Collect every sink of the clock port, through the buffers that placement put on its net
+set port_net [[$block findBTerm clk] getNet]
+set sinks {}
+set placement_buffers {}
+set frontier [list $port_net]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend placement_buffers $inst
+      lappend frontier [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst $placement_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "cts: [$port_net getName] has [llength $sinks] sinks, removed [llength $placement_buffers] placement buffers"
+
+# Order the tiles from north to south
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tiles [list [[$inst getBBox] yMax] $inst]
+  }
+}
+set tiles [lmap entry [lsort -integer -decreasing -index 0 $tiles] {lindex $entry 1}]
+if {[llength $tiles] != 8} {
+  error "cts: expected 8 tiles, found [llength $tiles]"
+}
+
+# Give the centre line of the channel below each tile
+proc channel_y {upper} {
+  global tiles
+  set lower [lindex $tiles [expr {[lsearch $tiles $upper] + 1}]]
+  return [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2}]
+}
+
+# Place one trunk buffer in a channel and give it an output net
+proc trunk_buffer {name master y input_net} {
+  global block trunk_x
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$trunk_x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Build the trunk, a binary tree whose every branch to a tile's clock pin has the same wire length
+# Each level sits in a channel, 142.56 um from the next, on a column beside the east edge where the tiles'
+# clock pins are. The port enters beside the root, in the channel between tiles 3 and 4.
+set trunk_x [expr {[[$block getCoreArea] xMax] - round($trunk_inset * $units)}]
+lassign $tiles tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7
+set root [trunk_buffer clock_trunk_root $buffer_master [channel_y $tile3] $port_net]
+set north [trunk_buffer clock_trunk_north $buffer_master [channel_y $tile2] $root]
+set south [trunk_buffer clock_trunk_south $buffer_master [channel_y $tile4] $root]
+set branch_north [trunk_buffer clock_trunk_branch_north $buffer_master [channel_y $tile1] $north]
+set branch_south [trunk_buffer clock_trunk_branch_south $buffer_master [channel_y $tile5] $south]
+set leaf_01 [trunk_buffer clock_trunk_leaf_01 $buffer_master [channel_y $tile0] $branch_north]
+set leaf_23 [trunk_buffer clock_trunk_leaf_23 $buffer_master [channel_y $tile2] $branch_north]
+set leaf_45 [trunk_buffer clock_trunk_leaf_45 $buffer_master [channel_y $tile4] $branch_south]
+set leaf_67 [trunk_buffer clock_trunk_leaf_67 $buffer_master [channel_y $tile6] $branch_south]
+
+# Feed the register region north of tile 0 from the northern branch
+# The feed runs on to the middle of the region's registers in steps of about the channel pitch. The
+# southern branch gets a second load in the same place as the feed's first, so that both branches stay alike.
+set region_1 [trunk_buffer clock_region_1 $buffer_master [channel_y $tile0] $branch_north]
+trunk_buffer clock_trunk_balance $buffer_master [channel_y $tile6] $branch_south
+set region_top [[$tile0 getBBox] yMax]
+set total 0
+set count 0
+foreach iterm $sinks {
+  set y [lindex [[$iterm getInst] getLocation] 1]
+  if {$y >= $region_top} {
+    incr total $y
+    incr count
+  }
+}
+set region_y [expr {$total / max($count, 1)}]
+set region_net $region_1
+set start [channel_y $tile0]
+set pitch [expr {[channel_y $tile0] - [channel_y $tile1]}]
+set steps [expr {max(1, round(double($region_y - $start) / $pitch))}]
+for {set index 1} {$index <= $steps} {incr index} {
+  set y [expr {$start + ($region_y - $start) * $index / $steps}]
+  set region_net [trunk_buffer clock_region_[expr {$index + 1}] $buffer_master $y $region_net]
+}
+puts [format "cts: region feed of %d buffers to %.1f um" [expr {$steps + 1}] [expr {double($region_y) / $units}]]
+
+# Route the trunk at double width and spacing
+create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_ndr_width] \
+  -spacing [list $trunk_ndr_layers $trunk_ndr_spacing]
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] || [string match clock_region_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# Delay the register region's tree by the tile's own insertion less the region tree's
+for {set index 0} {$index < $region_pad} {incr index} {
+  set region_net [trunk_buffer clock_region_pad_$index $pad_master $region_y $region_net]
+}
+puts [format "cts: trunk on x %.3f um, %d pad buffers before the region tree" [expr {double($trunk_x) / $units}] \
+  $region_pad]
+
+# Hang each sink on its part of the trunk
+# A tile's clock pin takes its pair's leaf. The top's registers in a channel take a pad chain from the leaf
+# nearest them, because the tile's own tree delays the tile's registers by its insertion.
+set leaf_of_tile [dict create $tile0 $leaf_01 $tile1 $leaf_01 $tile2 $leaf_23 $tile3 $leaf_23 \
+  $tile4 $leaf_45 $tile5 $leaf_45 $tile6 $leaf_67 $tile7 $leaf_67]
+set leaf_y [dict create $leaf_01 [channel_y $tile0] $leaf_23 [channel_y $tile2] $leaf_45 [channel_y $tile4] \
+  $leaf_67 [channel_y $tile6]]
+set region_sinks 0
+set channel_groups {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[dict exists $leaf_of_tile $inst]} {
+    $iterm connect [dict get $leaf_of_tile $inst]
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {$y >= [[$tile0 getBBox] yMax]} {
+    $iterm connect $region_net
+    incr region_sinks
+    continue
+  }
+  set nearest ""
+  dict for {leaf position} $leaf_y {
+    if {$nearest eq "" || abs($position - $y) < abs([dict get $leaf_y $nearest] - $y)} {
+      set nearest $leaf
+    }
+  }
+  dict lappend channel_groups $nearest $iterm
+}
+dict for {leaf group} $channel_groups {
+  set net $leaf
+  for {set index 0} {$index < $channel_pad} {incr index} {
+    set net [trunk_buffer [$leaf getName]_pad_$index $pad_master [dict get $leaf_y $leaf] $net]
+  }
+  foreach iterm $group {
+    $iterm connect $net
+  }
+  puts "cts: [llength $group] channel registers on [$leaf getName] through $channel_pad pad buffers"
+}
+puts "cts: $region_sinks sinks in the register region"
+
+# Build the trees of the register region and of every gated clock
+# A tree is built only on the nets listed, so the trunk keeps its shape.
+set tree_nets [list [$region_net getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -balance_levels \
+  -clk_nets [join $tree_nets]
+puts "cts: built trees on [llength $tree_nets] nets"
+
+# Tell whether a clock buffer is reached from the clock port through buffers alone
+proc ungated_buffer {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+# A leaf is an ungated clock buffer whose net reaches a flop's clock pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]] && [ungated_buffer $inst]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $leaf_distance < $distance} {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register tree leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts [format "cts: clock of %s hung on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
+    [expr {double($distance) / $units}]]
+}
+
+source flow/cts_repair.tcl
