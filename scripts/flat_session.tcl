@@ -192,22 +192,39 @@ proc open_flat_session {} {
   return $session
 }
 
-# Check that every net driver has parasitics
-# A SPEF that lost nets or names leaves drivers without wires, which would time too fast.
+# Check that every net driver with a load has parasitics
+# A SPEF that lost nets or names leaves drivers without wires, which would time too fast. A driver without a
+# load, such as a clock tree's dummy load or an unused input, has no wire to extract.
 proc check_annotation {} {
   global session
   if {[dict get $session parasitics] eq "none"} {
     note "parasitics" "none read, so the wires are left out"
     return
   }
-  set text [captured report_parasitic_annotation]
+  set text [captured report_parasitic_annotation -report_unannotated]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    error "cannot parse the parasitic annotation report: [string trim $text]"
+    error "cannot parse the parasitic annotation report: [string range [string trim $text] 0 200]"
+  }
+  set listed [regexp -all -inline -line {^ (\S+)$} $text]
+  if {[llength $listed] / 2 != $unannotated + $partial} {
+    error "the parasitic annotation report counts [expr {$unannotated + $partial}] drivers but lists\
+ [expr {[llength $listed] / 2}]"
+  }
+  set loaded {}
+  foreach {line name} $listed {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [llength [get_fanout -from $pin -pin_levels 1 -flat]] > 1} {
+      lappend loaded $name
+    }
   }
   set limit [setting UNANNOTATED_LIMIT 0]
-  judge "parasitics" [expr {$unannotated + $partial <= $limit}] \
-    "$unannotated drivers without parasitics and $partial partly without, allowed $limit"
+  set detail "[llength $loaded] loaded drivers without parasitics, allowed $limit\
+ ([expr {$unannotated + $partial - [llength $loaded]}] without a load left out)"
+  if {[llength $loaded]} {
+    append detail ": [join [lrange $loaded 0 4] {, }]"
+  }
+  judge "parasitics" [expr {[llength $loaded] <= $limit}] $detail
 }
 
 # Give the verdict
