@@ -61,6 +61,11 @@ proc captured {args} {
   return $text
 }
 
+# List the warnings in a reader's output
+proc spef_warnings {text} {
+  return [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
+}
+
 # Take the value of a setting from a level's settings file
 proc level_setting {level name} {
   global kit_dir
@@ -162,15 +167,33 @@ proc open_flat_session {} {
     puts "$::check_name: [llength $tiles] copies of $tile: [join $tiles { }]"
   }
 
-  # Read the wires, the tile's once for each copy
+  # Read the wires, each tile copy's own first
+  # OpenSTA keeps one parasitic network per net of the flat design, and a later file replaces an earlier one. So
+  # the top's nets are read last, stitched beforehand to the tile's wires between its ports and its cells, which
+  # each copy's own file would otherwise put in place of the top's wire.
   if {$parasitics eq "spef"} {
-    puts "$::check_name: reading [lindex $spefs 0]"
-    read_spef [lindex $spefs 0]
+    set spef_warnings {}
     if {$hierarchical} {
       foreach instance $tiles {
         puts "$::check_name: reading $tile_spef into $instance"
-        read_spef -path $instance $tile_spef
+        lappend spef_warnings {*}[spef_warnings [captured read_spef -path $instance $tile_spef]]
       }
+      set stitched [setting STITCHED_SPEF $build/checks/${top}_${stage}_stitched.spef]
+      file mkdir [file dirname $stitched]
+      puts "$::check_name: stitching $top_spef to the tile's port wires"
+      if {[catch {exec python3 scripts/stitch_spef.py --top $top_spef --tile $tile_spef --output $stitched \
+          {*}$tiles} result]} {
+        error "cannot stitch the parasitics: $result"
+      }
+      puts [lindex [split $result \n] 0]
+      set last $stitched
+    } else {
+      set last $tile_spef
+    }
+    puts "$::check_name: reading $last"
+    lappend spef_warnings {*}[spef_warnings [captured read_spef $last]]
+    if {[llength $spef_warnings]} {
+      error "[llength $spef_warnings] warnings reading the parasitics, such as [lindex $spef_warnings 0]"
     }
   } else {
     puts "$::check_name: no parasitics read (PARASITICS=none)"
