@@ -162,7 +162,8 @@ if {[catch {
 
   # Read the level's settings and database
   # LEVEL names the level and STAGE its database (3_2_place by default). SETTINGS and DATABASE replace the
-  # level's own files, and SCAN=stitched makes unstitched chains a failure.
+  # level's own files, and SCAN=stitched makes unstitched chains a failure. SCOPE=cells checks only the cells
+  # of a later database, their threshold flavours and their utilization, which is reported but not judged.
   if {![info exists ::env(LEVEL)] || $::env(LEVEL) eq ""} {
     error "LEVEL is not set"
   }
@@ -170,6 +171,10 @@ if {[catch {
   set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level.tcl"}]
   set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_2_place"}]
   set require_stitched [expr {[info exists ::env(SCAN)] && $::env(SCAN) eq "stitched"}]
+  set scope [expr {[info exists ::env(SCOPE)] ? $::env(SCOPE) : "floorplan"}]
+  if {$scope ni {floorplan cells}} {
+    error "SCOPE $scope is neither floorplan nor cells"
+  }
   foreach file [list flow/platform.tcl $settings_file] {
     if {![file exists $file]} {
       error "no settings file $file"
@@ -244,13 +249,44 @@ if {[catch {
   set used [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]
   judge "utilization setting" [expr {abs($utilization - $target_utilization) < 0.005}] \
     "utilization $utilization, target $target_utilization"
-  if {!$top_level} {
+  if {$scope eq "cells"} {
+    note "utilization" [format "%.1f %% of the core%s in cells and taps, %.1f %% in cells alone, %.0f %% planned" \
+      $used [expr {$top_level ? " outside the macros" : ""}] \
+      [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {100.0 * $utilization}]]
+  } elseif {!$top_level} {
     lassign $utilization_window low high
     judge "utilization" [expr {$used >= $low && $used <= $high}] \
       [format "%.1f %% of the core in cells and taps, allowed %.0f to %.0f %%" $used $low $high]
   } else {
     note "utilization" [format "%.1f %% of the core outside the macros, not judged at the top" $used]
   }
+
+  # Count the cells by threshold flavour
+  set flavour_counts {SL 0 L 0 R 0}
+  set unknown {}
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+      dict incr flavour_counts $flavour
+    } else {
+      lappend unknown $name
+    }
+  }
+  set total [llength $cells]
+  set share [expr {$total ? 100.0 * [dict get $flavour_counts SL] / $total : 100.0}]
+  judge "flavours" [expr {$total > 0 && [llength $unknown] == 0}] [listing \
+    "SLVT [dict get $flavour_counts SL], LVT [dict get $flavour_counts L], RVT [dict get $flavour_counts R],\
+ [llength $unknown] of no flavour" [lsort -unique $unknown]]
+  judge "SLVT share" [expr {$total > 0 && $share <= $slvt_limit}] \
+    [format "%.1f %% of %d cells, limit %.0f %%" $share $total $slvt_limit]
+
+} message]} {
+  puts "check_floorplan: FAIL (could not run: $message)"
+  exit 1
+}
+
+# Run the floorplan checks unless only the cells are checked
+if {$scope eq "floorplan" && [catch {
 
   # Check the outline
   set width [microns [$die dx]]
@@ -615,25 +651,6 @@ if {[catch {
       "grid on [join [lsort $supply_layers] { }], [join $power_layers { and }] for power" [lmap layer $missing {
         set layer "$layer has no straps"}]]
   }
-
-  # Count the cells by threshold flavour
-  set flavour_counts {SL 0 L 0 R 0}
-  set unknown {}
-  foreach inst $cells {
-    set name [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
-      dict incr flavour_counts $flavour
-    } else {
-      lappend unknown $name
-    }
-  }
-  set total [llength $cells]
-  set share [expr {$total ? 100.0 * [dict get $flavour_counts SL] / $total : 100.0}]
-  judge "flavours" [expr {$total > 0 && [llength $unknown] == 0}] [listing \
-    "SLVT [dict get $flavour_counts SL], LVT [dict get $flavour_counts L], RVT [dict get $flavour_counts R],\
- [llength $unknown] of no flavour" [lsort -unique $unknown]]
-  judge "SLVT share" [expr {$total > 0 && $share <= $slvt_limit}] \
-    [format "%.1f %% of %d cells, limit %.0f %%" $share $total $slvt_limit]
 
 } message]} {
   puts "check_floorplan: FAIL (could not run: $message)"
