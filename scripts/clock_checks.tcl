@@ -6,32 +6,34 @@ if {[catch {source scripts/flat_session.tcl} message]} {
   exit 1
 }
 
-# Measure the rising clock arrival at one register clock pin
-# Return the early and late arrivals of the clock's rising edge, less the edge's own time. Paths of other
-# clocks and of an inverted clock are left out.
-proc clock_arrival {pin clock} {
-  set edge_time [[sta::find_clock $clock] time rise]
+# Measure the rising clock arrivals at one register clock pin
+# Return the early and late arrival of each clock's rising edge, less the edge's own time. An inverted clock is
+# left out.
+proc clock_arrivals {pin} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock} [$path tag] -> name source] &&
-          $name eq $clock && $source eq "^"} {
-        set time [ps [expr {[$path arrival] - $edge_time}]]
-        if {[dict exists $found $side]} {
-          set time [tcl::mathfunc::$side $time [dict get $found $side]]
-        }
-        dict set found $side $time
+      if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) \(clock} [$path tag] -> clock source] || $source ne "^"} {
+        continue
       }
+      set time [ps [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      if {[dict exists $found $clock $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $clock $side]]
+      }
+      dict set found $clock $side $time
     }
     $paths finish
   }
-  if {![dict exists $found min] || ![dict exists $found max]} {
-    error "no rising $clock arrival at [get_full_name $pin]"
+  set arrivals {}
+  dict for {clock sides} $found {
+    if {[dict exists $sides min] && [dict exists $sides max]} {
+      dict set arrivals $clock [list [dict get $sides min] [dict get $sides max]]
+    }
   }
-  return [list [dict get $found min] [dict get $found max]]
+  return $arrivals
 }
 
 # Sum up the arrivals of a set of registers
@@ -108,34 +110,46 @@ if {[catch {
     error "timing did not run"
   }
 
-  # Measure the arrival at every register of each clock
+  # Measure the arrival at every register
   set clocks [list $ring_clock]
   if {$hierarchical} {
     lappend clocks $divided_clock
   }
-  set arrivals {}
   foreach clock $clocks {
     if {[llength [get_clocks -quiet $clock]] == 0} {
       error "no clock $clock"
     }
-    set registers {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set instance [get_cells -of_objects $pin]
-      set cell [get_property $instance ref_name]
-      set skip 0
-      foreach pattern $skipped_cells {
-        if {[string match $pattern $cell]} {
-          set skip 1
-        }
+  }
+  set arrivals {}
+  set unclocked {}
+  set measured 0
+  foreach pin [all_registers -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    set cell [get_property $instance ref_name]
+    set skip 0
+    foreach pattern $skipped_cells {
+      if {[string match $pattern $cell]} {
+        set skip 1
       }
-      if {$skip} continue
-      dict set registers [get_full_name $instance] [clock_arrival $pin $clock]
     }
-    if {[dict size $registers] == 0} {
+    if {$skip} continue
+    incr measured
+    set found [clock_arrivals $pin]
+    if {[dict size $found] == 0} {
+      lappend unclocked [get_full_name $pin]
+    }
+    dict for {clock times} $found {
+      dict set arrivals $clock [get_full_name $instance] $times
+    }
+  }
+  judge "clocked registers" [expr {$measured > 0 && [llength $unclocked] == 0}] [format \
+    "%d registers, %d without a rising clock arrival%s" $measured [llength $unclocked] \
+    [expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]]
+  foreach clock $clocks {
+    if {![dict exists $arrivals $clock]} {
       error "$clock reaches no register"
     }
-    dict set arrivals $clock $registers
-    puts "$check_name: measured $clock at [dict size $registers] registers"
+    puts "$check_name: measured $clock at [dict size [dict get $arrivals $clock]] registers"
   }
   set ring [dict get $arrivals $ring_clock]
   set lines {}
@@ -195,7 +209,8 @@ if {[catch {
       $copy [dict get $figures count] [dict get $figures low] [dict get $figures high] [dict get $figures skew] \
       [dict get $figures mean]]
   }
-  set detail [format "worst %.1f ps over %d copies, limit %s ps" $worst_tile [dict size $copies] $tile_skew_limit]
+  set over [expr {$hierarchical ? "over [dict size $copies] copies" : "in the tile alone"}]
+  set detail [format "worst %.1f ps %s, limit %s ps" $worst_tile $over $tile_skew_limit]
   if {[llength $wide]} {
     append detail ": [join $wide {, }]"
   }
