@@ -8,6 +8,9 @@ stage=${STAGE:-3_2_place}
 out=build/checks/tests
 case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
+sta="sta -no_init -no_splash -threads 3 -exit"
+build=${BUILD:-build}
+final=${FINAL_STAGE:-6_final}
 failures=()
 passes=0
 mkdir -p $out
@@ -118,8 +121,78 @@ for group in $groups; do
       done
       ;;
 
+    # Time the top flat, then with a short period and with missing, renamed, dropped or cut parasitics
+    flat)
+      for corner in SS FF; do
+        expect_pass flat_timing_$corner env BUILD=$build STAGE=$final CORNER=$corner $sta scripts/flat_timing.tcl
+      done
+      flat="env BUILD=$build STAGE=$final CORNER=SS"
+      expect_fail flat_short_period "FAIL  setup slack: worst -" \
+        $flat SDC=tests/cases/pequin_rms_short_period.sdc REPORT=$out/flat_short_period.txt $sta scripts/flat_timing.tcl
+      expect_fail flat_missing_spef "FAIL \(could not run: no SPEF $out/missing.spef" \
+        $flat TOP_SPEF=$out/missing.spef $sta scripts/flat_timing.tcl
+      if prepare flat_renamed_pins sh -c "awk -f tests/cases/rename_spef_pins.awk $build/ring_tile/$final.spef \
+          > $out/renamed_pins.spef"; then
+        expect_fail flat_renamed_pins "warnings reading the parasitics, such as .*MISSING not found" \
+          $flat TILE_SPEF=$out/renamed_pins.spef $sta scripts/flat_timing.tcl
+      fi
+      if prepare flat_dropped_nets sh -c "awk -f tests/cases/drop_spef_nets.awk $build/ring_tile/$final.spef \
+          > $out/dropped_nets.spef"; then
+        expect_fail flat_dropped_nets "FAIL  parasitics: [1-9][0-9]* loaded drivers without parasitics" \
+          $flat TILE_SPEF=$out/dropped_nets.spef REPORT=$out/flat_dropped_nets.txt \
+          STITCHED_SPEF=$out/dropped_stitched.spef $sta scripts/flat_timing.tcl
+      fi
+      if prepare flat_cut_spef sh -c "sed -f tests/cases/truncate_spef.sed $build/pequin_rms/$final.spef \
+          > $out/cut.spef"; then
+        expect_fail flat_cut_spef "stitch_spef: FAIL \(.*the last net has no \*END" \
+          $flat TOP_SPEF=$out/cut.spef STITCHED_SPEF=$out/cut_stitched.spef $sta scripts/flat_timing.tcl
+      fi
+      ;;
+
+    # Measure the clocks of the tile alone and of the top flat, then with a lower limit, a slow clock buffer
+    # in the tile and before one tile copy, and a missing netlist
+    clocks)
+      for level in ring_tile pequin_rms; do
+        for corner in SS FF; do
+          expect_pass clocks_${level}_$corner env BUILD=$build STAGE=$final LEVEL=$level CORNER=$corner \
+            $sta scripts/clock_checks.tcl
+        done
+      done
+      tile="env BUILD=$build STAGE=$final LEVEL=ring_tile CORNER=SS"
+      expect_fail clocks_insertion_limit "FAIL  ring_clk insertion: .*limit 150 ps" \
+        $tile TILE_INSERTION_LIMIT=150 REPORT=$out/clocks_insertion_limit.txt $sta scripts/clock_checks.tcl
+      if prepare clocks_slow_leaf python3 tests/cases/slow_clock_driver.py $build/ring_tile/$final.v \
+          $out/slow_leaf.v '\ring_sb_out[0]$_DFF_P_'; then
+        expect_fail clocks_slow_leaf "FAIL  skew within the tile: worst" \
+          $tile TILE_NETLIST=$out/slow_leaf.v REPORT=$out/clocks_slow_leaf.txt $sta scripts/clock_checks.tcl
+      fi
+      if prepare clocks_slow_tile python3 tests/cases/slow_clock_driver.py $build/pequin_rms/$final.v \
+          $out/slow_tile.v u_tile_3 --pin clk; then
+        expect_fail clocks_slow_tile "FAIL  skew between neighbouring tiles: .*u_tile_3" \
+          env BUILD=$build STAGE=$final CORNER=SS TOP_NETLIST=$out/slow_tile.v REPORT=$out/clocks_slow_tile.txt \
+          STITCHED_SPEF=$out/slow_tile_stitched.spef $sta scripts/clock_checks.tcl
+      fi
+      expect_fail clocks_missing_netlist "FAIL \(could not run: no netlist $out/missing.v" \
+        $tile TILE_NETLIST=$out/missing.v $sta scripts/clock_checks.tcl
+      ;;
+
+    # Count the flavours of both final databases, then of a tile turned to SLVT and of a missing database
+    cells)
+      for level in ring_tile pequin_rms; do
+        expect_pass cells_$level env LEVEL=$level SCOPE=cells DATABASE=$build/$level/$final.odb \
+          $openroad scripts/check_floorplan.tcl
+      done
+      if prepare cells_slvt env INPUT=$build/ring_tile/$final.odb OUTPUT=$out/slvt.odb \
+          $openroad tests/cases/swap_to_slvt.tcl; then
+        expect_fail cells_slvt "FAIL  SLVT share: 100.0 %" \
+          env LEVEL=ring_tile SCOPE=cells DATABASE=$out/slvt.odb $openroad scripts/check_floorplan.tcl
+      fi
+      expect_fail cells_missing_database "FAIL \(could not run: no database $out/missing.odb" \
+        env LEVEL=ring_tile SCOPE=cells DATABASE=$out/missing.odb $openroad scripts/check_floorplan.tcl
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset and scan)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, flat, clocks and cells)"
       exit 1
       ;;
   esac
