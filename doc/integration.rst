@@ -45,7 +45,12 @@ clock to output when several are loaded and adds a clock driver into every
 arc. The top is timed with that Liberty, so its own report leaves out the
 paths inside the tiles. Flat timing at SS and FF reads the final netlists and
 SPEF of both levels, the tile's under each instance, and it is the figure that
-counts for the ring hop. Simulation of the top uses the tile's RTL.
+counts for the ring hop. OpenSTA keeps one set of parasitics for each net of
+the flat design, so a net that crosses a tile edge would take the wire of one
+level alone. The top's SPEF is therefore joined to each tile's wires between
+its ports and its cells before it is read (``scripts/stitch_spef.py``), and
+you must do the same when you time the block flat. Simulation of the top uses
+the tile's RTL.
 
 Ports and budgets
 -----------------
