@@ -131,14 +131,15 @@ def stitch(top, tile, instances, output):
                 continue
             net = parse_net(top, lines)
 
-            # Find the tile pins on this net and name a junction node for each
+            # Find the tile pins on this net that have a wire inside the tile, and name a junction node for each
+            # A pin without a wire inside, such as an unused input, stays a pin of the top's net.
             junctions = {}
             for words in net["conn"]:
                 if words[0] != "*I":
                     continue
                 pin = unescape(top.expand(words[1]))
                 instance, _, port = pin.rpartition(":")
-                if instance in instances:
+                if instance in instances and port in ports:
                     junctions[pin] = (instance, port, f"{net['name']}:{JUNCTION + len(junctions)}")
             if not junctions:
                 sink.writelines(lines)
@@ -158,9 +159,7 @@ def stitch(top, tile, instances, output):
             # Add each tile's own wire from the port to its cells
             # Coupling capacitors of the tile's wire are put to ground, as a session without coupling does.
             for instance, port, junction in junctions.values():
-                segment = ports.get(port)
-                if segment is None:
-                    continue
+                segment = ports[port]
                 used[(instance, port)] = True
                 total += segment["total"]
 
