@@ -7,7 +7,8 @@ import sys
 
 SECTIONS = ("*NAME_MAP", "*POWER_NETS", "*GROUND_NETS", "*PORTS", "*PHYSICAL_PORTS", "*DEFINE", "*PDEFINE",
             "*D_NET", "*R_NET", "*VARIATION_PARAMETERS")
-UNITS = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER")
+UNITS = ("*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER")
+SCALES = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}
 JUNCTION = 9000000
 
 
@@ -23,6 +24,12 @@ class Spef:
         self.header = []
         self.names = {}
         self.units = {}
+
+    def scale(self, keyword):
+        words = self.units.get(keyword, "").split()
+        if len(words) != 2 or words[1].upper() not in SCALES:
+            raise ValueError(f"{self.path}: cannot read {keyword} '{self.units.get(keyword)}'")
+        return float(words[0]) * SCALES[words[1].upper()]
 
     def expand(self, token):
         match = re.match(r"\*(\d+)(.*)$", token)
@@ -113,11 +120,22 @@ def read_tile_ports(spef):
                              " not supported")
         port = names[0]
         net["port"] = unescape(port)
+        net["name"] = spef.expand(net["name"])
         net["conn"] = [[words[0], spef.expand(words[1])] + words[2:] for words in net["conn"] if words[0] == "*I"]
+        net["pins"] = {unescape(words[1]) for words in net["conn"]}
         net["cap"] = [[spef.expand(word) for word in cap[:-1]] + [cap[-1]] for cap in net["cap"]]
         net["res"] = [[spef.expand(res[0]), spef.expand(res[1]), res[2]] for res in net["res"]]
         ports[unescape(port)] = net
     return ports
+
+
+def own_node(net, cap):
+    """Take the node of a capacitor that lies on the net itself."""
+    for token in cap[:-1]:
+        name = unescape(token)
+        if name == net["port"] or name.startswith(unescape(net["name"]) + ":") or name in net["pins"]:
+            return token
+    raise ValueError(f"net {net['name']} has a capacitor on no node of its own: {' '.join(cap)}")
 
 
 def stitch(top, tile, instances, output):
@@ -129,6 +147,13 @@ def stitch(top, tile, instances, output):
             if kind == "text":
                 sink.writelines(lines)
                 continue
+            if merged == 0:
+                for keyword in ("*DIVIDER", "*DELIMITER"):
+                    if top.units.get(keyword) != tile.units.get(keyword):
+                        raise ValueError(f"{keyword} is '{top.units.get(keyword)}' in the top and"
+                                         f" '{tile.units.get(keyword)}' in the tile")
+                capacitance = tile.scale("*C_UNIT") / top.scale("*C_UNIT")
+                resistance = tile.scale("*R_UNIT") / top.scale("*R_UNIT")
             net = parse_net(top, lines)
 
             # Find the tile pins on this net that have a wire inside the tile, and name a junction node for each
@@ -161,7 +186,7 @@ def stitch(top, tile, instances, output):
             for instance, port, junction in junctions.values():
                 segment = ports[port]
                 used[(instance, port)] = True
-                total += segment["total"]
+                total += segment["total"] * capacitance
 
                 def tile_node(token):
                     if unescape(token) == segment["port"]:
@@ -173,9 +198,9 @@ def stitch(top, tile, instances, output):
                 for words in segment["conn"]:
                     conn.append([words[0], f"{instance}/{words[1]}"] + words[2:])
                 for cap in segment["cap"]:
-                    caps.append([tile_node(cap[0]), cap[-1]])
+                    caps.append([tile_node(own_node(segment, cap)), f"{float(cap[-1]) * capacitance:g}"])
                 for res in segment["res"]:
-                    resistors.append([tile_node(res[0]), tile_node(res[1]), res[2]])
+                    resistors.append([tile_node(res[0]), tile_node(res[1]), f"{float(res[2]) * resistance:g}"])
 
             sink.write(f"*D_NET {net['name']} {total:g}\n*CONN\n")
             for words in conn:
@@ -201,10 +226,6 @@ def main():
     tile = Spef(arguments.tile)
     try:
         merged, used, available = stitch(top, tile, set(arguments.instances), arguments.output)
-        for keyword in UNITS:
-            if top.units.get(keyword) != tile.units.get(keyword):
-                raise ValueError(f"{keyword} is '{top.units.get(keyword)}' in the top and"
-                                 f" '{tile.units.get(keyword)}' in the tile")
     except (OSError, ValueError) as error:
         print(f"stitch_spef: FAIL ({error})")
         return 1
