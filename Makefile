@@ -166,6 +166,9 @@ ci-flow: tile-global-place
 # Protocol models, run outside CI
 include model/model.mk
 
+# Flat timing, clock arrivals and cell flavours of the final databases
+include scripts/checks.mk
+
 # Project checks
 # The scan shift simulation needs the final databases, which take hours to build, so it is run outside CI.
 .PHONY: check-floorplan check-reset check-scan check-divider test-checks
@@ -224,7 +227,7 @@ signoff:
 # Test command: function and mutants at both levels, the tile through global placement with its checks, and the
 # early sign-off of both levels, the top on its netlist with the tile's placed views
 SIGNOFF_CORES ?= 8
-SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan
+SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt
 ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)
