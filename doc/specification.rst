@@ -377,10 +377,17 @@ pequin_rms_place.txt). From north to south it holds these parts.
 * Tiles 0 to 7, with channels of 6.48 um that hold the top's repeaters and
   clock buffers.
 
-The clock enters at mid-strip on the east edge. A trunk on M7, balanced by
-wire length, runs north and south with buffers in the channels and feeds each
-tile and the bridge region. The farthest sink is about 750 um from the clock
-port. The top routes on M1 to M7.
+The clock enters on the east edge beside the channel between tiles 3 and 4,
+which is the middle of the tile column. A binary trunk of channel buffers on
+the east side runs north and south from there: a root in that channel, one
+buffer in each of the channels two tiles away, one in each of the channels
+between tiles 1 and 2 and between tiles 5 and 6, and a leaf in the channel of
+each pair of tiles, which drives both tiles' clock pins. Every branch from the
+root to a tile's clock pin has the same wire length, about 500 um, and runs
+on M7 over the tiles at double width and spacing. The register region north
+of tile 0 takes its feed from the northern branch, and the top's registers in
+the channels take pad buffers from the nearest leaf, so that they see about
+the tiles' own insertion. The top routes on M1 to M7.
 
 Power
 -----
