@@ -29,6 +29,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Route globally again, because the router keeps no guides in the database
+global_route -congestion_iterations 100
 global_route -start_incremental
 
 # Take out the hold buffers that sit on a ring input before its fork
