@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-eco tile-final tile-gds tile-ir top-cts top-route top-eco top-final top-gds \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -112,11 +112,8 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl)
 
-$(1)-eco: $(1)-route
-	$$(call stage,$(2),eco,5_4_eco.odb,$$(OPENROAD) flow/eco.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/eco.tcl)
-
-$(1)-final: $(1)-eco
-	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_4_eco.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl)
+$(1)-final: $(1)-route
+	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl)
 
 $(1)-gds: $(1)-final
 	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))

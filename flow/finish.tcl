@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
-open_stage_corners $build_dir/5_4_eco.odb
+open_stage_corners $build_dir/5_route.odb
 set ::clock_tree_built 1
 prepare_timing $sdc_dir/func.sdc
 file mkdir $build_dir/reports
