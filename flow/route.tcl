@@ -23,14 +23,22 @@ puts [format "route: at global route, worst setup %.1f ps, worst hold %.1f ps" $
 # Repair with the global route's parasitics
 # The test controls are released and the delay cells freed for the hold repair only, as in the clock tree stage.
 # Both repairs ask for more than the final margin, because the extracted wires read slower than the global
-# route's estimate and legalization moves the new cells.
+# route's estimate and legalization moves the new cells. The ring inputs' own nets are kept from the hold repair, as
+# in the clock tree stage.
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_false_path -hold -from $test_controls
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set ring_input_nets [get_nets -quiet -of_objects [get_ports -quiet {ring_*_in[*]}]]
+if {[llength $ring_input_nets]} {
+  set_dont_touch $ring_input_nets
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization -max_buffer_percent 40
+if {[llength $ring_input_nets]} {
+  unset_dont_touch $ring_input_nets
+}
 set_case_analysis 0 $test_controls
 
 # Legalize the new cells and route their nets again
