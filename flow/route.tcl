@@ -31,7 +31,7 @@ set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_false_path -hold -from $test_controls
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set ring_input_nets [get_nets -quiet -of_objects [get_ports -quiet {ring_*_in[*]}]]
+set ring_input_nets [get_nets -quiet {ring_sb_in[*] ring_nb_in[*]}]
 if {[llength $ring_input_nets]} {
   set_dont_touch $ring_input_nets
 }
