@@ -119,9 +119,8 @@ set place_max_utilization 95
 
 # Clock tree
 # A trunk of equal branches feeds the tiles' clock pins from channel buffers on the east side. The register
-# region north of tile 0 and every gated clock get the tree builder's trees. The pad buffers delay the region's
-# tree and the channel registers by about the tile's own insertion less their own tree's, so that every
-# register of ring_clk sees nearly the same arrival. The SRAM clock pins hang on the region tree's nearest leaf.
+# region north of tile 0 and every gated clock get the tree builder's trees. Pad buffers of about 30 ps at SS then
+# delay each branch to the region's registers, so that every register of ring_clk sees nearly the same arrival. The SRAM clock pins hang on the region tree's nearest leaf.
 # Clock wires are estimated on M7, where the trunk runs over the tiles.
 set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -130,8 +129,8 @@ set trunk_ndr_width 0.064
 set trunk_ndr_spacing 0.064
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set trunk_inset 3.0
-set region_pad 0
-set channel_pad 9
+set pad_delay 30
+set balance_rounds 3
 set insertion_target 600
 set skew_limit 100
 

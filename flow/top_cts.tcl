@@ -133,16 +133,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Delay the register region's tree by the tile's own insertion less the region tree's
-for {set index 0} {$index < $region_pad} {incr index} {
-  set region_net [trunk_buffer clock_region_pad_$index $pad_master $region_y $region_net]
-}
-puts [format "cts: trunk on x %.3f um, %d pad buffers before the region tree" [expr {double($trunk_x) / $units}] \
-  $region_pad]
+puts [format "cts: trunk on x %.3f um" [expr {double($trunk_x) / $units}]]
 
 # Hang each sink on its part of the trunk
-# A tile's clock pin takes its pair's leaf. The top's registers in a channel take a pad chain from the leaf
-# nearest them, because the tile's own tree delays the tile's registers by its insertion.
+# A tile's clock pin takes its pair's leaf. The top's registers in a channel take a buffer beside the leaf
+# nearest them, which the balancing below delays like a tree of its own.
 set leaf_of_tile [dict create $tile0 $leaf_01 $tile1 $leaf_01 $tile2 $leaf_23 $tile3 $leaf_23 \
   $tile4 $leaf_45 $tile5 $leaf_45 $tile6 $leaf_67 $tile7 $leaf_67]
 set leaf_y [dict create $leaf_01 [channel_y $tile0] $leaf_23 [channel_y $tile2] $leaf_45 [channel_y $tile4] \
@@ -169,15 +164,20 @@ foreach iterm $sinks {
   }
   dict lappend channel_groups $nearest $iterm
 }
+set channel_nets {}
 dict for {leaf group} $channel_groups {
-  set net $leaf
-  for {set index 0} {$index < $channel_pad} {incr index} {
-    set net [trunk_buffer [$leaf getName]_pad_$index $pad_master [dict get $leaf_y $leaf] $net]
+  set leaf_inst [[lindex [$leaf getITerms] 0] getInst]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_inst [$iterm getInst]
+    }
   }
+  set net [trunk_buffer [$leaf getName]_channel $pad_master [dict get $leaf_y $leaf] [[$leaf_inst findITerm A] getNet]]
   foreach iterm $group {
     $iterm connect $net
   }
-  puts "cts: [llength $group] channel registers on [$leaf getName] through $channel_pad pad buffers"
+  lappend channel_nets $net
+  puts "cts: [llength $group] channel registers on [$net getName]"
 }
 puts "cts: $region_sinks sinks in the register region"
 
@@ -252,6 +252,132 @@ foreach iterm $sram_clocks {
   $iterm connect [[$nearest findITerm Y] getNet]
   puts [format "cts: clock of %s hung on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
     [expr {double($distance) / $units}]]
+}
+
+# Legalize the trees and time them
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+estimate_parasitics -placement
+
+# Give the mean late arrival at SS over a list of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Collect the register clock pins that a clock net reaches through buffers
+proc register_pins {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } elseif {[string match *DF* $master]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Put a chain of pad buffers between a net's driver and the net
+set pad_count 0
+proc pad_root {net count} {
+  global block pad_master pad_count
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $driver disconnect
+  set previous [odb::dbNet_create $block clock_pad_net_$pad_count]
+  $previous setSigType CLOCK
+  $driver connect $previous
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master clock_pad_$pad_count]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $previous
+    incr pad_count
+    if {$index == $count - 1} {
+      set previous $net
+    } else {
+      set previous [odb::dbNet_create $block clock_pad_net_$pad_count]
+      $previous setSigType CLOCK
+    }
+    [$pad findITerm Y] connect $previous
+  }
+}
+
+# Balance every branch against the region's ungated registers
+# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers and the gated
+# trees arrive earlier than the region's registers. Each branch gets pad buffers at its root until its registers'
+# mean late arrival at SS is within half a pad of the region's. A tile's registers count at its clock pin plus the
+# tile's insertion from its view.
+set view [open [lindex [dict get $macro_liberty SS] end]]
+regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
+close $view
+set branches {}
+foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/clk]
+    }
+  }
+  lappend branches [list $leaf $pins $tile_insertion]
+}
+foreach net $channel_nets {
+  lappend branches [list $net [register_pins $net] 0.0]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend branches [list $net [register_pins $net] 0.0]
+    }
+  }
+}
+set target [mean_arrival [register_pins $region_net]]
+puts [format "cts: region registers at %.1f ps at SS, tile insertion %.1f ps" $target $tile_insertion]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set padded 0
+  foreach branch $branches {
+    lassign $branch net pins offset
+    if {![llength $pins]} continue
+    set gap [expr {$target - [mean_arrival $pins] - $offset}]
+    set count [expr {int(floor($gap / $pad_delay + 0.5))}]
+    if {$count > 0} {
+      pad_root $net $count
+      incr padded $count
+    }
+  }
+  puts "cts: balancing round $round added $padded pad buffers"
+  if {$padded == 0} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach branch $branches {
+  lassign $branch net pins offset
+  if {[llength $pins]} {
+    puts [format "cts: %s registers at %.1f ps" [$net getName] [expr {[mean_arrival $pins] + $offset}]]
+  }
 }
 
 source flow/cts_repair.tcl
