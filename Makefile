@@ -229,8 +229,8 @@ signoff:
 SIGNOFF_CORES ?= 8
 SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt
 ci: ci-flow check-divider tile-views top-synth
-	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)
+	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)
 	signoff run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE).early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP).early
 	@echo "ci: passed"
