@@ -176,6 +176,44 @@ ports changing freely, the flop holds 1 after every edge at which it was 0.
 The flop's output, ``divided_edge_next``, tells the register file which ``clk``
 edge is a divided one.
 
+Clock tree
+----------
+
+The top builds its own trunk for ``ring_clk`` and leaves only the local trees
+to the tree builder. The trunk is a binary tree of ``BUFx12_ASAP7_75t_L``
+buffers on a column beside the east edge, where the tiles' clock pins are.
+Every level sits in a channel and is 142.56 um from the next, so every branch
+from the root to a tile's clock pin has the same wire length.
+
+===========  ==========================================  ===========================
+Level        Channel                                     Drives
+===========  ==========================================  ===========================
+root         between tiles 3 and 4, beside ``clk``       north and south
+north        between tiles 2 and 3                       northern branch
+south        between tiles 4 and 5                       southern branch
+branch       between tiles 1 and 2, and 5 and 6          two leaves each
+leaf         between tiles 0 and 1, 2 and 3, 4 and 5,    the clock pins of both
+             6 and 7                                     tiles beside it
+===========  ==========================================  ===========================
+
+The register region north of tile 0 takes a feed of buffers from the northern
+branch to the middle of its registers, where the tree builder starts the
+region's tree. Every clock gate's output gets a tree of its own. The registers
+of the top in the channels hang on a buffer beside their nearest leaf. The
+SRAM clock pins are taken off before the trees are built and then hung on the
+nearest leaf of the region's ungated tree, so that they arrive with the
+registers that read them.
+
+The tree builder balances each net on its own, so the branches are balanced
+afterwards against the region's ungated registers. Each leaf, each channel
+buffer and each gated tree gets pad buffers (``BUFx4_ASAP7_75t_L``, about
+30 ps each at SS) at its root until the mean late arrival of its registers at
+SS is within half a pad of the region's. A tile's registers count at its clock
+pin plus the insertion that the tile's view gives.
+
+The trunk's nets are routed at double width and spacing. They run on M7 over
+the tiles, because the tiles block M1 to M6.
+
 Reset
 -----
 
