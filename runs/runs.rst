@@ -120,6 +120,36 @@ causes and fixes.
      - -
      - 4,374.0 um2 of own cells
      - ``pequin_rms_place.rst``
+   * - ``ring_tile`` with the northbound kept entry, whole sign-off
+     - 48697fe
+     - GDS, sign-off (FAIL: gatesim, clocks; open: slack)
+     - -39.3 ps
+     - -4,058 ps
+     - +1.6 ps
+     - 0
+     - 0
+     - 3,995.9 um2
+     - ``ring_tile_signoff.rst``
+   * - ``pequin_rms`` first clock tree of the tree builder (trial)
+     - 260080f
+     - clock tree, stopped
+     - -1,649.6 ps
+     - -
+     - -2,274.8 ps
+     - -
+     - -
+     - -
+     - ``pequin_rms_clock.rst``
+   * - ``pequin_rms`` own trunk, trial on the placed top
+     - 362a03f
+     - clock tree
+     - -250.2 ps
+     - -9,053.1 ps
+     - -292.1 ps
+     - -
+     - -
+     - -
+     - ``pequin_rms_clock.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
