@@ -261,8 +261,37 @@ module rms_ref_model
       return 1'b0;
     endfunction
 
+    // Read the tables only where an entry exists, because Verilator's read of a missing key inserts one
+    function int agent_count(int s, flit_t flit);
+      if (!expect_agent[s].exists(flit)) begin
+        return 0;
+      end
+      return expect_agent[s][flit];
+    endfunction
+
+    function int mesh_count(flit_t flit);
+      if (!expect_mesh.exists(flit)) begin
+        return 0;
+      end
+      return expect_mesh[flit];
+    endfunction
+
+    function bit back_settled(region_t region);
+      if (!back.exists(region)) begin
+        return 1'b0;
+      end
+      return back[region].answered == back[region].delivered;
+    endfunction
+
+    function bit back_delivered(region_t region, int s);
+      if (!back.exists(region)) begin
+        return 1'b0;
+      end
+      return back[region].delivered[s];
+    endfunction
+
     function bit expected_at_agent(int s, flit_t flit);
-      if (expect_agent[s].exists(flit) && expect_agent[s][flit] > 0) begin
+      if (agent_count(s, flit) > 0) begin
         if (sent_at.exists(flit)) begin
           last_latency = int'(cycle - sent_at[flit]);
           latency_to[s] = last_latency;
@@ -513,7 +542,7 @@ module rms_ref_model
           end
           case (flit_opcode(flit))
             OP_DIRTY: begin
-              if (expect_mesh.exists(flit) && expect_mesh[flit] > 0) begin
+              if (mesh_count(flit) > 0) begin
                 expect_mesh[flit]--;
                 if (expect_mesh[flit] == 0) begin
                   expect_mesh.delete(flit);
@@ -675,10 +704,10 @@ module rms_ref_model
         end
       end
       // a region whose last BACK_INVALIDATE was answered everywhere starts afresh
-      if (back.exists(region) && back[region].answered == back[region].delivered) begin
+      if (back_settled(region)) begin
         back.delete(region);
       end
-      if (back.exists(region) && back[region].delivered[s]) begin
+      if (back_delivered(region, s)) begin
         fail($sformatf("second BACK_INVALIDATE of region %011h at agent %0d before the first was answered",
                        region, s));
       end

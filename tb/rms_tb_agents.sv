@@ -264,9 +264,10 @@ module rms_tb_agents
           held[s][request.region] = holding;
         end
         OP_WRITE: begin
-          if (held[s].exists(request.region) && held[s][request.region].dirty &&
-              held[s][request.region].line == address) begin
-            held[s][request.region].dirty = 1'b0;
+          if (held_dirty(s, request.region)) begin
+            if (held[s][request.region].line == address) begin
+              held[s][request.region].dirty = 1'b0;
+            end
           end
         end
         default: begin
@@ -323,7 +324,10 @@ module rms_tb_agents
         end
         again = 1'b1;
         if (opcode == OP_WRITE) begin
-          again = held[s].exists(region) && held[s][region].dirty && held[s][region].line == address;
+          again = 1'b0;
+          if (held_dirty(s, region)) begin
+            again = held[s][region].line == address;
+          end
         end
         if (opcode == OP_EVICT) begin
           again = !held[s].exists(region);
@@ -369,14 +373,14 @@ module rms_tb_agents
         data = random_data();
         case (int'(snoop.opcode))
           OP_SNOOP_SHARED: begin
-            if (held[s].exists(snoop.region) && held[s][snoop.region].dirty) begin
+            if (held_dirty(s, snoop.region)) begin
               opcode = OP_DIRTY;
               data = held[s][snoop.region].data;
               held[s][snoop.region].dirty = 1'b0;
             end
           end
           OP_SNOOP_INVALIDATE: begin
-            if (held[s].exists(snoop.region) && held[s][snoop.region].dirty) begin
+            if (held_dirty(s, snoop.region)) begin
               opcode = OP_DIRTY;
               data = held[s][snoop.region].data;
             end
@@ -385,7 +389,7 @@ module rms_tb_agents
           default: begin
 
             // write the dirty line back and wait for its DONE before the answer
-            if (held[s].exists(snoop.region) && held[s][snoop.region].dirty) begin
+            if (held_dirty(s, snoop.region)) begin
               if (allocate_tag(s) >= 0 &&
                   issue_request(s, OP_WRITE, held[s][snoop.region].line, held[s][snoop.region].data, 1'b1)) begin
                 writebacks[s]++;
@@ -553,7 +557,7 @@ module rms_tb_agents
     endfunction
 
     function bit write_back(int s, region_t region);
-      if (!held[s].exists(region) || !held[s][region].dirty) begin
+      if (!held_dirty(s, region)) begin
         return 1'b0;
       end
       return issue_request(s, OP_WRITE, held[s][region].line, held[s][region].data, 1'b0);
@@ -581,6 +585,13 @@ module rms_tb_agents
         total += writebacks[s];
       end
       return total;
+    endfunction
+
+    function bit held_dirty(int s, region_t region);
+      if (!held[s].exists(region)) begin
+        return 1'b0;
+      end
+      return held[s][region].dirty;
     endfunction
 
     function bit holds(int s, region_t region);
