@@ -12,9 +12,11 @@ file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
 # Route globally
-# global_route stops with an error on any overflow, so a result here is free of it.
+# The top's SRAM band leaves some overflow after a few iterations, which the detailed router then has to clear,
+# so the global route goes on with it and counts the overflowing cells. More iterations there took over an hour.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/route_congestion.rpt
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
@@ -87,7 +89,10 @@ if {[file exists $build_dir/reports/route_drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
-puts $summary "global route overflow 0"
+set channel [open $build_dir/reports/route_congestion_repair.rpt]
+set overflow [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts $summary "global route overflowing cells $overflow"
 puts $summary "antenna violations $antenna_nets"
 puts $summary "router violations $violations"
 close $summary
