@@ -10,7 +10,8 @@ Result
 ------
 
 The verdict was ``SIGNOFF FAIL ring_tile (not signed off): 23 passed; failed:
-gatesim, clocks; open: slack, record``. DRC, LVS, equivalence, crossings,
+gatesim, clocks; open: slack, record``. The gate-level failures were the
+bench's, as described below. DRC, LVS, equivalence, crossings,
 power, IR, coverage and mutants pass.
 
 =======================  =================  =========================================
@@ -69,10 +70,21 @@ routed tile stopped with ``GRT-0703`` (no segment connects to a pin position),
 with and without a fresh global route ahead of the incremental one, so it was
 taken out of the chain.
 
+Gate-level hangs
+----------------
+
+The gate-level runs ``test=bist`` and ``test=resets`` hung from the initial
+states ``seed2``, ``seed3`` and ``ones``, with REQs to the bridge never
+answered. The RTL with the same initial states failed the same way, and a dump
+of every tile flop at the end of the tile's reset showed the control flops
+equal across seeds. The cause was the bench: Verilator's read of a missing
+associative-array key inserts an entry with the default value, which these
+runs randomize, so an agent held dirty lines it had never read. After the
+bench read its tables only where an entry exists, ``signoff run
+signoff/ring_tile.toml --only gatesim`` on the same netlist passed all 24
+runs.
+
 Not yet explained
 -----------------
 
-The gate-level runs ``test=bist`` and ``test=resets`` hang from the initial
-states ``seed2``, ``seed3`` and ``ones``: REQs to the bridge are never
-answered. ``seed1`` and every other run pass. The clock slew at TT on five
-clock pins of the inject queue is also still open.
+The clock slew at TT on five clock pins of the inject queue is still open.
