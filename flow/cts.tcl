@@ -9,7 +9,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $build_dir/reports
 
 # Build the tree
+# Leaf clusters are kept within 25 um, because a cluster of the agent port's receive register, which runs along
+# the west edge, spread far enough with the default to reach 76.7 ps of clock slew at TT against 60 ps.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter 25 -repair_clock_nets
 
 source flow/cts_repair.tcl
