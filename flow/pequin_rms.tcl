@@ -124,7 +124,7 @@ set place_max_utilization 95
 # Clock wires are estimated on M7, where the trunk runs over the tiles.
 set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_L
-set trunk_ndr_layers M2:M7
+set trunk_ndr_layers M7
 set trunk_ndr_width 0.064
 set trunk_ndr_spacing 0.064
 set clock_pad_buffer BUFx4_ASAP7_75t_L
@@ -142,7 +142,8 @@ set route_setup_margin 35
 set repair_max_utilization 95
 
 # Routing
-set route_adjustment 0.25
+# The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone.
+set route_adjustment 0.15
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

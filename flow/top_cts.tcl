@@ -124,7 +124,7 @@ for {set index 1} {$index <= $steps} {incr index} {
 }
 puts [format "cts: region feed of %d buffers to %.1f um" [expr {$steps + 1}] [expr {double($region_y) / $units}]]
 
-# Route the trunk at double width and spacing
+# Route the trunk at double width and spacing on M7, where it crosses the tiles
 create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_ndr_width] \
   -spacing [list $trunk_ndr_layers $trunk_ndr_spacing]
 foreach net [$block getNets] {
@@ -182,7 +182,8 @@ dict for {leaf group} $channel_groups {
 puts "cts: $region_sinks sinks in the register region"
 
 # Build the trees of the register region and of every gated clock
-# A tree is built only on the nets listed, so the trunk keeps its shape.
+# A tree is built only on the nets listed, so the trunk keeps its shape. The trees get no wide-wire rule, because
+# the global router spent over 20 minutes taking such rules off one net at a time in the SRAM band.
 set tree_nets [list [$region_net getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -196,7 +197,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -balance_levels \
-  -clk_nets [join $tree_nets]
+  -apply_ndr none -clk_nets [join $tree_nets]
 puts "cts: built trees on [llength $tree_nets] nets"
 
 # Tell whether a clock buffer is reached from the clock port through buffers alone
