@@ -205,8 +205,18 @@ for group in $groups; do
         env LEVEL=ring_tile SCOPE=cells DATABASE=$out/missing.odb $openroad scripts/check_floorplan.tcl
       ;;
 
+    # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test
+    # The divider's bug is the reset group's case.
+    bench)
+      for patch in tests/cases/*.patch; do
+        name=$(basename $patch .patch)
+        [ $name = divider_without_clear ] && continue
+        expect_fail bench_$name "^[a-z_]+ +FAIL " env RTL_PATCH=$patch tb/run_bench.sh
+      done
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks and cells)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells and bench)"
       exit 1
       ;;
   esac
