@@ -123,7 +123,7 @@ endef
 # The top builds its own trunk, and its tree and stream take the tile's routed views
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
-macro_inputs_$(TOP) = $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
+macro_inputs_$(TOP) = flow/top_cts_balance.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
 top-cts: tile-views
 

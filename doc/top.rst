@@ -198,18 +198,21 @@ leaf         between tiles 0 and 1, 2 and 3, 4 and 5,    the clock pins of both
 
 The register region north of tile 0 takes a feed of buffers from the northern
 branch to the middle of its registers, where the tree builder starts the
-region's tree. Every clock gate's output gets a tree of its own. The registers
+region's tree. Every clock gate's output gets a tree of its own. The tree
+builder clones a gate whose registers spread widely and builds no tree below
+the clone, so the clones' trees are built in a second session. The registers
 of the top in the channels hang on a buffer beside their nearest leaf. The
 SRAM clock pins are taken off before the trees are built and then hung on the
 nearest leaf of the region's ungated tree, so that they arrive with the
 registers that read them.
 
 The tree builder balances each net on its own, so the branches are balanced
-afterwards against the region's ungated registers. Each leaf, each channel
-buffer and each gated tree gets pad buffers (``BUFx4_ASAP7_75t_L``, about
-30 ps each at SS) at its root until the mean late arrival of its registers at
-SS is within half a pad of the region's. A tile's registers count at its clock
-pin plus the insertion that the tile's view gives.
+afterwards against the latest of them. Each leaf, each channel buffer, each
+gated tree and the region's ungated tree gets pad buffers
+(``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of its root until the mean late
+arrival of its registers at SS is within half a pad of the latest branch's. A
+tile's registers count at its clock pin plus the insertion that the tile's view
+gives.
 
 The trunk's nets are routed at double width and spacing. They run on M7 over
 the tiles, because the tiles block M1 to M6.

@@ -1,0 +1,241 @@
+# Top level clock balancing
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+open_stage_corners $build_dir/4_1_trees.odb
+prepare_timing $sdc_dir/func.sdc
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+
+# Build trees below the clock gates that the tree builder cloned
+# A clone's net, clonenet_*, has its registers on the gate's output with no tree. Unbuffered, 204 registers of
+# the bridge's queues arrived about 1,000 ps late. Placing dummy loads in this session crashed the tree builder.
+set cloned_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend cloned_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+if {[llength $cloned_nets]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -balance_levels \
+    -apply_ndr none -dont_use_dummy_load -clk_nets [join $cloned_nets]
+}
+puts "cts: built trees on [llength $cloned_nets] nets of cloned clock gates"
+
+# Find the trunk's leaves, the channel buffers' nets, the region's tree and the SRAM clock pins
+set leaf_01 [$block findNet clock_trunk_leaf_01]
+set leaf_23 [$block findNet clock_trunk_leaf_23]
+set leaf_45 [$block findNet clock_trunk_leaf_45]
+set leaf_67 [$block findNet clock_trunk_leaf_67]
+set channel_nets {}
+set region_index 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clock_trunk_leaf_*_channel $name]} {
+    lappend channel_nets $net
+  } elseif {[regexp {^clock_region_([0-9]+)$} $name -> index]} {
+    set region_index [expr {max($region_index, $index)}]
+  }
+}
+set region_net [$block findNet clock_region_$region_index]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend sram_clocks [$inst findITerm clk]
+  }
+}
+
+# Tell whether a clock buffer is reached from the clock port through buffers alone
+proc ungated_buffer {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree
+# A leaf is an ungated clock buffer whose net reaches a flop's clock pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]] && [ungated_buffer $inst]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $leaf_distance < $distance} {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register tree leaf for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts [format "cts: clock of %s hung on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
+    [expr {double($distance) / $units}]]
+}
+
+# Legalize the trees and time them
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+estimate_parasitics -placement
+
+# Give the mean late arrival at SS over a list of clock pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Collect the register clock pins that a clock net reaches through buffers
+proc register_pins {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } elseif {[string match *DF* $master]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Put a chain of pad buffers ahead of the input of a net's driver
+# The pads go ahead of the driver, so that the driver still drives its net, and a gate's clock pin is delayed with
+# its registers. Put behind a trunk leaf, the last pad drove two tiles' clock pins with a 161 ps slew.
+set pad_count 0
+proc pad_root {net count} {
+  global block pad_master pad_count
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  set previous [$input getNet]
+  lassign [$driver getLocation] x y
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master clock_pad_$pad_count]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $previous
+    set previous [odb::dbNet_create $block clock_pad_net_$pad_count]
+    $previous setSigType CLOCK
+    [$pad findITerm Y] connect $previous
+    incr pad_count
+  }
+  $input connect $previous
+}
+
+# Balance every branch against the latest one
+# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers, the gated
+# trees and the region's registers arrive at different times. Each branch, the region's ungated registers among
+# them, gets pad buffers ahead of its root until its registers' mean late arrival at SS is within half a pad of the
+# latest branch's. A tile's registers count at its clock pin plus the tile's insertion from its view.
+set view [open [lindex [dict get $macro_liberty SS] end]]
+regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
+close $view
+set branches {}
+foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/clk]
+    }
+  }
+  lappend branches [list $leaf $pins $tile_insertion]
+}
+foreach net $channel_nets {
+  lappend branches [list $net [register_pins $net] 0.0]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend branches [list $net [register_pins $net] 0.0]
+    }
+  }
+}
+lappend branches [list $region_net [register_pins $region_net] 0.0]
+set target 0.0
+foreach branch $branches {
+  lassign $branch net pins offset
+  if {[llength $pins]} {
+    set target [expr {max($target, [mean_arrival $pins] + $offset)}]
+  }
+}
+puts [format "cts: region registers at %.1f ps at SS, latest branch at %.1f ps, tile insertion %.1f ps" \
+  [mean_arrival [register_pins $region_net]] $target $tile_insertion]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set padded 0
+  foreach branch $branches {
+    lassign $branch net pins offset
+    if {![llength $pins]} continue
+    set gap [expr {$target - [mean_arrival $pins] - $offset}]
+    set count [expr {int(floor($gap / $pad_delay + 0.5))}]
+    if {$count > 0} {
+      pad_root $net $count
+      incr padded $count
+    }
+  }
+  puts "cts: balancing round $round added $padded pad buffers"
+  if {$padded == 0} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach branch $branches {
+  lassign $branch net pins offset
+  if {[llength $pins]} {
+    puts [format "cts: %s registers at %.1f ps" [$net getName] [expr {[mean_arrival $pins] + $offset}]]
+  }
+}
+
+source flow/cts_repair.tcl
