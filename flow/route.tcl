@@ -82,21 +82,26 @@ if {$antenna_nets > 0} {
   set antenna_nets [check_antennas -report_file $build_dir/reports/route_antennas.txt]
 }
 
+# Keep the routed database ahead of the counts
+write_db $build_dir/5_route.odb
+
 # Count the router's remaining violations
+# The global router writes its congestion report only when some cells overflow.
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
   set channel [open $build_dir/reports/route_drc.rpt]
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
-set channel [open $build_dir/reports/route_congestion_repair.rpt]
-set overflow [regexp -all -line {^violation type} [read $channel]]
-close $channel
+set overflow 0
+if {[file exists $build_dir/reports/route_congestion_repair.rpt]} {
+  set channel [open $build_dir/reports/route_congestion_repair.rpt]
+  set overflow [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
 puts $summary "global route overflowing cells $overflow"
 puts $summary "antenna violations $antenna_nets"
 puts $summary "router violations $violations"
 close $summary
 puts [read [open $build_dir/reports/route_summary.txt]]
-
-write_db $build_dir/5_route.odb
 puts "route: wrote $build_dir/5_route.odb"
