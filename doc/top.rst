@@ -207,12 +207,16 @@ nearest leaf of the region's ungated tree, so that they arrive with the
 registers that read them.
 
 The tree builder balances each net on its own, so the branches are balanced
-afterwards against the latest of them. Each leaf, each channel buffer, each
-gated tree and the region's ungated tree gets pad buffers
-(``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of its root until the mean late
-arrival of its registers at SS is within half a pad of the latest branch's. A
-tile's registers count at its clock pin plus the insertion that the tile's view
-gives.
+afterwards against the region's ungated registers. Each leaf, each channel
+buffer and each gated tree gets pad buffers (``BUFx4_ASAP7_75t_L``, about
+30 ps each at SS) ahead of its root until the mean late arrival of its
+registers at SS is within half a pad of the region's. A tile's registers count
+at its clock pin plus the insertion that the tile's view gives. A gated tree
+that is later than the region's registers stays later, because its gate hangs
+on a leaf of the region's tree. The divider's gate is the exception. It is
+lifted up the region's tree, one level at a time, until the registers of
+``axi_clk`` are no later than the region's, because the flow cannot repair hold
+between the two clocks in its two-corner sessions.
 
 The trunk's nets are routed at double width and spacing. They run on M7 over
 the tiles, because the tiles block M1 to M6.

@@ -119,9 +119,9 @@ set place_max_utilization 95
 
 # Clock tree
 # A trunk of equal branches feeds the tiles' clock pins from channel buffers on the east side. The register
-# region north of tile 0 and every gated clock get the tree builder's trees. Pad buffers of
-# about 30 ps at SS then delay each branch to the latest one, so that every register of ring_clk sees nearly the
-# same arrival. The SRAM clock pins hang on the region tree's nearest leaf.
+# region north of tile 0 and every gated clock get the tree builder's trees. Pad buffers of about 30 ps at SS then
+# delay each branch to the region's ungated registers. The gated trees stay up to a gate and a tree later. The
+# SRAM clock pins hang on the region tree's nearest leaf.
 # Clock wires are estimated on M7, where the trunk runs over the tiles.
 set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_L

@@ -174,11 +174,42 @@ proc pad_root {net count} {
   $input connect $previous
 }
 
-# Balance every branch against the latest one
-# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers, the gated
-# trees and the region's registers arrive at different times. Each branch, the region's ungated registers among
-# them, gets pad buffers ahead of its root until its registers' mean late arrival at SS is within half a pad of the
-# latest branch's. A tile's registers count at its clock pin plus the tile's insertion from its view.
+# Lift the divider's clock gate up the region's tree until its registers are no later than the region's
+# Hung on a leaf, the gate put the register clock's registers about 120 ps after the ring clock's, and the flow
+# cannot repair the hold between the two clocks (see the constraints). The gate's enable comes from the divider's
+# own flop, so it can spare the time that the lift takes from it.
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match $divider_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set divider $inst
+  }
+}
+set region_mean [mean_arrival [register_pins $region_net]]
+set divider_pins [register_pins [[$divider findITerm GCLK] getNet]]
+set divider_clock [$divider findITerm CLK]
+set lift 0
+while {[mean_arrival $divider_pins] > $region_mean && [$divider_clock getNet] ne $region_net} {
+  set driver ""
+  foreach iterm [[$divider_clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+  $divider_clock disconnect
+  $divider_clock connect $net
+  estimate_parasitics -placement
+  incr lift
+}
+puts [format "cts: divider's gate lifted %d levels, its registers at %.1f ps against the region's %.1f ps" $lift \
+  [mean_arrival $divider_pins] $region_mean]
+
+# Balance every branch against the region's ungated registers
+# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers and the gated
+# trees arrive at different times. Each branch gets pad buffers ahead of its root until its registers' mean late
+# arrival at SS is within half a pad of the region's ungated registers. A tile's registers count at its clock pin
+# plus the tile's insertion from its view.
 set view [open [lindex [dict get $macro_liberty SS] end]]
 regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
 close $view
@@ -203,16 +234,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lappend branches [list $region_net [register_pins $region_net] 0.0]
-set target 0.0
-foreach branch $branches {
-  lassign $branch net pins offset
-  if {[llength $pins]} {
-    set target [expr {max($target, [mean_arrival $pins] + $offset)}]
-  }
-}
-puts [format "cts: region registers at %.1f ps at SS, latest branch at %.1f ps, tile insertion %.1f ps" \
-  [mean_arrival [register_pins $region_net]] $target $tile_insertion]
+set target [mean_arrival [register_pins $region_net]]
+puts [format "cts: region registers at %.1f ps at SS, tile insertion %.1f ps" $target $tile_insertion]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set padded 0
   foreach branch $branches {
