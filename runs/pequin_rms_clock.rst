@@ -73,3 +73,63 @@ arrival at SS is within half a pad of the region's ungated registers (commit
 The gated trees, the divided clock's among them, stay later than the region's
 ungated registers, because a pad can only delay. The ring clock's insertion is
 therefore above its 600 ps limit at SS in both runs.
+
+Cloned gates, pads and the divider's gate
+-----------------------------------------
+
+These trials ran the top's clock tree stage by hand on a top placed with the
+views of this tile's clock tree stage (not its routed views), from commit
+372dd65 onwards. Their figures are estimates after placement.
+
+The tree builder cloned eight clock gates of the bridge, the mesh port and the
+directory, and left each clone's 204 registers on the clone's output with no
+tree:
+
+::
+
+  dbg: clonenet_1_u_bridge.u_req_queue.g_entry\[0\].entry_clk 204 pins at 1677.2 ps
+
+A second ``clock_tree_synthesis`` in the same session stopped with CTS-0065,
+and in a fresh session it crashed placing dummy loads. The stage now writes
+``4_1_trees.odb`` and builds the clones' trees in ``flow/top_cts_balance.tcl``,
+in a session of its own and without dummy loads. The clones' registers then
+arrived at 701 to 747 ps.
+
+The pads sat behind each branch's root buffer, so the last ``BUFx4`` drove
+two tiles' clock pins (161 ps of slew at the pins). They now go ahead of the
+root.
+
+At the fast corner the divided clock took the slow corner's latency up to its
+gate, so hold from ``ring_clk`` into ``axi_clk`` read -400 ps there:
+
+::
+
+  41.3   45.6 ^ clock_trunk_root/Y (BUFx12_ASAP7_75t_L)     (capture, axi_clk, corner fast)
+  18.8   20.5 ^ clock_trunk_root/Y (BUFx12_ASAP7_75t_L)     (launch, ring_clk, corner fast)
+       -400.0   slack (VIOLATED)
+
+That is the hold repair that had put slow delay cells on the setup path of
+commit 4dbaf99. The constraints now keep the flow's two-corner sessions from
+repairing hold between those clocks, and sign-off judges it one corner at a
+time.
+
+Feeding the region's clock gates from earlier in the region's feed, and lifting
+all 60 of them two levels up the region's tree, each made the gated trees later
+(up to 805 ps and 893 ps), and the early gate clocks took up to 728 ps from the
+gates' enables. Balancing every branch to the latest one padded the whole
+region and ended at 758 ps of mean insertion with the gated trees up to 995 ps.
+
+The stage now lifts only the divider's gate, whose enable comes from its own
+flop, and balances every branch to the region's ungated registers (commit
+9f09084):
+
+::
+
+  cts: divider's gate lifted 3 levels, its registers at 647.8 ps against the region's 633.9 ps
+  cts: region registers at 650.8 ps at SS, tile insertion 265.4 ps
+  slow  mean insertion  657.1 ps
+  slow  setup worst   -72.9 ps, total    -311.6 ps
+  fast  hold  worst     1.1 ps, total       0.0 ps
+
+The gated trees stay up to 120 ps later than the region's registers (770 ps at
+most), and the mean insertion of 657 ps is above the 600 ps limit.
