@@ -10,13 +10,16 @@ level = os.environ["LEVEL"]
 stage = os.environ.get("STAGE", "3_2_place")
 build = f"build/{level}"
 supply = float(os.environ.get("SUPPLY", "0.7"))
-pixel = 0.25
-scale = 4
+pixel = float(os.environ.get("PIXEL", "0.25"))
+scale = int(os.environ.get("SCALE", "4"))
+source = os.environ.get("IR_DIR")
+output = os.environ.get("OUTPUT", f"{build}/{level}_ir_{stage}.png")
 
 
 # Read each rail's node voltages as drops in mV
 def read_drops(net):
-    table = np.genfromtxt(f"{build}/reports/ir_{stage}_{net}.csv", delimiter=",", skip_header=1, usecols=(3, 4, 5))
+    path = f"{source}/{net}.voltage.csv" if source else f"{build}/reports/ir_{stage}_{net}.csv"
+    table = np.genfromtxt(path, delimiter=",", skip_header=1, usecols=(3, 4, 5))
     drop = (supply - table[:, 2]) if net == "VDD" else table[:, 2]
     return table[:, 0], table[:, 1], drop * 1e3
 
@@ -62,7 +65,6 @@ raw = b"".join(b"\x00" + line.tobytes() for line in image)
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 header = struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)
-output = f"{build}/{level}_ir_{stage}.png"
 with open(output, "wb") as png:
     png.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 print(f"image: wrote {output} (VDD left, VSS right, colour bar 0 to {top:.2f} mV)")

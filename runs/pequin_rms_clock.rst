@@ -133,3 +133,21 @@ flop, and balances every branch to the region's ungated registers (commit
 
 The gated trees stay up to 120 ps later than the region's registers (770 ps at
 most), and the mean insertion of 657 ps is above the 600 ps limit.
+
+Global route on the placed top
+------------------------------
+
+Before these trials, a global route of the placed top (placed without the
+tile's views, no clock tree) with the route stage's settings, ten congestion
+iterations and the layer adjustment of 0.15, ended with 14 overflowing cells,
+all in the SRAM band, in 4 minutes 28 seconds:
+
+::
+
+  M3     1381170   302710   21.92%   0 / 1 /  2
+  M5     1731252   252376   14.58%   0 / 1 / 11
+  M7      881741   103545   11.74%   0 / 1 /  1
+  Total  7305927   804348   11.01%   0 / 3 / 14
+
+Placed again with the tile's clock-tree views, the top reached -7.0 ps of
+setup after the placement's repair (-373.5 ps before it).

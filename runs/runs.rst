@@ -150,6 +150,26 @@ causes and fixes.
      - -
      - -
      - ``pequin_rms_clock.rst``
+   * - ``ring_tile``, full pass from a clean build (route lost once on a missing report)
+     - 3f118f1
+     - GDS, sign-off (FAIL: slack, electrical; open: clocks)
+     - -105.4 ps
+     - -23,030 ps
+     - +4.2 ps
+     - 0
+     - 0
+     - 3,909.4 um2
+     - ``ring_tile_full_pass.rst``
+   * - ``pequin_rms`` clock tree trials on the tile's clock-tree views
+     - 372dd65 to 9f09084
+     - clock tree
+     - -72.9 ps
+     - -311.6 ps
+     - +1.1 ps
+     - 14 (global route on the placed top, 10 iterations)
+     - -
+     - -
+     - ``pequin_rms_clock.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
