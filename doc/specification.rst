@@ -292,7 +292,9 @@ port registers of one clock, all levels, at SS and at FF         40 ps of
 The last row keeps every port register within 5% of the period of the mean
 arrival, which sign-off checks across the levels. The trunk branches are
 balanced by wire length rather than by buffer padding, because padding drifts
-by about 40 ps between SS and FF.
+by about 40 ps between SS and FF. The trunk's leaves still take a few pad
+buffers each, because the register region's feed and tree are longer than the
+trunk, so the port register check at SS and FF also watches that drift.
 
 Modes and scan
 --------------
