@@ -96,8 +96,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 34 minutes with
-`THREADS=2 SIGNOFF_CORES=3` on a loaded machine (commit bcfa9a6). Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 18 minutes with the
+default 8 threads (commit ddc077f). Other targets:
 
 | Target | Does |
 |---|---|
