@@ -151,3 +151,19 @@ all in the SRAM band, in 4 minutes 28 seconds:
 
 Placed again with the tile's clock-tree views, the top reached -7.0 ps of
 setup after the placement's repair (-373.5 ps before it).
+
+Trial route
+-----------
+
+The route stage of commit 3f118f1 then ran by hand on the last trial's clock
+tree database, on 6 threads. Global routing and the setup repair ended at
+-126.4 ps (``u_tile_5/agent_rx_valid``). The hold repair at global route
+started at -156.6 ps into the bridge's gated registers, which arrive up to
+120 ps after the region's:
+
+::
+
+  0 | 0 | 0 | 0 | +0.0% | -156.601 | -347757.188 | u_bridge.u_srsp_queue.entry[54]$_DFF_P_/D
+
+It had printed no further line after two hours and twenty minutes and was
+stopped, so the top has not reached detailed routing.
