@@ -94,4 +94,16 @@ above 60 ps at TT lie on the inject queue's registers, as in the run of commit
 48697fe, so the 25 um limit on a leaf cluster's diameter (commit e4eaadc) did
 not cure them.
 
-No repair on the routed database was tried in this run.
+A repair on the routed database was tried by hand after sign-off: take out
+the 566 delay cells right behind the ring inputs' port buffers, repair hold
+again with those nets kept, and route the touched nets again. It stopped at
+its first step, ``global_route -start_incremental`` on ``5_route.odb``, with
+the same error as in the run of commit 48697fe:
+
+::
+
+  eco: before, worst setup -103.7 ps, worst hold 4.1 ps
+  eco: 566 delay cells behind ring input port buffers
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+So no routed-database repair stage is in the flow yet.
