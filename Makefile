@@ -107,10 +107,10 @@ $(eval $(call level_stages,top,$(TOP)))
 # Arguments: target prefix, level
 define backend_stages
 $(1)-cts: $(1)-place
-	$$(call stage,$(2),cts,4_cts.odb,$$(OPENROAD) $$(cts_script_$(2)),$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) $$(cts_script_$(2)) flow/cts_repair.tcl $$(macro_inputs_$(2)))
+	$$(call stage,$(2),cts,4_cts.odb,$$(OPENROAD) $$(cts_script_$(2)),$(BUILD)/$(2)/3_2_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) $$(cts_script_$(2)) flow/cts_repair.tcl flow/hold_keep.tcl flow/clock_sinks.tcl $$(macro_inputs_$(2)))
 
 $(1)-route: $(1)-cts
-	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl)
+	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl flow/hold_keep.tcl)
 
 $(1)-final: $(1)-route
 	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl)

@@ -30,23 +30,20 @@ puts [format "cts: before repair, worst setup %.1f ps, worst hold %.1f ps" $unre
 # mode leaves untimed, get their hold buffers too. Hold does not depend on the period. The controls' own paths
 # are left out, because every mode holds them constant. The kit's delay cells (HB*xp67), which the dont-use
 # pattern *xp* bars, are freed for this repair, so that it needs fewer cells. Nearly every scan path needs one,
-# so the buffer count may reach 40% of the cells. The ring inputs' own nets are kept from the hold repair, because
-# a delay cell ahead of their fork also delays the slot decision, so only the short branches get one.
+# so the buffer count may reach 40% of the cells. The hold repair keeps its delay cells off the ring inputs' shared
+# nets (flow/hold_keep.tcl), because a delay cell ahead of their fork also delays the slot decision, so only the
+# short branches get one. The delay cells' own wires are then repaired for slew.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_false_path -hold -from $test_controls
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set ring_input_nets [get_nets -quiet {ring_sb_in[*] ring_nb_in[*]}]
-if {[llength $ring_input_nets]} {
-  set_dont_touch $ring_input_nets
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -max_buffer_percent 40
-if {[llength $ring_input_nets]} {
-  unset_dont_touch $ring_input_nets
-}
+source flow/hold_keep.tcl
+repair_hold_keeping_ring_inputs $setup_margin -hold_margin $hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent 40
 set_case_analysis 0 $test_controls
+repair_design -max_utilization $repair_max_utilization
 global_connect
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,15 @@ open_stage_corners $build_dir/4_cts.odb
 set ::clock_tree_built 1
 prepare_timing $sdc_dir/func.sdc
 set layers [join $routing_layers -]
-set_routing_layers -signal $layers -clock $layers
+
+# A level may keep its clock nets to a narrower range of layers (route_clock_layers), and give the repairs at
+# global route further options (route_setup_options, route_hold_options) in its settings file.
+foreach {name default} [list route_clock_layers $routing_layers route_setup_options {} route_hold_options {}] {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+set_routing_layers -signal $layers -clock [join $route_clock_layers -]
 set_global_routing_layer_adjustment $layers $route_adjustment
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
@@ -25,23 +33,20 @@ puts [format "route: at global route, worst setup %.1f ps, worst hold %.1f ps" $
 # Repair with the global route's parasitics
 # The test controls are released and the delay cells freed for the hold repair only, as in the clock tree stage.
 # Both repairs ask for more than the final margin, because the extracted wires read slower than the global
-# route's estimate and legalization moves the new cells. The ring inputs' own nets are kept from the hold repair, as
-# in the clock tree stage.
+# route's estimate and legalization moves the new cells. The hold repair keeps its delay cells off the ring inputs'
+# shared nets, as in the clock tree stage (flow/hold_keep.tcl). The delay cells' own wires are then
+# repaired for slew, since one HB cell drove a long wire at 337.8 ps against 320 ps in the tile run of commit 3f118f1.
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization {*}$route_setup_options
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_false_path -hold -from $test_controls
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set ring_input_nets [get_nets -quiet {ring_sb_in[*] ring_nb_in[*]}]
-if {[llength $ring_input_nets]} {
-  set_dont_touch $ring_input_nets
-}
-repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization -max_buffer_percent 40
-if {[llength $ring_input_nets]} {
-  unset_dont_touch $ring_input_nets
-}
+source flow/hold_keep.tcl
+repair_hold_keeping_ring_inputs $route_setup_margin -hold_margin $route_hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent 40 {*}$route_hold_options
 set_case_analysis 0 $test_controls
+repair_design -max_utilization $repair_max_utilization
 
 # Legalize the new cells and route their nets again
 global_route -start_incremental
