@@ -386,7 +386,7 @@ buffer in each of the channels two tiles away, one in each of the channels
 between tiles 1 and 2 and between tiles 5 and 6, and a leaf in the channel of
 each pair of tiles, which drives both tiles' clock pins. Every branch from the
 root to a tile's clock pin has the same wire length, about 500 um, and runs
-on M7 over the tiles at double width and spacing. The register region north
+on M7 over the tiles. The top's clock nets are routed on M6 and M7. The register region north
 of tile 0 takes its feed from the northern branch, and the top's registers in
 the channels take pad buffers from the nearest leaf, so that they see about
 the tiles' own insertion. The top routes on M1 to M7.

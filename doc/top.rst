@@ -200,7 +200,9 @@ The register region north of tile 0 takes a feed of buffers from the northern
 branch to the middle of its registers, where the tree builder starts the
 region's tree. Every clock gate's output gets a tree of its own. The tree
 builder clones a gate whose registers spread widely and builds no tree below
-the clone, so the clones' trees are built in a second session. The registers
+the clone, so the clones' trees are built in a second session. A clone whose
+clock pin the builder left open is hung one level above the nearest leaf of the
+region's ungated tree, because its own tree is deep. The registers
 of the top in the channels hang on a buffer beside their nearest leaf. The
 SRAM clock pins are taken off before the trees are built and then hung on the
 nearest leaf of the region's ungated tree, so that they arrive with the
@@ -218,8 +220,13 @@ lifted up the region's tree, one level at a time, until the registers of
 ``axi_clk`` are no later than the region's, because the flow cannot repair hold
 between the two clocks in its two-corner sessions.
 
-The trunk's nets are routed at double width and spacing. They run on M7 over
-the tiles, because the tiles block M1 to M6.
+The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
+Every clock net of the top is routed on M6 and M7, the layers that the tree
+stage estimates it on. Routed on M2 to M7, the region's feed took the lower
+layers and its registers came about 190 ps later than the tree stage had
+balanced them. The trunk keeps the default wire width, because the global
+router spends minutes taking a wide-wire rule off each net in the congested
+SRAM band.
 
 Reset
 -----

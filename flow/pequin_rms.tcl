@@ -122,12 +122,10 @@ set place_max_utilization 95
 # region north of tile 0 and every gated clock get the tree builder's trees. Pad buffers of about 30 ps at SS then
 # delay each branch to the region's ungated registers. The gated trees stay up to a gate and a tree later. The
 # SRAM clock pins hang on the region tree's nearest leaf.
-# Clock wires are estimated on M7, where the trunk runs over the tiles.
+# Clock wires are estimated on M7, where the trunk runs over the tiles, and routed on M6 and M7. The trunk has no
+# wide-wire rule, because the global router took such rules off one net at a time, minutes each, in the SRAM band.
 set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_L
-set trunk_ndr_layers M7
-set trunk_ndr_width 0.064
-set trunk_ndr_spacing 0.064
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set trunk_inset 3.0
 set pad_delay 30
@@ -143,8 +141,12 @@ set route_setup_margin 35
 set repair_max_utilization 95
 
 # Routing
-# The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone.
+# The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone. Clock nets are
+# kept to M6 and M7, the layers that the tree stage estimates them on. Left free on M2 to M7, the trunk's and the
+# region feed's wires took lower layers, and the mean insertion rose from 674.6 ps at placement to 865.9 ps at
+# global route (723.8 ps on M6 and M7), with hold at -96.0 ps at FF into the bridge's registers.
 set route_adjustment 0.15
+set route_clock_layers {M6 M7}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -124,15 +124,6 @@ for {set index 1} {$index <= $steps} {incr index} {
 }
 puts [format "cts: region feed of %d buffers to %.1f um" [expr {$steps + 1}] [expr {double($region_y) / $units}]]
 
-# Route the trunk at double width and spacing on M7, where it crosses the tiles
-create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_ndr_width] \
-  -spacing [list $trunk_ndr_layers $trunk_ndr_spacing]
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]] || [string match clock_region_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
 puts [format "cts: trunk on x %.3f um" [expr {double($trunk_x) / $units}]]
 
 # Hang each sink on its part of the trunk

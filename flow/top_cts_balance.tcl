@@ -10,13 +10,84 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
 
+# Tell whether a clock buffer is reached from the clock port through buffers alone
+proc ungated_buffer {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Find the leaves of the register tree
+# A leaf is an ungated clock buffer whose net reaches a flop's clock pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]] && [ungated_buffer $inst]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+# Hang a clock pin on the nearest leaf of the register tree, or on the net that feeds that leaf
+proc hang_on_leaf {iterm {feed 0}} {
+  global leaves units
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set nearest ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $leaf_distance < $distance} {
+      set nearest $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register tree leaf for [[$iterm getInst] getName]"
+  }
+  set net [[$nearest findITerm Y] getNet]
+  if {$feed} {
+    set net [[$nearest findITerm A] getNet]
+  }
+  $iterm connect $net
+  puts [format "cts: clock of %s hung on %s, %.1f um from its leaf %s" [[$iterm getInst] getName] [$net getName] \
+    [expr {double($distance) / $units}] [$nearest getName]]
+}
+
 # Build trees below the clock gates that the tree builder cloned
 # A clone's net, clonenet_*, has its registers on the gate's output with no tree. Unbuffered, 204 registers of
 # the bridge's queues arrived about 1,000 ps late. Placing dummy loads in this session crashed the tree builder.
+# A clone whose clock pin the tree builder left open (seen with the routed tile's views) would leave its registers
+# unclocked. It is hung on the net that feeds the nearest leaf, one level up, because a clone's tree of 204
+# registers added about 150 ps to the leaf's arrival.
 set cloned_nets {}
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     lappend cloned_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      hang_on_leaf [$inst findITerm CLK] 1
+    }
   }
 }
 if {[llength $cloned_nets]} {
@@ -51,59 +122,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tell whether a clock buffer is reached from the clock port through buffers alone
-proc ungated_buffer {inst} {
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
-  }
-}
-
-# Hang each SRAM clock pin on the nearest leaf of the register tree
-# A leaf is an ungated clock buffer whose net reaches a flop's clock pin.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]] && [ungated_buffer $inst]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
+# Hang each SRAM clock pin on the nearest leaf
 foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $leaf_distance < $distance} {
-      set nearest $leaf
-      set distance $leaf_distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no register tree leaf for [[$iterm getInst] getName]"
-  }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts [format "cts: clock of %s hung on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
-    [expr {double($distance) / $units}]]
+  hang_on_leaf $iterm
 }
 
 # Legalize the trees and time them
@@ -117,7 +138,11 @@ estimate_parasitics -placement
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e6} {
+      error "cts: [get_full_name $pin] has no clock arrival"
+    }
+    set total [expr {$total + $arrival}]
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
