@@ -167,3 +167,43 @@ started at -156.6 ps into the bridge's gated registers, which arrive up to
 
 It had printed no further line after two hours and twenty minutes and was
 stopped, so the top has not reached detailed routing.
+
+Clock layers at global route
+----------------------------
+
+The top was placed again with the routed tile's views of commit 3f118f1 and
+its clock tree stage run with the flow of commit 1fae903 (the tree builder
+left its eight cloned gates' clock pins open this time, and the balancing
+stopped on an unclocked branch until the clones were hung on the register
+tree). A global route of that tree database, with the route stage's settings,
+then showed where the hold misses of the stopped trial route came from:
+
+::
+
+                        clock nets on M2 to M7     clock nets on M6 and M7
+  estimate at placement mean 674.6 ps              674.6 ps
+  global route          mean 865.9 ps              723.8 ps
+  setup at SS           -122.2 ps, -21.1 ns        -141.3 ps, -33.1 ns
+  hold at FF            -96.0 ps, -184.5 ns        -33.5 ps, -21.4 ns
+
+Free on every layer, the region's feed took the lower ones. Its buffers took
+about twice their estimated delay (``clock_region_1`` 103 ps against 45 ps at
+FF), so the bridge's registers came about 250 ps after the tiles' at FF and
+every path from a tile into the bridge missed hold. The tree stage estimates
+clock wires on M7, so the route stage now keeps the top's clock nets on M6
+and M7. The global router also spent several minutes on each trunk net taking
+its wide-wire rule off in the SRAM band, so the trunk no longer has one. With
+the clock nets on M6 and M7 the SRAM band has 37 overflowing cells, against 14
+before.
+
+The setup misses at global route are enable paths into the directory's clock
+gates, whose clock pins hang on the region's tree about 150 ps before its
+registers:
+
+::
+
+  692.5 ^ u_directory.m3_operation_q[0]$_DFF_P_/CLK
+  130.8 886.9 v hold13948/Y (HB4xp67_ASAP7_75t_R)
+       1573.9   u_directory.u_tracker.g_entry[5].u_load_gate.u_cell/ENA
+  1486.3 ^ u_directory.u_tracker.g_entry[5].u_load_gate.u_cell/CLK
+  -141.3   slack (VIOLATED)

@@ -107,3 +107,64 @@ the same error as in the run of commit 48697fe:
   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 So no routed-database repair stage is in the flow yet.
+
+Second pass
+-----------
+
+The clock tree and route stages ran again with the flow of commit d3fae75, on
+8 threads, from the placed tile of the first pass. Two changes:
+
+- After each hold repair, a delay cell right behind a ring input's port buffer
+  that leaves less than the stage's setup margin is taken out, the port
+  buffer's output is kept, and the repair runs again. Keeping every port
+  buffer's output from the start was tried first and left the registers that a
+  port buffer drives directly with nowhere to put a delay cell (hold -30.2 ps
+  after the clock tree stage), so it was dropped.
+- The clock tree stage clusters 20 sinks a leaf and moves sinks that the tree
+  builder left far from their leaf to a nearer leaf of the same tree (19 sinks,
+  inject_flit[250] among them, 99 um from its leaf).
+
+::
+
+  cts    slow setup worst 13.6 ps, fast hold worst 6.0 ps, 4,809 hold buffers
+  route  at global route, worst setup -11.6 ps, worst hold -2.0 ps
+         global route slow setup worst 21.9 ps, fast hold worst 8.6 ps
+         router violations 0, in 98 minutes
+  final  slow setup worst -15.7 ps, fast hold worst 6.7 ps
+
+Sign-off: ``SIGNOFF FAIL ring_tile (not signed off): 23 passed; failed:
+clocks; open: slack, electrical, record``. The clocks check failed only on its
+pending row, since nothing fails under it any more, and the row is removed.
+
+=======================  ==========================  ==========================
+Figure                   First pass (3f118f1)        Second pass (d3fae75)
+=======================  ==========================  ==========================
+setup at SS              -105.4 ps, 316 endpoints    -12.7 ps, 2 endpoints
+setup at TT and FF       +48.4 ps and +71.5 ps       +49.6 ps and +74.3 ps
+hold at FF               +4.2 ps                     +6.7 ps
+slew at SS               337.8 ps on 2 pins          331.9 ps on 5 pins
+clock slew at TT         101.6 ps on 24 pins         45.7 ps (limit 60 ps)
+clock skew               41.5 ps                     37.2 ps
+port register skew       26.5 ps                     21.7 ps
+static IR drop           0.373 %                     0.368 % (2.58 mV)
+power on the workload    12.70 mW                    12.79 mW
+cells                    24,130                      24,087
+SLVT share               4.6 %                       3.0 %
+mutants                  29 of 30, 19 of 20          29 of 30, 19 of 20
+=======================  ==========================  ==========================
+
+The project's own checks on this tile all pass: scan shift (8 chains of 719
+flops), clock arrivals (mean 252.5 ps, latest 295.6 ps against the plan's
+300 ps, skew 37.2 ps, port registers within 21.0 ps at SS), and the SLVT
+share.
+
+The remaining setup miss runs from ``ring_nb_in[286]`` through two fan-out
+buffers of 19 and 47 loads and an ``AO21x1`` that takes 182 ps into
+``ring_nb_out[1]``. The slew miss is one delay cell, ``hold10012``, that
+drives four eject queue registers. Both are small enough for a repair on the
+routed database, which the flow does not have yet.
+
+The threshold check in the hold repair compares the reported slack after a
+unit conversion that scales it by 1e12, so in this run it moved only delay
+cells with negative setup slack, not those under the margin. None was moved at
+either stage. This is not fixed in the flow that built this tile.

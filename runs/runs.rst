@@ -170,6 +170,26 @@ causes and fixes.
      - -
      - -
      - ``pequin_rms_clock.rst``
+   * - ``ring_tile``, second pass: hold repair behind the forks, far clock sinks moved
+     - d3fae75
+     - GDS, sign-off (FAIL: clocks on its stale pending row; open: slack, electrical)
+     - -12.7 ps
+     - -13.7 ps
+     - +6.7 ps
+     - 0
+     - 0
+     - 3,912.5 um2
+     - ``ring_tile_full_pass.rst``
+   * - ``pequin_rms`` global route trials on the top's tree database, clock layers
+     - 1fae903 with d3fae75's repair
+     - global route
+     - -141.3 ps
+     - -33,061 ps
+     - -33.5 ps
+     - 37 (clock nets on M6 and M7)
+     - -
+     - -
+     - ``pequin_rms_clock.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
