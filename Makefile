@@ -113,7 +113,7 @@ $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl flow/hold_keep.tcl)
 
 $(1)-final: $(1)-route
-	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl)
+	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
 
 $(1)-gds: $(1)-final
 	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))

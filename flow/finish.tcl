@@ -22,19 +22,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Write the database, the DEF and the netlist before extraction
+# Write the database before extraction
 write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build_dir/6_final.v
-puts "finish: wrote $build_dir/6_final.odb, .def and .v"
 
 # Extract the wires and time both corners on them
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -44,6 +33,22 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# Mend the last setup and slew misses by threshold flavour
+# The swaps are written to the database in a session of its own, because extraction changes the wires held in
+# this one. That session also writes the DEF and the netlist.
+source flow/flavour_eco.tcl
+set flavour_swaps [dict create]
+swap_setup_paths 5 5
+swap_slew_drivers
+restore_hold_paths
+set channel [open $build_dir/reports/flavour_swaps.txt w]
+dict for {name master} $flavour_swaps {
+  puts $channel "[list $name] [get_property [get_lib_cells -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]] name]"
+}
+close $channel
+puts "finish: [dict size $flavour_swaps] cells swapped to SLVT"
+exec openroad -no_init -no_splash -exit flow/flavour_apply.tcl >@ stdout 2>@ stderr
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $build_dir/reports/final_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
@@ -71,6 +76,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+puts $summary "flavour swaps [dict size $flavour_swaps]"
 puts $summary [format "cells %d, cell area %.1f um2, %.1f %% of the core" $cells $area [expr {100.0 * $area / $core_area}]]
 close $summary
 puts [read [open $build_dir/reports/final_summary.txt]]
