@@ -168,3 +168,39 @@ The threshold check in the hold repair compares the reported slack after a
 unit conversion that scales it by 1e12, so in this run it moved only delay
 cells with negative setup slack, not those under the margin. None was moved at
 either stage. This is not fixed in the flow that built this tile.
+
+Flavour swaps in the final stage
+--------------------------------
+
+The final stage now swaps cells to their SLVT twins where extraction still
+shows a miss (commit 4ade0a6). A cell has the same footprint and pins in every
+flavour, so the swap needs no routing and keeps the extracted wires. The stage
+swaps the cells of every path under 5 ps of setup at SS and the driver of
+every pin over its slew limit, then takes back the swaps on any path that
+misses hold at FF. It ran on the routed tile of the second pass:
+
+::
+
+  flavour_eco: setup round 0, 13 endpoints under 5 ps, 20 cells swapped
+  flavour_eco: 1 slew drivers swapped
+  flavour_eco: 0 swaps taken back for hold
+  slow  setup worst     8.1 ps, total       0.0 ps
+  fast  hold  worst     6.7 ps, total       0.0 ps
+
+Sign-off with ``--record`` on 8 cores: ``SIGNOFF PASS ring_tile: 26 passed``,
+with the tile's pending rows for setup and slew removed. Its figures are in
+``runs/signoff.csv``.
+
+=======================  ==========================
+Figure                   Value (flow 4ade0a6)
+=======================  ==========================
+setup at SS, TT, FF      +5.0 ps, +49.6 ps, +74.3 ps
+hold at FF and SS        +6.7 ps and +10.1 ps
+clock slew at TT         45.7 ps (limit 60 ps)
+clock skew               37.2 ps
+port register skew       21.7 ps
+static IR drop           0.368 % (2.58 mV)
+power on the workload    12.79 mW
+cells                    24,087, 68.3 % of the core
+DRC, LVS, equivalence    clean, pass, pass
+=======================  ==========================
