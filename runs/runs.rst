@@ -190,6 +190,26 @@ causes and fixes.
      - -
      - -
      - ``pequin_rms_clock.rst``
+   * - ``ring_tile`` repair on the routed database of 3f118f1, by hand
+     - 3f118f1 with a trial script
+     - detailed route stopped (DRT-1231)
+     - +5.0 ps (resizer estimate)
+     - -
+     - +6.0 ps
+     - -
+     - 41 at 40% of the first pass
+     - -
+     - ``ring_tile_eco.rst``
+   * - ``ring_tile``, final stage with flavour swaps, sign-off with ``--record``
+     - 4ade0a6
+     - GDS, SIGNOFF PASS
+     - +5.0 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 3,912.5 um2
+     - ``ring_tile_full_pass.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
