@@ -136,7 +136,12 @@ set skew_limit 100
 # Timing repair after the tree, with the tile's margins
 set hold_margin 6
 set setup_margin 15
-set route_hold_margin 10
+
+# Leave hold to the clock tree stage's repair in the top's first pass
+# At global route the clock nets arrive about 50 ps later than the tree stage estimated, and the hold repair there
+# took 56 minutes on 3,853 endpoints and still left -39.1 ps, because each delay cell reroutes its nets. A margin
+# far below zero makes it return at once, so that the top reaches sign-off with its hold misses listed.
+set route_hold_margin -100
 set route_setup_margin 35
 set repair_max_utilization 95
 

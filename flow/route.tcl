@@ -49,11 +49,14 @@ set_case_analysis 0 $test_controls
 repair_design -max_utilization $repair_max_utilization
 
 # Legalize the new cells and route their nets again
+# The incremental route goes on with overflow as the first one does, since it stopped the top's route with
+# GRT-0232 on the SRAM band's congestion.
 global_route -start_incremental
 global_connect
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Report timing at global route
