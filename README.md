@@ -67,9 +67,12 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing. At global route its clock nets on M6 and M7 arrive about 50 ps later on average than the
-  tree stage estimated, and the hold repair at global route of 3,853 endpoints (-53.8 ps, -34.9 ns in all) had
-  not ended its first pass after an hour. With no routed top there is no top GDS, no top sign-off, no flat
+- The top's routing (`runs/pequin_rms_route.rst`). Its route stage of commit 08c8625 stopped after 110
+  minutes with GRT-0232 in the incremental global route after the repairs, on the SRAM band's congestion,
+  which the first global route allows. At global route its clock nets on M6 and M7 arrive about 50 ps later on
+  average than the tree stage estimated, and the hold repair there took 56 minutes to go from -53.8 ps to
+  -39.1 ps on 3,853 endpoints. Commit e6608b2 lets the incremental route go on with overflow and leaves hold to
+  the tree stage in the top's first pass. With no routed top there is no top GDS, no top sign-off, no flat
   timing and no top scan shift.
 - The mean insertion on `ring_clk` at the top, 657.9 ps after the clock tree stage against 600 ps. The region's
   feed and tree take about 650 ps, and the gated trees come up to 90 ps later.
