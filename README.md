@@ -99,8 +99,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 28 minutes with
-`THREADS=4 SIGNOFF_CORES=4` on a loaded machine (commit 4ade0a6), and in 18 minutes with the default 8 threads
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 32 minutes with
+`THREADS=3 SIGNOFF_CORES=3` on a loaded machine (commit 22c1a69), and in 18 minutes with the default 8 threads
 (commit ddc077f). Other targets:
 
 | Target | Does |
