@@ -9,6 +9,18 @@ file mkdir $build_dir/reports
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Rename nets that share an instance's name
+# The top's trunk buffers share their names with their output nets, which a Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # Fill every gap in the rows
 # Plain fillers only, because decap cells added after routing can break spacing to the wires. Each gap takes the
 # filler of its neighbours' threshold flavour, so the settings' fillers are taken in every flavour used.

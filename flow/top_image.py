@@ -39,7 +39,8 @@ for path in lefs:
                 sizes[macro] = (float(words[1]), float(words[3]))
 
 # Read the die and the placed cells from the DEF
-with open(f"{build}/3_2_place.def") as def_file:
+stage = os.environ.get("STAGE", "3_2_place")
+with open(f"{build}/{stage}.def") as def_file:
     text = def_file.read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -117,6 +118,6 @@ view.zoom_fit()
 longest = max(bounds[part + 1] - bounds[part] for part in range(3))
 width = 3000
 height = int(width * (3 * (die[2] - die[0]) + 2 * gap) / longest) + 20
-output = f"{build}/{level}_placed.png"
+output = os.environ.get("OUTPUT", f"{build}/{level}_placed.png")
 view.save_image_with_options(output, width, height, 0, 1, 0, db.DBox(), False)
 print(f"image: wrote {output}")
