@@ -51,3 +51,86 @@ that the top reaches sign-off with its hold misses listed.
 The route stage of e6608b2 was then started by hand on the tree database above,
 on 13 threads. It was not run through make, which would first have placed the
 top again on the tile's views after the flavour swaps.
+
+First pass of the top
+---------------------
+
+The route stage of commit e6608b2 ran by hand on 13 threads from the tree
+database above. It ended in 81 minutes with the database written:
+
+::
+
+  route: at global route, worst setup -83.5 ps, worst hold -53.8 ps
+  global route slow  setup worst   -18.1 ps, total     -62.2 ps
+  global route fast  hold  worst   -53.8 ps, total  -34519.3 ps
+  router violations 24
+
+The final stage of commit f1c895e then renamed 17 nets that shared their
+names with the trunk buffers driving them. Without that, sign-off's
+equivalence check and the scan shift simulation could not read the top's
+netlist, and the final stage's own timing left those clock nets without their
+extracted wires (it read a mean insertion of 454.9 ps, against 709.6 ps once
+renamed). The stage swapped 613 cells to SLVT:
+
+::
+
+  slow  mean insertion  709.6 ps
+  slow  setup worst   -38.4 ps, total   -1792.8 ps
+  fast  hold  worst   -71.7 ps, total  -76745.7 ps
+  cells 36545, cell area 60751.8 um2, 90.9 % of the core
+
+``runs/pequin_rms_final.png`` shows the final cells by unit (north to the
+right, the strip cut into three rows) and ``runs/pequin_rms_routed.png`` the
+routed stream. ``runs/pequin_rms_ir_signoff.png`` is the drop map of sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/pequin_rms.toml -j 10`` on the tile of commit 4ade0a6:
+
+=============  ======================================================================
+Check          Result
+=============  ======================================================================
+slack          FAIL: setup -38.4 ps at SS (152 endpoints), hold -71.7 ps at FF
+               (1,311 endpoints), output hold -42.8 ps at FF
+electrical     FAIL: slew up to 779.3 ps on the cloned gates' SE pins (113 pins at
+               SS), 4,584 ports without a port buffer
+routing, lvs   FAIL: 5 ring_fold nets open below tile 7, 24 shorts on M6 over the
+               tiles' agent pins
+parasitics     FAIL: the same 5 nets
+equiv          FAIL: 8 tile scan_in pins differ from synthesis (the top's stitching)
+structure      FAIL: 12 constant outputs and 43 unread inputs not allowed
+ir             PASS: VDD 6.43 mV, VSS 9.00 mV worst (0.92 % and 1.29 % of 0.7 V)
+power, bench,  PASS
+gatesim,
+coverage,
+crossings,
+macros, grid,
+corners,
+placement,
+design, size
+=============  ======================================================================
+
+The project's own checks on the final databases:
+
+::
+
+  flat_timing: FAIL  setup slack: worst -114.7 ps, total negative -18413.7 ps at SS
+  flat_timing: FAIL  hold slack: worst -63.8 ps, total negative -41740.1 ps at FF
+  clock_checks: FAIL  ring_clk insertion: latest 882.7 ps, mean 647.3 ps, limit 600 ps at SS
+  clock_checks: pass  axi_clk insertion: latest 675.3 ps, mean 632.7 ps, limit 710 ps at SS
+  clock_checks: FAIL  skew across the levels: 292.8 ps, limit 100 ps
+  clock_checks: FAIL  skew between neighbouring tiles: 45.0 ps (u_tile_1 to u_tile_2), target 40 ps
+  clock_checks: FAIL  port registers: farthest +186.7 ps, limit 40 ps at SS
+  check_floorplan: pass  SLVT share: 7.7 % of 36529 cells, limit 35 %
+
+The scan shift through the top's eight chains needs 53,488 cycles, and Icarus
+ran about 200 cycles a minute on the flat netlist of the top and its eight
+tiles. It was stopped after 3,000 cycles, so no chain of the top is checked.
+
+Causes, for the next pass: the hold misses run from the tiles' ring outputs
+into the bridge's kept entries, whose gated trees arrive up to 187 ps after the
+mean; the open fold nets and the M6 shorts are the detailed router's last 24
+violations; the slew misses are the scan enable nets of the cloned gates, which
+the tree builder placed far from their drivers; and the top has no port buffers
+on the agent ports that pass straight to the tiles.

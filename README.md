@@ -13,9 +13,12 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 
 **Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
 the tile built by the flow of commit 4ade0a6 (clock tree and routing of commit d3fae75), and its figures are
-recorded in `runs/signoff.csv`. The top has been placed and clocked on that tile's routed views, but it has not
-been routed to the end, so it has no GDS and no sign-off run. RTL freeze is not declared. The open items stand
-in `signoff/pending` and `tb/pending`, each with its figure.
+recorded in `runs/signoff.csv`. The top has been taken to GDS once, its route stage run by hand with the scripts
+of commit e6608b2 and its final stage with those of f1c895e, and sign-off fails on it: hold, setup, slew, five
+open nets and 24 shorts (`runs/pequin_rms_route.rst`). RTL freeze is not declared. The open items stand in
+`signoff/pending` and `tb/pending`, each with its figure.
+
+![Top, final cells by unit](runs/pequin_rms_final.png)
 
 ## Targets and results
 
@@ -29,20 +32,26 @@ in `runs/` and the commit whose files made it.
 | Slew and clock slew, tile | 320 ps, and 60 ps at TT on clocks | no pin over its limit, clock slew 45.7 ps at TT | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Ring clock, top placed | 943 ps, within -47 ps at placement | -7.5 ps after repair | `pequin_rms_clock.rst`, 08c8625 |
 | Ring clock, top after its clock tree | 943 ps | -53.7 ps setup at SS, -1.0 ps hold at FF (one endpoint) | `pequin_rms_clock.rst`, 08c8625 |
-| Ring clock, top at global route | 943 ps | -83.2 ps setup, -53.8 ps hold before repair | `pequin_rms_clock.rst`, 08c8625 |
+| Ring clock, top at global route | 943 ps | -83.2 ps setup, -53.8 ps hold before repair | `pequin_rms_route.rst`, 08c8625 |
+| Ring clock, top routed | 943 ps, no negative slack | -38.4 ps setup at SS (152 endpoints), -71.7 ps hold at FF (1,311 endpoints), sign-off | `pequin_rms_route.rst`, e6608b2 and f1c895e |
+| Flat timing across the levels | no negative slack | -114.7 ps setup at SS, -63.8 ps hold at FF | `pequin_rms_route.rst`, f1c895e |
+| Skew across the levels | 100 ps | 292.8 ps at SS, 222.3 ps at FF (flat) | `pequin_rms_route.rst`, f1c895e |
+| Skew between neighbouring tiles' slot registers | 40 ps target | 45.0 ps at SS, 25.1 ps at FF | `pequin_rms_route.rst`, f1c895e |
+| Port registers, top | 40 ps of their mean | up to +186.7 ps at SS | `pequin_rms_route.rst`, f1c895e |
+| Routing, LVS and DRC, top | clean | 24 router violations: 5 open fold nets, 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
+| IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
-| Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed | `pequin_rms_clock.rst`, 08c8625 |
+| Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Channels between tiles | at most 10 um | 6.48 um | `pequin_rms_place.rst` |
-| SLVT share | at most 35% of cells | tile 3.1% routed, top 2.6% placed | `ring_tile_full_pass.rst`, 08c8625 |
+| SLVT share | at most 35% of cells | tile 3.1% routed, top 7.7% routed | `ring_tile_full_pass.rst`, `pequin_rms_route.rst` |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
-| Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; top 657.9 ps mean after its clock tree | `ring_tile_full_pass.rst`, `pequin_rms_clock.rst` |
-| Insertion on `axi_clk` | 710 ps | 648.8 ps mean after the top's clock tree | `pequin_rms_clock.rst`, 08c8625 |
+| Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 647.3 ps mean, 882.7 ps latest | `ring_tile_full_pass.rst`, `pequin_rms_route.rst` |
+| Insertion on `axi_clk` | 710 ps | 632.7 ps mean, 675.3 ps latest (flat) | `pequin_rms_route.rst`, f1c895e |
 | IR drop, tile share | 0.4% at the workload | 0.368% (2.58 mV), sign-off | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Power, tile | | 12.79 mW on the workload | `ring_tile_full_pass.rst`, 4ade0a6 |
-| IR drop, top share | 2.0% at the workload | VDD 1.24%, VSS 1.81% (estimate at placement) | `pequin_rms_place.txt` |
-| Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 | `pequin_rms_clock.rst` |
+| Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
 | DRC and LVS, tile | clean | 0 beyond stock markers, LVS pass | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Scan shift, tile | every chain | 8 chains, 5,752 flops | `ring_tile_full_pass.rst`, d3fae75 |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
@@ -52,9 +61,8 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: the top's detailed routing and every check of its whole sign-off, flat timing across the
-levels, skew between neighbouring tiles' slot registers, the top's IR drop from the workload's simulation, and
-its scan shift. `make signoff` has not been run end to end.
+Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), the top's
+mutants and DRC if its sign-off run had not reached them (see the record), and `make signoff` end to end.
 
 ## Closed and open
 
@@ -67,15 +75,18 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (`runs/pequin_rms_route.rst`). Its route stage of commit 08c8625 stopped after 110
-  minutes with GRT-0232 in the incremental global route after the repairs, on the SRAM band's congestion,
-  which the first global route allows. At global route its clock nets on M6 and M7 arrive about 50 ps later on
-  average than the tree stage estimated, and the hold repair there took 56 minutes to go from -53.8 ps to
-  -39.1 ps on 3,853 endpoints. Commit e6608b2 lets the incremental route go on with overflow and leaves hold to
-  the tree stage in the top's first pass. With no routed top there is no top GDS, no top sign-off, no flat
-  timing and no top scan shift.
-- The mean insertion on `ring_clk` at the top, 657.9 ps after the clock tree stage against 600 ps. The region's
-  feed and tree take about 650 ps, and the gated trees come up to 90 ps later.
+- The top's first pass (`runs/pequin_rms_route.rst`): hold misses up to -71.7 ps at FF from the tiles into the
+  bridge's gated registers, which arrive up to 187 ps after the mean, because the route stage leaves hold to
+  the tree stage (a hold repair at global route took 56 minutes and left -39.1 ps). Setup -38.4 ps at SS,
+  slew on the cloned gates' scan enables, no port buffers on the agent ports, 5 open fold nets and 24 M6
+  shorts over the tiles' agent pins, and the tiles' scan inputs and the top's constant outputs and unread
+  inputs not yet declared to sign-off. The route was run by hand, not through make, which would have placed
+  the top again on the tile's views after its flavour swaps.
+- The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
+  tree stage should name them apart instead.
+- The mean insertion on `ring_clk`, 647.3 ps flat over both levels against 600 ps, and the skew across the
+  levels, 292.8 ps against 100 ps. The region's feed and tree take about 650 ps, and the gated trees come up to
+  140 ps later.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
   the bridge's room for every SRSP.
 - The final stage mends the last misses only by threshold flavour. A repair that adds or moves cells on a routed
