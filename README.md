@@ -38,7 +38,7 @@ in `runs/` and the commit whose files made it.
 | Skew across the levels | 100 ps | 292.8 ps at SS, 222.3 ps at FF (flat) | `pequin_rms_route.rst`, f1c895e |
 | Skew between neighbouring tiles' slot registers | 40 ps target | 45.0 ps at SS, 25.1 ps at FF | `pequin_rms_route.rst`, f1c895e |
 | Port registers, top | 40 ps of their mean | up to +186.7 ps at SS | `pequin_rms_route.rst`, f1c895e |
-| Routing, LVS and DRC, top | clean | 24 router violations: 5 open fold nets, 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
+| Routing and LVS, top | clean | the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
@@ -61,8 +61,9 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), the top's
-mutants and DRC if its sign-off run had not reached them (see the record), and `make signoff` end to end.
+Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), and
+`make signoff` end to end. The top's sign-off run was still in its DRC and mutant checks when these figures
+were committed, so its verdict and those two checks are not in this table.
 
 ## Closed and open
 
