@@ -100,6 +100,10 @@ routing, lvs   FAIL: 5 ring_fold nets open below tile 7, 24 shorts on M6 over th
 parasitics     FAIL: the same 5 nets
 equiv          FAIL: 8 tile scan_in pins differ from synthesis (the top's stitching)
 structure      FAIL: 12 constant outputs and 43 unread inputs not allowed
+rtl            FAIL: 12 registers' next states and 64 tile inputs differ from the RTL
+               in the synthesized netlist, not yet examined
+drc            PASS: 0 beyond the stock markers, on 146 of 730 windows
+mutants        PASS: survivors in rms_inject_queue, rms_eject_queue and rms_slot
 ir             PASS: VDD 6.43 mV, VSS 9.00 mV worst (0.92 % and 1.29 % of 0.7 V)
 power, bench,  PASS
 gatesim,
@@ -110,6 +114,9 @@ corners,
 placement,
 design, size
 =============  ======================================================================
+
+The checks clocks, sdc, constrained and exceptions had not ended after 70
+minutes, when this record was written, so the run has no verdict here.
 
 The project's own checks on the final databases:
 

@@ -62,8 +62,9 @@ in `runs/` and the commit whose files made it.
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
 Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), and
-`make signoff` end to end. The top's sign-off run was still in its DRC and mutant checks when these figures
-were committed, so its verdict and those two checks are not in this table.
+`make signoff` end to end. The top's sign-off run passed DRC (0 beyond stock markers on 146 of 730 windows),
+mutants, IR and power, and was still in its clocks, sdc, constrained and exceptions checks when these figures
+were committed, so it has no verdict here.
 
 ## Closed and open
 
