@@ -115,8 +115,12 @@ placement,
 design, size
 =============  ======================================================================
 
-The checks clocks, sdc, constrained and exceptions had not ended after 70
-minutes, when this record was written, so the run has no verdict here.
+The run ended after 96 minutes: ``SIGNOFF FAIL pequin_rms (not signed off): 20
+passed; failed: equiv, rtl, structure, routing, lvs, parasitics, slack, clocks,
+electrical, record``. The clocks check found port register skew of 76.8 ps at
+SS against 47.2 ps (217 of 571 port registers) and clock slew up to 281.6 ps at
+TT on 75 clock pins of the channel registers; sdc, constrained, exceptions,
+levels and goals pass.
 
 The project's own checks on the final databases:
 

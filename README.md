@@ -62,9 +62,9 @@ in `runs/` and the commit whose files made it.
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
 Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), and
-`make signoff` end to end. The top's sign-off run passed DRC (0 beyond stock markers on 146 of 730 windows),
-mutants, IR and power, and was still in its clocks, sdc, constrained and exceptions checks when these figures
-were committed, so it has no verdict here.
+`make signoff` end to end. The top's sign-off run ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl,
+structure, routing, lvs, parasitics, slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on
+146 of 730 windows), mutants, IR, power, sdc and constrained.
 
 ## Closed and open
 
@@ -112,8 +112,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 32 minutes with
-`THREADS=3 SIGNOFF_CORES=3` on a loaded machine (commit 22c1a69), and in 18 minutes with the default 8 threads
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in about 43 minutes with
+`THREADS=3 SIGNOFF_CORES=3` beside the top's sign-off run (commit 2c96779), in 32 minutes at 22c1a69, and in 18 minutes with the default 8 threads
 (commit ddc077f). Other targets:
 
 | Target | Does |
