@@ -110,7 +110,9 @@ module pequin_rms
   logic [7:0]            stat_chain;
   logic [7:0]            tile_rst_n;
   logic [7:0]            tile_ring_enable;
-  logic [7:0]            tile_reserve_count [8];
+  // Packed, because synthesis reads an unpacked array of settings as a
+  // memory, joins its words and renames the registers after the joined words
+  logic [7:0][7:0]       tile_reserve_count;
 
   logic [FLIT_WIDTH-1:0] ring_sb [8];
   logic [FLIT_WIDTH-1:0] ring_fold;

@@ -70,7 +70,7 @@ module rms_bridge
   logic                  prefer_dir_q;
   logic                  pick_dir;
   logic                  head_valid;
-  logic [FLIT_WIDTH-1:0] head_flit;
+  flit_t                 head_flit;
   logic                  want_token;
   logic                  insert;
   logic                  token_placed;
@@ -233,8 +233,16 @@ module rms_bridge
   // Offer one head to the departure position, alternating when both wait
   assign pick_dir = dir_head_valid & (~rsp_head_valid | prefer_dir_q);
   assign head_valid = rsp_head_valid | dir_head_valid;
-  assign head_flit = pick_dir ? dir_head : rsp_head;
   assign rsp_free = insert & ~pick_dir;
+
+  // Name the bridge as source at the departure, not in the shares
+  // Every flit that the shares hold already names it. Kept there, the top
+  // source bit would be a flop that only ever loads a 1, which synthesis
+  // removes and the RTL comparison finds unpaired.
+  always_comb begin
+    head_flit = flit_t'(pick_dir ? dir_head : rsp_head);
+    head_flit.header.source = BRIDGE_STOP;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

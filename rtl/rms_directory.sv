@@ -410,6 +410,8 @@ module rms_directory
   logic                     srsp_out_valid_q;
   logic                     srsp_clk;
   flit_t                    srsp_next;
+  flit_t                    srsp_flit_q;
+  flit_t                    srsp_out;
 
   assign snoop_in = flit_t'(snp_in_flit);
   assign request_in = flit_t'(req_in_flit);
@@ -1295,8 +1297,20 @@ module rms_directory
   );
 
   always_ff @(posedge srsp_clk) begin
-    mesh_srsp_flit <= srsp_next;
+    srsp_flit_q <= srsp_next;
   end
+
+  // Set the fields that every SRSP carries after the register
+  // A flop that only ever loads a 1 has no reset value to start from, so
+  // synthesis removes it and the RTL comparison finds it unpaired.
+  always_comb begin
+    srsp_out = srsp_flit_q;
+    srsp_out.header.valid = 1'b1;
+    srsp_out.header.message_class = CLASS_SRSP;
+    srsp_out.header.destination = {4'd0, BRIDGE_STOP};
+  end
+
+  assign mesh_srsp_flit = srsp_out;
 
   assign mesh_srsp_valid = srsp_out_valid_q;
 
