@@ -58,9 +58,11 @@ set macro_liberty [dict create \
 # Floorplan
 # Tiles and SRAMs sit on a 2.16 um grid in y, where rows and M4 tracks meet, and the strip's side margin keeps
 # the M3 and M5 tracks of the tiles on the top's tracks. The macro halo keeps cells off the SRAMs' pin edges and
-# off the tiles' ring edges.
+# off the tiles' ring edges. A column of rows west of the tiles holds the agent ports' buffers, and is two
+# multiples of 1.728 um wide, so that the tiles stay on the site, M3 and M5 grids.
 set utilization 0.52
 set core_margin {1.296 1.08}
+set agent_column 3.456
 set macro_grid_y 2.16
 set tile_channel_min 6.48
 set tile_channel_max 10.0
@@ -68,6 +70,8 @@ set sram_columns 2
 set sram_rows 4
 set sram_pitch_y 43.2
 set macro_halo {1.08 0.54}
+set port_buffer BUFx2_ASAP7_75t_L
+set fold_buffer BUFx4_ASAP7_75t_L
 set scan_enable_port scan_en
 set divider_gate_pattern *u_clock_divider*u_gate*
 
@@ -119,14 +123,16 @@ set place_max_utilization 95
 
 # Clock tree
 # A trunk of equal branches feeds the tiles' clock pins from channel buffers on the east side. The register
-# region north of tile 0 and every gated clock get the tree builder's trees. Pad buffers of about 30 ps at SS then
-# delay each branch to the region's ungated registers. The gated trees stay up to a gate and a tree later. The
-# SRAM clock pins hang on the region tree's nearest leaf.
+# region north of tile 0 and the channels get the tree builder's trees, with every clock gate split into gates
+# of at most 20 registers that hang on the region's tree as sinks. Pad buffers of about 30 ps at SS then delay
+# each branch to the mean of the region's registers. The SRAM clock pins hang on the region tree's nearest leaf.
 # Clock wires are estimated on M7, where the trunk runs over the tiles, and routed on M6 and M7. The trunk has no
 # wide-wire rule, because the global router took such rules off one net at a time, minutes each, in the SRAM band.
 set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
+set gate_master ICGx4_ASAP7_75t_L
+set gate_fanout 20
 set trunk_inset 3.0
 set pad_delay 30
 set balance_rounds 3

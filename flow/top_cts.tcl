@@ -126,9 +126,26 @@ puts [format "cts: region feed of %d buffers to %.1f um" [expr {$steps + 1}] [ex
 
 puts [format "cts: trunk on x %.3f um" [expr {double($trunk_x) / $units}]]
 
+# Split a list of sinks by location into groups of at most a given size
+# Each split halves the group across its longer side.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide > $tall ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
 # Hang each sink on its part of the trunk
-# A tile's clock pin takes its pair's leaf. The top's registers in a channel take a buffer beside the leaf
-# nearest them, which the balancing below delays like a tree of its own.
+# A tile's clock pin takes its pair's leaf. The top's registers in the channels are split by location into
+# groups of at most gate_fanout, each driven by a buffer amid them that is fed beside the nearest leaf and
+# delayed by the balancing below like a tree of its own. Given to the tree builder, a channel's registers had
+# been spread over 230 um, and it cloned the channel's buffer, leaving one register 400 ps early.
 set leaf_of_tile [dict create $tile0 $leaf_01 $tile1 $leaf_01 $tile2 $leaf_23 $tile3 $leaf_23 \
   $tile4 $leaf_45 $tile5 $leaf_45 $tile6 $leaf_67 $tile7 $leaf_67]
 set leaf_y [dict create $leaf_01 [channel_y $tile0] $leaf_23 [channel_y $tile2] $leaf_45 [channel_y $tile4] \
@@ -157,33 +174,98 @@ foreach iterm $sinks {
 }
 set channel_nets {}
 dict for {leaf group} $channel_groups {
-  set leaf_inst [[lindex [$leaf getITerms] 0] getInst]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
-      set leaf_inst [$iterm getInst]
+      set feed [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  set net [trunk_buffer [$leaf getName]_channel $pad_master [dict get $leaf_y $leaf] [[$leaf_inst findITerm A] getNet]]
-  foreach iterm $group {
-    $iterm connect $net
+  set sinks [lmap iterm $group {list $iterm {*}[[$iterm getInst] getLocation]}]
+  foreach cluster [split_sinks $sinks $gate_fanout] {
+    set xs [lmap sink $cluster {lindex $sink 1}]
+    set ys [lmap sink $cluster {lindex $sink 2}]
+    set index [llength $channel_nets]
+    set inst [odb::dbInst_create $block $buffer_master clock_channel_$index]
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    set net [odb::dbNet_create $block clock_channel_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach sink $cluster {
+      [lindex $sink 0] connect $net
+    }
+    lappend channel_nets $net
   }
-  lappend channel_nets $net
-  puts "cts: [llength $group] channel registers on [$net getName]"
+  puts "cts: [llength $group] channel registers beside [$leaf getName]"
 }
+puts "cts: [llength $channel_nets] channel buffers"
 puts "cts: $region_sinks sinks in the register region"
 
-# Build the trees of the register region and of every gated clock
-# A tree is built only on the nets listed, so the trunk keeps its shape. The trees get no wide-wire rule, because
-# the global router spent over 20 minutes taking such rules off one net at a time in the SRAM band.
+# Split every clock gate into gates of at most gate_fanout registers, each placed amid its registers
+# A gate then drives its registers straight, and the region's tree takes each gate's clock pin as a sink. Gated
+# registers arrive one gate delay after the others, where a tree below each gate had put them 40 to 190 ps later
+# and the tree builder had cloned gates with no tree below the clones. The divider's gate keeps its registers
+# and gets a tree of its own, because its output is the register clock's source.
+set gate_master_db [[ord::get_db] findMaster $gate_master]
+set split_gates 0
+set new_gates 0
 set tree_nets [list [$region_net getName]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend tree_nets [$net getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  if {[string match $divider_gate_pattern [$inst getName]]} {
+    lappend tree_nets [$output getName]
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
     }
   }
+  set groups [split_sinks $sinks $gate_fanout]
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set part 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {$part == 0} {
+      $inst swapMaster $gate_master_db
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master_db [$inst getName]_part$part]
+      dict for {pin net} $inputs {
+        [$gate findITerm $pin] connect $net
+      }
+      set net [odb::dbNet_create $block [$output getName]_part$part]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr new_gates
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr part
+  }
+  incr split_gates
 }
+puts "cts: split $split_gates clock gates, adding $new_gates gates of at most $gate_fanout registers"
+
+# Build the trees of the register region and the divider's gate
+# A tree is built only on the nets listed, so the trunk keeps its shape. The trees get no wide-wire rule, because
+# the global router spent over 20 minutes taking such rules off one net at a time in the SRAM band.
 global_connect
 detailed_placement
 estimate_parasitics -placement

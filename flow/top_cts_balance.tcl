@@ -108,7 +108,7 @@ set channel_nets {}
 set region_index 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[string match clock_trunk_leaf_*_channel $name]} {
+  if {[string match clock_channel_net_* $name]} {
     lappend channel_nets $net
   } elseif {[regexp {^clock_region_([0-9]+)$} $name -> index]} {
     set region_index [expr {max($region_index, $index)}]
@@ -147,8 +147,8 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# Collect the register clock pins that a clock net reaches through buffers
-proc register_pins {net} {
+# Collect the register clock pins that a clock net reaches through buffers, and through clock gates if asked
+proc register_pins {net {through_gates 0}} {
   set pins {}
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -158,8 +158,8 @@ proc register_pins {net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
+      if {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
         if {$output ne "NULL"} {
           lappend frontier $output
         }
@@ -230,11 +230,13 @@ while {[mean_arrival $divider_pins] > $region_mean && [$divider_clock getNet] ne
 puts [format "cts: divider's gate lifted %d levels, its registers at %.1f ps against the region's %.1f ps" $lift \
   [mean_arrival $divider_pins] $region_mean]
 
-# Balance every branch against the region's ungated registers
-# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers and the gated
-# trees arrive at different times. Each branch gets pad buffers ahead of its root until its registers' mean late
-# arrival at SS is within half a pad of the region's ungated registers. A tile's registers count at its clock pin
-# plus the tile's insertion from its view.
+# Balance every branch against the region's registers
+# The tree builder balances each listed net on its own, so the tiles' trunk, the channel registers and the
+# divider's tree arrive at different times. Each branch gets pad buffers ahead of its root until its registers'
+# mean late arrival at SS is within half a pad of the mean of all the region's registers, gated ones included,
+# which come one gate delay after the others. A tile's registers count at its clock pin plus the tile's insertion
+# from its view. The gates that drive their registers straight are sinks of the region's tree and are not padded,
+# since 1,726 pads ahead of them loaded the tree's leaves and put their registers up to 150 ps later.
 set view [open [lindex [dict get $macro_liberty SS] end]]
 regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
 close $view
@@ -251,16 +253,28 @@ foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
 foreach net $channel_nets {
   lappend branches [list $net [register_pins $net] 0.0]
 }
+set gate_means {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend branches [list $net [register_pins $net] 0.0]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set tree 1
     }
   }
+  if {$tree} {
+    lappend branches [list $net [register_pins $net] 0.0]
+  } else {
+    lappend gate_means [mean_arrival [register_pins $net]]
+  }
 }
-set target [mean_arrival [register_pins $region_net]]
-puts [format "cts: region registers at %.1f ps at SS, tile insertion %.1f ps" $target $tile_insertion]
+puts [format "cts: %d gates that drive their registers, whose means lie from %.1f to %.1f ps" [llength $gate_means] \
+  [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]
+set target [mean_arrival [register_pins $region_net 1]]
+puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile insertion %.1f ps" $target \
+  [mean_arrival [register_pins $region_net]] $tile_insertion]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set padded 0
   foreach branch $branches {
@@ -268,6 +282,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {![llength $pins]} continue
     set gap [expr {$target - [mean_arrival $pins] - $offset}]
     set count [expr {int(floor($gap / $pad_delay + 0.5))}]
+    if {$round == 0} {
+      puts [format "cts: %s registers %.1f ps before the target, %d pads" [$net getName] $gap $count]
+    }
     if {$count > 0} {
       pad_root $net $count
       incr padded $count
@@ -285,5 +302,12 @@ foreach branch $branches {
     puts [format "cts: %s registers at %.1f ps" [$net getName] [expr {[mean_arrival $pins] + $offset}]]
   }
 }
+
+# Repair the test controls' nets, which the functional constraints hold constant
+# The split gates' SE pins spread over the region, and the repairs pass over nets that case analysis holds.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -max_utilization $repair_max_utilization
+set_case_analysis 0 $test_controls
 
 source flow/cts_repair.tcl

@@ -138,10 +138,11 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {[dict get $areas bridge] + [dict get $areas directory] + [dict get $areas other]}]
 
-# Size the strip across from the tile, so that the tiles fill the core's width
+# Size the strip across from the tile and the agent buffers' column west of it
 lassign $core_margin margin_x margin_y
-set core_width $tile_width
+set core_width [expr {$tile_width + $agent_column}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set tile_x [expr {$margin_x + $agent_column}]
 
 # Round up to the macro grid
 proc on_grid {value} {
@@ -192,7 +193,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 foreach inst $tiles {
   regexp {([0-9]+)$} [$inst getName] -> index
   $inst setOrient R0
-  $inst setLocation [dbu $margin_x] [dbu [dict get $tile_bottoms $index]]
+  $inst setLocation [dbu $tile_x] [dbu [dict get $tile_bottoms $index]]
   $inst setPlacementStatus FIRM
 }
 
@@ -217,7 +218,6 @@ foreach inst $srams {
 }
 
 # Place each agent port beside the tile pin it feeds, on the same layer and track
-# The agent budget is the tile's own, so the top adds no buffer on these nets.
 suppress_message PPL 70
 set placed 0
 foreach inst $tiles {
@@ -234,11 +234,72 @@ foreach inst $tiles {
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list 0 $y] \
       -pin_size [list $pin_length [microns [$layer getWidth]]] -force_to_die_boundary
-    $net setDoNotTouch 1
     incr placed
   }
 }
 puts "floorplan: placed $placed agent pins beside their tiles"
+
+# Name a new cell after a port or net, without brackets
+proc plain_name {prefix name} {
+  return $prefix[string map {\\ "" [ _ ] ""} $name]
+}
+
+# Put a buffer between a tile pin and the rest of its net, placed at a point
+# The pin moves to a net of its own on the buffer's far side, so that the original net keeps its port or its
+# other pin. The buffer and both nets are kept from the repairs, and remove_buffers leaves the buffer.
+proc buffer_pin {master name iterm x y} {
+  global block
+  set net [$iterm getNet]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  $iterm disconnect
+  $iterm connect $inner
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $inner setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+
+# Buffer each agent port in the column west of its tile
+# The tile's own port buffers lie inside its abstract, so without these the top's ports would drive tile pins
+# with no buffer of the top's.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set column_x [expr {$margin_x + $agent_column / 2}]
+set agent_buffers 0
+foreach inst $tiles {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match agent* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    buffer_pin $port_master [plain_name port_buffer_ [[lindex [$net getBTerms] 0] getName]] $iterm $column_x $y
+    incr agent_buffers
+  }
+}
+puts "floorplan: $agent_buffers agent port buffers in the column west of the tiles"
+
+# Buffer each fold net below tile 7
+# A fold net joins two pins of tile 7 whose columns overlap on different layers, and the router left five such
+# nets without any wire. Each now runs from the tile's output to a buffer in the channel below the tile.
+set fold_master [[ord::get_db] findMaster $fold_buffer]
+set fold_y [expr {([dict get $tile_bottoms 7] + $margin_y) / 2}]
+set fold_buffers 0
+foreach iterm [[lindex $tiles 7] getITerms] {
+  if {![string match ring_sb_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  buffer_pin $fold_master [plain_name fold_buffer_ [[$iterm getNet] getName]] $iterm $x $fold_y
+  incr fold_buffers
+}
+puts "floorplan: $fold_buffers fold nets buffered below tile 7"
 
 # Place clk on the east edge beside the channel between tiles 3 and 4
 # That channel is the middle of the tile column, where the clock trunk's root sits, so the port reaches the

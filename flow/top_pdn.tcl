@@ -57,6 +57,9 @@ foreach left [lrange $pin_x 0 end-1] right [lrange $pin_x 1 end] {
 }
 puts "pdn: [llength $pair_starts] M5 strap pairs on the tile's positions"
 
+# Give the agent buffers' column a pair of its own, since no tile strap reaches its rows
+lappend pair_starts [expr {$agent_column / 2 - $pair_width / 2}]
+
 # Build the rails and straps
 # M8 and M9 carry only power and are nearly solid, so that the bumps, one per rail every 100 um, feed the strip
 # with little drop.
