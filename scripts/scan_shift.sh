@@ -21,14 +21,14 @@ case $level in
   ring_tile|pequin_rms) ;;
   *) fail "give the level, ring_tile or pequin_rms" ;;
 esac
-for tool in iverilog vvp openroad timeout; do
+for tool in verilator make c++ openroad timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit_models="$kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v $kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
   $kit/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v $kit/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
   $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/stdcell/empty.v"
-inputs="$database scripts/scan_shift_tb.sv $kit/fakeram_256x64.v $kit_models"
+inputs="$database scripts/scan_shift_tb.sv scripts/scan_shift_udp.sv $kit/fakeram_256x64.v $kit_models"
 [ $level = pequin_rms ] && inputs="$inputs $tile_database"
 for file in $inputs; do
   [ -f "$file" ] || fail "no file $file"
@@ -68,51 +68,76 @@ fi
 echo "scan_shift: $flops scan flops in $netlists"
 
 # Make cell models of every threshold flavour from the kit's RVT models
-# The kit ships RVT models only, so the LVT and SLVT names are copies with the primitives left out. Each flop
-# and latch output gets a 10 ps delay, so that data launched on a clock edge cannot reach the next flop before
-# that edge does, however many zero-delay buffers and gates the clock passes.
-models=""
-for flavour in R L SL; do
-  file=$out/cells_$flavour.v
-  cat $kit_models |
-    sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
-      -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' > $file.all
-  if [ $flavour = R ]; then
-    mv $file.all $file
-  else
-    sed -e '/^primitive/,/^endprimitive/d' $file.all > $file
-    rm $file.all
-  fi
-  models="$models -l $file"
+# Verilator updates the kit's table primitives at once, so that a flop on a late clock leaf took its neighbour's
+# new value on the same edge. The tables are therefore dropped, and their instances take a name and become the
+# modules of scan_shift_udp.sv. The kit ships RVT models only, so the LVT and SLVT cells are renamed copies.
+cat $kit_models | awk '
+  /^primitive/ { table = 1 }
+  !table && /^[ \t]*altos_[a-z0-9_]+ *\(/ { sub(/altos_[a-z0-9_]+/, "& u_table_" NR) }
+  !table { print }
+  /^endprimitive/ { table = 0 }' > $out/cells_R.v
+for flavour in L SL; do
+  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $out/cells_R.v > $out/cells_$flavour.v
 done
-delayed=$(grep -c 'buf #0.01' $out/cells_R.v)
-[ "$delayed" -ge 20 ] || fail "found only $delayed flop outputs to delay in the kit's models"
+tables=$(grep -cE '^\s*altos_[a-z0-9_]+ u_table_' $out/cells_R.v)
+[ "$tables" -ge 20 ] || fail "found only $tables table primitives to replace in the kit's models"
+grep -q '^primitive' $out/cells_R.v && fail "a table primitive is left in $out/cells_R.v"
 
-# Copy the kit's SRAM model without the specify block that Icarus cannot parse
-sed -e '/^ *specify/,/^ *endspecify/d' $kit/fakeram_256x64.v > $out/fakeram_256x64.v
+# Compile on 4 threads at most, without tuning for this machine
+threads=${THREADS:-4}
+[ "$threads" -ge 1 ] && [ "$threads" -le 4 ] || fail "THREADS must be 1 to 4"
+verilate="verilator --timescale 1ns/1ps -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
+models="scripts/scan_shift_udp.sv -v $kit/fakeram_256x64.v -v $out/cells_R.v -v $out/cells_L.v -v $out/cells_SL.v"
+echo "scan_shift: compiling with $(verilator --version | head -n 1), $threads threads"
+start=$(date +%s)
 
-# Compile
-echo "scan_shift: compiling with $(iverilog -V 2>&1 | head -n 1)"
-iverilog -g2012 -DDUT=$level -Pscan_shift_tb.FLOPS=$flops -o $out/scan_shift.vvp -s scan_shift_tb \
-  scripts/scan_shift_tb.sv $netlists -l $out/fakeram_256x64.v $models > $out/compile.log 2>&1
-status=$?
-# The kit's sequential models have edge paths under ifnone, which Icarus skips with its specify blocks.
-problems=$(grep -v 'ifnone with an edge-sensitive path' $out/compile.log | grep -iE 'error|sorry|assert' | sort -u)
-[ $status -ne 0 ] && [ -z "$problems" ] && problems=$(grep -v 'ifnone with an edge' $out/compile.log | tail -n 5)
-if [ $status -ne 0 ] || [ -n "$problems" ]; then
-  echo "$problems" | head -n 20 | sed 's/^/scan_shift: icarus: /'
-  fail "Icarus cannot compile the netlist, log in $out/compile.log"
+# Check a compile log and stop on its errors
+check_compile() {
+  local status=$1 log=$2 product=$3
+  local problems=$(grep -E '^%Error' $log | sort -u)
+  if [ $status -ne 0 ] || [ -n "$problems" ] || [ ! -f $product ]; then
+    [ -n "$problems" ] || problems=$(tail -n 5 $log)
+    echo "$problems" | head -n 20 | sed 's/^/scan_shift: verilator: /'
+    fail "Verilator cannot compile the netlist, log in $log"
+  fi
+}
+
+# Compile the tile once into a library for the top's eight instances
+# Flat, the top took about ten minutes to compile, most of it spent on the eight copies of the tile. Each
+# instance of the library keeps its own state, and its wrapper passes the top's signals on every clock edge.
+design=$out/$level.v
+if [ $level = pequin_rms ]; then
+  library=$out/ring_tile_library
+  key=$( (verilator --version; echo $verilate; cat $out/ring_tile.v scripts/scan_shift_udp.sv $out/cells_*.v) |
+    sha256sum | cut -d' ' -f1)
+  if [ -f $library/libring_tile.a ] && [ "$(cat $library/key 2> /dev/null)" = "$key" ]; then
+    echo "scan_shift: the tile library in $library is up to date"
+  else
+    rm -rf $library
+    $verilate --cc --build --lib-create ring_tile --top-module ring_tile --Mdir $library \
+      $out/ring_tile.v $models > $out/compile_ring_tile.log 2>&1
+    check_compile $? $out/compile_ring_tile.log $library/libring_tile.a
+    echo $key > $library/key
+  fi
+  design="$design $library/ring_tile.sv $PWD/$library/libring_tile.a"
 fi
+
+# Compile the testbench with the netlist
+rm -rf $out/obj
+$verilate --binary --timing --threads 1 --top-module scan_shift_tb -DDUT=$level -GFLOPS=$flops \
+  --Mdir $out/obj -o scan_shift scripts/scan_shift_tb.sv $design $models > $out/compile.log 2>&1
+check_compile $? $out/compile.log $out/obj/scan_shift
+echo "scan_shift: compiled in $(( $(date +%s) - start )) s"
 
 # Shift
 echo "scan_shift: simulating, log in $out/sim.log"
 start=$(date +%s)
-timeout $time_limit vvp -n $out/scan_shift.vvp 2>&1 | tee $out/sim.log |
+timeout $time_limit $out/obj/scan_shift 2>&1 | tee $out/sim.log |
   grep --line-buffered '^scan_shift:' | grep --line-buffered -vE '^scan_shift: (PASS|FAIL)'
 status=${PIPESTATUS[0]}
 echo "scan_shift: simulated for $(( $(date +%s) - start )) s"
 [ $status -eq 124 ] && fail "the simulation ran past $time_limit s"
-[ $status -eq 0 ] || fail "vvp stopped with status $status, log in $out/sim.log"
+[ $status -eq 0 ] || fail "the simulation stopped with status $status, log in $out/sim.log"
 verdict=$(grep -E '^scan_shift: (PASS|FAIL)' $out/sim.log | tail -n 1)
 [ -n "$verdict" ] || fail "the simulation gave no verdict, log in $out/sim.log"
 echo "$verdict"

@@ -6,8 +6,9 @@ module scan_shift_tb;
 
   parameter int CHAINS = 8;
   parameter int FLOPS = 1;
+  parameter int KEY = 64;
   parameter int WINDOW = 256;
-  localparam int LAST = FLOPS + WINDOW;
+  localparam int LAST = FLOPS + KEY + WINDOW;
 
   logic              clk;
   logic [CHAINS-1:0] scan_in;
@@ -21,62 +22,91 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 
+  logic [63:0]       random_state;
   logic [CHAINS-1:0] history [0:LAST];
+  logic [KEY-1:0]    in_key [CHAINS];
+  logic [KEY-1:0]    out_key [CHAINS];
+  int                key_cycle [CHAINS][logic [KEY-1:0]];
   int                length [CHAINS];
   bit                inverted [CHAINS];
   int                checked [CHAINS];
   int                broken_at [CHAINS];
-  int                seed;
   int                cycle;
   int                done;
   int                failures;
   int                total;
 
-  // Compare one sample of every chain with its input, once the chain's output is known
+  // Name a chain's polarity
+  function automatic string polarity(bit inverted_output);
+    if (inverted_output) begin
+      return "inverted";
+    end
+    return "not inverted";
+  endfunction
+
+  // Step the input pattern
+  // Each scan_in bit is one bit of a xorshift64 state, so it is a maximal-length sequence of degree 64, and no
+  // KEY bits of it repeat within the run. Its first KEY bits at a chain's output then give the chain's length.
+  task automatic next_input(int sample);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    scan_in = random_state[CHAINS-1:0];
+    history[sample] = scan_in;
+    for (int c = 0; c < CHAINS; c++) begin
+      in_key[c] = {in_key[c][KEY-2:0], scan_in[c]};
+      if (sample >= KEY - 1 && !key_cycle[c].exists(in_key[c])) begin
+        key_cycle[c][in_key[c]] = sample;
+      end
+    end
+  endtask
+
+  // Find each chain's length from its last KEY outputs, then compare every further output with its input
   task automatic compare(int sample);
     for (int c = 0; c < CHAINS; c++) begin
       if (broken_at[c] >= 0 || checked[c] >= WINDOW) continue;
+      out_key[c] = {out_key[c][KEY-2:0], scan_out[c]};
       if (length[c] < 0) begin
-        if (scan_out[c] === 1'b0 || scan_out[c] === 1'b1) begin
-          length[c] = sample;
-          inverted[c] = scan_out[c] ^ history[0][c];
+        if (sample < KEY) continue;
+        if (key_cycle[c].exists(out_key[c])) begin
+          length[c] = sample - key_cycle[c][out_key[c]];
+          inverted[c] = 1'b0;
+        end else if (key_cycle[c].exists(~out_key[c])) begin
+          length[c] = sample - key_cycle[c][~out_key[c]];
+          inverted[c] = 1'b1;
         end
-      end
-      if (length[c] >= 0) begin
-        if (scan_out[c] !== (history[sample - length[c]][c] ^ inverted[c])) begin
-          broken_at[c] = sample;
+      end else if (scan_out[c] !== (history[sample - length[c]][c] ^ inverted[c])) begin
+        broken_at[c] = sample;
+        done++;
+      end else begin
+        checked[c]++;
+        if (checked[c] == WINDOW) begin
           done++;
-        end else begin
-          checked[c]++;
-          if (checked[c] == WINDOW) begin
-            done++;
-          end
         end
       end
     end
   endtask
 
-  // Shift random bits into every chain until each output has followed its input for the window
-  // Each input flips on one cycle in eight, which keeps the logic behind the flops quieter than random bits.
+  // Shift until each output has followed its input for the key and the window
   initial begin
-    seed = 1;
+    random_state = 64'h9e37_79b9_7f4a_7c15;
     done = 0;
     for (int c = 0; c < CHAINS; c++) begin
+      in_key[c] = '0;
+      out_key[c] = '0;
       length[c] = -1;
       checked[c] = 0;
       broken_at[c] = -1;
     end
     clk = 1'b0;
-    scan_in = $random(seed);
-    history[0] = scan_in;
+    next_input(0);
     $display("scan_shift: shifting up to %0d cycles through %0d chains", LAST, CHAINS);
     $fflush();
     for (cycle = 1; cycle <= LAST && done < CHAINS; cycle++) begin
       #5 clk = 1'b1;
       #5 clk = 1'b0;
       compare(cycle);
-      scan_in = scan_in ^ ($random(seed) & $random(seed) & $random(seed));
-      history[cycle] = scan_in;
+      next_input(cycle);
       if (cycle % 1000 == 0) begin
         $display("scan_shift: %0d cycles, %0d chains settled", cycle, done);
         $fflush();
@@ -89,7 +119,8 @@ module scan_shift_tb;
     total = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (length[c] < 0) begin
-        $display("scan_shift: chain %0d: scan_out[%0d] stayed unknown for %0d cycles", c, c, LAST);
+        $display("scan_shift: chain %0d: scan_out[%0d] never followed scan_in[%0d] for %0d bits in %0d cycles",
+                 c, c, c, KEY, cycle - 1);
         failures++;
       end else if (broken_at[c] >= 0) begin
         $display("scan_shift: chain %0d: scan_out[%0d] stopped following scan_in[%0d], %0d cycles late, at cycle %0d",
@@ -99,12 +130,12 @@ module scan_shift_tb;
         $display("scan_shift: chain %0d: only %0d of %0d bits seen", c, checked[c], WINDOW);
         failures++;
       end else if (inverted[c] != length[c] % 2) begin
-        $display("scan_shift: chain %0d: %0d flops, but the output is %0sinverted", c, length[c],
-                 inverted[c] ? "" : "not ");
+        $display("scan_shift: chain %0d: %0d flops, but the output is %s", c, length[c],
+                 polarity(inverted[c]));
         failures++;
       end else begin
-        $display("scan_shift: chain %0d: %0d flops, %0sinverted, %0d bits followed", c, length[c],
-                 inverted[c] ? "" : "not ", WINDOW);
+        $display("scan_shift: chain %0d: %0d flops, %s, %0d bits followed", c, length[c],
+                 polarity(inverted[c]), KEY + WINDOW);
       end
       if (length[c] > 0) begin
         total += length[c];

@@ -104,21 +104,31 @@ for group in $groups; do
       fi
       ;;
 
-    # Shift through the tile's and the top's chains, then through copies with chain 3 cut or inverted
+    # Shift through the tile's and the top's chains, then through a tile with chain 3 cut or inverted and a top
+    # with chain 3 cut between tiles 3 and 4
     scan)
-      expect_pass scan_ring_tile env STAGE=$stage scripts/scan_shift.sh ring_tile
-      expect_pass scan_pequin_rms env STAGE=$stage scripts/scan_shift.sh pequin_rms
+      tile_database=${TILE_DATABASE:-build/ring_tile/$stage.odb}
+      top_database=${TOP_DATABASE:-build/pequin_rms/$stage.odb}
+      expect_pass scan_ring_tile env DATABASE=$tile_database scripts/scan_shift.sh ring_tile
+      expect_pass scan_pequin_rms env DATABASE=$top_database TILE_DATABASE=$tile_database \
+        scripts/scan_shift.sh pequin_rms
       cp build/checks/scan_shift/ring_tile/ring_tile.v $out/ring_tile.v 2> /dev/null
+      cp build/checks/scan_shift/pequin_rms/pequin_rms.v $out/pequin_rms.v 2> /dev/null
       for fault in break_chain_3 invert_chain_3; do
         if prepare scan_$fault sh -c "sed -f tests/cases/$fault.sed $out/ring_tile.v > $out/$fault.v &&
             ! cmp -s $out/ring_tile.v $out/$fault.v"; then
           case $fault in
-            break_chain_3) message="chain 3: scan_out\[3\] stopped following scan_in\[3\]" ;;
+            break_chain_3) message="chain 3: scan_out\[3\] never followed scan_in\[3\]" ;;
             invert_chain_3) message="chain 3: [0-9]+ flops, but the output is" ;;
           esac
           expect_fail scan_$fault "$message" env DATABASE=$out/$fault.v scripts/scan_shift.sh ring_tile
         fi
       done
+      if prepare scan_break_top_chain_3 sh -c "sed -f tests/cases/break_top_chain_3.sed $out/pequin_rms.v \
+          > $out/break_top_chain_3.v && ! cmp -s $out/pequin_rms.v $out/break_top_chain_3.v"; then
+        expect_fail scan_break_top_chain_3 "chain 3: scan_out\[3\] never followed scan_in\[3\]" \
+          env DATABASE=$out/break_top_chain_3.v TILE_DATABASE=$tile_database scripts/scan_shift.sh pequin_rms
+      fi
       ;;
 
     # Prove the divider's two-cycle path, then on a divider that reads the reset on every edge
