@@ -216,3 +216,6 @@ The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 the ring port buffers, in ``ring_tile_closure.rst``) and ``pequin_rms_place.txt`` (top, VDD 1.24%
 and VSS 1.81% against 2.0%). Both rest on hand-set activity of the workload,
 not on its simulation.
+
+The scan shift through the top's eight chains, on the final databases of the
+top's first pass, is in ``pequin_rms_scan_shift.rst``.

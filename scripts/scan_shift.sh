@@ -103,8 +103,8 @@ check_compile() {
 }
 
 # Compile the tile once into a library for the top's eight instances
-# Flat, the top took about ten minutes to compile, most of it spent on the eight copies of the tile. Each
-# instance of the library keeps its own state, and its wrapper passes the top's signals on every clock edge.
+# Compiled flat, with eight copies of the tile, the top took over nine minutes. Each instance of the library
+# keeps its own state, and its wrapper passes the top's signals on every clock edge.
 design=$out/$level.v
 if [ $level = pequin_rms ]; then
   library=$out/ring_tile_library

@@ -54,6 +54,7 @@ in `runs/` and the commit whose files made it.
 | Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
 | DRC and LVS, tile | clean | 0 beyond stock markers, LVS pass | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Scan shift, tile | every chain | 8 chains, 5,752 flops | `ring_tile_full_pass.rst`, d3fae75 |
+| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted | `pequin_rms_scan_shift.rst`, fc856ab |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 (0.988 on one set) | sign-off bench, `test=workload` and `test=same_set`, 4ade0a6 |
 | Reservation bound | count + 36 cycles | 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, sign-off bench, 4ade0a6 |
@@ -61,8 +62,7 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: the scan shift through the top's chains (stopped after 3,000 of 53,488 cycles), and
-`make signoff` end to end. The top's sign-off run ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl,
+Not measured yet: `make signoff` end to end. The top's sign-off run ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl,
 structure, routing, lvs, parasitics, slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on
 146 of 730 windows), mutants, IR, power, sdc and constrained.
 
@@ -99,8 +99,8 @@ Open, each with its figure in `signoff/pending`:
 ## Tools
 
 The project needs these tools on the PATH: `signoff` (the sign-off command; only SIGNOFF PASS is signed off),
-`yosys` (with `read_slang`), `openroad` and `sta`, `sby` with `yices-smt2` (the divider's proof), `verilator` 5,
-`iverilog` 13 (the reset simulation and the scan shift), `bc`, `rumur` (Debian package `rumur`, for
+`yosys` (with `read_slang`), `openroad` and `sta`, `sby` with `yices-smt2` (the divider's proof), `verilator` 5
+(the bench and the scan shift), `iverilog` 13 (the reset simulation), `bc`, `rumur` (Debian package `rumur`, for
 `make model` only), and a Python with the `klayout` module in `$PYTHON_EXE`. The ASAP7 platform is read in
 place from `$FLOW_HOME/platforms/asap7`.
 
