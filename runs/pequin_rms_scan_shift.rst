@@ -70,10 +70,10 @@ Verilator, tile alone          46 s                under 1 s           PASS
 
 A whole run of the top, with both netlists written from their databases, took
 3 minutes 20 s, and 2 minutes 11 s with the library kept.
-``scripts/test_checks.sh scan`` passed with its five cases in 9 minutes 42 s:
-both levels pass, and the tile with chain 3 cut or inverted and the top with
-chain 3 cut between tiles 3 and 4 fail. The cut top ran all 53,552 cycles in
-31 s and ended with ``chain 3: scan_out[3] never followed scan_in[3] for 64
+``scripts/test_checks.sh scan`` passed with its five cases in 8 minutes 41 s
+at commit e9d4ae2: both levels pass, and the tile with chain 3 cut or inverted
+and the top with chain 3 cut between tiles 3 and 4 fail. The cut top ran all
+53,552 cycles in 35 s and ended with ``chain 3: scan_out[3] never followed scan_in[3] for 64
 bits in 53552 cycles``.
 
 Not checked
