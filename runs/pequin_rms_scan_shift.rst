@@ -62,8 +62,7 @@ Run                            Compile             Shift               Result
 Icarus, top flat               (not recorded)      3,000 cycles in     no chain checked
                                                    about 15 minutes
 Verilator, top flat            561 s               2 s                 PASS
-Verilator, tile library        190 s               3 s                 PASS
-and top, first run
+Verilator, library built       190 s               3 s                 PASS
 Verilator, library kept        120 s               5 s                 PASS
 Verilator, tile alone          46 s                under 1 s           PASS
 =============================  ==================  ==================  ==================
