@@ -135,7 +135,7 @@ set gate_master ICGx4_ASAP7_75t_L
 set gate_fanout 20
 set trunk_inset 3.0
 set pad_delay 30
-set balance_rounds 3
+set balance_rounds 4
 set insertion_target 600
 set skew_limit 100
 

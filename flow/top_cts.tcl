@@ -203,8 +203,8 @@ puts "cts: [llength $channel_nets] channel buffers"
 puts "cts: $region_sinks sinks in the register region"
 
 # Split every clock gate into gates of at most gate_fanout registers, each placed amid its registers
-# A gate then drives its registers straight, and the region's tree takes each gate's clock pin as a sink. Gated
-# registers arrive one gate delay after the others, where a tree below each gate had put them 40 to 190 ps later
+# A gate then drives its registers straight from a leaf of the region's tree. Gated registers arrive one gate
+# delay after the others, where a tree below each gate had put them 40 to 190 ps later
 # and the tree builder had cloned gates with no tree below the clones. The divider's gate keeps its registers
 # and gets a tree of its own, because its output is the register clock's source.
 set gate_master_db [[ord::get_db] findMaster $gate_master]
@@ -262,6 +262,18 @@ foreach inst [$block getInsts] {
   incr split_gates
 }
 puts "cts: split $split_gates clock gates, adding $new_gates gates of at most $gate_fanout registers"
+
+# Take the gates' clock pins off the region's net, to hang them on its tree's leaves afterwards
+# Given to the tree builder with the registers, the gates became a tree of their own whose pins came about
+# 100 ps before the registers' clocks, which every enable path lost.
+set gate_clocks 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $region_net} {
+    [$inst findITerm CLK] disconnect
+    incr gate_clocks
+  }
+}
+puts "cts: took $gate_clocks gate clock pins off the region's net"
 
 # Build the trees of the register region and the divider's gate
 # A tree is built only on the nets listed, so the trunk keeps its shape. The trees get no wide-wire rule, because

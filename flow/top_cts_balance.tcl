@@ -122,9 +122,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin on the nearest leaf
+# Hang each SRAM clock pin and each clock gate's clock pin on the nearest leaf
 foreach iterm $sram_clocks {
   hang_on_leaf $iterm
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    hang_on_leaf [$inst findITerm CLK]
+  }
 }
 
 # Legalize the trees and time them
@@ -199,6 +204,34 @@ proc pad_root {net count} {
   $input connect $previous
 }
 
+# Take up to a number of pads back out from ahead of a net's driver, and give the number taken
+proc unpad_root {net count} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  set removed 0
+  while {$removed < $count} {
+    set feed [$input getNet]
+    set pad ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq "" || ![string match clock_pad_* [$pad getName]] || [llength [$feed getITerms]] != 2} break
+    set upstream [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $feed
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
 # Lift the divider's clock gate up the region's tree until its registers are no later than the region's
 # Hung on a leaf, the gate put the register clock's registers about 120 ps after the ring clock's, and the flow
 # cannot repair the hold between the two clocks (see the constraints). The gate's enable comes from the divider's
@@ -235,7 +268,8 @@ puts [format "cts: divider's gate lifted %d levels, its registers at %.1f ps aga
 # divider's tree arrive at different times. Each branch gets pad buffers ahead of its root until its registers'
 # mean late arrival at SS is within half a pad of the mean of all the region's registers, gated ones included,
 # which come one gate delay after the others. A tile's registers count at its clock pin plus the tile's insertion
-# from its view. The gates that drive their registers straight are sinks of the region's tree and are not padded,
+# from its view. A branch that ends more than half a pad late loses pads again, since six pads of a tile pair
+# came to 45 ps more than planned. The gates that drive their registers straight are sinks of the region's tree and are not padded,
 # since 1,726 pads ahead of them loaded the tree's leaves and put their registers up to 150 ps later.
 set view [open [lindex [dict get $macro_liberty SS] end]]
 regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
@@ -277,6 +311,7 @@ puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile ins
   [mean_arrival [register_pins $region_net]] $tile_insertion]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set padded 0
+  set removed 0
   foreach branch $branches {
     lassign $branch net pins offset
     if {![llength $pins]} continue
@@ -288,10 +323,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$count > 0} {
       pad_root $net $count
       incr padded $count
+    } elseif {$count < 0} {
+      incr removed [unpad_root $net [expr {-$count}]]
     }
   }
-  puts "cts: balancing round $round added $padded pad buffers"
-  if {$padded == 0} break
+  puts "cts: balancing round $round added $padded pad buffers and removed $removed"
+  if {$padded == 0 && $removed == 0} break
   global_connect
   detailed_placement
   estimate_parasitics -placement
