@@ -143,11 +143,11 @@ set skew_limit 100
 set hold_margin 6
 set setup_margin 15
 
-# Leave hold to the clock tree stage's repair in the top's first pass
-# At global route the clock nets arrive about 50 ps later than the tree stage estimated, and the hold repair there
-# took 56 minutes on 3,853 endpoints and still left -39.1 ps, because each delay cell reroutes its nets. A margin
-# far below zero makes it return at once, so that the top reaches sign-off with its hold misses listed.
-set route_hold_margin -100
+# Repair hold at global route with the tile's margin
+# The region's tree comes out about 80 ps later at global route than the tree stage estimates, and the trunk
+# about 28 ps, so hold read -159.2 ps there after a clean tree stage. The first pass left hold to the tree
+# stage, because its repair at global route took 56 minutes on 3,853 endpoints.
+set route_hold_margin 10
 set route_setup_margin 35
 set repair_max_utilization 95
 

@@ -286,6 +286,20 @@ foreach inst $tiles {
 }
 puts "floorplan: $agent_buffers agent port buffers in the column west of the tiles"
 
+# Fence the column beside the tiles for the agent buffers alone
+# Left open, the column drew tie cells, inverters and clock pads whose loads are tile pins on the east edge, and
+# about 60 nets then crossed the tiles, which leave no horizontal layer free. Detailed routing stalled at 1,302
+# violations, most of them shorts on M6.
+set fence [odb::dbRegion_create $block agent_column]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [dbu $margin_x] [dbu [dict get $tile_bottoms 7]] [dbu $tile_x] [dbu $tile_top]
+set fence_group [odb::dbGroup_create $fence agent_buffers]
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $fence_group addInst $inst
+  }
+}
+
 # Buffer each fold net below tile 7
 # A fold net joins two pins of tile 7 whose columns overlap on different layers, and the router left five such
 # nets without any wire. Each now runs from the tile's output to a buffer in the channel below the tile.
