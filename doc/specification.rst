@@ -367,8 +367,10 @@ on each. Bits of the two lanes alternate along the edge on M3 and M5, and each
 pin has the same x on both edges, so the wires between tiles are straight and
 the fold below tile 7 is a short U-turn. The tile routes on M1 to M6.
 
-The top is a strip one tile wide, 48.60 by 1,450.98 um (run record
-pequin_rms_place.txt). From north to south it holds these parts.
+The top is a strip one tile wide with a column of rows 3.456 um wide west of
+the tiles, 52.11 by 1,441.80 um (run record pequin_rms_second_pass.rst). The
+column holds a buffer for each agent port, beside the tile pin it drives or
+is driven by. From north to south the strip holds these parts.
 
 * The mesh and register ports on the north edge.
 * A band with the mesh port, the tracker, the registers, BIST and the divider.
@@ -387,9 +389,13 @@ between tiles 1 and 2 and between tiles 5 and 6, and a leaf in the channel of
 each pair of tiles, which drives both tiles' clock pins. Every branch from the
 root to a tile's clock pin has the same wire length, about 500 um, and runs
 on M7 over the tiles. The top's clock nets are routed on M6 and M7. The register region north
-of tile 0 takes its feed from the northern branch, and the top's registers in
-the channels take pad buffers from the nearest leaf, so that they see about
-the tiles' own insertion. The top routes on M1 to M7.
+of tile 0 takes its feed from the northern branch. Each of its clock gates is
+split into gates of at most 20 registers, each placed amid its registers and
+hung on the nearest leaf of the region's tree. The top's registers in the
+channels are driven in groups of at most 20 by buffers fed beside the nearest
+leaf and delayed by pad buffers, so that they see about the tiles' own
+insertion. Each fold net below tile 7 passes through a buffer in the channel
+under the tile. The top routes on M1 to M7.
 
 Power
 -----
@@ -527,3 +533,8 @@ stop, and looks the directory up every cycle. It must measure at least 0.95
 flits per cycle at the slowest agent port and direction, and at least 0.95
 snoop lookups per cycle. The review findings and the runs that cover them are
 in *Pequin-RMS design review*.
+
+The RTL of both levels is frozen at commit 977d66c. Its last changes were
+those that sign-off's RTL comparison of the top called for (run record
+pequin_rms_second_pass.rst). A later change to the RTL needs a failing test
+or a sign-off report as its reason.

@@ -198,27 +198,33 @@ leaf         between tiles 0 and 1, 2 and 3, 4 and 5,    the clock pins of both
 
 The register region north of tile 0 takes a feed of buffers from the northern
 branch to the middle of its registers, where the tree builder starts the
-region's tree. Every clock gate's output gets a tree of its own. The tree
-builder clones a gate whose registers spread widely and builds no tree below
-the clone, so the clones' trees are built in a second session. A clone whose
-clock pin the builder left open is hung one level above the nearest leaf of the
-region's ungated tree, because its own tree is deep. The registers
-of the top in the channels hang on a buffer beside their nearest leaf. The
-SRAM clock pins are taken off before the trees are built and then hung on the
-nearest leaf of the region's ungated tree, so that they arrive with the
-registers that read them.
+region's tree. Before the tree is built, every clock gate except the
+divider's is split into gates of at most 20 registers (``ICGx4_ASAP7_75t_L``),
+each placed amid its registers and driving them without a tree. The gates'
+clock pins are taken off the region's net and hung on the nearest leaf of its
+tree afterwards, because the tree builder takes gates for macros and gives
+them a tree of their own that arrives about 100 ps early. The divider's gate
+keeps its registers and gets a tree of its own. The registers of the top in
+the channels are split the same way into groups of at most 20, each driven by
+a ``BUFx12_ASAP7_75t_L`` amid them that is fed beside the nearest trunk leaf.
+The SRAM clock pins are taken off before the trees are built and then hung on
+the nearest leaf of the region's tree, so that they arrive with the registers
+that read them. The test controls' nets are repaired for slew with the
+functional case analysis lifted, since the split gates' scan enables spread
+over the region.
 
 The tree builder balances each net on its own, so the branches are balanced
-afterwards against the region's ungated registers. Each leaf, each channel
-buffer and each gated tree gets pad buffers (``BUFx4_ASAP7_75t_L``, about
-30 ps each at SS) ahead of its root until the mean late arrival of its
-registers at SS is within half a pad of the region's. A tile's registers count
-at its clock pin plus the insertion that the tile's view gives. A gated tree
-that is later than the region's registers stays later, because its gate hangs
-on a leaf of the region's tree. The divider's gate is the exception. It is
-lifted up the region's tree, one level at a time, until the registers of
-``axi_clk`` are no later than the region's, because the flow cannot repair hold
-between the two clocks in its two-corner sessions.
+afterwards against the mean of all the region's registers, gated ones
+included. Each leaf, each channel buffer and the divider's tree get pad
+buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of their root
+until the mean late arrival of their registers at SS is within half a pad of
+the region's, and a branch that ends more than half a pad late loses pads
+again. A tile's registers count at its clock pin plus the insertion that the
+tile's view gives. The split gates are not padded, because they hang on the
+region's own tree. The divider's gate is lifted up the region's tree, one
+level at a time, until the registers of ``axi_clk`` are no later than the
+region's ungated registers, because the flow cannot repair hold between the
+two clocks in its two-corner sessions.
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 Every clock net of the top is routed on M6 and M7, the layers that the tree

@@ -1,0 +1,171 @@
+Top, second pass
+================
+
+The second pass took the top from synthesis to sign-off again with the fixes
+that the first pass (``pequin_rms_route.rst``) called for. The tile is the one
+that is signed off (flow 4ade0a6); only its abstract was written again.
+
+RTL and synthesis
+-----------------
+
+The sign-off's RTL comparison of the first pass could not pair 55 registers.
+Commit 977d66c changes the top's RTL so that synthesis and the comparison name
+the same registers:
+
+=====================================  ==========================================  ============================================
+Points                                 Cause                                       Change
+=====================================  ==========================================  ============================================
+``tile_reserve_count``, 64 tile        Yosys read the unpacked array of 8 bytes    Declared packed, ``logic [7:0][7:0]``
+inputs ``cfg_reserve_count``           as a memory and joined it into two 32-bit
+                                       words, so the names paired wrongly
+``ring_sb[2300]``, the dir share's     The source field's top bit only ever        The bridge names itself as source at the
+entry bits 284, 572, 860, 1148         loads a 1, so synthesis made it a constant  departure slot, not in the shares
+``mesh_tx_flit[276]``, ``[285]``,      The SRSP register's destination and class   The directory sets those fields after the
+``[286]``                              bits only ever load a 1                     register
+=====================================  ==========================================  ============================================
+
+The testbench passed all 12 runs on 977d66c. Tile 0's scan inputs, which the
+scan stitching feeds from the top's own chains, are held at 0 in the
+comparisons by an ``[[inserted]]`` entry, and the 12 constant outputs and 43
+unread inputs are listed under ``[[allow]]`` with their reasons.
+
+Floorplan
+---------
+
+=======================================  ===================================================================
+First pass                               Second pass (commit 8688afa)
+=======================================  ===================================================================
+4,584 agent ports drive tile pins        Each agent port has a ``BUFx2`` in a column of rows west of the
+straight                                 tiles, 3.456 um wide (the die is 52.110 um wide)
+5 fold nets without any wire             Each of the 288 fold nets runs through a ``BUFx4`` below tile 7
+24 shorts on the tiles' M6 pins          The tile's abstract cuts its blanket M6 blockage back from its four
+                                         M6 signal pins by the layer's spacing
+=======================================  ===================================================================
+
+The five open fold nets each joined an M3 pin and an M5 pin of tile 7 that
+overlap in x (``ring_sb_out[125]`` at 21.420 to 21.438 um and
+``ring_nb_in[125]`` at 21.408 to 21.432 um). The router left those nets with
+no wire and reported nothing. The column gets its own M5 and M7 strap pair,
+since no strap of the tiles reaches its rows.
+
+Clock tree
+----------
+
+The first pass had trees below each clock gate, 40 to 190 ps later than the
+region's registers, and the tree builder cloned eight gates. The clock tree
+stage now splits every gate into gates of at most 20 registers (336 in all),
+each placed amid its registers and driving them straight. Three runs decided
+how the gates hang on the region's tree:
+
+=======================================  ============  ============  ==========================================
+Run                                      Setup at SS   Hold at FF    What it showed
+=======================================  ============  ============  ==========================================
+Gates as sinks of the region's net,      -75.7 ps      -9.1 ps       The tree builder took the gates as macros
+channel registers given to the tree                                  and built them a tree whose pins came
+builder (8688afa)                                                    about 100 ps before the registers'; it
+                                                                     cloned a channel buffer, leaving one
+                                                                     register at 309 ps against about 680 ps
+Gates hung on the nearest leaf,          -88.4 ps      -3.1 ps       Tiles within 9 ps of the region's mean
+pads taken back where a branch ends                                  after the pads, channel registers within
+late (1556afa)                                                       7 ps
+=======================================  ============  ============  ==========================================
+
+In the run of 1556afa the ungated registers of the region arrive at 627.6 ps
+and the gated ones at 657.4 to 777.2 ps (means of each gate) at SS, against
+the first pass's 648.7 and 690 to 790 ps. The setup misses after the stage's
+repairs are on the mesh port's receive gates, whose enable comes from the
+``mesh_rx_valid`` input: the hold repair put a 196 ps delay cell on the input's
+shared net, since the port's minimum input delay of 0 needs hold at the
+registers behind it:
+
+::
+
+  470.0 1151.9 ^ input external delay
+   59.9 1213.9 ^ input355/Y (BUFx2_ASAP7_75t_L)
+  195.9 1409.8 ^ hold12415/Y (HB4xp67_ASAP7_75t_R)
+  112.7 1522.5 ^ hold12398/Y (BUFx2_ASAP7_75t_R)
+          -88.4   slack (VIOLATED)
+
+Route
+-----
+
+The route stage of 1556afa ran through ``make top-route`` on 12 threads. At
+global route, before its repairs, setup read -98.4 ps and hold -159.2 ps. The
+setup repair took setup to -2.7 ps against its 35 ps margin. The hold repair
+keeps its margin of -100 ps from the first pass, so it mended only the 52
+endpoints below -100 ps (53 delay cells) and left -86.6 ps.
+
+A global route of the same tree database in a session of its own
+(``estimate_parasitics -global_routing``, 3 threads) gave the clock arrivals
+by group at SS:
+
+==============================  =========  ==============  =====================
+Clock pins                      Pins       Tree stage      Global route
+==============================  =========  ==============  =====================
+Region, ungated registers       1,520      627.6 ps        709.2 ps
+Region, gated registers         5,622      657 to 777 ps   783.1 ps (731 to 874)
+Channel registers               75         674 to 693 ps   761.0 ps (658 to 927)
+Tile registers (pin + 260.5)    8 tiles    677 to 694 ps   714 ps (702 to 736)
+==============================  =========  ==============  =====================
+
+The region's tree came out about 80 ps later than the tree stage estimated,
+against about 28 ps for the trunk, so the balancing at the tree stage leaves
+the tiles early. The channel registers spread most, because each of their five
+buffers sits behind a chain of 14 pad buffers whose short nets the router keeps
+on M6 and M7. The worst hold paths at global route are the shift registers of
+the tiles' settings that run through the channels:
+
+::
+
+  -159.2  tile_reserve_count[53] to tile_reserve_count[52]
+  -122.0  u_tile_7 to stat_chain[7]
+  -108.0  tile_reserve_count[37] to tile_reserve_count[36]
+   -85.6  tile_ring_enable[2] to tile_ring_enable[3]
+
+Detailed routing did not converge. Its violations went from 26,823 after the
+first iteration (18,486 in the first pass) to 1,302 after the ninth, about
+100 an iteration at 3 to 4 minutes each, mostly shorts and end-of-line
+spacing on M6 and M4:
+
+::
+
+  Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      1      0      1      0      1      0    164      0
+  Metal Spacing       11      4      0      0      0      1      0     91      0     52
+  Short               94    159      0    192      0    109      1    770      6     32
+  eolKeepOut           3      4      0     90      0      9      0     90      0      6
+
+The global route had 4,831 cells with no capacity left (6 in the first pass),
+81 along each of about 60 nets such as ``tile_reserve_count[44]`` and
+``net26``. Global placement had put 114 cells that drive the tiles' east pins
+(tie cells for ``stop_id``, the settings pipeline's inverters, a clock pad) in
+the open column west of the tiles, and each of their nets crossed a tile,
+over which no horizontal layer is free. The run was stopped there, so the
+second pass has no routed database. Commit ae96028 makes the column an
+exclusive region that holds the agent buffers alone, and lets the route stage
+repair hold with the tile's margin of 10 ps.
+
+Logic checks on the tree stage's netlist
+----------------------------------------
+
+With the 13 trunk nets renamed as the final stage does, sign-off's logic
+checks ran on the tree database of 1556afa in a copy of the configuration
+whose only change was the database (``--only equiv,structure,rtl -j 3``):
+
+::
+
+  PASS  structure    7 of 7 items passed, 59 s
+  PASS  equiv        6 of 6 items passed, 66 s
+  PASS  rtl          7 of 7 items passed, 281 s
+        note: not a full proof: 42 of 32106 compare points rest on 20000 random cycles
+
+So the split gates, the agent and fold buffers, the RTL changes of 977d66c and
+the declarations hold up to the tree stage. They have not been run on a final
+layout of the second pass.
+
+Not done in this pass
+---------------------
+
+Sign-off and the project's own checks were not run on the second pass, which
+has no routed database. The run of ae96028 was started from synthesis at the
+end of this pass.

@@ -15,8 +15,12 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 the tile built by the flow of commit 4ade0a6 (clock tree and routing of commit d3fae75), and its figures are
 recorded in `runs/signoff.csv`. The top has been taken to GDS once, its route stage run by hand with the scripts
 of commit e6608b2 and its final stage with those of f1c895e, and sign-off fails on it: hold, setup, slew, five
-open nets and 24 shorts (`runs/pequin_rms_route.rst`). RTL freeze is not declared. The open items stand in
-`signoff/pending` and `tb/pending`, each with its figure.
+open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fixes for those misses (commits
+8688afa and 1556afa) reached detailed routing and stalled there at 1,302 violations, because global placement
+had put cells that drive the tiles' east pins in the new column west of the tiles
+(`runs/pequin_rms_second_pass.rst`). Commit ae96028 fences that column; its run had not finished at this
+commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+with its figure.
 
 ![Top, final cells by unit](runs/pequin_rms_final.png)
 
@@ -33,12 +37,16 @@ in `runs/` and the commit whose files made it.
 | Ring clock, top placed | 943 ps, within -47 ps at placement | -7.5 ps after repair | `pequin_rms_clock.rst`, 08c8625 |
 | Ring clock, top after its clock tree | 943 ps | -53.7 ps setup at SS, -1.0 ps hold at FF (one endpoint) | `pequin_rms_clock.rst`, 08c8625 |
 | Ring clock, top at global route | 943 ps | -83.2 ps setup, -53.8 ps hold before repair | `pequin_rms_route.rst`, 08c8625 |
+| Ring clock, top's second pass after its clock tree | 943 ps | -88.4 ps setup at SS, -3.1 ps hold at FF | `pequin_rms_second_pass.rst`, 1556afa |
+| Ring clock, top's second pass at global route | 943 ps | -98.4 ps setup and -159.2 ps hold before repair, -2.7 ps setup after it | `pequin_rms_second_pass.rst`, 1556afa |
 | Ring clock, top routed | 943 ps, no negative slack | -38.4 ps setup at SS (152 endpoints), -71.7 ps hold at FF (1,311 endpoints), sign-off | `pequin_rms_route.rst`, e6608b2 and f1c895e |
 | Flat timing across the levels | no negative slack | -114.7 ps setup at SS, -63.8 ps hold at FF | `pequin_rms_route.rst`, f1c895e |
 | Skew across the levels | 100 ps | 292.8 ps at SS, 222.3 ps at FF (flat) | `pequin_rms_route.rst`, f1c895e |
 | Skew between neighbouring tiles' slot registers | 40 ps target | 45.0 ps at SS, 25.1 ps at FF | `pequin_rms_route.rst`, f1c895e |
 | Port registers, top | 40 ps of their mean | up to +186.7 ps at SS | `pequin_rms_route.rst`, f1c895e |
 | Routing and LVS, top | clean | the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
+| Routing, top's second pass | clean | detailed routing stopped at 1,302 violations after 9 iterations | `pequin_rms_second_pass.rst`, 1556afa |
+| Logic checks, top's second pass | pass | equiv, structure and rtl pass on the tree stage's netlist in a copy of the configuration | `pequin_rms_second_pass.rst`, 1556afa |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
@@ -62,9 +70,10 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: `make signoff` end to end. The top's sign-off run ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl,
-structure, routing, lvs, parasitics, slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on
-146 of 730 windows), mutants, IR, power, sdc and constrained.
+Not measured yet: `make signoff` end to end, and sign-off on the top's second pass. The top's last sign-off run,
+on its first pass, ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl, structure, routing, lvs, parasitics,
+slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on 146 of 730 windows), mutants, IR,
+power, sdc and constrained.
 
 ## Closed and open
 
@@ -72,29 +81,37 @@ Closed: the specification and interface (`doc/`), the Murphi models (`make model
 size, the self-checking testbench with its reference model, constraints for the modes `func`, `shift` and
 `capture` at both levels, the flow of both levels with scan flops and chains, the tile's sign-off (SIGNOFF PASS
 in every mode at SS, TT and FF), the top's own clock trunk and tree balancing through its clock tree stage, the
-divider's multicycle proof, and the project's own checks (floorplan, four-state reset, scan shift, flat timing,
+divider's multicycle proof, the RTL freeze at 977d66c, the scan shift through every chain of both levels, and the
+project's own checks (floorplan, four-state reset, scan shift, flat timing,
 clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's first pass (`runs/pequin_rms_route.rst`): hold misses up to -71.7 ps at FF from the tiles into the
-  bridge's gated registers, which arrive up to 187 ps after the mean, because the route stage leaves hold to
-  the tree stage (a hold repair at global route took 56 minutes and left -39.1 ps). Setup -38.4 ps at SS,
-  slew on the cloned gates' scan enables, no port buffers on the agent ports, 5 open fold nets and 24 M6
-  shorts over the tiles' agent pins, and the tiles' scan inputs and the top's constant outputs and unread
-  inputs not yet declared to sign-off. The route was run by hand, not through make, which would have placed
-  the top again on the tile's views after its flavour swaps.
+- The top's sign-off. Its last sign-off run is that of the first pass (`runs/pequin_rms_route.rst`): hold misses
+  up to -71.7 ps at FF from the tiles into the bridge's gated registers, setup -38.4 ps at SS, slew on the
+  cloned gates' scan enables, no port buffers on the agent ports, 5 open fold nets and 24 M6 shorts over the
+  tiles' agent pins. The second pass (`runs/pequin_rms_second_pass.rst`) buffers the agent ports and the fold
+  nets, clears the tiles' M6 pins, splits the clock gates and repairs the scan enables, and its tree stage's
+  netlist passes the logic checks, but its detailed routing stalled. The run of commit ae96028, which fences the
+  buffer column and repairs hold at global route, had not finished at this commit.
+- Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
+  and the trunk about 28 ps later, and the channel registers' pad chains spread from 658 to 927 ps, so hold read
+  -159.2 ps at global route after a clean tree stage.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
 - The mean insertion on `ring_clk`, 647.3 ps flat over both levels against 600 ps, and the skew across the
-  levels, 292.8 ps against 100 ps. The region's feed and tree take about 650 ps, and the gated trees come up to
-  140 ps later.
+  levels, 292.8 ps against 100 ps (first pass). In the second pass's tree stage the region's ungated registers
+  arrive at 627.6 ps and its gated ones at 657 to 777 ps at SS.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
   the bridge's room for every SRSP.
 - The final stage mends the last misses only by threshold flavour. A repair that adds or moves cells on a routed
   database is not in the flow: the resizer could not rebuild buffer trees on routes restored from the database,
   and an incremental detailed route stopped on a pin without access points.
-- RTL freeze is not declared.
+- `make signoff` has not been run end to end.
+
+RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
+for (`runs/pequin_rms_second_pass.rst`). A later change to the RTL needs a failing test or a sign-off report as
+its reason.
 
 ## Tools
 
