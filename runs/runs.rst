@@ -210,6 +210,36 @@ causes and fixes.
      - 0
      - 3,912.5 um2
      - ``ring_tile_full_pass.rst``
+   * - ``pequin_rms`` second pass, split gates as sinks of the region's net
+     - 8688afa
+     - clock tree
+     - -75.7 ps
+     - -1,113 ps
+     - -9.1 ps
+     - -
+     - -
+     - -
+     - ``pequin_rms_second_pass.rst``
+   * - ``pequin_rms`` second pass, split gates hung on the region tree's leaves
+     - 1556afa
+     - clock tree
+     - -88.4 ps
+     - -827 ps
+     - -3.1 ps
+     - -
+     - -
+     - -
+     - ``pequin_rms_second_pass.rst``
+   * - ``pequin_rms`` second pass, route stage through make
+     - 1556afa
+     - detailed route stopped at 1,302 violations
+     - -2.7 ps (global route)
+     - -73,438 ps
+     - -86.6 ps (global route)
+     - 4,831
+     - 1,302
+     - -
+     - ``pequin_rms_second_pass.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
