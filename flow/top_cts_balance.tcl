@@ -269,11 +269,17 @@ puts [format "cts: divider's gate lifted %d levels, its registers at %.1f ps aga
 # mean late arrival at SS is within half a pad of the mean of all the region's registers, gated ones included,
 # which come one gate delay after the others. A tile's registers count at its clock pin plus the tile's insertion
 # from its view. A branch that ends more than half a pad late loses pads again, since six pads of a tile pair
-# came to 45 ps more than planned. The gates that drive their registers straight are sinks of the region's tree and are not padded,
-# since 1,726 pads ahead of them loaded the tree's leaves and put their registers up to 150 ps later.
+# came to 45 ps more than planned. The gates that drive their registers straight hang on the region's tree and
+# are not padded, since 1,726 pads ahead of them put their registers up to 150 ps past the target.
 set view [open [lindex [dict get $macro_liberty SS] end]]
 regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
 close $view
+
+# Balance the tiles past the region's estimated mean by the difference in routing lag
+# A global route of the tree database of commit 1556afa put the region's registers 81 ps later than this stage
+# estimates and the tiles' clock pins 29 ps later, with the clock nets on M6 and M7 in both. The tiles are
+# therefore padded 52 ps further.
+set trunk_lag 52.0
 set branches {}
 foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
   set pins {}
@@ -282,7 +288,7 @@ foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
       lappend pins [get_pins [[$iterm getInst] getName]/clk]
     }
   }
-  lappend branches [list $leaf $pins $tile_insertion]
+  lappend branches [list $leaf $pins [expr {$tile_insertion - $trunk_lag}]]
 }
 foreach net $channel_nets {
   lappend branches [list $net [register_pins $net] 0.0]
