@@ -58,11 +58,13 @@ set macro_liberty [dict create \
 # Floorplan
 # Tiles and SRAMs sit on a 2.16 um grid in y, where rows and M4 tracks meet, and the strip's side margin keeps
 # the M3 and M5 tracks of the tiles on the top's tracks. The macro halo keeps cells off the SRAMs' pin edges and
-# off the tiles' ring edges. A column of rows west of the tiles holds the agent ports' buffers, and is two
+# off the tiles' ring edges. A column of rows west of the tiles holds the agent ports' buffers alone, and a column
+# east of them the cells that drive or take the tiles' east pins, so that no net has to cross a tile. Each is two
 # multiples of 1.728 um wide, so that the tiles stay on the site, M3 and M5 grids.
 set utilization 0.52
 set core_margin {1.296 1.08}
 set agent_column 3.456
+set east_column 3.456
 set macro_grid_y 2.16
 set tile_channel_min 6.48
 set tile_channel_max 10.0

@@ -138,9 +138,9 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {[dict get $areas bridge] + [dict get $areas directory] + [dict get $areas other]}]
 
-# Size the strip across from the tile and the agent buffers' column west of it
+# Size the strip across from the tile and the columns beside it
 lassign $core_margin margin_x margin_y
-set core_width [expr {$tile_width + $agent_column}]
+set core_width [expr {$tile_width + $agent_column + $east_column}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set tile_x [expr {$margin_x + $agent_column}]
 
@@ -285,20 +285,6 @@ foreach inst $tiles {
   }
 }
 puts "floorplan: $agent_buffers agent port buffers in the column west of the tiles"
-
-# Fence the column beside the tiles for the agent buffers alone
-# Left open, the column drew tie cells, inverters and clock pads whose loads are tile pins on the east edge, and
-# about 60 nets then crossed the tiles, which leave no horizontal layer free. Detailed routing stalled at 1,302
-# violations, most of them shorts on M6.
-set fence [odb::dbRegion_create $block agent_column]
-$fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [dbu $margin_x] [dbu [dict get $tile_bottoms 7]] [dbu $tile_x] [dbu $tile_top]
-set fence_group [odb::dbGroup_create $fence agent_buffers]
-foreach inst [$block getInsts] {
-  if {[string match port_buffer_* [$inst getName]]} {
-    $fence_group addInst $inst
-  }
-}
 
 # Buffer each fold net below tile 7
 # A fold net joins two pins of tile 7 whose columns overlap on different layers, and the router left five such

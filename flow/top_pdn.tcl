@@ -14,6 +14,103 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Legalize the agent buffers in the column west of the tiles, fix them, and block the rest of the column
+# Left open, the column drew tie cells, inverters and clock pads whose loads are tile pins on the east edge, and
+# about 60 nets then crossed the tiles, which leave no horizontal layer free. An exclusive region for the buffers
+# left 1,931 cells over the tiles, beyond the legalizer's reach, and a blockage over the whole column failed the
+# placement check on the buffers and end caps inside it. Each buffer takes a free site in the row nearest its tile
+# pin, or in the nearest row with one, and each free span left in a row gets a blockage of its own.
+set tile_x [expr {1 << 62}]
+set tile_low [expr {1 << 62}]
+set tile_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set box [$inst getBBox]
+    set tile_x [expr {min($tile_x, [$box xMin])}]
+    set tile_low [expr {min($tile_low, [$box yMin])}]
+    set tile_high [expr {max($tile_high, [$box yMax])}]
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $tile_x} {
+      dict lappend taps [$cell yMin] [list [$cell xMin] [$cell xMax]]
+    }
+  }
+}
+set slots {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $tile_x || [$box yMin] < $tile_low || [$box yMax] > $tile_high} continue
+  set taken [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}]
+  dict set slots [$box yMin] [list $row $taken]
+}
+set rows_y [lsort -integer [dict keys $slots]]
+set placed_buffers 0
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    lappend buffers [list $inst [lindex [$inst getLocation] 1]]
+  }
+}
+foreach entry [lsort -integer -index 1 $buffers] {
+  lassign $entry inst target
+  set width [[$inst getMaster] getWidth]
+  set nearest [lsearch -bisect -integer $rows_y $target]
+  set done 0
+  for {set step 0} {$step < [llength $rows_y] && !$done} {incr step} {
+    foreach index [list [expr {$nearest - $step}] [expr {$nearest + $step + 1}]] {
+      if {$done || $index < 0 || $index >= [llength $rows_y]} continue
+      set y [lindex $rows_y $index]
+      lassign [dict get $slots $y] row taken
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site} {
+        set free 1
+        foreach span $taken {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          lappend taken [list $x [expr {$x + $width}]]
+          dict set slots $y [list $row $taken]
+          set done 1
+          incr placed_buffers
+          break
+        }
+      }
+    }
+  }
+  if {!$done} {
+    error "pdn: no site in the column for [$inst getName]"
+  }
+}
+set blockages 0
+dict for {y entry} $slots {
+  lassign $entry row taken
+  set box [$row getBBox]
+  set start [$box xMin]
+  foreach span [lsort -integer -index 0 $taken] {
+    if {[lindex $span 0] > $start} {
+      odb::dbBlockage_create $block $start [$box yMin] [lindex $span 0] [$box yMax]
+      incr blockages
+    }
+    set start [expr {max($start, [lindex $span 1])}]
+  }
+  if {$start < [$box xMax]} {
+    odb::dbBlockage_create $block $start [$box yMin] [$box xMax] [$box yMax]
+    incr blockages
+  }
+}
+puts "pdn: fixed $placed_buffers agent buffers in the column and blocked its $blockages free spans"
+
 # Connect the supplies of cells, SRAMs and tiles
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -57,8 +154,10 @@ foreach left [lrange $pin_x 0 end-1] right [lrange $pin_x 1 end] {
 }
 puts "pdn: [llength $pair_starts] M5 strap pairs on the tile's positions"
 
-# Give the agent buffers' column a pair of its own, since no tile strap reaches its rows
+# Give each column beside the tiles a pair of its own, since no tile strap reaches its rows
+set core_width [expr {double([$core dx]) / $units}]
 lappend pair_starts [expr {$agent_column / 2 - $pair_width / 2}]
+lappend pair_starts [expr {$core_width - $east_column / 2 - $pair_width / 2}]
 
 # Build the rails and straps
 # M8 and M9 carry only power and are nearly solid, so that the bumps, one per rail every 100 um, feed the strip

@@ -141,9 +141,32 @@ The global route had 4,831 cells with no capacity left (6 in the first pass),
 (tie cells for ``stop_id``, the settings pipeline's inverters, a clock pad) in
 the open column west of the tiles, and each of their nets crossed a tile,
 over which no horizontal layer is free. The run was stopped there, so the
-second pass has no routed database. Commit ae96028 makes the column an
-exclusive region that holds the agent buffers alone, and lets the route stage
-repair hold with the tile's margin of 10 ps.
+second pass has no routed database.
+
+Keeping the column for the agent buffers
+----------------------------------------
+
+Four placements decided how to keep other cells out of the column. Each ran
+the top's stages from the floorplan to placement:
+
+=================================================  ==============================================
+Column                                             Placement
+=================================================  ==============================================
+Exclusive region for the agent buffers (ae96028)   1,931 cells left over the tiles, beyond the
+                                                   legalizer's reach of 100 rows (DPL-0036)
+Buffers fixed on free sites at the grid stage,     the placement check failed on the 12,772 fixed
+one blockage over the whole column                 buffers and end caps inside it (DPL-0033)
+Buffers fixed, a blockage on each free span of     87 cells left over the tiles: the settings
+each row (3,996)                                   pipeline's flops and wire buffers, whose loads
+                                                   are the tiles' east pins
+As before, and a column of the same width east     see below
+of the tiles for those cells
+=================================================  ==============================================
+
+The route stage now also repairs hold at global route with the tile's margin
+of 10 ps (ae96028), and the clock tree stage pads the tiles 52 ps past the
+region's estimated mean, the difference in routing lag measured above
+(6729175).
 
 Logic checks on the tree stage's netlist
 ----------------------------------------
