@@ -367,10 +367,13 @@ on each. Bits of the two lanes alternate along the edge on M3 and M5, and each
 pin has the same x on both edges, so the wires between tiles are straight and
 the fold below tile 7 is a short U-turn. The tile routes on M1 to M6.
 
-The top is a strip one tile wide with a column of rows 3.456 um wide west of
-the tiles, 52.11 by 1,441.80 um (run record pequin_rms_second_pass.rst). The
-column holds a buffer for each agent port, beside the tile pin it drives or
-is driven by. From north to south the strip holds these parts.
+The top is a strip one tile wide with a column of rows 3.456 um wide on each
+side of the tiles, 55.57 by 1,431.54 um (run record
+pequin_rms_second_pass.rst). The west column holds only a buffer for each
+agent port, beside the tile pin it drives or is driven by. The east column
+holds the cells that drive or take the tiles' east pins, so that no net
+crosses a tile, over which no horizontal layer is free. From north to south
+the strip holds these parts.
 
 * The mesh and register ports on the north edge.
 * A band with the mesh port, the tracker, the registers, BIST and the divider.

@@ -159,8 +159,9 @@ one blockage over the whole column                 buffers and end caps inside i
 Buffers fixed, a blockage on each free span of     87 cells left over the tiles: the settings
 each row (3,996)                                   pipeline's flops and wire buffers, whose loads
                                                    are the tiles' east pins
-As before, and a column of the same width east     see below
-of the tiles for those cells
+As before, and a column of the same width east     legal: no other cell beside the tiles in the
+of the tiles for those cells (6280ea4)             west column, 919 cells in the east column, and
+                                                   -5.4 ps of setup after the placement's repair
 =================================================  ==============================================
 
 The route stage now also repairs hold at global route with the tile's margin

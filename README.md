@@ -18,8 +18,10 @@ of commit e6608b2 and its final stage with those of f1c895e, and sign-off fails 
 open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fixes for those misses (commits
 8688afa and 1556afa) reached detailed routing and stalled there at 1,302 violations, because global placement
 had put cells that drive the tiles' east pins in the new column west of the tiles
-(`runs/pequin_rms_second_pass.rst`). Commit ae96028 fences that column; its run had not finished at this
-commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+(`runs/pequin_rms_second_pass.rst`). The agent buffers are now fixed in the west column with its other sites
+blocked, and a column east of the tiles takes the cells of their east pins (commit 6280ea4); that placement is
+legal with no other cell beside the tiles in the west column, and its clock tree and route had not finished at
+this commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
 with its figure.
 
 ![Top, final cells by unit](runs/pequin_rms_final.png)
@@ -92,8 +94,8 @@ Open, each with its figure in `signoff/pending`:
   cloned gates' scan enables, no port buffers on the agent ports, 5 open fold nets and 24 M6 shorts over the
   tiles' agent pins. The second pass (`runs/pequin_rms_second_pass.rst`) buffers the agent ports and the fold
   nets, clears the tiles' M6 pins, splits the clock gates and repairs the scan enables, and its tree stage's
-  netlist passes the logic checks, but its detailed routing stalled. The run of commit ae96028, which fences the
-  buffer column and repairs hold at global route, had not finished at this commit.
+  netlist passes the logic checks, but its detailed routing stalled. The run of commit 6280ea4, with a column on
+  each side of the tiles and hold repaired at global route, had not finished at this commit.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later, and the channel registers' pad chains spread from 658 to 927 ps, so hold read
   -159.2 ps at global route after a clean tree stage.
