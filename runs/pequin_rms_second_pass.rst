@@ -169,6 +169,39 @@ of 10 ps (ae96028), and the clock tree stage pads the tiles 52 ps past the
 region's estimated mean, the difference in routing lag measured above
 (6729175).
 
+Route with both columns
+-----------------------
+
+The run of commit 6280ea4 went through ``make top-route`` on 12 threads. The
+clock tree stage padded the tiles 52 ps past the region's estimated mean:
+
+::
+
+  cts: region registers at 671.7 ps at SS (618.7 ps ungated), tile insertion 260.5 ps
+  cts: 336 gates that drive their registers, whose means lie from 651.9 to 750.1 ps
+  slow  setup worst   -47.6 ps, total    -446.8 ps
+  fast  hold  worst   -26.0 ps, total  -14388.1 ps
+
+At global route the router reported no congestion, and the tiles and the
+region now met within the hold repair's reach:
+
+=====================  ==================  ==================
+At global route        Run of 1556afa      Run of 6280ea4
+=====================  ==================  ==================
+setup before repair    -98.4 ps            -58.0 ps
+hold before repair     -159.2 ps           -33.7 ps
+setup after repair     -2.7 ps             +35.0 ps (margin met)
+congested cells        4,831               none reported
+=====================  ==================  ==================
+
+The hold repair at global route then found 3,881 endpoints under its margin
+of 10 ps (worst -54.0 ps with the margin, -24.76 ns in all). At about a
+minute for every 25 delay cells, as in the first pass, it would not have
+finished with detailed routing in this session. A route stage with a hold
+margin of -20 ps was therefore started by hand on the same tree database, in
+a build folder of its own, beside the run through make. Neither had finished
+at the last commit of this pass.
+
 Logic checks on the tree stage's netlist
 ----------------------------------------
 
@@ -191,5 +224,4 @@ Not done in this pass
 ---------------------
 
 Sign-off and the project's own checks were not run on the second pass, which
-has no routed database. The run of ae96028 was started from synthesis at the
-end of this pass.
+has no routed database yet.

@@ -234,10 +234,20 @@ causes and fixes.
      - 1556afa
      - detailed route stopped at 1,302 violations
      - -2.7 ps (global route)
-     - -73,438 ps
+     - -
      - -86.6 ps (global route)
      - 4,831
      - 1,302
+     - -
+     - ``pequin_rms_second_pass.rst``
+   * - ``pequin_rms`` second pass with both columns, route stage through make
+     - 6280ea4
+     - global route, hold repair not finished
+     - +35.0 ps (global route)
+     - -
+     - -33.7 ps (global route, before repair)
+     - none reported
+     - -
      - -
      - ``pequin_rms_second_pass.rst``
 

@@ -20,8 +20,9 @@ open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fi
 had put cells that drive the tiles' east pins in the new column west of the tiles
 (`runs/pequin_rms_second_pass.rst`). The agent buffers are now fixed in the west column with its other sites
 blocked, and a column east of the tiles takes the cells of their east pins (commit 6280ea4); that placement is
-legal with no other cell beside the tiles in the west column, and its clock tree and route had not finished at
-this commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+legal with no other cell beside the tiles in the west column. Its global route has no congestion, setup met its
+margin after repair (+35.0 ps) and hold read -33.7 ps before repair, but its hold repair (3,881 endpoints) and
+detailed route had not finished at this commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
 with its figure.
 
 ![Top, final cells by unit](runs/pequin_rms_final.png)
@@ -48,6 +49,7 @@ in `runs/` and the commit whose files made it.
 | Port registers, top | 40 ps of their mean | up to +186.7 ps at SS | `pequin_rms_route.rst`, f1c895e |
 | Routing and LVS, top | clean | the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
 | Routing, top's second pass | clean | detailed routing stopped at 1,302 violations after 9 iterations | `pequin_rms_second_pass.rst`, 1556afa |
+| Ring clock, top's second pass at global route, both columns | 943 ps | -58.0 ps setup and -33.7 ps hold before repair, +35.0 ps setup after it, no congestion | `pequin_rms_second_pass.rst`, 6280ea4 |
 | Logic checks, top's second pass | pass | equiv, structure and rtl pass on the tree stage's netlist in a copy of the configuration | `pequin_rms_second_pass.rst`, 1556afa |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
@@ -95,10 +97,12 @@ Open, each with its figure in `signoff/pending`:
   tiles' agent pins. The second pass (`runs/pequin_rms_second_pass.rst`) buffers the agent ports and the fold
   nets, clears the tiles' M6 pins, splits the clock gates and repairs the scan enables, and its tree stage's
   netlist passes the logic checks, but its detailed routing stalled. The run of commit 6280ea4, with a column on
-  each side of the tiles and hold repaired at global route, had not finished at this commit.
+  each side of the tiles, routes globally without congestion; its hold repair at global route and its detailed
+  route had not finished at this commit.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
-  and the trunk about 28 ps later, and the channel registers' pad chains spread from 658 to 927 ps, so hold read
-  -159.2 ps at global route after a clean tree stage.
+  and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
+  read -33.7 ps, against -159.2 ps before, but 3,881 endpoints lie under the 10 ps margin, and the repair there
+  takes about a minute for every 25 delay cells.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
 - The mean insertion on `ring_clk`, 647.3 ps flat over both levels against 600 ps, and the skew across the
