@@ -113,6 +113,10 @@ Open, each with its figure in `signoff/pending`:
 - The final stage mends the last misses only by threshold flavour. A repair that adds or moves cells on a routed
   database is not in the flow: the resizer could not rebuild buffer trees on routes restored from the database,
   and an incremental detailed route stopped on a pin without access points.
+- `flow/hold_keep.tcl` converts a slack that is already in ps with `sta::time_sta_ui`, which scales it by 1e12,
+  so it takes out only the delay cells whose setup slack is negative rather than those under the margin. The
+  signed-off tile was built with it; mending it changes the tile's stage inputs, so the tile would have to be
+  rebuilt and signed off again.
 - `make signoff` has not been run end to end.
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
