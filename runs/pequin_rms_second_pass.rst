@@ -195,12 +195,15 @@ congested cells        4,831               none reported
 =====================  ==================  ==================
 
 The hold repair at global route then found 3,881 endpoints under its margin
-of 10 ps (worst -54.0 ps with the margin, -24.76 ns in all). At about a
-minute for every 25 delay cells, as in the first pass, it would not have
-finished with detailed routing in this session. A route stage with a hold
-margin of -20 ps was therefore started by hand on the same tree database, in
-a build folder of its own, beside the run through make. Neither had finished
-at the last commit of this pass.
+of 10 ps (worst -54.0 ps with the margin, -24.76 ns in all), but it inserted
+only 4 delay cells and ended at -33.7 ps with the margin on
+``u_tile_6/agent_rx_flit[1]``. The agent ports' nets are kept from the
+repairs, so a tile's agent input cannot get a delay cell, and the tiles'
+later clocks make those inputs need more hold. The stage went on to detailed
+routing, which had not finished at the last commit of this pass. A route
+stage with a hold margin of -20 ps, started by hand on the same tree database
+in a build folder of its own (495 endpoints, 80 delay cells, the same worst
+endpoint), was stopped to leave the cores to the run through make.
 
 Logic checks on the tree stage's netlist
 ----------------------------------------

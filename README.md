@@ -21,8 +21,9 @@ had put cells that drive the tiles' east pins in the new column west of the tile
 (`runs/pequin_rms_second_pass.rst`). The agent buffers are now fixed in the west column with its other sites
 blocked, and a column east of the tiles takes the cells of their east pins (commit 6280ea4); that placement is
 legal with no other cell beside the tiles in the west column. Its global route has no congestion, setup met its
-margin after repair (+35.0 ps) and hold read -33.7 ps before repair, but its hold repair (3,881 endpoints) and
-detailed route had not finished at this commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+margin after repair (+35.0 ps) and hold read -33.7 ps before repair. Its hold repair left the tiles' agent inputs
+at -33.7 ps, since their nets are kept from the repairs, and its detailed route had not finished at this
+commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
 with its figure.
 
 ![Top, final cells by unit](runs/pequin_rms_final.png)
@@ -97,8 +98,8 @@ Open, each with its figure in `signoff/pending`:
   tiles' agent pins. The second pass (`runs/pequin_rms_second_pass.rst`) buffers the agent ports and the fold
   nets, clears the tiles' M6 pins, splits the clock gates and repairs the scan enables, and its tree stage's
   netlist passes the logic checks, but its detailed routing stalled. The run of commit 6280ea4, with a column on
-  each side of the tiles, routes globally without congestion; its hold repair at global route and its detailed
-  route had not finished at this commit.
+  each side of the tiles, routes globally without congestion; its detailed route had not finished at this
+  commit.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
   read -33.7 ps, against -159.2 ps before, but 3,881 endpoints lie under the 10 ps margin, and the repair there
