@@ -242,7 +242,7 @@ causes and fixes.
      - ``pequin_rms_second_pass.rst``
    * - ``pequin_rms`` second pass with both columns, route stage through make
      - 6280ea4
-     - global route, hold repair not finished
+     - detailed route under way at the last commit
      - +35.0 ps (global route)
      - -
      - -33.7 ps (global route, before repair)
