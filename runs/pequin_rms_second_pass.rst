@@ -199,11 +199,55 @@ of 10 ps (worst -54.0 ps with the margin, -24.76 ns in all), but it inserted
 only 4 delay cells and ended at -33.7 ps with the margin on
 ``u_tile_6/agent_rx_flit[1]``. The agent ports' nets are kept from the
 repairs, so a tile's agent input cannot get a delay cell, and the tiles'
-later clocks make those inputs need more hold. The stage went on to detailed
-routing, which had not finished at the last commit of this pass. A route
-stage with a hold margin of -20 ps, started by hand on the same tree database
-in a build folder of its own (495 endpoints, 80 delay cells, the same worst
-endpoint), was stopped to leave the cores to the run through make.
+later clocks make those inputs need more hold. A route stage with a hold margin
+of -20 ps, started by hand on the same tree database in a build folder of its
+own (495 endpoints, 80 delay cells, the same worst endpoint), was stopped to
+leave the cores to the run through make.
+
+Detailed routing converged this time, from 16,217 violations after the first
+iteration to 55 at the end (102 minutes for the whole stage on 12 threads).
+All 55 lie on M6 at the tiles' four agent control pins (``agent*_rx_valid``,
+``rx_credit``, ``tx_valid``, ``tx_credit``), shorts with the tile and spacing
+between neighbouring control nets, so the abstract's clearance of one M6
+spacing around those pins is not enough. The final stage swapped 318 cells to
+SLVT:
+
+::
+
+  slow  setup worst   -45.4 ps, total    -379.2 ps
+  fast  hold  worst   -46.6 ps, total   -4751.0 ps
+  cells 39577, cell area 60797.1 um2, 80.3 % of the core
+
+``runs/pequin_rms_second_pass_final.png`` shows the final cells by unit and
+``runs/pequin_rms_second_pass_routed.png`` the routed stream.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/pequin_rms.toml --only
+slack,electrical,equiv,structure,rtl,parasitics -j 14`` on that layout:
+
+=============  =====================================================================
+Check          Result
+=============  =====================================================================
+equiv,         pass; each fails only on its row in ``signoff/pending``, which
+structure,     this pass removes
+rtl,
+parasitics
+slack          setup -61.2 ps at SS on 30 endpoints (``mesh_rx_valid`` to the
+               receive gates' enables); hold -35.7 ps at FF on 175 endpoints
+               (``mesh_rx_flit[13]`` to ``rsp_flit[13]`` worst), -25.4 ps at SS
+               from ``scan_in[0]``; output hold -31.7 ps from ``clk`` to
+               ``axi_aclk`` in the test modes
+electrical     slew up to 505 ps on 102 pins at SS (``place10259/A``); the 8
+               ``scan_out`` ports have no buffer; the agent ports all have one
+=============  =====================================================================
+
+Against the first pass, hold at FF went from -71.7 ps on 1,311 endpoints to
+-35.7 ps on 175, setup at SS from -38.4 ps on 152 endpoints to -61.2 ps on 30,
+and the open fold nets and the agent ports without buffers are gone. Routing,
+LVS, DRC, clocks, IR and the rest were not run on this layout, nor were the
+project's own checks.
 
 Logic checks on the tree stage's netlist
 ----------------------------------------
@@ -220,11 +264,11 @@ whose only change was the database (``--only equiv,structure,rtl -j 3``):
         note: not a full proof: 42 of 32106 compare points rest on 20000 random cycles
 
 So the split gates, the agent and fold buffers, the RTL changes of 977d66c and
-the declarations hold up to the tree stage. They have not been run on a final
-layout of the second pass.
+the declarations hold up to the tree stage, and the same checks pass on the
+final layout below.
 
 Not done in this pass
 ---------------------
 
-Sign-off and the project's own checks were not run on the second pass, which
-has no routed database yet.
+Only the sign-off checks above ran on the second pass; the project's own
+checks did not.

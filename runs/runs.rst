@@ -240,15 +240,15 @@ causes and fixes.
      - 1,302
      - -
      - ``pequin_rms_second_pass.rst``
-   * - ``pequin_rms`` second pass with both columns, route stage through make
+   * - ``pequin_rms`` second pass with both columns, every stage through make, sign-off in part
      - 6280ea4
-     - detailed route under way at the last commit
-     - +35.0 ps (global route)
-     - -
-     - -33.7 ps (global route, before repair)
-     - none reported
-     - -
-     - -
+     - GDS
+     - -61.2 ps (sign-off)
+     - -757 ps
+     - -35.7 ps (sign-off)
+     - 0
+     - 55
+     - 60,797.1 um2
      - ``pequin_rms_second_pass.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,

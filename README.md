@@ -15,18 +15,15 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 the tile built by the flow of commit 4ade0a6 (clock tree and routing of commit d3fae75), and its figures are
 recorded in `runs/signoff.csv`. The top has been taken to GDS once, its route stage run by hand with the scripts
 of commit e6608b2 and its final stage with those of f1c895e, and sign-off fails on it: hold, setup, slew, five
-open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fixes for those misses (commits
-8688afa and 1556afa) reached detailed routing and stalled there at 1,302 violations, because global placement
-had put cells that drive the tiles' east pins in the new column west of the tiles
-(`runs/pequin_rms_second_pass.rst`). The agent buffers are now fixed in the west column with its other sites
-blocked, and a column east of the tiles takes the cells of their east pins (commit 6280ea4); that placement is
-legal with no other cell beside the tiles in the west column. Its global route has no congestion, setup met its
-margin after repair (+35.0 ps) and hold read -33.7 ps before repair. Its hold repair left the tiles' agent inputs
-at -33.7 ps, since their nets are kept from the repairs, and its detailed route had not finished at this
-commit. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
-with its figure.
+open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fixes for those misses
+(`runs/pequin_rms_second_pass.rst`, flow of commit 6280ea4, every stage through make) reached GDS with 55
+router violations, all on M6 at the tiles' agent control pins. Sign-off in part on it (`--only
+slack,electrical,equiv,structure,rtl,parasitics`) passes equiv, structure, rtl and parasitics, and finds setup
+-61.2 ps at SS on 30 endpoints, hold -35.7 ps at FF on 175 endpoints and slew up to 505 ps; the other checks
+were not run on it. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and
+`tb/pending`, each with its figure.
 
-![Top, final cells by unit](runs/pequin_rms_final.png)
+![Top, final cells by unit, second pass](runs/pequin_rms_second_pass_final.png)
 
 ## Targets and results
 
@@ -51,7 +48,9 @@ in `runs/` and the commit whose files made it.
 | Routing and LVS, top | clean | the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
 | Routing, top's second pass | clean | detailed routing stopped at 1,302 violations after 9 iterations | `pequin_rms_second_pass.rst`, 1556afa |
 | Ring clock, top's second pass at global route, both columns | 943 ps | -58.0 ps setup and -33.7 ps hold before repair, +35.0 ps setup after it, no congestion | `pequin_rms_second_pass.rst`, 6280ea4 |
-| Logic checks, top's second pass | pass | equiv, structure and rtl pass on the tree stage's netlist in a copy of the configuration | `pequin_rms_second_pass.rst`, 1556afa |
+| Ring clock, top's second pass routed | 943 ps, no negative slack | -61.2 ps setup at SS (30 endpoints), -35.7 ps hold at FF (175 endpoints), sign-off in part | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Routing, top's second pass with both columns | clean | 55 router violations, all on M6 at the tiles' agent control pins | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Logic checks, top's second pass | pass | equiv, structure, rtl and parasitics pass on the final layout (sign-off in part) | `pequin_rms_second_pass.rst`, 6280ea4 |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
@@ -75,8 +74,8 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: `make signoff` end to end, and sign-off on the top's second pass. The top's last sign-off run,
-on its first pass, ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl, structure, routing, lvs, parasitics,
+Not measured yet: `make signoff` end to end, and a whole sign-off run on the top's second pass. The top's last
+whole sign-off run, on its first pass, ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl, structure, routing, lvs, parasitics,
 slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on 146 of 730 windows), mutants, IR,
 power, sdc and constrained.
 
@@ -92,18 +91,16 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. Its last sign-off run is that of the first pass (`runs/pequin_rms_route.rst`): hold misses
-  up to -71.7 ps at FF from the tiles into the bridge's gated registers, setup -38.4 ps at SS, slew on the
-  cloned gates' scan enables, no port buffers on the agent ports, 5 open fold nets and 24 M6 shorts over the
-  tiles' agent pins. The second pass (`runs/pequin_rms_second_pass.rst`) buffers the agent ports and the fold
-  nets, clears the tiles' M6 pins, splits the clock gates and repairs the scan enables, and its tree stage's
-  netlist passes the logic checks, but its detailed routing stalled. The run of commit 6280ea4, with a column on
-  each side of the tiles, routes globally without congestion; its detailed route had not finished at this
-  commit.
+- The top's sign-off. The second pass (`runs/pequin_rms_second_pass.rst`, flow of 6280ea4) passes equiv,
+  structure, rtl and parasitics, and misses setup by 61.2 ps at SS (the mesh port's receive gates' enables,
+  behind a hold delay cell on `mesh_rx_valid`), hold by 35.7 ps at FF (175 endpoints) and the slew limit on 102
+  pins; the 8 `scan_out` ports have no buffer; the router left 55 violations at the tiles' M6 agent control
+  pins, whose abstract clearance is too small. Routing, LVS, DRC, clocks, IR and the rest of sign-off, and the
+  project's own checks, were not run on it.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
-  read -33.7 ps, against -159.2 ps before, but 3,881 endpoints lie under the 10 ps margin, and the repair there
-  takes about a minute for every 25 delay cells.
+  read -33.7 ps, against -159.2 ps before, and the repair there stopped after 4 delay cells at the tiles' agent
+  inputs, whose nets are kept from the repairs.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
 - The mean insertion on `ring_clk`, 647.3 ps flat over both levels against 600 ps, and the skew across the
