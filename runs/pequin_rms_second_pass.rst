@@ -246,8 +246,23 @@ electrical     slew up to 505 ps on 102 pins at SS (``place10259/A``); the 8
 Against the first pass, hold at FF went from -71.7 ps on 1,311 endpoints to
 -35.7 ps on 175, setup at SS from -38.4 ps on 152 endpoints to -61.2 ps on 30,
 and the open fold nets and the agent ports without buffers are gone. Routing,
-LVS, DRC, clocks, IR and the rest were not run on this layout, nor were the
-project's own checks.
+LVS, DRC, clocks, IR and the rest of sign-off were not run on this layout.
+
+The project's own checks on the same databases (``make check-flat-timing``,
+``check-clocks`` for the top, ``check-slvt``):
+
+::
+
+  flat_timing: FAIL  setup slack: worst -53.8 ps, total negative -559.6 ps at SS
+  flat_timing: FAIL  hold slack: worst -51.8 ps, total negative -8057.4 ps at FF
+  clock_checks: FAIL  ring_clk insertion: latest 839.3 ps, mean 682.7 ps, limit 600 ps at SS
+  clock_checks: pass  axi_clk insertion: latest 709.1 ps, mean 666.2 ps, limit 710 ps at SS
+  clock_checks: FAIL  skew across the levels: 179.5 ps (166.3 ps at FF), limit 100 ps
+  clock_checks: pass  skew between neighbouring tiles: worst 25.0 ps (14.6 ps at FF), target 40 ps
+  clock_checks: FAIL  port registers: farthest +94.8 ps (+101.4 ps at FF), limit 40 ps
+  check_floorplan: pass  SLVT share: 4.8 % of 39561 cells, limit 35 %
+
+The scan shift and the floorplan check were not run on the second pass.
 
 Logic checks on the tree stage's netlist
 ----------------------------------------
@@ -270,5 +285,5 @@ final layout below.
 Not done in this pass
 ---------------------
 
-Only the sign-off checks above ran on the second pass; the project's own
-checks did not.
+Only the sign-off checks and the project's own checks above ran on the second
+pass.

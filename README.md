@@ -41,10 +41,10 @@ in `runs/` and the commit whose files made it.
 | Ring clock, top's second pass after its clock tree | 943 ps | -88.4 ps setup at SS, -3.1 ps hold at FF | `pequin_rms_second_pass.rst`, 1556afa |
 | Ring clock, top's second pass at global route | 943 ps | -98.4 ps setup and -159.2 ps hold before repair, -2.7 ps setup after it | `pequin_rms_second_pass.rst`, 1556afa |
 | Ring clock, top routed | 943 ps, no negative slack | -38.4 ps setup at SS (152 endpoints), -71.7 ps hold at FF (1,311 endpoints), sign-off | `pequin_rms_route.rst`, e6608b2 and f1c895e |
-| Flat timing across the levels | no negative slack | -114.7 ps setup at SS, -63.8 ps hold at FF | `pequin_rms_route.rst`, f1c895e |
-| Skew across the levels | 100 ps | 292.8 ps at SS, 222.3 ps at FF (flat) | `pequin_rms_route.rst`, f1c895e |
-| Skew between neighbouring tiles' slot registers | 40 ps target | 45.0 ps at SS, 25.1 ps at FF | `pequin_rms_route.rst`, f1c895e |
-| Port registers, top | 40 ps of their mean | up to +186.7 ps at SS | `pequin_rms_route.rst`, f1c895e |
+| Flat timing across the levels | no negative slack | -53.8 ps setup at SS, -51.8 ps hold at FF (second pass; first pass -114.7 and -63.8) | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Skew across the levels | 100 ps | 179.5 ps at SS, 166.3 ps at FF (flat, second pass; first pass 292.8 ps) | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Skew between neighbouring tiles' slot registers | 40 ps target | 25.0 ps at SS, 14.6 ps at FF (second pass; first pass 45.0 ps) | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Port registers, top | 40 ps of their mean | up to +94.8 ps at SS, +101.4 ps at FF (second pass; first pass +186.7 ps) | `pequin_rms_second_pass.rst`, 6280ea4 |
 | Routing and LVS, top | clean | the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6 | `pequin_rms_route.rst`, e6608b2 |
 | Routing, top's second pass | clean | detailed routing stopped at 1,302 violations after 9 iterations | `pequin_rms_second_pass.rst`, 1556afa |
 | Ring clock, top's second pass at global route, both columns | 943 ps | -58.0 ps setup and -33.7 ps hold before repair, +35.0 ps setup after it, no congestion | `pequin_rms_second_pass.rst`, 6280ea4 |
@@ -56,11 +56,11 @@ in `runs/` and the commit whose files made it.
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Channels between tiles | at most 10 um | 6.48 um | `pequin_rms_place.rst` |
-| SLVT share | at most 35% of cells | tile 3.1% routed, top 7.7% routed | `ring_tile_full_pass.rst`, `pequin_rms_route.rst` |
+| SLVT share | at most 35% of cells | tile 3.1% routed, top 4.8% of 39,561 cells routed (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
-| Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 647.3 ps mean, 882.7 ps latest | `ring_tile_full_pass.rst`, `pequin_rms_route.rst` |
-| Insertion on `axi_clk` | 710 ps | 632.7 ps mean, 675.3 ps latest (flat) | `pequin_rms_route.rst`, f1c895e |
+| Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 682.7 ps mean, 839.3 ps latest (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
+| Insertion on `axi_clk` | 710 ps | 666.2 ps mean, 709.1 ps latest (flat, second pass) | `pequin_rms_second_pass.rst`, 6280ea4 |
 | IR drop, tile share | 0.4% at the workload | 0.368% (2.58 mV), sign-off | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Power, tile | | 12.79 mW on the workload | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
@@ -95,17 +95,16 @@ Open, each with its figure in `signoff/pending`:
   structure, rtl and parasitics, and misses setup by 61.2 ps at SS (the mesh port's receive gates' enables,
   behind a hold delay cell on `mesh_rx_valid`), hold by 35.7 ps at FF (175 endpoints) and the slew limit on 102
   pins; the 8 `scan_out` ports have no buffer; the router left 55 violations at the tiles' M6 agent control
-  pins, whose abstract clearance is too small. Routing, LVS, DRC, clocks, IR and the rest of sign-off, and the
-  project's own checks, were not run on it.
+  pins, whose abstract clearance is too small. Routing, LVS, DRC, clocks, IR and the rest of sign-off were not
+  run on it. Of the project's own checks, flat timing, clock arrivals and the SLVT share were.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
   read -33.7 ps, against -159.2 ps before, and the repair there stopped after 4 delay cells at the tiles' agent
   inputs, whose nets are kept from the repairs.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 647.3 ps flat over both levels against 600 ps, and the skew across the
-  levels, 292.8 ps against 100 ps (first pass). In the second pass's tree stage the region's ungated registers
-  arrive at 627.6 ps and its gated ones at 657 to 777 ps at SS.
+- The mean insertion on `ring_clk`, 682.7 ps flat over both levels against 600 ps, the skew across the levels,
+  179.5 ps against 100 ps, and the port registers, up to +94.8 ps from their mean against 40 ps (second pass).
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
   the bridge's room for every SRSP.
 - The final stage mends the last misses only by threshold flavour. A repair that adds or moves cells on a routed
