@@ -262,7 +262,9 @@ The project's own checks on the same databases (``make check-flat-timing``,
   clock_checks: FAIL  port registers: farthest +94.8 ps (+101.4 ps at FF), limit 40 ps
   check_floorplan: pass  SLVT share: 4.8 % of 39561 cells, limit 35 %
 
-The scan shift and the floorplan check were not run on the second pass.
+``scripts/scan_shift.sh pequin_rms`` on the final databases gave ``scan_shift:
+PASS (8 chains, 53232 flops)``, each chain 6,654 flops and not inverted. The
+floorplan check was not run on the second pass.
 
 Logic checks on the tree stage's netlist
 ----------------------------------------

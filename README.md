@@ -66,7 +66,7 @@ in `runs/` and the commit whose files made it.
 | Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
 | DRC and LVS, tile | clean | 0 beyond stock markers, LVS pass | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Scan shift, tile | every chain | 8 chains, 5,752 flops | `ring_tile_full_pass.rst`, d3fae75 |
-| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted | `pequin_rms_scan_shift.rst`, fc856ab |
+| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass) | `pequin_rms_scan_shift.rst`, `pequin_rms_second_pass.rst`, 6280ea4 |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 (0.988 on one set) | sign-off bench, `test=workload` and `test=same_set`, 4ade0a6 |
 | Reservation bound | count + 36 cycles | 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, sign-off bench, 4ade0a6 |
@@ -96,7 +96,7 @@ Open, each with its figure in `signoff/pending`:
   behind a hold delay cell on `mesh_rx_valid`), hold by 35.7 ps at FF (175 endpoints) and the slew limit on 102
   pins; the 8 `scan_out` ports have no buffer; the router left 55 violations at the tiles' M6 agent control
   pins, whose abstract clearance is too small. Routing, LVS, DRC, clocks, IR and the rest of sign-off were not
-  run on it. Of the project's own checks, flat timing, clock arrivals and the SLVT share were.
+  run on it. Of the project's own checks, flat timing, clock arrivals, the SLVT share and the scan shift were.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
   read -33.7 ps, against -159.2 ps before, and the repair there stopped after 4 delay cells at the tiles' agent
