@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-final top-gds \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -112,8 +112,8 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl flow/hold_keep.tcl)
 
-$(1)-final: $(1)-route
-	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/5_route.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
+$(1)-final: $$(final_after_$(2))
+	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/$$(final_input_$(2)).sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
 
 $(1)-gds: $(1)-final
 	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))
@@ -121,14 +121,24 @@ $(1)-gds: $(1)-final
 endef
 
 # The top builds its own trunk, and its tree and stream take the tile's routed views
+# The top's routed database passes through an ECO stage before the final one (final_input in its settings).
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
-macro_inputs_$(TOP) = flow/top_cts_balance.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
+macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 \
+  $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
+final_after_$(TILE) := tile-route
+final_input_$(TILE) := 5_route.odb
+final_after_$(TOP) := top-eco
+final_input_$(TOP) := 5_2_eco.odb
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
 top-cts: tile-views
 
 $(eval $(call backend_stages,tile,$(TILE)))
 $(eval $(call backend_stages,top,$(TOP)))
+
+# Mend the routed top by ECO: slew on the test controls, the last hold misses and the forwarded clock's hold
+top-eco: top-route
+	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place

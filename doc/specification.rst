@@ -312,8 +312,8 @@ have no asynchronous reset, so the design has none. Queue and table entries
 are clock gated through ``rms_clock_gate``, whose test enable is ``scan_en``.
 Each tile has eight chains, stitched after placement. At the top, chain *i*
 runs from ``scan_in[i]`` on the north edge through the top's own flops, then
-through tiles 0 to 7 in order, to ``scan_out[i]`` on the south edge. The
-measured chain lengths come from the run records in runs/.
+through tiles 0 to 7 in order, to ``scan_out[i]`` on the south edge, which a
+buffer of the top drives. The measured chain lengths come from the run records in runs/.
 
 Reset
 -----
@@ -394,7 +394,8 @@ root to a tile's clock pin has the same wire length, about 500 um, and runs
 on M7 over the tiles. The top's clock nets are routed on M6 and M7. The register region north
 of tile 0 takes its feed from the northern branch. Each of its clock gates is
 split into gates of at most 20 registers, each placed amid its registers and
-hung on the nearest leaf of the region's tree. The top's registers in the
+hung on the nearest leaf of the region's tree, at most four to a leaf; further
+gates hang in fours on sibling buffers fed beside that leaf. The top's registers in the
 channels are driven in groups of at most 20 by buffers fed beside the nearest
 leaf and delayed by pad buffers, so that they see about the tiles' own
 insertion. Each fold net below tile 7 passes through a buffer in the channel

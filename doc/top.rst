@@ -203,7 +203,13 @@ divider's is split into gates of at most 20 registers (``ICGx4_ASAP7_75t_L``),
 each placed amid its registers and driving them without a tree. The gates'
 clock pins are taken off the region's net and hung on the nearest leaf of its
 tree afterwards, because the tree builder takes gates for macros and gives
-them a tree of their own that arrives about 100 ps early. The divider's gate
+them a tree of their own that arrives about 100 ps early. A leaf takes at most
+four gates. The tree builder gives leaves to the ungated registers alone, so
+most gates lie nearest a few leaves: one leaf beside the mesh port took 39
+gates over 45 um, and their clocks came 130 ps after the leaf at FF. Where
+more than four gates share a leaf, they are split by location into groups of
+four, and each group gets a ``BUFx12_ASAP7_75t_L`` amid it, fed from the net
+that feeds the leaf. The divider's gate
 keeps its registers and gets a tree of its own. The registers of the top in
 the channels are split the same way into groups of at most 20, each driven by
 a ``BUFx12_ASAP7_75t_L`` amid them that is fed beside the nearest trunk leaf.
@@ -225,6 +231,17 @@ region's own tree. The divider's gate is lifted up the region's tree, one
 level at a time, until the registers of ``axi_clk`` are no later than the
 region's ungated registers, because the flow cannot repair hold between the
 two clocks in its two-corner sessions.
+
+The routed top passes through an ECO stage (``flow/top_eco.tcl``) before the
+final one. On the extracted wires it repairs the test controls' nets for slew
+with the functional case analysis lifted, repairs hold at both corners with a
+margin of 10 ps, and adds the delay cells that sessions with one corner loaded
+ask for: ahead of the register clock's scan inputs whose hold from ``clk``
+misses 40 ps at FF, and ahead of ``axi_aclk``, which leaves before the ring
+clock's mean register arrival that the test modes time it against. It ties the
+supply pins of the kept port and fold buffers, which ``global_connect`` passes
+over, legalizes only the new and changed cells and routes again the nets whose
+pins changed or moved.
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 Every clock net of the top is routed on M6 and M7, the layers that the tree

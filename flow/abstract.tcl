@@ -15,11 +15,17 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 
 # Clear the blockage around the signal pins on M6
 # The blanket blockage covers the pins too, and the top's router flagged every wire that it landed on an M6 pin
-# as a short with the block. Each M6 pin is on the west edge, so the blockage is cut back from it by the layer's
-# spacing, which the block's own metal keeps from the pin anyway.
+# as a short with the block. Each M6 pin is on the west edge, so the blockage is cut back from it. The remaining
+# blockage is wide, and the layer's spacing table asks 72 nm from a wide shape where a narrow one needs 32 nm:
+# with the narrow spacing as clearance, the second pass's router left 55 violations at these pins, wires
+# beside the pin 32 nm from the blockage and wires that reached the pin from inside the blockage. The clearance
+# is therefore the spacing to a shape as wide as the block, beside the pin and past its end, and past the end
+# once more for the end-of-line rules of a wire or via that stops on the pin. The block's own metal inside the
+# hole is the pin's net: its router extends each pin eastward on the pin's track.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer M6]
-set clearance [expr {double([$layer getSpacing]) / $units}]
+set wide [[ord::get_db_block] getDieArea]
+set clearance [expr {double([$layer getSpacing [$wide dx] [$wide dy]]) / $units}]
 set channel [open $build_dir/$design.lef]
 set text [read $channel]
 close $channel
@@ -38,7 +44,7 @@ foreach line [split $text \n] {
     if {$x0 != 0} {
       error "abstract: an M6 pin at $x0 $y0 is not on the west edge"
     }
-    lappend holes [list [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+    lappend holes [list [expr {$y0 - $clearance}] [expr {$x1 + 2 * $clearance}] [expr {$y1 + $clearance}]]
   }
 }
 if {![regexp {(LAYER M6 ;\s+RECT\s+0 0 (\S+) (\S+) ;)} [string range $text [string first "  OBS" $text] end] \
@@ -65,5 +71,5 @@ set text [string replace $text $start [expr {$start + [string length $blanket] -
 set channel [open $build_dir/$design.lef w]
 puts -nonewline $channel $text
 close $channel
-puts "abstract: cut the M6 blockage back from [llength $holes] pins"
+puts [format "abstract: cut the M6 blockage back by %.3f um from %d pins" $clearance [llength $holes]]
 puts "abstract: wrote $build_dir/$design.lef"

@@ -2,7 +2,11 @@
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
-open_stage_corners $build_dir/5_route.odb
+# A level whose routed database passes through an ECO stage names that stage's result in its settings
+if {![info exists final_input]} {
+  set final_input 5_route.odb
+}
+open_stage_corners $build_dir/$final_input
 set ::clock_tree_built 1
 prepare_timing $sdc_dir/func.sdc
 file mkdir $build_dir/reports

@@ -126,7 +126,8 @@ set place_max_utilization 95
 # Clock tree
 # A trunk of equal branches feeds the tiles' clock pins from channel buffers on the east side. The register
 # region north of tile 0 and the channels get the tree builder's trees, with every clock gate split into gates
-# of at most 20 registers that hang on the region's tree as sinks. Pad buffers of about 30 ps at SS then delay
+# of at most 20 registers that hang on the region's tree's leaves, at most gate_leaf_limit to a leaf and the rest
+# on sibling leaves fed beside it. Pad buffers of about 30 ps at SS then delay
 # each branch to the mean of the region's registers. The SRAM clock pins hang on the region tree's nearest leaf.
 # Clock wires are estimated on M7, where the trunk runs over the tiles, and routed on M6 and M7. The trunk has no
 # wide-wire rule, because the global router took such rules off one net at a time, minutes each, in the SRAM band.
@@ -135,6 +136,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_L
 set gate_fanout 20
+set gate_leaf_limit 4
 set trunk_inset 3.0
 set pad_delay 30
 set balance_rounds 4
@@ -160,6 +162,10 @@ set repair_max_utilization 95
 # global route (723.8 ps on M6 and M7), with hold at -96.0 ps at FF into the bridge's registers.
 set route_adjustment 0.15
 set route_clock_layers {M6 M7}
+
+# ECO
+# The routed database passes through the ECO stage (flow/top_eco.tcl) on its way to the final stage.
+set final_input 5_2_eco.odb
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

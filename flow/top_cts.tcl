@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+source flow/top_clock_split.tcl
 
 # Take the SRAM clock pins off the tree
 set sram_clocks {}
@@ -125,21 +126,6 @@ for {set index 1} {$index <= $steps} {incr index} {
 puts [format "cts: region feed of %d buffers to %.1f um" [expr {$steps + 1}] [expr {double($region_y) / $units}]]
 
 puts [format "cts: trunk on x %.3f um" [expr {double($trunk_x) / $units}]]
-
-# Split a list of sinks by location into groups of at most a given size
-# Each split halves the group across its longer side.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide > $tall ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
-}
 
 # Hang each sink on its part of the trunk
 # A tile's clock pin takes its pair's leaf. The top's registers in the channels are split by location into

@@ -9,6 +9,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+source flow/top_clock_split.tcl
 
 # Tell whether a clock buffer is reached from the clock port through buffers alone
 proc ungated_buffer {inst} {
@@ -46,9 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang a clock pin on the nearest leaf of the register tree, or on the net that feeds that leaf
-proc hang_on_leaf {iterm {feed 0}} {
-  global leaves units
+# Find the nearest leaf of the register tree to a clock pin, and give it with the distance
+proc nearest_leaf {iterm} {
+  global leaves
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
@@ -66,6 +68,13 @@ proc hang_on_leaf {iterm {feed 0}} {
   if {$nearest eq ""} {
     error "cts: no register tree leaf for [[$iterm getInst] getName]"
   }
+  return [list $nearest $distance]
+}
+
+# Hang a clock pin on the nearest leaf of the register tree, or on the net that feeds that leaf
+proc hang_on_leaf {iterm {feed 0}} {
+  global units
+  lassign [nearest_leaf $iterm] nearest distance
   set net [[$nearest findITerm Y] getNet]
   if {$feed} {
     set net [[$nearest findITerm A] getNet]
@@ -122,15 +131,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin and each clock gate's clock pin on the nearest leaf
+# Hang each SRAM clock pin on the nearest leaf
 foreach iterm $sram_clocks {
   hang_on_leaf $iterm
 }
+
+# Hang each clock gate's clock pin on the nearest leaf, or on a sibling of that leaf where many gates share it
+# The tree builder gives leaves to the ungated registers alone, and there are far fewer of those than gated
+# ones, so in the second pass (flow of commit 6280ea4) one leaf beside the mesh port took 39 gates spread over
+# 45 um. Its gates' clocks came 130 ps after the leaf at FF, which put the mesh port's registers 150 ps after
+# the registers that its port budgets refer to: 151 hold misses from mesh_rx_flit, and a 196 ps delay cell on
+# mesh_rx_valid that then missed setup. A leaf now takes at most gate_leaf_limit gates. Beyond that, its gates
+# are split by location into groups of that size, and each group gets a buffer of its own amid it, fed from
+# the net that feeds the leaf, so that the group's clock arrives with the leaf's.
+set gate_groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
-    hang_on_leaf [$inst findITerm CLK]
+    set iterm [$inst findITerm CLK]
+    dict lappend gate_groups [lindex [nearest_leaf $iterm] 0] $iterm
   }
 }
+set gate_leaves 0
+dict for {leaf group} $gate_groups {
+  if {[llength $group] <= $gate_leaf_limit} {
+    foreach iterm $group {
+      $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    continue
+  }
+  set feed [[$leaf findITerm A] getNet]
+  set sinks [lmap iterm $group {list $iterm {*}[[$iterm getInst] getLocation]}]
+  foreach cluster [split_sinks $sinks $gate_leaf_limit] {
+    set xs [lmap sink $cluster {lindex $sink 1}]
+    set ys [lmap sink $cluster {lindex $sink 2}]
+    set inst [odb::dbInst_create $block $buffer_master clock_gate_leaf_$gate_leaves]
+    $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    set net [odb::dbNet_create $block clock_gate_leaf_net_$gate_leaves]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach sink $cluster {
+      [lindex $sink 0] connect $net
+    }
+    incr gate_leaves
+  }
+  puts "cts: [llength $group] gates beside [$leaf getName] split over its siblings"
+}
+puts "cts: [dict size $gate_groups] leaves take the clock gates, with $gate_leaves sibling leaves added"
 
 # Legalize the trees and time them
 global_connect

@@ -56,7 +56,9 @@ set tile_input [$first_tile findITerm scan_in\[$chain\]]
 $tile_input disconnect
 $tile_input connect $previous
 
-# Drive the scan output from the last tile in place of the tie cell
+# Drive the scan output from the last tile in place of the tie cell, through a buffer beside the port
+# The second pass joined the tile's pin to the port straight, and sign-off's electrical check found the 8 scan
+# outputs meeting logic with no buffer between.
 set tile_output [$last_tile findITerm scan_out\[$chain\]]
 set tail [$tile_output getNet]
 if {$tail eq "NULL"} {
@@ -65,5 +67,12 @@ if {$tail eq "NULL"} {
 }
 set port [$block findBTerm scan_out\[$chain\]]
 $port disconnect
-$port connect $tail
+set port_net [odb::dbNet_create $block scan_out_$chain]
+$port connect $port_net
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_out_buffer_$chain]
+[$buffer findITerm A] connect $tail
+[$buffer findITerm Y] connect $port_net
+set port_box [$port getBBox]
+$buffer setLocation [$port_box xMin] [[$block getCoreArea] yMin]
+$buffer setPlacementStatus PLACED
 puts "scan: chain $chain links [llength $keyed] flops into [$first_tile getName] and leaves from [$last_tile getName]"

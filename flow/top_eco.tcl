@@ -1,0 +1,237 @@
+# Top ECO on the routed database
+#
+# Sign-off of the second pass (flow of commit 6280ea4) found misses that the route stage leaves by design:
+#   - slew up to 505 ps against 320 ps on 102 pins, all on the test controls' nets (the clock gates' SE pins and
+#     the placement buffers ahead of them), which the repairs after global route pass over because the
+#     functional constraints hold those nets constant;
+#   - hold from ring_clk into axi_clk, which the flow's sessions with both corners loaded do not time (see the
+#     constraints), at the register clock's scan inputs: -26.3 ps at FF from scan_in[0];
+#   - hold at the forwarded clock's port in the test modes, -31.7 ps at SS and -24.4 ps at FF, because the
+#     forwarded clock leaves ahead of the ring clock's mean register arrival against which the port is timed.
+# This stage mends them on the routed database: it extracts the wires, repairs the test controls' nets for slew
+# with the constraints' case analysis lifted, repairs hold at both corners, adds the delay cells that one-corner
+# probes (flow/top_eco_probe.tcl) ask for, legalizes only the new and changed cells, and routes again the nets
+# whose pins changed or moved.
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+open_stage_corners $build_dir/5_route.odb
+set ::clock_tree_built 1
+prepare_timing $sdc_dir/func.sdc
+file mkdir $build_dir/reports
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set layers [join $routing_layers -]
+set_routing_layers -signal $layers -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment $layers $route_adjustment
+
+# Margins of the ECO, in ps
+# Hold is repaired to the route stage's margin of 10 ps; a margin of 20 ps found 5,995 endpoints in a trial on the
+# second pass's routed database. The crossing into axi_clk is mended to 40 ps, since the port budgets' reference
+# register differs between sessions: for the hold from scan_in[0], a session with the fast corner alone took a
+# register 35 ps later than sign-off's and read +8.7 ps where sign-off read -26.3 ps. Those paths are scan inputs
+# of the register clock, whose period is twice the ring clock's. The forwarded clock gets at least the second
+# pass's shortfall and 10 ps more at each corner.
+set hold_margin 10
+set setup_margin 10
+set crossing_margin 40
+set forwarded_delay {SS 41.7 FF 34.4}
+set delay_cell HB1xp67_ASAP7_75t_R
+set forwarded_cell BUFx2_ASAP7_75t_R
+set probe_limit 8
+
+# Name the trunk's nets apart from their buffers before extraction
+# The trunk buffers share their names with their output nets, so the parasitics' node names of those nets read as
+# the buffers' pins (STA-1652), and the trunk's wires went untimed in a trial of this stage. The final stage renames
+# them the same way; the probes read this renamed database.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+write_db $build_dir/5_2_eco_input.odb
+
+# Time both corners on the extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set spef $build_dir/5_2_eco_routed.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Count the slew and capacitance misses at both corners, with the test controls free
+set test_controls [get_ports {scan_en test_mode}]
+proc electrical_misses {} {
+  global test_controls
+  unset_case_analysis $test_controls
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 $test_controls
+  return $count
+}
+set summary [open $build_dir/reports/eco_summary.txt w]
+proc summarize {label} {
+  global summary
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+      puts $summary [format "%-6s %-5s %-5s worst %7.1f ps, total %9.1f ps" $label $corner $check \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  puts $summary [format "%-6s slew and capacitance misses %d" $label [electrical_misses]]
+}
+summarize before
+
+# Ask the one-corner probes for the delay cells that this session cannot time
+proc probe {corner mode task margin cell} {
+  global build_dir spef probe_limit
+  set output $build_dir/reports/eco_probe_${task}_${mode}_${corner}.txt
+  exec env ECO_CORNER=$corner ECO_MODE=$mode ECO_TASK=$task ECO_OUTPUT=$output ECO_SPEF=$spef ECO_MARGIN=$margin \
+    ECO_CELL=$cell ECO_LIMIT=$probe_limit openroad -no_init -no_splash -threads [ord::thread_count] \
+    -exit flow/top_eco_probe.tcl >@ stdout 2>@ stderr
+  set channel [open $output]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return [lsearch -all -inline -not $lines {}]
+}
+set crossing [probe FF func crossing $crossing_margin $delay_cell]
+set forwarded_cells 0
+dict for {corner delay} $forwarded_delay {
+  foreach line [probe $corner shift forwarded $delay $forwarded_cell] {
+    set forwarded_cells [expr {max($forwarded_cells, [lindex $line 1])}]
+  }
+}
+
+# Keep each cell's master and place, to find the cells that the repairs add, change or move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# Repair the test controls' nets for slew and capacitance
+unset_case_analysis $test_controls
+repair_design -max_utilization $repair_max_utilization
+
+# Repair hold at both corners with the test controls free, as at global route
+set_false_path -hold -from $test_controls
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent 5
+set_case_analysis 0 $test_controls
+
+# Put the probes' delay cells ahead of the register clock's scan inputs and of the forwarded clock's port
+set added 0
+foreach line $crossing {
+  lassign $line name count
+  for {set index 0} {$index < $count} {incr index} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells $delay_cell] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_crossing_$added -net_name eco_crossing_net_$added
+    incr added
+  }
+}
+puts "eco: $added delay cells ahead of [llength $crossing] scan inputs of the register clock"
+set port_net [[$block findBTerm axi_aclk] getNet]
+for {set index 0} {$index < $forwarded_cells} {incr index} {
+  insert_buffer -buffer_cell [lindex [get_lib_cells $forwarded_cell] 0] -net [get_nets [$port_net getName]] \
+    -buffer_name eco_forwarded_$index -net_name eco_forwarded_net_$index
+  set port_net [[$block findBTerm axi_aclk] getNet]
+}
+puts "eco: $forwarded_cells cells ahead of axi_aclk"
+
+# Legalize the new and changed cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again every net whose pins changed or moved
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# Tie the supply pins of the kept cells
+# global_connect passes over dont_touch cells, and sign-off of the second pass found the supply pins of the 4,640
+# agent port buffers and 288 fold buffers on no net, so that the drop analysis could not count their current.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "eco: $open_supplies supply pins are on no net"
+}
+puts "eco: supply pins of [llength $kept] kept cells tied"
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+write_db $build_dir/5_2_eco.odb
+
+# Time the result on its extracted wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+summarize after
+set violations 0
+if {[file exists $build_dir/reports/eco_drc.rpt]} {
+  set channel [open $build_dir/reports/eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts $summary "cells added or changed [llength $changed], nets routed again [dict size $nets]"
+puts $summary "delay cells at the register clock's scan inputs $added, at the forwarded clock $forwarded_cells"
+puts $summary "router violations $violations"
+close $summary
+puts [read [open $build_dir/reports/eco_summary.txt]]
+puts "eco: wrote $build_dir/5_2_eco.odb"

@@ -1,0 +1,105 @@
+# Top ECO probe: one corner and one mode of the routed top, timed as sign-off times them
+#
+# The ECO stage (flow/top_eco.tcl) runs with the slow and fast corners in one session, where the divided clock
+# takes the slow corner's latency up to its gate at the fast corner too, so its constraints drop hold from the ring
+# clock into the register clock there. This session loads one corner alone: the ECO stage's database with its
+# trunk nets renamed, and that stage's extraction. It tries delay cells where sign-off would find the misses that
+# the ECO session cannot see, and writes how many each needs; it writes no database.
+#   ECO_CORNER  SS or FF
+#   ECO_MODE    func, shift or capture
+#   ECO_TASK    crossing: hold from ring_clk into axi_clk at the register pins, to the margin
+#               forwarded: delay at the forwarded clock's port for its hold in the test modes, the margin's worth
+#   ECO_OUTPUT  the list to write, one line per pin or port: name, cells, slack before and after in ps
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+foreach name {ECO_CORNER ECO_MODE ECO_TASK ECO_OUTPUT ECO_SPEF ECO_MARGIN ECO_CELL ECO_LIMIT} {
+  if {![info exists ::env($name)]} {
+    error "eco_probe: $name is not set"
+  }
+}
+set corner $::env(ECO_CORNER)
+set margin $::env(ECO_MARGIN)
+set cell_name $::env(ECO_CELL)
+set limit $::env(ECO_LIMIT)
+open_stage $build_dir/5_2_eco_input.odb $corner
+set ::clock_tree_built 1
+prepare_timing $sdc_dir/$::env(ECO_MODE).sdc
+read_spef $::env(ECO_SPEF)
+unset_dont_use [get_lib_cells $cell_name]
+set cell [get_lib_cells $cell_name]
+set added 0
+
+# Give a pin's worst hold slack in ps, the constraints' unit, in which the properties come
+proc pin_hold {pin} {
+  return [get_property $pin slack_min]
+}
+
+# Put delay cells ahead of a load pin, one at a time, until its hold slack meets the margin or the limit is reached
+# The new nets get no parasitics, so each cell is timed with its pin loads alone, against the extracted wires of
+# the rest.
+proc delay_pin {pin} {
+  global cell margin limit added
+  set before [pin_hold $pin]
+  set count 0
+  while {[pin_hold $pin] < $margin && $count < $limit} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_probe_$added \
+      -net_name eco_probe_net_$added
+    incr added
+    incr count
+  }
+  return [list $count $before [pin_hold $pin]]
+}
+
+set channel [open $::env(ECO_OUTPUT) w]
+switch $::env(ECO_TASK) {
+  crossing {
+    # Register pins of axi_clk whose hold from ring_clk misses the margin
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set launch [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      if {$launch eq "" || $capture eq ""} continue
+      if {[get_property $launch name] eq "ring_clk" && [get_property $capture name] eq "axi_clk"} {
+        lappend pins [get_property $path endpoint]
+      }
+    }
+    puts "eco_probe: [llength $pins] axi_clk register pins miss hold from ring_clk by the margin at $corner"
+    foreach pin $pins {
+      lassign [delay_pin $pin] count before after
+      puts $channel [format "%s %d %.1f %.1f" [get_full_name $pin] $count $before $after]
+      puts [format "eco_probe: %s takes %d delay cells, hold %.1f ps to %.1f ps" [get_full_name $pin] $count $before $after]
+    }
+  }
+  forwarded {
+    # The forwarded clock's port, which the test modes time as a data output against the register nearest the
+    # mean clock arrival. This session times only the falling edge's path to the port, so the margin here is the
+    # delay to add, measured on that path: delay cells go on the port's net until it is reached.
+    proc port_net {} {
+      return [get_nets [[[[ord::get_db_block] findBTerm axi_aclk] getNet] getName]]
+    }
+    proc forwarded_hold {} {
+      set paths [find_timing_paths -path_delay min -fall_to [get_ports axi_aclk]]
+      if {[llength $paths] != 1} {
+        error "eco_probe: found [llength $paths] falling paths to axi_aclk"
+      }
+      return [get_property [lindex $paths 0] slack]
+    }
+    set before [forwarded_hold]
+    set count 0
+    while {[forwarded_hold] - $before < $margin && $count < $limit} {
+      insert_buffer -buffer_cell $cell -net [port_net] -buffer_name eco_probe_$added -net_name eco_probe_net_$added
+      incr added
+      incr count
+    }
+    set after [forwarded_hold]
+    puts $channel [format "axi_aclk %d %.1f %.1f" $count $before $after]
+    puts [format "eco_probe: axi_aclk takes %d cells, adding %.1f ps at %s" $count [expr {$after - $before}] $corner]
+  }
+  default {
+    error "eco_probe: unknown task $::env(ECO_TASK)"
+  }
+}
+close $channel
