@@ -10,8 +10,8 @@
 #     forwarded clock leaves ahead of the ring clock's mean register arrival against which the port is timed.
 # This stage mends them on the routed database: it extracts the wires, repairs the test controls' nets for slew
 # with the constraints' case analysis lifted, repairs hold at both corners, adds the delay cells that one-corner
-# probes (flow/top_eco_probe.tcl) ask for, legalizes only the new and changed cells, and routes again the nets
-# whose pins changed or moved.
+# probes (flow/top_eco_probe.tcl) ask for, legalizes only the new and changed cells, ties the supply pins of the
+# kept cells, and routes the top again.
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
@@ -31,7 +31,8 @@ set_global_routing_layer_adjustment $layers $route_adjustment
 # register differs between sessions: for the hold from scan_in[0], a session with the fast corner alone took a
 # register 35 ps later than sign-off's and read +8.7 ps where sign-off read -26.3 ps. Those paths are scan inputs
 # of the register clock, whose period is twice the ring clock's. The forwarded clock gets at least the second
-# pass's shortfall and 10 ps more at each corner.
+# pass's shortfall and 10 ps more at each corner. Clock drivers are split where their registers see more than
+# 50 ps of clock slew at TT, against sign-off's 60 ps, since the routes change after this stage.
 set hold_margin 10
 set setup_margin 10
 set crossing_margin 40
@@ -39,6 +40,7 @@ set forwarded_delay {SS 41.7 FF 34.4}
 set delay_cell HB1xp67_ASAP7_75t_R
 set forwarded_cell BUFx2_ASAP7_75t_R
 set probe_limit 8
+set clock_slew_margin 50
 
 # Name the trunk's nets apart from their buffers before extraction
 # The trunk buffers share their names with their output nets, so the parasitics' node names of those nets read as
@@ -106,13 +108,63 @@ dict for {corner delay} $forwarded_delay {
     set forwarded_cells [expr {max($forwarded_cells, [lindex $line 1])}]
   }
 }
+set clock_slew [probe TT func clock_slew $clock_slew_margin $delay_cell]
 
 # Keep each cell's master and place, to find the cells that the repairs add, change or move
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
+
+# Split the clock drivers whose registers see too much clock slew at TT
+# Each listed gate or buffer keeps one part of its registers, and each other part gets a copy of it amid that
+# part, on the same inputs. The split gates of the tree stage drive up to 20 registers, and where those spread,
+# sign-off of the second pass read up to 189.2 ps of clock slew at TT against 60 ps (406 of 7,217 clock pins).
+source flow/top_clock_split.tcl
+set clones 0
+foreach line $clock_slew {
+  lassign $line name parts
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no clock driver $name"
+  }
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  set net [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set inputs [dict create]
+  foreach pin [expr {$gate ? {CLK ENA SE} : {A}}] {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set groups [split_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $parts))}]]
+  foreach group [lrange $groups 1 end] {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_$clones]
+    dict for {pin input} $inputs {
+      [$copy findITerm $pin] connect $input
+    }
+    set copy_net [odb::dbNet_create $block eco_clock_net_$clones]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [expr {$gate ? "GCLK" : "Y"}]] connect $copy_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $copy setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "eco: [llength $clock_slew] clock drivers split, $clones copies added"
 
 # Repair the test controls' nets for slew and capacitance
 unset_case_analysis $test_controls
@@ -164,28 +216,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed or moved
-set nets [dict create]
+# Route the whole top again on new guides
+# A trial on the second pass's routed database destroyed only the wires of the nets whose pins changed or moved
+# and routed incrementally: the detailed router routed every net again from the new guides over the old wires,
+# and counted 916,275 violations halfway through its first iteration, against 6,358 in the route stage. So every
+# signal wire is destroyed, and the nets are routed globally and in detail as the route stage does.
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr touched
   }
 }
-dict for {name net} $nets {
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
+puts "eco: [llength $changed] cells added or changed, $touched added, changed or moved; wires of $destroyed nets destroyed"
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # Tie the supply pins of the kept cells
 # global_connect passes over dont_touch cells, and sign-off of the second pass found the supply pins of the 4,640
@@ -229,8 +283,9 @@ if {[file exists $build_dir/reports/eco_drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
-puts $summary "cells added or changed [llength $changed], nets routed again [dict size $nets]"
+puts $summary "cells added or changed [llength $changed], added, changed or moved $touched"
 puts $summary "delay cells at the register clock's scan inputs $added, at the forwarded clock $forwarded_cells"
+puts $summary "clock drivers split [llength $clock_slew], copies added $clones"
 puts $summary "router violations $violations"
 close $summary
 puts [read [open $build_dir/reports/eco_summary.txt]]

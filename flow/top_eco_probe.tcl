@@ -9,6 +9,7 @@
 #   ECO_MODE    func, shift or capture
 #   ECO_TASK    crossing: hold from ring_clk into axi_clk at the register pins, to the margin
 #               forwarded: delay at the forwarded clock's port for its hold in the test modes, the margin's worth
+#               clock_slew: clock gates and buffers whose registers' clock pins see more slew than the margin
 #   ECO_OUTPUT  the list to write, one line per pin or port: name, cells, slack before and after in ps
 
 source flow/platform.tcl
@@ -22,6 +23,10 @@ set corner $::env(ECO_CORNER)
 set margin $::env(ECO_MARGIN)
 set cell_name $::env(ECO_CELL)
 set limit $::env(ECO_LIMIT)
+if {$corner eq "TT"} {
+  # The settings name the macros' views at SS and FF; each has a typical view beside its slow one
+  dict set macro_liberty TT [lmap file [dict get $macro_liberty SS] {string map {_SS.lib _TT.lib} $file}]
+}
 open_stage $build_dir/5_2_eco_input.odb $corner
 set ::clock_tree_built 1
 prepare_timing $sdc_dir/$::env(ECO_MODE).sdc
@@ -97,6 +102,30 @@ switch $::env(ECO_TASK) {
     set after [forwarded_hold]
     puts $channel [format "axi_aclk %d %.1f %.1f" $count $before $after]
     puts [format "eco_probe: axi_aclk takes %d cells, adding %.1f ps at %s" $count [expr {$after - $before}] $corner]
+  }
+  clock_slew {
+    # Clock drivers whose register clock pins see more slew than the margin, and the number of parts to split
+    # each into, from the worst slew against the margin
+    set drivers 0
+    foreach inst [get_cells -filter "ref_name =~ ICG* || ref_name =~ BUFx12*"] {
+      set output [get_pins -of_objects $inst -filter "direction==output"]
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} continue
+      set worst 0.0
+      set registers 0
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {![get_property $pin is_clock]} continue
+        if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        incr registers
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$registers > 1 && $worst > $margin} {
+        set parts [expr {min($limit, int(ceil($worst / $margin)))}]
+        puts $channel [format "%s %d %.1f" [get_full_name $inst] $parts $worst]
+        incr drivers
+      }
+    }
+    puts "eco_probe: $drivers clock drivers have register clock pins over $margin ps of slew at $corner"
   }
   default {
     error "eco_probe: unknown task $::env(ECO_TASK)"

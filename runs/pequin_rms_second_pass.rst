@@ -284,8 +284,47 @@ So the split gates, the agent and fold buffers, the RTL changes of 977d66c and
 the declarations hold up to the tree stage, and the same checks pass on the
 final layout below.
 
-Not done in this pass
----------------------
+Whole sign-off
+--------------
 
-Only the sign-off checks and the project's own checks above ran on the second
-pass.
+``signoff run signoff/pequin_rms.toml -j 10`` on the same layout, without
+``--only``:
+
+::
+
+  SIGNOFF FAIL pequin_rms (not signed off): 21 passed; failed: grid, ir, levels;
+  open: routing, lvs, slack, clocks, electrical, record
+
+=============  =====================================================================
+Check          Result
+=============  =====================================================================
+grid           9,856 supply pins on no net: those of the 4,640 agent port
+               buffers and the 288 fold buffers. ``global_connect`` passes over
+               cells marked dont_touch, and the flow marks those buffers so
+ir             not run: the current of those buffers cannot be counted
+lvs            4 shorts between the agent control nets of tiles 1, 2, 4 and 5,
+               at the M6 pins
+routing        the 55 router violations on M6 (29 shorts, 25 spacing, 1 cut
+               spacing), and 6 shorts among them
+clocks         port register skew 88.9 ps at SS against 47.2 ps
+               (``mesh_tx_flit[5]`` at 777.7 ps, mean 688.7 ps, 247 of 570
+               port registers over); clock slew up to 189.2 ps at TT against
+               60 ps on 406 of 7,217 clock pins
+levels         the tile's sign-off report predates the top-only RTL changes of
+               977d66c, which its configuration also lists
+drc            pass: 0 beyond the stock markers on 173 of 864 windows
+power, sdc,    pass
+mutants,
+gatesim,
+crossings,
+constrained
+=============  =====================================================================
+
+Of the 414 clock pins over 60 ps at TT in a session of its own on the same
+files, 106 hang on a register tree leaf and 308 on a split gate. The worst
+leaf, ``clkbuf_leaf_31_clock_region_3``, drove 54 pins, 39 of them split
+gates of the mesh port and the bridge's response shares, up to 44 um away.
+Its gates' clocks arrived 130 ps after the leaf at FF, which made both the
+mesh port's hold misses and its port register skew. The split gates
+(``ICGx4``, up to 20 registers) reach 60 to 190 ps of slew where their
+registers spread.
