@@ -381,8 +381,10 @@ the strip holds these parts.
   that their pins face a central channel about 17 um wide, where the tag
   compare and hit select sit.
 * The bridge stop, right above tile 0.
-* Tiles 0 to 7, with channels of 6.48 um that hold the top's repeaters and
-  clock buffers.
+* Tiles 0 to 7, with channels of 4.32 um that hold the top's repeaters and
+  clock buffers. The tiles sit on an 8.64 um grid in y, where the rows and the
+  M4 and M6 tracks meet, so that every tile's M6 pins lie on the top's M6
+  tracks.
 
 The clock enters on the east edge beside the channel between tiles 3 and 4,
 which is the middle of the tile column. A binary trunk of channel buffers on
@@ -456,7 +458,7 @@ Area                                 Plan                   As built
 ===================================  =====================  ======================
 tile core                            about 49 by 149 um     43.85 by 131.76 um
 tile die                                                    46.01 by 133.92 um
-channels between tiles               at most 10 um          6.48 um
+channels between tiles               at most 10 um          4.32 um
 SRAM columns                         4 by 42 = 168 um       172.80 um
 north band and bridge stop           about 80 um            97.74 and 54.00 um
 strip                                about 51 by 1,520 um   48.60 by 1,450.98 um

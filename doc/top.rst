@@ -182,7 +182,7 @@ Clock tree
 The top builds its own trunk for ``ring_clk`` and leaves only the local trees
 to the tree builder. The trunk is a binary tree of ``BUFx12_ASAP7_75t_L``
 buffers on a column beside the east edge, where the tiles' clock pins are.
-Every level sits in a channel and is 142.56 um from the next, so every branch
+Every level sits in a channel and is 138.24 um from the next, so every branch
 from the root to a tile's clock pin has the same wire length.
 
 ===========  ==========================================  ===========================

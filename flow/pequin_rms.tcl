@@ -56,8 +56,11 @@ set macro_liberty [dict create \
   FF [list $kit_dir/lib/NLDM/fakeram_256x64.lib build/ring_tile/ring_tile_FF.lib]]
 
 # Floorplan
-# Tiles and SRAMs sit on a 2.16 um grid in y, where rows and M4 tracks meet, and the strip's side margin keeps
-# the M3 and M5 tracks of the tiles on the top's tracks. The macro halo keeps cells off the SRAMs' pin edges and
+# Tiles and SRAMs sit on an 8.64 um grid in y, where rows (0.27 um), M4 tracks (48 nm) and M6 tracks (64 nm)
+# meet, so that every tile's M6 pins lie on the top's M6 tracks, and the strip's side margin keeps the M3, M5 and
+# M7 tracks of the tiles on the top's tracks. On a 2.16 um grid the tiles' 140.4 um pitch moved their M6 pins
+# off the top's tracks by 16, 32 or 48 nm in turn, and the router shorted the agent control pins of the six
+# tiles that were off. The channels of 4.32 um keep the tiles 138.24 um apart. The macro halo keeps cells off the SRAMs' pin edges and
 # off the tiles' ring edges. A column of rows west of the tiles holds the agent ports' buffers alone, and a column
 # east of them the cells that drive or take the tiles' east pins, so that no net has to cross a tile. Each is two
 # multiples of 1.728 um wide, so that the tiles stay on the site, M3 and M5 grids.
@@ -65,8 +68,8 @@ set utilization 0.52
 set core_margin {1.296 1.08}
 set agent_column 3.456
 set east_column 3.456
-set macro_grid_y 2.16
-set tile_channel_min 6.48
+set macro_grid_y 8.64
+set tile_channel_min 4.32
 set tile_channel_max 10.0
 set sram_columns 2
 set sram_rows 4

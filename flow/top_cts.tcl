@@ -85,7 +85,7 @@ proc trunk_buffer {name master y input_net} {
 }
 
 # Build the trunk, a binary tree whose every branch to a tile's clock pin has the same wire length
-# Each level sits in a channel, 142.56 um from the next, on a column beside the east edge where the tiles'
+# Each level sits in a channel, 138.24 um from the next, on a column beside the east edge where the tiles'
 # clock pins are. The port enters beside the root, in the channel between tiles 3 and 4.
 set trunk_x [expr {[[$block getCoreArea] xMax] - round($trunk_inset * $units)}]
 lassign $tiles tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7

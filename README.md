@@ -55,7 +55,7 @@ in `runs/` and the commit whose files made it.
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
-| Channels between tiles | at most 10 um | 6.48 um | `pequin_rms_place.rst` |
+| Channels between tiles | at most 10 um | 4.32 um, tiles on an 8.64 um grid so that their M6 pins lie on the top's tracks | `pequin_rms_third_pass.rst` |
 | SLVT share | at most 35% of cells | tile 3.1% routed, top 4.8% of 39,561 cells routed (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
