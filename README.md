@@ -11,17 +11,18 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The picture shows the routed tile that is signed off (`runs/ring_tile_full_pass.rst`): ring pins on the north
 and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/ring_tile_ir_signoff.png`.
 
-**Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
+**Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gave SIGNOFF PASS on
 the tile built by the flow of commit 4ade0a6 (clock tree and routing of commit d3fae75), and its figures are
-recorded in `runs/signoff.csv`. The top has been taken to GDS once, its route stage run by hand with the scripts
-of commit e6608b2 and its final stage with those of f1c895e, and sign-off fails on it: hold, setup, slew, five
-open nets and 24 shorts (`runs/pequin_rms_route.rst`). A second pass with the fixes for those misses
-(`runs/pequin_rms_second_pass.rst`, flow of commit 6280ea4, every stage through make) reached GDS with 55
-router violations, all on M6 at the tiles' agent control pins. Sign-off in part on it (`--only
-slack,electrical,equiv,structure,rtl,parasitics`) passes equiv, structure, rtl and parasitics, and finds setup
--61.2 ps at SS on 30 endpoints, hold -35.7 ps at FF on 175 endpoints and slew up to 505 ps; the other checks
-were not run on it. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and
-`tb/pending`, each with its figure.
+recorded in `runs/signoff.csv`; that build is no longer on hand, and the tile is being built again by the
+current flow. The top has been taken to GDS twice and sign-off fails on it. The second pass
+(`runs/pequin_rms_second_pass.rst`, flow of commit 6280ea4, every stage through make) ran the whole sign-off: 21
+checks pass (among them drc, power, equiv, rtl, structure, crossings, gatesim and mutants); grid, ir and levels
+fail, and slack (setup -61.2 ps at SS, hold -35.7 ps at FF), clocks, electrical, routing (55 violations), lvs (4
+shorts at the tiles' M6 control pins) and record stay open. The third pass (`runs/pequin_rms_third_pass.rst`,
+flow of commit 320ad9c) reached detailed routing with 24 shorts at those pins and was lost with its build before
+its ECO stage ran; the shorts come from tiles whose M6 pins lay off the top's tracks, which commit 90257cb
+mends. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+with its figure.
 
 ![Top, final cells by unit, second pass](runs/pequin_rms_second_pass_final.png)
 
@@ -91,12 +92,14 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. The second pass (`runs/pequin_rms_second_pass.rst`, flow of 6280ea4) passes equiv,
-  structure, rtl and parasitics, and misses setup by 61.2 ps at SS (the mesh port's receive gates' enables,
-  behind a hold delay cell on `mesh_rx_valid`), hold by 35.7 ps at FF (175 endpoints) and the slew limit on 102
-  pins; the 8 `scan_out` ports have no buffer; the router left 55 violations at the tiles' M6 agent control
-  pins, whose abstract clearance is too small. Routing, LVS, DRC, clocks, IR and the rest of sign-off were not
-  run on it. Of the project's own checks, flat timing, clock arrivals, the SLVT share and the scan shift were.
+- The top's sign-off. The second pass (`runs/pequin_rms_second_pass.rst`, flow of 6280ea4) passes 21 checks
+  and fails or leaves open grid (the supply pins of the 4,928 dont_touch agent and fold buffers), ir, levels,
+  slack (setup -61.2 ps at SS, hold -35.7 ps at FF on 175 endpoints), clocks (port register skew 88.9 ps,
+  clock slew 189.2 ps at TT), electrical (slew up to 505 ps on 102 pins), routing and lvs (the shorts at the
+  tiles' M6 control pins) and record. The third pass (flow of 320ad9c) adds clock gate leaves, `scan_out`
+  buffers and an ECO stage for the last slew, hold, crossing and forwarded-clock misses and the kept buffers'
+  supply pins; its ECO stage has not run to its end, and commit 90257cb puts the tiles' M6 pins on the top's
+  tracks. Neither has reached sign-off.
 - Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
   and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
   read -33.7 ps, against -159.2 ps before, and the repair there stopped after 4 delay cells at the tiles' agent
