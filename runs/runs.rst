@@ -250,6 +250,26 @@ causes and fixes.
      - 55
      - 60,797.1 um2
      - ``pequin_rms_second_pass.rst``
+   * - ``pequin_rms`` second pass, whole sign-off
+     - 6280ea4
+     - sign-off
+     - -61.2 ps
+     - -
+     - -35.7 ps
+     - 0
+     - 55 (lvs 4 shorts)
+     - -
+     - ``pequin_rms_second_pass.rst``
+   * - ``pequin_rms`` third pass, every stage through make up to route (build lost before the ECO stage)
+     - 320ad9c
+     - detailed route
+     - -25.8 ps (global route, after repair)
+     - -
+     - -32.5 ps (global route)
+     - 0
+     - 24 shorts
+     - -
+     - ``pequin_rms_third_pass.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
