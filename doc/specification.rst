@@ -460,12 +460,13 @@ tile core                            about 49 by 149 um     43.85 by 131.76 um
 tile die                                                    46.01 by 133.92 um
 channels between tiles               at most 10 um          4.32 um
 SRAM columns                         4 by 42 = 168 um       172.80 um
-north band and bridge stop           about 80 um            97.74 and 54.00 um
-strip                                about 51 by 1,520 um   48.60 by 1,450.98 um
+north band and bridge stop           about 80 um            86.94 and 47.52 um
+strip                                about 51 by 1,520 um   55.57 by 1,418.58 um
 ===================================  =====================  ======================
 
-The as-built figures come from the run records ring_tile_place.txt and
-pequin_rms_place.txt.
+The tile's as-built figures come from the run record ring_tile_place.txt,
+and the top's from the floorplan of the fourth pass (pequin_rms_fourth_pass.rst,
+flow of commit 90257cb).
 
 The ring hop is the critical path of the tile. Its budget at SS with 5% OCV:
 

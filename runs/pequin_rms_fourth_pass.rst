@@ -1,0 +1,48 @@
+Top, fourth pass
+================
+
+The fourth pass builds the top from an empty ``build/`` with the flow of
+commit 90257cb (tiles on an 8.64 um grid, so that their M6 pins lie on the
+top's tracks), every stage through ``make top-gds THREADS=12``, on the tile
+rebuilt in the same build (``ring_tile_rebuild.rst``), whose abstract and
+views were written from its routed database.
+
+Floorplan
+---------
+
+``build/pequin_rms/reports/floorplan.txt``:
+
+::
+
+  scan flops        7216
+  cells             25906
+  cell area         4405.6 um2
+  tile              46.062 x 133.920 um
+  channel           4.320 um
+  bridge band       47.520 um
+  SRAM stack        172.800 um, 17.374 um between columns
+  north band        86.940 um
+  core              52.974 x 1416.420 um
+  die               55.566 x 1418.580 um
+
+Against the third pass the channels are 2.16 um narrower and the die 12.96 um
+shorter. A script run on the grid stage's database compared each tile's four
+M6 control pins with the top's M6 tracks: all 32 lie on a track (in the third
+pass 24 lay 16 to 48 nm off).
+
+Placement
+---------
+
+``build/pequin_rms/reports/place_summary.txt``:
+
+::
+
+  before setup repair    -159.1 ps worst, -54043.1 ps total
+  worst setup slack      -6.6 ps
+  total negative slack   -30.7 ps
+  cells                  33965 (7216 scan flops, 19118 taps besides)
+  SLVT share             2.4 % of cells
+
+Global routing of a placement of the same floorplan in a scratch build (the
+tile's placed views, whose clock latency made its clock tree useless for
+timing) left no overflow, so the narrower channels route globally.
