@@ -46,3 +46,25 @@ Placement
 Global routing of a placement of the same floorplan in a scratch build (the
 tile's placed views, whose clock latency made its clock tree useless for
 timing) left no overflow, so the narrower channels route globally.
+
+Clock tree
+----------
+
+The clock tree stage took 1,287 s. The trunk's leaves were padded by 6 to 8
+buffers to meet the register region, whose registers arrive at 676.9 ps at SS
+(626.9 ps ungated) against the tile's own insertion of 260.5 ps; 41 leaves
+take the split clock gates, with 90 sibling leaves. ``cts_summary.txt``:
+
+::
+
+  slow  mean insertion  631.9 ps
+  slow  setup worst    -8.1 ps, total     -39.7 ps
+  slow  hold  worst   -11.5 ps, total   -1537.8 ps
+  fast  mean insertion  399.2 ps
+  fast  setup worst   219.8 ps, total       0.0 ps
+  fast  hold  worst   -23.1 ps, total  -19435.0 ps
+  before repair, worst setup -171.9 ps, worst hold -268.5 ps
+
+Against the third pass (-21.7 ps setup, -24.6 ps hold) setup is 13.6 ps
+better and hold 1.5 ps better. The hold repair started from 5,030 endpoints,
+the worst a scan input of the bridge's SRSP queue.
