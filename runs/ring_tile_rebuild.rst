@@ -44,3 +44,20 @@ The cell count, area and mean insertion equal those of the signed-off build
 of 4ade0a6 (24,087 cells, 252.5 ps). The abstract written from the routed
 database is byte for byte the one written from the placed database (compared
 with ``cmp``), so the top's floorplan does not depend on the tile's back end.
+
+Sign-off
+--------
+
+``signoff run signoff/ring_tile.toml -j 3 --record`` on this build, beside the
+top's stages, in 3,036 s:
+
+::
+
+  SIGNOFF PASS ring_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  figures: ... cell_area_um2=3912.5 wire_length_um=1.9054e+05 power_mw=12.789 period_ns=0.943
+           setup_slack_ns=0.005037 hold_slack_ns=0.006699 timed_endpoints=37191 exceptions=6
+
+The 30 recorded figures left ``runs/signoff.csv`` unchanged: setup +5.0 ps and
+hold +6.7 ps, clock skew 37.2 ps and clock slew 45.7 ps at TT, mean insertion
+252.5 ps at SS, as for the build of 4ade0a6. The rebuild gives back the
+signed-off tile.

@@ -11,10 +11,9 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The picture shows the routed tile that is signed off (`runs/ring_tile_full_pass.rst`): ring pins on the north
 and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/ring_tile_ir_signoff.png`.
 
-**Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gave SIGNOFF PASS on
-the tile built by the flow of commit 4ade0a6 (clock tree and routing of commit d3fae75), and its figures are
-recorded in `runs/signoff.csv`; that build is no longer on hand, and the tile is being built again by the
-current flow. The top has been taken to GDS twice and sign-off fails on it. The second pass
+**Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
+the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
+figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top has been taken to GDS twice and sign-off fails on it. The second pass
 (`runs/pequin_rms_second_pass.rst`, flow of commit 6280ea4, every stage through make) ran the whole sign-off: 21
 checks pass (among them drc, power, equiv, rtl, structure, crossings, gatesim and mutants); grid, ir and levels
 fail, and slack (setup -61.2 ps at SS, hold -35.7 ps at FF), clocks, electrical, routing (55 violations), lvs (4
