@@ -68,3 +68,27 @@ take the split clock gates, with 90 sibling leaves. ``cts_summary.txt``:
 Against the third pass (-21.7 ps setup, -24.6 ps hold) setup is 13.6 ps
 better and hold 1.5 ps better. The hold repair started from 5,030 endpoints,
 the worst a scan input of the bridge's SRSP queue.
+
+Route stage
+-----------
+
+The route stage took 4,853 s on 12 threads. ``route_summary.txt``:
+
+::
+
+  global route before repair, worst setup -59.3 ps, worst hold -21.3 ps
+  global route slow  setup worst   -31.2 ps, total     -80.3 ps
+  global route slow  hold  worst    11.3 ps, total       0.0 ps
+  global route fast  setup worst   229.4 ps, total       0.0 ps
+  global route fast  hold  worst    -4.8 ps, total     -41.3 ps
+  global route overflowing cells 0
+  antenna violations 0
+  router violations 0
+
+The detailed router counted 15,321 violations after its first iteration and
+none after the eighth (the stubborn tiles' iteration). With every tile's M6
+control pins on the top's tracks, none of the shorts of the second and third
+passes (55 and 24) came back. The hold repair after global route started from
+1,260 endpoints (-40.9 ps, ``rsp_flit[273]``) and stopped at -4.8 ps with 6
+buffers (RSZ-0064); setup after its repair is 31.2 ps short at SS, against
+25.8 ps in the third pass.
