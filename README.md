@@ -50,6 +50,10 @@ in `runs/` and the commit whose files made it.
 | Ring clock, top's second pass at global route, both columns | 943 ps | -58.0 ps setup and -33.7 ps hold before repair, +35.0 ps setup after it, no congestion | `pequin_rms_second_pass.rst`, 6280ea4 |
 | Ring clock, top's second pass routed | 943 ps, no negative slack | -61.2 ps setup at SS (30 endpoints), -35.7 ps hold at FF (175 endpoints), sign-off in part | `pequin_rms_second_pass.rst`, 6280ea4 |
 | Routing, top's second pass with both columns | clean | 55 router violations, all on M6 at the tiles' agent control pins | `pequin_rms_second_pass.rst`, 6280ea4 |
+| Routing, top's third pass | clean | 24 shorts, all on M6 at the agent control pins of the six tiles whose pins lay off the top's tracks | `pequin_rms_third_pass.rst`, 320ad9c |
+| Ring clock, top's fourth pass after its clock tree | 943 ps | -8.1 ps setup at SS, -23.1 ps hold at FF | `pequin_rms_fourth_pass.rst`, 90257cb |
+| Ring clock, top's fourth pass at global route | 943 ps | -59.3 ps setup and -21.3 ps hold before repair, -31.2 ps setup at SS and -4.8 ps hold at FF after it, no overflow | `pequin_rms_fourth_pass.rst`, 90257cb |
+| Routing, top's fourth pass | clean | 0 router violations and 0 antenna violations at the route stage | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Logic checks, top's second pass | pass | equiv, structure, rtl and parasitics pass on the final layout (sign-off in part) | `pequin_rms_second_pass.rst`, 6280ea4 |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
