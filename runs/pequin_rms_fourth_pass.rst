@@ -92,3 +92,68 @@ passes (55 and 24) came back. The hold repair after global route started from
 1,260 endpoints (-40.9 ps, ``rsp_flit[273]``) and stopped at -4.8 ps with 6
 buffers (RSZ-0064); setup after its repair is 31.2 ps short at SS, against
 25.8 ps in the third pass.
+
+ECO stage
+---------
+
+``flow/top_eco.tcl`` ran to its end for the first time, in 3,822 s on 12
+threads, most of it in the detailed route of the whole top. Its probes, each a
+session of one corner:
+
+::
+
+  eco_probe: 48 axi_clk register pins miss hold from ring_clk by the margin at FF
+  eco_probe: axi_rdata[0]$_SDFFCE_PN0P_/SI takes 5 delay cells, hold -15.2 ps to 42.1 ps
+  ...
+  eco_probe: axi_aclk takes 2 cells, adding 62.3 ps at SS
+  eco_probe: axi_aclk takes 3 cells, adding 39.3 ps at FF
+  eco_probe: 46 clock drivers have register clock pins over 50 ps of slew at TT
+  eco: 46 clock drivers split, 70 copies added
+  eco: 109 delay cells ahead of 48 scan inputs of the register clock
+  eco: 3 cells ahead of axi_aclk
+  eco: 693 cells added or changed, 693 added, changed or moved; wires of 49148 nets destroyed
+  eco: supply pins of 4928 kept cells tied
+
+The repairs found 47 slew misses and 643 hold endpoints (462 hold buffers).
+``eco_summary.txt``, timed in the stage's own session with both corners on
+the extracted wires:
+
+::
+
+  before slow  setup worst   -67.0 ps, total   -6585.1 ps
+  before slow  hold  worst    13.9 ps, total       0.0 ps
+  before fast  setup worst   214.8 ps, total       0.0 ps
+  before fast  hold  worst    -1.5 ps, total      -7.5 ps
+  before slew and capacitance misses 115
+  after  slow  setup worst  -184.7 ps, total  -10913.0 ps
+  after  slow  hold  worst   -10.2 ps, total     -15.5 ps
+  after  fast  setup worst   126.7 ps, total       0.0 ps
+  after  fast  hold  worst   -20.8 ps, total   -7825.7 ps
+  after  slew and capacitance misses 80
+  router violations 0
+
+The route stage's database, extracted, read -67.0 ps at SS where its global
+route had estimated -31.2 ps. After the ECO's new route of every signal net,
+setup read -184.7 ps: the stage runs no setup repair of its own, and the new
+route, made without the route stage's timing-driven repairs in between, came
+out slower. Which paths lost the time was not read before the final stage ran.
+
+Final stage and stream
+----------------------
+
+The final stage (190 s) swapped 558 cells to SLVT in three setup rounds and
+19 for slew, and took none back for hold. ``final_summary.txt``:
+
+::
+
+  slow  mean insertion  697.5 ps
+  slow  setup worst   -18.6 ps, total     -24.1 ps
+  slow  hold  worst   -10.2 ps, total     -15.5 ps
+  fast  mean insertion  454.2 ps
+  fast  setup worst   198.8 ps, total       0.0 ps
+  fast  hold  worst   -20.8 ps, total    -419.4 ps
+  flavour swaps 558
+  cells 39814, cell area 60841.2 um2, 81.1 % of the core
+
+``runs/pequin_rms_fourth_pass_final.png`` shows the final cells by unit and
+``runs/pequin_rms_fourth_pass_routed.png`` the routed stream.
