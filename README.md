@@ -13,17 +13,15 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 
 **Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
 the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
-figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top has been taken to GDS twice and sign-off fails on it. The second pass
-(`runs/pequin_rms_second_pass.rst`, flow of commit 6280ea4, every stage through make) ran the whole sign-off: 21
-checks pass (among them drc, power, equiv, rtl, structure, crossings, gatesim and mutants); grid, ir and levels
-fail, and slack (setup -61.2 ps at SS, hold -35.7 ps at FF), clocks, electrical, routing (55 violations), lvs (4
-shorts at the tiles' M6 control pins) and record stay open. The third pass (`runs/pequin_rms_third_pass.rst`,
-flow of commit 320ad9c) reached detailed routing with 24 shorts at those pins and was lost with its build before
-its ECO stage ran; the shorts come from tiles whose M6 pins lay off the top's tracks, which commit 90257cb
-mends. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending`, each
+figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb,
+every stage through make from an empty build) reached GDS with a clean route, and its whole sign-off passes,
+among others, grid, ir (VDD 0.94%, VSS 0.92%), routing, lvs, equiv, rtl, structure, crossings, gatesim, power and
+mutants; slack (setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF) and electrical (slew up to 432.7 ps on
+53 pins) stay open. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst`
+and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending` (the mutants that survive the bench), each
 with its figure.
 
-![Top, final cells by unit, second pass](runs/pequin_rms_second_pass_final.png)
+![Top, final cells by unit, fourth pass](runs/pequin_rms_fourth_pass_final.png)
 
 ## Targets and results
 
@@ -95,31 +93,27 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. The second pass (`runs/pequin_rms_second_pass.rst`, flow of 6280ea4) passes 21 checks
-  and fails or leaves open grid (the supply pins of the 4,928 dont_touch agent and fold buffers), ir, levels,
-  slack (setup -61.2 ps at SS, hold -35.7 ps at FF on 175 endpoints), clocks (port register skew 88.9 ps,
-  clock slew 189.2 ps at TT), electrical (slew up to 505 ps on 102 pins), routing and lvs (the shorts at the
-  tiles' M6 control pins) and record. The third pass (flow of 320ad9c) adds clock gate leaves, `scan_out`
-  buffers and an ECO stage for the last slew, hold, crossing and forwarded-clock misses and the kept buffers'
-  supply pins; its ECO stage has not run to its end, and commit 90257cb puts the tiles' M6 pins on the top's
-  tracks. Neither has reached sign-off.
-- Hold at the top's global route. The region's tree comes out about 80 ps later than the tree stage estimates
-  and the trunk about 28 ps later. With the tiles padded 52 ps further at the tree stage, hold at global route
-  read -33.7 ps, against -159.2 ps before, and the repair there stopped after 4 delay cells at the tiles' agent
-  inputs, whose nets are kept from the repairs.
+- The top's sign-off. The fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of 90257cb) leaves slack
+  (setup -18.6 ps at SS on 2 endpoints at the tracker's load gate enables, hold -20.8 ps at FF on 178
+  endpoints in func and -22.0 ps on 204 in the test modes, worst from `axi_wstrb[0]`) and electrical (slew up
+  to 432.7 ps against 320 ps on 53 pins at SS) open. Its ECO stage's new route of every signal net read 118 ps
+  slower at SS than the route stage's database, which the final stage's SLVT swaps took back to -18.6 ps.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 682.7 ps flat over both levels against 600 ps, the skew across the levels,
-  179.5 ps against 100 ps, and the port registers, up to +94.8 ps from their mean against 40 ps (second pass).
+- The mean insertion on `ring_clk`, 686.5 ps flat over both levels against 600 ps, and on `axi_clk`, 733.4 ps
+  latest against 710 ps; the skew across the levels, 140.5 ps against 100 ps; and the port registers, up to
+  +62.1 ps from their mean against 40 ps (fourth pass). The register region north of the SRAMs arrives at
+  about 677 ps at the tree stage and the tiles are padded to it.
+- `clk` stands 149.9 um from the strip's middle against 69.1 um in the floorplan check: the floorplan puts it
+  at the middle of the tile column, the plan at mid-strip.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
   the bridge's room for every SRSP.
-- The final stage mends the last misses only by threshold flavour. A repair that adds or moves cells on a routed
-  database is not in the flow: the resizer could not rebuild buffer trees on routes restored from the database,
-  and an incremental detailed route stopped on a pin without access points.
+- The ECO stage routes every signal net again, since an incremental detailed route on the routed top failed
+  (916,275 violations in its first iteration); it has no setup repair of its own.
 - `flow/hold_keep.tcl` converts a slack that is already in ps with `sta::time_sta_ui`, which scales it by 1e12,
   so it takes out only the delay cells whose setup slack is negative rather than those under the margin. The
   signed-off tile was built with it; mending it changes the tile's stage inputs, so the tile would have to be
-  rebuilt and signed off again.
+  built and signed off again (about 2 hours).
 - `make signoff` has not been run end to end.
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
