@@ -270,6 +270,26 @@ causes and fixes.
      - 24 shorts
      - -
      - ``pequin_rms_third_pass.rst``
+   * - ``ring_tile`` rebuilt from an empty build, sign-off with ``--record``
+     - 6b855ba
+     - GDS, sign-off
+     - +5.0 ps (sign-off)
+     - 0.0 ps
+     - +6.7 ps (sign-off)
+     - 0
+     - 0
+     - 3,912.5 um2
+     - ``ring_tile_rebuild.rst``
+   * - ``pequin_rms`` fourth pass, tiles on the M6 tracks, every stage through make, whole sign-off
+     - 90257cb
+     - GDS, sign-off
+     - -18.6 ps (sign-off)
+     - -24.1 ps
+     - -22.0 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,841.2 um2 with the tiles
+     - ``pequin_rms_fourth_pass.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
