@@ -157,3 +157,73 @@ The final stage (190 s) swapped 558 cells to SLVT in three setup rounds and
 
 ``runs/pequin_rms_fourth_pass_final.png`` shows the final cells by unit and
 ``runs/pequin_rms_fourth_pass_routed.png`` the routed stream.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/pequin_rms.toml -j 12`` on the final layout, without
+``--only``, started as the stream was written. The checks in the order they
+ended (seconds from the start):
+
+::
+
+  PASS  lock, size, placement, structure, design, bench, crossings, equiv, coverage (172 s)
+  FAIL  grid         7 of 8 items passed, 280 s
+        fail pending/*: nothing fails under the pending row pequin_rms:grid: remove the row
+  PASS  gatesim      24 of 24 items passed, 430 s
+  PASS  macros       11 of 11 items passed, 435 s
+  PASS  power        3 of 3 items passed, 571 s
+  PASS  parasitics   3 of 3 items passed, 594 s
+  OPEN  electrical   10 of 19 items passed, 601 s
+        fail slew/func/SS: 53 pins over; worst place9999/A 0.4327 ns (at most 0.32), place10001/A 0.4277 ns
+  PASS  corners      14 of 14 items passed, 613 s
+  OPEN  slack        44 of 54 items passed, 614 s
+        fail setup/func/SS: -0.018637 ns, u_directory.m3_operation_q[0]$_DFF_P_/QN to
+             u_directory.u_tracker.g_entry[1].u_load_gate.u_cell_part1/ENA; 2 of 22398 endpoints miss
+        fail hold/func/SS: -0.010208 ns, 1 of 22398 endpoints miss
+        fail hold/func/FF: -0.020803 ns, u_directory.u_tracker.g_entry[0].region[23]$_DFF_P_/QN to
+             u_directory.m3_operation_q[28]$_DFF_P_/SI; 178 of 22398 endpoints miss
+        fail hold/shift/SS: -0.016278 ns, axi_wstrb[0] to u_regs.low_byte$_DFFE_PP_/D; 10 of 22389 endpoints miss
+        fail hold/shift/FF: -0.021973 ns, axi_wstrb[0] to u_regs.low_byte$_DFFE_PP_/D; 204 of 22389 endpoints miss
+        (capture as shift)
+  FAIL  lvs          7 of 8 items passed, 884 s
+        fail pending/*: nothing fails under the pending row pequin_rms:lvs: remove the row
+  PASS  mutants      2 of 2 items passed, 948 s
+  FAIL  ir           2 of 3 items passed, 1164 s
+        fail pending/*: nothing fails under the pending row pequin_rms:ir: remove the row
+  FAIL  routing      6 of 7 items passed, 1914 s
+        fail pending/*: nothing fails under the pending row pequin_rms:routing: remove the row
+  PASS  rtl          7 of 7 items passed, 1997 s
+  PASS  drc          3 of 3 items passed, 2538 s
+        note: the deck ran on 171 of the die's 852 windows; --seed draws others
+
+Grid, lvs, ir and routing failed only on their pending rows, which this pass
+makes stale: every item of their own passes, and the rows are removed. The
+drop at the bumps is 6.57 mV on VDD (0.94%) and 6.46 mV on VSS (0.92%);
+``runs/pequin_rms_fourth_pass_ir.png`` is its map. The mutants check passes
+with 6 surviving mutants, which ``tb/pending`` lists.
+
+The project's own checks on the same databases:
+
+::
+
+  flat_timing: FAIL  setup slack: worst -18.6 ps, total negative -24.1 ps at SS
+  flat_timing: FAIL  hold slack: worst -38.5 ps, total negative -6445.1 ps at FF
+  clock_checks: FAIL  ring_clk insertion: ring_clk at 53139 registers, latest 813.2 ps, mean 686.5 ps, limit 600 ps at SS
+  clock_checks: FAIL  axi_clk insertion: axi_clk at 94 registers, latest 733.4 ps, mean 688.4 ps, limit 710 ps at SS
+  clock_checks: pass  skew within the tile: worst 37.2 ps over 8 copies, limit 80 ps
+  clock_checks: FAIL  skew across the levels: 140.5 ps over 53139 ring_clk registers of the top and the tiles, limit 100 ps
+  clock_checks: pass  skew between neighbouring tiles: worst 18.9 ps between the slot register means of neighbouring tiles, target 40 ps
+  clock_checks: FAIL  port registers: 39569 registers on ring_clk port paths, mean 687.0 ps, farthest +62.1 ps, limit 40 ps at SS
+  check_floorplan: pass  SLVT share: 5.8 % of 39798 cells, limit 35 %      (tile 3.1 % of 24087)
+  check_floorplan: FAIL  clock pin: clk 149.9 um from the strip's middle, allowed 69.1 um
+  scan_shift: PASS (8 chains, 5752 flops)                                  (tile)
+  scan_shift: PASS (8 chains, 53232 flops)                                 (top)
+  reset_sim: PASS (26 control outputs known in every sample after reset)
+  divider_multicycle: DONE (PASS, rc=0)
+
+Flat hold at FF reads 17.7 ps worse than sign-off's at the top, which times
+the tiles by their views. Against the second pass, flat setup went from -53.8
+to -18.6 ps, flat hold from -51.8 to -38.5 ps, skew across the levels from
+179.5 to 140.5 ps and the port registers from +94.8 to +62.1 ps; axi_clk's
+latest register moved from 709.1 ps, just inside its limit, to 733.4 ps.
