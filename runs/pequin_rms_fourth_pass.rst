@@ -197,8 +197,28 @@ ended (seconds from the start):
   PASS  drc          3 of 3 items passed, 2538 s
         note: the deck ran on 171 of the die's 852 windows; --seed draws others
 
-Grid, lvs, ir and routing failed only on their pending rows, which this pass
-makes stale: every item of their own passes, and the rows are removed. The
+  PASS  exceptions   3 of 3 items passed, 4373 s
+  OPEN  clocks       14 of 18 items passed, 4374 s
+        fail port_skew/func/SS/ring_clk: 0.054759 ns (at most 0.04715),
+             u_bridge.u_rsp_share.lane[2]$_SDFF_PP0_/CLK at 0.6427, mean 0.6975; 45 of 570 port registers over
+        fail slew/func/TT: 166.85 ps (at most 60), tile_reserve_count[20]$_DFF_P_/CLK; 37 of 7217 pins over
+        (shift and capture as func)
+  PASS  constrained  26 of 26 items passed, 4376 s
+  PASS  sdc          29 of 29 items passed, 4390 s
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row pequin_rms:levels: remove the row
+  PASS  goals        2 of 2 items passed, 0 s
+  OPEN  record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL pequin_rms (not signed off): 21 passed; failed: grid, routing, ir, lvs, levels;
+    open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Grid, lvs, ir, routing and levels failed only on their pending rows, which this pass
+makes stale: every item of their own passes, and the rows are removed. With
+them gone, what fails is all on the pending list (slack, clocks, electrical,
+record); sign-off has not been run again with the rows removed. Against the
+second pass, the clock slew misses at TT fell from 406 pins (189.2 ps) to 37
+(166.9 ps), with the ECO's 70 split clock drivers, and the port register skew
+from 88.9 to 54.8 ps. The
 drop at the bumps is 6.57 mV on VDD (0.94%) and 6.46 mV on VSS (0.92%);
 ``runs/pequin_rms_fourth_pass_ir.png`` is its map. The mutants check passes
 with 6 surviving mutants, which ``tb/pending`` lists.

@@ -14,10 +14,11 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 **Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
 the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
 figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb,
-every stage through make from an empty build) reached GDS with a clean route, and its whole sign-off passes,
-among others, grid, ir (VDD 0.94%, VSS 0.92%), routing, lvs, equiv, rtl, structure, crossings, gatesim, power and
-mutants; slack (setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF) and electrical (slew up to 432.7 ps on
-53 pins) stay open. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst`
+every stage through make from an empty build) reached GDS with a clean route. Its whole sign-off gave SIGNOFF
+FAIL with 21 checks passed; grid, ir (VDD 0.94%, VSS 0.92%), routing, lvs and levels failed only on their
+pending rows, which that pass made stale and which are removed, and slack (setup -18.6 ps at SS on 2 endpoints,
+hold -22.0 ps at FF), clocks (port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins), electrical
+(slew up to 432.7 ps on 53 pins) and record stay open. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst`
 and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending` (the mutants that survive the bench), each
 with its figure.
 
@@ -95,8 +96,10 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. The fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of 90257cb) leaves slack
   (setup -18.6 ps at SS on 2 endpoints at the tracker's load gate enables, hold -20.8 ps at FF on 178
-  endpoints in func and -22.0 ps on 204 in the test modes, worst from `axi_wstrb[0]`) and electrical (slew up
-  to 432.7 ps against 320 ps on 53 pins at SS) open. Its ECO stage's new route of every signal net read 118 ps
+  endpoints in func and -22.0 ps on 204 in the test modes, worst from `axi_wstrb[0]`), clocks (port register
+  skew 54.8 ps against 47.2 ps, clock slew up to 166.9 ps at TT on 37 of 7,217 pins) and electrical (slew up
+  to 432.7 ps against 320 ps on 53 pins at SS) open, and record, since the top has no row in
+  `runs/signoff.csv`. Its ECO stage's new route of every signal net read 118 ps
   slower at SS than the route stage's database, which the final stage's SLVT swaps took back to -18.6 ps.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
