@@ -53,6 +53,9 @@ in `runs/` and the commit whose files made it.
 | Ring clock, top's fourth pass after its clock tree | 943 ps | -8.1 ps setup at SS, -23.1 ps hold at FF | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Ring clock, top's fourth pass at global route | 943 ps | -59.3 ps setup and -21.3 ps hold before repair, -31.2 ps setup at SS and -4.8 ps hold at FF after it, no overflow | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Routing, top's fourth pass | clean | 0 router violations and 0 antenna violations at the route stage | `pequin_rms_fourth_pass.rst`, 90257cb |
+| Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, grid, ir and levels pass but for their stale pending rows; setup -18.6 ps at SS, hold -22.0 ps at FF, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb |
+| IR drop, top's fourth pass | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off | `pequin_rms_fourth_pass.rst`, 90257cb |
+| Flat timing and clocks, top's fourth pass | as above | setup -18.6 ps at SS, hold -38.5 ps at FF; ring_clk insertion 686.5 ps mean; axi_clk 733.4 ps latest (710); skew across the levels 140.5 ps; port registers +62.1 ps; neighbouring tiles 18.9 ps | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Logic checks, top's second pass | pass | equiv, structure, rtl and parasitics pass on the final layout (sign-off in part) | `pequin_rms_second_pass.rst`, 6280ea4 |
 | IR drop, top | 2.0% at the workload | VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off | `pequin_rms_route.rst`, f1c895e |
 | Tile cells | about 26,000 (limit 52,000) | 15,942 synthesized, 24,087 routed | `ring_tile_full_pass.rst`, 4ade0a6 |
