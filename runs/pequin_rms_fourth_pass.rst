@@ -221,7 +221,7 @@ second pass, the clock slew misses at TT fell from 406 pins (189.2 ps) to 37
 from 88.9 to 54.8 ps. The
 drop at the bumps is 6.57 mV on VDD (0.94%) and 6.46 mV on VSS (0.92%);
 ``runs/pequin_rms_fourth_pass_ir.png`` is its map. The mutants check passes
-with 6 surviving mutants, which ``tb/pending`` lists.
+with 6 surviving mutants, which the pending list holds.
 
 The project's own checks on the same databases:
 

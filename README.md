@@ -19,7 +19,7 @@ FAIL with 21 checks passed; grid, ir (VDD 0.94%, VSS 0.92%), routing, lvs and le
 pending rows, which that pass made stale and which are removed, and slack (setup -18.6 ps at SS on 2 endpoints,
 hold -22.0 ps at FF), clocks (port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins), electrical
 (slew up to 432.7 ps on 53 pins) and record stay open. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst`
-and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` and `tb/pending` (the mutants that survive the bench), each
+and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` (the mutants that survive the bench among them), each
 with its figure.
 
 ![Top, final cells by unit, fourth pass](runs/pequin_rms_fourth_pass_final.png)
