@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-final top-gds \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -113,7 +113,7 @@ $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl flow/hold_keep.tcl)
 
 $(1)-final: $$(final_after_$(2))
-	$$(call stage,$(2),final,6_final.odb,$$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/$$(final_input_$(2)).sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
+	$$(call stage,$(2),final,6_final.odb,$$(final_levels_$(2)) $$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/$$(final_input_$(2)).sha256 $$(settings_$(2)) $$(final_settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
 
 $(1)-gds: $(1)-final
 	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))
@@ -121,15 +121,18 @@ $(1)-gds: $(1)-final
 endef
 
 # The top builds its own trunk, and its tree and stream take the tile's routed views
-# The top's routed database passes through an ECO stage before the final one (final_input in its settings).
+# The top's routed database passes through two ECO stages before the final one, which reads the second's result
+# through a settings file of its own.
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
 macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 \
   $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
-final_after_$(TOP) := top-eco
-final_input_$(TOP) := 5_2_eco.odb
+final_after_$(TOP) := top-timing-eco
+final_input_$(TOP) := 5_3_timing_eco.odb
+final_settings_$(TOP) := flow/$(TOP)_after_eco.tcl
+final_levels_$(TOP) := env LEVEL=$(TOP)_after_eco
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
 top-cts: tile-views
 
@@ -139,6 +142,10 @@ $(eval $(call backend_stages,top,$(TOP)))
 # Mend the routed top by ECO: slew on the test controls, the last hold misses and the forwarded clock's hold
 top-eco: top-route
 	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl)
+
+# Mend the last hold, setup, slew and clock misses on the routed top, and route only the touched nets
+top-timing-eco: top-eco
+	$(call stage,$(TOP),timing_eco,5_3_timing_eco.odb,env THREADS=$(THREADS) bash flow/top_timing_eco.sh,$(BUILD)/$(TOP)/5_2_eco.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_eco.sh flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/flavour_eco.tcl flow/top_clock_split.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place

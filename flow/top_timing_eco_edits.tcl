@@ -1,0 +1,130 @@
+# Clock edits of the top's timing ECO, shared by its probes and its repair step
+
+source flow/top_clock_split.tcl
+source flow/flavour_eco.tcl
+
+# Find an instance by its timing name
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "timing_eco: no instance $name"
+  }
+  return $inst
+}
+
+# Find a pin by its timing name, or give nothing
+# Register names hold brackets that a pattern must escape, while a macro's bus pins take them unescaped.
+proc find_pin {name} {
+  set slash [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 $slash-1]]
+  foreach pattern [list [string map {[ \\[ ] \\]} $name] $instance/[string range $name $slash+1 end]] {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Give a clock driver's output pin name
+proc clock_output {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# Place an instance amid a list of {iterm x y} sinks
+proc place_amid {inst sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Copy a clock driver onto the same inputs, amid a list of {iterm x y} sinks that move to the copy
+proc clock_copy {inst sinks name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm [clock_output $inst]] connect $net
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  place_amid $copy $sinks
+  return $copy
+}
+
+# Give the {iterm x y} sinks of a clock driver
+proc clock_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm [clock_output $inst]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  return $sinks
+}
+
+# Apply the port register list: clock cells ahead of early registers, and the threshold flavour's SLVT twin for
+# the clock driver of late ones
+proc apply_port_skew {lines cell} {
+  global eco_edits
+  foreach line $lines {
+    lassign $line kind name count
+    if {$kind eq "early"} {
+      for {set index 0} {$index < $count} {incr index} {
+        set pin [find_pin $name]
+        if {$pin eq ""} {
+          error "timing_eco: no pin $name"
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name eco_skew_[incr eco_edits] -net_name eco_skew_net_$eco_edits
+      }
+    } elseif {$kind eq "late"} {
+      set driver [get_cells [string map {[ \\[ ] \\]} $name]]
+      set twin [slvt_twin $driver]
+      if {$twin eq ""} {
+        error "timing_eco: clock driver $name has no SLVT twin"
+      }
+      replace_cell $driver $twin
+    } else {
+      error "timing_eco: unknown port register line $line"
+    }
+  }
+}
+
+# Split a clock driver in parts by location, each amid its own sinks
+# The driver keeps the part nearest to it and, unless fixed, moves amid that part. Returns the driver's net.
+proc split_driver {name parts} {
+  global eco_edits
+  set inst [find_instance $name]
+  set net [[$inst findITerm [clock_output $inst]] getNet]
+  lassign [$inst getLocation] x y
+  set ranked {}
+  foreach group [split_sinks [clock_sinks $inst] [expr {int(ceil(double([llength [clock_sinks $inst]]) / $parts))}]] {
+    set distance 0
+    foreach sink $group {
+      set distance [expr {max($distance, abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y))}]
+    }
+    lappend ranked [list $distance $group]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  foreach entry [lrange $ranked 1 end] {
+    clock_copy $inst [lindex $entry 1] eco_split_[incr eco_edits]
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    place_amid $inst [lindex $ranked 0 1]
+  }
+  return $net
+}
+set eco_edits 0

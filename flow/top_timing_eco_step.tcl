@@ -1,0 +1,282 @@
+# Top timing ECO steps
+#
+# Each step is a session of its own, run by flow/top_timing_eco.sh:
+#   extract  extract the routed top's wires and choose the threshold flavour swaps, as the final stage does
+#   apply    apply the swaps to the routed database, which holds no extraction
+#   clock    apply the clock edits of the probes, for the hold probes only
+#   repair   apply the clock edits, the hold cells, slew and setup repairs, and route the touched nets again
+#   measure  extract the result and time it at both corners
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+source flow/top_timing_eco_edits.tcl
+set step $::env(ECO_STEP)
+set work $build_dir/timing_eco
+set spef $work/input.spef
+set delay_cell HB1xp67_ASAP7_75t_R
+set clock_cell BUFx2_ASAP7_75t_L
+set test_controls {scan_en test_mode}
+
+# Read a list written by a probe, one record a line
+proc read_list {name} {
+  global work
+  set channel [open $work/$name]
+  set lines [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+  close $channel
+  return $lines
+}
+
+# Apply the probes' clock edits, and give the nets whose sinks moved
+proc apply_clock_edits {} {
+  global clock_cell
+  apply_port_skew [read_list port_skew.txt] [lindex [get_lib_cells */$clock_cell] 0]
+  set skew [llength [read_list port_skew.txt]]
+  set nets {}
+  set split 0
+  foreach line [read_list clock_slew.txt] {
+    lappend nets [split_driver {*}$line]
+    incr split
+  }
+  puts "timing_eco: $skew port register edits, $split clock drivers split"
+  return $nets
+}
+
+# Time both corners and write one line for each
+proc summarize {channel label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+      puts $channel [format "%-7s %-5s %-5s worst %7.1f ps, total %9.1f ps" $label $corner $check \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+}
+
+# Each session reads the wires ahead of the constraints, whose port budgets take the register nearest the mean
+# clock arrival. Extraction follows the kit's via resistances, as sign-off's does.
+switch $step {
+  extract {
+    # Extract the routed wires and choose the swaps at both corners
+    open_stage_corners $build_dir/5_2_eco.odb
+    source $kit_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    prepare_timing $sdc_dir/func.sdc
+    set channel [open $work/summary.txt w]
+    summarize $channel routed
+    source flow/flavour_eco.tcl
+    set flavour_swaps [dict create]
+    swap_setup_paths 5 5
+    swap_slew_drivers
+    restore_hold_paths
+    summarize $channel swapped
+    close $channel
+    set channel [open $work/swaps.txt w]
+    dict for {name master} $flavour_swaps {
+      puts $channel "[list $name] [get_property [get_lib_cells -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]] name]"
+    }
+    close $channel
+    puts "timing_eco: [dict size $flavour_swaps] cells swapped to SLVT"
+  }
+  apply {
+    # Swap the chosen cells in the routed database
+    read_db $build_dir/5_2_eco.odb
+    set count 0
+    foreach line [read_list swaps.txt] {
+      lassign $line name master
+      set new [[ord::get_db] findMaster $master]
+      if {$new eq "NULL"} {
+        error "timing_eco: no master $master"
+      }
+      [find_instance $name] swapMaster $new
+      incr count
+    }
+    puts "timing_eco: $count cells swapped"
+    write_db $work/swapped.odb
+  }
+  clock {
+    # Apply the clock edits for the hold probes
+    open_stage $work/swapped.odb SS
+    apply_clock_edits
+    write_db $work/clocked.odb
+  }
+  repair {
+    open_stage_corners $work/swapped.odb
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    prepare_timing $sdc_dir/func.sdc
+    set block [ord::get_db_block]
+    set layers [join $routing_layers -]
+    set_routing_layers -signal $layers -clock [join $route_clock_layers -]
+    set_global_routing_layer_adjustment $layers $route_adjustment
+    global_route -start_incremental
+
+    # Keep each cell's footprint and place, to find the cells that the repairs add, resize or move
+    # A threshold flavour swap keeps the footprint, the place and the wires.
+    proc footprint {inst} {
+      return [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
+    }
+
+    # Apply the probes' clock edits
+    apply_clock_edits
+
+    # Put delay cells ahead of the pins that miss hold at any corner in any mode
+    # Each pin takes the most cells that any one-corner probe asked for, as far as its setup slack at the slow
+    # corner allows, counting 30 ps a cell there and keeping 10 ps.
+    set counts [dict create]
+    set unmended {}
+    foreach file [glob $work/hold_*.txt] {
+      foreach line [read_list [file tail $file]] {
+        lassign $line name count before after
+        if {$count == 0 || $after < 0} {
+          lappend unmended [list $name [file rootname [file tail $file]] $before $after]
+        }
+        if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
+          dict set counts $name $count
+        }
+      }
+    }
+    unset_dont_use [get_lib_cells */$delay_cell]
+    set added 0
+    set held 0
+    dict for {name count} $counts {
+      if {$count == 0} continue
+      set pin [find_pin $name]
+      if {$pin eq ""} {
+        lappend unmended [list $name "no pin"]
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set allowed [expr {max(0, int(floor(($setup - 10.0) / 30.0)))}]
+      if {$count > $allowed} {
+        puts "timing_eco: $name takes $allowed of $count delay cells, for setup slack $setup ps"
+        incr held
+        set count $allowed
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        if {[catch {insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] \
+            -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name eco_hold_$added \
+            -net_name eco_hold_net_$added} message]} {
+          puts "timing_eco: no delay cell ahead of $name: $message"
+          lappend unmended [list $name refused]
+          break
+        }
+        incr added
+      }
+    }
+    puts "timing_eco: $added delay cells ahead of [dict size $counts] pins, $held pins held back for setup"
+
+    # Repair slew and capacitance with the test controls free
+    unset_case_analysis [get_ports $test_controls]
+    repair_design -max_utilization $repair_max_utilization
+    set_case_analysis 0 [get_ports $test_controls]
+
+    # Repair setup by sizing and buffering at the slow corner
+    # Buffers are kept, since the delay cells above are buffers too.
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+      -max_utilization $repair_max_utilization
+
+    # Legalize the new and changed cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst] &&
+          [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Route the touched nets globally, keeping every other net's guides
+    set touched 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [list [footprint $inst] {*}[$inst getLocation]]} {
+        incr touched
+      }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/timing_eco_congestion.rpt
+
+    # Tie the supply pins of the new cells
+    global_connect
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          incr open_supplies
+        }
+      }
+    }
+    if {$open_supplies} {
+      error "timing_eco: $open_supplies supply pins are on no net"
+    }
+
+    # Route every signal net in detail again on its guides
+    # Trials with the old wires kept and only the touched nets' wires destroyed stopped each time with DRT-1231, at
+    # a scan enable pin of an untouched net whose neighbours' wires now cover every access point, and left shorts
+    # where that net alone was routed again. With every wire destroyed, the router starts from the guides that the
+    # database holds for all but the touched nets, so the routes stay close to the old ones.
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "timing_eco: $touched cells added, resized or moved; wires of $destroyed nets destroyed"
+    detailed_route -output_drc $build_dir/reports/timing_eco_drc.rpt -verbose 1
+    write_db $build_dir/5_3_timing_eco.odb
+
+    # Count the router's remaining violations
+    set violations 0
+    if {[file exists $build_dir/reports/timing_eco_drc.rpt]} {
+      set channel [open $build_dir/reports/timing_eco_drc.rpt]
+      set violations [regexp -all -line {^violation type} [read $channel]]
+      close $channel
+    }
+    set channel [open $work/repair.txt w]
+    puts $channel "router violations $violations"
+    puts $channel "port register edits [llength [read_list port_skew.txt]], split clock drivers [llength [read_list clock_slew.txt]]"
+    puts $channel "delay cells $added at [dict size $counts] pins, $held pins held back for setup"
+    puts $channel "cells added, resized or moved $touched, signal nets routed again $destroyed"
+    foreach record $unmended {
+      puts $channel "not mended by delay cells: $record"
+    }
+    close $channel
+  }
+  measure {
+    # Time the result on its extracted wires
+    open_stage_corners $build_dir/5_3_timing_eco.odb
+    source $kit_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $work/result.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $work/result.spef
+    }
+    set ::clock_tree_built 1
+    prepare_timing $sdc_dir/func.sdc
+    set channel [open $work/summary.txt a]
+    summarize $channel result
+    close $channel
+  }
+  default {
+    error "timing_eco: unknown step $step"
+  }
+}
