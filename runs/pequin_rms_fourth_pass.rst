@@ -247,3 +247,26 @@ the tiles by their views. Against the second pass, flat setup went from -53.8
 to -18.6 ps, flat hold from -51.8 to -38.5 ps, skew across the levels from
 179.5 to 140.5 ps and the port registers from +94.8 to +62.1 ps; axi_clk's
 latest register moved from 709.1 ps, just inside its limit, to 733.4 ps.
+
+Whole sign-off without the stale rows
+-------------------------------------
+
+With the stale rows of grid, ir, routing, lvs and levels removed (commit
+e535e24), ``signoff run signoff/pequin_rms.toml -j 5`` ran again on the same
+final layout, without ``--only``:
+
+::
+
+  OPEN  electrical   10 of 19 items passed, 580 s
+  OPEN  slack        44 of 54 items passed, 583 s
+  PASS  ir           2 of 2 items passed, 1708 s
+  PASS  routing      6 of 6 items passed, 1776 s
+  PASS  drc          3 of 3 items passed, 4207 s
+  PASS  mutants      2 of 2 items passed, 4436 s
+  OPEN  clocks       14 of 18 items passed, 6041 s
+  PASS  levels       1 of 1 items passed, 0 s
+  OPEN  record       0 of 1 items passed, 0 s
+  SIGNOFF OPEN pequin_rms (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every failed item is one of the pending rows, with the same figures as the
+first run.
