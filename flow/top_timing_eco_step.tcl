@@ -139,9 +139,9 @@ switch $step {
     set unmended {}
     foreach file [glob $work/hold_*.txt] {
       foreach line [read_list [file tail $file]] {
-        lassign $line name count before after
-        if {$count == 0 || $after < 0} {
-          lappend unmended [list $name [file rootname [file tail $file]] $before $after]
+        lassign $line name count slack mended
+        if {$count == 0 || $mended < 0} {
+          lappend unmended [list $name [file rootname [file tail $file]] $slack $mended]
         }
         if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
           dict set counts $name $count
