@@ -243,6 +243,32 @@ supply pins of the kept port and fold buffers, which ``global_connect`` passes
 over, legalizes only the new and changed cells and routes again the nets whose
 pins changed or moved.
 
+A timing ECO stage (``flow/top_timing_eco.sh``) then mends what sign-off still
+finds on that database. It extracts the wires with the kit's via resistances
+and applies the final stage's threshold swaps first, so that it starts from
+the timing that sign-off reads. Sessions with one corner loaded, which read
+the wires ahead of the constraints and the kit's sequential Liberty with the
+clock gates' falling-arc condition removed, as sign-off does, then list its
+edits:
+
+- a ``BUFx2_ASAP7_75t_L`` ahead of each port register clocked more than 37 ps
+  before the mean arrival at SS, and the SLVT flavour for the clock gates and
+  buffers, up to two levels up the tree, of the registers more than 37 ps after
+  it (sign-off allows 5% of the period, 47.15 ps);
+- a split of each clock driver whose registers see more than 50 ps of clock
+  slew at TT, into parts placed amid their own sinks;
+- ``HB1xp67_ASAP7_75t_R`` delay cells ahead of each pin whose hold misses
+  10 ps in any mode at SS, TT or FF, as many as the worst of those sessions
+  needs and as far as the pin's setup slack at SS allows.
+
+The repair session applies them, repairs slew with the test controls free and
+setup by sizing, legalizes only the new and resized cells, and routes every
+signal net again on the guides that the database holds, which are new only for
+the touched nets. An incremental detailed route that kept the other nets' wires
+stopped at scan enable pins without an access point (DRT-1231) and left shorts
+where those nets alone were routed again. The final stage reads this stage's
+database through ``flow/pequin_rms_after_eco.tcl``.
+
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 Every clock net of the top is routed on M6 and M7, the layers that the tree
 stage estimates it on. Routed on M2 to M7, the region's feed took the lower

@@ -188,11 +188,11 @@ switch $step {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
       -max_utilization $repair_max_utilization
 
-    # Legalize the new and changed cells only
+    # Legalize the new, resized and moved cells only
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst] &&
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [footprint $inst] {*}[$inst getLocation]] &&
           [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
