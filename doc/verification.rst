@@ -82,8 +82,11 @@ Run               What it does                                                  
                   alternates, northbound first after a southbound flit), a
                   snoop to every stop one hop apart, a second snoop and flits
                   with a held snoop's tag while every agent holds a snoop, a
-                  blocked lane with order kept, both lanes at full rate, then
-                  random REQs, peer RSPs, snoops and evictions on three sets
+                  blocked lane with order kept, four flits queued at tiles 2
+                  to 5 while neighbours fill both lanes (when both streams end
+                  in one cycle, each lane inserts in each of the next two
+                  cycles), both lanes at full rate, then random REQs, peer
+                  RSPs, snoops and evictions on three sets
 ``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
                   after two cycles, at counts 32, 24 and 18, then 2 without bound,
                   then at counts 67 and 255 with the REQ queue held full so that

@@ -771,6 +771,61 @@ module pequin_rms_tb;
     end
   endtask
 
+  // Log every delivery from now on
+  function automatic void start_arrival_log();
+    for (int s = 0; s < STOPS; s++) begin
+      u_ref.model.source_log[s].delete();
+      u_ref.model.arrival_cycle[s].delete();
+      u_ref.model.arrival_flit[s].delete();
+    end
+    u_ref.model.source_log_on = 1'b1;
+  endfunction
+
+  // Queue four flits at a tile, alternating between its lanes, while its
+  // neighbours keep both lanes full through it, and let both streams end in
+  // the same cycle. Each lane then inserts one flit in each of the next two
+  // cycles, so the two flits of a lane arrive one cycle apart, and both lanes
+  // arrive together.
+  task automatic two_lane_release_phase();
+    $display("[%0d] mixed: both lanes of a tile released in one cycle", cycle);
+    for (int k = 2; k < STOPS - 2; k++) begin
+      for (int north_first = 0; north_first < 2; north_first++) begin
+        string line;
+        start_arrival_log();
+
+        // send six flits each way through tile k from agents that start together
+        for (int j = 0; j < 6; j++) begin
+          u_agents.model.peer(k - 1, k + 1);
+          u_agents.model.peer(k + 1, k - 1);
+        end
+        wait_cycles(2);
+        for (int j = 0; j < 4; j++) begin
+          u_agents.model.peer(k, (j % 2 == north_first) ? k + 2 : k - 2);
+        end
+        wait_until(UNTIL_QUIET, 2, 300, "two-lane release");
+        u_ref.model.source_log_on = 1'b0;
+        line = $sformatf("tile %0d: southbound at", k);
+        foreach (u_ref.model.arrival_cycle[k + 2][i]) begin
+          line = {line, $sformatf(" %0d", u_ref.model.arrival_cycle[k + 2][i])};
+        end
+        line = {line, ", northbound at"};
+        foreach (u_ref.model.arrival_cycle[k - 2][i]) begin
+          line = {line, $sformatf(" %0d", u_ref.model.arrival_cycle[k - 2][i])};
+        end
+        $display("  %s", line);
+
+        // check that both pairs arrived together, each one cycle apart
+        if (u_ref.model.arrival_cycle[k + 2].size() != 2 || u_ref.model.arrival_cycle[k - 2].size() != 2) begin
+          fail($sformatf("mixed: tile %0d released flits that did not all arrive, %s", k, line));
+        end else if (u_ref.model.arrival_cycle[k + 2][1] != u_ref.model.arrival_cycle[k + 2][0] + 1 ||
+                     u_ref.model.arrival_cycle[k - 2][1] != u_ref.model.arrival_cycle[k - 2][0] + 1 ||
+                     u_ref.model.arrival_cycle[k + 2][0] != u_ref.model.arrival_cycle[k - 2][0]) begin
+          fail($sformatf("mixed: tile %0d did not insert on both lanes in each free cycle, %s", k, line));
+        end
+      end
+    end
+  endtask
+
   // Hold a snoop unanswered at every agent, with the filter off so that it
   // goes to all stops. A second snoop, and peer flits that carry the held tag
   // on either lane, must still be taken on their first pass.
@@ -938,6 +993,7 @@ module pequin_rms_tb;
     alternation_phase();
     busy_table_phase();
     blocked_lane_sweep();
+    two_lane_release_phase();
     two_lane_phase();
     set_pool(16, 3, 11);
     agents_random(12, 40, 10, 15, 10, 25, 6);

@@ -96,6 +96,8 @@ module rms_ref_model
     int     retry_latency_worst [STOPS];
     bit     source_log_on;
     int     source_log [STOPS][$];
+    longint arrival_cycle [STOPS][$];
+    flit_t  arrival_flit [STOPS][$];
     int     mesh_rx_credits [2];
     int     mesh_tx_open [2];
 
@@ -625,6 +627,8 @@ module rms_ref_model
       delivered_count++;
       if (source_log_on) begin
         source_log[s].push_back(flit_source(flit));
+        arrival_cycle[s].push_back(cycle);
+        arrival_flit[s].push_back(flit);
       end
       if (flit[287] !== 1'b1 || flit_reservation(flit) != 0) begin
         fail($sformatf("agent %0d flit with valid bit or reservation wrong: %s", s, describe(flit)));
