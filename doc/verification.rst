@@ -104,7 +104,10 @@ Run               What it does                                                  
 ``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
                   slowly, with many REQs outstanding, then tile 0 is flooded on
                   both lanes while snoops go to every stop, so that snoops pass
-                  it southbound and are taken northbound
+                  it southbound and are taken northbound, then every agent
+                  holds two snoops and its credits while its southbound queue
+                  is full: a third snoop must be taken northbound on its first
+                  pass at every tile and be the first flit sent after the stall
 ``ecc``           six single-bit injections during allocations of one set, then a     R5, 4
                   double-bit one, with the error registers and ``irq``
 ``bist``          start refused in traffic and with ring or filter on, run after      R8

@@ -1548,6 +1548,69 @@ module pequin_rms_tb;
     u_ref.model.filter_enable = 1'b1;
   endtask
 
+  // With every southbound eject queue full and every agent holding its
+  // credits, a snoop to all stops passes each tile southbound and is taken on
+  // its first pass northbound, while two earlier snoops still hold entries of
+  // every snoop table. The port then sends it first, because the flits
+  // before it came southbound.
+  task automatic north_snoop_phase();
+    int    held;
+    flit_t first;
+    $display("[%0d] eject_full: a snoop taken northbound at every tile while two others are held", cycle);
+    reg_write(REG_CTRL, 32'h1);
+    u_ref.model.filter_enable = 1'b0;
+    wait_cycles(8);
+
+    // hold two snoops at every agent past the end of the stall
+    u_agents.model.answer_delay_min = 250;
+    u_agents.model.answer_delay_max = 250;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(230, k), k));
+      wait_cycles(30);
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      held = u_ref.model.owner[s].num();
+      if (held != 2) begin
+        abort($sformatf("eject_full: agent %0d holds %0d snoops instead of 2", s, held));
+      end
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 0;
+
+    // stall every agent after four deliveries and fill every southbound queue
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.credit_delay_min[s] = 120;
+      u_agents.model.credit_delay_max[s] = 120;
+    end
+    for (int j = 0; j < AGENT_CREDITS + EJECT_DEPTH; j++) begin
+      u_mesh.model.push_rsp(0);
+      for (int s = 1; s < STOPS; s++) begin
+        u_agents.model.peer(s - 1, s);
+      end
+    end
+    wait_cycles(40);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+    end
+
+    // send the third snoop and log what each port sends after the stall
+    start_arrival_log();
+    mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(230, 2), 2));
+    wait_quiet("north snoop", 3000);
+    u_ref.model.source_log_on = 1'b0;
+    for (int s = 0; s < STOPS; s++) begin
+      first = u_ref.model.arrival_flit[s].size() != 0 ? u_ref.model.arrival_flit[s][0] : '0;
+      if (flit_class(first) != CLASS_SNP || flit_address(first) != line_of(pool_region(230, 2), 2)) begin
+        fail($sformatf("eject_full: agent %0d got %s first after the stall, not the snoop taken northbound", s,
+                       describe(first)));
+      end
+    end
+    reg_write(REG_CTRL, 32'h3);
+    u_ref.model.filter_enable = 1'b1;
+    drain("eject_full north snoop");
+  endtask
+
   // Eject queues kept full by two slow hot spots
   task automatic run_eject_full();
     watchdog_limit = 24000;
@@ -1574,6 +1637,7 @@ module pequin_rms_tb;
     drain("eject_full");
     $display("FIGURE eject_full_reordered %0d", u_agents.model.reordered[2] + u_agents.model.reordered[5]);
     hot_tile_phase();
+    north_snoop_phase();
   endtask
 
   // Single-bit errors during allocations to one set, then a double-bit error

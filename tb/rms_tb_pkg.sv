@@ -31,6 +31,7 @@ package rms_tb_pkg;
   localparam int STOPS = 8;
   localparam int AGENT_CREDITS = 4;
   localparam int MESH_CREDITS = 4;
+  localparam int EJECT_DEPTH = 6;
   localparam int INIT_CYCLES = 256;
 
   // Where a stop stands in a ring reset
