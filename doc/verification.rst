@@ -93,7 +93,11 @@ Run               What it does                                                  
                   WRITEs and their RETRYs fill every slot at tile 0: each head
                   of tile 0 waits exactly the count + 21 to its credit, the
                   bridge's RSP leaves through its claim, and the RETRY that
-                  carries the bridge's token is taken on its first pass
+                  carries the bridge's token is taken on its first pass, then
+                  every port sends to tile 5 and then 7 while its agent holds
+                  its credits: exactly 34 flits leave the inject queues (the
+                  agent's 4, both eject queues, the kept entry filled from a
+                  token slot and the 18 slots)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2

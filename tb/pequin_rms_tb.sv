@@ -1178,6 +1178,57 @@ module pequin_rms_tb;
     drain("reserve exact bridge");
   endtask
 
+  // Every other tile sends to one destination whose agent holds its credits.
+  // The ring then fills with flits for it, and only a flit in a token slot
+  // can still enter the destination, into the kept entry, which is free.
+  // While the agent holds its credits, exactly as many flits leave the
+  // inject queues as the destination holds, its agent's four, both eject
+  // queues and the kept entry, plus one in each of the 18 ring slots.
+  task automatic stalled_destination_phase(int destination);
+    longint left;
+    longint expected;
+    longint delivered;
+    $display("[%0d] reserve: agent %0d holds its credits, count 48", cycle, destination);
+    reg_write(REG_RESERVE, 32'd48);
+    u_ref.model.reserve_sources = '0;
+    u_agents.model.credit_delay_min[destination] = 300;
+    u_agents.model.credit_delay_max[destination] = 300;
+    left = 0;
+    delivered = u_agents.model.received[destination];
+    for (int s = 0; s < STOPS; s++) begin
+      left -= u_ref.model.leave_count[s];
+      if (s != destination) begin
+        u_agents.model.generate_on[s] = 1'b1;
+        u_agents.model.rate[s] = 100;
+        for (int k = 0; k < 4; k++) begin
+          u_agents.model.weight[s][k] = 0;
+        end
+        u_agents.model.weight[s][4] = 1;
+        u_agents.model.queue_target[s] = 4;
+        u_agents.model.credit_delay_min[s] = 1;
+        u_agents.model.credit_delay_max[s] = 2;
+        u_agents.model.peer_destination[s][0] = destination;
+        u_agents.model.peer_destination[s][1] = destination;
+      end
+    end
+
+    // count the flits that left while the agent still holds its credits
+    wait_cycles(260);
+    for (int s = 0; s < STOPS; s++) begin
+      left += u_ref.model.leave_count[s];
+    end
+    expected = AGENT_CREDITS + 2 * EJECT_DEPTH + 18;
+    $display("[%0d] reserve: %0d flits left the inject queues toward stalled agent %0d, %0d delivered", cycle, left,
+             destination, u_agents.model.received[destination] - delivered);
+    if (left != expected) begin
+      fail($sformatf("reserve: %0d flits left toward agent %0d holding its credits, expected %0d", left, destination,
+                     expected));
+    end
+    u_agents.model.credit_delay_min[destination] = 2;
+    u_agents.model.credit_delay_max[destination] = 2;
+    drain("reserve stalled destination");
+  endtask
+
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
     longint total;
@@ -1212,6 +1263,10 @@ module pequin_rms_tb;
     // while the claim comes round
     reserve_exact_phase(67);
     reserve_exact_phase(255);
+
+    // a destination fed on both lanes, and the one at the fold
+    stalled_destination_phase(5);
+    stalled_destination_phase(7);
   endtask
 
   // Back-to-back REQs and snoops to one set

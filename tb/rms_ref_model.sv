@@ -113,6 +113,7 @@ module rms_ref_model
     owner_t    owner [STOPS][int];
     longint    queued_sends [9][$];
     int        initial_grants [9];
+    longint    leave_count [9];
     longint    last_leave [9];
 
     // Reset tracking
@@ -192,6 +193,7 @@ module rms_ref_model
       for (int k = 0; k < 9; k++) begin
         queued_sends[k].delete();
         initial_grants[k] = 0;
+        leave_count[k] = 0;
         last_leave[k] = 0;
       end
       for (int i = 0; i < 256; i++) begin
@@ -766,6 +768,7 @@ module rms_ref_model
         initial_grants[source]++;
         return;
       end
+      leave_count[source]++;
       if (queued_sends[source].size() == 0) begin
         return;
       end
