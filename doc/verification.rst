@@ -97,7 +97,11 @@ Run               What it does                                                  
                   every port sends to tile 5 and then 7 while its agent holds
                   its credits: exactly 34 flits leave the inject queues (the
                   agent's 4, both eject queues, the kept entry filled from a
-                  token slot and the 18 slots)
+                  token slot and the 18 slots), then tiles 4 to 7 answer
+                  snoops ``DIRTY`` and stream RSPs to tile 0 while the mesh
+                  holds its SRSP credits, so that tiles 2 and 3 put tokens on
+                  answers that the bridge cannot yet take: every answer must
+                  reach the mesh (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2

@@ -1229,6 +1229,65 @@ module pequin_rms_tb;
     drain("reserve stalled destination");
   endtask
 
+  // The mesh holds its SRSP credits while tiles 4 to 7 answer snoops DIRTY
+  // and stream RSPs northbound to tile 0, so that tiles 2 and 3 starve and
+  // put their tokens on answers that the bridge cannot yet take. Every
+  // answer must still reach the mesh once the credits return. The bound is
+  // not asserted, because the bridge's room for every SRSP is not shown
+  // (Pequin-RMS design review, T1).
+  task automatic bridge_answers_phase();
+    region_t regions [$];
+    longint  forwarded;
+    $display("[%0d] reserve: DIRTY answers held at the bridge while tiles 2 and 3 starve, count 18", cycle);
+    for (int k = 0; k < 8; k++) begin
+      regions.push_back(pool_region(232, k));
+      agent_request(4 + k % 4, OP_READ, line_of(regions[k], k));
+    end
+    wait_agents_done("reserve answers fill", 3000);
+    for (int k = 0; k < 8; k++) begin
+      u_agents.model.make_dirty(4 + k % 4, regions[k]);
+    end
+    reg_write(REG_RESERVE, 32'd18);
+    u_ref.model.reserve_sources = '0;
+
+    // stream toward tile 0 and hold the SRSP credits
+    u_mesh.model.credit_delay_min[1] = 150;
+    u_mesh.model.credit_delay_max[1] = 150;
+    for (int s = 2; s < STOPS; s++) begin
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = 100;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.weight[s][k] = 0;
+      end
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+      u_agents.model.peer_destination[s][0] = 0;
+      u_agents.model.peer_destination[s][1] = 0;
+    end
+    u_agents.model.credit_delay_min[0] = 2;
+    u_agents.model.credit_delay_max[0] = 2;
+    wait_cycles(40);
+
+    // snoop every dirty region
+    forwarded = u_ref.model.dirty_forwards;
+    foreach (regions[k]) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(regions[k], k));
+    end
+    wait_cycles(300);
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 2;
+
+    // a lost answer leaves its snoop open for ever, so fail early
+    stop_traffic();
+    wait_quiet("reserve answers", 2000);
+    drain("reserve answers");
+    if (u_ref.model.dirty_forwards - forwarded != 8) begin
+      fail($sformatf("reserve: %0d of 8 DIRTY answers reached the mesh", u_ref.model.dirty_forwards - forwarded));
+    end
+  endtask
+
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
     longint total;
@@ -1267,6 +1326,7 @@ module pequin_rms_tb;
     // a destination fed on both lanes, and the one at the fold
     stalled_destination_phase(5);
     stalled_destination_phase(7);
+    bridge_answers_phase();
   endtask
 
   // Back-to-back REQs and snoops to one set
