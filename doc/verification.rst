@@ -24,8 +24,9 @@ File                  Contents
 The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 ``axi_aclk``) and act like partners with registered ports. The agents keep the
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
-region, and all of them are reset by ``rst_n`` and put noise on the inputs
-that the design ignores.
+region (except in one ``same_set`` phase, which snoops a region again while
+its first snoop waits), and all of them are reset by ``rst_n`` and put noise
+on the inputs that the design ignores.
 
 Reference model
 ---------------
@@ -103,7 +104,9 @@ Run               What it does                                                  
                   answers that the bridge cannot yet take: every answer must
                   reach the mesh (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
-                  once, 400 misses of one set, snoop against ``READ`` at -3 to 3
+                  once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
+                  a second snoop of each of two regions while their first
+                  snoops wait for answers (both wait in the replay queue)
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3

@@ -1440,6 +1440,28 @@ module pequin_rms_tb;
       wait_quiet("same_set collision", 3000);
     end
     probe(regions, OP_SNOOP_SHARED);
+
+    // snoop two cached regions again while their first snoops wait for
+    // answers, so that both second snoops wait in the replay queue together
+    $display("[%0d] same_set: a second snoop of each of two regions while the first waits", cycle);
+    for (int k = 0; k < 2; k++) begin
+      agent_request(k + 1, OP_READ, line_of(pool_region(36, k), k));
+    end
+    wait_agents_done("same_set repeated fill", 3000);
+    u_agents.model.answer_delay_min = 100;
+    u_agents.model.answer_delay_max = 100;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 1));
+    end
+    wait_cycles(30);
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+    u_mesh.model.repeat_region = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 2));
+    end
+    u_mesh.model.repeat_region = 1'b0;
+    wait_quiet("same_set repeated snoops", 1000);
     drain("same_set");
   endtask
 

@@ -38,6 +38,7 @@ module rms_tb_mesh
     bit      hold_writes;
     bit      hold_region [region_t];
     bit      round_robin;
+    bit      repeat_region;
     int      snoop_limit;
     region_t snoop_pool [$];
 
@@ -97,6 +98,7 @@ module rms_tb_mesh
       hold_writes = 1'b0;
       round_robin = 1'b0;
       round_robin_index = 0;
+      repeat_region = 1'b0;
       snoop_limit = -1;
       first_send_cycle = -1;
       snoops_sent = 0;
@@ -162,13 +164,13 @@ module rms_tb_mesh
       return -1;
     endfunction
 
-    // Queue a cross-die snoop, one at a time per region
+    // Queue a cross-die snoop, one at a time per region unless repeats are allowed
     function bit snoop(int opcode, logic [51:0] address);
       int      tag;
       region_t region;
       logic [255:0] data;
       region = region_of(address);
-      if (snoop_busy.exists(region)) begin
+      if (snoop_busy.exists(region) && !repeat_region) begin
         return 1'b0;
       end
       tag = free_snoop_tag();
@@ -176,7 +178,7 @@ module rms_tb_mesh
         return 1'b0;
       end
       snoop_tag_region[tag] = region;
-      snoop_busy[region] = tag;
+      snoop_busy[region] = snoop_busy.exists(region) ? snoop_busy[region] + 1 : 1;
       data = random_data();
       data[51:0] = address;
       snoop_queue.push_back(make_flit(CLASS_SNP, BRIDGE, 0, tag, opcode, data));
@@ -334,7 +336,10 @@ module rms_tb_mesh
             end
             if ((flit_opcode(flit_in) == OP_NOT_PRESENT || flit_opcode(flit_in) == OP_COMPLETE) &&
                 snoop_tag_region.exists(tag)) begin
-              snoop_busy.delete(snoop_tag_region[tag]);
+              snoop_busy[snoop_tag_region[tag]]--;
+              if (snoop_busy[snoop_tag_region[tag]] == 0) begin
+                snoop_busy.delete(snoop_tag_region[tag]);
+              end
               snoop_tag_region.delete(tag);
               last_answer_cycle = cycle;
               if (flit_opcode(flit_in) == OP_NOT_PRESENT) begin
