@@ -98,7 +98,10 @@ Run               What it does                                                  
                   every port sends to tile 5 and then 7 while its agent holds
                   its credits: exactly 34 flits leave the inject queues (the
                   agent's 4, both eject queues, the kept entry filled from a
-                  token slot and the 18 slots), then tiles 4 to 7 answer
+                  token slot and the 18 slots), then tile 0 alone sends to
+                  tile 7, whose agent returns single credits at every phase of
+                  the token's round trip: tile 0's head must leave 10 to 27
+                  cycles after each delivery, then tiles 4 to 7 answer
                   snoops ``DIRTY`` and stream RSPs to tile 0 while the mesh
                   holds its SRSP credits, so that tiles 2 and 3 put tokens on
                   answers that the bridge cannot yet take: every answer must

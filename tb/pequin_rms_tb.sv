@@ -1229,6 +1229,74 @@ module pequin_rms_tb;
     drain("reserve stalled destination");
   endtask
 
+  // Tile 0 alone sends to tile 7, whose agent holds every credit, until the
+  // ring is full and tile 0's one token flit waits for the kept entry of
+  // tile 7. Each single credit then lets the port send the kept entry, and a
+  // token flit that arrives in that cycle or later takes its place, so the
+  // token flit enters on its next pass, 0 to 17 cycles after the send, and
+  // its claim reaches tile 0 ten hops after that. The head of tile 0 therefore
+  // leaves 10 to 27 cycles after the delivery, which comes a cycle after the
+  // send. The credits come one cycle later in each round, so that they meet
+  // the token flit at every point of its round trip.
+  task automatic single_credit_phase();
+    longint previous;
+    longint waited;
+    int     waits;
+    string  line;
+    $display("[%0d] reserve: agent 7 holds its credits and returns them one at a time, count 4", cycle);
+    reg_write(REG_RESERVE, 32'd4);
+    u_ref.model.reserve_sources = '0;
+    u_agents.model.credit_delay_min[7] = 100000;
+    u_agents.model.credit_delay_max[7] = 100000;
+    u_agents.model.generate_on[0] = 1'b1;
+    u_agents.model.rate[0] = 100;
+    for (int k = 0; k < 4; k++) begin
+      u_agents.model.weight[0][k] = 0;
+    end
+    u_agents.model.weight[0][4] = 1;
+    u_agents.model.queue_target[0] = 4;
+    u_agents.model.peer_destination[0][0] = 7;
+    u_agents.model.peer_destination[0][1] = 7;
+    wait_cycles(200);
+
+    // release one credit per round, one cycle later after each credit of tile 0
+    start_arrival_log();
+    line = "";
+    for (int round = 0; round < 19; round++) begin
+      previous = u_ref.model.leave_cycle[0];
+      while (u_ref.model.cycle < previous + 12 + round) begin
+        @(negedge clk);
+      end
+      u_agents.model.credit_due[7][0] = u_agents.model.cycle + 1;
+      waits = 0;
+      while (u_ref.model.arrival_cycle[7].size() <= round || u_ref.model.leave_cycle[0] <= previous) begin
+        @(negedge clk);
+        waits++;
+        if (waits > 200) begin
+          abort($sformatf("reserve: round %0d of single credits to agent 7 did not end", round));
+        end
+      end
+      waited = u_ref.model.leave_cycle[0] - u_ref.model.arrival_cycle[7][round];
+      line = {line, $sformatf(" %0d", waited)};
+      if (waited < 10 || waited > 27) begin
+        fail($sformatf("reserve: head of tile 0 left %0d cycles after a single delivery at tile 7, expected 10 to 27",
+                       waited));
+      end
+    end
+    u_ref.model.source_log_on = 1'b0;
+    $display("[%0d] reserve: tile 0's head left after%s cycles", cycle, line);
+
+    // return the held credits
+    u_agents.model.generate_on[0] = 1'b0;
+    foreach (u_agents.model.credit_due[7][i]) begin
+      u_agents.model.credit_due[7][i] = u_agents.model.cycle + 2 + i;
+    end
+    u_agents.model.last_credit_due[7] = u_agents.model.cycle + 2 + u_agents.model.credit_due[7].size();
+    u_agents.model.credit_delay_min[7] = 2;
+    u_agents.model.credit_delay_max[7] = 2;
+    drain("reserve single credits");
+  endtask
+
   // The mesh holds its SRSP credits while tiles 4 to 7 answer snoops DIRTY
   // and stream RSPs northbound to tile 0, so that tiles 2 and 3 starve and
   // put their tokens on answers that the bridge cannot yet take. Every
@@ -1326,6 +1394,7 @@ module pequin_rms_tb;
     // a destination fed on both lanes, and the one at the fold
     stalled_destination_phase(5);
     stalled_destination_phase(7);
+    single_credit_phase();
     bridge_answers_phase();
   endtask
 

@@ -114,6 +114,7 @@ module rms_ref_model
     longint    queued_sends [9][$];
     int        initial_grants [9];
     longint    leave_count [9];
+    longint    leave_cycle [9];
     longint    last_leave [9];
 
     // Reset tracking
@@ -194,6 +195,7 @@ module rms_ref_model
         queued_sends[k].delete();
         initial_grants[k] = 0;
         leave_count[k] = 0;
+        leave_cycle[k] = -1;
         last_leave[k] = 0;
       end
       for (int i = 0; i < 256; i++) begin
@@ -769,6 +771,7 @@ module rms_ref_model
         return;
       end
       leave_count[source]++;
+      leave_cycle[source] = cycle;
       if (queued_sends[source].size() == 0) begin
         return;
       end
