@@ -1182,8 +1182,8 @@ module pequin_rms_tb;
   // The ring then fills with flits for it, and only a flit in a token slot
   // can still enter the destination, into the kept entry, which is free.
   // While the agent holds its credits, exactly as many flits leave the
-  // inject queues as the destination holds, its agent's four, both eject
-  // queues and the kept entry, plus one in each of the 18 ring slots.
+  // inject queues as the destination holds, its agent's four and both eject
+  // queues with the kept entry, plus one in each of the 18 ring slots.
   task automatic stalled_destination_phase(int destination);
     longint left;
     longint expected;
@@ -1259,7 +1259,7 @@ module pequin_rms_tb;
     u_agents.model.peer_destination[0][1] = 7;
     wait_cycles(200);
 
-    // release one credit per round, one cycle later after each credit of tile 0
+    // release one credit in each round, each a cycle later behind tile 0's last credit
     start_arrival_log();
     line = "";
     for (int round = 0; round < 19; round++) begin
@@ -1391,7 +1391,7 @@ module pequin_rms_tb;
     reserve_exact_phase(67);
     reserve_exact_phase(255);
 
-    // a destination fed on both lanes, and the one at the fold
+    // stall a destination fed on both lanes, then the one at the fold
     stalled_destination_phase(5);
     stalled_destination_phase(7);
     single_credit_phase();
