@@ -97,8 +97,8 @@ Run               What it does                                                  
                   carries the bridge's token is taken on its first pass, then
                   every port sends to tile 5 and then 7 while its agent holds
                   its credits: exactly 34 flits leave the inject queues (the
-                  agent's 4, both eject queues, the kept entry filled from a
-                  token slot and the 18 slots), then tile 0 alone sends to
+                  agent's 4, both eject queues with the kept entry filled from
+                  a token slot, and the 18 slots), then tile 0 alone sends to
                   tile 7, whose agent returns single credits at every phase of
                   the token's round trip: tile 0's head must leave 10 to 27
                   cycles after each delivery, then tiles 4 to 7 answer
