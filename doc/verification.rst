@@ -24,8 +24,9 @@ File                  Contents
 The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 ``axi_aclk``) and act like partners with registered ports. The agents keep the
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
-region, and all of them are reset by ``rst_n`` and put noise on the inputs
-that the design ignores.
+region (except in one ``same_set`` phase, which snoops a region again while
+its first snoop waits), and all of them are reset by ``rst_n`` and put noise
+on the inputs that the design ignores.
 
 Reference model
 ---------------
@@ -82,17 +83,33 @@ Run               What it does                                                  
                   alternates, northbound first after a southbound flit), a
                   snoop to every stop one hop apart, a second snoop and flits
                   with a held snoop's tag while every agent holds a snoop, a
-                  blocked lane with order kept, both lanes at full rate, then
-                  random REQs, peer RSPs, snoops and evictions on three sets
+                  blocked lane with order kept, four flits queued at tiles 2
+                  to 5 while neighbours fill both lanes (when both streams end
+                  in one cycle, each lane inserts in each of the next two
+                  cycles), both lanes at full rate, then random REQs, peer
+                  RSPs, snoops and evictions on three sets
 ``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
                   after two cycles, at counts 32, 24 and 18, then 2 without bound,
                   then at counts 67 and 255 with the REQ queue held full so that
                   WRITEs and their RETRYs fill every slot at tile 0: each head
                   of tile 0 waits exactly the count + 21 to its credit, the
                   bridge's RSP leaves through its claim, and the RETRY that
-                  carries the bridge's token is taken on its first pass
+                  carries the bridge's token is taken on its first pass, then
+                  every port sends to tile 5 and then 7 while its agent holds
+                  its credits: exactly 34 flits leave the inject queues (the
+                  agent's 4, both eject queues with the kept entry filled from
+                  a token slot, and the 18 slots), then tile 0 alone sends to
+                  tile 7, whose agent returns single credits at every phase of
+                  the token's round trip: tile 0's head must leave 10 to 27
+                  cycles after each delivery, then tiles 4 to 7 answer
+                  snoops ``DIRTY`` and stream RSPs to tile 0 while the mesh
+                  holds its SRSP credits, so that tiles 2 and 3 put tokens on
+                  answers that the bridge cannot yet take: every answer must
+                  reach the mesh (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
-                  once, 400 misses of one set, snoop against ``READ`` at -3 to 3
+                  once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
+                  a second snoop of each of two regions while their first
+                  snoops wait for answers (both wait in the replay queue)
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
@@ -101,7 +118,10 @@ Run               What it does                                                  
 ``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
                   slowly, with many REQs outstanding, then tile 0 is flooded on
                   both lanes while snoops go to every stop, so that snoops pass
-                  it southbound and are taken northbound
+                  it southbound and are taken northbound, then every agent
+                  holds two snoops and its credits while its southbound queue
+                  is full: a third snoop must be taken northbound on its first
+                  pass at every tile and be the first flit sent after the stall
 ``ecc``           six single-bit injections during allocations of one set, then a     R5, 4
                   double-bit one, with the error registers and ``irq``
 ``bist``          start refused in traffic and with ring or filter on, run after      R8

@@ -771,6 +771,61 @@ module pequin_rms_tb;
     end
   endtask
 
+  // Log every delivery from now on
+  function automatic void start_arrival_log();
+    for (int s = 0; s < STOPS; s++) begin
+      u_ref.model.source_log[s].delete();
+      u_ref.model.arrival_cycle[s].delete();
+      u_ref.model.arrival_flit[s].delete();
+    end
+    u_ref.model.source_log_on = 1'b1;
+  endfunction
+
+  // Queue four flits at a tile, alternating between its lanes, while its
+  // neighbours keep both lanes full through it, and let both streams end in
+  // the same cycle. Each lane then inserts one flit in each of the next two
+  // cycles, so the two flits of a lane arrive one cycle apart, and both lanes
+  // arrive together.
+  task automatic two_lane_release_phase();
+    $display("[%0d] mixed: both lanes of a tile released in one cycle", cycle);
+    for (int k = 2; k < STOPS - 2; k++) begin
+      for (int north_first = 0; north_first < 2; north_first++) begin
+        string line;
+        start_arrival_log();
+
+        // send six flits each way through tile k from agents that start together
+        for (int j = 0; j < 6; j++) begin
+          u_agents.model.peer(k - 1, k + 1);
+          u_agents.model.peer(k + 1, k - 1);
+        end
+        wait_cycles(2);
+        for (int j = 0; j < 4; j++) begin
+          u_agents.model.peer(k, (j % 2 == north_first) ? k + 2 : k - 2);
+        end
+        wait_until(UNTIL_QUIET, 2, 300, "two-lane release");
+        u_ref.model.source_log_on = 1'b0;
+        line = $sformatf("tile %0d: southbound at", k);
+        foreach (u_ref.model.arrival_cycle[k + 2][i]) begin
+          line = {line, $sformatf(" %0d", u_ref.model.arrival_cycle[k + 2][i])};
+        end
+        line = {line, ", northbound at"};
+        foreach (u_ref.model.arrival_cycle[k - 2][i]) begin
+          line = {line, $sformatf(" %0d", u_ref.model.arrival_cycle[k - 2][i])};
+        end
+        $display("  %s", line);
+
+        // check that both pairs arrived together, each one cycle apart
+        if (u_ref.model.arrival_cycle[k + 2].size() != 2 || u_ref.model.arrival_cycle[k - 2].size() != 2) begin
+          fail($sformatf("mixed: tile %0d released flits that did not all arrive, %s", k, line));
+        end else if (u_ref.model.arrival_cycle[k + 2][1] != u_ref.model.arrival_cycle[k + 2][0] + 1 ||
+                     u_ref.model.arrival_cycle[k - 2][1] != u_ref.model.arrival_cycle[k - 2][0] + 1 ||
+                     u_ref.model.arrival_cycle[k + 2][0] != u_ref.model.arrival_cycle[k - 2][0]) begin
+          fail($sformatf("mixed: tile %0d did not insert on both lanes in each free cycle, %s", k, line));
+        end
+      end
+    end
+  endtask
+
   // Hold a snoop unanswered at every agent, with the filter off so that it
   // goes to all stops. A second snoop, and peer flits that carry the held tag
   // on either lane, must still be taken on their first pass.
@@ -938,6 +993,7 @@ module pequin_rms_tb;
     alternation_phase();
     busy_table_phase();
     blocked_lane_sweep();
+    two_lane_release_phase();
     two_lane_phase();
     set_pool(16, 3, 11);
     agents_random(12, 40, 10, 15, 10, 25, 6);
@@ -1122,6 +1178,184 @@ module pequin_rms_tb;
     drain("reserve exact bridge");
   endtask
 
+  // Every other tile sends to one destination whose agent holds its credits.
+  // The ring then fills with flits for it, and only a flit in a token slot
+  // can still enter the destination, into the kept entry, which is free.
+  // While the agent holds its credits, exactly as many flits leave the
+  // inject queues as the destination holds, its agent's four and both eject
+  // queues with the kept entry, plus one in each of the 18 ring slots.
+  task automatic stalled_destination_phase(int destination);
+    longint left;
+    longint expected;
+    longint delivered;
+    $display("[%0d] reserve: agent %0d holds its credits, count 48", cycle, destination);
+    reg_write(REG_RESERVE, 32'd48);
+    u_ref.model.reserve_sources = '0;
+    u_agents.model.credit_delay_min[destination] = 300;
+    u_agents.model.credit_delay_max[destination] = 300;
+    left = 0;
+    delivered = u_agents.model.received[destination];
+    for (int s = 0; s < STOPS; s++) begin
+      left -= u_ref.model.leave_count[s];
+      if (s != destination) begin
+        u_agents.model.generate_on[s] = 1'b1;
+        u_agents.model.rate[s] = 100;
+        for (int k = 0; k < 4; k++) begin
+          u_agents.model.weight[s][k] = 0;
+        end
+        u_agents.model.weight[s][4] = 1;
+        u_agents.model.queue_target[s] = 4;
+        u_agents.model.credit_delay_min[s] = 1;
+        u_agents.model.credit_delay_max[s] = 2;
+        u_agents.model.peer_destination[s][0] = destination;
+        u_agents.model.peer_destination[s][1] = destination;
+      end
+    end
+
+    // count the flits that left while the agent still holds its credits
+    wait_cycles(260);
+    for (int s = 0; s < STOPS; s++) begin
+      left += u_ref.model.leave_count[s];
+    end
+    expected = AGENT_CREDITS + 2 * EJECT_DEPTH + 18;
+    $display("[%0d] reserve: %0d flits left the inject queues toward stalled agent %0d, %0d delivered", cycle, left,
+             destination, u_agents.model.received[destination] - delivered);
+    if (left != expected) begin
+      fail($sformatf("reserve: %0d flits left toward agent %0d holding its credits, expected %0d", left, destination,
+                     expected));
+    end
+    u_agents.model.credit_delay_min[destination] = 2;
+    u_agents.model.credit_delay_max[destination] = 2;
+    drain("reserve stalled destination");
+  endtask
+
+  // Tile 0 alone sends to tile 7, whose agent holds every credit, until the
+  // ring is full and tile 0's one token flit waits for the kept entry of
+  // tile 7. Each single credit then lets the port send the kept entry, and a
+  // token flit that arrives in that cycle or later takes its place, so the
+  // token flit enters on its next pass, 0 to 17 cycles after the send, and
+  // its claim reaches tile 0 ten hops after that. The head of tile 0 therefore
+  // leaves 10 to 27 cycles after the delivery, which comes a cycle after the
+  // send. The credits come one cycle later in each round, so that they meet
+  // the token flit at every point of its round trip.
+  task automatic single_credit_phase();
+    longint previous;
+    longint waited;
+    int     waits;
+    string  line;
+    $display("[%0d] reserve: agent 7 holds its credits and returns them one at a time, count 4", cycle);
+    reg_write(REG_RESERVE, 32'd4);
+    u_ref.model.reserve_sources = '0;
+    u_agents.model.credit_delay_min[7] = 100000;
+    u_agents.model.credit_delay_max[7] = 100000;
+    u_agents.model.generate_on[0] = 1'b1;
+    u_agents.model.rate[0] = 100;
+    for (int k = 0; k < 4; k++) begin
+      u_agents.model.weight[0][k] = 0;
+    end
+    u_agents.model.weight[0][4] = 1;
+    u_agents.model.queue_target[0] = 4;
+    u_agents.model.peer_destination[0][0] = 7;
+    u_agents.model.peer_destination[0][1] = 7;
+    wait_cycles(200);
+
+    // release one credit in each round, each a cycle later behind tile 0's last credit
+    start_arrival_log();
+    line = "";
+    for (int round = 0; round < 19; round++) begin
+      previous = u_ref.model.leave_cycle[0];
+      while (u_ref.model.cycle < previous + 12 + round) begin
+        @(negedge clk);
+      end
+      u_agents.model.credit_due[7][0] = u_agents.model.cycle + 1;
+      waits = 0;
+      while (u_ref.model.arrival_cycle[7].size() <= round || u_ref.model.leave_cycle[0] <= previous) begin
+        @(negedge clk);
+        waits++;
+        if (waits > 200) begin
+          abort($sformatf("reserve: round %0d of single credits to agent 7 did not end", round));
+        end
+      end
+      waited = u_ref.model.leave_cycle[0] - u_ref.model.arrival_cycle[7][round];
+      line = {line, $sformatf(" %0d", waited)};
+      if (waited < 10 || waited > 27) begin
+        fail($sformatf("reserve: head of tile 0 left %0d cycles after a single delivery at tile 7, expected 10 to 27",
+                       waited));
+      end
+    end
+    u_ref.model.source_log_on = 1'b0;
+    $display("[%0d] reserve: tile 0's head left after%s cycles", cycle, line);
+
+    // return the held credits
+    u_agents.model.generate_on[0] = 1'b0;
+    foreach (u_agents.model.credit_due[7][i]) begin
+      u_agents.model.credit_due[7][i] = u_agents.model.cycle + 2 + i;
+    end
+    u_agents.model.last_credit_due[7] = u_agents.model.cycle + 2 + u_agents.model.credit_due[7].size();
+    u_agents.model.credit_delay_min[7] = 2;
+    u_agents.model.credit_delay_max[7] = 2;
+    drain("reserve single credits");
+  endtask
+
+  // The mesh holds its SRSP credits while tiles 4 to 7 answer snoops DIRTY
+  // and stream RSPs northbound to tile 0, so that tiles 2 and 3 starve and
+  // put their tokens on answers that the bridge cannot yet take. Every
+  // answer must still reach the mesh once the credits return. The bound is
+  // not asserted, because the bridge's room for every SRSP is not shown
+  // (Pequin-RMS design review, T1).
+  task automatic bridge_answers_phase();
+    region_t regions [$];
+    longint  forwarded;
+    $display("[%0d] reserve: DIRTY answers held at the bridge while tiles 2 and 3 starve, count 18", cycle);
+    for (int k = 0; k < 8; k++) begin
+      regions.push_back(pool_region(232, k));
+      agent_request(4 + k % 4, OP_READ, line_of(regions[k], k));
+    end
+    wait_agents_done("reserve answers fill", 3000);
+    for (int k = 0; k < 8; k++) begin
+      u_agents.model.make_dirty(4 + k % 4, regions[k]);
+    end
+    reg_write(REG_RESERVE, 32'd18);
+    u_ref.model.reserve_sources = '0;
+
+    // stream toward tile 0 and hold the SRSP credits
+    u_mesh.model.credit_delay_min[1] = 150;
+    u_mesh.model.credit_delay_max[1] = 150;
+    for (int s = 2; s < STOPS; s++) begin
+      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.rate[s] = 100;
+      for (int k = 0; k < 4; k++) begin
+        u_agents.model.weight[s][k] = 0;
+      end
+      u_agents.model.weight[s][4] = 1;
+      u_agents.model.queue_target[s] = 4;
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+      u_agents.model.peer_destination[s][0] = 0;
+      u_agents.model.peer_destination[s][1] = 0;
+    end
+    u_agents.model.credit_delay_min[0] = 2;
+    u_agents.model.credit_delay_max[0] = 2;
+    wait_cycles(40);
+
+    // snoop every dirty region
+    forwarded = u_ref.model.dirty_forwards;
+    foreach (regions[k]) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(regions[k], k));
+    end
+    wait_cycles(300);
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 2;
+
+    // a lost answer leaves its snoop open for ever, so fail early
+    stop_traffic();
+    wait_quiet("reserve answers", 2000);
+    drain("reserve answers");
+    if (u_ref.model.dirty_forwards - forwarded != 8) begin
+      fail($sformatf("reserve: %0d of 8 DIRTY answers reached the mesh", u_ref.model.dirty_forwards - forwarded));
+    end
+  endtask
+
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
     longint total;
@@ -1156,6 +1390,12 @@ module pequin_rms_tb;
     // while the claim comes round
     reserve_exact_phase(67);
     reserve_exact_phase(255);
+
+    // stall a destination fed on both lanes, then the one at the fold
+    stalled_destination_phase(5);
+    stalled_destination_phase(7);
+    single_credit_phase();
+    bridge_answers_phase();
   endtask
 
   // Back-to-back REQs and snoops to one set
@@ -1269,6 +1509,28 @@ module pequin_rms_tb;
       wait_quiet("same_set collision", 3000);
     end
     probe(regions, OP_SNOOP_SHARED);
+
+    // snoop two cached regions again while their first snoops wait for
+    // answers, so that both second snoops wait in the replay queue together
+    $display("[%0d] same_set: a second snoop of each of two regions while the first waits", cycle);
+    for (int k = 0; k < 2; k++) begin
+      agent_request(k + 1, OP_READ, line_of(pool_region(36, k), k));
+    end
+    wait_agents_done("same_set repeated fill", 3000);
+    u_agents.model.answer_delay_min = 100;
+    u_agents.model.answer_delay_max = 100;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 1));
+    end
+    wait_cycles(30);
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+    u_mesh.model.repeat_region = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 2));
+    end
+    u_mesh.model.repeat_region = 1'b0;
+    wait_quiet("same_set repeated snoops", 1000);
     drain("same_set");
   endtask
 
@@ -1492,6 +1754,69 @@ module pequin_rms_tb;
     u_ref.model.filter_enable = 1'b1;
   endtask
 
+  // With every southbound eject queue full and every agent holding its
+  // credits, a snoop to all stops passes each tile southbound and is taken on
+  // its first pass northbound, while two earlier snoops still hold entries of
+  // every snoop table. The port then sends it first, because the flits
+  // before it came southbound.
+  task automatic north_snoop_phase();
+    int    held;
+    flit_t first;
+    $display("[%0d] eject_full: a snoop taken northbound at every tile while two others are held", cycle);
+    reg_write(REG_CTRL, 32'h1);
+    u_ref.model.filter_enable = 1'b0;
+    wait_cycles(8);
+
+    // hold two snoops at every agent past the end of the stall
+    u_agents.model.answer_delay_min = 250;
+    u_agents.model.answer_delay_max = 250;
+    for (int k = 0; k < 2; k++) begin
+      mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(230, k), k));
+      wait_cycles(30);
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      held = u_ref.model.owner[s].num();
+      if (held != 2) begin
+        abort($sformatf("eject_full: agent %0d holds %0d snoops instead of 2", s, held));
+      end
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 0;
+
+    // stall every agent after four deliveries and fill every southbound queue
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.credit_delay_min[s] = 120;
+      u_agents.model.credit_delay_max[s] = 120;
+    end
+    for (int j = 0; j < AGENT_CREDITS + EJECT_DEPTH; j++) begin
+      u_mesh.model.push_rsp(0);
+      for (int s = 1; s < STOPS; s++) begin
+        u_agents.model.peer(s - 1, s);
+      end
+    end
+    wait_cycles(40);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.credit_delay_min[s] = 1;
+      u_agents.model.credit_delay_max[s] = 2;
+    end
+
+    // send the third snoop and log what each port sends after the stall
+    start_arrival_log();
+    mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(230, 2), 2));
+    wait_quiet("north snoop", 3000);
+    u_ref.model.source_log_on = 1'b0;
+    for (int s = 0; s < STOPS; s++) begin
+      first = u_ref.model.arrival_flit[s].size() != 0 ? u_ref.model.arrival_flit[s][0] : '0;
+      if (flit_class(first) != CLASS_SNP || flit_address(first) != line_of(pool_region(230, 2), 2)) begin
+        fail($sformatf("eject_full: agent %0d got %s first after the stall, not the snoop taken northbound", s,
+                       describe(first)));
+      end
+    end
+    reg_write(REG_CTRL, 32'h3);
+    u_ref.model.filter_enable = 1'b1;
+    drain("eject_full north snoop");
+  endtask
+
   // Eject queues kept full by two slow hot spots
   task automatic run_eject_full();
     watchdog_limit = 24000;
@@ -1518,6 +1843,7 @@ module pequin_rms_tb;
     drain("eject_full");
     $display("FIGURE eject_full_reordered %0d", u_agents.model.reordered[2] + u_agents.model.reordered[5]);
     hot_tile_phase();
+    north_snoop_phase();
   endtask
 
   // Single-bit errors during allocations to one set, then a double-bit error

@@ -96,6 +96,8 @@ module rms_ref_model
     int     retry_latency_worst [STOPS];
     bit     source_log_on;
     int     source_log [STOPS][$];
+    longint arrival_cycle [STOPS][$];
+    flit_t  arrival_flit [STOPS][$];
     int     mesh_rx_credits [2];
     int     mesh_tx_open [2];
 
@@ -111,6 +113,8 @@ module rms_ref_model
     owner_t    owner [STOPS][int];
     longint    queued_sends [9][$];
     int        initial_grants [9];
+    longint    leave_count [9];
+    longint    leave_cycle [9];
     longint    last_leave [9];
 
     // Reset tracking
@@ -190,6 +194,8 @@ module rms_ref_model
       for (int k = 0; k < 9; k++) begin
         queued_sends[k].delete();
         initial_grants[k] = 0;
+        leave_count[k] = 0;
+        leave_cycle[k] = -1;
         last_leave[k] = 0;
       end
       for (int i = 0; i < 256; i++) begin
@@ -625,6 +631,8 @@ module rms_ref_model
       delivered_count++;
       if (source_log_on) begin
         source_log[s].push_back(flit_source(flit));
+        arrival_cycle[s].push_back(cycle);
+        arrival_flit[s].push_back(flit);
       end
       if (flit[287] !== 1'b1 || flit_reservation(flit) != 0) begin
         fail($sformatf("agent %0d flit with valid bit or reservation wrong: %s", s, describe(flit)));
@@ -762,6 +770,8 @@ module rms_ref_model
         initial_grants[source]++;
         return;
       end
+      leave_count[source]++;
+      leave_cycle[source] = cycle;
       if (queued_sends[source].size() == 0) begin
         return;
       end
