@@ -96,8 +96,9 @@ covers it.
    18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "None
    yet. Either the bridge takes every SRSP, with room for the data of ``DIRTY`` answers sized by a stated agent rule,
    or a mesh rule returns SRSP credits within a stated number of cycles that sizes the queue. Open and listed in
-   signoff/pending under ``reservation_bound``.", "None yet. A ``test=reserve`` phase toward the bridge while the mesh
-   holds its SRSP credits is to be added."
+   signoff/pending under ``reservation_bound``.", "``test=reserve`` holds the mesh's SRSP credits while tiles 4 to 7
+   answer snoops ``DIRTY`` and tiles 2 and 3 starve, and checks that every answer reaches the mesh. The bound is not
+   asserted in that phase."
    T2, "The ring reset reaches the bridge one cycle after ``rst_n`` and tile *i* *i* + 3 cycles after it. With
    ``rst_n`` low in cycles 0 and 1, a ``WRITE`` in tile 3's northbound slot in cycle 0 moves through tiles 2, 1 and 0
    before their resets start, and the bridge ejects it after its own reset has ended, so it reaches the adapter that
