@@ -61,3 +61,20 @@ The 30 recorded figures left ``runs/signoff.csv`` unchanged: setup +5.0 ps and
 hold +6.7 ps, clock skew 37.2 ps and clock slew 45.7 ps at TT, mean insertion
 252.5 ps at SS, as for the build of 4ade0a6. The rebuild gives back the
 signed-off tile.
+
+Sign-off with the new bench phases
+----------------------------------
+
+The bench of commit 57b4cea adds phases to ``mixed``, ``reserve``,
+``same_set`` and ``eject_full`` that kill the tile's two surviving mutants.
+``signoff run signoff/ring_tile.toml -j 3 --record`` on the same layout:
+
+::
+
+  PASS  bench        15 of 15 items passed, 1724 s
+  SIGNOFF PASS ring_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The mutants check catches 30 of 30 (20 of 20 in control). Of the recorded
+figures only ``bench_two_lane_flits_per_cycle`` moved, from 1 to 0.999. The
+new phase of ``mixed`` runs just ahead of the phase that measures it; how it
+moves the figure was not traced.

@@ -16,7 +16,7 @@ ring_tile,bench_reserve_wait_max_32,50
 ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
 ring_tile,bench_tracker_full_retries,37
-ring_tile,bench_two_lane_flits_per_cycle,1
+ring_tile,bench_two_lane_flits_per_cycle,0.999
 ring_tile,cell_area_um2,3912.51
 ring_tile,core_area_um2,5784.53
 ring_tile,die_area_um2,6168.62
