@@ -290,6 +290,16 @@ causes and fixes.
      - 0
      - 60,841.2 um2 with the tiles
      - ``pequin_rms_fourth_pass.rst``
+   * - ``pequin_rms`` timing ECO on the fourth pass, whole sign-off
+     - c7790ed
+     - GDS, sign-off
+     - -26.3 ps (sign-off)
+     - -127.9 ps
+     - -36.8 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,884.3 um2 with the tiles
+     - ``pequin_rms_timing_eco.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

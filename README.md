@@ -13,16 +13,18 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 
 **Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
 the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
-figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb,
-every stage through make from an empty build) reached GDS with a clean route. Its whole sign-off gave SIGNOFF
-FAIL with 21 checks passed; grid, ir (VDD 0.94%, VSS 0.92%), routing, lvs and levels failed only on their
-pending rows, which that pass made stale and which are removed, and slack (setup -18.6 ps at SS on 2 endpoints,
-hold -22.0 ps at FF), clocks (port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins), electrical
-(slew up to 432.7 ps on 53 pins) and record stay open. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst`
-and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending` (the mutants that survive the bench among them), each
-with its figure.
+figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb, every
+stage through make from an empty build) reached GDS with a clean route, and its whole sign-off gave SIGNOFF OPEN
+with 26 checks passed. A timing ECO stage then ran on that routed database (`runs/pequin_rms_timing_eco.rst`,
+flow of commit c7790ed, make from the fourth pass's databases). Its whole sign-off also gives SIGNOFF OPEN with 26
+checks passed: the port register skew now passes (37.7 ps against 47.15 ps), and slack (setup -26.3 ps at SS on
+12 endpoints, hold -36.8 ps at FF on 39), clocks (clock slew 135.2 ps at TT on 9 of 7,217 pins), electrical (slew
+up to 417.2 ps on 40 pins) and record stay open. DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest
+pass. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst` and
+`runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending`,
+each with its figure.
 
-![Top, final cells by unit, fourth pass](runs/pequin_rms_fourth_pass_final.png)
+![Top, final cells by unit, after the timing ECO](runs/pequin_rms_timing_eco_final.png)
 
 ## Targets and results
 
@@ -53,7 +55,10 @@ in `runs/` and the commit whose files made it.
 | Ring clock, top's fourth pass after its clock tree | 943 ps | -8.1 ps setup at SS, -23.1 ps hold at FF | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Ring clock, top's fourth pass at global route | 943 ps | -59.3 ps setup and -21.3 ps hold before repair, -31.2 ps setup at SS and -4.8 ps hold at FF after it, no overflow | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Routing, top's fourth pass | clean | 0 router violations and 0 antenna violations at the route stage | `pequin_rms_fourth_pass.rst`, 90257cb |
-| Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, lvs, grid, ir and levels pass but for their stale pending rows; setup -18.6 ps at SS, hold -22.0 ps at FF, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb |
+| Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF on 204, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb and e535e24 |
+| Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
+| IR drop and power, top after the timing ECO | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.58 mV and 6.46 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_eco.rst`, c7790ed |
+| Flat timing and clocks, top after the timing ECO | as below | setup -26.3 ps at SS, hold -36.8 ps at FF; ring_clk insertion 683.5 ps mean, 792.1 ps latest; axi_clk 732.6 ps latest; skew across the levels 123.3 ps at SS, 114.5 ps at FF; port registers +57.3 ps; neighbouring tiles 18.9 ps | `pequin_rms_timing_eco.rst`, c7790ed |
 | IR drop, top's fourth pass | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Flat timing and clocks, top's fourth pass | as above | setup -18.6 ps at SS, hold -38.5 ps at FF; ring_clk insertion 686.5 ps mean; axi_clk 733.4 ps latest (710); skew across the levels 140.5 ps; port registers +62.1 ps; neighbouring tiles 18.9 ps | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Logic checks, top's second pass | pass | equiv, structure, rtl and parasitics pass on the final layout (sign-off in part) | `pequin_rms_second_pass.rst`, 6280ea4 |
@@ -62,7 +67,7 @@ in `runs/` and the commit whose files made it.
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Channels between tiles | at most 10 um | 4.32 um, tiles on an 8.64 um grid so that their M6 pins lie on the top's tracks | `pequin_rms_third_pass.rst` |
-| SLVT share | at most 35% of cells | tile 3.1% routed, top 4.8% of 39,561 cells routed (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
+| SLVT share | at most 35% of cells | tile 3.1% routed, top 5.6% of 40,434 cells routed (after the timing ECO) | `ring_tile_full_pass.rst`, `pequin_rms_timing_eco.rst` |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 682.7 ps mean, 839.3 ps latest (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
@@ -76,14 +81,12 @@ in `runs/` and the commit whose files made it.
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 (0.988 on one set) | sign-off bench, `test=workload` and `test=same_set`, 4ade0a6 |
 | Reservation bound | count + 36 cycles | 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, sign-off bench, 4ade0a6 |
-| Mutants, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off, 4ade0a6 |
-| Mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI, bcfa9a6 |
+| Mutants, tile | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off of the rebuilt tile and CI, 898895f |
+| Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (mutant 30 survives, see `signoff/pending`) | sign-off after the timing ECO and CI, 898895f |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: `make signoff` end to end, and a whole sign-off run on the top's second pass. The top's last
-whole sign-off run, on its first pass, ended with SIGNOFF FAIL (20 passed; failed: equiv, rtl, structure, routing, lvs, parasitics,
-slack, clocks, electrical, record); it passed DRC (0 beyond stock markers on 146 of 730 windows), mutants, IR,
-power, sdc and constrained.
+Not measured yet: `make signoff` end to end. Rows that name an earlier pass keep that pass's figures; the
+current layout's figures are in the rows marked "after the timing ECO".
 
 ## Closed and open
 
@@ -97,29 +100,41 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. The fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of 90257cb) leaves slack
-  (setup -18.6 ps at SS on 2 endpoints at the tracker's load gate enables, hold -20.8 ps at FF on 178
-  endpoints in func and -22.0 ps on 204 in the test modes, worst from `axi_wstrb[0]`), clocks (port register
-  skew 54.8 ps against 47.2 ps, clock slew up to 166.9 ps at TT on 37 of 7,217 pins) and electrical (slew up
-  to 432.7 ps against 320 ps on 53 pins at SS) open, and record, since the top has no row in
-  `runs/signoff.csv`. Its ECO stage's new route of every signal net read 118 ps
-  slower at SS than the route stage's database, which the final stage's SLVT swaps took back to -18.6 ps.
+- The top's sign-off. After the timing ECO (`runs/pequin_rms_timing_eco.rst`, flow of c7790ed) slack (setup
+  -26.3 ps at SS on 12 endpoints at the tracker's load gate enables, hold -36.8 ps at FF on 39 endpoints), clocks
+  (clock slew 135.2 ps at TT on 9 pins) and electrical (slew up to 417.2 ps on 40 pins, the clock gates' test
+  enable pins) stay open, and record, since the top has no row in `runs/signoff.csv`. The worst hold and clock
+  slew come from one of the stage's clock splits, which moved two SRAM clock pins to a copy placed amid the
+  SRAMs' origins rather than their pins; the setup misses are on the paths of the fourth pass, whose enable
+  logic the stage's copies of seven load gates also load. The stage routes every signal net again, since an
+  incremental detailed route that kept the other nets' wires stopped at scan enable pins without an access
+  point (DRT-1231).
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 686.5 ps flat over both levels against 600 ps, and on `axi_clk`, 733.4 ps
-  latest against 710 ps; the skew across the levels, 140.5 ps against 100 ps; and the port registers, up to
-  +62.1 ps from their mean against 40 ps (fourth pass). The register region north of the SRAMs arrives at
+- The mean insertion on `ring_clk`, 683.5 ps flat over both levels against 600 ps, and on `axi_clk`, 732.6 ps
+  latest against 710 ps; the skew across the levels, 123.3 ps against 100 ps; and the port registers, up to
+  +57.3 ps from their mean against 40 ps (after the timing ECO). The register region north of the SRAMs arrives at
   about 677 ps at the tree stage and the tiles are padded to it.
 - `clk` stands 149.9 um from the strip's middle against 69.1 um in the floorplan check: the floorplan puts it
   at the middle of the tile column, the plan at mid-strip.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
   the bridge's room for every SRSP.
 - The ECO stage routes every signal net again, since an incremental detailed route on the routed top failed
-  (916,275 violations in its first iteration); it has no setup repair of its own.
+  (916,275 violations in its first iteration); it has no setup repair of its own, and the timing ECO stage after
+  it now repairs setup.
 - `flow/hold_keep.tcl` converts a slack that is already in ps with `sta::time_sta_ui`, which scales it by 1e12,
   so it takes out only the delay cells whose setup slack is negative rather than those under the margin. The
   signed-off tile was built with it; mending it changes the tile's stage inputs, so the tile would have to be
   built and signed off again (about 2 hours).
+- Mutant 30 of the top (tile 0's northbound snoop check held true) survives the bench: it differs only when a
+  snoop reaches tile 0 while that tile's snoop table entry for its tag is still taken, which the agents' interface
+  rules exclude. No test reaches it.
+- The ECO stage read its own rerouted database 118 ps slower at SS than the route stage's. The timing ECO's
+  session read the same database at -120.9 ps: the ECO session had read its constraints ahead of the extracted
+  wires, so that its port budgets took another reference register. The rest, about 54 ps against the route
+  stage's -67.0 ps, is the new route of every signal net, and its paths were not read.
+- The flow's sessions outside the timing ECO's probes read the kit's clock gate views, in which a gate held open
+  passes no rising edge, so they cannot time the test modes behind the gates; they time `func` only.
 - `make signoff` has not been run end to end.
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
