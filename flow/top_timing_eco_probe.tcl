@@ -4,7 +4,7 @@
 # extracted wires. The sessions with the slow and fast corners loaded together give the divided clock the slow
 # corner's latency at the fast one too, so the ECO measures clock arrivals and hold here, one corner at a time.
 #   ECO_TASK      port_skew: clock cells ahead of port registers clocked earlier than the mean by the margin
-#                 clock_slew: clock drivers whose register clock pins see more slew than the margin
+#                 clock_slew: clock drivers whose register clock pins see more slew than the margin, to swap or split
 #                 hold: delay cells ahead of each pin whose hold slack misses the margin
 #   ECO_OUTPUT    one line per pin or driver: name, cells or parts, figure before and after in ps
 # It writes no database.
@@ -152,11 +152,24 @@ switch $task {
       }
     }
 
-    # Split each such driver in parts from its worst slew against the margin, and time the result
+    # Swap each such clock gate, and each buffer within the split limit, to SLVT; split the other buffers in parts
+    # from their worst slew against the margin, and time the result
+    # A copy of a clock gate loads its enable, whose setup is tight on the tracker's load gates, and a copy's new
+    # net has no parasitics here, so that the hold probes would read its registers' clock early.
+    set split_limit 80.0
     dict for {name slew} $worst {
-      set parts [expr {min($limit, int(ceil($slew / $margin)))}]
-      puts $channel [list $name $parts]
-      split_driver $name $parts
+      set driver [get_cells [string map {[ \\[ ] \\]} $name]]
+      set gate [string match ICG* [get_property [get_lib_cells -of_objects $driver] name]]
+      if {($gate || $slew <= $split_limit) && [slvt_twin $driver] ne ""} {
+        puts $channel [list swap $name]
+        replace_cell $driver [slvt_twin $driver]
+      } elseif {!$gate} {
+        set parts [expr {min($limit, int(ceil($slew / $margin)))}]
+        puts $channel [list split $name $parts]
+        split_driver $name $parts
+      } else {
+        puts [format "timing_eco_probe: clock gate %s left at %.1f ps of clock slew" $name $slew]
+      }
     }
     set over 0
     set highest 0.0
@@ -168,7 +181,7 @@ switch $task {
         incr over
       }
     }
-    puts [format "timing_eco_probe: %d clock drivers split at %s, then %d clock pins over %.0f ps, highest %.1f ps" \
+    puts [format "timing_eco_probe: %d clock drivers swapped or split at %s, then %d clock pins over %.0f ps, highest %.1f ps" \
       [dict size $worst] $corner $over $margin $highest]
   }
   hold {

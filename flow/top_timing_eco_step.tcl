@@ -26,19 +26,27 @@ proc read_list {name} {
   return $lines
 }
 
-# Apply the probes' clock edits, and give the nets whose sinks moved
+# Apply the probes' clock edits
 proc apply_clock_edits {} {
   global clock_cell
   apply_port_skew [read_list port_skew.txt] [lindex [get_lib_cells */$clock_cell] 0]
   set skew [llength [read_list port_skew.txt]]
-  set nets {}
+  set swapped 0
   set split 0
   foreach line [read_list clock_slew.txt] {
-    lappend nets [split_driver {*}$line]
-    incr split
+    lassign $line kind name parts
+    if {$kind eq "swap"} {
+      set driver [get_cells [string map {[ \\[ ] \\]} $name]]
+      if {[slvt_twin $driver] ne ""} {
+        replace_cell $driver [slvt_twin $driver]
+        incr swapped
+      }
+    } else {
+      split_driver $name $parts
+      incr split
+    }
   }
-  puts "timing_eco: $skew port register edits, $split clock drivers split"
-  return $nets
+  puts "timing_eco: $skew port register edits, $swapped clock drivers swapped, $split split"
 }
 
 # Time both corners and write one line for each
@@ -252,7 +260,7 @@ switch $step {
     }
     set channel [open $work/repair.txt w]
     puts $channel "router violations $violations"
-    puts $channel "port register edits [llength [read_list port_skew.txt]], split clock drivers [llength [read_list clock_slew.txt]]"
+    puts $channel "port register edits [llength [read_list port_skew.txt]], clock drivers swapped or split [llength [read_list clock_slew.txt]]"
     puts $channel "delay cells $added at [dict size $counts] pins, $held pins held back for setup"
     puts $channel "cells added, resized or moved $touched, signal nets routed again $destroyed"
     foreach record $unmended {
