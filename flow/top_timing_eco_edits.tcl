@@ -64,12 +64,18 @@ proc clock_copy {inst sinks name} {
   return $copy
 }
 
-# Give the {iterm x y} sinks of a clock driver
+# Give the {iterm x y} sinks of a clock driver at their pins, macros left out
+# A split moved two SRAM clock pins to a copy placed amid the SRAMs' origins, far from their pins, and the long
+# net made their clock late: the SRAMs stay on the driver.
 proc clock_sinks {inst} {
   set sinks {}
   foreach iterm [[[$inst findITerm [clock_output $inst]] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend sinks [list $iterm $x $y]
     }
   }
   return $sinks
