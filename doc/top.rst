@@ -255,8 +255,11 @@ edits:
   before the mean arrival at SS, and the SLVT flavour for the clock gates and
   buffers, up to two levels up the tree, of the registers more than 37 ps after
   it (sign-off allows 5% of the period, 47.15 ps);
-- a split of each clock driver whose registers see more than 50 ps of clock
-  slew at TT, into parts placed amid their own sinks;
+- for each clock driver whose registers see more than 50 ps of clock slew at
+  TT, the SLVT flavour if it is a clock gate or sees at most 80 ps, else a
+  split into parts placed amid their own sinks' pins. A clock gate is never
+  copied, because a copy loads its enable, and a split leaves macro clock pins
+  on the driver, because the probes cannot see a new net's wires;
 - ``HB1xp67_ASAP7_75t_R`` delay cells ahead of each pin whose hold misses
   10 ps in any mode at SS, TT or FF, as many as the worst of those sessions
   needs and as far as the pin's setup slack at SS allows.
