@@ -185,3 +185,50 @@ The project's own checks on the same databases:
   scan_shift: PASS (8 chains, 53232 flops)
 
 ``runs/pequin_rms_timing_eco_ir.png`` is the drop map of this sign-off run.
+
+Second round
+------------
+
+The flow of commit 452c29c changes two things against c7790ed. For clock
+slew, a clock gate, or a buffer whose registers see at most 80 ps at TT, takes
+its SLVT flavour instead of being split; only buffers above 80 ps are split,
+and a split leaves macro clock pins on the driver and places each copy amid its
+sinks' pins. The stage ran again on the fourth pass's ECO database
+(``make top-gds THREADS=10`` in a build copied from the first round's, up to
+the ECO stage):
+
+::
+
+  result  slow  setup worst   -48.8 ps, total    -378.4 ps
+  result  slow  hold  worst    -5.2 ps, total      -5.2 ps
+  result  fast  hold  worst    -4.7 ps, total     -20.5 ps
+  router violations 0
+  port register edits 22, clock drivers swapped or split 22
+  delay cells 549 at 428 pins, 0 pins held back for setup
+  cells added, resized or moved 623, signal nets routed again 49249
+
+19 clock drivers were swapped and 3 buffers split (``clock_channel_5``,
+``eco_clock_69``, ``clkbuf_leaf_84_clock_region_3``). The detailed route took
+26 minutes at 10 threads, to 0 violations. The final stage's 75 swaps gave
+-29.3 ps of setup at SS and -4.7 ps of hold at FF in its two-corner session;
+40,390 cells, 81.1% of the core.
+
+Only slack and electrical were signed off on this layout
+(``signoff run signoff/pequin_rms.toml --only slack,electrical -j 12``):
+
+::
+
+  OPEN  electrical   10 of 19 items passed, 345 s
+        fail slew/func/SS: 13 pins over; worst u_directory.u_tracker.g_entry[5].u_load_gate.u_cell/SE 0.3931 ns (at most 0.32)
+  OPEN  slack        50 of 54 items passed, 346 s
+        fail setup/func/SS: -0.029266 ns (at least 0), u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[6].u_load_gate.u_cell_part1/ENA; 9 of 22398 endpoints miss
+        fail hold/func/FF: -0.003866 ns (at least 0), mesh_rx_flit[25] to rsp_flit[25]$_DFF_P_/D; 8 of 22398 endpoints miss
+        fail hold/shift/FF: -0.002978 ns (at least 0), mesh_rx_flit[25] to rsp_flit[25]$_DFF_P_/D; 3 of 22389 endpoints miss
+  SIGNOFF PARTIAL pequin_rms (not signed off): 0 passed; open: slack, electrical
+
+Hold now passes at SS and TT in every mode and misses by 3.9 ps at most at FF,
+on input paths from ``mesh_rx_flit``; slew is over on 13 pins against 40. Setup
+is unchanged in kind, 9 endpoints into the tracker's load gate enables, so the
+clock gate copies were not its cause. The clocks check and the rest of sign-off
+were not run on this layout, for lack of time, so its port register skew and
+clock slew are not known.

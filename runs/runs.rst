@@ -300,6 +300,16 @@ causes and fixes.
      - 0
      - 60,884.3 um2 with the tiles
      - ``pequin_rms_timing_eco.rst``
+   * - ``pequin_rms`` timing ECO, second round, sign-off of slack and electrical only
+     - 452c29c
+     - GDS, sign-off in part
+     - -29.3 ps (sign-off)
+     - -125.5 ps
+     - -3.9 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,876.4 um2 with the tiles
+     - ``pequin_rms_timing_eco.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -20,7 +20,9 @@ flow of commit c7790ed, make from the fourth pass's databases). Its whole sign-o
 checks passed: the port register skew now passes (37.7 ps against 47.15 ps), and slack (setup -26.3 ps at SS on
 12 endpoints, hold -36.8 ps at FF on 39), clocks (clock slew 135.2 ps at TT on 9 of 7,217 pins), electrical (slew
 up to 417.2 ps on 40 pins) and record stay open. DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest
-pass. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst` and
+pass. A second round of the stage (flow of commit 452c29c, the current flow) was signed off for slack and
+electrical only: hold passes at SS and TT and misses by 3.9 ps at most at FF, setup misses by 29.3 ps on 9
+endpoints and slew by 73.1 ps on 13 pins; its clocks and the other checks were not run. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst` and
 `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending`,
 each with its figure.
 
@@ -57,6 +59,7 @@ in `runs/` and the commit whose files made it.
 | Routing, top's fourth pass | clean | 0 router violations and 0 antenna violations at the route stage | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF on 204, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb and e535e24 |
 | Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
+| Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
 | IR drop and power, top after the timing ECO | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.58 mV and 6.46 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_eco.rst`, c7790ed |
 | Flat timing and clocks, top after the timing ECO | as below | setup -26.3 ps at SS, hold -36.8 ps at FF; ring_clk insertion 683.5 ps mean, 792.1 ps latest; axi_clk 732.6 ps latest; skew across the levels 123.3 ps at SS, 114.5 ps at FF; port registers +57.3 ps; neighbouring tiles 18.9 ps | `pequin_rms_timing_eco.rst`, c7790ed |
 | IR drop, top's fourth pass | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off | `pequin_rms_fourth_pass.rst`, 90257cb |
@@ -100,15 +103,17 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. After the timing ECO (`runs/pequin_rms_timing_eco.rst`, flow of c7790ed) slack (setup
-  -26.3 ps at SS on 12 endpoints at the tracker's load gate enables, hold -36.8 ps at FF on 39 endpoints), clocks
-  (clock slew 135.2 ps at TT on 9 pins) and electrical (slew up to 417.2 ps on 40 pins, the clock gates' test
-  enable pins) stay open, and record, since the top has no row in `runs/signoff.csv`. The worst hold and clock
-  slew come from one of the stage's clock splits, which moved two SRAM clock pins to a copy placed amid the
-  SRAMs' origins rather than their pins; the setup misses are on the paths of the fourth pass, whose enable
-  logic the stage's copies of seven load gates also load. The stage routes every signal net again, since an
-  incremental detailed route that kept the other nets' wires stopped at scan enable pins without an access
-  point (DRT-1231).
+- The top's sign-off. After the timing ECO's first round (`runs/pequin_rms_timing_eco.rst`, flow of c7790ed,
+  whole sign-off) slack (setup -26.3 ps at SS on 12 endpoints at the tracker's load gate enables, hold -36.8 ps
+  at FF on 39 endpoints), clocks (clock slew 135.2 ps at TT on 9 pins) and electrical (slew up to 417.2 ps on 40
+  pins, the clock gates' test enable pins) stayed open, and record, since the top has no row in
+  `runs/signoff.csv`. The worst hold and clock slew came from one of the stage's clock splits, which moved two
+  SRAM clock pins to a copy placed amid the SRAMs' origins rather than their pins. The second round (452c29c)
+  swaps clock gates and most buffers instead of splitting them; signed off for slack and electrical only, it
+  leaves setup at -29.3 ps on 9 endpoints (the same load gate enables), hold at -3.9 ps at FF on 8 input paths
+  from `mesh_rx_flit`, and slew at 393.1 ps on 13 pins. Its clocks check and the rest of its sign-off were not
+  run. The stage routes every signal net again, since an incremental detailed route that kept the other nets'
+  wires stopped at scan enable pins without an access point (DRT-1231).
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
 - The mean insertion on `ring_clk`, 683.5 ps flat over both levels against 600 ps, and on `axi_clk`, 732.6 ps
