@@ -232,3 +232,20 @@ is unchanged in kind, 9 endpoints into the tracker's load gate enables, so the
 clock gate copies were not its cause. The clocks check and the rest of sign-off
 were not run on this layout, for lack of time, so its port register skew and
 clock slew are not known.
+
+The project's own checks on the second round's databases:
+
+::
+
+  flat_timing: FAIL  setup slack: worst -29.3 ps, total negative -125.4 ps at SS
+  flat_timing: FAIL  hold slack: worst -22.1 ps, total negative -3325.1 ps at FF
+  clock_checks: FAIL  ring_clk insertion: ring_clk at 53139 registers, latest 796.6 ps, mean 687.7 ps, limit 600 ps at SS
+  clock_checks: FAIL  axi_clk insertion: axi_clk at 94 registers, latest 735.6 ps, mean 690.5 ps, limit 710 ps at SS
+  clock_checks: FAIL  skew across the levels: 125.1 ps over 53139 ring_clk registers of the top and the tiles, limit 100 ps
+  clock_checks: pass  skew between neighbouring tiles: worst 18.8 ps between the slot register means of neighbouring tiles, target 40 ps
+  clock_checks: FAIL  port registers: 39569 registers on ring_clk port paths, mean 688.2 ps, farthest +57.5 ps, limit 40 ps at SS
+
+The flat hold's worst, ``rsp_flit[25]/D`` from ``mesh_rx_flit[25]``, is the
+endpoint that sign-off reads at -3.9 ps; the flat session reads it 18 ps
+worse, as it did in the fourth pass. The scan shift and the SLVT share were
+not run on the second round's databases.

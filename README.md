@@ -61,7 +61,7 @@ in `runs/` and the commit whose files made it.
 | Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
 | Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
 | IR drop and power, top after the timing ECO | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.58 mV and 6.46 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_eco.rst`, c7790ed |
-| Flat timing and clocks, top after the timing ECO | as below | setup -26.3 ps at SS, hold -36.8 ps at FF; ring_clk insertion 683.5 ps mean, 792.1 ps latest; axi_clk 732.6 ps latest; skew across the levels 123.3 ps at SS, 114.5 ps at FF; port registers +57.3 ps; neighbouring tiles 18.9 ps | `pequin_rms_timing_eco.rst`, c7790ed |
+| Flat timing and clocks, top after the timing ECO | as below | first round: setup -26.3 ps at SS, hold -36.8 ps at FF; second round: setup -29.3 ps, hold -22.1 ps, ring_clk insertion 687.7 ps mean, 796.6 ps latest, axi_clk 735.6 ps latest, skew across the levels 125.1 ps at SS and 116.7 ps at FF, port registers +57.5 ps, neighbouring tiles 18.8 ps | `pequin_rms_timing_eco.rst`, c7790ed and 452c29c |
 | IR drop, top's fourth pass | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Flat timing and clocks, top's fourth pass | as above | setup -18.6 ps at SS, hold -38.5 ps at FF; ring_clk insertion 686.5 ps mean; axi_clk 733.4 ps latest (710); skew across the levels 140.5 ps; port registers +62.1 ps; neighbouring tiles 18.9 ps | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Logic checks, top's second pass | pass | equiv, structure, rtl and parasitics pass on the final layout (sign-off in part) | `pequin_rms_second_pass.rst`, 6280ea4 |
@@ -116,9 +116,9 @@ Open, each with its figure in `signoff/pending`:
   wires stopped at scan enable pins without an access point (DRT-1231).
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 683.5 ps flat over both levels against 600 ps, and on `axi_clk`, 732.6 ps
-  latest against 710 ps; the skew across the levels, 123.3 ps against 100 ps; and the port registers, up to
-  +57.3 ps from their mean against 40 ps (after the timing ECO). The register region north of the SRAMs arrives at
+- The mean insertion on `ring_clk`, 687.7 ps flat over both levels against 600 ps, and on `axi_clk`, 735.6 ps
+  latest against 710 ps; the skew across the levels, 125.1 ps against 100 ps; and the port registers, up to
+  +57.5 ps from their mean against 40 ps (the timing ECO's second round). The register region north of the SRAMs arrives at
   about 677 ps at the tree stage and the tiles are padded to it.
 - `clk` stands 149.9 um from the strip's middle against 69.1 um in the floorplan check: the floorplan puts it
   at the middle of the tile column, the plan at mid-strip.
