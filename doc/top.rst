@@ -269,7 +269,21 @@ setup by sizing, legalizes only the new and resized cells, and routes every
 signal net again on the guides that the database holds, which are new only for
 the touched nets. An incremental detailed route that kept the other nets' wires
 stopped at scan enable pins without an access point (DRT-1231) and left shorts
-where those nets alone were routed again. The final stage reads this stage's
+where those nets alone were routed again.
+
+Because that route changes every wire, a second round (``flow/top_timing_mend.sh``)
+reads the timing ECO's result in the same way: it extracts it, applies the final
+stage's threshold swaps, and lists delay cells by the same one-corner hold
+probes. Sign-off of the first round's result found its last slew and setup
+misses on the tracker's load gates, whose copies stand along the die's edge over
+some 150 um, with each enable and test enable net driven from one end. The
+round puts a ``BUFx4f_ASAP7_75t_SL`` repeater half way between the driver and
+the pins more than 40 um from it on each net whose pins see more than 260 ps of
+slew at SS with the test controls free, and moves those pins to it. It then
+repairs setup with a margin of 10 ps, legalizes the new and resized cells, and
+routes in detail only the nets of the cells that it added, resized or moved;
+should the router leave a violation that way, it routes every signal net again
+on its guides, as the timing ECO does. The final stage reads this round's
 database through ``flow/pequin_rms_after_eco.tcl``.
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
