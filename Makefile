@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-final top-gds \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-timing-touch top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -121,7 +121,7 @@ $(1)-gds: $(1)-final
 endef
 
 # The top builds its own trunk, and its tree and stream take the tile's routed views
-# The top's routed database passes through three ECO stages before the final one, which reads the third's result
+# The top's routed database passes through four ECO stages before the final one, which reads the last one's result
 # through a settings file of its own.
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
@@ -129,8 +129,8 @@ macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)
   $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
-final_after_$(TOP) := top-timing-mend
-final_input_$(TOP) := 5_4_timing_mend.odb
+final_after_$(TOP) := top-timing-touch
+final_input_$(TOP) := 5_5_timing_touch.odb
 final_settings_$(TOP) := flow/$(TOP)_after_eco.tcl
 final_levels_$(TOP) := env LEVEL=$(TOP)_after_eco
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
@@ -150,6 +150,10 @@ top-timing-eco: top-eco
 # Mend on the timing ECO's new wires: repeaters on long nets, the last hold misses and setup; route the touched nets
 top-timing-mend: top-timing-eco
 	$(call stage,$(TOP),timing_mend,5_4_timing_mend.odb,env THREADS=$(THREADS) bash flow/top_timing_mend.sh,$(BUILD)/$(TOP)/5_3_timing_eco.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_mend.sh flow/top_timing_mend_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl flow/top_clock_split.tcl)
+
+# Threshold flavour touches on the mended top, which route nothing: clock gates whose enable misses setup, and hold
+top-timing-touch: top-timing-mend
+	$(call stage,$(TOP),timing_touch,5_5_timing_touch.odb,$(OPENROAD) flow/top_timing_touch.tcl,$(BUILD)/$(TOP)/5_4_timing_mend.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_touch.tcl flow/flavour_eco.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place
