@@ -16,6 +16,29 @@ source flow/flavour_eco.tcl
 set work $build_dir/timing_touch
 file mkdir $work
 
+# Apply the chosen flavours in a session of its own, since extraction rewrites the wires held in the database, and
+# a stream written from such a database lost six M2 wires where the router had left segments a few nm long
+if {[info exists ::env(TOUCH_APPLY)]} {
+  read_db $build_dir/5_4_timing_mend.odb
+  set channel [open $work/flavours.txt]
+  set count 0
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "timing_touch: no instance $name or master $master"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $channel
+  write_db $build_dir/5_5_timing_touch.odb
+  puts "timing_touch: $count flavours applied; wrote $build_dir/5_5_timing_touch.odb"
+  exit
+}
+
 # Margins in ps: setup and hold that the edits aim for, and setup that a slowed cell keeps
 set setup_margin 5.0
 set hold_margin 5.0
@@ -82,6 +105,10 @@ set ::clock_tree_built 1
 prepare_timing $sdc_dir/func.sdc
 set summary [open $work/summary.txt w]
 summarize $summary routed
+set original [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 set channel [open $work/touches.txt w]
 
 # Clock gates whose enable misses setup
@@ -152,6 +179,14 @@ summarize $summary touched
 puts $summary "clock gates to SLVT $gates, cells to RVT $slowed"
 close $summary
 
-# The flavour swaps keep every footprint and wire: write the database as it is
-write_db $build_dir/5_5_timing_touch.odb
-puts "timing_touch: $gates clock gates to SLVT, $slowed cells to RVT; wrote $build_dir/5_5_timing_touch.odb"
+# List each touched cell with its new master, by its database name, and apply the list in a session of its own
+set channel [open $work/flavours.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [dict get $original $name] ne [[$inst getMaster] getName]} {
+    puts $channel [list $name [[$inst getMaster] getName]]
+  }
+}
+close $channel
+puts "timing_touch: $gates clock gates to SLVT, $slowed cells to RVT"
+exec env TOUCH_APPLY=1 openroad -no_init -no_splash -exit flow/top_timing_touch.tcl >@ stdout 2>@ stderr
