@@ -310,6 +310,26 @@ causes and fixes.
      - 0
      - 60,876.4 um2 with the tiles
      - ``pequin_rms_timing_eco.rst``
+   * - ``pequin_rms`` timing mend, sign-off of 19 checks
+     - 0c9c8b3
+     - GDS, sign-off in part
+     - -6.8 ps (sign-off)
+     - -6.8 ps
+     - -3.5 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,887.0 um2 with the tiles
+     - ``pequin_rms_timing_mend.rst``
+   * - ``pequin_rms`` timing mend and touch, whole sign-off
+     - 191c8f3
+     - GDS, sign-off
+     - +7.9 ps (sign-off)
+     - 0 ps
+     - +0.8 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,887.0 um2 with the tiles
+     - ``pequin_rms_timing_mend.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -13,20 +13,19 @@ and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/
 
 **Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
 the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
-figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb, every
-stage through make from an empty build) reached GDS with a clean route, and its whole sign-off gave SIGNOFF OPEN
-with 26 checks passed. A timing ECO stage then ran on that routed database (`runs/pequin_rms_timing_eco.rst`,
-flow of commit c7790ed, make from the fourth pass's databases). Its whole sign-off also gives SIGNOFF OPEN with 26
-checks passed: the port register skew now passes (37.7 ps against 47.15 ps), and slack (setup -26.3 ps at SS on
-12 endpoints, hold -36.8 ps at FF on 39), clocks (clock slew 135.2 ps at TT on 9 of 7,217 pins), electrical (slew
-up to 417.2 ps on 40 pins) and record stay open. DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest
-pass. A second round of the stage (flow of commit 452c29c, the current flow) was signed off for slack and
-electrical only: hold passes at SS and TT and misses by 3.9 ps at most at FF, setup misses by 29.3 ps on 9
-endpoints and slew by 73.1 ps on 13 pins; its clocks and the other checks were not run. The earlier passes are in `runs/pequin_rms_route.rst`, `runs/pequin_rms_second_pass.rst` and
-`runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The open items stand in `signoff/pending`,
-each with its figure.
+figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not
+signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb, every stage through make
+from an empty build) reached GDS with a clean route; the stages that follow it on that routed database, a timing
+ECO in two rounds (`runs/pequin_rms_timing_eco.rst`, commits c7790ed and 452c29c), a timing mend and a timing
+touch (`runs/pequin_rms_timing_mend.rst`, commits 0c9c8b3 and 191c8f3), closed its slack and electrical checks.
+The whole sign-off of the flow of commit 191c8f3 gives SIGNOFF OPEN with 28 checks passed: slack passes in every mode at SS, TT and
+FF (setup +7.9 ps at SS, hold +0.8 ps at FF, thin margins), electrical passes (no slew, capacitance or fanout
+miss), and DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest pass; clocks stays open on clock slew alone (78.8 ps at TT against 60 ps on 12 of 7,217 clock pins, worst behind the channel buffer `clock_channel_2`), while its port register skew passes (37.2 ps against 47.15 ps). The record
+stays open until the top is clean. The earlier passes are in `runs/pequin_rms_route.rst`,
+`runs/pequin_rms_second_pass.rst` and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The
+open items stand in `signoff/pending`, each with its figure.
 
-![Top, final cells by unit, after the timing ECO](runs/pequin_rms_timing_eco_final.png)
+![Top, final cells by unit, after the timing mend and touch](runs/pequin_rms_timing_mend_final.png)
 
 ## Targets and results
 
@@ -60,7 +59,11 @@ in `runs/` and the commit whose files made it.
 | Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF on 204, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb and e535e24 |
 | Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
 | Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
+| Top after the timing mend and touch, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: setup +7.9 ps at SS, hold +0.8 ps at FF, every mode passes; no slew miss; DRC, LVS and routing clean; clock slew 78.8 ps at TT on 12 of 7,217 pins; port register skew 37.2 ps passes | `pequin_rms_timing_mend.rst`, 191c8f3 |
+| Top after the timing mend, sign-off of 19 checks | SIGNOFF PASS | setup -6.8 ps at SS on 1 endpoint, hold -3.5 ps at FF on 10 in every mode, no slew miss; lvs, ir and 15 more pass; routing, drc and clocks not run | `pequin_rms_timing_mend.rst`, 0c9c8b3 |
+| IR drop and power, top after the timing mend and touch | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.47 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_mend.rst`, 191c8f3 |
 | IR drop and power, top after the timing ECO | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.58 mV and 6.46 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_eco.rst`, c7790ed |
+| Flat timing and clocks, top after the timing mend and touch | as below | setup +2.1 ps at SS (pass), hold -18.8 ps at FF; ring_clk insertion 690.8 ps mean, 803.0 ps latest; axi_clk 742.1 ps latest; skew across the levels 131.5 ps at SS; port registers +60.8 ps; neighbouring tiles 18.9 ps; within a tile 37.2 ps | `pequin_rms_timing_mend.rst`, 191c8f3 |
 | Flat timing and clocks, top after the timing ECO | as below | first round: setup -26.3 ps at SS, hold -36.8 ps at FF; second round: setup -29.3 ps, hold -22.1 ps, ring_clk insertion 687.7 ps mean, 796.6 ps latest, axi_clk 735.6 ps latest, skew across the levels 125.1 ps at SS and 116.7 ps at FF, port registers +57.5 ps, neighbouring tiles 18.8 ps | `pequin_rms_timing_eco.rst`, c7790ed and 452c29c |
 | IR drop, top's fourth pass | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off | `pequin_rms_fourth_pass.rst`, 90257cb |
 | Flat timing and clocks, top's fourth pass | as above | setup -18.6 ps at SS, hold -38.5 ps at FF; ring_clk insertion 686.5 ps mean; axi_clk 733.4 ps latest (710); skew across the levels 140.5 ps; port registers +62.1 ps; neighbouring tiles 18.9 ps | `pequin_rms_fourth_pass.rst`, 90257cb |
@@ -70,7 +73,7 @@ in `runs/` and the commit whose files made it.
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Channels between tiles | at most 10 um | 4.32 um, tiles on an 8.64 um grid so that their M6 pins lie on the top's tracks | `pequin_rms_third_pass.rst` |
-| SLVT share | at most 35% of cells | tile 3.1% routed, top 5.6% of 40,434 cells routed (after the timing ECO) | `ring_tile_full_pass.rst`, `pequin_rms_timing_eco.rst` |
+| SLVT share | at most 35% of cells | tile 3.1% routed, top 5.7% of 40,524 cells routed (after the timing mend and touch) | `ring_tile_full_pass.rst`, `pequin_rms_timing_mend.rst` |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 682.7 ps mean, 839.3 ps latest (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
@@ -80,7 +83,7 @@ in `runs/` and the commit whose files made it.
 | Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
 | DRC and LVS, tile | clean | 0 beyond stock markers, LVS pass | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Scan shift, tile | every chain | 8 chains, 5,752 flops | `ring_tile_full_pass.rst`, d3fae75 |
-| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass) | `pequin_rms_scan_shift.rst`, `pequin_rms_second_pass.rst`, 6280ea4 |
+| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass, and after the timing mend and touch) | `pequin_rms_scan_shift.rst`, `pequin_rms_timing_mend.rst`, 191c8f3 |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 (0.988 on one set) | sign-off bench, `test=workload` and `test=same_set`, 4ade0a6 |
 | Reservation bound | count + 36 cycles | 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, sign-off bench, 4ade0a6 |
@@ -89,7 +92,7 @@ in `runs/` and the commit whose files made it.
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
 Not measured yet: `make signoff` end to end. Rows that name an earlier pass keep that pass's figures; the
-current layout's figures are in the rows marked "after the timing ECO".
+current layout's figures are in the rows marked "after the timing mend and touch".
 
 ## Closed and open
 
@@ -103,23 +106,22 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. After the timing ECO's first round (`runs/pequin_rms_timing_eco.rst`, flow of c7790ed,
-  whole sign-off) slack (setup -26.3 ps at SS on 12 endpoints at the tracker's load gate enables, hold -36.8 ps
-  at FF on 39 endpoints), clocks (clock slew 135.2 ps at TT on 9 pins) and electrical (slew up to 417.2 ps on 40
-  pins, the clock gates' test enable pins) stayed open, and record, since the top has no row in
-  `runs/signoff.csv`. The worst hold and clock slew came from one of the stage's clock splits, which moved two
-  SRAM clock pins to a copy placed amid the SRAMs' origins rather than their pins. The second round (452c29c)
-  swaps clock gates and most buffers instead of splitting them; signed off for slack and electrical only, it
-  leaves setup at -29.3 ps on 9 endpoints (the same load gate enables), hold at -3.9 ps at FF on 8 input paths
-  from `mesh_rx_flit`, and slew at 393.1 ps on 13 pins. Its clocks check and the rest of its sign-off were not
-  run. The stage routes every signal net again, since an incremental detailed route that kept the other nets'
-  wires stopped at scan enable pins without an access point (DRT-1231).
+- The top's sign-off. After the timing mend and touch (`runs/pequin_rms_timing_mend.rst`, flow of 191c8f3, whole
+  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route.
+  The record stays open, since the top has no row in `runs/signoff.csv`. The timing ECO, the timing mend and the
+  touch each read the wires that the stage before them left; the ECO and the mend route every signal net again,
+  clock nets included, since an incremental detailed route that kept the other nets' wires stopped at scan enable
+  pins without an access point (DRT-1231) in both stages.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 687.7 ps flat over both levels against 600 ps, and on `axi_clk`, 735.6 ps
-  latest against 710 ps; the skew across the levels, 125.1 ps against 100 ps; and the port registers, up to
-  +57.5 ps from their mean against 40 ps (the timing ECO's second round). The register region north of the SRAMs arrives at
+- The mean insertion on `ring_clk`, 690.8 ps flat over both levels against 600 ps, and on `axi_clk`, 742.1 ps
+  latest against 710 ps; the skew across the levels, 131.5 ps against 100 ps; and the port registers, up to
+  +60.8 ps from their mean against 40 ps (after the timing mend and touch, commit 191c8f3). The register region north of the SRAMs arrives at
   about 677 ps at the tree stage and the tiles are padded to it.
+- Flat timing across the levels: setup passes (+2.1 ps at SS), hold misses by 18.8 ps at FF (-3.55 ns in all),
+  worst on the input paths from `mesh_rx_flit` into the receive register, whose budget the flat session takes
+  against another reference register than sign-off, and on paths between the tiles' ports and the top, which
+  sign-off times with the tiles' views and passes (commit 191c8f3).
 - `clk` stands 149.9 um from the strip's middle against 69.1 um in the floorplan check: the floorplan puts it
   at the middle of the tile column, the plan at mid-strip.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
