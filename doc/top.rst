@@ -283,8 +283,19 @@ slew at SS with the test controls free, and moves those pins to it. It then
 repairs setup with a margin of 10 ps, legalizes the new and resized cells, and
 routes in detail only the nets of the cells that it added, resized or moved;
 should the router leave a violation that way, it routes every signal net again
-on its guides, as the timing ECO does. The final stage reads this round's
-database through ``flow/pequin_rms_after_eco.tcl``.
+on its guides, as the timing ECO does. The round routes clock nets again with
+the signal nets, so that the clock slew that sign-off reads can move.
+
+A last stage (``flow/top_timing_touch.tcl``) changes threshold flavours only,
+which keeps every footprint, pin and wire: a clock gate whose enable misses
+5 ps of setup at SS takes its SLVT flavour if the registers behind it keep
+5 ps of setup at SS and of hold at FF, and the buffers and gates on paths under
+5 ps of hold at FF take the RVT flavour, the slowest, while their pins keep
+30 ps of setup at SS. It chooses them in a session that extracts the wires and
+applies them to the mended database in a session of its own, because
+extraction rewrites the wires held in the database and drops the router's
+patches. The final stage reads its database through
+``flow/pequin_rms_after_eco.tcl``.
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 Every clock net of the top is routed on M6 and M7, the layers that the tree
