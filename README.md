@@ -165,8 +165,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
 `signoff run --early` at both levels. On a clean checkout with an empty home it passed in about 43 minutes with
-`THREADS=3 SIGNOFF_CORES=3` beside the top's sign-off run (commit 2c96779), in 32 minutes at 22c1a69, and in 18 minutes with the default 8 threads
-(commit ddc077f). Other targets:
+`THREADS=3 SIGNOFF_CORES=3` beside the top's sign-off run (commit 2c96779), in 32 minutes at 22c1a69 and at 191c8f3, and in 18 to 19 minutes with the default 8 threads
+(commits ddc077f and 36c77c3). Other targets:
 
 | Target | Does |
 |---|---|
