@@ -13,7 +13,7 @@ MODES := func shift capture
 
 .PHONY: help ci-flow \
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
-	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-timing-touch top-final top-gds \
+	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-timing-touch top-clock-mend top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
 	top-bumps top-ir
 
@@ -154,6 +154,12 @@ top-timing-mend: top-timing-eco
 # Threshold flavour touches on the mended top, which route nothing: clock gates whose enable misses setup, and hold
 top-timing-touch: top-timing-mend
 	$(call stage,$(TOP),timing_touch,5_5_timing_touch.odb,$(OPENROAD) flow/top_timing_touch.tcl,$(BUILD)/$(TOP)/5_4_timing_mend.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_touch.tcl flow/flavour_eco.tcl)
+
+# Trial, outside the chain to the final stage: route the leaf clock nets whose register clock pins see too much
+# slew at TT again, on wide wires. On the touched top it raised the worst such slew from 78.8 ps to 111.5 ps, so the
+# final stage keeps reading the timing touch's database.
+top-clock-mend: top-timing-touch tile-views
+	$(call stage,$(TOP),clock_mend,5_6_clock_mend.odb,env THREADS=$(THREADS) bash flow/top_clock_mend.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_mend.sh flow/top_clock_mend.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place

@@ -297,11 +297,41 @@ extraction rewrites the wires held in the database and drops the router's
 patches. The final stage reads its database through
 ``flow/pequin_rms_after_eco.tcl``.
 
+A trial stage outside that chain, ``make top-clock-mend``
+(``flow/top_clock_mend.sh``, with its steps in ``flow/top_clock_mend.tcl``),
+tried to mend clock slew in the wires. Sign-off of the touched database read up
+to 78.8 ps at TT against 60 ps on 12 register clock pins: six behind the
+channel buffer ``clock_channel_2``, 80 um from it at the end of 82 um of M3,
+and three each behind two of the tracker's load gate copies, whose 16
+registers stand in a column of 120 um. The drivers' own output slew was 12 to
+37 ps, and a larger driver, tried in the timing session, took at most 7 ps
+off, so the slew lay in the wires. The stage extracts the touched database,
+times it at TT alone, and lists each clock net one of whose register clock
+pins sees more than 50 ps. It gives those nets a rule of double spacing on M3
+to M7 and double width on M3, M6 and M7 (M1 and M2 keep theirs, for the pins'
+access; double width on M4 and M5 left rectangle-only violations that the
+router did not clear), destroys their wires, routes them globally and in
+detail, and keeps every other wire. Where the router stops on a pin without
+an access point (DRT-1231), the net of that pin is routed again as well, at
+most four times. On the touched top of flow commit 191c8f3 the route was
+clean, but the worst register clock pin went from 78.8 ps to 111.5 ps at TT
+and the pins over 50 ps from 51 to 101: the new routes of the tracker's load
+gate nets and the region leaf took more segments and vias (the region leaf's
+summed wire resistance rose from 1.10 to 1.97 kohm), and only the channel
+buffer's registers improved (to 51.9 ps). The final stage therefore does not
+read it. A driver placed amid its registers, or split, is the next remedy;
+it has not been tried.
+
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
-Every clock net of the top is routed on M6 and M7, the layers that the tree
-stage estimates it on. Routed on M2 to M7, the region's feed took the lower
-layers and its registers came about 190 ps later than the tree stage had
-balanced them. The trunk keeps the default wire width, because the global
+The route stages give clock nets M6 and M7, the layers that the tree stage
+estimates them on, but the global router keeps that range for the nets between
+tree cells only: a leaf net, whose sinks are registers or macros, takes the
+signal layers. In the routed database of flow commit 191c8f3, 44 of 779 clock
+nets lie mostly on M6 and M7, among them the trunk's root, north and south
+nets and the region's feed, while the trunk's leaves to the tiles' clock pins
+(139 um each) lie on M3 to M5. Routed on M2 to M7, the region's feed had taken
+the lower layers and its registers came about 190 ps later than the tree stage
+had balanced them. The trunk keeps the default wire width, because the global
 router spends minutes taking a wide-wire rule off each net in the congested
 SRAM band.
 
