@@ -330,6 +330,26 @@ causes and fixes.
      - 0
      - 60,887.0 um2 with the tiles
      - ``pequin_rms_timing_mend.rst``
+   * - ``ring_tile`` and ``pequin_rms`` rebuilt from an empty build at eight threads, whole sign-off of both
+     - 191c8f3 flow, 437113f
+     - GDS, sign-off (tile PASS, top OPEN on clock slew)
+     - +7.9 ps (sign-off)
+     - 0 ps
+     - +0.8 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,887.0 um2 with the tiles
+     - ``pequin_rms_clock_mend.rst``
+   * - ``pequin_rms`` clock mend trial on the touched top
+     - 437113f
+     - route of 16 nets, clean; not read by the final stage
+     - -1.9 ps (before the final's swaps)
+     - -1.9 ps
+     - 0.0 ps
+     - -
+     - 0
+     - -
+     - ``pequin_rms_clock_mend.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

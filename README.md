@@ -21,7 +21,7 @@ touch (`runs/pequin_rms_timing_mend.rst`, commits 0c9c8b3 and 191c8f3), closed i
 The whole sign-off of the flow of commit 191c8f3 gives SIGNOFF OPEN with 28 checks passed: slack passes in every mode at SS, TT and
 FF (setup +7.9 ps at SS, hold +0.8 ps at FF, thin margins), electrical passes (no slew, capacitance or fanout
 miss), and DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest pass; clocks stays open on clock slew alone (78.8 ps at TT against 60 ps on 12 of 7,217 clock pins, worst behind the channel buffer `clock_channel_2`), while its port register skew passes (37.2 ps against 47.15 ps). The record
-stays open until the top is clean. The earlier passes are in `runs/pequin_rms_route.rst`,
+stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. The earlier passes are in `runs/pequin_rms_route.rst`,
 `runs/pequin_rms_second_pass.rst` and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The
 open items stand in `signoff/pending`, each with its figure.
 
@@ -59,6 +59,8 @@ in `runs/` and the commit whose files made it.
 | Top's fourth pass, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF on 204, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins | `pequin_rms_fourth_pass.rst`, 90257cb and e535e24 |
 | Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
 | Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
+| Top clock mend trial, wide-rule route of 15 clock nets | clock slew 60 ps at TT | worst 111.5 ps at TT (from 78.8 ps), 35 register pins over 60 ps (from 12); route clean; not read by the final stage | `pequin_rms_clock_mend.rst`, 437113f |
+| Both levels rebuilt at eight threads, whole sign-off | SIGNOFF PASS | tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed, the same figures as the recorded top (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins) | `pequin_rms_clock_mend.rst`, flow 191c8f3 at 437113f |
 | Top after the timing mend and touch, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: setup +7.9 ps at SS, hold +0.8 ps at FF, every mode passes; no slew miss; DRC, LVS and routing clean; clock slew 78.8 ps at TT on 12 of 7,217 pins; port register skew 37.2 ps passes | `pequin_rms_timing_mend.rst`, 191c8f3 |
 | Top after the timing mend, sign-off of 19 checks | SIGNOFF PASS | setup -6.8 ps at SS on 1 endpoint, hold -3.5 ps at FF on 10 in every mode, no slew miss; lvs, ir and 15 more pass; routing, drc and clocks not run | `pequin_rms_timing_mend.rst`, 0c9c8b3 |
 | IR drop and power, top after the timing mend and touch | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.47 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_timing_mend.rst`, 191c8f3 |
@@ -107,7 +109,7 @@ clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
 Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. After the timing mend and touch (`runs/pequin_rms_timing_mend.rst`, flow of 191c8f3, whole
-  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route.
+  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, and routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f). The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
   The record stays open, since the top has no row in `runs/signoff.csv`. The timing ECO, the timing mend and the
   touch each read the wires that the stage before them left; the ECO and the mend route every signal net again,
   clock nets included, since an incremental detailed route that kept the other nets' wires stopped at scan enable
@@ -142,7 +144,7 @@ Open, each with its figure in `signoff/pending`:
   stage's -67.0 ps, is the new route of every signal net, and its paths were not read.
 - The flow's sessions outside the timing ECO's probes read the kit's clock gate views, in which a gate held open
   passes no rising edge, so they cannot time the test modes behind the gates; they time `func` only.
-- `make signoff` has not been run end to end.
+- `make signoff` has not been run end to end as one command. Its parts were run one by one on the rebuild of commit 437113f: `make tile-gds`, `make tile-abstract tile-views`, `make top-gds` (through `top-timing-touch` and then `top-final top-gds`) and `signoff run` at both levels; its own checks and the sign-off table were not run on that rebuild.
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
 for (`runs/pequin_rms_second_pass.rst`). A later change to the RTL needs a failing test or a sign-off report as
