@@ -159,7 +159,12 @@ top-timing-touch: top-timing-mend
 # slew at TT again, on wide wires. On the touched top it raised the worst such slew from 78.8 ps to 111.5 ps, so the
 # final stage keeps reading the timing touch's database.
 top-clock-mend: top-timing-touch tile-views
-	$(call stage,$(TOP),clock_mend,5_6_clock_mend.odb,env THREADS=$(THREADS) bash flow/top_clock_mend.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_mend.sh flow/top_clock_mend.tcl)
+	$(call stage,$(TOP),clock_mend,5_6_clock_mend.odb,env THREADS=$(THREADS) bash flow/top_clock_mend.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_mend.sh flow/top_clock_mend.tcl flow/clock_pin_slew.tcl)
+
+# Split each clock driver one of whose register clock pins sees too much slew at TT in two by location, each half
+# driven from amid its own registers, and route the touched nets
+top-clock-slew: top-timing-touch tile-views
+	$(call stage,$(TOP),clock_slew,5_6_clock_slew.odb,env THREADS=$(THREADS) bash flow/top_clock_slew.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_slew.sh flow/top_clock_slew.tcl flow/clock_pin_slew.tcl flow/top_timing_eco_edits.tcl flow/top_clock_split.tcl flow/flavour_eco.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place
@@ -246,7 +251,7 @@ signoff:
 	$(MAKE) top-gds
 	@failed=""; \
 	for level in $(TILE) $(TOP); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
@@ -258,6 +263,8 @@ signoff:
 # Test command: function and mutants at both levels, the tile through global placement with its checks, and the
 # early sign-off of both levels, the top on its netlist with the tile's placed views
 SIGNOFF_CORES ?= 8
+# Further arguments to signoff run, such as --record to write the runs table's rows after a change that moves them
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt
 ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
