@@ -319,8 +319,24 @@ and the pins over 50 ps from 51 to 101: the new routes of the tracker's load
 gate nets and the region leaf took more segments and vias (the region leaf's
 summed wire resistance rose from 1.10 to 1.97 kohm), and only the channel
 buffer's registers improved (to 51.9 ps). The final stage therefore does not
-read it. A driver placed amid its registers, or split, is the next remedy;
-it has not been tried.
+read it.
+
+A second trial stage, ``make top-clock-slew`` (``flow/top_clock_slew.sh``, with
+its steps in ``flow/top_clock_slew.tcl``), shortens those wires instead. It
+lists each clock driver one of whose register clock pins sees more than 55 ps
+at TT, splits each in two at the widest gap between its sinks along the longer
+side of their box, keeps the nearer half on the driver and moves the driver
+amid it, and gives the other half a copy of the driver on the driver's own
+inputs, placed amid it. It legalizes the new and moved cells only and routes
+their nets, keeping every other wire, freeing a pin without access point as
+the clock mend does. On the touched top of flow commit 191c8f3 it split ten
+drivers and routed 38 nets clean, and the worst register clock pin fell from
+78.8 ps to 55.5 ps at TT. But the copy of one tracker load gate took its clock
+over a feed branch whose wire took 72 ps at FF, with 216 ps of slew at the
+copy's clock pin, so its registers' clock came 52 ps later and hold at FF fell
+to -17.8 ps on a scan input behind it. A buffer after each gate in place of a
+copy left 60.0 ps at TT and -22.3 to -28.4 ps of hold. The final stage does not
+read either result (``runs/pequin_rms_clock_slew.rst``).
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 The route stages give clock nets M6 and M7, the layers that the tree stage

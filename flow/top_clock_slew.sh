@@ -3,7 +3,8 @@
 # much slew at TT is split in two by location, each half driven from amid its own registers, and the touched nets
 # are routed again (flow/top_clock_slew.tcl). The router may stop on a pin without access point (DRT-1231) on a
 # net that the stage did not touch; the net of that pin is then routed again too, at most four times, before the
-# stage fails.
+# stage fails. The stage is a trial that the final stage does not read: on the touched top it met clock slew but
+# broke hold at FF (runs/pequin_rms_clock_slew.rst).
 set -euo pipefail
 
 threads=${THREADS:-8}

@@ -6,7 +6,12 @@
 # 12 to 37 ps, and a larger driver takes at most 7 ps off, so the slew lies in the wires' length; routing those
 # nets again on a wide rule made it worse (flow/top_clock_mend.tcl). This stage shortens the wires instead: each
 # clock driver one of whose register clock pins sees more than the threshold is split in two at the widest gap
-# between its registers, each half driven from amid its own registers. Each step is a session of its own:
+# between its registers, each half driven from amid its own registers. On the touched top of flow commit 191c8f3 it
+# split ten drivers and routed 38 nets clean: the worst register clock pin fell from 78.8 ps to 55.5 ps at TT, but
+# the copy of one tracker load gate took its clock over a feed branch of 72 ps at FF (216 ps of slew at its clock
+# pin), and hold at FF fell from -0.3 ps to -17.8 ps in this stage's session, on a scan input behind that copy
+# (runs/pequin_rms_clock_slew.rst). The stage is a trial that the final stage does not read. Each step is a
+# session of its own:
 #   select   extract the touched database's wires, time func at TT, and list each clock driver one of whose
 #            register clock pins sees more than the threshold
 #   split    split those drivers, legalize the new and moved cells only, and route their nets globally

@@ -350,6 +350,26 @@ causes and fixes.
      - 0
      - -
      - ``pequin_rms_clock_mend.rst``
+   * - ``ring_tile`` and ``pequin_rms``, ``make signoff`` end to end from an empty build
+     - e06a544 (flow 191c8f3)
+     - GDS, sign-off (tile PASS, top OPEN on clock slew), own checks, table
+     - +7.9 ps (sign-off)
+     - 0 ps
+     - +0.8 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,887.0 um2 with the tiles
+     - ``pequin_rms_clock_slew.rst``
+   * - ``pequin_rms`` clock slew split trial on the touched top
+     - e06a544
+     - route of 38 nets, clean; not read by the final stage
+     - -1.9 ps (stage's session)
+     - -3.3 ps
+     - -17.8 ps (stage's session)
+     - -
+     - 0
+     - -
+     - ``pequin_rms_clock_slew.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -21,7 +21,7 @@ touch (`runs/pequin_rms_timing_mend.rst`, commits 0c9c8b3 and 191c8f3), closed i
 The whole sign-off of the flow of commit 191c8f3 gives SIGNOFF OPEN with 28 checks passed: slack passes in every mode at SS, TT and
 FF (setup +7.9 ps at SS, hold +0.8 ps at FF, thin margins), electrical passes (no slew, capacitance or fanout
 miss), and DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest pass; clocks stays open on clock slew alone (78.8 ps at TT against 60 ps on 12 of 7,217 clock pins, worst behind the channel buffer `clock_channel_2`), while its port register skew passes (37.2 ps against 47.15 ps). The record
-stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. The earlier passes are in `runs/pequin_rms_route.rst`,
+stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. On the next new machine `make signoff` was run end to end, as one command, from an empty build at commit e06a544 (the flow of 191c8f3; 3 hours 57 minutes at eight threads, `runs/pequin_rms_clock_slew.rst`): the same results again (tile SIGNOFF PASS; top SIGNOFF OPEN on clocks and record), and the own checks fail only on items that `signoff/pending` lists; it wrote `runs/signoff.rst`. A second trial stage (`make top-clock-slew`, commit e06a544) splits the ten clock drivers behind register pins over 55 ps at TT, each half driven from amid its registers: the worst register clock pin fell to 55.5 ps, but one load gate copy's feed branch made hold at FF miss by 17.8 ps on a scan input, so the final stage does not read it either. The earlier passes are in `runs/pequin_rms_route.rst`,
 `runs/pequin_rms_second_pass.rst` and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The
 open items stand in `signoff/pending`, each with its figure.
 
@@ -60,6 +60,8 @@ in `runs/` and the commit whose files made it.
 | Top after the timing ECO, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0 | `pequin_rms_timing_eco.rst`, c7790ed |
 | Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
 | Top clock mend trial, wide-rule route of 15 clock nets | clock slew 60 ps at TT | worst 111.5 ps at TT (from 78.8 ps), 35 register pins over 60 ps (from 12); route clean; not read by the final stage | `pequin_rms_clock_mend.rst`, 437113f |
+| `make signoff` end to end from an empty build | SIGNOFF PASS at both levels, own checks pass | tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins); own checks fail on the clock pin's place, flat hold, insertion, skew across the levels and port registers, as listed in `signoff/pending`; 3 h 57 min | `pequin_rms_clock_slew.rst`, e06a544 (flow 191c8f3) |
+| Top clock slew split trial, ten drivers split | clock slew 60 ps at TT | worst register pin 55.5 ps at TT (from 78.8 ps); hold at FF -17.8 ps in the stage's session (from -0.3 ps); route clean; not read by the final stage | `pequin_rms_clock_slew.rst`, e06a544 |
 | Both levels rebuilt at eight threads, whole sign-off | SIGNOFF PASS | tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed, the same figures as the recorded top (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins) | `pequin_rms_clock_mend.rst`, flow 191c8f3 at 437113f |
 | Top after the timing mend and touch, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: setup +7.9 ps at SS, hold +0.8 ps at FF, every mode passes; no slew miss; DRC, LVS and routing clean; clock slew 78.8 ps at TT on 12 of 7,217 pins; port register skew 37.2 ps passes | `pequin_rms_timing_mend.rst`, 191c8f3 |
 | Top after the timing mend, sign-off of 19 checks | SIGNOFF PASS | setup -6.8 ps at SS on 1 endpoint, hold -3.5 ps at FF on 10 in every mode, no slew miss; lvs, ir and 15 more pass; routing, drc and clocks not run | `pequin_rms_timing_mend.rst`, 0c9c8b3 |
@@ -93,8 +95,8 @@ in `runs/` and the commit whose files made it.
 | Mutants, top | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (mutant 30 survives, see `signoff/pending`) | sign-off after the timing ECO and CI, 898895f |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
-Not measured yet: `make signoff` end to end. Rows that name an earlier pass keep that pass's figures; the
-current layout's figures are in the rows marked "after the timing mend and touch".
+Rows that name an earlier pass keep that pass's figures; the current layout's figures are in the rows marked
+"after the timing mend and touch", which `make signoff` at commit e06a544 gave again from an empty build.
 
 ## Closed and open
 
@@ -104,12 +106,13 @@ size, the self-checking testbench with its reference model, constraints for the 
 in every mode at SS, TT and FF), the top's own clock trunk and tree balancing through its clock tree stage, the
 divider's multicycle proof, the RTL freeze at 977d66c, the scan shift through every chain of both levels, and the
 project's own checks (floorplan, four-state reset, scan shift, flat timing,
-clocks, cells), each seen to fail on the bad inputs in `tests/cases/`.
+clocks, cells), each seen to fail on the bad inputs in `tests/cases/`, and `make signoff` run end to end as one
+command from an empty build (commit e06a544).
 
 Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. After the timing mend and touch (`runs/pequin_rms_timing_mend.rst`, flow of 191c8f3, whole
-  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, and routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f). The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
+  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f), and splitting the ten drivers behind pins over 55 ps met the slew (55.5 ps) but broke hold at FF (-17.8 ps in the stage's session) where a load gate copy's new feed branch took 72 ps (`runs/pequin_rms_clock_slew.rst`, commit e06a544); routing those branches on the clock layers, or delay cells ahead of the scan inputs behind the copies, has not been tried. The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
   The record stays open, since the top has no row in `runs/signoff.csv`. The timing ECO, the timing mend and the
   touch each read the wires that the stage before them left; the ECO and the mend route every signal net again,
   clock nets included, since an incremental detailed route that kept the other nets' wires stopped at scan enable
@@ -144,7 +147,9 @@ Open, each with its figure in `signoff/pending`:
   stage's -67.0 ps, is the new route of every signal net, and its paths were not read.
 - The flow's sessions outside the timing ECO's probes read the kit's clock gate views, in which a gate held open
   passes no rising edge, so they cannot time the test modes behind the gates; they time `func` only.
-- `make signoff` has not been run end to end as one command. Its parts were run one by one on the rebuild of commit 437113f: `make tile-gds`, `make tile-abstract tile-views`, `make top-gds` (through `top-timing-touch` and then `top-final top-gds`) and `signoff run` at both levels; its own checks and the sign-off table were not run on that rebuild.
+- `make signoff` fails, as it should while the items above stand: at commit e06a544 it ran end to end from an
+  empty build, and failed on the top's open sign-off and on `check-floorplan`, `check-flat-timing` and
+  `check-clocks`, each on an item listed here (`runs/pequin_rms_clock_slew.rst`).
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
 for (`runs/pequin_rms_second_pass.rst`). A later change to the RTL needs a failing test or a sign-off report as
@@ -180,11 +185,14 @@ placement with its constraint, supply and floorplan checks, the divider's multic
 | `make model` | the three Murphi models, outside CI |
 | `make check-floorplan check-reset check-scan check-divider` | floorplan and scan targets, the four-state reset simulation, the scan shift through every chain, the divider's proof |
 | `make check-flat-timing check-clocks check-slvt` | flat timing across the levels at SS and FF, clock arrivals (skew and insertion), and the SLVT share and utilization |
+| `make top-clock-mend`, `make top-clock-slew` | trial stages on the top's touched database that the final stage does not read: clock nets on a wide rule, and clock drivers split (`runs/pequin_rms_clock_mend.rst`, `runs/pequin_rms_clock_slew.rst`) |
 | `make test-checks` | the project's checks on bad inputs from `tests/cases/`, each seen to fail; `scripts/test_checks.sh GROUP` runs one group (`floorplan`, `reset`, `scan`, `divider`, `flat`, `clocks`, `cells`, `bench`) |
 
 Each stage keeps a hash of its inputs beside its database and reruns only when their content changes. Make
 `build/` a link to a folder under `/var/cache` to keep results between checkouts. `THREADS` sets the tools'
-thread count (8 by default); results repeat at a fixed count.
+thread count (8 by default); results repeat at a fixed count. `SIGNOFF_CORES` sets `signoff run -j` (8), and
+`SIGNOFF_ARGS` passes further arguments to it in `make signoff`, such as `--record` after a change that moves
+the recorded figures.
 
 ## Layout of the repository
 
