@@ -164,10 +164,10 @@ top-clock-mend: top-timing-touch tile-views
 # Trial, outside the chain to the final stage: split each clock driver one of whose register clock pins sees too
 # much slew at TT in two by location, each half driven from amid its own registers, and route the touched nets. On
 # the touched top it brought the worst register clock pin from 78.8 ps to 55.5 ps at TT, but one copy's new feed
-# branch made hold at FF miss by 17.8 ps on a scan input, so the final stage keeps reading the timing touch's
-# database.
+# branch made hold at FF miss by 17.8 ps on a scan input; after its hold round sign-off's slack still misses
+# (-11.2 ps setup, -3.4 ps hold), so the final stage keeps reading the timing touch's database.
 top-clock-slew: top-timing-touch tile-views
-	$(call stage,$(TOP),clock_slew,5_6_clock_slew.odb,env THREADS=$(THREADS) bash flow/top_clock_slew.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_slew.sh flow/top_clock_slew.tcl flow/clock_pin_slew.tcl flow/top_timing_eco_edits.tcl flow/top_clock_split.tcl flow/flavour_eco.tcl)
+	$(call stage,$(TOP),clock_slew,5_6_clock_slew.odb,env THREADS=$(THREADS) bash flow/top_clock_slew.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_slew.sh flow/top_clock_slew.tcl flow/clock_pin_slew.tcl flow/top_timing_eco_edits.tcl flow/top_clock_split.tcl flow/flavour_eco.tcl flow/top_timing_eco_probe.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place

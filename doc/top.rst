@@ -334,9 +334,16 @@ drivers and routed 38 nets clean, and the worst register clock pin fell from
 78.8 ps to 55.5 ps at TT. But the copy of one tracker load gate took its clock
 over a feed branch whose wire took 72 ps at FF, with 216 ps of slew at the
 copy's clock pin, so its registers' clock came 52 ps later and hold at FF fell
-to -17.8 ps on a scan input behind it. A buffer after each gate in place of a
-copy left 60.0 ps at TT and -22.3 to -28.4 ps of hold. The final stage does not
-read either result (``runs/pequin_rms_clock_slew.rst``).
+to -17.8 ps on a scan input behind it, while sign-off's clocks check passed.
+A buffer after each gate in place of a copy left 60.0 ps at TT and -22.3 to
+-28.4 ps of hold. The stage therefore goes on with a hold round: the timing
+ECO's one-corner hold probes list the pins short of 10 ps of hold on the
+split's result, delay cells go ahead of them as far as their setup allows,
+setup is repaired by sizing, and the touched nets are routed. That left
+sign-off's slack at -11.2 ps of setup at SS on the enables of the split gates'
+sibling parts and -3.4 ps of hold at FF on input paths from ``mesh_rx_flit``.
+The final stage does not read the stage's result
+(``runs/pequin_rms_clock_slew.rst``).
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 The route stages give clock nets M6 and M7, the layers that the tree stage

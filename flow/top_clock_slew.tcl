@@ -7,9 +7,11 @@
 # nets again on a wide rule made it worse (flow/top_clock_mend.tcl). This stage shortens the wires instead: each
 # clock driver one of whose register clock pins sees more than the threshold is split in two at the widest gap
 # between its registers, each half driven from amid its own registers. On the touched top of flow commit 191c8f3 it
-# split ten drivers and routed 38 nets clean: the worst register clock pin fell from 78.8 ps to 55.5 ps at TT, but
-# the copy of one tracker load gate took its clock over a feed branch of 72 ps at FF (216 ps of slew at its clock
-# pin), and hold at FF fell from -0.3 ps to -17.8 ps in this stage's session, on a scan input behind that copy
+# split ten drivers and routed 38 nets clean, and sign-off's clocks check passed on the result (worst register
+# clock pin 55.5 ps at TT, from 78.8 ps); but the copy of one tracker load gate took its clock over a feed branch
+# of 72 ps at FF, and hold at FF fell to -17.8 ps on a scan input behind it. A hold round then puts delay cells
+# ahead of the pins that one-corner probes find short of hold and routes them: sign-off's slack then read -11.2 ps
+# of setup at SS on four clock gate enables and -3.4 ps of hold at FF on input paths
 # (runs/pequin_rms_clock_slew.rst). The stage is a trial that the final stage does not read. Each step is a
 # session of its own:
 #   select   extract the touched database's wires, time func at TT, and list each clock driver one of whose
@@ -17,6 +19,8 @@
 #   split    split those drivers, legalize the new and moved cells only, and route their nets globally
 #   route    route the touched nets in detail, keeping every other wire; fails on any router violation
 #   free     add the net of a pin that the router found without access to the nets routed again
+#   hold     delay cells ahead of the pins that the hold probes list, setup repair by sizing, legalize, and route
+#            the touched nets globally (round _hold, whose route, free, measure and timing steps follow)
 #   measure  extract the result, and time it at TT for the clock pins' slew
 #   timing   time a database at SS and FF in func with its extracted wires, input or result
 
@@ -31,6 +35,14 @@ set result $build_dir/5_6_clock_slew.odb
 
 # Slew at a register clock pin, in ps at TT, above which its driver is split; sign-off's limit is 60 ps
 set slew_threshold 55.0
+
+# The round: empty for the split, _hold for the delay cells that the split's new clock wires call for
+set round [expr {[info exists ::env(CLOCK_SLEW_ROUND)] ? $::env(CLOCK_SLEW_ROUND) : ""}]
+if {$round ni {"" _hold}} {
+  error "clock_slew: unknown round $round"
+}
+# Delay cell for hold, and the margin of the hold probes in ps, as in the timing mend
+set delay_cell HB1xp67_ASAP7_75t_R
 
 # Read a list, one record a line
 proc read_list {name} {
@@ -232,9 +244,9 @@ switch $step {
     close $list
   }
   route {
-    read_db $work/placed.odb
+    read_db $work/placed$round.odb
     set block [ord::get_db_block]
-    set names [lmap line [read_list touched_nets.txt] {lindex $line 0}]
+    set names [lmap line [read_list touched_nets$round.txt] {lindex $line 0}]
     if {[file exists $work/freed.txt]} {
       lappend names {*}[lmap line [read_list freed.txt] {lindex $line 0}]
     }
@@ -258,7 +270,7 @@ switch $step {
       set violations [regexp -all -line {^violation type} [read $channel]]
       close $channel
     }
-    set channel [open $work/route.txt w]
+    set channel [open $work/route$round.txt w]
     puts $channel "nets routed again [llength $names], router violations $violations"
     close $channel
     if {$violations} {
@@ -268,7 +280,7 @@ switch $step {
   }
   free {
     # Give the net of the pin that the router found without access, from the last route's log
-    read_db $work/placed.odb
+    read_db $work/placed$round.odb
     set block [ord::get_db_block]
     set name $::env(CLOCK_SLEW_PIN)
     set slash [string last / $name]
@@ -285,9 +297,102 @@ switch $step {
     close $channel
     puts "clock_slew: the wires of [[$iterm getNet] getName] are routed again, to free $name"
   }
+  hold {
+    # Delay cells ahead of the pins that the one-corner probes find short of hold, as the timing mend puts them,
+    # and setup repair by sizing at SS; legalize the new and resized cells and route their nets globally
+    open_stage_corners $result
+    foreach corner {slow fast} {
+      read_spef -corner $corner $work/result.spef
+    }
+    set ::clock_tree_built 1
+    prepare_timing $sdc_dir/func.sdc
+    set block [ord::get_db_block]
+    set layers [join $routing_layers -]
+    set_routing_layers -signal $layers -clock [join $route_clock_layers -]
+    set_global_routing_layer_adjustment $layers $route_adjustment
+    global_route -start_incremental
+    proc footprint {inst} {
+      return [regsub {_[A-Z]+$} [[$inst getMaster] getName] {}]
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
+    }
+    set counts [dict create]
+    foreach file [glob $work/hold_*.txt] {
+      foreach line [read_list [file tail $file]] {
+        lassign $line name count
+        if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
+          dict set counts $name $count
+        }
+      }
+    }
+    unset_dont_use [get_lib_cells */$delay_cell]
+    set channel [open $work/hold.txt w]
+    set added 0
+    dict for {name count} $counts {
+      if {$count == 0} continue
+      set pin [find_pin $name]
+      if {$pin eq ""} {
+        error "clock_slew: no pin $name"
+      }
+      set setup [get_property $pin slack_max]
+      set allowed [expr {max(0, int(floor(($setup - 10.0) / 30.0)))}]
+      if {$count > $allowed} {
+        puts $channel "$name takes $allowed of $count delay cells, for setup slack $setup ps"
+        set count $allowed
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] \
+          -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name clock_slew_hold_$added \
+          -net_name clock_slew_hold_net_$added
+        incr added
+      }
+    }
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+      -max_utilization $repair_max_utilization
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [footprint $inst] {*}[$inst getLocation]] &&
+          [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [list [footprint $inst] {*}[$inst getLocation]]} {
+        incr changed
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+          }
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/clock_slew_hold_congestion.rpt
+    global_connect
+    puts $channel "delay cells $added ahead of [dict size $counts] pins; cells added, resized or moved $changed, their nets [dict size $touched]"
+    close $channel
+    write_db $work/placed_hold.odb
+    set list [open $work/touched_nets_hold.txt w]
+    foreach name [dict keys $touched] {
+      puts $list [list $name]
+    }
+    close $list
+  }
   measure {
     open_typical $result $work/result.spef
-    set channel [open $work/measure.txt w]
+    set channel [open $work/measure$round.txt w]
     write_slews $channel [clock_pin_slews] $slew_threshold
     close $channel
   }
@@ -299,7 +404,7 @@ switch $step {
     }
     set ::clock_tree_built 1
     prepare_timing $sdc_dir/func.sdc
-    set channel [open $work/timing_$which.txt w]
+    set channel [open $work/timing_$which$round.txt w]
     foreach corner {slow fast} {
       set scene [sta::find_scene $corner]
       foreach side {max min} check {setup hold} {

@@ -126,8 +126,69 @@ pin, and the leaf's load rose from 47.2 fF to 72.7 fF, about three times what
 a direct wire of the 62 um between them would add. Setup on that path keeps
 713.8 ps.
 
-The final stage therefore does not read the split's database, and sign-off
-was not run on it. What it would take: route the copies' feed branches on the
-clock layers or a wide rule, or add delay cells ahead of the scan inputs
-behind the copies whose hold misses, and then route the touched nets again,
-before a whole sign-off. Neither was tried.
+Sign-off of the split's result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a scratch copy of the checkout whose build links to the real one, the final
+stage (``flow/finish.tcl``, 69 threshold swaps, 40,550 cells) and the stream
+were run on the split's database, and ``signoff run signoff/pequin_rms.toml
+--only timing,clocks,electrical -j 7`` on that::
+
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        47 of 54 items passed
+        fail setup/func/SS: -0.001374 ns, u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[7].u_load_gate.u_cell_part1/ENA; 1 of 22404 endpoints miss
+        fail hold/func/TT: -0.000847 ns, u_bridge.u_dir_share.entry[306]$_DFF_P_/QN to u_bridge.u_dir_share.entry[18]$_DFF_P_/SI; 1 of 22404 endpoints miss
+        fail hold/func/FF: -0.017774 ns, u_directory.u_tracker.g_entry[0].region[35]$_DFF_P_/QN to u_directory.u_tracker.g_entry[0].region[39]$_DFF_P_/SI; 16 of 22404 endpoints miss, by 0.05839 ns in all
+        fail hold/shift/FF and hold/capture/FF: the same, -0.017774 ns, 15 endpoints
+  FAIL  clocks       18 of 19 items passed
+        fail pending/*: nothing fails under the pending row pequin_rms:clocks: remove the row
+
+So sign-off's clocks check passes on the split's result, clock slew included:
+the split mends what it was for. What fails is the slack that its new wires
+cost.
+
+Hold round
+~~~~~~~~~~
+
+The stage now goes on with a hold round: the timing ECO's one-corner probes
+(``flow/top_timing_eco_probe.tcl``, margin 10 ps, FF, TT and SS in each mode,
+with the clock gates' views mended as the timing ECO mends them) list the pins
+short of hold on the split's result, and the round puts
+``HB1xp67_ASAP7_75t_R`` delay cells ahead of them as far as each pin's setup
+slack allows, repairs setup by sizing with a margin of 5 ps, legalizes the new
+and resized cells, and routes their nets, keeping every other wire. It was run
+with ``CLOCK_SLEW_FROM=hold`` at eight threads on the work folder and database
+of the make run above, in the scratch copy (21 minutes); the make target, which
+now runs both rounds, was not run again::
+
+  delay cells 72 ahead of 64 pins; cells added, resized or moved 77, their nets 141
+  nets routed again 142, router violations 0
+  clock pins 7233, over 55.0 ps 11, worst 78.2 ps at u_tile_1/clk   (the tiles' eight pins and three registers of g_entry[1], at most 55.5 ps)
+  result slow  setup worst   -11.3 ps, total     -30.3 ps
+  result fast  hold  worst     4.1 ps, total       0.0 ps
+
+The final stage on its database (83 threshold swaps, 40,622 cells) and
+``signoff run --only slack,electrical -j 12``::
+
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        50 of 54 items passed
+        fail setup/func/SS: -0.011239 ns, u_directory.m3_operation_q[0]$_DFF_P_/QN to u_bridge.u_dir_share.g_entry[2].u_gate.u_cell_part3/ENA; 4 of 22404 endpoints miss, by 0.0302 ns in all
+        fail hold/func/FF: -0.00251 ns, mesh_rx_flit[152] to rsp_flit[152]$_DFF_P_/D; 11 of 22404 endpoints miss, by 0.01754 ns in all
+        fail hold/shift/FF: -0.003412 ns, mesh_rx_flit[152] to rsp_flit[152]$_DFF_P_/D; 12 of 22395 endpoints miss, by 0.0276 ns in all
+        fail hold/capture/FF: the same as shift
+
+The hold misses behind the copies are gone; what is left is setup on the
+enables of the sibling parts of gates that the split copied
+(``g_entry[7].u_load_gate.u_cell_part1`` beside the split ``part2``, and
+``u_dir_share.g_entry[2].u_gate.u_cell_part3`` beside the split ``part2``; both
+worst paths start at ``m3_operation_q[0]``), and hold at FF on input paths from
+``mesh_rx_flit`` into the receive register, where the round's delay cells and
+the new wires moved the margin by a few ps. The clocks check was not run on the
+hold round's result; its clock nets were not touched, and the stage's own
+measure reads the same clock pin slews as on the split's result.
+
+The final stage therefore does not read the stage's database. What it would
+take next: keep the copies off the enable nets whose setup is short (a buffer
+on the enable to the copies, or the copy's enable from a repeater), and one
+more hold round with the input paths' margin, then the whole sign-off and
+``make signoff`` with the final reading the stage. None of that was run.

@@ -362,13 +362,23 @@ causes and fixes.
      - ``pequin_rms_clock_slew.rst``
    * - ``pequin_rms`` clock slew split trial on the touched top
      - e06a544
-     - route of 38 nets, clean; not read by the final stage
-     - -1.9 ps (stage's session)
-     - -3.3 ps
-     - -17.8 ps (stage's session)
+     - route of 38 nets, clean; sign-off of slack, clocks (pass) and electrical (pass); not read by the final stage
+     - -1.4 ps (sign-off)
+     - -1.4 ps
+     - -17.8 ps (sign-off, FF)
      - -
      - 0
+     - 60,889.8 um2 with the tiles
+     - ``pequin_rms_clock_slew.rst``
+   * - ``pequin_rms`` clock slew split trial, hold round
+     - hold round of the stage, by hand on the split of e06a544
+     - route of 142 nets, clean; sign-off of slack and electrical (pass); not read by the final stage
+     - -11.2 ps (sign-off)
+     - -30.2 ps
+     - -3.4 ps (sign-off, FF)
      - -
+     - 0
+     - 60,894.2 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,

@@ -21,7 +21,7 @@ touch (`runs/pequin_rms_timing_mend.rst`, commits 0c9c8b3 and 191c8f3), closed i
 The whole sign-off of the flow of commit 191c8f3 gives SIGNOFF OPEN with 28 checks passed: slack passes in every mode at SS, TT and
 FF (setup +7.9 ps at SS, hold +0.8 ps at FF, thin margins), electrical passes (no slew, capacitance or fanout
 miss), and DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest pass; clocks stays open on clock slew alone (78.8 ps at TT against 60 ps on 12 of 7,217 clock pins, worst behind the channel buffer `clock_channel_2`), while its port register skew passes (37.2 ps against 47.15 ps). The record
-stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. On the next new machine `make signoff` was run end to end, as one command, from an empty build at commit e06a544 (the flow of 191c8f3; 3 hours 57 minutes at eight threads, `runs/pequin_rms_clock_slew.rst`): the same results again (tile SIGNOFF PASS; top SIGNOFF OPEN on clocks and record), and the own checks fail only on items that `signoff/pending` lists; it wrote `runs/signoff.rst`. A second trial stage (`make top-clock-slew`, commit e06a544) splits the ten clock drivers behind register pins over 55 ps at TT, each half driven from amid its registers: the worst register clock pin fell to 55.5 ps, but one load gate copy's feed branch made hold at FF miss by 17.8 ps on a scan input, so the final stage does not read it either. The earlier passes are in `runs/pequin_rms_route.rst`,
+stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. On the next new machine `make signoff` was run end to end, as one command, from an empty build at commit e06a544 (the flow of 191c8f3; 3 hours 57 minutes at eight threads, `runs/pequin_rms_clock_slew.rst`): the same results again (tile SIGNOFF PASS; top SIGNOFF OPEN on clocks and record), and the own checks fail only on items that `signoff/pending` lists; it wrote `runs/signoff.rst`. A second trial stage (`make top-clock-slew`) splits the ten clock drivers behind register pins over 55 ps at TT, each half driven from amid its registers: on its result sign-off's clocks check passes (worst register clock pin 55.5 ps), but one load gate copy's feed branch made hold at FF miss by 17.8 ps on a scan input; the stage's hold round then left sign-off's slack at -11.2 ps of setup at SS on four clock gate enables and -3.4 ps of hold at FF on input paths (both run outside `make signoff`, `runs/pequin_rms_clock_slew.rst`), so the final stage does not read it either. The earlier passes are in `runs/pequin_rms_route.rst`,
 `runs/pequin_rms_second_pass.rst` and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The
 open items stand in `signoff/pending`, each with its figure.
 
@@ -61,7 +61,8 @@ in `runs/` and the commit whose files made it.
 | Top after the timing ECO's second round, sign-off of slack and electrical only | SIGNOFF PASS | setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run | `pequin_rms_timing_eco.rst`, 452c29c |
 | Top clock mend trial, wide-rule route of 15 clock nets | clock slew 60 ps at TT | worst 111.5 ps at TT (from 78.8 ps), 35 register pins over 60 ps (from 12); route clean; not read by the final stage | `pequin_rms_clock_mend.rst`, 437113f |
 | `make signoff` end to end from an empty build | SIGNOFF PASS at both levels, own checks pass | tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins); own checks fail on the clock pin's place, flat hold, insertion, skew across the levels and port registers, as listed in `signoff/pending`; 3 h 57 min | `pequin_rms_clock_slew.rst`, e06a544 (flow 191c8f3) |
-| Top clock slew split trial, ten drivers split | clock slew 60 ps at TT | worst register pin 55.5 ps at TT (from 78.8 ps); hold at FF -17.8 ps in the stage's session (from -0.3 ps); route clean; not read by the final stage | `pequin_rms_clock_slew.rst`, e06a544 |
+| Top clock slew split trial, ten drivers split | clock slew 60 ps at TT | sign-off's clocks and electrical pass (worst register pin 55.5 ps at TT, from 78.8 ps); slack: setup -1.4 ps at SS, hold -17.8 ps at FF on 16 endpoints; route clean; not read by the final stage | `pequin_rms_clock_slew.rst`, e06a544 |
+| Top clock slew split trial with its hold round | SIGNOFF PASS | 72 delay cells; sign-off's slack: setup -11.2 ps at SS on 4 clock gate enables, hold -3.4 ps at FF on 12 input paths; electrical passes; clocks not run; not read by the final stage | `pequin_rms_clock_slew.rst`, the hold round of `flow/top_clock_slew.sh` run by hand on the split of e06a544 |
 | Both levels rebuilt at eight threads, whole sign-off | SIGNOFF PASS | tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed, the same figures as the recorded top (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins) | `pequin_rms_clock_mend.rst`, flow 191c8f3 at 437113f |
 | Top after the timing mend and touch, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: setup +7.9 ps at SS, hold +0.8 ps at FF, every mode passes; no slew miss; DRC, LVS and routing clean; clock slew 78.8 ps at TT on 12 of 7,217 pins; port register skew 37.2 ps passes | `pequin_rms_timing_mend.rst`, 191c8f3 |
 | Top after the timing mend, sign-off of 19 checks | SIGNOFF PASS | setup -6.8 ps at SS on 1 endpoint, hold -3.5 ps at FF on 10 in every mode, no slew miss; lvs, ir and 15 more pass; routing, drc and clocks not run | `pequin_rms_timing_mend.rst`, 0c9c8b3 |
@@ -112,7 +113,7 @@ command from an empty build (commit e06a544).
 Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. After the timing mend and touch (`runs/pequin_rms_timing_mend.rst`, flow of 191c8f3, whole
-  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f), and splitting the ten drivers behind pins over 55 ps met the slew (55.5 ps) but broke hold at FF (-17.8 ps in the stage's session) where a load gate copy's new feed branch took 72 ps (`runs/pequin_rms_clock_slew.rst`, commit e06a544); routing those branches on the clock layers, or delay cells ahead of the scan inputs behind the copies, has not been tried. The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
+  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f), and splitting the ten drivers behind pins over 55 ps passes sign-off's clocks check (55.5 ps) but costs slack: hold at FF -17.8 ps where a load gate copy's new feed branch took 72 ps, and after the stage's hold round -11.2 ps of setup at SS on the enables of the split gates' sibling parts and -3.4 ps of hold at FF on input paths (`runs/pequin_rms_clock_slew.rst`); the final stage keeps the touched database until that stage passes sign-off. The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
   The record stays open, since the top has no row in `runs/signoff.csv`. The timing ECO, the timing mend and the
   touch each read the wires that the stage before them left; the ECO and the mend route every signal net again,
   clock nets included, since an incremental detailed route that kept the other nets' wires stopped at scan enable
