@@ -187,6 +187,28 @@ the new wires moved the margin by a few ps. The clocks check was not run on the
 hold round's result; its clock nets were not touched, and the stage's own
 measure reads the same clock pin slews as on the split's result.
 
+Flavour touch after the hold round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing touch (``flow/top_timing_touch.tcl``) mends misses of this kind by
+threshold flavours alone. A copy of it with its input, output and work folder
+renamed (the hold round's database in, ``5_7_clock_touch.odb`` out), run in the
+scratch copy, took five clock gates to SLVT and three cells to RVT (its session:
+setup -11.3 to -8.3 ps at SS, hold +4.1 to +7.5 ps at FF). The final stage then
+made 279 threshold swaps where it had made 83, and ``signoff run --only
+slack,electrical``::
+
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        50 of 54 items passed
+        fail setup/func/SS: -0.008269 ns, u_directory.m3_operation_q[0]$_DFF_P_/QN to u_bridge.u_dir_share.g_entry[2].u_gate.u_cell_part3/ENA; 3 of 22404 endpoints miss
+        fail hold/func/FF: -0.013197 ns, mesh_rx_flit[38] to rsp_flit[38]$_DFF_P_/D; 54 of 22404 endpoints miss, by 0.2392 ns in all
+        fail hold/shift/FF and hold/capture/FF: -0.013303 ns, 54 endpoints
+
+So a flavour touch alone did not close it: after it and the final stage's 279
+swaps, the input paths from ``mesh_rx_flit`` missed hold at FF by more than
+before; which swaps moved them was not read. That copy is not part of the
+flow.
+
 The final stage therefore does not read the stage's database. What it would
 take next: keep the copies off the enable nets whose setup is short (a buffer
 on the enable to the copies, or the copy's enable from a repeater), and one
