@@ -129,8 +129,8 @@ macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)
   $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
-final_after_$(TOP) := top-timing-touch
-final_input_$(TOP) := 5_5_timing_touch.odb
+final_after_$(TOP) := top-clock-slew
+final_input_$(TOP) := 5_6_clock_slew.odb
 final_settings_$(TOP) := flow/$(TOP)_after_eco.tcl
 final_levels_$(TOP) := env LEVEL=$(TOP)_after_eco
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
@@ -161,13 +161,15 @@ top-timing-touch: top-timing-mend
 top-clock-mend: top-timing-touch tile-views
 	$(call stage,$(TOP),clock_mend,5_6_clock_mend.odb,env THREADS=$(THREADS) bash flow/top_clock_mend.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_mend.sh flow/top_clock_mend.tcl flow/clock_pin_slew.tcl)
 
-# Trial, outside the chain to the final stage: split each clock driver one of whose register clock pins sees too
-# much slew at TT in two by location, each half driven from amid its own registers, and route the touched nets. On
-# the touched top it brought the worst register clock pin from 78.8 ps to 55.5 ps at TT, but one copy's new feed
-# branch made hold at FF miss by 17.8 ps on a scan input; after its hold round sign-off's slack still misses
-# (-11.2 ps setup, -3.4 ps hold), so the final stage keeps reading the timing touch's database.
+# Split each clock driver one of whose register clock pins sees more than 60 ps at TT in two by location, each
+# half driven from amid its own registers, route the touched nets, then put delay cells ahead of the pins that its
+# new clock wires leave short of hold and route those (runs/pequin_rms_clock_slew.rst). The final stage reads its
+# database.
+# The stage runs at six threads whatever THREADS says, because the detailed router's result depends on the count
+# and the split at six threads is the one that sign-off judged (runs/pequin_rms_clock_slew.rst).
+CLOCK_SLEW_THREADS := 6
 top-clock-slew: top-timing-touch tile-views
-	$(call stage,$(TOP),clock_slew,5_6_clock_slew.odb,env THREADS=$(THREADS) bash flow/top_clock_slew.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_slew.sh flow/top_clock_slew.tcl flow/clock_pin_slew.tcl flow/top_timing_eco_edits.tcl flow/top_clock_split.tcl flow/flavour_eco.tcl flow/top_timing_eco_probe.tcl)
+	$(call stage,$(TOP),clock_slew,5_6_clock_slew.odb,env THREADS=$(CLOCK_SLEW_THREADS) bash flow/top_clock_slew.sh,$(BUILD)/$(TOP)/5_5_timing_touch.odb.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_clock_slew.sh flow/top_clock_slew.tcl flow/clock_pin_slew.tcl flow/top_timing_eco_edits.tcl flow/top_clock_split.tcl flow/flavour_eco.tcl flow/top_timing_eco_probe.tcl)
 
 # Estimate the placed tile's static drop on the workload
 tile-ir: tile-place

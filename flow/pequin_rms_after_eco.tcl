@@ -1,5 +1,6 @@
 # Top settings for the final stage
 
-# The final stage reads the database of the flavour touches after the timing ECO (flow/top_timing_touch.tcl) in place of the first ECO stage's.
+# The final stage reads the database of the clock slew split (flow/top_clock_slew.sh), which follows the timing ECO,
+# mend and touch, in place of the route stage's.
 source flow/pequin_rms.tcl
-set final_input 5_5_timing_touch.odb
+set final_input 5_6_clock_slew.odb

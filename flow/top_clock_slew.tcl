@@ -33,8 +33,13 @@ set work $build_dir/clock_slew
 set input $build_dir/5_5_timing_touch.odb
 set result $build_dir/5_6_clock_slew.odb
 
-# Slew at a register clock pin, in ps at TT, above which its driver is split; sign-off's limit is 60 ps
-set slew_threshold 55.0
+# Slew at a register clock pin, in ps at TT, above which its driver is split: sign-off's limit, 60 ps
+# The environment's CLOCK_SLEW_THRESHOLD overrides it, for trials. At 55 ps the stage split ten drivers, and the
+# seven of them whose pins lay under 60 ps cost slack at SS and FF: a copy's load on its feed net delays the other
+# branches there, and a gate copy's enable branch lengthens the enable net of its sibling parts. At 58 ps it split
+# four, and the detailed route moved the wires of an untouched load gate net nearby (g_entry[2], from 57.2 to
+# 87.7 ps). At 60 ps it splits the three drivers behind the 12 register pins over the limit.
+set slew_threshold [expr {[info exists ::env(CLOCK_SLEW_THRESHOLD)] ? $::env(CLOCK_SLEW_THRESHOLD) : 60.0}]
 
 # The round: empty for the split, _hold for the delay cells that the split's new clock wires call for
 set round [expr {[info exists ::env(CLOCK_SLEW_ROUND)] ? $::env(CLOCK_SLEW_ROUND) : ""}]
