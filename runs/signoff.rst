@@ -1,7 +1,7 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 78fc0c7 with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 9b40f24 with uncommitted changes.
 Do not edit it by hand.
 
 ``ring_tile``: PASS
@@ -113,7 +113,7 @@ Do not edit it by hand.
      - n/a
      - -
    * - record
-     - pass
+     - n/a
      - -
 
 .. list-table::
@@ -342,7 +342,7 @@ Do not edit it by hand.
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.742
+     - 1.6290000000000002
    * - sequential_power_mw
      - 5.387146858292002
    * - setup_slack_capture_FF_ns
@@ -408,7 +408,7 @@ Do not edit it by hand.
    * - workload_ns
      - 2499.712
 
-``pequin_rms``: OPEN
+``pequin_rms``: PASS
 --------------------
 
 .. list-table::
@@ -490,8 +490,8 @@ Do not edit it by hand.
      - pass
      - -
    * - clocks
-     - open
-     - slew/func/TT: 78.834 ps (at most 60), tile_reserve_count[40]$_DFF_P_/CLK; 12 of 7217 pins over; slew/shift/TT: 78.834 ps (at most 60), tile_reserve_count[40]$_DFF_P_/CLK; 12 of 7217 pins over; slew/capture/TT: 78.834 ps (at most 60), tile_reserve_count[40]$_DFF_P_/CLK; 12 of 7217 pins over
+     - pass
+     - -
    * - electrical
      - pass
      - -
@@ -517,8 +517,8 @@ Do not edit it by hand.
      - n/a
      - -
    * - record
-     - open
-     - run: runs/signoff.csv has no row for pequin_rms: run once with --record, and commit it
+     - n/a
+     - -
 
 .. list-table::
    :header-rows: 1
@@ -638,41 +638,41 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5920.07778
+     - 5928.12594
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.4502293085106383
+     - 0.45025767021276597
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.6964382234042553
+     - 0.6965088085106383
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.5409581914893618
+     - 0.5410030531914893
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.45952671360381864
+     - 0.4596747621788572
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.7038804477046189
+     - 0.7040257954513548
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.5480279772567739
+     - 0.5481713504141513
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.4594056167382569
+     - 0.45955210641540806
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.7037835142025772
+     - 0.7039278881806845
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.5479358946930858
+     - 0.5480779847582098
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.4594056167382569
+     - 0.45955210641540806
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.7037835142025772
+     - 0.7039278881806845
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.5479358946930858
+     - 0.5480779847582098
    * - clock_latency_ns
-     - 0.7038804477046189
+     - 0.7040257954513548
    * - clock_power_mw
-     - 4.867947537562145
+     - 4.900300058196194
    * - clock_skew_ns
-     - 0.13150099999999998
+     - 0.134517
    * - clock_slew_ps
-     - 78.834
+     - 58.853
    * - combinational_power_mw
-     - 8.138666131381637
+     - 8.151158560628195
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -690,7 +690,7 @@ Do not edit it by hand.
    * - die_width_um
      - 55.566
    * - drc_stock_markers
-     - 463821
+     - 463870
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -698,33 +698,33 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - 0.00129
+     - 0.0021
    * - hold_slack_capture_SS_ns
-     - 0.011803
+     - 0.013697
    * - hold_slack_capture_TT_ns
-     - 0.007595
+     - 0.01409
    * - hold_slack_func_FF_ns
-     - 0.000806
+     - 0.002218
    * - hold_slack_func_SS_ns
-     - 0.011803
+     - 0.013697
    * - hold_slack_func_TT_ns
-     - 0.007595
+     - 0.01409
    * - hold_slack_ns
-     - 0.000806
+     - 0.0021
    * - hold_slack_shift_FF_ns
-     - 0.00129
+     - 0.0021
    * - hold_slack_shift_SS_ns
-     - 0.011803
+     - 0.013697
    * - hold_slack_shift_TT_ns
-     - 0.007595
+     - 0.01409
    * - internal_power_mw
-     - 33.18327699083569
+     - 33.2153650963844
    * - ir_drop_mv
-     - 6.565999999999961
+     - 6.567999999999907
    * - ir_drop_pct
-     - 0.9379999999999945
+     - 0.9382857142857011
    * - leakage_power_mw
-     - 1.1017580340572586
+     - 1.1019315154589002
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -732,7 +732,7 @@ Do not edit it by hand.
    * - macro_area_um2
      - 54966.90432
    * - macro_power_mw
-     - 142.1389338359051
+     - 142.1389343015664
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -744,69 +744,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 40524
+     - 40649
    * - port_skew_ns
-     - 0.03717048579742277
+     - 0.03699911181931548
    * - power_mw
-     - 159.9741926694429
+     - 160.0177822118686
    * - registers
      - 7217
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.084
+     - 1.4140000000000001
    * - sequential_power_mw
-     - 4.828645164572487
+     - 4.827389291456985
    * - setup_slack_capture_FF_ns
-     - 0.919095
+     - 0.92007
    * - setup_slack_capture_SS_ns
-     - 0.865373
+     - 0.865664
    * - setup_slack_capture_TT_ns
-     - 0.897844
+     - 0.896942
    * - setup_slack_func_FF_ns
-     - 0.224115
+     - 0.223905
    * - setup_slack_func_SS_ns
-     - 0.007876
+     - 0.010401
    * - setup_slack_func_TT_ns
-     - 0.154644
+     - 0.154449
    * - setup_slack_ns
-     - 0.007876
+     - 0.010401
    * - setup_slack_shift_FF_ns
-     - 0.919095
+     - 0.92007
    * - setup_slack_shift_SS_ns
-     - 0.865373
+     - 0.865664
    * - setup_slack_shift_TT_ns
-     - 0.897844
+     - 0.896942
    * - switching_power_mw
-     - 7.379257692551888
+     - 7.390585618084432
    * - synth_cells
      - 25906
    * - timed_endpoints
-     - 74941
+     - 74947
    * - utilisation_pct
-     - 81.88944642115528
+     - 81.90017251973512
    * - vias
-     - 437695
+     - 438826
    * - wire_capacitance_FF_pf
-     - 89.46953491217988
+     - 89.51478618717952
    * - wire_capacitance_SS_pf
-     - 89.46953491217988
+     - 89.51478618717952
    * - wire_capacitance_TT_pf
-     - 89.46953491217988
+     - 89.51478618717952
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 50082.696
+     - 50109.534
    * - wire_length_M3_um
-     - 171471.462
+     - 171395.034
    * - wire_length_M4_um
-     - 53134.808
+     - 53272.541
    * - wire_length_M5_um
-     - 141370.744
+     - 141279.352
    * - wire_length_M6_um
-     - 17808.652
+     - 17862.844
    * - wire_length_M7_um
-     - 60155.712
+     - 60311.808
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -814,8 +814,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 494024.074
+     - 494231.113
    * - workload_energy_nj
-     - 399.8894091061185
+     - 399.99837040839446
    * - workload_ns
      - 2499.712
