@@ -4,8 +4,7 @@
 # are routed again (flow/top_clock_slew.tcl). The router may stop on a pin without access point (DRT-1231) on a
 # net that the stage did not touch; the net of that pin is then routed again too, at most four times, before the
 # stage fails. A hold round follows for the registers that the copies' new clock wires leave short of hold. The
-# stage is a trial that the final stage does not read: on the touched top it met clock slew, but sign-off's slack
-# still read -11.2 ps of setup at SS and -3.4 ps of hold at FF after the hold round
+# final stage reads the result: with the three drivers behind register pins over 60 ps split, sign-off passed
 # (runs/pequin_rms_clock_slew.rst).
 set -euo pipefail
 

@@ -6,14 +6,15 @@
 # 12 to 37 ps, and a larger driver takes at most 7 ps off, so the slew lies in the wires' length; routing those
 # nets again on a wide rule made it worse (flow/top_clock_mend.tcl). This stage shortens the wires instead: each
 # clock driver one of whose register clock pins sees more than the threshold is split in two at the widest gap
-# between its registers, each half driven from amid its own registers. On the touched top of flow commit 191c8f3 it
-# split ten drivers and routed 38 nets clean, and sign-off's clocks check passed on the result (worst register
-# clock pin 55.5 ps at TT, from 78.8 ps); but the copy of one tracker load gate took its clock over a feed branch
-# of 72 ps at FF, and hold at FF fell to -17.8 ps on a scan input behind it. A hold round then puts delay cells
-# ahead of the pins that one-corner probes find short of hold and routes them: sign-off's slack then read -11.2 ps
-# of setup at SS on four clock gate enables and -3.4 ps of hold at FF on input paths
-# (runs/pequin_rms_clock_slew.rst). The stage is a trial that the final stage does not read. Each step is a
-# session of its own:
+# between its registers, each half driven from amid its own registers. On the touched top of flow commit 191c8f3,
+# with a threshold of 55 ps, it split ten drivers and routed 38 nets clean, and sign-off's clocks check passed on
+# the result (worst register clock pin 55.5 ps at TT, from 78.8 ps); but the copy of one tracker load gate took its
+# clock over a feed branch of 72 ps at FF, and hold at FF fell to -17.8 ps on a scan input behind it. A hold round
+# then puts delay cells ahead of the pins that one-corner probes find short of hold and routes them; after it
+# sign-off's slack still read -11.2 ps of setup at SS on the enables of split gates' sibling parts and -3.4 ps of
+# hold at FF on input paths. At sign-off's limit of 60 ps it splits three drivers, the hold round puts 122 delay
+# cells, and the whole sign-off of the final stage's result passed (runs/pequin_rms_clock_slew.rst). The final
+# stage reads the stage's database. Each step is a session of its own:
 #   select   extract the touched database's wires, time func at TT, and list each clock driver one of whose
 #            register clock pins sees more than the threshold
 #   split    split those drivers, legalize the new and moved cells only, and route their nets globally
