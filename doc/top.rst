@@ -286,7 +286,7 @@ should the router leave a violation that way, it routes every signal net again
 on its guides, as the timing ECO does. The round routes clock nets again with
 the signal nets, so that the clock slew that sign-off reads can move.
 
-A last stage (``flow/top_timing_touch.tcl``) changes threshold flavours only,
+A touch stage (``flow/top_timing_touch.tcl``) changes threshold flavours only,
 which keeps every footprint, pin and wire: a clock gate whose enable misses
 5 ps of setup at SS takes its SLVT flavour if the registers behind it keep
 5 ps of setup at SS and of hold at FF, and the buffers and gates on paths under
@@ -294,8 +294,8 @@ which keeps every footprint, pin and wire: a clock gate whose enable misses
 30 ps of setup at SS. It chooses them in a session that extracts the wires and
 applies them to the mended database in a session of its own, because
 extraction rewrites the wires held in the database and drops the router's
-patches. The final stage reads its database through
-``flow/pequin_rms_after_eco.tcl``.
+patches. The clock slew split below reads its database, and the final stage
+reads the split's through ``flow/pequin_rms_after_eco.tcl``.
 
 A trial stage outside that chain, ``make top-clock-mend``
 (``flow/top_clock_mend.sh``, with its steps in ``flow/top_clock_mend.tcl``),
@@ -321,29 +321,31 @@ summed wire resistance rose from 1.10 to 1.97 kohm), and only the channel
 buffer's registers improved (to 51.9 ps). The final stage therefore does not
 read it.
 
-A second trial stage, ``make top-clock-slew`` (``flow/top_clock_slew.sh``, with
-its steps in ``flow/top_clock_slew.tcl``), shortens those wires instead. It
-lists each clock driver one of whose register clock pins sees more than 55 ps
-at TT, splits each in two at the widest gap between its sinks along the longer
-side of their box, keeps the nearer half on the driver and moves the driver
-amid it, and gives the other half a copy of the driver on the driver's own
-inputs, placed amid it. It legalizes the new and moved cells only and routes
-their nets, keeping every other wire, freeing a pin without access point as
-the clock mend does. On the touched top of flow commit 191c8f3 it split ten
-drivers and routed 38 nets clean, and the worst register clock pin fell from
-78.8 ps to 55.5 ps at TT. But the copy of one tracker load gate took its clock
-over a feed branch whose wire took 72 ps at FF, with 216 ps of slew at the
-copy's clock pin, so its registers' clock came 52 ps later and hold at FF fell
-to -17.8 ps on a scan input behind it, while sign-off's clocks check passed.
-A buffer after each gate in place of a copy left 60.0 ps at TT and -22.3 to
--28.4 ps of hold. The stage therefore goes on with a hold round: the timing
-ECO's one-corner hold probes list the pins short of 10 ps of hold on the
-split's result, delay cells go ahead of them as far as their setup allows,
-setup is repaired by sizing, and the touched nets are routed. That left
-sign-off's slack at -11.2 ps of setup at SS on the enables of the split gates'
-sibling parts and -3.4 ps of hold at FF on input paths from ``mesh_rx_flit``.
-The final stage does not read the stage's result
-(``runs/pequin_rms_clock_slew.rst``).
+The stage that follows, ``make top-clock-slew`` (``flow/top_clock_slew.sh``,
+with its steps in ``flow/top_clock_slew.tcl``), shortens those wires instead,
+and the final stage reads its database. It lists each clock driver one of whose
+register clock pins sees more than 60 ps at TT, sign-off's limit, splits each
+in two at the widest gap between its sinks along the longer side of their box,
+keeps the nearer half on the driver and moves the driver amid it, and gives the
+other half a copy of the driver on the driver's own inputs, placed amid it. It
+legalizes the new and moved cells only and routes their nets, keeping every
+other wire, freeing a pin without access point as the clock mend does. A hold
+round follows: the timing ECO's one-corner hold probes list the pins short of
+10 ps of hold on the split's result, delay cells go ahead of them as far as
+their setup allows, setup is repaired by sizing, and the touched nets are
+routed. On the touched top it split ``clock_channel_2`` and the tracker's load
+gate copies of ``g_entry[0]`` and ``g_entry[3]``, put 122 delay cells ahead of
+86 pins, and the whole sign-off of the final stage's result passed (clock slew
+58.9 ps at TT, setup +10.4 ps at SS, hold +2.1 ps at FF). The stage runs at
+six threads, since the detailed router's result depends on the count.
+
+A first form of the stage split every driver behind pins over 55 ps, ten in
+all. Clock slew then passed (55.5 ps), but the seven drivers under the limit
+cost slack: a gate copy's enable branch lengthened its sibling parts' enable
+net (-11.2 ps of setup at SS), and a buffer copy's load on its feed net
+delayed the other branches there (hold at FF on input paths). At 58 ps the
+route moved the wires of an untouched load gate net nearby, from 57.2 to
+87.7 ps (``runs/pequin_rms_clock_slew.rst``).
 
 The trunk's nets run on M7 over the tiles, because the tiles block M1 to M6.
 The route stages give clock nets M6 and M7, the layers that the tree stage

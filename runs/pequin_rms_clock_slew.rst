@@ -214,3 +214,152 @@ take next: keep the copies off the enable nets whose setup is short (a buffer
 on the enable to the copies, or the copy's enable from a repeater), and one
 more hold round with the input paths' margin, then the whole sign-off and
 ``make signoff`` with the final reading the stage. None of that was run.
+
+Why the hold round's result missed
+----------------------------------
+
+The sign-off reports of the hold round's result were read path by path:
+
+- The setup miss at SS (-11.2 ps) ends at
+  ``u_bridge.u_dir_share.g_entry[2].u_gate.u_cell_part3/ENA``. Its last stage is
+  ``place7915`` (``BUFx12``, 13 sinks, 40.8 fF), whose wire to that pin takes
+  82.6 ps and gives 248 ps of slew: the enable net of the gate whose ``part2``
+  the split had copied (its registers lay at 56.3 ps, under the limit), and
+  which carried the copy's enable pin after the split.
+- The hold miss at FF (-2.5 ps in ``func``) ends at ``rsp_flit[152]``/D. Its
+  capture clock comes through ``clkbuf_3_6_0_clock_region_3`` (55 sinks,
+  130 fF, 75.8 ps of slew at FF), the net that also feeds the copy of
+  ``clkbuf_leaf_83_clock_region_3``, another driver whose pins lay under 60 ps
+  (56.8 ps).
+- The final stage's threshold swaps take delay cells back out: run again in a
+  scratch copy on the hold round's database, its two-corner session read setup
+  of -3.0 to -6.0 ps at SS on the input paths from ``mesh_rx_flit`` into
+  ``rsp_flit``, with their ``RVT`` delay cells, and swapped those cells to
+  SLVT, the hold round's own delay cells among them. On the chain's final of
+  flow commit 191c8f3, 213 of the 279 swaps were delay cells of earlier hold
+  repairs.
+
+So each of the misses came from a driver that the split took although its
+pins lay under sign-off's limit. The threshold was raised from 55 ps to
+sign-off's 60 ps, which leaves the three drivers behind the 12 register pins
+over the limit.
+
+At 58 ps (make, eight threads)
+------------------------------
+
+A first run at 58 ps split four drivers (``eco_clock_35``, at 58.9 ps, as well)
+and routed 15 nets clean, but its measure read 87.7 ps at TT on three
+registers of ``u_directory.u_tracker.g_entry[2].load_clk_part2``, a net that
+the split did not touch and that had read 57.2 ps: the detailed route had moved
+its wires. Its hold round put 124 delay cells ahead of 88 pins and routed 207
+nets clean (stage session: setup +6.5 ps at SS, hold +4.0 ps at FF). It was not
+signed off, since clock slew had got worse.
+
+At 60 ps (scratch copy, six threads)
+------------------------------------
+
+The same stage with ``CLOCK_SLEW_THRESHOLD=60``, on the same touched database,
+in a scratch copy of the checkout at six threads::
+
+  clock pins 7233, over 60.0 ps 19, worst 78.8 ps at tile_reserve_count\[40\]$_DFF_P_/CLK
+  clock_channel_2 6 78.834442
+  u_directory.u_tracker.g_entry\[0\].u_load_gate.u_cell_part2 3 64.416595
+  u_directory.u_tracker.g_entry\[3\].u_load_gate.u_cell_part2 3 61.590290
+  clock_channel_2          keeps 5 registers, clock_slew_split_0 (BUFx12_ASAP7_75t_SL) takes 1
+  ...g_entry[0]...part2    keeps 1 registers, clock_slew_split_1 (ICGx4_ASAP7_75t_SL) takes 2
+  ...g_entry[3]...part2    keeps 1 registers, clock_slew_split_2 (ICGx4_ASAP7_75t_SL) takes 2
+  drivers split 3, cells added or moved 6, their nets 11
+  [ERROR DRT-1231] Pin u_bridge.u_rsp_share.entry\[757\]$_DFF_P_/SE does not have access point
+  nets routed again 12, router violations 0
+  clock pins 7233, over 60.0 ps 7, worst 78.2 ps at u_tile_1/clk
+  result slow  setup worst   -30.7 ps, total     -60.7 ps
+  result fast  hold  worst   -23.3 ps, total    -190.1 ps
+  delay cells 122 ahead of 86 pins; cells added, resized or moved 126, their nets 201
+  nets routed again 202, router violations 0
+  clock pins 7233, over 60.0 ps 7, worst 78.2 ps at u_tile_1/clk
+  result slow  setup worst     6.3 ps, total       0.0 ps
+  result fast  hold  worst     3.9 ps, total       0.0 ps
+
+The seven pins over 60 ps after the split are the tiles' clock pins, which
+sign-off's clock slew count leaves out (see the clocks pending notes in the
+README). The split's own paths at -30.7 ps of setup were not read; the hold
+round's setup repair took them to +6.3 ps. The final stage on its result made
+14 threshold swaps (40,665 cells; its session: setup +2.5 ps at SS, hold
++0.7 ps at FF), and sign-off in the scratch copy::
+
+  PASS  electrical   19 of 19 items passed, 174 s
+  PASS  slack        54 of 54 items passed, 175 s
+  figures: period_ns=0.943 setup_slack_ns=0.010401 hold_slack_ns=0.0021
+  FAIL  clocks       18 of 19 items passed, 3272 s
+        fail pending/*: nothing fails under the pending row pequin_rms:clocks: remove the row
+
+Clocks failed only on the pending row that the scratch copy still held: clock
+slew 58.853 ps at TT (``tile_reserve_count[15]`` behind ``eco_clock_35``,
+which this threshold leaves), port register skew 36.9 ps against 47.15 ps.
+
+The stage now defaults to 60 ps and runs at six threads whatever ``THREADS``
+says (``CLOCK_SLEW_THREADS`` in the Makefile), because the detailed router's
+result depends on the thread count. ``make top-clock-slew`` then ran it in the
+build (2,625 s) and wrote a ``5_6_clock_slew.odb`` byte for byte equal to the
+scratch copy's (sha256 ``5ac02c46...``), and every step's listing was equal too.
+
+make signoff with the record (commit 9b40f24)
+---------------------------------------------
+
+With the final stage reading ``5_6_clock_slew.odb`` and the pending rows of the
+top's clocks and record removed, ``make signoff SIGNOFF_ARGS=--record``
+(``SIGNOFF_CORES`` 8) ran on the build of that stage, from 03:51 to 04:53. It
+kept every stage up to the clock slew split, ran the top's final (87 s, 14
+swaps), stream and picture, the whole sign-off of both levels, the own checks
+and the table::
+
+  SIGNOFF PASS ring_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  PASS  slack        54 of 54 items passed, 321 s
+  PASS  clocks       18 of 18 items passed, 2149 s
+  PASS  drc          3 of 3 items passed, 1926 s
+  PASS  lvs          7 of 7 items passed, 457 s
+  PASS  ir           2 of 2 items passed, 574 s
+  N/A   record       31 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pequin_rms: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  scan_shift: PASS (8 chains, 5752 flops)
+  scan_shift: PASS (8 chains, 53232 flops)
+  reset_sim: PASS (26 control outputs known in every sample after reset)
+  SBY  4:44:29 [build/formal/divider_multicycle] DONE (PASS, rc=0)
+  check_floorplan: FAIL  clock pin: clk 149.9 um from the strip's middle, allowed 69.1 um
+  flat_timing: pass  setup slack: worst 2.8 ps, total negative 0.0 ps at SS
+  flat_timing: FAIL  hold slack: worst -17.2 ps, total negative -3110.2 ps at FF
+  clock_checks: FAIL  ring_clk insertion: ring_clk at 53139 registers, latest 807.3 ps, mean 690.8 ps, limit 600 ps at SS
+  clock_checks: FAIL  axi_clk insertion: axi_clk at 94 registers, latest 742.2 ps, mean 696.5 ps, limit 710 ps at SS
+  clock_checks: FAIL  skew across the levels: 134.5 ps over 53139 ring_clk registers of the top and the tiles, limit 100 ps
+  clock_checks: FAIL  port registers: ... farthest +60.7 ps, limit 40 ps at SS: 1229 outside
+  clock_checks: FAIL  skew across the levels: 131.9 ps ... (FF)
+  clock_checks: FAIL  port registers: ... farthest +61.5 ps, limit 40 ps at FF: 1477 outside
+  signoff_table: wrote runs/signoff.rst
+  signoff: failed: check-floorplan check-flat-timing check-clocks
+
+Both levels are signed off. The top's figures, now its row in
+``runs/signoff.csv``: setup +10.4 ps at SS (``func``; +154.4 ps at TT, +223.9 ps
+at FF; the test modes +865.7 ps), hold +2.1 ps at FF (+13.7 ps at SS,
++14.1 ps at TT), clock slew 58.853 ps at TT against 60 ps, port register skew
+36.9 ps against 47.15 ps at SS, IR drop VDD 0.94% and VSS 0.92% (6.57 mV and
+6.47 mV), 160.0 mW, DRC 0 beyond the stock markers, utilization 81.9%. The
+tile's row did not change. The own checks fail only on items that
+``signoff/pending`` lists, whose figures were brought up to this run. The
+tile's sign-off now reads ``record`` as not applicable, because the run wrote
+the record rather than comparing it.
+
+The pictures of this layout are ``pequin_rms_clock_slew_final.png`` (final
+cells by unit), ``pequin_rms_clock_slew_routed.png`` (the routed stream) and
+``pequin_rms_clock_slew_ir.png`` (the drop map of this sign-off run, VDD left,
+VSS right).
+
+The margins are thin: clock slew 1.1 ps under its limit on the pins behind
+``eco_clock_35``, hold 2.1 ps at FF, setup 10.4 ps at SS.
+
+Commit 9da6edc, which changed only the stage's comments, changes the stage's
+input hash, so ``make top-gds`` ran the stage again (2,907 s at six threads),
+then the final (89 s) and the stream. ``5_6_clock_slew.odb``, ``6_final.odb``
+and ``6_final.v`` came out byte for byte equal to those that were signed off;
+``6_final.gds`` has the same size and differs in 1,098 bytes, and those that
+were read (the first ten) lie in the date stamps of the library and structure
+headers. Sign-off was not run again on it.

@@ -380,6 +380,36 @@ causes and fixes.
      - 0
      - 60,894.2 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``pequin_rms`` clock slew split at 58 ps, with its hold round
+     - threshold 58 on 381df78, make at eight threads
+     - route of 15 and 207 nets, clean; clock slew rose to 87.7 ps at TT on an untouched net; not signed off
+     - +6.5 ps (stage session)
+     - 0 ps
+     - +4.0 ps (stage session, FF)
+     - -
+     - 0
+     - -
+     - ``pequin_rms_clock_slew.rst``
+   * - ``pequin_rms`` clock slew split at 60 ps, with its hold round
+     - scratch copy at six threads, then make (byte-identical database)
+     - route of 12 and 202 nets, clean; sign-off of slack and electrical (pass) and clocks (pass but for the stale pending row)
+     - +10.4 ps (sign-off)
+     - 0 ps
+     - +2.1 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,895.0 um2 with the tiles
+     - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` and ``pequin_rms``, ``make signoff SIGNOFF_ARGS=--record``, final reading the clock slew split
+     - 9b40f24
+     - GDS, sign-off (tile PASS, top PASS, both recorded), own checks, table
+     - +10.4 ps (sign-off)
+     - 0 ps
+     - +2.1 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,895.0 um2 with the tiles
+     - ``pequin_rms_clock_slew.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -11,21 +11,28 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The picture shows the routed tile that is signed off (`runs/ring_tile_full_pass.rst`): ring pins on the north
 and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/ring_tile_ir_signoff.png`.
 
-**Status: the tile is signed off, the top is not.** `signoff run signoff/ring_tile.toml` gives SIGNOFF PASS on
-the tile built from a clean build by the flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`), with the same
-figures, recorded in `runs/signoff.csv`, as the build of commit 4ade0a6 that was first signed off. The top is not
-signed off. Its fourth pass (`runs/pequin_rms_fourth_pass.rst`, flow of commit 90257cb, every stage through make
-from an empty build) reached GDS with a clean route; the stages that follow it on that routed database, a timing
-ECO in two rounds (`runs/pequin_rms_timing_eco.rst`, commits c7790ed and 452c29c), a timing mend and a timing
-touch (`runs/pequin_rms_timing_mend.rst`, commits 0c9c8b3 and 191c8f3), closed its slack and electrical checks.
-The whole sign-off of the flow of commit 191c8f3 gives SIGNOFF OPEN with 28 checks passed: slack passes in every mode at SS, TT and
-FF (setup +7.9 ps at SS, hold +0.8 ps at FF, thin margins), electrical passes (no slew, capacitance or fanout
-miss), and DRC, LVS, routing, IR drop (VDD 0.94%, VSS 0.92%) and the rest pass; clocks stays open on clock slew alone (78.8 ps at TT against 60 ps on 12 of 7,217 clock pins, worst behind the channel buffer `clock_channel_2`), while its port register skew passes (37.2 ps against 47.15 ps). The record
-stays open until the top is clean. On a new machine both levels were built again from an empty build at eight threads by the flow of commit 191c8f3 (`runs/pequin_rms_clock_mend.rst`, at commit 437113f): every stage summary, the final and the whole sign-off of both levels came out as recorded (tile SIGNOFF PASS; top SIGNOFF OPEN, 28 passed, open on the same 12 clock pins). A trial stage that routes the clock nets behind those pins on a wide rule (`make top-clock-mend`, commit 437113f) routed clean but raised the worst clock slew to 111.5 ps, so the final stage does not read it. On the next new machine `make signoff` was run end to end, as one command, from an empty build at commit e06a544 (the flow of 191c8f3; 3 hours 57 minutes at eight threads, `runs/pequin_rms_clock_slew.rst`): the same results again (tile SIGNOFF PASS; top SIGNOFF OPEN on clocks and record), and the own checks fail only on items that `signoff/pending` lists; it wrote `runs/signoff.rst`. A second trial stage (`make top-clock-slew`) splits the ten clock drivers behind register pins over 55 ps at TT, each half driven from amid its registers: on its result sign-off's clocks check passes (worst register clock pin 55.5 ps), but one load gate copy's feed branch made hold at FF miss by 17.8 ps on a scan input; the stage's hold round then left sign-off's slack at -11.2 ps of setup at SS on four clock gate enables and -3.4 ps of hold at FF on input paths (both run outside `make signoff`, `runs/pequin_rms_clock_slew.rst`), so the final stage does not read it either. The earlier passes are in `runs/pequin_rms_route.rst`,
-`runs/pequin_rms_second_pass.rst` and `runs/pequin_rms_third_pass.rst`. The RTL is frozen at commit 977d66c. The
-open items stand in `signoff/pending`, each with its figure.
+**Status: both levels are signed off.** `make signoff SIGNOFF_ARGS=--record` at commit 9b40f24 rebuilt what had
+changed (the top's final stage onwards, on the build of the same flow), and `signoff run` gave SIGNOFF PASS on
+both levels (`runs/pequin_rms_clock_slew.rst`, table `runs/signoff.rst`): the tile with 26 checks passed and the
+same figures as its recorded row, the top with 29 passed, none open or failed, and its figures recorded in
+`runs/signoff.csv`. The top's margins are thin: setup +10.4 ps at SS, hold +2.1 ps at FF, clock slew 58.9 ps at TT
+against 60 ps; IR drop VDD 0.94% and VSS 0.92% against 2%. The top's layout is the fourth pass (flow of commit
+90257cb, `runs/pequin_rms_fourth_pass.rst`) taken on by a timing ECO in two rounds (`runs/pequin_rms_timing_eco.rst`),
+a timing mend and touch (`runs/pequin_rms_timing_mend.rst`), and a clock slew split, which splits the three clock
+drivers behind register pins over 60 ps at TT, each half driven from amid its registers, and then mends the hold
+that the new clock wires cost (`make top-clock-slew`, `runs/pequin_rms_clock_slew.rst`). The same `make signoff`
+fails, as it should, on the project's own checks whose items stand open in `signoff/pending`: the clock pin's
+place in the floorplan, flat hold at FF (-17.2 ps), insertion on `ring_clk` (690.8 ps mean against 600 ps) and
+`axi_clk` (742.2 ps latest against 710 ps), skew across the levels (134.5 ps against 100 ps) and the port
+registers (+60.7 ps against 40 ps). The tile's sign-off stands as first given at commit 4ade0a6 and rebuilt by the
+flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`). `make signoff` has also run end to end, as one command, from
+an empty build (commit e06a544, 3 hours 57 minutes at eight threads, before the clock slew split joined the chain).
+Commit 9da6edc changed only the clock slew stage's comments; `make top-gds` ran that stage and the final again for
+it, and the databases and netlist came out byte for byte equal to the signed-off ones, the stream equal but for its
+date stamps (`runs/pequin_rms_clock_slew.rst`). The earlier passes and trials are in
+`runs/runs.rst`. The RTL is frozen at commit 977d66c.
 
-![Top, final cells by unit, after the timing mend and touch](runs/pequin_rms_timing_mend_final.png)
+![Top, final cells by unit, signed off](runs/pequin_rms_clock_slew_final.png)
 
 ## Targets and results
 
@@ -34,6 +41,11 @@ in `runs/` and the commit whose files made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
+| Top, signed off (clock slew split in the chain), whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed: setup +10.4 ps at SS, hold +2.1 ps at FF, every mode at SS, TT and FF; clock slew 58.9 ps at TT on 7,217 pins; port register skew 36.9 ps against 47.15 ps; no slew, capacitance or fanout miss; DRC 0 beyond stock markers, LVS and routing pass | `pequin_rms_clock_slew.rst`, 9b40f24 |
+| IR drop and power, top signed off | 2.0% at the workload | VDD 0.94%, VSS 0.92% (6.57 mV and 6.47 mV); 160.0 mW with the tiles and SRAMs, sign-off | `pequin_rms_clock_slew.rst`, 9b40f24 |
+| Flat timing and clocks, top signed off | as below | setup +2.8 ps at SS (pass), hold -17.2 ps at FF; ring_clk insertion 690.8 ps mean, 807.3 ps latest; axi_clk 742.2 ps latest; skew across the levels 134.5 ps at SS, 131.9 ps at FF; port registers +60.7 ps; neighbouring tiles 18.9 ps; within a tile 37.2 ps | `pequin_rms_clock_slew.rst`, 9b40f24 |
+| `make signoff` with the record | SIGNOFF PASS at both levels, own checks pass | tile SIGNOFF PASS (26 passed, record written), top SIGNOFF PASS (29 passed, record written); scan shift, reset, divider proof, SLVT share and skew within a tile pass; the own checks fail on the clock pin's place, flat hold, insertion, skew across the levels and port registers, as listed in `signoff/pending` | `pequin_rms_clock_slew.rst`, 9b40f24 |
+| Top clock slew split at 58 ps | clock slew 60 ps at TT | four drivers split; an untouched load gate net rose from 57.2 to 87.7 ps at TT after the route; not signed off | `pequin_rms_clock_slew.rst`, threshold 58 on 381df78 |
 | Ring clock, tile | 943 ps, no negative slack | +5.0 ps setup at SS, +49.6 ps at TT, +74.3 ps at FF (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Hold, tile | no negative slack | +6.7 ps at FF, +10.1 ps at SS (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Slew and clock slew, tile | 320 ps, and 60 ps at TT on clocks | no pin over its limit, clock slew 45.7 ps at TT | `ring_tile_full_pass.rst`, 4ade0a6 |
@@ -78,7 +90,7 @@ in `runs/` and the commit whose files made it.
 | Top cells of its own | about 17,000 (limit 34,000) | 29,237 placed, 36,545 routed | `pequin_rms_route.rst`, f1c895e |
 | Tile utilization | 52% at the floorplan | 68.3% of the core routed, with taps | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Channels between tiles | at most 10 um | 4.32 um, tiles on an 8.64 um grid so that their M6 pins lie on the top's tracks | `pequin_rms_third_pass.rst` |
-| SLVT share | at most 35% of cells | tile 3.1% routed, top 5.7% of 40,524 cells routed (after the timing mend and touch) | `ring_tile_full_pass.rst`, `pequin_rms_timing_mend.rst` |
+| SLVT share | at most 35% of cells | tile 3.1% routed, top 5.7% of 40,649 cells routed (signed off) | `ring_tile_full_pass.rst`, `pequin_rms_clock_slew.rst`, 9b40f24 |
 | Clock skew within a tile | 80 ps | 37.2 ps (own check and sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Port register skew, tile | 40 ps | 21.0 ps (own check), 21.7 ps (sign-off) | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Insertion on `ring_clk` | 600 ps | tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 682.7 ps mean, 839.3 ps latest (second pass) | `ring_tile_full_pass.rst`, `pequin_rms_second_pass.rst` |
@@ -88,7 +100,7 @@ in `runs/` and the commit whose files made it.
 | Global route, top | no overflow | 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2 | `pequin_rms_clock.rst`, `pequin_rms_route.rst` |
 | DRC and LVS, tile | clean | 0 beyond stock markers, LVS pass | `ring_tile_full_pass.rst`, 4ade0a6 |
 | Scan shift, tile | every chain | 8 chains, 5,752 flops | `ring_tile_full_pass.rst`, d3fae75 |
-| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass, and after the timing mend and touch) | `pequin_rms_scan_shift.rst`, `pequin_rms_timing_mend.rst`, 191c8f3 |
+| Scan shift, top | every chain | 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass, after the timing mend and touch, and signed off) | `pequin_rms_scan_shift.rst`, `pequin_rms_clock_slew.rst`, 9b40f24 |
 | Agent throughput | at least 0.95 flit a cycle | 1.000 | sign-off bench, `test=workload`, 4ade0a6 |
 | Snoop filtering | at least 0.95 lookup a cycle | 1.000 (0.988 on one set) | sign-off bench, `test=workload` and `test=same_set`, 4ade0a6 |
 | Reservation bound | count + 36 cycles | 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions | `doc/models.rst`, sign-off bench, 4ade0a6 |
@@ -97,37 +109,45 @@ in `runs/` and the commit whose files made it.
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off and CI, 4ade0a6 |
 
 Rows that name an earlier pass keep that pass's figures; the current layout's figures are in the rows marked
-"after the timing mend and touch", which `make signoff` at commit e06a544 gave again from an empty build.
+"signed off", from `make signoff SIGNOFF_ARGS=--record` at commit 9b40f24.
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the Murphi models (`make model`), the RTL of both levels at full
 size, the self-checking testbench with its reference model, constraints for the modes `func`, `shift` and
-`capture` at both levels, the flow of both levels with scan flops and chains, the tile's sign-off (SIGNOFF PASS
-in every mode at SS, TT and FF), the top's own clock trunk and tree balancing through its clock tree stage, the
+`capture` at both levels, the flow of both levels with scan flops and chains, the sign-off of both levels (SIGNOFF PASS
+in every mode at SS, TT and FF; the tile at commit 4ade0a6 and again at 9b40f24, the top at 9b40f24, both recorded
+in `runs/signoff.csv`), the top's own clock trunk and tree balancing through its clock tree stage, the
 divider's multicycle proof, the RTL freeze at 977d66c, the scan shift through every chain of both levels, and the
 project's own checks (floorplan, four-state reset, scan shift, flat timing,
 clocks, cells), each seen to fail on the bad inputs in `tests/cases/`, and `make signoff` run end to end as one
-command from an empty build (commit e06a544).
+command from an empty build (commit e06a544) and with the record on the build of 9b40f24.
 
-Open, each with its figure in `signoff/pending`:
+Open; each item that misses a limit stands in `signoff/pending` with its figure:
 
-- The top's sign-off. After the timing mend and touch (`runs/pequin_rms_timing_mend.rst`, flow of 191c8f3, whole
-  sign-off) slack and electrical pass, with thin margins (setup +7.9 ps at SS, hold +0.8 ps at FF). Clocks stays open on clock slew: 78.8 ps at TT against 60 ps on 12 of 7,217 clock pins (`tile_reserve_count[40]` behind the channel buffer `clock_channel_2` worst; a one-corner listing also puts two of the tracker's load gate copies, already SLVT, at 64.4 and 61.6 ps), which the timing mend's route of every net, clock nets included, left; its port register skew passes at 37.2 ps. Mending it needs a split or a larger cell and another route: a wider cell took at most 7 ps off, routing those pins' 15 nets again on a wide rule made the slew worse (111.5 ps, `runs/pequin_rms_clock_mend.rst`, commit 437113f), and splitting the ten drivers behind pins over 55 ps passes sign-off's clocks check (55.5 ps) but costs slack: hold at FF -17.8 ps where a load gate copy's new feed branch took 72 ps, and after the stage's hold round -11.2 ps of setup at SS on the enables of the split gates' sibling parts and -3.4 ps of hold at FF on input paths (`runs/pequin_rms_clock_slew.rst`); the final stage keeps the touched database until that stage passes sign-off. The same sign-off on a rebuild from an empty build at eight threads gave the same result. Other clock pins that sign-off's count leaves out see more: the tiles' clock pins up to 78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5.
-  The record stays open, since the top has no row in `runs/signoff.csv`. The timing ECO, the timing mend and the
-  touch each read the wires that the stage before them left; the ECO and the mend route every signal net again,
-  clock nets included, since an incremental detailed route that kept the other nets' wires stopped at scan enable
-  pins without an access point (DRT-1231) in both stages.
+- The top's margins after sign-off are thin (commit 9b40f24): setup +10.4 ps at SS, hold +2.1 ps at FF, clock
+  slew 58.9 ps at TT against 60 ps on the registers behind `eco_clock_35`, which the clock slew split leaves since
+  they lie under the limit. Clock pins that sign-off's count leaves out see more: the tiles' clock pins up to
+  78.2 ps at TT behind the trunk's leaves, which lie on M3 to M5. The split stage's result depends on the detailed
+  router's thread count, so the stage runs at six threads; at a threshold of 58 ps its route moved the wires of an
+  untouched load gate net from 57.2 to 87.7 ps (`runs/pequin_rms_clock_slew.rst`). The final stage's threshold
+  swaps read setup on the input paths from `mesh_rx_flit` in a two-corner session and swap delay cells of earlier
+  hold repairs to SLVT there (213 of 279 swaps on the final of flow commit 191c8f3; 14 swaps on the signed-off
+  final). The timing ECO, the timing mend and the touch each read the wires that the stage before them left; the
+  ECO and the mend route every signal net again, clock nets included, since an incremental detailed route that
+  kept the other nets' wires stopped at scan enable pins without an access point (DRT-1231) in both stages; the
+  same pin (`u_bridge.u_rsp_share.entry[757]`/SE) stops the first detailed route of the clock slew split, whose
+  retry then routes its net too.
 - The top's trunk buffers share their names with their nets; the final stage renames the nets, and the clock
   tree stage should name them apart instead.
-- The mean insertion on `ring_clk`, 690.8 ps flat over both levels against 600 ps, and on `axi_clk`, 742.1 ps
-  latest against 710 ps; the skew across the levels, 131.5 ps against 100 ps; and the port registers, up to
-  +60.8 ps from their mean against 40 ps (after the timing mend and touch, commit 191c8f3). The register region north of the SRAMs arrives at
+- The mean insertion on `ring_clk`, 690.8 ps flat over both levels against 600 ps, and on `axi_clk`, 742.2 ps
+  latest against 710 ps; the skew across the levels, 134.5 ps against 100 ps; and the port registers, up to
+  +60.7 ps from their mean against 40 ps (signed off, commit 9b40f24). The register region north of the SRAMs arrives at
   about 677 ps at the tree stage and the tiles are padded to it.
-- Flat timing across the levels: setup passes (+2.1 ps at SS), hold misses by 18.8 ps at FF (-3.55 ns in all),
+- Flat timing across the levels: setup passes (+2.8 ps at SS), hold misses by 17.2 ps at FF (-3.11 ns in all),
   worst on the input paths from `mesh_rx_flit` into the receive register, whose budget the flat session takes
   against another reference register than sign-off, and on paths between the tiles' ports and the top, which
-  sign-off times with the tiles' views and passes (commit 191c8f3).
+  sign-off times with the tiles' views and passes (signed off, commit 9b40f24).
 - `clk` stands 149.9 um from the strip's middle against 69.1 um in the floorplan check: the floorplan puts it
   at the middle of the tile column, the plan at mid-strip.
 - The reservation bound on the full ring, which the model holds only up to 12 of 18 positions and which assumes
@@ -148,9 +168,10 @@ Open, each with its figure in `signoff/pending`:
   stage's -67.0 ps, is the new route of every signal net, and its paths were not read.
 - The flow's sessions outside the timing ECO's probes read the kit's clock gate views, in which a gate held open
   passes no rising edge, so they cannot time the test modes behind the gates; they time `func` only.
-- `make signoff` fails, as it should while the items above stand: at commit e06a544 it ran end to end from an
-  empty build, and failed on the top's open sign-off and on `check-floorplan`, `check-flat-timing` and
-  `check-clocks`, each on an item listed here (`runs/pequin_rms_clock_slew.rst`).
+- `make signoff` fails, as it should while the items above stand: at commit 9b40f24 both sign-offs passed and it
+  failed on `check-floorplan`, `check-flat-timing` and `check-clocks` alone, each on an item listed here
+  (`runs/pequin_rms_clock_slew.rst`); at commit e06a544 it had run end to end from an empty build, with the top's
+  sign-off still open. It has not been run from an empty build since the clock slew split joined the chain.
 
 RTL freeze: the RTL of both levels is frozen at commit 977d66c, whose changes the top's RTL comparison called
 for (`runs/pequin_rms_second_pass.rst`). A later change to the RTL needs a failing test or a sign-off report as
