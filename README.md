@@ -207,7 +207,8 @@ placement with its constraint, supply and floorplan checks, the divider's multic
 | `make model` | the three Murphi models, outside CI |
 | `make check-floorplan check-reset check-scan check-divider` | floorplan and scan targets, the four-state reset simulation, the scan shift through every chain, the divider's proof |
 | `make check-flat-timing check-clocks check-slvt` | flat timing across the levels at SS and FF, clock arrivals (skew and insertion), and the SLVT share and utilization |
-| `make top-clock-mend`, `make top-clock-slew` | trial stages on the top's touched database that the final stage does not read: clock nets on a wide rule, and clock drivers split (`runs/pequin_rms_clock_mend.rst`, `runs/pequin_rms_clock_slew.rst`) |
+| `make top-clock-slew` | the top's clock slew split on the touched database, whose result the final stage reads; it runs at six threads whatever `THREADS` says (`runs/pequin_rms_clock_slew.rst`) |
+| `make top-clock-mend` | a trial stage on the top's touched database that the final stage does not read: clock nets on a wide rule (`runs/pequin_rms_clock_mend.rst`) |
 | `make test-checks` | the project's checks on bad inputs from `tests/cases/`, each seen to fail; `scripts/test_checks.sh GROUP` runs one group (`floorplan`, `reset`, `scan`, `divider`, `flat`, `clocks`, `cells`, `bench`) |
 
 Each stage keeps a hash of its inputs beside its database and reruns only when their content changes. Make
