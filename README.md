@@ -11,26 +11,24 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The picture shows the routed tile that is signed off (`runs/ring_tile_full_pass.rst`): ring pins on the north
 and south edges, agent pins on the west edge. Its drop map at sign-off is `runs/ring_tile_ir_signoff.png`.
 
-**Status: both levels are signed off.** `make signoff SIGNOFF_ARGS=--record` at commit 9b40f24 rebuilt what had
-changed (the top's final stage onwards, on the build of the same flow), and `signoff run` gave SIGNOFF PASS on
-both levels (`runs/pequin_rms_clock_slew.rst`, table `runs/signoff.rst`): the tile with 26 checks passed and the
-same figures as its recorded row, the top with 29 passed, none open or failed, and its figures recorded in
-`runs/signoff.csv`. The top's margins are thin: setup +10.4 ps at SS, hold +2.1 ps at FF, clock slew 58.9 ps at TT
-against 60 ps; IR drop VDD 0.94% and VSS 0.92% against 2%. The top's layout is the fourth pass (flow of commit
-90257cb, `runs/pequin_rms_fourth_pass.rst`) taken on by a timing ECO in two rounds (`runs/pequin_rms_timing_eco.rst`),
-a timing mend and touch (`runs/pequin_rms_timing_mend.rst`), and a clock slew split, which splits the three clock
-drivers behind register pins over 60 ps at TT, each half driven from amid its registers, and then mends the hold
-that the new clock wires cost (`make top-clock-slew`, `runs/pequin_rms_clock_slew.rst`). The same `make signoff`
-fails, as it should, on the project's own checks whose items stand open in `signoff/pending`: the clock pin's
-place in the floorplan, flat hold at FF (-17.2 ps), insertion on `ring_clk` (690.8 ps mean against 600 ps) and
-`axi_clk` (742.2 ps latest against 710 ps), skew across the levels (134.5 ps against 100 ps) and the port
-registers (+60.7 ps against 40 ps). The tile's sign-off stands as first given at commit 4ade0a6 and rebuilt by the
-flow of commit 6b855ba (`runs/ring_tile_rebuild.rst`). `make signoff` has also run end to end, as one command, from
-an empty build (commit e06a544, 3 hours 57 minutes at eight threads, before the clock slew split joined the chain).
-Commit 9da6edc changed only the clock slew stage's comments; `make top-gds` ran that stage and the final again for
-it, and the databases and netlist came out byte for byte equal to the signed-off ones, the stream equal but for its
-date stamps (`runs/pequin_rms_clock_slew.rst`). The earlier passes and trials are in
-`runs/runs.rst`. The RTL is frozen at commit 977d66c.
+**Status: not signed off.** The `signoff` command gives SIGNOFF PASS at both levels (the top on the build of
+commit 9b40f24, incremental, `runs/pequin_rms_clock_slew.rst`; the tile as rebuilt by the flow of commit 6b855ba),
+but the design is signed off only when one `make signoff` from an empty build passes at both levels with every one
+of the project's own scripts, and five of them fail on the top at 9b40f24 (each stands in `signoff/pending`):
+
+| Own check | Limit | Figure at 9b40f24 (SS unless stated) |
+|---|---|---|
+| `ring_clk` insertion, latest register | 600 ps | 807.3 ps (mean 690.8 ps) |
+| `axi_clk` insertion, latest register | 710 ps | 742.2 ps |
+| Skew across the levels | 100 ps at SS and FF | 134.5 ps at SS, 131.9 ps at FF |
+| Port registers from their mean | 40 ps | +60.7 ps (1,229 registers outside) |
+| Flat hold | no negative slack at FF | -17.2 ps (-3.11 ns in all); flat setup passes, +2.8 ps |
+| Clock pin's place | 69.1 um from the strip's middle | 149.9 um |
+
+The top's margins under the command are thin: setup +10.4 ps at SS, hold +2.1 ps at FF, clock slew 58.9 ps at TT
+against 60 ps. `make signoff` ran end to end from an empty build last at commit e06a544 (3 hours 57 minutes at eight
+threads), before the clock slew split joined the chain. The earlier passes and trials are in `runs/runs.rst`. The
+RTL is frozen at commit 977d66c.
 
 ![Top, final cells by unit, signed off](runs/pequin_rms_clock_slew_final.png)
 
