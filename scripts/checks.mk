@@ -11,7 +11,7 @@ CHECK_TIME_LIMIT ?= 3600
 CHECK_LEVELS ?= $(TILE) $(TOP)
 CHECK_DIR = $(BUILD)/checks
 
-.PHONY: check-flat-timing check-clocks check-slvt
+.PHONY: check-flat-timing check-clocks check-slvt check-ir-scaled
 
 # Run one check into its log, then show its verdicts and mark a failure
 # The check reads what the build holds and fails on a missing file, so no target here starts a stage.
@@ -52,4 +52,12 @@ check-slvt:
 	  $(call run_check,$(CHECK_DIR)/cells_$$level.log,env LEVEL=$$level SCOPE=cells \
 	    DATABASE=$(BUILD)/$$level/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl); \
 	done; \
+	exit $$failed
+
+# Add the tile's and the top's static drop at 1.25 times the workload, per rail
+check-ir-scaled:
+	@mkdir -p $(CHECK_DIR); \
+	failed=0; \
+	$(call run_check,$(CHECK_DIR)/ir_scaled.log,env TILE=$(TILE) TOP=$(TOP) TILE_IR=$(BUILD)/signoff/$(TILE)/ir \
+	  TOP_IR=$(BUILD)/signoff/$(TOP)/ir REPORT=$(CHECK_DIR)/ir_scaled.txt $(PYTHON_EXE) scripts/ir_scaled.py); \
 	exit $$failed

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 groups=${*:-floorplan reset scan divider}
 stage=${STAGE:-3_2_place}
-out=build/checks/tests
+out=${TEST_OUT:-build/checks/tests}
 case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
 sta="sta -no_init -no_splash -threads 3 -exit"
@@ -225,8 +225,44 @@ for group in $groups; do
       done
       ;;
 
+    # Add both levels' drops at 1.25 times, then with a hot spot in the tile, a cut line, a drop list with its
+    # header alone, the top's tile copies under other names and a missing folder
+    ir)
+      tile_ir=$build/signoff/ring_tile/ir
+      top_ir=$build/signoff/pequin_rms/ir
+      ir="${PYTHON_EXE:-python3} scripts/ir_scaled.py"
+      expect_pass ir_scaled env TILE_IR=$tile_ir TOP_IR=$top_ir REPORT=$out/ir_scaled.txt $ir
+      rm -rf $out/ir_hot_spot $out/ir_cut_line $out/ir_header_only $out/ir_tiles_renamed
+      if prepare ir_hot_spot sh -c "mkdir -p $out/ir_hot_spot && cp $tile_ir/*.log $tile_ir/VSS.voltage.csv \
+          $out/ir_hot_spot/ && awk -f tests/cases/ir_hot_spot.awk $tile_ir/VDD.voltage.csv \
+          > $out/ir_hot_spot/VDD.voltage.csv"; then
+        expect_fail ir_hot_spot "FAIL  VDD: .*, 4\.[0-9]+% at 1\.25 times, limit 3\.0%" \
+          env TILE_IR=$out/ir_hot_spot TOP_IR=$top_ir REPORT=$out/ir_hot_spot.txt $ir
+      fi
+      if prepare ir_cut_line sh -c "mkdir -p $out/ir_cut_line && cp $tile_ir/*.log $tile_ir/VDD.voltage.csv \
+          $out/ir_cut_line/ && sed -f tests/cases/ir_cut_line.sed $tile_ir/VSS.voltage.csv \
+          > $out/ir_cut_line/VSS.voltage.csv"; then
+        expect_fail ir_cut_line "FAIL \(could not run: unparsed line 1000 of $out/ir_cut_line/VSS.voltage.csv" \
+          env TILE_IR=$out/ir_cut_line TOP_IR=$top_ir REPORT=$out/ir_cut_line.txt $ir
+      fi
+      if prepare ir_header_only sh -c "mkdir -p $out/ir_header_only && cp $tile_ir/*.log $tile_ir/VSS.voltage.csv \
+          $out/ir_header_only/ && sed -f tests/cases/ir_header_only.sed $tile_ir/VDD.voltage.csv \
+          > $out/ir_header_only/VDD.voltage.csv"; then
+        expect_fail ir_header_only "FAIL \(could not run: no nodes in $out/ir_header_only/VDD.voltage.csv" \
+          env TILE_IR=$out/ir_header_only TOP_IR=$top_ir REPORT=$out/ir_header_only.txt $ir
+      fi
+      if prepare ir_tiles_renamed sh -c "mkdir -p $out/ir_tiles_renamed && cp $top_ir/*.log $top_ir/VSS.voltage.csv \
+          $out/ir_tiles_renamed/ && sed -f tests/cases/ir_tiles_renamed.sed $top_ir/VDD.voltage.csv \
+          > $out/ir_tiles_renamed/VDD.voltage.csv"; then
+        expect_fail ir_tiles_renamed "FAIL \(could not run: 0 nodes of tile copies in the VDD node list" \
+          env TILE_IR=$tile_ir TOP_IR=$out/ir_tiles_renamed REPORT=$out/ir_tiles_renamed.txt $ir
+      fi
+      expect_fail ir_missing_folder "FAIL \(could not run: no file $out/missing_ir/VDD.log" \
+        env TILE_IR=$out/missing_ir TOP_IR=$top_ir REPORT=$out/ir_missing_folder.txt $ir
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells and bench)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, bench and ir)"
       exit 1
       ;;
   esac

@@ -1,0 +1,3 @@
+# Drop list with its header alone
+
+1!d
