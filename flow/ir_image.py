@@ -12,23 +12,26 @@ build = f"build/{level}"
 supply = float(os.environ.get("SUPPLY", "0.7"))
 pixel = float(os.environ.get("PIXEL", "0.25"))
 scale = int(os.environ.get("SCALE", "4"))
+factor = float(os.environ.get("FACTOR", "1.0"))
+spread = float(os.environ.get("SPREAD", "0"))
 source = os.environ.get("IR_DIR")
 output = os.environ.get("OUTPUT", f"{build}/{level}_ir_{stage}.png")
 
 
-# Read each rail's node voltages as drops in mV
+# Read each rail's node voltages as drops in mV, scaled by the power factor
+# The grid is linear and its loads draw fixed currents, so the drop scales with the power.
 def read_drops(net):
     path = f"{source}/{net}.voltage.csv" if source else f"{build}/reports/ir_{stage}_{net}.csv"
     table = np.genfromtxt(path, delimiter=",", skip_header=1, usecols=(3, 4, 5))
     drop = (supply - table[:, 2]) if net == "VDD" else table[:, 2]
-    return table[:, 0], table[:, 1], drop * 1e3
+    return table[:, 0], table[:, 1], drop * 1e3 * factor
 
 
 rails = {net: read_drops(net) for net in ("VDD", "VSS")}
 top = max(drop.max() for _, _, drop in rails.values())
 width = max(x.max() for x, _, _ in rails.values()) + 1.0
 height = max(y.max() for _, y, _ in rails.values()) + 1.0
-print(f"image: worst drop {top:.2f} mV over both rails")
+print(f"image: worst drop {top:.2f} mV over both rails at {factor} times the power")
 
 
 # Map a drop to a colour from blue through green and yellow to red
@@ -49,6 +52,19 @@ for net, (x, y, drop) in rails.items():
     column = (x / pixel).astype(int).clip(0, columns - 1)
     row = (rows - 1 - (y / pixel).astype(int)).clip(0, rows - 1)
     np.maximum.at(grid, (row, column), drop)
+
+    # Spread nodes over empty pixels nearby when asked, so that a macro's lone node shows
+    reach = int(round(spread / pixel))
+    nearby = np.full_like(grid, -1.0)
+    offsets = range(-reach, reach + 1) if reach else ()
+    for down in offsets:
+        for right in offsets:
+            shifted = np.full_like(grid, -1.0)
+            shifted[max(0, down):rows - max(0, -down), max(0, right):columns - max(0, -right)] = \
+                grid[max(0, -down):rows - max(0, down), max(0, -right):columns - max(0, right)]
+            nearby = np.maximum(nearby, shifted)
+    grid = np.where(grid < 0, nearby, grid)
+
     picture = colour(grid / top)
     picture[grid < 0] = (230, 230, 230)
     panels.append(picture)
