@@ -410,6 +410,16 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` and ``pequin_rms`` as signed off, read again: IR drop of both levels at 1.25 times the workload, timing by mode and corner, power by group
+     - build of 9b40f24
+     - sign-off's reports; own check ``ir_scaled`` passes (VDD 1.59%, VSS 1.62%, limit 3.0%); flat hold -17.2 ps at FF
+     - +10.4 ps (sign-off)
+     - 0 ps
+     - +2.1 ps (sign-off, FF)
+     - -
+     - -
+     - -
+     - ``signoff_ir.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
