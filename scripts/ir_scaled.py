@@ -1,5 +1,6 @@
 # Static drop of both levels at 1.25 times the workload
 
+import math
 import os
 import re
 import sys
@@ -64,6 +65,8 @@ def read_nodes(folder, net, supply, tiles):
                 if len(fields) != 6 or fields[1] != net or not fields[0]:
                     raise ValueError
                 x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
+                if not all(math.isfinite(value) for value in (x, y, volts)):
+                    raise ValueError
             except ValueError:
                 raise CannotRun(f"unparsed line {number} of {path}: {line.strip()[:80]!r}")
             drop = supply - volts if net == "VDD" else volts
