@@ -210,6 +210,9 @@ include model/model.mk
 # Flat timing, clock arrivals and cell flavours of the final databases
 include scripts/checks.mk
 
+# Hand-off views of both levels
+include flow/views.mk
+
 # Project checks
 # The scan shift simulation needs the final databases, which take hours to build, so it is run outside CI.
 .PHONY: check-floorplan check-reset check-scan check-divider test-checks

@@ -215,6 +215,39 @@ for group in $groups; do
         env LEVEL=ring_tile SCOPE=cells DATABASE=$out/missing.odb $openroad scripts/check_floorplan.tcl
       ;;
 
+    # Check the tile's hand-off views against the top's sign-off, then with another Liberty in that report, an
+    # edited copy and no report
+    views)
+      views=$build/views/ring_tile
+      report=$build/signoff/pequin_rms/report.json
+      tile_views="ring_tile.lef=$build/ring_tile/ring_tile.lef"
+      signed_off="--signed-off $build/ring_tile/ring_tile.lef"
+      for corner in SS TT FF; do
+        tile_views="$tile_views ring_tile_$corner.lib=$build/ring_tile/ring_tile_$corner.lib"
+        signed_off="$signed_off --signed-off $build/ring_tile/ring_tile_$corner.lib"
+      done
+      manifest="python3 flow/views_manifest.py"
+      expect_pass views_ring_tile $manifest $views --report $report $signed_off $tile_views \
+        --output $out/views_ring_tile.txt
+      if prepare views_other_tile_liberty sh -c "sed -f tests/cases/views_other_tile_liberty.sed $report \
+          > $out/other_tile_liberty.json && ! cmp -s $report $out/other_tile_liberty.json"; then
+        expect_fail views_other_tile_liberty "ring_tile_SS.lib differs from what sign-off of .* read \(000000000000\)" \
+          $manifest $views --report $out/other_tile_liberty.json $signed_off $tile_views \
+          --output $out/views_other_tile_liberty.txt
+      fi
+      edited=$out/views_edited
+      rm -rf $edited
+      mkdir -p $edited
+      if prepare views_edited_liberty sh -c "cp $views/ring_tile.lef $views/ring_tile_TT.lib $views/ring_tile_FF.lib \
+          $edited/ && sed -f tests/cases/views_edited_liberty.sed $views/ring_tile_SS.lib > $edited/ring_tile_SS.lib &&
+          ! cmp -s $views/ring_tile_SS.lib $edited/ring_tile_SS.lib"; then
+        expect_fail views_edited_liberty "ring_tile_SS.lib differs from its source" \
+          $manifest $edited --report $report $signed_off $tile_views --output $out/views_edited_liberty.txt
+      fi
+      expect_fail views_missing_report "FAIL \(could not run: no sign-off report $out/missing.json" \
+        $manifest $views --report $out/missing.json $signed_off $tile_views --output $out/views_missing_report.txt
+      ;;
+
     # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test
     # The divider's bug is the reset group's case.
     bench)
@@ -226,7 +259,7 @@ for group in $groups; do
       ;;
 
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells and bench)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, views and bench)"
       exit 1
       ;;
   esac

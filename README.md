@@ -200,6 +200,7 @@ placement with its constraint, supply and floorplan checks, the divider's multic
 | `make tile-place`, `make top-place` | synthesis to placement of a level (stages `synth`, `floorplan`, `pdn`, `pins`, `global-place`, `place`) |
 | `make tile-gds`, `make top-gds` | a level's clock tree, routing, fill, extraction, threshold flavour swaps on the last setup and slew misses, GDS and routed picture |
 | `make tile-abstract tile-views` | the tile's LEF, and its Liberty at SS, TT and FF, each corner in a session of its own |
+| `make views` | the hand-off views of both levels in `build/views/<level>/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, final netlist, the SDC of each mode, and `manifest.txt` with each view's sha256, which fails unless the tile's LEF and Liberty are the files that the top's sign-off read |
 | `make tile-ir`, `make top-ir` | static IR estimates of the placed levels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the project's own checks, and `runs/signoff.rst` |
 | `make model` | the three Murphi models, outside CI |
