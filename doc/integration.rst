@@ -1,126 +1,307 @@
 Pequin-RMS integration notes
 ============================
 
-You place Pequin-RMS as one hard block, a strip of 48.60 by 1,450.98 um (run
-record pequin_rms_place.txt) with its long side north to south, between the core clusters to the west and the
-graphics engine to the east. The block holds its eight cluster stop tiles, the
-bridge and the eight directory SRAMs. What is seen at its ports is in
+You place Pequin-RMS as one hard block, the top ``pequin_rms``, in the
+north-south strip between the core clusters to the west and the graphics engine
+to the east. Its outline is 55.566 by 1,418.58 um, long side north to south,
+and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
+(south), the bridge stop, the mesh port, the AXI4-Lite registers, the memory
+BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
+
+Every figure of the layout below was read from the top's final database as
+built and signed off at commit 9b40f24, unless another run is named. The
+``signoff`` command passes at both levels on that build, but the block is not
+signed off, because five of the project's own checks still miss (see `Open
+items`_).
+
+Floorplan
+---------
+
+The strip is one tile wide. From south to north it holds the eight tiles, the
+bridge stop right above tile 0, the SRAMs in two columns of four with their pins
+facing the channel between them, and the band of the mesh port, tracker,
+registers, BIST and clock divider under the north edge. The core is inset
+1.296 um from the east and west edges and 1.08 um from the north and south
+edges.
+
+====================================  =================  ======================
+Region                                x (um)             y (um)
+====================================  =================  ======================
+tiles 7 to 0, as in the tile table    4.752 to 50.814    8.64 to 1,110.24
+bridge stop                           1.296 to 54.270    1,110.24 to 1,157.76
+SRAM ways 0 to 3, mirrored            1.296 to 18.016    1,157.76 to 1,329.36
+SRAM ways 4 to 7                      37.530 to 54.250   1,157.76 to 1,329.36
+mesh port, registers, BIST, divider   1.296 to 54.270    1,329.36 to 1,417.50
+====================================  =================  ======================
+
+The channels between the tiles are 4.32 um high and hold the top's repeaters
+and clock buffers. A column 3.456 um wide west of the tiles holds only the
+agent ports' buffers, and one of the same width east of them holds the cells
+that drive or take the tiles' east pins.
+
+Pins
+----
+
+Every signal pin is a rectangle on the edge that reaches 0.4 um into the block:
+0.018 um wide on M3, 0.024 um on M4 and M5, and 0.032 um on M6. Places are the
+pin centres, in um from the south-west corner, along x for the north and south
+edges and along y for the east and west edges.
+
+=====  ===========================================================  ==========  ==================
+Edge   Ports                                                        Layers      Place (um)
+=====  ===========================================================  ==========  ==================
+north  ``mesh_rx_flit[287:0]``, alternating bit by bit with the     M3          1.125 to 54.297
+       transmit flit
+north  ``mesh_tx_flit[287:0]``                                      M5          1.212 to 54.396
+north  ``mesh_rx_valid``, ``mesh_rx_credit[1:0]``,                  M3 and M5   17.217 to 21.756
+       ``mesh_tx_valid``, ``mesh_tx_credit[1:0]``
+north  ``axi_aclk``, ``axi_aresetn``, ``rst_n``, ``scan_en``,       M3 and M5   22.581 to 30.249
+       ``test_mode``, ``scan_in[7:0]``
+north  AXI4-Lite write address, write data and response             M3 and M5   30.717 to 42.060
+       channels
+north  AXI4-Lite read address and read data channels, ``irq``       M3 and M5   42.309 to 52.713
+south  ``scan_out[7:0]``                                            M3 and M5   44.973 to 52.236
+west   ``agent<i>_rx_flit[287:0]`` and ``agent<i>_tx_flit[287:0]``  M4          beside tile *i*
+       alternating bit by bit
+west   ``agent<i>_rx_valid``, ``agent<i>_rx_credit``,               M6          middle of tile *i*
+       ``agent<i>_tx_valid``, ``agent<i>_tx_credit``
+east   ``clk``                                                      M4          559.404
+=====  ===========================================================  ==========  ==================
+
+The control, reset, test and AXI4-Lite pins of the north edge lie between the
+mesh flit pins. The agent ports of each tile sit on the west edge within the
+tile's own height, and their flit pins follow one another at 0.192 to 0.240 um.
+
+=====  =====================  ======================  ==================
+Tile   Outline, y (um)        Flit pins, y (um)       Control pins, y (um)
+=====  =====================  ======================  ==================
+0      976.32 to 1,110.24     977.772 to 1,108.764    1,041.232 to 1,045.200
+1      838.08 to 972.00       839.532 to 970.524      902.992 to 906.960
+2      699.84 to 833.76       701.292 to 832.284      764.752 to 768.720
+3      561.60 to 695.52       563.052 to 694.044      626.512 to 630.480
+4      423.36 to 557.28       424.812 to 555.804      488.272 to 492.240
+5      285.12 to 419.04       286.572 to 417.564      350.032 to 354.000
+6      146.88 to 280.80       148.332 to 279.324      211.792 to 215.760
+7      8.64 to 142.56         10.092 to 141.084       73.552 to 77.520
+=====  =====================  ======================  ==================
+
+The block has 5,351 signal pins. You can print these groups again from any
+database of the top with ``LEVEL=pequin_rms openroad -exit flow/pin_report.tcl``
+(``DATABASE`` names another database than the final one).
+
+Keep-outs and blockages
+-----------------------
+
+The block owns every layer over its outline. Its LEF abstract blocks M1 to M9
+over the whole outline, so route chip signals around the strip and never across
+it, and reach each pin from outside the edge on the pin's own layer. The one
+opening is on M6 within 0.544 um of the west edge, where the blockage leaves
+0.072 um of clearance around each of the 32 agent control pins (the spacing
+that M6 asks from a shape as wide as the block). The abstract has no halo
+beyond the outline, so keep your cells and wires the kit's spacing away from
+it. The placement blockages and macro halos inside the block are its own and do
+not concern you.
+
+Clock
+-----
+
+``clk`` enters on M4 at the east edge, 559.404 um from the south edge, in the
+channel between tiles 3 and 4. That is 149.9 um south of the strip's middle at
+709.29 um. The constraints drive every input with ``BUFx4_ASAP7_75t_R``, which
+gives a slew of 16.6 ps at SS and 8.3 ps at FF at the pin, into the pin's net
+of 1.67 fF at SS and 1.90 fF at FF, so drive ``clk`` at least as strongly. The
+top's own registers see the rising edge on average 704.0 ps after the pin at
+SS, 548.2 ps at TT and 459.7 ps at FF (the top's sign-off). With the tiles'
+registers, flat, the mean is 690.8 ps and the latest register 807.3 ps at SS.
+
+The port budgets count from the mean arrival at the block's port registers, so
+clock your registers that face the block at the pin's arrival plus that mean,
+within the specification's 100 ps of skew across the levels. ``axi_aclk`` is
+``clk`` divided by two inside the block and leaves on the north edge, and you
+clock the AXI4-Lite master from it. The two clocks are synchronous, and you need
+no synchronizer between them.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Connect the one
+``rst_n`` to the block, to the eight cluster agents and to the mesh adapter, so
+that they leave reset together with no credits and no cached region. At power-up
+assert ``rst_n`` and ``axi_aresetn`` together, because the divider's toggle flop
+is cleared only while both are low, and the register clock then starts from a
+known phase.
+
+Hold ``rst_n`` low for at least 12 cycles of ``clk``, so that tile 7 enters
+reset before the bridge leaves it. The reset reaches tile *i* *i* + 3 cycles
+after ``rst_n`` changes, and the tile's agent port takes transfers until its
+own reset starts. After ``rst_n`` rises, the block initialises its directory
+for 256 cycles, and only then grants agent and mesh credits and raises the
+AXI4-Lite ready signals. ``axi_aresetn`` may be asserted alone, and ring traffic
+then continues while the registers return to their reset values. *Pequin-RMS
+interface*, section Reset, gives what each reset clears.
+
+In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
+``test_mode`` and drive ``clk`` at 100 MHz, so that the divider passes every
+edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
+to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
+flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``, 6,654 flops
+each.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The outside of each path may take
+the budget below, counted from the mean clock arrival at the block's port
+registers, and the block meets the rest of the period. Hold is met with zero
+delay outside the block.
+
+=========================================  ==================  ==========  ==========
+Ports                                      Clock               Input       Output
+=========================================  ==================  ==========  ==========
+``agent<i>_*``                             ``clk``, 943 ps     380 ps      380 ps
+``mesh_*``                                 ``clk``, 943 ps     470 ps      470 ps
+AXI4-Lite, ``axi_aresetn`` and ``irq``     ``axi_clk``,        1,040 ps    1,040 ps
+                                           1,886 ps
+``rst_n``, ``scan_en``, ``test_mode``,     ``clk``, 943 ps     377.2 ps    377.2 ps
+``scan_in``, ``scan_out``
+every data port in shift and capture       ``clk``, 10,000 ps  4,000 ps    4,000 ps
+=========================================  ==================  ==========  ==========
+
+The constraints of each mode are ``constraints/pequin_rms/func.sdc``,
+``shift.sdc`` and ``capture.sdc``, and the views folder holds copies of them.
+They drive each input with ``BUFx4_ASAP7_75t_R``, load each output with 3 fF,
+and take 28 ps of setup and 8 ps of hold uncertainty with 5% on-chip variation.
+``axi_aresetn`` has two ring periods to reach the divider's toggle flop,
+because the flop reads it only on the edges that the divider's gate passes.
+In function mode ``scan_en`` and ``test_mode`` are held low. ``axi_clk`` is
+the divider's output inside the block, and ``axi_aclk`` is a generated clock
+of it on the output pin.
+
+Power and bumps
+---------------
+
+The block has one supply, VDD, and its ground, VSS. Both are pins on M9, 13 VDD
+and 14 VSS straps 1.6 um wide that run the strip's full length, alternating on
+a 2 um grid across it (VDD centres at 3.696 um plus multiples of 4 um, VSS at
+1.696 um plus multiples of 4 um). M8 carries straps of the same width and pitch
+east to west, so that M8 and M9 are nearly solid metal. Below them M7 straps
+lie over each pair of the tiles' M5 straps and feed the tiles' M6 grid, which
+has extra straps over the ring spine.
+
+The package lands one column of bumps over the strip's middle (x = 27.783 um)
+at 50 um pitch, VDD and VSS alternating, so each rail has a bump every 100 um.
+The block's grid script centres the 28 rows along the strip, so the first VDD
+bump of the current outline lies at y = 34.29 um and the last VSS bump at
+1,384.29 um. Each bump is a 16 um pad, and sign-off feeds it as points 4 um
+apart on the M9 straps under the pad. If the package grid is offset from the
+strip, the bump points must be written again for the new offset.
+
+The static IR drop limit of 3% per rail at 1.25 times the power-virus workload
+is counted from the bump pads. The package's own drop comes on top of it. Inside
+the block the limit is shared between the levels, because their drops add.
+
+============  ======================  ==========================  ============================
+Level         Share at the workload   Share at 1.25 times         Sign-off at commit 9b40f24
+============  ======================  ==========================  ============================
+tile          0.4%                    0.5%                        0.368% (2.58 mV)
+top           2.0%                    2.5%                        VDD 0.94% (6.57 mV), VSS 0.92% (6.47 mV)
+both          2.4%                    3.0%                        1.31%, the worst rails added
+============  ======================  ==========================  ============================
+
+Each directory SRAM is taken as 2 mW. The workload draws 160.0 mW in the
+top's sign-off, tiles and SRAMs included, and each tile 12.79 mW in its own.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases of both levels.
+``make views`` builds both levels to their streams and abstracts, then writes
+the views of each into ``build/views/ring_tile/`` and
+``build/views/pequin_rms/``. Each view is a stage of its own and is made again
+only when the content of its inputs changes.
 
-==========  ===========================================  ==========================
-View        Contents                                     Use
-==========  ===========================================  ==========================
-GDS         the top with its tiles and SRAMs merged      chip assembly
-LEF         abstract of the top                          chip floorplan and routing
-Liberty     timing model of the top at SS and FF         chip timing
-netlist     Verilog of both levels                       simulation, LVS
-SPEF        parasitics of both levels at each corner     flat timing
-SDC         clocks and port budgets for func, shift      chip constraints
-            and capture
-==========  ===========================================  ==========================
+=========  ===========================================  =====================
+View       How it is made                               Top's file, bytes
+=========  ===========================================  =====================
+GDS        copy of the final stream, tiles merged in    119,070,808
+LEF        abstract of the final database               873,278
+Liberty    timing model at SS, TT and FF                4,261,301 at SS
+netlist    final Verilog, with fill and taps removed    5,767,157
+SPEF       extraction at SS, TT and FF                  80,127,342 each
+SDC        copies of the three modes' constraints       5,293 for ``func``
+=========  ===========================================  =====================
 
-The abstract blocks every routing layer over the strip, because the block
-routes signals on M1 to M7 and fills M8 and M9 with its power mesh. Route chip
-signals around the strip, not across it. The measured figures of each view,
-and whether the block is signed off, come from the run records in runs/.
+The sizes are from ``make views`` at commit 85d3354 on the databases of commit
+9b40f24. Each folder holds ``manifest.txt`` with the size and sha256 of every
+view, the file it was made from, and whether a sign-off report recorded that
+file with the same checksum. The ``.sha256`` files beside the views are the
+flow's hashes of each stage's inputs, not checksums of the views. The SRAMs
+stay in the stream as empty cells named ``fakeram_256x64``, because the kit has
+no layout for them.
 
-The tile abstract
------------------
+The tile's LEF and Liberty are the very files that the top's stages and its
+sign-off read, ``build/ring_tile/ring_tile.lef`` and
+``build/ring_tile/ring_tile_SS.lib``, ``_TT.lib`` and ``_FF.lib``. They are
+copied and never written again, and the manifest fails unless the top's
+sign-off report records the same sha256 for each. The tile's abstract is
+written from its routed database with every used layer blocked, and its M6
+blockage is cut back around the agent control pins as the top's is. Each of
+the tile's Liberty files is written in a session with one corner loaded,
+because with several loaded every view takes the slow corner's clock to
+output. Its constraints give the inputs no driving cell, because the model
+writer would add the driver's delay into every arc.
 
-``ring_tile`` is hardened first, and the top sees it only as its LEF, its
-Liberty and its GDS. The eight instances ``u_tile_0`` to ``u_tile_7`` are
-placed in one orientation from north to south. Because each ring pin has the
-same x on the north and south edges, the ring wires cross the channels
-straight. The top's M7 power straps land on the tile's M6 straps.
+The top's abstract is written by the same script as the tile's. Its Liberty is
+written in one session per corner from that corner's SPEF, with the tile's view
+of the same corner, and with the driving cells of the top's constraints left
+out for the same reason. Timing through the SRAMs rests on the kit's
+typical-only model, derated by 10% at every corner, and is an estimate. The
+three SPEF files of a level carry the same resistance and capacitance, because
+the kit has one set of extraction rules, and they differ from the flow's own
+SPEF only in the cells that the final stage swapped to SLVT after its
+extraction.
 
-The tile's Liberty is written from its routed database in a session with one
-corner loaded, from a constraint set whose clock port has no driving cell.
-This avoids two faults of the model writer, which gives every corner the slow
-clock to output when several are loaded and adds a clock driver into every
-arc. The top is timed with that Liberty, so its own report leaves out the
-paths inside the tiles. Flat timing at SS and FF reads the final netlists and
-SPEF of both levels, the tile's under each instance, and it is the figure that
-counts for the ring hop. OpenSTA keeps one set of parasitics for each net of
-the flat design, so a net that crosses a tile edge would take the wire of one
-level alone. The top's SPEF is therefore joined to each tile's wires between
-its ports and its cells before it is read (``scripts/stitch_spef.py``), and
-you must do the same when you time the block flat. Simulation of the top uses
-the tile's RTL.
+Sign-off times the top with the tile's Liberty, so its report leaves out the
+paths inside the tiles. To time the block flat, read the final netlists of both
+levels and the SPEF of each, the tile's under each instance. OpenSTA keeps one
+set of parasitics for each net, so a net that crosses a tile edge would take the
+wire of one level alone. Join the top's SPEF to each tile's wires between its
+ports and its cells first, as ``scripts/stitch_spef.py`` does for the project's
+own flat timing. Simulate the top with the tile's RTL.
 
-Ports and budgets
------------------
+Open items
+----------
 
-=======  ======================================================================
-Edge     Ports
-=======  ======================================================================
-north    ``mesh_*``, AXI4-Lite channels, ``axi_aclk``, ``axi_aresetn``, ``irq``,
-         ``scan_in[7:0]``
-west     ``agent0_*`` to ``agent7_*``, each beside its tile
-east     ``clk`` at mid-strip, with ``rst_n``, ``scan_en`` and ``test_mode``
-         beside it
-south    ``scan_out[7:0]``
-=======  ======================================================================
+The block is not signed off. These items stand open, each with its figure at
+commit 9b40f24 unless stated.
 
-Every port is registered inside the block. Your side of each path gets the
-budget below, counted from the mean clock arrival at the block's port
-registers. Hold is met with zero delay outside the block.
-
-=========================================  ============  ==========  ==========
-Ports                                      Clock         Input       Output
-=========================================  ============  ==========  ==========
-``agent<i>_*``                             ``clk``       380 ps      380 ps
-``mesh_*``                                 ``clk``       470 ps      470 ps
-AXI4-Lite, ``axi_aresetn`` and ``irq``     ``axi_aclk``  1,040 ps    1,040 ps
-all others, and every port in shift and    ``clk``       40% of      40% of
-capture                                                  the period  the period
-=========================================  ============  ==========  ==========
-
-Sign-off drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
-with 3 fF.
-
-Clock and reset hook-up
------------------------
-
-Drive ``clk`` from the chip's ring clock at 943 ps. Inside the block it
-reaches every register within 600 ps, so balance your tree to the pin. Clock
-the AXI4-Lite master from ``axi_aclk``, which is ``clk`` divided by two and
-leaves the block on the north edge. The two clocks are synchronous, and you
-need no synchronizer between them.
-
-Connect the one ``rst_n`` to the block, to the eight cluster agents and to the
-mesh adapter, so that they leave reset together with no credits and no cached
-region. The reset reaches tile *i* *i* + 3 cycles after ``rst_n`` falls, and
-the tile's agent port takes transfers until then (*Pequin-RMS interface*,
-section Reset). After ``rst_n`` rises, the block initialises its directory for
-256 cycles before it grants any credit. Until then it ignores every agent and
-mesh transfer and holds the AXI4-Lite ready signals low. ``axi_aresetn`` is
-synchronous to ``axi_aclk`` and may be asserted alone. At power-up assert both
-resets together, because the divider's toggle flop is held at 1 only while
-both are low, and the register clock then starts from a known phase.
-
-In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
-``test_mode`` and drive ``clk`` at 100 MHz. The divider then passes every edge,
-so the whole block runs on ``clk``. ``scan_en`` is high to shift and low to
-capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own flops
-and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. Their lengths come
-from the run records in runs/.
-
-Power bumps
------------
-
-The block expects one column of bumps on a 50 um pitch over the whole strip,
-with VDD and VSS alternating, so each rail has a bump every 100 um. M9 runs
-along the strip under the bumps and feeds the nearly solid M8 and M9 mesh.
-Sign-off models each bump as points spread over its pad. If the package grid
-is offset from the strip, the top's grid must be moved with it.
-
-The static IR drop limit of 3% per rail at 1.25 times the workload's power is
-counted from the bump pads, and the package's own drop comes on top of it.
-Inside the block it is divided into 0.4% for the tile and 2.0% for the top at the
-workload, and each directory SRAM is taken as 2 mW. The workload's power and
-the measured drop of both levels come from the run records in runs/.
+- The ring clock's insertion is 690.8 ps mean and 807.3 ps latest at SS, flat
+  over both levels, against the specification's 600 ps, and the divided
+  clock's latest register is at 742.2 ps against 710 ps.
+- The skew across the levels is 134.5 ps at SS and 131.9 ps at FF against
+  100 ps, and the port registers lie up to 60.7 ps from their mean against
+  40 ps.
+- Flat timing across the levels passes setup (+2.8 ps at SS) and misses hold by
+  17.2 ps at FF, worst on the inputs from ``mesh_rx_flit``, which sign-off
+  passes against another reference register.
+- ``clk`` lies 149.9 um from the strip's middle, where the floorplan check
+  allows 69.1 um.
+- The top's margins under sign-off are thin: setup +10.4 ps at SS, hold +2.1 ps
+  at FF, and clock slew 58.9 ps at TT against 60 ps.
+- The reservation bound is model checked only up to 12 of the ring's 18
+  positions, and one mutant of the top (tile 0's northbound snoop check held
+  true) survives the bench, because only a snoop that the agents' rules exclude
+  would show it.
+- The top's Liberty has no timing arcs for the 106 AXI4-Lite ports and
+  ``irq``, and its arcs at ``axi_aclk`` are related to ``axi_aclk`` itself,
+  because the model writer cannot express a clock that the block generates and
+  forwards. Time the register port from the SDC with the netlist and SPEF.
+- The top's stream in the views differs in checksum from the one that sign-off
+  read. The final stage ran again after sign-off, when a comment changed in an
+  input of the chain, and the stream writer stamps the date into the file. The
+  final database is byte-identical to the one sign-off read (its recorded
+  sha256 begins a79ba91d), but the two streams were not compared.
+- The bump points that sign-off reads were written for an earlier outline of
+  the strip and lie 6.48 um north of the bumps of the current outline.
+- ``make signoff`` has not run from an empty build since the clock slew split
+  joined the flow.
