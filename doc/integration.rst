@@ -178,6 +178,12 @@ In function mode ``scan_en`` and ``test_mode`` are held low. ``axi_clk`` is
 the divider's output inside the block, and ``axi_aclk`` is a generated clock
 of it on the output pin.
 
+The constraints take the mean clock arrival from ``at_mean_arrival``, which
+they source from the sign-off command's installation (``/opt/signoff/sdc.tcl``).
+It adds a reference pin at every corner once the clock tree is built. Where that
+command is not installed, give each budget your own reference to the mean
+arrival at the port registers, from the figures in `Clock`_.
+
 Power and bumps
 ---------------
 
