@@ -201,8 +201,12 @@ proc open_flat_session {} {
 
   # Read the constraints as the flow does after the tree
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  set macros {}
+  if {$hierarchical} {
+    set macros [list [level_setting $top sram_master]]
+  }
   puts "$::check_name: reading $sdc"
-  read_sdc $sdc
+  read_sdc_own_registers $sdc $macros
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   } else {
@@ -213,6 +217,67 @@ proc open_flat_session {} {
     parasitics $parasitics clocks $clocks hierarchical $hierarchical tiles $tiles netlists $netlists spefs $spefs \
     sdc $sdc]
   return $session
+}
+
+# Read the SDC with its port budgets counted from the level's own registers
+# Sign-off times the top with each tile copy and SRAM as a macro by its Liberty, and the SDC's budget helper leaves
+# macros out of the mean clock arrival. The budgets therefore count from the top's own registers. In the flat
+# netlist the tiles' registers are leaf cells below the tile copies, and they would pull the mean about 20 ps
+# earlier. So while the SDC is read, the register search keeps only the clock pins of the top's own leaf cells
+# that are no macro, and the session fails when the helper has not searched through it.
+proc read_sdc_own_registers {sdc macros} {
+  global own_register_macros own_register_searches
+  set own_register_macros $macros
+  set own_register_searches 0
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+      return $found
+    }
+    incr ::own_register_searches
+    set own {}
+    foreach pin $found {
+      if {[own_register $pin]} {
+        lappend own $pin
+      }
+    }
+    return $own
+  }
+  set status [catch {
+    read_sdc $sdc
+    show_budget_references
+  } message options]
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
+  return -options $options $message
+}
+
+# Tell whether a register is a leaf cell of the level and no macro
+proc own_register {pin} {
+  set instance [$pin instance]
+  return [expr {[$instance parent] eq [sta::top_instance] && [[$instance cell] name] ni $::own_register_macros}]
+}
+
+# Show the registers that the budgets count from
+proc show_budget_references {} {
+  global check_name own_register_searches
+  set references [array get ::clock_arrival::chosen]
+  if {[llength $references] == 0} {
+    puts "$check_name: no port budget counts from a register"
+    return
+  }
+  if {$own_register_searches == 0} {
+    error "the budget helper chose [llength $references] reference registers without searching the registers"
+  }
+  foreach {key pin} [lsort -stride 2 -index 0 $references] {
+    regexp {^([^,]+),(.*)$} $key -> clock name
+    if {![own_register $pin]} {
+      error "the $clock budgets count from $name, which is not a register of the level itself"
+    }
+    puts [format "%s: %s budgets count from %s, mean arrival %.1f ps" $check_name $clock $name \
+      [mean_clock_arrival $clock]]
+  }
 }
 
 # Check that every net driver with a load has parasitics
