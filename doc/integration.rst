@@ -49,7 +49,11 @@ counts for the ring hop. OpenSTA keeps one set of parasitics for each net of
 the flat design, so a net that crosses a tile edge would take the wire of one
 level alone. The top's SPEF is therefore joined to each tile's wires between
 its ports and its cells before it is read (``scripts/stitch_spef.py``), and
-you must do the same when you time the block flat. Simulation of the top uses
+you must do the same when you time the block flat. The port budgets of a flat
+session must also count from the top's own registers, as in the top's timing,
+where the tiles and SRAMs are macros and stay out of the mean clock arrival.
+Counted among them, the tiles' registers move the reference about 19 ps
+earlier at FF, which fails hold on the input paths. Simulation of the top uses
 the tile's RTL.
 
 Ports and budgets

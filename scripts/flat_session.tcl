@@ -222,8 +222,8 @@ proc open_flat_session {} {
 # Read the SDC with its port budgets counted from the level's own registers
 # Sign-off times the top with each tile copy and SRAM as a macro by its Liberty, and the SDC's budget helper leaves
 # macros out of the mean clock arrival. The budgets therefore count from the top's own registers. In the flat
-# netlist the tiles' registers are leaf cells below the tile copies, and they would pull the mean about 20 ps
-# earlier. So while the SDC is read, the register search keeps only the clock pins of the top's own leaf cells
+# netlist the tiles' registers are leaf cells below the tile copies, and they would pull the mean about 23 ps
+# earlier at FF. So while the SDC is read, the register search keeps only the clock pins of the top's own leaf cells
 # that are no macro, and the session fails when the helper has not searched through it.
 proc read_sdc_own_registers {sdc macros} {
   global own_register_macros own_register_searches
