@@ -296,6 +296,23 @@ address from ``u_mesh_port.fifo_head_q[0]`` at SS and the response share
 register ``u_bridge.u_rsp_share.entry[466]`` at FF. The ring hops between tiles
 keep more than 50 ps at both corners.
 
+Tests
+-----
+
+The ``flat`` group of ``scripts/test_checks.sh`` was run on the signed-off
+databases with the fixed check. Both corners pass, and the five bad inputs
+fail as they should: the short period (setup), a missing SPEF, renamed and
+dropped tile nets in the SPEF, and a cut top SPEF::
+
+  test_checks: ok    flat_timing_SS: flat_timing: PASS (2 checks)
+  test_checks: ok    flat_timing_FF: flat_timing: PASS (2 checks)
+  test_checks: ok    flat_short_period: failed as expected
+  test_checks: ok    flat_missing_spef: failed as expected
+  test_checks: ok    flat_renamed_pins: failed as expected
+  test_checks: ok    flat_dropped_nets: failed as expected
+  test_checks: ok    flat_cut_spef: failed as expected
+  test_checks: PASS (7 cases as expected)
+
 Not checked
 -----------
 

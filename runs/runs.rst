@@ -410,6 +410,16 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``pequin_rms`` flat timing of the signed-off databases, port budgets counted from the top's own registers
+     - 78d8ff9 on the databases of 9b40f24
+     - own check, flat across both levels (SS and FF pass)
+     - +2.8 ps (flat)
+     - 0 ps
+     - +0.7 ps (flat, FF), -17.2 ps before
+     - -
+     - -
+     - -
+     - ``pequin_rms_flat_timing.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

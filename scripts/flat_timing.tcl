@@ -22,6 +22,7 @@ proc place_of {pin} {
   return [get_full_name $instance]
 }
 
+# Name the class of a path from the places of its ends
 proc path_class {start finish} {
   if {$start eq "port"} {
     return input

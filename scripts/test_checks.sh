@@ -5,11 +5,11 @@ cd "$(dirname "$0")/.."
 
 groups=${*:-floorplan reset scan divider}
 stage=${STAGE:-3_2_place}
-out=build/checks/tests
+build=${BUILD:-build}
+out=$build/checks/tests
 case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
 sta="sta -no_init -no_splash -threads 3 -exit"
-build=${BUILD:-build}
 final=${FINAL_STAGE:-6_final}
 failures=()
 passes=0
