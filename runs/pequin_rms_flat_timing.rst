@@ -229,9 +229,9 @@ Worst path at FF       ``mesh_rx_flit[110]`` to    ``tile_reserve_count[62]``
 
 The check's lines after the fix::
 
-  flat_timing: ring_clk budgets count from u_directory.u_tracker.g_entry[3].region[15]$_DFF_P_/CLK, mean arrival 704.0 ps
+  flat_timing: note  ring_clk budgets: counted from u_directory.u_tracker.g_entry[3].region[15]$_DFF_P_/CLK, mean arrival 704.0 ps
   flat_timing: pass  setup slack: worst 2.8 ps, total negative 0.0 ps at SS
-  flat_timing: ring_clk budgets count from u_bridge.u_rsp_share.entry[1119]$_DFF_P_/CLK, mean arrival 459.7 ps
+  flat_timing: note  ring_clk budgets: counted from u_bridge.u_rsp_share.entry[1119]$_DFF_P_/CLK, mean arrival 459.7 ps
   flat_timing: pass  hold slack: worst 0.7 ps, total negative 0.0 ps at FF
 
 Flat setup at SS and flat hold at FF both pass on the signed-off databases.

@@ -261,10 +261,10 @@ proc own_register {pin} {
 
 # Show the registers that the budgets count from
 proc show_budget_references {} {
-  global check_name own_register_searches
+  global own_register_searches
   set references [array get ::clock_arrival::chosen]
   if {[llength $references] == 0} {
-    puts "$check_name: no port budget counts from a register"
+    note "port budgets" "none counted from a register"
     return
   }
   if {$own_register_searches == 0} {
@@ -275,8 +275,7 @@ proc show_budget_references {} {
     if {![own_register $pin]} {
       error "the $clock budgets count from $name, which is not a register of the level itself"
     }
-    puts [format "%s: %s budgets count from %s, mean arrival %.1f ps" $check_name $clock $name \
-      [mean_clock_arrival $clock]]
+    note "$clock budgets" [format "counted from %s, mean arrival %.1f ps" $name [mean_clock_arrival $clock]]
   }
 }
 
