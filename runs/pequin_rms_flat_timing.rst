@@ -321,6 +321,9 @@ outside the level's own registers, was not seen to fail on a bad input. It
 trips only if the sign-off helper changes the way it finds registers. The
 flat session reads the flow's SPEF of both levels, joined at the tile ports,
 where sign-off extracts its own; on the input path the two agree to 0.1 ps.
-The clock check (``make check-clocks``), which opens the same session, was not
-run again. The class split was run at both corners on the signed-off
-databases only.
+The clock check (``make check-clocks``) opens the same session and was run
+again. Its budgets now count from the same registers, and its figures are
+those it gave before (insertion 690.8 ps mean at SS, skew across the levels
+134.5 ps at SS and 131.9 ps at FF, port registers +60.7 ps and +61.5 ps), since
+it measures the clock arrivals alone. The class split was run at both corners
+on the signed-off databases only.

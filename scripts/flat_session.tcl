@@ -220,11 +220,9 @@ proc open_flat_session {} {
 }
 
 # Read the SDC with its port budgets counted from the level's own registers
-# Sign-off times the top with each tile copy and SRAM as a macro by its Liberty, and the SDC's budget helper leaves
-# macros out of the mean clock arrival. The budgets therefore count from the top's own registers. In the flat
-# netlist the tiles' registers are leaf cells below the tile copies, and they would pull the mean about 23 ps
-# earlier at FF. So while the SDC is read, the register search keeps only the clock pins of the top's own leaf cells
-# that are no macro, and the session fails when the helper has not searched through it.
+# Sign-off times the top with the tiles and SRAMs as macros, which the SDC's budget helper leaves out of the mean
+# clock arrival. Flat, the tiles' registers are leaf cells and would pull the reference about 19 ps earlier at FF,
+# so the helper's register search is narrowed to the level's own leaf cells while the SDC is read.
 proc read_sdc_own_registers {sdc macros} {
   global own_register_macros own_register_searches
   set own_register_macros $macros
@@ -244,10 +242,10 @@ proc read_sdc_own_registers {sdc macros} {
     }
     return $own
   }
-  set status [catch {
+  catch {
     read_sdc $sdc
     show_budget_references
-  } message options]
+  } message options
   rename ::sta::all_registers {}
   rename ::sta::all_registers_flat ::sta::all_registers
   return -options $options $message
