@@ -206,9 +206,9 @@ After the fix (commit 78d8ff9), it counts from sign-off's reference at
 Before and after
 ----------------
 
-Both columns are the check at three threads on the databases of 9b40f24,
-read from the shared build, with the script of 74c8f74 before and of 78d8ff9
-after.
+Both columns are the check at three threads on the databases that
+``make signoff`` built at 9b40f24, with the script of 74c8f74 before and of
+78d8ff9 after.
 
 =====================  ==========================  ==========================
 Figure                 Before                      After
