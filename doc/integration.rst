@@ -267,13 +267,23 @@ the kit has one set of extraction rules, and they differ from the flow's own
 SPEF only in the cells that the final stage swapped to SLVT after its
 extraction.
 
-Sign-off times the top with the tile's Liberty, so its report leaves out the
-paths inside the tiles. To time the block flat, read the final netlists of both
-levels and the SPEF of each, the tile's under each instance. OpenSTA keeps one
-set of parasitics for each net, so a net that crosses a tile edge would take the
-wire of one level alone. Join the top's SPEF to each tile's wires between its
-ports and its cells first, as ``scripts/stitch_spef.py`` does for the project's
-own flat timing. Simulate the top with the tile's RTL.
+The tile's Liberty is written from its routed database in a session with one
+corner loaded, from a constraint set whose clock port has no driving cell.
+This avoids two faults of the model writer, which gives every corner the slow
+clock to output when several are loaded and adds a clock driver into every
+arc. The top is timed with that Liberty, so its own report leaves out the
+paths inside the tiles. Flat timing at SS and FF reads the final netlists and
+SPEF of both levels, the tile's under each instance, and it is the figure that
+counts for the ring hop. OpenSTA keeps one set of parasitics for each net of
+the flat design, so a net that crosses a tile edge would take the wire of one
+level alone. The top's SPEF is therefore joined to each tile's wires between
+its ports and its cells before it is read (``scripts/stitch_spef.py``), and
+you must do the same when you time the block flat. The port budgets of a flat
+session must also count from the top's own registers, as in the top's timing,
+where the tiles and SRAMs are macros and stay out of the mean clock arrival.
+Counted among them, the tiles' registers move the reference about 19 ps
+earlier at FF, which fails hold on the input paths. Simulation of the top uses
+the tile's RTL.
 
 Open items
 ----------

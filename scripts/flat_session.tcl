@@ -201,8 +201,12 @@ proc open_flat_session {} {
 
   # Read the constraints as the flow does after the tree
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  set macros {}
+  if {$hierarchical} {
+    set macros [list [level_setting $top sram_master]]
+  }
   puts "$::check_name: reading $sdc"
-  read_sdc $sdc
+  read_sdc_own_registers $sdc $macros
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   } else {
@@ -213,6 +217,64 @@ proc open_flat_session {} {
     parasitics $parasitics clocks $clocks hierarchical $hierarchical tiles $tiles netlists $netlists spefs $spefs \
     sdc $sdc]
   return $session
+}
+
+# Read the SDC with its port budgets counted from the level's own registers
+# Sign-off times the top with the tiles and SRAMs as macros, which the SDC's budget helper leaves out of the mean
+# clock arrival. Flat, the tiles' registers are leaf cells and would pull the reference about 19 ps earlier at FF,
+# so the helper's register search is narrowed to the level's own leaf cells while the SDC is read.
+proc read_sdc_own_registers {sdc macros} {
+  global own_register_macros own_register_searches
+  set own_register_macros $macros
+  set own_register_searches 0
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+      return $found
+    }
+    incr ::own_register_searches
+    set own {}
+    foreach pin $found {
+      if {[own_register $pin]} {
+        lappend own $pin
+      }
+    }
+    return $own
+  }
+  catch {
+    read_sdc $sdc
+    show_budget_references
+  } message options
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
+  return -options $options $message
+}
+
+# Tell whether a register is a leaf cell of the level and no macro
+proc own_register {pin} {
+  set instance [$pin instance]
+  return [expr {[$instance parent] eq [sta::top_instance] && [[$instance cell] name] ni $::own_register_macros}]
+}
+
+# Show the registers that the budgets count from
+proc show_budget_references {} {
+  global own_register_searches
+  set references [array get ::clock_arrival::chosen]
+  if {[llength $references] == 0} {
+    note "port budgets" "none counted from a register"
+    return
+  }
+  if {$own_register_searches == 0} {
+    error "the budget helper chose [llength $references] reference registers without searching the registers"
+  }
+  foreach {key pin} [lsort -stride 2 -index 0 $references] {
+    regexp {^([^,]+),(.*)$} $key -> clock name
+    if {![own_register $pin]} {
+      error "the $clock budgets count from $name, which is not a register of the level itself"
+    }
+    note "$clock budgets" [format "counted from %s, mean arrival %.1f ps" $name [mean_clock_arrival $clock]]
+  }
 }
 
 # Check that every net driver with a load has parasitics
