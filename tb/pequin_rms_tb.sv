@@ -206,6 +206,7 @@ module pequin_rms_tb;
   bit     stray_sent;
   bit     ecc_expected;
   bit     started;
+  bit     measuring;
 
   // One agent's flit followed from its send to the credit of its leaving the
   // inject queue, in rising edges
@@ -231,6 +232,7 @@ module pequin_rms_tb;
     head_edges = 0;
     head_sent = -1;
     head_left = -1;
+    measuring = 1'b0;
   end
 
   // Drive the ring clock from the period given to the run
@@ -2312,15 +2314,20 @@ module pequin_rms_tb;
     longint counted;
     watchdog_limit = 8000;
 
-    // each tile sends to the next one south and tile 7 to tile 0, so that a
-    // tile inserts into the slot it has just ejected from, and every tile slot
-    // but the two at the ends of the lanes carries a flit each cycle
-    destinations = '{'{1, 1}, '{2, 2}, '{3, 3}, '{4, 4}, '{5, 5}, '{6, 6}, '{7, 7}, '{0, 0}};
+    // Send two stops away on both lanes, and from the end tiles one and two
+    // stops away, so that every slot between tiles carries a flit each cycle
+    // and tiles 1 to 6 insert and eject on both lanes. Each lane then holds
+    // two chains of flits in alternate slots, and a stop refills the slot of
+    // the chain that ends there. An agent alternates its two destinations and
+    // gives the first 5555 data and the second AAAA, so the first destination
+    // of every tile is on the 5555 chain and each slot's data toggles every
+    // cycle.
+    destinations = '{'{2, 1}, '{0, 3}, '{4, 0}, '{1, 5}, '{6, 2}, '{3, 7}, '{7, 4}, '{5, 6}};
     reg_write(REG_COUNT_CLEAR, 32'h1);
     counted = u_ref.model.lookups;
     u_agents.model.alternating_data = 1'b1;
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.generate_on[s] = s != STOPS - 1;
       u_agents.model.rate[s] = 100;
       for (int k = 0; k < 4; k++) begin
         u_agents.model.weight[s][k] = 0;
@@ -2337,6 +2344,14 @@ module pequin_rms_tb;
     u_mesh.model.workload_snoops = 1'b1;
     u_mesh.model.snoop_rate = 100;
     u_mesh.model.snoop_on = 1'b1;
+
+    // Start tile 7 a cycle after tile 0, so that the free slots of the two
+    // lanes come in alternate cycles at every tile. A tile then inserts each
+    // flit in the cycle after it arrives, as its four agent credits need for a
+    // flit every cycle. Started together, both lanes free a slot in the same
+    // cycle and the inner tiles carry 0.83 flits per cycle.
+    wait_cycles(1);
+    u_agents.model.generate_on[STOPS - 1] = 1'b1;
     wait_cycles(300);
 
     // measure over 2000 cycles
@@ -2346,7 +2361,9 @@ module pequin_rms_tb;
       received[s] = u_agents.model.received[s];
     end
     answered = u_mesh.model.not_present_count;
+    measuring = 1'b1;
     wait_cycles(2000);
+    measuring = 1'b0;
     lowest = 1.0e9;
     for (int s = 0; s < STOPS; s++) begin
       real in_rate;

@@ -2,7 +2,8 @@
 # Top-level testbench build and runs
 set -u
 cd "$(dirname "$0")/.."
-out=build/tb
+build=${BENCH_BUILD:-build}
+out=$build/tb
 jobs=${JOBS:-2}
 tests_all="mixed reserve same_set rsp_flood evict_race tracker_full eject_full ecc bist counters resets workload"
 tests=${*:-$tests_all}
@@ -11,7 +12,7 @@ tests=${*:-$tests_all}
 # bad case from tests/cases can be seen to fail
 rtl_dir=rtl
 if [ -n "${RTL_PATCH:-}" ]; then
-  out=build/tb_patched
+  out=$build/tb_patched
   rtl_dir=$out/rtl
   rm -rf $rtl_dir
   mkdir -p $out
@@ -23,9 +24,10 @@ if [ -n "${RTL_PATCH:-}" ]; then
   fi
 fi
 
-# Collect the RTL with its package first, and the bench
+# Collect the RTL with its package first, and the bench with any probes that PROBE names
 rtl="$rtl_dir/rms_pkg.sv $(ls $rtl_dir/*.sv | grep -v rms_pkg.sv | tr '\n' ' ')"
 bench="tb/rms_tb_pkg.sv tb/rms_tb_agents.sv tb/rms_tb_mesh.sv tb/rms_tb_axi.sv tb/rms_ref_model.sv tb/pequin_rms_tb.sv"
+bench="$bench ${PROBE:-}"
 
 # Write plain models of the kit cells and the SRAM that the RTL instantiates.
 # The latch is written the way sign-off writes it, with a nonblocking assignment
