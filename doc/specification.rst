@@ -535,10 +535,15 @@ checked in Murphi (``snoop_protocol``, ``directory_pipeline`` and
 what they leave out and what they decided. The self-checking testbench drives
 every port and checks every delivered flit against a SystemVerilog reference
 model. Its runs are listed in *Pequin-RMS verification*. The workload run
-(``test=workload``) fills every slot in both lanes, inserts and ejects at every
-stop, and looks the directory up every cycle. It must measure at least 0.95
-flits per cycle at the slowest agent port and direction, and at least 0.95
-snoop lookups per cycle. The review findings and the runs that cover them are
+(``test=workload``) is the power virus. It fills every slot between tiles in
+both lanes with alternating data, inserts and ejects at every stop (on both
+lanes at tiles 1 to 6), and looks the directory up every cycle. The four slot
+positions at the ends of the lanes stay empty, because only flits that pass the
+fold or traffic to and from the bridge can use them, and the lookups take the
+whole mesh port. It must measure at least 0.95 flits per cycle at the slowest
+agent port and direction, and at least 0.95 snoop lookups per cycle.
+*Pequin-RMS verification*, section Workload, gives its pattern and measured
+rates. The review findings and the runs that cover them are
 in *Pequin-RMS design review*.
 
 The RTL of both levels is frozen at commit 977d66c. Its last changes were

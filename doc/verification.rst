@@ -132,8 +132,9 @@ Run               What it does                                                  
                   on ignored inputs, first-cycle transfers, ``axi_aclk`` running,     5
                   a ring reset while every stop grants credits at full rate and
                   one while the end tiles' eject queues are full, count 2
-``workload``      tile *i* sends to *i* + 1, tile 7 to tile 0, with alternating       power
-                  data, and the mesh snoops a missing region every cycle
+``workload``      the power virus: every tile sends on both lanes where it can,       power
+                  with alternating data, and the mesh snoops a missing region
+                  every cycle (see `Workload`_)
 ================  ==================================================================  ========
 
 Figures
@@ -151,6 +152,88 @@ Figure                                      Meaning
 ``tracker_full_retries``                    ``RETRY`` answers while the tracker was full
 ``two_lane_flits_per_cycle``                ``mixed``, tiles using both lanes, >= 0.95
 ==========================================  =========================================
+
+Workload
+--------
+
+The power virus keeps every slot between tiles full in both lanes with
+alternating data, inserts and ejects at every stop, and looks the directory up
+every cycle. Sign-off takes the power and IR drop of both levels from this
+run on the final netlists, so the run is measured against that definition on
+the RTL.
+
+Each agent sends a flit every cycle and alternates between two destinations.
+Flits to the first carry data 5555 in every word, and flits to the second
+AAAA.
+
+====  =================  ==================
+Tile  First destination  Second destination
+====  =================  ==================
+0     2                  1
+1     0                  3
+2     4                  0
+3     1                  5
+4     6                  2
+5     3                  7
+6     7                  4
+7     5                  6
+====  =================  ==================
+
+Each lane then carries two chains of flits in alternate slots. Southbound, one
+chain runs through tiles 0, 2, 4, 6 and 7 and the other through 0, 1, 3, 5
+and 7. Northbound, one runs through 7, 5, 3, 1 and 0 and the other through 7,
+6, 4, 2 and 0. A tile ejects the flit of the chain that ends there and inserts
+its own flit into the same slot. Every slot between tiles is therefore full,
+and it alternates between a 5555 flit and an AAAA flit, so each of its data
+bits toggles every cycle.
+
+Tile 7 starts one cycle after the others, so that at every tile the free slots
+of the two lanes come in alternate cycles. Started together, both lanes free a
+slot at tiles 1 to 6 in the same cycle and none in the next. A flit then waits
+a cycle in the inject queue, its credit returns a cycle later, and the four
+credits carried only 0.83 flits per cycle.
+
+``scripts/workload_activity.sh`` measures the run. It builds the bench with the
+probes of ``scripts/workload_probe.sv`` bound into every slot check and into
+the directory, runs ``workload``, and counts over its 2,000 measured cycles. It
+fails when a slot between tiles is occupied in fewer than 0.95 of the cycles or
+toggles fewer than 0.95 of its data bits a cycle, when a tile inserts or ejects
+fewer than 0.95 flits a cycle in all or fewer than 0.45 on a lane that reaches
+another tile from it, or when the directory is looked up in fewer than 0.95 of
+the cycles. The pattern used before, each tile to the next one south and tile
+7 to tile 0, fails it (``tests/cases/workload_one_lane.patch``, run by
+``scripts/test_checks.sh workload``).
+
+The figures below are per cycle, measured on the RTL at commit feeff3c.
+
+====  =========  ===========  ==========  =========  ===========  ==========
+Stop  Slot       Inserts      Ejects      Slot       Inserts      Ejects
+      south      south        south       north      north        north
+====  =========  ===========  ==========  =========  ===========  ==========
+0     1.000      1.000        0.000       0.000      0.000        1.000
+1     1.000      0.500        0.500       1.000      0.500        0.500
+2     1.000      0.500        0.500       1.000      0.500        0.500
+3     1.000      0.500        0.500       1.000      0.500        0.500
+4     1.000      0.500        0.500       1.000      0.500        0.500
+5     1.000      0.500        0.500       1.000      0.500        0.500
+6     1.000      0.500        0.500       1.000      0.500        0.500
+7     0.000      0.000        1.000       1.000      1.000        0.000
+8     0.000      0.000        0.000       0.000      0.000        0.000
+====  =========  ===========  ==========  =========  ===========  ==========
+
+Every full slot toggles 1.000 of its data bits a cycle. The directory is
+looked up in every cycle (1.000) and written in none, and every agent port
+carries 1.000 flits a cycle each way.
+
+Four of the 18 slot positions stay empty, so each lane is full in 7 of its 9
+positions. Tile 7's southbound slot carries only flits that pass the fold, and
+those are flits that could not eject. Tile 0's northbound slot and the bridge's
+two positions carry only traffic to and from the bridge. The lookups take the
+whole mesh port, one snoop in and one ``NOT_PRESENT`` answer out each cycle,
+so the bridge can neither forward REQs to the mesh nor take RSPs from it.
+Filling these positions would cost lookups or agent throughput. Tiles 0 and 7
+use one lane each for the same reason: no tile lies north of tile 0 or south of
+tile 7.
 
 Running
 -------

@@ -216,17 +216,25 @@ for group in $groups; do
       ;;
 
     # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test
-    # The divider's bug is the reset group's case.
+    # The divider's bug is the reset group's case, and the workload's the workload group's.
     bench)
       for patch in tests/cases/*.patch; do
         name=$(basename $patch .patch)
         [ $name = divider_without_clear ] && continue
+        [ $name = workload_one_lane ] && continue
         expect_fail bench_$name "^[a-z_]+ +FAIL " env RTL_PATCH=$patch tb/run_bench.sh
       done
       ;;
 
+    # Measure the workload's slots and lookups, then a workload that uses one lane at the inner tiles
+    workload)
+      expect_pass workload_activity env OUT=$out/workload scripts/workload_activity.sh
+      expect_fail workload_one_lane "FAIL  tile 3 inserts: 1.000 southbound and 0.000 northbound" \
+        env OUT=$out/workload_one_lane BENCH_PATCH=tests/cases/workload_one_lane.patch scripts/workload_activity.sh
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells and bench)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, bench and workload)"
       exit 1
       ;;
   esac
