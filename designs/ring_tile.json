@@ -48,7 +48,7 @@
       "tb/pequin_rms_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_tile_0",
+    "instance": "dut.u_tile_3",
     "plusargs": [
       "+test=mixed",
       "+test=reserve",

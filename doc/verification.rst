@@ -225,6 +225,10 @@ Every full slot toggles 1.000 of its data bits a cycle. The directory is
 looked up in every cycle (1.000) and written in none, and every agent port
 carries 1.000 flits a cycle each way.
 
+Sign-off's tile run takes its power from tile 3. An end tile draws less,
+because one of its slots stays empty and it inserts or ejects on one lane
+alone, and every copy at the top counts with the one tile's power.
+
 Four of the 18 slot positions stay empty, so each lane is full in 7 of its 9
 positions. Tile 7's southbound slot carries only flits that pass the fold, and
 those are flits that could not eject. Tile 0's northbound slot and the bridge's
