@@ -410,6 +410,16 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` and ``pequin_rms``, workload on both lanes, power and IR drop on the signed-off databases
+     - bench of c274a9b, databases of 9b40f24
+     - sign-off of power and IR drop (pass): tile 3 17.18 mW, top 195.3 mW, top drop VDD 0.94%, VSS 0.93%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``workload_definition.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
