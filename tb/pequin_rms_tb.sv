@@ -2314,14 +2314,10 @@ module pequin_rms_tb;
     longint counted;
     watchdog_limit = 8000;
 
-    // Send two stops away on both lanes, and from the end tiles one and two
-    // stops away, so that every slot between tiles carries a flit each cycle
-    // and tiles 1 to 6 insert and eject on both lanes. Each lane then holds
-    // two chains of flits in alternate slots, and a stop refills the slot of
-    // the chain that ends there. An agent alternates its two destinations and
-    // gives the first 5555 data and the second AAAA, so the first destination
-    // of every tile is on the 5555 chain and each slot's data toggles every
-    // cycle.
+    // Send two stops away, or one and two from the end tiles, so that every
+    // slot between tiles is full and tiles 1 to 6 use both lanes. An agent
+    // gives its first destination 5555 data and its second AAAA, and each
+    // lane's slots alternate between the two, so the data toggles every cycle.
     destinations = '{'{2, 1}, '{0, 3}, '{4, 0}, '{1, 5}, '{6, 2}, '{3, 7}, '{7, 4}, '{5, 6}};
     reg_write(REG_COUNT_CLEAR, 32'h1);
     counted = u_ref.model.lookups;
@@ -2345,11 +2341,10 @@ module pequin_rms_tb;
     u_mesh.model.snoop_rate = 100;
     u_mesh.model.snoop_on = 1'b1;
 
-    // Start tile 7 a cycle after tile 0, so that the free slots of the two
-    // lanes come in alternate cycles at every tile. A tile then inserts each
-    // flit in the cycle after it arrives, as its four agent credits need for a
-    // flit every cycle. Started together, both lanes free a slot in the same
-    // cycle and the inner tiles carry 0.83 flits per cycle.
+    // Start tile 7 a cycle late, so that the two lanes free a slot at each
+    // tile in alternate cycles. Started together, they free one in the same
+    // cycle, flits wait in the inject queue, and the four agent credits carry
+    // only 0.83 flits per cycle.
     wait_cycles(1);
     u_agents.model.generate_on[STOPS - 1] = 1'b1;
     wait_cycles(300);
