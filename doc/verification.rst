@@ -163,8 +163,8 @@ run on the final netlists, so the run is measured against that definition on
 the RTL.
 
 Each agent sends a flit every cycle and alternates between two destinations.
-Flits to the first carry data 5555 in every word, and flits to the second
-AAAA.
+Flits to the first carry 5555_5555 in every 32-bit word of their data, and
+flits to the second AAAA_AAAA.
 
 ====  =================  ==================
 Tile  First destination  Second destination
@@ -236,8 +236,7 @@ two positions carry only traffic to and from the bridge. The lookups take the
 whole mesh port, one snoop in and one ``NOT_PRESENT`` answer out each cycle,
 so the bridge can neither forward REQs to the mesh nor take RSPs from it.
 Filling these positions would cost lookups or agent throughput. Tiles 0 and 7
-use one lane each for the same reason: no tile lies north of tile 0 or south of
-tile 7.
+use one lane each, because no tile lies north of tile 0 or south of tile 7.
 
 Running
 -------
@@ -250,3 +249,7 @@ the RTL, so that you can see a run fail on one of the bad cases kept there. The 
 the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
 models work in class methods, because Verilator inlines a module's tasks into
 every process that calls them, which makes the build take many minutes.
+``BENCH_BUILD`` puts the build in another folder than ``build``, and ``PROBE``
+adds source files to it. ``scripts/workload_activity.sh`` uses both to measure
+the workload with its probes, in ``build/checks/workload`` unless ``OUT``
+names another folder.
