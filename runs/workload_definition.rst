@@ -52,10 +52,12 @@ names tile 3, and every copy at the top counts with that figure.
 Result
 ------
 
-Rates are per cycle, on the RTL, before at commit 74c8f74 and after at
+Rates are per cycle, on the RTL, before on the bench of 74c8f74 with the probes' window added and after at
 feeff3c. Power and IR drop come from ``signoff run --only power,ir -j 4`` on
-the signed-off databases. The tile's before figures are the signed-off ones,
-and a rerun at 74c8f74 gave the same 12.789 mW. The top's after run is a copy
+the signed-off databases. The before figures of tile 0 and the top are the
+signed-off ones, and a rerun of the tile at 74c8f74 gave the same 12.789 mW.
+Tile 3's before figure is a power-only run of the bench of 74c8f74 with that
+tile named in a copy of ``designs/ring_tile.json``. The top's after run is a copy
 of ``signoff/pequin_rms.toml`` with ``power.macro_mw.ring_tile = 17.179``,
 because a tile run of power and IR alone does not record the GDS that the top
 matches its tile report by.
@@ -74,7 +76,7 @@ Directory lookups                               1.000            1.000
 ``agent_flits_per_cycle``                       1.000            1.000
 ``snoop_lookups_per_cycle``                     1.000            1.000
 Tile 0 power                                    12.789 mW        12.943 mW
-Tile 3 power                                    not run          17.179 mW
+Tile 3 power                                    16.557 mW        17.179 mW
 Tile IR drop, tile 0 (tile 3)                   0.368 %          0.369 % (0.373 %)
 Top power, tiles and SRAMs included             160.0 mW         195.3 mW
 Top IR drop, VDD                                0.938 % 6.57 mV  0.940 % 6.58 mV
@@ -90,20 +92,42 @@ Top drop at the tiles' pins, VDD and VSS        1.35, 2.13 mV    1.80, 2.85 mV
   figures: power_mw=195.27
 
 The top's own cells draw 18.0 mW (17.9 before) and the eight SRAMs 39.8 mW,
-each 2.98 mW from its Liberty and the 2 mW that the top's limits add. The 35 mW added at the top is the eight tiles' 4.4 mW
-each. The worst drop stays at the directory ways in the north band, far from
-the tiles, so it rose by 0.01 mV only. At the tiles' pins it rose by about a
-third, and with the tile's own 2.61 mV it stays near 5.5 mV (0.8 %), under
-the 2.4 % that the two levels share at the workload. With tile 0's power for
-every copy, as before the change of instance, the top would draw about
-161.4 mW (derived, not run).
+each 2.98 mW from its Liberty and the 2 mW that the top's limits add. The
+35 mW added at the top is 4.4 mW for each tile. Of that, 3.8 mW comes from
+counting an inner tile in place of tile 0, and 0.6 mW from the new pattern.
+With tile 0's power for every copy, the top would draw about 161.4 mW
+(derived, not run).
+
+The worst drop stays at the directory ways in the north band, far from the
+tiles, so it rose by 0.01 mV only. At the tiles' pins it rose by about a
+third. Added to the tile's own 2.61 mV, it stays under 5.5 mV (0.8 %), within
+the 2.4 % that the two levels share at the workload.
+
+CI sections
+-----------
+
+``signoff run --only lock,design,bench,mutants,coverage -j 4`` ran at both
+levels on commit 4567632 (the tile on 308d9c0, which differs in comments of the
+bench only). ``scripts/test_checks.sh workload`` passed on the same bench, and
+the one-lane case failed as expected.
+
+==========  ========  ============================  ========================  ===========
+Level       Bench     Coverage, lines and branches  Mutants, all and control  Time
+==========  ========  ============================  ========================  ===========
+ring_tile   15 of 15  197 of 197, 82 of 82          30 of 30, 20 of 20        2 min 13 s
+pequin_rms  15 of 15  1197 of 1197, 437 of 437      29 of 30, 20 of 20        10 min 51 s
+==========  ========  ============================  ========================  ===========
+
+The top's one survivor is mutant 30 (``rtl/rms_slot.sv:63``, ``!is_snoop``
+stuck at 1 in tile 0's northbound slot), the survivor that
+``signoff/pending`` already lists, so none is new. The lock check gave N/A,
+because no ``../shared/lock`` lies beside this checkout.
 
 Not run or not checked
 ----------------------
 
-The top with tile 0's power, and tile 3 on the old workload, were not run, so
-the table does not split the rise between the new pattern and the new
-instance. The probes count on the RTL only. The final netlists ran the same
+The top was not run with tile 0's power, nor the IR drop of tile 3 on the old
+workload. The probes count on the RTL only. The final netlists ran the same
 workload in the power check and printed the same agent rates, but their slot
 activity was not counted. ``runs/signoff.csv`` still holds the old power
 (12.7887 mW for the tile, 160.018 mW for the top), so sign-off's record check
