@@ -52,15 +52,16 @@ names tile 3, and every copy at the top counts with that figure.
 Result
 ------
 
-Rates are per cycle, on the RTL, before on the bench of 74c8f74 with the probes' window added and after at
-feeff3c. Power and IR drop come from ``signoff run --only power,ir -j 4`` on
-the signed-off databases. The before figures of tile 0 and the top are the
-signed-off ones, and a rerun of the tile at 74c8f74 gave the same 12.789 mW.
-Tile 3's before figure is a power-only run of the bench of 74c8f74 with that
-tile named in a copy of ``designs/ring_tile.json``. The top's after run is a copy
-of ``signoff/pequin_rms.toml`` with ``power.macro_mw.ring_tile = 17.179``,
-because a tile run of power and IR alone does not record the GDS that the top
-matches its tile report by.
+Rates are per cycle, on the RTL, before on the bench of 74c8f74 with the
+probes' window added and after at feeff3c. Power and IR drop come from
+``signoff run --only power,ir -j 4`` on the signed-off databases. The before
+figures of tile 0 and the top are the signed-off ones, and a rerun of the tile
+at 74c8f74 gave the same 12.789 mW. Tile 3's before figure is a power-only run
+of the bench of 74c8f74 with that tile named in a copy of
+``designs/ring_tile.json``. The top's after run is a copy of
+``signoff/pequin_rms.toml`` with ``power.macro_mw.ring_tile = 17.179``, because
+a tile run of power and IR alone does not record the GDS that the top matches
+its tile report by.
 
 ==============================================  ===============  ===============
 Figure                                          Before           After
