@@ -1018,7 +1018,7 @@ module pequin_rms_tb;
     longint northbound;
     $display("[%0d] reserve: count %0d toward stop %0d", cycle, count, destination);
     u_ref.model.reserve_count = count;
-    u_ref.model.reserve_sources = 9'h1FF & ~(9'h1 << destination);
+    u_ref.model.reserve_sources = 9'h1FF;
     u_ref.model.reserve_worst = 0;
     u_ref.model.reserve_check_on = count >= 18;
     for (int s = 0; s < STOPS; s++) begin
@@ -1123,6 +1123,7 @@ module pequin_rms_tb;
     $display("[%0d] reserve: count %0d, tile 0 behind a lane of RETRYs", cycle, count);
     reg_write(REG_RESERVE, 32'(count));
     expect_reg(REG_RESERVE, 32'hFF, 32'(count), "RESERVE");
+    bound_on(count);
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.credit_delay_min[s] = 1;
       u_agents.model.credit_delay_max[s] = 1;
@@ -1176,6 +1177,7 @@ module pequin_rms_tb;
     u_mesh.model.credit_delay_min[0] = 1;
     u_mesh.model.credit_delay_max[0] = 2;
     drain("reserve exact bridge");
+    bound_off(count);
   endtask
 
   // Every other tile sends to one destination whose agent holds its credits.
@@ -1297,18 +1299,19 @@ module pequin_rms_tb;
     drain("reserve single credits");
   endtask
 
-  // The mesh holds its SRSP credits while tiles 4 to 7 answer snoops DIRTY
-  // and stream RSPs northbound to tile 0, so that tiles 2 and 3 starve and
-  // put their tokens on answers that the bridge cannot yet take. Every
-  // answer must still reach the mesh once the credits return. The bound is
-  // not asserted, because the bridge's room for every SRSP is not shown
-  // (Pequin-RMS design review, T1).
-  task automatic bridge_answers_phase();
+  // Tiles 4 to 7 answer snoops DIRTY and stream RSPs northbound to tile 0,
+  // so that tiles 2 and 3 starve and put their tokens on answers bound for
+  // the bridge. With the SRSP credits back in the cycle after each answer,
+  // the bound is asserted on every head. Held for 150 cycles, which the mesh
+  // rules forbid, the credits let the answers fill the bridge's SRSP queue,
+  // so only their delivery is checked (Pequin-RMS design review, T1).
+  task automatic bridge_answers_phase(int set, int credit_delay);
     region_t regions [$];
     longint  forwarded;
-    $display("[%0d] reserve: DIRTY answers held at the bridge while tiles 2 and 3 starve, count 18", cycle);
+    $display("[%0d] reserve: DIRTY answers to the bridge while tiles 2 and 3 starve, SRSP credits after %0d, count 18",
+             cycle, credit_delay);
     for (int k = 0; k < 8; k++) begin
-      regions.push_back(pool_region(232, k));
+      regions.push_back(pool_region(set, k));
       agent_request(4 + k % 4, OP_READ, line_of(regions[k], k));
     end
     wait_agents_done("reserve answers fill", 3000);
@@ -1317,10 +1320,13 @@ module pequin_rms_tb;
     end
     reg_write(REG_RESERVE, 32'd18);
     u_ref.model.reserve_sources = '0;
+    if (credit_delay <= 1) begin
+      bound_on(18);
+    end
 
-    // stream toward tile 0 and hold the SRSP credits
-    u_mesh.model.credit_delay_min[1] = 150;
-    u_mesh.model.credit_delay_max[1] = 150;
+    // stream toward tile 0 with the SRSP credits as given
+    u_mesh.model.credit_delay_min[1] = credit_delay;
+    u_mesh.model.credit_delay_max[1] = credit_delay;
     for (int s = 2; s < STOPS; s++) begin
       u_agents.model.generate_on[s] = 1'b1;
       u_agents.model.rate[s] = 100;
@@ -1345,7 +1351,7 @@ module pequin_rms_tb;
     end
     wait_cycles(300);
     u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 2;
+    u_mesh.model.credit_delay_max[1] = 1;
 
     // a lost answer leaves its snoop open for ever, so fail early
     stop_traffic();
@@ -1354,7 +1360,25 @@ module pequin_rms_tb;
     if (u_ref.model.dirty_forwards - forwarded != 8) begin
       fail($sformatf("reserve: %0d of 8 DIRTY answers reached the mesh", u_ref.model.dirty_forwards - forwarded));
     end
+    if (credit_delay <= 1) begin
+      bound_off(18);
+    end
   endtask
+
+  // Assert the bound on the head of every stop
+  function automatic void bound_on(int count);
+    u_ref.model.reserve_count = count;
+    u_ref.model.reserve_sources = 9'h1FF;
+    u_ref.model.reserve_worst = 0;
+    u_ref.model.reserve_check_on = 1'b1;
+  endfunction
+
+  function automatic void bound_off(int count);
+    u_ref.model.reserve_check_on = 1'b0;
+    u_ref.model.reserve_sources = '0;
+    $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d", cycle,
+             u_ref.model.reserve_worst, u_ref.model.reserve_worst_stop, count, u_ref.model.reserve_allowance);
+  endfunction
 
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
@@ -1370,8 +1394,15 @@ module pequin_rms_tb;
 
   // Tile 2 takes flits on both lanes, tile 0 on the northbound lane only and
   // tile 7 on the southbound one, so that every lane of every stop starves once
+  // The mesh returns each SRSP credit in the cycle after the answer, the
+  // latest that its rules allow. The phases that stall an agent or hold the
+  // mesh's credits break the interface rules on purpose, and count 2 is below
+  // the counts that the bound is claimed for, so those check their own
+  // figures instead of the bound.
   task automatic run_reserve();
     watchdog_limit = 20000;
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 1;
     reserve_phase(32, 2);
     reg_write(REG_RESERVE, 32'd24);
     expect_reg(REG_RESERVE, 32'hFF, 32'd24, "RESERVE");
@@ -1395,7 +1426,8 @@ module pequin_rms_tb;
     stalled_destination_phase(5);
     stalled_destination_phase(7);
     single_credit_phase();
-    bridge_answers_phase();
+    bridge_answers_phase(232, 1);
+    bridge_answers_phase(233, 150);
   endtask
 
   // Back-to-back REQs and snoops to one set
