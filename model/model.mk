@@ -8,13 +8,16 @@ MODEL_TIMEOUT ?= 300
 
 .PHONY: model model-counterexamples
 
-# Check every model with its chosen rules
+# Check every model with its chosen rules, and the ring with the bridge as the destination at full size
 model:
 	@failed=0; \
 	for name in $(MODELS); do \
 	  MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
 	    sh model/run_model.sh $(MODEL_BUILD) pass $$name $$name || failed=1; \
 	done; \
+	MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  sh model/run_model.sh $(MODEL_BUILD) pass ring_bridge ring_reservation \
+	  BRIDGE_DESTINATION=true POSITION_COUNT=18 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
 
