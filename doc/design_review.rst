@@ -29,9 +29,11 @@ covers it.
    within two cycles. Only the northbound eject queue keeps an entry for token flits. It leaves first and has room
    when the port takes it in the next cycle, so a token flit is always ejected at its destination's northbound
    position. With a kept entry on each lane, as first built, a token flit passed its destination
-   (``ring_kept_entry_per_lane``). The model holds the bound up to 12 of the 18 positions, and the bench measures 50
-   cycles at count 32 against 68 and 36 at count 18 against 54. The full size and the bridge's room for SRSPs stay
-   open and listed in signoff/pending.", "``ring_reservation``, ``test=reserve``"
+   (``ring_kept_entry_per_lane``). The model holds the bound up to 12 of the 18 positions with a tile as the
+   destination, and at all 18 with the bridge as the destination under mesh rule 1 (T1). The bench asserts it on every
+   head and measures 50 cycles at count 32 against 68 and 36 at count 18 against 54. The full size for a tile and the
+   bridge's room for SRSPs while REQs or its own answers compete stay open and listed in signoff/pending.",
+   "``ring_reservation``, ``ring_bridge``, ``test=reserve``"
    R5, "A lookup reads set S, then an allocation writes region X into way 3. At M3 the lookup finds a single-bit error
    in the old word and scrubs it back over X, so later snoops of X miss.", serious, "A single-bit error replays the
    lookup with a scrub flag, and the scrub writes the word corrected from the replay's own read.", "``directory_pipeline``,
@@ -93,12 +95,16 @@ covers it.
    of the bridge SRSP queue, and agents 4 to 7 send RSPs to tile 0 in every cycle, so the northbound heads of tiles 3
    and 2 wait. Tile 3's token rides tile 5's answer into the kept SRSP entry, which cannot drain. Tile 2's token rides
    tile 4's answer, finds the kept entry held and the shared entries full, and passes. The slot goes round full every
-   18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "None
-   yet. Either the bridge takes every SRSP, with room for the data of ``DIRTY`` answers sized by a stated agent rule,
-   or a mesh rule returns SRSP credits within a stated number of cycles that sizes the queue. Open and listed in
-   signoff/pending under ``reservation_bound``.", "``test=reserve`` holds the mesh's SRSP credits while tiles 4 to 7
-   answer snoops ``DIRTY`` and tiles 2 and 3 starve, and checks that every answer reaches the mesh. The bound is not
-   asserted in that phase."
+   18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "Mesh
+   rule 1 returns each SRSP credit at the latest in the cycle after the answer, so that the 4 credits carry one answer
+   per cycle and the SRSP queue drains as fast as answers arrive. The bridge then holds the bound at full size
+   (``ring_bridge``), and credits one cycle later break it (``ring_bridge_slow_mesh``). The frozen mesh port still
+   gives REQs every other turn and the directory turns its output register among its answers, which also breaks it
+   (``ring_bridge_req_turns``). The bridge must forward a ``DIRTY`` answer at its queue's head ahead of both, a change
+   to the frozen RTL. Open and listed in signoff/pending under ``reservation_bound``.", "``ring_bridge``,
+   ``ring_bridge_held_credits``, ``ring_bridge_req_turns``; ``test=reserve`` asserts the bound with the credits back in
+   the cycle after each answer while tiles 4 to 7 answer snoops ``DIRTY`` and tiles 2 and 3 starve, then holds the
+   credits for 150 cycles and checks only that every answer reaches the mesh."
    T2, "The ring reset reaches the bridge one cycle after ``rst_n`` and tile *i* *i* + 3 cycles after it. With
    ``rst_n`` low in cycles 0 and 1, a ``WRITE`` in tile 3's northbound slot in cycle 0 moves through tiles 2, 1 and 0
    before their resets start, and the bridge ejects it after its own reset has ended, so it reaches the adapter that

@@ -285,8 +285,13 @@ stop as it arrives (with that stop as source and its data) and then one
 Mesh rules
 ~~~~~~~~~~
 
-1. The adapter returns every REQ and SRSP credit within a bounded time, also
-   while snoops of its own are pending.
+1. The adapter takes every SRSP and returns its credit at the latest in the
+   cycle after the one in which ``mesh_tx_valid`` delivered it, also while
+   snoops of its own are pending. The 4 SRSP credits then carry one SRSP per
+   cycle. The rule has no slack. A ``mesh_tx_credit[1]`` pulse one cycle later
+   gives 0.8 SRSP per cycle, and answers can then fill the bridge's SRSP queue
+   and break the reservation bound. The adapter returns every REQ credit
+   within a bounded time.
 2. The adapter answers every ``WRITE`` with ``DONE`` also while it waits for a
    snoop answer.
 3. The adapter is reset by ``rst_n`` with the fabric.

@@ -8,7 +8,8 @@ and a run that stops short of completion is reported as a deadlock. A boolean
 constant at the top of a model selects each rule that a counterexample changed,
 so you can run the rule as first written beside the rule as decided.
 
-You run all three with ``make model``. Each verifier is generated with rumur
+You run all three with ``make model``, which also runs the ring model with the
+bridge as the destination at full size. Each verifier is generated with rumur
 into ``build/model/``, compiled with ``cc -O2 -mcx16`` and run on two threads
 with a limit of 300 s, and the target fails when a model finds an error or
 runs out of time. ``make model-counterexamples`` reruns every line of
@@ -27,6 +28,9 @@ directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,785
 ring_reservation    6 slot positions, both lanes of the destination, 4     62,846      1 s
                     starving stops, counts 6 to 8, eject queue depths
                     2 to 6
+ring_bridge         18 slot positions, the bridge as the destination, 17   4,002       1 s
+                    starving stops, counts 18 to 20, SRSP credits back
+                    within one cycle
 ==================  =====================================================  ==========  ======
 
 Snoop protocol
@@ -97,8 +101,9 @@ cycles, and it takes the kept entry first and otherwise either lane, which
 covers its alternation. It checks that every head waits at most the count plus
 two round trips, and that every token flit is ejected at the latest at the
 northbound position of its destination, which the derivation of the bound
-needs. It leaves out the bridge, other destinations, stops that pause and the
-destination's own inserts. Larger loops run from ``model/counterexamples.list`` on one thread.
+needs. With a tile as the destination it leaves out the bridge, other
+destinations, stops that pause and the destination's own inserts. Larger loops
+run from ``model/counterexamples.list`` on one thread.
 
 ==========================  ============================  ==========  ======
 Run                         Size                          States      Time
@@ -109,11 +114,51 @@ Run                         Size                          States      Time
 ==========================  ============================  ==========  ======
 
 The full ring has 16 starving lanes and the bridge, which the model cannot
-reach within five minutes. A loop of 14 positions with 12 stops passes in
-287 s on one thread (8,601,028 states), too close to the limit for the list.
-The rule does not depend on the number of stops, because token flits reach
-one northbound position at most once per cycle however many owners there are,
-and the port empties the kept entry in every cycle.
+reach within five minutes with a tile as the destination. A loop of 14
+positions with 12 stops passes in 287 s on one thread (8,601,028 states), too
+close to the limit for the list. The claim for a tile at full size therefore
+still rests on the argument that the rule does not depend on the number of
+stops, because token flits reach one northbound position at most once per cycle
+however many owners there are, and the port empties the kept entry in every
+cycle.
+
+Bridge as destination
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``BRIDGE_DESTINATION`` set, position 0 is the bridge's arrival position
+and every other position holds a stop that always has an SRSP for the bridge.
+Each SRSP is ``CLEAN`` or ``DIRTY``, chosen when it is ejected, since nothing
+before that depends on it. The SRSP queue has two shared entries and the kept
+entry, and its room flags are those of the state at the start of the cycle,
+as the registered flags of the RTL are. The directory takes a ``CLEAN`` answer
+at once and a ``DIRTY`` one when its output register is free or sent in that
+cycle. The mesh port sends the register while it holds a credit. The adapter
+returns each credit, one per cycle, in a cycle of its choice up to
+``MESH_CREDIT_DELAY`` cycles after the one in which the answer reached it, and
+the pulse reaches the count two cycles later, as in the mesh port. With
+``REQ_TURNS`` a REQ may take the mesh port whenever the last flit sent was an
+SRSP, which is the port's alternation. The checks are those of the tile runs,
+the bound on every head and every token flit ejected on its first pass.
+
+These choices are few, so the model runs at the full 18 positions. It leaves
+out REQs at the arrival position, which are queued or retried in their own
+slot, the departure position's own flits, ``NOT_PRESENT`` and ``COMPLETE`` in
+the output register and the credits they use, stops that pause, and the limit
+of one ``DIRTY`` answer per tracker entry. The stop next to the arrival
+position stands for the departure, whose tokens ride the same slots.
+
+================================  ============================================  ==========  ======
+Run                               Size and rule                                 States      Time
+================================  ============================================  ==========  ======
+``ring_bridge_six``               6 positions, credits within one cycle         1,410       1 s
+``ring_bridge_twelve``            12 positions, credits within one cycle        2,706       1 s
+``ring_bridge``                   18 positions, credits within one cycle        4,002       1 s
+``ring_bridge_short_counts``      18 positions, counts 0 to 17                  17,244      2 s
+``ring_bridge_no_kept_entry``     18 positions, three shared entries            4,002       1 s
+================================  ============================================  ==========  ======
+
+Every run passes. The bridge needs no kept entry while its queue drains one
+answer per cycle, because at most one SRSP arrives in a cycle.
 
 Counterexamples
 ---------------
@@ -140,6 +185,9 @@ case for the testbench.
    "``ring_count_below_round_trip``", "Counts below 18", "With a kept entry on each lane, counts 0 to 3 of the small ring break the bound.", "The bound is claimed for counts of at least 18. The token lane rule holds it at counts 0 to 3 of the small ring too (``ring_token_lane_six_short_counts``)."
    "``ring_no_room_ahead``, ``ring_room_ahead_on_both_lanes``", "Kept entry room from its state alone", "A token flit fills the kept entry while the port serves the other lane, and the next one, a cycle later, finds the FIFO full.", "The kept entry has room when the port takes it in the next cycle."
    "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that sends only every second cycle, breaks the bound.", "Kept entry and agent rule 1 (R4)."
+   "``ring_bridge_held_credits``", "Mesh rule 1 with no figure (T1)", "With three stops and credits returned up to 8 cycles after the answer, DIRTY answers hold the SRSP queue and a token flit passes the bridge.", "Mesh rule 1 returns each SRSP credit in the cycle after the answer."
+   "``ring_bridge_slow_mesh``", "Credits two cycles after the answer", "With six stops the 4 credits carry 0.8 answers per cycle, and a token flit passes the bridge.", "As above, with no slack."
+   "``ring_bridge_req_turns``, ``ring_bridge_req_turns_full``", "The mesh port alternates REQs with SRSPs, as built", "A DIRTY answer at the head waits for a REQ turn, two answers fill the shared entries, a DIRTY token flit in the kept entry waits for the next turn, and the token flit after it passes the bridge, with three stops and at full size.", "None in the frozen RTL. Open, see the specification, section Reservation."
 
 Decisions
 ---------
@@ -163,3 +211,13 @@ for every token flit, whatever the number of stops, and the bound holds in
 every run from 6 to 12 positions. On the full ring ``test=reserve`` asserts it
 and measured a worst wait of 50 cycles at count 32 (bound 68) and 36 at count
 18 (bound 54).
+
+Mesh rule 1 first asked only for SRSP credits within a bounded time. It now
+names the cycle after the answer, because the bridge's SRSP queue takes a
+token flit on its first pass only while it drains one answer per cycle, and
+credits one cycle later already break the bound. With that rule the bridge
+holds the bound at full size as long as nothing else wants its SRSP output.
+The frozen mesh port still gives REQs every other turn, and the directory
+still turns its output register among its three kinds of answer, so the bound
+is not shown for a token that rides an SRSP while those compete. No testbench
+run reproduces that case.

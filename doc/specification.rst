@@ -121,13 +121,45 @@ while every agent returns each credit within two cycles (agent rule 1 in
 *Pequin-RMS interface*), because the port then delivers a flit in every cycle.
 At the bridge a REQ in a token slot is queued or turned into a ``RETRY`` in the
 same slot, and that RSP reaches its source before the slot comes back to its
-owner. The bridge must also have room for every SRSP, which is not yet shown.
-While the mesh adapter holds its SRSP credits, ``DIRTY`` answers can fill the
-bridge's SRSP queue, and a token flit then passes the bridge (*Pequin-RMS
-design review*, T1). The ``ring_reservation`` model checks the rule with both
+owner. The ``ring_reservation`` model checks the rule for a tile with both
 lanes of the destination and up to ten starving stops (*Protocol models*,
 section Ring reservation), and ``test=reserve`` asserts the bound with every
 stop starving toward one destination.
+
+Bridge as destination
+~~~~~~~~~~~~~~~~~~~~~
+
+An SRSP in a token slot must enter the bridge's SRSP queue on its first pass.
+That queue has two shared entries and the kept entry. Its room flags are
+registered and do not count on a pop in the same cycle, so the queue takes an
+SRSP in every cycle only while the directory takes its head in every cycle in
+which one waits. The directory takes a ``CLEAN`` answer at once. A ``DIRTY``
+answer must be forwarded to the mesh, and it leaves the queue only when the
+directory's SRSP output register is free or is sent in that cycle. The mesh
+port sends that register in every cycle only while it holds an SRSP credit,
+so mesh rule 1 in *Pequin-RMS interface* asks the adapter to return each SRSP
+credit at the latest in the cycle after the one in which the answer reached
+it. The 4 credits then carry one SRSP per cycle.
+
+With that rule the ``ring_reservation`` model holds the bound with the bridge
+as the destination at the full 18 positions, for any mix of ``CLEAN`` and
+``DIRTY`` answers (run ``ring_bridge``). Credits returned one cycle later, at
+0.8 SRSP per cycle, or held as in *Pequin-RMS design review*, T1, let a token
+flit pass the bridge.
+
+The frozen RTL meets the need only while nothing else wants the SRSP output.
+The mesh port gives a waiting REQ every other turn, and the directory's output
+register serves ``NOT_PRESENT``, ``COMPLETE`` and forwarded ``DIRTY`` answers
+in turn. A ``DIRTY`` answer at the head of the queue then waits a cycle, the
+answers behind it fill the shared entries, a ``DIRTY`` answer in a token slot
+takes the kept entry and waits for the next turn, and the token flit after it
+passes the bridge. The model finds this case with three starving stops (run
+``ring_bridge_req_turns``). The bound is therefore not shown for a stop whose
+token rides an SRSP while ``DIRTY`` answers meet mesh REQs or the directory's
+own answers. To hold it, the bridge must forward the ``DIRTY`` answer at the
+head of its SRSP queue in every cycle in which an SRSP credit is left, ahead of
+REQs and of ``NOT_PRESENT`` and ``COMPLETE``. That is a change to the frozen
+RTL, and the case stays open.
 
 Cluster stop tile
 -----------------

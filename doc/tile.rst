@@ -116,9 +116,10 @@ provisions.
 * The bridge never turns a REQ away. A REQ it cannot queue becomes an RSP
   ``RETRY`` in the same slot, and that RSP reaches its source before the slot
   comes back to any owner that could have put a token on the REQ, because REQs
-  travel northbound and the RETRY returns southbound. The bridge must also have
-  room for every SRSP, which is not yet shown (*Pequin-RMS design review*,
-  T1).
+  travel northbound and the RETRY returns southbound. An SRSP in a token slot
+  must enter the bridge's SRSP queue on its first pass, which needs mesh rule 1
+  and is not shown while REQs or the directory's own answers compete for the
+  bridge's SRSP output (*Pequin-RMS specification*, section Reservation).
 
 If both lanes kept an entry, token flits could reach the two lanes of one stop
 in the same cycles while the port serves one of them, and a token flit would

@@ -26,7 +26,10 @@ The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
 region (except in one ``same_set`` phase, which snoops a region again while
 its first snoop waits), and all of them are reset by ``rst_n`` and put noise
-on the inputs that the design ignores.
+on the inputs that the design ignores. The mesh model returns each credit one
+or two cycles after the flit. For SRSP credits the second cycle is later than
+mesh rule 1 allows, so ``reserve``, the one run that asserts the reservation
+bound, returns them in the first.
 
 Reference model
 ---------------
@@ -66,7 +69,11 @@ The reservation bound is measured at the receive credits while an agent keeps
 flits queued for one destination: the gap to a flit's credit from its send or
 the previous credit, whichever is later, may exceed the head's wait by 3
 cycles (receive register, inject queue write, credit register), and must stay
-within ``RESERVE`` + 36 + 3.
+within ``RESERVE`` + 36 + 3. ``reserve`` asserts this on the head of every tile
+and on the bridge's RSP share in every phase that keeps the interface rules at
+a count of 18 or more. The phases that stall an agent or hold the mesh's SRSP
+credits break a rule on purpose and check their own figures, and count 2 lies
+below the counts that the bound is claimed for.
 
 Runs
 ----
@@ -102,9 +109,10 @@ Run               What it does                                                  
                   tile 7, whose agent returns single credits at every phase of
                   the token's round trip: tile 0's head must leave 10 to 27
                   cycles after each delivery, then tiles 4 to 7 answer
-                  snoops ``DIRTY`` and stream RSPs to tile 0 while the mesh
-                  holds its SRSP credits, so that tiles 2 and 3 put tokens on
-                  answers that the bridge cannot yet take: every answer must
+                  snoops ``DIRTY`` and stream RSPs to tile 0 so that tiles 2
+                  and 3 put tokens on answers for the bridge, first with the
+                  SRSP credits back in the next cycle (bound asserted), then
+                  with the credits held for 150 cycles: every answer must
                   reach the mesh (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
