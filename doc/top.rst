@@ -91,7 +91,9 @@ written into the FIFO only if the directory does not take it in that cycle.
 The transmit side starts with 4 REQ and 4 SRSP credits after a ring reset. It
 sends one flit per cycle. When both classes have a flit and a credit, it
 alternates between them. Each flit leaves with valid set and the reservation
-field zero.
+field zero. A credit that the adapter returns in the cycle after the flit
+reached it, as mesh rule 1 asks for SRSPs, can be spent again four cycles after
+the flit was sent, so 4 credits carry one flit per cycle.
 
 Snoop path
 ----------

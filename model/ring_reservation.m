@@ -85,7 +85,7 @@ var
   queue: array[lane_t] of queue_t;
   idle_cycles: gap_t;
 
-  -- bridge SRSP queue, answers only where they decide the drain
+  -- bridge SRSP queue
   kept_answer: answer_t;
   kept_full: boolean;
   shared_answer: array[shared_index_t] of answer_t;
