@@ -1123,7 +1123,7 @@ module pequin_rms_tb;
     $display("[%0d] reserve: count %0d, tile 0 behind a lane of RETRYs", cycle, count);
     reg_write(REG_RESERVE, 32'(count));
     expect_reg(REG_RESERVE, 32'hFF, 32'(count), "RESERVE");
-    bound_on(count);
+    bound_on(count, 1'b1);
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.credit_delay_min[s] = 1;
       u_agents.model.credit_delay_max[s] = 1;
@@ -1302,9 +1302,10 @@ module pequin_rms_tb;
   // Tiles 4 to 7 answer snoops DIRTY and stream RSPs northbound to tile 0,
   // so that tiles 2 and 3 starve and put their tokens on answers bound for
   // the bridge. With the SRSP credits back in the cycle after each answer,
-  // the bound is asserted on every head. Held for 150 cycles, which the mesh
-  // rules forbid, the credits let the answers fill the bridge's SRSP queue,
-  // so only their delivery is checked (Pequin-RMS design review, T1).
+  // the bound is asserted on every head. Held for 150 cycles, which mesh
+  // rule 1 forbids, the credits stall the bridge's SRSP queue, so the waits
+  // are only measured and every answer must still reach the mesh
+  // (Pequin-RMS design review, T1).
   task automatic bridge_answers_phase(int set, int credit_delay);
     region_t regions [$];
     longint  forwarded;
@@ -1319,10 +1320,7 @@ module pequin_rms_tb;
       u_agents.model.make_dirty(4 + k % 4, regions[k]);
     end
     reg_write(REG_RESERVE, 32'd18);
-    u_ref.model.reserve_sources = '0;
-    if (credit_delay <= 1) begin
-      bound_on(18);
-    end
+    bound_on(18, credit_delay <= 1);
 
     // stream toward tile 0 with the SRSP credits as given
     u_mesh.model.credit_delay_min[1] = credit_delay;
@@ -1360,24 +1358,27 @@ module pequin_rms_tb;
     if (u_ref.model.dirty_forwards - forwarded != 8) begin
       fail($sformatf("reserve: %0d of 8 DIRTY answers reached the mesh", u_ref.model.dirty_forwards - forwarded));
     end
-    if (credit_delay <= 1) begin
-      bound_off(18);
-    end
+    bound_off(18);
   endtask
 
-  // Assert the bound on the head of every stop
-  function automatic void bound_on(int count);
+  // Measure the head of every stop, asserting the bound when asked
+  function automatic void bound_on(int count, bit check);
     u_ref.model.reserve_count = count;
     u_ref.model.reserve_sources = 9'h1FF;
     u_ref.model.reserve_worst = 0;
-    u_ref.model.reserve_check_on = 1'b1;
+    u_ref.model.reserve_check_on = check;
   endfunction
 
   function automatic void bound_off(int count);
+    string note;
+    note = "";
+    if (!u_ref.model.reserve_check_on) begin
+      note = ", not asserted";
+    end
+    $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d%s", cycle,
+             u_ref.model.reserve_worst, u_ref.model.reserve_worst_stop, count, u_ref.model.reserve_allowance, note);
     u_ref.model.reserve_check_on = 1'b0;
     u_ref.model.reserve_sources = '0;
-    $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d", cycle,
-             u_ref.model.reserve_worst, u_ref.model.reserve_worst_stop, count, u_ref.model.reserve_allowance);
   endfunction
 
   // Deliveries to a tile so far that came along one lane
