@@ -104,7 +104,8 @@ covers it.
    to the frozen RTL. Open and listed in signoff/pending under ``reservation_bound``.", "``ring_bridge``,
    ``ring_bridge_held_credits``, ``ring_bridge_req_turns``; ``test=reserve`` asserts the bound with the credits back in
    the cycle after each answer while tiles 4 to 7 answer snoops ``DIRTY`` and tiles 2 and 3 starve, then holds the
-   credits for 150 cycles and checks only that every answer reaches the mesh."
+   credits for 150 cycles and checks that every answer reaches the mesh. The worst wait there was 36 cycles (bench of
+   commit 51d1507), so the bench does not reach this case."
    T2, "The ring reset reaches the bridge one cycle after ``rst_n`` and tile *i* *i* + 3 cycles after it. With
    ``rst_n`` low in cycles 0 and 1, a ``WRITE`` in tile 3's northbound slot in cycle 0 moves through tiles 2, 1 and 0
    before their resets start, and the bridge ejects it after its own reset has ended, so it reaches the adapter that
