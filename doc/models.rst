@@ -164,7 +164,8 @@ Counterexamples
 ---------------
 
 Each counterexample below is a run of ``model/counterexamples.list`` and a
-case for the testbench.
+case for the testbench. The bridge's slow mesh and REQ turns are the
+exceptions, because no testbench run reproduces them.
 
 .. csv-table::
    :header: "Run", "Rule as first written", "Failing case", "Decision"
