@@ -581,7 +581,7 @@ module pequin_rms_tb;
     end
     $display("[0] run %s, clock period %0.3f ns", test, period_ns);
     if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full",
-                       "ecc", "bist", "counters", "resets", "workload"})) begin
+                       "ecc", "bist", "counters", "resets", "workload", "ring_reset", "register_reset"})) begin
       abort($sformatf("unknown test %s", test));
     end
     reset_both();
@@ -681,6 +681,22 @@ module pequin_rms_tb;
     wait (started);
     if (test == "workload") begin
       run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ring_reset") begin
+      run_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "register_reset") begin
+      run_register_reset();
       finish_run();
     end
   end
@@ -2369,5 +2385,457 @@ module pequin_rms_tb;
     drain("workload");
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - counted), "SNOOP_LOOKUPS");
   endtask
+
+  // Rising edges of clk on which the register port took an address or data,
+  // read before the edge and kept from the edge of axi_aclk
+  bit     axi_take_before;
+  longint axi_take_edges [$];
+
+  always @(posedge clk) begin
+    axi_take_before = (axi_awvalid === 1'b1 && axi_awready === 1'b1) || (axi_wvalid === 1'b1 && axi_wready === 1'b1) ||
+                      (axi_arvalid === 1'b1 && axi_arready === 1'b1);
+  end
+
+  always @(posedge axi_aclk) begin
+    if (axi_take_before) begin
+      axi_take_edges.push_back(head_edges);
+    end
+  end
+
+  // Register traffic beside the ring traffic of the reset runs. Each read is
+  // checked against the values written, unless a register reset came between.
+  bit          register_traffic_on;
+  bit          register_traffic_pause;
+  int          register_epoch;
+  int          register_checks;
+  logic [31:0] shadow_reserve;
+  logic [31:0] shadow_irq_enable;
+  logic [31:0] last_lookups;
+
+  function automatic void register_traffic_start();
+    register_traffic_on = 1'b1;
+    register_traffic_pause = 1'b0;
+    register_epoch = 0;
+    register_checks = 0;
+    axi_take_edges.delete();
+  endfunction
+
+  function automatic void registers_to_reset_values();
+    register_epoch++;
+    shadow_reserve = 32'h20;
+    shadow_irq_enable = 32'h0;
+    last_lookups = 32'h0;
+  endfunction
+
+  task automatic register_traffic(string label);
+    logic [31:0] value;
+    logic [31:0] written;
+    int          epoch;
+    int          choice;
+    while (register_traffic_on) begin
+      while (register_traffic_pause) begin
+        @(negedge clk);
+      end
+      epoch = register_epoch;
+      choice = $urandom_range(5);
+      written = choice == 0 ? 32'h20 + $urandom_range(31) : 32'($urandom_range(15));
+      case (choice)
+        0: reg_write(REG_RESERVE, written);
+        1: reg_read(REG_RESERVE, value);
+        2: reg_write(REG_IRQ_ENABLE, written);
+        3: reg_read(REG_IRQ_ENABLE, value);
+        4: reg_read(REG_SNOOP_LOOKUPS, value);
+        default: reg_read(REG_ID, value);
+      endcase
+      if (epoch != register_epoch) begin
+        continue;
+      end
+      register_checks++;
+      case (choice)
+        0: shadow_reserve = written;
+        1: check_register(REG_RESERVE, value, 32'hFF, shadow_reserve, $sformatf("%s traffic", label));
+        2: shadow_irq_enable = written;
+        3: check_register(REG_IRQ_ENABLE, value, 32'hF, shadow_irq_enable, $sformatf("%s traffic", label));
+        4: begin
+          if (value < last_lookups) begin
+            fail($sformatf("%s: SNOOP_LOOKUPS went back from %0d to %0d", label, last_lookups, value));
+          end
+          last_lookups = value;
+        end
+        default: check_register(REG_ID, value, 32'hFFFF_FFFF, ID_VALUE, $sformatf("%s traffic", label));
+      endcase
+    end
+  endtask
+
+  // Count the register port's handshakes between two rising edges of clk
+  function automatic int takes_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (axi_take_edges[i]) begin
+      if (axi_take_edges[i] >= first && axi_take_edges[i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_take_after(longint edge_number);
+    foreach (axi_take_edges[i]) begin
+      if (axi_take_edges[i] > edge_number) begin
+        return axi_take_edges[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Ring reset alone while ring traffic and register traffic run, then the
+  // first transfers after it
+  task automatic run_ring_reset();
+    logic [31:0] value;
+    longint      edges;
+    longint      reset_edge;
+    longint      release_edge;
+    longint      first_write;
+    longint      held_write;
+    watchdog_limit = 9000;
+    set_pool(40, 3, 10);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    registers_to_reset_values();
+    shadow_irq_enable = 32'h5;
+    register_traffic_start();
+    fork
+      register_traffic("ring_reset");
+    join_none
+    wait_cycles(500);
+
+    // assert rst_n with every port busy; agents and adapter are reset with it
+    // and drive noise on every cycle that the fabric must ignore
+    u_agents.model.noise_in_reset = 1'b1;
+    u_mesh.model.noise_in_reset = 1'b1;
+    $display("[%0d] ring_reset: rst_n alone in mid-traffic, %0d register accesses checked so far", cycle,
+             register_checks);
+
+    // time the reset so that a write is offered on the divided edge after the
+    // clk edge that samples rst_n low, the last edge on which the port takes one
+    register_traffic_pause = 1'b1;
+    while (u_axi.busy()) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    edges = axi_edges;
+    @(negedge clk);
+    if (axi_edges != edges) begin
+      @(negedge clk);
+    end
+    held_write = u_axi.post(1'b1, REG_RESERVE, 32'h3B, 4'hF);
+    shadow_reserve = 32'h3B;
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_reset_cycle = cycle;
+    reset_edge = head_edges + 1;
+    edges = axi_edges;
+    stop_traffic();
+    register_traffic_pause = 1'b0;
+
+    // the ready signals fall on the first divided edge after the reset is sampled
+    for (int k = 0; k < 20; k++) begin
+      @(negedge clk);
+      if (head_edges >= reset_edge + 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("ring_reset: AXI4-Lite ready high %0d clk edges after rst_n was sampled low",
+                       head_edges - reset_edge));
+      end
+      if (head_edges >= reset_edge + 3 && axi_bvalid !== 1'b0) begin
+        fail($sformatf("ring_reset: write answered %0d clk edges after rst_n was sampled low", head_edges - reset_edge));
+      end
+    end
+    if (axi_edges - edges < 9) begin
+      fail($sformatf("ring_reset: axi_aclk gave %0d edges in 20 ring cycles during rst_n", axi_edges - edges));
+    end
+    rst_n <= 1'b1;
+    ring_release_cycle = cycle;
+    release_edge = head_edges + 1;
+    fork
+      first_credit_edges(release_edge);
+    join_none
+
+    // queue a flit at every port for the first cycle in which it holds a credit
+    @(negedge clk);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.peer(s, (s + 5) % 8);
+    end
+    u_mesh.model.push_rsp(2);
+
+    // the write taken while the ring domain was in reset is answered only
+    // after the initialisation, and acts then
+    if (takes_between(reset_edge + 1, reset_edge + 1) != 1) begin
+      fail($sformatf("ring_reset: the write offered at the reset was not taken on edge %0d", reset_edge + 1));
+    end
+    while (u_axi.completed < held_write) begin
+      @(negedge clk);
+    end
+    if (held_response_edge != ready_edge) begin
+      fail($sformatf("ring_reset: write taken during rst_n answered %0d edges after the release, ready rose after %0d",
+                     held_response_edge - release_edge, ready_edge - release_edge));
+    end
+
+    // the accesses held over the reset are offered in the first cycle after
+    // it; queue a write behind them
+    register_traffic_pause = 1'b1;
+    first_write = u_axi.post(1'b1, REG_RESERVE, 32'h3C, 4'hF);
+    while (u_axi.completed < first_write) begin
+      @(negedge clk);
+    end
+    shadow_reserve = 32'h3C;
+
+    // the port takes an access at most on the first divided edge after the
+    // reset is sampled, then nothing until the initialisation has ended
+    if (takes_between(reset_edge + 3, release_edge + INIT_CYCLES) != 0) begin
+      fail($sformatf("ring_reset: register port took %0d accesses between edge %0d and edge %0d",
+                     takes_between(reset_edge + 3, release_edge + INIT_CYCLES), reset_edge + 3,
+                     release_edge + INIT_CYCLES));
+    end
+    $display("FIGURE ring_reset_ready_edges %0d", ready_edge - release_edge);
+    if (ready_edge < release_edge + INIT_CYCLES + 2 || ready_edge > release_edge + INIT_CYCLES + 3) begin
+      fail($sformatf("ring_reset: AXI4-Lite ready rose %0d edges after the release, expected %0d or %0d",
+                     ready_edge - release_edge, INIT_CYCLES + 2, INIT_CYCLES + 3));
+    end
+    expect_reg(REG_RESERVE, 32'hFF, 32'h3C, "RESERVE written in the first cycle after rst_n");
+    expect_reg(REG_IRQ_ENABLE, 32'hF, shadow_irq_enable, "IRQ_ENABLE kept over rst_n");
+    expect_reg(REG_STATUS, 32'h7, 32'h3, "STATUS after rst_n");
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS[3] after noise on agent_rx during rst_n");
+
+    // the first flits go in the cycle after each port's first credit
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after rst_n");
+    for (int s = 0; s < STOPS; s++) begin
+      if (u_agents.model.first_send[s] != u_agents.model.first_credit[s] + 1) begin
+        fail($sformatf("ring_reset: agent %0d sent in cycle %0d after its first credit in cycle %0d", s,
+                       u_agents.model.first_send[s], u_agents.model.first_credit[s]));
+      end
+    end
+    if (u_mesh.model.first_rsp_send_cycle != u_mesh.model.first_rsp_credit_cycle + 1) begin
+      fail($sformatf("ring_reset: mesh sent an RSP in cycle %0d after its first RSP credit in cycle %0d",
+                     u_mesh.model.first_rsp_send_cycle, u_mesh.model.first_rsp_credit_cycle));
+    end
+    u_agents.model.noise_in_reset = 1'b0;
+    u_mesh.model.noise_in_reset = 1'b0;
+    $display("[%0d] ring_reset: ready rose %0d edges after the release, agent 0 sent in cycle %0d", cycle,
+             ready_edge - release_edge, u_agents.model.first_send[0]);
+
+    // traffic on both sides again, then drain
+    register_traffic_pause = 1'b0;
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(400);
+    register_traffic_on = 1'b0;
+    $display("[%0d] ring_reset: %0d register accesses checked", cycle, register_checks);
+    drain("ring_reset");
+  endtask
+
+  // Note the clk edges of the first credits at the mesh port and each agent
+  // port after the ring reset, counted from the edge that samples its end,
+  // and those of the register port's ready and first write response
+  longint ready_edge;
+  longint held_response_edge;
+
+  task automatic first_credit_edges(longint release_edge);
+    longint mesh_edge;
+    longint agent_edge [STOPS];
+    mesh_edge = -1;
+    agent_edge = '{default: -1};
+    ready_edge = -1;
+    held_response_edge = -1;
+    repeat (INIT_CYCLES + 40) begin
+      @(negedge clk);
+      if (ready_edge < 0 && axi_arready === 1'b1) begin
+        ready_edge = head_edges;
+      end
+      if (held_response_edge < 0 && axi_bvalid === 1'b1) begin
+        held_response_edge = head_edges;
+      end
+      if (mesh_edge < 0 && mesh_rx_credit !== 2'b00) begin
+        mesh_edge = head_edges - release_edge;
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        if (agent_edge[s] < 0 && agent_rx_credit[s] === 1'b1) begin
+          agent_edge[s] = head_edges - release_edge;
+        end
+      end
+    end
+    $display("FIGURE ring_reset_mesh_credit_edges %0d", mesh_edge);
+    if (mesh_edge != INIT_CYCLES + 2) begin
+      fail($sformatf("ring_reset: first mesh credit %0d edges after the release, expected %0d", mesh_edge,
+                     INIT_CYCLES + 2));
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      if (agent_edge[s] != INIT_CYCLES + 4 + s) begin
+        fail($sformatf("ring_reset: first credit of agent %0d %0d edges after the release, expected %0d", s,
+                       agent_edge[s], INIT_CYCLES + 4 + s));
+      end
+    end
+    $display("FIGURE ring_reset_agent_credit_edges %0d to %0d", agent_edge[0], agent_edge[STOPS - 1]);
+  endtask
+
+  // Register reset alone while ring traffic and register traffic run, then
+  // the first access after it on both channels at once
+  task automatic run_register_reset();
+    logic [31:0] value;
+    longint      edges;
+    longint      reset_edge;
+    longint      release_edge;
+    longint      both;
+    longint      lookups_at_release;
+    int          pending_at_release;
+    int          abandoned;
+    region_t     region;
+    watchdog_limit = 12000;
+    set_pool(40, 3, 10);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    reg_write(REG_RESERVE, 32'h40);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    registers_to_reset_values();
+    shadow_reserve = 32'h40;
+    shadow_irq_enable = 32'h5;
+    register_traffic_start();
+    fork
+      register_traffic("register_reset");
+    join_none
+    wait_cycles(400);
+
+    // a write and a read of one register on both channels at once: the read
+    // returns the value from before the write, on the edge of the write's response
+    register_traffic_pause = 1'b1;
+    both = u_axi.post_both(REG_RESERVE, 32'h41);
+    while (u_axi.completed < both) begin
+      @(negedge clk);
+    end
+    check_both("register_reset in traffic", shadow_reserve);
+    shadow_reserve = 32'h41;
+    register_traffic_pause = 1'b0;
+    wait_cycles(100);
+
+    // assert axi_aresetn with accesses in flight; the master is reset with it
+    $display("[%0d] register_reset: axi_aresetn alone in mid-traffic, %0d register accesses checked so far", cycle,
+             register_checks);
+    abandoned = u_axi.abandoned;
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    u_axi.reset_enter();
+    registers_to_reset_values();
+    register_traffic_pause = 1'b1;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+
+    // the divided edge that samples the reset is the second clk edge from here
+    reset_edge = head_edges + 2;
+    edges = axi_edges;
+    for (int k = 0; k < 50; k++) begin
+      @(negedge clk);
+      if (k == 30) begin
+        u_mesh.model.snoop_on = 1'b0;
+      end
+      if (head_edges >= reset_edge + 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                                           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+        fail($sformatf("register_reset: ready or response high %0d clk edges after axi_aresetn was sampled low",
+                       head_edges - reset_edge));
+      end
+    end
+    if (axi_edges - edges < 24) begin
+      fail($sformatf("register_reset: axi_aclk gave %0d edges in 50 ring cycles during axi_aresetn",
+                     axi_edges - edges));
+    end
+
+    // release, and offer a write and a read of one register in the first
+    // cycle after the edge that samples the release
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    release_edge = head_edges + 2;
+    lookups_at_release = u_ref.model.lookups;
+    pending_at_release = u_mesh.model.snoop_tag_region.num();
+    both = u_axi.post_both(REG_RESERVE, 32'h2A);
+    @(posedge axi_aclk);
+    #(0.1);
+    u_axi.reset_leave();
+    while (u_axi.completed < both) begin
+      @(negedge clk);
+    end
+    check_both("register_reset first access", 32'h20);
+    $display("FIGURE register_reset_first_take_edges %0d", first_take_after(release_edge) - release_edge);
+    if (first_take_after(release_edge) != release_edge + 4) begin
+      fail($sformatf("register_reset: first access after axi_aresetn taken %0d clk edges after the release, expected 4",
+                     first_take_after(release_edge) - release_edge));
+    end
+    $display("[%0d] register_reset: %0d accesses abandoned by the reset", cycle, u_axi.abandoned - abandoned);
+    if (takes_between(reset_edge, release_edge + 3) != 0) begin
+      fail($sformatf("register_reset: register port took %0d accesses during axi_aresetn",
+                     takes_between(reset_edge, release_edge + 3)));
+    end
+    shadow_reserve = 32'h2A;
+
+    // every register is back at its reset value, and the ring kept running
+    expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL after axi_aresetn");
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after axi_aresetn");
+    expect_reg(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after axi_aresetn");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT after axi_aresetn");
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS after axi_aresetn");
+    register_traffic_pause = 1'b0;
+    u_mesh.model.snoop_on = 1'b1;
+    wait_cycles(400);
+    register_traffic_on = 1'b0;
+    drain("register_reset traffic");
+    reg_read(REG_SNOOP_LOOKUPS, value);
+    $display("[%0d] register_reset: SNOOP_LOOKUPS %0d, snoops sent since the release %0d, %0d pending then", cycle,
+             value, u_ref.model.lookups - lookups_at_release, pending_at_release);
+    if (value < u_ref.model.lookups - lookups_at_release ||
+        value > u_ref.model.lookups - lookups_at_release + pending_at_release) begin
+      fail($sformatf("register_reset: SNOOP_LOOKUPS %0d after axi_aresetn, snoops since the release %0d (+%0d)",
+                     value, u_ref.model.lookups - lookups_at_release, pending_at_release));
+    end
+
+    // an injection armed before axi_aresetn stays armed in the directory and
+    // acts on the next directory write. Ring traffic meanwhile writes nothing
+    // in the directory: peer flits, uncached reads, writes and missing snoops.
+    ecc_expected = 1'b1;
+    agents_random(35, 0, 20, 20, 0, 60, 4);
+    mesh_random(15, 0, 100);
+    reg_write(REG_ECC_INJECT, 32'h1);
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT armed");
+    wait_cycles(100);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    wait_cycles(20);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT after axi_aresetn");
+    drain("register_reset injection");
+    region = pool_region(77, 0);
+    agent_request(3, OP_READ, line_of(region, 0));
+    wait_agents_done("register_reset injected write", 2000);
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after the directory write");
+    probe('{region}, OP_SNOOP_SHARED);
+    expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after the injected error");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h1, "ERR_COUNT after the injected error");
+    drain("register_reset");
+  endtask
+
+  // Check a write and a read of one register offered together: all three
+  // taken on one edge, the read answered with the old value on the write's edge
+  function automatic void check_both(string label, logic [31:0] old_value);
+    if (u_axi.both_taken_edge[0] != u_axi.both_taken_edge[2] || u_axi.both_taken_edge[1] != u_axi.both_taken_edge[2]) begin
+      fail($sformatf("%s: address, data and read address taken on edges %0d, %0d and %0d", label,
+                     u_axi.both_taken_edge[0], u_axi.both_taken_edge[1], u_axi.both_taken_edge[2]));
+    end
+    if (u_axi.both_write_edge != u_axi.both_read_edge) begin
+      fail($sformatf("%s: write answered on edge %0d, read on edge %0d", label, u_axi.both_write_edge,
+                     u_axi.both_read_edge));
+    end
+    check_register(REG_RESERVE, u_axi.last_data, 32'hFF, old_value, $sformatf("%s, read beside a write", label));
+  endfunction
 
 endmodule

@@ -22,6 +22,7 @@ module rms_tb_axi (
 );
 
   typedef struct packed {
+    logic        both;
     logic        write;
     logic [11:0] address;
     logic [31:0] data;
@@ -38,6 +39,14 @@ module rms_tb_axi (
   longint      completed;
   bit          running;
 
+  // Reset and accesses on both channels at once
+  bit          in_reset;
+  longint      abandoned;
+  longint      edges;
+  longint      both_taken_edge [3];
+  longint      both_write_edge;
+  longint      both_read_edge;
+
   initial begin
     awvalid = 1'b0;
     awaddr = '0;
@@ -53,11 +62,19 @@ module rms_tb_axi (
     completed = 0;
     running = 1'b0;
     last_data = '0;
+    in_reset = 1'b0;
+    abandoned = 0;
+    edges = 0;
+  end
+
+  always @(posedge axi_aclk) begin
+    edges++;
   end
 
   // Accesses are queued by the test sequence and carried out in order
   function automatic longint post(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     access_t access;
+    access.both = 1'b0;
     access.write = write;
     access.address = address;
     access.data = data;
@@ -67,17 +84,47 @@ module rms_tb_axi (
     return posted;
   endfunction
 
+  // Queue a write and a read of one register, offered on both channels in one cycle
+  function automatic longint post_both(logic [11:0] address, logic [31:0] data);
+    access_t access;
+    access.both = 1'b1;
+    access.write = 1'b1;
+    access.address = address;
+    access.data = data;
+    access.strobe = 4'hF;
+    queue.push_back(access);
+    posted++;
+    return posted;
+  endfunction
+
+  // Enter reset with axi_aresetn: drop every valid and ready at once and
+  // abandon the access in flight, as the slave does
+  function automatic void reset_enter();
+    in_reset = 1'b1;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+    arvalid = 1'b0;
+    rready = 1'b0;
+  endfunction
+
+  function automatic void reset_leave();
+    in_reset = 1'b0;
+  endfunction
+
   function automatic bit busy();
     return running || queue.size() != 0;
   endfunction
 
   always @(negedge axi_aclk) begin
-    if (!running && queue.size() != 0) begin
+    if (!running && !in_reset && queue.size() != 0) begin
       access_t access;
       access = queue[0];
       queue.delete(0);
       running = 1'b1;
-      if (access.write) begin
+      if (access.both) begin
+        write_and_read(access.address, access.data);
+      end else if (access.write) begin
         write(access.address, access.data, access.strobe);
       end else begin
         read(access.address);
@@ -108,6 +155,10 @@ module rms_tb_axi (
       address_hit = awvalid && awready === 1'b1;
       data_hit = wvalid && wready === 1'b1;
       @(negedge axi_aclk);
+      if (in_reset) begin
+        abandoned++;
+        return;
+      end
       if (address_hit) begin
         awvalid = 1'b0;
         address_done = 1'b1;
@@ -126,6 +177,10 @@ module rms_tb_axi (
       response_hit = bvalid === 1'b1;
       response = bresp;
       @(negedge axi_aclk);
+      if (in_reset) begin
+        abandoned++;
+        return;
+      end
     end
     bready = 1'b0;
     if (response !== 2'b00) begin
@@ -147,6 +202,10 @@ module rms_tb_axi (
       #(SETTLE_NS);
       address_hit = arready === 1'b1;
       @(negedge axi_aclk);
+      if (in_reset) begin
+        abandoned++;
+        return;
+      end
     end
     arvalid = 1'b0;
     response_hit = 1'b0;
@@ -157,11 +216,71 @@ module rms_tb_axi (
       last_data = rdata;
       response = rresp;
       @(negedge axi_aclk);
+      if (in_reset) begin
+        abandoned++;
+        return;
+      end
     end
     rready = 1'b0;
     if (response !== 2'b00) begin
       $display("BENCH FAIL t=%0t AXI read of %03h answered %b, expected OKAY", $realtime, address, response);
       errors++;
+    end
+  endtask
+
+  // Write and read one register with all three requests raised together. The
+  // edges of each handshake and of both responses are kept for the test.
+  task automatic write_and_read(logic [11:0] address, logic [31:0] data);
+    bit hit [3];
+    bit write_hit;
+    bit read_hit;
+    both_taken_edge = '{-1, -1, -1};
+    both_write_edge = -1;
+    both_read_edge = -1;
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    arvalid = 1'b1;
+    araddr = address;
+    bready = 1'b1;
+    rready = 1'b1;
+    while (both_write_edge < 0 || both_read_edge < 0) begin
+      #(SETTLE_NS);
+      hit[0] = awvalid && awready === 1'b1;
+      hit[1] = wvalid && wready === 1'b1;
+      hit[2] = arvalid && arready === 1'b1;
+      write_hit = bready && bvalid === 1'b1;
+      read_hit = rready && rvalid === 1'b1;
+      if (read_hit) begin
+        last_data = rdata;
+      end
+      @(negedge axi_aclk);
+      if (in_reset) begin
+        abandoned++;
+        return;
+      end
+      if (hit[0]) begin
+        awvalid = 1'b0;
+        both_taken_edge[0] = edges;
+      end
+      if (hit[1]) begin
+        wvalid = 1'b0;
+        both_taken_edge[1] = edges;
+      end
+      if (hit[2]) begin
+        arvalid = 1'b0;
+        both_taken_edge[2] = edges;
+      end
+      if (write_hit) begin
+        bready = 1'b0;
+        both_write_edge = edges;
+      end
+      if (read_hit) begin
+        rready = 1'b0;
+        both_read_edge = edges;
+      end
     end
   endtask
 
