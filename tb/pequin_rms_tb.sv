@@ -2386,20 +2386,23 @@ module pequin_rms_tb;
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - counted), "SNOOP_LOOKUPS");
   endtask
 
-  // Rising edges of clk on which the register port took an address or data,
-  // read before the edge and kept from the edge of axi_aclk
-  bit     axi_take_before;
+  // Rising edges of clk on which the register port took an address or data.
+  // The handshake is read a little after each falling edge, when every
+  // process of that edge has run, and kept if the next rising edge was one of
+  // axi_aclk. Reading it on the rising edges would depend on the order in
+  // which the simulator runs the processes of clk and axi_aclk.
+  bit     axi_take_armed;
+  longint axi_edges_seen;
   longint axi_take_edges [$];
 
-  always @(posedge clk) begin
-    axi_take_before = (axi_awvalid === 1'b1 && axi_awready === 1'b1) || (axi_wvalid === 1'b1 && axi_wready === 1'b1) ||
-                      (axi_arvalid === 1'b1 && axi_arready === 1'b1);
-  end
-
-  always @(posedge axi_aclk) begin
-    if (axi_take_before) begin
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (axi_take_armed && axi_edges != axi_edges_seen) begin
       axi_take_edges.push_back(head_edges);
     end
+    axi_edges_seen = axi_edges;
+    axi_take_armed = (axi_awvalid === 1'b1 && axi_awready === 1'b1) || (axi_wvalid === 1'b1 && axi_wready === 1'b1) ||
+                     (axi_arvalid === 1'b1 && axi_arready === 1'b1);
   end
 
   // Register traffic beside the ring traffic of the reset runs. Each read is
