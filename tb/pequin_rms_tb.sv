@@ -2692,7 +2692,7 @@ module pequin_rms_tb;
     int          pending_at_release;
     int          abandoned;
     region_t     region;
-    watchdog_limit = 12000;
+    watchdog_limit = 16000;
     set_pool(40, 3, 10);
     agents_random(35, 40, 10, 15, 10, 25, 4);
     mesh_random(15, 30, 30);
@@ -2824,6 +2824,46 @@ module pequin_rms_tb;
     probe('{region}, OP_SNOOP_SHARED);
     expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after the injected error");
     expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h1, "ERR_COUNT after the injected error");
+
+    // a BIST run goes on through axi_aresetn; busy stays, done and refused
+    // clear, and CTRL returns to 0x3, which enables the ring again once the
+    // directory has been initialised after BIST
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.evict_all[s] = 1'b1;
+    end
+    wait_cycles(50);
+    wait_quiet("register_reset eviction", 5000);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.evict_all[s] = 1'b0;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    u_ref.model.filter_enable = 1'b0;
+    u_ref.model.clear_directory();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_CTRL, 32'h1E, 32'h02, "BIST_CTRL busy before axi_aresetn");
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    wait_cycles(20);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    u_ref.model.filter_enable = 1'b1;
+    expect_reg(REG_BIST_CTRL, 32'h1E, 32'h02, "BIST_CTRL busy after axi_aresetn");
+    expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL during BIST after axi_aresetn");
+    value = '0;
+    while (!value[2]) begin
+      reg_read(REG_BIST_CTRL, value);
+      if (cycle > watchdog_limit - 1000) begin
+        abort("register_reset: BIST_CTRL never showed done after axi_aresetn");
+      end
+    end
+    check_register(REG_BIST_CTRL, value, 32'h1E, 32'h0C, "BIST_CTRL done after axi_aresetn");
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after BIST");
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(300);
     drain("register_reset");
   endtask
 
