@@ -306,9 +306,10 @@ set.
 The slave takes one write and one read at a time. A write completes when both
 its address and data have arrived. Every access is answered ``OKAY``. Reads of
 an unmapped address return zero, and writes to it are ignored. Byte lanes whose
-``axi_wstrb`` bit is low are not written. While ``axi_aresetn`` is low, or
-while the ring domain is in reset or initialising, ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are low.
+``axi_wstrb`` bit is low are not written. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low while either domain is in reset and while the
+directory initialises after a ring reset. They are registers and follow a
+reset one ``axi_aclk`` edge late, as section `Reset in mid-traffic`_ gives.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,245 @@ W1C, a clear, a BIST start, an injection) acts exactly once. A word with a
 double-bit error is not rewritten until the next initialisation, so every
 lookup of its set counts it again in ``ERR_COUNT``.
 
+Requests that meet
+------------------
+
+Requests from different ports can meet on one region, one directory set, one
+snoop tracker entry, one credit, one shared output or one register. This
+section gives the outcome in each case, or says that the order is free.
+Order on the ring itself is free in every case, because a flit that cannot be
+ejected passes on and is overtaken (specification, section Ring).
+
+One region
+~~~~~~~~~~
+
+A region is the 1 KB named by address bits 51:10. A tile holds a region from
+the cycle in which its ``READ`` of the region leaves on ``mesh_tx_flit`` until
+its ``EVICT`` of the region leaves there, or until the ``COMPLETE`` of a
+``SNOOP_INVALIDATE`` or ``BACK_INVALIDATE`` that it answered. A cross-die snoop
+is looked up once, at some cycle between its arrival on ``mesh_rx_flit`` and
+its first answer on ``mesh_tx_flit``. A tile that holds the region for the
+whole of that window gets the SNP, and a tile that holds it at no time in the
+window does not. For a tile whose holding starts or ends inside the window
+either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``READ`` of one region from two tiles
+     - Both are looked up, one after the other. Both presence bits are set,
+       and both REQs reach the mesh, in either order.
+   * - ``READ`` and ``EVICT`` of one region from two tiles
+     - Each changes only the presence bit of its own tile.
+   * - ``READ`` or ``EVICT`` while a cross-die snoop or a back-invalidation
+       of the region is in flight
+     - ``RETRY`` to the requester, with the request's address. The region is
+       in flight from the snoop's lookup until its ``COMPLETE`` has been sent,
+       and during a back-invalidation until the new entry is written.
+   * - Two cross-die snoops of one region, the first a hit
+     - The second is looked up only after the first's ``COMPLETE`` has been
+       sent, so its answers follow and it sees the presence bits that the
+       first left.
+   * - Two cross-die snoops of one region, the first a miss
+     - Both are looked up in turn, and each is answered by the window rule
+       above. Their answers may reach the mesh in either order.
+   * - ``WRITE`` and a cross-die snoop of one region
+     - The ``WRITE`` passes the directory without a lookup. Agent rule 5 and
+       mesh rule 2 order the write against the snoop's answer.
+
+One directory set
+~~~~~~~~~~~~~~~~~
+
+A set is named by address bits 17:10 and holds eight ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Cross-die snoops of one set
+     - Looked up one per cycle while no ``READ``, ``EVICT`` or scrub of the
+       set is in the lookup pipeline. Behind one of those a lookup waits until
+       its write of the set has been made. Nothing is refused.
+   * - ``READ`` that misses while a ``READ`` of the same set waits for its
+       back-invalidation
+     - ``RETRY``, even when the set has an invalid way. The first read's
+       entry is written when every stop of the evicted region has answered,
+       and its REQ goes to the mesh after that.
+   * - ``READ`` that misses with all eight ways in use, while the tracker or a
+       snoop just ahead holds the victim's region
+     - ``RETRY``. The victim pointer moves on to the next way.
+   * - ``READ`` that needs a back-invalidation while two are in flight in any
+       sets
+     - ``RETRY``.
+   * - Lookups of a set whose word has a single-bit error, beside an
+       allocation in that set
+     - The lookup is replayed with a scrub, which corrects the word from its
+       own read. The allocation's entry is never overwritten by the scrub.
+       A ``READ`` or ``EVICT`` whose own scrub does not clear the error is
+       answered ``RETRY``.
+   * - A BIST start during traffic
+     - Refused, see ``BIST_CTRL``.
+
+One tracker entry
+~~~~~~~~~~~~~~~~~
+
+The bridge tracks at most eight snoops on the ring at a time, cross-die snoops
+and back-invalidations together. A SNP on the ring carries the number of its
+tracker entry, 0 to 7, as its tag, and each tile keeps one snoop table entry
+per tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``READ`` or ``EVICT`` arriving at the bridge while no tracker entry is
+       free for it
+     - Turned into ``RETRY`` in the same slot. While ``READ`` and ``EVICT``
+       are accepted, one free entry is kept for the next one.
+   * - Cross-die snoop while no tracker entry is free for it
+     - Waits in the bridge. The snoop FIFO fills and SNP credits return to the
+       adapter only as the snoops leave it, so at most 4 snoops wait.
+   * - Two SRSPs from one tile for one SNP
+     - The first frees the tile's snoop table entry and counts at the
+       tracker. The second matches no table entry, so the stop drops it, its
+       credit returns, and ``IRQ_STATUS[3]`` is set.
+   * - SRSP whose tag names no snoop that the stop holds
+     - Dropped in the stop, as above.
+   * - ``DIRTY`` answers and the ``COMPLETE`` of one snoop
+     - Every ``DIRTY`` answer is forwarded before the snoop's ``COMPLETE``.
+       Answers of different snoops reach the mesh in any order, and the
+       adapter matches them by the mesh's tag.
+   * - Two cross-die snoops that carry one mesh tag
+     - Both are served. The fabric does not check mesh tags, so the adapter
+       cannot tell their answers apart. Keep a mesh tag unused until its
+       snoop is answered.
+
+Credits
+~~~~~~~
+
+Each link has one credit counter per class. An agent or the adapter may send
+a transfer in the cycle in which the credit pulse for it arrives. A transfer
+that arrives with no credit of its class is ignored and costs nothing. A
+credit returned and a credit spent in the same cycle both count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Credits
+     - Returned
+   * - agent receive (``agent_rx_credit``)
+     - 4 per tile
+     - When the flit's entry leaves the inject queue, one cycle later, or
+       when the stop drops an unmatched SRSP
+   * - agent transmit (``agent_tx_credit``)
+     - 4 per tile
+     - By the agent. A credit returned in cycle *t* carries a flit that leaves
+       on ``agent_tx_valid`` in cycle *t* + 2 at the earliest.
+   * - mesh receive, SNP (``mesh_rx_credit[0]``)
+     - 4
+     - When the directory takes the snoop from the snoop FIFO or its bypass
+   * - mesh receive, RSP (``mesh_rx_credit[1]``)
+     - 4
+     - When the RSP leaves the bridge inject queue for the ring, or at once
+       for an RSP that names no tile, which is dropped
+   * - mesh transmit, REQ (``mesh_tx_credit[0]``)
+     - 4
+     - By the adapter. A credit returned in cycle *t* carries a flit that
+       leaves on ``mesh_tx_valid`` in cycle *t* + 3 at the earliest.
+   * - mesh transmit, SRSP (``mesh_tx_credit[1]``)
+     - 4
+     - By the adapter, as for REQ
+
+A REQ or SRSP sent on ``mesh_rx_valid`` is ignored and takes no credit. On
+the ring itself a slot is the only credit. A stop inserts only into an empty
+slot that carries no claim of another stop, and a reservation claims a slot
+as the specification's section Reservation gives.
+
+Shared outputs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Contenders
+     - Order
+   * - ``agent_tx`` of one tile
+     - kept northbound entry, northbound eject queue, southbound eject queue
+     - The kept entry first. Otherwise the lanes alternate, northbound first
+       after a southbound flit.
+   * - Inject queue of one tile
+     - flits of its agent
+     - Oldest first within a lane. The two lanes are independent.
+   * - Bridge departure slot
+     - mesh RSPs, directory SNPs and ``RETRY``
+     - Alternate when both wait, mesh RSPs first after a ring reset.
+   * - ``mesh_tx``
+     - REQ and SRSP classes
+     - Alternate when both have a flit and a credit, SRSP first after a ring
+       reset.
+   * - ``mesh_tx``, REQ class
+     - ``WRITE`` and ``READ_NC`` from the bridge REQ queue, ``READ`` and
+       ``EVICT`` from the directory
+     - Alternate when both wait, the queue first after a ring reset. A
+       ``READ`` or ``EVICT`` passes the directory on its way, so a later
+       ``WRITE`` can reach the mesh first.
+   * - ``mesh_tx``, SRSP class
+     - ``NOT_PRESENT``, ``COMPLETE``, forwarded ``DIRTY``
+     - In turn, one of each while all three wait.
+
+One register
+~~~~~~~~~~~~
+
+A write acts on the ``axi_aclk`` edge that raises ``axi_bvalid``. A read
+returns the register's value from just before the edge that raises
+``axi_rvalid``. A write of ``IRQ_STATUS`` or ``COUNT_CLEAR`` acts on the
+``clk`` edge after that, so a read whose ``axi_rvalid`` rises on a later edge
+sees it. ``ECC_INJECT`` and the busy bit of ``BIST_CTRL`` show a write one
+``axi_aclk`` edge later still. No register clears on a read, and a read
+changes nothing. ``irq`` follows
+``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``axi_aclk`` edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A write and a read of one register, with the read address taken in
+       the same cycle as the last of the write's address and data, or earlier
+     - The read returns the value from before the write. When all three are
+       taken on one edge, ``axi_rvalid`` and ``axi_bvalid`` rise together on
+       the next.
+   * - A write and a read of one register, with the read address taken later
+     - The read returns the written value.
+   * - A second write, or a second read, while one is in flight
+     - Not taken. ``axi_awready`` and ``axi_wready`` stay low until the
+       first write's response is accepted, and ``axi_arready`` until the read
+       data is accepted. Address and data of a write may come in either order.
+   * - W1C of an ``IRQ_STATUS`` bit on the ``clk`` edge on which the
+       hardware sets it
+     - The bit stays set.
+   * - ``COUNT_CLEAR`` on the ``clk`` edge of a counted event
+     - The counter restarts at 1, with that event counted.
+   * - A write of ``ECC_INJECT`` on the ``clk`` edge of a directory write
+     - That write is made as armed before. The new injection is armed for
+       the next directory write.
+   * - ``ECC_INJECT`` written with both bits set, or 0
+     - Both set flip two bits, and both clear at the next directory write.
+       Writing 0 does not disarm an injection.
+   * - A BIST start while BIST runs, while ``CTRL`` is not zero or while the
+       tracker is not empty
+     - Refused. ``BIST_CTRL`` bit 4 is set, and the next accepted start
+       clears it.
+   * - A write of ``CTRL`` or ``RESERVE``
+     - The bridge, the mesh port and the directory use the new value one
+       ``clk`` cycle after the write acts, and tile *i* *i* + 3 cycles after.
+
 Test ports
 ----------
 
@@ -432,9 +672,72 @@ cycles, a flit that moves north ahead of the reset can reach the bridge after
 the bridge's reset has ended, and go on to the adapter that has just been
 reset.
 
-``axi_aresetn`` alone returns every register to its reset value, the counters
-and the sticky status included, and holds the AXI4-Lite ready signals low. Ring
-traffic continues with those values.
+``axi_aresetn`` alone returns every field of the register file to its reset
+value, the counters and the sticky status included, and holds the AXI4-Lite
+ready signals low. Ring traffic continues with those values. Two fields live
+in the directory and keep their state. An injection armed in ``ECC_INJECT``
+stays armed and acts on the next directory write, and a BIST run goes on,
+with ``BIST_CTRL`` bit 1 set and bits 2 to 4 and ``BIST_RESULT`` cleared.
+Because ``CTRL`` returns to 0x3, the register reset turns the filter back on
+if you had turned it off. Regions that clusters read while the filter was off
+are missing from the directory, and cross-die snoops of them then miss. Turn
+the filter on, by a write or by ``axi_aresetn`` alone, only while no cluster
+holds a region.
+
+Reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~
+
+The tables count ``clk`` edges. For ``rst_n``, edge 0 is the ``clk`` edge that
+samples it low, and edge 0' the one that samples it high again. For
+``axi_aresetn``, edges 0 and 0' are the ``axi_aclk`` edges that sample it, and
+the next ``axi_aclk`` edge is edge 2. Every edge of ``axi_aclk`` is also an
+edge of ``clk``.
+
+.. list-table:: ``rst_n`` alone
+   :header-rows: 1
+
+   * - Port
+     - Outcome
+   * - Every port
+     - Flits on the ring, in the queues and in the port registers are lost.
+       The agents and the adapter are reset by the same ``rst_n``.
+   * - ``mesh_rx``
+     - A flit sampled on edge 0 or later is ignored until the first credit.
+       The first SNP and RSP credits are raised on edge 0' + 258.
+   * - ``agent<i>_rx``
+     - Taken until tile *i*'s reset starts on edge *i* + 3, then ignored until
+       the tile's first credit, raised on edge 0' + 260 + *i*.
+   * - AXI4-Lite
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall on the first
+       ``axi_aclk`` edge after edge 0, so the port can still take an address
+       or data on that edge. A write taken then, or taken earlier and not yet
+       answered, is held. It acts, and is answered, on the edge on which the
+       ready signals rise again, edge 0' + 258 or 0' + 259, whichever is an
+       ``axi_aclk`` edge. A read taken on that edge is answered at once.
+       Register values are kept except the BIST fields, and an armed ECC
+       injection is cleared. ``axi_aclk`` runs on at half the ring rate.
+
+.. list-table:: ``axi_aresetn`` alone
+   :header-rows: 1
+
+   * - Port
+     - Outcome
+   * - AXI4-Lite
+     - The ready signals, ``axi_bvalid`` and ``axi_rvalid`` are low from edge
+       2. An access in flight is lost without a response, because the master
+       is reset with the port. A write answered before edge 0 has acted, and
+       if it started BIST or armed an injection, that stays. The ready signals
+       rise on edge 0' + 2, so an access offered from the first cycle after
+       edge 0' is taken on edge 0' + 4.
+   * - Counters and sticky status
+     - Cleared from edge 1 to edge 0', counting again from edge 0' + 1.
+   * - Agent and mesh ports
+     - Unaffected. Credits, flits and snoops go on, with ``CTRL`` 0x3 and
+       ``RESERVE`` 0x20 taken as from a write that acts on edge 2.
+
+The testbench runs ``test=ring_reset`` and ``test=axi_reset`` assert each
+reset alone in mid-traffic and check these outcomes, and *Pequin-RMS
+verification*, section Runs, gives their pass criteria.
 
 Cluster stop tile
 -----------------

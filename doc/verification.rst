@@ -4,7 +4,7 @@ Pequin-RMS verification
 The self-checking testbench ``pequin_rms_tb`` drives all nine ports of
 ``pequin_rms`` and checks what leaves them against a reference model written
 from *Pequin-RMS interface* and the specification's chapters, never from the
-RTL. Each of its twelve runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
+RTL. Each of its fourteen runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Structure
 ---------
@@ -15,7 +15,8 @@ File                  Contents
 ``rms_tb_pkg.sv``     flit fields, opcodes, register offsets
 ``rms_tb_agents.sv``  the eight cluster agents, which keep the agent rules
 ``rms_tb_mesh.sv``    the die-to-die adapter, which keeps the mesh rules
-``rms_tb_axi.sv``     AXI4-Lite master with a queue of accesses
+``rms_tb_axi.sv``     AXI4-Lite master with a queue of accesses, a reset, and a
+                      write and read offered together
 ``rms_ref_model.sv``  reference model of fabric and directory, used as the scoreboard
 ``pequin_rms_tb.sv``  clock, resets, the design as ``dut``, the runs, watchdog, figures
 ``run_bench.sh``      builds into ``build/tb`` and runs all tests or the ones you name
@@ -134,6 +135,25 @@ Run               What it does                                                  
                   one while the end tiles' eject queues are full, count 2
 ``workload``      tile *i* sends to *i* + 1, tile 7 to tile 0, with alternating       power
                   data, and the mesh snoops a missing region every cycle
+``ring_reset``    ``rst_n`` alone for 20 cycles while agents, mesh and a register     R13, R14,
+                  master run, timed so that a write is offered on the divided edge    5
+                  after the edge that samples the reset. Ready must be low from
+                  edge 2, that write is taken and answered on the edge on which
+                  the ready signals rise again (0' + 258 or 259), the first
+                  mesh credits come on edge 0' + 258 and agent *i*'s on
+                  0' + 260 + *i*, each port sends its first flit in the cycle
+                  after its first credit, register values are kept, noise on
+                  ignored inputs is ignored and ``axi_aclk`` runs
+``axi_reset``     ``axi_aresetn`` alone with accesses in flight while agents and      R13
+                  mesh run. Ready and responses must be low from edge 2. The
+                  first access after it is a write and a read of ``RESERVE``
+                  offered together and taken on edge 0' + 4, whose read returns
+                  the reset value. Every register reads its reset value,
+                  ``SNOOP_LOOKUPS`` counts only snoops from the release on, an
+                  armed ECC injection stays and acts on the next directory
+                  write, and a BIST run goes on with ``BIST_CTRL`` busy. A write
+                  and a read offered together in traffic return the old value,
+                  with both responses on one edge
 ================  ==================================================================  ========
 
 Figures
@@ -150,16 +170,61 @@ Figure                                      Meaning
 ``flood_rsp_per_cycle``                     mesh RSPs per cycle during the flood
 ``tracker_full_retries``                    ``RETRY`` answers while the tracker was full
 ``two_lane_flits_per_cycle``                ``mixed``, tiles using both lanes, >= 0.95
+``ring_reset_ready_edges``                  edges from 0' to the AXI ready, 258 or 259
+``ring_reset_mesh_credit_edges``            edges from 0' to the first mesh credit, 258
+``ring_reset_agent_credit_edges``           edges from 0' to agent 0's and 7's first
+                                            credit, 260 to 267
+``axi_reset_first_take_edges``              edges from 0' to the first access, 4
 ==========================================  =========================================
 
 Running
 -------
 
-``tb/run_bench.sh`` builds with two threads and runs all twelve tests in about
-4 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
+``tb/run_bench.sh`` builds with two threads and runs all fourteen tests in
+about 5 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
 build, and ``PLUSARGS="+trace +seed=3"`` prints every transfer with another
 seed. ``RTL_PATCH=tests/cases/NAME.patch`` builds against a patched copy of
 the RTL, so that you can see a run fail on one of the bad cases kept there. The script writes plain models of the clock gate (its latch opens after
 the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
 models work in class methods, because Verilator inlines a module's tasks into
 every process that calls them, which makes the build take many minutes.
+
+Sign-off's bench check takes at most twelve runs, so the design description
+``designs/pequin_rms.json`` lists the first twelve, and
+``signoff/pequin_rms.toml`` adds ``ring_reset`` and ``axi_reset`` as an extra
+bench of the same top. Sign-off runs the extra bench in its mutants and
+coverage checks, but not in its bench check and not at a release, so the two
+reset runs stand on ``tb/run_bench.sh`` and on those two checks.
+
+Requests that meet
+------------------
+
+*Pequin-RMS interface*, section Requests that meet, gives the outcome
+wherever requests meet on one place. The table says which run checks each
+case. The reference model takes the answers of every run in any order, so a
+case whose order is free needs no run of its own.
+
+==================================================  ======================================
+Case                                                Checked by
+==================================================  ======================================
+snoop against ``READ`` of one region                ``same_set`` (-3 to 3 cycles), and the
+                                                    window rule in every run
+two ``READ`` of one region, ``READ`` against        ``same_set``, ``evict_race``
+``EVICT``, ``RETRY`` while a snoop holds it
+two snoops of one region                            ``same_set``, which checks that both
+                                                    finish, not the order of their answers
+allocations, victims and scrubs in one set          ``same_set``, ``ecc``
+tracker full                                        ``tracker_full``, ``rsp_flood``
+second answer or stray SRSP at a stop               ``counters`` (``IRQ_STATUS[3]``)
+credits per class, none beyond 4                    the reference model in every run
+transfer in the cycle of its credit pulse           no run, the models send a cycle later
+agent port alternation, order within a lane         ``mixed``
+bridge departure, ``mesh_tx`` classes and sources   no run checks the alternation
+write and read of one register together             ``axi_reset``
+W1C, ``COUNT_CLEAR`` and ``ECC_INJECT`` on the      no run hits the same edge
+edge of a hardware event
+BIST start refused                                  ``bist``
+``CTRL`` and ``RESERVE`` reaching the tiles         no run measures the delay
+each reset alone in mid-traffic                     ``ring_reset``, ``axi_reset``,
+                                                    ``resets``
+==================================================  ======================================

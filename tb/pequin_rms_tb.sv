@@ -581,7 +581,7 @@ module pequin_rms_tb;
     end
     $display("[0] run %s, clock period %0.3f ns", test, period_ns);
     if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full",
-                       "ecc", "bist", "counters", "resets", "workload", "ring_reset", "register_reset"})) begin
+                       "ecc", "bist", "counters", "resets", "workload", "ring_reset", "axi_reset"})) begin
       abort($sformatf("unknown test %s", test));
     end
     reset_both();
@@ -695,8 +695,8 @@ module pequin_rms_tb;
 
   initial begin
     wait (started);
-    if (test == "register_reset") begin
-      run_register_reset();
+    if (test == "axi_reset") begin
+      run_axi_reset();
       finish_run();
     end
   end
@@ -2682,7 +2682,7 @@ module pequin_rms_tb;
 
   // Register reset alone while ring traffic and register traffic run, then
   // the first access after it on both channels at once
-  task automatic run_register_reset();
+  task automatic run_axi_reset();
     logic [31:0] value;
     longint      edges;
     longint      reset_edge;
@@ -2703,7 +2703,7 @@ module pequin_rms_tb;
     shadow_irq_enable = 32'h5;
     register_traffic_start();
     fork
-      register_traffic("register_reset");
+      register_traffic("axi_reset");
     join_none
     wait_cycles(400);
 
@@ -2714,13 +2714,13 @@ module pequin_rms_tb;
     while (u_axi.completed < both) begin
       @(negedge clk);
     end
-    check_both("register_reset in traffic", shadow_reserve);
+    check_both("axi_reset in traffic", shadow_reserve);
     shadow_reserve = 32'h41;
     register_traffic_pause = 1'b0;
     wait_cycles(100);
 
     // assert axi_aresetn with accesses in flight; the master is reset with it
-    $display("[%0d] register_reset: axi_aresetn alone in mid-traffic, %0d register accesses checked so far", cycle,
+    $display("[%0d] axi_reset: axi_aresetn alone in mid-traffic, %0d register accesses checked so far", cycle,
              register_checks);
     abandoned = u_axi.abandoned;
     @(negedge axi_aclk);
@@ -2741,12 +2741,12 @@ module pequin_rms_tb;
       end
       if (head_edges >= reset_edge + 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
                                            axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
-        fail($sformatf("register_reset: ready or response high %0d clk edges after axi_aresetn was sampled low",
+        fail($sformatf("axi_reset: ready or response high %0d clk edges after axi_aresetn was sampled low",
                        head_edges - reset_edge));
       end
     end
     if (axi_edges - edges < 24) begin
-      fail($sformatf("register_reset: axi_aclk gave %0d edges in 50 ring cycles during axi_aresetn",
+      fail($sformatf("axi_reset: axi_aclk gave %0d edges in 50 ring cycles during axi_aresetn",
                      axi_edges - edges));
     end
 
@@ -2765,15 +2765,15 @@ module pequin_rms_tb;
     while (u_axi.completed < both) begin
       @(negedge clk);
     end
-    check_both("register_reset first access", 32'h20);
-    $display("FIGURE register_reset_first_take_edges %0d", first_take_after(release_edge) - release_edge);
+    check_both("axi_reset first access", 32'h20);
+    $display("FIGURE axi_reset_first_take_edges %0d", first_take_after(release_edge) - release_edge);
     if (first_take_after(release_edge) != release_edge + 4) begin
-      fail($sformatf("register_reset: first access after axi_aresetn taken %0d clk edges after the release, expected 4",
+      fail($sformatf("axi_reset: first access after axi_aresetn taken %0d clk edges after the release, expected 4",
                      first_take_after(release_edge) - release_edge));
     end
-    $display("[%0d] register_reset: %0d accesses abandoned by the reset", cycle, u_axi.abandoned - abandoned);
+    $display("[%0d] axi_reset: %0d accesses abandoned by the reset", cycle, u_axi.abandoned - abandoned);
     if (takes_between(reset_edge, release_edge + 3) != 0) begin
-      fail($sformatf("register_reset: register port took %0d accesses during axi_aresetn",
+      fail($sformatf("axi_reset: register port took %0d accesses during axi_aresetn",
                      takes_between(reset_edge, release_edge + 3)));
     end
     shadow_reserve = 32'h2A;
@@ -2788,13 +2788,13 @@ module pequin_rms_tb;
     u_mesh.model.snoop_on = 1'b1;
     wait_cycles(400);
     register_traffic_on = 1'b0;
-    drain("register_reset traffic");
+    drain("axi_reset traffic");
     reg_read(REG_SNOOP_LOOKUPS, value);
-    $display("[%0d] register_reset: SNOOP_LOOKUPS %0d, snoops sent since the release %0d, %0d pending then", cycle,
+    $display("[%0d] axi_reset: SNOOP_LOOKUPS %0d, snoops sent since the release %0d, %0d pending then", cycle,
              value, u_ref.model.lookups - lookups_at_release, pending_at_release);
     if (value < u_ref.model.lookups - lookups_at_release ||
         value > u_ref.model.lookups - lookups_at_release + pending_at_release) begin
-      fail($sformatf("register_reset: SNOOP_LOOKUPS %0d after axi_aresetn, snoops since the release %0d (+%0d)",
+      fail($sformatf("axi_reset: SNOOP_LOOKUPS %0d after axi_aresetn, snoops since the release %0d (+%0d)",
                      value, u_ref.model.lookups - lookups_at_release, pending_at_release));
     end
 
@@ -2816,10 +2816,10 @@ module pequin_rms_tb;
     axi_aresetn <= 1'b1;
     axi_in_reset = 1'b0;
     expect_reg(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT after axi_aresetn");
-    drain("register_reset injection");
+    drain("axi_reset injection");
     region = pool_region(77, 0);
     agent_request(3, OP_READ, line_of(region, 0));
-    wait_agents_done("register_reset injected write", 2000);
+    wait_agents_done("axi_reset injected write", 2000);
     expect_reg(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after the directory write");
     probe('{region}, OP_SNOOP_SHARED);
     expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after the injected error");
@@ -2832,7 +2832,7 @@ module pequin_rms_tb;
       u_agents.model.evict_all[s] = 1'b1;
     end
     wait_cycles(50);
-    wait_quiet("register_reset eviction", 5000);
+    wait_quiet("axi_reset eviction", 5000);
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.evict_all[s] = 1'b0;
     end
@@ -2856,7 +2856,7 @@ module pequin_rms_tb;
     while (!value[2]) begin
       reg_read(REG_BIST_CTRL, value);
       if (cycle > watchdog_limit - 1000) begin
-        abort("register_reset: BIST_CTRL never showed done after axi_aresetn");
+        abort("axi_reset: BIST_CTRL never showed done after axi_aresetn");
       end
     end
     check_register(REG_BIST_CTRL, value, 32'h1E, 32'h0C, "BIST_CTRL done after axi_aresetn");
@@ -2864,7 +2864,7 @@ module pequin_rms_tb;
     agents_random(35, 40, 10, 15, 10, 25, 4);
     mesh_random(15, 30, 30);
     wait_cycles(300);
-    drain("register_reset");
+    drain("axi_reset");
   endtask
 
   // Check a write and a read of one register offered together: all three

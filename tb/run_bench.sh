@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/tb
 jobs=${JOBS:-2}
-tests_all="mixed reserve same_set rsp_flood evict_race tracker_full eject_full ecc bist counters resets workload ring_reset register_reset"
+tests_all="mixed reserve same_set rsp_flood evict_race tracker_full eject_full ecc bist counters resets workload ring_reset axi_reset"
 tests=${*:-$tests_all}
 
 # Build against a patched copy of the RTL when RTL_PATCH names one, so that a
