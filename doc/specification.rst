@@ -248,8 +248,9 @@ A ``READ`` that hits sets the requester's presence bit. A miss takes an
 invalid way or evicts one. The evicted region's stops get a
 ``BACK_INVALIDATE``, and the new entry is written when all of them have
 answered. The REQ goes to the mesh only after its entry is written, so a
-cross-die snoop never misses a region that is on its way to this die. While a
-set has an allocation in flight, later allocations to that set wait.
+cross-die snoop never misses a region that is on its way to this die. A
+``READ`` that misses in a set with an allocation in flight is answered
+``RETRY``, and its agent sends it again.
 
 A single-bit error replays the lookup with a scrub flag, and the scrub writes
 the word corrected from the replay's own read. A double-bit error is logged

@@ -110,7 +110,9 @@ Run               What it does                                                  
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
                   a second snoop of each of two regions while their first
-                  snoops wait for answers (both wait in the replay queue)
+                  snoops wait for answers (both wait in the replay queue), a
+                  ``READ`` miss in a full set while another waits for its
+                  back-invalidation, which must be answered ``RETRY``
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
@@ -213,7 +215,8 @@ two ``READ`` of one region, ``READ`` against        ``same_set``, ``evict_race``
 ``EVICT``, ``RETRY`` while a snoop holds it
 two snoops of one region                            ``same_set``, which checks that both
                                                     finish, not the order of their answers
-allocations, victims and scrubs in one set          ``same_set``, ``ecc``
+allocations, victims and scrubs in one set,         ``same_set``, ``ecc``
+``RETRY`` beside an allocation in flight
 tracker full                                        ``tracker_full``, ``rsp_flood``
 second answer or stray SRSP at a stop               ``counters`` (``IRQ_STATUS[3]``)
 credits per class, none beyond 4                    the reference model in every run

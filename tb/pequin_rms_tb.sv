@@ -1419,6 +1419,7 @@ module pequin_rms_tb;
     region_t regions [$];
     region_t misses [$];
     longint  answered;
+    longint  retried;
     real     rate;
     watchdog_limit = 20000;
     for (int k = 0; k < 12; k++) begin
@@ -1547,6 +1548,27 @@ module pequin_rms_tb;
     end
     u_mesh.model.repeat_region = 1'b0;
     wait_quiet("same_set repeated snoops", 1000);
+
+    // a READ that misses in a set whose allocation waits for its
+    // back-invalidation is answered RETRY, not held behind it
+    $display("[%0d] same_set: a second allocation while the first waits", cycle);
+    for (int k = 0; k < STOPS; k++) begin
+      agent_request(k, OP_READ, line_of(pool_region(38, k), k));
+    end
+    wait_agents_done("same_set full set", 3000);
+    u_agents.model.answer_delay_min = 150;
+    u_agents.model.answer_delay_max = 150;
+    agent_request(0, OP_READ, line_of(pool_region(38, 8), 0));
+    wait_cycles(40);
+    retried = u_agents.model.retried[1];
+    agent_request(1, OP_READ, line_of(pool_region(38, 9), 0));
+    wait_cycles(40);
+    if (u_agents.model.retried[1] == retried) begin
+      fail("same_set: a READ that missed in a set with an allocation in flight was not answered RETRY");
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+    wait_agents_done("same_set second allocation", 3000);
     drain("same_set");
   endtask
 
