@@ -64,10 +64,10 @@ covers it.
    instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is held at 1 while
    both resets are low, so the gate passes every edge. Its path from ``axi_aresetn`` has a two-cycle exception, with
    its reason in the top's functional constraints.", "four-state reset simulation of the synthesized netlists in
-   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``"
+   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``, ``test=ring_reset``, ``test=axi_reset``"
    R14, "During a ring reset alone the register port accepted writes to BIST start, error injection and counter
    clears, and dropped them.", minor, "The AXI ready signals stay low while the ring domain is in reset or
-   initialising.", "``test=resets``"
+   initialising.", "``test=resets``, ``test=ring_reset``"
    E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The READ waits for the
    tracker at the head of the bridge REQ queue, the agent's write-back of Q waits behind it, and the bridge hangs.",
    serious, "A READ or EVICT that reaches M1 while the tracker holds its region is answered RETRY, so the REQ queue
@@ -84,7 +84,7 @@ covers it.
    never written or allocated until the next initialisation, and every snoop of that set goes to all stops.", "``test=ecc``"
    E5, "``rst_n`` alone cleared the credits and the directory, but the agents and the mesh adapter kept their old
    credits and cached regions.", serious, "``rst_n`` is also the reset of the agents and the mesh adapter, as
-   *Pequin-RMS interface* states. The block ignores transfers during reset and initialisation.", "``test=resets``"
+   *Pequin-RMS interface* states. The block ignores transfers during reset and initialisation.", "``test=resets``, ``test=ring_reset``"
    E6, "Snoops of one set waited at M1 while the one ahead was in M2 or M3, so they were filtered at one per three
    cycles.", minor, "Snoop lookups of one set proceed every cycle while none writes. A lookup is replayed only when an
    operation just ahead hit the same region or will write that set.", "``test=same_set``, ``directory_pipeline``"

@@ -421,7 +421,8 @@ is looked up once, at some cycle between its arrival on ``mesh_rx_flit`` and
 its first answer on ``mesh_tx_flit``. A tile that holds the region for the
 whole of that window gets the SNP, and a tile that holds it at no time in the
 window does not. For a tile whose holding starts or ends inside the window
-either outcome is correct.
+either outcome is correct. With the filter off, or after a double-bit error in
+the region's set, every tile gets the SNP.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +440,9 @@ either outcome is correct.
        in flight from the snoop's lookup until its ``COMPLETE`` has been sent,
        and during a back-invalidation until the new entry is written.
    * - Two cross-die snoops of one region, the first a hit
-     - The second is looked up only after the first's ``COMPLETE`` has been
-       sent, so its answers follow and it sees the presence bits that the
-       first left.
+     - The second is looked up only after the first's ``COMPLETE`` has left
+       the directory, so its answers follow and it sees the presence bits that
+       the first left.
    * - Two cross-die snoops of one region, the first a miss
      - Both are looked up in turn, and each is answered by the window rule
        above. Their answers may reach the mesh in either order.
@@ -602,8 +603,8 @@ returns the register's value from just before the edge that raises
 ``clk`` edge after that, so a read whose ``axi_rvalid`` rises on a later edge
 sees it. ``ECC_INJECT`` and the busy bit of ``BIST_CTRL`` show a write one
 ``axi_aclk`` edge later still. No register clears on a read, and a read
-changes nothing. ``irq`` follows
-``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``axi_aclk`` edge later.
+changes nothing. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one
+``axi_aclk`` edge later.
 
 .. list-table::
    :header-rows: 1
@@ -618,9 +619,10 @@ changes nothing. ``irq`` follows
    * - A write and a read of one register, with the read address taken later
      - The read returns the written value.
    * - A second write, or a second read, while one is in flight
-     - Not taken. ``axi_awready`` and ``axi_wready`` stay low until the
-       first write's response is accepted, and ``axi_arready`` until the read
-       data is accepted. Address and data of a write may come in either order.
+     - Not taken. ``axi_awready`` and ``axi_wready`` rise again on the
+       ``axi_aclk`` edge after the one that accepts the first write's
+       response, and ``axi_arready`` on the edge after the one that accepts the
+       read data. Address and data of a write may come in either order.
    * - W1C of an ``IRQ_STATUS`` bit on the ``clk`` edge on which the
        hardware sets it
      - The bit stays set.
