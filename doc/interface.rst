@@ -408,7 +408,8 @@ Requests from different ports can meet on one region, one directory set, one
 snoop tracker entry, one credit, one shared output or one register. This
 section gives the outcome in each case, or says that the order is free.
 Order on the ring itself is free in every case, because a flit that cannot be
-ejected passes on and is overtaken (specification, section Ring).
+ejected passes on and is overtaken (*Pequin-RMS specification*, section
+Ring).
 
 One region
 ~~~~~~~~~~
@@ -559,7 +560,7 @@ credit returned and a credit spent in the same cycle both count.
 A REQ or SRSP sent on ``mesh_rx_valid`` is ignored and takes no credit. On
 the ring itself a slot is the only credit. A stop inserts only into an empty
 slot that carries no claim of another stop, and a reservation claims a slot
-as the specification's section Reservation gives.
+as *Pequin-RMS specification*, section Reservation, gives.
 
 Shared outputs
 ~~~~~~~~~~~~~~
