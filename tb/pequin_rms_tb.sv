@@ -2535,8 +2535,8 @@ module pequin_rms_tb;
     join_none
     wait_cycles(500);
 
-    // assert rst_n with every port busy; agents and adapter are reset with it
-    // and drive noise on every cycle that the fabric must ignore
+    // assert rst_n with every port busy. Agents and adapter are reset with it
+    // and drive noise that the fabric must ignore.
     u_agents.model.noise_in_reset = 1'b1;
     u_mesh.model.noise_in_reset = 1'b1;
     $display("[%0d] ring_reset: rst_n alone in mid-traffic, %0d register accesses checked so far", cycle,
@@ -2605,8 +2605,8 @@ module pequin_rms_tb;
                      held_response_edge - release_edge, ready_edge - release_edge));
     end
 
-    // the accesses held over the reset are offered in the first cycle after
-    // it; queue a write behind them
+    // queue a write behind the accesses held over the reset, which are
+    // offered from the first cycle after it
     register_traffic_pause = 1'b1;
     first_write = u_axi.post(1'b1, REG_RESERVE, 32'h3C, 4'hF);
     while (u_axi.completed < first_write) begin
@@ -2626,7 +2626,7 @@ module pequin_rms_tb;
       fail($sformatf("ring_reset: AXI4-Lite ready rose %0d edges after the release, expected %0d or %0d",
                      ready_edge - release_edge, INIT_CYCLES + 2, INIT_CYCLES + 3));
     end
-    expect_reg(REG_RESERVE, 32'hFF, 32'h3C, "RESERVE written in the first cycle after rst_n");
+    expect_reg(REG_RESERVE, 32'hFF, 32'h3C, "RESERVE written after rst_n");
     expect_reg(REG_IRQ_ENABLE, 32'hF, shadow_irq_enable, "IRQ_ENABLE kept over rst_n");
     expect_reg(REG_STATUS, 32'h7, 32'h3, "STATUS after rst_n");
     expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS[3] after noise on agent_rx during rst_n");
@@ -2729,8 +2729,9 @@ module pequin_rms_tb;
     join_none
     wait_cycles(400);
 
-    // a write and a read of one register on both channels at once: the read
-    // returns the value from before the write, on the edge of the write's response
+    // offer a write and a read of one register on both channels at once. The
+    // read returns the value from before the write, on the edge of the write's
+    // response.
     register_traffic_pause = 1'b1;
     both = u_axi.post_both(REG_RESERVE, 32'h41);
     while (u_axi.completed < both) begin
@@ -2741,7 +2742,7 @@ module pequin_rms_tb;
     register_traffic_pause = 1'b0;
     wait_cycles(100);
 
-    // assert axi_aresetn with accesses in flight; the master is reset with it
+    // assert axi_aresetn with accesses in flight, resetting the master with it
     $display("[%0d] axi_reset: axi_aresetn alone in mid-traffic, %0d register accesses checked so far", cycle,
              register_checks);
     abandoned = u_axi.abandoned;
@@ -2800,7 +2801,7 @@ module pequin_rms_tb;
     end
     shadow_reserve = 32'h2A;
 
-    // every register is back at its reset value, and the ring kept running
+    // check every register at its reset value, with the ring still running
     expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL after axi_aresetn");
     expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after axi_aresetn");
     expect_reg(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after axi_aresetn");
@@ -2820,9 +2821,10 @@ module pequin_rms_tb;
                      value, u_ref.model.lookups - lookups_at_release, pending_at_release));
     end
 
-    // an injection armed before axi_aresetn stays armed in the directory and
+    // arm an injection before axi_aresetn. It stays armed in the directory and
     // acts on the next directory write. Ring traffic meanwhile writes nothing
-    // in the directory: peer flits, uncached reads, writes and missing snoops.
+    // in the directory, with peer flits, uncached reads, writes and missing
+    // snoops only.
     ecc_expected = 1'b1;
     agents_random(35, 0, 20, 20, 0, 60, 4);
     mesh_random(15, 0, 100);
@@ -2847,9 +2849,9 @@ module pequin_rms_tb;
     expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after the injected error");
     expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h1, "ERR_COUNT after the injected error");
 
-    // a BIST run goes on through axi_aresetn; busy stays, done and refused
-    // clear, and CTRL returns to 0x3, which enables the ring again once the
-    // directory has been initialised after BIST
+    // run BIST through axi_aresetn. Busy stays, done and refused clear, and
+    // CTRL returns to 0x3, which enables the ring again once the directory
+    // has been initialised after BIST.
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.evict_all[s] = 1'b1;
     end

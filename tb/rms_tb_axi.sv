@@ -97,8 +97,8 @@ module rms_tb_axi (
     return posted;
   endfunction
 
-  // Enter reset with axi_aresetn: drop every valid and ready at once and
-  // abandon the access in flight, as the slave does
+  // Enter reset with axi_aresetn. Every valid and ready drops at once and the
+  // access in flight is abandoned, as in the slave.
   function automatic void reset_enter();
     in_reset = 1'b1;
     awvalid = 1'b0;
