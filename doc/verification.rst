@@ -110,7 +110,8 @@ Run               What it does                                                  
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
                   a second snoop of each of two regions while their first
-                  snoops wait for answers (both wait in the replay queue), a
+                  snoops wait for answers (both wait in the replay queue, and
+                  their answers must follow the first ``COMPLETE``), a
                   ``READ`` miss in a full set while another waits for its
                   back-invalidation, which must be answered ``RETRY``
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
@@ -213,8 +214,8 @@ snoop against ``READ`` of one region                ``same_set`` (-3 to 3 cycles
                                                     window rule in every run
 two ``READ`` of one region, ``READ`` against        ``same_set``, ``evict_race``
 ``EVICT``, ``RETRY`` while a snoop holds it
-two snoops of one region                            ``same_set``, which checks that both
-                                                    finish, not the order of their answers
+two snoops of one region                            ``same_set``, the second's answers
+                                                    after the first's ``COMPLETE``
 allocations, victims and scrubs in one set,         ``same_set``, ``ecc``
 ``RETRY`` beside an allocation in flight
 tracker full                                        ``tracker_full``, ``rsp_flood``

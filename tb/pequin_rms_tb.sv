@@ -1420,6 +1420,8 @@ module pequin_rms_tb;
     region_t misses [$];
     longint  answered;
     longint  retried;
+    int      first_tag [2];
+    int      second_tag [2];
     real     rate;
     watchdog_limit = 20000;
     for (int k = 0; k < 12; k++) begin
@@ -1538,6 +1540,9 @@ module pequin_rms_tb;
     u_agents.model.answer_delay_max = 100;
     for (int k = 0; k < 2; k++) begin
       mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 1));
+      first_tag[k] = (u_mesh.model.next_snoop_tag + 63) % 64;
+      answer_first.delete(first_tag[k]);
+      answer_last.delete(first_tag[k]);
     end
     wait_cycles(30);
     u_agents.model.answer_delay_min = 0;
@@ -1545,9 +1550,22 @@ module pequin_rms_tb;
     u_mesh.model.repeat_region = 1'b1;
     for (int k = 0; k < 2; k++) begin
       mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 2));
+      second_tag[k] = (u_mesh.model.next_snoop_tag + 63) % 64;
+      answer_first.delete(second_tag[k]);
+      answer_last.delete(second_tag[k]);
     end
     u_mesh.model.repeat_region = 1'b0;
     wait_quiet("same_set repeated snoops", 1000);
+
+    // check that the answers of a second snoop of a region follow the
+    // COMPLETE of a first that hit
+    for (int k = 0; k < 2; k++) begin
+      if (!answer_first.exists(second_tag[k]) || !answer_last.exists(first_tag[k]) ||
+          answer_first[second_tag[k]] <= answer_last[first_tag[k]]) begin
+        fail($sformatf("same_set: second snoop of region %0d (tag %0d) answered before the first (tag %0d) ended", k,
+                       second_tag[k], first_tag[k]));
+      end
+    end
 
     // a READ that misses in a set whose allocation waits for its
     // back-invalidation is answered RETRY, not held behind it
@@ -2407,6 +2425,19 @@ module pequin_rms_tb;
     drain("workload");
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - counted), "SNOOP_LOOKUPS");
   endtask
+
+  // Cycles of the first and the last answer to each mesh tag on mesh_tx
+  longint answer_first [int];
+  longint answer_last [int];
+
+  always @(negedge clk) begin
+    if (mesh_tx_valid === 1'b1 && flit_class(mesh_tx_flit) == CLASS_SRSP) begin
+      if (!answer_first.exists(flit_tag(mesh_tx_flit))) begin
+        answer_first[flit_tag(mesh_tx_flit)] = cycle;
+      end
+      answer_last[flit_tag(mesh_tx_flit)] = cycle;
+    end
+  end
 
   // Rising edges of clk on which the register port took an address or data.
   // The handshake is read a little after each falling edge, when every
