@@ -219,7 +219,8 @@ two snoops of one region                            ``same_set``, the second's a
 allocations, victims and scrubs in one set,         ``same_set``, ``ecc``
 ``RETRY`` beside an allocation in flight
 tracker full                                        ``tracker_full``, ``rsp_flood``
-second answer or stray SRSP at a stop               ``counters`` (``IRQ_STATUS[3]``)
+SRSP that matches no snoop at a stop                ``counters`` (``IRQ_STATUS[3]``), with
+                                                    a stray answer, not a second one
 credits per class, none beyond 4                    the reference model in every run
 transfer in the cycle of its credit pulse           no run, the models send a cycle later
 agent port alternation, order within a lane         ``mixed``
