@@ -41,7 +41,11 @@ proc repair_hold_keeping_ring_inputs {setup_margin args} {
   foreach entry [ring_input_delay_cells] {
     lassign $entry cell out_net
     set out_pin [get_pins -of_objects $cell -filter "direction==output"]
-    set slack [sta::time_sta_ui [get_property $out_pin slack_max]]
+    # The property reads in the user's time unit (ps) already, as the margins do. The flow passed it through
+    # sta::time_sta_ui until the run of runs/ring_tile_scan_order.rst, which scaled it by 1e12, so that only
+    # delay cells with negative setup slack were taken out. A pin that reads no number is left alone.
+    set slack [get_property $out_pin slack_max]
+    if {![string is double -strict $slack]} continue
     if {$slack < $setup_margin} {
       puts [format "hold_keep: %s on %s leaves %.1f ps of setup" [get_full_name $cell] [get_full_name $out_net] $slack]
       lappend removed $cell
