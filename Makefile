@@ -72,7 +72,7 @@ $(1)-pins: $(1)-pdn
 	$$(call stage,$(2),pins,2_3_pins.odb,$$(OPENROAD) flow/pins.tcl,$(BUILD)/$(2)/2_2_pdn.odb.sha256 $$(settings_$(2)) flow/pins.tcl)
 
 $(1)-global-place: $(1)-pins
-	$$(call stage,$(2),global_place,3_1_global_place.odb,$$(OPENROAD) flow/global_place.tcl,$(BUILD)/$(2)/2_3_pins.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/global_place.tcl $$(place_inputs_$(2)))
+	$$(call stage,$(2),global_place,3_1_global_place.odb,$$(OPENROAD) flow/global_place.tcl,$(BUILD)/$(2)/2_3_pins.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/global_place.tcl flow/scan_order.tcl $$(place_inputs_$(2)))
 
 $(1)-place: $(1)-global-place
 	$$(call stage,$(2),place,3_2_place.odb,$$(OPENROAD) flow/place.tcl,$(BUILD)/$(2)/3_1_global_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/place.tcl $$(place_inputs_$(2)))

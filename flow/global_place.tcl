@@ -35,31 +35,39 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set flops [lsort -integer -decreasing -index 2 $flops]
-set per_chain [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
-puts "scan: [llength $flops] flops in $scan_chains chains of up to $per_chain"
 
-# Stitch each chain through one band of the tile, north to south
-# Each band is walked in an even number of strips of alternating direction, so that a chain starts and ends on
-# the east edge beside its pins. The scan flops have only an inverted output, so every chain inverts.
-set strip_height [expr {2.0 * [$block getDbUnitsPerMicron]}]
+# Find where each chain begins and ends
+# A chain ends at its scan output pin, or where the scan input port already feeds a block's scan input, as at
+# the top, at that block pin, which the level's exit script then joins to the chain's last flop.
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set starts {}
+set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set top [lindex $members 0 2]
-  set bottom [lindex $members end 2]
-  set strips [expr {max(2, 2 * int(round(($top - $bottom) / $strip_height / 2.0)))}]
-  set height [expr {max(1.0, double($top - $bottom + 1) / $strips)}]
-
-  # Order by strip, then along the strip in its direction
-  set keyed {}
-  foreach member $members {
-    lassign $member inst x y
-    set strip [expr {min($strips - 1, int(($top - $y) / $height))}]
-    set along [expr {$strip % 2 == 0 ? -$x : $x}]
-    lappend keyed [list $strip $along $inst]
+  set input [$block findBTerm scan_in\[$chain\]]
+  lappend starts [pin_centre [$input getBBox]]
+  set end [pin_centre [[$block findBTerm scan_out\[$chain\]] getBBox]]
+  if {[$input getNet] ne "NULL"} {
+    foreach iterm [[$input getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set end [pin_centre [$iterm getBBox]]
+      }
+    }
   }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
+  lappend ends $end
+}
+
+# Order each chain by clock gate group, then by location
+source flow/scan_order.tcl
+set chain_orders [scan_order $flops $scan_chains $starts $ends]
+puts "scan: [llength $flops] flops of $scan_group_count clock groups in $scan_chains chains"
+
+# Stitch each chain
+# The scan flops have only an inverted output, so a chain inverts once for each flop.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set keyed [lindex $chain_orders $chain]
+  set groups [expr {[lindex $keyed end 0] + 1}]
 
   # Link the scan input through a buffer, the flops and the scan output
   set input [$block findBTerm scan_in\[$chain\]]
@@ -115,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $buffer setLocation {*}[[lindex $keyed end 2] getLocation]
     $buffer setPlacementStatus PLACED
   }
-  puts "scan: chain $chain links [llength $keyed] flops in $strips strips"
+  puts "scan: chain $chain links [llength $keyed] flops in $groups group parts"
 }
 
 # Remove tie cells left without loads
