@@ -75,7 +75,53 @@ proc scan_tour {members} {
   }
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap entry $keyed {lindex $entry 2}]
+  return [scan_untangle [lmap entry $keyed {lindex $entry 2}]]
+}
+
+# Shorten a closed tour
+# Two hops are swapped for the two that join their ends the other way round wherever that is shorter, which
+# takes out the long hops that the strips leave across gaps in a group. Eight passes over the tour suffice.
+proc scan_untangle {tour} {
+  set count [llength $tour]
+  if {$count < 5} {
+    return $tour
+  }
+  set xs [lmap member $tour {lindex $member 1}]
+  set ys [lmap member $tour {lindex $member 2}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moves 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs $i+1]
+      set by [lindex $ys $i+1]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        set k [expr {($j + 1) % $count}]
+        if {$k == $i} continue
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        set dx [lindex $xs $k]
+        set dy [lindex $ys $k]
+        set ac [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        set bd [expr {abs($bx - $dx) + abs($by - $dy)}]
+        set cd [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$ac + $bd >= $ab + $cd} continue
+
+        # Reverse the stretch between the two hops
+        set first [expr {$i + 1}]
+        set tour [concat [lrange $tour 0 $i] [lreverse [lrange $tour $first $j]] [lrange $tour $j+1 end]]
+        set xs [concat [lrange $xs 0 $i] [lreverse [lrange $xs $first $j]] [lrange $xs $j+1 end]]
+        set ys [concat [lrange $ys 0 $i] [lreverse [lrange $ys $first $j]] [lrange $ys $j+1 end]]
+        set bx [lindex $xs $i+1]
+        set by [lindex $ys $i+1]
+        set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+        incr moves
+      }
+    }
+    if {$moves == 0} break
+  }
+  return $tour
 }
 
 # Measure from a flop to a point
