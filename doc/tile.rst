@@ -206,6 +206,67 @@ disabled.
 ``scan_in`` are not used in the RTL, and ``scan_out`` is tied low until the
 chains are stitched after placement.
 
+Scan chains
+-----------
+
+The tile has eight chains of 719 scan flops. Chain *i* enters at
+``scan_in[i]`` and leaves at ``scan_out[i]``, whose pins sit side by side on
+the east edge in the middle of the *i*-th eighth of the tile's height, counted
+from the north. A buffer beside the first flop takes ``scan_in[i]`` and a
+buffer beside the last drives ``scan_out[i]``. The scan flops have only an
+inverted output, so a chain of 719 inverts.
+
+The global placement stage stitches the chains once the flops are placed
+(``flow/global_place.tcl`` with ``flow/scan_order.tcl``). It orders the flops
+by clock group first and by location within each group. A clock group holds
+the registers whose clock pin one clock gate drives, and the free registers
+on ``clk`` form one more. The tile has 27 groups: the 26 clock gates of the
+queue entries, the agent port's two flit registers and the snoop table
+entries, and the free registers.
+
+============================  ======  ================================
+Groups                        Flops   Spread
+============================  ======  ================================
+eject queue entries (12)      280     the whole tile
+inject queue entries (4)      279     the whole tile
+agent port, transmit          280     west two thirds
+agent port, receive           276     west edge
+snoop table entries (8)       3       beside the east edge
+free registers                696     the whole tile
+============================  ======  ================================
+
+Each chain first takes whole groups, largest first, while they fit. The
+flops of the groups that fit whole nowhere are then dealt out by location,
+north to south, so that each chain takes the parts of them that lie beside
+its own pins. A chain walks its groups and parts one after another. Each is
+a closed tour in strips, so the walk through a group ends next to where it
+began and the hop to the next group is short, and the chain starts and ends
+beside its pins.
+
+A scan path runs straight from one flop's output to the next flop's scan
+input, so its hold slack is little more than the flop's clock to output delay
+less the difference of the two clock arrivals. A gated register's clock
+comes from its gate's branch of the tree and arrives at another time than a
+free register's. Within one group the clocks arrive nearly together, so few
+scan inputs need a delay cell. The stitching by location alone, which hopped
+between groups at 86% of the scan paths, left 4,115 scan inputs within the
+6 ps hold margin at FF ahead of the repair, against 66 with the chains by
+group (run record ring_tile_scan_order.rst). The scan wires are longer,
+3.2 um a hop on average against 0.9 um.
+
+Hold repair
+-----------
+
+The clock tree stage repairs hold with 6 ps of margin and the global route
+with 10 ps, with the test controls released so that the scan paths are
+repaired too. The kit's delay cells (``HB*xp67``) are freed for these repairs
+only. A delay cell ahead of a ring input's fork would also delay the slot
+decision, so the ring inputs' nets are kept from the repair. After each
+repair, a delay cell right behind a ring input's port buffer that leaves less
+than the stage's setup margin (15 ps after the tree, 35 ps at global route)
+is taken out, the port buffer's output is kept, and the repair runs again,
+which puts the delay on the branches behind that buffer.
+
 Pipeline
 --------
 
