@@ -252,7 +252,7 @@ scan inputs need a delay cell. The stitching by location alone, which hopped
 between groups at 86% of the scan paths, left 4,115 scan inputs within the
 6 ps hold margin at FF ahead of the repair, against 66 with the chains by
 group (run record ring_tile_scan_order.rst). The scan wires are longer,
-3.2 um a hop on average against 0.9 um.
+3.2 um a hop on average against 0.95 um.
 
 Hold repair
 -----------

@@ -410,6 +410,16 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` scan chains by clock group, hold repair reading setup slack in ps, whole sign-off
+     - dee2783
+     - GDS, sign-off (FAIL on record only: cell area and wire length moved), own checks
+     - +3.5 ps (sign-off)
+     - 0 ps
+     - +6.6 ps (sign-off, FF)
+     - 0
+     - 0
+     - 3,482.7 um2, 1,300 hold cells
+     - ``ring_tile_scan_order.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
