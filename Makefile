@@ -24,6 +24,7 @@ help:
 	@echo "  top-bumps writes the bump feed points for sign-off, and top-ir estimates the top's drop"
 	@echo "  ci-flow runs the tile through global placement and checks its constraints and supplies"
 	@echo "  EJECT_DEPTH=N overrides the eject queue depth in a sizing trial of tile-synth"
+	@echo "  SPINE_STRAPS=0 builds the tile's grid without the straps over the ring spine"
 
 # Run one stage unless the hash of its inputs equals the one stored beside its result
 # The hash covers the content of every input and the settings given on the command line, never file dates.
@@ -99,6 +100,14 @@ image_script_$(TOP) := flow/top_image.py
 floorplan_inputs_$(TOP) = $(BUILD)/$(TILE)/2_3_pins.odb.sha256 $(wildcard $(BUILD)/$(TILE)/$(TILE).lef)
 place_inputs_$(TOP) = flow/top_scan_exit.tcl $(wildcard $(BUILD)/$(TILE)/$(TILE)_SS.lib)
 top-floorplan: tile-pins
+
+# Build the tile's grid without its spine straps, to time the tile against the strapped one
+# (runs/ring_tile_hot_spot.rst). The setting picks a grid script of its own, so that the strapped default keeps
+# the stage hashes of its databases.
+SPINE_STRAPS ?= 1
+ifeq ($(SPINE_STRAPS),0)
+pdn_script_$(TILE) := flow/pdn_without_spine.tcl
+endif
 
 $(eval $(call level_stages,tile,$(TILE)))
 $(eval $(call level_stages,top,$(TOP)))
