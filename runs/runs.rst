@@ -410,6 +410,16 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` without the spine straps (``SPINE_STRAPS=0``), make at eight threads, sign-off of slack, electrical, routing and IR
+     - 78d089c
+     - GDS, sign-off in part (fails IR, VSS 0.496%, and hold at SS, -0.1 ps on one endpoint)
+     - +0.7 ps (sign-off)
+     - 0 ps
+     - +0.8 ps (sign-off, FF)
+     - 0
+     - 0 (router's rules; DRC deck not run)
+     - 3,897.1 um2
+     - ``ring_tile_hot_spot.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
