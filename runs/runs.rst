@@ -420,6 +420,16 @@ causes and fixes.
      - -
      - -
      - ``signoff_ir.rst``
+   * - ``pequin_rms`` as signed off and as touched, one buffer added and routed: plain incremental detailed route against ``flow/eco_route.tcl``, which holds the untouched wires
+     - build of 9b40f24, procedure b4594de
+     - detailed route (plain route of the touched database: DRT-1231; with extraction first: 1,630,664 violations in the first iteration)
+     - -
+     - -
+     - -
+     - -
+     - 0, and 0 held wires changed
+     - -
+     - ``pequin_rms_pin_access.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
