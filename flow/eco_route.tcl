@@ -145,11 +145,31 @@ proc eco_route_release {held} {
   }
 }
 
+# Give the names of the nets that a router report's violations name
+proc eco_route_report_nets {report} {
+  set names [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $source {} source
+      dict set names $source 1
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
 # Route a set of nets again in detail, and keep every other wire as it is
 # The nets' guides must be written already (global_route -end_incremental). Nets whose M1 or M2 wires meet one of
-# the given areas, such as the boxes of new and moved cells, are routed again as well. Returns a dictionary of the
-# nets routed, the nets held, the held wires that changed, the router's violations and its time in seconds.
-proc eco_route {names report {areas {}}} {
+# the given areas, such as the boxes of new and moved cells, are routed again as well. Where violations remain, the
+# nets that they name are repaired in a further round, with every other wire held, up to the given count of
+# rounds. Returns a dictionary of the nets routed, the nets held, the held wires that changed, the router's
+# violations, the rounds and the router's time in seconds.
+proc eco_route {names report {areas {}} {rounds 3}} {
   set block [ord::get_db_block]
 
   # Keep each wire's shapes
@@ -159,55 +179,81 @@ proc eco_route {names report {areas {}}} {
     dict set before [$net getName] [eco_route_signature $net]
   }
 
-  # Take the wires off the nets to route
+  # Choose the nets to route
   set routed [dict create]
   foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
       error "eco_route: no net $name"
     }
     dict set routed $name 1
   }
+  set for_areas 0
   if {[llength $areas]} {
     dict for {name signature} $before {
       if {![dict exists $routed $name] && [eco_route_meets [$block findNet $name] $areas]} {
         dict set routed $name 1
+        incr for_areas
       }
     }
   }
-  foreach name [dict keys $routed] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  puts "eco_route: [llength $names] nets to route, $for_areas more whose wires meet the areas"
+
+  set seconds 0
+  set all_routed $routed
+  for {set round 1} {$round <= $rounds} {incr round} {
+
+    # Take the wires off the nets to route in the first round, and hold the others
+    # A later round repairs the named nets from their wires, since a held net's guides can be older than its
+    # cells' places: the router stopped with DRT-0218 on one whose wire was taken off.
+    if {$round == 1} {
+      foreach name [dict keys $routed] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
     }
+    set held [eco_route_hold $routed]
+    puts "eco_route: round $round routes [dict size $routed] nets and holds the wires of [llength $held]"
+
+    # Route
+    file delete $report
+    set start [clock seconds]
+    detailed_route -output_drc $report -verbose 1
+    incr seconds [expr {[clock seconds] - $start}]
+    eco_route_release $held
+
+    # Count the violations, and take the nets that they name into the next round
+    set violations 0
+    if {[file exists $report]} {
+      set channel [open $report]
+      set violations [regexp -all -line {^violation type} [read $channel]]
+      close $channel
+    }
+    puts "eco_route: round $round leaves $violations violations"
+    if {$violations == 0 || $round == $rounds} break
+    set routed [dict create]
+    foreach name [eco_route_report_nets $report] {
+      if {[$block findNet $name] ne "NULL"} {
+        dict set routed $name 1
+        dict set all_routed $name 1
+      }
+    }
+    if {[dict size $routed] == 0} break
   }
 
-  # Hold the other wires and route
-  set held [eco_route_hold $routed]
-  puts "eco_route: routing [dict size $routed] nets, [expr {[dict size $routed] - [llength $names]}] of them for\
-    the areas, holding the wires of [llength $held]"
-  file delete $report
-  set start [clock seconds]
-  detailed_route -output_drc $report -verbose 1
-  set seconds [expr {[clock seconds] - $start}]
-  eco_route_release $held
-
-  # Count the changed wires and the router's violations
+  # Count the changed wires
   set changed 0
+  set kept 0
   dict for {name signature} $before {
-    if {[dict exists $routed $name]} continue
+    if {[dict exists $all_routed $name]} continue
+    incr kept
     if {[eco_route_signature [$block findNet $name]] ne $signature} {
       incr changed
     }
   }
-  set violations 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-  }
-  puts "eco_route: [dict size $routed] nets routed in $seconds s, $violations violations,\
-    $changed of [llength $held] held wires changed"
-  return [dict create routed [dict size $routed] held [llength $held] changed $changed violations $violations \
-    seconds $seconds]
+  puts "eco_route: [dict size $all_routed] nets routed in $seconds s over $round rounds, $violations violations,\
+    $changed of $kept held wires changed"
+  return [dict create routed [dict size $all_routed] held $kept changed $changed violations $violations \
+    rounds $round seconds $seconds]
 }

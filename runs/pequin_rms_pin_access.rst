@@ -94,17 +94,19 @@ own databases carries ordered wires (``5_route``, ``5_2_eco`` and ``6_final``:
 Fix
 ---
 
-``flow/eco_route.tcl`` gives ``eco_route NETS REPORT ?AREAS?``, which routes the
-given nets in detail and keeps every other wire as it is. It destroys the wires
-of the given nets. It then holds every other wired signal net: the net is
-marked special, its shapes are copied into a special wire, and its wire and
-guides are taken off and kept. After ``detailed_route`` it gives each held net
-its wire and guides back, and compares every wire with its shapes from before.
-The router reads the held nets as fixed shapes, so it never takes up their pins
-from their wires and never moves them. It also skips them in pin access and
-routing, so the route takes seconds. Nets whose M1 or M2 wires meet one of the
-optional areas (for example the boxes of new and moved cells) are routed again
-as well. The global routes of the given nets must be written beforehand. In a
+``flow/eco_route.tcl`` gives ``eco_route NETS REPORT ?AREAS? ?ROUNDS?``, which
+routes the given nets in detail and keeps every other wire as it is. It
+destroys the wires of the given nets. It then holds every other wired signal
+net: the net is marked special, its shapes are copied into a special wire, and
+its wire and guides are taken off and kept. After ``detailed_route`` it gives
+each held net its wire and guides back, and compares every wire with its shapes
+from before. The router reads the held nets as fixed shapes, so it never takes
+up their pins from their wires and never moves them, and it skips them in pin
+access. A held wire cannot make way for a new or moved cell either, so nets
+whose M1 or M2 wires meet one of the areas (the boxes of the new, resized and
+moved cells) are routed again as well. Where violations remain against held
+wires, the held nets that the report names join a further round, up to three.
+The global routes of the given nets must be written beforehand. In a
 stage it follows the edits and the legalization:
 
 ::
@@ -124,6 +126,8 @@ the route. Five routes whose held pins kept their stored access points ended
 ``detailed_route`` with ``double free or corruption (!prev)``, whether the held
 wires were detached, destroyed or left in place, so those points are cleared.
 
+One-buffer trials:
+
 ===========================  ================  ==================  ===============  ===========  ===========
 Run                          Database          Route               Time of the      Violations   Held wires
                                                                    detailed route                changed
@@ -134,35 +138,58 @@ one buffer                   5_6_clock_slew    ``detailed_route``  1,064 s      
 one buffer, extracted first  5_6_clock_slew    ``detailed_route``  first iteration  1,630,664    -
                                                                    7 min 21 s,
                                                                    stopped
-one buffer                   5_6_clock_slew    ``eco_route``       247 s (309 s in  0            0 of 50,691
+one buffer                   5_6_clock_slew    ``eco_route`` (*)   247 s (309 s in  0            0 of 50,691
                                                                    all)
-one buffer                   5_5_timing_touch  ``eco_route``       21 s (58 s in    0            0 of 50,566
+one buffer                   5_5_timing_touch  ``eco_route``       12 s (35 s in    0            0 of 50,566
                                                                    all)
-one buffer, extracted first  5_5_timing_touch  ``eco_route`` with  75 s (120 s in   0 (28 after  0 of 50,565
-                                               the buffer's box    all)             the first
-                                                                                    iteration)
+one buffer, extracted first  5_5_timing_touch  ``eco_route`` (*)   75 s (120 s in   0 (28 after  0 of 50,565
+                                               with the buffer's   all)             the first
+                                               box                                  iteration)
 ===========================  ================  ==================  ===============  ===========  ===========
 
 The time "in all" adds the holding, the release and the comparison of every
 wire. The route on the signed-off database spent 3 min 57 s of its 247 s in
 track assignment, which took 13 s in the other runs, while the machine was
-short of memory. An earlier run of the same route took 24 s.
+short of memory. Rows marked (*) ran an earlier form of the procedure without
+the further rounds. Each of them finished in its first round, where both forms
+do the same.
 
 The route on the timing touch's database is the case that the stages could not
 route without destroying wires::
 
-  eco_route: routing 2 nets, 0 of them for the areas, holding the wires of 50566
+  eco_route: 2 nets to route, 0 more whose wires meet the areas
+  eco_route: round 1 routes 2 nets and holds the wires of 50566
   Number of snets:          50568
   Number of nets:           54
   [INFO DRT-0199]   Number of violations = 0.
-  eco_route: 2 nets routed in 21 s, 0 violations, 0 of 50566 held wires changed
+  eco_route: 2 nets routed in 12 s over 1 rounds, 0 violations, 0 of 50566 held wires changed
+
+The stages' own ECOs were routed again from the databases that they had
+written ahead of their detailed route, with their lists of touched nets. The
+areas were the boxes of the cells whose place or footprint differs from the
+stage's input, so that threshold swaps do not count:
+
+=====================  ========================================  ===========================================
+ECO                    In the stage (8 threads)                  ``eco_route`` (4 threads)
+=====================  ========================================  ===========================================
+clock slew split,      DRT-1231 after 6 min 45 s; then the 11    6 cells, 28 nets for the areas, 39 nets
+11 touched nets        nets and ``net10916`` in 16 min, clean    routed in 252 s (287 s in all), 0
+                                                                 violations, 0 of 50,531 held wires changed
+timing mend,           DRT-1231 after 5 min; then every signal   not finished: the run ended with the
+334 touched nets       net (50,230) again in 22 min, clean       machine, and no figure was read
+=====================  ========================================  ===========================================
+
+Without the areas, the split's 11 nets stood at 34 violations (shorts on M2 and
+spacing on M3 next to held wires) after the fifth and sixth iterations, and the
+run was stopped there. No route listed here needed a further round, so the
+rounds after the first have not been exercised.
 
 Not checked
 -----------
 
-The procedure was run on one-buffer ECOs only. It has not been wired into the
-stages, and no stage's ECO has been routed with it. Sign-off did not check a
-result. The router's count in ``eco_route`` covers only the workers that it
+The procedure was run on one-buffer ECOs and on the clock slew split's ECO,
+outside the stages; the timing mend's ECO did not finish. It has not been wired
+into the stages, and sign-off did not check any of its results. The router's count in ``eco_route`` covers only the workers that it
 routed. A plain ``detailed_route -droute_end_iter 1`` over the result of the
 24 s run, which judges every wire on the die in its first iteration, found 0
 violations (1,014 s). The same check cannot run on the timing touch's result,
