@@ -460,6 +460,16 @@ causes and fixes.
      - 0 (router's rules; DRC deck not run)
      - 3,897.1 um2
      - ``ring_tile_hot_spot.rst``
+   * - ``pequin_rms`` as signed off and as touched, one buffer added and routed: plain incremental detailed route against ``flow/eco_route.tcl``, which holds the untouched wires
+     - build of 9b40f24, procedure b4594de
+     - detailed route (plain route of the touched database: DRT-1231; with extraction first: 1,630,664 violations in the first iteration)
+     - -
+     - -
+     - -
+     - -
+     - 0, and 0 held wires changed
+     - -
+     - ``pequin_rms_pin_access.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
