@@ -2,8 +2,9 @@ Pequin-RMS design review
 ========================
 
 Reviewers with no part in the plan worked concrete cases through it before design work (R1 to R14), through
-the revised plan (E1 to E6) and through the rule that takes token flits into a kept entry on the northbound lane
-only (T1 to T6). Each case they raised is listed here with its fix, or the reason for none, and the check that
+the revised plan (E1 to E6), through the rule that takes token flits into a kept entry on the northbound lane
+only (T1 to T6), and, with only the requirements and the first draft of the top's clock section, through the
+top's clock structure (C1 to C14). Each case they raised is listed here with its fix, or the reason for none, and the check that
 covers it.
 
 .. csv-table::
@@ -133,3 +134,50 @@ covers it.
    latest cycle of the pulse, the second after the one in which ``agent_tx_valid`` delivered the flit, and says that
    it has no slack.", "``test=reserve`` returns every credit in the latest allowed cycle and holds the bound, and
    ``ring_slow_agent`` breaks it with a port at half rate. No run returns credits one cycle late."
+   C1, "The draft gave the trunk wires of double width on M6 and M7. The kit allows no M6 or M7 wire of twice the
+   minimum width (M6.W.3, M7.W.3), and a via must be exactly as wide as the wire that it lands on, so no via could
+   reach a trunk wire or the tiles' M4 pins.", serious, "The trunk's rule ``clock_trunk`` keeps the default width and
+   doubles the spacing on M6 and M7. At default width the budget's stage delays still hold.", "Sign-off's DRC on
+   the routed top"
+   C2, "The draft padded every branch until its mean came within half a pad of the latest register of any branch,
+   so the region's mean would land 43 ps past the tiles' mean, and the divider's tree would be padded past its
+   lift.", serious, "One target for every branch, the latest of the bands' and the tile pairs' means. The latest
+   register is checked against 600 ps on its own.", "``flow/top_cts_balance.tcl``, ``flow/clock_probe.tcl``"
+   C3, "The skew shares did not close at 100 ps once the pads' half-step residue (15 ps), the drift between two
+   independently padded branches and the tile's own spread from mean to latest were counted.", serious, "Open. The
+   shares are measured rather than summed, by the clock probe at the tree stage and at global route, and by the
+   flat clock check on the final databases.", "``flow/clock_probe.tcl``, ``check-clocks``"
+   C4, "Gates hung one level above a leaf after the tree was built load that net unevenly (+10 ps on its leaves,
+   slew 47 ps), and a gate takes 52 ps at SS against a leaf buffer's 34 ps, so the gated registers' spread was
+   unbounded.", serious, "Each band's gates get a tree of their own from a tap one feed segment upstream of the
+   band's registers' tap, and the balancing pads that net like any branch. Gates are split by count and by a span
+   of 30 um.", "Clock probe of the tree database"
+   C5, "An SRAM's clock pin hung on the nearest leaf 43 to 130 um away sees 118 ps against 40 ps for that leaf's
+   registers and a slew of 182 ps at TT.", serious, "Open. The SRAM clock pins still hang on the nearest leaf of
+   the SRAM band's own tree, which now lies in the SRAMs' channel.", "Sign-off's slack and clocks"
+   C6, "A leaf in a channel driving two tile clock pins 69 um away gives 38 to 71 ps at TT, worse than the
+   ``BUFx4_ASAP7_75t_R`` that the tile was signed off with.", serious, "A ``BUFx16f_ASAP7_75t_SL`` beside each
+   tile's clock pin, driven by the pair's leaf: 13.6 ps at SS at the tree stage.", "``flow/clock_probe.tcl``"
+   C7, "The divider's lift is one-sided, so ``axi_clk`` may end early and lose hold on paths into ``ring_clk``
+   registers, which the flow cannot repair.", moderate, "Open. The divider's registers are padded to the target
+   with the other branches after the lift.", "Sign-off's slack in every mode"
+   C8, "The test modes were not stated for the divider's gate and for the scan links between levels.", moderate,
+   "The divider's gate passes every edge while ``test_mode`` is high (section Clock divider). Scan links between
+   levels are timed in ``shift`` by sign-off; no lock-up latch is added.", "Sign-off's slack in ``shift``"
+   C9, "With the region's feed taken from the port, the only common point of tile 0 and the bridge is the port
+   buffer, which costs about 45 ps of setup to the 5% derate on 450 ps of separate clock path.", moderate, "The feed
+   leaves the trunk's north buffer, so the tiles north of the root and the region share the root and that
+   buffer.", "Sign-off's slack"
+   C10, "Wire-heavy parts scale by 0.72 to 0.76 from SS to FF, not 0.6, so a balance made at SS drifts by about
+   18 ps at FF.", moderate, "The clock probe runs at SS, TT and FF, and the flat clock check at SS and FF.",
+   "``flow/clock_probe.tcl``, ``check-clocks``"
+   C11, "The budget did not say which wire RC it used, and the platform's clock wire estimate (51 ohm/um) would put
+   the trunk at 420 ps.", moderate, "Every estimate of the clock stage uses M7's layer RC (12.5 ohm/um), as the
+   budget says, and the tiles are padded by the lag measured at global route.", "``flow/top_cts.tcl``"
+   C12, "A gate whose clock comes one level ahead of its registers leaves its enable path that much shorter.",
+   minor, "None. It is the gate's own delay, and sign-off's setup covers the enable paths.", "Sign-off's slack"
+   C13, "The pin's derivation did not close (586 um from its own figures, not 617 um).", minor, "The derivation now
+   puts the pin beside the trunk's root, since the tiles set the latest register.", "``check-floorplan``"
+   C14, "Undefined for an implementer: feed buffer sites over the SRAMs, the channel groups' buffers and taps, the
+   tile pin capacitance, the via stack to M4.", minor, "The section names each (the feed on the trunk's column over
+   the east SRAM column, a tap per leaf for the channel groups, 6.2 fF at the tile's clock pin).", "None"

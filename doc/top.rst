@@ -179,58 +179,82 @@ edge is a divided one.
 Clock tree
 ----------
 
-The top builds its own trunk for ``ring_clk`` and leaves only the local trees
-to the tree builder. The trunk is a binary tree of ``BUFx12_ASAP7_75t_L``
-buffers on a column beside the east edge, where the tiles' clock pins are.
-Every level sits in a channel and is 138.24 um from the next, so every branch
-from the root to a tile's clock pin has the same wire length.
+The clock enters on the east edge beside the channel between tiles 3 and 4,
+which is the middle of the tile column, and drives the root of the tiles'
+trunk. The clock tree stage (``flow/top_cts.tcl``) builds the trunk and the
+region's feeds itself from ``BUFx16f_ASAP7_75t_SL`` buffers on a column beside
+the east edge. Their nets carry the rule ``clock_trunk``, which doubles the
+spacing on M6 and M7 and keeps the default width, because the kit allows no
+M6 or M7 wire of twice the minimum width and wants every via exactly as wide
+as its wire. The tree builder builds only the register trees of the region's
+three bands, in ``BUFx12_ASAP7_75t_SL`` buffers.
 
 ===========  ==========================================  ===========================
-Level        Channel                                     Drives
+Level        Place                                       Drives
 ===========  ==========================================  ===========================
-root         between tiles 3 and 4, beside ``clk``       north and south
-north        between tiles 2 and 3                       northern branch
-south        between tiles 4 and 5                       southern branch
-branch       between tiles 1 and 2, and 5 and 6          two leaves each
-leaf         between tiles 0 and 1, 2 and 3, 4 and 5,    the clock pins of both
-             6 and 7                                     tiles beside it
+root         channel between tiles 3 and 4, beside clk   north and south
+north        channel between tiles 2 and 3               northern branch, both feeds
+south        channel between tiles 4 and 5               southern branch, two dummy
+                                                         loads that mirror the feeds
+branch       channels 1/2 and 5/6                        two leaves each
+leaf         channels 0/1, 2/3, 4/5 and 6/7              the pair's tile buffers and
+                                                         a tap for its channel groups
+tile         beside each tile's clock pin                that pin
 ===========  ==========================================  ===========================
 
-The register region north of tile 0 takes a feed of buffers from the northern
-branch to the middle of its registers, where the tree builder starts the
-region's tree. Before the tree is built, every clock gate except the
-divider's is split into gates of at most 20 registers (``ICGx4_ASAP7_75t_L``),
-each placed amid its registers and driving them without a tree. The gates'
-clock pins are taken off the region's net and hung on the nearest leaf of its
-tree afterwards, because the tree builder takes gates for macros and gives
-them a tree of their own that arrives about 100 ps early. A leaf takes at most
-four gates. The tree builder gives leaves to the ungated registers alone, so
-most gates lie nearest a few leaves: one leaf beside the mesh port took 39
-gates over 45 um, and their clocks came 130 ps after the leaf at FF. Where
-more than four gates share a leaf, they are split by location into groups of
-four, and each group gets a ``BUFx12_ASAP7_75t_L`` amid it, fed from the net
-that feeds the leaf. The divider's gate
-keeps its registers and gets a tree of its own. The registers of the top in
-the channels are split the same way into groups of at most 20, each driven by
-a ``BUFx12_ASAP7_75t_L`` amid them that is fed beside the nearest trunk leaf.
-The SRAM clock pins are taken off before the trees are built and then hung on
-the nearest leaf of the region's tree, so that they arrive with the registers
-that read them. The test controls' nets are repaired for slew with the
-functional case analysis lifted, since the split gates' scan enables spread
-over the region.
+Every branch from the root to a tile's clock pin has the same length, 484 um.
+A buffer beside each tile's clock pin drives the pin over a few microns, so
+the pin sees about 14 ps of slew at SS, less than the ``BUFx4_ASAP7_75t_R``
+that the tile was signed off with. The top's registers in the channels are
+grouped by channel, at most 20 to a buffer amid them, and each channel's
+buffers hang on a tap beside the nearest leaf.
 
-The tree builder balances each net on its own, so the branches are balanced
-afterwards against the mean of all the region's registers, gated ones
-included. Each leaf, each channel buffer and the divider's tree get pad
-buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of their root
-until the mean late arrival of their registers at SS is within half a pad of
-the region's, and a branch that ends more than half a pad late loses pads
-again. A tile's registers count at its clock pin plus the insertion that the
-tile's view gives. The split gates are not padded, because they hang on the
-region's own tree. The divider's gate is lifted up the region's tree, one
-level at a time, until the registers of ``axi_clk`` are no later than the
-region's ungated registers, because the flow cannot repair hold between the
-two clocks in its two-corner sessions.
+The register region north of tile 0 has three bands: the bridge band between
+tile 0 and the SRAMs, the SRAMs' central channel, and the band north of the
+SRAMs. Two feeds of repeaters, at most 140 um apart, run from the trunk's north
+buffer up the trunk's column to the middle of the north band. The first feeds
+a tap amid each band's ungated registers, from which the tree builder builds
+that band's register tree. The second feeds a tap amid each band's clock gates.
+Every clock gate except the divider's is split into gates of at most 20
+registers and at most 30 um across (``ICGx5_ASAP7_75t_SL``), each placed amid
+its registers, and each band's gates hang in groups of at most 16 on
+``BUFx12_ASAP7_75t_SL`` buffers amid them, fed from the band's gate tap. That
+gives the gates two levels below their tap, where the tree builder had built
+four or five. The SRAM clock pins hang on the nearest leaf of their band's
+register tree. The divider's gate stays on its band's register net and is
+lifted up that tree until the registers of ``axi_clk`` are no later than the
+region's ungated registers, because the flow cannot repair hold between the two
+clocks in its two-corner sessions.
+
+Balancing
+~~~~~~~~~
+
+Each branch is balanced on its mean late arrival at SS after the trees are
+built. A tile pair counts at its clock pins plus the tile's insertion from its
+view (260.5 ps), less 52 ps for the lag by which the region's trees fall
+behind the trunk at global route. The latest of the four tile pairs, the three
+bands' register trees and the bands' gate groups sets the target, and every
+other branch, each channel group and the divider's tree get pad buffers
+(``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of their root until their
+mean is within half a pad of it. Each round sizes every branch's pads before it
+changes any net, because a changed net has no estimated wire until the next
+estimate and would make the branches after it look early. The test controls'
+nets are repaired for slew with the functional case analysis lifted, since the
+split gates' scan enables spread over the region.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget is set at SS, late, from the pin, on the placement estimates with
+M7's layer RC (12.5 ohm/um). A tile's registers come at its clock pin plus its
+own insertion, 252.5 ps mean and 295.6 ps latest in its own sign-off, so the
+tiles' clock pins must arrive by about 265 ps at global route for the latest
+register to stay 40 ps under the specification's 600 ps. The tiles therefore
+set the pin's place: every micron between the pin and the trunk's root would
+add to the latest register, while the region, whose own trees are shorter than
+a tile's, has time to spare and is padded. The skew across the levels is the
+spread of all registers' arrivals, the tiles' own 37 ps included, against
+100 ps; the port registers must lie within 40 ps of their mean.
 
 The routed top passes through an ECO stage (``flow/top_eco.tcl``) before the
 final one. On the extracted wires it repairs the test controls' nets for slew

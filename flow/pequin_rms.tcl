@@ -127,19 +127,29 @@ set place_repair_timing 1
 set place_max_utilization 95
 
 # Clock tree
-# A trunk of equal branches feeds the tiles' clock pins from channel buffers on the east side. The register
-# region north of tile 0 and the channels get the tree builder's trees, with every clock gate split into gates
-# of at most 20 registers that hang on the region's tree's leaves, at most gate_leaf_limit to a leaf and the rest
-# on sibling leaves fed beside it. Pad buffers of about 30 ps at SS then delay
-# each branch to the mean of the region's registers. The SRAM clock pins hang on the region tree's nearest leaf.
-# Clock wires are estimated on M7, where the trunk runs over the tiles, and routed on M6 and M7. The trunk has no
-# wide-wire rule, because the global router took such rules off one net at a time, minutes each, in the SRAM band.
+# The clock enters on the east edge 62.2 um south of the strip's middle, the point of the plan's window nearest
+# the balance between the tiles' trunk and the register region's feed (the clock budget in the top's chapter).
+# A port buffer beside it drives the tiles' trunk, a binary tree of equal branches rooted at the middle of the
+# tile column, and a feed of repeaters to the middle of the register region. Both are SLVT buffers on wires of
+# double width and spacing on M6 and M7. The register region's tree is the tree builder's, in SLVT buffers, with
+# every clock gate split into gates of at most 20 registers that hang one level above a leaf of that tree, at
+# most gate_leaf_limit to a net. Pad buffers of about 30 ps at SS then delay every branch to the latest branch's
+# mean. The SRAM clock pins hang on the region tree's nearest leaf.
 set clock_wire_layer M7
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_stage_length 140.0
+set trunk_rule {M6 {spacing 0.064} M7 {spacing 0.064}}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set gate_master ICGx4_ASAP7_75t_L
+set gate_master ICGx5_ASAP7_75t_SL
 set gate_fanout 20
+set gate_span 30.0
 set gate_leaf_limit 4
+set gate_group_size 16
+set gate_feed_lead 0
+set register_group_size 16
+set cluster_size 25
+set cluster_diameter 35
 set trunk_inset 3.0
 set pad_delay 30
 set balance_rounds 4

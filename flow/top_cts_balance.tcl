@@ -114,16 +114,18 @@ set leaf_23 [$block findNet clock_trunk_leaf_23]
 set leaf_45 [$block findNet clock_trunk_leaf_45]
 set leaf_67 [$block findNet clock_trunk_leaf_67]
 set channel_nets {}
-set region_index 0
+set band_nets {}
+set gate_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[string match clock_channel_net_* $name]} {
     lappend channel_nets $net
-  } elseif {[regexp {^clock_region_([0-9]+)$} $name -> index]} {
-    set region_index [expr {max($region_index, $index)}]
+  } elseif {[regexp {^clock_band_[a-z]+_[0-9]+$} $name]} {
+    lappend band_nets $net
+  } elseif {[regexp {^clock_gates_[a-z]+_[0-9]+$} $name]} {
+    lappend gate_nets $net
   }
 }
-set region_net [$block findNet clock_region_$region_index]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -136,14 +138,13 @@ foreach iterm $sram_clocks {
   hang_on_leaf $iterm
 }
 
-# Hang each clock gate's clock pin on the nearest leaf, or on a sibling of that leaf where many gates share it
-# The tree builder gives leaves to the ungated registers alone, and there are far fewer of those than gated
-# ones, so in the second pass (flow of commit 6280ea4) one leaf beside the mesh port took 39 gates spread over
-# 45 um. Its gates' clocks came 130 ps after the leaf at FF, which put the mesh port's registers 150 ps after
-# the registers that its port budgets refer to: 151 hold misses from mesh_rx_flit, and a 196 ps delay cell on
-# mesh_rx_valid that then missed setup. A leaf now takes at most gate_leaf_limit gates. Beyond that, its gates
-# are split by location into groups of that size, and each group gets a buffer of its own amid it, fed from
-# the net that feeds the leaf, so that the group's clock arrives with the leaf's.
+# Hang each clock gate's clock pin one level above the nearest leaf, on the net that feeds that leaf
+# A gate delays its registers by about as much as a leaf buffer does (at 677 ps against 627 ps for the ungated
+# registers when the gates hung on the leaves, flow of commit 9b40f24), so a gate one level up puts its registers
+# with the ungated ones. A net takes at most gate_leaf_limit gates. Beyond that, the gates are split by location
+# into groups of that size, and each group gets a buffer of its own amid it, fed from the net one level further
+# up, so that the group's clock arrives with the leaf's feed. In the second pass (flow of commit 6280ea4) one
+# leaf beside the mesh port had taken 39 gates spread over 45 um, 130 ps late at FF.
 set gate_groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
@@ -153,13 +154,19 @@ foreach inst [$block getInsts] {
 }
 set gate_leaves 0
 dict for {leaf group} $gate_groups {
+  set feed [[$leaf findITerm A] getNet]
   if {[llength $group] <= $gate_leaf_limit} {
     foreach iterm $group {
-      $iterm connect [[$leaf findITerm Y] getNet]
+      $iterm connect $feed
     }
     continue
   }
-  set feed [[$leaf findITerm A] getNet]
+  set upper $feed
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set upper [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set sinks [lmap iterm $group {list $iterm {*}[[$iterm getInst] getLocation]}]
   foreach cluster [split_sinks $sinks $gate_leaf_limit] {
     set xs [lmap sink $cluster {lindex $sink 1}]
@@ -168,7 +175,7 @@ dict for {leaf group} $gate_groups {
     $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $feed
+    [$inst findITerm A] connect $upper
     set net [odb::dbNet_create $block clock_gate_leaf_net_$gate_leaves]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
@@ -177,7 +184,7 @@ dict for {leaf group} $gate_groups {
     }
     incr gate_leaves
   }
-  puts "cts: [llength $group] gates beside [$leaf getName] split over its siblings"
+  puts "cts: [llength $group] gates beside [$leaf getName] split over buffers one level up"
 }
 puts "cts: [dict size $gate_groups] leaves take the clock gates, with $gate_leaves sibling leaves added"
 
@@ -291,18 +298,22 @@ foreach inst [$block getInsts] {
     set divider $inst
   }
 }
-set region_mean [mean_arrival [register_pins $region_net]]
+set ungated_pins {}
+foreach net $band_nets {
+  lappend ungated_pins {*}[register_pins $net]
+}
+set region_mean [mean_arrival $ungated_pins]
 set divider_pins [register_pins [[$divider findITerm GCLK] getNet]]
 set divider_clock [$divider findITerm CLK]
 set lift 0
-while {[mean_arrival $divider_pins] > $region_mean && [$divider_clock getNet] ne $region_net} {
+while {[mean_arrival $divider_pins] > $region_mean} {
   set driver ""
   foreach iterm [[$divider_clock getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  if {$driver eq "" || ![regexp {^clock_(band|gates)_} [$driver getName]]} break
   set net [[$driver findITerm A] getNet]
   $divider_clock disconnect
   $divider_clock connect $net
@@ -333,8 +344,11 @@ set branches {}
 foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
   set pins {}
   foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/clk]
+    if {[$iterm isOutputSignal] || ![string match clock_tile_* [[$iterm getInst] getName]]} continue
+    foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend pins [get_pins [[$load getInst] getName]/clk]
+      }
     }
   }
   lappend branches [list $leaf $pins [expr {$tile_insertion - $trunk_lag}]]
@@ -361,12 +375,34 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: %d gates that drive their registers, whose means lie from %.1f to %.1f ps" [llength $gate_means] \
   [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]
-set target [mean_arrival [register_pins $region_net 1]]
-puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile insertion %.1f ps" $target \
-  [mean_arrival [register_pins $region_net]] $tile_insertion]
+set region_pins {}
+foreach net [concat $band_nets $gate_nets] {
+  lappend region_pins {*}[register_pins $net 1]
+}
+puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile insertion %.1f ps" \
+  [mean_arrival $region_pins] $region_mean $tile_insertion]
+
+# Take the later of the region's mean and the latest tile pair as the target, and pad every group up to it
+# The trunk to the tiles and the region's feeds are built for the least insertion each, so whichever comes out
+# later sets the target, and every group of registers or gates is delayed to it on its own.
+foreach net [concat $band_nets $gate_nets] {
+  lappend branches [list $net [register_pins $net 1] 0.0]
+}
+set target [mean_arrival $region_pins]
+foreach branch $branches {
+  lassign $branch net pins offset
+  if {[string match clock_trunk_leaf_* [$net getName]]} {
+    set target [expr {max($target, [mean_arrival $pins] + $offset)}]
+  }
+}
+puts [format "cts: balancing target %.1f ps at SS" $target]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set padded 0
   set removed 0
+
+  # Size every branch's pads before changing any, since a changed net loses its estimated wires until the next
+  # estimate and would make the branches after it look early
+  set counts {}
   foreach branch $branches {
     lassign $branch net pins offset
     if {![llength $pins]} continue
@@ -375,6 +411,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$round == 0} {
       puts [format "cts: %s registers %.1f ps before the target, %d pads" [$net getName] $gap $count]
     }
+    lappend counts $net $count
+  }
+  foreach {net count} $counts {
     if {$count > 0} {
       pad_root $net $count
       incr padded $count

@@ -457,13 +457,15 @@ if {$scope eq "floorplan" && [catch {
     judge "agent pins" [expr {$agents > 0 && [llength $stray] == 0}] \
       [listing "$agents agent pins, [llength $stray] outside their tile's span" $stray]
 
-    # Allow clk anywhere within half a tile pitch of the middle
+    # Hold clk beside the trunk's root, in the channel at the middle of the tile column
+    # The tiles' registers are the latest of the clock's, so the pin stands where their trunk starts.
     set clock [$block findBTerm clk]
-    set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
-    set pitch [expr {[[[dict get $tiles 0] getBBox] yMin] - [[[dict get $tiles 1] getBBox] yMin]}]
-    set offset [expr {abs([lindex [pin_centre $clock] 1] - $middle)}]
-    judge "clock pin" [expr {$offset <= $pitch / 2.0}] \
-      [format "clk %.1f um from the strip's middle, allowed %.1f um" [microns $offset] [microns [expr {$pitch / 2.0}]]]
+    set root [expr {([[[dict get $tiles 3] getBBox] yMin] + [[[dict get $tiles 4] getBBox] yMax]) / 2.0}]
+    set channel [expr {[[[dict get $tiles 3] getBBox] yMin] - [[[dict get $tiles 4] getBBox] yMax]}]
+    set offset [expr {abs([lindex [pin_centre $clock] 1] - $root)}]
+    judge "clock pin" [expr {$offset <= $channel / 2.0}] \
+      [format "clk %.2f um from the middle of the channel between tiles 3 and 4, allowed %.2f um" \
+        [microns $offset] [microns [expr {$channel / 2.0}]]]
   }
 
   # Check that the SRAMs' pins face the channel between their columns

@@ -81,6 +81,11 @@ for group in $groups; do
         expect_fail floorplan_broken_chain "FAIL  chains: .*chain 3 ends in a break" \
           env LEVEL=ring_tile DATABASE=$out/broken_chain.odb $openroad scripts/check_floorplan.tcl
       fi
+      if prepare floorplan_moved_clock env INPUT=build/pequin_rms/$stage.odb OUTPUT=$out/moved_clock.odb \
+          $openroad tests/cases/move_clock_pin.tcl; then
+        expect_fail floorplan_moved_clock "FAIL  clock pin: clk 149.8. um from the middle of the channel" \
+          env LEVEL=pequin_rms DATABASE=$out/moved_clock.odb $openroad scripts/check_floorplan.tcl
+      fi
       if prepare floorplan_turned_sram env INPUT=build/pequin_rms/$stage.odb OUTPUT=$out/turned_sram.odb \
           $openroad tests/cases/turn_sram.tcl; then
         expect_fail floorplan_turned_sram "FAIL  SRAM orientation: .*in the west column faces west" \
