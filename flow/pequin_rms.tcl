@@ -139,6 +139,7 @@ set clock_wire_layer M7
 set clock_buffer BUFx12_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_stage_length 140.0
+set gate_stage_length 190.0
 set trunk_rule {M6 {spacing 0.064} M7 {spacing 0.064}}
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set gate_master ICGx5_ASAP7_75t_SL

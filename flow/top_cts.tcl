@@ -154,12 +154,12 @@ proc sink_middle {iterms} {
 }
 
 # Build a feed of repeaters from the trunk's north buffer up the trunk's column to a point, and give its segments
-# The feed runs in equal steps of at most trunk_stage_length. The south buffer takes a dummy load where the feed's
+# The feed runs in equal steps of at most the given length. The south buffer takes a dummy load where the feed's
 # first buffer stands, so that both halves of the trunk stay alike.
-proc feed_line {prefix end_y} {
-  global north south trunk_master trunk_stage_length units block trunk_x tiles
+proc feed_line {prefix end_y stage_length} {
+  global north south trunk_master units block trunk_x tiles
   set start [channel_y [lindex $tiles 2]]
-  set steps [expr {int(ceil(double($end_y - $start) / ($trunk_stage_length * $units)))}]
+  set steps [expr {int(ceil(double($end_y - $start) / ($stage_length * $units)))}]
   set feed $north
   set points [list [list $start $north]]
   for {set index 1} {$index <= $steps} {incr index} {
@@ -191,7 +191,7 @@ proc feed_segment {points y} {
 
 # Feed the bands' registers, each band from a tap amid its registers on the feed's segment that passes its middle
 lassign [sink_middle [dict get $band_sinks north]] north_x north_y
-set feed_points [feed_line clock_region $north_y]
+set feed_points [feed_line clock_region $north_y $trunk_stage_length]
 set band_nets {}
 foreach band $band_names {
   set iterms [dict get $band_sinks $band]
@@ -410,7 +410,7 @@ foreach inst [$block getInsts] {
   set y [lindex [$inst getLocation] 1]
   dict lappend band_gates [expr {$y < $sram_bottom ? "bridge" : $y < $sram_top ? "sram" : "north"}] $iterm
 }
-set gate_points [feed_line clock_gate_feed [lindex [sink_middle [dict get $band_gates north]] 1]]
+set gate_points [feed_line clock_gate_feed [lindex [sink_middle [dict get $band_gates north]] 1] $gate_stage_length]
 foreach band $band_names {
   if {![dict exists $band_gates $band]} continue
   set gates [dict get $band_gates $band]
