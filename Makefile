@@ -24,6 +24,7 @@ help:
 	@echo "  top-bumps writes the bump feed points for sign-off, and top-ir estimates the top's drop"
 	@echo "  ci-flow runs the tile through global placement and checks its constraints and supplies"
 	@echo "  EJECT_DEPTH=N overrides the eject queue depth in a sizing trial of tile-synth"
+	@echo "  SPINE_STRAPS=0 builds the tile's grid without the straps over the ring spine"
 
 # Run one stage unless the hash of its inputs equals the one stored beside its result
 # The hash covers the content of every input and the settings given on the command line, never file dates.
@@ -72,7 +73,7 @@ $(1)-pins: $(1)-pdn
 	$$(call stage,$(2),pins,2_3_pins.odb,$$(OPENROAD) flow/pins.tcl,$(BUILD)/$(2)/2_2_pdn.odb.sha256 $$(settings_$(2)) flow/pins.tcl)
 
 $(1)-global-place: $(1)-pins
-	$$(call stage,$(2),global_place,3_1_global_place.odb,$$(OPENROAD) flow/global_place.tcl,$(BUILD)/$(2)/2_3_pins.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/global_place.tcl $$(place_inputs_$(2)))
+	$$(call stage,$(2),global_place,3_1_global_place.odb,$$(OPENROAD) flow/global_place.tcl,$(BUILD)/$(2)/2_3_pins.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/global_place.tcl flow/scan_order.tcl $$(place_inputs_$(2)))
 
 $(1)-place: $(1)-global-place
 	$$(call stage,$(2),place,3_2_place.odb,$$(OPENROAD) flow/place.tcl,$(BUILD)/$(2)/3_1_global_place.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/place.tcl $$(place_inputs_$(2)))
@@ -99,6 +100,14 @@ image_script_$(TOP) := flow/top_image.py
 floorplan_inputs_$(TOP) = $(BUILD)/$(TILE)/2_3_pins.odb.sha256 $(wildcard $(BUILD)/$(TILE)/$(TILE).lef)
 place_inputs_$(TOP) = flow/top_scan_exit.tcl $(wildcard $(BUILD)/$(TILE)/$(TILE)_SS.lib)
 top-floorplan: tile-pins
+
+# Build the tile's grid without its spine straps, to time the tile against the strapped one
+# (runs/ring_tile_hot_spot.rst). The setting picks a grid script of its own, so that the strapped default keeps
+# the stage hashes of its databases.
+SPINE_STRAPS ?= 1
+ifeq ($(SPINE_STRAPS),0)
+pdn_script_$(TILE) := flow/pdn_without_spine.tcl
+endif
 
 $(eval $(call level_stages,tile,$(TILE)))
 $(eval $(call level_stages,top,$(TOP)))
@@ -210,6 +219,9 @@ include model/model.mk
 # Flat timing, clock arrivals and cell flavours of the final databases
 include scripts/checks.mk
 
+# Hand-off views of both levels
+include flow/views.mk
+
 # Project checks
 # The scan shift simulation needs the final databases, which take hours to build, so it is run outside CI.
 .PHONY: check-floorplan check-reset check-scan check-divider test-checks
@@ -270,7 +282,7 @@ signoff:
 SIGNOFF_CORES ?= 8
 # Further arguments to signoff run, such as --record to write the runs table's rows after a change that moves them
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt
+SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt check-ir-scaled
 ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)

@@ -30,9 +30,11 @@ covers it.
    within two cycles. Only the northbound eject queue keeps an entry for token flits. It leaves first and has room
    when the port takes it in the next cycle, so a token flit is always ejected at its destination's northbound
    position. With a kept entry on each lane, as first built, a token flit passed its destination
-   (``ring_kept_entry_per_lane``). The model holds the bound up to 12 of the 18 positions, and the bench measures 50
-   cycles at count 32 against 68 and 36 at count 18 against 54. The full size and the bridge's room for SRSPs stay
-   open and listed in signoff/pending.", "``ring_reservation``, ``test=reserve``"
+   (``ring_kept_entry_per_lane``). The model holds the bound up to 12 of the 18 positions with a tile as the
+   destination, and at all 18 with the bridge as the destination under mesh rule 1 (T1). The bench asserts it on every
+   head and measures 50 cycles at count 32 against 68 and 36 at count 18 against 54. The full size for a tile and the
+   bridge's room for SRSPs while REQs or its own answers compete stay open and listed in signoff/pending.",
+   "``ring_reservation``, ``ring_bridge``, ``test=reserve``"
    R5, "A lookup reads set S, then an allocation writes region X into way 3. At M3 the lookup finds a single-bit error
    in the old word and scrubs it back over X, so later snoops of X miss.", serious, "A single-bit error replays the
    lookup with a scrub flag, and the scrub writes the word corrected from the replay's own read.", "``directory_pipeline``,
@@ -65,10 +67,10 @@ covers it.
    instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is held at 1 while
    both resets are low, so the gate passes every edge. Its path from ``axi_aresetn`` has a two-cycle exception, with
    its reason in the top's functional constraints.", "four-state reset simulation of the synthesized netlists in
-   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``"
+   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``, ``test=ring_reset``, ``test=axi_reset``"
    R14, "During a ring reset alone the register port accepted writes to BIST start, error injection and counter
    clears, and dropped them.", minor, "The AXI ready signals stay low while the ring domain is in reset or
-   initialising.", "``test=resets``"
+   initialising.", "``test=resets``, ``test=ring_reset``"
    E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The READ waits for the
    tracker at the head of the bridge REQ queue, the agent's write-back of Q waits behind it, and the bridge hangs.",
    serious, "A READ or EVICT that reaches M1 while the tracker holds its region is answered RETRY, so the REQ queue
@@ -85,7 +87,7 @@ covers it.
    never written or allocated until the next initialisation, and every snoop of that set goes to all stops.", "``test=ecc``"
    E5, "``rst_n`` alone cleared the credits and the directory, but the agents and the mesh adapter kept their old
    credits and cached regions.", serious, "``rst_n`` is also the reset of the agents and the mesh adapter, as
-   *Pequin-RMS interface* states. The block ignores transfers during reset and initialisation.", "``test=resets``"
+   *Pequin-RMS interface* states. The block ignores transfers during reset and initialisation.", "``test=resets``, ``test=ring_reset``"
    E6, "Snoops of one set waited at M1 while the one ahead was in M2 or M3, so they were filtered at one per three
    cycles.", minor, "Snoop lookups of one set proceed every cycle while none writes. A lookup is replayed only when an
    operation just ahead hit the same region or will write that set.", "``test=same_set``, ``directory_pipeline``"
@@ -94,12 +96,17 @@ covers it.
    of the bridge SRSP queue, and agents 4 to 7 send RSPs to tile 0 in every cycle, so the northbound heads of tiles 3
    and 2 wait. Tile 3's token rides tile 5's answer into the kept SRSP entry, which cannot drain. Tile 2's token rides
    tile 4's answer, finds the kept entry held and the shared entries full, and passes. The slot goes round full every
-   18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "None
-   yet. Either the bridge takes every SRSP, with room for the data of ``DIRTY`` answers sized by a stated agent rule,
-   or a mesh rule returns SRSP credits within a stated number of cycles that sizes the queue. Open and listed in
-   signoff/pending under ``reservation_bound``.", "``test=reserve`` holds the mesh's SRSP credits while tiles 4 to 7
-   answer snoops ``DIRTY`` and tiles 2 and 3 starve, and checks that every answer reaches the mesh. The bound is not
-   asserted in that phase."
+   18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "Mesh
+   rule 1 returns each SRSP credit at the latest in the cycle after the answer, so that the 4 credits carry one answer
+   per cycle and the SRSP queue drains as fast as answers arrive. The bridge then holds the bound at full size
+   (``ring_bridge``), and credits one cycle later break it (``ring_bridge_slow_mesh``). The frozen mesh port still
+   gives REQs every other turn and the directory turns its output register among its answers, which also breaks it
+   (``ring_bridge_req_turns``). The bridge must forward a ``DIRTY`` answer at its queue's head ahead of both, a change
+   to the frozen RTL. Open and listed in signoff/pending under ``reservation_bound``.", "``ring_bridge``,
+   ``ring_bridge_held_credits``, ``ring_bridge_req_turns``; ``test=reserve`` asserts the bound with the credits back in
+   the cycle after each answer while tiles 4 to 7 answer snoops ``DIRTY`` and tiles 2 and 3 starve, then holds the
+   credits for 150 cycles and checks that every answer reaches the mesh. The worst wait there was 36 cycles (bench of
+   commit 51d1507), so the bench does not reach this case."
    T2, "The ring reset reaches the bridge one cycle after ``rst_n`` and tile *i* *i* + 3 cycles after it. With
    ``rst_n`` low in cycles 0 and 1, a ``WRITE`` in tile 3's northbound slot in cycle 0 moves through tiles 2, 1 and 0
    before their resets start, and the bridge ejects it after its own reset has ended, so it reaches the adapter that

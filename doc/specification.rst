@@ -121,13 +121,45 @@ while every agent returns each credit within two cycles (agent rule 1 in
 *Pequin-RMS interface*), because the port then delivers a flit in every cycle.
 At the bridge a REQ in a token slot is queued or turned into a ``RETRY`` in the
 same slot, and that RSP reaches its source before the slot comes back to its
-owner. The bridge must also have room for every SRSP, which is not yet shown.
-While the mesh adapter holds its SRSP credits, ``DIRTY`` answers can fill the
-bridge's SRSP queue, and a token flit then passes the bridge (*Pequin-RMS
-design review*, T1). The ``ring_reservation`` model checks the rule with both
+owner. The ``ring_reservation`` model checks the rule for a tile with both
 lanes of the destination and up to ten starving stops (*Protocol models*,
 section Ring reservation), and ``test=reserve`` asserts the bound with every
 stop starving toward one destination.
+
+Bridge as destination
+~~~~~~~~~~~~~~~~~~~~~
+
+An SRSP in a token slot must enter the bridge's SRSP queue on its first pass.
+That queue has two shared entries and the kept entry. Its room flags are
+registered and do not count on a pop in the same cycle, so the queue takes an
+SRSP in every cycle only while the directory takes its head in every cycle in
+which one waits. The directory takes a ``CLEAN`` answer at once. A ``DIRTY``
+answer must be forwarded to the mesh, and it leaves the queue only when the
+directory's SRSP output register is free or is sent in that cycle. The mesh
+port sends that register in every cycle only while it holds an SRSP credit,
+so mesh rule 1 in *Pequin-RMS interface* asks the adapter to return each SRSP
+credit at the latest in the cycle after the one in which the answer reached
+it. The 4 credits then carry one SRSP per cycle.
+
+With that rule the ``ring_reservation`` model holds the bound with the bridge
+as the destination at the full 18 positions, for any mix of ``CLEAN`` and
+``DIRTY`` answers (run ``ring_bridge``). Credits returned one cycle later, at
+0.8 SRSP per cycle, or held as in *Pequin-RMS design review*, T1, let a token
+flit pass the bridge.
+
+The frozen RTL meets the need only while nothing else wants the SRSP output.
+The mesh port gives a waiting REQ every other turn, and the directory's output
+register serves ``NOT_PRESENT``, ``COMPLETE`` and forwarded ``DIRTY`` answers
+in turn. A ``DIRTY`` answer at the head of the queue then waits a cycle, the
+answers behind it fill the shared entries, a ``DIRTY`` answer in a token slot
+takes the kept entry and waits for the next turn, and the token flit after it
+passes the bridge. The model finds this case with three starving stops (run
+``ring_bridge_req_turns``). The bound is therefore not shown for a stop whose
+token rides an SRSP while ``DIRTY`` answers meet mesh REQs or the directory's
+own answers. To hold it, the bridge must forward the ``DIRTY`` answer at the
+head of its SRSP queue in every cycle in which an SRSP credit is left, ahead of
+REQs and of ``NOT_PRESENT`` and ``COMPLETE``. That is a change to the frozen
+RTL, and the case stays open.
 
 Cluster stop tile
 -----------------
@@ -248,8 +280,9 @@ A ``READ`` that hits sets the requester's presence bit. A miss takes an
 invalid way or evicts one. The evicted region's stops get a
 ``BACK_INVALIDATE``, and the new entry is written when all of them have
 answered. The REQ goes to the mesh only after its entry is written, so a
-cross-die snoop never misses a region that is on its way to this die. While a
-set has an allocation in flight, later allocations to that set wait.
+cross-die snoop never misses a region that is on its way to this die. A
+``READ`` that misses in a set with an allocation in flight is answered
+``RETRY``, and its agent sends it again.
 
 A single-bit error replays the lookup with a scrub flag, and the scrub writes
 the word corrected from the replay's own read. A double-bit error is logged
@@ -535,10 +568,15 @@ checked in Murphi (``snoop_protocol``, ``directory_pipeline`` and
 what they leave out and what they decided. The self-checking testbench drives
 every port and checks every delivered flit against a SystemVerilog reference
 model. Its runs are listed in *Pequin-RMS verification*. The workload run
-(``test=workload``) fills every slot in both lanes, inserts and ejects at every
-stop, and looks the directory up every cycle. It must measure at least 0.95
-flits per cycle at the slowest agent port and direction, and at least 0.95
-snoop lookups per cycle. The review findings and the runs that cover them are
+(``test=workload``) is the power virus. It fills every slot between tiles in
+both lanes with alternating data, inserts and ejects at every stop (on both
+lanes at tiles 1 to 6), and looks the directory up every cycle. The four slot
+positions at the ends of the lanes stay empty, because only flits that pass the
+fold or traffic to and from the bridge can use them, and the lookups take the
+whole mesh port. It must measure at least 0.95 flits per cycle at the slowest
+agent port and direction, and at least 0.95 snoop lookups per cycle.
+*Pequin-RMS verification*, section Workload, gives its pattern and measured
+rates. The review findings and the runs that cover them are
 in *Pequin-RMS design review*.
 
 The RTL of both levels is frozen at commit 977d66c. Its last changes were

@@ -4,7 +4,7 @@ Pequin-RMS verification
 The self-checking testbench ``pequin_rms_tb`` drives all nine ports of
 ``pequin_rms`` and checks what leaves them against a reference model written
 from *Pequin-RMS interface* and the specification's chapters, never from the
-RTL. Each of its twelve runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
+RTL. Each of its fourteen runs ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Structure
 ---------
@@ -15,7 +15,8 @@ File                  Contents
 ``rms_tb_pkg.sv``     flit fields, opcodes, register offsets
 ``rms_tb_agents.sv``  the eight cluster agents, which keep the agent rules
 ``rms_tb_mesh.sv``    the die-to-die adapter, which keeps the mesh rules
-``rms_tb_axi.sv``     AXI4-Lite master with a queue of accesses
+``rms_tb_axi.sv``     AXI4-Lite master with a queue of accesses, a reset, and a
+                      write and read offered together
 ``rms_ref_model.sv``  reference model of fabric and directory, used as the scoreboard
 ``pequin_rms_tb.sv``  clock, resets, the design as ``dut``, the runs, watchdog, figures
 ``run_bench.sh``      builds into ``build/tb`` and runs all tests or the ones you name
@@ -26,7 +27,10 @@ The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
 region (except in one ``same_set`` phase, which snoops a region again while
 its first snoop waits), and all of them are reset by ``rst_n`` and put noise
-on the inputs that the design ignores.
+on the inputs that the design ignores. The mesh model returns each credit one
+or two cycles after the flit. For SRSP credits the second cycle is later than
+mesh rule 1 allows, so ``reserve``, the one run that asserts the reservation
+bound, returns them in the first.
 
 Reference model
 ---------------
@@ -66,7 +70,11 @@ The reservation bound is measured at the receive credits while an agent keeps
 flits queued for one destination: the gap to a flit's credit from its send or
 the previous credit, whichever is later, may exceed the head's wait by 3
 cycles (receive register, inject queue write, credit register), and must stay
-within ``RESERVE`` + 36 + 3.
+within ``RESERVE`` + 36 + 3. ``reserve`` asserts this on the head of every tile
+and on the bridge's RSP share in every phase that keeps the interface rules at
+a count of 18 or more. The phases that stall an agent or hold the mesh's SRSP
+credits break a rule on purpose and check their own figures, and count 2 lies
+below the counts that the bound is claimed for.
 
 Runs
 ----
@@ -102,14 +110,18 @@ Run               What it does                                                  
                   tile 7, whose agent returns single credits at every phase of
                   the token's round trip: tile 0's head must leave 10 to 27
                   cycles after each delivery, then tiles 4 to 7 answer
-                  snoops ``DIRTY`` and stream RSPs to tile 0 while the mesh
-                  holds its SRSP credits, so that tiles 2 and 3 put tokens on
-                  answers that the bridge cannot yet take: every answer must
+                  snoops ``DIRTY`` and stream RSPs to tile 0 so that tiles 2
+                  and 3 put tokens on answers for the bridge, first with the
+                  SRSP credits back in the next cycle (bound asserted), then
+                  with the credits held for 150 cycles: every answer must
                   reach the mesh (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
                   a second snoop of each of two regions while their first
-                  snoops wait for answers (both wait in the replay queue)
+                  snoops wait for answers (both wait in the replay queue, and
+                  their answers must follow the first ``COMPLETE``), a
+                  ``READ`` miss in a full set while another waits for its
+                  back-invalidation, which must be answered ``RETRY``
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
@@ -132,8 +144,28 @@ Run               What it does                                                  
                   on ignored inputs, first-cycle transfers, ``axi_aclk`` running,     5
                   a ring reset while every stop grants credits at full rate and
                   one while the end tiles' eject queues are full, count 2
-``workload``      tile *i* sends to *i* + 1, tile 7 to tile 0, with alternating       power
-                  data, and the mesh snoops a missing region every cycle
+``workload``      the power virus: every tile sends on both lanes where it can,       power
+                  with alternating data, and the mesh snoops a missing region
+                  every cycle (see `Workload`_)
+``ring_reset``    ``rst_n`` alone for 20 cycles while agents, mesh and a register     R13, R14,
+                  master run, timed so that a write is offered on the divided edge    5
+                  after the edge that samples the reset. Ready must be low from
+                  edge 2, that write is taken and answered on the edge on which
+                  the ready signals rise again (0' + 258 or 259), the first
+                  mesh credits come on edge 0' + 258 and agent *i*'s on
+                  0' + 260 + *i*, each port sends its first flit in the cycle
+                  after its first credit, register values are kept, noise on
+                  ignored inputs is ignored and ``axi_aclk`` runs
+``axi_reset``     ``axi_aresetn`` alone with accesses in flight while agents and      R13
+                  mesh run. Ready and responses must be low from edge 2. The
+                  first access after it is a write and a read of ``RESERVE``
+                  offered together and taken on edge 0' + 4, whose read returns
+                  the reset value. Every register reads its reset value,
+                  ``SNOOP_LOOKUPS`` counts only snoops from the release on, an
+                  armed ECC injection stays and acts on the next directory
+                  write, and a BIST run goes on with ``BIST_CTRL`` busy. A write
+                  and a read offered together in traffic return the old value,
+                  with both responses on one edge
 ================  ==================================================================  ========
 
 Figures
@@ -150,16 +182,152 @@ Figure                                      Meaning
 ``flood_rsp_per_cycle``                     mesh RSPs per cycle during the flood
 ``tracker_full_retries``                    ``RETRY`` answers while the tracker was full
 ``two_lane_flits_per_cycle``                ``mixed``, tiles using both lanes, >= 0.95
+``ring_reset_ready_edges``                  edges from 0' to the AXI ready, 258 or 259
+``ring_reset_mesh_credit_edges``            edges from 0' to the first mesh credit, 258
+``ring_reset_agent_credit_edges``           edges from 0' to agent 0's and 7's first
+                                            credit, 260 to 267
+``axi_reset_first_take_edges``              edges from 0' to the first access, 4
 ==========================================  =========================================
+
+Workload
+--------
+
+The power virus keeps every slot between tiles full in both lanes with
+alternating data, inserts and ejects at every stop, and looks the directory up
+every cycle. Sign-off takes the power and IR drop of both levels from this
+run on the final netlists, so the run is measured against that definition on
+the RTL.
+
+Each agent sends a flit every cycle and alternates between two destinations.
+Flits to the first carry 5555_5555 in every 32-bit word of their data, and
+flits to the second AAAA_AAAA.
+
+====  =================  ==================
+Tile  First destination  Second destination
+====  =================  ==================
+0     2                  1
+1     0                  3
+2     4                  0
+3     1                  5
+4     6                  2
+5     3                  7
+6     7                  4
+7     5                  6
+====  =================  ==================
+
+Each lane then carries two chains of flits in alternate slots. Southbound, one
+chain runs through tiles 0, 2, 4, 6 and 7 and the other through 0, 1, 3, 5
+and 7. Northbound, one runs through 7, 5, 3, 1 and 0 and the other through 7,
+6, 4, 2 and 0. A tile ejects the flit of the chain that ends there and inserts
+its own flit into the same slot. Every slot between tiles is therefore full,
+and it alternates between a 5555 flit and an AAAA flit, so each of its data
+bits toggles every cycle.
+
+Tile 7 starts one cycle after the others, so that at every tile the free slots
+of the two lanes come in alternate cycles. Started together, both lanes free a
+slot at tiles 1 to 6 in the same cycle and none in the next. A flit then waits
+a cycle in the inject queue, its credit returns a cycle later, and the four
+credits carried only 0.83 flits per cycle.
+
+``scripts/workload_activity.sh`` measures the run. It builds the bench with the
+probes of ``scripts/workload_probe.sv`` bound into every slot check and into
+the directory, runs ``workload``, and counts over its 2,000 measured cycles. It
+fails when a slot between tiles is occupied in fewer than 0.95 of the cycles or
+toggles fewer than 0.95 of its data bits a cycle, when a tile inserts or ejects
+fewer than 0.95 flits a cycle in all or fewer than 0.45 on a lane that reaches
+another tile from it, or when the directory is looked up in fewer than 0.95 of
+the cycles. The pattern used before, each tile to the next one south and tile
+7 to tile 0, fails it (``tests/cases/workload_one_lane.patch``, run by
+``scripts/test_checks.sh workload``).
+
+The figures below are per cycle, measured on the RTL at commit feeff3c.
+
+====  =========  ===========  ==========  =========  ===========  ==========
+Stop  Slot       Inserts      Ejects      Slot       Inserts      Ejects
+      south      south        south       north      north        north
+====  =========  ===========  ==========  =========  ===========  ==========
+0     1.000      1.000        0.000       0.000      0.000        1.000
+1     1.000      0.500        0.500       1.000      0.500        0.500
+2     1.000      0.500        0.500       1.000      0.500        0.500
+3     1.000      0.500        0.500       1.000      0.500        0.500
+4     1.000      0.500        0.500       1.000      0.500        0.500
+5     1.000      0.500        0.500       1.000      0.500        0.500
+6     1.000      0.500        0.500       1.000      0.500        0.500
+7     0.000      0.000        1.000       1.000      1.000        0.000
+8     0.000      0.000        0.000       0.000      0.000        0.000
+====  =========  ===========  ==========  =========  ===========  ==========
+
+Every full slot toggles 1.000 of its data bits a cycle. The directory is
+looked up in every cycle (1.000) and written in none, and every agent port
+carries 1.000 flits a cycle each way.
+
+Sign-off's tile run takes its power from tile 3. An end tile draws less,
+because one of its slots stays empty and it inserts or ejects on one lane
+alone, and every copy at the top counts with the one tile's power.
+
+Four of the 18 slot positions stay empty, so each lane is full in 7 of its 9
+positions. Tile 7's southbound slot carries only flits that pass the fold, and
+those are flits that could not eject. Tile 0's northbound slot and the bridge's
+two positions carry only traffic to and from the bridge. The lookups take the
+whole mesh port, one snoop in and one ``NOT_PRESENT`` answer out each cycle,
+so the bridge can neither forward REQs to the mesh nor take RSPs from it.
+Filling these positions would cost lookups or agent throughput. Tiles 0 and 7
+use one lane each, because no tile lies north of tile 0 or south of tile 7.
 
 Running
 -------
 
-``tb/run_bench.sh`` builds with two threads and runs all twelve tests in about
-4 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
+``tb/run_bench.sh`` builds with two threads and runs all fourteen tests in
+about 5 seconds. ``tb/run_bench.sh ecc bist`` runs two, ``NOBUILD=1`` skips the
 build, and ``PLUSARGS="+trace +seed=3"`` prints every transfer with another
 seed. ``RTL_PATCH=tests/cases/NAME.patch`` builds against a patched copy of
 the RTL, so that you can see a run fail on one of the bad cases kept there. The script writes plain models of the clock gate (its latch opens after
 the flops on the same edge, as in sign-off), the buffer cell and the SRAM. The
 models work in class methods, because Verilator inlines a module's tasks into
 every process that calls them, which makes the build take many minutes.
+``BENCH_BUILD`` puts the build in another folder than ``build``, and ``PROBE``
+adds source files to it. ``scripts/workload_activity.sh`` uses both to measure
+the workload with its probes, in ``build/checks/workload`` unless ``OUT``
+names another folder.
+
+Sign-off's bench check takes at most twelve runs, so the design description
+``designs/pequin_rms.json`` lists the first twelve, and
+``signoff/pequin_rms.toml`` adds ``ring_reset`` and ``axi_reset`` as an extra
+bench of the same top. Sign-off runs the extra bench in its mutants and
+coverage checks, but not in its bench check and not at a release, so the two
+reset runs stand on ``tb/run_bench.sh`` and on those two checks.
+
+Requests that meet
+------------------
+
+*Pequin-RMS interface*, section Requests that meet, gives the outcome
+wherever requests meet on one place. The table says which run checks each
+case. The reference model takes the answers of every run in any order, so a
+case whose order is free needs no run of its own.
+
+==================================================  ======================================
+Case                                                Checked by
+==================================================  ======================================
+snoop against ``READ`` of one region                ``same_set`` (-3 to 3 cycles), and the
+                                                    window rule in every run
+two ``READ`` of one region, ``READ`` against        ``same_set``, ``evict_race``
+``EVICT``, ``RETRY`` while a snoop holds it
+two snoops of one region                            ``same_set``, the second's answers
+                                                    after the first's ``COMPLETE``
+allocations, victims and scrubs in one set,         ``same_set``, ``ecc``
+``RETRY`` beside an allocation in flight
+tracker full                                        ``tracker_full``, ``rsp_flood``
+SRSP that matches no snoop at a stop                ``counters`` (``IRQ_STATUS[3]``), with
+                                                    a stray answer, not a second one
+credits per class, none beyond 4                    the reference model in every run
+transfer in the cycle of its credit pulse           no run, the models send a cycle later
+agent port alternation, order within a lane         ``mixed``
+bridge departure, ``mesh_tx`` classes and sources   no run checks the alternation
+write and read of one register together             ``axi_reset``
+W1C, ``COUNT_CLEAR`` and ``ECC_INJECT`` on the      no run hits the same edge
+edge of a hardware event
+BIST start refused                                  ``bist``
+``CTRL`` and ``RESERVE`` reaching the tiles         no run measures the delay
+each reset alone in mid-traffic                     ``ring_reset``, ``axi_reset``,
+                                                    ``resets``
+==================================================  ======================================

@@ -410,6 +410,56 @@ causes and fixes.
      - 0
      - 60,895.0 um2 with the tiles
      - ``pequin_rms_clock_slew.rst``
+   * - ``ring_tile`` and ``pequin_rms`` as signed off, read again: IR drop of both levels at 1.25 times the workload, timing by mode and corner, power by group
+     - build of 9b40f24
+     - sign-off's reports; own check ``ir_scaled`` passes (VDD 1.59%, VSS 1.62%, limit 3.0%); flat hold -17.2 ps at FF
+     - +10.4 ps (sign-off)
+     - 0 ps
+     - +2.1 ps (sign-off, FF)
+     - -
+     - -
+     - -
+     - ``signoff_ir.rst``
+   * - ``pequin_rms`` flat timing of the signed-off databases, port budgets counted from the top's own registers
+     - 78d8ff9 on the databases of 9b40f24
+     - own check, flat across both levels (SS and FF pass)
+     - +2.8 ps (flat)
+     - 0 ps
+     - +0.7 ps (flat, FF), -17.2 ps before
+     - -
+     - -
+     - -
+     - ``pequin_rms_flat_timing.rst``
+   * - ``ring_tile`` and ``pequin_rms``, workload on both lanes, power and IR drop on the signed-off databases
+     - bench of c274a9b, databases of 9b40f24
+     - sign-off of power and IR drop (pass): tile 3 17.18 mW, top 195.3 mW, top drop VDD 0.94%, VSS 0.93%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``workload_definition.rst``
+   * - ``ring_tile`` scan chains by clock group, hold repair reading setup slack in ps, whole sign-off
+     - dee2783
+     - GDS, sign-off (FAIL on record only: cell area and wire length moved), own checks
+     - +3.5 ps (sign-off)
+     - 0 ps
+     - +6.6 ps (sign-off, FF)
+     - 0
+     - 0
+     - 3,482.7 um2, 1,300 hold cells
+     - ``ring_tile_scan_order.rst``
+   * - ``ring_tile`` without the spine straps (``SPINE_STRAPS=0``), make at eight threads, sign-off of slack, electrical, routing and IR
+     - 78d089c
+     - GDS, sign-off in part (fails IR, VSS 0.496%, and hold at SS, -0.1 ps on one endpoint)
+     - +0.7 ps (sign-off)
+     - 0 ps
+     - +0.8 ps (sign-off, FF)
+     - 0
+     - 0 (router's rules; DRC deck not run)
+     - 3,897.1 um2
+     - ``ring_tile_hot_spot.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

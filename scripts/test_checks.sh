@@ -5,11 +5,11 @@ cd "$(dirname "$0")/.."
 
 groups=${*:-floorplan reset scan divider}
 stage=${STAGE:-3_2_place}
-out=build/checks/tests
+build=${BUILD:-build}
+out=${TEST_OUT:-$build/checks/tests}
 case_limit=${CASE_LIMIT:-10800}
 openroad="openroad -no_init -no_splash -threads 4 -exit"
 sta="sta -no_init -no_splash -threads 3 -exit"
-build=${BUILD:-build}
 final=${FINAL_STAGE:-6_final}
 failures=()
 passes=0
@@ -220,18 +220,95 @@ for group in $groups; do
         env LEVEL=ring_tile SCOPE=cells DATABASE=$out/missing.odb $openroad scripts/check_floorplan.tcl
       ;;
 
+    # Check the tile's hand-off views against the top's sign-off, then with another Liberty in that report, an
+    # edited copy and no report
+    views)
+      views=$build/views/ring_tile
+      report=$build/signoff/pequin_rms/report.json
+      tile_views="ring_tile.lef=$build/ring_tile/ring_tile.lef"
+      signed_off="--signed-off $build/ring_tile/ring_tile.lef"
+      for corner in SS TT FF; do
+        tile_views="$tile_views ring_tile_$corner.lib=$build/ring_tile/ring_tile_$corner.lib"
+        signed_off="$signed_off --signed-off $build/ring_tile/ring_tile_$corner.lib"
+      done
+      manifest="python3 flow/views_manifest.py"
+      expect_pass views_ring_tile $manifest $views --report $report $signed_off $tile_views \
+        --output $out/views_ring_tile.txt
+      if prepare views_other_tile_liberty sh -c "sed -f tests/cases/views_other_tile_liberty.sed $report \
+          > $out/other_tile_liberty.json && ! cmp -s $report $out/other_tile_liberty.json"; then
+        expect_fail views_other_tile_liberty "ring_tile_SS.lib differs from what sign-off of .* read \(000000000000\)" \
+          $manifest $views --report $out/other_tile_liberty.json $signed_off $tile_views \
+          --output $out/views_other_tile_liberty.txt
+      fi
+      edited=$out/views_edited
+      rm -rf $edited
+      mkdir -p $edited
+      if prepare views_edited_liberty sh -c "cp $views/ring_tile.lef $views/ring_tile_TT.lib $views/ring_tile_FF.lib \
+          $edited/ && sed -f tests/cases/views_edited_liberty.sed $views/ring_tile_SS.lib > $edited/ring_tile_SS.lib &&
+          ! cmp -s $views/ring_tile_SS.lib $edited/ring_tile_SS.lib"; then
+        expect_fail views_edited_liberty "ring_tile_SS.lib differs from its source" \
+          $manifest $edited --report $report $signed_off $tile_views --output $out/views_edited_liberty.txt
+      fi
+      expect_fail views_missing_report "FAIL \(could not run: no sign-off report $out/missing.json" \
+        $manifest $views --report $out/missing.json $signed_off $tile_views --output $out/views_missing_report.txt
+      ;;
+
     # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test
-    # The divider's bug is the reset group's case.
+    # The divider's bug is the reset group's case, and the workload's the workload group's.
     bench)
       for patch in tests/cases/*.patch; do
         name=$(basename $patch .patch)
         [ $name = divider_without_clear ] && continue
+        [ $name = workload_one_lane ] && continue
         expect_fail bench_$name "^[a-z_]+ +FAIL " env RTL_PATCH=$patch tb/run_bench.sh
       done
       ;;
 
+    # Add both levels' drops at 1.25 times, then with a hot spot in the tile, a cut line, a drop list with its
+    # header alone, the top's tile copies under other names and a missing folder
+    ir)
+      tile_ir=$build/signoff/ring_tile/ir
+      top_ir=$build/signoff/pequin_rms/ir
+      ir="${PYTHON_EXE:-python3} scripts/ir_scaled.py"
+      expect_pass ir_scaled env TILE_IR=$tile_ir TOP_IR=$top_ir REPORT=$out/ir_scaled.txt $ir
+      rm -rf $out/ir_hot_spot $out/ir_cut_line $out/ir_header_only $out/ir_tiles_renamed
+      if prepare ir_hot_spot sh -c "mkdir -p $out/ir_hot_spot && cp $tile_ir/*.log $tile_ir/VSS.voltage.csv \
+          $out/ir_hot_spot/ && awk -f tests/cases/ir_hot_spot.awk $tile_ir/VDD.voltage.csv \
+          > $out/ir_hot_spot/VDD.voltage.csv"; then
+        expect_fail ir_hot_spot "FAIL  VDD: .*, 4\.[0-9]+% at 1\.25 times, limit 3\.0%" \
+          env TILE_IR=$out/ir_hot_spot TOP_IR=$top_ir REPORT=$out/ir_hot_spot.txt $ir
+      fi
+      if prepare ir_cut_line sh -c "mkdir -p $out/ir_cut_line && cp $tile_ir/*.log $tile_ir/VDD.voltage.csv \
+          $out/ir_cut_line/ && sed -f tests/cases/ir_cut_line.sed $tile_ir/VSS.voltage.csv \
+          > $out/ir_cut_line/VSS.voltage.csv"; then
+        expect_fail ir_cut_line "FAIL \(could not run: unparsed line 1000 of $out/ir_cut_line/VSS.voltage.csv" \
+          env TILE_IR=$out/ir_cut_line TOP_IR=$top_ir REPORT=$out/ir_cut_line.txt $ir
+      fi
+      if prepare ir_header_only sh -c "mkdir -p $out/ir_header_only && cp $tile_ir/*.log $tile_ir/VSS.voltage.csv \
+          $out/ir_header_only/ && sed -f tests/cases/ir_header_only.sed $tile_ir/VDD.voltage.csv \
+          > $out/ir_header_only/VDD.voltage.csv"; then
+        expect_fail ir_header_only "FAIL \(could not run: no nodes in $out/ir_header_only/VDD.voltage.csv" \
+          env TILE_IR=$out/ir_header_only TOP_IR=$top_ir REPORT=$out/ir_header_only.txt $ir
+      fi
+      if prepare ir_tiles_renamed sh -c "mkdir -p $out/ir_tiles_renamed && cp $top_ir/*.log $top_ir/VSS.voltage.csv \
+          $out/ir_tiles_renamed/ && sed -f tests/cases/ir_tiles_renamed.sed $top_ir/VDD.voltage.csv \
+          > $out/ir_tiles_renamed/VDD.voltage.csv"; then
+        expect_fail ir_tiles_renamed "FAIL \(could not run: 0 nodes of tile copies in the VDD node list" \
+          env TILE_IR=$tile_ir TOP_IR=$out/ir_tiles_renamed REPORT=$out/ir_tiles_renamed.txt $ir
+      fi
+      expect_fail ir_missing_folder "FAIL \(could not run: no file $out/missing_ir/VDD.log" \
+        env TILE_IR=$out/missing_ir TOP_IR=$top_ir REPORT=$out/ir_missing_folder.txt $ir
+      ;;
+
+    # Measure the workload's slots and lookups, then a workload that uses one lane at the inner tiles
+    workload)
+      expect_pass workload_activity env OUT=$out/workload scripts/workload_activity.sh
+      expect_fail workload_one_lane "FAIL  tile 3 inserts: 1.000 southbound and 0.000 northbound" \
+        env OUT=$out/workload_one_lane BENCH_PATCH=tests/cases/workload_one_lane.patch scripts/workload_activity.sh
+      ;;
+
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells and bench)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, views, bench, ir and workload)"
       exit 1
       ;;
   esac

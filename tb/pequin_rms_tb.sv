@@ -206,6 +206,7 @@ module pequin_rms_tb;
   bit     stray_sent;
   bit     ecc_expected;
   bit     started;
+  bit     measuring;
 
   // One agent's flit followed from its send to the credit of its leaving the
   // inject queue, in rising edges
@@ -231,6 +232,7 @@ module pequin_rms_tb;
     head_edges = 0;
     head_sent = -1;
     head_left = -1;
+    measuring = 1'b0;
   end
 
   // Drive the ring clock from the period given to the run
@@ -581,7 +583,7 @@ module pequin_rms_tb;
     end
     $display("[0] run %s, clock period %0.3f ns", test, period_ns);
     if (!(test inside {"mixed", "reserve", "same_set", "rsp_flood", "evict_race", "tracker_full", "eject_full",
-                       "ecc", "bist", "counters", "resets", "workload"})) begin
+                       "ecc", "bist", "counters", "resets", "workload", "ring_reset", "axi_reset"})) begin
       abort($sformatf("unknown test %s", test));
     end
     reset_both();
@@ -681,6 +683,22 @@ module pequin_rms_tb;
     wait (started);
     if (test == "workload") begin
       run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "ring_reset") begin
+      run_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "axi_reset") begin
+      run_axi_reset();
       finish_run();
     end
   end
@@ -1018,7 +1036,7 @@ module pequin_rms_tb;
     longint northbound;
     $display("[%0d] reserve: count %0d toward stop %0d", cycle, count, destination);
     u_ref.model.reserve_count = count;
-    u_ref.model.reserve_sources = 9'h1FF & ~(9'h1 << destination);
+    u_ref.model.reserve_sources = 9'h1FF;
     u_ref.model.reserve_worst = 0;
     u_ref.model.reserve_check_on = count >= 18;
     for (int s = 0; s < STOPS; s++) begin
@@ -1123,6 +1141,7 @@ module pequin_rms_tb;
     $display("[%0d] reserve: count %0d, tile 0 behind a lane of RETRYs", cycle, count);
     reg_write(REG_RESERVE, 32'(count));
     expect_reg(REG_RESERVE, 32'hFF, 32'(count), "RESERVE");
+    bound_on(count, 1'b1);
     for (int s = 0; s < STOPS; s++) begin
       u_agents.model.credit_delay_min[s] = 1;
       u_agents.model.credit_delay_max[s] = 1;
@@ -1176,6 +1195,7 @@ module pequin_rms_tb;
     u_mesh.model.credit_delay_min[0] = 1;
     u_mesh.model.credit_delay_max[0] = 2;
     drain("reserve exact bridge");
+    bound_off(count);
   endtask
 
   // Every other tile sends to one destination whose agent holds its credits.
@@ -1297,18 +1317,20 @@ module pequin_rms_tb;
     drain("reserve single credits");
   endtask
 
-  // The mesh holds its SRSP credits while tiles 4 to 7 answer snoops DIRTY
-  // and stream RSPs northbound to tile 0, so that tiles 2 and 3 starve and
-  // put their tokens on answers that the bridge cannot yet take. Every
-  // answer must still reach the mesh once the credits return. The bound is
-  // not asserted, because the bridge's room for every SRSP is not shown
+  // Tiles 4 to 7 answer snoops DIRTY and stream RSPs northbound to tile 0,
+  // so that tiles 2 and 3 starve and put their tokens on answers bound for
+  // the bridge. With the SRSP credits back in the cycle after each answer,
+  // the bound is asserted on every head. Held for 150 cycles, which mesh
+  // rule 1 forbids, the credits stall the bridge's SRSP queue, so the waits
+  // are only measured and every answer must still reach the mesh
   // (Pequin-RMS design review, T1).
-  task automatic bridge_answers_phase();
+  task automatic bridge_answers_phase(int set, int credit_delay);
     region_t regions [$];
     longint  forwarded;
-    $display("[%0d] reserve: DIRTY answers held at the bridge while tiles 2 and 3 starve, count 18", cycle);
+    $display("[%0d] reserve: DIRTY answers to the bridge while tiles 2 and 3 starve, SRSP credits after %0d, count 18",
+             cycle, credit_delay);
     for (int k = 0; k < 8; k++) begin
-      regions.push_back(pool_region(232, k));
+      regions.push_back(pool_region(set, k));
       agent_request(4 + k % 4, OP_READ, line_of(regions[k], k));
     end
     wait_agents_done("reserve answers fill", 3000);
@@ -1316,11 +1338,11 @@ module pequin_rms_tb;
       u_agents.model.make_dirty(4 + k % 4, regions[k]);
     end
     reg_write(REG_RESERVE, 32'd18);
-    u_ref.model.reserve_sources = '0;
+    bound_on(18, credit_delay <= 1);
 
-    // stream toward tile 0 and hold the SRSP credits
-    u_mesh.model.credit_delay_min[1] = 150;
-    u_mesh.model.credit_delay_max[1] = 150;
+    // stream toward tile 0 with the SRSP credits as given
+    u_mesh.model.credit_delay_min[1] = credit_delay;
+    u_mesh.model.credit_delay_max[1] = credit_delay;
     for (int s = 2; s < STOPS; s++) begin
       u_agents.model.generate_on[s] = 1'b1;
       u_agents.model.rate[s] = 100;
@@ -1345,7 +1367,7 @@ module pequin_rms_tb;
     end
     wait_cycles(300);
     u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 2;
+    u_mesh.model.credit_delay_max[1] = 1;
 
     // a lost answer leaves its snoop open for ever, so fail early
     stop_traffic();
@@ -1354,7 +1376,28 @@ module pequin_rms_tb;
     if (u_ref.model.dirty_forwards - forwarded != 8) begin
       fail($sformatf("reserve: %0d of 8 DIRTY answers reached the mesh", u_ref.model.dirty_forwards - forwarded));
     end
+    bound_off(18);
   endtask
+
+  // Measure the head of every stop, asserting the bound when asked
+  function automatic void bound_on(int count, bit check);
+    u_ref.model.reserve_count = count;
+    u_ref.model.reserve_sources = 9'h1FF;
+    u_ref.model.reserve_worst = 0;
+    u_ref.model.reserve_check_on = check;
+  endfunction
+
+  function automatic void bound_off(int count);
+    string note;
+    note = "";
+    if (!u_ref.model.reserve_check_on) begin
+      note = ", not asserted";
+    end
+    $display("[%0d] reserve: worst measured head wait %0d cycles at stop %0d, bound %0d + 36 + %0d%s", cycle,
+             u_ref.model.reserve_worst, u_ref.model.reserve_worst_stop, count, u_ref.model.reserve_allowance, note);
+    u_ref.model.reserve_check_on = 1'b0;
+    u_ref.model.reserve_sources = '0;
+  endfunction
 
   // Deliveries to a tile so far that came along one lane
   function automatic longint lane_count(int destination, bit northbound);
@@ -1370,8 +1413,15 @@ module pequin_rms_tb;
 
   // Tile 2 takes flits on both lanes, tile 0 on the northbound lane only and
   // tile 7 on the southbound one, so that every lane of every stop starves once
+  // The mesh returns each SRSP credit in the cycle after the answer, the
+  // latest that its rules allow. The phases that stall an agent or hold the
+  // mesh's credits break the interface rules on purpose, and count 2 is below
+  // the counts that the bound is claimed for, so those check their own
+  // figures instead of the bound.
   task automatic run_reserve();
     watchdog_limit = 20000;
+    u_mesh.model.credit_delay_min[1] = 1;
+    u_mesh.model.credit_delay_max[1] = 1;
     reserve_phase(32, 2);
     reg_write(REG_RESERVE, 32'd24);
     expect_reg(REG_RESERVE, 32'hFF, 32'd24, "RESERVE");
@@ -1395,7 +1445,8 @@ module pequin_rms_tb;
     stalled_destination_phase(5);
     stalled_destination_phase(7);
     single_credit_phase();
-    bridge_answers_phase();
+    bridge_answers_phase(232, 1);
+    bridge_answers_phase(233, 150);
   endtask
 
   // Back-to-back REQs and snoops to one set
@@ -1403,6 +1454,9 @@ module pequin_rms_tb;
     region_t regions [$];
     region_t misses [$];
     longint  answered;
+    longint  retried;
+    int      first_tag [2];
+    int      second_tag [2];
     real     rate;
     watchdog_limit = 20000;
     for (int k = 0; k < 12; k++) begin
@@ -1521,6 +1575,9 @@ module pequin_rms_tb;
     u_agents.model.answer_delay_max = 100;
     for (int k = 0; k < 2; k++) begin
       mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 1));
+      first_tag[k] = (u_mesh.model.next_snoop_tag + 63) % 64;
+      answer_first.delete(first_tag[k]);
+      answer_last.delete(first_tag[k]);
     end
     wait_cycles(30);
     u_agents.model.answer_delay_min = 0;
@@ -1528,9 +1585,43 @@ module pequin_rms_tb;
     u_mesh.model.repeat_region = 1'b1;
     for (int k = 0; k < 2; k++) begin
       mesh_snoop(OP_SNOOP_SHARED, line_of(pool_region(36, k), 2));
+      second_tag[k] = (u_mesh.model.next_snoop_tag + 63) % 64;
+      answer_first.delete(second_tag[k]);
+      answer_last.delete(second_tag[k]);
     end
     u_mesh.model.repeat_region = 1'b0;
     wait_quiet("same_set repeated snoops", 1000);
+
+    // check that the answers of a second snoop of a region follow the
+    // COMPLETE of a first that hit
+    for (int k = 0; k < 2; k++) begin
+      if (!answer_first.exists(second_tag[k]) || !answer_last.exists(first_tag[k]) ||
+          answer_first[second_tag[k]] <= answer_last[first_tag[k]]) begin
+        fail($sformatf("same_set: second snoop of region %0d (tag %0d) answered before the first (tag %0d) ended", k,
+                       second_tag[k], first_tag[k]));
+      end
+    end
+
+    // a READ that misses in a set whose allocation waits for its
+    // back-invalidation is answered RETRY, not held behind it
+    $display("[%0d] same_set: a second allocation while the first waits", cycle);
+    for (int k = 0; k < STOPS; k++) begin
+      agent_request(k, OP_READ, line_of(pool_region(38, k), k));
+    end
+    wait_agents_done("same_set full set", 3000);
+    u_agents.model.answer_delay_min = 150;
+    u_agents.model.answer_delay_max = 150;
+    agent_request(0, OP_READ, line_of(pool_region(38, 8), 0));
+    wait_cycles(40);
+    retried = u_agents.model.retried[1];
+    agent_request(1, OP_READ, line_of(pool_region(38, 9), 0));
+    wait_cycles(40);
+    if (u_agents.model.retried[1] == retried) begin
+      fail("same_set: a READ that missed in a set with an allocation in flight was not answered RETRY");
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+    wait_agents_done("same_set second allocation", 3000);
     drain("same_set");
   endtask
 
@@ -2312,15 +2403,16 @@ module pequin_rms_tb;
     longint counted;
     watchdog_limit = 8000;
 
-    // each tile sends to the next one south and tile 7 to tile 0, so that a
-    // tile inserts into the slot it has just ejected from, and every tile slot
-    // but the two at the ends of the lanes carries a flit each cycle
-    destinations = '{'{1, 1}, '{2, 2}, '{3, 3}, '{4, 4}, '{5, 5}, '{6, 6}, '{7, 7}, '{0, 0}};
+    // Send two stops away, or one and two from the end tiles, so that every
+    // slot between tiles is full and tiles 1 to 6 use both lanes. An agent
+    // gives its first destination 5555 data and its second AAAA, and each
+    // lane's slots alternate between the two, so the data toggles every cycle.
+    destinations = '{'{2, 1}, '{0, 3}, '{4, 0}, '{1, 5}, '{6, 2}, '{3, 7}, '{7, 4}, '{5, 6}};
     reg_write(REG_COUNT_CLEAR, 32'h1);
     counted = u_ref.model.lookups;
     u_agents.model.alternating_data = 1'b1;
     for (int s = 0; s < STOPS; s++) begin
-      u_agents.model.generate_on[s] = 1'b1;
+      u_agents.model.generate_on[s] = s != STOPS - 1;
       u_agents.model.rate[s] = 100;
       for (int k = 0; k < 4; k++) begin
         u_agents.model.weight[s][k] = 0;
@@ -2337,6 +2429,13 @@ module pequin_rms_tb;
     u_mesh.model.workload_snoops = 1'b1;
     u_mesh.model.snoop_rate = 100;
     u_mesh.model.snoop_on = 1'b1;
+
+    // Start tile 7 a cycle late, so that the two lanes free a slot at each
+    // tile in alternate cycles. Started together, they free one in the same
+    // cycle, flits wait in the inject queue, and the four agent credits carry
+    // only 0.83 flits per cycle.
+    wait_cycles(1);
+    u_agents.model.generate_on[STOPS - 1] = 1'b1;
     wait_cycles(300);
 
     // measure over 2000 cycles
@@ -2346,7 +2445,9 @@ module pequin_rms_tb;
       received[s] = u_agents.model.received[s];
     end
     answered = u_mesh.model.not_present_count;
+    measuring = 1'b1;
     wait_cycles(2000);
+    measuring = 1'b0;
     lowest = 1.0e9;
     for (int s = 0; s < STOPS; s++) begin
       real in_rate;
@@ -2369,5 +2470,515 @@ module pequin_rms_tb;
     drain("workload");
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(u_ref.model.lookups - counted), "SNOOP_LOOKUPS");
   endtask
+
+  // Cycles of the first and the last answer to each mesh tag on mesh_tx
+  longint answer_first [int];
+  longint answer_last [int];
+
+  always @(negedge clk) begin
+    if (mesh_tx_valid === 1'b1 && flit_class(mesh_tx_flit) == CLASS_SRSP) begin
+      if (!answer_first.exists(flit_tag(mesh_tx_flit))) begin
+        answer_first[flit_tag(mesh_tx_flit)] = cycle;
+      end
+      answer_last[flit_tag(mesh_tx_flit)] = cycle;
+    end
+  end
+
+  // Rising edges of clk on which the register port took an address or data.
+  // The handshake is read a little after each falling edge, when every
+  // process of that edge has run, and kept if the next rising edge was one of
+  // axi_aclk. Reading it on the rising edges would depend on the order in
+  // which the simulator runs the processes of clk and axi_aclk.
+  bit     axi_take_armed;
+  longint axi_edges_seen;
+  longint axi_take_edges [$];
+
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    if (axi_take_armed && axi_edges != axi_edges_seen) begin
+      axi_take_edges.push_back(head_edges);
+    end
+    axi_edges_seen = axi_edges;
+    axi_take_armed = (axi_awvalid === 1'b1 && axi_awready === 1'b1) || (axi_wvalid === 1'b1 && axi_wready === 1'b1) ||
+                     (axi_arvalid === 1'b1 && axi_arready === 1'b1);
+  end
+
+  // Register traffic beside the ring traffic of the reset runs. Each read is
+  // checked against the values written, unless a register reset came between.
+  bit          register_traffic_on;
+  bit          register_traffic_pause;
+  int          register_epoch;
+  int          register_checks;
+  logic [31:0] shadow_reserve;
+  logic [31:0] shadow_irq_enable;
+  logic [31:0] last_lookups;
+
+  function automatic void register_traffic_start();
+    register_traffic_on = 1'b1;
+    register_traffic_pause = 1'b0;
+    register_epoch = 0;
+    register_checks = 0;
+    axi_take_edges.delete();
+  endfunction
+
+  function automatic void registers_to_reset_values();
+    register_epoch++;
+    shadow_reserve = 32'h20;
+    shadow_irq_enable = 32'h0;
+    last_lookups = 32'h0;
+  endfunction
+
+  task automatic register_traffic(string label);
+    logic [31:0] value;
+    logic [31:0] written;
+    int          epoch;
+    int          choice;
+    while (register_traffic_on) begin
+      while (register_traffic_pause) begin
+        @(negedge clk);
+      end
+      epoch = register_epoch;
+      choice = $urandom_range(5);
+      written = choice == 0 ? 32'h20 + $urandom_range(31) : 32'($urandom_range(15));
+      case (choice)
+        0: reg_write(REG_RESERVE, written);
+        1: reg_read(REG_RESERVE, value);
+        2: reg_write(REG_IRQ_ENABLE, written);
+        3: reg_read(REG_IRQ_ENABLE, value);
+        4: reg_read(REG_SNOOP_LOOKUPS, value);
+        default: reg_read(REG_ID, value);
+      endcase
+      if (epoch != register_epoch) begin
+        continue;
+      end
+      register_checks++;
+      case (choice)
+        0: shadow_reserve = written;
+        1: check_register(REG_RESERVE, value, 32'hFF, shadow_reserve, $sformatf("%s traffic", label));
+        2: shadow_irq_enable = written;
+        3: check_register(REG_IRQ_ENABLE, value, 32'hF, shadow_irq_enable, $sformatf("%s traffic", label));
+        4: begin
+          if (value < last_lookups) begin
+            fail($sformatf("%s: SNOOP_LOOKUPS went back from %0d to %0d", label, last_lookups, value));
+          end
+          last_lookups = value;
+        end
+        default: check_register(REG_ID, value, 32'hFFFF_FFFF, ID_VALUE, $sformatf("%s traffic", label));
+      endcase
+    end
+  endtask
+
+  // Count the register port's handshakes between two rising edges of clk
+  function automatic int takes_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (axi_take_edges[i]) begin
+      if (axi_take_edges[i] >= first && axi_take_edges[i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_take_after(longint edge_number);
+    foreach (axi_take_edges[i]) begin
+      if (axi_take_edges[i] > edge_number) begin
+        return axi_take_edges[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Ring reset alone while ring traffic and register traffic run, then the
+  // first transfers after it
+  task automatic run_ring_reset();
+    logic [31:0] value;
+    longint      edges;
+    longint      reset_edge;
+    longint      release_edge;
+    longint      first_write;
+    longint      held_write;
+    watchdog_limit = 9000;
+    set_pool(40, 3, 10);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    registers_to_reset_values();
+    shadow_irq_enable = 32'h5;
+    register_traffic_start();
+    fork
+      register_traffic("ring_reset");
+    join_none
+    wait_cycles(500);
+
+    // assert rst_n with every port busy. Agents and adapter are reset with it
+    // and drive noise that the fabric must ignore.
+    u_agents.model.noise_in_reset = 1'b1;
+    u_mesh.model.noise_in_reset = 1'b1;
+    $display("[%0d] ring_reset: rst_n alone in mid-traffic, %0d register accesses checked so far", cycle,
+             register_checks);
+
+    // time the reset so that a write is offered on the divided edge after the
+    // clk edge that samples rst_n low, the last edge on which the port takes one
+    register_traffic_pause = 1'b1;
+    while (u_axi.busy()) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    edges = axi_edges;
+    @(negedge clk);
+    if (axi_edges != edges) begin
+      @(negedge clk);
+    end
+    held_write = u_axi.post(1'b1, REG_RESERVE, 32'h3B, 4'hF);
+    shadow_reserve = 32'h3B;
+    @(negedge clk);
+    rst_n <= 1'b0;
+    ring_reset_cycle = cycle;
+    reset_edge = head_edges + 1;
+    edges = axi_edges;
+    stop_traffic();
+    register_traffic_pause = 1'b0;
+
+    // the ready signals fall on the first divided edge after the reset is sampled
+    for (int k = 0; k < 20; k++) begin
+      @(negedge clk);
+      if (head_edges >= reset_edge + 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("ring_reset: AXI4-Lite ready high %0d clk edges after rst_n was sampled low",
+                       head_edges - reset_edge));
+      end
+      if (head_edges >= reset_edge + 3 && axi_bvalid !== 1'b0) begin
+        fail($sformatf("ring_reset: write answered %0d clk edges after rst_n was sampled low", head_edges - reset_edge));
+      end
+    end
+    if (axi_edges - edges < 9) begin
+      fail($sformatf("ring_reset: axi_aclk gave %0d edges in 20 ring cycles during rst_n", axi_edges - edges));
+    end
+    rst_n <= 1'b1;
+    ring_release_cycle = cycle;
+    release_edge = head_edges + 1;
+    fork
+      first_credit_edges(release_edge);
+    join_none
+
+    // queue a flit at every port for the first cycle in which it holds a credit
+    @(negedge clk);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.peer(s, (s + 5) % 8);
+    end
+    u_mesh.model.push_rsp(2);
+
+    // the write taken while the ring domain was in reset is answered only
+    // after the initialisation, and acts then
+    if (takes_between(reset_edge + 1, reset_edge + 1) != 1) begin
+      fail($sformatf("ring_reset: the write offered at the reset was not taken on edge %0d", reset_edge + 1));
+    end
+    while (u_axi.completed < held_write) begin
+      @(negedge clk);
+    end
+    if (held_response_edge != ready_edge) begin
+      fail($sformatf("ring_reset: write taken during rst_n answered %0d edges after the release, ready rose after %0d",
+                     held_response_edge - release_edge, ready_edge - release_edge));
+    end
+
+    // queue a write behind the accesses held over the reset, which are
+    // offered from the first cycle after it
+    register_traffic_pause = 1'b1;
+    first_write = u_axi.post(1'b1, REG_RESERVE, 32'h3C, 4'hF);
+    while (u_axi.completed < first_write) begin
+      @(negedge clk);
+    end
+    shadow_reserve = 32'h3C;
+
+    // the port takes an access at most on the first divided edge after the
+    // reset is sampled, then nothing until the initialisation has ended
+    if (takes_between(reset_edge + 3, release_edge + INIT_CYCLES) != 0) begin
+      fail($sformatf("ring_reset: register port took %0d accesses between edge %0d and edge %0d",
+                     takes_between(reset_edge + 3, release_edge + INIT_CYCLES), reset_edge + 3,
+                     release_edge + INIT_CYCLES));
+    end
+    $display("FIGURE ring_reset_ready_edges %0d", ready_edge - release_edge);
+    if (ready_edge < release_edge + INIT_CYCLES + 2 || ready_edge > release_edge + INIT_CYCLES + 3) begin
+      fail($sformatf("ring_reset: AXI4-Lite ready rose %0d edges after the release, expected %0d or %0d",
+                     ready_edge - release_edge, INIT_CYCLES + 2, INIT_CYCLES + 3));
+    end
+    expect_reg(REG_RESERVE, 32'hFF, 32'h3C, "RESERVE written after rst_n");
+    expect_reg(REG_IRQ_ENABLE, 32'hF, shadow_irq_enable, "IRQ_ENABLE kept over rst_n");
+    expect_reg(REG_STATUS, 32'h7, 32'h3, "STATUS after rst_n");
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS[3] after noise on agent_rx during rst_n");
+
+    // the first flits go in the cycle after each port's first credit
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after rst_n");
+    for (int s = 0; s < STOPS; s++) begin
+      if (u_agents.model.first_send[s] != u_agents.model.first_credit[s] + 1) begin
+        fail($sformatf("ring_reset: agent %0d sent in cycle %0d after its first credit in cycle %0d", s,
+                       u_agents.model.first_send[s], u_agents.model.first_credit[s]));
+      end
+    end
+    if (u_mesh.model.first_rsp_send_cycle != u_mesh.model.first_rsp_credit_cycle + 1) begin
+      fail($sformatf("ring_reset: mesh sent an RSP in cycle %0d after its first RSP credit in cycle %0d",
+                     u_mesh.model.first_rsp_send_cycle, u_mesh.model.first_rsp_credit_cycle));
+    end
+    u_agents.model.noise_in_reset = 1'b0;
+    u_mesh.model.noise_in_reset = 1'b0;
+    $display("[%0d] ring_reset: ready rose %0d edges after the release, agent 0 sent in cycle %0d", cycle,
+             ready_edge - release_edge, u_agents.model.first_send[0]);
+
+    // traffic on both sides again, then drain
+    register_traffic_pause = 1'b0;
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(400);
+    register_traffic_on = 1'b0;
+    $display("[%0d] ring_reset: %0d register accesses checked", cycle, register_checks);
+    drain("ring_reset");
+  endtask
+
+  // Note the clk edges of the first credits at the mesh port and each agent
+  // port after the ring reset, counted from the edge that samples its end,
+  // and those of the register port's ready and first write response
+  longint ready_edge;
+  longint held_response_edge;
+
+  task automatic first_credit_edges(longint release_edge);
+    longint mesh_edge;
+    longint agent_edge [STOPS];
+    mesh_edge = -1;
+    agent_edge = '{default: -1};
+    ready_edge = -1;
+    held_response_edge = -1;
+    repeat (INIT_CYCLES + 40) begin
+      @(negedge clk);
+      if (ready_edge < 0 && axi_arready === 1'b1) begin
+        ready_edge = head_edges;
+      end
+      if (held_response_edge < 0 && axi_bvalid === 1'b1) begin
+        held_response_edge = head_edges;
+      end
+      if (mesh_edge < 0 && mesh_rx_credit !== 2'b00) begin
+        mesh_edge = head_edges - release_edge;
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        if (agent_edge[s] < 0 && agent_rx_credit[s] === 1'b1) begin
+          agent_edge[s] = head_edges - release_edge;
+        end
+      end
+    end
+    $display("FIGURE ring_reset_mesh_credit_edges %0d", mesh_edge);
+    if (mesh_edge != INIT_CYCLES + 2) begin
+      fail($sformatf("ring_reset: first mesh credit %0d edges after the release, expected %0d", mesh_edge,
+                     INIT_CYCLES + 2));
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      if (agent_edge[s] != INIT_CYCLES + 4 + s) begin
+        fail($sformatf("ring_reset: first credit of agent %0d %0d edges after the release, expected %0d", s,
+                       agent_edge[s], INIT_CYCLES + 4 + s));
+      end
+    end
+    $display("FIGURE ring_reset_agent_credit_edges %0d to %0d", agent_edge[0], agent_edge[STOPS - 1]);
+  endtask
+
+  // Register reset alone while ring traffic and register traffic run, then
+  // the first access after it on both channels at once
+  task automatic run_axi_reset();
+    logic [31:0] value;
+    longint      edges;
+    longint      reset_edge;
+    longint      release_edge;
+    longint      both;
+    longint      lookups_at_release;
+    int          pending_at_release;
+    int          abandoned;
+    region_t     region;
+    watchdog_limit = 16000;
+    set_pool(40, 3, 10);
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    reg_write(REG_RESERVE, 32'h40);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    registers_to_reset_values();
+    shadow_reserve = 32'h40;
+    shadow_irq_enable = 32'h5;
+    register_traffic_start();
+    fork
+      register_traffic("axi_reset");
+    join_none
+    wait_cycles(400);
+
+    // offer a write and a read of one register on both channels at once. The
+    // read returns the value from before the write, on the edge of the write's
+    // response.
+    register_traffic_pause = 1'b1;
+    both = u_axi.post_both(REG_RESERVE, 32'h41);
+    while (u_axi.completed < both) begin
+      @(negedge clk);
+    end
+    check_both("axi_reset in traffic", shadow_reserve);
+    shadow_reserve = 32'h41;
+    register_traffic_pause = 1'b0;
+    wait_cycles(100);
+
+    // assert axi_aresetn with accesses in flight, resetting the master with it
+    $display("[%0d] axi_reset: axi_aresetn alone in mid-traffic, %0d register accesses checked so far", cycle,
+             register_checks);
+    abandoned = u_axi.abandoned;
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    u_axi.reset_enter();
+    registers_to_reset_values();
+    register_traffic_pause = 1'b1;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+
+    // the divided edge that samples the reset is the second clk edge from here
+    reset_edge = head_edges + 2;
+    edges = axi_edges;
+    for (int k = 0; k < 50; k++) begin
+      @(negedge clk);
+      if (k == 30) begin
+        u_mesh.model.snoop_on = 1'b0;
+      end
+      if (head_edges >= reset_edge + 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                                           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+        fail($sformatf("axi_reset: ready or response high %0d clk edges after axi_aresetn was sampled low",
+                       head_edges - reset_edge));
+      end
+    end
+    if (axi_edges - edges < 24) begin
+      fail($sformatf("axi_reset: axi_aclk gave %0d edges in 50 ring cycles during axi_aresetn",
+                     axi_edges - edges));
+    end
+
+    // release, and offer a write and a read of one register in the first
+    // cycle after the edge that samples the release
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    release_edge = head_edges + 2;
+    lookups_at_release = u_ref.model.lookups;
+    pending_at_release = u_mesh.model.snoop_tag_region.num();
+    both = u_axi.post_both(REG_RESERVE, 32'h2A);
+    @(posedge axi_aclk);
+    #(0.1);
+    u_axi.reset_leave();
+    while (u_axi.completed < both) begin
+      @(negedge clk);
+    end
+    check_both("axi_reset first access", 32'h20);
+    $display("FIGURE axi_reset_first_take_edges %0d", first_take_after(release_edge) - release_edge);
+    if (first_take_after(release_edge) != release_edge + 4) begin
+      fail($sformatf("axi_reset: first access after axi_aresetn taken %0d clk edges after the release, expected 4",
+                     first_take_after(release_edge) - release_edge));
+    end
+    $display("[%0d] axi_reset: %0d accesses abandoned by the reset", cycle, u_axi.abandoned - abandoned);
+    if (takes_between(reset_edge, release_edge + 3) != 0) begin
+      fail($sformatf("axi_reset: register port took %0d accesses during axi_aresetn",
+                     takes_between(reset_edge, release_edge + 3)));
+    end
+    shadow_reserve = 32'h2A;
+
+    // check every register at its reset value, with the ring still running
+    expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL after axi_aresetn");
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE after axi_aresetn");
+    expect_reg(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after axi_aresetn");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT after axi_aresetn");
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS after axi_aresetn");
+    register_traffic_pause = 1'b0;
+    u_mesh.model.snoop_on = 1'b1;
+    wait_cycles(400);
+    register_traffic_on = 1'b0;
+    drain("axi_reset traffic");
+    reg_read(REG_SNOOP_LOOKUPS, value);
+    $display("[%0d] axi_reset: SNOOP_LOOKUPS %0d, snoops sent since the release %0d, %0d pending then", cycle,
+             value, u_ref.model.lookups - lookups_at_release, pending_at_release);
+    if (value < u_ref.model.lookups - lookups_at_release ||
+        value > u_ref.model.lookups - lookups_at_release + pending_at_release) begin
+      fail($sformatf("axi_reset: SNOOP_LOOKUPS %0d after axi_aresetn, snoops since the release %0d (+%0d)",
+                     value, u_ref.model.lookups - lookups_at_release, pending_at_release));
+    end
+
+    // arm an injection before axi_aresetn. It stays armed in the directory and
+    // acts on the next directory write. Ring traffic meanwhile writes nothing
+    // in the directory, with peer flits, uncached reads, writes and missing
+    // snoops only.
+    ecc_expected = 1'b1;
+    agents_random(35, 0, 20, 20, 0, 60, 4);
+    mesh_random(15, 0, 100);
+    reg_write(REG_ECC_INJECT, 32'h1);
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT armed");
+    wait_cycles(100);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    wait_cycles(20);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT after axi_aresetn");
+    drain("axi_reset injection");
+    region = pool_region(77, 0);
+    agent_request(3, OP_READ, line_of(region, 0));
+    wait_agents_done("axi_reset injected write", 2000);
+    expect_reg(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after the directory write");
+    probe('{region}, OP_SNOOP_SHARED);
+    expect_reg(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after the injected error");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, 32'h1, "ERR_COUNT after the injected error");
+
+    // run BIST through axi_aresetn. Busy stays, done and refused clear, and
+    // CTRL returns to 0x3, which enables the ring again once the directory
+    // has been initialised after BIST.
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.evict_all[s] = 1'b1;
+    end
+    wait_cycles(50);
+    wait_quiet("axi_reset eviction", 5000);
+    for (int s = 0; s < STOPS; s++) begin
+      u_agents.model.evict_all[s] = 1'b0;
+    end
+    reg_write(REG_CTRL, 32'h0);
+    u_ref.model.filter_enable = 1'b0;
+    u_ref.model.clear_directory();
+    reg_write(REG_BIST_CTRL, 32'h1);
+    expect_reg(REG_BIST_CTRL, 32'h1E, 32'h02, "BIST_CTRL busy before axi_aresetn");
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b0;
+    axi_in_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    wait_cycles(20);
+    @(negedge axi_aclk);
+    axi_aresetn <= 1'b1;
+    axi_in_reset = 1'b0;
+    u_ref.model.filter_enable = 1'b1;
+    expect_reg(REG_BIST_CTRL, 32'h1E, 32'h02, "BIST_CTRL busy after axi_aresetn");
+    expect_reg(REG_CTRL, 32'h3, 32'h3, "CTRL during BIST after axi_aresetn");
+    value = '0;
+    while (!value[2]) begin
+      reg_read(REG_BIST_CTRL, value);
+      if (cycle > watchdog_limit - 1000) begin
+        abort("axi_reset: BIST_CTRL never showed done after axi_aresetn");
+      end
+    end
+    check_register(REG_BIST_CTRL, value, 32'h1E, 32'h0C, "BIST_CTRL done after axi_aresetn");
+    wait_until(UNTIL_CREDITS, 1, 2000, "credits after BIST");
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(300);
+    drain("axi_reset");
+  endtask
+
+  // Check a write and a read of one register offered together: all three
+  // taken on one edge, the read answered with the old value on the write's edge
+  function automatic void check_both(string label, logic [31:0] old_value);
+    if (u_axi.both_taken_edge[0] != u_axi.both_taken_edge[2] || u_axi.both_taken_edge[1] != u_axi.both_taken_edge[2]) begin
+      fail($sformatf("%s: address, data and read address taken on edges %0d, %0d and %0d", label,
+                     u_axi.both_taken_edge[0], u_axi.both_taken_edge[1], u_axi.both_taken_edge[2]));
+    end
+    if (u_axi.both_write_edge != u_axi.both_read_edge) begin
+      fail($sformatf("%s: write answered on edge %0d, read on edge %0d", label, u_axi.both_write_edge,
+                     u_axi.both_read_edge));
+    end
+    check_register(REG_RESERVE, u_axi.last_data, 32'hFF, old_value, $sformatf("%s, read beside a write", label));
+  endfunction
 
 endmodule
