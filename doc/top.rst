@@ -213,10 +213,14 @@ buffers hang on a tap beside the nearest leaf.
 
 The register region north of tile 0 has three bands: the bridge band between
 tile 0 and the SRAMs, the SRAMs' central channel, and the band north of the
-SRAMs. Two feeds of repeaters, at most 140 um apart, run from the trunk's north
-buffer up the trunk's column to the middle of the north band. The first feeds
-a tap amid each band's ungated registers, from which the tree builder builds
-that band's register tree. The second feeds a tap amid each band's clock gates.
+SRAMs. Two feeds of repeaters run from the trunk's north buffer up the trunk's
+column to the middle of the north band. The first, in stages of at most
+140 um, feeds a tap amid each band's ungated registers, from which the tree
+builder builds that band's register tree. The second, in stages of at most
+190 um (four stages), feeds a tap amid each band's clock gates, on the segment
+that passes the band's middle; its fewer stages let the gates' clocks arrive
+about a gate's delay ahead of the ungated registers, so that the registers
+behind the gates land with the others.
 Every clock gate except the divider's is split into gates of at most 20
 registers and at most 30 um across (``ICGx5_ASAP7_75t_SL``), each placed amid
 its registers, and each band's gates hang in groups of at most 16 on
@@ -247,16 +251,48 @@ split gates' scan enables spread over the region.
 Clock budget
 ~~~~~~~~~~~~
 
-The budget is set at SS, late, from the pin, on the placement estimates with
-M7's layer RC (12.5 ohm/um). A tile's registers come at its clock pin plus its
-own insertion, 252.5 ps mean and 295.6 ps latest in its own sign-off, so the
-tiles' clock pins must arrive by about 265 ps at global route for the latest
-register to stay 40 ps under the specification's 600 ps. The tiles therefore
-set the pin's place: every micron between the pin and the trunk's root would
-add to the latest register, while the region, whose own trees are shorter than
-a tile's, has time to spare and is padded. The skew across the levels is the
-spread of all registers' arrivals, the tiles' own 37 ps included, against
-100 ps; the port registers must lie within 40 ps of their mean.
+The budget is set at SS, late, from the ``clk`` pin. A tile's registers come at
+its clock pin plus its own insertion, 253.6 ps mean and 299.4 ps latest in the
+tile's own clock check, so the tiles' pins must arrive by about 260 ps for the
+latest register to stay 40 ps under the specification's 600 ps. Every micron
+between the pin and the trunk's root would add to that, so the pin stands at
+the root, beside the channel between tiles 3 and 4, and every branch to a tile
+pin has the same length. The region's registers are not padded up to the
+tiles. Their own feeds and trees are built to land within the tiles' spread,
+and only the early branches get pads. The skew across the levels is the spread
+of all registers' arrivals, the tiles' own 40 ps included, against 100 ps, and
+the port registers must lie within 40 ps of their mean. The clock slew at each
+tile's clock pin must be no worse than that of the ``BUFx4_ASAP7_75t_R`` driver
+that the tile is signed off with, and at most 60 ps at TT, as at every
+register.
+
+The figures below are the clock probe's (``flow/clock_probe.tcl``) on the
+tree stage's database, with placement estimates and with global routes of its
+own, at SS unless stated.
+
+=========================================  ===========  ===========  ===========
+Group, late arrival                        Budget       Tree stage   Global route
+=========================================  ===========  ===========  ===========
+trunk root output                          40 ps        34.9 ps      35.3 ps
+tile clock pins                            260 ps       248.3 to     up to
+                                                        250.4 ps     256.2 ps
+tile registers, latest                     560 ps       549.8 ps     559.1 ps
+region feed, last tap                      -            352.9 ps     374.6 ps
+gate feed, last tap                        -            352.4 ps     377.8 ps
+region registers, latest                   560 ps       497.4 ps     555.2 ps
+``axi_clk`` registers, latest              670 ps       462.3 ps     488.1 ps
+mean of all ring clock registers           -            480.9 ps     491.9 ps
+skew across the levels, SS                 90 ps        95.9 ps      92.4 ps
+skew across the levels, FF                 90 ps        65.2 ps      94.9 ps
+clock slew at the tile pins, TT            60 ps        10.3 ps      -
+clock slew at the tile pins, SS            -            13.9 ps      14.6 ps
+clock slew at the registers, TT            60 ps        70.5 ps      -
+=========================================  ===========  ===========  ===========
+
+The budget keeps 10 ps of the skew limit for the route, which the global route
+already spends. The register clock slew over 60 ps lies on a few leaf nets of
+the region's trees, and the slew split after routing takes it down (see below).
+The routed figures are in the run record ``pequin_rms_clock_tree.rst``.
 
 The routed top passes through an ECO stage (``flow/top_eco.tcl``) before the
 final one. On the extracted wires it repairs the test controls' nets for slew
