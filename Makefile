@@ -15,7 +15,7 @@ MODES := func shift capture
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
 	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-timing-touch top-clock-mend top-clock-slew top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
-	top-bumps top-ir
+	top-bumps top-ir top-clock-image
 
 help:
 	@echo "Stages by level: tile-* for $(TILE), top-* for $(TOP)"
@@ -184,6 +184,10 @@ top-clock-slew: top-timing-touch tile-views
 tile-ir: tile-place
 	$(call stage,$(TILE),ir,reports/ir_3_2_place_summary.txt,$(OPENROAD) flow/tile_ir.tcl,$(BUILD)/$(TILE)/3_2_place.odb.sha256 $(settings_$(TILE)) $(sdc_$(TILE)) flow/tile_ir.tcl)
 	$(call stage,$(TILE),ir_image,$(TILE)_ir_3_2_place.png,$(PYTHON_EXE) flow/ir_image.py,$(BUILD)/$(TILE)/reports/ir_3_2_place_summary.txt.sha256 flow/ir_image.py)
+
+# Draw the top's routed clock wires over its floorplan
+top-clock-image: top-final
+	$(call stage,$(TOP),clock_image,$(TOP)_clock_nets.png,$(PYTHON_EXE) flow/clock_image.py,$(BUILD)/$(TOP)/6_final.odb.sha256 flow/clock_image.py)
 
 # Write the bump feed points of the top's grid, as sign-off's power sources and for the drop estimate
 top-bumps: top-pdn
