@@ -107,13 +107,18 @@ Clock
 -----
 
 ``clk`` enters on M4 at the east edge, 559.404 um from the south edge, in the
-channel between tiles 3 and 4. That is 149.9 um south of the strip's middle at
-709.29 um. The constraints drive every input with ``BUFx4_ASAP7_75t_R``, which
-gives a slew of 16.6 ps at SS and 8.3 ps at FF at the pin, into the pin's net
-of 1.67 fF at SS and 1.90 fF at FF, so drive ``clk`` at least as strongly. The
-top's own registers see the rising edge on average 704.0 ps after the pin at
-SS, 548.2 ps at TT and 459.7 ps at FF (the top's sign-off). With the tiles'
-registers, flat, the mean is 690.8 ps and the latest register 807.3 ps at SS.
+channel between tiles 3 and 4, beside the root of the clock trunk. Every micron
+between the pin and the root would add to the latest tile register, so the pin
+stands where the clock budget of *Pequin-RMS top*, section Clock budget, puts
+it, and the floorplan check holds it within half a channel of that place. The
+constraints drive every input with ``BUFx4_ASAP7_75t_R``, which gives a slew of
+16.6 ps at SS and 8.3 ps at FF at the pin, so drive ``clk`` at least as
+strongly. On the routed database of the current clock structure, ahead of its
+ECO stages (flow of commit 1ebd1bd), the top's own port registers see the
+rising edge on average 485.3 ps after the pin at SS and 366.4 ps at FF, and
+with the tiles' registers, flat, the mean is 477.2 ps and the latest register
+563.7 ps at SS. These figures move with the ECO stages, which were not run on
+that structure.
 
 The port budgets count from the mean arrival at the block's port registers, so
 clock your registers that face the block at the pin's arrival plus that mean,
@@ -291,21 +296,20 @@ Open items
 The block is not signed off. These items stand open, each with its figure at
 commit 9b40f24 unless stated.
 
-- The ring clock's insertion is 690.8 ps mean and 807.3 ps latest at SS, flat
-  over both levels, against the specification's 600 ps, and the divided
-  clock's latest register is at 742.2 ps against 710 ps.
-- The skew across the levels is 134.5 ps at SS and 131.9 ps at FF against
-  100 ps, and the port registers lie up to 60.7 ps from their mean against
-  40 ps.
-- Flat timing across the levels passes setup (+2.8 ps at SS) and misses hold by
-  17.2 ps at FF, worst on the inputs from ``mesh_rx_flit``, which sign-off
-  passes against another reference register.
-- ``clk`` lies 149.9 um from the strip's middle, where the floorplan check
-  allows 69.1 um.
-- The top's margins under sign-off are thin: setup +10.4 ps at SS, hold +2.1 ps
-  at FF, and clock slew 58.9 ps at TT against 60 ps.
-- The reservation bound is model checked only up to 12 of the ring's 18
-  positions, and one mutant of the top (tile 0's northbound snoop check held
+- The current clock structure has no whole sign-off. On its routed database,
+  ahead of the ECO stages, the ring clock's latest register is at 563.7 ps and
+  the divided clock's at 508.6 ps at SS, within the specification's 600 ps and
+  710 ps, but the skew across the levels is 111.7 ps at SS and 108.9 ps at FF
+  against 100 ps, the port registers lie from -47.8 ps at SS to +64.8 ps at FF
+  from their mean against 40 ps, and sign-off finds setup -65.1 ps at SS, hold
+  -33.7 ps at FF and slew 503.3 ps against 320 ps. The earlier structure of
+  commit 9b40f24 was signed off with insertion, skew and port register misses.
+- The earlier structure's margins under sign-off were thin: setup +10.4 ps at
+  SS, hold +2.1 ps at FF, and clock slew 58.9 ps at TT against 60 ps.
+- The reservation bound is model checked at the tiles only up to 12 of the
+  ring's 18 positions, and with the bridge as a token flit's destination the
+  frozen RTL lets a token SRSP pass while REQs take the mesh port in turn. One
+  mutant of the top (tile 0's northbound snoop check held
   true) survives the bench, because only a snoop that the agents' rules exclude
   would show it.
 - The top's Liberty has no timing arcs for the 106 AXI4-Lite ports and

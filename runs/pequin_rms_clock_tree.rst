@@ -86,3 +86,89 @@ and hold +9.4 ps at SS, hold +5.9 ps at FF after its repair (-188.1 ps and
 -86.7 ps before). The route stage's global route left setup at +5.9 ps after
 repair.
 
+Routed, ahead of the ECO stages
+-------------------------------
+
+The route stage took 5,890 s (98 min, against 2,008 s at 9b40f24), most of it
+in pin access and in a first detailed-route iteration that left 18,746
+violations; the last iteration left none. At 16:00 the chain of ECO stages
+after it had only begun, and it could not end within the session. To read the
+new structure on real wires, the final stage (``flow/finish.tcl``: fill,
+extraction, threshold swaps on the last setup and slew misses) was run on a
+copy of the route stage's database, in a build folder of its own, and sign-off
+and the project's clock check were run on its result:
+
+::
+
+  finish: 412 cells swapped to SLVT
+  slow  mean insertion  485.3 ps
+  slow  setup worst   -65.1 ps, total   -1676.1 ps
+  fast  hold  worst     0.8 ps, total       0.0 ps
+  cells 37098, cell area 60585.7 um2, 80.7 % of the core
+
+  clock_checks: pass  ring_clk insertion: ring_clk at 53139 registers, latest 563.7 ps, mean 477.2 ps, limit 600 ps at SS
+  clock_checks: pass  axi_clk insertion: axi_clk at 94 registers, latest 508.6 ps, mean 471.5 ps, limit 710 ps at SS
+  clock_checks: FAIL  skew across the levels: 111.7 ps over 53139 ring_clk registers of the top and the tiles, limit 100 ps
+  clock_checks: pass  skew between neighbouring tiles: worst 8.5 ps between the slot register means of neighbouring tiles, target 40 ps
+  clock_checks: FAIL  port registers: ... farthest -47.8 ps, limit 40 ps at SS: 391 outside, such as u_bridge.arrival_out[156]$_SDFF_PN0_ -47.8 ps
+  clock_checks: FAIL  skew across the levels: 108.9 ps ... (FF)
+  clock_checks: FAIL  port registers: ... farthest +64.8 ps, limit 40 ps at FF: 2207 outside, such as u_bridge.u_req_queue.entry[326]$_DFF_P_ +64.8 ps
+
+  FAIL  slack        42 of 54 items passed
+        fail setup/func/SS: -0.065097 ns (at least 0), u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[3].u_load_gate.u_cell/ENA; 78 of 22401 endpoints miss
+        fail hold/shift/FF: -0.033695 ns (at least 0), scan_in[7] to u_regs.aw_index[4]$_DFFE_PP_/SI; 18 of 22392 endpoints miss
+  FAIL  electrical   10 of 19 items passed
+        fail slew/func/SS: 114 pins over; worst u_bridge.u_req_queue.entry[465]$_DFF_P_/D 0.5033 ns (at most 0.32)
+
+==============================================  ====================  ====================
+Figure, routed                                  Signed off (9b40f24,  This structure (route
+                                                after every ECO)      stage and final only)
+==============================================  ====================  ====================
+``ring_clk`` insertion, latest, SS              807.3 ps              563.7 ps
+``ring_clk`` insertion, mean, SS                690.8 ps              477.2 ps
+``axi_clk`` insertion, latest, SS               742.2 ps              508.6 ps
+skew across the levels, SS                      134.5 ps              111.7 ps
+skew across the levels, FF                      131.9 ps              108.9 ps
+port registers from their mean, SS              +60.7 ps              -47.8 ps (391 outside)
+port registers from their mean, FF              +61.5 ps              +64.8 ps (2,207 outside)
+skew between neighbouring tiles                 18.9 ps               8.5 ps
+==============================================  ====================  ====================
+
+Both insertion limits are now met with 36 ps and 201 ps to spare, where the
+signed-off structure missed them by 207 ps and 32 ps. The skew across the
+levels grew from 92.4 ps at global route to 111.7 ps on the routed wires. The
+port registers outside the limit at SS are early ones of the bridge's arrival
+position and southbound slot (``u_bridge.arrival_out``, ``ring_sb``), whose leaf
+nets the global route already gave 111.6 ps of clock slew at SS; at FF the late
+ones are the bridge's REQ queue entries. The ECO stages after the route put a
+buffer ahead of each port register more than 37 ps before the mean and split
+the drivers behind clock slew over 60 ps at TT, which is the repair these
+misses need. The setup, hold and slew misses above are of the kinds that the
+ECO, timing ECO and mend stages repaired on the signed-off structure (load gate
+enables, scan inputs, slew on long nets). Whether they repair these was not
+seen in this session.
+
+Not run: the ECO stages, the clock slew split and the whole sign-off on the
+new structure, sign-off's clocks check of this database (still running when
+this record was written), and the clock probe at TT on routed wires.
+The project's other checks on the same database:
+
+::
+
+  check_floorplan: pass  clock pin: clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um
+  check_floorplan: PASS (17 checks)
+  check_floorplan: pass  SLVT share: 6.6 % of 37082 cells, limit 35 %
+  flat_timing: FAIL  setup slack: worst -65.1 ps, total negative -1676.1 ps at SS
+  flat_timing: note  input paths: worst -33.4 ps, 1 endpoints failing, scan_in[7] to u_regs.aw_index[4]$_DFFE_PP_/SI
+  flat_timing: FAIL  hold slack: worst -33.4 ps, total negative -33.4 ps at FF
+
+Flat timing finds the same setup misses as sign-off, all inside the top, and
+one hold miss, on the first register of a scan chain, which the ECO stage's
+delay cells ahead of the register clock's scan inputs address. Every path
+between the top and a tile, and between tiles, passes at both corners (worst
++19.2 ps setup at SS and +15.9 ps hold at FF).
+
+The clock net picture ``pequin_rms_clock_nets.png`` (``flow/clock_image.py``)
+was drawn from the route stage's database: the trunk and tile feeds in red,
+the region and gate feeds in orange, the channel and band groups in green and
+the trees that the tree builder made in blue.

@@ -470,6 +470,16 @@ causes and fixes.
      - 0, and 0 held wires changed
      - -
      - ``pequin_rms_pin_access.rst``
+   * - ``pequin_rms`` clock structure for latency, make signoff from an empty build (the ECO stages after the route did not finish within the session), final stage and sign-off of slack, electrical and own checks on the route stage's database
+     - 1ebd1bd
+     - route, then final on the route stage's database; ECO stages not finished
+     - -65.1 ps (sign-off)
+     - -1,676.1 ps
+     - -33.7 ps (sign-off, FF)
+     - -
+     - 0 (router)
+     - 60,585.7 um2 with the tiles
+     - ``pequin_rms_clock_tree.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
@@ -479,3 +489,281 @@ not on its simulation.
 
 The scan shift through the top's eight chains, on the final databases of the
 top's first pass, is in ``pequin_rms_scan_shift.rst``.
+
+Figures of earlier passes
+-------------------------
+
+The README listed these figures until the top's clock structure was redesigned. Each row keeps the figures
+of the pass and commit that it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Top, signed off (clock slew split in the chain), whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed: setup +10.4 ps at SS, hold +2.1 ps at FF, every mode at SS, TT and FF; clock slew 58.9 ps at TT on 7,217 pins; port register skew 36.9 ps against 47.15 ps; no slew, capacitance or fanout miss; DRC 0 beyond stock markers, LVS and routing pass
+     - ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - IR drop and power, top signed off
+     - 2.0% at the workload
+     - VDD 0.94%, VSS 0.92% (6.57 mV and 6.47 mV); 160.0 mW with the tiles and SRAMs, sign-off
+     - ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - Flat timing and clocks, top signed off
+     - as below
+     - setup +2.8 ps at SS (pass), hold -17.2 ps at FF; ring_clk insertion 690.8 ps mean, 807.3 ps latest; axi_clk 742.2 ps latest; skew across the levels 134.5 ps at SS, 131.9 ps at FF; port registers +60.7 ps; neighbouring tiles 18.9 ps; within a tile 37.2 ps
+     - ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - ``make signoff`` with the record
+     - SIGNOFF PASS at both levels, own checks pass
+     - tile SIGNOFF PASS (26 passed, record written), top SIGNOFF PASS (29 passed, record written); scan shift, reset, divider proof, SLVT share and skew within a tile pass; the own checks fail on the clock pin's place, flat hold, insertion, skew across the levels and port registers, as listed in ``signoff/pending``
+     - ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - Top clock slew split at 58 ps
+     - clock slew 60 ps at TT
+     - four drivers split; an untouched load gate net rose from 57.2 to 87.7 ps at TT after the route; not signed off
+     - ``pequin_rms_clock_slew.rst``, threshold 58 on 381df78
+   * - Ring clock, tile
+     - 943 ps, no negative slack
+     - +5.0 ps setup at SS, +49.6 ps at TT, +74.3 ps at FF (sign-off)
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Hold, tile
+     - no negative slack
+     - +6.7 ps at FF, +10.1 ps at SS (sign-off)
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Slew and clock slew, tile
+     - 320 ps, and 60 ps at TT on clocks
+     - no pin over its limit, clock slew 45.7 ps at TT
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Ring clock, top placed
+     - 943 ps, within -47 ps at placement
+     - -7.5 ps after repair
+     - ``pequin_rms_clock.rst``, 08c8625
+   * - Ring clock, top after its clock tree
+     - 943 ps
+     - -53.7 ps setup at SS, -1.0 ps hold at FF (one endpoint)
+     - ``pequin_rms_clock.rst``, 08c8625
+   * - Ring clock, top at global route
+     - 943 ps
+     - -83.2 ps setup, -53.8 ps hold before repair
+     - ``pequin_rms_route.rst``, 08c8625
+   * - Ring clock, top's second pass after its clock tree
+     - 943 ps
+     - -88.4 ps setup at SS, -3.1 ps hold at FF
+     - ``pequin_rms_second_pass.rst``, 1556afa
+   * - Ring clock, top's second pass at global route
+     - 943 ps
+     - -98.4 ps setup and -159.2 ps hold before repair, -2.7 ps setup after it
+     - ``pequin_rms_second_pass.rst``, 1556afa
+   * - Ring clock, top routed
+     - 943 ps, no negative slack
+     - -38.4 ps setup at SS (152 endpoints), -71.7 ps hold at FF (1,311 endpoints), sign-off
+     - ``pequin_rms_route.rst``, e6608b2 and f1c895e
+   * - Flat timing across the levels
+     - no negative slack
+     - -53.8 ps setup at SS, -51.8 ps hold at FF (second pass; first pass -114.7 and -63.8)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Skew across the levels
+     - 100 ps
+     - 179.5 ps at SS, 166.3 ps at FF (flat, second pass; first pass 292.8 ps)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Skew between neighbouring tiles' slot registers
+     - 40 ps target
+     - 25.0 ps at SS, 14.6 ps at FF (second pass; first pass 45.0 ps)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Port registers, top
+     - 40 ps of their mean
+     - up to +94.8 ps at SS, +101.4 ps at FF (second pass; first pass +186.7 ps)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Routing and LVS, top
+     - clean
+     - the router left 24 violations; sign-off finds 5 open fold nets and 24 shorts on M6
+     - ``pequin_rms_route.rst``, e6608b2
+   * - Routing, top's second pass
+     - clean
+     - detailed routing stopped at 1,302 violations after 9 iterations
+     - ``pequin_rms_second_pass.rst``, 1556afa
+   * - Ring clock, top's second pass at global route, both columns
+     - 943 ps
+     - -58.0 ps setup and -33.7 ps hold before repair, +35.0 ps setup after it, no congestion
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Ring clock, top's second pass routed
+     - 943 ps, no negative slack
+     - -61.2 ps setup at SS (30 endpoints), -35.7 ps hold at FF (175 endpoints), sign-off in part
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Routing, top's second pass with both columns
+     - clean
+     - 55 router violations, all on M6 at the tiles' agent control pins
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - Routing, top's third pass
+     - clean
+     - 24 shorts, all on M6 at the agent control pins of the six tiles whose pins lay off the top's tracks
+     - ``pequin_rms_third_pass.rst``, 320ad9c
+   * - Ring clock, top's fourth pass after its clock tree
+     - 943 ps
+     - -8.1 ps setup at SS, -23.1 ps hold at FF
+     - ``pequin_rms_fourth_pass.rst``, 90257cb
+   * - Ring clock, top's fourth pass at global route
+     - 943 ps
+     - -59.3 ps setup and -21.3 ps hold before repair, -31.2 ps setup at SS and -4.8 ps hold at FF after it, no overflow
+     - ``pequin_rms_fourth_pass.rst``, 90257cb
+   * - Routing, top's fourth pass
+     - clean
+     - 0 router violations and 0 antenna violations at the route stage
+     - ``pequin_rms_fourth_pass.rst``, 90257cb
+   * - Top's fourth pass, sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 26 passed: setup -18.6 ps at SS on 2 endpoints, hold -22.0 ps at FF on 204, slew 432.7 ps on 53 pins, port register skew 54.8 ps, clock slew 166.9 ps at TT on 37 pins
+     - ``pequin_rms_fourth_pass.rst``, 90257cb and e535e24
+   * - Top after the timing ECO, sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 26 passed: setup -26.3 ps at SS on 12 endpoints, hold -36.8 ps at FF on 39 (28 in the test modes), slew 417.2 ps on 40 pins, clock slew 135.2 ps at TT on 9 pins; port register skew 37.7 ps passes; DRC 0, router violations 0
+     - ``pequin_rms_timing_eco.rst``, c7790ed
+   * - Top after the timing ECO's second round, sign-off of slack and electrical only
+     - SIGNOFF PASS
+     - setup -29.3 ps at SS on 9 endpoints, hold -3.9 ps at FF on 8 (none at SS and TT), slew 393.1 ps on 13 pins; the rest not run
+     - ``pequin_rms_timing_eco.rst``, 452c29c
+   * - Top clock mend trial, wide-rule route of 15 clock nets
+     - clock slew 60 ps at TT
+     - worst 111.5 ps at TT (from 78.8 ps), 35 register pins over 60 ps (from 12); route clean; not read by the final stage
+     - ``pequin_rms_clock_mend.rst``, 437113f
+   * - ``make signoff`` end to end from an empty build
+     - SIGNOFF PASS at both levels, own checks pass
+     - tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins); own checks fail on the clock pin's place, flat hold, insertion, skew across the levels and port registers, as listed in ``signoff/pending``; 3 h 57 min
+     - ``pequin_rms_clock_slew.rst``, e06a544 (flow 191c8f3)
+   * - Top clock slew split trial, ten drivers split
+     - clock slew 60 ps at TT
+     - sign-off's clocks and electrical pass (worst register pin 55.5 ps at TT, from 78.8 ps); slack: setup -1.4 ps at SS, hold -17.8 ps at FF on 16 endpoints; route clean; not read by the final stage
+     - ``pequin_rms_clock_slew.rst``, e06a544
+   * - Top clock slew split trial with its hold round
+     - SIGNOFF PASS
+     - 72 delay cells; sign-off's slack: setup -11.2 ps at SS on 4 clock gate enables, hold -3.4 ps at FF on 12 input paths; electrical passes; clocks not run; not read by the final stage
+     - ``pequin_rms_clock_slew.rst``, the hold round of ``flow/top_clock_slew.sh`` run by hand on the split of e06a544
+   * - Both levels rebuilt at eight threads, whole sign-off
+     - SIGNOFF PASS
+     - tile SIGNOFF PASS, 27 passed; top SIGNOFF OPEN, 28 passed, the same figures as the recorded top (setup +7.9 ps, hold +0.8 ps, clock slew 78.8 ps on 12 pins)
+     - ``pequin_rms_clock_mend.rst``, flow 191c8f3 at 437113f
+   * - Top after the timing mend and touch, sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 28 passed: setup +7.9 ps at SS, hold +0.8 ps at FF, every mode passes; no slew miss; DRC, LVS and routing clean; clock slew 78.8 ps at TT on 12 of 7,217 pins; port register skew 37.2 ps passes
+     - ``pequin_rms_timing_mend.rst``, 191c8f3
+   * - Top after the timing mend, sign-off of 19 checks
+     - SIGNOFF PASS
+     - setup -6.8 ps at SS on 1 endpoint, hold -3.5 ps at FF on 10 in every mode, no slew miss; lvs, ir and 15 more pass; routing, drc and clocks not run
+     - ``pequin_rms_timing_mend.rst``, 0c9c8b3
+   * - IR drop and power, top after the timing mend and touch
+     - 2.0% at the workload
+     - VDD 0.94%, VSS 0.92% (6.57 mV and 6.47 mV); 160.0 mW with the tiles and SRAMs, sign-off
+     - ``pequin_rms_timing_mend.rst``, 191c8f3
+   * - IR drop and power, top after the timing ECO
+     - 2.0% at the workload
+     - VDD 0.94%, VSS 0.92% (6.58 mV and 6.46 mV); 160.0 mW with the tiles and SRAMs, sign-off
+     - ``pequin_rms_timing_eco.rst``, c7790ed
+   * - Flat timing and clocks, top after the timing mend and touch
+     - as below
+     - setup +2.1 ps at SS (pass), hold -18.8 ps at FF; ring_clk insertion 690.8 ps mean, 803.0 ps latest; axi_clk 742.1 ps latest; skew across the levels 131.5 ps at SS; port registers +60.8 ps; neighbouring tiles 18.9 ps; within a tile 37.2 ps
+     - ``pequin_rms_timing_mend.rst``, 191c8f3
+   * - Flat timing and clocks, top after the timing ECO
+     - as below
+     - first round: setup -26.3 ps at SS, hold -36.8 ps at FF; second round: setup -29.3 ps, hold -22.1 ps, ring_clk insertion 687.7 ps mean, 796.6 ps latest, axi_clk 735.6 ps latest, skew across the levels 125.1 ps at SS and 116.7 ps at FF, port registers +57.5 ps, neighbouring tiles 18.8 ps
+     - ``pequin_rms_timing_eco.rst``, c7790ed and 452c29c
+   * - IR drop, top's fourth pass
+     - 2.0% at the workload
+     - VDD 0.94%, VSS 0.92% (6.57 mV and 6.46 mV), sign-off
+     - ``pequin_rms_fourth_pass.rst``, 90257cb
+   * - Flat timing and clocks, top's fourth pass
+     - as above
+     - setup -18.6 ps at SS, hold -38.5 ps at FF; ring_clk insertion 686.5 ps mean; axi_clk 733.4 ps latest (710); skew across the levels 140.5 ps; port registers +62.1 ps; neighbouring tiles 18.9 ps
+     - ``pequin_rms_fourth_pass.rst``, 90257cb
+   * - Logic checks, top's second pass
+     - pass
+     - equiv, structure, rtl and parasitics pass on the final layout (sign-off in part)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - IR drop, top
+     - 2.0% at the workload
+     - VDD 0.92%, VSS 1.29% (6.43 mV and 9.00 mV), sign-off
+     - ``pequin_rms_route.rst``, f1c895e
+   * - Tile cells
+     - about 26,000 (limit 52,000)
+     - 15,942 synthesized, 24,087 routed
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Top cells of its own
+     - about 17,000 (limit 34,000)
+     - 29,237 placed, 36,545 routed
+     - ``pequin_rms_route.rst``, f1c895e
+   * - Tile utilization
+     - 52% at the floorplan
+     - 68.3% of the core routed, with taps
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Channels between tiles
+     - at most 10 um
+     - 4.32 um, tiles on an 8.64 um grid so that their M6 pins lie on the top's tracks
+     - ``pequin_rms_third_pass.rst``
+   * - SLVT share
+     - at most 35% of cells
+     - tile 3.1% routed, top 5.7% of 40,649 cells routed (signed off)
+     - ``ring_tile_full_pass.rst``, ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - Clock skew within a tile
+     - 80 ps
+     - 37.2 ps (own check and sign-off)
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Port register skew, tile
+     - 40 ps
+     - 21.0 ps (own check), 21.7 ps (sign-off)
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Insertion on ``ring_clk``
+     - 600 ps
+     - tile alone 252.5 ps mean, 295.6 ps latest; flat over both levels 682.7 ps mean, 839.3 ps latest (second pass)
+     - ``ring_tile_full_pass.rst``, ``pequin_rms_second_pass.rst``
+   * - Insertion on ``axi_clk``
+     - 710 ps
+     - 666.2 ps mean, 709.1 ps latest (flat, second pass)
+     - ``pequin_rms_second_pass.rst``, 6280ea4
+   * - IR drop, tile share
+     - 0.4% at the workload
+     - 0.368% (2.58 mV), sign-off
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Power, tile
+     - -
+     - 12.79 mW on the workload
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Global route, top
+     - no overflow
+     - 37 overflowing cells in the SRAM band with clock nets on M6 and M7 (trial), 6 in the route of e6608b2
+     - ``pequin_rms_clock.rst``, ``pequin_rms_route.rst``
+   * - DRC and LVS, tile
+     - clean
+     - 0 beyond stock markers, LVS pass
+     - ``ring_tile_full_pass.rst``, 4ade0a6
+   * - Scan shift, tile
+     - every chain
+     - 8 chains, 5,752 flops
+     - ``ring_tile_full_pass.rst``, d3fae75
+   * - Scan shift, top
+     - every chain
+     - 8 chains of 6,654 flops, 53,232 flops, not inverted (first and second pass, after the timing mend and touch, and signed off)
+     - ``pequin_rms_scan_shift.rst``, ``pequin_rms_clock_slew.rst``, 9b40f24
+   * - Agent throughput
+     - at least 0.95 flit a cycle
+     - 1.000
+     - sign-off bench, ``test=workload``, 4ade0a6
+   * - Snoop filtering
+     - at least 0.95 lookup a cycle
+     - 1.000 (0.988 on one set)
+     - sign-off bench, ``test=workload`` and ``test=same_set``, 4ade0a6
+   * - Reservation bound
+     - count + 36 cycles
+     - 50 at count 32, 42 at 24, 36 at 18 (bench); model holds it up to 12 of 18 positions
+     - ``doc/models.rst``, sign-off bench, 4ade0a6
+   * - Mutants, tile
+     - 85% of 30, 70% of 20 in control
+     - 30 of 30, 20 of 20
+     - sign-off of the rebuilt tile and CI, 898895f
+   * - Mutants, top
+     - 85% of 30, 70% of 20 in control
+     - 29 of 30, 20 of 20 (mutant 30 survives, see ``signoff/pending``)
+     - sign-off after the timing ECO and CI, 898895f
+   * - Coverage
+     - lines and branches
+     - 100% and 100% at both levels (one exclusion with its reason)
+     - sign-off and CI, 4ade0a6
