@@ -170,3 +170,20 @@ top's flop places, the order has 51 hops between clock groups against 5,210,
 and 27.1 mm of scan hops against 9.8 mm, with the first flop of chains 6 and
 7 about 150 um from their input pins and the last flop of chains 1 to 6
 150 to 280 um from tile 0. The top is neither built nor signed off with it.
+
+Recorded sign-off
+-----------------
+
+The tile was built again from an empty build by ``make signoff`` with the
+files of commit 1ebd1bd (``THREADS=8``). Its route and tree databases have the
+same sha256 in two builds run side by side, and its final summary gives the
+same 19,874 cells and 3,482.7 um2. ``signoff run signoff/ring_tile.toml -j 4
+--record`` on it, in 28 minutes beside other runs:
+
+::
+
+  SIGNOFF PASS ring_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  figures: ... cell_area_um2=3482.7 wire_length_um=1.9707e+05 power_mw=17.15 period_ns=0.943 setup_slack_ns=0.003469 hold_slack_ns=0.006551 ...
+
+The record check is not applicable in a run that writes the record, and the
+lock check had no lock to compare beside that worktree.

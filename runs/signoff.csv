@@ -32,7 +32,7 @@ pequin_rms,timed_endpoints,74947
 pequin_rms,wire_length_um,494231
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
-ring_tile,bench_cycles,2647
+ring_tile,bench_cycles,2645
 ring_tile,bench_eject_full_reordered,217
 ring_tile,bench_evict_race_writebacks,2
 ring_tile,bench_flood_rsp_per_cycle,0.8
@@ -48,15 +48,15 @@ ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
 ring_tile,bench_tracker_full_retries,37
 ring_tile,bench_two_lane_flits_per_cycle,0.999
-ring_tile,cell_area_um2,3912.51
+ring_tile,cell_area_um2,3482.65
 ring_tile,core_area_um2,5784.53
 ring_tile,die_area_um2,6168.62
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,6
-ring_tile,hold_slack_ns,0.006699
+ring_tile,hold_slack_ns,0.006551
 ring_tile,period_ns,0.943
-ring_tile,power_mw,12.7887
-ring_tile,setup_slack_ns,0.005037
+ring_tile,power_mw,17.1496
+ring_tile,setup_slack_ns,0.003469
 ring_tile,synth_cells,15942
 ring_tile,timed_endpoints,37191
-ring_tile,wire_length_um,190540
+ring_tile,wire_length_um,197073

@@ -11,8 +11,8 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: not signed off.** The tile passes every check of the `signoff` command but the record of its figures
-(build of this flow, `runs/ring_tile_scan_order.rst`). The top's clock structure was rebuilt for latency
+**Status: not signed off.** The tile gives SIGNOFF PASS with its figures recorded (tile built from an empty
+build by the flow of commit 1ebd1bd, `runs/ring_tile_scan_order.rst`). The top's clock structure was rebuilt for latency
 (`runs/pequin_rms_clock_tree.rst`). On its routed database, ahead of the ECO stages, both insertion limits are
 met, while the skew across the levels, the port registers, setup, hold and slew still miss. `make signoff` on
 an empty build was started with the files of commit 1ebd1bd and did not reach the top's ECO stages' end within
@@ -29,7 +29,7 @@ structure with the final stage run on it, ahead of the ECO stages. Figures of ea
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | every check passes but `record` (cell area and wire length moved, recorded by a run with `--record`) | `ring_tile_scan_order.rst`, dee2783 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 passed, figures recorded in `runs/signoff.csv`: setup +3.5 ps at SS, hold +6.6 ps at FF, 17.15 mW | `ring_tile_scan_order.rst`, tile built by the flow of 1ebd1bd |
 | Sign-off, top | SIGNOFF PASS | new structure: not run in whole; route stage fails slack and electrical (below). Earlier structure: SIGNOFF PASS | `pequin_rms_clock_tree.rst`, 1ebd1bd; `pequin_rms_clock_slew.rst`, 9b40f24 |
 | Ring clock, setup | 943 ps, no negative slack | tile +3.5 ps (sign-off); top route stage -65.1 ps on 78 endpoints (load gate enables) | `ring_tile_scan_order.rst`; `pequin_rms_clock_tree.rst` |
 | Hold, every mode at SS, TT and FF | no negative slack | tile +6.6 ps at FF (sign-off); top route stage -33.7 ps at FF on 18 scan inputs from `scan_in` | as above |
