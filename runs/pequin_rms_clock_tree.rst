@@ -151,6 +151,22 @@ seen in this session.
 Not run: the ECO stages, the clock slew split and the whole sign-off on the
 new structure, sign-off's clocks check of this database (still running when
 this record was written), and the clock probe at TT on routed wires.
+The chain's first ECO stage finished in 4,786 s, 80 min, most of it in the
+detailed route of every signal net again. Its own summary, on its extracted
+wires:
+
+::
+
+  before slow  setup worst   -85.5 ps, total  -13058.8 ps
+  after  slow  setup worst   -70.0 ps, total   -2210.8 ps
+  after  fast  hold  worst   -23.9 ps, total    -171.0 ps
+  after  slew and capacitance misses 73
+  delay cells at the register clock's scan inputs 8, at the forwarded clock 3
+  clock drivers split 4, copies added 4
+  router violations 0
+
+The timing ECO stage that follows was still running when the session ended.
+
 The project's other checks on the same database:
 
 ::

@@ -57,7 +57,7 @@ structure with the final stage run on it, ahead of the ECO stages. Figures of ea
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | CI of 8be946b |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | CI of 8be946b |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for the earlier structure | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 23 min on a clean checkout with an empty home, beside a flow run | 8be946b |
+| CI | about 20 minutes | passed in 23 min on a clean checkout with an empty home, beside flow runs | 8be946b and 3028b27 |
 
 ## Tools
 
@@ -76,7 +76,7 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
 `signoff run --early` at both levels. On a clean checkout with an empty home it passed in 23 minutes at
-commit 8be946b, beside two flow runs at eight threads. Other targets:
+commits 8be946b and 3028b27, beside flow runs at eight threads. Other targets:
 
 | Target | Does |
 |---|---|
