@@ -255,18 +255,58 @@ between groups at 86% of the scan paths, left 4,115 scan inputs within the
 group (run record ring_tile_scan_order.rst). The scan wires are longer,
 3.2 um a hop on average against 0.95 um.
 
-Hold repair
------------
+Repair margins
+--------------
 
-The clock tree stage repairs hold with 6 ps of margin and the global route
-with 10 ps, with the test controls released so that the scan paths are
-repaired too. The kit's delay cells (``HB*xp67``) are freed for these repairs
-only. A delay cell ahead of a ring input's fork would also delay the slot
-decision, so the ring inputs' nets are kept from the repair. After each
-repair, a delay cell right behind a ring input's port buffer that leaves less
-than the stage's setup margin (15 ps after the tree, 35 ps at global route)
-is taken out, the port buffer's output is kept, and the repair runs again,
-which puts the delay on the branches behind that buffer.
+Each repair asks for more slack than sign-off needs, because every later step
+moves the timing. The margins are set from how far each step moved the worst
+slack in the tile's own runs, and they are the same in the top's stages before
+routing.
+
+=====================  ==============  ==============  =============================================
+Stage                  Setup margin    Hold margin     Covers
+=====================  ==============  ==============  =============================================
+clock tree             15 ps           6 ps            hold inside a tile in flat timing across
+                                                       the levels, which reads 4 to 6 ps worse
+                                                       than the tile alone
+global route           35 ps           10 ps           legalization, detailed routing and the
+                                                       extracted wires, which read slower than
+                                                       the global route's estimate
+final                  5 ps            -               setup swaps to a faster threshold flavour
+                                                       only, on the extracted wires
+=====================  ==============  ==============  =============================================
+
+In the tile build of flow commit 1ebd1bd, the one signed off with the record,
+the worst slack moved as follows (each stage's summary report, and sign-off):
+
+==========================================  ==============  ==============
+Point                                       Setup, SS       Hold, FF
+==========================================  ==============  ==============
+clock tree, before repair                   -189.5 ps       -36.1 ps
+clock tree, after repair                    +15.1 ps        +6.0 ps
+global route, before repair                 -11.6 ps        -12.7 ps
+global route, after repair                  +13.8 ps        +9.7 ps
+final, extracted wires                      +5.4 ps         +6.6 ps
+sign-off                                    +3.5 ps         +6.6 ps
+==========================================  ==============  ==============
+
+The global route's estimate moves the worst setup slack by about 27 ps and
+hold by about 19 ps after the tree stage, so the tree stage's margins only
+keep the repair at global route small. From global route to sign-off, setup
+lost 10.3 ps and hold 3.1 ps. The hold margin of 10 ps covers that loss and
+keeps the 6 ps that flat timing needs. The setup margin of 35 ps is more than
+the loss, but the repair at global route stops short of it at 13.8 ps on the
+ring hop, which sizing and buffering cannot shorten further, so the signed-off
+tile keeps +3.5 ps of setup rather than the margin.
+
+The tree stage and the global route repair hold with the test controls
+released, so that the scan paths are repaired too. The kit's delay cells
+(``HB*xp67``) are freed for these repairs only. A delay cell ahead of a ring
+input's fork would also delay the slot decision, so the ring inputs' nets are
+kept from the repair. After each repair, a delay cell right behind a ring
+input's port buffer that leaves less than the stage's setup margin is taken
+out, the port buffer's output is kept, and the repair runs again, which puts
+the delay on the branches behind that buffer.
 
 Pipeline
 --------
