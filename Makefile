@@ -15,7 +15,7 @@ MODES := func shift capture
 	tile-synth tile-floorplan tile-pdn tile-pins tile-global-place tile-place tile-abstract tile-views tile-image \
 	tile-cts tile-route tile-final tile-gds tile-ir top-cts top-route top-eco top-timing-eco top-timing-mend top-timing-touch top-clock-mend top-clock-slew top-final top-gds \
 	top-synth top-floorplan top-pdn top-pins top-global-place top-place top-abstract top-views top-image \
-	top-bumps top-ir top-clock-image
+	top-bumps check-bumps top-ir top-clock-image
 
 help:
 	@echo "Stages by level: tile-* for $(TILE), top-* for $(TOP)"
@@ -193,6 +193,10 @@ top-clock-image: top-final
 top-bumps: top-pdn
 	$(call stage,$(TOP),bumps,bump_sources.toml,$(OPENROAD) flow/bump_sources.tcl,$(BUILD)/$(TOP)/2_2_pdn.odb.sha256 $(settings_$(TOP)) flow/bump_sources.tcl)
 
+# Check that sign-off's bump feed points are the ones that the top's grid gives
+check-bumps: top-bumps
+	@$(PYTHON_EXE) scripts/check_bumps.py
+
 # Estimate the placed top's static drop on the workload, with each tile at its own estimate
 top-ir: top-place top-bumps tile-ir
 	$(call stage,$(TOP),ir,reports/ir_3_2_place_summary.txt,$(OPENROAD) flow/top_ir.tcl,$(BUILD)/$(TOP)/3_2_place.odb.sha256 $(BUILD)/$(TOP)/bump_sources.toml.sha256 $(BUILD)/$(TILE)/reports/ir_3_2_place_summary.txt.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_ir.tcl)
@@ -286,7 +290,8 @@ signoff:
 SIGNOFF_CORES ?= 8
 # Further arguments to signoff run, such as --record to write the runs table's rows after a change that moves them
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-flat-timing check-clocks check-slvt check-ir-scaled
+SIGNOFF_CHECKS ?= check-scan check-reset check-divider check-floorplan check-bumps check-flat-timing check-clocks check-slvt \
+  check-ir-scaled
 ci: ci-flow check-divider tile-views top-synth
 	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(TOP)

@@ -300,6 +300,25 @@ for group in $groups; do
         env TILE_IR=$out/missing_ir TOP_IR=$top_ir REPORT=$out/ir_missing_folder.txt $ir
       ;;
 
+    # Compare sign-off's bump feed points with the grid's, then with a moved point, a cut line and no grid file
+    bumps)
+      bumps="${PYTHON_EXE:-python3} scripts/check_bumps.py"
+      generated=$build/pequin_rms/bump_sources.toml
+      expect_pass bumps env GENERATED=$generated $bumps
+      if prepare bumps_moved_point sh -c "sed -f tests/cases/bumps_moved_point.sed signoff/pequin_rms.toml \
+          > $out/bumps_moved_point.toml"; then
+        expect_fail bumps_moved_point "FAIL  VDD: configured points up to 27\.290 um off" \
+          env GENERATED=$generated CONFIGURED=$out/bumps_moved_point.toml $bumps
+      fi
+      if prepare bumps_cut_line sh -c "sed -f tests/cases/bumps_cut_line.sed signoff/pequin_rms.toml \
+          > $out/bumps_cut_line.toml"; then
+        expect_fail bumps_cut_line "FAIL \(could not run: unparsed line [0-9]+ of $out/bumps_cut_line.toml" \
+          env GENERATED=$generated CONFIGURED=$out/bumps_cut_line.toml $bumps
+      fi
+      expect_fail bumps_missing_grid "FAIL \(could not run: no file $out/missing/bump_sources.toml" \
+        env GENERATED=$out/missing/bump_sources.toml $bumps
+      ;;
+
     # Measure the workload's slots and lookups, then a workload that uses one lane at the inner tiles
     workload)
       expect_pass workload_activity env OUT=$out/workload scripts/workload_activity.sh
@@ -308,7 +327,7 @@ for group in $groups; do
       ;;
 
     *)
-      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, views, bench, ir and workload)"
+      echo "test_checks: FAIL (no group $group; the groups are floorplan, reset, scan, divider, flat, clocks, cells, views, bench, ir, bumps and workload)"
       exit 1
       ;;
   esac
