@@ -129,7 +129,8 @@ proc repeat_far_pins {threshold distance_um cell_name channel} {
         incr sum_y $y
       }
     }
-    if {![llength $far] || [llength $far] == [llength $sinks]} {
+    # A net whose every pin is far takes the repeater in series, half way to its pins
+    if {![llength $far]} {
       puts $channel [format "no repeater on %s (%.1f ps): %d of %d pins beyond %.0f um" $net_name $slew \
         [llength $far] [llength $sinks] $distance_um]
       continue
