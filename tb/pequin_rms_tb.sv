@@ -561,8 +561,10 @@ module pequin_rms_tb;
       $display("  agent %0d: sent %0d received %0d retried %0d snoops answered %0d", s, u_agents.model.sent[s],
                u_agents.model.received[s], u_agents.model.retried[s], u_agents.model.answered[s]);
     end
+    $display("mesh rule 1: %0d SRSPs delivered, %0d edges with a credit owed late, %0d of them allowed",
+             u_mesh.srsp_count, u_mesh.late_srsp_edges, u_mesh.late_srsp_edges - longint'(u_mesh.rule_errors));
     $display("FIGURE cycles %0d", cycle);
-    total = errors + u_ref.model.errors + u_axi.errors;
+    total = errors + u_ref.model.errors + u_axi.errors + u_mesh.rule_errors;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1320,10 +1322,8 @@ module pequin_rms_tb;
   // Tiles 4 to 7 answer snoops DIRTY and stream RSPs northbound to tile 0,
   // so that tiles 2 and 3 starve and put their tokens on answers bound for
   // the bridge. With the SRSP credits back in the cycle after each answer,
-  // the bound is asserted on every head. Held for 150 cycles, which mesh
-  // rule 1 forbids, the credits stall the bridge's SRSP queue, so the waits
-  // are only measured and every answer must still reach the mesh
-  // (Pequin-RMS design review, T1).
+  // the bound is asserted on every head. With longer credit delays the bound
+  // is only measured.
   task automatic bridge_answers_phase(int set, int credit_delay);
     region_t regions [$];
     longint  forwarded;
@@ -1379,6 +1379,26 @@ module pequin_rms_tb;
     bound_off(18);
   endtask
 
+  // Hold the SRSP credits for 150 cycles, which mesh rule 1 forbids, to show
+  // what late credits do (Pequin-RMS design review, T1). The answers stall in
+  // the bridge's SRSP queue, so the waits are only measured, and once the
+  // credits are home every answer must have reached the mesh. The port check
+  // counts the late edges here instead of failing, and the phase fails if it
+  // saw none.
+  task automatic late_srsp_credit_phase(int set);
+    longint late_before;
+    $display("[%0d] reserve: SRSP credits held for 150 cycles, outside mesh rule 1 on purpose", cycle);
+    late_before = u_mesh.late_srsp_edges;
+    u_mesh.late_srsp_allowed = 1'b1;
+    bridge_answers_phase(set, 150);
+    u_mesh.late_srsp_allowed = 1'b0;
+    $display("[%0d] reserve: %0d edges with an SRSP credit owed past mesh rule 1", cycle,
+             u_mesh.late_srsp_edges - late_before);
+    if (u_mesh.late_srsp_edges == late_before) begin
+      fail("reserve: the held SRSP credits never came back late, so the phase kept mesh rule 1");
+    end
+  endtask
+
   // Measure the head of every stop, asserting the bound when asked
   function automatic void bound_on(int count, bit check);
     u_ref.model.reserve_count = count;
@@ -1420,8 +1440,6 @@ module pequin_rms_tb;
   // figures instead of the bound.
   task automatic run_reserve();
     watchdog_limit = 20000;
-    u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 1;
     reserve_phase(32, 2);
     reg_write(REG_RESERVE, 32'd24);
     expect_reg(REG_RESERVE, 32'hFF, 32'd24, "RESERVE");
@@ -1446,7 +1464,7 @@ module pequin_rms_tb;
     stalled_destination_phase(7);
     single_credit_phase();
     bridge_answers_phase(232, 1);
-    bridge_answers_phase(233, 150);
+    late_srsp_credit_phase(233);
   endtask
 
   // Back-to-back REQs and snoops to one set
@@ -1509,8 +1527,6 @@ module pequin_rms_tb;
       misses.push_back(make_region({2'b10, 24'h3C3C3C, 8'(k)}, 8'd34));
     end
     u_mesh.model.snoop_pool = misses;
-    u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 1;
     u_mesh.model.round_robin = 1'b1;
     u_mesh.model.invalidate_percent = 0;
     u_mesh.model.miss_percent = 0;
@@ -2179,8 +2195,6 @@ module pequin_rms_tb;
       end
     end
     u_mesh.model.snoop_pool = burst;
-    u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 1;
     u_mesh.model.round_robin = 1'b1;
     u_mesh.model.invalidate_percent = 0;
     u_mesh.model.miss_percent = 0;
@@ -2424,8 +2438,6 @@ module pequin_rms_tb;
       u_agents.model.peer_destination[s][0] = destinations[s][0];
       u_agents.model.peer_destination[s][1] = destinations[s][1];
     end
-    u_mesh.model.credit_delay_min[1] = 1;
-    u_mesh.model.credit_delay_max[1] = 1;
     u_mesh.model.workload_snoops = 1'b1;
     u_mesh.model.snoop_rate = 100;
     u_mesh.model.snoop_on = 1'b1;

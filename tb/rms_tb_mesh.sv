@@ -81,10 +81,13 @@ module rms_tb_mesh
       was_in_reset = 1'b1;
       answer_delay_min = 2;
       answer_delay_max = 20;
-      for (int k = 0; k < 2; k++) begin
-        credit_delay_min[k] = 1;
-        credit_delay_max[k] = 2;
-      end
+      credit_delay_min[0] = 1;
+      credit_delay_max[0] = 2;
+
+      // Return SRSP credits in the next cycle. Mesh rule 1 allows no later
+      // one, and a partner with registered ports has no earlier one.
+      credit_delay_min[1] = 1;
+      credit_delay_max[1] = 1;
       snoop_on = 1'b0;
       snoop_rate = 0;
       invalidate_percent = 50;
@@ -440,6 +443,48 @@ module rms_tb_mesh
     end else begin
       model.leave_reset();
       model.step(rx_credit, tx_valid, tx_flit);
+    end
+  end
+
+  // Mesh rule 1 on the port
+  bit      late_srsp_allowed;
+  int      srsp_owed;
+  longint  late_srsp_edges;
+  longint  srsp_count;
+  int      rule_errors;
+
+  initial begin
+    late_srsp_allowed = 1'b0;
+    srsp_owed = 0;
+    late_srsp_edges = 0;
+    srsp_count = 0;
+    rule_errors = 0;
+  end
+
+  // Check on the rising edge, where the bridge samples the credits. A phase
+  // that breaks the rule on purpose sets late_srsp_allowed, and its late
+  // edges are then only counted.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      srsp_owed = 0;
+    end else begin
+      if (tx_credit[1] === 1'b1 && srsp_owed > 0) begin
+        srsp_owed--;
+      end
+      if (srsp_owed > 0) begin
+        late_srsp_edges++;
+        if (!late_srsp_allowed) begin
+          rule_errors++;
+          if (rule_errors <= 5) begin
+            $display("BENCH FAIL t=%0t: mesh rule 1: SRSP credit not back in the cycle after its delivery, %0d owed",
+                     $realtime, srsp_owed);
+          end
+        end
+      end
+      if (tx_valid === 1'b1 && flit_class(tx_flit) == CLASS_SRSP) begin
+        srsp_owed++;
+        srsp_count++;
+      end
     end
   end
 
