@@ -253,15 +253,25 @@ for group in $groups; do
         $manifest $views --report $out/missing.json $signed_off $tile_views --output $out/views_missing_report.txt
       ;;
 
-    # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test
+    # Run the bench on the RTL with each deliberate bug from tests/cases, each to fail in at least one test, then
+    # a bench whose mesh model returns SRSP credits late, which the mesh port check must catch.
     # The divider's bug is the reset group's case, and the workload's the workload group's.
     bench)
       for patch in tests/cases/*.patch; do
         name=$(basename $patch .patch)
         [ $name = divider_without_clear ] && continue
         [ $name = workload_one_lane ] && continue
+        [ $name = mesh_srsp_credit_late ] && continue
         expect_fail bench_$name "^[a-z_]+ +FAIL " env RTL_PATCH=$patch tb/run_bench.sh
       done
+      bad=$out/mesh_srsp_credit_late
+      rm -rf $bad
+      mkdir -p $bad
+      if prepare bench_mesh_srsp_credit_late sh -c "cp -r tb $bad/ && ln -s $PWD/rtl $bad/rtl &&
+          patch -s -d $bad -p1 -i $PWD/tests/cases/mesh_srsp_credit_late.patch"; then
+        expect_fail bench_mesh_srsp_credit_late "^[a-z_]+ +FAIL .*mesh rule 1: SRSP credit not back" \
+          env BENCH_BUILD=build $bad/tb/run_bench.sh
+      fi
       ;;
 
     # Add both levels' drops at 1.25 times, then with a hot spot in the tile, a cut line, a drop list with its
