@@ -27,10 +27,24 @@ The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
 region (except in one ``same_set`` phase, which snoops a region again while
 its first snoop waits), and all of them are reset by ``rst_n`` and put noise
-on the inputs that the design ignores. The mesh model returns each credit one
-or two cycles after the flit. For SRSP credits the second cycle is later than
-mesh rule 1 allows, so ``reserve``, the one run that asserts the reservation
-bound, returns them in the first.
+on the inputs that the design ignores. The mesh model returns each REQ credit
+one or two cycles after the flit, at random, and each SRSP credit in the cycle
+after the flit. That is the one cycle that mesh rule 1 leaves to a partner
+with registered ports, so SRSP credits are not randomized.
+
+A check on the mesh port holds the bench to the SRSP part of mesh rule 1 in
+every run. On each rising edge of ``clk`` it counts the SRSPs that
+``mesh_tx_valid`` delivered before the cycle just ended and that
+``mesh_tx_credit[1]`` has not yet answered, and fails the run with ``mesh rule
+1: SRSP credit not back in the cycle after its delivery`` if any is left. The
+count is cleared while ``rst_n`` is low, and each run prints how many SRSPs it
+checked. To see the check fail, apply
+``tests/cases/mesh_srsp_credit_late.patch`` to a copy of the bench, which
+returns SRSP credits one or two cycles late again. The bench group of
+``scripts/test_checks.sh`` does this and expects the check's message. REQ
+credits are not checked, because the rule bounds them without a figure.
+``reserve`` holds them for up to 965 cycles to keep the bridge's REQ queue
+full.
 
 Reference model
 ---------------
@@ -74,7 +88,8 @@ within ``RESERVE`` + 36 + 3. ``reserve`` asserts this on the head of every tile
 and on the bridge's RSP share in every phase that keeps the interface rules at
 a count of 18 or more. The phases that stall an agent or hold the mesh's SRSP
 credits break a rule on purpose and check their own figures, and count 2 lies
-below the counts that the bound is claimed for.
+below the counts that the bound is claimed for. While the SRSP credits are
+held, the mesh port check counts the late credits instead of failing.
 
 Runs
 ----
@@ -113,8 +128,10 @@ Run               What it does                                                  
                   snoops ``DIRTY`` and stream RSPs to tile 0 so that tiles 2
                   and 3 put tokens on answers for the bridge, first with the
                   SRSP credits back in the next cycle (bound asserted), then
-                  with the credits held for 150 cycles: every answer must
-                  reach the mesh (no bound asserted)
+                  outside mesh rule 1 on purpose, with the credits held for
+                  150 cycles: the mesh port check must count late credits,
+                  and every answer must reach the mesh once the credits are
+                  home (no bound asserted)
 ``same_set``      eight allocations, hits, and READ and EVICT bursts to one set at    R1, 1, 6
                   once, 400 misses of one set, snoop against ``READ`` at -3 to 3,
                   a second snoop of each of two regions while their first
