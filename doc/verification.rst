@@ -32,19 +32,18 @@ one or two cycles after the flit, at random, and each SRSP credit in the cycle
 after the flit. That is the one cycle that mesh rule 1 leaves to a partner
 with registered ports, so SRSP credits are not randomized.
 
-A check on the mesh port holds the bench to the SRSP part of mesh rule 1 in
-every run. On each rising edge of ``clk`` it counts the SRSPs that
-``mesh_tx_valid`` delivered before the cycle just ended and that
-``mesh_tx_credit[1]`` has not yet answered, and fails the run with ``mesh rule
-1: SRSP credit not back in the cycle after its delivery`` if any is left. The
-count is cleared while ``rst_n`` is low, and each run prints how many SRSPs it
-checked. To see the check fail, apply
-``tests/cases/mesh_srsp_credit_late.patch`` to a copy of the bench, which
-returns SRSP credits one or two cycles late again. The bench group of
-``scripts/test_checks.sh`` does this and expects the check's message. REQ
-credits are not checked, because the rule bounds them without a figure.
-``reserve`` holds them for up to 965 cycles to keep the bridge's REQ queue
-full.
+A check on the mesh port in ``rms_tb_mesh.sv`` holds the bench to the SRSP
+part of mesh rule 1 in every run. On each rising edge of ``clk`` it counts the
+SRSPs that ``mesh_tx_valid`` delivered before the cycle just ended and that
+``mesh_tx_credit[1]`` has not yet answered. If any is left, it fails the run
+with ``mesh rule 1: SRSP credit not back in the cycle after its delivery``.
+The count is cleared while ``rst_n`` is low, and each run prints how many
+SRSPs it checked. To see the check fail, apply
+``tests/cases/mesh_srsp_credit_late.patch`` to a copy of the bench. It returns
+SRSP credits one or two cycles after the flit again, and the bench group of
+``scripts/test_checks.sh`` expects the check's message from it. REQ credits
+are not checked, because the rule bounds them without a figure. ``reserve``
+holds them for up to 965 cycles to keep the bridge's REQ queue full.
 
 Reference model
 ---------------
