@@ -247,10 +247,12 @@ check-reset: tile-synth top-synth
 	@scripts/reset_sim.sh
 
 # Shift through every chain of both final databases
+# The compile has its own thread count, because make passes a THREADS given to it on to the script.
+SCAN_THREADS ?= 4
 check-scan: tile-final top-final
 	@failed=0; \
 	for level in $(TILE) $(TOP); do \
-	  scripts/scan_shift.sh $$level || failed=1; \
+	  SCAN_THREADS=$(SCAN_THREADS) scripts/scan_shift.sh $$level || failed=1; \
 	done; \
 	exit $$failed
 

@@ -84,8 +84,8 @@ tables=$(grep -cE '^\s*altos_[a-z0-9_]+ u_table_' $out/cells_R.v)
 grep -q '^primitive' $out/cells_R.v && fail "a table primitive is left in $out/cells_R.v"
 
 # Compile on 4 threads at most, without tuning for this machine
-threads=${THREADS:-4}
-[ "$threads" -ge 1 ] && [ "$threads" -le 4 ] || fail "THREADS must be 1 to 4"
+threads=${SCAN_THREADS:-4}
+[ "$threads" -ge 1 ] && [ "$threads" -le 4 ] || fail "SCAN_THREADS must be 1 to 4"
 verilate="verilator --timescale 1ns/1ps -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN"
 models="scripts/scan_shift_udp.sv -v $kit/fakeram_256x64.v -v $out/cells_R.v -v $out/cells_L.v -v $out/cells_SL.v"
 echo "scan_shift: compiling with $(verilator --version | head -n 1), $threads threads"
