@@ -129,8 +129,7 @@ proc repeat_far_pins {threshold distance_um cell_name channel} {
         incr sum_y $y
       }
     }
-    # A net whose every pin is far takes the repeater in series, half way to its pins
-    if {![llength $far]} {
+    if {![llength $far] || [llength $far] == [llength $sinks]} {
       puts $channel [format "no repeater on %s (%.1f ps): %d of %d pins beyond %.0f um" $net_name $slew \
         [llength $far] [llength $sinks] $distance_um]
       continue
