@@ -480,6 +480,26 @@ causes and fixes.
      - 0 (router)
      - 60,585.7 um2 with the tiles
      - ``pequin_rms_clock_tree.rst``
+   * - ``ring_tile`` and ``pequin_rms``, new clock structure, whole make signoff through every ECO stage (restarted twice on the same build), sign-off and own checks; top signed off again with the files of 654d7f1, tile with those of eea4d25
+     - 1ebd1bd flow, 654d7f1
+     - GDS, sign-off (tile PASS, top FAIL on 9 slew pins)
+     - +0.4 ps (sign-off)
+     - 0 ps
+     - +0.2 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,622.2 um2 with the tiles
+     - ``pequin_rms_whole_signoff.rst``
+   * - ``pequin_rms`` trial: timing mend with a repeater in series on nets whose pins are all far, mend to final again on a copy of the whole run's build, sign-off of slack and electrical
+     - 0c542ca (taken back in 654d7f1)
+     - GDS, sign-off in part
+     - +4.7 ps (final stage)
+     - 0 ps
+     - -2.0 ps (sign-off, FF)
+     - 0
+     - 0
+     - 60,635.9 um2 with the tiles
+     - ``pequin_rms_whole_signoff.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -11,53 +11,54 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: not signed off.** The tile gives SIGNOFF PASS with its figures recorded (tile built from an empty
-build by the flow of commit 1ebd1bd, `runs/ring_tile_scan_order.rst`). The top's clock structure was rebuilt for latency
-(`runs/pequin_rms_clock_tree.rst`). On its routed database, ahead of the ECO stages, both insertion limits are
-met, while the skew across the levels, the port registers, setup, hold and slew still miss. `make signoff` on
-an empty build was started with the files of commit 1ebd1bd and did not reach the top's ECO stages' end within
-the session, so no sign-off of the top's new structure exists yet. The last signed-off top (SIGNOFF PASS, with
-five own checks failing) is the earlier structure at commit 9b40f24, whose figures are in `runs/runs.rst`.
-Each miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 977d66c.
+**Status: not signed off.** The first whole `make signoff` of the top's new clock structure (flow of commit
+1ebd1bd, databases built from an empty build and kept by their hash across restarts, `runs/pequin_rms_whole_signoff.rst`)
+got through every ECO stage. The tile gives SIGNOFF PASS (27 passed, figures recorded). The top fails only
+sign-off's electrical check, on 9 pins whose slew reaches 349.3 ps against 320 ps, and passes slack in every mode
+and corner (setup +0.4 ps at SS, hold +0.2 ps at FF), clocks, IR, DRC, LVS and routing. Of the project's own
+checks, flat timing, both insertion limits, scan shift, reset, floorplan, SLVT share and IR at 1.25 times pass,
+while skew across the levels (108.9 ps at SS, 119.1 ps at FF) and the port registers (-47.0 ps at SS, +58.4 ps at
+FF) miss. Each miss stands in `signoff/pending` with its figure. The figures below come from those databases,
+signed off again with the files of commit 654d7f1. The RTL is frozen at commit 977d66c.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
-`runs/` and the commit of the files that made it. "Route stage" means the top's routed database of the new clock
-structure with the final stage run on it, ahead of the ECO stages. Figures of earlier passes are in
-`runs/runs.rst`.
+`runs/` and the commit of the files that made it. "Whole run" means the databases of the `make signoff` of the
+flow of 1ebd1bd, signed off with the files of 654d7f1 (the tile with those of eea4d25, whose sign-off
+configuration and bench are the same). Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 passed, figures recorded in `runs/signoff.csv`: setup +3.5 ps at SS, hold +6.6 ps at FF, 17.15 mW | `ring_tile_scan_order.rst`, tile built by the flow of 1ebd1bd |
-| Sign-off, top | SIGNOFF PASS | new structure: not run in whole; route stage fails slack and electrical (below). Earlier structure: SIGNOFF PASS | `pequin_rms_clock_tree.rst`, 1ebd1bd; `pequin_rms_clock_slew.rst`, 9b40f24 |
-| Ring clock, setup | 943 ps, no negative slack | tile +3.5 ps (sign-off); top route stage -65.1 ps on 78 endpoints (load gate enables) | `ring_tile_scan_order.rst`; `pequin_rms_clock_tree.rst` |
-| Hold, every mode at SS, TT and FF | no negative slack | tile +6.6 ps at FF (sign-off); top route stage -33.7 ps at FF on 18 scan inputs from `scan_in` | as above |
-| Slew | 320 ps | tile passes; top route stage 503.3 ps on 114 pins | as above |
-| `ring_clk` insertion, latest register | 600 ps | 563.7 ps (mean 477.2 ps), flat over both levels; tile alone 299.4 ps latest, 253.6 ps mean | `pequin_rms_clock_tree.rst`, 1ebd1bd, route stage |
-| `axi_clk` insertion, latest register | 710 ps | 508.6 ps (mean 471.5 ps) | as above |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed, figures recorded in `runs/signoff.csv`: setup +3.5 ps at SS, hold +6.6 ps at FF, 17.15 mW | `pequin_rms_whole_signoff.rst`, whole run |
+| Sign-off, top | SIGNOFF PASS | fails electrical only (slew, below); slack, clocks, IR, DRC, LVS, routing and the rest pass | `pequin_rms_whole_signoff.rst`, whole run |
+| Ring clock, setup | 943 ps, no negative slack | top +0.4 ps, tile +3.5 ps (sign-off, every mode) | as above |
+| Hold, every mode at SS, TT and FF | no negative slack | top +0.2 ps at FF, tile +6.6 ps at FF (sign-off); table by mode and corner in the record | as above |
+| Slew | 320 ps | tile passes; top 349.3 ps on 9 pins of three long nets | as above |
+| `ring_clk` insertion, latest register | 600 ps | 570.4 ps (mean 476.0 ps), flat over both levels; tile alone 299.4 ps latest, 253.6 ps mean | as above |
+| `axi_clk` insertion, latest register | 710 ps | 503.4 ps (mean 466.3 ps) | as above |
 | Skew within a tile | 80 ps | 40.3 ps at SS, 31.4 ps at FF | as above |
-| Skew across the levels | 100 ps at SS and FF | 111.7 ps at SS, 108.9 ps at FF | as above |
-| Port registers | within 40 ps of their mean | top -47.8 ps at SS (391 outside), +64.8 ps at FF (2,207 outside); tile +23.3 ps | as above |
-| Skew between neighbouring tiles | 40 ps | 8.5 ps | as above |
-| Clock slew at the tiles' clock pins | at most the tile's own driver, 60 ps at TT | 10.3 ps at TT at the tree stage, 14.6 ps at SS after global routes | `pequin_rms_clock_tree.rst`, 1ebd1bd |
-| Flat timing across the levels | no negative slack at SS and FF | setup -65.1 ps at SS (78 endpoints inside the top), hold -33.4 ps at FF (one scan input from `scan_in`); every path between the levels passes | `pequin_rms_clock_tree.rst`, 1ebd1bd, route stage |
-| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | `pequin_rms_clock_tree.rst`, 1ebd1bd |
-| Static IR drop at 1.25 times the workload | 3% per rail | VDD 1.59%, VSS 1.62% (tile and top summed) | `signoff_ir.rst`, 9b40f24 |
-| IR drop at the workload | tile 0.4%, top 2.0% | top VDD 0.94%, VSS 0.93% at 195.3 mW; tile 0.368% | `workload_definition.rst`, `ring_tile_full_pass.rst` |
+| Skew across the levels | 100 ps at SS and FF | 108.9 ps at SS, 119.1 ps at FF | as above |
+| Port registers | within 40 ps of their mean | top -47.0 ps at SS (375 outside), +58.4 ps at FF (1,960 outside); tile +23.3 ps; sign-off's window of 47.15 ps passes | as above |
+| Skew between neighbouring tiles | 40 ps | 2.7 ps | as above |
+| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | tile pins 10.3 ps at TT at the tree stage; registers 51.1 ps at TT after the ECO stages, so no driver was split | `pequin_rms_clock_tree.rst`; `pequin_rms_whole_signoff.rst` |
+| Flat timing across the levels | no negative slack at SS and FF | setup +0.4 ps at SS, hold +0.2 ps at FF | `pequin_rms_whole_signoff.rst`, whole run |
+| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | as above |
+| Static IR drop at 1.25 times the workload | 3% per rail | VDD 1.57%, VSS 1.66% (tile and top summed) | as above |
+| IR drop at the workload | tile 0.4%, top 2.0% | top VDD 0.90%, VSS 0.96% at 196.5 mW; tile VDD 0.35%, VSS 0.37% | as above |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
-| SLVT share | at most 35% of cells | top 6.6% of 37,082 cells at the route stage; tile 3.8% of 19,874 routed | `pequin_rms_clock_tree.rst`, 1ebd1bd |
-| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.01 by 133.92 um, 6,168.6 um2; 60.2% of the core routed | `ring_tile_scan_order.rst`, dee2783 |
-| Top die area | goal 80,000 um2 | 78,824.8 um2 | `signoff.csv` |
+| SLVT share | at most 35% of cells | top 7.3% of 37,553 cells, tile 3.8% of 19,874 | `pequin_rms_whole_signoff.rst`, whole run |
+| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.01 by 133.92 um, 6,168.6 um2; 60.2% of the core in cells after routing | as above |
+| Top die area | goal 80,000 um2 | 78,824.8 um2 | as above |
 | Channels between tiles | at most 10 um | 4.32 um | `pequin_rms_third_pass.rst` |
-| Cells | tile about 26,000, top about 17,000 of its own | tile 15,942 synthesized, 19,874 routed (1,300 hold cells); top 25,922 synthesized, 37,098 at the route stage (1,751 hold cells) | `ring_tile_scan_order.rst`; `pequin_rms_clock_tree.rst` |
-| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains of 53,232 flops (earlier structure) | `ring_tile_scan_order.rst`; `pequin_rms_scan_shift.rst` |
-| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set) | sign-off bench, CI of 8be946b |
+| Cells | tile about 26,000, top about 17,000 of its own | tile 15,942 synthesized, 19,874 routed (1,293 delay cells); top 25,906 synthesized, 37,553 routed (2,100 delay cells) | `pequin_rms_whole_signoff.rst`, whole run |
+| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,232 flops, shift through every chain | as above |
+| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1 | sign-off bench, 654d7f1 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | CI of 8be946b |
-| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | CI of 8be946b |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for the earlier structure | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 23 min on a clean checkout with an empty home, beside flow runs | 8be946b and 3028b27 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | CI of 654d7f1 |
+| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the whole run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for the earlier structure, not yet for the new one | `views.rst`, 85d3354 |
+| CI | about 20 minutes | passed in 31 min on a clean checkout with an empty home, beside flow runs | 654d7f1 |
 
 ## Tools
 
@@ -75,8 +76,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 23 minutes at
-commits 8be946b and 3028b27, beside flow runs at eight threads. Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 31 minutes at
+commit 654d7f1, beside flow runs on every core. Other targets:
 
 | Target | Does |
 |---|---|
