@@ -33,7 +33,7 @@ pequin_rms,wire_length_um,494231
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645
-ring_tile,bench_eject_full_reordered,217
+ring_tile,bench_eject_full_reordered,192
 ring_tile,bench_evict_race_writebacks,2
 ring_tile,bench_flood_rsp_per_cycle,0.8
 ring_tile,bench_reserve_destination_flits_per_cycle_18,1
@@ -47,7 +47,7 @@ ring_tile,bench_reserve_wait_max_32,50
 ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
 ring_tile,bench_tracker_full_retries,37
-ring_tile,bench_two_lane_flits_per_cycle,0.999
+ring_tile,bench_two_lane_flits_per_cycle,0.996
 ring_tile,cell_area_um2,3482.65
 ring_tile,core_area_um2,5784.53
 ring_tile,die_area_um2,6168.62
