@@ -206,7 +206,9 @@ The block's grid script centres the 28 rows along the strip, so the first VDD
 bump of the current outline lies at y = 34.29 um and the last VSS bump at
 1,384.29 um. Each bump is a 16 um pad, and sign-off feeds it as points 4 um
 apart on the M9 straps under the pad. If the package grid is offset from the
-strip, the bump points must be written again for the new offset.
+strip, the bump points must be written again for the new offset
+(``make top-bumps``), and ``make check-bumps`` fails until sign-off's table
+holds them.
 
 The static IR drop limit of 3% per rail at 1.25 times the power-virus workload
 is counted from the bump pads. The package's own drop comes on top of it. Inside
@@ -293,19 +295,19 @@ the tile's RTL.
 Open items
 ----------
 
-The block is not signed off. These items stand open, each with its figure at
-commit 9b40f24 unless stated.
+The block is not signed off. These items stand open, each with its figure from
+the whole run of the current clock structure unless stated.
 
-- The current clock structure has no whole sign-off. On its routed database,
-  ahead of the ECO stages, the ring clock's latest register is at 563.7 ps and
-  the divided clock's at 508.6 ps at SS, within the specification's 600 ps and
-  710 ps, but the skew across the levels is 111.7 ps at SS and 108.9 ps at FF
-  against 100 ps, the port registers lie from -47.8 ps at SS to +64.8 ps at FF
-  from their mean against 40 ps, and sign-off finds setup -65.1 ps at SS, hold
-  -33.7 ps at FF and slew 503.3 ps against 320 ps. The earlier structure of
-  commit 9b40f24 was signed off with insertion, skew and port register misses.
-- The earlier structure's margins under sign-off were thin: setup +10.4 ps at
-  SS, hold +2.1 ps at FF, and clock slew 58.9 ps at TT against 60 ps.
+- The current clock structure was signed off once as a whole, through every
+  ECO stage. Sign-off's electrical check fails on 9 pins of three long nets,
+  with slew up to 349.3 ps against 320 ps. Every other check passes, with setup
+  +0.4 ps at SS and hold +0.2 ps at FF. The ring clock's latest register is at
+  570.4 ps and the divided clock's at 503.4 ps at SS, within 600 ps and 710 ps,
+  but the skew across the levels is 108.9 ps at SS and 119.1 ps at FF against
+  100 ps, and the port registers lie from -47.0 ps at SS to +58.4 ps at FF from
+  their mean against 40 ps. Sign-off's own window of 47.15 ps passes.
+- The top's margins under sign-off are thin: setup +0.4 ps at SS and hold
+  +0.2 ps at FF.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   frozen RTL lets a token SRSP pass while REQs take the mesh port in turn. One
@@ -316,12 +318,11 @@ commit 9b40f24 unless stated.
   ``irq``, and its arcs at ``axi_aclk`` are related to ``axi_aclk`` itself,
   because the model writer cannot express a clock that the block generates and
   forwards. Time the register port from the SDC with the netlist and SPEF.
-- The top's stream in the views differs in checksum from the one that sign-off
-  read. The final stage ran again after sign-off, when a comment changed in an
+- The hand-off views were built for the earlier structure of commit 9b40f24
+  and not yet for the current one. In them, the top's stream differs in
+  checksum from the one that sign-off read. The final stage ran again after sign-off, when a comment changed in an
   input of the chain, and the stream writer stamps the date into the file. The
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
-- The bump points that sign-off reads were written for an earlier outline of
-  the strip and lie 6.48 um north of the bumps of the current outline.
-- ``make signoff`` has not run from an empty build since the clock slew split
-  joined the flow.
+- ``make signoff`` has not run from an empty build in one go. The whole run of
+  the current structure was restarted twice on the same build.

@@ -151,7 +151,7 @@ cells.
 Sign-off again with the files of 654d7f1
 ----------------------------------------
 
-The first run's sign-off read the bump feed points that stood 6.48 um south of
+The first run's sign-off read the bump feed points that stood 6.48 um north of
 the grid's (now compared by ``make check-bumps``) and the bench before its mesh
 model returned SRSP credits in the cycle after delivery. The top was signed
 off again on the same databases with the files of commit 654d7f1 and
