@@ -1,8 +1,8 @@
 name,figure,value
 pequin_rms,bench_agent_flits_per_cycle,1
 pequin_rms,bench_counter_snoops_per_cycle,0.972
-pequin_rms,bench_cycles,2647
-pequin_rms,bench_eject_full_reordered,217
+pequin_rms,bench_cycles,2645
+pequin_rms,bench_eject_full_reordered,192
 pequin_rms,bench_evict_race_writebacks,2
 pequin_rms,bench_flood_rsp_per_cycle,0.8
 pequin_rms,bench_reserve_destination_flits_per_cycle_18,1
@@ -16,20 +16,20 @@ pequin_rms,bench_reserve_wait_max_32,50
 pequin_rms,bench_same_set_snoops_per_cycle,0.988
 pequin_rms,bench_snoop_lookups_per_cycle,1
 pequin_rms,bench_tracker_full_retries,37
-pequin_rms,bench_two_lane_flits_per_cycle,0.999
-pequin_rms,cell_area_um2,5928.13
+pequin_rms,bench_two_lane_flits_per_cycle,0.996
+pequin_rms,cell_area_um2,5655.28
 pequin_rms,core_area_um2,75033.4
 pequin_rms,die_area_um2,78824.8
 pequin_rms,excepted_endpoints,2
 pequin_rms,exceptions,14
-pequin_rms,hold_slack_ns,0.0021
+pequin_rms,hold_slack_ns,0.000245
 pequin_rms,multicycles,3
 pequin_rms,period_ns,0.943
-pequin_rms,power_mw,160.018
-pequin_rms,setup_slack_ns,0.010401
+pequin_rms,power_mw,196.46
+pequin_rms,setup_slack_ns,0.000369
 pequin_rms,synth_cells,25906
-pequin_rms,timed_endpoints,74947
-pequin_rms,wire_length_um,494231
+pequin_rms,timed_endpoints,74956
+pequin_rms,wire_length_um,502412
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645
