@@ -1,7 +1,7 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 9b40f24 with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 654d7f1 with uncommitted changes.
 Do not edit it by hand.
 
 ``ring_tile``: PASS
@@ -14,7 +14,7 @@ Do not edit it by hand.
      - Result
      - Failed items
    * - lock
-     - pass
+     - n/a
      - -
    * - design
      - pass
@@ -107,7 +107,7 @@ Do not edit it by hand.
      - n/a
      - -
    * - goals
-     - n/a
+     - pass
      - -
    * - faults
      - n/a
@@ -128,7 +128,7 @@ Do not edit it by hand.
    * - bench_counter_snoops_per_cycle
      - 0.972
    * - bench_cycles
-     - 2647.0
+     - 2645.0
    * - bench_eject_full_reordered
      - 217.0
    * - bench_evict_race_writebacks
@@ -140,7 +140,7 @@ Do not edit it by hand.
    * - bench_max_counter_snoops_per_cycle
      - 0.972
    * - bench_max_cycles
-     - 12573.0
+     - 13113.0
    * - bench_max_eject_full_reordered
      - 217.0
    * - bench_max_evict_race_writebacks
@@ -234,35 +234,35 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 3912.51384
+     - 3482.6517
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.14812256449930458
+     - 0.1490650495479833
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.2525145558066759
+     - 0.2535621684631433
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.18525879676634213
+     - 0.18622911265646733
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.14812256449930458
+     - 0.1490650495479833
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.2525145558066759
+     - 0.2535621684631433
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.18525879676634213
+     - 0.18622911265646733
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.14812256449930458
+     - 0.1490650495479833
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.2525145558066759
+     - 0.2535621684631433
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.18525879676634213
+     - 0.18622911265646733
    * - clock_latency_ns
-     - 0.2525145558066759
+     - 0.2535621684631433
    * - clock_power_mw
-     - 1.7621023108818634
+     - 1.7641180516720922
    * - clock_skew_ns
-     - 0.03718400000000002
+     - 0.04025199999999998
    * - clock_slew_ps
-     - 45.666
+     - 47.784
    * - combinational_power_mw
-     - 5.639488389630129
+     - 8.973331769683456
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -280,7 +280,7 @@ Do not edit it by hand.
    * - die_width_um
      - 46.062
    * - drc_stock_markers
-     - 18863
+     - 18603
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -288,33 +288,33 @@ Do not edit it by hand.
    * - exceptions
      - 6
    * - hold_slack_capture_FF_ns
-     - 0.006699
+     - 0.006551
    * - hold_slack_capture_SS_ns
-     - 0.01014
+     - 0.012085
    * - hold_slack_capture_TT_ns
-     - 0.009838
+     - 0.01227
    * - hold_slack_func_FF_ns
-     - 0.006699
+     - 0.006551
    * - hold_slack_func_SS_ns
-     - 0.01014
+     - 0.012085
    * - hold_slack_func_TT_ns
-     - 0.009838
+     - 0.01227
    * - hold_slack_ns
-     - 0.006699
+     - 0.006551
    * - hold_slack_shift_FF_ns
-     - 0.006699
+     - 0.006551
    * - hold_slack_shift_SS_ns
-     - 0.01014
+     - 0.012085
    * - hold_slack_shift_TT_ns
-     - 0.009838
+     - 0.01227
    * - internal_power_mw
-     - 7.428167361312866
+     - 9.166929271512618
    * - ir_drop_mv
-     - 2.576
+     - 2.5860000000000003
    * - ir_drop_pct
-     - 0.368
+     - 0.36942857142857144
    * - leakage_power_mw
-     - 0.03489767202647796
+     - 0.030685758337904753
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -332,67 +332,67 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 24087
+     - 19874
    * - port_skew_ns
-     - 0.021672444193324092
+     - 0.024136831536856695
    * - power_mw
-     - 12.788737558803994
+     - 17.149606766609317
    * - registers
      - 5752
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.6290000000000002
+     - 2.125
    * - sequential_power_mw
-     - 5.387146858292002
+     - 6.412156945253766
    * - setup_slack_capture_FF_ns
-     - 5.559533
+     - 5.563637
    * - setup_slack_capture_SS_ns
-     - 5.344734
+     - 5.310468
    * - setup_slack_capture_TT_ns
-     - 5.496954
+     - 5.484865
    * - setup_slack_func_FF_ns
-     - 0.074323
+     - 0.072741
    * - setup_slack_func_SS_ns
-     - 0.005037
+     - 0.003469
    * - setup_slack_func_TT_ns
-     - 0.049628
+     - 0.050334
    * - setup_slack_ns
-     - 0.005037
+     - 0.003469
    * - setup_slack_shift_FF_ns
-     - 5.559533
+     - 5.563637
    * - setup_slack_shift_SS_ns
-     - 5.344734
+     - 5.310468
    * - setup_slack_shift_TT_ns
-     - 5.496954
+     - 5.484865
    * - switching_power_mw
-     - 5.325672537765346
+     - 7.951991745663269
    * - synth_cells
      - 15942
    * - timed_endpoints
      - 37191
    * - utilisation_pct
-     - 68.25308007178432
+     - 60.821839775774805
    * - vias
-     - 237144
+     - 228027
    * - wire_capacitance_FF_pf
-     - 34.810559668820055
+     - 36.451396274270046
    * - wire_capacitance_SS_pf
-     - 34.810559668820055
+     - 36.451396274270046
    * - wire_capacitance_TT_pf
-     - 34.810559668820055
+     - 36.451396274270046
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 26538.876
+     - 26984.268
    * - wire_length_M3_um
-     - 77803.269
+     - 80539.929
    * - wire_length_M4_um
-     - 29812.875
+     - 32246.511
    * - wire_length_M5_um
-     - 55823.376
+     - 56626.704
    * - wire_length_M6_um
-     - 561.696
+     - 676.08
    * - wire_length_M7_um
      - 0.0
    * - wire_length_M8_um
@@ -402,13 +402,13 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 190540.092
+     - 197073.492
    * - workload_energy_nj
-     - 31.96816074059305
+     - 42.83669937219915
    * - workload_ns
-     - 2499.712
+     - 2497.824
 
-``pequin_rms``: PASS
+``pequin_rms``: FAIL
 --------------------
 
 .. list-table::
@@ -493,8 +493,8 @@ Do not edit it by hand.
      - pass
      - -
    * - electrical
-     - pass
-     - -
+     - fail
+     - slew/func/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32); slew/shift/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32); slew/capture/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32)
    * - sdc
      - pass
      - -
@@ -532,9 +532,9 @@ Do not edit it by hand.
    * - bench_counter_snoops_per_cycle
      - 0.972
    * - bench_cycles
-     - 2647.0
+     - 2645.0
    * - bench_eject_full_reordered
-     - 217.0
+     - 192.0
    * - bench_evict_race_writebacks
      - 2.0
    * - bench_flood_rsp_per_cycle
@@ -544,9 +544,9 @@ Do not edit it by hand.
    * - bench_max_counter_snoops_per_cycle
      - 0.972
    * - bench_max_cycles
-     - 12573.0
+     - 13113.0
    * - bench_max_eject_full_reordered
-     - 217.0
+     - 192.0
    * - bench_max_evict_race_writebacks
      - 2.0
    * - bench_max_flood_rsp_per_cycle
@@ -574,15 +574,15 @@ Do not edit it by hand.
    * - bench_max_tracker_full_retries
      - 37.0
    * - bench_max_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - bench_min_agent_flits_per_cycle
      - 1.0
    * - bench_min_counter_snoops_per_cycle
      - 0.972
    * - bench_min_cycles
-     - 1073.0
+     - 1071.0
    * - bench_min_eject_full_reordered
-     - 217.0
+     - 192.0
    * - bench_min_evict_race_writebacks
      - 2.0
    * - bench_min_flood_rsp_per_cycle
@@ -610,7 +610,7 @@ Do not edit it by hand.
    * - bench_min_tracker_full_retries
      - 37.0
    * - bench_min_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - bench_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_reserve_destination_flits_per_cycle_2
@@ -634,45 +634,45 @@ Do not edit it by hand.
    * - bench_tracker_full_retries
      - 37.0
    * - bench_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5928.12594
+     - 5655.27582
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.45025767021276597
+     - 0.3496122765957447
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.6965088085106383
+     - 0.46632493617021276
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.5410030531914893
+     - 0.38992213829787237
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.4596747621788572
+     - 0.36198766952126915
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.7040257954513548
+     - 0.4803493834058683
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.5481713504141513
+     - 0.40257634353502736
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.45955210641540806
+     - 0.36182648247194127
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.7039278881806845
+     - 0.4801667177497575
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.5480779847582098
+     - 0.4024115250103921
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.45955210641540806
+     - 0.36182648247194127
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.7039278881806845
+     - 0.4801667177497575
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.5480779847582098
+     - 0.4024115250103921
    * - clock_latency_ns
-     - 0.7040257954513548
+     - 0.4803493834058683
    * - clock_power_mw
-     - 4.900300058196194
+     - 6.448229165812336
    * - clock_skew_ns
-     - 0.134517
+     - 0.119083
    * - clock_slew_ps
-     - 58.853
+     - 51.065
    * - combinational_power_mw
-     - 8.151158560628195
+     - 8.120415931220027
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -690,7 +690,7 @@ Do not edit it by hand.
    * - die_width_um
      - 55.566
    * - drc_stock_markers
-     - 463870
+     - 462275
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -698,33 +698,33 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - 0.0021
+     - 0.000245
    * - hold_slack_capture_SS_ns
-     - 0.013697
+     - 0.023037
    * - hold_slack_capture_TT_ns
-     - 0.01409
+     - 0.01688
    * - hold_slack_func_FF_ns
-     - 0.002218
+     - 0.000245
    * - hold_slack_func_SS_ns
-     - 0.013697
+     - 0.023037
    * - hold_slack_func_TT_ns
-     - 0.01409
+     - 0.01688
    * - hold_slack_ns
-     - 0.0021
+     - 0.000245
    * - hold_slack_shift_FF_ns
-     - 0.0021
+     - 0.000245
    * - hold_slack_shift_SS_ns
-     - 0.013697
+     - 0.023037
    * - hold_slack_shift_TT_ns
-     - 0.01409
+     - 0.01688
    * - internal_power_mw
-     - 33.2153650963844
+     - 34.61093589746667
    * - ir_drop_mv
-     - 6.567999999999907
+     - 6.6899999999999995
    * - ir_drop_pct
-     - 0.9382857142857011
+     - 0.9557142857142856
    * - leakage_power_mw
-     - 1.1019315154589002
+     - 1.1265219974677216
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -732,7 +732,7 @@ Do not edit it by hand.
    * - macro_area_um2
      - 54966.90432
    * - macro_power_mw
-     - 142.1389343015664
+     - 177.02588470437996
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -744,69 +744,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 40649
+     - 37553
    * - port_skew_ns
-     - 0.03699911181931548
+     - 0.019130717749757498
    * - power_mw
-     - 160.0177822118686
+     - 196.4603912034647
    * - registers
      - 7217
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.4140000000000001
+     - 2.932
    * - sequential_power_mw
-     - 4.827389291456985
+     - 4.8658614020462565
    * - setup_slack_capture_FF_ns
-     - 0.92007
+     - 0.881701
    * - setup_slack_capture_SS_ns
-     - 0.865664
+     - 0.811762
    * - setup_slack_capture_TT_ns
-     - 0.896942
+     - 0.85558
    * - setup_slack_func_FF_ns
-     - 0.223905
+     - 0.230137
    * - setup_slack_func_SS_ns
-     - 0.010401
+     - 0.000369
    * - setup_slack_func_TT_ns
-     - 0.154449
+     - 0.153604
    * - setup_slack_ns
-     - 0.010401
+     - 0.000369
    * - setup_slack_shift_FF_ns
-     - 0.92007
+     - 0.881701
    * - setup_slack_shift_SS_ns
-     - 0.865664
+     - 0.811762
    * - setup_slack_shift_TT_ns
-     - 0.896942
+     - 0.85558
    * - switching_power_mw
-     - 7.390585618084432
+     - 7.526079502870847
    * - synth_cells
      - 25906
    * - timed_endpoints
-     - 74947
+     - 74956
    * - utilisation_pct
-     - 81.90017251973512
+     - 81.5365344602729
    * - vias
-     - 438826
+     - 437488
    * - wire_capacitance_FF_pf
-     - 89.51478618717952
+     - 91.50891311439993
    * - wire_capacitance_SS_pf
-     - 89.51478618717952
+     - 91.50891311439993
    * - wire_capacitance_TT_pf
-     - 89.51478618717952
+     - 91.50891311439993
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 50109.534
+     - 54600.03
    * - wire_length_M3_um
-     - 171395.034
+     - 174846.924
    * - wire_length_M4_um
-     - 53272.541
+     - 53056.514
    * - wire_length_M5_um
-     - 141279.352
+     - 139514.484
    * - wire_length_M6_um
-     - 17862.844
+     - 17483.908
    * - wire_length_M7_um
-     - 60311.808
+     - 62910.464
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -814,8 +814,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 494231.113
+     - 502412.324
    * - workload_energy_nj
-     - 399.99837040839446
+     - 490.72348019740303
    * - workload_ns
-     - 2499.712
+     - 2497.824
