@@ -162,9 +162,11 @@ Allocation and back-invalidation
 --------------------------------
 
 A READ that misses takes the lowest invalid way. When all eight ways are in
-use, the way under a round-robin pointer is the victim, unless a tracker entry
-or the snoop in M3 holds it, in which case the read is retried and the pointer
-moves on. The victim's stops get a ``BACK_INVALIDATE`` for its region base
+use, the way under a round-robin pointer is the victim. One pointer serves
+every set. ``rst`` sets it to way 0 and BIST leaves it. It moves on one way at
+each back-invalidation and at each READ miss in a full set that is retried.
+When a tracker entry or the snoop in M3 holds the victim, the read is retried.
+The victim's stops get a ``BACK_INVALIDATE`` for its region base
 address with its presence vector as mask, and the READ is parked in one of two
 allocator slots. When all of them have answered, the new entry is written into
 the victim's way, and the READ goes to the mesh from the next cycle on. Until

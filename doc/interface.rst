@@ -156,12 +156,13 @@ Opcodes
      - ``COMPLETE``
      - Bridge to mesh: every target stop has answered.
 
-Besides a REQ that the bridge cannot queue, the directory answers a ``READ``
-or ``EVICT`` with ``RETRY`` when a snoop in flight holds its region, when its
-set has an allocation in flight or no way that may be evicted, when both
-allocation slots are busy, or when a single-bit error in its set outlasts the
-request's own scrub. Such a ``RETRY`` carries the request's address in data
-bits 51:0 and zero above. *Pequin-RMS directory* gives the rules.
+Besides a REQ that the bridge cannot queue, the directory answers a ``READ`` or
+``EVICT`` with ``RETRY``, while the filter is on, when a snoop in flight holds
+its region, when its set has an allocation in flight or no way that may be
+evicted, when both allocation slots are busy, or when a single-bit error in its
+set outlasts the request's own scrub. Such a ``RETRY`` carries the request's
+address in data bits 51:0 and zero above. *Pequin-RMS directory* gives the
+rules.
 
 Agent ports
 -----------
@@ -310,7 +311,8 @@ set.
 
 The slave takes one write and one read at a time. A write completes when both
 its address and data have arrived. Every access is answered ``OKAY``. Reads of
-an unmapped address return zero, and writes to it are ignored. Byte lanes whose
+an unmapped address return zero, and writes to it are ignored. Bits that no
+field names, and ``COUNT_CLEAR``, read zero. Byte lanes whose
 ``axi_wstrb`` bit is low are not written. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are low while either domain is in reset and while the
 directory initialises after a ring reset. They are registers and follow a
@@ -378,7 +380,10 @@ reset one ``axi_aclk`` edge late, as section `Reset in mid-traffic`_ gives.
      - 0
      - Write [0] = 1 to start. Read: [1] busy, [2] done, [3] pass, [4]
        refused. A start is refused unless ring and filter are disabled and the
-       tracker is empty.
+       tracker is empty. A cross-die snoop that the directory has not taken
+       yet, in the mesh receive register or the snoop FIFO, does not keep the
+       tracker from being empty. It is looked up after BIST and the
+       initialisation that follows it.
    * - 0x028
      - ``BIST_RESULT``
      - RO
@@ -421,13 +426,17 @@ One region
 
 A region is the 1 KB named by address bits 51:10. A tile holds a region from
 the cycle in which its ``READ`` of the region leaves on ``mesh_tx_flit`` until
-its ``EVICT`` of the region leaves there, or until the ``COMPLETE`` of a
-``SNOOP_INVALIDATE`` or ``BACK_INVALIDATE`` that it answered. A cross-die snoop
+its ``EVICT`` of the region leaves there, until the ``COMPLETE`` of a
+``SNOOP_INVALIDATE`` that it answered, or until its answer to a
+``BACK_INVALIDATE`` of the region. A ``READ`` whose data the agent drops under
+agent rule 5 does not make its tile hold the region. A cross-die snoop
 is looked up once, at some cycle between its arrival on ``mesh_rx_flit`` and
 its first answer on ``mesh_tx_flit``. A tile that holds the region for the
 whole of that window gets the SNP, and a tile that holds it at no time in the
 window does not. For a tile whose holding starts or ends inside the window
-either outcome is correct. With the filter off, or after a double-bit error in
+either outcome is correct. While a tile's ``READ`` or ``EVICT`` of the region
+is between its agent port and ``mesh_tx_flit``, either outcome is correct for
+that tile. With the filter off, or after a double-bit error in
 the region's set, every tile gets the SNP.
 
 .. list-table::
@@ -444,8 +453,10 @@ the region's set, every tile gets the SNP.
        of the region is in flight
      - ``RETRY`` to the requester, with the request's address. The region is
        in flight from the snoop's lookup until its ``COMPLETE`` has been sent,
-       and during a back-invalidation until the new entry is written.
-   * - Two cross-die snoops of one region, the first a hit
+       and during a back-invalidation until the new entry is written. With
+       the filter off they pass to the mesh without a lookup.
+   * - Two cross-die snoops of one region, first and second by their order
+       on ``mesh_rx_flit``, the first a hit
      - The second is looked up only after the first's ``COMPLETE`` has left
        the directory, so its answers follow and it sees the presence bits that
        the first left.
@@ -541,8 +552,10 @@ credit returned and a credit spent in the same cycle both count.
      - Returned
    * - agent receive (``agent_rx_credit``)
      - 4 per tile
-     - When the flit's entry leaves the inject queue, one cycle later, or
-       when the stop drops an unmatched SRSP
+     - When the flit's entry leaves the inject queue, one cycle later. An
+       SRSP that matches no snoop is dropped in the cycle after its
+       ``agent_rx_valid``, and its credit is returned as for an entry that
+       leaves the inject queue in that cycle.
    * - agent transmit (``agent_tx_credit``)
      - 4 per tile
      - By the agent. A credit returned in cycle *t* carries a flit that leaves
@@ -579,7 +592,8 @@ Shared outputs
    * - ``agent_tx`` of one tile
      - kept northbound entry, northbound eject queue, southbound eject queue
      - The kept entry first. Otherwise the lanes alternate, northbound first
-       after a southbound flit.
+       after a southbound flit and southbound first after reset. A flit from
+       the kept entry counts as northbound.
    * - Inject queue of one tile
      - flits of its agent
      - Oldest first within a lane. The two lanes are independent.
@@ -599,6 +613,9 @@ Shared outputs
    * - ``mesh_tx``, SRSP class
      - ``NOT_PRESENT``, ``COMPLETE``, forwarded ``DIRTY``
      - In turn, one of each while all three wait.
+
+Where two contenders alternate, the contender served last, alone or in a
+contest, gives way at the next contest.
 
 One register
 ~~~~~~~~~~~~
@@ -645,8 +662,10 @@ changes nothing. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one
      - Refused. ``BIST_CTRL`` bit 4 is set, and the next accepted start
        clears it.
    * - A write of ``CTRL`` or ``RESERVE``
-     - The bridge, the mesh port and the directory use the new value one
+     - The bridge, the mesh port and the directory use a new ``CTRL`` one
        ``clk`` cycle after the write acts, and tile *i* *i* + 3 cycles after.
+       The bridge places tokens by a new ``RESERVE`` 2 cycles after, and
+       tile *i* *i* + 4 cycles after.
 
 Test ports
 ----------
@@ -687,10 +706,12 @@ in the directory and keep their state. An injection armed in ``ECC_INJECT``
 stays armed and acts on the next directory write, and a BIST run goes on,
 with ``BIST_CTRL`` bit 1 set and bits 2 to 4 and ``BIST_RESULT`` cleared.
 Because ``CTRL`` returns to 0x3, the register reset turns the filter back on
-if you had turned it off. Regions that clusters read while the filter was off
-are missing from the directory, and cross-die snoops of them then miss. Turn
-the filter on, by a write or by ``axi_aresetn`` alone, only while no cluster
-holds a region.
+if you had turned it off. While the filter is off, ``READ`` and ``EVICT``
+pass without a lookup. Regions that clusters read then are missing from the
+directory, and entries written before stay, so cross-die snoops of a region
+can miss or go to stops that hold nothing. Turn the filter on, by a write or by
+``axi_aresetn`` alone, only while no cluster holds a region and after a ring
+reset or a BIST run has initialised the directory since it was turned off.
 
 Reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -718,10 +739,12 @@ edge of ``clk``.
    * - AXI4-Lite
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall on the first
        ``axi_aclk`` edge after edge 0, so the port can still take an address
-       or data on that edge. A write taken then, or taken earlier and not yet
-       answered, is held. It acts, and is answered, on the edge on which the
-       ready signals rise again, edge 0' + 258 or 0' + 259, whichever is an
-       ``axi_aclk`` edge. A read taken on that edge is answered at once.
+       or data on that edge, and a read taken then is answered at once. A
+       write taken then, or taken earlier and not yet answered, is held. It
+       acts, and is answered, on edge 0' + 258 or 0' + 259, whichever is an
+       ``axi_aclk`` edge, on which ``axi_arready`` rises. ``axi_awready`` and
+       ``axi_wready`` rise on the edge after the one that accepts its
+       response.
        Register values are kept except the BIST fields, and an armed ECC
        injection is cleared. ``axi_aclk`` runs on at half the ring rate.
 

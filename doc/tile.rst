@@ -66,13 +66,16 @@ Reservation
 
 Each lane counts the cycles for which the head of its inject queue has waited.
 The counter is zero in the first cycle of a head, saturates at 255 and restarts
-when the head is inserted. From the first cycle in which it is at least
-``cfg_reserve_count``, the lane wants a token, unless it already holds a token
-or claim. The token is ``{present, owner, lane}`` in ``h[6:1]``. It stays with
-its slot. When the flit in that slot is ejected anywhere, the slot becomes
-empty and the token becomes a claim, which only the owner can fill. When the
-claim reaches its owner, the owner inserts its head into it or, with nothing to
-insert on that lane, clears it. Either way the lane may ask for a new token.
+when the head is inserted. From the first cycle in which it is at least the
+``cfg_reserve_count`` of two cycles before, the lane wants a token, unless it
+already holds a token or claim. The count is registered on entry and the token
+request is a register, so a new ``cfg_reserve_count`` decides token placement
+from the second cycle after it reaches the port. The token is
+``{present, owner, lane}`` in ``h[6:1]``. It stays with its slot. When the flit
+in that slot is ejected anywhere, the slot becomes empty and the token becomes
+a claim, which only the owner can fill. When the claim reaches its owner, the
+owner inserts its head into it or, with nothing to insert on that lane, clears
+it. Either way the lane may ask for a new token.
 
 A lane's head waits at most ``cfg_reserve_count`` + 36 cycles. You can derive
 the bound from the rules in three steps.

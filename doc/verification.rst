@@ -167,7 +167,7 @@ Run               What it does                                                  
                   master run, timed so that a write is offered on the divided edge    5
                   after the edge that samples the reset. Ready must be low from
                   edge 2, that write is taken and answered on the edge on which
-                  the ready signals rise again (0' + 258 or 259), the first
+                  ``axi_arready`` rises again (0' + 258 or 259), the first
                   mesh credits come on edge 0' + 258 and agent *i*'s on
                   0' + 260 + *i*, each port sends its first flit in the cycle
                   after its first credit, register values are kept, noise on
