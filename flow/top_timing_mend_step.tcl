@@ -25,6 +25,8 @@ set test_controls {scan_en test_mode}
 set repeat_slew 260.0
 # Distance from the driver beyond which a pin counts as far, in um
 set far_distance 40.0
+# Largest distance from their centroid at which a net's pins, all of them far, still share one repeater, in um
+set far_cluster 20.0
 
 # Read a list written by a probe, one record a line
 proc read_list {name} {
@@ -69,12 +71,14 @@ proc open_timed {database} {
 
 # Put a repeater half way between the driver and the far pins of each net whose pins see more slew than the
 # threshold at either corner, with the test controls free so that their nets count
-# Returns the number of repeaters. The far pins move to the repeater's net; a net with no far pin is listed.
-proc repeat_far_pins {threshold distance_um cell_name channel} {
+# Returns the number of repeaters. The far pins move to the repeater's net. A net with no far pin, or with every
+# pin far and spread beyond the cluster distance, is listed.
+proc repeat_far_pins {threshold distance_um cluster_um cell_name channel} {
   global test_controls
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set distance [expr {$distance_um * $dbu}]
+  set cluster [expr {$cluster_um * $dbu}]
   set master [[ord::get_db] findMaster $cell_name]
   if {$master eq "NULL"} {
     error "timing_mend: no master $cell_name"
@@ -129,13 +133,27 @@ proc repeat_far_pins {threshold distance_um cell_name channel} {
         incr sum_y $y
       }
     }
-    if {![llength $far] || [llength $far] == [llength $sinks]} {
-      puts $channel [format "no repeater on %s (%.1f ps): %d of %d pins beyond %.0f um" $net_name $slew \
-        [llength $far] [llength $sinks] $distance_um]
+    if {![llength $far]} {
+      puts $channel [format "no repeater on %s (%.1f ps): no pin beyond %.0f um" $net_name $slew $distance_um]
       continue
     }
     set cx [expr {$sum_x / [llength $far]}]
     set cy [expr {$sum_y / [llength $far]}]
+
+    # Skip a net whose pins are all far and spread out, such as a test control's distribution net, because one
+    # repeater there drives the whole spread and its own slew only grows
+    if {[llength $far] == [llength $sinks]} {
+      set spread 0
+      foreach iterm $far {
+        lassign [iterm_xy $iterm] x y
+        set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$spread > $cluster} {
+        puts $channel [format "no repeater on %s (%.1f ps): all %d pins beyond %.0f um, spread %.1f um" $net_name \
+          $slew [llength $sinks] $distance_um [expr {$spread / double($dbu)}]]
+        continue
+      }
+    }
     set name eco_repeat_$added
     set repeater [odb::dbInst_create $block $master $name]
     set new_net [odb::dbNet_create $block ${name}_net]
@@ -227,7 +245,7 @@ switch $step {
     set channel [open $work/repair.txt w]
 
     # Repeaters on long nets
-    set repeaters [repeat_far_pins $repeat_slew $far_distance $repeater_cell $channel]
+    set repeaters [repeat_far_pins $repeat_slew $far_distance $far_cluster $repeater_cell $channel]
     puts "timing_mend: $repeaters repeaters"
 
     # Delay cells ahead of the pins that miss hold at any corner in any mode, as in the timing ECO
