@@ -256,13 +256,18 @@ check-scan: tile-final top-final
 	done; \
 	exit $$failed
 
-# Prove the divider's two-cycle path from axi_aresetn
+# Prove that axi_aresetn, one ring period late, changes nothing in the divider, and reach the states that matter
 check-divider:
 	@mkdir -p $(BUILD)/formal
-	@sby -f -d $(BUILD)/formal/divider_multicycle formal/divider_multicycle.sby > $(BUILD)/formal/divider_multicycle.log 2>&1; \
-	status=$$?; \
-	tail -n 1 $(BUILD)/formal/divider_multicycle.log; \
-	grep -q 'DONE (PASS' $(BUILD)/formal/divider_multicycle.log && [ $$status -eq 0 ]
+	@failed=0; \
+	for task in prove cover; do \
+	  log=$(BUILD)/formal/divider_multicycle_$$task.log; \
+	  sby -f -d $(BUILD)/formal/divider_multicycle_$$task formal/divider_multicycle.sby $$task > $$log 2>&1; \
+	  status=$$?; \
+	  echo "check-divider: $$task: $$(tail -n 1 $$log)"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Run each check on the built design and on the bad cases in tests/cases
 test-checks: tile-place top-place

@@ -65,9 +65,11 @@ covers it.
    and sticky status live in the ring domain and are read directly.", "``test=counters``"
    R13, "The divider's toggle flop has no reset and stays unknown in four-state simulation. Cleared by the ring reset
    instead, it stops the register clock during a ring reset alone.", minor, "The toggle flop is held at 1 while
-   both resets are low, so the gate passes every edge. Its path from ``axi_aresetn`` has a two-cycle exception, with
-   its reason in the top's functional constraints.", "four-state reset simulation of the synthesized netlists in
-   Icarus (``scripts/reset_sim.sh``), since Icarus 13 cannot compile parts of the RTL, ``test=resets``, ``test=ring_reset``, ``test=axi_reset``"
+   both resets are low, so the gate passes every edge, and the register port's reset then holds until the ring reset
+   ends. Its path from ``axi_aresetn`` has a two-cycle exception, with its reason in the top's functional
+   constraints.", "four-state reset simulation of the synthesized netlists in Icarus (``scripts/reset_sim.sh``), since
+   Icarus 13 cannot compile parts of the RTL, ``make check-divider``, ``test=resets``, ``test=ring_reset``,
+   ``test=axi_reset``"
    R14, "During a ring reset alone the register port accepted writes to BIST start, error injection and counter
    clears, and dropped them.", minor, "The AXI ready signals stay low while the ring domain is in reset or
    initialising.", "``test=resets``, ``test=ring_reset``"

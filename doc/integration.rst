@@ -134,8 +134,11 @@ Both resets are active low and synchronous to their own clock. Connect the one
 ``rst_n`` to the block, to the eight cluster agents and to the mesh adapter, so
 that they leave reset together with no credits and no cached region. At power-up
 assert ``rst_n`` and ``axi_aresetn`` together, because the divider's toggle flop
-is cleared only while both are low, and the register clock then starts from a
-known phase.
+is cleared only while both are low. ``axi_aclk`` then runs at the ring rate.
+You may release the two in either order. Once both are low, the register port
+stays in reset until the ring reset has ended, and the register clock starts
+from a known phase: ``axi_aclk`` rises on the ``clk`` edge that samples
+``rst_n`` high and on every second edge after it.
 
 Hold ``rst_n`` low for at least 12 cycles of ``clk``, so that tile 7 enters
 reset before the bridge leaves it. The reset reaches tile *i* *i* + 3 cycles
@@ -178,10 +181,10 @@ The constraints of each mode are ``constraints/pequin_rms/func.sdc``,
 They drive each input with ``BUFx4_ASAP7_75t_R``, load each output with 3 fF,
 and take 28 ps of setup and 8 ps of hold uncertainty with 5% on-chip variation.
 ``axi_aresetn`` has two ring periods to reach the divider's toggle flop,
-because the flop reads it only on the edges that the divider's gate passes.
-In function mode ``scan_en`` and ``test_mode`` are held low. ``axi_clk`` is
-the divider's output inside the block, and ``axi_aclk`` is a generated clock
-of it on the output pin.
+because in every state it matters there only on an edge that follows one the
+divider's gate blocked. In function mode ``scan_en`` and ``test_mode`` are held
+low. ``axi_clk`` is the divider's output inside the block, and ``axi_aclk`` is
+a generated clock of it on the output pin.
 
 The constraints take the mean clock arrival from ``at_mean_arrival``, which
 they source from the sign-off command's installation (``/opt/signoff/sdc.tcl``).

@@ -379,13 +379,17 @@ the whole register file, counters and sticky status included, to its reset
 values and holds the AXI4-Lite ready signals low. Ring traffic continues with
 those values.
 
-The divider's toggle flop is held at 1 while both resets are low, so the gate
-passes every edge and both domains see their reset. A reset of either domain
-alone leaves ``axi_clk`` divided and running, and a reset of both starts it
-from a known phase. The flop reads ``axi_aresetn`` only on the edges that the
-gate passes, so its path from that port has a two-cycle exception, with its
-reason, in the functional constraints of the top. The flop is kept out of the
-scan chains.
+The divider's toggle flop is held at 1 while ``rst_n`` is low and the register
+port is in reset, so the gate passes every edge and both domains see their
+reset. ``axi_aresetn`` would then have one ring period to arrive, so once both
+domains are in reset the register port stays in reset until the ring reset has
+ended, whatever ``axi_aresetn`` does. The hold of the toggle flop ends on the
+edge that samples ``rst_n`` high, so a reset of both starts ``axi_clk`` from a
+known phase: it rises on that edge and on every second edge after it. A reset
+of either domain alone leaves ``axi_clk`` divided and running. In every state
+``axi_aresetn`` matters only on an edge that follows an edge the gate blocked,
+so its path to the toggle flop has a two-cycle exception, with its reason, in
+the functional constraints of the top. The flop is kept out of the scan chains.
 
 Floorplan
 ---------

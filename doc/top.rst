@@ -163,20 +163,35 @@ output is ``axi_clk``. The gate passes every second ``clk`` edge, and every
 edge while ``test_mode`` is high. ``axi_clk`` is forwarded to the port
 ``axi_aclk`` through ``rms_clock_buffer``, a ``BUFx4_ASAP7_75t_R`` that gives
 the forwarded clock a fixed source pin. The flop (``u_clock_divider`` register
-``pass_q``) has no reset and is the only flop outside the scan chains. While
-the registered ring reset is high and ``axi_aresetn`` is low, it is held set,
-so the gate passes every edge and both domains see their reset. As soon as
-either reset ends, the flop toggles again. You therefore see ``axi_aclk`` at
-the ring rate while both resets are low, and halved in every other case.
+``pass_q``) has no reset and is the only flop outside the scan chains. The
+divider also holds the register port's reset register, ``axi_rst`` on
+``axi_clk``, which takes ``axi_aresetn``.
 
-The flop samples ``axi_aresetn`` only on the edges that the gate passes,
-because on the others its next value is set whatever the port does. The path
-from ``axi_aresetn`` to the flop is therefore a two-cycle path of ``clk``, and
-the top's functional constraints give it that exception with this reason.
-``make check-divider`` proves it with SymbiYosys: from any state and with the
-ports changing freely, the flop holds 1 after every edge at which it was 0.
-The flop's output, ``divided_edge_next``, tells the register file which ``clk``
-edge is a divided one.
+While ``rst_n`` is low and the register port is in reset, the toggle flop is
+held set, so the gate passes every edge and both domains see their reset.
+``axi_aclk`` then runs at the ring rate, and a change of ``axi_aresetn`` would
+have one ring period to arrive. So once both domains are in reset,
+``axi_rst`` stays set until the registered ring reset has ended, whatever
+``axi_aresetn`` does. The hold of the toggle flop ends on the edge that samples
+``rst_n`` high (edge 0'), one edge ahead of the registered ring reset, so the
+gate blocks edge 0' + 1, ``axi_clk`` rises on edge 0' and every second edge
+after it, and ``axi_rst`` next samples the port on edge 0' + 2. A reset of
+either domain alone leaves ``axi_aclk`` divided.
+
+``axi_aresetn`` therefore matters to the divider only on a ``clk`` edge that
+follows an edge the gate blocked, in every state. Its paths to ``axi_rst`` and
+to the toggle flop have two ring periods from the ``axi_aclk`` edge that
+launches it, and the top's functional constraints give the path to the toggle
+flop that exception with this reason. ``make check-divider`` proves it with
+SymbiYosys. Two copies of the divider start alike and see the same ``clk``
+and ``rst_n``, and the second sees every change of ``axi_aresetn`` one ring
+edge later than the first. From any such state, with ``rst_n`` changing on
+``clk`` edges and ``axi_aresetn`` on ``axi_aclk`` edges, the two never differ
+in the toggle flop, in ``axi_rst`` or in ``axi_clk``. A cover run reaches the
+ring-rate edges and the blocked edges at which the two copies see different
+values, and the release of a reset of both domains. The toggle flop's output,
+``divided_edge_next``, tells the register file which ``clk`` edge is a divided
+one.
 
 Clock tree
 ----------
@@ -425,7 +440,8 @@ SRAM band.
 Reset
 -----
 
-``rst_n`` is registered on ``clk`` and ``axi_aresetn`` on ``axi_clk``.
+``rst_n`` is registered on ``clk``, and ``axi_aresetn`` on ``axi_clk`` in the
+divider (see `Clock divider`_).
 
 =====================  ==============================================  ===============================
 Reset                  Ring domain                                     Register port
@@ -440,7 +456,9 @@ Reset                  Ring domain                                     Register 
                        ``RESERVE`` 0x20                                its reset value, ready signals
                                                                        low
 both                   as ``rst_n`` alone                              as ``axi_aresetn`` alone, with
-                                                                       ``axi_aclk`` at the ring rate
+                                                                       ``axi_aclk`` at the ring rate,
+                                                                       held in reset until the ring
+                                                                       reset ends
 =====================  ==============================================  ===============================
 
 The directory's armed ECC injection is cleared by ``rst_n`` only.

@@ -1,17 +1,30 @@
-// Kit cells left open in proofs
+// Kit cells for proofs
 
-(* blackbox *)
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
   output logic GCLK
 );
+
+  logic enable_latch;
+
+  // Latch the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
 endmodule
 
-(* blackbox *)
 module BUFx4_ASAP7_75t_R (
   input  logic A,
   output logic Y
 );
+
+  assign Y = A;
+
 endmodule

@@ -193,22 +193,19 @@ module pequin_rms
     end
   end
 
-  // Divide the ring clock for the register port
+  // Divide the ring clock and register the register-port reset
   rms_clock_divider u_clock_divider (
     .clk               (clk),
+    .rst_n             (rst_n),
     .ring_rst          (ring_rst),
     .axi_aresetn       (axi_aresetn),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .axi_clk           (axi_clk),
     .axi_aclk          (axi_aclk),
+    .axi_rst           (axi_rst),
     .divided_edge_next (divided_edge_next)
   );
-
-  // Register the register-port reset on the divided clock
-  always_ff @(posedge axi_clk) begin
-    axi_rst <= ~axi_aresetn;
-  end
 
   // Register file
   rms_regs u_regs (

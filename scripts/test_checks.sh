@@ -136,18 +136,20 @@ for group in $groups; do
       fi
       ;;
 
-    # Prove the divider's two-cycle path, then on a divider that reads the reset on every edge
+    # Prove the divider's two-cycle paths, then on a divider that reads the reset on every edge and on one that
+    # ends a reset of both domains on the raw register reset
     divider)
       expect_pass divider_proof sh -c "make -s check-divider BUILD=$out/divider && echo 'divider_proof: PASS'"
-      bad=$out/divider_on_blocked_edge
-      rm -rf $bad
-      mkdir -p $bad/formal $bad/rtl
-      if prepare divider_on_blocked_edge sh -c "cp formal/* $bad/formal/ && cp rtl/rms_clock_*.sv $bad/rtl/ &&
-          sed -i -f tests/cases/divider_reset_on_blocked_edge.sed $bad/rtl/rms_clock_divider.sv &&
-          ! cmp -s rtl/rms_clock_divider.sv $bad/rtl/rms_clock_divider.sv"; then
-        expect_fail divider_on_blocked_edge "DONE \(FAIL" \
-          env -C $bad sby -f -d proof formal/divider_multicycle.sby
-      fi
+      for fault in divider_reset_on_blocked_edge divider_raw_reset_release; do
+        bad=$out/$fault
+        rm -rf $bad
+        mkdir -p $bad/formal $bad/rtl
+        if prepare $fault sh -c "cp formal/* $bad/formal/ && cp rtl/rms_clock_*.sv $bad/rtl/ &&
+            sed -i -f tests/cases/$fault.sed $bad/rtl/rms_clock_divider.sv &&
+            ! cmp -s rtl/rms_clock_divider.sv $bad/rtl/rms_clock_divider.sv"; then
+          expect_fail $fault "DONE \(FAIL" env -C $bad sby -f -d proof formal/divider_multicycle.sby prove
+        fi
+      done
       ;;
 
     # Time the top flat, then with a short period and with missing, renamed, dropped or cut parasitics

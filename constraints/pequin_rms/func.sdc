@@ -85,10 +85,11 @@ set_output_delay {*}$axi_outside -max 1040 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Divider's toggle flop against the register reset
-# The toggle flop reads axi_aresetn only on the ring edges that the gate passes. On the other edges its next
-# state is 1 whatever the port does, because it is the OR of its own inverse and the reset term. So the port,
-# launched on an axi_clk edge, has two ring periods to reach it. 'make check-divider' proves that a blocked
-# edge always loads 1. The flop keeps its output net's name.
+# The port reaches the toggle flop through the next state of the register-port reset, and it matters there only on
+# a ring edge that follows an edge the gate blocked. While both resets are low the gate passes every edge, but the
+# register-port reset then holds until the ring reset ends, and the port does not matter. So the port, launched on
+# an axi_clk edge, has two ring periods to reach the flop in every state. 'make check-divider' proves that the
+# port, seen one ring period late, changes no state of the divider. The flop keeps its output net's name.
 set divider_toggle [get_cells -filter "ref_name =~ DFF*" divided_edge_next*]
 set_multicycle_path -setup 2 -from [get_ports axi_aresetn] -to $divider_toggle
 set_multicycle_path -hold 1 -from [get_ports axi_aresetn] -to $divider_toggle
