@@ -185,6 +185,11 @@ because in every state it matters there only on an edge that follows one the
 divider's gate blocked. In function mode ``scan_en`` and ``test_mode`` are held
 low. ``axi_clk`` is the divider's output inside the block, and ``axi_aclk`` is
 a generated clock of it on the output pin.
+Time the block with one corner loaded in each session. With the slow and fast
+corners in one session, OpenROAD and OpenSTA give ``axi_clk`` the slow
+corner's latency up to the divider's gate at the fast corner too, so hold from
+``ring_clk`` into ``axi_clk`` reads short there. The block's own flow leaves
+that hold out of its two-corner sessions, and the constraint files keep it.
 
 The constraints take the mean clock arrival from ``at_mean_arrival``, which
 they source from the sign-off command's installation (``/opt/signoff/sdc.tcl``).

@@ -6,7 +6,7 @@ detailed_placement
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $sdc_dir/func.sdc
+read_constraints $sdc_dir/func.sdc
 estimate_parasitics -placement
 
 # Report the tree at both corners before repair

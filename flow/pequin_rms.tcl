@@ -43,6 +43,16 @@ set input_driver BUFx4_ASAP7_75t_R
 set output_load 3
 set abc_script {+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}}
 
+# Exceptions of the sessions that load both corners
+# With the slow and fast corners in one session, OpenSTA gives the divided clock the slow corner's latency up to
+# its gate at the fast corner too, so hold from ring_clk into axi_clk reads short there (-109.3 ps for +1.1 ps
+# with the fast corner alone in tests/cases/two_corner_divided_clock.tcl). The hold repairs would then put delay
+# cells on paths that meet hold, and those miss setup at SS. The flow's sessions therefore leave out that hold,
+# the ECO stage mends it from one-corner probes, and sign-off, one corner at a time, times it.
+set two_corner_exceptions {
+  func {set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks axi_clk]}
+}
+
 # Macros
 # The tile abstract is written after the tile's placement. Until then the floorplan takes an abstract of the
 # tile's pin stage, which has the same outline and pins.

@@ -75,12 +75,24 @@ proc open_stage_corners {database} {
   read_db $database
 }
 
+# Read a mode's constraints, and the level's own exceptions when both corners are loaded
+# The exceptions stay out of the constraint files, because those are handed over as they are and are timed there
+# one corner at a time.
+proc read_constraints {sdc} {
+  global two_corner_exceptions
+  read_sdc $sdc
+  set mode [file rootname [file tail $sdc]]
+  if {[sta::multi_scene] && [info exists two_corner_exceptions] && [dict exists $two_corner_exceptions $mode]} {
+    uplevel #0 [dict get $two_corner_exceptions $mode]
+  }
+}
+
 # Apply the settings that every placement and timing stage shares
 proc prepare_timing {sdc} {
   global kit_dir dont_use
   source $kit_dir/setRC.tcl
   set_dont_use $dont_use
-  read_sdc $sdc
+  read_constraints $sdc
 }
 
 # Pad the buffers of the ports that match a pattern, for the placers

@@ -192,7 +192,7 @@ puts "cts: [dict size $gate_groups] leaves take the clock gates, with $gate_leav
 global_connect
 detailed_placement
 set ::clock_tree_built 1
-read_sdc $sdc_dir/func.sdc
+read_constraints $sdc_dir/func.sdc
 estimate_parasitics -placement
 
 # Give the mean late arrival at SS over a list of clock pins
@@ -290,7 +290,7 @@ proc unpad_root {net count} {
 
 # Lift the divider's clock gate up the region's tree until its registers are no later than the region's
 # Hung on a leaf, the gate put the register clock's registers about 120 ps after the ring clock's, and the flow
-# cannot repair the hold between the two clocks (see the constraints). The gate's enable comes from the divider's
+# cannot repair the hold between the two clocks (see the level's settings). The gate's enable comes from the divider's
 # own flop, so it can spare the time that the lift takes from it.
 set divider ""
 foreach inst [$block getInsts] {

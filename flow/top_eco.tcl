@@ -5,7 +5,7 @@
 #     the placement buffers ahead of them), which the repairs after global route pass over because the
 #     functional constraints hold those nets constant;
 #   - hold from ring_clk into axi_clk, which the flow's sessions with both corners loaded do not time (see the
-#     constraints), at the register clock's scan inputs: -26.3 ps at FF from scan_in[0];
+#     level's settings), at the register clock's scan inputs: -26.3 ps at FF from scan_in[0];
 #   - hold at the forwarded clock's port in the test modes, -31.7 ps at SS and -24.4 ps at FF, because the
 #     forwarded clock leaves ahead of the ring clock's mean register arrival against which the port is timed.
 # This stage mends them on the routed database: it extracts the wires, repairs the test controls' nets for slew

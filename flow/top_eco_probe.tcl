@@ -1,8 +1,8 @@
 # Top ECO probe: one corner and one mode of the routed top, timed as sign-off times them
 #
 # The ECO stage (flow/top_eco.tcl) runs with the slow and fast corners in one session, where the divided clock
-# takes the slow corner's latency up to its gate at the fast corner too, so its constraints drop hold from the ring
-# clock into the register clock there. This session loads one corner alone: the ECO stage's database with its
+# takes the slow corner's latency up to its gate at the fast corner too, so the level's settings drop hold from the
+# ring clock into the register clock there. This session loads one corner alone: the ECO stage's database with its
 # trunk nets renamed, and that stage's extraction. It tries delay cells where sign-off would find the misses that
 # the ECO session cannot see, and writes how many each needs; it writes no database.
 #   ECO_CORNER  SS or FF

@@ -25,7 +25,7 @@ reattach_far_sinks 30
 global_connect
 detailed_placement
 set ::clock_tree_built 1
-read_sdc $sdc_dir/func.sdc
+read_constraints $sdc_dir/func.sdc
 estimate_parasitics -placement
 
 # Repair setup as the stage does

@@ -18,15 +18,6 @@ create_generated_clock -name axi_aclk -source $divider_output -master_clock axi_
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Flow sessions with both corners loaded
-# With the slow and fast corners in one session, the divided clock takes the slow corner's latency up to its
-# gate at the fast corner too, so hold from ring_clk into axi_clk reads about 400 ps short there. The flow's hold
-# repair would then put delay cells on paths that meet hold, and they miss setup at SS. Sign-off loads one corner
-# at a time, where the latency is right, and judges the hold of these paths without this exception.
-if {[sta::multi_scene]} {
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks axi_clk]
-}
-
 # Test controls
 # Hold scan shift off, because functional traffic never runs with the chains selected.
 set_case_analysis 0 [get_ports scan_en]
