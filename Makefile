@@ -148,7 +148,7 @@ top-cts: tile-views
 $(eval $(call backend_stages,tile,$(TILE)))
 $(eval $(call backend_stages,top,$(TOP)))
 
-# Mend the routed top by ECO: slew on the test controls, the last hold misses and the forwarded clock's hold
+# Mend the routed top by ECO: slew on the test controls and the last hold misses
 top-eco: top-route
 	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl)
 

@@ -127,6 +127,17 @@ within the specification's 100 ps of skew across the levels. ``axi_aclk`` is
 clock the AXI4-Lite master from it. The two clocks are synchronous, and you need
 no synchronizer between them.
 
+The AXI4-Lite budgets also count from a mean arrival inside the block, that of
+``axi_clk`` at the registers on the register port's paths, and not from
+``axi_aclk`` at its pin. The master launches and samples on ``axi_aclk`` as it
+reaches the master. Take *d* as the time by which that mean follows the
+arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
+the master. The master then has 1,040 ps + *d* - *w* for an input of the block
+and 1,040 ps - *d* + *w* for an output. Neither arrival has been measured at SS
+or FF on a layout built with the current constraints. Both are to be filled in
+here from the next layout run, whose ``make check-clocks`` prints them at each
+corner (the note ``forwarded clock``).
+
 Resets
 ------
 
@@ -183,8 +194,9 @@ and take 28 ps of setup and 8 ps of hold uncertainty with 5% on-chip variation.
 ``axi_aresetn`` has two ring periods to reach the divider's toggle flop,
 because in every state it matters there only on an edge that follows one the
 divider's gate blocked. In function mode ``scan_en`` and ``test_mode`` are held
-low. ``axi_clk`` is the divider's output inside the block, and ``axi_aclk`` is
-a generated clock of it on the output pin.
+low. ``axi_clk`` is the divider's output inside the block. ``axi_aclk`` is a
+generated clock on its output pin in every mode, of ``axi_clk`` in function
+mode and of the scan clock in shift and capture, and it has no output budget.
 Time the block with one corner loaded in each session. With the slow and fast
 corners in one session, OpenROAD and OpenSTA give ``axi_clk`` the slow
 corner's latency up to the divider's gate at the fast corner too, so hold from
@@ -332,5 +344,9 @@ the whole run of the current clock structure unless stated.
   input of the chain, and the stream writer stamps the date into the file. The
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
+- The arrival of ``axi_aclk`` at its pin and the mean arrival of ``axi_clk``
+  at the register port's registers, which the AXI4-Lite budgets need (see
+  `Clock`_), are not yet measured on a layout built with the current
+  constraints.
 - ``make signoff`` has not run from an empty build in one go. The whole run of
   the current structure was restarted twice on the same build.

@@ -309,8 +309,12 @@ The divider's clock gate passes every second ring edge, and every edge in
 ``test_mode``. The two clocks are synchronous, so paths between them are timed
 normally. Counters and sticky status live in the ring domain and are read
 directly, and control pulses from the register domain are taken on the divider
-phase so that each acts once. The AXI4-Lite port is timed to ``axi_aclk``,
-the divided clock as it leaves the block.
+phase so that each acts once. The AXI4-Lite ports are timed as every other
+port is, from the mean arrival of ``axi_clk`` at the block's registers on
+their paths, and not from ``axi_aclk`` at its pin. The integration notes say
+how the master's side of each budget follows from that mean and the arrival of
+``axi_aclk`` at its pin. In shift and capture, ``axi_aclk`` is the scan clock
+that the gate passes, so it is a clock output in every mode.
 
 ===============================================================  ============
 Skew                                                             Limit

@@ -5,9 +5,7 @@
 #     the placement buffers ahead of them), which the repairs after global route pass over because the
 #     functional constraints hold those nets constant;
 #   - hold from ring_clk into axi_clk, which the flow's sessions with both corners loaded do not time (see the
-#     level's settings), at the register clock's scan inputs: -26.3 ps at FF from scan_in[0];
-#   - hold at the forwarded clock's port in the test modes, -31.7 ps at SS and -24.4 ps at FF, because the
-#     forwarded clock leaves ahead of the ring clock's mean register arrival against which the port is timed.
+#     level's settings), at the register clock's scan inputs: -26.3 ps at FF from scan_in[0].
 # This stage mends them on the routed database: it extracts the wires, repairs the test controls' nets for slew
 # with the constraints' case analysis lifted, repairs hold at both corners, adds the delay cells that one-corner
 # probes (flow/top_eco_probe.tcl) ask for, legalizes only the new and changed cells, ties the supply pins of the
@@ -30,15 +28,12 @@ set_global_routing_layer_adjustment $layers $route_adjustment
 # second pass's routed database. The crossing into axi_clk is mended to 40 ps, since the port budgets' reference
 # register differs between sessions: for the hold from scan_in[0], a session with the fast corner alone took a
 # register 35 ps later than sign-off's and read +8.7 ps where sign-off read -26.3 ps. Those paths are scan inputs
-# of the register clock, whose period is twice the ring clock's. The forwarded clock gets at least the second
-# pass's shortfall and 10 ps more at each corner. Clock drivers are split where their registers see more than
-# 50 ps of clock slew at TT, against sign-off's 60 ps, since the routes change after this stage.
+# of the register clock, whose period is twice the ring clock's. Clock drivers are split where their registers
+# see more than 50 ps of clock slew at TT, against sign-off's 60 ps, since the routes change after this stage.
 set hold_margin 10
 set setup_margin 10
 set crossing_margin 40
-set forwarded_delay {SS 41.7 FF 34.4}
 set delay_cell HB1xp67_ASAP7_75t_R
-set forwarded_cell BUFx2_ASAP7_75t_R
 set probe_limit 8
 set clock_slew_margin 50
 
@@ -102,12 +97,6 @@ proc probe {corner mode task margin cell} {
   return [lsearch -all -inline -not $lines {}]
 }
 set crossing [probe FF func crossing $crossing_margin $delay_cell]
-set forwarded_cells 0
-dict for {corner delay} $forwarded_delay {
-  foreach line [probe $corner shift forwarded $delay $forwarded_cell] {
-    set forwarded_cells [expr {max($forwarded_cells, [lindex $line 1])}]
-  }
-}
 set clock_slew [probe TT func clock_slew $clock_slew_margin $delay_cell]
 
 # Keep each cell's master and place, to find the cells that the repairs add, change or move
@@ -177,7 +166,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_u
   -max_buffer_percent 5
 set_case_analysis 0 $test_controls
 
-# Put the probes' delay cells ahead of the register clock's scan inputs and of the forwarded clock's port
+# Put the probes' delay cells ahead of the register clock's scan inputs
 set added 0
 foreach line $crossing {
   lassign $line name count
@@ -189,13 +178,6 @@ foreach line $crossing {
   }
 }
 puts "eco: $added delay cells ahead of [llength $crossing] scan inputs of the register clock"
-set port_net [[$block findBTerm axi_aclk] getNet]
-for {set index 0} {$index < $forwarded_cells} {incr index} {
-  insert_buffer -buffer_cell [lindex [get_lib_cells $forwarded_cell] 0] -net [get_nets [$port_net getName]] \
-    -buffer_name eco_forwarded_$index -net_name eco_forwarded_net_$index
-  set port_net [[$block findBTerm axi_aclk] getNet]
-}
-puts "eco: $forwarded_cells cells ahead of axi_aclk"
 
 # Legalize the new and changed cells only
 set changed {}
@@ -284,7 +266,7 @@ if {[file exists $build_dir/reports/eco_drc.rpt]} {
   close $channel
 }
 puts $summary "cells added or changed [llength $changed], added, changed or moved $touched"
-puts $summary "delay cells at the register clock's scan inputs $added, at the forwarded clock $forwarded_cells"
+puts $summary "delay cells at the register clock's scan inputs $added"
 puts $summary "clock drivers split [llength $clock_slew], copies added $clones"
 puts $summary "router violations $violations"
 close $summary

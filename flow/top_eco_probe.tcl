@@ -8,7 +8,6 @@
 #   ECO_CORNER  SS or FF
 #   ECO_MODE    func, shift or capture
 #   ECO_TASK    crossing: hold from ring_clk into axi_clk at the register pins, to the margin
-#               forwarded: delay at the forwarded clock's port for its hold in the test modes, the margin's worth
 #               clock_slew: clock gates and buffers whose registers' clock pins see more slew than the margin
 #   ECO_OUTPUT  the list to write, one line per pin or port: name, cells, slack before and after in ps
 
@@ -77,31 +76,6 @@ switch $::env(ECO_TASK) {
       puts $channel [format "%s %d %.1f %.1f" [get_full_name $pin] $count $before $after]
       puts [format "eco_probe: %s takes %d delay cells, hold %.1f ps to %.1f ps" [get_full_name $pin] $count $before $after]
     }
-  }
-  forwarded {
-    # The forwarded clock's port, which the test modes time as a data output against the register nearest the
-    # mean clock arrival. This session times only the falling edge's path to the port, so the margin here is the
-    # delay to add, measured on that path: delay cells go on the port's net until it is reached.
-    proc port_net {} {
-      return [get_nets [[[[ord::get_db_block] findBTerm axi_aclk] getNet] getName]]
-    }
-    proc forwarded_hold {} {
-      set paths [find_timing_paths -path_delay min -fall_to [get_ports axi_aclk]]
-      if {[llength $paths] != 1} {
-        error "eco_probe: found [llength $paths] falling paths to axi_aclk"
-      }
-      return [get_property [lindex $paths 0] slack]
-    }
-    set before [forwarded_hold]
-    set count 0
-    while {[forwarded_hold] - $before < $margin && $count < $limit} {
-      insert_buffer -buffer_cell $cell -net [port_net] -buffer_name eco_probe_$added -net_name eco_probe_net_$added
-      incr added
-      incr count
-    }
-    set after [forwarded_hold]
-    puts $channel [format "axi_aclk %d %.1f %.1f" $count $before $after]
-    puts [format "eco_probe: axi_aclk takes %d cells, adding %.1f ps at %s" $count [expr {$after - $before}] $corner]
   }
   clock_slew {
     # Clock drivers whose register clock pins see more slew than the margin, and the number of parts to split

@@ -313,6 +313,30 @@ if {[catch {
   }
   judge "port registers" [expr {[llength $outliers] == 0}] $detail
 
+  # Give the forwarded clock's arrival at its pin beside the register port's registers
+  # The AXI4-Lite budgets count from the mean arrival of the divided clock at the registers on those ports' paths,
+  # and the master is clocked from the forwarded clock, so both go into the integration notes.
+  if {$hierarchical} {
+    set forwarded_port [setting FORWARDED_PORT axi_aclk]
+    set register_port_patterns [setting REGISTER_PORT_PATTERNS {axi_aw* axi_w* axi_b* axi_ar* axi_r* axi_aresetn irq}]
+    set forwarded [clock_arrivals [sta::find_pin $forwarded_port]]
+    if {![dict exists $forwarded $forwarded_port]} {
+      error "the forwarded clock $forwarded_port has no rising edge at its pin"
+    }
+    lassign [dict get $forwarded $forwarded_port] early late
+    set divided [dict get $arrivals $divided_clock]
+    set register_names [port_registers [get_ports -quiet $register_port_patterns] $divided]
+    if {[llength $register_names] == 0} {
+      error "no $divided_clock register lies on a register port path"
+    }
+    set figures [spread $divided $register_names]
+    lappend lines [format "%-8s at its pin %7.1f to %7.1f ps, %d register port registers at mean %7.1f ps" \
+      $forwarded_port $early $late [dict get $figures count] [dict get $figures mean]]
+    note "forwarded clock" [format "%s leaves its pin %.1f ps early and %.1f ps late after the edge at clk, and\
+ %s reaches the %d registers on the register port's paths at a mean of %.1f ps, at %s" $forwarded_port $early \
+      $late $divided_clock [dict get $figures count] [dict get $figures mean] $corner]
+  }
+
   # Write the report
   set channel [open $report w]
   puts $channel "Clock arrivals of $level at $corner, [dict get $session clocks] clocks"

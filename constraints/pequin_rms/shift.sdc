@@ -5,11 +5,19 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Forwarded register clock
+# The AXI4-Lite master is clocked from this port, so the scan clock that the divider's gate passes leaves the
+# strip as a clock of its own, as the divided clock does in function mode.
+create_generated_clock -name axi_aclk -source [get_ports clk] -master_clock scan_clk -divide_by 1 \
+  [get_ports axi_aclk]
+set_clock_uncertainty -setup 28 [get_clocks axi_aclk]
+set_clock_uncertainty -hold 8 [get_clocks axi_aclk]
+
 # Test controls
 # Hold scan shift on, because this mode times the chains from scan_in to scan_out.
 set_case_analysis 1 [get_ports scan_en]
 # Hold the test mode on, because the tester asserts it for the whole test. The divider's gate then passes every
-# edge, so the register domain runs on the scan clock and needs no clock of its own.
+# edge, so the register domain runs on the scan clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # Tile outputs held constant
@@ -37,7 +45,7 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set data_inputs [all_inputs -no_clocks]
-set data_outputs [get_ports -filter "direction == output" {agent* mesh_* axi_* irq scan_out[*]}]
+set data_outputs [get_ports -filter "direction == output" {agent* mesh_* axi_aw* axi_w* axi_b* axi_ar* axi_r* irq scan_out[*]}]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4000 $data_outputs
