@@ -209,6 +209,20 @@ It adds a reference pin at every corner once the clock tree is built. Where that
 command is not installed, give each budget your own reference to the mean
 arrival at the port registers, from the figures in `Clock`_.
 
+Mesh adapter
+------------
+
+The adapter must keep the mesh rules of *Pequin-RMS interface*, section Mesh
+rules. Rule 1 has no slack. Return each SRSP credit on ``mesh_tx_credit[1]``
+at the latest in the cycle after the one in which ``mesh_tx_valid`` delivered
+the SRSP. Two figures of the block hold only with such an adapter: one snoop
+filtered per cycle, because every cross-die snoop is answered with at least
+one SRSP, and the reservation bound of the count plus 36 cycles for a stop
+whose token flit goes to the bridge. With one more cycle in the adapter's
+credit loop, the 4 SRSP credits carry 0.8 SRSP per cycle, so the bridge
+filters at most 0.8 snoops per cycle, and a token flit to the bridge can pass
+it and break the bound.
+
 Power and bumps
 ---------------
 

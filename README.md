@@ -53,8 +53,8 @@ configuration and bench are the same). Figures of earlier passes are in `runs/ru
 | Channels between tiles | at most 10 um | 4.32 um | `pequin_rms_third_pass.rst` |
 | Cells | tile about 26,000, top about 17,000 of its own | tile 15,942 synthesized, 19,874 routed (1,293 delay cells); top 25,906 synthesized, 37,553 routed (2,100 delay cells) | `pequin_rms_whole_signoff.rst`, whole run |
 | Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,232 flops, shift through every chain | as above |
-| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1 | sign-off bench, 654d7f1 |
-| Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns | `doc/models.rst`, `signoff/pending` |
+| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, 654d7f1 |
+| Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | CI of 654d7f1 |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the whole run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for the earlier structure, not yet for the new one | `views.rst`, 85d3354 |
