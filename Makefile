@@ -148,7 +148,7 @@ top-cts: tile-views
 $(eval $(call backend_stages,tile,$(TILE)))
 $(eval $(call backend_stages,top,$(TOP)))
 
-# Mend the routed top by ECO: slew on the test controls, the last hold misses and the forwarded clock's hold
+# Mend the routed top by ECO: slew on the test controls and the last hold misses
 top-eco: top-route
 	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl)
 
@@ -256,13 +256,18 @@ check-scan: tile-final top-final
 	done; \
 	exit $$failed
 
-# Prove the divider's two-cycle path from axi_aresetn
+# Prove that axi_aresetn, one ring period late, changes nothing in the divider, and reach the states that matter
 check-divider:
 	@mkdir -p $(BUILD)/formal
-	@sby -f -d $(BUILD)/formal/divider_multicycle formal/divider_multicycle.sby > $(BUILD)/formal/divider_multicycle.log 2>&1; \
-	status=$$?; \
-	tail -n 1 $(BUILD)/formal/divider_multicycle.log; \
-	grep -q 'DONE (PASS' $(BUILD)/formal/divider_multicycle.log && [ $$status -eq 0 ]
+	@failed=0; \
+	for task in prove cover; do \
+	  log=$(BUILD)/formal/divider_multicycle_$$task.log; \
+	  sby -f -d $(BUILD)/formal/divider_multicycle_$$task formal/divider_multicycle.sby $$task > $$log 2>&1; \
+	  status=$$?; \
+	  echo "check-divider: $$task: $$(tail -n 1 $$log)"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Run each check on the built design and on the bad cases in tests/cases
 test-checks: tile-place top-place

@@ -127,6 +127,17 @@ within the specification's 100 ps of skew across the levels. ``axi_aclk`` is
 clock the AXI4-Lite master from it. The two clocks are synchronous, and you need
 no synchronizer between them.
 
+The AXI4-Lite budgets also count from a mean arrival inside the block, that of
+``axi_clk`` at the registers on the register port's paths, and not from
+``axi_aclk`` at its pin. The master launches and samples on ``axi_aclk`` as it
+reaches the master. Take *d* as the time by which that mean follows the
+arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
+the master. The master then has 1,040 ps + *d* - *w* for an input of the block
+and 1,040 ps - *d* + *w* for an output. Neither arrival has been measured at SS
+or FF on a layout built with the current constraints. Both are to be filled in
+here from the next layout run, whose ``make check-clocks`` prints them at each
+corner (the note ``forwarded clock``).
+
 Resets
 ------
 
@@ -134,8 +145,11 @@ Both resets are active low and synchronous to their own clock. Connect the one
 ``rst_n`` to the block, to the eight cluster agents and to the mesh adapter, so
 that they leave reset together with no credits and no cached region. At power-up
 assert ``rst_n`` and ``axi_aresetn`` together, because the divider's toggle flop
-is cleared only while both are low, and the register clock then starts from a
-known phase.
+is cleared only while both are low. ``axi_aclk`` then runs at the ring rate.
+You may release the two in either order. Once both are low, the register port
+stays in reset until the ring reset has ended, and the register clock starts
+from a known phase: ``axi_aclk`` rises on the ``clk`` edge that samples
+``rst_n`` high and on every second edge after it.
 
 Hold ``rst_n`` low for at least 12 cycles of ``clk``, so that tile 7 enters
 reset before the bridge leaves it. The reset reaches tile *i* *i* + 3 cycles
@@ -178,16 +192,36 @@ The constraints of each mode are ``constraints/pequin_rms/func.sdc``,
 They drive each input with ``BUFx4_ASAP7_75t_R``, load each output with 3 fF,
 and take 28 ps of setup and 8 ps of hold uncertainty with 5% on-chip variation.
 ``axi_aresetn`` has two ring periods to reach the divider's toggle flop,
-because the flop reads it only on the edges that the divider's gate passes.
-In function mode ``scan_en`` and ``test_mode`` are held low. ``axi_clk`` is
-the divider's output inside the block, and ``axi_aclk`` is a generated clock
-of it on the output pin.
+because in every state it matters there only on an edge that follows one the
+divider's gate blocked. In function mode ``scan_en`` and ``test_mode`` are held
+low. ``axi_clk`` is the divider's output inside the block. ``axi_aclk`` is a
+generated clock on its output pin in every mode, of ``axi_clk`` in function
+mode and of the scan clock in shift and capture, and it has no output budget.
+Time the block with one corner loaded in each session. With the slow and fast
+corners in one session, OpenROAD and OpenSTA give ``axi_clk`` the slow
+corner's latency up to the divider's gate at the fast corner too, so hold from
+``ring_clk`` into ``axi_clk`` reads short there. The block's own flow leaves
+that hold out of its two-corner sessions, and the constraint files keep it.
 
 The constraints take the mean clock arrival from ``at_mean_arrival``, which
 they source from the sign-off command's installation (``/opt/signoff/sdc.tcl``).
 It adds a reference pin at every corner once the clock tree is built. Where that
 command is not installed, give each budget your own reference to the mean
 arrival at the port registers, from the figures in `Clock`_.
+
+Mesh adapter
+------------
+
+The adapter must keep the mesh rules of *Pequin-RMS interface*, section Mesh
+rules. Rule 1 has no slack. Return each SRSP credit on ``mesh_tx_credit[1]``
+at the latest in the cycle after the one in which ``mesh_tx_valid`` delivered
+the SRSP. Two figures of the block hold only with such an adapter: one snoop
+filtered per cycle, because every cross-die snoop is answered with at least
+one SRSP, and the reservation bound of the count plus 36 cycles for a stop
+whose token flit goes to the bridge. With one more cycle in the adapter's
+credit loop, the 4 SRSP credits carry 0.8 SRSP per cycle, so the bridge
+filters at most 0.8 snoops per cycle, and a token flit to the bridge can pass
+it and break the bound.
 
 Power and bumps
 ---------------
@@ -324,5 +358,9 @@ the whole run of the current clock structure unless stated.
   input of the chain, and the stream writer stamps the date into the file. The
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
+- The arrival of ``axi_aclk`` at its pin and the mean arrival of ``axi_clk``
+  at the register port's registers, which the AXI4-Lite budgets need (see
+  `Clock`_), are not yet measured on a layout built with the current
+  constraints.
 - ``make signoff`` has not run from an empty build in one go. The whole run of
   the current structure was restarted twice on the same build.

@@ -18,15 +18,6 @@ create_generated_clock -name axi_aclk -source $divider_output -master_clock axi_
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Flow sessions with both corners loaded
-# With the slow and fast corners in one session, the divided clock takes the slow corner's latency up to its
-# gate at the fast corner too, so hold from ring_clk into axi_clk reads about 400 ps short there. The flow's hold
-# repair would then put delay cells on paths that meet hold, and they miss setup at SS. Sign-off loads one corner
-# at a time, where the latency is right, and judges the hold of these paths without this exception.
-if {[sta::multi_scene]} {
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks axi_clk]
-}
-
 # Test controls
 # Hold scan shift off, because functional traffic never runs with the chains selected.
 set_case_analysis 0 [get_ports scan_en]
@@ -85,10 +76,11 @@ set_output_delay {*}$axi_outside -max 1040 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Divider's toggle flop against the register reset
-# The toggle flop reads axi_aresetn only on the ring edges that the gate passes. On the other edges its next
-# state is 1 whatever the port does, because it is the OR of its own inverse and the reset term. So the port,
-# launched on an axi_clk edge, has two ring periods to reach it. 'make check-divider' proves that a blocked
-# edge always loads 1. The flop keeps its output net's name.
+# The port reaches the toggle flop through the next state of the register-port reset, and it matters there only on
+# a ring edge that follows an edge the gate blocked. While both resets are low the gate passes every edge, but the
+# register-port reset then holds until the ring reset ends, and the port does not matter. So the port, launched on
+# an axi_clk edge, has two ring periods to reach the flop in every state. 'make check-divider' proves that the
+# port, seen one ring period late, changes no state of the divider. The flop keeps its output net's name.
 set divider_toggle [get_cells -filter "ref_name =~ DFF*" divided_edge_next*]
 set_multicycle_path -setup 2 -from [get_ports axi_aresetn] -to $divider_toggle
 set_multicycle_path -hold 1 -from [get_ports axi_aresetn] -to $divider_toggle
