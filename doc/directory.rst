@@ -170,9 +170,11 @@ allocator slots. When all of them have answered, the new entry is written into
 the victim's way, and the READ goes to the mesh from the next cycle on. Until
 then the tracker holds the victim's region. A second READ that misses in a set
 with an allocation in flight is retried rather than held, because a held read
-would block the bridge REQ queue, where the back-invalidated stops' write-backs
-wait. A READ that needs a back-invalidation while both slots are busy is
-retried as well.
+would block the bridge's lookup queue, and every READ and EVICT behind it,
+until the back-invalidated stops have written back and answered. Those
+write-backs pass the bridge in its direct queue, so no lookup delays them. A
+READ that needs a back-invalidation while both slots are busy is retried as
+well.
 
 Errors
 ------

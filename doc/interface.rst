@@ -567,6 +567,13 @@ the ring itself a slot is the only credit. A stop inserts only into an empty
 slot that carries no claim of another stop, and a reservation claims a slot
 as *Pequin-RMS specification*, section Reservation, gives.
 
+The bridge takes a REQ from the ring only with room for it, and otherwise
+answers it ``RETRY`` in the same slot. A ``WRITE`` or ``READ_NC`` needs room
+in the direct queue, which drains to ``mesh_tx``. A ``READ`` or ``EVICT``
+needs room in the lookup queue, which drains to the directory, a free tracker
+entry, and room in the direct queue as well. A ``WRITE`` is therefore never
+turned away because ``READ`` or ``EVICT`` REQs wait for the directory.
+
 Shared outputs
 ~~~~~~~~~~~~~~
 
@@ -591,7 +598,7 @@ Shared outputs
      - Alternate when both have a flit and a credit, SRSP first after a ring
        reset.
    * - ``mesh_tx``, REQ class
-     - ``WRITE`` and ``READ_NC`` from the bridge REQ queue, ``READ`` and
+     - ``WRITE`` and ``READ_NC`` from the bridge's direct queue, ``READ`` and
        ``EVICT`` from the directory
      - Alternate when both wait, the queue first after a ring reset. A
        ``READ`` or ``EVICT`` passes the directory on its way, so a later

@@ -53,11 +53,13 @@ Each cycle, each slot position makes one decision on the slot that arrives.
 3. Token. A stop that has waited too long marks a slot for itself, as described
    in `Reservation`_.
 
-The bridge arrival position puts a REQ into the REQ eject queue and an SRSP
-into the SRSP eject queue. A REQ that cannot be queued, or a ``READ`` or
-``EVICT`` when no unreserved tracker entry is left, is turned in the same slot
-into an RSP ``RETRY`` to its source, with source 8 and its tag kept. An SRSP
-that cannot be queued passes on and comes round again.
+The bridge arrival position puts a ``READ`` or ``EVICT`` into the lookup queue,
+which feeds the directory, any other REQ into the direct queue, which feeds the
+mesh, and an SRSP into the SRSP queue. Lookups that wait for the directory
+therefore never take the room of a ``WRITE``. A REQ that cannot be queued, or
+a ``READ`` or ``EVICT`` when no unreserved tracker entry is left, is turned in
+the same slot into an RSP ``RETRY`` to its source, with source 8 and its tag
+kept. An SRSP that cannot be queued passes on and comes round again.
 
 Order on the ring is free, because a flit that cannot eject is overtaken by
 later ones. Endpoints match responses by tag, and a cluster has at most one
@@ -91,7 +93,7 @@ is room, and otherwise passes on. It reaches the northbound position of the
 same stop later in the round trip, 2(7 - *j*) + 1 cycles later from tile *j*,
 which is one hop at tile 7 and 15 cycles at tile 0. The derivation below does
 not depend on that spacing. The bridge ejects only at its arrival position,
-which is on the northbound lane, and it keeps the last entry of its REQ and
+which is on the northbound lane, and it keeps the last entry of its direct and
 SRSP queues for token flits.
 
 The head of a lane waits at most the count plus two round trips, 36 cycles. It
@@ -198,7 +200,7 @@ Top
 Module                   Contents
 =======================  =====================================================================
 ``rms_bridge``           two ``rms_slot`` positions, inject queue for mesh RSPs and directory
-                         SNPs, eject queues for REQ and SRSP
+                         SNPs, eject queues for lookups, other REQs and SRSPs
 ``rms_mesh_port``        flit registers each way, credits per class, snoop FIFO
 ``rms_directory``        eight ``rms_sram_256x64`` ways, each a wrapper of
                          ``fakeram_256x64``, SECDED, lookup and write pipeline,
@@ -268,10 +270,11 @@ guards every operation with these rules.
   replayed only when an operation just ahead of it hit the same region or will
   write that set.
 * A ``READ`` or ``EVICT`` that reaches M1 while the tracker holds its region is
-  answered ``RETRY``. A held read would block the bridge REQ queue, and with it
-  the agent's ``WRITE`` REQs of the region, whose ``DONE`` the agent waits for
-  before it answers the snoop (agent rule 5). A snoop whose region the tracker
-  holds waits at M1.
+  answered ``RETRY``. A held read would block the bridge's lookup queue, and
+  with it every ``READ`` and ``EVICT`` of other regions, until the snoop
+  completes. The agent's ``WRITE`` REQs of the region, whose ``DONE`` it waits
+  for before it answers the snoop (agent rule 5), pass in the direct queue. A
+  snoop whose region the tracker holds waits at M1.
 * A tracker entry is reserved when a REQ is accepted and when a lookup leaves
   M1, and released at M3 if unused. With no unreserved entry, REQs are retried
   and snoops wait at M1.
@@ -481,10 +484,10 @@ ring_tile_route.rst).
 The top's own logic came to 25,053 cells at synthesis, against a plan of
 17,000 and a sign-off limit of 34,000 (run record pequin_rms_place.txt). The
 bridge's queues and the directory's buffers make the difference. The bridge
-holds two eject queues of 3 entries and an inject queue of two 4-entry shares
-(*Top level*, section Bridge stop), and the directory keeps room for every
-result of a lookup in its ring output, ``NOT_PRESENT``, mesh REQ and replay
-queues (*Pequin-RMS directory*, section Holds and replays).
+holds eject queues of 2, 3 and 3 entries and an inject queue of two 4-entry
+shares (*Top level*, section Bridge stop), and the directory keeps room for
+every result of a lookup in its ring output, ``NOT_PRESENT``, mesh REQ and
+replay queues (*Pequin-RMS directory*, section Holds and replays).
 
 ===================================  =====================  ======================
 Area                                 Plan                   As built

@@ -29,25 +29,41 @@ The bridge is stop 8. It holds two ``rms_slot`` positions, each with its own
 Position       Lane        Work
 =============  ==========  ================================================================
 arrival        northbound  ejects REQ and SRSP flits for stop 8 into the eject queue of
-                           their class, turns a REQ that cannot be queued into a ``RETRY``
+                           their class and, for a REQ, its opcode, turns a REQ that cannot
+                           be queued into a ``RETRY``
 departure      southbound  inserts from the inject queue, places and uses the bridge's
                            tokens
 =============  ==========  ================================================================
 
-The arrival position takes room by class. A REQ needs room in the REQ queue,
-and a ``READ`` or ``EVICT`` also needs ``req_accept_ok`` from the directory.
-When such a REQ is ejected, the bridge pulses ``req_accept`` so that the
-directory reserves a tracker entry for it. A REQ without room leaves the
-position in the same slot as ``RETRY`` to its source, with source 8 and its tag
-kept. An SRSP without room passes on and comes round again. An RSP addressed to
-stop 8 is ejected and dropped, because nothing would ever take it off the ring.
+Each eject queue is an ``rms_eject_queue``. Two shared entries are the least
+that sustain one flit per cycle, and the kept entry takes flits that ride in a
+token slot.
 
-Each eject queue is an ``rms_eject_queue`` of 3 entries. Two are shared and
-one is kept for flits that ride in a token slot, which is the least that
-sustains one flit per cycle. The REQ queue head goes to the directory when it
-is a ``READ`` or ``EVICT``, and to the mesh REQ output otherwise. That output
-alternates between the queue head and the directory's ``mesh_req`` flits when
-both wait. The SRSP queue head goes to the directory's ``srsp_in``.
+==========  ================  ========================  ============================
+Queue       Entries           Takes                     Head goes to
+==========  ================  ========================  ============================
+lookup      2 shared          ``READ``, ``EVICT``       the directory's ``req_in``
+direct      2 shared, 1 kept  ``WRITE``, ``READ_NC``    the mesh REQ output
+SRSP        2 shared, 1 kept  SRSP                      the directory's ``srsp_in``
+==========  ================  ========================  ============================
+
+The arrival position takes room by class. Every REQ needs room in the direct
+queue, because the slot check reads one room flag per class. A ``READ`` or
+``EVICT`` also needs room in the lookup queue and ``req_accept_ok`` from the
+directory, and when one is ejected, the bridge pulses ``req_accept`` so that
+the directory reserves a tracker entry for it. The lookup queue's room reaches
+the slot check without a token case, so that queue keeps no entry for token
+flits. A REQ without room leaves the position in the same slot as ``RETRY`` to
+its source, with source 8 and its tag kept. An SRSP without room passes on and
+comes round again. An RSP addressed to stop 8 is ejected and dropped, because
+nothing would ever take it off the ring.
+
+A ``WRITE`` therefore never waits behind a ``READ`` or ``EVICT`` that waits
+for the directory, and is turned away only while ``WRITE`` and ``READ_NC``
+flits fill the direct queue. The write-backs of a back-invalidation reach the
+mesh while lookups are stalled, and each one taken empties its slot ahead of
+the departure position. The mesh REQ output alternates between the direct
+queue head and the directory's ``mesh_req`` flits when both wait.
 
 The inject queue has two shares, each an ``rms_inject_queue`` of 4 entries.
 The RSP share takes mesh RSPs and is as deep as the mesh RSP credits, so it

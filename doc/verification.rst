@@ -43,7 +43,7 @@ SRSPs it checked. To see the check fail, apply
 SRSP credits one or two cycles after the flit again, and the bench group of
 ``scripts/test_checks.sh`` expects the check's message from it. REQ credits
 are not checked, because the rule bounds them without a figure. ``reserve``
-holds them for up to 965 cycles to keep the bridge's REQ queue full.
+holds them for up to 965 cycles to keep the bridge's direct queue full.
 
 Reference model
 ---------------
@@ -112,7 +112,7 @@ Run               What it does                                                  
                   RSPs, snoops and evictions on three sets
 ``reserve``       all ports send to tile 2, then 0, then 7, which return credits      R4
                   after two cycles, at counts 32, 24 and 18, then 2 without bound,
-                  then at counts 67 and 255 with the REQ queue held full so that
+                  then at counts 67 and 255 with the direct queue held full so that
                   WRITEs and their RETRYs fill every slot at tile 0: each head
                   of tile 0 waits exactly the count + 21 to its credit, the
                   bridge's RSP leaves through its claim, and the RETRY that

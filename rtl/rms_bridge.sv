@@ -34,8 +34,10 @@ module rms_bridge
   output logic                  dir_mesh_req_ready
 );
 
-  // Two shared entries and the token entry sustain one flit per cycle
+  // Two shared entries sustain one flit per cycle, and the direct and SRSP
+  // queues add the token entry
   localparam int EJECT_DEPTH = 3;
+  localparam int LOOKUP_DEPTH = 2;
   localparam int SHARE_ENTRIES = 4;
 
   flit_t                 arriving;
@@ -46,13 +48,14 @@ module rms_bridge
   logic                  arrival_token;
 
   logic                  req_push;
-  logic                  req_room_normal;
-  logic                  req_room_token;
-  logic                  req_valid;
-  flit_t                 req_head;
-  logic                  req_pop;
-  logic                  req_to_directory;
+  logic                  arrival_lookup;
+  logic                  lookup_push;
+  logic                  lookup_room;
+  logic                  direct_push;
+  logic                  direct_room_normal;
+  logic                  direct_room_token;
   logic                  direct_valid;
+  logic [FLIT_WIDTH-1:0] direct_head;
   logic                  direct_pop;
 
   logic                  srsp_push;
@@ -83,7 +86,9 @@ module rms_bridge
   logic                  unused_arrival_insert;
   logic                  unused_arrival_token_placed;
   logic                  unused_arrival_claim_taken;
-  logic                  unused_req_token;
+  logic                  unused_lookup_room_token;
+  logic                  unused_lookup_token;
+  logic                  unused_direct_token;
   logic                  unused_srsp_token;
   logic                  unused_rsp_north_valid;
   logic [FLIT_WIDTH-1:0] unused_rsp_north;
@@ -96,8 +101,12 @@ module rms_bridge
 
   // Give the arrival position room by class. An RSP addressed to the bridge
   // is ejected and dropped, so that it cannot circle the ring.
-  assign room_normal = {srsp_room_normal, 1'b0, 1'b1, req_room_normal};
-  assign room_token = {srsp_room_token, 1'b0, 1'b1, req_room_token};
+  // Every REQ takes the direct queue's room, and a READ or EVICT also needs
+  // lookup queue room and a tracker entry. Lookups that wait for the
+  // directory then never turn away a WRITE, such as the write-back that an
+  // allocation waits for.
+  assign room_normal = {srsp_room_normal, 1'b0, 1'b1, direct_room_normal};
+  assign room_token = {srsp_room_token, 1'b0, 1'b1, direct_room_token};
 
   // Arrival position, northbound. A REQ that cannot be queued leaves as a retry.
   rms_slot #(
@@ -111,7 +120,7 @@ module rms_bridge
     .ring_out      (arrival_out),
     .room_normal   (room_normal),
     .room_token    (room_token),
-    .room_allocate (dir_req_accept_ok),
+    .room_allocate (dir_req_accept_ok & lookup_room),
     .snoop_free    (8'd0),
     .head_valid    (1'b0),
     .head_flit     ('0),
@@ -123,26 +132,54 @@ module rms_bridge
     .claim_taken   (unused_arrival_claim_taken)
   );
 
-  // Sort ejected flits by class
+  // Sort ejected flits by class, and REQs by whether they need a lookup
   assign req_push = arrival_eject & (arriving.header.message_class == CLASS_REQ);
   assign srsp_push = arrival_eject & (arriving.header.message_class == CLASS_SRSP);
-  assign dir_req_accept = req_push & ((arriving.header.opcode == OP_READ) | (arriving.header.opcode == OP_EVICT));
+  assign arrival_lookup = (arriving.header.opcode == OP_READ) | (arriving.header.opcode == OP_EVICT);
+  assign lookup_push = req_push & arrival_lookup;
+  assign direct_push = req_push & ~arrival_lookup;
+  assign dir_req_accept = lookup_push;
 
+  // Lookup queue for the directory
+  // It keeps no entry for token flits, because its room reaches the slot
+  // check without the token case. A READ in a token slot that finds it full
+  // leaves as a RETRY, which its source ejects before the slot returns to the
+  // token's owner.
   rms_eject_queue #(
-    .DEPTH (EJECT_DEPTH)
-  ) u_req_queue (
+    .DEPTH      (LOOKUP_DEPTH),
+    .KEEP_ENTRY (1'b0)
+  ) u_lookup_queue (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .push        (req_push),
+    .push        (lookup_push),
     .push_token  (arrival_token),
     .push_flit   (arriving),
-    .room_normal (req_room_normal),
-    .room_token  (req_room_token),
-    .out_valid   (req_valid),
-    .out_token   (unused_req_token),
-    .out_flit    (req_head),
-    .pop         (req_pop),
+    .room_normal (lookup_room),
+    .room_token  (unused_lookup_room_token),
+    .out_valid   (dir_req_valid),
+    .out_token   (unused_lookup_token),
+    .out_flit    (dir_req_flit),
+    .pop         (dir_req_valid & dir_req_ready),
+    .pop_next    (1'b0)
+  );
+
+  // Direct queue for WRITE and READ_NC, which go to the mesh without a lookup
+  rms_eject_queue #(
+    .DEPTH (EJECT_DEPTH)
+  ) u_direct_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .push        (direct_push),
+    .push_token  (arrival_token),
+    .push_flit   (arriving),
+    .room_normal (direct_room_normal),
+    .room_token  (direct_room_token),
+    .out_valid   (direct_valid),
+    .out_token   (unused_direct_token),
+    .out_flit    (direct_head),
+    .pop         (direct_pop),
     .pop_next    (1'b0)
   );
 
@@ -164,18 +201,10 @@ module rms_bridge
     .pop_next    (1'b0)
   );
 
-  // Route the REQ head. Reads and evictions go through the directory, and
-  // the rest go straight to the mesh.
-  assign req_to_directory = (req_head.header.opcode == OP_READ) | (req_head.header.opcode == OP_EVICT);
-  assign dir_req_valid = req_valid & req_to_directory;
-  assign dir_req_flit = req_head;
-  assign direct_valid = req_valid & ~req_to_directory;
-  assign req_pop = (dir_req_valid & dir_req_ready) | direct_pop;
-
   // Share the mesh REQ output with the directory, alternating when both wait
   assign pick_dir_mesh = dir_mesh_req_valid & (~direct_valid | prefer_dir_mesh_q);
   assign mesh_req_valid = direct_valid | dir_mesh_req_valid;
-  assign mesh_req_flit = pick_dir_mesh ? dir_mesh_req_flit : req_head;
+  assign mesh_req_flit = pick_dir_mesh ? dir_mesh_req_flit : direct_head;
   assign dir_mesh_req_ready = mesh_req_ready & pick_dir_mesh;
   assign direct_pop = mesh_req_ready & direct_valid & ~pick_dir_mesh;
 
