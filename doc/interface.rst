@@ -710,8 +710,8 @@ edge of ``clk``.
      - Flits on the ring, in the queues and in the port registers are lost.
        The agents and the adapter are reset by the same ``rst_n``.
    * - ``mesh_rx``
-     - A flit sampled on edge 0 or later is ignored until the first credit.
-       The first SNP and RSP credits are raised on edge 0' + 258.
+     - A flit sampled from edge 0 to edge 0' + 258 is ignored. The first SNP
+       and RSP credits are raised on edge 0' + 258.
    * - ``agent<i>_rx``
      - Taken until tile *i*'s reset starts on edge *i* + 3, then ignored until
        the tile's first credit, raised on edge 0' + 260 + *i*.

@@ -49,7 +49,7 @@ module rms_mesh_port
   logic                  snp_grant;
   logic                  rsp_grant;
   logic                  snp_freed;
-  logic                  rsp_freed;
+  logic [1:0]            rsp_freed;
   logic [1:0]            rx_credit_q;
 
   logic [FLIT_WIDTH-1:0] fifo_entry [CREDITS];
@@ -166,9 +166,12 @@ module rms_mesh_port
   end
 
   // Count receive credits. Held credits are those the adapter may still
-  // spend, and outstanding ones also cover flits in the buffers.
+  // spend, and outstanding ones also cover flits in the buffers. A credit is
+  // held from its pulse, not its grant, because the flit sampled on the
+  // pulse's edge was sent without it. An RSP leaving the inject queue and a
+  // dropped RSP can free two buffers in one cycle.
   assign snp_freed = snp_valid & snp_ready;
-  assign rsp_freed = rsp_free | rx_rsp_bad;
+  assign rsp_freed = 2'(rsp_free) + 2'(rx_rsp_bad);
   assign snp_grant = credit_enable & (snp_out_q != 3'(CREDITS));
   assign rsp_grant = credit_enable & (rsp_out_q != 3'(CREDITS));
 
@@ -180,9 +183,9 @@ module rms_mesh_port
       rsp_out_q <= 3'd0;
       rx_credit_q <= 2'b00;
     end else begin
-      snp_held_q <= snp_held_q + 3'(snp_grant) - 3'(rx_snp);
+      snp_held_q <= snp_held_q + 3'(rx_credit_q[0]) - 3'(rx_snp);
       snp_out_q <= snp_out_q + 3'(snp_grant) - 3'(snp_freed);
-      rsp_held_q <= rsp_held_q + 3'(rsp_grant) - 3'(rx_rsp | rx_rsp_bad);
+      rsp_held_q <= rsp_held_q + 3'(rx_credit_q[1]) - 3'(rx_rsp | rx_rsp_bad);
       rsp_out_q <= rsp_out_q + 3'(rsp_grant) - 3'(rsp_freed);
       rx_credit_q <= {rsp_grant, snp_grant};
     end
