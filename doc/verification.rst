@@ -27,7 +27,11 @@ The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
 region (except in one ``same_set`` phase, which snoops a region again while
 its first snoop waits), and all of them are reset by ``rst_n`` and put noise
-on the inputs that the design ignores. The mesh model returns each REQ credit
+on the inputs that the design ignores. In the phases that test the mesh
+receive credits, the adapter also sends a flit of one class in every free
+cycle in which it holds no credit of that class. It decides this after
+counting the pulses of that cycle and drives the flit at once, so the port
+must ignore every such flit. The mesh model returns each REQ credit
 one or two cycles after the flit, at random, and each SRSP credit in the cycle
 after the flit. That is the one cycle that mesh rule 1 leaves to a partner
 with registered ports, so SRSP credits are not randomized.
@@ -54,7 +58,9 @@ zero) or as a ``RETRY`` with its tag and address to its agent, never both. A
 cross-die snoop ends in ``NOT_PRESENT``, or in SNPs, a forwarded ``DIRTY`` per
 dirty answer and ``COMPLETE``. Credits are counted per port and class: no
 grant beyond 4, no delivery without a credit, none during reset and
-initialisation, and all of them home after a drain.
+initialisation, and all of them home after a drain. A mesh flit sent without a
+credit on purpose is owed nowhere, and an RSP that names stop 8 to 15 is
+dropped.
 
 The ring reset is followed per stop, in rising edges counted from the first
 that samples ``rst_n`` low. The bridge enters reset one edge later and tile *i*
@@ -137,9 +143,18 @@ Run               What it does                                                  
                   snoops wait for answers (both wait in the replay queue, and
                   their answers must follow the first ``COMPLETE``), a
                   ``READ`` miss in a full set while another waits for its
-                  back-invalidation, which must be answered ``RETRY``
+                  back-invalidation, which must be answered ``RETRY``, then
+                  a hot set (see `Hot set`_)
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
-                  the mesh sends RSPs as fast as its credits allow
+                  the mesh sends RSPs as fast as its credits allow, then a
+                  ``DATA`` to tile 3 followed one or two cycles later by an
+                  RSP to stop 8 to 15 (the adapter must end with its 4 RSP
+                  credits), then the flood again with one RSP in four naming
+                  no tile and the adapter sending a flit of one class in
+                  every free cycle in which it holds no credit of that class,
+                  RSPs in the flood and SNPs while the tracker drains, then
+                  RSPs without a credit while ``RETRY`` flits fill the
+                  bridge's departure slots
 ``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
                   a snoop hits a region whose write-back waits for ``DONE``
 ``tracker_full``  eight unanswered hits, then ``READ`` misses that must be retried    R6
@@ -159,7 +174,10 @@ Run               What it does                                                  
 ``resets``        each reset alone in traffic, an AXI write held by ``rst_n``, noise  R13, R14,
                   on ignored inputs, first-cycle transfers, ``axi_aclk`` running,     5
                   a ring reset while every stop grants credits at full rate and
-                  one while the end tiles' eject queues are full, count 2
+                  one while the end tiles' eject queues are full, count 2, and
+                  two ring resets with the adapter sending a SNP, then an RSP,
+                  in every cycle until its first credit of that class on edge
+                  0' + 258
 ``workload``      the power virus: every tile sends on both lanes where it can,       power
                   with alternating data, and the mesh snoops a missing region
                   every cycle (see `Workload`_)
@@ -203,6 +221,13 @@ Figure                                      Meaning
 ``ring_reset_agent_credit_edges``           edges from 0' to agent 0's and 7's first
                                             credit, 260 to 267
 ``axi_reset_first_take_edges``              edges from 0' to the first access, 4
+``hot_set_read_data_min``                   ``same_set`` hot set, fewest ``DATA`` answers
+                                            to ``READ`` in 1,000 cycles, >= 30
+``hot_set_answer_max``                      hot set, longest wait of a REQ, <= 2,600
+``hot_set_back_invalidation_max``           hot set, longest wait of a
+                                            ``BACK_INVALIDATE`` for its answer, <= 1,300
+``hot_set_miss_max``                        hot set, longest time from a missing snoop
+                                            to its ``NOT_PRESENT``
 ==========================================  =========================================
 
 Workload
@@ -290,6 +315,50 @@ so the bridge can neither forward REQs to the mesh nor take RSPs from it.
 Filling these positions would cost lookups or agent throughput. Tiles 0 and 7
 use one lane each, because no tile lies north of tile 0 or south of tile 7.
 
+Hot set
+-------
+
+The last phase of ``same_set`` puts every agent on twenty regions of set 44
+for 6,000 cycles. Each agent sends a REQ with chance 0.1 in each cycle (45%
+``READ``, the rest ``READ_NC``, ``WRITE``, ``EVICT`` and RSPs to other
+tiles), keeps at most six outstanding, holds every region it reads dirty, and
+sends each retried REQ again 1 to 1,000 cycles after its ``RETRY``. It may
+send a new REQ for a region whose retried one still waits, so once the set is
+full the retries pile up until nearly every slot that reaches the bridge
+carries a REQ. The mesh answers each REQ 1 to 30 cycles after it, returns REQ
+credits within 3 cycles and snoops a missing region of set 45 every 200
+cycles. The agents keep the agent rules throughout, so every allocation must
+complete and the reads of the set must go on. At the end the agents give up
+the REQs that wait to be sent again, which the rules allow, and the run
+drains.
+
+With each inject head bounded at ``RESERVE`` + 36 + 3 cycles, 71 at the reset
+count, the bounds follow from the queue depths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Derivation
+   * - REQ, from its send to its answer
+     - 2,600 cycles
+     - A ``READ`` that allocates waits longest: its inject queue (4 heads,
+       284), the ``BACK_INVALIDATE`` in the directory's ring output queue and
+       inject share (8 heads, 568), the write-back and the ``CLEAN`` answer
+       (284 each), their ``DONE`` and the ``DATA`` in the bridge's RSP share
+       (284 each), and about 230 cycles of ring, REQ queue and mesh, 2,216 in
+       all, plus about 320 for one write-back that the bridge turns away.
+   * - ``BACK_INVALIDATE``, from its delivery to its answer
+     - 1,300 cycles
+     - The write-back, its ``DONE`` and the answer, 965 cycles, plus the same
+       320.
+   * - ``READ`` of the set answered ``DATA``
+     - 30 in every 1,000 cycles
+     - The agents draw new ``READ`` of the set at 0.36 a cycle, and 2 in 5
+       hit, which no allocation delays. The floor is a fifth of those 144
+       hits.
+
 Running
 -------
 
@@ -337,6 +406,8 @@ SRSP that matches no snoop at a stop                ``counters`` (``IRQ_STATUS[3
                                                     a stray answer, not a second one
 credits per class, none beyond 4                    the reference model in every run
 transfer in the cycle of its credit pulse           no run, the models send a cycle later
+mesh flit without a credit, on a pulse edge too     ``resets`` (first credit), ``rsp_flood``
+RSP naming no tile beside a departing RSP           ``rsp_flood``
 agent port alternation, order within a lane         ``mixed``
 bridge departure, ``mesh_tx`` classes and sources   no run checks the alternation
 write and read of one register together             ``axi_reset``

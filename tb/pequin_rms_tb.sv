@@ -208,6 +208,18 @@ module pequin_rms_tb;
   bit     started;
   bit     measuring;
 
+  // Mesh receive credits: pulses, flits sent with and without a credit,
+  // flits without a credit sampled on the edge of a pulse of their class, and
+  // what the port made of flits that it must have ignored
+  typedef struct {
+    longint pulses [2];
+    longint credited [2];
+    longint uncredited [2];
+    longint on_pulse [2];
+    longint answered;
+    longint delivered;
+  } credit_count;
+
   // One agent's flit followed from its send to the credit of its leaving the
   // inject queue, in rising edges
   int     head_stop;
@@ -1639,19 +1651,206 @@ module pequin_rms_tb;
     u_agents.model.answer_delay_max = 3;
     wait_agents_done("same_set second allocation", 3000);
     drain("same_set");
+    hot_set_phase();
+  endtask
+
+  // REQs, back-invalidations and cross-die misses followed at the ports
+  // during the hot-set load, each from its send to its answer
+  bit         hot_watch;
+  logic [7:0] hot_set;
+  longint     hot_sent [STOPS][int];
+  bit         hot_read [STOPS][int];
+  longint     back_sent [STOPS][int];
+  longint     miss_sent [int];
+  longint     hot_answers;
+  longint     hot_retries;
+  longint     hot_reads_done;
+  longint     hot_reads_sent;
+  longint     hot_worst;
+  longint     back_worst;
+  longint     miss_worst;
+
+  always @(negedge clk) begin
+    if (hot_watch) begin
+      for (int s = 0; s < STOPS; s++) begin
+        flit_t sent;
+        flit_t delivered;
+        sent = agent_rx_flit[s];
+        delivered = agent_tx_flit[s];
+        if (agent_rx_valid[s] === 1'b1 && flit_class(sent) == CLASS_REQ) begin
+          hot_sent[s][flit_tag(sent)] = cycle;
+          hot_read[s][flit_tag(sent)] = flit_opcode(sent) == OP_READ && set_of(region_of(flit_address(sent))) == hot_set;
+          hot_reads_sent += hot_read[s][flit_tag(sent)];
+        end
+        if (agent_rx_valid[s] === 1'b1 && flit_class(sent) == CLASS_SRSP && back_sent[s].exists(flit_tag(sent))) begin
+          back_worst = cycle - back_sent[s][flit_tag(sent)] > back_worst ? cycle - back_sent[s][flit_tag(sent)] :
+                                                                           back_worst;
+          back_sent[s].delete(flit_tag(sent));
+        end
+        if (agent_tx_valid[s] === 1'b1 && flit_class(delivered) == CLASS_RSP && flit_source(delivered) == BRIDGE &&
+            hot_sent[s].exists(flit_tag(delivered))) begin
+          int tag;
+          tag = flit_tag(delivered);
+          hot_worst = cycle - hot_sent[s][tag] > hot_worst ? cycle - hot_sent[s][tag] : hot_worst;
+          hot_answers++;
+          if (flit_opcode(delivered) == OP_RETRY) begin
+            hot_retries++;
+          end else if (hot_read[s][tag]) begin
+            hot_reads_done++;
+          end
+          hot_sent[s].delete(tag);
+          hot_read[s].delete(tag);
+        end
+        if (agent_tx_valid[s] === 1'b1 && flit_class(delivered) == CLASS_SNP &&
+            flit_opcode(delivered) == OP_BACK_INVALIDATE) begin
+          back_sent[s][flit_tag(delivered)] = cycle;
+        end
+      end
+      if (mesh_rx_valid === 1'b1 && flit_class(mesh_rx_flit) == CLASS_SNP) begin
+        miss_sent[flit_tag(mesh_rx_flit)] = cycle;
+      end
+      if (mesh_tx_valid === 1'b1 && flit_class(mesh_tx_flit) == CLASS_SRSP &&
+          flit_opcode(mesh_tx_flit) == OP_NOT_PRESENT && miss_sent.exists(flit_tag(mesh_tx_flit))) begin
+        miss_worst = cycle - miss_sent[flit_tag(mesh_tx_flit)] > miss_worst ? cycle - miss_sent[flit_tag(mesh_tx_flit)] :
+                                                                              miss_worst;
+        miss_sent.delete(flit_tag(mesh_tx_flit));
+      end
+    end
+  end
+
+  // Longest wait of a REQ or a back-invalidation, answered or still open
+  function automatic longint oldest_wait(longint sent [STOPS][int], longint answered);
+    longint oldest;
+    int     key;
+    oldest = answered;
+    for (int s = 0; s < STOPS; s++) begin
+      if (sent[s].first(key)) begin
+        do begin
+          oldest = cycle - sent[s][key] > oldest ? cycle - sent[s][key] : oldest;
+        end while (sent[s].next(key));
+      end
+    end
+    return oldest;
+  endfunction
+
+  // Twenty regions of one set, read and written by every agent while the
+  // mesh snoops another set every 200 cycles. Retried REQs come back 1 to
+  // 1,000 cycles later, and an agent may send a new REQ for a region whose
+  // retried one still waits, so that the RETRYs pile up once the set is full.
+  // With the agents keeping the rules, every allocation must complete and
+  // the READs of the set must go on being answered with DATA, within the
+  // bounds derived in Pequin-RMS verification, section Hot set.
+  localparam int HOT_ANSWER_BOUND = 2600;
+  localparam int HOT_BACK_BOUND = 1300;
+  localparam int HOT_READS_PER_WINDOW = 30;
+
+  task automatic hot_set_phase();
+    longint reads;
+    longint sent;
+    longint answers;
+    longint retries;
+    longint fewest;
+    $display("[%0d] same_set: hot set, 20 regions of set 44 from every agent", cycle);
+    set_pool(44, 1, 20);
+    agents_random(10, 45, 10, 15, 10, 20, 6);
+    u_agents.model.dirty_percent = 100;
+    u_agents.model.retry_delay_min = 1;
+    u_agents.model.retry_delay_max = 1000;
+    u_agents.model.retry_holds_region = 1'b0;
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+    u_mesh.model.answer_delay_min = 1;
+    u_mesh.model.answer_delay_max = 30;
+    u_mesh.model.credit_delay_min[0] = 1;
+    u_mesh.model.credit_delay_max[0] = 3;
+    hot_set = 8'd44;
+    for (int s = 0; s < STOPS; s++) begin
+      hot_sent[s].delete();
+      hot_read[s].delete();
+      back_sent[s].delete();
+    end
+    miss_sent.delete();
+    hot_answers = 0;
+    hot_retries = 0;
+    hot_reads_done = 0;
+    hot_reads_sent = 0;
+    hot_worst = 0;
+    back_worst = 0;
+    miss_worst = 0;
+    fewest = 1 << 30;
+    hot_watch = 1'b1;
+
+    // run six windows of 1,000 cycles, each with five misses of set 45
+    for (int window = 0; window < 6; window++) begin
+      reads = hot_reads_done;
+      sent = hot_reads_sent;
+      answers = hot_answers;
+      retries = hot_retries;
+      for (int k = 0; k < 5; k++) begin
+        wait_cycles(200);
+        mesh_snoop(OP_SNOOP_SHARED, {make_region({2'b10, 24'h5C5C5C, 8'(window * 5 + k)}, 8'd45), 10'd0});
+      end
+      reads = hot_reads_done - reads;
+      fewest = reads < fewest ? reads : fewest;
+      $display("[%0d] same_set: hot set, cycles %0d to %0d: %0d answers, %0d RETRY, %0d of %0d READs of the set with DATA, longest wait %0d",
+               cycle, window * 1000, window * 1000 + 999, hot_answers - answers, hot_retries - retries, reads,
+               hot_reads_sent - sent, oldest_wait(hot_sent, hot_worst));
+      if (reads < HOT_READS_PER_WINDOW) begin
+        fail($sformatf("same_set: hot set, %0d READs of set 44 answered DATA in cycles %0d to %0d, fewer than %0d",
+                       reads, window * 1000, window * 1000 + 999, HOT_READS_PER_WINDOW));
+      end
+    end
+    hot_worst = oldest_wait(hot_sent, hot_worst);
+    back_worst = oldest_wait(back_sent, back_worst);
+    hot_watch = 1'b0;
+    $display("FIGURE hot_set_read_data_min %0d", fewest);
+    $display("FIGURE hot_set_answer_max %0d", hot_worst);
+    $display("FIGURE hot_set_back_invalidation_max %0d", back_worst);
+    $display("FIGURE hot_set_miss_max %0d", miss_worst);
+    if (hot_worst > HOT_ANSWER_BOUND) begin
+      fail($sformatf("same_set: hot set, a REQ waited %0d cycles for its answer, bound %0d", hot_worst,
+                     HOT_ANSWER_BOUND));
+    end
+    if (back_worst > HOT_BACK_BOUND) begin
+      fail($sformatf("same_set: hot set, a BACK_INVALIDATE waited %0d cycles for its answer, bound %0d", back_worst,
+                     HOT_BACK_BOUND));
+    end
+
+    // give up the REQs that wait to be sent again, which the agent rules allow
+    stop_traffic();
+    u_agents.model.drop_retries();
+    drain("same_set hot set");
+    u_agents.model.dirty_percent = 30;
+    u_agents.model.retry_delay_min = 6;
+    u_agents.model.retry_delay_max = 30;
+    u_agents.model.retry_holds_region = 1'b1;
   endtask
 
   // RSPs from the mesh every cycle while snoops wait at M1
   task automatic run_rsp_flood();
-    region_t held [$];
-    region_t others [$];
-    longint  start;
-    longint  rsps;
-    longint  answered;
     watchdog_limit = 12000;
+    flood_round(48, 1'b0);
+    dropped_rsp_phase();
+    flood_round(56, 1'b1);
+    blocked_departure_phase();
+  endtask
+
+  // Eight snoop hits held unanswered fill the tracker and misses wait at M1,
+  // while the mesh sends RSPs as fast as its credits allow. When asked, one
+  // RSP in four of the flood names no tile, the adapter also sends an RSP in
+  // every cycle in which it holds no RSP credit during the flood, and a SNP
+  // in every cycle in which it holds no SNP credit from then until the
+  // tracker has drained, with the held answers let go one at a time.
+  task automatic flood_round(int first_set, bit uncredited);
+    region_t     held [$];
+    region_t     others [$];
+    longint      start;
+    longint      rsps;
+    longint      answered;
+    credit_count counts;
     for (int s = 0; s < STOPS; s++) begin
-      held.push_back(pool_region(48 + s, 1));
-      others.push_back(pool_region(48 + s, 2));
+      held.push_back(pool_region(first_set + s, 1));
+      others.push_back(pool_region(first_set + s, 2));
       agent_request(s, OP_READ, line_of(held[s], 0));
     end
     wait_agents_done("rsp_flood fill", 3000);
@@ -1676,7 +1875,12 @@ module pequin_rms_tb;
     wait_cycles(40);
 
     // flood the RSP class while the tracker is full and the misses wait at M1
-    $display("[%0d] rsp_flood: RSPs every cycle", cycle);
+    $display("[%0d] rsp_flood: RSPs every cycle%s", cycle, uncredited ? ", and RSPs without a credit" : "");
+    counts = credit_counts();
+    if (uncredited) begin
+      uncredited_on(1);
+      u_mesh.model.dropped_percent = 25;
+    end
     answered = u_mesh.model.not_present_count + u_mesh.model.complete_count;
     u_mesh.model.unsolicited_destination = -1;
     u_mesh.model.rsp_percent = 100;
@@ -1685,13 +1889,83 @@ module pequin_rms_tb;
     rsps = u_mesh.model.rsp_sent;
     wait_cycles(400);
     u_mesh.model.unsolicited_on = 1'b0;
-    $display("FIGURE flood_rsp_per_cycle %0.3f", real'(u_mesh.model.rsp_sent - rsps) / real'(cycle - start));
+    u_mesh.model.dropped_percent = 0;
+    if (!uncredited) begin
+      $display("FIGURE flood_rsp_per_cycle %0.3f", real'(u_mesh.model.rsp_sent - rsps) / real'(cycle - start));
+    end
     if (u_mesh.model.not_present_count + u_mesh.model.complete_count != answered) begin
       fail("rsp_flood: a snoop was answered while every tracker entry was held");
     end
+    // let the held answers go one at a time, so that each frees one tracker
+    // entry and one SNP credit comes back on its own
+    if (uncredited) begin
+      $display("[%0d] rsp_flood: SNPs without a credit while the tracker drains", cycle);
+      uncredited_on(0);
+      while (u_mesh.model.held_count() != 0) begin
+        u_mesh.model.release_one();
+        wait_cycles(30);
+      end
+    end
     u_mesh.model.release_holds();
+    if (uncredited) begin
+      wait_until(UNTIL_AGENTS_DONE, 1, 3000, "rsp_flood release");
+      uncredited_off();
+    end
     drain("rsp_flood");
+    if (uncredited) begin
+      check_credit_counts("rsp_flood", counts, 2'b01);
+    end
     probe(held, OP_SNOOP_SHARED);
+  endtask
+
+  // Tile 0's WRITEs, turned into RETRYs while the REQ queue is held full,
+  // fill every slot that reaches the bridge's departure position, so that
+  // mesh RSPs leave one at a time through the bridge's claims. The adapter
+  // sends an RSP in every cycle in which it holds no RSP credit, and so
+  // also on the edges that raise the single credits.
+  task automatic blocked_departure_phase();
+    credit_count counts;
+    $display("[%0d] rsp_flood: RSPs without a credit while RETRYs fill the bridge's departure slots", cycle);
+    hold_req_queue(4, 700);
+    stream_writes(0, 1'b1);
+    wait_cycles(40);
+    counts = credit_counts();
+    uncredited_on(1);
+    for (int k = 0; k < 2 * MESH_CREDITS; k++) begin
+      u_mesh.model.push_rsp(k);
+    end
+    wait_cycles(400);
+    uncredited_off();
+    stream_writes(0, 1'b0);
+    u_mesh.model.credit_delay_min[0] = 1;
+    u_mesh.model.credit_delay_max[0] = 2;
+    drain("rsp_flood blocked departure");
+    check_credit_counts("rsp_flood blocked departure", counts, 2'b10);
+  endtask
+
+  // A DATA to tile 3 followed one or two cycles later by an RSP to a stop
+  // number from 8 to 15, which names no tile and is dropped at the port.
+  // Each must give its credit back.
+  task automatic dropped_rsp_phase();
+    int          destinations [4] = '{8, 9, 12, 15};
+    credit_count counts;
+    $display("[%0d] rsp_flood: a DATA to tile 3 and an RSP that names no tile one or two cycles later", cycle);
+    counts = credit_counts();
+    for (int pair = 0; pair < 8; pair++) begin
+      int gap;
+      int sent;
+      rsp_send_cycles.delete();
+      u_mesh.model.push_rsp_pair(3, destinations[pair / 2], 1 + pair % 2);
+      wait_quiet("rsp_flood dropped RSP", 500);
+      sent = rsp_send_cycles.size() == 2 ? int'(rsp_send_cycles[1] - rsp_send_cycles[0]) : -1;
+      $display("[%0d] rsp_flood: RSP to stop %0d sent %0d cycles after the DATA to tile 3, adapter holds %0d RSP credits",
+               cycle, destinations[pair / 2], sent, u_mesh.model.rsp_credits);
+      if (u_mesh.model.rsp_credits != MESH_CREDITS) begin
+        fail($sformatf("rsp_flood: the adapter holds %0d RSP credits after an RSP to stop %0d sent %0d cycles after a DATA to tile 3, not %0d",
+                       u_mesh.model.rsp_credits, destinations[pair / 2], sent, MESH_CREDITS));
+      end
+    end
+    check_credit_counts("rsp_flood dropped RSPs", counts, 2'b00);
   endtask
 
   // A back-invalidation racing a READ that hit, and a snoop racing a write-back
@@ -2372,6 +2646,138 @@ module pequin_rms_tb;
     agents_random(35, 40, 10, 15, 10, 25, 4);
     wait_cycles(200);
     drain("resets");
+    first_credit_phase();
+  endtask
+
+  // Flits that the port must have ignored, seen where they would come out
+  longint uncredited_delivered;
+  longint rsp_send_cycles [$];
+
+  initial begin
+    uncredited_delivered = 0;
+  end
+
+  always @(negedge clk) begin
+    for (int s = 0; s < STOPS; s++) begin
+      if (agent_tx_valid[s] === 1'b1 && agent_tx_flit[s][255:0] === UNCREDITED_DATA) begin
+        uncredited_delivered++;
+      end
+    end
+    if (mesh_rx_valid === 1'b1 && flit_class(mesh_rx_flit) == CLASS_RSP && mesh_rx_flit[255:0] !== UNCREDITED_DATA) begin
+      rsp_send_cycles.push_back(cycle);
+    end
+  end
+
+  function automatic credit_count credit_counts();
+    credit_count counts;
+    for (int k = 0; k < 2; k++) begin
+      counts.pulses[k] = u_mesh.model.pulses[k];
+      counts.credited[k] = u_mesh.model.credited_sent[k];
+      counts.uncredited[k] = u_mesh.model.uncredited_sent[k];
+      counts.on_pulse[k] = u_mesh.model.uncredited_on_pulse[k];
+    end
+    counts.answered = u_mesh.model.unmatched_answers;
+    counts.delivered = uncredited_delivered;
+    return counts;
+  endfunction
+
+  // Let the adapter send flits of one kind (0 SNP, 1 RSP) without a credit
+  function automatic void uncredited_on(int kind);
+    if (kind == 0 && u_mesh.model.snoop_tag_region.exists(UNCREDITED_TAG)) begin
+      abort($sformatf("bench: mesh tag %0d is still in use by a snoop", UNCREDITED_TAG));
+    end
+    u_mesh.model.uncredited_kind = kind;
+    u_ref.model.uncredited_allowed = 1'b1;
+  endfunction
+
+  // The last such flit is checked on the falling edge after it was sampled
+  task automatic uncredited_off();
+    u_mesh.model.uncredited_kind = -1;
+    wait_cycles(2);
+    u_ref.model.uncredited_allowed = 1'b0;
+  endtask
+
+  // The port must have ignored every flit without a credit, and with the
+  // fabric quiet the adapter must hold exactly its 4 credits of each class,
+  // so the pulses since the first count must match the flits taken with a
+  // credit. Each kind in the mask must have had a flit without a credit
+  // sampled on the edge that raised a pulse of its class.
+  function automatic void check_credit_counts(string label, credit_count start, bit [1:0] probed);
+    credit_count current;
+    int          held [2];
+    string       names [2] = '{"SNP", "RSP"};
+    current = credit_counts();
+    held[0] = u_mesh.model.snoop_credits;
+    held[1] = u_mesh.model.rsp_credits;
+    for (int k = 0; k < 2; k++) begin
+      $display("[%0d] %s: %s credits: %0d pulses, %0d flits with a credit, %0d without (%0d on the edge of a pulse), %0d held",
+               cycle, label, names[k], current.pulses[k] - start.pulses[k], current.credited[k] - start.credited[k],
+               current.uncredited[k] - start.uncredited[k], current.on_pulse[k] - start.on_pulse[k], held[k]);
+      if (held[k] != MESH_CREDITS) begin
+        fail($sformatf("%s: the port returned %0d %s credit pulses for %0d flits taken with a credit, so the adapter holds %0d, not %0d",
+                       label, current.pulses[k] - start.pulses[k], names[k], current.credited[k] - start.credited[k], held[k],
+                       MESH_CREDITS));
+      end
+      if (probed[k] && current.on_pulse[k] == start.on_pulse[k]) begin
+        fail($sformatf("%s: no %s without a credit was sampled on the edge that raised a %s credit", label, names[k],
+                       names[k]));
+      end
+    end
+    if (current.delivered != start.delivered) begin
+      fail($sformatf("%s: %0d RSPs sent without a credit were delivered to tile 3", label,
+                     current.delivered - start.delivered));
+    end
+    if (current.answered != start.answered) begin
+      fail($sformatf("%s: %0d SRSPs on mesh_tx answered no snoop of the adapter, a SNP sent without a credit was looked up",
+                     label, current.answered - start.answered));
+    end
+  endfunction
+
+  // Ring resets while the adapter sends a SNP, then an RSP, in every cycle
+  // from the release until it holds a credit of that class. The flit sampled
+  // on edge 0' + 258, which raises the first credit, must be ignored like
+  // those before it.
+  task automatic first_credit_phase();
+    string       names [2] = '{"SNP", "RSP"};
+    credit_count counts;
+    int          errors_before;
+    errors_before = errors;
+    for (int kind = 0; kind < 2; kind++) begin
+      int waited;
+      $display("[%0d] resets: rst_n alone, the adapter sending a %s in every cycle until its first %s credit", cycle,
+               names[kind], names[kind]);
+      uncredited_on(kind);
+      @(negedge clk);
+      rst_n <= 1'b0;
+      ring_reset_cycle = cycle;
+      stop_traffic();
+      wait_cycles(12);
+      counts = credit_counts();
+      rst_n <= 1'b1;
+      ring_release_cycle = cycle;
+      waited = 0;
+      while (u_mesh.model.snoop_credits < MESH_CREDITS || u_mesh.model.rsp_credits < MESH_CREDITS) begin
+        @(negedge clk);
+        waited++;
+        if (waited > INIT_CYCLES + 100) begin
+          abort($sformatf("resets: the adapter holds %0d SNP and %0d RSP credits %0d cycles after rst_n",
+                          u_mesh.model.snoop_credits, u_mesh.model.rsp_credits, waited));
+        end
+      end
+      uncredited_off();
+      wait_cycles(40);
+      check_credit_counts($sformatf("resets, %s before the first credit", names[kind]), counts, kind == 0 ? 2'b01 : 2'b10);
+    end
+
+    // An adapter that holds a credit more than the port counts has its later
+    // flits ignored, so traffic cannot drain after a miss here
+    if (errors != errors_before) begin
+      abort("resets: mesh receive credits wrong after flits before the first credit");
+    end
+    agents_random(35, 40, 10, 15, 10, 25, 4);
+    mesh_random(15, 30, 30);
+    wait_cycles(200);
+    drain("resets first credit");
   endtask
 
   // Peer traffic at full rate toward the two end tiles, whose agents are slow

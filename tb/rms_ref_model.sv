@@ -73,6 +73,7 @@ module rms_ref_model
     int  reserve_allowance;
     bit [8:0] reserve_sources;
     int  stray_expected [STOPS];
+    bit  uncredited_allowed;
 
     // Results read by the test sequence
     int     errors;
@@ -137,6 +138,7 @@ module rms_ref_model
       reserve_count = 32;
       reserve_allowance = 3;
       reserve_sources = '0;
+      uncredited_allowed = 1'b0;
       source_log_on = 1'b0;
       errors = 0;
       cycle = 0;
@@ -456,7 +458,9 @@ module rms_ref_model
       tag = flit_tag(flit);
       case (flit_class(flit))
         CLASS_RSP: begin
-          expect_at_agent(flit_destination(flit), as_delivered(flit, BRIDGE));
+          if (flit_destination(flit) < STOPS) begin
+            expect_at_agent(flit_destination(flit), as_delivered(flit, BRIDGE));
+          end
         end
         CLASS_SNP: begin
           mesh_snoop_t  entry;
@@ -944,7 +948,7 @@ module rms_ref_model
             fail("mesh sent a flit of a class it may not send");
           end
         end else if (mesh_rx_credits[kind] == 0) begin
-          if (!noise_allowed()) begin
+          if (!noise_allowed() && !uncredited_allowed) begin
             fail($sformatf("mesh sent class %0d without a credit", kind));
           end
         end else if (!in_reset) begin

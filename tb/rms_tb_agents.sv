@@ -61,6 +61,9 @@ module rms_tb_agents
     bit      evict_all [STOPS];
     int      answer_delay_min;
     int      answer_delay_max;
+    int      retry_delay_min;
+    int      retry_delay_max;
+    bit      retry_holds_region;
     int      dirty_percent;
     bit      alternating_data;
     bit      noise_in_reset;
@@ -110,6 +113,9 @@ module rms_tb_agents
       was_in_reset = 1'b1;
       answer_delay_min = 0;
       answer_delay_max = 0;
+      retry_delay_min = 6;
+      retry_delay_max = 30;
+      retry_holds_region = 1'b1;
       dirty_percent = 30;
       alternating_data = 1'b0;
       noise_in_reset = 1'b0;
@@ -181,7 +187,8 @@ module rms_tb_agents
     endfunction
 
     function bit region_free(int s, region_t region);
-      return !busy[s].exists(region) && !snoop_waiting(s, region) && !retry_regions[s].exists(region);
+      return !busy[s].exists(region) && !snoop_waiting(s, region) &&
+             (!retry_regions[s].exists(region) || !retry_holds_region);
     endfunction
 
     function int allocate_tag(int s);
@@ -290,7 +297,7 @@ module rms_tb_agents
         return;
       end
       entry.flit = request.flit;
-      entry.ready = 64'(cycle + random_between(6, 30));
+      entry.ready = 64'(cycle + random_between(retry_delay_min, retry_delay_max));
       retries[s].push_back(entry);
       if (retry_regions[s].exists(request.region)) begin
         retry_regions[s][request.region]++;
@@ -629,6 +636,14 @@ module rms_tb_agents
         end
       end
       return 1'b1;
+    endfunction
+
+    // Forget the retried REQs that wait to be sent again
+    function void drop_retries();
+      for (int s = 0; s < STOPS; s++) begin
+        retries[s].delete();
+        retry_regions[s].delete();
+      end
     endfunction
 
     function void stop_all();

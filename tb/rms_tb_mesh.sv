@@ -33,6 +33,7 @@ module rms_tb_mesh
     bit      unsolicited_on;
     int      unsolicited_destination;
     int      rsp_percent;
+    int      dropped_percent;
     bit      noise_in_reset;
     bit      hold_on;
     bit      hold_writes;
@@ -41,6 +42,9 @@ module rms_tb_mesh
     bit      repeat_region;
     int      snoop_limit;
     region_t snoop_pool [$];
+    int      uncredited_kind;
+    int      pair_destination;
+    int      pair_gap;
 
     // Adapter state
     longint  cycle;
@@ -74,6 +78,12 @@ module rms_tb_mesh
     longint  first_send_cycle;
     longint  first_rsp_credit_cycle;
     longint  first_rsp_send_cycle;
+    longint  pulses [2];
+    longint  credited_sent [2];
+    longint  uncredited_sent [2];
+    longint  uncredited_on_pulse [2];
+    longint  unmatched_answers;
+    int      uncredited_last;
 
     function new();
       cycle = 0;
@@ -96,6 +106,7 @@ module rms_tb_mesh
       unsolicited_on = 1'b0;
       unsolicited_destination = 0;
       rsp_percent = 50;
+      dropped_percent = 0;
       noise_in_reset = 1'b0;
       hold_on = 1'b0;
       hold_writes = 1'b0;
@@ -112,6 +123,17 @@ module rms_tb_mesh
       req_received = 0;
       last_answer_cycle = 0;
       workload_count = 0;
+      uncredited_kind = -1;
+      pair_destination = -1;
+      pair_gap = 0;
+      uncredited_last = -1;
+      unmatched_answers = 0;
+      for (int k = 0; k < 2; k++) begin
+        pulses[k] = 0;
+        credited_sent[k] = 0;
+        uncredited_sent[k] = 0;
+        uncredited_on_pulse[k] = 0;
+      end
       clear();
     endfunction
 
@@ -159,7 +181,7 @@ module rms_tb_mesh
       for (int k = 0; k < 64; k++) begin
         int tag;
         tag = (next_snoop_tag + k) % 64;
-        if (!snoop_tag_region.exists(tag)) begin
+        if (!snoop_tag_region.exists(tag) && !(uncredited_kind == 0 && tag == UNCREDITED_TAG)) begin
           next_snoop_tag = (tag + 1) % 64;
           return tag;
         end
@@ -197,6 +219,13 @@ module rms_tb_mesh
       unsolicited_count++;
     endfunction
 
+    // Queue an RSP, and a second one to leave the given number of cycles after it
+    function void push_rsp_pair(int first_destination, int second_destination, int gap);
+      push_rsp(first_destination);
+      pair_destination = second_destination;
+      pair_gap = gap;
+    endfunction
+
     function bit snoop_outstanding(region_t region);
       return snoop_busy.exists(region);
     endfunction
@@ -225,6 +254,17 @@ module rms_tb_mesh
         entry = held_rsps[0];
         held_rsps.delete(0);
         entry.ready = 64'(cycle + random_between(1, 8));
+        rsp_queue.push_back(entry);
+      end
+    endfunction
+
+    // Let the oldest held answer go
+    function void release_one();
+      timed_t entry;
+      if (held_rsps.size() != 0) begin
+        entry = held_rsps[0];
+        held_rsps.delete(0);
+        entry.ready = 64'(cycle + 1);
         rsp_queue.push_back(entry);
       end
     endfunction
@@ -314,6 +354,13 @@ module rms_tb_mesh
       bit  send_rsp;
 
       // take credits and flits
+      if (uncredited_last >= 0 && credit_in[uncredited_last] === 1'b1) begin
+        uncredited_on_pulse[uncredited_last]++;
+      end
+      uncredited_last = -1;
+      for (int k = 0; k < 2; k++) begin
+        pulses[k] += credit_in[k] === 1'b1;
+      end
       if (credit_in[0] === 1'b1) begin
         snoop_credits++;
       end
@@ -336,6 +383,9 @@ module rms_tb_mesh
             tag = flit_tag(flit_in);
             if (flit_opcode(flit_in) == OP_DIRTY) begin
               dirty_count++;
+            end
+            if (!snoop_tag_region.exists(tag)) begin
+              unmatched_answers++;
             end
             if ((flit_opcode(flit_in) == OP_NOT_PRESENT || flit_opcode(flit_in) == OP_COMPLETE) &&
                 snoop_tag_region.exists(tag)) begin
@@ -362,9 +412,12 @@ module rms_tb_mesh
       generate_snoops();
       if (unsolicited_on && rsp_queue.size() < 4) begin
         timed_t entry;
-        entry.flit = make_flit(CLASS_RSP, BRIDGE,
-                               unsolicited_destination < 0 ? unsolicited_count % STOPS : unsolicited_destination,
-                               48 + unsolicited_count % 16, OP_DATA, random_data());
+        int     destination;
+        destination = unsolicited_destination < 0 ? unsolicited_count % STOPS : unsolicited_destination;
+        if (dropped_percent > 0 && int'($urandom_range(99)) < dropped_percent) begin
+          destination = STOPS + int'($urandom_range(STOPS - 1));
+        end
+        entry.flit = make_flit(CLASS_RSP, BRIDGE, destination, 48 + unsolicited_count % 16, OP_DATA, random_data());
         entry.ready = 64'(cycle);
         rsp_queue.push_back(entry);
         unsolicited_count++;
@@ -396,6 +449,7 @@ module rms_tb_mesh
         next_flit = with_noise(snoop_queue[0], $urandom());
         snoop_queue.delete(0);
         snoop_credits--;
+        credited_sent[0]++;
         snoops_sent++;
         if (first_send_cycle < 0) begin
           first_send_cycle = cycle + 1;
@@ -405,7 +459,13 @@ module rms_tb_mesh
         next_flit = with_noise(rsp_queue[ready_index].flit, $urandom());
         rsp_queue.delete(ready_index);
         rsp_credits--;
+        credited_sent[1]++;
         rsp_sent++;
+        if (pair_destination >= 0) begin
+          push_rsp(pair_destination);
+          rsp_queue[rsp_queue.size() - 1].ready = 64'(cycle + pair_gap);
+          pair_destination = -1;
+        end
         if (first_rsp_send_cycle < 0) begin
           first_rsp_send_cycle = cycle + 1;
         end
@@ -421,6 +481,34 @@ module rms_tb_mesh
       end
     endfunction
 
+    // Decide, with this cycle's pulses counted, whether the flit of the kind
+    // under test goes now without a credit. It goes only when the port is
+    // free in this cycle, no credit of its kind is held and none is being
+    // spent on the next cycle's flit, so that the fabric may not take it.
+    function bit uncredited_now(logic driving);
+      bit next_of_kind;
+      if (uncredited_kind < 0 || driving) begin
+        return 1'b0;
+      end
+      next_of_kind = next_valid && (flit_class(next_flit) == CLASS_SNP) == (uncredited_kind == 0);
+      if ((uncredited_kind == 0 ? snoop_credits : rsp_credits) != 0 || next_of_kind) begin
+        return 1'b0;
+      end
+      uncredited_sent[uncredited_kind]++;
+      uncredited_last = uncredited_kind;
+      return 1'b1;
+    endfunction
+
+    // A SNP of a region that nothing caches, or an RSP to tile 3 with a tag
+    // that no agent uses
+    function flit_t uncredited_flit();
+      if (uncredited_kind == 0) begin
+        return with_noise(make_flit(CLASS_SNP, BRIDGE, 0, UNCREDITED_TAG, OP_SNOOP_SHARED,
+                                    {UNCREDITED_DATA[255:52], 2'b01, 40'h0_5A5A_C3C3, 10'd0}), $urandom());
+      end
+      return with_noise(make_flit(CLASS_RSP, BRIDGE, 3, UNCREDITED_TAG, OP_DATA, UNCREDITED_DATA), $urandom());
+    endfunction
+
   endclass
 
   adapter_model model;
@@ -432,8 +520,12 @@ module rms_tb_mesh
     tx_credit = '0;
   end
 
-  // Run the adapter once per cycle, on the falling edge
+  // Run the adapter once per cycle, on the falling edge. A flit without a
+  // credit is decided after the step and driven at once, in place of an idle
+  // cycle.
   always @(negedge clk) begin
+    logic driving;
+    driving = model.next_valid;
     rx_valid <= model.next_valid;
     rx_flit <= model.next_flit;
     tx_credit <= model.next_credit;
@@ -443,6 +535,10 @@ module rms_tb_mesh
     end else begin
       model.leave_reset();
       model.step(rx_credit, tx_valid, tx_flit);
+      if (model.uncredited_now(driving)) begin
+        rx_valid <= 1'b1;
+        rx_flit <= model.uncredited_flit();
+      end
     end
   end
 

@@ -34,6 +34,10 @@ package rms_tb_pkg;
   localparam int EJECT_DEPTH = 6;
   localparam int INIT_CYCLES = 256;
 
+  // Tag and data of the flits that the mesh sends without a credit
+  localparam int UNCREDITED_TAG = 63;
+  localparam logic [255:0] UNCREDITED_DATA = {8{32'hC3C3_3C3C}};
+
   // Where a stop stands in a ring reset
   localparam int PHASE_RUN = 0;
   localparam int PHASE_DRAIN = 1;
