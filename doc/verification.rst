@@ -25,12 +25,13 @@ File                  Contents
 The models run on the falling edge of ``clk`` (the AXI4-Lite master on that of
 ``axi_aclk``) and act like partners with registered ports. The agents keep the
 agent rules exactly, the mesh model keeps the mesh rules with one snoop per
-region (except in one ``same_set`` phase, which snoops a region again while
-its first snoop waits), and all of them are reset by ``rst_n`` and put noise
-on the inputs that the design ignores. The mesh model returns each REQ credit
-one or two cycles after the flit, at random, and each SRSP credit in the cycle
-after the flit. That is the one cycle that mesh rule 1 leaves to a partner
-with registered ports, so SRSP credits are not randomized.
+region (except in the phases of ``same_set``, ``evict_race`` and
+``tracker_full`` that snoop a region again while earlier snoops of it wait),
+and all of them are reset by ``rst_n`` and put noise on the inputs that the
+design ignores. The mesh model returns each REQ credit one or two cycles after
+the flit, at random, and each SRSP credit in the cycle after the flit. That is
+the one cycle that mesh rule 1 leaves to a partner with registered ports, so
+SRSP credits are not randomized.
 
 A check on the mesh port in ``rms_tb_mesh.sv`` holds the bench to the SRSP
 part of mesh rule 1 in every run. On each rising edge of ``clk`` it counts the
@@ -78,6 +79,13 @@ first result: a stop present throughout that window must get the SNP, and a
 stop absent throughout must not. A ``BACK_INVALIDATE`` may only reach a stop
 that may hold the region while a ``READ`` of its set is in flight. After a
 double-bit injection, snoops of that set may reach any stop but miss no holder.
+
+Snoops of one region are held to their order on ``mesh_rx_flit``. The first
+SNP of a snoop belongs to the oldest snoop of its region that has reached no
+stop and carries its address and opcode, and its other SNPs carry the same
+ring tag. When that first SNP is delivered, every earlier snoop of the region
+that has reached a stop must have all its answers in, and an earlier one that
+has reached none must end in ``NOT_PRESENT``.
 
 The reservation bound is measured at the receive credits while an agent keeps
 flits queued for one destination: the gap to a flit's credit from its send or
@@ -137,12 +145,30 @@ Run               What it does                                                  
                   snoops wait for answers (both wait in the replay queue, and
                   their answers must follow the first ``COMPLETE``), a
                   ``READ`` miss in a full set while another waits for its
-                  back-invalidation, which must be answered ``RETRY``
+                  back-invalidation, which must be answered ``RETRY``, then
+                  three snoops X, A and B of a region that tile 4 holds, X
+                  answered after 60 cycles, A arriving 10 cycles after X and
+                  B from 8 cycles before X's ``COMPLETE`` to 4 after it, and
+                  snoops of two regions waiting together, the later of one
+                  region arriving after the other region's waiting snoop has
+                  left: snoops of one region must reach their tile and
+                  ``COMPLETE`` in their order on ``mesh_rx_flit``
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow
-``evict_race``    a miss evicts a region whose second reader waits for its data,      R3, 2, 3
-                  a snoop hits a region whose write-back waits for ``DONE``
-``tracker_full``  eight unanswered hits, then ``READ`` misses that must be retried    R6
+``evict_race``    as the replay phases of ``tracker_full``, but tile 7 sends a        R3, 2, 3
+                  ``WRITE`` of the region in cycle *s*, *s* + 4 or *s* + 8 and
+                  tile 0 a ``READ`` of another set in cycle *s* + 2, *s* + 6 or
+                  *s* + 10, so that agent rule 5 holds the first answer until the
+                  ``WRITE``, queued behind the ``READ``, is done (nine cases),
+                  then a miss evicts a region whose second reader waits for its
+                  data, and a snoop hits a region whose write-back waits for
+                  ``DONE``
+``tracker_full``  five snoops of a region that tile 7 holds, one a cycle from         R6
+                  cycle *s*, the first answered at once, after 60 and after 300
+                  cycles, with a ``READ`` of another set from tile 0 behind them,
+                  then after 100 cycles with a ``READ`` from tile 1 every 5
+                  cycles (see `Waiting snoops`_), then eight unanswered hits,
+                  then ``READ`` misses that must be retried
 ``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
                   slowly, with many REQs outstanding, then tile 0 is flooded on
                   both lanes while snoops go to every stop, so that snoops pass
@@ -183,6 +209,29 @@ Run               What it does                                                  
                   and a read offered together in traffic return the old value,
                   with both responses on one edge
 ================  ==================================================================  ========
+
+Waiting snoops
+~~~~~~~~~~~~~~
+
+The replay phases of ``tracker_full``, ``evict_race`` and ``same_set`` follow
+their snoops and REQs at the ports. Every snoop must be answered, and each
+snoop of a region must reach its tile after the ``COMPLETE`` of the snoop
+before it on ``mesh_rx_flit``, with its own ``COMPLETE`` after that one. The
+mesh returns SRSP credits in the next cycle and no other answers are in
+flight, so a ``COMPLETE`` that has left the directory is on ``mesh_tx_flit``
+before the next lookup's SNP can reach a tile. The adapter must hold its 4
+SNP credits again at the end.
+
+A ``READ`` of another set must reach ``mesh_tx_flit`` within its latency on
+the quiet fabric plus 8 cycles, and a ``RETRY`` fails it, because its set,
+the tracker and the REQ queue have room. The quiet latency is measured at the
+start of the phase (9 cycles from tile 0 and 10 from tile 1). The 8 cycles
+allow for what may go ahead of it at M1 and on ``mesh_tx``: the four replays
+of the region once each, the tracker write of the snoop that ends, one new
+snoop taking its turn and one SRSP. In the last ``tracker_full`` phase tile 1
+sends such a ``READ`` every 5 cycles while the snoops wait. A phase that is
+still waiting 600 cycles after the first snoop's answer fails with what is
+missing, and the run recovers with ``rst_n`` and goes on.
 
 Figures
 -------
@@ -328,8 +377,10 @@ snoop against ``READ`` of one region                ``same_set`` (-3 to 3 cycles
                                                     window rule in every run
 two ``READ`` of one region, ``READ`` against        ``same_set``, ``evict_race``
 ``EVICT``, ``RETRY`` while a snoop holds it
-two snoops of one region                            ``same_set``, the second's answers
-                                                    after the first's ``COMPLETE``
+two snoops of one region                            ``same_set``, ``tracker_full``,
+                                                    ``evict_race``, in their order on
+                                                    ``mesh_rx_flit``, each after the
+                                                    ``COMPLETE`` of the one before
 allocations, victims and scrubs in one set,         ``same_set``, ``ecc``
 ``RETRY`` beside an allocation in flight
 tracker full                                        ``tracker_full``, ``rsp_flood``

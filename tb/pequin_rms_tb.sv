@@ -1467,6 +1467,651 @@ module pequin_rms_tb;
     late_srsp_credit_phase(233);
   endtask
 
+  // Snoops and REQs of the replay phases, followed by address. An input
+  // counts in the cycle that drove it, an output in the cycle that shows it.
+  longint port_cycle;
+  int     watch_snoop_tag [logic [51:0]];
+  longint watch_arrival [int];
+  longint watch_delivery [int];
+  longint watch_end [int];
+  int     watch_end_opcode [int];
+  int     watch_request_stop [logic [51:0]];
+  longint watch_request_sent [logic [51:0]];
+  longint watch_request_done [logic [51:0]];
+  bit     watch_request_retried [logic [51:0]];
+  int     mesh_call_delay;
+  int     agent_call_delay;
+
+  int     stream_round;
+
+  initial begin
+    port_cycle = 0;
+    mesh_call_delay = 1;
+    agent_call_delay = 1;
+    stream_round = 0;
+  end
+
+  always @(negedge clk) begin
+    port_cycle++;
+    if (rst_n === 1'b1) begin
+      logic [51:0] address;
+      int          tag;
+
+      // snoops from the adapter
+      address = flit_address(mesh_rx_flit);
+      if (mesh_rx_valid === 1'b1 && flit_class(mesh_rx_flit) == CLASS_SNP && watch_snoop_tag.exists(address)) begin
+        tag = watch_snoop_tag[address];
+        if (flit_tag(mesh_rx_flit) == tag && !watch_arrival.exists(tag)) begin
+          watch_arrival[tag] = port_cycle - 1;
+        end
+      end
+
+      // REQs from the agents, and the SNPs and RETRYs delivered to them
+      for (int s = 0; s < STOPS; s++) begin
+        address = flit_address(agent_rx_flit[s]);
+        if (agent_rx_valid[s] === 1'b1 && flit_class(agent_rx_flit[s]) == CLASS_REQ &&
+            watch_request_stop.exists(address)) begin
+          if (watch_request_stop[address] == s && !watch_request_sent.exists(address)) begin
+            watch_request_sent[address] = port_cycle - 1;
+          end
+        end
+        address = flit_address(agent_tx_flit[s]);
+        if (agent_tx_valid[s] === 1'b1 && flit_class(agent_tx_flit[s]) == CLASS_SNP &&
+            flit_opcode(agent_tx_flit[s]) != OP_BACK_INVALIDATE && watch_snoop_tag.exists(address)) begin
+          tag = watch_snoop_tag[address];
+          if (!watch_delivery.exists(tag)) begin
+            watch_delivery[tag] = port_cycle;
+          end
+        end
+        if (agent_tx_valid[s] === 1'b1 && flit_class(agent_tx_flit[s]) == CLASS_RSP &&
+            flit_opcode(agent_tx_flit[s]) == OP_RETRY && watch_request_stop.exists(address)) begin
+          if (watch_request_stop[address] == s && !watch_request_done.exists(address)) begin
+            watch_request_done[address] = port_cycle;
+            watch_request_retried[address] = 1'b1;
+          end
+        end
+      end
+
+      // REQs and snoop answers to the mesh
+      address = flit_address(mesh_tx_flit);
+      tag = flit_tag(mesh_tx_flit);
+      if (mesh_tx_valid === 1'b1 && flit_class(mesh_tx_flit) == CLASS_REQ && watch_request_stop.exists(address)) begin
+        if (watch_request_stop[address] == flit_source(mesh_tx_flit) && !watch_request_done.exists(address)) begin
+          watch_request_done[address] = port_cycle;
+          watch_request_retried[address] = 1'b0;
+        end
+      end
+      if (mesh_tx_valid === 1'b1 && flit_class(mesh_tx_flit) == CLASS_SRSP &&
+          (flit_opcode(mesh_tx_flit) == OP_COMPLETE || flit_opcode(mesh_tx_flit) == OP_NOT_PRESENT) &&
+          watch_arrival.exists(tag) && !watch_end.exists(tag)) begin
+        watch_end[tag] = port_cycle;
+        watch_end_opcode[tag] = flit_opcode(mesh_tx_flit);
+      end
+    end
+  end
+
+  function automatic void watch_clear();
+    watch_snoop_tag.delete();
+    watch_arrival.delete();
+    watch_delivery.delete();
+    watch_end.delete();
+    watch_end_opcode.delete();
+    watch_request_stop.delete();
+    watch_request_sent.delete();
+    watch_request_done.delete();
+    watch_request_retried.delete();
+  endfunction
+
+  // Queue a snoop at the adapter beside others of its region, and follow it
+  function automatic int watch_snoop(int opcode, logic [51:0] address);
+    int tag;
+    u_mesh.model.repeat_region = 1'b1;
+    if (!u_mesh.model.snoop(opcode, address)) begin
+      u_mesh.model.repeat_region = 1'b0;
+      return -1;
+    end
+    u_mesh.model.repeat_region = 1'b0;
+    tag = (u_mesh.model.next_snoop_tag + 63) % 64;
+    watch_snoop_tag[address] = tag;
+    return tag;
+  endfunction
+
+  function automatic bit watch_request(int s, int opcode, logic [51:0] address);
+    watch_request_stop[address] = s;
+    if (opcode == OP_WRITE) begin
+      return u_agents.model.write_back(s, region_of(address));
+    end
+    return u_agents.model.request(s, opcode, address);
+  endfunction
+
+  function automatic bit watch_settled(int tags [$], logic [51:0] requests [$]);
+    foreach (tags[i]) begin
+      if (!watch_end.exists(tags[i])) begin
+        return 1'b0;
+      end
+    end
+    foreach (requests[i]) begin
+      if (!watch_request_done.exists(requests[i])) begin
+        return 1'b0;
+      end
+    end
+    return u_mesh.model.snoop_credits == MESH_CREDITS;
+  endfunction
+
+  // Wait for every followed answer and the SNP credits
+  task automatic watch_wait(string label, int tags [$], logic [51:0] requests [$], int limit, output bit settled);
+    int waited;
+    waited = 0;
+    settled = 1'b0;
+    while (waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (watch_settled(tags, requests)) begin
+        settled = 1'b1;
+        return;
+      end
+    end
+    watch_report(label, tags, requests, limit);
+  endtask
+
+  // Say which followed snoops and REQs are still open
+  function automatic void watch_report(string label, int tags [$], logic [51:0] requests [$], int limit);
+    foreach (tags[i]) begin
+      if (!watch_end.exists(tags[i])) begin
+        string delivery;
+        delivery = "its SNP never delivered";
+        if (watch_delivery.exists(tags[i])) begin
+          delivery = "its SNP delivered";
+        end
+        fail($sformatf("%s: snoop mesh tag %0d not answered %0d cycles after the first snoop, %s", label,
+                       tags[i], limit, delivery));
+      end
+    end
+    foreach (requests[i]) begin
+      if (!watch_request_done.exists(requests[i])) begin
+        fail($sformatf("%s: REQ of tile %0d to %013h neither sent to the mesh nor retried within %0d cycles",
+                       label, watch_request_stop[requests[i]], requests[i], limit));
+      end
+    end
+    if (u_mesh.model.snoop_credits != MESH_CREDITS) begin
+      fail($sformatf("%s: adapter holds %0d of %0d SNP credits, the rest never returned", label,
+                     u_mesh.model.snoop_credits, MESH_CREDITS));
+    end
+  endfunction
+
+  // Bring a stopped fabric back with rst_n, the one way out of a hang
+  task automatic recover(string label);
+    $display("[%0d] %s: stopped, ring reset to go on with the run", cycle, label);
+    u_mesh.model.report();
+    stop_traffic();
+    reset_both();
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 0;
+  endtask
+
+  // Name a cycle from s, or none
+  function automatic string at(longint start, int table_kind, int key);
+    longint value;
+    case (table_kind)
+      0: begin
+        if (!watch_arrival.exists(key)) begin
+          return "none";
+        end
+        value = watch_arrival[key];
+      end
+      1: begin
+        if (!watch_delivery.exists(key)) begin
+          return "none";
+        end
+        value = watch_delivery[key];
+      end
+      default: begin
+        if (!watch_end.exists(key)) begin
+          return "none";
+        end
+        value = watch_end[key];
+      end
+    endcase
+    return $sformatf("s+%0d", value - start);
+  endfunction
+
+  function automatic longint since(longint start, longint value);
+    return value - start;
+  endfunction
+
+  // Check the order of snoops of one region, each a hit. With SRSP credits
+  // back in the next cycle and no other answers, a COMPLETE that has left the
+  // directory is on mesh_tx_flit before the next lookup's SNP reaches a tile.
+  function automatic void check_snoop_order(string label, int tags [$], longint start);
+    foreach (tags[i]) begin
+      string answer;
+      answer = "COMPLETE";
+      if (watch_end_opcode.exists(tags[i]) && watch_end_opcode[tags[i]] == OP_NOT_PRESENT) begin
+        answer = "NOT_PRESENT";
+      end
+      $display("  %s: mesh tag %0d arrived %s, SNP %s, %s %s", label, tags[i], at(start, 0, tags[i]),
+               at(start, 1, tags[i]), answer, at(start, 2, tags[i]));
+    end
+    foreach (tags[i]) begin
+      if (watch_end.exists(tags[i]) && watch_end_opcode[tags[i]] != OP_COMPLETE) begin
+        fail($sformatf("%s: snoop mesh tag %0d of a held region was answered NOT_PRESENT", label, tags[i]));
+      end else if (i > 0 && watch_delivery.exists(tags[i]) && watch_end.exists(tags[i]) &&
+                   watch_delivery.exists(tags[i - 1]) && watch_end.exists(tags[i - 1])) begin
+        if (watch_delivery[tags[i]] <= watch_end[tags[i - 1]]) begin
+          fail($sformatf("%s: SNP of mesh tag %0d reached its tile in s+%0d, before the COMPLETE of mesh tag %0d (s+%0d), which arrived first on mesh_rx_flit",
+                         label, tags[i], since(start, watch_delivery[tags[i]]), tags[i - 1],
+                         since(start, watch_end[tags[i - 1]])));
+        end
+        if (watch_end[tags[i]] <= watch_end[tags[i - 1]]) begin
+          fail($sformatf("%s: COMPLETE of mesh tag %0d left in s+%0d, before that of mesh tag %0d (s+%0d), which arrived first",
+                         label, tags[i], since(start, watch_end[tags[i]]), tags[i - 1],
+                         since(start, watch_end[tags[i - 1]])));
+        end
+      end
+    end
+  endfunction
+
+  // Check a READ's wait from its send to the mesh
+  function automatic void check_request_bound(string label, logic [51:0] address, int bound, longint start);
+    longint waited;
+    string  outcome;
+    if (!watch_request_sent.exists(address) || !watch_request_done.exists(address)) begin
+      return;
+    end
+    waited = watch_request_done[address] - watch_request_sent[address];
+    outcome = "at the mesh";
+    if (watch_request_retried[address]) begin
+      outcome = "RETRY";
+    end
+    $display("  %s: READ of tile %0d sent s+%0d, %s s+%0d, %0d cycles, bound %0d", label,
+             watch_request_stop[address], since(start, watch_request_sent[address]), outcome,
+             since(start, watch_request_done[address]), waited, bound);
+    if (waited > bound) begin
+      fail($sformatf("%s: READ of another set from tile %0d waited %0d cycles for the mesh, bound %0d",
+                     label, watch_request_stop[address], waited, bound));
+    end
+    if (watch_request_retried[address]) begin
+      fail($sformatf("%s: READ of another set from tile %0d answered RETRY instead of going to the mesh",
+                     label, watch_request_stop[address]));
+    end
+  endfunction
+
+  // Measure the partners' delay from a call to the port, and the quiet
+  // latency of a READ miss from tiles 0 and 1 to the mesh
+  task automatic calibrate_ports(int set, output int read_idle [2]);
+    int          tag;
+    bit          settled;
+    longint      start;
+    int          tags [$];
+    logic [51:0] requests [$];
+    logic [51:0] miss;
+    watch_clear();
+    miss = line_of(make_region({2'b10, 24'h5EED01, 8'd1}, 8'd141), 0);
+    start = port_cycle;
+    tag = watch_snoop(OP_SNOOP_SHARED, miss);
+    tags.push_back(tag);
+    watch_wait("calibration snoop", tags, requests, 200, settled);
+    if (settled) begin
+      mesh_call_delay = int'(watch_arrival[tag] - start);
+    end
+    tags.delete();
+    for (int s = 0; s < 2; s++) begin
+      requests.delete();
+      requests.push_back(line_of(pool_region(set, s), 0));
+      start = port_cycle;
+      if (!watch_request(s, OP_READ, requests[0])) begin
+        abort($sformatf("calibration: tile %0d could not issue its READ", s));
+      end
+      watch_wait("calibration READ", tags, requests, 200, settled);
+      read_idle[s] = 1000;
+      if (settled) begin
+        agent_call_delay = int'(watch_request_sent[requests[0]] - start);
+        read_idle[s] = int'(watch_request_done[requests[0]] - watch_request_sent[requests[0]]);
+      end
+      wait_quiet("calibration", 1000);
+    end
+    $display("[%0d] calibration: adapter sends %0d cycles after a call, agents %0d, READ miss at the mesh after %0d cycles from tile 0 and %0d from tile 1",
+             cycle, mesh_call_delay, agent_call_delay, read_idle[0], read_idle[1]);
+  endtask
+
+  // Wait for the cycle in which a call makes a transfer at s + offset
+  task automatic wait_for_send(longint start, int offset, int call_delay);
+    while (port_cycle < start + offset - call_delay) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Change the agents' answer delay a cycle after a snoop's SNP, so that the
+  // change misses that SNP whatever the order of the processes on the edge
+  task automatic answer_after_delivery(int tag, int delay, int limit);
+    int waited;
+    waited = 0;
+    while (!watch_delivery.exists(tag) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    u_agents.model.answer_delay_min = delay;
+    u_agents.model.answer_delay_max = delay;
+  endtask
+
+  // Check the READs of a stream against their bound
+  function automatic void check_stream(string label, int s, logic [51:0] stream [$], int bound);
+    longint worst;
+    int     over;
+    int     open;
+    int     retried;
+    worst = 0;
+    over = 0;
+    open = 0;
+    retried = 0;
+    foreach (stream[i]) begin
+      if (!watch_request_sent.exists(stream[i]) || !watch_request_done.exists(stream[i])) begin
+        open++;
+      end else begin
+        longint waited;
+        waited = watch_request_done[stream[i]] - watch_request_sent[stream[i]];
+        worst = waited > worst ? waited : worst;
+        over += waited > bound ? 1 : 0;
+        retried += watch_request_retried[stream[i]] ? 1 : 0;
+      end
+    end
+    $display("  %s: %0d READs of other sets from tile %0d, %0d retried, longest wait %0d cycles, bound %0d", label,
+             stream.size(), s, retried, worst, bound);
+    if (over != 0) begin
+      fail($sformatf("%s: %0d of %0d READs of other sets from tile %0d waited longer than %0d cycles for the mesh, the longest %0d",
+                     label, over, stream.size(), s, bound, worst));
+    end
+    if (retried != 0) begin
+      fail($sformatf("%s: %0d of %0d READs of other sets from tile %0d answered RETRY instead of going to the mesh",
+                     label, retried, stream.size(), s));
+    end
+    if (open != 0) begin
+      fail($sformatf("%s: %0d of %0d READs of other sets from tile %0d neither sent to the mesh nor retried",
+                     label, open, stream.size(), s));
+    end
+  endfunction
+
+  // Five snoops of a region that tile 7 holds, one a cycle from cycle s, the
+  // first answered after first_delay. Tile 0 reads another set in s +
+  // read_at, tile 7 writes a line of the region in s + write_at unless that
+  // is negative, and with stream_bound set tile 1 reads other sets every 5
+  // cycles until 160 cycles after the first answer. A hang is reported and
+  // ended with rst_n.
+  task automatic replay_phase(string label, region_t region, int first_delay, int read_at, int write_at,
+                              region_t read_region, int read_bound, int stream_bound);
+    int          tags [$];
+    logic [51:0] requests [$];
+    logic [51:0] stream [$];
+    int          no_tags [$];
+    logic [51:0] read_address;
+    logic [51:0] write_address;
+    longint      start;
+    longint      call;
+    longint      next_stream;
+    longint      stream_end;
+    bit          settled;
+    bit          read_sent;
+    bit          write_sent;
+    bit          delivery_seen;
+    bit          delay_changed;
+    int          waited;
+    int          limit;
+    $display("[%0d] %s: five snoops of one region, the first answered after %0d cycles", cycle, label,
+             first_delay);
+    watch_clear();
+    if (!u_agents.model.holds(7, region)) begin
+      agent_request(7, OP_READ, line_of(region, 0));
+      wait_agents_done({label, " fill"}, 2000);
+    end
+    if (write_at >= 0) begin
+      u_agents.model.make_dirty(7, region);
+      write_address = u_agents.model.held[7][region].line;
+      requests.push_back(write_address);
+    end
+    read_address = line_of(read_region, 3);
+    requests.push_back(read_address);
+    u_agents.model.answer_delay_min = first_delay;
+    u_agents.model.answer_delay_max = first_delay;
+    stream_round++;
+
+    // five snoops, one a cycle, lines 1 to 5
+    call = port_cycle;
+    for (int k = 1; k <= 5; k++) begin
+      int tag;
+      tag = watch_snoop(OP_SNOOP_SHARED, line_of(region, k));
+      if (tag < 0) begin
+        abort($sformatf("%s: the adapter has no free tag for snoop %0d", label, k));
+      end
+      tags.push_back(tag);
+    end
+    start = call + mesh_call_delay;
+
+    // send the WRITE, the READ and the stream on their cycles, and answer at
+    // once from the cycle after the first SNP
+    read_sent = 1'b0;
+    write_sent = write_at < 0;
+    delivery_seen = 1'b0;
+    delay_changed = first_delay == 0;
+    next_stream = start + 1 - agent_call_delay;
+    stream_end = stream_bound > 0 ? start + first_delay + 160 - agent_call_delay : 0;
+    limit = first_delay + 600;
+    waited = 0;
+    settled = 1'b0;
+    while (!settled && waited < limit) begin
+      if (!write_sent && port_cycle >= start + write_at - agent_call_delay) begin
+        if (!watch_request(7, OP_WRITE, write_address)) begin
+          abort($sformatf("%s: tile 7 could not write back its line of the region", label));
+        end
+        write_sent = 1'b1;
+      end
+      if (!read_sent && port_cycle >= start + read_at - agent_call_delay) begin
+        if (!watch_request(0, OP_READ, read_address)) begin
+          abort($sformatf("%s: tile 0 could not issue its READ", label));
+        end
+        read_sent = 1'b1;
+      end
+      if (port_cycle >= next_stream && port_cycle < stream_end) begin
+        logic [51:0] address;
+        address = line_of(pool_region(150 + stream.size() % 100, stream_round), 7);
+        if (!watch_request(1, OP_READ, address)) begin
+          abort($sformatf("%s: tile 1 could not issue a READ", label));
+        end
+        stream.push_back(address);
+        next_stream = port_cycle + 5;
+      end
+      if (!delay_changed) begin
+        if (delivery_seen) begin
+          u_agents.model.answer_delay_min = 0;
+          u_agents.model.answer_delay_max = 0;
+          delay_changed = 1'b1;
+        end
+        delivery_seen = watch_delivery.exists(tags[0]);
+      end
+      @(negedge clk);
+      waited++;
+      settled = read_sent && write_sent && port_cycle >= stream_end && watch_settled(tags, requests) &&
+                watch_settled(no_tags, stream);
+    end
+
+    // report what is open, the order of the snoops and the READs' waits
+    if (!settled) begin
+      watch_report(label, tags, requests, limit);
+    end
+    start = watch_arrival.exists(tags[0]) ? watch_arrival[tags[0]] : start;
+    if (write_at >= 0 && watch_request_sent.exists(write_address)) begin
+      $display("  %s: WRITE of tile 7 sent s+%0d", label, since(start, watch_request_sent[write_address]));
+    end
+    check_snoop_order(label, tags, start);
+    check_request_bound(label, read_address, read_bound, start);
+    if (stream_bound > 0) begin
+      check_stream(label, 1, stream, stream_bound);
+    end
+    if (!settled) begin
+      recover(label);
+      return;
+    end
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 0;
+    wait_quiet(label, 2000);
+  endtask
+
+  // Snoops X, A and B (mesh tags 42 to 44) of a region that tile 4 holds. X
+  // is answered 60 cycles after its SNP, A arrives 10 cycles after X, and B
+  // arrives b_offset cycles from X's COMPLETE as the calibration trial found it.
+  task automatic snoop_order_trial(region_t region, bit with_b, int b_offset, ref int complete_after);
+    int     tags [$];
+    logic [51:0] requests [$];
+    string  label;
+    longint start;
+    bit     settled;
+    label = "same_set order, calibration";
+    if (with_b) begin
+      label = $sformatf("same_set order, B at C%s%0d", b_offset < 0 ? "-" : "+", b_offset < 0 ? -b_offset : b_offset);
+    end
+    watch_clear();
+    u_mesh.model.next_snoop_tag = 42;
+    u_agents.model.answer_delay_min = 60;
+    u_agents.model.answer_delay_max = 60;
+    start = port_cycle + mesh_call_delay;
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(region, 1)));
+    wait_for_send(start, 10, mesh_call_delay);
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(region, 2)));
+    answer_after_delivery(tags[0], 0, 100);
+    if (with_b && watch_delivery.exists(tags[0])) begin
+      wait_for_send(watch_delivery[tags[0]], complete_after + b_offset, mesh_call_delay);
+      tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(region, 3)));
+    end
+    watch_wait(label, tags, requests, 1000, settled);
+    start = watch_arrival.exists(tags[0]) ? watch_arrival[tags[0]] : start;
+    if (!with_b && settled) begin
+      complete_after = int'(watch_end[tags[0]] - watch_delivery[tags[0]]);
+    end
+    if (with_b && settled) begin
+      longint lead;
+      lead = watch_end[tags[0]] - watch_arrival[tags[2]];
+      $display("  %s: B arrived in C%s%0d, C being the cycle of X's COMPLETE", label, lead > 0 ? "-" : "+",
+               lead > 0 ? lead : -lead);
+    end
+    check_snoop_order(label, tags, start);
+    if (!settled) begin
+      recover(label);
+      return;
+    end
+    wait_quiet(label, 2000);
+  endtask
+
+  // Snoops of two regions wait together. X1 of R1 (tile 4) and X2 of R2
+  // (tile 5) are answered late, P of R2 and A of R1 wait behind them, and B
+  // of R1 arrives once P has ended, so that A and B wake together with X1.
+  task automatic snoop_pick_trial(region_t first, region_t second);
+    int          tags [$];
+    int          other [$];
+    int          every [$];
+    logic [51:0] requests [$];
+    longint      start;
+    bit          settled;
+    watch_clear();
+    u_agents.model.answer_delay_min = 150;
+    u_agents.model.answer_delay_max = 150;
+    start = port_cycle + mesh_call_delay;
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 4)));
+    answer_after_delivery(tags[0], 60, 100);
+    other.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(second, 4)));
+    answer_after_delivery(other[0], 0, 100);
+    other.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(second, 5)));
+    wait_cycles(2);
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 5)));
+    while (!watch_end.exists(other[1]) && port_cycle < start + 400) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 6)));
+    every = tags;
+    every.push_back(other[0]);
+    every.push_back(other[1]);
+    watch_wait("same_set pick", every, requests, 1000, settled);
+    start = watch_arrival.exists(tags[0]) ? watch_arrival[tags[0]] : start;
+    if (settled) begin
+      $display("  same_set pick: B arrived %0d cycles before X1's COMPLETE", watch_end[tags[0]] - watch_arrival[tags[2]]);
+    end
+    check_snoop_order("same_set pick, first region", tags, start);
+    check_snoop_order("same_set pick, second region", other, start);
+    if (!settled) begin
+      recover("same_set pick");
+      return;
+    end
+    wait_quiet("same_set pick", 2000);
+  endtask
+
+  // Snoops of one region in their order on mesh_rx_flit
+  task automatic snoop_order_phase();
+    region_t first;
+    region_t second;
+    int      complete_after;
+    int      read_idle [2];
+    $display("[%0d] same_set: three snoops of one region, the third near the first's COMPLETE", cycle);
+    first = pool_region(39, 0);
+    second = pool_region(39, 1);
+    calibrate_ports(139, read_idle);
+    agent_request(4, OP_READ, line_of(first, 0));
+    agent_request(5, OP_READ, line_of(second, 0));
+    wait_agents_done("same_set order fill", 2000);
+    complete_after = 70;
+    snoop_order_trial(first, 1'b0, 0, complete_after);
+    for (int offset = -8; offset <= 4; offset++) begin
+      if (!u_agents.model.holds(4, first)) begin
+        agent_request(4, OP_READ, line_of(first, 0));
+        wait_agents_done("same_set order fill", 2000);
+      end
+      snoop_order_trial(first, 1'b1, offset, complete_after);
+    end
+    $display("[%0d] same_set: snoops of two regions waiting together", cycle);
+    if (!u_agents.model.holds(4, first) || !u_agents.model.holds(5, second)) begin
+      agent_request(4, OP_READ, line_of(first, 0));
+      agent_request(5, OP_READ, line_of(second, 0));
+      wait_agents_done("same_set order fill", 2000);
+    end
+    snoop_pick_trial(first, second);
+    u_agents.model.answer_delay_min = 0;
+    u_agents.model.answer_delay_max = 3;
+  endtask
+
+  // Five snoops of one region in the replay queue from power-up. A READ of
+  // another set gets its quiet latency plus 8 cycles, for the four replays of
+  // the region, the tracker write of the snoop that ends, one new snoop and
+  // one SRSP that may go ahead of it at M1 and on mesh_tx.
+  task automatic replay_loop_phase();
+    int read_idle [2];
+    calibrate_ports(120, read_idle);
+    replay_phase("tracker_full replay, first answered at once", pool_region(100, 0), 0, 30, -1,
+                 pool_region(121, 0), read_idle[0] + 8, 0);
+    replay_phase("tracker_full replay, first answered after 60", pool_region(101, 0), 60, 80, -1,
+                 pool_region(122, 0), read_idle[0] + 8, 0);
+    replay_phase("tracker_full replay, first answered after 300", pool_region(102, 0), 300, 80, -1,
+                 pool_region(123, 0), read_idle[0] + 8, 0);
+    replay_phase("tracker_full replay, READs from tile 1", pool_region(103, 0), 100, 80, -1,
+                 pool_region(124, 0), read_idle[0] + 8, read_idle[1] + 8);
+  endtask
+
+  // Five waiting snoops while agent rule 5 holds tile 7's first answer until
+  // its WRITE of the region is done, and tile 0's READ of another set reaches
+  // the bridge REQ queue ahead of that WRITE
+  task automatic replay_write_phase();
+    int read_idle [2];
+    int index;
+    calibrate_ports(120, read_idle);
+    index = 0;
+    for (int write_at = 0; write_at <= 8; write_at += 4) begin
+      for (int read_at = 2; read_at <= 10; read_at += 4) begin
+        replay_phase($sformatf("evict_race replay, WRITE s+%0d, READ s+%0d", write_at, read_at),
+                     pool_region(104 + index, 0), 0, read_at, write_at, pool_region(121 + index, 0),
+                     read_idle[0] + 8, 0);
+        index++;
+      end
+    end
+  endtask
+
   // Back-to-back REQs and snoops to one set
   task automatic run_same_set();
     region_t regions [$];
@@ -1476,7 +2121,7 @@ module pequin_rms_tb;
     int      first_tag [2];
     int      second_tag [2];
     real     rate;
-    watchdog_limit = 20000;
+    watchdog_limit = 30000;
     for (int k = 0; k < 12; k++) begin
       regions.push_back(pool_region(33, k));
     end
@@ -1638,6 +2283,7 @@ module pequin_rms_tb;
     u_agents.model.answer_delay_min = 0;
     u_agents.model.answer_delay_max = 3;
     wait_agents_done("same_set second allocation", 3000);
+    snoop_order_phase();
     drain("same_set");
   endtask
 
@@ -1699,7 +2345,8 @@ module pequin_rms_tb;
     region_t regions [$];
     region_t extra [$];
     region_t written;
-    watchdog_limit = 20000;
+    watchdog_limit = 40000;
+    replay_write_phase();
     u_agents.model.dirty_percent = 0;
     for (int k = 0; k < 8; k++) begin
       regions.push_back(pool_region(64, k));
@@ -1778,7 +2425,8 @@ module pequin_rms_tb;
     region_t hits [$];
     region_t misses [$];
     longint  retries;
-    watchdog_limit = 20000;
+    watchdog_limit = 40000;
+    replay_loop_phase();
     for (int k = 0; k < 8; k++) begin
       full.push_back(pool_region(80, k));
       hits.push_back(pool_region(88 + k, 0));

@@ -49,6 +49,9 @@ module rms_ref_model
       logic        filter;
       logic [15:0] dirty_expected;
       logic [63:0] received;
+      logic [5:0]  ring_tag;
+      logic        overtaken;
+      logic [5:0]  overtaken_by;
     } mesh_snoop_t;
 
     // BACK_INVALIDATE of one region
@@ -729,6 +732,58 @@ module rms_ref_model
       owner[s][flit_tag(flit)] = entry;
     endfunction
 
+    function bit same_snoop(int tag, flit_t flit);
+      return mesh_snoops[tag].address == flit_address(flit) && int'(mesh_snoops[tag].opcode) == flit_opcode(flit);
+    endfunction
+
+    // Find the mesh snoop that a SNP at stop s belongs to. The SNPs of one
+    // lookup share a ring tag, and a first SNP belongs to the oldest snoop of
+    // the region that has reached no stop yet and carries its address and
+    // opcode. A ring tag can come back for a later snoop of the region once
+    // the earlier one has its answers, so the address decides between them.
+    function int snoop_of_delivery(region_t region, flit_t flit, int s);
+      for (int i = 0; i < snoop_order[region].size(); i++) begin
+        int tag;
+        tag = snoop_order[region][i];
+        if (mesh_snoops[tag].delivered != 0 && !mesh_snoops[tag].delivered[s] &&
+            int'(mesh_snoops[tag].ring_tag) == flit_tag(flit) && same_snoop(tag, flit)) begin
+          return tag;
+        end
+      end
+      for (int i = 0; i < snoop_order[region].size(); i++) begin
+        int tag;
+        tag = snoop_order[region][i];
+        if (mesh_snoops[tag].delivered == 0 && same_snoop(tag, flit)) begin
+          return tag;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Hold a first SNP to the order of its region's snoops on mesh_rx_flit.
+    // An earlier snoop that has reached stops must have every answer in,
+    // because its COMPLETE leaves the directory before the later lookup. An
+    // earlier one that has reached none must be a miss, so it is marked and
+    // fails if a SNP of it comes later.
+    function void check_snoop_order(region_t region, int tag, int s);
+      for (int i = 0; i < snoop_order[region].size(); i++) begin
+        int older;
+        older = snoop_order[region][i];
+        if (older == tag) begin
+          break;
+        end
+        if (mesh_snoops[older].delivered == 0) begin
+          if (!mesh_snoops[older].overtaken) begin
+            mesh_snoops[older].overtaken = 1'b1;
+            mesh_snoops[older].overtaken_by = 6'(tag);
+          end
+        end else if (mesh_snoops[older].answered != mesh_snoops[older].delivered) begin
+          fail($sformatf("SNP of mesh tag %0d reached agent %0d while stops %08b had not answered mesh tag %0d, an earlier snoop of region %011h",
+                         tag, s, mesh_snoops[older].delivered & ~mesh_snoops[older].answered, older, region));
+        end
+      end
+    endfunction
+
     function void mesh_snoop_received(int s, flit_t flit);
       region_t region;
       int      mesh_tag;
@@ -738,13 +793,21 @@ module rms_ref_model
         fail($sformatf("SNP at agent %0d for region %011h that the mesh is not snooping", s, region));
         return;
       end
-      mesh_tag = snoop_order[region][0];
-      if (mesh_snoops[mesh_tag].address != flit_address(flit) ||
-          int'(mesh_snoops[mesh_tag].opcode) != flit_opcode(flit)) begin
-        fail($sformatf("SNP at agent %0d differs from the mesh snoop: %s", s, describe(flit)));
+      mesh_tag = snoop_of_delivery(region, flit, s);
+      if (mesh_tag < 0) begin
+        mesh_tag = snoop_order[region][0];
+        fail($sformatf("SNP at agent %0d differs from every mesh snoop of its region: %s", s, describe(flit)));
       end
       if (mesh_snoops[mesh_tag].delivered[s]) begin
         fail($sformatf("SNP of mesh tag %0d reached agent %0d twice", mesh_tag, s));
+      end
+      if (mesh_snoops[mesh_tag].overtaken) begin
+        fail($sformatf("SNP of mesh tag %0d of region %011h reached agent %0d after the later mesh tag %0d had been looked up",
+                       mesh_tag, region, s, mesh_snoops[mesh_tag].overtaken_by));
+      end
+      if (mesh_snoops[mesh_tag].delivered == 0) begin
+        check_snoop_order(region, mesh_tag, s);
+        mesh_snoops[mesh_tag].ring_tag = 6'(flit_tag(flit));
       end
       mesh_snoops[mesh_tag].window_open = 1'b0;
       if (mesh_snoops[mesh_tag].filter && !relaxed_set[set_of(region)] && !mesh_snoops[mesh_tag].may[s]) begin
