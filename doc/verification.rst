@@ -167,8 +167,11 @@ Run               What it does                                                  
                   cycle *s*, the first answered at once, after 60 and after 300
                   cycles, with a ``READ`` of another set from tile 0 behind them,
                   then after 100 cycles with a ``READ`` from tile 1 every 5
-                  cycles (see `Waiting snoops`_), then eight unanswered hits,
-                  then ``READ`` misses that must be retried
+                  cycles (see `Waiting snoops`_), then three snoops of a region
+                  one a cycle, arriving from 6 cycles before to 2 after the
+                  ``COMPLETE`` of a first one answered after 60 cycles, then
+                  eight unanswered hits, then ``READ`` misses that must be
+                  retried
 ``eject_full``    tiles 2 and 5 take traffic from every port and return credits       R7
                   slowly, with many REQs outstanding, then tile 0 is flooded on
                   both lanes while snoops go to every stop, so that snoops pass

@@ -2092,6 +2092,61 @@ module pequin_rms_tb;
                  pool_region(123, 0), read_idle[0] + 8, 0);
     replay_phase("tracker_full replay, READs from tile 1", pool_region(103, 0), 100, 80, -1,
                  pool_region(124, 0), read_idle[0] + 8, read_idle[1] + 8);
+    replay_burst_phase();
+  endtask
+
+  // Snoop X of a region that tile 7 holds, answered 60 cycles after its SNP,
+  // and three more of the region one a cycle, arriving offset cycles from
+  // X's COMPLETE as the calibration trial found it
+  task automatic replay_burst_trial(region_t region, bit with_burst, int offset, ref int complete_after);
+    int          tags [$];
+    logic [51:0] requests [$];
+    string       label;
+    longint      start;
+    bit          settled;
+    label = "tracker_full burst, calibration";
+    if (with_burst) begin
+      label = $sformatf("tracker_full burst at C%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    end
+    watch_clear();
+    if (!u_agents.model.holds(7, region)) begin
+      agent_request(7, OP_READ, line_of(region, 0));
+      wait_agents_done({label, " fill"}, 2000);
+    end
+    u_agents.model.answer_delay_min = 60;
+    u_agents.model.answer_delay_max = 60;
+    start = port_cycle + mesh_call_delay;
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(region, 1)));
+    answer_after_delivery(tags[0], 0, 100);
+    if (with_burst && watch_delivery.exists(tags[0])) begin
+      wait_for_send(watch_delivery[tags[0]], complete_after + offset, mesh_call_delay);
+      for (int k = 2; k <= 4; k++) begin
+        tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(region, k)));
+      end
+    end
+    watch_wait(label, tags, requests, 800, settled);
+    start = watch_arrival.exists(tags[0]) ? watch_arrival[tags[0]] : start;
+    if (!with_burst && settled) begin
+      complete_after = int'(watch_end[tags[0]] - watch_delivery[tags[0]]);
+    end
+    check_snoop_order(label, tags, start);
+    if (!settled) begin
+      recover(label);
+      return;
+    end
+    wait_quiet(label, 2000);
+  endtask
+
+  // Three snoops of a region arriving one a cycle around the COMPLETE of a
+  // first snoop of it
+  task automatic replay_burst_phase();
+    int complete_after;
+    $display("[%0d] tracker_full: three snoops of a region around the first one's COMPLETE", cycle);
+    complete_after = 70;
+    replay_burst_trial(pool_region(104, 0), 1'b0, 0, complete_after);
+    for (int offset = -6; offset <= 2; offset++) begin
+      replay_burst_trial(pool_region(104, 0), 1'b1, offset, complete_after);
+    end
   endtask
 
   // Five waiting snoops while agent rule 5 holds tile 7's first answer until
