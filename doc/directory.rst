@@ -61,7 +61,8 @@ M5     southbound departure slot
 =====  =======================================================================
 
 M1 takes, in order, the pipeline write loaded by M3 in the cycle before, a
-write of the tracker, a waiting replay, and then new snoops and reads in turn.
+write of the tracker, the oldest replay that may go, and then new snoops and
+reads in turn.
 So a REQ's presence write is made in the cycle after its M3. A snoop that
 meets no other operation leaves M1 in the cycle after the mesh receive
 register, and its SNP is offered to the bridge in M3. It reaches the departure
@@ -96,8 +97,8 @@ snoop              double-bit error in the set                    SNP to all sto
                                                                   cleared, REQ to the
                                                                   mesh
 ``EVICT``          miss                                           REQ to the mesh
-either REQ         region held by the tracker or by a snoop hit   ``RETRY``
-                   just ahead
+either REQ         region held by the tracker or by a snoop just  ``RETRY``
+                   ahead that opens an entry
 =================  =============================================  ====================
 
 A snoop hit takes a tracker entry whose index is the SNP's tag. Each stop's
@@ -123,16 +124,27 @@ rules keep each read after every earlier write of its set.
   itself waits until M2 and M3 hold no REQ or scrub, which is at most two
   cycles.
 * In M2 each lookup is compared with every tracker entry that holds a region,
-  and with the snoop in M3 when that snoop hit the same region. A snoop whose
-  region is held goes to the replay queue and waits there until that entry is
-  freed. A READ or EVICT is answered ``RETRY``.
+  and with the snoop in M3 when that snoop opens an entry for the same region.
+  A snoop whose region is held goes to the replay queue and waits there until
+  that entry is freed. A READ or EVICT is answered ``RETRY``.
+* A snoop in M3 that goes back to the replay queue holds no entry, so only a
+  new snoop of its region is held behind it. A new snoop is also held behind
+  every snoop of its region in the replay queue. Snoops of one region are
+  therefore looked up in their order on ``mesh_rx_flit``, each after the
+  ``COMPLETE`` of the one before when that one hit.
 * A lookup leaves M1 only with room for every result it may give: one entry
   in the ring output queue (4 entries), the ``NOT_PRESENT`` queue (8) or the
   mesh REQ queue (4), and, for a snoop, one in the replay queue (4). A read
   that finds no replay room goes on, and is retried if it needs a replay.
 
-M1 takes the first replay that waits for no tracker entry and whose set no REQ
-or scrub in M2 or M3 will write.
+M1 takes the oldest replay that waits for no tracker entry, has no older snoop
+of its region in the queue, and whose set no REQ or scrub in M2 or M3 will
+write. A replay keeps its queue entry, and so its age, while it is in M2 and
+M3, and returns to it when it is held again. A waiting replay is offered to M1
+only after its entry is freed, so while snoops wait for a region every other
+operation goes on. What the snoop in M3 did is read from registers in the next
+cycle, when the lookup behind it is in M3, which keeps these compares off the
+late decisions of M3.
 
 Tracker
 -------
@@ -223,8 +235,9 @@ The cases E1, E4 and E6 of *Pequin-RMS design review* are handled as follows.
   way or victim, and never scrubbed, so the error and the snoops of its set to
   all stops last until the next initialisation.
 * E6: snoops of one set are held or replayed only behind a REQ or scrub of
-  that set, or behind a snoop that hit the same region, so a run of snoops to
-  one set is filtered at one per cycle.
+  that set, behind a snoop of the same region that opened an entry, or, for a
+  new snoop, behind an older snoop of its region that has not been looked up,
+  so a run of snoops to one set is filtered at one per cycle.
 
 Size and timing
 ---------------
@@ -237,8 +250,8 @@ typical-only, so the timing figures are estimates.
 ========================================  ===============================
 Figure                                    Value
 ========================================  ===============================
-cells, without the SRAMs                  about 10,500
-flops, clock gates                        2,385, 31
+cells, without the SRAMs                  about 13,800
+flops, clock gates                        2,424, 31
 M1, register to SRAM address              about 0 ps of slack
 M2, SRAM read data to register            about 80 ps of slack
 M3, register to the SNP for the bridge    arrives at about 580 ps

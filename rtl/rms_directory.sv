@@ -58,6 +58,7 @@ module rms_directory
   localparam int RING_POINTER = $clog2(RING_DEPTH);
   localparam int ABSENT_POINTER = $clog2(ABSENT_DEPTH);
   localparam int REQUEST_POINTER = $clog2(REQUEST_DEPTH);
+  localparam int REPLAY_POINTER = $clog2(REPLAY_DEPTH);
 
   // Entry fields: check 63:57, tag 56:23, state 22:21, presence 20:13, reserved 12:0
   localparam logic [1:0] STATE_SHARED = 2'd1;
@@ -85,6 +86,8 @@ module rms_directory
     logic       room_absent;
     logic       room_request;
     logic       room_replay;
+    logic       replay;
+    logic [REPLAY_POINTER-1:0] slot;
     logic [2:0] index;
   } control_t;
 
@@ -245,9 +248,9 @@ module rms_directory
   logic [7:0]             in_use;
   logic [7:0]             hit;
   logic [7:0]             hit_presence;
-  logic                   ahead_holds;
-  logic                   m2_held;
-  logic [2:0]             m2_wait_index;
+  logic                   ahead_snoop;
+  logic                   m2_fresh_snoop;
+  logic [REPLAY_DEPTH-1:0] m2_queued;
   logic [7:0]             busy_ways;
   logic                   victim_busy;
   logic [2:0]             aux_way;
@@ -263,7 +266,19 @@ module rms_directory
   logic [2:0]             m3_aux_way_q;
   logic                   m3_victim_busy_q;
   logic                   m3_held_q;
-  logic [2:0]             m3_wait_index_q;
+  logic                   m3_tracker_held_q;
+  logic [2:0]             m3_held_index_q;
+  logic                   m3_ahead_lookup_q;
+  logic                   m3_ahead_fresh_q;
+  logic                   m3_ahead_bypass_q;
+  logic [2:0]             m3_ahead_index_q;
+  logic [REPLAY_DEPTH-1:0] m3_queued_q;
+  logic                   ahead_opened;
+  logic                   ahead_kept;
+  logic                   m3_holds;
+  logic                   m3_waits;
+  logic [2:0]             m3_wait_index;
+  logic [REPLAY_DEPTH-1:0] m3_follow;
   logic                   m3_allocating_q;
 
   logic [7:0]             single_way;
@@ -372,11 +387,22 @@ module rms_directory
   logic [REPLAY_DEPTH-1:0]  replay_waiting_q;
   logic [2:0]               replay_wait_q [REPLAY_DEPTH];
   operation_t               replay_operation_q [REPLAY_DEPTH];
-  int unsigned              replay_pick;
+  logic [REPLAY_DEPTH-1:0]  replay_older [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0]  replay_first_next [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0]  replay_valid_next;
+  logic [REPLAY_DEPTH-1:0]  replay_waiting_next;
+  logic [REPLAY_DEPTH-1:0]  replay_idle_q;
+  logic [REPLAY_DEPTH-1:0]  replay_sent_q;
   logic [REPLAY_DEPTH-1:0]  replay_ready;
+  logic [REPLAY_DEPTH-1:0]  replay_grant;
+  logic [REPLAY_POINTER-1:0] replay_pick;
   logic [REPLAY_DEPTH-1:0]  replay_conflict_q;
   logic [REPLAY_DEPTH-1:0]  replay_conflict_next;
-  int unsigned              replay_free;
+  logic [REPLAY_POINTER-1:0] replay_free;
+  logic [REPLAY_POINTER-1:0] replay_target;
+  logic                     replay_load_new;
+  logic                     replay_release;
+  logic [REPLAY_POINTER-1:0] replay_last_q;
 
   // Output queues
   ring_entry_t              ring_entry_q [RING_DEPTH];
@@ -544,23 +570,28 @@ module rms_directory
     request_operation.address = request_in.data[51:0];
   end
 
-  // Check every replay in parallel and pick the first that may go. A replay
-  // already owns its replay entry, so it needs no replay room.
+  // Check every replay in parallel and pick the oldest that may go. Whether
+  // an entry waits is registered a cycle ahead, and the one sent to M2 in the
+  // cycle before is masked here. The conditions common to all entries come in
+  // after the pick. A replay keeps its entry, so it needs no replay room.
   always_comb begin
-    replay_pick = 0;
-    replay_free = 0;
-    for (int s = REPLAY_DEPTH - 1; s >= 0; s--) begin
-      replay_ready[s] = replay_valid_q[s] & ~replay_waiting_q[s] & ~replay_conflict_q[s] & ~write_waiting & ring_room
+    for (int s = 0; s < REPLAY_DEPTH; s++) begin
+      replay_ready[s] = replay_idle_q[s] & ~replay_sent_q[s] & ~replay_conflict_q[s]
                       & (replay_operation_q[s].request ? request_room : (absent_room & snoop_room));
-      if (replay_ready[s]) begin
-        replay_pick = s;
-      end
-      if (!replay_valid_q[s]) begin
-        replay_free = s;
-      end
     end
-    replay_eligible = replay_ready != '0;
-    replay_operation = replay_operation_q[replay_pick];
+  end
+
+  always_comb begin
+    replay_pick = '0;
+    replay_operation = '0;
+    for (int s = 0; s < REPLAY_DEPTH; s++) begin
+      replay_grant[s] = replay_ready[s] & ((replay_ready & replay_older[s]) == '0);
+      if (replay_grant[s]) begin
+        replay_pick = REPLAY_POINTER'(s);
+      end
+      replay_operation = operation_t'(replay_operation | (replay_operation_q[s] & {$bits(operation_t){replay_grant[s]}}));
+    end
+    replay_eligible = (replay_ready != '0) & ~write_waiting & ring_room;
   end
 
   // Find a cycle ahead which replays the next M2 and M3 will hold, to keep the
@@ -569,7 +600,7 @@ module rms_directory
   always_comb begin
     for (int s = 0; s < REPLAY_DEPTH; s++) begin
       logic [7:0] set;
-      set = (replay_push && replay_free == s) ? m3_set : replay_operation_q[s].address[17:10];
+      set = (replay_load_new && replay_free == REPLAY_POINTER'(s)) ? m3_set : replay_operation_q[s].address[17:10];
       replay_conflict_next[s] = (issue_request & cfg_filter_enable & (request_operation.address[17:10] == set))
                               | (issue_replay & issue_control.writer)
                               | (m2_control_q.valid & m2_control_q.writer & (m2_operation_q.address[17:10] == set));
@@ -689,6 +720,8 @@ module rms_directory
     issue_control.room_absent = issue_lookup & ~issue_operation.request;
     issue_control.room_request = issue_operation.request;
     issue_control.room_replay = issue_replay | (issue_lookup & (~issue_operation.request | replay_room));
+    issue_control.replay = issue_replay;
+    issue_control.slot = replay_pick;
     issue_control.index = take_index;
   end
 
@@ -743,15 +776,19 @@ module rms_directory
     end
   end
 
-  // Hold the lookup when the tracker, or a snoop just ahead that hit, has its
-  // region. The snoop ahead counts as a hit from its registered result, so a
-  // snoop that is itself replayed can still hold the one behind it.
+  // Compare the lookup with the tracker, with the snoop just ahead and with
+  // the snoops in the replay queue, all from registers. What the snoop ahead
+  // does in M3 is taken in the next cycle. A new snoop also keeps behind every
+  // older snoop of its region that has not been looked up.
   always_comb begin
-    ahead_holds = m3_control_q.valid & ~m3_operation_q.request
-                & (~m3_control_q.lookup | (m3_hit_q != 8'd0) | any_poisoned)
+    ahead_snoop = m3_control_q.valid & ~m3_operation_q.request
                 & (m3_operation_q.address[51:10] == m2_operation_q.address[51:10]);
-    m2_held = lookup_held | ahead_holds;
-    m2_wait_index = ahead_holds ? m3_control_q.index : lookup_held_index;
+    m2_fresh_snoop = ~m2_control_q.replay & ~m2_operation_q.request;
+    for (int s = 0; s < REPLAY_DEPTH; s++) begin
+      m2_queued[s] = m2_fresh_snoop & replay_valid_q[s] & ~replay_operation_q[s].request
+                   & ~(m3_control_q.valid & m3_control_q.replay & (m3_control_q.slot == REPLAY_POINTER'(s)))
+                   & (replay_operation_q[s].address[51:10] == m2_operation_q.address[51:10]);
+    end
     busy_ways = lookup_busy_ways;
     if (m3_control_q.valid && m3_control_q.lookup && !m3_operation_q.request && m3_set == m2_operation_q.address[17:10]) begin
       busy_ways = busy_ways | m3_hit_q;
@@ -777,12 +814,34 @@ module rms_directory
     m3_aux_entry_q <= sram_read[aux_way][56:13];
     m3_aux_way_q <= aux_way;
     m3_victim_busy_q <= victim_busy;
-    m3_held_q <= m2_held;
-    m3_wait_index_q <= m2_wait_index;
+    m3_held_q <= lookup_held | (m2_queued != '0) | (ahead_snoop & ~m3_control_q.lookup);
+    m3_tracker_held_q <= lookup_held;
+    m3_held_index_q <= lookup_held_index;
+    m3_ahead_lookup_q <= ahead_snoop & m3_control_q.lookup;
+    m3_ahead_fresh_q <= ahead_snoop & m3_control_q.lookup & m2_fresh_snoop;
+    m3_ahead_bypass_q <= ahead_snoop & ~m3_control_q.lookup;
+    m3_ahead_index_q <= m3_control_q.index;
+    m3_queued_q <= m2_queued;
     m3_allocating_q <= lookup_allocating;
   end
 
   // M3: check, decide, answer
+
+  // Take the outcome of the snoop ahead from the lookup counters' registers,
+  // which keeps the late decisions of M3 off these paths. A snoop ahead that
+  // opened its entry holds the region, and one that went back to the replay
+  // queue keeps a new snoop of its region behind it.
+  always_comb begin
+    ahead_opened = (m3_ahead_lookup_q & count_hit) | m3_ahead_bypass_q;
+    ahead_kept = m3_ahead_fresh_q & ~count_lookup;
+    m3_holds = m3_held_q | ahead_opened | ahead_kept;
+    m3_waits = m3_tracker_held_q | ahead_opened;
+    m3_wait_index = ahead_opened ? m3_ahead_index_q : m3_held_index_q;
+    m3_follow = m3_queued_q;
+    if (ahead_kept) begin
+      m3_follow[replay_last_q] = 1'b1;
+    end
+  end
 
   // Correct the word that a scrub replay selected
   rms_secded_decode u_scrub (
@@ -827,8 +886,8 @@ module rms_directory
     error_case = m3_lookup & any_single;
     scrub_write = error_case & m3_operation_q.scrub & scrub_single;
     scrub_clean = m3_lookup & ~any_single & m3_operation_q.scrub;
-    held_case = m3_lookup & ~any_single & ~m3_operation_q.scrub & (m3_held_q | (is_request & stubborn));
-    normal = m3_lookup & ~any_single & ~m3_operation_q.scrub & ~m3_held_q & ~(is_request & stubborn);
+    held_case = m3_lookup & ~any_single & ~m3_operation_q.scrub & (m3_holds | (is_request & stubborn));
+    normal = m3_lookup & ~any_single & ~m3_operation_q.scrub & ~m3_holds & ~(is_request & stubborn);
 
     snoop_hit = normal & is_snoop & (any_poisoned | hit_clean);
     snoop_miss = normal & is_snoop & ~any_poisoned & ~hit_clean;
@@ -837,7 +896,7 @@ module rms_directory
     read_miss = normal & is_read & ~hit_clean & ~any_poisoned;
     evict_lookup = normal & is_evict;
 
-    uncorrectable = (normal & any_poisoned) | (held_case & ~m3_held_q);
+    uncorrectable = (normal & any_poisoned) | (held_case & ~m3_holds);
 
     read_presence = m3_presence_q | requester;
     evict_presence = m3_presence_q & ~requester;
@@ -855,7 +914,7 @@ module rms_directory
     replay_entry.scrub = error_case & ~scrub_write;
     replay_entry.scrub_way = lowest(single_way);
     replay_entry.scrubbed = m3_operation_q.scrubbed | scrub_write;
-    replay_waits = held_case & ~freed[m3_wait_index_q];
+    replay_waits = held_case & m3_waits & ~freed[m3_wait_index];
   end
 
   // Write a hit's new presence, a filled way, or a scrubbed word
@@ -1073,21 +1132,94 @@ module rms_directory
 
   // Replay queue
 
-  // Push at M3, issue at M1, and wake a waiting replay when its tracker entry is freed
+  // Take a new operation into the lowest free entry. A replay that goes back
+  // returns to its own entry, so it keeps its age, and frees it otherwise.
+  always_comb begin
+    replay_free = '0;
+    for (int s = REPLAY_DEPTH - 1; s >= 0; s--) begin
+      if (!replay_valid_q[s]) begin
+        replay_free = REPLAY_POINTER'(s);
+      end
+    end
+    replay_target = m3_control_q.replay ? m3_control_q.slot : replay_free;
+    replay_load_new = replay_push & ~m3_control_q.replay;
+    replay_release = m3_control_q.valid & m3_control_q.replay & ~replay_push;
+  end
+
+  // Keep the entry that the last M3 loaded, for the snoop behind it
+  always_ff @(posedge clk) begin
+    replay_last_q <= replay_target;
+  end
+
+  // Load at M3 and wake a waiting replay when its tracker entry is freed
+  always_comb begin
+    for (int s = 0; s < REPLAY_DEPTH; s++) begin
+      replay_valid_next[s] = replay_valid_q[s];
+      replay_waiting_next[s] = replay_waiting_q[s] & ~freed[replay_wait_q[s]];
+      if (replay_push && replay_target == REPLAY_POINTER'(s)) begin
+        replay_valid_next[s] = 1'b1;
+        replay_waiting_next[s] = replay_waits;
+      end else if (replay_release && m3_control_q.slot == REPLAY_POINTER'(s)) begin
+        replay_valid_next[s] = 1'b0;
+      end
+    end
+  end
+
+  // Mark an entry idle for the next cycle when it is in the queue, waits for
+  // no tracker entry and follows no older snoop of its region, and its replay
+  // will not be in M3
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_valid_q <= '0;
       replay_waiting_q <= '0;
+      replay_idle_q <= '0;
+      replay_sent_q <= '0;
     end else begin
+      replay_valid_q <= replay_valid_next;
+      replay_waiting_q <= replay_waiting_next;
       for (int s = 0; s < REPLAY_DEPTH; s++) begin
-        if (replay_push && replay_free == s) begin
-          replay_valid_q[s] <= 1'b1;
-          replay_waiting_q[s] <= replay_waits;
-        end else if (issue_replay && replay_pick == s) begin
-          replay_valid_q[s] <= 1'b0;
-        end else if (freed[replay_wait_q[s]]) begin
-          replay_waiting_q[s] <= 1'b0;
+        replay_idle_q[s] <= replay_valid_next[s] & ~replay_waiting_next[s] & ~replay_sent_q[s]
+                          & ((replay_first_next[s] & replay_valid_next) == '0);
+      end
+      replay_sent_q <= replay_grant & {REPLAY_DEPTH{issue_replay}};
+    end
+  end
+
+  // Keep the order of each pair of entries, and whether both are snoops of
+  // one region. A new entry is younger than every entry in the queue, and the
+  // snoops it must follow were found in its M2.
+  for (genvar i = 0; i < REPLAY_DEPTH; i++) begin : g_replay_row
+    for (genvar j = 0; j < REPLAY_DEPTH; j++) begin : g_replay_pair
+      if (i < j) begin : g_pair
+        logic first_older;
+        logic same_region;
+        logic first_older_next;
+        logic same_region_next;
+
+        always_comb begin
+          first_older_next = first_older;
+          same_region_next = same_region;
+          if (replay_load_new && replay_free == REPLAY_POINTER'(i)) begin
+            first_older_next = 1'b0;
+            same_region_next = m3_follow[j];
+          end else if (replay_load_new && replay_free == REPLAY_POINTER'(j)) begin
+            first_older_next = 1'b1;
+            same_region_next = m3_follow[i];
+          end
         end
+
+        always_ff @(posedge clk) begin
+          first_older <= first_older_next;
+          same_region <= same_region_next;
+        end
+
+        assign replay_older[j][i] = first_older;
+        assign replay_older[i][j] = ~first_older;
+        assign replay_first_next[j][i] = first_older_next & same_region_next;
+        assign replay_first_next[i][j] = ~first_older_next & same_region_next;
+      end else if (i == j) begin : g_self
+        assign replay_older[i][i] = 1'b0;
+        assign replay_first_next[i][i] = 1'b0;
       end
     end
   end
@@ -1098,7 +1230,7 @@ module rms_directory
     logic [2:0] wait_index;
     operation_t operation;
 
-    assign load = replay_push & (replay_free == s);
+    assign load = replay_push & (replay_target == REPLAY_POINTER'(s));
 
     rms_clock_gate u_gate (
       .clk         (clk),
@@ -1108,7 +1240,7 @@ module rms_directory
     );
 
     always_ff @(posedge gated_clk) begin
-      wait_index <= m3_wait_index_q;
+      wait_index <= m3_wait_index;
       operation <= replay_entry;
     end
 
