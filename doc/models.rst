@@ -22,9 +22,15 @@ Model               Size                                                   State
 snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707,212   51 s
                     entries, REQ queue of 2, 5 agent operations and
                     2 snoops per run
-directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,785,228   110 s
-                    entries, REQ queue of 2, 4 REQs, 3 snoops and one
-                    single-bit error per run
+directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,309,192   139 s
+                    entries, REQ queue of 2, replay queue of 2, 3 REQs,
+                    3 snoops and one single-bit error per run
+pipeline_progress   1 stop, 1 set of 1 way, 2 regions, 4 tracker           3,822,455   176 s
+                    entries, replay queue of 4, 2 REQs, 5 snoops and
+                    one single-bit error per run, replay streak check
+pipeline_ends       2 stops, 1 set of 1 way, 2 regions, 2 tracker          482,315     54 s
+                    entries, replay queue of 2, 2 REQs, 4 snoops and
+                    one single-bit error per run, streak and end checks
 ring_reservation    6 slot positions, both lanes of the destination, 4     62,846      1 s
                     starving stops, counts 6 to 8, eject queue depths
                     2 to 6
@@ -62,18 +68,34 @@ Directory pipeline
 ------------------
 
 The cycle model steps M1, M2 and M3 once per clock with the words of one set,
-the tracker, the pipeline write, a replay register, the bridge REQ queue (a
+the tracker, the pipeline write, the replay queue, the bridge REQ queue (a
 ``WRITE`` at its head goes to the mesh, a ``READ`` or ``EVICT`` to M1) and the
-snoop input. M1 takes a write first, then a replay, then a REQ or a snoop, and
-a victim is chosen freely among the ways in use. A stop answers a SNP at any
-time after its own ``WRITE`` of the region has returned. A single-bit error is
-a flag on a word whose fields hold the corrected value. The rules are those of
-section *Holds and replays* of *Pequin-RMS directory*. A lookup is held at M1
-while M2 or M3 holds a REQ or a replay, and a snoop also behind a snoop of the
-same region. A REQ may follow a snoop and is retried at M3 when that snoop's
-hit holds its region. Every lookup, a replay too, waits or is retried while the
-tracker holds its region, and a tracker write waits while M2 or M3 holds a REQ
-or a replay.
+snoop input. M1 takes a write first, then the oldest replay that may go, then a
+REQ or a snoop, and a victim is chosen freely among the ways in use. A stop
+answers a SNP at any time after its own ``WRITE`` of the region has returned. A
+single-bit error is a flag on a word whose fields hold the corrected value. The
+rules are those of section *Holds and replays* of *Pequin-RMS directory*. A
+lookup is held at M1 while M2 or M3 holds a REQ or a scrub replay of the set. A
+REQ may follow a snoop and is retried at M3 when that snoop's hit holds its
+region, and a tracker write waits while M2 or M3 holds a REQ or a scrub replay.
+
+A snoop is compared in M2 with the tracker, the snoop in M3 and the snoops in
+the replay queue, and what the snoop in M3 did counts in the next cycle, as in
+the RTL. A held snoop goes to the replay queue. It waits for the tracker entry
+that holds its region, and its wait ends in the cycle after the cycle in which
+the entry is freed, because the freed vector is a register. A replay keeps its
+queue entry and its age while it is in M2 and M3. The queue is kept in order
+of age rather than as the RTL's table of pairs, which holds the same order.
+
+* No write lost: a stop whose ``READ`` went to the mesh stays in the presence
+  vector until it answers an invalidating snoop, and one way holds a region.
+* A snoop at M3 never misses such a stop, and a scrub never changes an entry.
+* Order: a snoop is looked up only while no tracker entry holds its region and
+  no older snoop of its region waits in the replay queue.
+* An allocation always finds its tracker entry, and every run ends. In the
+  ``pipeline_progress`` and ``pipeline_ends`` runs, M1 also takes replays in at
+  most 6 cycles running, and ``pipeline_ends`` checks that every run can still
+  end from every state, which finds a livelock that a deadlock check misses.
 
 * No write lost: a stop whose ``READ`` went to the mesh stays in the presence
   vector until it answers an invalidating snoop, and one way holds a region.
@@ -81,7 +103,10 @@ or a replay.
 * An allocation always finds its tracker entry, and every run ends.
 
 It leaves out double-bit errors, the filter disable, output queue room, a
-second set, and the second replay that the RTL makes after a scrub.
+second set, and the second replay that the RTL makes after a scrub. A lookup
+reserves a tracker entry by count at M1 and takes its number at M3, where the
+RTL takes the number at M1. The main run takes 3 REQs so that it ends within
+five minutes, and ``pipeline_write_under_read``, which needs 4, sets them.
 
 Ring reservation
 ----------------
@@ -176,12 +201,15 @@ exceptions, because no testbench run reproduces them.
    "``snoop_held_read_blocks_write_back``, ``pipeline_read_held_in_m1``", "M1 holds a REQ whose region the tracker holds", "A snoop of A hits stop 1, stop 0's READ of A waits at the head of the bridge REQ queue, and stop 1's write-back behind it never reaches the mesh.", "The REQ is answered ``RETRY``."
    "``snoop_victim_held_by_snoop``, ``pipeline_victim_held``", "Any way may be the victim", "A READ of B evicts A while a ``SNOOP_INVALIDATE`` of A is open. The back-invalidation writes B, then the snoop's completion clears the way that now holds B.", "A READ whose victim the tracker holds is retried."
    "``pipeline_no_set_interlock``", "None (R1)", "A READ of A and a snoop of A read the set in consecutive cycles. The READ's write makes stop 1 present, and the snoop still answers ``NOT_PRESENT``.", "Set interlock (R1)."
-   "``pipeline_same_region_snoops``", "Snoops of one set every cycle", "Two snoops of A both hit. The first invalidation clears the way, a READ of B fills it, and the second invalidation clears B.", "Snoops of one region never overlap."
+   "``pipeline_same_region_snoops``", "Snoops of one set every cycle", "Two snoops of A leave M1 in consecutive cycles and both hit, so the second is looked up while the first's entry holds A.", "A lookup behind a snoop that opens an entry for its region is held."
    "``pipeline_scrub_from_first_read``", "Scrub from the lookup's read (R5)", "A READ reads a word with a single-bit error, the tracker's invalidation of that word lands while the READ is in M3, and the READ's scrub writes the old word back.", "Replay, and the write rule below."
    "``pipeline_write_under_replay``, ``pipeline_write_under_read``", "Writes go first at any time", "A tracker write lands while a replay or a READ is in M2 or M3. The replay scrubs the old word back, or the READ back-invalidates a way already free, and a second READ that fills that way and the back-invalidation overwrite each other.", "A tracker write waits while M2 or M3 holds a REQ or a replay."
-   "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A replays on a single-bit error, a READ of C that followed it evicts A, and the replay then opens a second entry on A whose invalidation clears C.", "A replay is checked against the tracker like any lookup."
+   "``pipeline_replay_skips_tracker``", "A replay keeps its first check", "A snoop of A opens an entry, a second snoop of A reads a single-bit error and replays, and the replay is looked up while the first entry holds A.", "A replay is checked against the tracker like any lookup."
    "``pipeline_no_reservation``", "No reservation at accept (R6)", "With one tracker entry and two ways, a snoop takes the entry after a READ was accepted, and the READ's back-invalidation finds none.", "Reserve at accept (R6)."
    "``pipeline_snoop_waits_in_m1``", "Snoops wait in M1", "Two accepted READs hold both entries, and a snoop waiting in M1 for an entry keeps them out. Deadlock in 5 steps.", "A snoop waits outside M1."
+   "``pipeline_replays_hold_one_another``", "A snoop in M3 that hit holds the one behind it, lowest replay first, no order among waiting snoops", "Stop 0 holds A and a snoop of A opens an entry. Four more snoops of A follow, and three of them, each held behind the one before it in M3, are replayed in turn in every cycle, so no REQ reaches M1 (23 steps, checked as 6 replays running).", "Only an entry that holds the region holds a snoop."
+   "``pipeline_snoop_passes_waiting``", "A new snoop checks only the tracker", "A snoop of A waits for the entry of the snoop before it. That entry is freed, and a third snoop of A reaches M2 before the waiting one is woken, finds A free and is looked up first.", "A new snoop follows every snoop of its region in the replay queue."
+   "``pipeline_replay_lowest_first``", "Any ready replay goes first", "Two snoops of A wait for one entry. When it is freed, the younger is replayed first and looked up ahead of the older.", "The oldest replay goes, after every older snoop of its region."
    "``ring_kept_entry_per_lane``, ``ring_kept_entry_per_lane_seven``", "A kept entry on each lane", "At depth 3 and count 6, token flits reach both lanes of the destination in consecutive cycles. The port takes the southbound kept entry while the northbound kept entry and FIFO are full, and the next token flit passes its destination.", "Only the northbound lane keeps an entry."
    "``ring_count_below_round_trip``", "Counts below 18", "With a kept entry on each lane, counts 0 to 3 of the small ring break the bound.", "The bound is claimed for counts of at least 18. The token lane rule holds it at counts 0 to 3 of the small ring too (``ring_token_lane_six_short_counts``)."
    "``ring_no_room_ahead``, ``ring_room_ahead_on_both_lanes``", "Kept entry room from its state alone", "A token flit fills the kept entry while the port serves the other lane, and the next one, a cycle later, finds the FIFO full.", "The kept entry has room when the port takes it in the next cycle."

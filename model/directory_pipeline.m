@@ -6,14 +6,25 @@ const
   WAY_COUNT: 2;
   ENTRY_COUNT: 2;
   QUEUE_DEPTH: 2;
+  REPLAY_DEPTH: 2;
 
   -- Each run is limited to this many REQs, cross-die snoops and single-bit errors, so every run ends.
-  REQUEST_LIMIT: 4;
+  REQUEST_LIMIT: 3;
   SNOOP_LIMIT: 3;
   ERROR_LIMIT: 1;
 
   -- A REQ may follow a snoop through M1, and is retried at M3 if that snoop's hit holds its region.
   REQUEST_FOLLOWS_SNOOP: true;
+
+  -- Check that replays leave M1 to other operations within STREAK_LIMIT cycles, and that every run can still
+  -- end from every state. The second check is slow, so it runs at a smaller size.
+  CHECK_PROGRESS: false;
+  CHECK_ENDS: false;
+  STREAK_LIMIT: 6;
+
+  -- Check that snoops of one region are looked up in their order of arrival. Without it, the replay rules as
+  -- first built show their other fault, replays that hold one another for ever.
+  CHECK_ORDER: true;
 
   -- Rule choices. Each false value reproduces one counterexample.
   SET_INTERLOCK: true;
@@ -25,6 +36,9 @@ const
   RETRY_ON_HELD_REGION: true;
   RETRY_ON_HELD_VICTIM: true;
   SNOOP_WAITS_AT_FIFO: true;
+  ONLY_OPEN_ENTRY_HOLDS: true;
+  FOLLOW_WAITING_SNOOPS: true;
+  REPLAY_BY_AGE: true;
 
 type
   stop_t: scalarset(STOP_COUNT);
@@ -32,12 +46,17 @@ type
   way_t: 0..WAY_COUNT-1;
   way_search_t: 0..WAY_COUNT;
   entry_t: 0..ENTRY_COUNT-1;
+  entry_search_t: 0..ENTRY_COUNT;
   slot_t: 0..QUEUE_DEPTH-1;
   queue_count_t: 0..QUEUE_DEPTH;
+  replay_slot_t: scalarset(REPLAY_DEPTH);
+  replay_count_t: 0..REPLAY_DEPTH;
+  replay_rank_t: 0..REPLAY_DEPTH-1;
   reserve_t: 0..ENTRY_COUNT;
   request_limit_t: 0..REQUEST_LIMIT;
   snoop_limit_t: 0..SNOOP_LIMIT;
   error_limit_t: 0..ERROR_LIMIT;
+  streak_t: 0..STREAK_LIMIT;
 
   opcode_t: enum {READ, EVICT, WRITE};
   operation_t: enum {LOOKUP_SNOOP, LOOKUP_READ, LOOKUP_EVICT};
@@ -46,6 +65,7 @@ type
   request_state_t: enum {REQUEST_NONE, REQUEST_FABRIC, REQUEST_MESH};
   pick_t: enum {PICK_NONE, PICK_REPLAY, PICK_REQUEST, PICK_SNOOP};
   write_t: enum {NO_WRITE, WRITE_UPDATE, WRITE_SCRUB};
+  outcome_t: enum {AHEAD_NONE, AHEAD_OPENED, AHEAD_KEPT, AHEAD_MISSED};
 
   -- One SRAM word. The error flag marks a correctable error, and the fields hold the corrected value.
   word_t: record
@@ -57,6 +77,8 @@ type
 
   set_t: array[way_t] of word_t;
 
+  -- A lookup in M1 to M3. A queued lookup is a replay from the queue entry named by slot. Holder, follows
+  -- and ahead are found in M2.
   lookup_t: record
     valid: boolean;
     operation: operation_t;
@@ -64,7 +86,22 @@ type
     region: region_t;
     kind: snoop_t;
     replay: boolean;
+    queued: boolean;
+    slot: replay_slot_t;
     set: set_t;
+    holder: entry_search_t;
+    follows: boolean;
+    ahead: boolean;
+  end;
+
+  -- A replay queue entry keeps its age while its replay is in M2 and M3
+  replay_t: record
+    valid: boolean;
+    lookup: lookup_t;
+    rank: replay_rank_t;
+    in_flight: boolean;
+    waiting: boolean;
+    wait: entry_t;
   end;
 
   queue_entry_t: record
@@ -112,10 +149,19 @@ var
   sram: set_t;
   m2: lookup_t;
   m3: lookup_t;
-  replay: lookup_t;
+  replays: array[replay_slot_t] of replay_t;
   update: update_t;
   tracker: array[entry_t] of tracker_entry_t;
   reserved: reserve_t;
+
+  -- Entries freed in this cycle, and those freed in the cycle before as the registered vector
+  freeing: array[entry_t] of boolean;
+  freed: array[entry_t] of boolean;
+
+  -- What the snoop that left M3 in the cycle before did, for the lookup behind it
+  ahead_outcome: outcome_t;
+  ahead_entry: entry_t;
+  ahead_hit: boolean;
 
   queue: array[slot_t] of queue_entry_t;
   queue_count: queue_count_t;
@@ -126,6 +172,9 @@ var
   requests_left: request_limit_t;
   snoops_left: snoop_limit_t;
   errors_left: error_limit_t;
+
+  -- Cycles running in which M1 took a replay
+  replay_streak: streak_t;
 
 -- Functions
 
@@ -147,7 +196,22 @@ begin
   undefine l.region;
   undefine l.kind;
   undefine l.replay;
+  undefine l.queued;
+  undefine l.slot;
   undefine l.set;
+  undefine l.holder;
+  undefine l.follows;
+  undefine l.ahead;
+end;
+
+procedure clear_replay(s: replay_slot_t);
+begin
+  replays[s].valid := false;
+  clear_lookup(replays[s].lookup);
+  undefine replays[s].rank;
+  undefine replays[s].in_flight;
+  undefine replays[s].waiting;
+  undefine replays[s].wait;
 end;
 
 procedure clear_update();
@@ -172,6 +236,12 @@ begin
     tracker[t].target[s] := false;
     tracker[t].answered[s] := false;
   end;
+end;
+
+procedure free_entry(t: entry_t);
+begin
+  clear_tracker(t);
+  freeing[t] := true;
 end;
 
 function same_entry(a: word_t; b: word_t): boolean;
@@ -210,17 +280,22 @@ begin
   return exists w: way_t do set[w].ecc_error end;
 end;
 
-function region_held(r: region_t): boolean;
+function region_holder(r: region_t): entry_search_t;
 begin
   for t: entry_t do
     if tracker[t].state != TRACK_FREE & tracker[t].region = r then
-      return true;
+      return t;
     end;
     if tracker[t].state != TRACK_FREE & tracker[t].kind = BACK_INVALIDATE & tracker[t].new_region = r then
-      return true;
+      return t;
     end;
   end;
-  return false;
+  return ENTRY_COUNT;
+end;
+
+function region_held(r: region_t): boolean;
+begin
+  return region_holder(r) != ENTRY_COUNT;
 end;
 
 function free_entries(): reserve_t;
@@ -255,7 +330,72 @@ begin
   return l.operation = LOOKUP_SNOOP & !l.replay;
 end;
 
--- A tracker write waits while M2 or M3 holds a REQ or a replay of the set, which decide from their own read.
+function fresh_snoop(l: lookup_t): boolean;
+begin
+  return l.valid & l.operation = LOOKUP_SNOOP & !l.queued;
+end;
+
+-- Replay queue
+
+function replay_count(): replay_count_t;
+var count: replay_count_t;
+begin
+  count := 0;
+  for s: replay_slot_t do
+    if replays[s].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function replay_free(): replay_slot_t;
+begin
+  for s: replay_slot_t do
+    if !replays[s].valid then
+      return s;
+    end;
+  end;
+  error "replay queue has no free entry";
+end;
+
+-- A new snoop reserves a replay entry when it leaves M1, so it counts from then on
+function replay_room(): boolean;
+var count: 0..REPLAY_DEPTH + 2;
+begin
+  count := replay_count();
+  if fresh_snoop(m2) then
+    count := count + 1;
+  end;
+  if fresh_snoop(m3) then
+    count := count + 1;
+  end;
+  return count < REPLAY_DEPTH;
+end;
+
+-- A snoop waits in the queue behind every older snoop of its region
+function replay_blocked(s: replay_slot_t): boolean;
+begin
+  if !REPLAY_BY_AGE | replays[s].lookup.operation != LOOKUP_SNOOP then
+    return false;
+  end;
+  return exists j: replay_slot_t do
+    replays[j].valid & j != s & replays[j].lookup.operation = LOOKUP_SNOOP
+    & replays[j].lookup.region = replays[s].lookup.region & replays[j].rank < replays[s].rank
+  end;
+end;
+
+-- A new snoop in M2 follows every snoop of its region in the queue except the one in M3, whose outcome
+-- counts in the next cycle
+function snoop_queued(r: region_t; ahead: lookup_t): boolean;
+begin
+  return exists j: replay_slot_t do
+    replays[j].valid & !(ahead.valid & ahead.queued & ahead.slot = j)
+    & replays[j].lookup.operation = LOOKUP_SNOOP & replays[j].lookup.region = r
+  end;
+end;
+
+-- A tracker write waits while M2 or M3 holds a REQ or a scrub replay of the set, which decide from their own read.
 function tracker_write_allowed(): boolean;
 begin
   if !WRITE_WAITS_FOR_LOOKUP then
@@ -264,17 +404,13 @@ begin
   return !(m2.valid & !plain_snoop(m2)) & !(m3.valid & !plain_snoop(m3));
 end;
 
--- A REQ may follow a snoop, and snoops, which write nothing, may follow each other every cycle unless
--- they name one region.
+-- A REQ may follow a snoop, and snoops, which write nothing, may follow each other every cycle
 function may_overlap(l: lookup_t; other: lookup_t): boolean;
 begin
   if REQUEST_FOLLOWS_SNOOP & l.operation != LOOKUP_SNOOP & !l.replay & plain_snoop(other) then
     return true;
   end;
-  if !(plain_snoop(l) & plain_snoop(other)) then
-    return false;
-  end;
-  return !(HOLD_SNOOP_ON_SAME_REGION & l.region = other.region);
+  return plain_snoop(l) & plain_snoop(other);
 end;
 
 -- Hold an operation while M2 or M3 holds one of the set
@@ -292,21 +428,46 @@ begin
   return true;
 end;
 
-function snoop_can_start(l: lookup_t): boolean;
+function snoop_can_start(): boolean;
 begin
-  return !region_held(l.region) & free_entries() > reserved;
+  return free_entries() > reserved;
+end;
+
+function replay_ready(s: replay_slot_t): boolean;
+begin
+  if !replays[s].valid | replays[s].in_flight | replays[s].waiting | replay_blocked(s) then
+    return false;
+  end;
+  if !interlock_clear(replays[s].lookup) then
+    return false;
+  end;
+  return replays[s].lookup.operation != LOOKUP_SNOOP | snoop_can_start();
+end;
+
+-- The oldest ready replay goes. As first built, any ready replay may go, which covers the lowest-numbered.
+function replay_chosen(s: replay_slot_t): boolean;
+begin
+  if !replay_ready(s) then
+    return false;
+  end;
+  return !REPLAY_BY_AGE | !exists j: replay_slot_t do replay_ready(j) & replays[j].rank < replays[s].rank end;
+end;
+
+function any_replay_ready(): boolean;
+begin
+  return exists s: replay_slot_t do replay_ready(s) end;
 end;
 
 function request_lookup(): lookup_t;
 var l: lookup_t;
 begin
+  clear_lookup(l);
   l.valid := true;
   l.operation := (queue[0].opcode = READ ? LOOKUP_READ : LOOKUP_EVICT);
   l.stop := queue[0].stop;
   l.region := queue[0].region;
-  undefine l.kind;
   l.replay := false;
-  undefine l.set;
+  l.queued := false;
   return l;
 end;
 
@@ -315,22 +476,13 @@ begin
   return queue_count > 0 & queue[0].opcode != WRITE;
 end;
 
--- Candidates for M1, when no write takes the SRAM this cycle. A replay goes first and keeps its
--- reservation, and a snoop replay waits while the tracker holds its region.
-function replay_ready(): boolean;
-begin
-  if !replay.valid | !interlock_clear(replay) then
-    return false;
-  end;
-  return replay.operation != LOOKUP_SNOOP | !REPLAY_CHECKS_REGION | !region_held(replay.region);
-end;
-
+-- Candidates for M1, when no write takes the SRAM this cycle. A replay goes first.
 function request_ready(): boolean;
 begin
-  if !request_at_head() | replay_ready() then
+  if !request_at_head() | any_replay_ready() then
     return false;
   end;
-  if snoop_in.valid & !SNOOP_WAITS_AT_FIFO & !snoop_can_start(snoop_in) then
+  if snoop_in.valid & !SNOOP_WAITS_AT_FIFO & !snoop_can_start() then
     return false;
   end;
   if !interlock_clear(request_lookup()) then
@@ -341,23 +493,23 @@ end;
 
 function snoop_ready(): boolean;
 begin
-  return snoop_in.valid & !replay_ready() & interlock_clear(snoop_in) & snoop_can_start(snoop_in);
+  return snoop_in.valid & !any_replay_ready() & interlock_clear(snoop_in) & snoop_can_start() & replay_room();
 end;
 
-function pick_allowed(p: pick_t): boolean;
+function pick_allowed(p: pick_t; s: replay_slot_t): boolean;
 begin
   if write_pending() then
     return p = PICK_NONE;
   end;
   switch p
   case PICK_REPLAY:
-    return replay_ready();
+    return replay_chosen(s);
   case PICK_REQUEST:
     return request_ready();
   case PICK_SNOOP:
     return snoop_ready();
   else
-    return !replay_ready() & !request_ready() & !snoop_ready();
+    return !any_replay_ready() & !request_ready() & !snoop_ready();
   end;
 end;
 
@@ -425,17 +577,68 @@ begin
   queue_count := queue_count - 1;
 end;
 
-procedure start_replay(l: lookup_t);
+-- Put a lookup back into its own replay entry, or into a free one behind every other entry
+procedure push_replay(l: lookup_t; waiting: boolean; wait: entry_search_t);
+var s: replay_slot_t;
 begin
-  replay := l;
-  replay.replay := true;
-  undefine replay.set;
+  if !l.queued then
+    s := replay_free();
+    replays[s].valid := true;
+    replays[s].rank := replay_count() - 1;
+  else
+    s := l.slot;
+    assert replays[s].valid & replays[s].in_flight "replay returns to an entry it does not own";
+  end;
+  replays[s].lookup := l;
+  replays[s].lookup.queued := true;
+  replays[s].lookup.slot := s;
+  undefine replays[s].lookup.set;
+  undefine replays[s].lookup.holder;
+  undefine replays[s].lookup.follows;
+  undefine replays[s].lookup.ahead;
+  replays[s].in_flight := false;
+  replays[s].waiting := waiting;
+  if waiting then
+    replays[s].wait := wait;
+  else
+    undefine replays[s].wait;
+  end;
+end;
+
+procedure remove_replay(s: replay_slot_t);
+var rank: replay_rank_t;
+begin
+  rank := replays[s].rank;
+  clear_replay(s);
+  for j: replay_slot_t do
+    if replays[j].valid & replays[j].rank > rank then
+      replays[j].rank := replays[j].rank - 1;
+    end;
+  end;
 end;
 
 procedure write_way(w: way_t; word: word_t);
 begin
   sram[w] := word;
   sram[w].ecc_error := false;
+end;
+
+-- M2: compare the lookup with the tracker, the snoop in M3 and the waiting snoops, before this cycle's M3
+procedure compare_in_m2(var l: lookup_t; ahead: lookup_t);
+begin
+  if l.operation != LOOKUP_SNOOP then
+    undefine l.holder;
+    undefine l.follows;
+    undefine l.ahead;
+    return;
+  end;
+  if !l.queued | REPLAY_CHECKS_REGION then
+    l.holder := region_holder(l.region);
+  else
+    l.holder := ENTRY_COUNT;
+  end;
+  l.follows := FOLLOW_WAITING_SNOOPS & !l.queued & snoop_queued(l.region, ahead);
+  l.ahead := ahead.valid & ahead.operation = LOOKUP_SNOOP & ahead.region = l.region;
 end;
 
 -- M3: act on the corrected set
@@ -446,7 +649,6 @@ var set: set_t;
     free: way_search_t;
     t: entry_t;
     forward: boolean;
-    parked: boolean;
 begin
   set := l.set;
   for w: way_t do
@@ -456,20 +658,28 @@ begin
   hit := find_way(set, l.region);
   free := free_way(set);
   forward := false;
-  parked := false;
 
   switch l.operation
   case LOOKUP_SNOOP:
-    reserved := reserved - 1;
+    assert !region_held(l.region) "snoop looked up while its region is held";
+    assert !CHECK_ORDER | !exists j: replay_slot_t do
+      replays[j].valid & !(l.queued & l.slot = j) & replays[j].lookup.operation = LOOKUP_SNOOP
+      & replays[j].lookup.region = l.region
+      & (!l.queued | replays[j].rank < replays[l.slot].rank)
+    end "snoop looked up ahead of an older snoop of its region";
     if hit < WAY_COUNT then
       for s: stop_t do
         assert set[hit].presence[s] | !agent[s].granted[l.region] "snoop hit misses a granted stop";
       end;
-      start_entry(first_free_entry(), l.kind, l.region, hit, set[hit]);
+      t := first_free_entry();
+      start_entry(t, l.kind, l.region, hit, set[hit]);
+      ahead_outcome := AHEAD_OPENED;
+      ahead_entry := t;
     else
       for s: stop_t do
         assert !agent[s].granted[l.region] "snoop miss on a granted region";
       end;
+      ahead_outcome := AHEAD_MISSED;
     end;
 
   case LOOKUP_READ:
@@ -499,7 +709,6 @@ begin
       start_entry(t, BACK_INVALIDATE, set[victim].tag, victim, set[victim]);
       tracker[t].requester := l.stop;
       tracker[t].new_region := l.region;
-      parked := true;
     end;
 
   case LOOKUP_EVICT:
@@ -545,6 +754,95 @@ begin
   end;
 end;
 
+-- M3 for one lookup. A snoop is held when the tracker has its region, when the snoop ahead of it opened an
+-- entry for its region, or, for a new snoop, when an older snoop of its region has not been looked up.
+procedure leave_m3(l: lookup_t; victim: way_t; entering: lookup_t);
+var opened: boolean;
+    kept: boolean;
+    behind_held: boolean;
+    held: boolean;
+    wait: entry_search_t;
+    single: boolean;
+    room: 0..REPLAY_DEPTH + 2;
+    outcome: outcome_t;
+    hit: boolean;
+    scrub: lookup_t;
+begin
+  single := set_has_error(l.set) & !l.replay & SCRUB_FROM_REPLAY;
+  outcome := AHEAD_NONE;
+  hit := find_way(l.set, l.region) < WAY_COUNT;
+
+  if l.operation = LOOKUP_SNOOP then
+    reserved := reserved - 1;
+    opened := HOLD_SNOOP_ON_SAME_REGION & l.ahead & ahead_outcome = AHEAD_OPENED;
+    kept := l.ahead & ahead_outcome = AHEAD_KEPT & !l.queued & FOLLOW_WAITING_SNOOPS;
+    behind_held := !ONLY_OPEN_ENTRY_HOLDS & l.ahead & ahead_outcome = AHEAD_KEPT & ahead_hit;
+    held := l.holder != ENTRY_COUNT | l.follows | opened | kept | behind_held;
+    wait := opened ? ahead_entry : l.holder;
+    if single then
+      cover "snoop replayed on a single-bit error" true;
+      scrub := l;
+      scrub.replay := true;
+      push_replay(scrub, false, ENTRY_COUNT);
+      outcome := AHEAD_KEPT;
+    elsif held then
+      cover "snoop held in M2" true;
+      if wait != ENTRY_COUNT & !behind_held then
+        push_replay(l, !freed[wait], wait);
+      else
+        push_replay(l, false, ENTRY_COUNT);
+      end;
+      outcome := AHEAD_KEPT;
+    else
+      if set_has_error(l.set) then
+        cover "scrub" true;
+      end;
+      finish_lookup(l, l.replay | !SCRUB_FROM_REPLAY, victim);
+      outcome := ahead_outcome;
+      if l.queued then
+        remove_replay(l.slot);
+      end;
+    end;
+  else
+    room := replay_count();
+    if fresh_snoop(m2) then
+      room := room + 1;
+    end;
+    if fresh_snoop(entering) then
+      room := room + 1;
+    end;
+    if single & (l.queued | room < REPLAY_DEPTH) then
+      cover "REQ replayed on a single-bit error" true;
+      scrub := l;
+      scrub.replay := true;
+      push_replay(scrub, false, ENTRY_COUNT);
+    elsif single then
+      cover "REQ retried for want of a replay entry" true;
+      release_request();
+      send_retry(l.stop);
+    else
+      if set_has_error(l.set) then
+        cover "scrub" true;
+      end;
+      finish_lookup(l, l.replay | !SCRUB_FROM_REPLAY, victim);
+      if l.queued then
+        remove_replay(l.slot);
+      end;
+    end;
+  end;
+
+  ahead_outcome := outcome;
+  if outcome = AHEAD_OPENED then
+    ahead_hit := true;
+  elsif outcome = AHEAD_NONE then
+    undefine ahead_hit;
+    undefine ahead_entry;
+  else
+    ahead_hit := hit;
+    undefine ahead_entry;
+  end;
+end;
+
 procedure initialize();
 begin
   for w: way_t do
@@ -552,12 +850,19 @@ begin
   end;
   clear_lookup(m2);
   clear_lookup(m3);
-  clear_lookup(replay);
+  for s: replay_slot_t do
+    clear_replay(s);
+  end;
   clear_update();
   for t: entry_t do
     clear_tracker(t);
+    freeing[t] := false;
+    freed[t] := false;
   end;
   reserved := 0;
+  ahead_outcome := AHEAD_NONE;
+  undefine ahead_entry;
+  undefine ahead_hit;
   undefine queue;
   queue_count := 0;
   clear_lookup(snoop_in);
@@ -578,11 +883,12 @@ begin
   requests_left := REQUEST_LIMIT;
   snoops_left := SNOOP_LIMIT;
   errors_left := ERROR_LIMIT;
+  replay_streak := 0;
 end;
 
 function busy(): boolean;
 begin
-  return m2.valid | m3.valid | replay.valid | update.valid | queue_count > 0 | snoop_in.valid
+  return m2.valid | m3.valid | replay_count() > 0 | update.valid | queue_count > 0 | snoop_in.valid
     | (exists t: entry_t do tracker[t].state != TRACK_FREE end)
     | (exists s: stop_t do agent[s].request != REQUEST_NONE end);
 end;
@@ -594,16 +900,22 @@ end;
 
 -- Clock: one cycle of M1, M2 and M3
 
-ruleset pick: pick_t; victim: way_t do
+ruleset pick: pick_t; victim: way_t; s: replay_slot_t do
 
   rule "clock"
-    busy() & pick_allowed(pick) & victim_allowed(victim)
+    busy() & pick_allowed(pick, s) & victim_allowed(victim)
   ==>
   var entering: lookup_t;
       leaving: lookup_t;
       done: boolean;
   begin
     clear_lookup(entering);
+    leaving := m3;
+
+    -- M2 compares from the state at the start of the cycle
+    if m2.valid then
+      compare_in_m2(m2, leaving);
+    end;
 
     -- Write first: the M3 update, else one tracker entry
     done := false;
@@ -628,22 +940,22 @@ ruleset pick: pick_t; victim: way_t do
         if tracker[t].kind = BACK_INVALIDATE then
           forward_to_mesh(tracker[t].requester);
         end;
-        clear_tracker(t);
+        free_entry(t);
         done := true;
       end;
     end;
-    leaving := m3;
 
     -- Else M1 takes the picked operation and reads the set
     switch pick
     case PICK_REPLAY:
-      if replay.operation != LOOKUP_SNOOP & region_held(replay.region) then
-        send_retry(replay.stop);
+      if replays[s].lookup.operation != LOOKUP_SNOOP & region_held(replays[s].lookup.region) then
+        send_retry(replays[s].lookup.stop);
         release_request();
+        remove_replay(s);
       else
-        entering := replay;
+        entering := replays[s].lookup;
+        replays[s].in_flight := true;
       end;
-      clear_lookup(replay);
     case PICK_REQUEST:
       if region_held(queue[0].region) then
         cover "REQ retried on a held region" true;
@@ -655,13 +967,20 @@ ruleset pick: pick_t; victim: way_t do
       pop_queue();
     case PICK_SNOOP:
       entering := snoop_in;
+      entering.queued := false;
       clear_lookup(snoop_in);
     end;
     if entering.valid then
-      if entering.operation = LOOKUP_SNOOP & !entering.replay then
+      if entering.operation = LOOKUP_SNOOP then
         reserved := reserved + 1;
       end;
       entering.set := sram;
+    end;
+    if CHECK_PROGRESS & pick = PICK_REPLAY then
+      assert replay_streak < STREAK_LIMIT "replays take M1 in every cycle";
+      replay_streak := replay_streak + 1;
+    else
+      replay_streak := 0;
     end;
 
     -- Pass WRITE at the REQ queue head straight to the mesh
@@ -670,17 +989,23 @@ ruleset pick: pick_t; victim: way_t do
       pop_queue();
     end;
 
-    -- M3: replay on a single-bit error unless a replay already waits, else finish
-    if leaving.valid then
-      if set_has_error(leaving.set) & !leaving.replay & SCRUB_FROM_REPLAY & !replay.valid then
-        cover "lookup replayed on a single-bit error" true;
-        start_replay(leaving);
-      else
-        if set_has_error(leaving.set) & (leaving.replay | !SCRUB_FROM_REPLAY) then
-          cover "scrub" true;
+    -- Wake the replays whose tracker entry was freed in the cycle before
+    for j: replay_slot_t do
+      if replays[j].valid & !replays[j].in_flight & replays[j].waiting then
+        if freed[replays[j].wait] then
+          replays[j].waiting := false;
+          undefine replays[j].wait;
         end;
-        finish_lookup(leaving, leaving.replay | !SCRUB_FROM_REPLAY, victim);
       end;
+    end;
+
+    -- M3
+    if leaving.valid then
+      leave_m3(leaving, victim, entering);
+    else
+      ahead_outcome := AHEAD_NONE;
+      undefine ahead_entry;
+      undefine ahead_hit;
     end;
 
     if m2.valid & m3.valid & plain_snoop(m2) & plain_snoop(m3) then
@@ -689,6 +1014,19 @@ ruleset pick: pick_t; victim: way_t do
 
     m3 := m2;
     m2 := entering;
+
+    -- Keep the outcome and the freed entries only where a later cycle reads them
+    if !(m3.valid & m3.operation = LOOKUP_SNOOP & m3.ahead) then
+      ahead_outcome := AHEAD_NONE;
+      undefine ahead_entry;
+      undefine ahead_hit;
+    end;
+    for t: entry_t do
+      freed[t] := freeing[t]
+                  & ((m3.valid & m3.operation = LOOKUP_SNOOP)
+                     | exists j: replay_slot_t do replays[j].valid & replays[j].waiting & replays[j].wait = t end);
+      freeing[t] := false;
+    end;
   end;
 
 end;
@@ -743,6 +1081,7 @@ ruleset r: region_t; kind: snoop_t do
   ==>
   begin
     snoops_left := snoops_left - 1;
+    clear_lookup(snoop_in);
     snoop_in.valid := true;
     snoop_in.operation := LOOKUP_SNOOP;
     snoop_in.region := r;
@@ -791,7 +1130,7 @@ ruleset t: entry_t; s: stop_t do
     if forall i: stop_t do tracker[t].answered[i] = tracker[t].target[i] end then
       switch tracker[t].kind
       case SNOOP_SHARED:
-        clear_tracker(t);
+        free_entry(t);
       case SNOOP_INVALIDATE:
         tracker[t].state := TRACK_WRITE;
         clear_word(tracker[t].word);
@@ -838,3 +1177,7 @@ invariant "one way per region"
 
 invariant "tracker reservations within free entries"
   reserved <= free_entries();
+
+-- Replays that hold one another, or REQs starved by them, never let a run end
+liveness "every run ends"
+  !CHECK_ENDS | !busy();

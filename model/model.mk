@@ -8,7 +8,8 @@ MODEL_TIMEOUT ?= 300
 
 .PHONY: model model-counterexamples
 
-# Check every model with its chosen rules, and the ring with the bridge as the destination at full size
+# Check every model with its chosen rules, the ring with the bridge as the destination at full size, and the
+# directory pipeline's progress with five snoops of one region and, smaller, with every run's end
 model:
 	@failed=0; \
 	for name in $(MODELS); do \
@@ -18,6 +19,13 @@ model:
 	MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
 	  sh model/run_model.sh $(MODEL_BUILD) pass ring_bridge ring_reservation \
 	  BRIDGE_DESTINATION=true POSITION_COUNT=18 || failed=1; \
+	MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  sh model/run_model.sh $(MODEL_BUILD) pass pipeline_progress directory_pipeline \
+	  CHECK_PROGRESS=true STOP_COUNT=1 WAY_COUNT=1 REGION_COUNT=2 ENTRY_COUNT=4 REPLAY_DEPTH=4 \
+	  REQUEST_LIMIT=2 SNOOP_LIMIT=5 || failed=1; \
+	MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) \
+	  sh model/run_model.sh $(MODEL_BUILD) pass pipeline_ends directory_pipeline \
+	  CHECK_PROGRESS=true CHECK_ENDS=true WAY_COUNT=1 REGION_COUNT=2 REQUEST_LIMIT=2 SNOOP_LIMIT=4 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"
 
