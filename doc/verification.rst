@@ -157,8 +157,11 @@ Run               What it does                                                  
                   B from 8 cycles before X's ``COMPLETE`` to 4 after it, and
                   snoops of two regions waiting together, the later of one
                   region arriving after the other region's waiting snoop has
-                  left: snoops of one region must reach their tile and
-                  ``COMPLETE`` in their order on ``mesh_rx_flit``, then
+                  left, and so for each pair of the four replay queue
+                  entries, the later snoop taking the lower entry that snoops
+                  of the other region have left: snoops of one region must
+                  reach their tile and ``COMPLETE`` in their order on
+                  ``mesh_rx_flit``, then
                   a hot set (see `Hot set`_)
 ``rsp_flood``     held data keeps eight snoop hits unanswered, misses wait at M1,     R2
                   the mesh sends RSPs as fast as its credits allow, then a

@@ -2056,6 +2056,73 @@ module pequin_rms_tb;
     wait_quiet("same_set pick", 2000);
   endtask
 
+  // Snoops of two regions wait in every entry up to older_entry. X1 of R1
+  // (tile 4) is answered 250 cycles after its SNP and X2 of R2 (tile 5) after
+  // 60. Snoops of R1 wait below newer_entry, snoops of R2 from there up, and
+  // B of R1 in older_entry. Once the R2 snoops have ended, C of R1 takes the
+  // lowest free entry, newer_entry, below the older B, and B must still go
+  // first.
+  task automatic snoop_entry_trial(region_t first, region_t second, int newer_entry, int older_entry);
+    int          tags [$];
+    int          other [$];
+    int          every [$];
+    logic [51:0] requests [$];
+    string       label;
+    longint      start;
+    longint      waited;
+    bit          settled;
+    label = $sformatf("same_set entries, C in %0d below B in %0d", newer_entry, older_entry);
+    watch_clear();
+    u_agents.model.answer_delay_min = 250;
+    u_agents.model.answer_delay_max = 250;
+    start = port_cycle + mesh_call_delay;
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 8)));
+    answer_after_delivery(tags[0], 60, 100);
+    other.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(second, 8)));
+    answer_after_delivery(other[0], 0, 100);
+
+    // fill the entries in order, then B
+    for (int entry = 0; entry < older_entry; entry++) begin
+      if (entry < newer_entry) begin
+        tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 9 + entry)));
+      end else begin
+        other.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(second, 9 + entry)));
+      end
+    end
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 12)));
+
+    // send C once every snoop of R2 has ended
+    waited = 0;
+    while (!watch_end.exists(other[other.size() - 1]) && waited < 600) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    tags.push_back(watch_snoop(OP_SNOOP_SHARED, line_of(first, 13)));
+    every = tags;
+    foreach (other[i]) begin
+      every.push_back(other[i]);
+    end
+    foreach (every[i]) begin
+      if (every[i] < 0) begin
+        abort($sformatf("%s: the adapter had no free tag for a snoop", label));
+      end
+    end
+    watch_wait(label, every, requests, 1000, settled);
+    start = watch_arrival.exists(tags[0]) ? watch_arrival[tags[0]] : start;
+    if (settled) begin
+      $display("  %s: C arrived %0d cycles before X1's COMPLETE", label,
+               watch_end[tags[0]] - watch_arrival[tags[tags.size() - 1]]);
+    end
+    check_snoop_order({label, ", first region"}, tags, start);
+    check_snoop_order({label, ", second region"}, other, start);
+    if (!settled) begin
+      recover(label);
+      return;
+    end
+    wait_quiet(label, 2000);
+  endtask
+
   // Snoops of one region in their order on mesh_rx_flit
   task automatic snoop_order_phase();
     region_t first;
@@ -2085,6 +2152,17 @@ module pequin_rms_tb;
       wait_agents_done("same_set order fill", 2000);
     end
     snoop_pick_trial(first, second);
+    $display("[%0d] same_set: a later snoop of a region in a lower replay entry than an earlier one", cycle);
+    for (int older = 1; older < 4; older++) begin
+      for (int newer = 0; newer < older; newer++) begin
+        if (!u_agents.model.holds(4, first) || !u_agents.model.holds(5, second)) begin
+          agent_request(4, OP_READ, line_of(first, 0));
+          agent_request(5, OP_READ, line_of(second, 0));
+          wait_agents_done("same_set order fill", 2000);
+        end
+        snoop_entry_trial(first, second, newer, older);
+      end
+    end
     u_agents.model.answer_delay_min = 0;
     u_agents.model.answer_delay_max = 3;
   endtask
