@@ -64,14 +64,18 @@ if [ $status -eq 124 ]; then
   exit 1
 fi
 
+# A cover that is not hit also counts as an error in the verifier, but it is no counterexample.
 states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$out/$name.log")
 if grep -q "No error found" "$out/$name.log"; then
   found=pass
   echo "$name: no error, $states states in $seconds s"
+elif grep -q "error(s) found" "$out/$name.log" && ! grep -q "error trace for the error" "$out/$name.log"; then
+  found=cover
+  reason=$(grep -m1 "not hit" "$out/$name.log" | sed 's/^[[:space:]]*//')
+  echo "$name: no counterexample, but $reason, $states states in $seconds s"
 elif grep -q "error(s) found" "$out/$name.log"; then
   found=fail
   reason=$(awk '/error trace for the error/ { getline; getline; sub(/^[[:space:]]+/, ""); print; exit }' "$out/$name.log")
-  [ -n "$reason" ] || reason=$(grep -m1 "not hit" "$out/$name.log" | sed 's/^[[:space:]]*//')
   awk '/error trace for the error/ { keep = 1 } keep && !/:Undefined$/ { print } /End of the error trace/ { exit }' \
     "$out/$name.log" > "$out/$name.trace"
   steps=$(grep -c "fired\.$" "$out/$name.trace")
