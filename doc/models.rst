@@ -14,21 +14,24 @@ into ``build/model/``, compiled with ``cc -O2 -mcx16`` and run on two threads
 with a limit of 300 s, and the target fails when a model finds an error or
 runs out of time. ``make model-counterexamples`` reruns every line of
 ``model/counterexamples.list`` on one thread, so that each trace is the
-shortest one, and writes the traces to ``build/model/counterexamples/``.
+shortest one, and writes the traces to ``build/model/counterexamples/``. A run
+that is listed to fail passes only with an error trace, and a cover that is
+never hit does not count as one.
 
 ==================  =====================================================  ==========  ======
 Model               Size                                                   States      Time
 ==================  =====================================================  ==========  ======
-snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,707,212   51 s
-                    entries, REQ queue of 2, 5 agent operations and
-                    2 snoops per run
-directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,309,192   139 s
-                    entries, REQ queue of 2, replay queue of 2, 3 REQs,
-                    3 snoops and one single-bit error per run
-pipeline_progress   1 stop, 1 set of 1 way, 2 regions, 4 tracker           3,822,455   176 s
+snoop_protocol      2 stops, 1 set of 1 way, 2 regions, 2 tracker          1,700,251   34 s
+                    entries, lookup and direct queues of 2, 5 agent
+                    operations and 2 snoops per run
+directory_pipeline  2 stops, 1 set of 2 ways, 3 regions, 2 tracker         5,693,674   155 s
+                    entries, lookup and direct queues of 2, replay queue
+                    of 2, 3 REQs, 3 snoops and one single-bit error per
+                    run
+pipeline_progress   1 stop, 1 set of 1 way, 2 regions, 4 tracker           4,025,915   193 s
                     entries, replay queue of 4, 2 REQs, 5 snoops and
                     one single-bit error per run, replay streak check
-pipeline_ends       2 stops, 1 set of 1 way, 2 regions, 2 tracker          482,315     54 s
+pipeline_ends       2 stops, 1 set of 1 way, 2 regions, 2 tracker          500,569     61 s
                     entries, replay queue of 2, 2 REQs, 4 snoops and
                     one single-bit error per run, streak and end checks
 ring_reservation    6 slot positions, both lanes of the destination, 4     62,846      1 s
@@ -43,9 +46,13 @@ Snoop protocol
 --------------
 
 The message model holds two stops that keep the agent rules of *Pequin-RMS
-interface*, the bridge REQ queue with its retry on arrival, the directory entry,
-the tracker with its reservations, allocation with back-invalidation, and the
-mesh as the home of every line. Ring messages arrive in any order. A lookup
+interface*, the bridge's two REQ queues with the retry on arrival, the
+directory entry, the tracker with its reservations, allocation with
+back-invalidation, and the mesh as the home of every line. Ring messages arrive
+in any order. A ``READ`` or ``EVICT`` is queued for the directory in the lookup
+queue and a ``WRITE`` for the mesh in the direct queue, and every REQ needs
+direct queue room. The direct queue holds its two shared entries, since the
+model has no tokens, and in the main run no REQ ever finds it full. A lookup
 with its write and tracker decision is one step here, and the pipeline model
 checks their timing. The home answers ``WRITE`` and ``EVICT`` at once, answers
 a ``READ`` only while no snoop of its region is open, and lets one stop at a
@@ -68,16 +75,17 @@ Directory pipeline
 ------------------
 
 The cycle model steps M1, M2 and M3 once per clock with the words of one set,
-the tracker, the pipeline write, the replay queue, the bridge REQ queue (a
-``WRITE`` at its head goes to the mesh, a ``READ`` or ``EVICT`` to M1) and the
-snoop input. M1 takes a write first, then the oldest replay that may go, then a
-REQ or a snoop, and a victim is chosen freely among the ways in use. A stop
-answers a SNP at any time after its own ``WRITE`` of the region has returned. A
-single-bit error is a flag on a word whose fields hold the corrected value. The
-rules are those of section *Holds and replays* of *Pequin-RMS directory*. A
-lookup is held at M1 while M2 or M3 holds a REQ or a scrub replay of the set. A
-REQ may follow a snoop and is retried at M3 when that snoop's hit holds its
-region, and a tracker write waits while M2 or M3 holds a REQ or a scrub replay.
+the tracker, the pipeline write, the replay queue, the bridge's lookup queue (a
+``READ`` or ``EVICT`` at its head goes to M1), its direct queue (one ``WRITE``
+a cycle goes to the mesh) and the snoop input. M1 takes a write first, then the
+oldest replay that may go, then a REQ or a snoop, and a victim is chosen freely
+among the ways in use. A stop answers a SNP at any time after its own ``WRITE``
+of the region has returned. A single-bit error is a flag on a word whose fields
+hold the corrected value. The rules are those of section *Holds and replays* of
+*Pequin-RMS directory*. A lookup is held at M1 while M2 or M3 holds a REQ or a
+scrub replay of the set. A REQ may follow a snoop and is retried at M3 when
+that snoop's hit holds its region, and a tracker write waits while M2 or M3
+holds a REQ or a scrub replay.
 
 A snoop is compared in M2 with the tracker, the snoop in M3 and the snoops in
 the replay queue, and what the snoop in M3 did counts in the next cycle, as in
@@ -97,13 +105,10 @@ of age rather than as the RTL's table of pairs, which holds the same order.
   most 6 cycles running, and ``pipeline_ends`` checks that every run can still
   end from every state, which finds a livelock that a deadlock check misses.
 
-* No write lost: a stop whose ``READ`` went to the mesh stays in the presence
-  vector until it answers an invalidating snoop, and one way holds a region.
-* A snoop at M3 never misses such a stop, and a scrub never changes an entry.
-* An allocation always finds its tracker entry, and every run ends.
-
 It leaves out double-bit errors, the filter disable, output queue room, a
-second set, and the second replay that the RTL makes after a scrub. A lookup
+second set, and the second replay that the RTL makes after a scrub. The direct
+queue never waits for its turn with the directory's own mesh REQs, because that
+turn only delays a ``WRITE``, and the mesh answers at any time. A lookup
 reserves a tracker entry by count at M1 and takes its number at M3, where the
 RTL takes the number at M1. The main run takes 3 REQs so that it ends within
 five minutes, and ``pipeline_write_under_read``, which needs 4, sets them.
@@ -198,7 +203,7 @@ exceptions, because no testbench run reproduces them.
 
    "``snoop_answer_waits_for_read``", "Agent rule 5 waits for every REQ", "Stop 1's READ of A reaches the mesh, the mesh opens a snoop of A and holds the READ behind it, and the snoop hits stop 1, which waits for that READ. Deadlock in 8 steps.", "Agent rule 5 waits for WRITEs only and drops the data of READs outstanding at an invalidating answer."
    "``snoop_write_back_waits_for_read``", "Agent rule 2 with rule 6", "Stop 1 holds A dirty and has a READ of A at the mesh. Stop 0's READ of B evicts A, stop 1 may not send its write-back, and the mesh's snoop of A waits behind the back-invalidation.", "A write-back for a back-invalidation may go beside an outstanding READ."
-   "``snoop_held_read_blocks_write_back``, ``pipeline_read_held_in_m1``", "M1 holds a REQ whose region the tracker holds", "A snoop of A hits stop 1, stop 0's READ of A waits at the head of the bridge REQ queue, and stop 1's write-back behind it never reaches the mesh.", "The REQ is answered ``RETRY``."
+   "``snoop_held_read_blocks_write_back``, ``pipeline_read_held_in_m1``", "M1 holds a REQ whose region the tracker holds, and the bridge keeps every REQ in one FIFO", "A snoop of A hits stop 1, stop 0's READ of A waits at the head of the bridge REQ queue, and stop 1's write-back behind it never reaches the mesh.", "The REQ is answered ``RETRY``, and the bridge queues ``WRITE`` apart from lookups. Each alone removes the deadlock."
    "``snoop_victim_held_by_snoop``, ``pipeline_victim_held``", "Any way may be the victim", "A READ of B evicts A while a ``SNOOP_INVALIDATE`` of A is open. The back-invalidation writes B, then the snoop's completion clears the way that now holds B.", "A READ whose victim the tracker holds is retried."
    "``pipeline_no_set_interlock``", "None (R1)", "A READ of A and a snoop of A read the set in consecutive cycles. The READ's write makes stop 1 present, and the snoop still answers ``NOT_PRESENT``.", "Set interlock (R1)."
    "``pipeline_same_region_snoops``", "Snoops of one set every cycle", "Two snoops of A leave M1 in consecutive cycles and both hit, so the second is looked up while the first's entry holds A.", "A lookup behind a snoop that opens an entry for its region is held."
@@ -226,6 +231,13 @@ The agent rules changed in *Pequin-RMS interface*: rule 5 no longer waits for
 ``READ``. Both homes pass with the new rules. With a home that answers every
 ``READ`` at once the first rules pass too (``snoop_free_home_first_rules``), but
 no home can do that when it needs the dirty line of another stop on this die.
+
+Because the bridge queues ``WRITE`` apart from lookups, a READ that waits at
+the lookup queue head for its held region no longer keeps a write-back from the
+mesh, and ``snoop_held_read_split_queue`` and
+``pipeline_held_read_split_queue`` pass without the retry. The retry stays,
+because such a READ would still stop every later ``READ`` and ``EVICT`` until
+its region is free.
 
 The directory rules above all appear in *Pequin-RMS directory*. The RTL also
 retries a second allocation in a set, which the model does without, and sends a

@@ -5,7 +5,8 @@ const
   REGION_COUNT: 3;
   WAY_COUNT: 2;
   ENTRY_COUNT: 2;
-  QUEUE_DEPTH: 2;
+  LOOKUP_DEPTH: 2;
+  DIRECT_DEPTH: 2;
   REPLAY_DEPTH: 2;
 
   -- Each run is limited to this many REQs, cross-die snoops and single-bit errors, so every run ends.
@@ -40,6 +41,10 @@ const
   FOLLOW_WAITING_SNOOPS: true;
   REPLAY_BY_AGE: true;
 
+  -- The bridge queues READ and EVICT for the directory and WRITE for the mesh. With false, every REQ waits in
+  -- the lookup queue, one FIFO, as the bridge was first built.
+  SPLIT_REQ_QUEUE: true;
+
 type
   stop_t: scalarset(STOP_COUNT);
   region_t: scalarset(REGION_COUNT);
@@ -47,8 +52,10 @@ type
   way_search_t: 0..WAY_COUNT;
   entry_t: 0..ENTRY_COUNT-1;
   entry_search_t: 0..ENTRY_COUNT;
-  slot_t: 0..QUEUE_DEPTH-1;
-  queue_count_t: 0..QUEUE_DEPTH;
+  lookup_slot_t: 0..LOOKUP_DEPTH-1;
+  lookup_count_t: 0..LOOKUP_DEPTH;
+  direct_slot_t: 0..DIRECT_DEPTH-1;
+  direct_count_t: 0..DIRECT_DEPTH;
   replay_slot_t: scalarset(REPLAY_DEPTH);
   replay_count_t: 0..REPLAY_DEPTH;
   replay_rank_t: 0..REPLAY_DEPTH-1;
@@ -104,7 +111,7 @@ type
     wait: entry_t;
   end;
 
-  queue_entry_t: record
+  lookup_entry_t: record
     stop: stop_t;
     region: region_t;
     opcode: opcode_t;
@@ -163,8 +170,10 @@ var
   ahead_entry: entry_t;
   ahead_hit: boolean;
 
-  queue: array[slot_t] of queue_entry_t;
-  queue_count: queue_count_t;
+  lookup_queue: array[lookup_slot_t] of lookup_entry_t;
+  lookup_count: lookup_count_t;
+  direct_queue: array[direct_slot_t] of stop_t;
+  direct_count: direct_count_t;
   snoop_in: lookup_t;
 
   agent: array[stop_t] of agent_t;
@@ -463,9 +472,9 @@ var l: lookup_t;
 begin
   clear_lookup(l);
   l.valid := true;
-  l.operation := (queue[0].opcode = READ ? LOOKUP_READ : LOOKUP_EVICT);
-  l.stop := queue[0].stop;
-  l.region := queue[0].region;
+  l.operation := (lookup_queue[0].opcode = READ ? LOOKUP_READ : LOOKUP_EVICT);
+  l.stop := lookup_queue[0].stop;
+  l.region := lookup_queue[0].region;
   l.replay := false;
   l.queued := false;
   return l;
@@ -473,7 +482,7 @@ end;
 
 function request_at_head(): boolean;
 begin
-  return queue_count > 0 & queue[0].opcode != WRITE;
+  return lookup_count > 0 & lookup_queue[0].opcode != WRITE;
 end;
 
 -- Candidates for M1, when no write takes the SRAM this cycle. A replay goes first.
@@ -488,7 +497,7 @@ begin
   if !interlock_clear(request_lookup()) then
     return false;
   end;
-  return RETRY_ON_HELD_REGION | !region_held(queue[0].region);
+  return RETRY_ON_HELD_REGION | !region_held(lookup_queue[0].region);
 end;
 
 function snoop_ready(): boolean;
@@ -566,15 +575,26 @@ begin
   end;
 end;
 
-procedure pop_queue();
+procedure pop_lookup();
 begin
-  for i: slot_t do
-    if i < QUEUE_DEPTH - 1 then
-      queue[i] := queue[i + 1];
+  for i: lookup_slot_t do
+    if i < LOOKUP_DEPTH - 1 then
+      lookup_queue[i] := lookup_queue[i + 1];
     end;
   end;
-  undefine queue[QUEUE_DEPTH - 1];
-  queue_count := queue_count - 1;
+  undefine lookup_queue[LOOKUP_DEPTH - 1];
+  lookup_count := lookup_count - 1;
+end;
+
+procedure pop_direct();
+begin
+  for i: direct_slot_t do
+    if i + 1 < direct_count then
+      direct_queue[i] := direct_queue[i + 1];
+    end;
+  end;
+  undefine direct_queue[DIRECT_DEPTH - 1];
+  direct_count := direct_count - 1;
 end;
 
 -- Put a lookup back into its own replay entry, or into a free one behind every other entry
@@ -863,8 +883,10 @@ begin
   ahead_outcome := AHEAD_NONE;
   undefine ahead_entry;
   undefine ahead_hit;
-  undefine queue;
-  queue_count := 0;
+  undefine lookup_queue;
+  lookup_count := 0;
+  undefine direct_queue;
+  direct_count := 0;
   clear_lookup(snoop_in);
   for s: stop_t do
     agent[s].request := REQUEST_NONE;
@@ -888,7 +910,8 @@ end;
 
 function busy(): boolean;
 begin
-  return m2.valid | m3.valid | replay_count() > 0 | update.valid | queue_count > 0 | snoop_in.valid
+  return m2.valid | m3.valid | replay_count() > 0 | update.valid | lookup_count > 0 | direct_count > 0
+    | snoop_in.valid
     | (exists t: entry_t do tracker[t].state != TRACK_FREE end)
     | (exists s: stop_t do agent[s].request != REQUEST_NONE end);
 end;
@@ -945,6 +968,11 @@ ruleset pick: pick_t; victim: way_t; s: replay_slot_t do
       end;
     end;
 
+    -- Cover a REQ that meets its held region, retried at M1 or, without that rule, waiting at the queue head
+    if request_at_head() & region_held(lookup_queue[0].region) & (pick = PICK_REQUEST | !RETRY_ON_HELD_REGION) then
+      cover "REQ meets its held region" true;
+    end;
+
     -- Else M1 takes the picked operation and reads the set
     switch pick
     case PICK_REPLAY:
@@ -957,14 +985,13 @@ ruleset pick: pick_t; victim: way_t; s: replay_slot_t do
         replays[s].in_flight := true;
       end;
     case PICK_REQUEST:
-      if region_held(queue[0].region) then
-        cover "REQ retried on a held region" true;
-        send_retry(queue[0].stop);
+      if region_held(lookup_queue[0].region) then
+        send_retry(lookup_queue[0].stop);
         release_request();
       else
         entering := request_lookup();
       end;
-      pop_queue();
+      pop_lookup();
     case PICK_SNOOP:
       entering := snoop_in;
       entering.queued := false;
@@ -983,10 +1010,16 @@ ruleset pick: pick_t; victim: way_t; s: replay_slot_t do
       replay_streak := 0;
     end;
 
-    -- Pass WRITE at the REQ queue head straight to the mesh
-    if pick != PICK_REQUEST & queue_count > 0 & queue[0].opcode = WRITE then
-      forward_to_mesh(queue[0].stop);
-      pop_queue();
+    -- Send the direct queue head to the mesh
+    if direct_count > 0 then
+      forward_to_mesh(direct_queue[0]);
+      pop_direct();
+    end;
+
+    -- Pass a WRITE at the head of the one FIFO, as the bridge was first built
+    if !SPLIT_REQ_QUEUE & pick != PICK_REQUEST & lookup_count > 0 & lookup_queue[0].opcode = WRITE then
+      forward_to_mesh(lookup_queue[0].stop);
+      pop_lookup();
     end;
 
     -- Wake the replays whose tracker entry was freed in the cycle before
@@ -1031,12 +1064,15 @@ ruleset pick: pick_t; victim: way_t; s: replay_slot_t do
 
 end;
 
--- Bridge REQ queue: a READ or EVICT is taken only with an unreserved tracker entry
+-- Bridge arrival: every REQ needs direct queue room, and a READ or EVICT also lookup queue room and an
+-- unreserved tracker entry
 
 ruleset s: stop_t; r: region_t; opcode: opcode_t do
 
   rule "agent sends REQ"
-    requests_left > 0 & agent[s].request = REQUEST_NONE & queue_count < QUEUE_DEPTH
+    requests_left > 0 & agent[s].request = REQUEST_NONE
+    & (!SPLIT_REQ_QUEUE | direct_count < DIRECT_DEPTH)
+    & ((SPLIT_REQ_QUEUE & opcode = WRITE) | lookup_count < LOOKUP_DEPTH)
     & (opcode = READ | agent[s].granted[r])
     & (opcode = WRITE | !RESERVE_AT_ACCEPT | free_entries() > reserved)
   ==>
@@ -1049,10 +1085,15 @@ ruleset s: stop_t; r: region_t; opcode: opcode_t do
     if opcode = EVICT then
       agent[s].granted[r] := false;
     end;
-    queue[queue_count].stop := s;
-    queue[queue_count].region := r;
-    queue[queue_count].opcode := opcode;
-    queue_count := queue_count + 1;
+    if SPLIT_REQ_QUEUE & opcode = WRITE then
+      direct_queue[direct_count] := s;
+      direct_count := direct_count + 1;
+    else
+      lookup_queue[lookup_count].stop := s;
+      lookup_queue[lookup_count].region := r;
+      lookup_queue[lookup_count].opcode := opcode;
+      lookup_count := lookup_count + 1;
+    end;
     if opcode != WRITE & RESERVE_AT_ACCEPT then
       reserved := reserved + 1;
     end;

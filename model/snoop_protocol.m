@@ -4,7 +4,8 @@ const
   STOP_COUNT: 2;
   REGION_COUNT: 2;
   ENTRY_COUNT: 2;
-  QUEUE_DEPTH: 2;
+  LOOKUP_DEPTH: 2;
+  DIRECT_DEPTH: 2;
 
   -- Each run is limited to this many agent operations and cross-die snoops, so every run ends.
   OPERATION_LIMIT: 5;
@@ -16,6 +17,10 @@ const
   WRITE_BACK_BESIDE_READ: true;
   RETRY_ON_HELD_VICTIM: true;
 
+  -- The bridge queues READ and EVICT for the directory and WRITE for the mesh. With false, every REQ waits in
+  -- the lookup queue, one FIFO, as the bridge was first built.
+  SPLIT_REQ_QUEUE: true;
+
   -- A home that orders each line answers a READ only when no snoop of its region is open.
   HOME_ORDERS_READS: true;
 
@@ -23,8 +28,10 @@ type
   stop_t: scalarset(STOP_COUNT);
   region_t: scalarset(REGION_COUNT);
   entry_t: 0..ENTRY_COUNT-1;
-  slot_t: 0..QUEUE_DEPTH-1;
-  queue_count_t: 0..QUEUE_DEPTH;
+  lookup_slot_t: 0..LOOKUP_DEPTH-1;
+  lookup_count_t: 0..LOOKUP_DEPTH;
+  direct_slot_t: 0..DIRECT_DEPTH-1;
+  direct_count_t: 0..DIRECT_DEPTH;
   fifo_t: 0..REGION_COUNT-1;
   fifo_count_t: 0..REGION_COUNT;
   reserve_t: 0..ENTRY_COUNT;
@@ -71,11 +78,17 @@ type
     table: array[entry_t] of snoop_message_t;
   end;
 
-  queue_entry_t: record
+  lookup_entry_t: record
     stop: stop_t;
     region: region_t;
     channel: channel_t;
     opcode: opcode_t;
+  end;
+
+  direct_entry_t: record
+    stop: stop_t;
+    region: region_t;
+    channel: channel_t;
   end;
 
   tracker_entry_t: record
@@ -115,8 +128,10 @@ var
   answer_ring: array[entry_t] of array[stop_t] of answer_message_t;
 
   -- bridge and directory
-  queue: array[slot_t] of queue_entry_t;
-  queue_count: queue_count_t;
+  lookup_queue: array[lookup_slot_t] of lookup_entry_t;
+  lookup_count: lookup_count_t;
+  direct_queue: array[direct_slot_t] of direct_entry_t;
+  direct_count: direct_count_t;
   reserved: reserve_t;
   tracker: array[entry_t] of tracker_entry_t;
   directory: directory_entry_t;
@@ -263,15 +278,26 @@ begin
   end;
 end;
 
-procedure pop_queue();
+procedure pop_lookup();
 begin
-  for i: slot_t do
-    if i < QUEUE_DEPTH - 1 then
-      queue[i] := queue[i + 1];
+  for i: lookup_slot_t do
+    if i < LOOKUP_DEPTH - 1 then
+      lookup_queue[i] := lookup_queue[i + 1];
     end;
   end;
-  undefine queue[QUEUE_DEPTH - 1];
-  queue_count := queue_count - 1;
+  undefine lookup_queue[LOOKUP_DEPTH - 1];
+  lookup_count := lookup_count - 1;
+end;
+
+procedure pop_direct();
+begin
+  for i: direct_slot_t do
+    if i < DIRECT_DEPTH - 1 then
+      direct_queue[i] := direct_queue[i + 1];
+    end;
+  end;
+  undefine direct_queue[DIRECT_DEPTH - 1];
+  direct_count := direct_count - 1;
 end;
 
 procedure pop_snoop_fifo();
@@ -324,8 +350,10 @@ begin
       undefine answer_ring[t][s].region;
     end;
   end;
-  undefine queue;
-  queue_count := 0;
+  undefine lookup_queue;
+  lookup_count := 0;
+  undefine direct_queue;
+  direct_count := 0;
   reserved := 0;
   for t: entry_t do
     clear_tracker(t);
@@ -505,7 +533,8 @@ ruleset t: entry_t; s: stop_t do
 
 end;
 
--- Bridge arrival: queue the REQ or turn it into RETRY in the same slot
+-- Bridge arrival: queue the REQ or turn it into RETRY in the same slot. Every REQ needs direct queue room,
+-- and a READ or EVICT also lookup queue room and an unreserved tracker entry.
 
 ruleset s: stop_t; r: region_t; c: channel_t do
 
@@ -518,18 +547,25 @@ ruleset s: stop_t; r: region_t; c: channel_t do
     request_ring[s][r][c].valid := false;
     undefine request_ring[s][r][c].opcode;
 
-    if queue_count = QUEUE_DEPTH then
-      cover "REQ retried on a full queue" true;
+    if SPLIT_REQ_QUEUE & direct_count = DIRECT_DEPTH then
+      send_reply(s, r, c, RETRY);
+    elsif (opcode != WRITE | !SPLIT_REQ_QUEUE) & lookup_count = LOOKUP_DEPTH then
+      cover "REQ retried on a full lookup queue" true;
       send_reply(s, r, c, RETRY);
     elsif opcode != WRITE & free_entries() = reserved then
       cover "REQ retried with no unreserved tracker entry" true;
       send_reply(s, r, c, RETRY);
+    elsif opcode = WRITE & SPLIT_REQ_QUEUE then
+      direct_queue[direct_count].stop := s;
+      direct_queue[direct_count].region := r;
+      direct_queue[direct_count].channel := c;
+      direct_count := direct_count + 1;
     else
-      queue[queue_count].stop := s;
-      queue[queue_count].region := r;
-      queue[queue_count].channel := c;
-      queue[queue_count].opcode := opcode;
-      queue_count := queue_count + 1;
+      lookup_queue[lookup_count].stop := s;
+      lookup_queue[lookup_count].region := r;
+      lookup_queue[lookup_count].channel := c;
+      lookup_queue[lookup_count].opcode := opcode;
+      lookup_count := lookup_count + 1;
       if opcode != WRITE then
         reserved := reserved + 1;
       end;
@@ -538,57 +574,68 @@ ruleset s: stop_t; r: region_t; c: channel_t do
 
 end;
 
--- Directory: REQ at the head of the bridge REQ queue
+-- Bridge: direct queue head to the mesh
 
-rule "directory takes WRITE"
-  queue_count > 0 & queue[0].opcode = WRITE
+rule "bridge sends WRITE"
+  direct_count > 0
 ==>
 begin
-  send_to_mesh(queue[0].stop, queue[0].region, queue[0].channel, WRITE);
-  pop_queue();
+  cover "WRITE passes a waiting lookup" lookup_count > 0;
+  send_to_mesh(direct_queue[0].stop, direct_queue[0].region, direct_queue[0].channel, WRITE);
+  pop_direct();
 end;
 
-rule "directory retries REQ on held region"
-  queue_count > 0 & queue[0].opcode != WRITE & region_held(queue[0].region) & RETRY_ON_HELD_REGION
+-- Send a WRITE at the head of the one FIFO, as the bridge was first built
+rule "bridge sends WRITE from the FIFO"
+  !SPLIT_REQ_QUEUE & lookup_count > 0 & lookup_queue[0].opcode = WRITE
 ==>
 begin
-  cover "REQ retried on a held region" true;
-  send_reply(queue[0].stop, queue[0].region, queue[0].channel, RETRY);
+  send_to_mesh(lookup_queue[0].stop, lookup_queue[0].region, lookup_queue[0].channel, WRITE);
+  pop_lookup();
+end;
+
+-- Directory: REQ at the head of the bridge lookup queue
+
+rule "directory retries REQ on held region"
+  lookup_count > 0 & lookup_queue[0].opcode != WRITE & region_held(lookup_queue[0].region) & RETRY_ON_HELD_REGION
+==>
+begin
+  send_reply(lookup_queue[0].stop, lookup_queue[0].region, lookup_queue[0].channel, RETRY);
   reserved := reserved - 1;
-  pop_queue();
+  pop_lookup();
 end;
 
 function victim_held(): boolean;
 begin
-  return queue[0].opcode = READ & directory.state = DIR_VALID & directory.tag != queue[0].region
+  return lookup_queue[0].opcode = READ & directory.state = DIR_VALID & directory.tag != lookup_queue[0].region
          & region_held(directory.tag);
 end;
 
 rule "directory retries READ on held victim"
-  queue_count > 0 & queue[0].opcode != WRITE & !region_held(queue[0].region) & victim_held()
+  lookup_count > 0 & lookup_queue[0].opcode != WRITE & !region_held(lookup_queue[0].region) & victim_held()
   & RETRY_ON_HELD_VICTIM
 ==>
 begin
   cover "READ retried on a held victim" true;
-  send_reply(queue[0].stop, queue[0].region, queue[0].channel, RETRY);
+  send_reply(lookup_queue[0].stop, lookup_queue[0].region, lookup_queue[0].channel, RETRY);
   reserved := reserved - 1;
-  pop_queue();
+  pop_lookup();
 end;
 
 rule "directory looks up REQ"
-  queue_count > 0 & queue[0].opcode != WRITE & !region_held(queue[0].region)
+  lookup_count > 0 & lookup_queue[0].opcode != WRITE & !region_held(lookup_queue[0].region)
   & !(victim_held() & RETRY_ON_HELD_VICTIM)
 ==>
 var s: stop_t;
     r: region_t;
     t: entry_t;
 begin
-  s := queue[0].stop;
-  r := queue[0].region;
-  assert queue[0].channel = 0 "READ or EVICT on the write-back channel";
+  s := lookup_queue[0].stop;
+  r := lookup_queue[0].region;
+  assert lookup_queue[0].channel = 0 "READ or EVICT on the write-back channel";
   reserved := reserved - 1;
 
-  if queue[0].opcode = EVICT then
+  if lookup_queue[0].opcode = EVICT then
     if directory.state = DIR_VALID & directory.tag = r then
       directory.presence[s] := false;
       if forall i: stop_t do !directory.presence[i] end then
@@ -623,7 +670,7 @@ begin
     end;
   end;
 
-  pop_queue();
+  pop_lookup();
 end;
 
 -- Directory: cross-die snoop at the head of the snoop FIFO
@@ -769,6 +816,10 @@ invariant "data: at most one dirty copy of a region"
 invariant "tracker reservations within free entries"
   reserved <= free_entries();
 
+-- Cover a lookup that meets its held region, whether it is retried or waits
+cover "READ or EVICT at the lookup queue head on a held region"
+  lookup_count > 0 & lookup_queue[0].opcode != WRITE & region_held(lookup_queue[0].region);
+
 -- Cover the new agent behaviour only where its rule choice is on
 cover "write-back beside an outstanding READ"
   !WRITE_BACK_BESIDE_READ
@@ -784,7 +835,7 @@ cover "READ data dropped after an invalidating snoop"
 -- deadlock detection on stuck states, so any other end is reported as a deadlock.
 function quiescent(): boolean;
 begin
-  return queue_count = 0 & snoop_count = 0 & reserved = 0
+  return lookup_count = 0 & direct_count = 0 & snoop_count = 0 & reserved = 0
     & (forall t: entry_t do tracker[t].state = TRACK_FREE end)
     & (forall r: region_t do !mesh.open[r] end)
     & (forall s: stop_t do forall r: region_t do forall c: channel_t do
