@@ -101,10 +101,10 @@ covers it.
    18 cycles until the credits return near cycle 100, so tile 2 waits longer than the count plus 36.", serious, "Mesh
    rule 1 returns each SRSP credit at the latest in the cycle after the answer, so that the 4 credits carry one answer
    per cycle and the SRSP queue drains as fast as answers arrive. The bridge then holds the bound at full size
-   (``ring_bridge``), and credits one cycle later break it (``ring_bridge_slow_mesh``). The frozen mesh port still
+   (``ring_bridge``), and credits one cycle later break it (``ring_bridge_slow_mesh``). The mesh port still
    gives REQs every other turn and the directory turns its output register among its answers, which also breaks it
    (``ring_bridge_req_turns``). The bridge must forward a ``DIRTY`` answer at its queue's head ahead of both, a change
-   to the frozen RTL. Open and listed in signoff/pending under ``reservation_bound``.", "``ring_bridge``,
+   to the RTL. Open and listed in signoff/pending under ``reservation_bound``.", "``ring_bridge``,
    ``ring_bridge_held_credits``, ``ring_bridge_req_turns``; ``test=reserve`` asserts the bound with the credits back in
    the cycle after each answer while tiles 4 to 7 answer snoops ``DIRTY`` and tiles 2 and 3 starve, then holds the
    credits for 150 cycles and checks that every answer reaches the mesh. The worst wait there was 36 cycles (bench of

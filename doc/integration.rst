@@ -344,7 +344,7 @@ the whole run of the current clock structure unless stated.
   +0.2 ps at FF.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
-  frozen RTL lets a token SRSP pass while REQs take the mesh port in turn. One
+  RTL lets a token SRSP pass while REQs take the mesh port in turn. One
   mutant of the top (tile 0's northbound snoop check held
   true) survives the bench, because only a snoop that the agents' rules exclude
   would show it.

@@ -221,7 +221,7 @@ exceptions, because no testbench run reproduces them.
    "``ring_no_kept_entry``, ``ring_slow_agent``", "R4 as first written", "No kept entry, or a port that sends only every second cycle, breaks the bound.", "Kept entry and agent rule 1 (R4)."
    "``ring_bridge_held_credits``", "Mesh rule 1 with no figure (T1)", "With three stops and credits returned up to 8 cycles after the answer, DIRTY answers hold the SRSP queue and a token flit passes the bridge.", "Mesh rule 1 returns each SRSP credit in the cycle after the answer."
    "``ring_bridge_slow_mesh``", "Credits two cycles after the answer", "With six stops the 4 credits carry 0.8 answers per cycle, and a token flit passes the bridge.", "As above, with no slack."
-   "``ring_bridge_req_turns``, ``ring_bridge_req_turns_full``", "The mesh port alternates REQs with SRSPs, as built", "A DIRTY answer at the head waits for a REQ turn, two answers fill the shared entries, a DIRTY token flit in the kept entry waits for the next turn, and the token flit after it passes the bridge, with three stops and at full size.", "None in the frozen RTL. Open, see the specification, section Reservation."
+   "``ring_bridge_req_turns``, ``ring_bridge_req_turns_full``", "The mesh port alternates REQs with SRSPs, as built", "A DIRTY answer at the head waits for a REQ turn, two answers fill the shared entries, a DIRTY token flit in the kept entry waits for the next turn, and the token flit after it passes the bridge, with three stops and at full size.", "None in the RTL. Open, see the specification, section Reservation."
 
 Decisions
 ---------
@@ -258,7 +258,7 @@ names the cycle after the answer, because the bridge's SRSP queue takes a
 token flit on its first pass only while it drains one answer per cycle, and
 credits one cycle later already break the bound. With that rule the bridge
 holds the bound at full size as long as nothing else wants its SRSP output.
-The frozen mesh port still gives REQs every other turn, and the directory
+The mesh port still gives REQs every other turn, and the directory
 still turns its output register among its three kinds of answer, so the bound
 is not shown for a token that rides an SRSP while those compete. No testbench
 run reproduces that case.

@@ -149,7 +149,7 @@ as the destination at the full 18 positions, for any mix of ``CLEAN`` and
 0.8 SRSP per cycle, or held as in *Pequin-RMS design review*, T1, let a token
 flit pass the bridge.
 
-The frozen RTL meets the need only while nothing else wants the SRSP output.
+The RTL meets the need only while nothing else wants the SRSP output.
 The mesh port gives a waiting REQ every other turn, and the directory's output
 register serves ``NOT_PRESENT``, ``COMPLETE`` and forwarded ``DIRTY`` answers
 in turn. A ``DIRTY`` answer at the head of the queue then waits a cycle, the
@@ -160,7 +160,7 @@ passes the bridge. The model finds this case with three starving stops (run
 token rides an SRSP while ``DIRTY`` answers meet mesh REQs or the directory's
 own answers. To hold it, the bridge must forward the ``DIRTY`` answer at the
 head of its SRSP queue in every cycle in which an SRSP credit is left, ahead of
-REQs and of ``NOT_PRESENT`` and ``COMPLETE``. That is a change to the frozen
+REQs and of ``NOT_PRESENT`` and ``COMPLETE``. That is a change to the
 RTL, and the case stays open.
 
 Cluster stop tile
@@ -590,7 +590,11 @@ agent port and direction, and at least 0.95 snoop lookups per cycle.
 rates. The review findings and the runs that cover them are
 in *Pequin-RMS design review*.
 
-The RTL of both levels is frozen at commit 977d66c. Its last changes were
-those that sign-off's RTL comparison of the top called for (run record
-pequin_rms_second_pass.rst). A later change to the RTL needs a failing test
-or a sign-off report as its reason.
+The tile's RTL is frozen at commit 977d66c. The top's RTL changed after it
+only to mend four faults, each with a bench phase that fails on the RTL of
+977d66c (the directory's replay queue, the order of snoops of one region, the
+bridge's REQ queues under a hot set and the mesh receive credits), and to end
+the divider's reset hold on a registered reset, with the divider's proof as
+its reason (run record *Both levels, laid out again after four RTL repairs*).
+A further change to the RTL needs a failing test or a sign-off report as its
+reason.

@@ -33,9 +33,13 @@ pequin_rms,wire_length_um,502412
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645
-ring_tile,bench_eject_full_reordered,192
+ring_tile,bench_eject_full_reordered,234
 ring_tile,bench_evict_race_writebacks,2
 ring_tile,bench_flood_rsp_per_cycle,0.8
+ring_tile,bench_hot_set_answer_max,866
+ring_tile,bench_hot_set_back_invalidation_max,509
+ring_tile,bench_hot_set_miss_max,22
+ring_tile,bench_hot_set_read_data_min,31
 ring_tile,bench_reserve_destination_flits_per_cycle_18,1
 ring_tile,bench_reserve_destination_flits_per_cycle_2,1
 ring_tile,bench_reserve_destination_flits_per_cycle_24,1
@@ -46,7 +50,7 @@ ring_tile,bench_reserve_wait_max_24,42
 ring_tile,bench_reserve_wait_max_32,50
 ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
-ring_tile,bench_tracker_full_retries,37
+ring_tile,bench_tracker_full_retries,32
 ring_tile,bench_two_lane_flits_per_cycle,0.996
 ring_tile,cell_area_um2,3482.65
 ring_tile,core_area_um2,5784.53
