@@ -136,3 +136,9 @@ Tile sign-off, ``signoff run signoff/ring_tile.toml`` on the second build::
 Every check but the record passed, with setup +3.5 ps at SS, hold +6.6 ps at FF
 and 17.15 mW. The record failed only because the shared bench's figures moved
 with the new phases, so the tile was signed off again with ``--record``.
+
+Signed off again with ``--record``::
+
+  SIGNOFF PASS ring_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its mutants check caught 30 of 30 and 20 of 20 in control.

@@ -11,27 +11,29 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: not signed off.** The first whole `make signoff` of the top's new clock structure (flow of commit
-1ebd1bd, databases built from an empty build and kept by their hash across restarts, `runs/pequin_rms_whole_signoff.rst`)
-got through every ECO stage. The tile gives SIGNOFF PASS (27 passed, figures recorded). The top fails only
-sign-off's electrical check, on 9 pins whose slew reaches 349.3 ps against 320 ps, and passes slack in every mode
-and corner (setup +0.4 ps at SS, hold +0.2 ps at FF), clocks, IR, DRC, LVS and routing. Of the project's own
-checks, flat timing, both insertion limits, scan shift, reset, floorplan, SLVT share and IR at 1.25 times pass,
-while skew across the levels (108.9 ps at SS, 119.1 ps at FF) and the port registers (-47.0 ps at SS, +58.4 ps at
-FF) miss. Each miss stands in `signoff/pending` with its figure. The figures below come from those databases,
-signed off again with the files of commit 654d7f1. The RTL is frozen at commit 977d66c.
+**Status: not signed off.** The top's RTL was mended after commit 977d66c for four faults, each with a bench
+phase that fails on the RTL of 977d66c and passes now: snoops of one region that held one another for ever in the
+directory's replay queue, a new snoop looked up ahead of an older one of its region, the bridge's write-backs
+turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). Both levels
+are being laid out again from an empty build. The tile, whose RTL and flow did not change, gives SIGNOFF PASS again
+(27 passed, figures recorded). The top's new layout is not finished, so the top's figures below still come from
+the whole run of the RTL of 977d66c (flow of 1ebd1bd, signed off with the files of 654d7f1,
+`runs/pequin_rms_whole_signoff.rst`). That run failed only sign-off's electrical check, on 9 slew pins up to
+349.3 ps, with slack passing in every mode and corner, and of the project's own checks it missed skew across the
+levels and the port registers. The hot set phase misses its floor of 30 reads in 1,000 cycles on 3 of 10 seeds.
+Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
 `runs/` and the commit of the files that made it. "Whole run" means the databases of the `make signoff` of the
-flow of 1ebd1bd, signed off with the files of 654d7f1 (the tile with those of eea4d25, whose sign-off
-configuration and bench are the same). Figures of earlier passes are in `runs/runs.rst`.
+flow of 1ebd1bd on the RTL of 977d66c, signed off with the files of 654d7f1. "Repair run" means the databases
+built from an empty build with the mended RTL, with the files of 4258cee. Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed, figures recorded in `runs/signoff.csv`: setup +3.5 ps at SS, hold +6.6 ps at FF, 17.15 mW | `pequin_rms_whole_signoff.rst`, whole run |
-| Sign-off, top | SIGNOFF PASS | fails electrical only (slew, below); slack, clocks, IR, DRC, LVS, routing and the rest pass | `pequin_rms_whole_signoff.rst`, whole run |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed, figures recorded in `runs/signoff.csv`: setup +3.5 ps at SS, hold +6.6 ps at FF, 17.15 mW | `pequin_rms_rtl_repair.rst`, repair run |
+| Sign-off, top | SIGNOFF PASS | whole run: fails electrical only (slew, below); slack, clocks, IR, DRC, LVS, routing and the rest pass. Repair run: not yet signed off | `pequin_rms_whole_signoff.rst`, whole run |
 | Ring clock, setup | 943 ps, no negative slack | top +0.4 ps, tile +3.5 ps (sign-off, every mode) | as above |
 | Hold, every mode at SS, TT and FF | no negative slack | top +0.2 ps at FF, tile +6.6 ps at FF (sign-off); table by mode and corner in the record | as above |
 | Slew | 320 ps | tile passes; top 349.3 ps on 9 pins of three long nets | as above |
@@ -53,10 +55,11 @@ configuration and bench are the same). Figures of earlier passes are in `runs/ru
 | Channels between tiles | at most 10 um | 4.32 um | `pequin_rms_third_pass.rst` |
 | Cells | tile about 26,000, top about 17,000 of its own | tile 15,942 synthesized, 19,874 routed (1,293 delay cells); top 25,906 synthesized, 37,553 routed (2,100 delay cells) | `pequin_rms_whole_signoff.rst`, whole run |
 | Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,232 flops, shift through every chain | as above |
-| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, 654d7f1 |
+| Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, 4258cee |
+| Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 30 reads answered `DATA` in every 1,000 cycles at the bench's seed (31), missed on 3 of 10 other seeds (21 to 27) | `pequin_rms_rtl_repair.rst`, 4258cee |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | CI of 654d7f1 |
-| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the whole run |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (sign-off of the repair run); top 29 of 30, 20 of 20 (`--only bench,mutants` on the mended RTL with the current bench, before its merge) | `pequin_rms_rtl_repair.rst` |
+| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the mended RTL |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for the earlier structure, not yet for the new one | `views.rst`, 85d3354 |
 | CI | about 20 minutes | passed in 31 min on a clean checkout with an empty home, beside flow runs | 654d7f1 |
 
