@@ -121,7 +121,32 @@ top route                      4,015 s   global route: -79.9 ps setup after repa
                                          0 overflow; router 0 violations
 top ECO                        2,003 s   -101.4 ps setup at SS, -14.0 ps hold at FF
                                          after the new route of every net
+top timing ECO                 1,994 s   -96.3 ps setup at SS (total -8,435.0 ps),
+                                         -22.2 ps hold at FF; 315 delay cells
+top timing mend, first try     214 s     stopped: a port among the slew violators
 =============================  ========  =============================================
+
+The timing ECO's setup repair ended at -43.7 ps on its estimate and the new
+route of the touched nets read -96.3 ps. Its worst paths all end in the new
+bridge queues and the arrival position, from the ring output of tile 0::
+
+  u_bridge.u_direct_queue.g_entry[0].u_gate.u_cell/ENA (ICGx5_ASAP7_75t_SL) 1260.45 1356.72  -96.27 (VIOLATED)
+  u_bridge.u_direct_queue.g_kept.u_gate.u_cell/ENA (ICGx5_ASAP7_75t_SL) 1259.05 1355.04  -96.00 (VIOLATED)
+  u_bridge.arrival_out[260]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1314.01 1369.58  -55.57 (VIOLATED)
+  u_bridge.u_srsp_queue.g_entry[1].u_gate.u_cell/ENA (ICGx5_ASAP7_75t_SL) 1253.08 1305.97  -52.89 (VIOLATED)
+
+The path leaves ``u_tile_0/ring_nb_out[286]`` at 702.4 ps, crosses the
+channel on a ``BUFx2`` repeater that drives 41.0 fF at 272.0 ps of slew (94.6
+ps, then 100.5 ps in the gate after it), and then decodes the arriving
+opcode into the direct queue's push and the entry's clock gate enable. Before
+the split the queue's enable depended on the flit's class alone. The gate
+enable is the one-cycle path that the split lengthened, and the weak repeater
+is what the ECO stages left on it.
+
+The timing mend stopped on its first try with ``timing_mend: no pin
+mesh_tx_flit[175]``, because its repeater rule looked up a port, whose slew was
+over the rule's 260 ps threshold, as a pin. It now lists the port and goes on
+(7f1f795).
 
 The worst setup path at global route runs from ``u_directory.m3_operation_q[26]``
 through two hold delay cells (251 ps) into the ECC encoder of the directory's
