@@ -89,7 +89,7 @@ proc repeat_far_pins {threshold distance_um cluster_um cell_name channel} {
   set nets [dict create]
   foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $report] {
     set pin [find_pin $name]
-    if {$pin eq "" && [llength [get_ports -quiet [string map {[ \\[ ] \\]} $name]]]} {
+    if {$pin eq "" && [llength [get_ports -quiet $name]]} {
       puts $channel [format "no repeater at port %s (%.1f ps): a port" $name $slew]
       continue
     }
