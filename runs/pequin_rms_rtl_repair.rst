@@ -145,8 +145,11 @@ is what the ECO stages left on it.
 
 The timing mend stopped on its first try with ``timing_mend: no pin
 mesh_tx_flit[175]``, because its repeater rule looked up a port, whose slew was
-over the rule's 260 ps threshold, as a pin. It now lists the port and goes on
-(7f1f795).
+over the rule's 260 ps threshold, as a pin. It now lists the port and goes on (7f1f795, with the port looked up
+by its plain name in 4172b74, after a second try stopped the same way). The
+third try of the mend, and the stages after it, had not finished when this
+record was written, so the top of the repair run has no final database and no
+sign-off yet.
 
 The worst setup path at global route runs from ``u_directory.m3_operation_q[26]``
 through two hold delay cells (251 ps) into the ECC encoder of the directory's

@@ -16,7 +16,8 @@ phase that fails on the RTL of 977d66c and passes now: snoops of one region that
 directory's replay queue, a new snoop looked up ahead of an older one of its region, the bridge's write-backs
 turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). Both levels
 are being laid out again from an empty build. The tile, whose RTL and flow did not change, gives SIGNOFF PASS again
-(27 passed, figures recorded). The top's new layout is not finished, so the top's figures below still come from
+(27 passed, figures recorded). The top's new layout reached the timing ECO stage at -96.3 ps of setup at SS, on paths into the bridge's new
+queue clock gate enables, and its later stages and sign-off have not run, so the top's figures below still come from
 the whole run of the RTL of 977d66c (flow of 1ebd1bd, signed off with the files of 654d7f1,
 `runs/pequin_rms_whole_signoff.rst`). That run failed only sign-off's electrical check, on 9 slew pins up to
 349.3 ps, with slack passing in every mode and corner, and of the project's own checks it missed skew across the
