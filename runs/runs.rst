@@ -500,6 +500,16 @@ causes and fixes.
      - 0
      - 60,635.9 um2 with the tiles
      - ``pequin_rms_whole_signoff.rst``
+   * - ``ring_tile`` and ``pequin_rms``, mended RTL, from an empty build (tile twice), tile signed off again; top to the timing ECO, its mend stopped twice on a port
+     - 4258cee (tile), 7f1f795 (top)
+     - tile GDS and sign-off (PASS); top timing ECO
+     - tile +3.5 ps (sign-off); top -96.3 ps (timing ECO's own timing)
+     - top -8,435.0 ps
+     - tile +6.6 ps (sign-off, FF); top -22.2 ps (timing ECO, FF)
+     - 0
+     - 0 (router)
+     - -
+     - ``pequin_rms_rtl_repair.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
