@@ -80,7 +80,8 @@ and the lane. It stays with the slot, and when the flit in the slot is ejected
 at any stop, the empty slot carries the token on as a claim that only its owner
 may fill. The owner clears the field when it inserts into the claim, or when
 the claim reaches it with nothing to insert. The counter restarts when the head
-is inserted.
+is inserted. The bridge takes the count as 0 while its directory share is full
+(*Pequin-RMS top*, section Bridge stop).
 
 A stop takes token flits into a kept entry on its northbound lane only. A flit
 ejected there from a token slot goes into the last entry of the northbound

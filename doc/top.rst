@@ -71,7 +71,12 @@ never refuses one. The directory share takes the directory's ``ring_out``
 flits (SNPs and ``RETRY``) and is ready while it is not full. The departure
 position offers one head per cycle and alternates between the shares when both
 have one. An ``rms_reserve`` counts the wait of that head against
-``RESERVE[7:0]`` and places the bridge's tokens on the southbound lane.
+``RESERVE[7:0]`` and places the bridge's tokens on the southbound lane. While
+the directory share is full, the count is taken as 0, so the bridge places its
+token on the next full slot without waiting. The directory takes no REQ at M1
+then, and behind a stream of same-slot ``RETRY`` flits nearly every slot
+reaches the departure position full, so the claims are the bridge's main way
+onto the ring.
 
 Mesh port
 ---------

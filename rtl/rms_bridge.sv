@@ -70,6 +70,8 @@ module rms_bridge
   logic [FLIT_WIDTH-1:0] dir_head;
   logic [2:0]            dir_count_q;
   logic                  dir_push;
+  logic                  dir_full;
+  logic [7:0]            reserve_count;
   logic                  prefer_dir_q;
   logic                  pick_dir;
   logic                  head_valid;
@@ -236,7 +238,8 @@ module rms_bridge
 
   // Inject share for the directory output
   assign dir_push = dir_ring_valid & dir_ring_ready;
-  assign dir_ring_ready = (dir_count_q != 3'(SHARE_ENTRIES));
+  assign dir_full = dir_count_q == 3'(SHARE_ENTRIES);
+  assign dir_ring_ready = ~dir_full;
 
   rms_inject_queue u_dir_share (
     .clk        (clk),
@@ -305,10 +308,15 @@ module rms_bridge
     .claim_taken   (claim_taken)
   );
 
+  // Place the token without waiting while the directory share is full. The
+  // directory stops taking REQs then, and behind same-slot RETRYs the claims
+  // are nearly the bridge's only way onto the ring.
+  assign reserve_count = dir_full ? 8'd0 : cfg_reserve_count;
+
   rms_reserve u_reserve (
     .clk           (clk),
     .rst           (rst),
-    .reserve_count (cfg_reserve_count),
+    .reserve_count (reserve_count),
     .head_valid    (head_valid),
     .insert        (insert),
     .token_placed  (token_placed),
