@@ -51,6 +51,9 @@ module rms_bridge
   logic                  arrival_lookup;
   logic                  lookup_push;
   logic                  lookup_room;
+  logic                  addressed;
+  logic                  req_hint;
+  logic                  srsp_hint;
   logic                  direct_push;
   logic                  direct_room_normal;
   logic                  direct_room_token;
@@ -142,19 +145,28 @@ module rms_bridge
   assign direct_push = req_push & ~arrival_lookup;
   assign dir_req_accept = lookup_push;
 
+  // Hint the queues' entry writes from the class and destination alone
+  // The push also waits for the room flags and the opcode, which would lengthen the paths from the ring into
+  // the entries' clock gate enables.
+  assign addressed = arriving.header.valid & (arriving.header.destination[3:0] == BRIDGE_STOP);
+  assign req_hint = addressed & (arriving.header.message_class == CLASS_REQ);
+  assign srsp_hint = addressed & (arriving.header.message_class == CLASS_SRSP);
+
   // Lookup queue for the directory
   // It keeps no entry for token flits, because its room reaches the slot
   // check without the token case. A READ in a token slot that finds it full
   // leaves as a RETRY, which its source ejects before the slot returns to the
   // token's owner.
   rms_eject_queue #(
-    .DEPTH      (LOOKUP_DEPTH),
-    .KEEP_ENTRY (1'b0)
+    .DEPTH       (LOOKUP_DEPTH),
+    .KEEP_ENTRY  (1'b0),
+    .EARLY_WRITE (1'b1)
   ) u_lookup_queue (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .push        (lookup_push),
+    .write_hint  (req_hint),
     .push_token  (arrival_token),
     .push_flit   (arriving),
     .room_normal (lookup_room),
@@ -168,12 +180,14 @@ module rms_bridge
 
   // Direct queue for WRITE and READ_NC, which go to the mesh without a lookup
   rms_eject_queue #(
-    .DEPTH (EJECT_DEPTH)
+    .DEPTH       (EJECT_DEPTH),
+    .EARLY_WRITE (1'b1)
   ) u_direct_queue (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .push        (direct_push),
+    .write_hint  (req_hint),
     .push_token  (arrival_token),
     .push_flit   (arriving),
     .room_normal (direct_room_normal),
@@ -186,12 +200,14 @@ module rms_bridge
   );
 
   rms_eject_queue #(
-    .DEPTH (EJECT_DEPTH)
+    .DEPTH       (EJECT_DEPTH),
+    .EARLY_WRITE (1'b1)
   ) u_srsp_queue (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .push        (srsp_push),
+    .write_hint  (srsp_hint),
     .push_token  (arrival_token),
     .push_flit   (arriving),
     .room_normal (srsp_room_normal),

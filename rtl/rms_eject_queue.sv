@@ -4,12 +4,14 @@ module rms_eject_queue
   import rms_pkg::*;
 #(
   parameter int DEPTH = 4,
-  parameter bit KEEP_ENTRY = 1'b1
+  parameter bit KEEP_ENTRY = 1'b1,
+  parameter bit EARLY_WRITE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  push,
+  input  logic                  write_hint,
   input  logic                  push_token,
   input  logic [FLIT_WIDTH-1:0] push_flit,
   output logic                  room_normal,
@@ -48,6 +50,8 @@ module rms_eject_queue
   logic                  pop_reserved;
   logic                  pop_shared;
   logic [SHARED-1:0]     write_enable;
+  logic                  kept_enable;
+  logic                  unused_write_hint;
   logic [FLIT_WIDTH-1:0] entry [SHARED];
   logic [FLIT_WIDTH-1:0] fifo_head;
   logic [FLIT_WIDTH-1:0] kept_flit;
@@ -103,8 +107,21 @@ module rms_eject_queue
     end
   end
 
+  // Enable the entry clock gates
+  // With EARLY_WRITE, the free entries under the write pointers take every flit for which write_hint is set,
+  // pushed or not, so that the gate enables wait for the hint alone and not for the push decision. The valid
+  // flags and pointers still follow push, so a flit that is not pushed is written over later. write_hint must
+  // be set whenever push is.
+  if (EARLY_WRITE) begin : g_early_write
+    assign write_enable = write_hint ? write_pointer & ~fifo_after_pop : '0;
+    assign kept_enable = write_hint && to_reserved;
+  end else begin : g_push_write
+    assign write_enable = push_shared ? write_pointer : '0;
+    assign kept_enable = push_reserved;
+  end
+  assign unused_write_hint = write_hint;
+
   // Shared entry storage
-  assign write_enable = push_shared ? write_pointer : '0;
 
   for (genvar i = 0; i < SHARED; i++) begin : g_entry
     logic                  entry_clk;
@@ -131,7 +148,7 @@ module rms_eject_queue
 
     rms_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_reserved),
+      .enable      (kept_enable),
       .test_enable (scan_en),
       .gated_clk   (kept_clk)
     );
