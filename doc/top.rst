@@ -37,7 +37,13 @@ departure      southbound  inserts from the inject queue, places and uses the br
 
 Each eject queue is an ``rms_eject_queue``. Two shared entries are the least
 that sustain one flit per cycle, and the kept entry takes flits that ride in a
-token slot.
+token slot. The bridge builds its queues with ``EARLY_WRITE`` set. A free entry
+under the write pointer then takes every valid flit that is addressed to stop 8
+and has the queue's class, whether or not it is pushed, and only the push moves
+the pointer and sets the entry valid. The entry clock gate enables therefore
+wait for the class and destination bits alone, not for the room check and the
+opcode, which matters because tile 0's ring output reaches the bridge late in
+the cycle. The tile's queues write on the push.
 
 ==========  ================  ========================  ============================
 Queue       Entries           Takes                     Head goes to
