@@ -357,8 +357,9 @@ Parameter or port                              Use
 ``stop[3:0]``                                  Stop number, 8 at the bridge
 ``room_normal[3:0]``, ``room_token[3:0]``      Registered eject room by class, for
                                                a flit without and with a token
-``room_allocate``                              Registered, a READ or EVICT may be
-                                               ejected (tiles tie it high)
+``room_allocate``                              From registers, a READ or EVICT may
+                                               be ejected (tiles tie it high, the
+                                               bridge gives the AND of two flags)
 ``snoop_free[7:0]``                            Registered, snoop entry free by tag
 ``head_valid``, ``head_flit[287:0]``           Registered insert candidate, whose
                                                valid bit and reservation field
