@@ -276,7 +276,7 @@ Figure                                      Meaning
                                             credit, 260 to 267
 ``axi_reset_first_take_edges``              edges from 0' to the first access, 4
 ``hot_set_read_data_min``                   ``same_set`` hot set, fewest ``DATA`` answers
-                                            to ``READ`` in 1,000 cycles, >= 30
+                                            to ``READ`` in 1,000 cycles, >= 45
 ``hot_set_answer_max``                      hot set, longest wait of a REQ, <= 2,600
 ``hot_set_back_invalidation_max``           hot set, longest wait of a
                                             ``BACK_INVALIDATE`` for its answer, <= 1,300
@@ -408,10 +408,14 @@ count, the bounds follow from the queue depths.
      - The write-back, its ``DONE`` and the answer, 965 cycles, plus the same
        320.
    * - ``READ`` of the set answered ``DATA``
-     - 30 in every 1,000 cycles
+     - 45 in every 1,000 cycles
      - The agents draw new ``READ`` of the set at 0.36 a cycle, and 2 in 5
-       hit, which no allocation delays. The floor is a fifth of those 144
-       hits.
+       hit, which no allocation delays. The floor is a little under a third
+       of those 144 hits. The worst window gives 58 to 76 with the bench's
+       seed and with ``+seed=1`` to ``+seed=20``. A bridge whose token waits
+       the count while its directory share is full
+       (``tests/cases/bridge_token_waits_when_share_full.patch``) gives 31 with
+       the bench's seed.
 
 Running
 -------

@@ -2521,7 +2521,9 @@ module pequin_rms_tb;
   // bounds derived in Pequin-RMS verification, section Hot set.
   localparam int HOT_ANSWER_BOUND = 2600;
   localparam int HOT_BACK_BOUND = 1300;
-  localparam int HOT_READS_PER_WINDOW = 30;
+  // Fewest READs of the set answered DATA in 1,000 cycles. A bridge whose
+  // token waits the count while its directory share is full falls below it.
+  localparam int HOT_READS_PER_WINDOW = 45;
 
   task automatic hot_set_phase();
     longint reads;

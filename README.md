@@ -21,7 +21,7 @@ queue clock gate enables, and its later stages and sign-off have not run, so the
 the whole run of the RTL of 977d66c (flow of 1ebd1bd, signed off with the files of 654d7f1,
 `runs/pequin_rms_whole_signoff.rst`). That run failed only sign-off's electrical check, on 9 slew pins up to
 349.3 ps, with slack passing in every mode and corner, and of the project's own checks it missed skew across the
-levels and the port registers. The hot set phase misses its floor of 30 reads in 1,000 cycles on 3 of 10 seeds.
+levels and the port registers. The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
 Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -57,7 +57,7 @@ built from an empty build with the mended RTL, with the files of 4258cee. Figure
 | Cells | tile about 26,000, top about 17,000 of its own | tile 15,942 synthesized, 19,874 routed (1,293 delay cells); top 25,906 synthesized, 37,553 routed (2,100 delay cells) | `pequin_rms_whole_signoff.rst`, whole run |
 | Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,232 flops, shift through every chain | as above |
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, 4258cee |
-| Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 30 reads answered `DATA` in every 1,000 cycles at the bench's seed (31), missed on 3 of 10 other seeds (21 to 27) | `pequin_rms_rtl_repair.rst`, 4258cee |
+| Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of 56fc38c |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (sign-off of the repair run); top 29 of 30, 20 of 20 (`--only bench,mutants` on the mended RTL with the current bench, before its merge) | `pequin_rms_rtl_repair.rst` |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the mended RTL |
