@@ -73,8 +73,24 @@ for pid in "${pids[@]}"; do
 done
 
 # Repeaters, delay cells and setup repair, then the route of the touched nets alone
+# A pin that the router finds without an access point stops it (DRT-1231), also on a net that was not touched:
+# route that pin's net again too, at most twice, before routing every net again.
 step repair
-if ! step route_touched; then
+: > "$work/access_pins.txt"
+routed=0
+for attempt in 1 2 3; do
+  if step route_touched; then
+    routed=1
+    break
+  fi
+  pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$work/route_touched.log" | head -n 1 | cut -d' ' -f3 || true)
+  if [ -z "$pin" ] || [ "$attempt" -eq 3 ] || grep -qxF "$pin" "$work/access_pins.txt"; then
+    break
+  fi
+  echo "timing_mend: no access point at $pin; its net is routed again with the touched ones"
+  echo "$pin" >> "$work/access_pins.txt"
+done
+if [ "$routed" -eq 0 ]; then
   echo "timing_mend: the touched nets did not route clean alone; every signal net is routed again"
   step route_all
 fi

@@ -374,6 +374,18 @@ switch $step {
         }
         incr destroyed
       }
+      foreach pin [read_list access_pins.txt] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "timing_mend: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
     } else {
       foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
