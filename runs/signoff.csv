@@ -33,13 +33,13 @@ pequin_rms,wire_length_um,502412
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645
-ring_tile,bench_eject_full_reordered,234
+ring_tile,bench_eject_full_reordered,264
 ring_tile,bench_evict_race_writebacks,2
 ring_tile,bench_flood_rsp_per_cycle,0.8
-ring_tile,bench_hot_set_answer_max,866
-ring_tile,bench_hot_set_back_invalidation_max,509
-ring_tile,bench_hot_set_miss_max,22
-ring_tile,bench_hot_set_read_data_min,31
+ring_tile,bench_hot_set_answer_max,729
+ring_tile,bench_hot_set_back_invalidation_max,614
+ring_tile,bench_hot_set_miss_max,6
+ring_tile,bench_hot_set_read_data_min,64
 ring_tile,bench_reserve_destination_flits_per_cycle_18,1
 ring_tile,bench_reserve_destination_flits_per_cycle_2,1
 ring_tile,bench_reserve_destination_flits_per_cycle_24,1
@@ -52,15 +52,15 @@ ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
 ring_tile,bench_tracker_full_retries,32
 ring_tile,bench_two_lane_flits_per_cycle,0.996
-ring_tile,cell_area_um2,3482.65
-ring_tile,core_area_um2,5784.53
-ring_tile,die_area_um2,6168.62
+ring_tile,cell_area_um2,3488.4
+ring_tile,core_area_um2,5777.41
+ring_tile,die_area_um2,6161.39
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,6
-ring_tile,hold_slack_ns,0.006551
+ring_tile,hold_slack_ns,0.006528
 ring_tile,period_ns,0.943
-ring_tile,power_mw,17.1496
-ring_tile,setup_slack_ns,0.003469
-ring_tile,synth_cells,15942
+ring_tile,power_mw,17.3949
+ring_tile,setup_slack_ns,0.007587
+ring_tile,synth_cells,15921
 ring_tile,timed_endpoints,37191
-ring_tile,wire_length_um,197073
+ring_tile,wire_length_um,199130
