@@ -1,0 +1,88 @@
+Both levels, laid out again with the bridge's early entry writes
+================================================================
+
+The repair run (*Both levels, laid out again after four RTL repairs*) left the
+top at -96.3 ps of setup after its timing ECO, on paths from tile 0's ring
+output into the clock gate enables of the bridge's eject queues. This run lays
+out both levels again from the RTL and flow below, at 12 threads, on the
+databases of an earlier build whose stage inputs had all changed.
+
+Changes
+-------
+
+======================================  =======  ==============================================================
+Change                                  Commit   Reason
+======================================  =======  ==============================================================
+While its directory share is full, the  56fc38c  the hot set floor missed on 3 of 10 seeds (21, 27, 27 of 30)
+bridge places its token at once
+The bridge's eject queues write the     ee435a9  the gate enables waited for the eject decision and the opcode
+free entry under the write pointer on                (repair run, -96.3 ps)
+a class and destination hint
+Hot set floor raised from 30 to 45      914f981  30 did not fail without the token mend (31 at the bench's seed)
+``READ`` answers with ``DATA``
+The timing mend routes a pin's net      9e09829  the repair run's mend routed all 48,000 nets again for one
+again when the router finds it without           scan-in pin of the direct queue
+an access point
+======================================  =======  ==============================================================
+
+With ``EARLY_WRITE`` set, a free entry under a write pointer takes every valid
+flit addressed to the bridge in the queue's class, and only the push moves the
+pointer and sets the entry valid. The tile's queues keep the push-driven
+enables. Its logic is unchanged, but Yosys maps the changed module differently,
+so the tile's netlist went from 15,942 to 15,921 cells and the tile was laid
+out again too.
+
+Bench
+-----
+
+All 14 runs of ``tb/run_bench.sh`` pass (4.8 s) with the figures of the token
+mend: the hot set phase's worst window holds 64 ``READ`` answers with
+``DATA``, the longest REQ 729 cycles and the longest back-invalidation 614
+cycles. The worst window per seed, ``NOBUILD=1 PLUSARGS=+seed=N bash
+tb/run_bench.sh same_set``, on this RTL and with
+``tests/cases/bridge_token_waits_when_share_full.patch`` (the token waits its
+count as before):
+
+=========  ============  ===========
+Seed       This RTL      Patched
+=========  ============  ===========
+bench's    64            31
+1 to 20    58 to 76      21 to 67
+=========  ============  ===========
+
+The patched RTL fails the floor of 45 at the bench's seed (``same_set: hot
+set, 31 READs of set 44 answered DATA in cycles 5000 to 5999, fewer than 45``)
+and on 12 of the 20 other seeds.
+
+Sign-off's function checks of the top (``signoff run signoff/pequin_rms.toml
+--only design,bench,coverage,mutants``): design 14 of 14, bench 15 of 15,
+coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 in control.
+The survivor is mutant 31 (``rtl/rms_slot.sv:63``), the one listed in
+``signoff/pending``.
+
+CI (``.ci/run`` on a clean clone of bd0804d, empty home, ``THREADS=3
+SIGNOFF_CORES=3`` beside the tile's route) passed in 1,172 s.
+
+Tile
+----
+
+=============================  ========  =============================================
+Stage                          Time      Note
+=============================  ========  =============================================
+synthesis to clock tree        150 s     15,921 cells
+route                          1,936 s
+final, stream, views           97 s
+=============================  ========  =============================================
+
+Sign-off, ``signoff run signoff/ring_tile.toml --record``::
+
+  FAIL  electrical   16 of 19 items passed, 543 s
+        fail slew/func/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32)
+  SIGNOFF FAIL ring_tile (not signed off): 26 passed; failed: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup is +7.6 ps at SS, hold +6.5 ps at FF, and power 17.40 mW. The twelve
+pins over the slew limit are all on ``net3201``, where one ``BUFx10`` (SLVT)
+drives 70 ``AO22`` B1 pins spread over about 47 um. They read up to 315.5 ps
+at SS. The final stage's threshold swap found the driver already SLVT, so
+nothing mended them. The mutants check caught 30 of 30 and 20 of 20 in
+control (one more was proven equivalent and one set aside by its rule).
