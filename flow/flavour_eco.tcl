@@ -81,11 +81,13 @@ proc restore_hold_paths {} {
   set restored 0
   foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max 0] {
     foreach point [get_property $end points] {
-      set name [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
-      if {$name ne "" && [dict exists $flavour_swaps $name]} {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $flavour_swaps $name]] 0]
-        dict unset flavour_swaps $name
-        incr restored
+      foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+        set name [get_full_name $cell]
+        if {[dict exists $flavour_swaps $name]} {
+          replace_cell $cell [lindex [get_lib_cells */[dict get $flavour_swaps $name]] 0]
+          dict unset flavour_swaps $name
+          incr restored
+        }
       }
     }
   }
