@@ -119,7 +119,12 @@ foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 10
 }
 set gates 0
 foreach end_name [lsort -unique $ends] {
-  set pin [get_pins [string map {[ \\[ ] \\]} $end_name]]
+  # Pass over an end that the escaped name does not find, such as an SRAM's bus pin, since no clock gate has one
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
+  if {![llength $pin]} {
+    puts $channel "end passed over, no pin by its name: $end_name"
+    continue
+  }
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
   if {![string match ICG* $master] || [slvt_twin $cell] eq ""} continue
