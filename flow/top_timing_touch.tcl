@@ -127,7 +127,7 @@ foreach end_name [lsort -unique $ends] {
   }
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {![string match ICG* $master] || [slvt_twin $cell] eq ""} continue
+  if {![string match ICG* $master] || [slvt_twin $cell] eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
   set name [get_full_name $cell]
   set before [get_property $pin slack_max]
   replace_cell $cell [slvt_twin $cell]
@@ -154,7 +154,7 @@ for {set round 0} {$round < 4} {incr round} {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
       if {![llength $cell] || [get_property $pin direction] ne "output"} continue
-      if {[get_property $cell is_macro]} continue
+      if {[get_property $cell is_macro] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
       if {[regexp {DFF|SDF|DHL|DLL|ICG} [get_property [get_lib_cells -of_objects $cell] name]]} continue
       lappend candidates [list [get_full_name $cell] [get_full_name $pin]]
     }
