@@ -86,3 +86,62 @@ drives 70 ``AO22`` B1 pins spread over about 47 um. They read up to 315.5 ps
 at SS. The final stage's threshold swap found the driver already SLVT, so
 nothing mended them. The mutants check caught 30 of 30 and 20 of 20 in
 control (one more was proven equivalent and one set aside by its rule).
+
+A trial with a fanout limit of 32 at the tile's global route
+(``route_max_fanout``, outside main) put 118 buffers in 77 nets and ended with
+setup +12.3 ps and hold +7.0 ps, but sign-off's electrical check then read 14
+pins over the slew limit at SS, up to 337.9 ps. It was not taken.
+
+Top
+---
+
+=============================  ========  =============================================
+Stage                          Time      Note
+=============================  ========  =============================================
+synthesis to placement         317 s     25,956 cells synthesized; placement -3.4 ps
+                                         worst setup after repair
+clock tree                     384 s     -15.0 ps setup at SS, hold +5.1 ps at FF
+route                          2,272 s   global route: -76.6 ps before repair, -19.5 ps
+                                         after, 0 overflow; router 0 violations
+ECO                            1,485 s   -97.7 ps setup at SS, -31.3 ps hold at FF after
+                                         the new route of every net
+timing ECO                     1,406 s   -92.7 ps setup at SS, -12.9 ps hold at FF;
+                                         479 delay cells at 817 pins
+timing mend                    2,470 s   -72.8 ps setup at SS, -4.8 ps hold at FF; 143
+                                         repeaters, 136 delay cells
+timing touch, clock slew,      213 s     3 cells to RVT for hold, no clock gate swapped
+final, stream
+=============================  ========  =============================================
+
+The stage figures come from sessions with both corners loaded, which read hold
+at FF differently from sign-off's one corner a session.
+
+Three stages stopped on their first try and were mended in the flow:
+
+* The timing ECO stopped in ``restore_hold_paths`` (STA-2204, two instances
+  where one was expected). The flavour swaps now take a swap back on the cell
+  of the hold path's point itself.
+* The timing mend's route of the touched nets stopped on a pin without an
+  access point (DRT-1231) at ``u_bridge.u_srsp_queue.g_kept.stored[183]``'s
+  scan enable. The mend now routes that pin's net again with the touched
+  ones. Its second try routed, but left one router violation, so the mend
+  routed every signal net again, as before.
+* The timing touch stopped twice: on an SRAM bus pin that its escaped name
+  does not find (STA-2200), and on a swap of a dont_touch port buffer
+  (ODB-0368). It now passes over both.
+
+The tile's final stage ran with the flavour swap script from before the first
+of these fixes. That fix changes only a run that takes a swap back, and the
+tile's took none.
+
+The ECO stage's route of every net took setup from -19.5 ps at global route to
+-97.7 ps. Its worst paths then ran from ``u_bridge.u_rsp_share.valid[0]``
+through the inject queue's head select and a chain of ``BUFx2`` and ``BUFx3``
+repeaters in the LVT flavour into ``ring_sb`` slot registers (-97.7 ps), and
+from ``u_directory.m3_syndrome_q[48]`` through the directory's ring output
+decision into the clock gate enables of the bridge's directory share (-95.0
+ps). The direct queue's gate enable, the worst path of the repair run, had
++2.3 ps there.
+
+.. image:: pequin_rms_early_write_routed.png
+   :height: 600

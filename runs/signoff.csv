@@ -2,9 +2,13 @@ name,figure,value
 pequin_rms,bench_agent_flits_per_cycle,1
 pequin_rms,bench_counter_snoops_per_cycle,0.972
 pequin_rms,bench_cycles,2645
-pequin_rms,bench_eject_full_reordered,192
+pequin_rms,bench_eject_full_reordered,264
 pequin_rms,bench_evict_race_writebacks,2
 pequin_rms,bench_flood_rsp_per_cycle,0.8
+pequin_rms,bench_hot_set_answer_max,729
+pequin_rms,bench_hot_set_back_invalidation_max,614
+pequin_rms,bench_hot_set_miss_max,6
+pequin_rms,bench_hot_set_read_data_min,64
 pequin_rms,bench_reserve_destination_flits_per_cycle_18,1
 pequin_rms,bench_reserve_destination_flits_per_cycle_2,1
 pequin_rms,bench_reserve_destination_flits_per_cycle_24,1
@@ -15,21 +19,21 @@ pequin_rms,bench_reserve_wait_max_24,42
 pequin_rms,bench_reserve_wait_max_32,50
 pequin_rms,bench_same_set_snoops_per_cycle,0.988
 pequin_rms,bench_snoop_lookups_per_cycle,1
-pequin_rms,bench_tracker_full_retries,37
+pequin_rms,bench_tracker_full_retries,32
 pequin_rms,bench_two_lane_flits_per_cycle,0.996
-pequin_rms,cell_area_um2,5655.28
-pequin_rms,core_area_um2,75033.4
-pequin_rms,die_area_um2,78824.8
+pequin_rms,cell_area_um2,5961.32
+pequin_rms,core_area_um2,75042.7
+pequin_rms,die_area_um2,78838.1
 pequin_rms,excepted_endpoints,2
 pequin_rms,exceptions,14
-pequin_rms,hold_slack_ns,0.000245
+pequin_rms,hold_slack_ns,-0.027908
 pequin_rms,multicycles,3
 pequin_rms,period_ns,0.943
-pequin_rms,power_mw,196.46
-pequin_rms,setup_slack_ns,0.000369
-pequin_rms,synth_cells,25906
-pequin_rms,timed_endpoints,74956
-pequin_rms,wire_length_um,502412
+pequin_rms,power_mw,199.582
+pequin_rms,setup_slack_ns,-0.072829
+pequin_rms,synth_cells,25940
+pequin_rms,timed_endpoints,76436
+pequin_rms,wire_length_um,513209
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645

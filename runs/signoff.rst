@@ -1,10 +1,10 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 654d7f1 with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 078a074 with uncommitted changes.
 Do not edit it by hand.
 
-``ring_tile``: PASS
+``ring_tile``: FAIL
 -------------------
 
 .. list-table::
@@ -14,7 +14,7 @@ Do not edit it by hand.
      - Result
      - Failed items
    * - lock
-     - n/a
+     - pass
      - -
    * - design
      - pass
@@ -89,8 +89,8 @@ Do not edit it by hand.
      - pass
      - -
    * - electrical
-     - pass
-     - -
+     - fail
+     - slew/func/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32); slew/shift/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32); slew/capture/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32)
    * - sdc
      - pass
      - -
@@ -122,7 +122,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 15039
+     - 15017
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -130,23 +130,39 @@ Do not edit it by hand.
    * - bench_cycles
      - 2645.0
    * - bench_eject_full_reordered
-     - 217.0
+     - 264.0
    * - bench_evict_race_writebacks
      - 2.0
    * - bench_flood_rsp_per_cycle
      - 0.8
+   * - bench_hot_set_answer_max
+     - 729.0
+   * - bench_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_hot_set_miss_max
+     - 6.0
+   * - bench_hot_set_read_data_min
+     - 64.0
    * - bench_max_agent_flits_per_cycle
      - 1.0
    * - bench_max_counter_snoops_per_cycle
      - 0.972
    * - bench_max_cycles
-     - 13113.0
+     - 18301.0
    * - bench_max_eject_full_reordered
-     - 217.0
+     - 264.0
    * - bench_max_evict_race_writebacks
      - 2.0
    * - bench_max_flood_rsp_per_cycle
      - 0.8
+   * - bench_max_hot_set_answer_max
+     - 729.0
+   * - bench_max_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_max_hot_set_miss_max
+     - 6.0
+   * - bench_max_hot_set_read_data_min
+     - 64.0
    * - bench_max_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_max_reserve_destination_flits_per_cycle_2
@@ -168,21 +184,29 @@ Do not edit it by hand.
    * - bench_max_snoop_lookups_per_cycle
      - 1.0
    * - bench_max_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_max_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - bench_min_agent_flits_per_cycle
      - 1.0
    * - bench_min_counter_snoops_per_cycle
      - 0.972
    * - bench_min_cycles
-     - 1073.0
+     - 1191.0
    * - bench_min_eject_full_reordered
-     - 217.0
+     - 264.0
    * - bench_min_evict_race_writebacks
      - 2.0
    * - bench_min_flood_rsp_per_cycle
      - 0.8
+   * - bench_min_hot_set_answer_max
+     - 729.0
+   * - bench_min_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_min_hot_set_miss_max
+     - 6.0
+   * - bench_min_hot_set_read_data_min
+     - 64.0
    * - bench_min_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_min_reserve_destination_flits_per_cycle_2
@@ -204,9 +228,9 @@ Do not edit it by hand.
    * - bench_min_snoop_lookups_per_cycle
      - 1.0
    * - bench_min_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_min_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - bench_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_reserve_destination_flits_per_cycle_2
@@ -228,59 +252,59 @@ Do not edit it by hand.
    * - bench_snoop_lookups_per_cycle
      - 1.0
    * - bench_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_two_lane_flits_per_cycle
-     - 0.999
+     - 0.996
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 3482.6517
+     - 3488.39622
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.1490650495479833
+     - 0.14630252468706537
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.2535621684631433
+     - 0.2504272298331015
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.18622911265646733
+     - 0.18346772896383867
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.1490650495479833
+     - 0.14630252468706537
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.2535621684631433
+     - 0.2504272298331015
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.18622911265646733
+     - 0.18346772896383867
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.1490650495479833
+     - 0.14630252468706537
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.2535621684631433
+     - 0.2504272298331015
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.18622911265646733
+     - 0.18346772896383867
    * - clock_latency_ns
-     - 0.2535621684631433
+     - 0.2504272298331015
    * - clock_power_mw
-     - 1.7641180516720922
+     - 1.763473658375092
    * - clock_skew_ns
-     - 0.04025199999999998
+     - 0.038757000000000014
    * - clock_slew_ps
-     - 47.784
+     - 47.54
    * - combinational_power_mw
-     - 8.973331769683456
+     - 9.253173894811715
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
-     - 5784.52752
+     - 5777.41248
    * - core_height_um
      - 131.76
    * - core_width_um
-     - 43.902
+     - 43.848
    * - crossings
      - 0
    * - die_area_um2
-     - 6168.62304
+     - 6161.39136
    * - die_height_um
      - 133.92
    * - die_width_um
-     - 46.062
+     - 46.008
    * - drc_stock_markers
-     - 18603
+     - 18896
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -288,37 +312,37 @@ Do not edit it by hand.
    * - exceptions
      - 6
    * - hold_slack_capture_FF_ns
-     - 0.006551
+     - 0.006528
    * - hold_slack_capture_SS_ns
-     - 0.012085
+     - 0.016646
    * - hold_slack_capture_TT_ns
-     - 0.01227
+     - 0.013984
    * - hold_slack_func_FF_ns
-     - 0.006551
+     - 0.006528
    * - hold_slack_func_SS_ns
-     - 0.012085
+     - 0.016646
    * - hold_slack_func_TT_ns
-     - 0.01227
+     - 0.013984
    * - hold_slack_ns
-     - 0.006551
+     - 0.006528
    * - hold_slack_shift_FF_ns
-     - 0.006551
+     - 0.006528
    * - hold_slack_shift_SS_ns
-     - 0.012085
+     - 0.016646
    * - hold_slack_shift_TT_ns
-     - 0.01227
+     - 0.013984
    * - internal_power_mw
-     - 9.166929271512618
+     - 9.29814132506866
    * - ir_drop_mv
-     - 2.5860000000000003
+     - 2.6439999999999797
    * - ir_drop_pct
-     - 0.36942857142857144
+     - 0.37771428571428284
    * - leakage_power_mw
-     - 0.030685758337904753
+     - 0.03341677481717123
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 15039
+     - 15017
    * - macro_area_um2
      - 0.0
    * - macro_power_mw
@@ -332,67 +356,67 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 19874
+     - 19916
    * - port_skew_ns
-     - 0.024136831536856695
+     - 0.0216707701668985
    * - power_mw
-     - 17.149606766609317
+     - 17.394930918192482
    * - registers
      - 5752
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 2.125
+     - 1.7600000000000005
    * - sequential_power_mw
-     - 6.412156945253766
+     - 6.378283365005677
    * - setup_slack_capture_FF_ns
-     - 5.563637
+     - 5.584686
    * - setup_slack_capture_SS_ns
-     - 5.310468
+     - 5.314586
    * - setup_slack_capture_TT_ns
-     - 5.484865
+     - 5.494891
    * - setup_slack_func_FF_ns
-     - 0.072741
+     - 0.07448
    * - setup_slack_func_SS_ns
-     - 0.003469
+     - 0.007587
    * - setup_slack_func_TT_ns
-     - 0.050334
+     - 0.051892
    * - setup_slack_ns
-     - 0.003469
+     - 0.007587
    * - setup_slack_shift_FF_ns
-     - 5.563637
+     - 5.584686
    * - setup_slack_shift_SS_ns
-     - 5.310468
+     - 5.314586
    * - setup_slack_shift_TT_ns
-     - 5.484865
+     - 5.494891
    * - switching_power_mw
-     - 7.951991745663269
+     - 8.063372823396413
    * - synth_cells
-     - 15942
+     - 15921
    * - timed_endpoints
      - 37191
    * - utilisation_pct
-     - 60.821839775774805
+     - 60.996174190422344
    * - vias
-     - 228027
+     - 230713
    * - wire_capacitance_FF_pf
-     - 36.451396274270046
+     - 36.98274300725003
    * - wire_capacitance_SS_pf
-     - 36.451396274270046
+     - 36.98274300725003
    * - wire_capacitance_TT_pf
-     - 36.451396274270046
+     - 36.98274300725003
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 26984.268
+     - 26960.076
    * - wire_length_M3_um
-     - 80539.929
+     - 81652.842
    * - wire_length_M4_um
-     - 32246.511
+     - 32964.69
    * - wire_length_M5_um
-     - 56626.704
+     - 56917.0
    * - wire_length_M6_um
-     - 676.08
+     - 635.232
    * - wire_length_M7_um
      - 0.0
    * - wire_length_M8_um
@@ -402,9 +426,9 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 197073.492
+     - 199129.84
    * - workload_energy_nj
-     - 42.83669937219915
+     - 43.44947592580322
    * - workload_ns
      - 2497.824
 
@@ -487,14 +511,14 @@ Do not edit it by hand.
      - pass
      - -
    * - slack
-     - pass
-     - -
+     - fail
+     - setup/func/SS: -0.072829 ns (at least 0), u_directory.m3_syndrome_q[48]$_DFF_P_/QN to u_bridge.u_dir_share.g_entry[2].u_gate.u_cell_part10/ENA; 83 of 22897 endpoints miss, by 3.177 ns in all; hold/func/FF: -0.008694 ns (at least 0), u_directory.write_word_q[15]$_DFF_P_/QN to u_directory.g_way[3].u_sram.u_macro/wd_in[15]; 4 of 22897 endpoints miss, by 0.02122 ns in all; output_hold/func/FF: -0.006231 ns (at least 0), u_tile_7/agent_tx_flit[175] to agent7_tx_flit[175]; 208 of 2585 endpoints miss, by 0.3865 ns in all; and 6 more
    * - clocks
      - pass
      - -
    * - electrical
      - fail
-     - slew/func/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32); slew/shift/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32); slew/capture/SS: 9 pins over; worst place9543/A 0.3493 ns (at most 0.32), u_directory.u_tracker.g_entry[1].u_load_gate.u_cell/SE 0.3454 ns (at most 0.32)
+     - pending/slew/*: nothing fails under the pending row pequin_rms:electrical:slew/*: remove the row
    * - sdc
      - pass
      - -
@@ -508,8 +532,8 @@ Do not edit it by hand.
      - n/a
      - -
    * - levels
-     - pass
-     - -
+     - fail
+     - ring_tile: build/signoff/ring_tile/report.json says FAIL
    * - goals
      - pass
      - -
@@ -526,7 +550,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 144811
+     - 144687
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -534,23 +558,39 @@ Do not edit it by hand.
    * - bench_cycles
      - 2645.0
    * - bench_eject_full_reordered
-     - 192.0
+     - 264.0
    * - bench_evict_race_writebacks
      - 2.0
    * - bench_flood_rsp_per_cycle
      - 0.8
+   * - bench_hot_set_answer_max
+     - 729.0
+   * - bench_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_hot_set_miss_max
+     - 6.0
+   * - bench_hot_set_read_data_min
+     - 64.0
    * - bench_max_agent_flits_per_cycle
      - 1.0
    * - bench_max_counter_snoops_per_cycle
      - 0.972
    * - bench_max_cycles
-     - 13113.0
+     - 18301.0
    * - bench_max_eject_full_reordered
-     - 192.0
+     - 264.0
    * - bench_max_evict_race_writebacks
      - 2.0
    * - bench_max_flood_rsp_per_cycle
      - 0.8
+   * - bench_max_hot_set_answer_max
+     - 729.0
+   * - bench_max_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_max_hot_set_miss_max
+     - 6.0
+   * - bench_max_hot_set_read_data_min
+     - 64.0
    * - bench_max_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_max_reserve_destination_flits_per_cycle_2
@@ -572,7 +612,7 @@ Do not edit it by hand.
    * - bench_max_snoop_lookups_per_cycle
      - 1.0
    * - bench_max_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_max_two_lane_flits_per_cycle
      - 0.996
    * - bench_min_agent_flits_per_cycle
@@ -580,13 +620,21 @@ Do not edit it by hand.
    * - bench_min_counter_snoops_per_cycle
      - 0.972
    * - bench_min_cycles
-     - 1071.0
+     - 1191.0
    * - bench_min_eject_full_reordered
-     - 192.0
+     - 264.0
    * - bench_min_evict_race_writebacks
      - 2.0
    * - bench_min_flood_rsp_per_cycle
      - 0.8
+   * - bench_min_hot_set_answer_max
+     - 729.0
+   * - bench_min_hot_set_back_invalidation_max
+     - 614.0
+   * - bench_min_hot_set_miss_max
+     - 6.0
+   * - bench_min_hot_set_read_data_min
+     - 64.0
    * - bench_min_reserve_destination_flits_per_cycle_18
      - 1.0
    * - bench_min_reserve_destination_flits_per_cycle_2
@@ -608,7 +656,7 @@ Do not edit it by hand.
    * - bench_min_snoop_lookups_per_cycle
      - 1.0
    * - bench_min_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_min_two_lane_flits_per_cycle
      - 0.996
    * - bench_reserve_destination_flits_per_cycle_18
@@ -632,65 +680,65 @@ Do not edit it by hand.
    * - bench_snoop_lookups_per_cycle
      - 1.0
    * - bench_tracker_full_retries
-     - 37.0
+     - 32.0
    * - bench_two_lane_flits_per_cycle
      - 0.996
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5655.27582
+     - 5961.3246
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.3496122765957447
+     - 0.37031079787234045
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.46632493617021276
+     - 0.48652389361702125
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.38992213829787237
+     - 0.4102396170212766
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.36198766952126915
+     - 0.3686813903040263
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.4803493834058683
+     - 0.4872139642563681
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.40257634353502736
+     - 0.4092045986031224
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.36182648247194127
+     - 0.36870209937804216
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.4801667177497575
+     - 0.48720519375338023
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.4024115250103921
+     - 0.4092177532449973
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.36182648247194127
+     - 0.36870209937804216
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.4801667177497575
+     - 0.48720519375338023
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.4024115250103921
+     - 0.4092177532449973
    * - clock_latency_ns
-     - 0.4803493834058683
+     - 0.4872139642563681
    * - clock_power_mw
-     - 6.448229165812336
+     - 7.770967377382476
    * - clock_skew_ns
-     - 0.119083
+     - 0.152582
    * - clock_slew_ps
-     - 51.065
+     - 50.855
    * - combinational_power_mw
-     - 8.120415931220027
+     - 7.903148928732367
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
-     - 75033.43308
+     - 75042.6768
    * - core_height_um
-     - 1416.42
+     - 1418.04
    * - core_width_um
-     - 52.974
+     - 52.92
    * - crossings
      - 0
    * - die_area_um2
-     - 78824.81628
+     - 78838.1424
    * - die_height_um
-     - 1418.58
+     - 1420.2
    * - die_width_um
-     - 55.566
+     - 55.512
    * - drc_stock_markers
-     - 462275
+     - 458659
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -698,41 +746,41 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - 0.000245
+     - -0.027908
    * - hold_slack_capture_SS_ns
-     - 0.023037
+     - 0.012993
    * - hold_slack_capture_TT_ns
-     - 0.01688
+     - -0.01181
    * - hold_slack_func_FF_ns
-     - 0.000245
+     - -0.008694
    * - hold_slack_func_SS_ns
-     - 0.023037
+     - 0.028046
    * - hold_slack_func_TT_ns
-     - 0.01688
+     - 0.01691
    * - hold_slack_ns
-     - 0.000245
+     - -0.027908
    * - hold_slack_shift_FF_ns
-     - 0.000245
+     - -0.027908
    * - hold_slack_shift_SS_ns
-     - 0.023037
+     - 0.012993
    * - hold_slack_shift_TT_ns
-     - 0.01688
+     - -0.01181
    * - internal_power_mw
-     - 34.61093589746667
+     - 35.65270339402751
    * - ir_drop_mv
-     - 6.6899999999999995
+     - 7.951999999999959
    * - ir_drop_pct
-     - 0.9557142857142856
+     - 1.1359999999999941
    * - leakage_power_mw
-     - 1.1265219974677216
+     - 1.1620561896673618
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 24499
+     - 24551
    * - macro_area_um2
-     - 54966.90432
+     - 54909.05088
    * - macro_power_mw
-     - 177.02588470437996
+     - 178.98852262052895
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -744,69 +792,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 37553
+     - 38980
    * - port_skew_ns
-     - 0.019130717749757498
+     - 0.030008806246619724
    * - power_mw
-     - 196.4603912034647
+     - 199.58242235592846
    * - registers
-     - 7217
+     - 7396
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 2.932
+     - 2.357
    * - sequential_power_mw
-     - 4.8658614020462565
+     - 4.919783429279123
    * - setup_slack_capture_FF_ns
-     - 0.881701
+     - 5.67853
    * - setup_slack_capture_SS_ns
-     - 0.811762
+     - 5.422838
    * - setup_slack_capture_TT_ns
-     - 0.85558
+     - 5.602664
    * - setup_slack_func_FF_ns
-     - 0.230137
+     - 0.229234
    * - setup_slack_func_SS_ns
-     - 0.000369
+     - -0.072829
    * - setup_slack_func_TT_ns
-     - 0.153604
+     - 0.126817
    * - setup_slack_ns
-     - 0.000369
+     - -0.072829
    * - setup_slack_shift_FF_ns
-     - 0.881701
+     - 5.67853
    * - setup_slack_shift_SS_ns
-     - 0.811762
+     - 5.422838
    * - setup_slack_shift_TT_ns
-     - 0.85558
+     - 5.602664
    * - switching_power_mw
-     - 7.526079502870847
+     - 7.608216079917834
    * - synth_cells
-     - 25906
+     - 25940
    * - timed_endpoints
-     - 74956
+     - 76436
    * - utilisation_pct
-     - 81.5365344602729
+     - 81.85792919369848
    * - vias
-     - 437488
+     - 456288
    * - wire_capacitance_FF_pf
-     - 91.50891311439993
+     - 93.43483674510068
    * - wire_capacitance_SS_pf
-     - 91.50891311439993
+     - 93.43483674510068
    * - wire_capacitance_TT_pf
-     - 91.50891311439993
+     - 93.43483674510068
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 54600.03
+     - 55345.734
    * - wire_length_M3_um
-     - 174846.924
+     - 182212.002
    * - wire_length_M4_um
-     - 53056.514
+     - 56720.171
    * - wire_length_M5_um
-     - 139514.484
+     - 142740.376
    * - wire_length_M6_um
-     - 17483.908
+     - 17524.904
    * - wire_length_M7_um
-     - 62910.464
+     - 58665.664
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -814,8 +862,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 502412.324
+     - 513208.851
    * - workload_energy_nj
-     - 490.72348019740303
+     - 498.5217645387747
    * - workload_ns
      - 2497.824
