@@ -133,10 +133,20 @@ The AXI4-Lite budgets also count from a mean arrival inside the block, that of
 reaches the master. Take *d* as the time by which that mean follows the
 arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
 the master. The master then has 1,040 ps + *d* - *w* for an input of the block
-and 1,040 ps - *d* + *w* for an output. Neither arrival has been measured at SS
-or FF on a layout built with the current constraints. Both are to be filled in
-here from the next layout run, whose ``make check-clocks`` prints them at each
-corner (the note ``forwarded clock``).
+and 1,040 ps - *d* + *w* for an output. ``make check-clocks`` prints both
+arrivals at each corner (the note ``forwarded clock``). On the layout of the
+run record *Both levels, laid out again with the bridge's early entry writes*
+they were:
+
+======  ==============================  ========================  =================
+Corner  ``axi_aclk`` at its pin         Mean at the registers     *d*
+======  ==============================  ========================  =================
+SS      482.9 ps early, 553.7 ps late   486.9 ps                  -66.8 to +4.0 ps
+FF      361.7 ps early, 413.3 ps late   370.7 ps                  -42.6 to +9.0 ps
+======  ==============================  ========================  =================
+
+Take the *d* that binds each of your paths: the smallest for an input of the
+block, the largest for an output.
 
 Resets
 ------

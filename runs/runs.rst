@@ -510,6 +510,16 @@ causes and fixes.
      - 0 (router)
      - -
      - ``pequin_rms_rtl_repair.rst``
+   * - ``ring_tile`` and ``pequin_rms``, bridge token mend and early entry writes, both levels laid out again and signed off
+     - ee435a9 (RTL), 078a074 (flow)
+     - GDS and sign-off of both levels (FAIL)
+     - tile +7.6 ps; top -72.8 ps (sign-off)
+     - top -3,177.0 ps
+     - tile +6.5 ps; top -27.9 ps (sign-off, FF, shift)
+     - 0
+     - 0
+     - 78,838 um2 die (top)
+     - ``pequin_rms_early_write.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
