@@ -25,7 +25,8 @@ with the RTL of ee435a9 (`runs/pequin_rms_early_write.rst`), and both fail sign-
   bridge's directory share gate enables and from the RSP share's head select over weak repeaters into the
   southbound slot registers; hold -8.7 ps at FF into an SRAM's write data, -27.9 ps in the test modes from
   `axi_aresetn` into the divider, and -6.9 ps at the agent transmit ports. It fails the levels check because the
-  tile fails. Electrical, clocks, IR drop, DRC, LVS, equivalence and every other check pass.
+  tile fails. Its electrical check failed only on the whole run's slew row, whose pins now pass, and the row is
+  removed. Clocks, IR drop, DRC, LVS, equivalence and every other check pass.
 - Of the project's own checks, flat timing, skew across the levels and the port registers miss.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. Each miss
