@@ -162,7 +162,8 @@ module ring_tile
     .pop        ({north_insert, south_insert}),
     .head_valid (head_valid),
     .head_south (head_south),
-    .head_north (head_north)
+    .head_north (head_north),
+    .full       ()
   );
 
   // Southbound lane

@@ -38,7 +38,6 @@ module rms_bridge
   // queues add the token entry
   localparam int EJECT_DEPTH = 3;
   localparam int LOOKUP_DEPTH = 2;
-  localparam int SHARE_ENTRIES = 4;
 
   flit_t                 arriving;
   logic [FLIT_WIDTH-1:0] arrival_out;
@@ -71,7 +70,6 @@ module rms_bridge
   logic [FLIT_WIDTH-1:0] rsp_head;
   logic                  dir_head_valid;
   logic [FLIT_WIDTH-1:0] dir_head;
-  logic [2:0]            dir_count_q;
   logic                  dir_push;
   logic                  dir_full;
   logic [7:0]            reserve_count;
@@ -249,15 +247,18 @@ module rms_bridge
     .pop        ({1'b0, insert & ~pick_dir}),
     .head_valid ({unused_rsp_north_valid, rsp_head_valid}),
     .head_south (rsp_head),
-    .head_north (unused_rsp_north)
+    .head_north (unused_rsp_north),
+    .full       ()
   );
 
   // Inject share for the directory output
+  // Its entries are written early, because the directory's ring output valid comes late in the cycle.
   assign dir_push = dir_ring_valid & dir_ring_ready;
-  assign dir_full = dir_count_q == 3'(SHARE_ENTRIES);
   assign dir_ring_ready = ~dir_full;
 
-  rms_inject_queue u_dir_share (
+  rms_inject_queue #(
+    .EARLY_WRITE (1'b1)
+  ) u_dir_share (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
@@ -267,16 +268,9 @@ module rms_bridge
     .pop        ({1'b0, insert & pick_dir}),
     .head_valid ({unused_dir_north_valid, dir_head_valid}),
     .head_south (dir_head),
-    .head_north (unused_dir_north)
+    .head_north (unused_dir_north),
+    .full       (dir_full)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dir_count_q <= 3'd0;
-    end else begin
-      dir_count_q <= dir_count_q + 3'(dir_push) - 3'(insert & pick_dir);
-    end
-  end
 
   // Offer one head to the departure position, alternating when both wait
   assign pick_dir = dir_head_valid & (~rsp_head_valid | prefer_dir_q);

@@ -410,6 +410,7 @@ module rms_directory
   logic [RING_POINTER-1:0]  ring_tail_q;
   logic [2:0]               ring_count_q;
   logic                     ring_write;
+  logic                     ring_write_hint;
   logic                     ring_pop;
   logic [5:0]               absent_entry_q [ABSENT_DEPTH];
   logic [ABSENT_POINTER-1:0] absent_head_q;
@@ -1251,6 +1252,11 @@ module rms_directory
   // Ring output. An empty queue is bypassed so that a snoop's SNP leaves in M3.
 
   assign ring_write = ring_push & ~((ring_count_q == 3'd0) & ring_out_ready & snoop_push);
+
+  // Write the entry under the tail for every operation in M3, pushed or not, so that the clock gate enables
+  // wait for registers alone and not for the late ring decision. The tail entry is free unless the queue is
+  // full, and a full queue frees it when the bridge takes the head.
+  assign ring_write_hint = m3_control_q.valid & ((ring_count_q != 3'(RING_DEPTH)) | ring_out_ready);
   assign ring_pop = (ring_count_q != 3'd0) & ring_out_ready;
   assign ring_out_valid = (ring_count_q != 3'd0) | snoop_push;
   assign ring_out_flit = ring_flit((ring_count_q != 3'd0) ? ring_entry_q[ring_head_q] : snoop_entry);
@@ -1273,7 +1279,7 @@ module rms_directory
 
     rms_clock_gate u_gate (
       .clk         (clk),
-      .enable      (ring_write & (ring_tail_q == RING_POINTER'(i))),
+      .enable      (ring_write_hint & (ring_tail_q == RING_POINTER'(i))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

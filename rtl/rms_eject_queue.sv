@@ -111,9 +111,11 @@ module rms_eject_queue
   // With EARLY_WRITE, the free entries under the write pointers take every flit for which write_hint is set,
   // pushed or not, so that the gate enables wait for the hint alone and not for the push decision. The valid
   // flags and pointers still follow push, so a flit that is not pushed is written over later. write_hint must
-  // be set whenever push is.
+  // be set whenever push is. The entry under the write pointer is taken as free only when it holds nothing
+  // at the start of the cycle, which keeps the pop off the enables: room_normal, which a shared push needs,
+  // is set exactly when that entry is empty.
   if (EARLY_WRITE) begin : g_early_write
-    assign write_enable = write_hint ? write_pointer & ~fifo_after_pop : '0;
+    assign write_enable = write_hint ? write_pointer & ~fifo_valid : '0;
     assign kept_enable = write_hint && to_reserved;
   end else begin : g_push_write
     assign write_enable = push_shared ? write_pointer : '0;

@@ -2,7 +2,9 @@
 
 module rms_inject_queue
   import rms_pkg::*;
-(
+#(
+  parameter bit EARLY_WRITE = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -12,7 +14,8 @@ module rms_inject_queue
   input  logic [1:0]            pop,
   output logic [1:0]            head_valid,
   output logic [FLIT_WIDTH-1:0] head_south,
-  output logic [FLIT_WIDTH-1:0] head_north
+  output logic [FLIT_WIDTH-1:0] head_north,
+  output logic                  full
 );
 
   localparam int ENTRIES = 4;
@@ -29,6 +32,7 @@ module rms_inject_queue
   logic [ENTRIES-1:0]    valid_next;
   logic [ENTRIES-1:0]    lane_next;
   logic [1:0]            head_valid_choice [4];
+  logic [ENTRIES-1:0]    written;
 
   // Pick the oldest entry of each lane
   assign in_lane[0] = valid & ~lane;
@@ -57,7 +61,19 @@ module rms_inject_queue
   assign pushed = push ? free_select : '0;
   assign popped = (pop[0] ? head_select[0] : '0) | (pop[1] ? head_select[1] : '0);
   assign valid_next = (valid & ~popped) | pushed;
-  assign lane_next = push ? (lane & ~free_select) | (push_lane ? free_select : '0) : lane;
+  assign full = &valid;
+
+  // Choose the entry that is written
+  // With EARLY_WRITE, the lowest free entry takes the flit, its lane and its age in every cycle, pushed or
+  // not, so that its clock gate enable and those flops wait for the valid flags alone and not for the push
+  // decision. A free entry's lane and age are read only once it is valid, and a push always takes that entry.
+  if (EARLY_WRITE) begin : g_early_write
+    assign written = free_select;
+    assign lane_next = (lane & ~free_select) | (push_lane ? free_select : '0);
+  end else begin : g_push_write
+    assign written = pushed;
+    assign lane_next = push ? (lane & ~free_select) | (push_lane ? free_select : '0) : lane;
+  end
 
   // Prepare the head flags for every combination of this cycle's inserts
   always_comb begin
@@ -87,10 +103,10 @@ module rms_inject_queue
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
         older[i] <= '0;
-      end else if (pushed[i]) begin
+      end else if (written[i]) begin
         older[i] <= valid & ~popped;
       end else begin
-        older[i] <= older[i] & ~pushed;
+        older[i] <= older[i] & ~written;
       end
     end
   end
@@ -102,7 +118,7 @@ module rms_inject_queue
 
     rms_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pushed[i]),
+      .enable      (written[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
