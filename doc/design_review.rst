@@ -75,8 +75,8 @@ covers it.
    initialising.", "``test=resets``, ``test=ring_reset``"
    E1, "A cross-die snoop holds region Q in the tracker while a READ of Q waits at M1. The READ waits for the
    tracker at the head of the bridge REQ queue, the agent's write-back of Q waits behind it, and the bridge hangs.",
-   serious, "A READ or EVICT that reaches M1 while the tracker holds its region is answered RETRY, so the REQ queue
-   keeps moving.", "``directory_pipeline``, ``test=same_set``"
+   serious, "A READ or EVICT that reaches M1 while the tracker holds its region is answered RETRY, so the lookup queue
+   keeps moving, and write-backs pass it in the direct queue.", "``directory_pipeline``, ``test=same_set``"
    E2, "An agent writes a dirty line back and then answers a snoop of that region CLEAN. The answer overtakes the
    WRITE on the ring, and the mesh serves stale data.", serious, "Agent rule 5 answers only after every
    outstanding WRITE of the region has its RSP, and waits for no READ or EVICT. Mesh rule 2 answers writes while

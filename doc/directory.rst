@@ -71,8 +71,9 @@ level*, section Snoop path). Only that SNP bypasses the ring output
 queue, and a retry or a back-invalidation leaves a cycle later.
 
 With ``cfg_filter_enable`` low, an operation passes M1 to M3 without an SRAM
-access. A snoop goes to all eight stops, its tracker entry collecting the
-answers, and a READ or EVICT goes to the mesh.
+access. A snoop goes to all eight stops without waiting for an earlier snoop
+of its region, its tracker entry collecting the answers, and a READ or EVICT
+goes to the mesh.
 
 Outcomes
 --------

@@ -9,11 +9,12 @@ and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
 BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
-Every figure of the layout below was read from the top's final database as
-built and signed off at commit 9b40f24, unless another run is named. The
-``signoff`` command passes at both levels on that build, but the block is not
-signed off, because five of the project's own checks still miss (see `Open
-items`_).
+The current layout is that of the RTL of ee435a9, built with the flow of
+commit 078a074 (run record *Both levels, laid out again with the bridge's early
+entry writes*). The ``signoff`` command fails on it at both levels, so the
+block is not signed off (see `Open items`_). The floorplan and pin places below
+were read from the top's database of commit 9b40f24, and the scripts that set
+them are unchanged in the current flow. Every other figure names its run.
 
 Floorplan
 ---------
@@ -117,8 +118,9 @@ strongly. On the routed database of the current clock structure, ahead of its
 ECO stages (flow of commit 1ebd1bd), the top's own port registers see the
 rising edge on average 485.3 ps after the pin at SS and 366.4 ps at FF, and
 with the tiles' registers, flat, the mean is 477.2 ps and the latest register
-563.7 ps at SS. These figures move with the ECO stages, which were not run on
-that structure.
+563.7 ps at SS. These figures move with the ECO stages. On the current
+layout, after every ECO stage, the flat mean is 462.7 ps and the latest
+register 571.9 ps at SS.
 
 The port budgets count from the mean arrival at the block's port registers, so
 clock your registers that face the block at the pin's arrival plus that mean,
@@ -174,8 +176,8 @@ In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 ``test_mode`` and drive ``clk`` at 100 MHz, so that the divider passes every
 edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
 to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
-flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``, 6,654 flops
-each.
+flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. On the
+current layout they hold 53,411 flops in all.
 
 Port budgets
 ------------
@@ -258,16 +260,18 @@ The static IR drop limit of 3% per rail at 1.25 times the power-virus workload
 is counted from the bump pads. The package's own drop comes on top of it. Inside
 the block the limit is shared between the levels, because their drops add.
 
-============  ======================  ==========================  ============================
-Level         Share at the workload   Share at 1.25 times         Sign-off at commit 9b40f24
-============  ======================  ==========================  ============================
-tile          0.4%                    0.5%                        0.368% (2.58 mV)
-top           2.0%                    2.5%                        VDD 0.94% (6.57 mV), VSS 0.92% (6.47 mV)
-both          2.4%                    3.0%                        1.31%, the worst rails added
-============  ======================  ==========================  ============================
+============  ======================  ==========================  ===================================================
+Level         Share at the workload   Share at 1.25 times         Current layout
+============  ======================  ==========================  ===================================================
+tile          0.4%                    0.5%                        VDD 0.38%, VSS 0.35% (sign-off)
+top           2.0%                    2.5%                        VDD 1.14%, VSS 1.03% (sign-off)
+both          2.4%                    3.0%                        VDD 1.89%, VSS 1.72% at 1.25 times
+                                                                  (``make check-ir-scaled``)
+============  ======================  ==========================  ===================================================
 
-Each directory SRAM is taken as 2 mW. The workload draws 160.0 mW in the
-top's sign-off, tiles and SRAMs included, and each tile 12.79 mW in its own.
+Each directory SRAM is taken as 2 mW. On the current layout the workload draws
+199.6 mW in the top's sign-off, tiles and SRAMs included, and 17.40 mW in the
+tile's own.
 
 Hand-off views
 --------------
@@ -340,18 +344,22 @@ Open items
 ----------
 
 The block is not signed off. These items stand open, each with its figure from
-the whole run of the current clock structure unless stated.
+the current layout unless stated. Sign-off's misses are listed with their
+figures in ``signoff/pending``.
 
-- The current clock structure was signed off once as a whole, through every
-  ECO stage. Sign-off's electrical check fails on 9 pins of three long nets,
-  with slew up to 349.3 ps against 320 ps. Every other check passes, with setup
-  +0.4 ps at SS and hold +0.2 ps at FF. The ring clock's latest register is at
-  570.4 ps and the divided clock's at 503.4 ps at SS, within 600 ps and 710 ps,
-  but the skew across the levels is 108.9 ps at SS and 119.1 ps at FF against
-  100 ps, and the port registers lie from -47.0 ps at SS to +58.4 ps at FF from
-  their mean against 40 ps. Sign-off's own window of 47.15 ps passes.
-- The top's margins under sign-off are thin: setup +0.4 ps at SS and hold
-  +0.2 ps at FF.
+- The tile fails only sign-off's electrical check, on 12 pins of one select
+  net with slew up to 324.2 ps at FF against 320 ps. Its setup is +7.6 ps at
+  SS and its hold +6.5 ps at FF.
+- The top fails sign-off's slack check and, because the tile fails, its levels
+  check. Setup is -72.8 ps at SS on 83 endpoints. Hold is -8.7 ps at FF in
+  function mode, -27.9 ps in shift and capture from ``axi_aresetn`` into the
+  divider, and output hold -6.9 ps at FF at the agent transmit ports. Every
+  other check passes.
+- Of the project's own checks, flat timing (setup -72.8 ps at SS, hold
+  -13.3 ps at FF) misses, and so do the skew across the levels, 131.5 ps at SS
+  and 152.6 ps at FF against 100 ps, and the port registers, up to +71.8 ps at
+  SS and +103.9 ps at FF from their mean against 40 ps. Sign-off's own clocks
+  check passes.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One
@@ -363,14 +371,11 @@ the whole run of the current clock structure unless stated.
   because the model writer cannot express a clock that the block generates and
   forwards. Time the register port from the SDC with the netlist and SPEF.
 - The hand-off views were built for the earlier structure of commit 9b40f24
-  and not yet for the current one. In them, the top's stream differs in
-  checksum from the one that sign-off read. The final stage ran again after sign-off, when a comment changed in an
+  and not for the current layout. In them, the top's stream differs in
+  checksum from the one that sign-off of that build read. The final stage ran again after sign-off, when a comment changed in an
   input of the chain, and the stream writer stamps the date into the file. The
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
-- The arrival of ``axi_aclk`` at its pin and the mean arrival of ``axi_clk``
-  at the register port's registers, which the AXI4-Lite budgets need (see
-  `Clock`_), are not yet measured on a layout built with the current
-  constraints.
-- ``make signoff`` has not run from an empty build in one go. The whole run of
-  the current structure was restarted twice on the same build.
+- ``make signoff`` has not run in one go from an empty build on the current
+  RTL and flow. The current layout was built on an earlier build, whose stages
+  all ran again because their inputs had changed.

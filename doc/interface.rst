@@ -428,9 +428,11 @@ A region is the 1 KB named by address bits 51:10. A tile holds a region from
 the cycle in which its ``READ`` of the region leaves on ``mesh_tx_flit`` until
 its ``EVICT`` of the region leaves there, until the ``COMPLETE`` of a
 ``SNOOP_INVALIDATE`` that it answered, or until its answer to a
-``BACK_INVALIDATE`` of the region. A ``READ`` whose data the agent drops under
-agent rule 5 does not make its tile hold the region. A cross-die snoop
-is looked up once, at some cycle between its arrival on ``mesh_rx_flit`` and
+``BACK_INVALIDATE`` of the region. A ``READ`` that leaves on
+``mesh_tx_flit`` after its agent has answered a ``SNOOP_INVALIDATE`` or
+``BACK_INVALIDATE`` of the region, dropping the ``READ``'s data under agent
+rule 5, does not make its tile hold the region. A cross-die snoop is looked up
+once, at some cycle between its arrival on ``mesh_rx_flit`` and
 its first answer on ``mesh_tx_flit``. A tile that holds the region for the
 whole of that window gets the SNP, and a tile that holds it at no time in the
 window does not. For a tile whose holding starts or ends inside the window
@@ -459,7 +461,9 @@ the region's set, every tile gets the SNP.
        on ``mesh_rx_flit``, the first a hit
      - The second is looked up only after the first's ``COMPLETE`` has left
        the directory, so its answers follow and it sees the presence bits that
-       the first left.
+       the first left. With the filter off, snoops of one region are not kept
+       in order: each goes to every stop, and their answers may reach the
+       mesh in either order.
    * - Two cross-die snoops of one region, the first a miss
      - Both are looked up in turn, and each is answered by the window rule
        above. Their answers may reach the mesh in either order.
