@@ -91,6 +91,11 @@ set hold_margin 6
 set setup_margin 15
 set route_hold_margin 10
 set route_setup_margin 35
+
+# Repair slew at global route with 25% to spare
+# The global route's estimate read 257 ps on the select net whose far pins read 324.2 ps at FF once routed and
+# extracted (sign-off of the RTL of ee435a9), and 13 nets of the tile read over 240 ps there.
+set route_slew_margin 25
 set repair_max_utilization 70
 
 # Routing, on the placement's layers

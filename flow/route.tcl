@@ -9,7 +9,8 @@ set layers [join $routing_layers -]
 
 # A level may keep its clock nets to a narrower range of layers (route_clock_layers), and give the repairs at
 # global route further options (route_setup_options, route_hold_options) in its settings file.
-foreach {name default} [list route_clock_layers $routing_layers route_setup_options {} route_hold_options {}] {
+foreach {name default} [list route_clock_layers $routing_layers route_setup_options {} route_hold_options {} \
+    route_slew_margin 0] {
   if {![info exists $name]} {
     set $name $default
   }
@@ -36,6 +37,7 @@ puts [format "route: at global route, worst setup %.1f ps, worst hold %.1f ps" $
 # route's estimate and legalization moves the new cells. The hold repair keeps its delay cells off the ring inputs'
 # shared nets, as in the clock tree stage (flow/hold_keep.tcl). The delay cells' own wires are then
 # repaired for slew, since one HB cell drove a long wire at 337.8 ps against 320 ps in the tile run of commit 3f118f1.
+# That last repair keeps the level's slew margin (route_slew_margin, in percent).
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization {*}$route_setup_options
 set test_controls [get_ports {scan_en test_mode}]
@@ -46,7 +48,7 @@ source flow/hold_keep.tcl
 repair_hold_keeping_ring_inputs $route_setup_margin -hold_margin $route_hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent 40 {*}$route_hold_options
 set_case_analysis 0 $test_controls
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin
 
 # Legalize the new cells and route their nets again
 # The incremental route goes on with overflow as the first one does, since it stopped the top's route with
