@@ -325,11 +325,13 @@ switch $step {
       dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
     }
     set counts [dict create]
+    set starts [dict create]
     foreach file [glob $work/hold_*.txt] {
       foreach line [read_list [file tail $file]] {
-        lassign $line name count
+        lassign $line name count slack mended from
         if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
           dict set counts $name $count
+          dict set starts $name $from
         }
       }
     }
@@ -342,17 +344,11 @@ switch $step {
       if {$pin eq ""} {
         error "clock_slew: no pin $name"
       }
-      set setup [get_property $pin slack_max]
-      set allowed [expr {max(0, int(floor(($setup - 10.0) / 30.0)))}]
-      if {$count > $allowed} {
-        puts $channel "$name takes $allowed of $count delay cells, for setup slack $setup ps"
-        set count $allowed
-      }
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] \
-          -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name clock_slew_hold_$added \
-          -net_name clock_slew_hold_net_$added
-        incr added
+      lassign [insert_hold_cells $pin $count [lindex [get_lib_cells */$delay_cell] 0] clock_slew_hold \
+        [dict get $starts $name]] taken target
+      incr added $taken
+      if {$taken < $count || $target ne $name} {
+        puts $channel "$name takes $taken of $count delay cells, ahead of $target"
       }
     }
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

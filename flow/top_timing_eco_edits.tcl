@@ -134,3 +134,104 @@ proc split_driver {name parts} {
   return $net
 }
 set eco_edits 0
+
+# Put delay cells on the hold path into a pin, as far as setup allows
+# A pin takes up to count cells while its setup slack at the slow corner allows them, counting 30 ps a cell and
+# keeping 10 ps. Where the pin's own setup slack is too small, the cells go ahead of the nearest input pin upstream
+# on its worst hold path, from the startpoint that the probe names, whose setup slack allows them all, so that a setup path that joins the hold path late is
+# not slowed. The SRAM write data took its setup path from the BIST select and its hold path from the write
+# register, and the divider's toggle flop its setup path from rst_n and its hold path from axi_aresetn (sign-off
+# of the RTL of ee435a9). Gives the number of cells added and the name of the pin that took them.
+proc hold_cells_allowed {pin} {
+  return [expr {max(0, int(floor(([get_property $pin slack_max] - 10.0) / 30.0)))}]
+}
+
+# Put one delay cell ahead of a load pin
+# The agent ports' buffers and their nets are kept from the repairs (flow/top_floorplan.tcl), and insert_buffer
+# refuses them (RSZ-3017), so the cell goes in with the keep lifted, and the new cell and net are kept as well.
+proc insert_delay_cell {cell pin buffer_name net_name} {
+  set block [ord::get_db_block]
+  set inst [find_instance [get_full_name [get_cells -of_objects $pin]]]
+  set net_name_old [get_full_name [get_nets -of_objects $pin]]
+  set net [$block findNet $net_name_old]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $net_name_old]]
+  }
+  set kept [expr {[$inst isDoNotTouch] || ($net ne "NULL" && [$net isDoNotTouch])}]
+  if {$kept} {
+    $inst setDoNotTouch 0
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  set failed [catch {insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name $buffer_name -net_name $net_name} message]
+  if {$kept} {
+    $inst setDoNotTouch 1
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+    if {!$failed} {
+      foreach object [list [$block findInst $buffer_name] [$block findNet $net_name]] {
+        if {$object ne "NULL"} {
+          $object setDoNotTouch 1
+        }
+      }
+    }
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc insert_hold_cells {pin count cell prefix {from ""}} {
+  global hold_cell_index
+  if {![info exists hold_cell_index]} {
+    set hold_cell_index 0
+  }
+  set target $pin
+  if {$count > [hold_cells_allowed $pin]} {
+    set start {}
+    if {$from ne ""} {
+      set start [get_ports -quiet [string map {[ \\[ ] \\]} $from]]
+      if {![llength $start]} {
+        set start [find_pin $from]
+      }
+    }
+    if {[llength $start]} {
+      set path [find_timing_paths -path_delay min -from $start -to $pin -group_path_count 1]
+    } else {
+      set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    }
+    set upstream {}
+    if {[llength $path]} {
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "input" || [get_property $point_pin is_port]} continue
+        if {[get_property $point_pin is_clock]} continue
+        if {[get_full_name $point_pin] eq [get_full_name $pin]} continue
+        lappend upstream $point_pin
+      }
+    }
+    set best [hold_cells_allowed $pin]
+    foreach candidate [lreverse $upstream] {
+      set allowed [hold_cells_allowed $candidate]
+      if {$allowed >= $count} {
+        set target $candidate
+        set best $count
+        break
+      }
+    }
+    set count [expr {min($count, $best)}]
+  }
+  set added 0
+  for {set index 0} {$index < $count} {incr index} {
+    if {[catch {insert_delay_cell $cell $target ${prefix}_$hold_cell_index ${prefix}_net_$hold_cell_index} message]} {
+      puts "insert_hold_cells: no delay cell ahead of [get_full_name $target]: $message"
+      break
+    }
+    incr hold_cell_index
+    incr added
+  }
+  return [list $added [get_full_name $target]]
+}

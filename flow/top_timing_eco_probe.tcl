@@ -44,8 +44,13 @@ unset_dont_use [get_lib_cells $::env(ECO_CELL)]
 set cell [lindex [get_lib_cells $::env(ECO_CELL)] 0]
 set channel [open $::env(ECO_OUTPUT) w]
 
-# Give a pin's worst hold slack in ps
+# Give a pin's worst hold slack in ps, or its port's where the pin is the input of a port's buffer
 proc pin_hold {pin} {
+  global port_ends
+  set name [get_full_name $pin]
+  if {[info exists port_ends] && [dict exists $port_ends $name]} {
+    return [get_property [dict get $port_ends $name] slack_min]
+  }
   return [get_property $pin slack_min]
 }
 
@@ -187,16 +192,37 @@ switch $task {
   hold {
     # List the pins that miss hold by the margin, with the delay cells each takes
     # Each round puts one more cell ahead of every pin still under the margin, so that the design is timed once a
-    # round. The new nets get no parasitics, so each cell is timed with its pin loads alone. Macro and port pins
-    # are listed with no cells, for the record.
+    # round. The new nets get no parasitics, so each cell is timed with its pin loads alone. An output port takes
+    # its cells ahead of the last cell input on its path, the port buffer's, and the port's slack is read. Each line
+    # ends with the path's startpoint, where the timing ECO looks for room for the cells upstream. Macro pins, and ports without
+    # such a buffer, are listed with no cells, for the record.
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
     puts "timing_eco_probe: [llength $ends] endpoints under $margin ps of hold at $corner in $::env(ECO_MODE)"
     set pins [dict create]
+    set starts [dict create]
+    set port_ends [dict create]
     foreach path $ends {
       set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      set fixed [expr {[get_property $pin is_port] || [get_property [get_cells -of_objects $pin] is_macro]}]
-      dict set pins $name [list $pin [get_property $path slack] 0 $fixed]
+      set fixed 0
+      if {[get_property $pin is_port]} {
+        set last ""
+        foreach point [get_property $path points] {
+          set point_pin [get_property $point pin]
+          if {![get_property $point_pin is_port] && [get_property $point_pin direction] eq "input"} {
+            set last $point_pin
+          }
+        }
+        if {$last ne ""} {
+          dict set port_ends [get_full_name $last] $pin
+          set pin $last
+        } else {
+          set fixed 1
+        }
+      } elseif {[get_property [get_cells -of_objects $pin] is_macro]} {
+        set fixed 1
+      }
+      dict set pins [get_full_name $pin] [list $pin [get_property $path slack] 0 $fixed]
+      dict set starts [get_full_name $pin] [get_full_name [get_property $path startpoint]]
     }
     set added 0
     for {set round 0} {$round < $limit} {incr round} {
@@ -209,8 +235,11 @@ switch $task {
       }
       foreach name $short {
         lassign [dict get $pins $name] pin before count fixed
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-          -buffer_name eco_probe_$added -net_name eco_probe_net_$added
+        if {[catch {insert_delay_cell $cell $pin eco_probe_$added eco_probe_net_$added} message]} {
+          puts "timing_eco_probe: no delay cell ahead of $name: $message"
+          dict set pins $name [list $pin $before $count 1]
+          continue
+        }
         dict set pins $name [list $pin $before [incr count] $fixed]
         incr added
       }
@@ -219,7 +248,7 @@ switch $task {
     }
     dict for {name record} $pins {
       lassign $record pin before count fixed
-      puts $channel [format "%s %d %.1f %.1f" $name $count $before [pin_hold $pin]]
+      puts $channel [list $name $count [format %.1f $before] [format %.1f [pin_hold $pin]] [dict get $starts $name]]
     }
     puts "timing_eco_probe: $added delay cells tried"
   }

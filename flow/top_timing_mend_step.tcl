@@ -254,15 +254,17 @@ switch $step {
 
     # Delay cells ahead of the pins that miss hold at any corner in any mode, as in the timing ECO
     set counts [dict create]
+    set starts [dict create]
     set unmended {}
     foreach file [glob $work/hold_*.txt] {
       foreach line [read_list [file tail $file]] {
-        lassign $line name count slack mended
+        lassign $line name count slack mended from
         if {$count == 0 || $mended < 0} {
           lappend unmended [list $name [file rootname [file tail $file]] $slack $mended]
         }
         if {![dict exists $counts $name] || [dict get $counts $name] < $count} {
           dict set counts $name $count
+          dict set starts $name $from
         }
       }
     }
@@ -276,22 +278,15 @@ switch $step {
         lappend unmended [list $name "no pin"]
         continue
       }
-      set setup [get_property $pin slack_max]
-      set allowed [expr {max(0, int(floor(($setup - 10.0) / 30.0)))}]
-      if {$count > $allowed} {
-        puts "timing_mend: $name takes $allowed of $count delay cells, for setup slack $setup ps"
+      lassign [insert_hold_cells $pin $count [lindex [get_lib_cells */$delay_cell] 0] eco_mend_hold \
+        [dict get $starts $name]] taken target
+      incr added $taken
+      if {$taken < $count} {
+        puts "timing_mend: $name takes $taken of $count delay cells, ahead of $target"
+        lappend unmended [list $name "$taken of $count"]
         incr held
-        set count $allowed
-      }
-      for {set index 0} {$index < $count} {incr index} {
-        if {[catch {insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] \
-            -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name eco_mend_hold_$added \
-            -net_name eco_mend_hold_net_$added} message]} {
-          puts "timing_mend: no delay cell ahead of $name: $message"
-          lappend unmended [list $name refused]
-          break
-        }
-        incr added
+      } elseif {$target ne $name} {
+        puts "timing_mend: $name takes $count delay cells ahead of $target, upstream for setup"
       }
     }
     puts "timing_mend: $added delay cells ahead of [dict size $counts] pins, $held pins held back for setup"
