@@ -68,7 +68,9 @@ meets no other operation leaves M1 in the cycle after the mesh receive
 register, and its SNP is offered to the bridge in M3. It reaches the departure
 slot 4 cycles after the receive register, inside the required six (*Top
 level*, section Snoop path). Only that SNP bypasses the ring output
-queue, and a retry or a back-invalidation leaves a cycle later.
+queue, and a retry or a back-invalidation leaves a cycle later. The queue's
+tail entry is written for every operation in M3, pushed or not, so that its
+clock gate enables wait for registers alone and not for the late M3 decision.
 
 With ``cfg_filter_enable`` low, an operation passes M1 to M3 without an SRAM
 access. A snoop goes to all eight stops without waiting for an earlier snoop

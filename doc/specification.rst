@@ -591,14 +591,17 @@ agent port and direction, and at least 0.95 snoop lookups per cycle.
 rates. The review findings and the runs that cover them are
 in *Pequin-RMS design review*.
 
-The tile's logic is frozen at commit 977d66c. Its shared eject queue has
-since gained the bridge's early entry writes, which the tile leaves off, so
-the tile's synthesized netlist changed but not its logic. The top's RTL changed after 977d66c
+The tile's logic is frozen at commit 977d66c. Its shared eject and inject
+queues have since gained the bridge's early entry writes, which the tile
+leaves off, so the tile's synthesized netlist changed but not its logic. The top's RTL changed after 977d66c
 only to mend four faults, each with a bench phase that fails on the RTL of
 977d66c (the directory's replay queue, the order of snoops of one region, the
 bridge's REQ queues under a hot set and the mesh receive credits), and to end
 the divider's reset hold on a registered reset, with the divider's proof as
 its reason, and to write the bridge's eject queue entries early, with the
-repair run's setup report as its reason (run record *Both levels, laid out again after four RTL repairs*).
+repair run's setup report as its reason (run record *Both levels, laid out again after four RTL repairs*),
+and to write the bridge's directory share and the directory's ring output
+queue early, with the early write run's setup report as its reason (run record
+*Both levels, laid out again with the bridge's early entry writes*).
 A further change to the RTL needs a failing test or a sign-off report as its
 reason.

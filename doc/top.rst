@@ -39,10 +39,11 @@ Each eject queue is an ``rms_eject_queue``. Two shared entries are the least
 that sustain one flit per cycle, and the kept entry takes flits that ride in a
 token slot. The bridge builds its queues with ``EARLY_WRITE`` set. A free entry
 under the write pointer then takes every valid flit that is addressed to stop 8
-and has the queue's class, whether or not it is pushed, and only the push moves
-the pointer and sets the entry valid. The entry clock gate enables therefore
-wait for the class and destination bits alone, not for the room check and the
-opcode, which matters because tile 0's ring output reaches the bridge late in
+and has the queue's class, whether or not it is pushed, if that entry is empty
+at the start of the cycle, and only the push moves the pointer and sets the
+entry valid. A shared push needs room, which is there exactly when that entry
+is empty. The entry clock gate enables therefore wait for the class and
+destination bits alone, not for the room check, the opcode or the pop, which matters because tile 0's ring output reaches the bridge late in
 the cycle. The tile's queues write on the push.
 
 ==========  ================  ========================  ============================
@@ -74,7 +75,13 @@ queue head and the directory's ``mesh_req`` flits when both wait.
 The inject queue has two shares, each an ``rms_inject_queue`` of 4 entries.
 The RSP share takes mesh RSPs and is as deep as the mesh RSP credits, so it
 never refuses one. The directory share takes the directory's ``ring_out``
-flits (SNPs and ``RETRY``) and is ready while it is not full. The departure
+flits (SNPs and ``RETRY``) and is ready while it is not full, which its
+``full`` output gives from the entries' valid flags. It is built with
+``EARLY_WRITE`` set, so its lowest free entry takes the ``ring_out`` flit,
+lane and age in every cycle and only the push sets the entry valid. The
+directory's ring output valid is decided late in M3 and crosses to the bridge,
+so this keeps it off the entry clock gate enables. The tile's inject queue
+writes on the push. The departure
 position offers one head per cycle and alternates between the shares when both
 have one. An ``rms_reserve`` counts the wait of that head against
 ``RESERVE[7:0]`` and places the bridge's tokens on the southbound lane. While
