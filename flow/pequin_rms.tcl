@@ -179,6 +179,11 @@ set route_hold_margin 10
 set route_setup_margin 35
 set repair_max_utilization 95
 
+# Keep the setup margin in the hold repair at global route
+# Without it the repair took setup from +35.3 ps to -111.7 ps at SS (RTL of dee3c53): it put HB4 delay cells of
+# 90 to 125 ps each on setup paths, three on one path, such as behind the SRSP queue's read pointer.
+set route_hold_options [list -setup_margin $route_setup_margin]
+
 # Routing
 # The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone. Clock nets are
 # kept to M6 and M7, the layers that the tree stage estimates them on. Left free on M2 to M7, the trunk's and the
