@@ -235,38 +235,3 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
   }
   return [list $added [get_full_name $target]]
 }
-
-# List the route stage's delay cells that cost setup
-# The hold repairs of the tree and route stages put HB cells of up to 160 ps on setup paths (the SRSP queue's read
-# pointer into the clock gate enables of its kept entry and of the directory's SRSP register, RTL of dee3c53). Each
-# such cell whose output misses setup at the slow corner is listed, to be taken out before the hold probes, which
-# then put their delay cells where setup has room.
-proc setup_costly_delay_cells {} {
-  set names {}
-  foreach cell [get_cells -quiet hold*] {
-    if {![string match HB* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    set slack [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max]
-    if {[string is double -strict $slack] && $slack < 0} {
-      lappend names [get_full_name $cell]
-    }
-  }
-  return $names
-}
-
-# Take out the listed delay cells
-# remove_buffers strips every buffer when it finds no cell, so each name must resolve first.
-proc remove_delay_cells {names} {
-  if {![llength $names]} {
-    return 0
-  }
-  set cells {}
-  foreach name $names {
-    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $cell] != 1} {
-      error "remove_delay_cells: no cell $name"
-    }
-    lappend cells $cell
-  }
-  remove_buffers {*}$cells
-  return [llength $cells]
-}

@@ -1,12 +1,10 @@
 # Top timing ECO steps
 #
 # Each step is a session of its own, run by flow/top_timing_eco.sh:
-#   extract  extract the routed top's wires, choose the threshold flavour swaps, as the final stage does, and list
-#            the delay cells that cost setup
+#   extract  extract the routed top's wires and choose the threshold flavour swaps, as the final stage does
 #   apply    apply the swaps to the routed database, which holds no extraction
-#   clock    take out those delay cells and apply the clock edits of the probes, for the hold probes only
-#   repair   take out those delay cells, apply the clock edits, the hold cells, slew and setup repairs, and route
-#            the touched nets again
+#   clock    apply the clock edits of the probes, for the hold probes only
+#   repair   apply the clock edits, the hold cells, slew and setup repairs, and route the touched nets again
 #   measure  extract the result and time it at both corners
 
 source flow/platform.tcl
@@ -87,11 +85,6 @@ switch $step {
     restore_hold_paths
     summarize $channel swapped
     close $channel
-    set channel [open $work/unhold.txt w]
-    foreach name [setup_costly_delay_cells] {
-      puts $channel [list $name]
-    }
-    close $channel
     set channel [open $work/swaps.txt w]
     dict for {name master} $flavour_swaps {
       puts $channel "[list $name] [get_property [get_lib_cells -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]] name]"
@@ -118,8 +111,6 @@ switch $step {
   clock {
     # Apply the clock edits for the hold probes
     open_stage $work/swapped.odb SS
-    set removed [remove_delay_cells [lmap line [read_list unhold.txt] {lindex $line 0}]]
-    puts "timing_eco: $removed delay cells that cost setup taken out"
     apply_clock_edits
     write_db $work/clocked.odb
   }
@@ -146,9 +137,7 @@ switch $step {
       dict set before [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
     }
 
-    # Take out the delay cells that cost setup, and apply the probes' clock edits
-    set removed [remove_delay_cells [lmap line [read_list unhold.txt] {lindex $line 0}]]
-    puts "timing_eco: $removed delay cells that cost setup taken out"
+    # Apply the probes' clock edits
     apply_clock_edits
 
     # Put delay cells ahead of the pins that miss hold at any corner in any mode
@@ -267,7 +256,6 @@ switch $step {
     set channel [open $work/repair.txt w]
     puts $channel "router violations $violations"
     puts $channel "port register edits [llength [read_list port_skew.txt]], clock drivers swapped or split [llength [read_list clock_slew.txt]]"
-    puts $channel "delay cells taken out for setup $removed"
     puts $channel "delay cells $added at [dict size $counts] pins, $held pins held back for setup"
     puts $channel "cells added, resized or moved $touched, signal nets routed again $destroyed"
     foreach record $unmended {
