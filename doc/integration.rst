@@ -9,12 +9,13 @@ and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
 BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
-The current layout is that of the RTL of ee435a9, built with the flow of
-commit 078a074 (run record *Both levels, laid out again with the bridge's early
-entry writes*). The ``signoff`` command fails on it at both levels, so the
-block is not signed off (see `Open items`_). The floorplan and pin places below
-were read from the top's database of commit 9b40f24, and the scripts that set
-them are unchanged in the current flow. Every other figure names its run.
+The current layout is that of the RTL of dee3c53, the tile built with the flow
+of commit f262668 and the top with the flow of commit 2cb4522 (run record
+*Both levels, laid out again with the directory's early ring output writes*).
+The ``signoff`` command fails on it at both levels, so the block is not signed
+off (see `Open items`_). The floorplan and pin places below were read from the
+top's database of commit 9b40f24, and the scripts that set them are unchanged
+in the current flow. Every other figure names its run.
 
 Floorplan
 ---------
@@ -137,14 +138,14 @@ arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
 the master. The master then has 1,040 ps + *d* - *w* for an input of the block
 and 1,040 ps - *d* + *w* for an output. ``make check-clocks`` prints both
 arrivals at each corner (the note ``forwarded clock``). On the layout of the
-run record *Both levels, laid out again with the bridge's early entry writes*
-they were:
+run record *Both levels, laid out again with the directory's early ring output
+writes* they were:
 
 ======  ==============================  ========================  =================
 Corner  ``axi_aclk`` at its pin         Mean at the registers     *d*
 ======  ==============================  ========================  =================
-SS      482.9 ps early, 553.7 ps late   486.9 ps                  -66.8 to +4.0 ps
-FF      361.7 ps early, 413.3 ps late   370.7 ps                  -42.6 to +9.0 ps
+SS      467.3 ps early, 535.5 ps late   470.2 ps                  -65.3 to +2.9 ps
+FF      346.5 ps early, 395.8 ps late   354.6 ps                  -41.2 to +8.1 ps
 ======  ==============================  ========================  =================
 
 Take the *d* that binds each of your paths: the smallest for an input of the
@@ -263,14 +264,14 @@ the block the limit is shared between the levels, because their drops add.
 ============  ======================  ==========================  ===================================================
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
-tile          0.4%                    0.5%                        VDD 0.38%, VSS 0.35% (sign-off)
-top           2.0%                    2.5%                        VDD 1.14%, VSS 1.03% (sign-off)
-both          2.4%                    3.0%                        VDD 1.89%, VSS 1.72% at 1.25 times
+tile          0.4%                    0.5%                        VDD 0.420%, VSS 0.435% (sign-off), over
+top           2.0%                    2.5%                        VDD 1.21%, VSS 1.07% (sign-off)
+both          2.4%                    3.0%                        VDD 2.03%, VSS 1.88% at 1.25 times
                                                                   (``make check-ir-scaled``)
 ============  ======================  ==========================  ===================================================
 
 Each directory SRAM is taken as 2 mW. On the current layout the workload draws
-199.6 mW in the top's sign-off, tiles and SRAMs included, and 17.40 mW in the
+198.3 mW in the top's sign-off, tiles and SRAMs included, and 17.11 mW in the
 tile's own.
 
 Hand-off views
@@ -347,19 +348,22 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The tile fails only sign-off's electrical check, on 12 pins of one select
-  net with slew up to 324.2 ps at FF against 320 ps. Its setup is +7.6 ps at
-  SS and its hold +6.5 ps at FF.
-- The top fails sign-off's slack check and, because the tile fails, its levels
-  check. Setup is -72.8 ps at SS on 83 endpoints. Hold is -8.7 ps at FF in
-  function mode, -27.9 ps in shift and capture from ``axi_aresetn`` into the
-  divider, and output hold -6.9 ps at FF at the agent transmit ports. Every
-  other check passes.
-- Of the project's own checks, flat timing (setup -72.8 ps at SS, hold
-  -13.3 ps at FF) misses, and so do the skew across the levels, 131.5 ps at SS
-  and 152.6 ps at FF against 100 ps, and the port registers, up to +71.8 ps at
-  SS and +103.9 ps at FF from their mean against 40 ps. Sign-off's own clocks
-  check passes.
+- The tile fails only sign-off's IR check: VDD 0.420% and VSS 0.435% of
+  static drop against its share of 0.4%, along its south and north edges
+  outside the spine straps. Its setup is +4.0 ps at SS and its hold +4.0 ps
+  at FF.
+- The top fails sign-off's slack check on setup alone, -23.3 ps at SS on 147
+  endpoints from tile 0's ring output into the bridge's arrival position, and,
+  because the tile fails, its levels check. Every hold and output hold item
+  passes. Its RTL comparison also fails: 5 bits of the directory share's age
+  matrix have no partner on each side, and 81 registers and
+  ``mesh_tx_flit[287]`` are left unproven.
+- Of the project's own checks, flat timing misses setup (-27.7 ps at SS) and
+  meets hold (+2.1 ps at FF). The skew across the levels, 105.5 ps at SS and
+  115.8 ps at FF against 100 ps, and the port registers, up to -50.9 ps at SS
+  and +73.6 ps at FF from their mean against 40 ps, miss too. Sign-off's own
+  clocks check passes. ``make check-bumps`` fails, because sign-off's feed
+  points lie up to 0.27 um from those of the grid as rebuilt in this run.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One

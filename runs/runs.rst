@@ -520,6 +520,16 @@ causes and fixes.
      - 0
      - 78,838 um2 die (top)
      - ``pequin_rms_early_write.rst``
+   * - ``ring_tile`` and ``pequin_rms``, early writes of the directory's ring output, tile slew margin, top hold repair with the setup margin, both levels laid out again and signed off
+     - dee3c53 (RTL), f262668 (tile flow), 2cb4522 (top flow)
+     - GDS and sign-off of both levels (FAIL)
+     - tile +4.0 ps; top -23.3 ps (sign-off)
+     - top -1,590 ps
+     - tile +4.0 ps; top +8.1 ps (sign-off, FF)
+     - 0
+     - 0
+     - 78,945 um2 die (top)
+     - ``pequin_rms_ring_output.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -1,7 +1,7 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 078a074 with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 583fe7f with uncommitted changes.
 Do not edit it by hand.
 
 ``ring_tile``: FAIL
@@ -68,8 +68,8 @@ Do not edit it by hand.
      - pass
      - -
    * - ir
-     - pass
-     - -
+     - fail
+     - drop/VDD: 0.42043 % (at most 0.4), 2.94 mV at place4021 (36.99, 4.05); drop/VSS: 0.43543 % (at most 0.4), 3.05 mV at place3925 (8.802, 129.6)
    * - drc
      - pass
      - -
@@ -89,8 +89,8 @@ Do not edit it by hand.
      - pass
      - -
    * - electrical
-     - fail
-     - slew/func/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32); slew/shift/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32); slew/capture/FF: 12 pins over; worst _17284_/B1 0.3242 ns (at most 0.32), _17257_/B1 0.3242 ns (at most 0.32)
+     - pass
+     - -
    * - sdc
      - pass
      - -
@@ -122,7 +122,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 15017
+     - 15039
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -258,53 +258,53 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 3488.39622
+     - 3475.04094
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.14630252468706537
+     - 0.1469702640820584
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.2504272298331015
+     - 0.25142657319193323
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.18346772896383867
+     - 0.18424408918636995
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.14630252468706537
+     - 0.1469702640820584
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.2504272298331015
+     - 0.25142657319193323
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.18346772896383867
+     - 0.18424408918636995
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.14630252468706537
+     - 0.1469702640820584
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.2504272298331015
+     - 0.25142657319193323
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.18346772896383867
+     - 0.18424408918636995
    * - clock_latency_ns
-     - 0.2504272298331015
+     - 0.25142657319193323
    * - clock_power_mw
-     - 1.763473658375092
+     - 1.771625058699211
    * - clock_skew_ns
-     - 0.038757000000000014
+     - 0.035711999999999994
    * - clock_slew_ps
-     - 47.54
+     - 49.841
    * - combinational_power_mw
-     - 9.253173894811715
+     - 8.95922490840699
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
-     - 5777.41248
+     - 5784.52752
    * - core_height_um
      - 131.76
    * - core_width_um
-     - 43.848
+     - 43.902
    * - crossings
      - 0
    * - die_area_um2
-     - 6161.39136
+     - 6168.62304
    * - die_height_um
      - 133.92
    * - die_width_um
-     - 46.008
+     - 46.062
    * - drc_stock_markers
-     - 18896
+     - 19236
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -312,37 +312,37 @@ Do not edit it by hand.
    * - exceptions
      - 6
    * - hold_slack_capture_FF_ns
-     - 0.006528
+     - 0.004005
    * - hold_slack_capture_SS_ns
-     - 0.016646
+     - 0.011099
    * - hold_slack_capture_TT_ns
-     - 0.013984
+     - 0.008987
    * - hold_slack_func_FF_ns
-     - 0.006528
+     - 0.004005
    * - hold_slack_func_SS_ns
-     - 0.016646
+     - 0.011099
    * - hold_slack_func_TT_ns
-     - 0.013984
+     - 0.008987
    * - hold_slack_ns
-     - 0.006528
+     - 0.004005
    * - hold_slack_shift_FF_ns
-     - 0.006528
+     - 0.004005
    * - hold_slack_shift_SS_ns
-     - 0.016646
+     - 0.011099
    * - hold_slack_shift_TT_ns
-     - 0.013984
+     - 0.008987
    * - internal_power_mw
-     - 9.29814132506866
+     - 9.144141966442458
    * - ir_drop_mv
-     - 2.6439999999999797
+     - 3.048
    * - ir_drop_pct
-     - 0.37771428571428284
+     - 0.4354285714285715
    * - leakage_power_mw
-     - 0.03341677481717123
+     - 0.03027089710264043
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 15017
+     - 15039
    * - macro_area_um2
      - 0.0
    * - macro_power_mw
@@ -356,67 +356,67 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 19916
+     - 19792
    * - port_skew_ns
-     - 0.0216707701668985
+     - 0.02072342680806677
    * - power_mw
-     - 17.394930918192482
+     - 17.105863958889287
    * - registers
      - 5752
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.7600000000000005
+     - 2.157
    * - sequential_power_mw
-     - 6.378283365005677
+     - 6.375013991783085
    * - setup_slack_capture_FF_ns
-     - 5.584686
+     - 5.55858
    * - setup_slack_capture_SS_ns
-     - 5.314586
+     - 5.313682
    * - setup_slack_capture_TT_ns
-     - 5.494891
+     - 5.476904
    * - setup_slack_func_FF_ns
-     - 0.07448
+     - 0.064558
    * - setup_slack_func_SS_ns
-     - 0.007587
+     - 0.004019
    * - setup_slack_func_TT_ns
-     - 0.051892
+     - 0.04193
    * - setup_slack_ns
-     - 0.007587
+     - 0.004019
    * - setup_slack_shift_FF_ns
-     - 5.584686
+     - 5.55858
    * - setup_slack_shift_SS_ns
-     - 5.314586
+     - 5.313682
    * - setup_slack_shift_TT_ns
-     - 5.494891
+     - 5.476904
    * - switching_power_mw
-     - 8.063372823396413
+     - 7.931451124229078
    * - synth_cells
-     - 15921
+     - 15977
    * - timed_endpoints
      - 37191
    * - utilisation_pct
-     - 60.996174190422344
+     - 60.69026878793378
    * - vias
-     - 230713
+     - 230657
    * - wire_capacitance_FF_pf
-     - 36.98274300725003
+     - 36.44246759415987
    * - wire_capacitance_SS_pf
-     - 36.98274300725003
+     - 36.44246759415987
    * - wire_capacitance_TT_pf
-     - 36.98274300725003
+     - 36.44246759415987
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 26960.076
+     - 27052.83
    * - wire_length_M3_um
-     - 81652.842
+     - 80868.651
    * - wire_length_M4_um
-     - 32964.69
+     - 32691.915
    * - wire_length_M5_um
-     - 56917.0
+     - 55908.808
    * - wire_length_M6_um
-     - 635.232
+     - 983.376
    * - wire_length_M7_um
      - 0.0
    * - wire_length_M8_um
@@ -426,9 +426,9 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 199129.84
+     - 197505.58
    * - workload_energy_nj
-     - 43.44947592580322
+     - 42.727437537248676
    * - workload_ns
      - 2497.824
 
@@ -466,8 +466,8 @@ Do not edit it by hand.
      - pass
      - -
    * - rtl
-     - pass
-     - -
+     - fail
+     - outputs: 1 of 2654 outputs differ from the RTL: mesh_tx_flit[287]; registers: 81 of 8296 registers' next states differ from the RTL: ring_sb[2016], ring_sb[2017], ring_sb[2018], ring_sb[2019], ring_sb[2020] and 76 more
    * - structure
      - pass
      - -
@@ -512,13 +512,13 @@ Do not edit it by hand.
      - -
    * - slack
      - fail
-     - setup/func/SS: -0.072829 ns (at least 0), u_directory.m3_syndrome_q[48]$_DFF_P_/QN to u_bridge.u_dir_share.g_entry[2].u_gate.u_cell_part10/ENA; 83 of 22897 endpoints miss, by 3.177 ns in all; hold/func/FF: -0.008694 ns (at least 0), u_directory.write_word_q[15]$_DFF_P_/QN to u_directory.g_way[3].u_sram.u_macro/wd_in[15]; 4 of 22897 endpoints miss, by 0.02122 ns in all; output_hold/func/FF: -0.006231 ns (at least 0), u_tile_7/agent_tx_flit[175] to agent7_tx_flit[175]; 208 of 2585 endpoints miss, by 0.3865 ns in all; and 6 more
+     - setup/func/SS: -0.023339 ns (at least 0), u_tile_0/ring_nb_out[276] to u_bridge.u_direct_queue.g_entry[1].u_gate.u_cell/ENA; 147 of 22870 endpoints miss, by 1.59 ns in all; pending/hold/*: nothing fails under the pending row pequin_rms:slack:hold/*: remove the row; pending/output_hold/*: nothing fails under the pending row pequin_rms:slack:output_hold/*: remove the row
    * - clocks
      - pass
      - -
    * - electrical
-     - fail
-     - pending/slew/*: nothing fails under the pending row pequin_rms:electrical:slew/*: remove the row
+     - pass
+     - -
    * - sdc
      - pass
      - -
@@ -550,7 +550,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 144687
+     - 145491
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -686,59 +686,59 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5961.3246
+     - 5931.4356
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.37031079787234045
+     - 0.35443906382978724
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.48652389361702125
+     - 0.4700167234042553
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.4102396170212766
+     - 0.3942502021276596
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.3686813903040263
+     - 0.36626564310179477
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.4872139642563681
+     - 0.48637351239895876
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.4092045986031224
+     - 0.4074556269351966
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.36870209937804216
+     - 0.3661152713377519
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.48720519375338023
+     - 0.4861655402407683
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.4092177532449973
+     - 0.4072877235222508
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.36870209937804216
+     - 0.3661152713377519
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.48720519375338023
+     - 0.4861655402407683
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.4092177532449973
+     - 0.4072877235222508
    * - clock_latency_ns
-     - 0.4872139642563681
+     - 0.48637351239895876
    * - clock_power_mw
-     - 7.770967377382476
+     - 7.621458831863492
    * - clock_skew_ns
-     - 0.152582
+     - 0.115815
    * - clock_slew_ps
-     - 50.855
+     - 47.436
    * - combinational_power_mw
-     - 7.903148928732367
+     - 8.841055125865916
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
-     - 75042.6768
+     - 75147.85692
    * - core_height_um
-     - 1418.04
+     - 1418.58
    * - core_width_um
-     - 52.92
+     - 52.974
    * - crossings
      - 0
    * - die_area_um2
-     - 78838.1424
+     - 78944.83884
    * - die_height_um
-     - 1420.2
+     - 1420.74
    * - die_width_um
-     - 55.512
+     - 55.566
    * - drc_stock_markers
-     - 458659
+     - 462801
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -746,41 +746,41 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - -0.027908
+     - 0.008058
    * - hold_slack_capture_SS_ns
-     - 0.012993
+     - 0.027776
    * - hold_slack_capture_TT_ns
-     - -0.01181
+     - 0.01826
    * - hold_slack_func_FF_ns
-     - -0.008694
+     - 0.00815
    * - hold_slack_func_SS_ns
-     - 0.028046
+     - 0.027776
    * - hold_slack_func_TT_ns
-     - 0.01691
+     - 0.01826
    * - hold_slack_ns
-     - -0.027908
+     - 0.008058
    * - hold_slack_shift_FF_ns
-     - -0.027908
+     - 0.008058
    * - hold_slack_shift_SS_ns
-     - 0.012993
+     - 0.027776
    * - hold_slack_shift_TT_ns
-     - -0.01181
+     - 0.01826
    * - internal_power_mw
-     - 35.65270339402751
+     - 36.09450942557324
    * - ir_drop_mv
-     - 7.951999999999959
+     - 8.444000000000006
    * - ir_drop_pct
-     - 1.1359999999999941
+     - 1.2062857142857153
    * - leakage_power_mw
-     - 1.1620561896673618
+     - 1.154355082745324
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 24551
+     - 25179
    * - macro_area_um2
-     - 54909.05088
+     - 54966.90432
    * - macro_power_mw
-     - 178.98852262052895
+     - 176.67600231292585
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -792,69 +792,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 38980
+     - 39166
    * - port_skew_ns
-     - 0.030008806246619724
+     - 0.028274459759231707
    * - power_mw
-     - 199.58242235592846
+     - 198.33405234605644
    * - registers
-     - 7396
+     - 7393
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 2.357
+     - 2.4659999999999997
    * - sequential_power_mw
-     - 4.919783429279123
+     - 5.19553607539458
    * - setup_slack_capture_FF_ns
-     - 5.67853
+     - 5.692254
    * - setup_slack_capture_SS_ns
-     - 5.422838
+     - 5.490567
    * - setup_slack_capture_TT_ns
-     - 5.602664
+     - 5.621619
    * - setup_slack_func_FF_ns
-     - 0.229234
+     - 0.211805
    * - setup_slack_func_SS_ns
-     - -0.072829
+     - -0.023339
    * - setup_slack_func_TT_ns
-     - 0.126817
+     - 0.153415
    * - setup_slack_ns
-     - -0.072829
+     - -0.023339
    * - setup_slack_shift_FF_ns
-     - 5.67853
+     - 5.692254
    * - setup_slack_shift_SS_ns
-     - 5.422838
+     - 5.490567
    * - setup_slack_shift_TT_ns
-     - 5.602664
+     - 5.621619
    * - switching_power_mw
-     - 7.608216079917834
+     - 8.238276255199343
    * - synth_cells
-     - 25940
+     - 26595
    * - timed_endpoints
-     - 76436
+     - 76355
    * - utilisation_pct
-     - 81.85792919369848
+     - 81.7808027518664
    * - vias
-     - 456288
+     - 458777
    * - wire_capacitance_FF_pf
-     - 93.43483674510068
+     - 94.52190857622114
    * - wire_capacitance_SS_pf
-     - 93.43483674510068
+     - 94.52190857622114
    * - wire_capacitance_TT_pf
-     - 93.43483674510068
+     - 94.52190857622114
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 55345.734
+     - 54968.526
    * - wire_length_M3_um
-     - 182212.002
+     - 182253.291
    * - wire_length_M4_um
-     - 56720.171
+     - 56732.837
    * - wire_length_M5_um
-     - 142740.376
+     - 145168.94
    * - wire_length_M6_um
-     - 17524.904
+     - 19494.112
    * - wire_length_M7_um
-     - 58665.664
+     - 61371.328
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -862,8 +862,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 513208.851
+     - 519989.034
    * - workload_energy_nj
-     - 498.5217645387747
+     - 495.4035559672361
    * - workload_ns
      - 2497.824

@@ -15,63 +15,65 @@ nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 phase that fails on the RTL of 977d66c and passes now: snoops of one region that held one another for ever in the
 directory's replay queue, a new snoop looked up ahead of an older one of its region, the bridge's write-backs
 turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). The bridge
-also places its token at once while its directory share is full, and its eject queues write their entries on a
-class hint, so that their clock gate enables no longer wait for the eject decision. Both levels were laid out again
-with the RTL of ee435a9 (`runs/pequin_rms_early_write.rst`), and both fail sign-off:
+also places its token at once while its directory share is full. For timing, the bridge's eject queues, its
+directory share and the directory's ring output queue write their free entries early, so that their clock gate
+enables no longer wait for the late decisions. Both levels were laid out again with the RTL of dee3c53
+(`runs/pequin_rms_ring_output.rst`), and both fail sign-off:
 
-- The tile fails only the electrical check, on 12 pins of one select net at up to 324.2 ps of slew at FF against
-  320 ps. Setup is +7.6 ps and hold +6.5 ps.
-- The top fails slack: setup -72.8 ps at SS on 83 endpoints, from the directory's ring output decision into the
-  bridge's directory share gate enables and from the RSP share's head select over weak repeaters into the
-  southbound slot registers; hold -8.7 ps at FF into an SRAM's write data, -27.9 ps in the test modes from
-  `axi_aresetn` into the divider, and -6.9 ps at the agent transmit ports. It fails the levels check because the
-  tile fails. Its electrical check failed only on the whole run's slew row, whose pins now pass, and the row is
-  removed. Clocks, IR drop, DRC, LVS, equivalence and every other check pass.
-- Of the project's own checks, flat timing, skew across the levels and the port registers miss.
+- The tile fails only the IR check: VDD 0.420% and VSS 0.435% of static drop against its share of 0.4%, along
+  the south and north edges outside the spine straps. Setup is +4.0 ps, hold +4.0 ps, and slew now passes.
+- The top fails slack on setup alone: -23.3 ps at SS on 147 endpoints, all from tile 0's ring output into the
+  bridge's arrival position. Every hold and output hold check passes, in every mode. It fails the levels check
+  because the tile fails. Electrical, clocks, IR drop, DRC, LVS, equivalence, bench, gate-level simulation and mutants pass.
+- The top also fails sign-off's RTL comparison: 5 bits of the directory share's age matrix have no partner on
+  each side, and 81 registers and `mesh_tx_flit[287]` are left unproven. It was not taken further.
+- Of the project's own checks, flat timing misses on setup (-27.7 ps at SS) and passes hold (+2.1 ps at FF). The
+  skew across the levels (105.5 ps at SS, 115.8 ps at FF) and the port registers miss, and `check-bumps` fails:
+  sign-off's feed points lie up to 0.27 um from those of the grid as rebuilt in this run. The others pass.
 
-The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. Each miss
-stands in `signoff/pending` with its figure.
+The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. Each of
+sign-off's misses stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
-`runs/` and the commit of the files that made it. "Early write run" means the databases of both levels built
-with the RTL of ee435a9 and the flow and sign-off files of 078a074, signed off with `--record`
-(`pequin_rms_early_write.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
+`runs/` and the commit of the files that made it. "Ring output run" means the databases of both levels built
+with the RTL of dee3c53, the tile with the flow of f262668 and the top with the flow of 2cb4522, signed off
+with `--record` (`pequin_rms_ring_output.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
 the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed electrical only: 12 pins over the slew limit at FF; setup +7.6 ps at SS, hold +6.5 ps at FF, 17.40 mW | `pequin_rms_early_write.rst`, early write run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed slack and levels (the tile); electrical, clocks, IR, DRC, LVS, routing, equivalence and the rest pass | as above |
-| Ring clock, setup | 943 ps, no negative slack | top -72.8 ps in func at SS (83 endpoints, -3,177 ps in all); tile +7.6 ps | as above |
-| Hold, every mode at SS, TT and FF | no negative slack | top -8.7 ps in func at FF (4 endpoints), -27.9 ps in shift and capture at FF (5 endpoints, `axi_aresetn` to the divider), output hold -6.9 ps at FF (247 agent transmit ports); tile +6.5 ps at FF | as above |
-| Slew | 320 ps | top passes; tile 324.2 ps on 12 pins at FF | as above |
-| `ring_clk` insertion, latest register | 600 ps | 571.9 ps (mean 462.7 ps), flat over both levels; tile alone 293.4 ps latest, 250.4 ps mean | as above, `make check-clocks` |
-| `axi_clk` insertion, latest register | 710 ps | 521.4 ps (mean 486.5 ps) | as above |
-| Skew within a tile | 80 ps | 38.8 ps at SS, 31.4 ps at FF | as above |
-| Skew across the levels | 100 ps at SS and FF | 131.5 ps at SS, 152.6 ps at FF | as above |
-| Port registers | within 40 ps of their mean | top +71.8 ps at SS (1,134 outside), +103.9 ps at FF (1,858 outside), the worst in the bridge's arrival position; tile +21.2 ps; sign-off's clocks check passes | as above |
-| Skew between neighbouring tiles | 40 ps | 19.4 ps at SS, 17.3 ps at FF | as above |
-| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | registers 50.9 ps at TT after the ECO stages, so no driver was split | early write run, clock slew stage |
-| Flat timing across the levels | no negative slack at SS and FF | setup -72.8 ps at SS; hold -13.3 ps at FF (487 agent transmit output paths, `rst_n` input -6.1 ps) | early write run, `make check-flat-timing` |
-| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | early write run, `make check-floorplan` |
-| Static IR drop at 1.25 times the workload | 3% per rail | VDD 1.89%, VSS 1.72% (tile and top summed) | early write run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.4%, top 2.0% | top VDD 1.14%, VSS 1.03% at 199.6 mW; tile VDD 0.38%, VSS 0.35% | early write run, sign-off |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed IR only: VDD 0.420%, VSS 0.435% against 0.4%; setup +4.0 ps at SS, hold +4.0 ps at FF, 17.11 mW | `pequin_rms_ring_output.rst`, ring output run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL) and levels (the tile); electrical, clocks, IR, DRC, LVS, routing, equivalence and the rest pass | as above |
+| Ring clock, setup | 943 ps, no negative slack | top -23.3 ps in func at SS (147 endpoints, -1,590 ps in all), from tile 0's ring output into the bridge's arrival position; tile +4.0 ps | as above |
+| Hold, every mode at SS, TT and FF | no negative slack | met at both levels in every mode, output hold included: top +8.1 ps, tile +4.0 ps | as above |
+| Slew | 320 ps | met at both levels | as above |
+| `ring_clk` insertion, latest register | 600 ps | 557.7 ps (mean 474.2 ps), flat over both levels; tile alone 293.4 ps latest, 251.4 ps mean | ring output run, `make check-clocks` |
+| `axi_clk` insertion, latest register | 710 ps | 504.0 ps (mean 470.0 ps) | as above |
+| Skew within a tile | 80 ps | 35.7 ps at SS, 31.3 ps at FF | as above |
+| Skew across the levels | 100 ps at SS and FF | 105.5 ps at SS, 115.8 ps at FF | as above |
+| Port registers | within 40 ps of their mean | top -50.9 ps at SS (433 outside), +73.6 ps at FF (2,084 outside), the worst in the bridge's arrival position and direct queue; tile +21.2 ps; sign-off's clocks check passes | as above |
+| Skew between neighbouring tiles | 40 ps | 3.9 ps at SS, 3.7 ps at FF | as above |
+| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | sign-off's clock slew items pass; the clock slew stage split no driver | ring output run, sign-off |
+| Flat timing across the levels | no negative slack at SS and FF | setup -27.7 ps at SS (182 endpoints, tile 0's ring output into the bridge); hold +2.1 ps at FF | ring output run, `make check-flat-timing` |
+| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | ring output run, `make check-floorplan` |
+| Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.03%, VSS 1.88% (tile and top summed) | ring output run, `make check-ir-scaled` |
+| IR drop at the workload | tile 0.4%, top 2.0% | top VDD 1.21%, VSS 1.07% at 198.3 mW; tile VDD 0.420%, VSS 0.435%, over its share | ring output run, sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
-| SLVT share | at most 35% of cells | top 10.1% of 38,980 cells, tile 5.3% of 19,916 | early write run, `make check-slvt` |
-| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.01 by 133.92 um, 6,161.4 um2; 60.4% of the core in cells after routing | early write run |
-| Top die area | goal 80,000 um2 | 78,838 um2 | early write run, sign-off |
-| Channels between tiles | at most 10 um | 4.32 um | early write run, `make check-floorplan` |
-| Cells | tile about 26,000, top about 17,000 of its own | tile 15,921 synthesized, 19,916 routed; top 25,940 synthesized (sign-off's count), 38,980 routed | early write run |
-| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,411 flops, shift through every chain | early write run, `make check-scan` |
+| SLVT share | at most 35% of cells | top 11.8% of 39,166 cells, tile 3.5% of 19,792 | ring output run, `make check-slvt` |
+| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.0% of the core in cells after routing | ring output run |
+| Top die area | goal 80,000 um2 | 78,945 um2 | ring output run, sign-off |
+| Channels between tiles | at most 10 um | 4.32 um | ring output run, `make check-floorplan` |
+| Cells | tile about 26,000, top about 17,000 of its own | tile 15,977 synthesized, 19,792 routed; top 26,595 synthesized (sign-off's count), 39,166 routed | ring output run |
+| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | ring output run, `make check-scan` |
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, RTL of ee435a9 |
 | Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of ee435a9 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (mutant 31 survives, listed) | sign-off of the early write run |
-| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the early write run |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the early write run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 11.4 min (684 s) on a clean checkout with an empty home | 358e1cd |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (mutant 31 survives, listed) | sign-off of the ring output run |
+| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the ring output run |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the ring output run | `views.rst`, 85d3354 |
+| CI | about 20 minutes | passed in 21.2 min (1,270 s) on a clean checkout with an empty home, at `THREADS=3` beside the layout runs | c22686f |
 
 ## Tools
 
@@ -89,8 +91,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 684 s at
-commit 358e1cd. Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 1,270 s at
+commit c22686f, beside the layout runs. Other targets:
 
 | Target | Does |
 |---|---|
