@@ -73,7 +73,7 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (mutant 31 survives, listed) | sign-off of the ring output run |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the ring output run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the ring output run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 21.2 min (1,270 s) on a clean checkout with an empty home, at `THREADS=3` beside the layout runs | c22686f |
+| CI | about 20 minutes | passed in 12.4 min (742 s) on a clean checkout with an empty home | 447de9c |
 
 ## Tools
 
@@ -91,8 +91,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 1,270 s at
-commit c22686f, beside the layout runs. Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 742 s at
+commit 447de9c. Other targets:
 
 | Target | Does |
 |---|---|
