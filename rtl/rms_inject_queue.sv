@@ -22,7 +22,9 @@ module rms_inject_queue
 
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    lane;
-  logic [ENTRIES-1:0]    older [ENTRIES];
+  // Packed, because synthesis reads an unpacked array as a memory and may join its rows into wider words,
+  // which renames the registers after the joined words
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [FLIT_WIDTH-1:0] entry [ENTRIES];
   logic [ENTRIES-1:0]    in_lane [2];
   logic [ENTRIES-1:0]    head_select [2];

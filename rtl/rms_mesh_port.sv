@@ -73,6 +73,7 @@ module rms_mesh_port
   logic                  tx_clk;
   logic                  tx_valid_q;
   logic [FLIT_WIDTH-1:0] tx_flit_q;
+  flit_t                 tx_out;
   flit_t                 tx_next;
 
   // Land the receive side in registers
@@ -219,8 +220,6 @@ module rms_mesh_port
   // Drive the transmit register
   always_comb begin
     tx_next = flit_t'(send_srsp ? srsp_flit : req_flit);
-    tx_next.header.valid = 1'b1;
-    tx_next.header.reservation = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -242,7 +241,15 @@ module rms_mesh_port
     tx_flit_q <= tx_next;
   end
 
+  // Set the constant header fields after the register
+  // Kept in the register, they would be flops that only ever load a constant, which synthesis removes and the
+  // RTL comparison finds unpaired.
   assign mesh_tx_valid = tx_valid_q;
-  assign mesh_tx_flit = tx_flit_q;
+  always_comb begin
+    tx_out = flit_t'(tx_flit_q);
+    tx_out.header.valid = 1'b1;
+    tx_out.header.reservation = '0;
+  end
+  assign mesh_tx_flit = tx_out;
 
 endmodule
