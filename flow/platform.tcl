@@ -79,11 +79,15 @@ proc open_stage_corners {database} {
 # The exceptions stay out of the constraint files, because those are handed over as they are and are timed there
 # one corner at a time.
 proc read_constraints {sdc} {
-  global two_corner_exceptions
+  global two_corner_exceptions flow_budgets
   read_sdc $sdc
   set mode [file rootname [file tail $sdc]]
   if {[sta::multi_scene] && [info exists two_corner_exceptions] && [dict exists $two_corner_exceptions $mode]} {
     uplevel #0 [dict get $two_corner_exceptions $mode]
+  }
+  # A level's tighter budgets for its own repairs, never in a timing view
+  if {![info exists ::timing_view] && [info exists flow_budgets] && [dict exists $flow_budgets $mode]} {
+    uplevel #0 [dict get $flow_budgets $mode]
   }
 }
 

@@ -92,6 +92,15 @@ set setup_margin 15
 set route_hold_margin 10
 set route_setup_margin 35
 
+# A tighter budget on the northbound ring outputs for the flow's own repairs
+# Tile 0's northbound ring output feeds the top's bridge arrival position, whose paths into the direct queue's
+# clock gate enables and the arrival registers missed setup by 23.3 ps at SS, from a tile output that used all of
+# its budget (+4.0 ps at SS on ring_nb_out). The flow's sessions give those outputs 20 ps less, so that repair
+# leaves them earlier. The constraint files, the timing views and sign-off keep the budget of the specification.
+set flow_budgets {
+  func {set_output_delay {*}[at_mean_arrival ring_clk] -max 713 [get_ports {ring_nb_out[*]}]}
+}
+
 # Repair slew at global route with 25% to spare
 # The global route's estimate read 257 ps on the select net whose far pins read 324.2 ps at FF once routed and
 # extracted (sign-off of the RTL of ee435a9), and 13 nets of the tile read over 240 ps there.
