@@ -385,8 +385,17 @@ puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile ins
 # Take the later of the region's mean and the latest tile pair as the target, and pad every group up to it
 # The trunk to the tiles and the region's feeds are built for the least insertion each, so whichever comes out
 # later sets the target, and every group of registers or gates is delayed to it on its own.
+# Balance the bridge band's gate groups past the target by the difference in routing lag
+# Against this stage's estimate at SS, sign-off's extraction of the ring output run put the bridge band's gate
+# groups 12.5 ps later, but the SRAM and north bands' gate groups about 53 ps later, the region's ungated registers
+# 33 ps and the tiles 4 ps later (flow/clock_probe.tcl on the tree database and on the final database with its
+# SPEF). The bridge band's gated registers, the arrival position and the direct and lookup queues, then came
+# about 50 ps before the mean of the port registers, and tile 0's ring output missed setup into the direct queue's
+# gate enables by 23.3 ps. Their groups are therefore padded 30 ps, one pad, further.
+set bridge_gate_lag 30.0
 foreach net [concat $band_nets $gate_nets] {
-  lappend branches [list $net [register_pins $net 1] 0.0]
+  set offset [expr {[string match clock_gates_bridge_* [$net getName]] ? -$bridge_gate_lag : 0.0}]
+  lappend branches [list $net [register_pins $net 1] $offset]
 }
 set target [mean_arrival $region_pins]
 foreach branch $branches {
