@@ -201,7 +201,17 @@ switch $step {
         lappend locked $inst
       }
     }
-    detailed_placement
+    # Where the locked cells leave a new cell no site within the legalizer's reach (DPL-0036, seen with 9 delay
+    # cells in the SRAM band), legalize again with every cell free. Every signal wire is routed again below, so the
+    # moved neighbours cost only their new distances.
+    if {[catch {detailed_placement} message]} {
+      puts "timing_eco: legalization with the unchanged cells locked failed ($message), legalizing every cell"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }

@@ -305,7 +305,16 @@ switch $step {
         lappend locked $inst
       }
     }
-    detailed_placement
+    # Where the locked cells leave a new cell no site within the legalizer's reach (DPL-0036), legalize again with
+    # every cell free; the nets of every cell that moved are then routed again below.
+    if {[catch {detailed_placement} message]} {
+      puts "timing_mend: legalization with the unchanged cells locked failed ($message), legalizing every cell"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
