@@ -202,15 +202,16 @@ switch $step {
       }
     }
     # Where the locked cells leave a new cell no site within the legalizer's reach (DPL-0036, seen with 9 delay
-    # cells in the SRAM band), legalize again with every cell free. Every signal wire is routed again below, so the
-    # moved neighbours cost only their new distances.
+    # cells in the SRAM band, also with every cell free), legalize again with every cell free and a reach past the
+    # full channel between the SRAM columns. Every signal wire is routed again below, so the moved neighbours cost
+    # only their new distances.
     if {[catch {detailed_placement} message]} {
       puts "timing_eco: legalization with the unchanged cells locked failed ($message), legalizing every cell"
       foreach inst $locked {
         $inst setPlacementStatus PLACED
       }
       set locked {}
-      detailed_placement
+      detailed_placement -max_displacement {1000 400}
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED

@@ -306,14 +306,14 @@ switch $step {
       }
     }
     # Where the locked cells leave a new cell no site within the legalizer's reach (DPL-0036), legalize again with
-    # every cell free; the nets of every cell that moved are then routed again below.
+    # every cell free and a reach past the full channel between the SRAM columns; the nets of every cell that moved are then routed again below.
     if {[catch {detailed_placement} message]} {
       puts "timing_mend: legalization with the unchanged cells locked failed ($message), legalizing every cell"
       foreach inst $locked {
         $inst setPlacementStatus PLACED
       }
       set locked {}
-      detailed_placement
+      detailed_placement -max_displacement {1000 400}
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
