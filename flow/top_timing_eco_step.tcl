@@ -219,6 +219,8 @@ switch $step {
     check_placement -verbose
 
     # Route the touched nets globally, keeping every other net's guides
+    # Overflow is allowed here and left to the detailed router, since 609 delay cells of one layout overflowed the
+    # SRAM band's channel (GRT-0232) after the route stage's hold repair, bound by its setup margin, put in 9.
     set touched 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -226,7 +228,7 @@ switch $step {
         incr touched
       }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/timing_eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/timing_eco_congestion.rpt
 
     # Tie the supply pins of the new cells
     global_connect

@@ -335,7 +335,7 @@ switch $step {
         }
       }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/timing_mend_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/timing_mend_congestion.rpt
     global_connect
     set open_supplies 0
     foreach inst [$block getInsts] {
