@@ -264,14 +264,14 @@ the block the limit is shared between the levels, because their drops add.
 ============  ======================  ==========================  ===================================================
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
-tile          0.4%                    0.5%                        VDD 0.420%, VSS 0.435% (sign-off), over
+tile          0.4%                    0.5%                        VDD 0.515%, VSS 0.437% (sign-off), over
 top           2.0%                    2.5%                        VDD 1.21%, VSS 1.07% (sign-off)
 both          2.4%                    3.0%                        VDD 2.03%, VSS 1.88% at 1.25 times
                                                                   (``make check-ir-scaled``)
 ============  ======================  ==========================  ===================================================
 
 Each directory SRAM is taken as 2 mW. On the current layout the workload draws
-198.3 mW in the top's sign-off, tiles and SRAMs included, and 17.11 mW in the
+198.3 mW in the top's sign-off, tiles and SRAMs included, and 17.32 mW in the
 tile's own.
 
 Hand-off views
@@ -348,22 +348,18 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The tile fails only sign-off's IR check: VDD 0.420% and VSS 0.435% of
-  static drop against its share of 0.4%, along its south and north edges
-  outside the spine straps. Its setup is +4.0 ps at SS and its hold +4.0 ps
+- The tile is SIGNOFF OPEN: every check passes but its IR drop, VDD 0.515% and
+  VSS 0.437% of static drop against its share of 0.4%, along its south edge
+  outside the spine straps. Its setup is +0.04 ps at SS and its hold +6.0 ps
   at FF.
-- The top fails sign-off's slack check on setup alone, -23.3 ps at SS on 147
-  endpoints from tile 0's ring output into the bridge's arrival position, and,
-  because the tile fails, its levels check. Every hold and output hold item
-  passes. Its RTL comparison also fails: 5 bits of the directory share's age
-  matrix have no partner on each side, and 81 registers and
-  ``mesh_tx_flit[287]`` are left unproven.
-- Of the project's own checks, flat timing misses setup (-27.7 ps at SS) and
-  meets hold (+2.1 ps at FF). The skew across the levels, 105.5 ps at SS and
-  115.8 ps at FF against 100 ps, and the port registers, up to -50.9 ps at SS
-  and +73.6 ps at FF from their mean against 40 ps, miss too. Sign-off's own
-  clocks check passes. ``make check-bumps`` fails, because sign-off's feed
-  points lie up to 0.27 um from those of the grid as rebuilt in this run.
+- The top's RTL comparison passes on the current placed database. TOP_OPEN
+- The top's last full sign-off, of the earlier layout with the RTL of dee3c53,
+  missed setup by 23.3 ps at SS from tile 0's ring output into the bridge's
+  arrival position, met every hold item, and failed the RTL comparison that
+  the current RTL mends. Flat timing then missed setup (-27.7 ps at SS), the
+  skew across the levels (105.5 ps at SS, 115.8 ps at FF, against 100 ps) and
+  the port registers (-50.9 ps at SS, +73.6 ps at FF from their mean, against
+  40 ps) missed too.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One

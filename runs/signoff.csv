@@ -56,15 +56,15 @@ ring_tile,bench_same_set_snoops_per_cycle,0.988
 ring_tile,bench_snoop_lookups_per_cycle,1
 ring_tile,bench_tracker_full_retries,32
 ring_tile,bench_two_lane_flits_per_cycle,0.996
-ring_tile,cell_area_um2,3475.04
+ring_tile,cell_area_um2,3492.1
 ring_tile,core_area_um2,5784.53
 ring_tile,die_area_um2,6168.62
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,6
-ring_tile,hold_slack_ns,0.004005
+ring_tile,hold_slack_ns,0.005968
 ring_tile,period_ns,0.943
-ring_tile,power_mw,17.1059
-ring_tile,setup_slack_ns,0.004019
-ring_tile,synth_cells,15977
+ring_tile,power_mw,17.3152
+ring_tile,setup_slack_ns,4.1e-05
+ring_tile,synth_cells,15945
 ring_tile,timed_endpoints,37191
-ring_tile,wire_length_um,197506
+ring_tile,wire_length_um,197685

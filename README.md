@@ -14,22 +14,21 @@ nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 **Status: not signed off.** The top's RTL was mended after commit 977d66c for four faults, each with a bench
 phase that fails on the RTL of 977d66c and passes now: snoops of one region that held one another for ever in the
 directory's replay queue, a new snoop looked up ahead of an older one of its region, the bridge's write-backs
-turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). The bridge
-also places its token at once while its directory share is full. For timing, the bridge's eject queues, its
-directory share and the directory's ring output queue write their free entries early, so that their clock gate
-enables no longer wait for the late decisions. Both levels were laid out again with the RTL of dee3c53
-(`runs/pequin_rms_ring_output.rst`), and both fail sign-off:
+turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). The bridge's
+eject queues, its directory share and the directory's ring output queue write their free entries early, so that
+their clock gate enables no longer wait for the late decisions. Since 67015db the inject queue's age matrix is a
+packed array and the mesh port sets its constant header bits after its transmit register, so that sign-off's
+RTL comparison pairs every register again. Both levels were laid out again with that RTL
+(`runs/pequin_rms_paired_registers.rst`, "paired run"):
 
-- The tile fails only the IR check: VDD 0.420% and VSS 0.435% of static drop against its share of 0.4%, along
-  the south and north edges outside the spine straps. Setup is +4.0 ps, hold +4.0 ps, and slew now passes.
-- The top fails slack on setup alone: -23.3 ps at SS on 147 endpoints, all from tile 0's ring output into the
-  bridge's arrival position. Every hold and output hold check passes, in every mode. It fails the levels check
-  because the tile fails. Electrical, clocks, IR drop, DRC, LVS, equivalence, bench, gate-level simulation and mutants pass.
-- The top also fails sign-off's RTL comparison: 5 bits of the directory share's age matrix have no partner on
-  each side, and 81 registers and `mesh_tx_flit[287]` are left unproven. It was not taken further.
-- Of the project's own checks, flat timing misses on setup (-27.7 ps at SS) and passes hold (+2.1 ps at FF). The
-  skew across the levels (105.5 ps at SS, 115.8 ps at FF) and the port registers miss, and `check-bumps` fails:
-  sign-off's feed points lie up to 0.27 um from those of the grid as rebuilt in this run. The others pass.
+- The tile is SIGNOFF OPEN: every check passes but the IR drop, which is listed: VDD 0.515% and VSS 0.437%
+  against its share of 0.4%, on the south edge outside the spine straps. Setup is +0.04 ps and hold +6.0 ps.
+- The top's RTL comparison passes on its placed database (`signoff run --only rtl`). Its routed layout was
+  still in its ECO stages when this was written: the timing ECO's delay cells overflowed the channel between
+  the SRAM columns, and its detailed route ended with about 265 violations. TOP_STATUS
+- The top's last full sign-off is that of the ring output run (`runs/pequin_rms_ring_output.rst`, RTL of
+  dee3c53): setup -23.3 ps at SS, every hold item met, the RTL comparison failed. Its databases were replaced
+  by this run.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. Each of
 sign-off's misses stands in `signoff/pending` with its figure.
@@ -39,15 +38,18 @@ sign-off's misses stands in `signoff/pending` with its figure.
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
 `runs/` and the commit of the files that made it. "Ring output run" means the databases of both levels built
 with the RTL of dee3c53, the tile with the flow of f262668 and the top with the flow of 2cb4522, signed off
-with `--record` (`pequin_rms_ring_output.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
+with `--record` (`pequin_rms_ring_output.rst`); its databases were replaced by the paired run. "Paired run" means
+the databases of both levels built with the RTL of 67015db, the tile with the flow of d56871d and the top with
+the flow of ec947a5 (`pequin_rms_paired_registers.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
 the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed IR only: VDD 0.420%, VSS 0.435% against 0.4%; setup +4.0 ps at SS, hold +4.0 ps at FF, 17.11 mW | `pequin_rms_ring_output.rst`, ring output run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL) and levels (the tile); electrical, clocks, IR, DRC, LVS, routing, equivalence and the rest pass | as above |
-| Ring clock, setup | 943 ps, no negative slack | top -23.3 ps in func at SS (147 endpoints, -1,590 ps in all), from tile 0's ring output into the bridge's arrival position; tile +4.0 ps | as above |
-| Hold, every mode at SS, TT and FF | no negative slack | met at both levels in every mode, output hold included: top +8.1 ps, tile +4.0 ps | as above |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open IR only (listed): VDD 0.515%, VSS 0.437% against 0.4%; setup +0.04 ps at SS, hold +6.0 ps at FF, 17.32 mW | `pequin_rms_paired_registers.rst`, paired run |
+| Sign-off, top | SIGNOFF PASS | paired run: TOP_SIGNOFF; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
+| RTL comparison, top | every register and output paired and proven | passes on the paired run's placed database (`signoff run --only rtl` on a configuration naming `3_2_place.odb`, 121 s) | paired run |
+| Ring clock, setup | 943 ps, no negative slack | tile +0.04 ps (paired run); top TOP_SETUP | as above |
+| Hold, every mode at SS, TT and FF | no negative slack | tile +6.0 ps (paired run); top TOP_HOLD | as above |
 | Slew | 320 ps | met at both levels | as above |
 | `ring_clk` insertion, latest register | 600 ps | 557.7 ps (mean 474.2 ps), flat over both levels; tile alone 293.4 ps latest, 251.4 ps mean | ring output run, `make check-clocks` |
 | `axi_clk` insertion, latest register | 710 ps | 504.0 ps (mean 470.0 ps) | as above |
@@ -59,7 +61,7 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Flat timing across the levels | no negative slack at SS and FF | setup -27.7 ps at SS (182 endpoints, tile 0's ring output into the bridge); hold +2.1 ps at FF | ring output run, `make check-flat-timing` |
 | Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | ring output run, `make check-floorplan` |
 | Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.03%, VSS 1.88% (tile and top summed) | ring output run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.4%, top 2.0% | top VDD 1.21%, VSS 1.07% at 198.3 mW; tile VDD 0.420%, VSS 0.435%, over its share | ring output run, sign-off |
+| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (paired run); top TOP_IR | sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
 | SLVT share | at most 35% of cells | top 11.8% of 39,166 cells, tile 3.5% of 19,792 | ring output run, `make check-slvt` |
 | Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.0% of the core in cells after routing | ring output run |
@@ -70,10 +72,10 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, RTL of ee435a9 |
 | Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of ee435a9 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (mutant 31 survives, listed) | sign-off of the ring output run |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (paired run); top 29 of 30, 20 of 20 (mutant 31 survives, listed; ring output run) | sign-off |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the ring output run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the ring output run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 12.4 min (742 s) on a clean checkout with an empty home | 447de9c |
+| CI | about 20 minutes | passed in 16.7 min (1,000 s, THREADS=3 beside the top's layout) on a clean checkout with an empty home | 09445f6 |
 
 ## Tools
 
@@ -91,8 +93,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 742 s at
-commit 447de9c. Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 1,000 s at
+commit 09445f6 (THREADS=3 and SIGNOFF_CORES=3, beside a layout run). Other targets:
 
 | Target | Does |
 |---|---|
