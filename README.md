@@ -25,7 +25,7 @@ RTL comparison pairs every register again. Both levels were laid out again with 
   against its share of 0.4%, on the south edge outside the spine straps. Setup is +0.04 ps and hold +6.0 ps.
 - The top's RTL comparison passes on its placed database (`signoff run --only rtl`). Its routed layout was
   still in its ECO stages when this was written: the timing ECO's delay cells overflowed the channel between
-  the SRAM columns, and its detailed route ended with about 265 violations. TOP_STATUS
+  the SRAM columns, and its detailed route ended with about 265 violations. Its sign-off had not run.
 - The top's last full sign-off is that of the ring output run (`runs/pequin_rms_ring_output.rst`, RTL of
   dee3c53): setup -23.3 ps at SS, every hold item met, the RTL comparison failed. Its databases were replaced
   by this run.
@@ -46,10 +46,10 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open IR only (listed): VDD 0.515%, VSS 0.437% against 0.4%; setup +0.04 ps at SS, hold +6.0 ps at FF, 17.32 mW | `pequin_rms_paired_registers.rst`, paired run |
-| Sign-off, top | SIGNOFF PASS | paired run: TOP_SIGNOFF; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
+| Sign-off, top | SIGNOFF PASS | paired run: not yet run; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
 | RTL comparison, top | every register and output paired and proven | passes on the paired run's placed database (`signoff run --only rtl` on a configuration naming `3_2_place.odb`, 121 s) | paired run |
-| Ring clock, setup | 943 ps, no negative slack | tile +0.04 ps (paired run); top TOP_SETUP | as above |
-| Hold, every mode at SS, TT and FF | no negative slack | tile +6.0 ps (paired run); top TOP_HOLD | as above |
+| Ring clock, setup | 943 ps, no negative slack | tile +0.04 ps (paired run); top -146.9 ps at SS after the paired run's timing ECO (its own timing); -23.3 ps at sign-off of the ring output run | as above |
+| Hold, every mode at SS, TT and FF | no negative slack | tile +6.0 ps (paired run); top -4.8 ps at FF after the paired run's timing ECO; +8.1 ps at sign-off of the ring output run | as above |
 | Slew | 320 ps | met at both levels | as above |
 | `ring_clk` insertion, latest register | 600 ps | 557.7 ps (mean 474.2 ps), flat over both levels; tile alone 293.4 ps latest, 251.4 ps mean | ring output run, `make check-clocks` |
 | `axi_clk` insertion, latest register | 710 ps | 504.0 ps (mean 470.0 ps) | as above |
@@ -61,7 +61,7 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Flat timing across the levels | no negative slack at SS and FF | setup -27.7 ps at SS (182 endpoints, tile 0's ring output into the bridge); hold +2.1 ps at FF | ring output run, `make check-flat-timing` |
 | Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | ring output run, `make check-floorplan` |
 | Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.03%, VSS 1.88% (tile and top summed) | ring output run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (paired run); top TOP_IR | sign-off |
+| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (paired run); top VDD 1.21%, VSS 1.07% at 198.3 mW (ring output run) | sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
 | SLVT share | at most 35% of cells | top 11.8% of 39,166 cells, tile 3.5% of 19,792 | ring output run, `make check-slvt` |
 | Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.0% of the core in cells after routing | ring output run |
