@@ -129,7 +129,9 @@ proc repeat_far_pins {threshold distance_um cluster_um cell_name channel} {
     set far {}
     set sum_x 0
     set sum_y 0
+    # The agent ports' kept buffers stay on their net (ODB-0370 on such a buffer stopped this step once)
     foreach iterm $sinks {
+      if {[[$iterm getInst] isDoNotTouch]} continue
       lassign [iterm_xy $iterm] x y
       if {abs($x - $dx) + abs($y - $dy) > $distance} {
         lappend far $iterm
