@@ -353,9 +353,10 @@ figures in ``signoff/pending``.
   outside the spine straps. Its setup is +0.04 ps at SS and its hold +6.0 ps
   at FF.
 - The top's RTL comparison passes on the current placed database. Its routed
-  layout is in its ECO stages and has not been signed off: after the timing
+  layout stopped in the timing mend and is not signed off: after the timing
   ECO it read -146.9 ps of setup at SS in the flow's own timing, with 264
-  router violations.
+  router violations, and the channel between the SRAM columns had no room
+  for the mend's cells.
 - The top's last full sign-off, of the earlier layout with the RTL of dee3c53,
   missed setup by 23.3 ps at SS from tile 0's ring output into the bridge's
   arrival position, met every hold item, and failed the RTL comparison that

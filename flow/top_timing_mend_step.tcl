@@ -307,16 +307,10 @@ switch $step {
         lappend locked $inst
       }
     }
-    # Where the locked cells leave a new cell no site within the legalizer's reach (DPL-0036), legalize again with
-    # every cell free and a reach past the full channel between the SRAM columns; the nets of every cell that moved are then routed again below.
-    if {[catch {detailed_placement} message]} {
-      puts "timing_mend: legalization with the unchanged cells locked failed ($message), legalizing every cell"
-      foreach inst $locked {
-        $inst setPlacementStatus PLACED
-      }
-      set locked {}
-      detailed_placement -max_displacement {1000 400}
-    }
+    # No fallback with every cell free here: this step routes only the touched nets, and on the paired run's
+    # database such a legalization moved nearly every cell, after 403 new cells had found no site, and the router's
+    # first pass over the touched nets read 241,650 violations (runs/pequin_rms_paired_registers.rst).
+    detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }

@@ -123,3 +123,36 @@ free within the default reach of 100 rows (373be90, 352e483). With a wider
 reach the incremental global route then stopped on overflow (GRT-0232), which
 is now allowed (ec947a5). The router of every net then ended its 64 passes
 with 264 violations, down from 24,416.
+
+The timing mend stopped first with ODB-0370, when a slew repeater tried to take
+the input of a kept agent port buffer off its net (mended in the commit after
+ec947a5). Run again, its legalization with the unchanged cells locked found no
+site for 403 new cells (DPL-0036), and its fallback with every cell free moved
+nearly every cell, so that the router's first pass over the touched nets read
+241,650 violations. The run was stopped there, at 08:46 of the session, since
+neither the mend nor the top's sign-off could end before the session had to
+land. The fallback was taken out of the mend again. The top of the paired run
+is therefore not signed off, and no picture of it was made: its last database
+is the timing ECO's (-146.9 ps setup at SS, -4.8 ps hold at FF in that stage's
+own timing, 264 router violations).
+
+What the run shows
+------------------
+
+- The RTL comparison's misses came from register naming alone, and the packed
+  age matrix and the mesh port's constant bits after the register mend them.
+- The route stage's hold repair with the setup margin put in 9 delay cells, and
+  the rest fell to the timing ECO, whose 609 delay cells overflowed the channel
+  between the SRAM columns. The channel is full: 403 cells of the mend found no
+  site there. Either the hold repair must run before detailed routing again, or
+  the SRAM band needs more room.
+- The region's tree is late at the directory's M3 registers (the north band's
+  buffer at 112.3 ps of slew), which set the worst setup path at global route
+  with 138 ps of skew.
+- The tile's tighter ring output budget gained nothing, and its ring output
+  registers are clocked late and placed far from their pins.
+
+The project's own checks were not run on this run's databases, since the top
+did not reach its final stage. ``make check-bumps`` passes on its grid (280 VDD
+and 224 VSS points). CI (``.ci/run`` on a clean clone of 09445f6, empty home,
+``THREADS=3 SIGNOFF_CORES=3`` beside the top's layout) passed in 1,000 s.

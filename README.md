@@ -23,9 +23,10 @@ RTL comparison pairs every register again. Both levels were laid out again with 
 
 - The tile is SIGNOFF OPEN: every check passes but the IR drop, which is listed: VDD 0.515% and VSS 0.437%
   against its share of 0.4%, on the south edge outside the spine straps. Setup is +0.04 ps and hold +6.0 ps.
-- The top's RTL comparison passes on its placed database (`signoff run --only rtl`). Its routed layout was
-  still in its ECO stages when this was written: the timing ECO's delay cells overflowed the channel between
-  the SRAM columns, and its detailed route ended with about 265 violations. Its sign-off had not run.
+- The top's RTL comparison passes on its placed database (`signoff run --only rtl`). Its layout did not
+  finish: the timing ECO's 609 delay cells overflowed the channel between the SRAM columns and its route ended
+  with 264 violations at -146.9 ps of setup, and the timing mend could not legalize its cells. The top of this
+  run is not signed off, and the project's own checks were not run on it.
 - The top's last full sign-off is that of the ring output run (`runs/pequin_rms_ring_output.rst`, RTL of
   dee3c53): setup -23.3 ps at SS, every hold item met, the RTL comparison failed. Its databases were replaced
   by this run.
@@ -46,7 +47,7 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open IR only (listed): VDD 0.515%, VSS 0.437% against 0.4%; setup +0.04 ps at SS, hold +6.0 ps at FF, 17.32 mW | `pequin_rms_paired_registers.rst`, paired run |
-| Sign-off, top | SIGNOFF PASS | paired run: not yet run; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
+| Sign-off, top | SIGNOFF PASS | paired run: not run, the layout stopped in the timing mend; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
 | RTL comparison, top | every register and output paired and proven | passes on the paired run's placed database (`signoff run --only rtl` on a configuration naming `3_2_place.odb`, 121 s) | paired run |
 | Ring clock, setup | 943 ps, no negative slack | tile +0.04 ps (paired run); top -146.9 ps at SS after the paired run's timing ECO (its own timing); -23.3 ps at sign-off of the ring output run | as above |
 | Hold, every mode at SS, TT and FF | no negative slack | tile +6.0 ps (paired run); top -4.8 ps at FF after the paired run's timing ECO; +8.1 ps at sign-off of the ring output run | as above |
