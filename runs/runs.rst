@@ -530,6 +530,16 @@ causes and fixes.
      - 0
      - 78,945 um2 die (top)
      - ``pequin_rms_ring_output.rst``
+   * - ``ring_tile`` and ``pequin_rms``, registers paired for the RTL comparison, tile ring output budget, bridge gate groups padded; tile signed off, top stopped in its timing mend
+     - 67015db (RTL), d56871d (tile flow), ec947a5 and 11b3e5b (top flow)
+     - tile GDS and sign-off (OPEN, IR listed); top timing ECO
+     - tile +0.04 ps (sign-off); top -146.9 ps (timing ECO's own timing)
+     - top -1,792.8 ps
+     - tile +6.0 ps (sign-off, FF); top -4.8 ps (timing ECO, FF)
+     - 0
+     - tile 0; top 264 (router)
+     - -
+     - ``pequin_rms_paired_registers.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

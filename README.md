@@ -31,8 +31,10 @@ RTL comparison pairs every register again. Both levels were laid out again with 
   dee3c53): setup -23.3 ps at SS, every hold item met, the RTL comparison failed. Its databases were replaced
   by this run.
 
-The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. Each of
-sign-off's misses stands in `signoff/pending` with its figure.
+The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. The
+tile's one miss stands in `signoff/pending` with its figure. The top's rows there keep the figures of the ring
+output run's sign-off; a top built by `make top-gds` from this commit stops in its timing mend (DPL-0036), as
+in the paired run, and its router violations, setup and hold misses stand in no row, since it was never signed off.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless sta
 with the RTL of dee3c53, the tile with the flow of f262668 and the top with the flow of 2cb4522, signed off
 with `--record` (`pequin_rms_ring_output.rst`); its databases were replaced by the paired run. "Paired run" means
 the databases of both levels built with the RTL of 67015db, the tile with the flow of d56871d and the top with
-the flow of ec947a5 (`pequin_rms_paired_registers.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
+the flow of ec947a5 (its timing mend with that of 11b3e5b) (`pequin_rms_paired_registers.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
 the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
