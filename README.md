@@ -78,7 +78,7 @@ the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier pas
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (paired run); top 29 of 30, 20 of 20 (mutant 31 survives, listed; ring output run) | sign-off |
 | Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the ring output run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the ring output run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 16.7 min (1,000 s, THREADS=3 beside the top's layout) on a clean checkout with an empty home | 09445f6 |
+| CI | about 20 minutes | passed in 11.1 min (669 s, THREADS=8) on a clean checkout with an empty home | 2b7ea85 |
 
 ## Tools
 
@@ -96,8 +96,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile through global
 placement with its constraint, supply and floorplan checks, the divider's multicycle proof, and
-`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 1,000 s at
-commit 09445f6 (THREADS=3 and SIGNOFF_CORES=3, beside a layout run). Other targets:
+`signoff run --early` at both levels. On a clean checkout with an empty home it passed in 669 s at
+commit 2b7ea85 (THREADS=8, SIGNOFF_CORES=8). Other targets:
 
 | Target | Does |
 |---|---|
