@@ -428,10 +428,11 @@ A region is the 1 KB named by address bits 51:10. A tile holds a region from
 the cycle in which its ``READ`` of the region leaves on ``mesh_tx_flit`` until
 its ``EVICT`` of the region leaves there, until the ``COMPLETE`` of a
 ``SNOOP_INVALIDATE`` that it answered, or until its answer to a
-``BACK_INVALIDATE`` of the region. A ``READ`` that leaves on
+``BACK_INVALIDATE`` of the region. For a ``READ`` that leaves on
 ``mesh_tx_flit`` after its agent has answered a ``SNOOP_INVALIDATE`` or
 ``BACK_INVALIDATE`` of the region, dropping the ``READ``'s data under agent
-rule 5, does not make its tile hold the region. A cross-die snoop is looked up
+rule 5, either outcome is correct for its tile from that departure until one
+of the ends of holding above. A cross-die snoop is looked up
 once, at some cycle between its arrival on ``mesh_rx_flit`` and
 its first answer on ``mesh_tx_flit``. A tile that holds the region for the
 whole of that window gets the SNP, and a tile that holds it at no time in the

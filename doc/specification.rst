@@ -602,6 +602,10 @@ its reason, and to write the bridge's eject queue entries early, with the
 repair run's setup report as its reason (run record *Both levels, laid out again after four RTL repairs*),
 and to write the bridge's directory share and the directory's ring output
 queue early, with the early write run's setup report as its reason (run record
-*Both levels, laid out again with the bridge's early entry writes*).
+*Both levels, laid out again with the bridge's early entry writes*), and to
+make the inject queue's age matrix a packed array and set the mesh port's
+constant header bits after its transmit register, with the RTL comparison as
+its reason (run record *Both levels, laid out again with the RTL comparison's
+registers paired*).
 A further change to the RTL needs a failing test or a sign-off report as its
 reason.
