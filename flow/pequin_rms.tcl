@@ -179,10 +179,16 @@ set route_hold_margin 10
 set route_setup_margin 35
 set repair_max_utilization 95
 
-# Keep the setup margin in the hold repair at global route
-# Without it the repair took setup from +35.3 ps to -111.7 ps at SS (RTL of dee3c53): it put HB4 delay cells of
-# 90 to 125 ps each on setup paths, three on one path, such as behind the SRSP queue's read pointer.
-set route_hold_options [list -setup_margin $route_setup_margin]
+# Let the hold repair at global route spend setup, and keep the clock tree's cells in place in the legalization
+# after it (flow/route.tcl)
+# Bound by the setup margin, the hold repair of the paired run put in 9 delay cells where the tree stage's skew had
+# left no setup margin, and the timing ECO then needed 609, which overflowed the channel between the SRAM columns.
+# Without the bound (RTL of dee3c53) it took setup from +35.3 ps to -111.7 ps at SS, with it to -102.2 ps, so the
+# bound kept little setup. Hold is mended here, where the cells still have room, and setup by the ECO stages'
+# threshold swaps, which took the ring output run from -138.3 ps to -39.7 ps. In the paired run worst setup also
+# fell from +3.3 ps to -171.3 ps across the legalization and incremental route after the repairs.
+set route_hold_options {}
+set route_keep_clock_cells 1
 
 # Routing
 # The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone. Clock nets are

@@ -10,7 +10,7 @@ set layers [join $routing_layers -]
 # A level may keep its clock nets to a narrower range of layers (route_clock_layers), and give the repairs at
 # global route further options (route_setup_options, route_hold_options) in its settings file.
 foreach {name default} [list route_clock_layers $routing_layers route_setup_options {} route_hold_options {} \
-    route_slew_margin 0] {
+    route_slew_margin 0 route_keep_clock_cells 0] {
   if {![info exists $name]} {
     set $name $default
   }
@@ -50,12 +50,74 @@ repair_hold_keeping_ring_inputs $route_setup_margin -hold_margin $route_hold_mar
 set_case_analysis 0 $test_controls
 repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin
 
+# Keep the clock tree's cells in place while the new cells are legalized, where the level asks for it
+# (route_keep_clock_cells). Every cell on a net that the clock ports reach through buffers, inverters and clock
+# gates stays put, so the incremental route below does not route the clock nets again and the arrivals that the
+# repairs saw stand. In the paired run of the top, worst setup went from +3.3 ps after the repairs to -171.3 ps
+# after this legalization and route, with 121 new cells, on a path launched by the directory's M3 registers at
+# 584.5 ps. Should the legalization find no room around the kept cells, it runs again with them free.
+proc clock_tree_cells {block} {
+  set cells {}
+  set seen {}
+  set frontier {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend frontier [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      dict set cells [$inst getName] $inst
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend frontier [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+set repaired_setup [sta::worst_slack -max]
+set repaired_hold [sta::worst_slack -min]
+puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps" $repaired_setup $repaired_hold]
+set kept_cells {}
+if {$route_keep_clock_cells} {
+  set kept_cells [clock_tree_cells $block]
+  foreach inst $kept_cells {
+    $inst setPlacementStatus FIRM
+  }
+  puts "route: [llength $kept_cells] clock tree cells kept in place for the legalization"
+}
+
 # Legalize the new cells and route their nets again
 # The incremental route goes on with overflow as the first one does, since it stopped the top's route with
 # GRT-0232 on the SRAM band's congestion.
 global_route -start_incremental
 global_connect
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  if {![llength $kept_cells]} {
+    error $message
+  }
+  puts "route: legalization with the clock tree cells kept failed ($message), legalizing with them free"
+  foreach inst $kept_cells {
+    $inst setPlacementStatus PLACED
+  }
+  set kept_cells {}
+  detailed_placement
+}
+foreach inst $kept_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
@@ -68,6 +130,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
   > $build_dir/reports/route_global_hold_paths.txt
 set summary [open $build_dir/reports/route_summary.txt w]
 puts $summary [format "global route before repair, worst setup %.1f ps, worst hold %.1f ps" $routed_setup $routed_hold]
+puts $summary [format "global route after repair, before legalization, worst setup %.1f ps, worst hold %.1f ps" \
+  $repaired_setup $repaired_hold]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach side {max min} check {setup hold} {
