@@ -27,6 +27,8 @@ set repeat_slew 260.0
 set far_distance 40.0
 # Largest distance from their centroid at which a net's pins, all of them far, still share one repeater, in um
 set far_cluster 20.0
+# Distance from a new or changed cell within which unchanged cells are freed, should the legalization fail, in um
+set free_radius 5.0
 
 # Read a list written by a probe, one record a line
 proc read_list {name} {
@@ -307,10 +309,46 @@ switch $step {
         lappend locked $inst
       }
     }
-    # No fallback with every cell free here: this step routes only the touched nets, and on the paired run's
-    # database such a legalization moved nearly every cell, after 403 new cells had found no site, and the router's
-    # first pass over the touched nets read 241,650 violations (runs/pequin_rms_paired_registers.rst).
-    detailed_placement
+    # Where the locked cells leave a new cell no site, free the unchanged cells near the new and changed ones and
+    # legalize again. On the paired run's database 403 new cells found no site in the channel between the SRAM
+    # columns (DPL-0036), and a legalization with every cell free moved nearly every cell, so that the router's
+    # first pass over the touched nets read 241,650 violations (runs/pequin_rms_paired_registers.rst). Here only
+    # the cells within about free_radius of a new or changed cell are freed, and of those no register, clock gate,
+    # clock buffer or kept cell. The freed cells that move count as changed below, so their nets are routed again.
+    if {[catch {detailed_placement} message]} {
+      set radius [expr {round($free_radius * [$block getDbUnitsPerMicron])}]
+      set spots [dict create]
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        dict set spots [expr {$x / $radius}],[expr {$y / $radius}] 1
+      }
+      set still {}
+      set freed 0
+      foreach inst $locked {
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            if {[dict exists $spots [expr {$x / $radius + $dx}],[expr {$y / $radius + $dy}]]} {
+              set near 1
+            }
+          }
+        }
+        set master [[$inst getMaster] getName]
+        if {$near && ![string match *DF* $master] && ![string match ICG* $master] &&
+            ![string match clock_* [$inst getName]] && ![$inst isDoNotTouch]} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        } else {
+          lappend still $inst
+        }
+      }
+      set locked $still
+      puts "timing_mend: legalization with the unchanged cells locked failed ($message), $freed unchanged cells\
+        within about $free_radius um of the new and changed cells freed"
+      detailed_placement
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
