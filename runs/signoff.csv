@@ -61,10 +61,10 @@ ring_tile,core_area_um2,5784.53
 ring_tile,die_area_um2,6168.62
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,6
-ring_tile,hold_slack_ns,0.005968
+ring_tile,hold_slack_ns,0.006352
 ring_tile,period_ns,0.943
-ring_tile,power_mw,17.3152
-ring_tile,setup_slack_ns,4.1e-05
+ring_tile,power_mw,17.3157
+ring_tile,setup_slack_ns,-0.002756
 ring_tile,synth_cells,15945
 ring_tile,timed_endpoints,37191
 ring_tile,wire_length_um,197685
