@@ -1,0 +1,96 @@
+Both levels, laid out again with the clock tree kept in the route stage's legalization
+=====================================================================================
+
+The paired run (*Both levels, laid out again with the RTL comparison's
+registers paired*) stopped the top in its timing mend: the route stage's hold
+repair, bound by its setup margin, had put in 9 delay cells, the timing ECO
+then needed 609, which overflowed the channel between the SRAM columns, and
+the mend found no site for 403 new cells. This run lays out the top again
+from the RTL of 67015db with the flow below, in a worktree build at 4 threads
+to placement and 12 threads from the clock tree on, and routes the tile again,
+at 10 threads, because the route stage's script changed.
+
+Changes
+-------
+
+======================================  =======  ==============================================================
+Change                                  Commit   Reason
+======================================  =======  ==============================================================
+Top route: hold repair at global        0e73eda  the paired run's bound hold repair, above
+route without the setup bound
+Route stage: the clock tree's cells     0e73eda  in the paired run, worst setup fell from +3.3 ps after the
+kept in place while the repairs' new             repairs to -171.3 ps after the legalization and incremental
+cells are legalized, where the level             route
+asks (the top); setup and hold after
+the repairs reported
+Timing mend: where the locked           bf67e97  the paired run's mend, above
+legalization fails, only the unchanged
+cells within about 5 um of new or
+changed cells are freed, not every cell
+======================================  =======  ==============================================================
+
+A trial not taken
+-----------------
+
+Before these changes, a step at the end of the tree stage routed the repaired
+tree database globally and padded or unpadded every group of registers and
+gates again to the balancing target with the global route's wires
+(``flow/clock_probe.tcl`` on the paired run's route database had put the
+SRAM band's groups at the top of the SRAM stack at about 545 ps, against 459
+ps in the tree stage's estimate, and the directory's M3 registers on them).
+Measured with its own incremental global route, it took the branches' means
+from 455.7 to 554.8 ps to 504.0 to 642.9 ps: padding some groups of a band
+routed the band's shared net again, and the SRAM band's gate groups on it came
+out up to 150 ps later. Worst setup went from -109.7 ps to -41.9 ps, worst hold
+from -34.4 ps to -124.0 ps. The route stage's own global route of that
+database, from scratch, read -97.7 ps and -58.2 ps. The step was taken out
+again; the tree stage is that of the paired run.
+
+Tile
+----
+
+The tile's flow did not change, but its route stage's script did, so the tile
+was routed again from its clock tree database at 10 threads (route 2,106 s, beside the top;
+final, stream, abstract and views after it). The netlist (``6_final.v``) and
+the abstract came out byte-identical to the paired run's; the detailed routes
+did not. Sign-off, ``signoff run signoff/ring_tile.toml -j 3 --record``::
+
+  FAIL  slack        44 of 45 items passed, 402 s
+        fail output_setup/func/SS: -0.002756 ns (at least 0), ring_nb_out[14]$_DFF_P_/QN to ring_nb_out[14]; 2 of 867 endpoints miss, by 0.003766 ns in all
+  OPEN  ir           0 of 2 items passed, 705 s
+        fail drop/VDD: 0.51486 % (at most 0.4), 3.6 mV at place3994 (36.666, 2.43)
+        fail drop/VSS: 0.43686 % (at most 0.4), 3.06 mV at place3999 (36.126, 2.16)
+  SIGNOFF FAIL ring_tile (not signed off): 25 passed; failed: slack; open: ir
+
+The paired run's routes of the same netlist met that output by 0.04 ps. The
+path runs from its register, clocked 298.0 ps after the clock port, through an
+inverter and two ``BUFx6f_ASAP7_75t_SL`` over about 40 um of wire to the pin;
+every cell on it is SL already, and the final stage's threshold swaps leave
+registers alone. The miss is listed in ``signoff/pending``, and ``signoff run
+--only slack`` then read it as listed. Hold is +6.4 ps at FF and power 17.32
+mW; every other check passes as in the paired run.
+
+Top
+---
+
+=============================  ========  =============================================
+Stage                          Time      Note
+=============================  ========  =============================================
+synthesis to placement         431 s     netlist as in the paired run; global
+                                         placement and placement ran again (226 s)
+                                         once the tile's new views were written;
+                                         placement -3.9 ps worst setup after repair
+clock tree                     304 s     -4.3 ps setup at SS, hold +1.9 ps at FF
+route                          2,869 s   global route -89.9 ps setup, -62.9 ps hold
+                                         before repair; -57.1 ps and -35.8 ps after
+                                         the repairs, before legalization: the hold
+                                         repair, now unbound, still put in no delay
+                                         cell (17 resized); -124.6 ps setup (total
+                                         -1,571.9 ps) and -35.8 ps hold at FF after
+                                         legalization with 8,658 clock tree cells
+                                         kept and the incremental route; router 0
+                                         violations
+ECO                            1,605 s   -197.2 ps setup at SS, -43.8 ps hold at FF,
+                                         -35.2 ps hold at SS; 534 cells added or
+                                         changed; 144 slew and capacitance misses
+=============================  ========  =============================================
