@@ -9,13 +9,14 @@ and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
 BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
-The current layout is that of the RTL of dee3c53, the tile built with the flow
-of commit f262668 and the top with the flow of commit 2cb4522 (run record
-*Both levels, laid out again with the directory's early ring output writes*).
-The ``signoff`` command fails on it at both levels, so the block is not signed
-off (see `Open items`_). The floorplan and pin places below were read from the
-top's database of commit 9b40f24, and the scripts that set them are unchanged
-in the current flow. Every other figure names its run.
+The current layout is that of the RTL of 67015db, the tile routed again with
+the flow of commit 0e73eda and the top built with the flow of commit a494642,
+whose final stage reads the ECO stage's database (run record *Both levels,
+laid out again with the clock tree kept in the route stage's legalization*,
+the kept clock run). Neither level is signed off: the ``signoff`` command
+finds misses at both, listed with their figures (see `Open items`_). The floorplan and pin places below
+were read from the top's database of commit 9b40f24, and the scripts that set
+them are unchanged in the current flow. Every other figure names its run.
 
 Floorplan
 ---------

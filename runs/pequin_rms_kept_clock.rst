@@ -92,5 +92,48 @@ route                          2,869 s   global route -89.9 ps setup, -62.9 ps h
                                          violations
 ECO                            1,605 s   -197.2 ps setup at SS, -43.8 ps hold at FF,
                                          -35.2 ps hold at SS; 534 cells added or
-                                         changed; 144 slew and capacitance misses
+                                         changed; 144 slew and capacitance misses;
+                                         router 0 violations
+timing ECO                     stopped   threshold swaps -38.9 ps; one-corner hold
+                                         probes asked for 3,567 delay cells at 2,136
+                                         pins, 1,820 found no site; router 381,699
+                                         violations at 80% of its first pass
+final, stream                  117 s     reads the ECO stage's database (a494642):
+                                         630 threshold swaps; -38.9 ps setup at SS,
+                                         -43.8 ps hold at FF, -35.2 ps hold at SS in
+                                         its own timing
 =============================  ========  =============================================
+
+Legalizing with the clock tree's cells kept did not keep setup: it was -57.1
+ps after the repairs and -124.6 ps after the legalization and incremental
+route, though the total fell to -1,571.9 ps against -45,581.1 ps in the
+paired run. The hold repair without its setup bound still put in no delay
+cell, because setup was negative on the paths it would have delayed.
+
+The timing ECO's one-corner hold probe at FF listed 2,107 pins in function
+mode, against 389 in the paired run. 1,366 of them are the agent output port
+buffers of the tiles' ``agent_tx_flit`` outputs. Their hold budget counts from
+the register nearest the mean clock arrival at FF (sign-off's
+``at_mean_arrival``): ``u_bridge.u_direct_queue.entry[440]`` at 370.8 ps in
+this layout, against ``u_bridge.u_srsp_queue.entry[382]`` at 338.4 ps in the
+paired run (a one-corner FF session on each ECO database with its SPEF and
+the tile's current view). The tiles' clock pins are at the same time in both
+(165 ps), and the output of ``u_tile_1/agent_tx_flit[170]`` misses by 19.9 ps
+where it met by 12.8 ps. The register mean moved because the SRAM band's gate
+feed, ``clock_gate_feed_3`` and ``clock_gates_sram``, took 152.8 ps against
+116.2 ps: its routes through the SRAM band came out slower. The probes' 3,567
+delay cells left 1,820 cells with no site while the unchanged cells were
+locked (DPL-0034, DPL-0036); where they would have gone was not mapped. With
+every cell free, the router read 381,699 violations at 80% of its first pass,
+and the run was stopped.
+
+The final stage therefore reads the ECO stage's database (a494642), which has
+a clean route, and its own threshold swaps took setup from -197.2 ps to -38.9
+ps. The timing ECO, mend, touch and clock slew split stay in the tree, outside
+the chain to the final stage.
+
+.. image:: pequin_rms_kept_clock_routed.png
+   :height: 480
+
+The routed top: tiles 7 to 0 from south to north, the bridge band, the SRAM
+columns and the north band.
