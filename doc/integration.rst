@@ -138,15 +138,14 @@ reaches the master. Take *d* as the time by which that mean follows the
 arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
 the master. The master then has 1,040 ps + *d* - *w* for an input of the block
 and 1,040 ps - *d* + *w* for an output. ``make check-clocks`` prints both
-arrivals at each corner (the note ``forwarded clock``). On the layout of the
-run record *Both levels, laid out again with the directory's early ring output
-writes* they were:
+arrivals at each corner (the note ``forwarded clock``). On the current layout
+(kept clock run) they are:
 
 ======  ==============================  ========================  =================
 Corner  ``axi_aclk`` at its pin         Mean at the registers     *d*
 ======  ==============================  ========================  =================
-SS      467.3 ps early, 535.5 ps late   470.2 ps                  -65.3 to +2.9 ps
-FF      346.5 ps early, 395.8 ps late   354.6 ps                  -41.2 to +8.1 ps
+SS      482.2 ps early, 553.2 ps late   486.0 ps                  -67.2 to +3.8 ps
+FF      361.2 ps early, 413.4 ps late   370.3 ps                  -43.1 to +9.1 ps
 ======  ==============================  ========================  =================
 
 Take the *d* that binds each of your paths: the smallest for an input of the
@@ -179,7 +178,7 @@ In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
 to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
 flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. On the
-current layout they hold 53,411 flops in all.
+current layout they hold 53,408 flops in all (``make check-scan``).
 
 Port budgets
 ------------
@@ -266,13 +265,13 @@ the block the limit is shared between the levels, because their drops add.
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
 tile          0.4%                    0.5%                        VDD 0.515%, VSS 0.437% (sign-off), over
-top           2.0%                    2.5%                        VDD 1.21%, VSS 1.07% (sign-off)
-both          2.4%                    3.0%                        VDD 2.03%, VSS 1.88% at 1.25 times
+top           2.0%                    2.5%                        VDD 1.15%, VSS 1.11% (sign-off)
+both          2.4%                    3.0%                        IR_SCALED at 1.25 times
                                                                   (``make check-ir-scaled``)
 ============  ======================  ==========================  ===================================================
 
 Each directory SRAM is taken as 2 mW. On the current layout the workload draws
-198.3 mW in the top's sign-off, tiles and SRAMs included, and 17.32 mW in the
+199.9 mW in the top's sign-off, tiles and SRAMs included, and 17.32 mW in the
 tile's own.
 
 Hand-off views
@@ -349,22 +348,25 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The tile is SIGNOFF OPEN: every check passes but its IR drop, VDD 0.515% and
-  VSS 0.437% of static drop against its share of 0.4%, along its south edge
-  outside the spine straps. Its setup is +0.04 ps at SS and its hold +6.0 ps
-  at FF.
-- The top's RTL comparison passes on the current placed database. Its routed
-  layout stopped in the timing mend and is not signed off: after the timing
-  ECO it read -146.9 ps of setup at SS in the flow's own timing, with 264
-  router violations, and the channel between the SRAM columns had no room
-  for the mend's cells.
-- The top's last full sign-off, of the earlier layout with the RTL of dee3c53,
-  missed setup by 23.3 ps at SS from tile 0's ring output into the bridge's
-  arrival position, met every hold item, and failed the RTL comparison that
-  the current RTL mends. Flat timing then missed setup (-27.7 ps at SS), the
-  skew across the levels (105.5 ps at SS, 115.8 ps at FF, against 100 ps) and
-  the port registers (-50.9 ps at SS, +73.6 ps at FF from their mean, against
-  40 ps) missed too.
+- The tile misses its output setup budget by 2.8 ps at SS on
+  ``ring_nb_out[14]`` (2 of 867 outputs), and its static drop, VDD 0.515% and
+  VSS 0.437% against its share of 0.4%, along its south edge outside the spine
+  straps. Both are listed. Its hold is +6.4 ps at FF.
+- The top misses setup by 38.9 ps at SS (17 endpoints, the worst from the
+  bridge's lookup queue into an SRAM address pin), hold by 40.6 ps at FF (215
+  endpoints, the worst from ``mesh_rx_flit[237]``), output hold by 19.9 ps at
+  FF on 771 of the agent outputs ``agentN_tx_flit``, and the slew limit on 84
+  pins (436.0 ps against 320 ps). All are listed. Its RTL comparison, routing,
+  DRC, LVS and IR drop pass. The timing ECO that mends such misses on the
+  routed database could not place its delay cells, so the final stage reads
+  the ECO stage's database.
+- Flat timing across the levels misses setup (-38.9 ps at SS) and hold (-40.6
+  ps at FF); the skew across the levels (136.7 ps at SS, 145.4 ps at FF,
+  against 100 ps) and the port registers (+68.1 ps at SS, +92.7 ps at FF from
+  their mean, against 40 ps) miss too. The agent outputs' hold budget counts
+  from the register nearest the mean arrival, and the SRAM band's gated
+  registers came out later than in the layout before it (run record *Both
+  levels, laid out again with the RTL comparison's registers paired*).
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One

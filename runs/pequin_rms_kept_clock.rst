@@ -137,3 +137,66 @@ the chain to the final stage.
 
 The routed top: tiles 7 to 0 from south to north, the bridge band, the SRAM
 columns and the north band.
+
+Sign-off of the top, ``signoff run signoff/pequin_rms.toml -j 9 --record``,
+about 1,700 s, before the misses below were listed::
+
+  FAIL  electrical   10 of 19 items passed, 251 s
+        fail slew/func/SS: 84 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.436 ns (at most 0.32)
+  FAIL  slack        41 of 54 items passed, 255 s
+        fail setup/func/SS: -0.038872 ns (at least 0), u_bridge.u_lookup_queue.entry[304]$_DFF_P_/QN to u_directory.g_way[1].u_sram.u_macro/addr_in[3]; 17 of 22797 endpoints miss, by 0.2748 ns in all
+        fail hold/func/FF: -0.040637 ns (at least 0), mesh_rx_flit[237] to rsp_flit[237]$_DFF_P_/D; 215 of 22797 endpoints miss, by 1.96 ns in all
+        fail output_hold/func/FF: -0.019906 ns (at least 0), u_tile_1/agent_tx_flit[170] to agent1_tx_flit[170]; 771 of 2585 endpoints miss, by 6.137 ns in all
+  PASS  ir           2 of 2 items passed, 701 s
+  PASS  rtl          7 of 7 items passed, 761 s
+  PASS  mutants      2 of 2 items passed
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail ring_tile: build/signoff/ring_tile/report.json says FAIL
+  SIGNOFF FAIL pequin_rms (not signed off): 26 passed; failed: slack, electrical, levels
+
+The slew, setup and hold items fail in the shift and capture modes with the
+same worst pins; hold also misses at SS (-27.7 ps, 8 endpoints) and TT (-36.0
+ps, 26). The RTL comparison passes on the final netlist, IR drop reads VDD
+1.15% and VSS 1.11% against 2.0% at 199.9 mW, and the mutants check catches
+29 of 30 and 20 of 20, with the one listed survivor. Each miss was then
+listed in ``signoff/pending`` with its figure, and both levels were signed off
+again (below).
+
+The project's own checks (``make -k check-scan check-reset check-divider
+check-floorplan check-bumps check-flat-timing check-clocks check-slvt``):
+
+=========================  =======  ==============================================
+Check                      Verdict  Figure
+=========================  =======  ==============================================
+``check-scan``             pass     8 chains, 53,408 flops at the top; 8 chains of
+                                    719 flops in the tile
+``check-reset``            pass     26 control outputs known after reset
+``check-divider``          pass     proof and cover
+``check-floorplan``        pass     every floorplan and scan target of both levels
+``check-bumps``            pass     280 VDD and 224 VSS points
+``check-flat-timing``      fail     setup -38.9 ps at SS (17 endpoints); hold
+                                    -40.6 ps at FF (1,197 outputs, 194 paths
+                                    inside the top, 20 inputs, 4 from a tile)
+``check-clocks``           fail     skew across the levels 136.7 ps at SS, 145.4
+                                    ps at FF; port registers +68.1 ps at SS, +92.7
+                                    ps at FF; insertion 595.8 ps latest at SS
+``check-slvt``             pass     top 8.7% of 38,809 cells, tile 3.8% of 19,904
+=========================  =======  ==============================================
+
+What the run shows
+------------------
+
+- Keeping the clock tree's cells in place in the route stage's legalization
+  did not keep the repaired setup: -57.1 ps before it, -124.6 ps after it and
+  the incremental route. The cause of that fall was not found in this run.
+- The hold repair at global route, unbound, still put in no delay cell, since
+  the paths it would delay miss setup there. In this flow hold is left to the
+  ECO stages, and the one-corner probes of the timing ECO then find far more
+  than the two-corner sessions before them showed.
+- The clock nets through the SRAM band vary from one route to the next by tens
+  of picoseconds (the gate feed 152.8 ps against 116.2 ps at FF; the tree
+  balanced at global route moved by up to 150 ps when a band's net was routed
+  again). The port budgets count from the register nearest the mean arrival,
+  so such a change moved every agent output's hold budget by 32.4 ps.
+- The tile's ring output margin is within the router's spread: the same
+  netlist met it by 0.04 ps in one route and missed by 2.8 ps in the next.

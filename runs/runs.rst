@@ -540,6 +540,16 @@ causes and fixes.
      - tile 0; top 264 (router)
      - -
      - ``pequin_rms_paired_registers.rst``
+   * - ``ring_tile`` routed again and ``pequin_rms`` laid out again, clock tree kept in the route stage's legalization, hold repair at global route unbound; the timing ECO stopped, the final stage reads the ECO stage's database
+     - 67015db (RTL), 0e73eda (tile route), a494642 (top flow)
+     - GDS and sign-off of both levels (FAIL, misses listed)
+     - tile -2.8 ps; top -38.9 ps (sign-off)
+     - top -274.8 ps
+     - tile +6.4 ps; top -40.6 ps (sign-off, FF)
+     - 0
+     - 0
+     - 78,915 um2 die (top)
+     - ``pequin_rms_kept_clock.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -18,66 +18,70 @@ turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rm
 eject queues, its directory share and the directory's ring output queue write their free entries early, so that
 their clock gate enables no longer wait for the late decisions. Since 67015db the inject queue's age matrix is a
 packed array and the mesh port sets its constant header bits after its transmit register, so that sign-off's
-RTL comparison pairs every register again. Both levels were laid out again with that RTL
-(`runs/pequin_rms_paired_registers.rst`, "paired run"):
+RTL comparison pairs every register again. Both levels were laid out again with that RTL, the tile routed
+again and the top built with the flow of a494642, whose final stage reads the ECO stage's database
+(`runs/pequin_rms_kept_clock.rst`, "kept clock run"):
 
-- The tile is SIGNOFF OPEN: every check passes but the IR drop, which is listed: VDD 0.515% and VSS 0.437%
-  against its share of 0.4%, on the south edge outside the spine straps. Setup is +0.04 ps and hold +6.0 ps.
-- The top's RTL comparison passes on its placed database (`signoff run --only rtl`). Its layout did not
-  finish: the timing ECO's 609 delay cells overflowed the channel between the SRAM columns and its route ended
-  with 264 violations at -146.9 ps of setup, and the timing mend could not legalize its cells. The top of this
-  run is not signed off, and the project's own checks were not run on it.
-- The top's last full sign-off is that of the ring output run (`runs/pequin_rms_ring_output.rst`, RTL of
-  dee3c53): setup -23.3 ps at SS, every hold item met, the RTL comparison failed. Its databases were replaced
-  by this run.
+- The tile's one new miss is output setup -2.8 ps at SS on `ring_nb_out[14]`: its netlist is byte-identical to
+  the paired run's, which met that output by 0.04 ps, and only its detailed routes differ. With the IR drop
+  (VDD 0.515%, VSS 0.437% against 0.4%) it is listed. Hold is +6.4 ps at FF.
+- The top passes the RTL comparison, routing, DRC, LVS, IR drop (VDD 1.15%, VSS 1.11% against 2.0%), power,
+  mutants and the bench, and misses setup (-38.9 ps at SS, 17 endpoints), hold (-40.6 ps at FF, 215
+  endpoints), output hold on the agent outputs (-19.9 ps at FF, 771 endpoints) and slew (436.0 ps on 84 pins
+  against 320 ps). Each miss is listed in `signoff/pending` with its figure. The timing ECO, which mends such
+  misses on the routed database, asked for 3,567 delay cells that found no site, so its stages stand outside
+  the chain to the final stage.
+- The project's own checks on this layout: scan shift through every chain, the reset simulation, the divider's
+  proof, floorplan, bumps and SLVT share pass; flat timing (setup -38.9 ps at SS, hold -40.6 ps at FF), the
+  skew across the levels (136.7 ps at SS, 145.4 ps at FF) and the port registers (+68.1 ps at SS, +92.7 ps at
+  FF, against 40 ps) miss.
 
-The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20. The
-tile's one miss stands in `signoff/pending` with its figure. The top's rows there keep the figures of the ring
-output run's sign-off; a top built by `make top-gds` from this commit stops in its timing mend (DPL-0036), as
-in the paired run, and its router violations, setup and hold misses stand in no row, since it was never signed off.
+The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
-`runs/` and the commit of the files that made it. "Ring output run" means the databases of both levels built
-with the RTL of dee3c53, the tile with the flow of f262668 and the top with the flow of 2cb4522, signed off
-with `--record` (`pequin_rms_ring_output.rst`); its databases were replaced by the paired run. "Paired run" means
-the databases of both levels built with the RTL of 67015db, the tile with the flow of d56871d and the top with
-the flow of ec947a5 (its timing mend with that of 11b3e5b) (`pequin_rms_paired_registers.rst`). "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on
-the RTL of 977d66c, signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
+`runs/` and the commit of the files that made it. "Kept clock run" means the current databases of both levels,
+built with the RTL of 67015db, the tile routed again with the flow of 0e73eda and the top built with the flow of
+a494642, signed off with `--record`, and the project's own checks on them (`pequin_rms_kept_clock.rst`). "Ring
+output run" means the databases of both levels built with the RTL of dee3c53, the tile with the flow of f262668 and
+the top with the flow of 2cb4522 (`pequin_rms_ring_output.rst`), and "paired run" those of the RTL of 67015db, the
+tile with the flow of d56871d and the top with the flow of ec947a5 (`pequin_rms_paired_registers.rst`); both were
+replaced. "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on the RTL of 977d66c,
+signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open IR only (listed): VDD 0.515%, VSS 0.437% against 0.4%; setup +0.04 ps at SS, hold +6.0 ps at FF, 17.32 mW | `pequin_rms_paired_registers.rst`, paired run |
-| Sign-off, top | SIGNOFF PASS | paired run: not run, the layout stopped in the timing mend; ring output run: SIGNOFF FAIL, 26 passed, failed slack (setup), rtl (81 registers and 1 output not matched to the RTL, mended in 67015db) and levels | `pequin_rms_paired_registers.rst`, `pequin_rms_ring_output.rst` |
-| RTL comparison, top | every register and output paired and proven | passes on the paired run's placed database (`signoff run --only rtl` on a configuration naming `3_2_place.odb`, 121 s) | paired run |
-| Ring clock, setup | 943 ps, no negative slack | tile +0.04 ps (paired run); top -146.9 ps at SS after the paired run's timing ECO (its own timing); -23.3 ps at sign-off of the ring output run | as above |
-| Hold, every mode at SS, TT and FF | no negative slack | tile +6.0 ps (paired run); top -4.8 ps at FF after the paired run's timing ECO; +8.1 ps at sign-off of the ring output run | as above |
-| Slew | 320 ps | met at both levels | as above |
-| `ring_clk` insertion, latest register | 600 ps | 557.7 ps (mean 474.2 ps), flat over both levels; tile alone 293.4 ps latest, 251.4 ps mean | ring output run, `make check-clocks` |
-| `axi_clk` insertion, latest register | 710 ps | 504.0 ps (mean 470.0 ps) | as above |
-| Skew within a tile | 80 ps | 35.7 ps at SS, 31.3 ps at FF | as above |
-| Skew across the levels | 100 ps at SS and FF | 105.5 ps at SS, 115.8 ps at FF | as above |
-| Port registers | within 40 ps of their mean | top -50.9 ps at SS (433 outside), +73.6 ps at FF (2,084 outside), the worst in the bridge's arrival position and direct queue; tile +21.2 ps; sign-off's clocks check passes | as above |
-| Skew between neighbouring tiles | 40 ps | 3.9 ps at SS, 3.7 ps at FF | as above |
-| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | sign-off's clock slew items pass; the clock slew stage split no driver | ring output run, sign-off |
-| Flat timing across the levels | no negative slack at SS and FF | setup -27.7 ps at SS (182 endpoints, tile 0's ring output into the bridge); hold +2.1 ps at FF | ring output run, `make check-flat-timing` |
-| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | ring output run, `make check-floorplan` |
+| Sign-off, tile | SIGNOFF PASS | TILE_VERDICT | `pequin_rms_kept_clock.rst`, kept clock run |
+| Sign-off, top | SIGNOFF PASS | TOP_VERDICT | `pequin_rms_kept_clock.rst`, kept clock run |
+| RTL comparison, top | every register and output paired and proven | passes on the final netlist (sign-off's rtl check, 7 of 7 items) | kept clock run |
+| Ring clock, setup | 943 ps, no negative slack | tile -2.8 ps on `ring_nb_out[14]` (listed); top -38.9 ps at SS, 17 endpoints (listed) | kept clock run, sign-off |
+| Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps; top -40.6 ps at FF (215 endpoints), -27.7 ps at SS; output hold -19.9 ps at FF on 771 agent outputs (all listed) | kept clock run, sign-off |
+| Slew | 320 ps | tile met; top 436.0 ps at SS on 84 pins (listed) | kept clock run, sign-off |
+| `ring_clk` insertion, latest register | 600 ps | 595.8 ps (mean 483.2 ps), flat over both levels; tile alone 299.3 ps latest, 252.9 ps mean | kept clock run, `make check-clocks` |
+| `axi_clk` insertion, latest register | 710 ps | 520.6 ps (mean 485.7 ps) | as above |
+| Skew within a tile | 80 ps | 64.6 ps at SS, 52.1 ps at FF | as above |
+| Skew across the levels | 100 ps at SS and FF | 136.7 ps at SS, 145.4 ps at FF (listed) | as above |
+| Port registers | within 40 ps of their mean | top +68.1 ps at SS (2,328 outside), +92.7 ps at FF (2,353 outside), the worst in the bridge's direct queue and the mesh transmit registers; tile -39.0 ps at SS, +29.4 ps at FF; sign-off's clocks check passes | as above |
+| Skew between neighbouring tiles | 40 ps | 7.1 ps at SS, 6.2 ps at FF | as above |
+| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | sign-off's clock items pass (18 of 18) | kept clock run, sign-off |
+| Flat timing across the levels | no negative slack at SS and FF | setup -38.9 ps at SS (inside the top, into an SRAM address pin); hold -40.6 ps at FF (1,197 outputs, 194 paths inside the top, 20 inputs, 4 from a tile) | kept clock run, `make check-flat-timing` |
+| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | kept clock run, `make check-floorplan` |
 | Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.03%, VSS 1.88% (tile and top summed) | ring output run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (paired run); top VDD 1.21%, VSS 1.07% at 198.3 mW (ring output run) | sign-off |
+| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (listed); top VDD 1.15%, VSS 1.11% at 199.9 mW | kept clock run, sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
-| SLVT share | at most 35% of cells | top 11.8% of 39,166 cells, tile 3.5% of 19,792 | ring output run, `make check-slvt` |
-| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.0% of the core in cells after routing | ring output run |
-| Top die area | goal 80,000 um2 | 78,945 um2 | ring output run, sign-off |
-| Channels between tiles | at most 10 um | 4.32 um | ring output run, `make check-floorplan` |
-| Cells | tile about 26,000, top about 17,000 of its own | tile 15,977 synthesized, 19,792 routed; top 26,595 synthesized (sign-off's count), 39,166 routed | ring output run |
-| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | ring output run, `make check-scan` |
+| SLVT share | at most 35% of cells | top 8.7% of 38,809 cells, tile 3.8% of 19,904 | kept clock run, `make check-slvt` |
+| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.4% of the core in cells after routing | kept clock run |
+| Top die area | goal 80,000 um2 | 78,915 um2 | kept clock run, sign-off |
+| Channels between tiles | at most 10 um | 4.32 um | kept clock run, `make check-floorplan` |
+| Cells | tile about 26,000, top about 17,000 of its own | tile 15,945 synthesized, 19,904 routed; top 26,019 synthesized (sign-off's count), 38,809 routed | kept clock run |
+| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | kept clock run, `make check-scan` |
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, RTL of ee435a9 |
 | Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of ee435a9 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (paired run); top 29 of 30, 20 of 20 (mutant 31 survives, listed; ring output run) | sign-off |
-| Coverage | lines and branches | 100% and 100% at both levels (one exclusion with its reason) | sign-off of the ring output run |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the ring output run | `views.rst`, 85d3354 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (the one survivor is listed) | kept clock run, sign-off |
+| Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | kept clock run, sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the kept clock run | `views.rst`, 85d3354 |
 | CI | about 20 minutes | passed in 11.1 min (669 s, THREADS=8) on a clean checkout with an empty home | 2b7ea85 |
 
 ## Tools
