@@ -266,7 +266,7 @@ Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
 tile          0.4%                    0.5%                        VDD 0.515%, VSS 0.437% (sign-off), over
 top           2.0%                    2.5%                        VDD 1.15%, VSS 1.11% (sign-off)
-both          2.4%                    3.0%                        IR_SCALED at 1.25 times
+both          2.4%                    3.0%                        VDD 2.09%, VSS 1.94% at 1.25 times
                                                                   (``make check-ir-scaled``)
 ============  ======================  ==========================  ===================================================
 

@@ -160,7 +160,7 @@ ps, 26). The RTL comparison passes on the final netlist, IR drop reads VDD
 1.15% and VSS 1.11% against 2.0% at 199.9 mW, and the mutants check catches
 29 of 30 and 20 of 20, with the one listed survivor. Each miss was then
 listed in ``signoff/pending`` with its figure, and both levels were signed off
-again (below).
+again (below the own checks).
 
 The project's own checks (``make -k check-scan check-reset check-divider
 check-floorplan check-bumps check-flat-timing check-clocks check-slvt``):
@@ -181,7 +181,19 @@ Check                      Verdict  Figure
                                     ps at FF; port registers +68.1 ps at SS, +92.7
                                     ps at FF; insertion 595.8 ps latest at SS
 ``check-slvt``             pass     top 8.7% of 38,809 cells, tile 3.8% of 19,904
+``check-ir-scaled``        pass     VDD 2.09%, VSS 1.94% at 1.25 times the
+                                    workload, tile and top summed (after the
+                                    second sign-off below)
 =========================  =======  ==============================================
+
+With the misses listed, both levels were signed off again with ``--record``
+(the tile at ``-j 4``, then the top at ``-j 11``)::
+
+  SIGNOFF OPEN ring_tile (not signed off): 25 passed; open: ir, slack
+  SIGNOFF OPEN pequin_rms (not signed off): 26 passed; open: slack, electrical, levels
+
+The top's levels item is open because the tile's report is OPEN. The figures
+are those of the first sign-off; ``runs/signoff.csv`` did not change.
 
 What the run shows
 ------------------

@@ -34,7 +34,9 @@ again and the top built with the flow of a494642, whose final stage reads the EC
 - The project's own checks on this layout: scan shift through every chain, the reset simulation, the divider's
   proof, floorplan, bumps and SLVT share pass; flat timing (setup -38.9 ps at SS, hold -40.6 ps at FF), the
   skew across the levels (136.7 ps at SS, 145.4 ps at FF) and the port registers (+68.1 ps at SS, +92.7 ps at
-  FF, against 40 ps) miss.
+  FF, against 40 ps) miss, and the static drop at 1.25 times the workload passes (VDD 2.09%, VSS 1.94%).
+- With every miss listed, sign-off reads SIGNOFF OPEN at both levels: the tile open on slack and IR, the top on
+  slack, electrical and levels (the tile's report is OPEN). Neither level is signed off.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
 
@@ -52,8 +54,8 @@ signed off with the files of 654d7f1. Figures of earlier passes are in `runs/run
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | TILE_VERDICT | `pequin_rms_kept_clock.rst`, kept clock run |
-| Sign-off, top | SIGNOFF PASS | TOP_VERDICT | `pequin_rms_kept_clock.rst`, kept clock run |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, open slack and IR, both listed: output setup -2.8 ps on `ring_nb_out[14]`; VDD 0.515%, VSS 0.437% against 0.4%; hold +6.4 ps at FF, 17.32 mW | `pequin_rms_kept_clock.rst`, kept clock run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open slack, electrical and levels, all listed: setup -38.9 ps at SS, hold -40.6 ps at FF, output hold -19.9 ps at FF, slew 436.0 ps on 84 pins; levels open on the tile's OPEN report; 199.9 mW | `pequin_rms_kept_clock.rst`, kept clock run |
 | RTL comparison, top | every register and output paired and proven | passes on the final netlist (sign-off's rtl check, 7 of 7 items) | kept clock run |
 | Ring clock, setup | 943 ps, no negative slack | tile -2.8 ps on `ring_nb_out[14]` (listed); top -38.9 ps at SS, 17 endpoints (listed) | kept clock run, sign-off |
 | Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps; top -40.6 ps at FF (215 endpoints), -27.7 ps at SS; output hold -19.9 ps at FF on 771 agent outputs (all listed) | kept clock run, sign-off |
@@ -67,7 +69,7 @@ signed off with the files of 654d7f1. Figures of earlier passes are in `runs/run
 | Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | sign-off's clock items pass (18 of 18) | kept clock run, sign-off |
 | Flat timing across the levels | no negative slack at SS and FF | setup -38.9 ps at SS (inside the top, into an SRAM address pin); hold -40.6 ps at FF (1,197 outputs, 194 paths inside the top, 20 inputs, 4 from a tile) | kept clock run, `make check-flat-timing` |
 | Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | kept clock run, `make check-floorplan` |
-| Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.03%, VSS 1.88% (tile and top summed) | ring output run, `make check-ir-scaled` |
+| Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.09%, VSS 1.94% (tile and top summed) | kept clock run, `make check-ir-scaled` |
 | IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (listed); top VDD 1.15%, VSS 1.11% at 199.9 mW | kept clock run, sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
 | SLVT share | at most 35% of cells | top 8.7% of 38,809 cells, tile 3.8% of 19,904 | kept clock run, `make check-slvt` |
@@ -82,7 +84,7 @@ signed off with the files of 654d7f1. Figures of earlier passes are in `runs/run
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (the one survivor is listed) | kept clock run, sign-off |
 | Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | kept clock run, sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the kept clock run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 11.1 min (669 s, THREADS=8) on a clean checkout with an empty home | 2b7ea85 |
+| CI | about 20 minutes | passed in 18.7 min (1,123 s, THREADS=3, beside both levels' sign-off) on a clean checkout with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 8fa6b49 |
 
 ## Tools
 
