@@ -1,10 +1,10 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 583fe7f with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit a6a25f0.
 Do not edit it by hand.
 
-``ring_tile``: FAIL
+``ring_tile``: OPEN
 -------------------
 
 .. list-table::
@@ -68,8 +68,8 @@ Do not edit it by hand.
      - pass
      - -
    * - ir
-     - fail
-     - drop/VDD: 0.42043 % (at most 0.4), 2.94 mV at place4021 (36.99, 4.05); drop/VSS: 0.43543 % (at most 0.4), 3.05 mV at place3925 (8.802, 129.6)
+     - open
+     - drop/VDD: 0.51486 % (at most 0.4), 3.6 mV at place3994 (36.666, 2.43); drop/VSS: 0.43686 % (at most 0.4), 3.06 mV at place3999 (36.126, 2.16)
    * - drc
      - pass
      - -
@@ -83,8 +83,8 @@ Do not edit it by hand.
      - pass
      - -
    * - slack
-     - pass
-     - -
+     - open
+     - output_setup/func/SS: -0.002756 ns (at least 0), ring_nb_out[14]$_DFF_P_/QN to ring_nb_out[14]; 2 of 867 endpoints miss, by 0.003766 ns in all
    * - clocks
      - pass
      - -
@@ -122,7 +122,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 15039
+     - 15047
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -258,35 +258,35 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 3475.04094
+     - 3492.09954
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.1469702640820584
+     - 0.14822614586230876
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.25142657319193323
+     - 0.2528944469749652
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.18424408918636995
+     - 0.1854872312239221
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.1469702640820584
+     - 0.14822614586230876
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.25142657319193323
+     - 0.2528944469749652
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.18424408918636995
+     - 0.1854872312239221
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.1469702640820584
+     - 0.14822614586230876
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.25142657319193323
+     - 0.2528944469749652
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.18424408918636995
+     - 0.1854872312239221
    * - clock_latency_ns
-     - 0.25142657319193323
+     - 0.2528944469749652
    * - clock_power_mw
-     - 1.771625058699211
+     - 1.7655261747192563
    * - clock_skew_ns
-     - 0.035711999999999994
+     - 0.06462800000000002
    * - clock_slew_ps
-     - 49.841
+     - 49.589
    * - combinational_power_mw
-     - 8.95922490840699
+     - 9.269248128347716
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -304,7 +304,7 @@ Do not edit it by hand.
    * - die_width_um
      - 46.062
    * - drc_stock_markers
-     - 19236
+     - 18663
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -312,37 +312,37 @@ Do not edit it by hand.
    * - exceptions
      - 6
    * - hold_slack_capture_FF_ns
-     - 0.004005
+     - 0.006352
    * - hold_slack_capture_SS_ns
-     - 0.011099
+     - 0.015146
    * - hold_slack_capture_TT_ns
-     - 0.008987
+     - 0.01279
    * - hold_slack_func_FF_ns
-     - 0.004005
+     - 0.006352
    * - hold_slack_func_SS_ns
-     - 0.011099
+     - 0.015146
    * - hold_slack_func_TT_ns
-     - 0.008987
+     - 0.01279
    * - hold_slack_ns
-     - 0.004005
+     - 0.006352
    * - hold_slack_shift_FF_ns
-     - 0.004005
+     - 0.006352
    * - hold_slack_shift_SS_ns
-     - 0.011099
+     - 0.015146
    * - hold_slack_shift_TT_ns
-     - 0.008987
+     - 0.01279
    * - internal_power_mw
-     - 9.144141966442458
+     - 9.305153118755898
    * - ir_drop_mv
-     - 3.048
+     - 3.6039999999999406
    * - ir_drop_pct
-     - 0.4354285714285715
+     - 0.5148571428571344
    * - leakage_power_mw
-     - 0.03027089710264043
+     - 0.031308941783312866
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 15039
+     - 15047
    * - macro_area_um2
      - 0.0
    * - macro_power_mw
@@ -356,67 +356,67 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 19792
+     - 19904
    * - port_skew_ns
-     - 0.02072342680806677
+     - 0.038318446974965226
    * - power_mw
-     - 17.105863958889287
+     - 17.31571746568926
    * - registers
      - 5752
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 2.157
+     - 1.7399999999999998
    * - sequential_power_mw
-     - 6.375013991783085
+     - 6.280943162622288
    * - setup_slack_capture_FF_ns
-     - 5.55858
+     - 5.591275
    * - setup_slack_capture_SS_ns
-     - 5.313682
+     - 5.326339
    * - setup_slack_capture_TT_ns
-     - 5.476904
+     - 5.496499
    * - setup_slack_func_FF_ns
-     - 0.064558
+     - 0.059979
    * - setup_slack_func_SS_ns
-     - 0.004019
+     - -0.002756
    * - setup_slack_func_TT_ns
-     - 0.04193
+     - 0.037056
    * - setup_slack_ns
-     - 0.004019
+     - -0.002756
    * - setup_slack_shift_FF_ns
-     - 5.55858
+     - 5.591275
    * - setup_slack_shift_SS_ns
-     - 5.313682
+     - 5.326339
    * - setup_slack_shift_TT_ns
-     - 5.476904
+     - 5.496499
    * - switching_power_mw
-     - 7.931451124229078
+     - 7.979255429616136
    * - synth_cells
-     - 15977
+     - 15945
    * - timed_endpoints
      - 37191
    * - utilisation_pct
-     - 60.69026878793378
+     - 60.985169277922296
    * - vias
-     - 230657
+     - 229265
    * - wire_capacitance_FF_pf
-     - 36.44246759415987
+     - 36.56572662403995
    * - wire_capacitance_SS_pf
-     - 36.44246759415987
+     - 36.56572662403995
    * - wire_capacitance_TT_pf
-     - 36.44246759415987
+     - 36.56572662403995
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 27052.83
+     - 27108.522
    * - wire_length_M3_um
-     - 80868.651
+     - 81352.632
    * - wire_length_M4_um
-     - 32691.915
+     - 32801.382
    * - wire_length_M5_um
-     - 55908.808
+     - 55496.196
    * - wire_length_M6_um
-     - 983.376
+     - 926.352
    * - wire_length_M7_um
      - 0.0
    * - wire_length_M8_um
@@ -426,13 +426,13 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 197505.58
+     - 197685.084
    * - workload_energy_nj
-     - 42.727437537248676
+     - 43.25161466301781
    * - workload_ns
      - 2497.824
 
-``pequin_rms``: FAIL
+``pequin_rms``: OPEN
 --------------------
 
 .. list-table::
@@ -466,8 +466,8 @@ Do not edit it by hand.
      - pass
      - -
    * - rtl
-     - fail
-     - outputs: 1 of 2654 outputs differ from the RTL: mesh_tx_flit[287]; registers: 81 of 8296 registers' next states differ from the RTL: ring_sb[2016], ring_sb[2017], ring_sb[2018], ring_sb[2019], ring_sb[2020] and 76 more
+     - pass
+     - -
    * - structure
      - pass
      - -
@@ -511,14 +511,14 @@ Do not edit it by hand.
      - pass
      - -
    * - slack
-     - fail
-     - setup/func/SS: -0.023339 ns (at least 0), u_tile_0/ring_nb_out[276] to u_bridge.u_direct_queue.g_entry[1].u_gate.u_cell/ENA; 147 of 22870 endpoints miss, by 1.59 ns in all; pending/hold/*: nothing fails under the pending row pequin_rms:slack:hold/*: remove the row; pending/output_hold/*: nothing fails under the pending row pequin_rms:slack:output_hold/*: remove the row
+     - open
+     - setup/func/SS: -0.038872 ns (at least 0), u_bridge.u_lookup_queue.entry[304]$_DFF_P_/QN to u_directory.g_way[1].u_sram.u_macro/addr_in[3]; 17 of 22797 endpoints miss, by 0.2748 ns in all; hold/func/SS: -0.027717 ns (at least 0), mesh_rx_flit[237] to rsp_flit[237]$_DFF_P_/D; 8 of 22797 endpoints miss, by 0.0607 ns in all; hold/func/TT: -0.03595 ns (at least 0), mesh_rx_flit[237] to rsp_flit[237]$_DFF_P_/D; 26 of 22797 endpoints miss, by 0.2375 ns in all; and 10 more
    * - clocks
      - pass
      - -
    * - electrical
-     - pass
-     - -
+     - open
+     - slew/func/SS: 84 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.436 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4359 ns (at most 0.32); slew/func/TT: 57 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.4134 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4134 ns (at most 0.32); slew/func/FF: 42 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.4041 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4041 ns (at most 0.32); and 6 more
    * - sdc
      - pass
      - -
@@ -532,8 +532,8 @@ Do not edit it by hand.
      - n/a
      - -
    * - levels
-     - fail
-     - ring_tile: build/signoff/ring_tile/report.json says FAIL
+     - open
+     - ring_tile: build/signoff/ring_tile/report.json says OPEN
    * - goals
      - pass
      - -
@@ -550,7 +550,7 @@ Do not edit it by hand.
    * - Figure
      - Value
    * - all_levels_cells
-     - 145491
+     - 145013
    * - bench_agent_flits_per_cycle
      - 1.0
    * - bench_counter_snoops_per_cycle
@@ -686,59 +686,59 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5931.4356
+     - 5919.8445
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.35443906382978724
+     - 0.37005062765957447
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.4700167234042553
+     - 0.48573703191489365
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.3942502021276596
+     - 0.4098027765957447
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.36626564310179477
+     - 0.3971299221811207
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.48637351239895876
+     - 0.5198269715029457
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.4074556269351966
+     - 0.43915268064118373
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.3661152713377519
+     - 0.396785616258623
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.4861655402407683
+     - 0.5193935271202489
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.4072877235222508
+     - 0.4387795045313134
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.3661152713377519
+     - 0.396785616258623
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.4861655402407683
+     - 0.5193935271202489
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.4072877235222508
+     - 0.4387795045313134
    * - clock_latency_ns
-     - 0.48637351239895876
+     - 0.5198269715029457
    * - clock_power_mw
-     - 7.621458831863492
+     - 7.398973652300356
    * - clock_skew_ns
-     - 0.115815
+     - 0.14543900000000004
    * - clock_slew_ps
-     - 47.436
+     - 50.31
    * - combinational_power_mw
-     - 8.841055125865916
+     - 8.97427807224576
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
-     - 75147.85692
+     - 75119.25096
    * - core_height_um
-     - 1418.58
+     - 1418.04
    * - core_width_um
      - 52.974
    * - crossings
      - 0
    * - die_area_um2
-     - 78944.83884
+     - 78914.8332
    * - die_height_um
-     - 1420.74
+     - 1420.2
    * - die_width_um
      - 55.566
    * - drc_stock_markers
-     - 462801
+     - 461831
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -746,41 +746,41 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - 0.008058
+     - -0.040999
    * - hold_slack_capture_SS_ns
-     - 0.027776
+     - -0.027036
    * - hold_slack_capture_TT_ns
-     - 0.01826
+     - -0.035484
    * - hold_slack_func_FF_ns
-     - 0.00815
+     - -0.040637
    * - hold_slack_func_SS_ns
-     - 0.027776
+     - -0.027717
    * - hold_slack_func_TT_ns
-     - 0.01826
+     - -0.03595
    * - hold_slack_ns
-     - 0.008058
+     - -0.040999
    * - hold_slack_shift_FF_ns
-     - 0.008058
+     - -0.040999
    * - hold_slack_shift_SS_ns
-     - 0.027776
+     - -0.027036
    * - hold_slack_shift_TT_ns
-     - 0.01826
+     - -0.035484
    * - internal_power_mw
-     - 36.09450942557324
+     - 35.94545072770973
    * - ir_drop_mv
-     - 8.444000000000006
+     - 8.077000000000002
    * - ir_drop_pct
-     - 1.2062857142857153
+     - 1.1538571428571431
    * - leakage_power_mw
-     - 1.154355082745324
+     - 1.1446887277328495
    * - lines_percent
      - 100.0
    * - logic_cells
-     - 25179
+     - 24637
    * - macro_area_um2
      - 54966.90432
    * - macro_power_mw
-     - 176.67600231292585
+     - 178.35483851639816
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -792,69 +792,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 39166
+     - 38809
    * - port_skew_ns
-     - 0.028274459759231707
+     - 0.03661497150294568
    * - power_mw
-     - 198.33405234605644
+     - 199.9473488747831
    * - registers
      - 7393
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 2.4659999999999997
+     - 1.467
    * - sequential_power_mw
-     - 5.19553607539458
+     - 5.219258633830215
    * - setup_slack_capture_FF_ns
-     - 5.692254
+     - 5.663238
    * - setup_slack_capture_SS_ns
-     - 5.490567
+     - 5.499568
    * - setup_slack_capture_TT_ns
-     - 5.621619
+     - 5.605211
    * - setup_slack_func_FF_ns
-     - 0.211805
+     - 0.225777
    * - setup_slack_func_SS_ns
-     - -0.023339
+     - -0.038872
    * - setup_slack_func_TT_ns
-     - 0.153415
+     - 0.144828
    * - setup_slack_ns
-     - -0.023339
+     - -0.038872
    * - setup_slack_shift_FF_ns
-     - 5.692254
+     - 5.663238
    * - setup_slack_shift_SS_ns
-     - 5.490567
+     - 5.499568
    * - setup_slack_shift_TT_ns
-     - 5.621619
+     - 5.605211
    * - switching_power_mw
-     - 8.238276255199343
+     - 8.331470540281538
    * - synth_cells
-     - 26595
+     - 26019
    * - timed_endpoints
-     - 76355
+     - 76136
    * - utilisation_pct
-     - 81.7808027518664
+     - 81.79628230414399
    * - vias
-     - 458777
+     - 451469
    * - wire_capacitance_FF_pf
-     - 94.52190857622114
+     - 96.36983761015978
    * - wire_capacitance_SS_pf
-     - 94.52190857622114
+     - 96.36983761015978
    * - wire_capacitance_TT_pf
-     - 94.52190857622114
+     - 96.36983761015978
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 54968.526
+     - 54406.494
    * - wire_length_M3_um
-     - 182253.291
+     - 179616.747
    * - wire_length_M4_um
-     - 56732.837
+     - 56959.667
    * - wire_length_M5_um
-     - 145168.94
+     - 150223.592
    * - wire_length_M6_um
-     - 19494.112
+     - 19705.268
    * - wire_length_M7_um
-     - 61371.328
+     - 65378.88
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -862,8 +862,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 519989.034
+     - 526290.648
    * - workload_energy_nj
-     - 495.4035559672361
+     - 499.43328675580625
    * - workload_ns
      - 2497.824
