@@ -29,8 +29,8 @@ again and the top built with the flow of a494642, whose final stage reads the EC
   mutants and the bench, and misses setup (-38.9 ps at SS, 17 endpoints), hold (-40.6 ps at FF, 215
   endpoints), output hold on the agent outputs (-19.9 ps at FF, 771 endpoints) and slew (436.0 ps on 84 pins
   against 320 ps). Each miss is listed in `signoff/pending` with its figure. The timing ECO, which mends such
-  misses on the routed database, asked for 3,567 delay cells that found no site, so its stages stand outside
-  the chain to the final stage.
+  misses on the routed database, asked for 3,567 delay cells, 1,820 of which found no site, and was stopped
+  in its route, so its stages stand outside the chain to the final stage.
 - The project's own checks on this layout: scan shift through every chain, the reset simulation, the divider's
   proof, floorplan, bumps and SLVT share pass; flat timing (setup -38.9 ps at SS, hold -40.6 ps at FF), the
   skew across the levels (136.7 ps at SS, 145.4 ps at FF) and the port registers (+68.1 ps at SS, +92.7 ps at
