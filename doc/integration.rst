@@ -384,5 +384,6 @@ figures in ``signoff/pending``.
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
 - ``make signoff`` has not run in one go from an empty build on the current
-  RTL and flow. The current layout was built on an earlier build, whose stages
-  all ran again because their inputs had changed.
+  RTL and flow. The current top was built from synthesis in an empty build,
+  and the current tile was routed again from the clock tree database of an
+  earlier build.
