@@ -117,7 +117,7 @@ commit 2b7ea85 (THREADS=8, SIGNOFF_CORES=8). Other targets:
 | `make check-floorplan check-reset check-scan check-divider` | floorplan and scan targets, the four-state reset simulation, the scan shift through every chain, the divider's proof |
 | `make check-bumps` | that sign-off's bump feed points in `signoff/pequin_rms.toml` are the ones that `make top-bumps` writes from the top's grid |
 | `make check-flat-timing check-clocks check-slvt` | flat timing across the levels at SS and FF, clock arrivals (skew and insertion), and the SLVT share and utilization |
-| `make top-timing-eco top-timing-mend top-timing-touch top-clock-slew` | the top's timing ECO, mend, threshold touch and clock slew split on the ECO stage's database, outside the chain to the final stage, which reads the ECO stage's database since the kept clock run (`runs/pequin_rms_kept_clock.rst`); the clock slew split runs at six threads whatever `THREADS` says |
+| `make top-timing-eco top-timing-mend top-timing-touch top-clock-slew` | the top's timing ECO, mend, threshold touch and clock slew split on the ECO stage's database, outside the chain to the final stage, which reads the ECO stage's database since the kept clock run (`runs/pequin_rms_kept_clock.rst`); the chain last ran through to the final stage at 2cb4522 (ring output run); the clock slew split runs at six threads whatever `THREADS` says |
 | `make top-clock-mend` | a trial stage on the top's touched database that the final stage does not read: clock nets on a wide rule (`runs/pequin_rms_clock_mend.rst`) |
 | `make top-clock-image` | the top's routed clock nets over its floorplan, by net class (`build/pequin_rms/pequin_rms_clock_nets.png`) |
 | `make test-checks` | the project's checks on bad inputs from `tests/cases/`, each seen to fail; `scripts/test_checks.sh GROUP` runs one group (`floorplan`, `reset`, `scan`, `divider`, `flat`, `clocks`, `cells`, `views`, `bench`, `ir`, `bumps`, `workload`) |
