@@ -8,6 +8,51 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Bring the cells of each registered output that the level names (reach_ports) within reach_um of its pin in y
+# Global placement puts a lane's output register beside the lane's inputs on the opposite edge of the tile, since
+# most of its nets lie there, and the output then crosses the tile after the register. The whole fan-in of the port,
+# register, inverter and buffers, is moved; a port whose fan-in holds more than reach_cone_limit cells is left alone.
+# Detailed placement below legalizes the moved cells. Where the level names reach_register_flavour, the registers
+# also take that threshold flavour, since synthesis gives every flop the first flavour of the level's list.
+if {[info exists reach_ports]} {
+  set moved 0
+  set skipped 0
+  set swapped 0
+  foreach port [get_ports $reach_ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin_box [$bterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set cone [get_fanin -to $port -flat -only_cells]
+    if {[llength $cone] > $reach_cone_limit} {
+      incr skipped
+      continue
+    }
+    set reach [expr {round($reach_um * $units)}]
+    foreach cell $cone {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [$inst isFixed]} continue
+      set master [[$inst getMaster] getName]
+      if {[info exists reach_register_flavour] && [string match SDF* $master]} {
+        regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$reach_register_flavour twin
+        if {$twin ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster $twin]
+          incr swapped
+        }
+      }
+      lassign [$inst getLocation] x y
+      if {$y < $pin_y - $reach} {
+        $inst setLocation $x [expr {$pin_y - $reach}]
+        incr moved
+      } elseif {$y > $pin_y + $reach} {
+        $inst setLocation $x [expr {$pin_y + $reach - [[$inst getMaster] getHeight]}]
+        incr moved
+      }
+    }
+  }
+  puts "place: moved $moved cells of the ports $reach_ports within $reach_um um of their pins, skipped $skipped ports"
+  puts "place: $swapped of their registers given the flavour [expr {[info exists reach_register_flavour] ? $reach_register_flavour : {of synthesis}}]"
+}
+
 # Repair slew, capacitance and fanout
 # The test controls are released for this repair only, because repair_design leaves nets under case analysis
 # alone, and the scan enable would keep every scan flop on one net.

@@ -76,6 +76,16 @@ set routing_layers {M2 M6}
 set place_repair_timing 1
 set place_max_utilization 70
 
+# Keep each ring output's register within 100 um of its pin (flow/place.tcl)
+# Global placement spread the northbound lane's registers over the whole tile height. In the tree database of the
+# flow of commit 4dda3f1 (one SS session), those within 30 um of the south edge, where the lane enters, missed the
+# flow's tighter output budget by up to 15.1 ps (ring_nb_out[1], 120 um from its pin), while those 30 um or more
+# from it met it by 18 ps or more, and the registers' own inputs met setup by 46 ps or more below 50 um.
+set reach_ports {ring_nb_out[*] ring_sb_out[*]}
+set reach_um 100.0
+set reach_cone_limit 6
+set reach_register_flavour SL
+
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is a third of the platform's default clock wire.
 set clock_wire_layer M5
