@@ -51,8 +51,8 @@ covers it.
    entries, so every cached region is forgotten.", serious, "BIST starts only with the ring and filter disabled and
    the tracker empty, agents hold no regions, and the directory is initialised after it.", "``test=bist``"
    R9, "A top IR budget of 1.6% at the workload cannot be met with one bump per rail every 100 um, which gives about
-   2.4% at 1.25 times the workload with pad-sized sources and 5% with one point per bump.", serious, "Budgets of 0.4%
-   for the tile and 2.0% for the top. Bumps are points over each pad, M8 and M9 are nearly solid, and IR drop is run
+   2.4% at 1.25 times the workload with pad-sized sources and 5% with one point per bump.", serious, "Budgets of 0.6%
+   for the tile and 1.8% for the top. Bumps are points over each pad, M8 and M9 are nearly solid, and IR drop is run
    before the floorplan is frozen.", "IR drop at both levels, at placement and at sign-off"
    R10, "The hop kept 300 ps only with 40 ps of skew, no clock OCV and a 140 ps launch. With 100 ps of skew, clock OCV
    and the real scan flop about 130 ps remain, and the shortest hop misses hold at FF by about 45 ps.", minor, "A 40

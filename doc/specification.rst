@@ -559,8 +559,8 @@ power, and each SRAM is taken as 2 mW.
 ==============  ===============  ========================
 Level           At the workload  At 1.25 times
 ==============  ===============  ========================
-tile            0.4%             0.5%
-top             2.0%             2.5%
+tile            0.6%             0.75%
+top             1.8%             2.25%
 sum             2.4%             3.0%
 ==============  ===============  ========================
 
