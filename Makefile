@@ -136,7 +136,8 @@ endef
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
 macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 \
-  $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256
+  $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 flow/top_timing_eco.sh \
+  flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
 final_after_$(TOP) := top-eco

@@ -190,6 +190,9 @@ set repair_max_utilization 95
 set route_hold_options {}
 set route_keep_clock_cells 1
 
+# Keep the delay cells of the tree stage's hold mend through the setup repair at global route
+set route_setup_options {-skip_buffer_removal}
+
 # Routing
 # The top's derating is lower than the tile's, because its overflow lies in the SRAM band alone. Clock nets are
 # kept to M6 and M7, the layers that the tree stage estimates them on. Left free on M2 to M7, the trunk's and the

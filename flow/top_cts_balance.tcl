@@ -335,11 +335,6 @@ set view [open [lindex [dict get $macro_liberty SS] end]]
 regexp {timing_type : max_clock_tree_path;[^\}]*values\("([0-9.]+)"\)} [read $view] -> tile_insertion
 close $view
 
-# Balance the tiles past the region's estimated mean by the difference in routing lag
-# A global route of the tree database of commit 1556afa put the region's registers 81 ps later than this stage
-# estimates and the tiles' clock pins 29 ps later, with the clock nets on M6 and M7 in both. The tiles are
-# therefore padded 52 ps further.
-set trunk_lag 52.0
 set branches {}
 foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
   set pins {}
@@ -351,7 +346,7 @@ foreach leaf [list $leaf_01 $leaf_23 $leaf_45 $leaf_67] {
       }
     }
   }
-  lappend branches [list $leaf $pins [expr {$tile_insertion - $trunk_lag}]]
+  lappend branches [list $leaf $pins $tile_insertion]
 }
 foreach net $channel_nets {
   lappend branches [list $net [register_pins $net] 0.0]
@@ -378,26 +373,49 @@ puts [format "cts: %d gates that drive their registers, whose means lie from %.1
 set region_pins {}
 foreach net [concat $band_nets $gate_nets] {
   lappend region_pins {*}[register_pins $net 1]
+  lappend branches [list $net [register_pins $net 1] 0.0]
 }
 puts [format "cts: region registers at %.1f ps at SS (%.1f ps ungated), tile insertion %.1f ps" \
   [mean_arrival $region_pins] $region_mean $tile_insertion]
 
-# Take the later of the region's mean and the latest tile pair as the target, and pad every group up to it
+# Measure each branch's routing lag by a global route of the tree
+# Routed, the branches come out later than this stage's placement estimate, each by its own amount (at SS, a
+# global route of one tree database put the region's gated registers 42.5 ps later, its ungated ones 22.9 ps, the
+# channel registers 10.2 ps and the tiles' clock pins 6.4 ps). Each branch's lag, measured on this database, is
+# added to its offset, and the balancing below runs on placement estimates again.
+set placed_means [dict create]
+foreach branch $branches {
+  lassign $branch net pins offset
+  dict set placed_means [$net getName] [mean_arrival $pins]
+}
+set region_placed [mean_arrival $region_pins]
+set layers [join $routing_layers -]
+set_routing_layers -signal $layers -clock [join $route_clock_layers -]
+set_global_routing_layer_adjustment $layers $route_adjustment
+pin_access
+global_route -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+set lagged {}
+set lags [dict create]
+foreach branch $branches {
+  lassign $branch net pins offset
+  set lag [expr {[llength $pins] ? [mean_arrival $pins] - [dict get $placed_means [$net getName]] : 0.0}]
+  lappend lagged [list $net $pins [expr {$offset + $lag}]]
+  dict lappend lags [regsub {_[0-9]+$} [$net getName] {}] $lag
+}
+set region_routed [mean_arrival $region_pins]
+set branches $lagged
+dict for {kind values} $lags {
+  puts [format "cts: routing lag of %-28s %3d branches, %6.1f to %6.1f ps" $kind [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts [format "cts: region registers at %.1f ps at SS routed globally, %.1f ps placed" $region_routed $region_placed]
+estimate_parasitics -placement
+
+# Take the later of the region's routed mean and the latest tile pair as the target, and pad every group up to it
 # The trunk to the tiles and the region's feeds are built for the least insertion each, so whichever comes out
 # later sets the target, and every group of registers or gates is delayed to it on its own.
-# Balance the bridge band's gate groups past the target by the difference in routing lag
-# Against this stage's estimate at SS, sign-off's extraction of the ring output run put the bridge band's gate
-# groups 12.5 ps later, but the SRAM and north bands' gate groups about 53 ps later, the region's ungated registers
-# 33 ps and the tiles 4 ps later (flow/clock_probe.tcl on the tree database and on the final database with its
-# SPEF). The bridge band's gated registers, the arrival position and the direct and lookup queues, then came
-# about 50 ps before the mean of the port registers, and tile 0's ring output missed setup into the direct queue's
-# gate enables by 23.3 ps. Their groups are therefore padded 30 ps, one pad, further.
-set bridge_gate_lag 30.0
-foreach net [concat $band_nets $gate_nets] {
-  set offset [expr {[string match clock_gates_bridge_* [$net getName]] ? -$bridge_gate_lag : 0.0}]
-  lappend branches [list $net [register_pins $net 1] $offset]
-}
-set target [mean_arrival $region_pins]
+set target $region_routed
 foreach branch $branches {
   lassign $branch net pins offset
   if {[string match clock_trunk_leaf_* [$net getName]]} {
@@ -451,3 +469,7 @@ repair_design -max_utilization $repair_max_utilization
 set_case_analysis 0 $test_controls
 
 source flow/cts_repair.tcl
+
+# Mend hold, the port registers' clocks and clock slew at global route, one corner a probe, while cells can be placed
+file copy -force $build_dir/4_cts.odb $build_dir/4_1_cts_repaired.odb
+exec env ECO_SOURCE=placed THREADS=[ord::thread_count] bash flow/top_timing_eco.sh >@ stdout 2>@ stderr

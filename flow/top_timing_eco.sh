@@ -1,18 +1,30 @@
 #!/bin/bash
-# Top timing ECO on the routed database
+# Top timing ECO, on the routed database or on the clock tree database
 #
 # Sign-off of the fourth pass read the misses that the ECO stage's new route of every net leaves: hold at FF down
 # to -22.0 ps on 204 endpoints, setup -18.6 ps at SS on 2, slew up to 432.7 ps on 53 pins, port registers up to
 # 54.8 ps from the mean clock arrival against 47.15 ps, and clock slew up to 166.9 ps at TT on 37 pins. This stage
 # mends them on that database and routes only the nets that it touches, so that the rest of the wiring, and the
 # timing that sign-off read on it, stays as it is.
+#
+# With ECO_SOURCE=placed the same probes and edits run at the end of the clock tree stage (flow/top_cts_balance.tcl),
+# on the tree database with the wires of a global route, one corner a probe as sign-off times them, while the cells
+# can still be placed: on the routed database of the kept clock run, 1,820 of the 3,567 delay cells that the hold
+# probes asked for found no site in the channel between the SRAM columns. That run chooses no threshold flavour
+# swaps, legalizes the new cells and writes the tree database again, and the route stage then routes it.
 set -euo pipefail
 
 threads=${THREADS:-8}
 build=build/$LEVEL
-work=$build/timing_eco
+source_kind=${ECO_SOURCE:-routed}
+case $source_kind in
+  routed) work=$build/timing_eco ;;
+  placed) work=$build/cts_eco ;;
+  *) echo "timing_eco: unknown ECO_SOURCE $source_kind"; exit 1 ;;
+esac
 rm -rf "$work" "$build/reports/timing_eco_drc.rpt"
 mkdir -p "$work" "$build/reports"
+export ECO_SOURCE=$source_kind
 
 # Run one step of flow/top_timing_eco_step.tcl
 step() {
@@ -47,14 +59,20 @@ for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220
   perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$1/g' "$file" > "$work/liberty/${file##*/}"
 done
 
-# Extract the routed wires and apply the final stage's threshold swaps
-step extract
+# Extract the routed wires and apply the final stage's threshold swaps, or estimate the tree database's wires by a
+# global route
+if [ "$source_kind" = routed ]; then
+  step extract
+else
+  step estimate
+fi
 step apply
 
 # Probe the port registers' clock arrivals at SS and the clock slew at TT
-# Sign-off's window for port registers is 5% of the period (47.15 ps) about the mean arrival, and its clock slew
-# limit 60 ps at TT; the margins leave 10 ps of each for the new wires.
-probe SS func port_skew 37 BUFx2_ASAP7_75t_L 4 "$work/swapped.odb" &
+# The project's clock check holds port registers within 40 ps of the mean arrival, inside sign-off's window of 5%
+# of the period (47.15 ps), and sign-off's clock slew limit is 60 ps at TT; the margins leave 10 ps of each for the
+# new wires.
+probe SS func port_skew 30 BUFx2_ASAP7_75t_L 4 "$work/swapped.odb" &
 skew=$!
 probe TT func clock_slew 50 HB1xp67_ASAP7_75t_R 8 "$work/swapped.odb" &
 slew=$!
@@ -81,8 +99,13 @@ for pid in "${pids[@]}"; do
   wait "$pid"
 done
 
-# Repair, route the touched nets and time the result
+# Repair, route the touched nets and time the result, or legalize the new cells of the tree database
 step repair
-step measure
-cat "$work/summary.txt" "$work/repair.txt"
-echo "timing_eco: wrote $build/5_3_timing_eco.odb"
+if [ "$source_kind" = routed ]; then
+  step measure
+  cat "$work/summary.txt" "$work/repair.txt"
+  echo "timing_eco: wrote $build/5_3_timing_eco.odb"
+else
+  cat "$work/summary.txt" "$work/repair.txt"
+  echo "timing_eco: wrote $build/4_cts.odb"
+fi

@@ -1,17 +1,21 @@
 # Top timing ECO steps
 #
-# Each step is a session of its own, run by flow/top_timing_eco.sh:
-#   extract  extract the routed top's wires and choose the threshold flavour swaps, as the final stage does
-#   apply    apply the swaps to the routed database, which holds no extraction
-#   clock    apply the clock edits of the probes, for the hold probes only
-#   repair   apply the clock edits, the hold cells, slew and setup repairs, and route the touched nets again
-#   measure  extract the result and time it at both corners
+# Each step is a session of its own, run by flow/top_timing_eco.sh, on the routed database or, with
+# ECO_SOURCE=placed, on the clock tree database:
+#   extract   extract the routed top's wires and choose the threshold flavour swaps, as the final stage does
+#   estimate  route the tree database globally and write the global route's wires, with no swaps
+#   apply     apply the swaps to the database, which holds no extraction
+#   clock     apply the clock edits of the probes, for the hold probes only
+#   repair    apply the clock edits, the hold cells, slew and setup repairs, and route the touched nets again, or
+#             only legalize the new cells of the tree database
+#   measure   extract the result and time it at both corners
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 source flow/top_timing_eco_edits.tcl
 set step $::env(ECO_STEP)
-set work $build_dir/timing_eco
+set placed [expr {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) eq "placed"}]
+set work [expr {$placed ? "$build_dir/cts_eco" : "$build_dir/timing_eco"}]
 set spef $work/input.spef
 set delay_cell HB1xp67_ASAP7_75t_R
 set clock_cell BUFx2_ASAP7_75t_L
@@ -92,9 +96,38 @@ switch $step {
     close $channel
     puts "timing_eco: [dict size $flavour_swaps] cells swapped to SLVT"
   }
+  estimate {
+    # Route the tree database globally as the route stage does, and write the global route's wires
+    # The nets that share a name with an instance are renamed first, as the ECO stage does (flow/top_eco.tcl),
+    # since the parasitics' node names of such nets read as the instance's pins.
+    open_stage_corners $build_dir/4_1_cts_repaired.odb
+    source $kit_dir/setRC.tcl
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+      }
+    }
+    set layers [join $routing_layers -]
+    set_routing_layers -signal $layers -clock [join $route_clock_layers -]
+    set_global_routing_layer_adjustment $layers $route_adjustment
+    pin_access
+    global_route -congestion_iterations 10 -allow_congestion
+    # The estimate writes one file a corner, named after it, and the wires are alike at every corner
+    estimate_parasitics -global_routing -spef_file $spef
+    file rename -force [file rootname $spef]_slow.spef $spef
+    file delete [file rootname $spef]_fast.spef
+    set ::clock_tree_built 1
+    prepare_timing $sdc_dir/func.sdc
+    set channel [open $work/summary.txt w]
+    summarize $channel global
+    close $channel
+    close [open $work/swaps.txt w]
+    write_db $work/input.odb
+  }
   apply {
-    # Swap the chosen cells in the routed database
-    read_db $build_dir/5_2_eco.odb
+    # Swap the chosen cells in the database
+    read_db [expr {$placed ? "$work/input.odb" : "$build_dir/5_2_eco.odb"}]
     set count 0
     foreach line [read_list swaps.txt] {
       lassign $line name master
@@ -125,7 +158,9 @@ switch $step {
     set layers [join $routing_layers -]
     set_routing_layers -signal $layers -clock [join $route_clock_layers -]
     set_global_routing_layer_adjustment $layers $route_adjustment
-    global_route -start_incremental
+    if {!$placed} {
+      global_route -start_incremental
+    }
 
     # Keep each cell's footprint and place, to find the cells that the repairs add, resize or move
     # A threshold flavour swap keeps the footprint, the place and the wires.
@@ -217,6 +252,23 @@ switch $step {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # Write the tree database again, for the route stage, where the source is the tree database
+    if {$placed} {
+      global_connect
+      write_db $build_dir/4_cts.odb
+      set channel [open $work/repair.txt w]
+      puts $channel "port register edits [llength [read_list port_skew.txt]], clock drivers swapped or split [llength [read_list clock_slew.txt]]"
+      puts $channel "delay cells $added at [dict size $counts] pins, $held pins held back for setup"
+      foreach record $unmended {
+        puts $channel "not mended by delay cells: $record"
+      }
+      close $channel
+      set channel [open $work/summary.txt a]
+      summarize $channel repaired
+      close $channel
+      exit
+    }
 
     # Route the touched nets globally, keeping every other net's guides
     # Overflow is allowed here and left to the detailed router, since 609 delay cells of one layout overflowed the
