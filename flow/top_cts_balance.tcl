@@ -468,6 +468,19 @@ unset_case_analysis $test_controls
 repair_design -max_utilization $repair_max_utilization
 set_case_analysis 0 $test_controls
 
+# Time the repairs after the tree on global route wires
+# The branches are balanced for their routed lags, so placement estimates read skews that a route takes away, and
+# the repairs chase them: in a trial they put a 138 ps delay cell on an SRAM address input, which then missed setup
+# by 86.0 ps at SS. Each placement estimate of the repairs is therefore taken from a new global route.
+rename estimate_parasitics estimate_parasitics_of_kit
+proc estimate_parasitics {args} {
+  if {[lsearch -exact $args -placement] >= 0} {
+    global_route -congestion_iterations 10 -allow_congestion
+    estimate_parasitics_of_kit -global_routing
+  } else {
+    estimate_parasitics_of_kit {*}$args
+  }
+}
 source flow/cts_repair.tcl
 
 # Mend hold, the port registers' clocks and clock slew at global route, one corner a probe, while cells can be placed
