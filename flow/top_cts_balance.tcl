@@ -481,6 +481,18 @@ proc estimate_parasitics {args} {
     estimate_parasitics_of_kit {*}$args
   }
 }
+
+# Leave hold to the one-corner probes at global route below
+# The repair after the tree times both corners in one session, and on global route wires it ran for 56 minutes on
+# 3,853 endpoints in an earlier pass of this flow. The probes time hold one corner a session, as sign-off does.
+rename repair_timing repair_timing_of_kit
+proc repair_timing {args} {
+  if {[lsearch -exact $args -hold] >= 0} {
+    puts "cts: hold left to the probes at global route"
+    return
+  }
+  repair_timing_of_kit {*}$args
+}
 source flow/cts_repair.tcl
 
 # Mend hold, the port registers' clocks and clock slew at global route, one corner a probe, while cells can be placed
