@@ -172,9 +172,15 @@ proc insert_delay_cell {cell pin buffer_name net_name} {
       $net setDoNotTouch 1
     }
     if {!$failed} {
-      foreach object [list [$block findInst $buffer_name] [$block findNet $net_name]] {
-        if {$object ne "NULL"} {
-          $object setDoNotTouch 1
+      # insert_buffer may append a number to the net name given, so the new net is taken from the cell's output
+      set new_inst [$block findInst $buffer_name]
+      if {$new_inst eq "NULL"} {
+        error "insert_delay_cell: no cell $buffer_name after its insertion"
+      }
+      $new_inst setDoNotTouch 1
+      foreach iterm [$new_inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
         }
       }
     }
