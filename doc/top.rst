@@ -286,16 +286,31 @@ Balancing
 
 Each branch is balanced on its mean late arrival at SS after the trees are
 built. A tile pair counts at its clock pins plus the tile's insertion from its
-view (260.5 ps), less 52 ps for the lag by which the region's trees fall
-behind the trunk at global route. The latest of the four tile pairs, the three
-bands' register trees and the bands' gate groups sets the target, and every
-other branch, each channel group and the divider's tree get pad buffers
-(``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of their root until their
-mean is within half a pad of it. Each round sizes every branch's pads before it
-changes any net, because a changed net has no estimated wire until the next
-estimate and would make the branches after it look early. The test controls'
-nets are repaired for slew with the functional case analysis lifted, since the
-split gates' scan enables spread over the region.
+view. Routed, each branch comes out later than the placement estimate by its
+own amount, which grows with its wire over the SRAM band: the channel groups
+by about 6 to 30 ps, the bridge band's groups by 10 to 43 ps and the north
+band's by 85 to 110 ps. The stage therefore routes the tree globally once,
+takes each branch's lag from that route, and adds it to the branch's offset.
+The later of the region's routed mean and the latest tile pair sets the
+target, and every other branch, each channel group and the divider's tree get
+pad buffers (``BUFx4_ASAP7_75t_L``, about 30 ps each at SS) ahead of their
+root until their mean, lag included, is within half a pad of it. Each round
+sizes every branch's pads before it changes any net, because a changed net has
+no estimated wire until the next estimate and would make the branches after it
+look early. The test controls' nets are repaired for slew with the functional
+case analysis lifted, since the split gates' scan enables spread over the
+region.
+
+The setup repair after the tree is timed on global routes too, since a tree
+balanced for its routed lags reads skews on placement estimates that a route
+takes away. Hold is not repaired there. The tree stage instead ends with the
+timing ECO's probes and edits (described below) on its own database, with the
+wires of a global route of every net: delay cells ahead of each pin whose hold
+misses 10 ps in any mode at SS, TT or FF, as far as the pin's setup slack at SS
+allows, a clock cell ahead of each port register more than 30 ps before the
+mean arrival, and the clock slew splits. The new cells are legalized while the
+rows still have room, and the route stage's setup repair keeps buffers, so
+that the delay cells stay.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -306,9 +321,8 @@ tile's own clock check, so the tiles' pins must arrive by about 260 ps for the
 latest register to stay 40 ps under the specification's 600 ps. Every micron
 between the pin and the trunk's root would add to that, so the pin stands at
 the root, beside the channel between tiles 3 and 4, and every branch to a tile
-pin has the same length. The region's registers are not padded up to the
-tiles. Their own feeds and trees are built to land within the tiles' spread,
-and only the early branches get pads. The skew across the levels is the spread
+pin has the same length. The region's feeds and trees are built to land
+within the tiles' spread, and only the early branches get pads. The skew across the levels is the spread
 of all registers' arrivals, the tiles' own 40 ps included, against 100 ps, and
 the port registers must lie within 40 ps of their mean. The clock slew at each
 tile's clock pin must be no worse than that of the ``BUFx4_ASAP7_75t_R`` driver

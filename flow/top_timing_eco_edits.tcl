@@ -172,17 +172,11 @@ proc insert_delay_cell {cell pin buffer_name net_name} {
       $net setDoNotTouch 1
     }
     if {!$failed} {
-      # insert_buffer may append a number to the net name given, so the new net is taken from the cell's output
-      set new_inst [$block findInst $buffer_name]
-      if {$new_inst eq "NULL"} {
-        error "insert_delay_cell: no cell $buffer_name after its insertion"
-      }
+      # insert_buffer may append a number to the names given, so the new cell is found as the pin's driver
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set new_inst [find_instance [get_full_name [get_cells -of_objects $driver]]]
       $new_inst setDoNotTouch 1
-      foreach iterm [$new_inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          [$iterm getNet] setDoNotTouch 1
-        }
-      }
+      [[$new_inst findITerm Y] getNet] setDoNotTouch 1
     }
   }
   if {$failed} {
@@ -191,9 +185,10 @@ proc insert_delay_cell {cell pin buffer_name net_name} {
 }
 
 proc insert_hold_cells {pin count cell prefix {from ""}} {
-  global hold_cell_index
+  global hold_cell_index hold_cells_ahead
   if {![info exists hold_cell_index]} {
     set hold_cell_index 0
+    set hold_cells_ahead [dict create]
   }
   set target $pin
   if {$count > [hold_cells_allowed $pin]} {
@@ -221,7 +216,7 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
     }
     set best [hold_cells_allowed $pin]
     foreach candidate [lreverse $upstream] {
-      set allowed [hold_cells_allowed $candidate]
+      set allowed [expr {[hold_cells_allowed $candidate] - [cells_ahead $candidate]}]
       if {$allowed >= $count} {
         set target $candidate
         set best $count
@@ -230,6 +225,8 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
     }
     set count [expr {min($count, $best)}]
   }
+  # Cells that another pin already put ahead of the same pin delay this one too
+  set count [expr {max(0, $count - [cells_ahead $target])}]
   set added 0
   for {set index 0} {$index < $count} {incr index} {
     if {[catch {insert_delay_cell $cell $target ${prefix}_$hold_cell_index ${prefix}_net_$hold_cell_index} message]} {
@@ -239,5 +236,18 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
     incr hold_cell_index
     incr added
   }
+  dict incr hold_cells_ahead [get_full_name $target] $added
   return [list $added [get_full_name $target]]
+}
+
+# Give the number of delay cells put ahead of a pin so far
+# Several registers can take their cells ahead of one shared pin upstream, and the setup slack read for the second
+# did not count the first one's cells: 22 delay cells stood ahead of one gate input, 249 ps over setup at SS.
+proc cells_ahead {pin} {
+  global hold_cells_ahead
+  set name [get_full_name $pin]
+  if {[info exists hold_cells_ahead] && [dict exists $hold_cells_ahead $name]} {
+    return [dict get $hold_cells_ahead $name]
+  }
+  return 0
 }

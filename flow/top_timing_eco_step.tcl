@@ -215,6 +215,9 @@ switch $step {
       }
     }
     puts "timing_eco: $added delay cells ahead of [dict size $counts] pins, $held pins held back for setup"
+    sta::delays_invalid
+    puts [format "timing_eco: after the delay cells, worst setup %.1f ps at SS" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 
     # Repair slew and capacitance with the test controls free
     unset_case_analysis [get_ports $test_controls]
