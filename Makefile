@@ -130,9 +130,9 @@ $(1)-gds: $(1)-final
 endef
 
 # The top builds its own trunk, and its tree and stream take the tile's routed views
-# The top's routed database passes through the ECO stage before the final one, which reads its result through a
-# settings file of its own (flow/pequin_rms_after_eco.tcl). The timing ECO, mend, touch and clock slew stages
-# below are outside that chain.
+# The top's final stage reads the route stage's database through a settings file of its own
+# (flow/pequin_rms_final.tcl). The ECO stage and the timing ECO, mend, touch and clock slew stages below are
+# outside that chain.
 cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
 macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 \
@@ -140,10 +140,10 @@ macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)
   flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
-final_after_$(TOP) := top-eco
-final_input_$(TOP) := 5_2_eco.odb
-final_settings_$(TOP) := flow/$(TOP)_after_eco.tcl
-final_levels_$(TOP) := env LEVEL=$(TOP)_after_eco
+final_after_$(TOP) := top-route
+final_input_$(TOP) := 5_route.odb
+final_settings_$(TOP) := flow/$(TOP)_final.tcl
+final_levels_$(TOP) := env LEVEL=$(TOP)_final
 gds_inputs_$(TOP) = $(BUILD)/$(TILE)/6_final.gds.sha256 $(BUILD)/$(TILE)/$(TILE).lef.sha256
 top-cts: tile-views
 

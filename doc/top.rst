@@ -357,8 +357,10 @@ already spends. The register clock slew over 60 ps lies on a few leaf nets of
 the region's trees, and the slew split after routing takes it down (see below).
 The routed figures are in the run record ``pequin_rms_clock_tree.rst``.
 
-The routed top passes through an ECO stage (``flow/top_eco.tcl``) before the
-final one. On the extracted wires it repairs the test controls' nets for slew
+The final stage reads the route stage's database through
+``flow/pequin_rms_final.tcl``. The stages below stand outside that chain and
+run by name. An ECO stage (``flow/top_eco.tcl``) reads the routed database. On
+the extracted wires it repairs the test controls' nets for slew
 with the functional case analysis lifted, repairs hold at both corners with a
 margin of 10 ps, and adds the delay cells that sessions with one corner loaded
 ask for: ahead of the register clock's scan inputs whose hold from ``clk``
@@ -376,10 +378,11 @@ the wires ahead of the constraints and the kit's sequential Liberty with the
 clock gates' falling-arc condition removed, as sign-off does, then list its
 edits:
 
-- a ``BUFx2_ASAP7_75t_L`` ahead of each port register clocked more than 37 ps
+- a ``BUFx2_ASAP7_75t_L`` ahead of each port register clocked more than 30 ps
   before the mean arrival at SS, and the SLVT flavour for the clock gates and
-  buffers, up to two levels up the tree, of the registers more than 37 ps after
-  it (sign-off allows 5% of the period, 47.15 ps);
+  buffers, up to two levels up the tree, of the registers more than 30 ps after
+  it (the project's clock check allows 40 ps, sign-off 5% of the period,
+  47.15 ps);
 - for each clock driver whose registers see more than 50 ps of clock slew at
   TT, the SLVT flavour if it is a clock gate or sees at most 80 ps, else a
   split into parts placed amid their own sinks' pins. A clock gate is never
@@ -419,8 +422,7 @@ which keeps every footprint, pin and wire: a clock gate whose enable misses
 30 ps of setup at SS. It chooses them in a session that extracts the wires and
 applies them to the mended database in a session of its own, because
 extraction rewrites the wires held in the database and drops the router's
-patches. The clock slew split below reads its database, and the final stage
-reads the split's through ``flow/pequin_rms_after_eco.tcl``.
+patches. The clock slew split below reads its database.
 
 A trial stage outside that chain, ``make top-clock-mend``
 (``flow/top_clock_mend.sh``, with its steps in ``flow/top_clock_mend.tcl``),
