@@ -179,15 +179,12 @@ set route_hold_margin 10
 set route_setup_margin 35
 set repair_max_utilization 95
 
-# Let the hold repair at global route spend setup, and keep the clock tree's cells in place in the legalization
+# Bind the hold repair at global route by setup, and keep the clock tree's cells in place in the legalization
 # after it (flow/route.tcl)
-# Bound by the setup margin, the hold repair of the paired run put in 9 delay cells where the tree stage's skew had
-# left no setup margin, and the timing ECO then needed 609, which overflowed the channel between the SRAM columns.
-# Without the bound (RTL of dee3c53) it took setup from +35.3 ps to -111.7 ps at SS, with it to -102.2 ps, so the
-# bound kept little setup. Hold is mended here, where the cells still have room, and setup by the ECO stages'
-# threshold swaps, which took the ring output run from -138.3 ps to -39.7 ps. In the paired run worst setup also
-# fell from +3.3 ps to -171.3 ps across the legalization and incremental route after the repairs.
-set route_hold_options {}
+# The tree stage mends hold from one-corner probes at global route. Left unbound, the route stage's two-corner hold
+# repair then put delay cells of 118 ps and 218 ps on the path from mesh_rx_valid into the mesh port's receive
+# gates, and worst setup fell from +35.2 ps to -141.5 ps at SS.
+set route_hold_options {-setup_margin 10}
 set route_keep_clock_cells 1
 
 # Keep the delay cells of the tree stage's hold mend through the setup repair at global route

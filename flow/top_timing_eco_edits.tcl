@@ -225,8 +225,9 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
     }
     set count [expr {min($count, $best)}]
   }
-  # Cells that another pin already put ahead of the same pin delay this one too
-  set count [expr {max(0, $count - [cells_ahead $target])}]
+  # Cells that another pin already put ahead of the same pin delay this one too, and count as its own
+  set prior [expr {min($count, [cells_ahead $target])}]
+  set count [expr {$count - $prior}]
   set added 0
   for {set index 0} {$index < $count} {incr index} {
     if {[catch {insert_delay_cell $cell $target ${prefix}_$hold_cell_index ${prefix}_net_$hold_cell_index} message]} {
@@ -237,7 +238,7 @@ proc insert_hold_cells {pin count cell prefix {from ""}} {
     incr added
   }
   dict incr hold_cells_ahead [get_full_name $target] $added
-  return [list $added [get_full_name $target]]
+  return [list [expr {$prior + $added}] [get_full_name $target]]
 }
 
 # Give the number of delay cells put ahead of a pin so far

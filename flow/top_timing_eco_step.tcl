@@ -205,7 +205,6 @@ switch $step {
       }
       lassign [insert_hold_cells $pin $count [lindex [get_lib_cells */$delay_cell] 0] eco_hold \
         [dict get $starts $name]] taken target
-      incr added $taken
       if {$taken < $count} {
         puts "timing_eco: $name takes $taken of $count delay cells, ahead of $target"
         lappend unmended [list $name "$taken of $count"]
@@ -214,6 +213,8 @@ switch $step {
         puts "timing_eco: $name takes $count delay cells ahead of $target, upstream for setup"
       }
     }
+    # Count the cells put in, since a pin may share those of another pin upstream
+    set added [expr {[info exists hold_cell_index] ? $hold_cell_index : 0}]
     puts "timing_eco: $added delay cells ahead of [dict size $counts] pins, $held pins held back for setup"
     sta::delays_invalid
     puts [format "timing_eco: after the delay cells, worst setup %.1f ps at SS" \
