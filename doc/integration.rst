@@ -9,14 +9,15 @@ and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
 BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
-The current layout is that of the RTL of 67015db, the tile routed again with
-the flow of commit 0e73eda and the top built with the flow of commit a494642,
-whose final stage reads the ECO stage's database (run record *Both levels,
-laid out again with the clock tree kept in the route stage's legalization*,
-the kept clock run). Neither level is signed off: the ``signoff`` command
-finds misses at both, listed with their figures (see `Open items`_). The floorplan and pin places below
-were read from the top's database of commit 9b40f24, and the scripts that set
-them are unchanged in the current flow. Every other figure names its run.
+The current layout is that of the RTL of 67015db, built from an empty build,
+the tile with the flow of commit 24505a5 and the top with the flow of commit
+ec04f9e (run record *Both levels, laid out with the tree balanced on its
+routed lags*, the lag balance run). The tile is signed off. The top has no finished
+layout with that flow, and the last finished one, of the kept clock run, is
+not signed off (see `Open items`_). The
+floorplan and pin places below were read from the top's database of commit
+9b40f24, and the scripts that set them are unchanged in the current flow.
+Every other figure names its run.
 
 Floorplan
 ---------
@@ -138,8 +139,8 @@ reaches the master. Take *d* as the time by which that mean follows the
 arrival of ``axi_aclk`` at its pin, and *w* as your clock wire from the pin to
 the master. The master then has 1,040 ps + *d* - *w* for an input of the block
 and 1,040 ps - *d* + *w* for an output. ``make check-clocks`` prints both
-arrivals at each corner (the note ``forwarded clock``). On the current layout
-(kept clock run) they are:
+arrivals at each corner (the note ``forwarded clock``). On the kept clock
+run's layout they are:
 
 ======  ==============================  ========================  =================
 Corner  ``axi_aclk`` at its pin         Mean at the registers     *d*
@@ -177,8 +178,8 @@ In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 ``test_mode`` and drive ``clk`` at 100 MHz, so that the divider passes every
 edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
 to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
-flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. On the
-current layout they hold 53,408 flops in all (``make check-scan``).
+flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. In the
+kept clock run's layout they hold 53,408 flops in all (``make check-scan``).
 
 Port budgets
 ------------
@@ -264,15 +265,18 @@ the block the limit is shared between the levels, because their drops add.
 ============  ======================  ==========================  ===================================================
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
-tile          0.6%                    0.75%                       VDD 0.515%, VSS 0.437% (sign-off)
-top           1.8%                    2.25%                       VDD 1.15%, VSS 1.11% (sign-off)
+tile          0.6%                    0.75%                       VDD 0.51%, VSS 0.43% (sign-off, lag
+                                                                  balance run)
+top           1.8%                    2.25%                       VDD 1.15%, VSS 1.11% (sign-off, kept
+                                                                  clock run)
 both          2.4%                    3.0%                        VDD 2.09%, VSS 1.94% at 1.25 times
-                                                                  (``make check-ir-scaled``)
+                                                                  (``make check-ir-scaled``, kept clock
+                                                                  run)
 ============  ======================  ==========================  ===================================================
 
-Each directory SRAM is taken as 2 mW. On the current layout the workload draws
-199.9 mW in the top's sign-off, tiles and SRAMs included, and 17.32 mW in the
-tile's own.
+Each directory SRAM is taken as 2 mW. The workload draws 199.9 mW in the top's
+sign-off of the kept clock run, tiles and SRAMs included, and 17.19 mW in the
+tile's own sign-off of the lag balance run.
 
 Hand-off views
 --------------
@@ -348,25 +352,21 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The tile misses its output setup budget by 2.8 ps at SS on
-  ``ring_nb_out[14]`` (2 of 867 outputs), and its static drop, VDD 0.515% and
-  VSS 0.437% against its share of 0.4%, along its south edge outside the spine
-  straps. Both are listed. Its hold is +6.4 ps at FF.
-- The top misses setup by 38.9 ps at SS (17 endpoints, the worst from the
+- The top's layout with the flow of commit ec04f9e had not finished its route
+  when these notes were written. The figures below are those of the kept
+  clock run's top, the last finished one.
+- That top misses setup by 38.9 ps at SS (17 endpoints, the worst from the
   bridge's lookup queue into an SRAM address pin), hold by 40.6 ps at FF (215
   endpoints, the worst from ``mesh_rx_flit[237]``), output hold by 19.9 ps at
   FF on 771 of the agent outputs ``agentN_tx_flit``, and the slew limit on 84
   pins (436.0 ps against 320 ps). All are listed. Its RTL comparison, routing,
-  DRC, LVS and IR drop pass. The timing ECO that mends such misses on the
-  routed database could not place its delay cells, so the final stage reads
-  the ECO stage's database.
+  DRC, LVS and IR drop pass.
 - Flat timing across the levels misses setup (-38.9 ps at SS) and hold (-40.6
-  ps at FF); the skew across the levels (136.7 ps at SS, 145.4 ps at FF,
+  ps at FF) there; the skew across the levels (136.7 ps at SS, 145.4 ps at FF,
   against 100 ps) and the port registers (+68.1 ps at SS, +92.7 ps at FF from
-  their mean, against 40 ps) miss too. The agent outputs' hold budget counts
-  from the register nearest the mean arrival, and the SRAM band's gated
-  registers came out later than in the layout before it (run record *Both
-  levels, laid out again with the RTL comparison's registers paired*).
+  their mean, against 40 ps) miss too. On the tree database of the current
+  flow, with a global route's wires, the clock probe reads 73.7 ps at SS and
+  70.3 ps at FF for the skew across the levels.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One

@@ -550,6 +550,16 @@ causes and fixes.
      - 0
      - 78,915 um2 die (top)
      - ``pequin_rms_kept_clock.rst``
+   * - ``ring_tile`` and ``pequin_rms`` from an empty build; tile ring output registers near their pins and in SL; top tree balanced on routed lags, hold mended from one-corner probes at global route in the tree stage; tile signed off, top route not finished
+     - 67015db (RTL), 24505a5 (tile flow), ec04f9e (top flow)
+     - tile GDS and sign-off (PASS); top tree and route
+     - tile +11.4 ps (sign-off); top -47.0 ps (route stage, global route)
+     - -
+     - tile +6.4 ps (sign-off, FF)
+     - -
+     - tile 0
+     - -
+     - ``pequin_rms_lag_balance.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

@@ -11,80 +11,73 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: not signed off.** The top's RTL was mended after commit 977d66c for four faults, each with a bench
-phase that fails on the RTL of 977d66c and passes now: snoops of one region that held one another for ever in the
-directory's replay queue, a new snoop looked up ahead of an older one of its region, the bridge's write-backs
-turned away under a hot set, and two mesh receive credit counts (`runs/pequin_rms_rtl_repair.rst`). The bridge's
-eject queues, its directory share and the directory's ring output queue write their free entries early, so that
-their clock gate enables no longer wait for the late decisions. Since 67015db the inject queue's age matrix is a
-packed array and the mesh port sets its constant header bits after its transmit register, so that sign-off's
-RTL comparison pairs every register again. Both levels were laid out again with that RTL, the tile routed
-again and the top built with the flow of a494642, whose final stage reads the ECO stage's database
-(`runs/pequin_rms_kept_clock.rst`, "kept clock run"):
+**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. Both levels were laid out
+again from an empty build (`runs/pequin_rms_lag_balance.rst`, "lag balance run"): the tile with the flow of
+24505a5, which keeps each ring output's register, inverter and buffers within 100 um of its pin and gives those
+registers the SL flavour, and the top with the flow of ec04f9e, whose tree stage balances each branch with its
+own lag from a global route of the tree, mends hold, the port registers' clocks and clock slew there from
+one-corner probes before anything is routed, and whose final stage reads the route stage's database.
 
-- The tile's one new miss is output setup -2.8 ps at SS on `ring_nb_out[14]`: its netlist is byte-identical to
-  the paired run's, which met that output by 0.04 ps, and only its detailed routes differ. With the IR drop
-  (VDD 0.515%, VSS 0.437% against 0.4%) it is listed. Hold is +6.4 ps at FF.
-- The top passes the RTL comparison, routing, DRC, LVS, IR drop (VDD 1.15%, VSS 1.11% against 2.0%), power,
-  mutants and the bench, and misses setup (-38.9 ps at SS, 17 endpoints), hold (-40.6 ps at FF, 215
-  endpoints), output hold on the agent outputs (-19.9 ps at FF, 771 endpoints) and slew (436.0 ps on 84 pins
-  against 320 ps). Each miss is listed in `signoff/pending` with its figure. The timing ECO, which mends such
-  misses on the routed database, asked for 3,567 delay cells, 1,820 of which found no site, and was stopped
-  in its route, so its stages stand outside the chain to the final stage.
-- The project's own checks on this layout: scan shift through every chain, the reset simulation, the divider's
-  proof, floorplan, bumps and SLVT share pass; flat timing (setup -38.9 ps at SS, hold -40.6 ps at FF), the
-  skew across the levels (136.7 ps at SS, 145.4 ps at FF) and the port registers (+68.1 ps at SS, +92.7 ps at
-  FF, against 40 ps) miss, and the static drop at 1.25 times the workload passes (VDD 2.09%, VSS 1.94%).
-- With every miss listed, sign-off reads SIGNOFF OPEN at both levels: the tile open on slack and IR, the top on
-  slack, electrical and levels (the tile's report is OPEN). Neither level is signed off.
+- The tile passes sign-off: SIGNOFF PASS, setup +11.4 ps at SS, hold +6.4 ps at FF, static drop VDD 0.51% and
+  VSS 0.43% against its share of 0.6%, 17.19 mW on the workload. Its northbound outputs, 2.8 ps short in the kept
+  clock run, now meet their budget with the rest.
+- The top with the flow of ec04f9e was still routing when this commit was made, so it has no finished layout. Its
+  tree stage balanced the levels at global route to a skew of 73.7 ps at SS and 70.3 ps at FF (clock probe on the
+  tree database, against 136.7 ps and 145.4 ps in the kept clock run's sign-off) and put in 3,853 delay cells at
+  2,112 pins from the one-corner hold probes. A first route of the same tree database with the flow of 8f3613a,
+  whose hold repair at global route was unbound, fell to -141.5 ps of setup at SS and stopped with 40 to 50
+  router violations at its 55th iteration; it was stopped, and the bound of ec04f9e came from it.
+- The last finished top layout is the kept clock run's (flow of a494642, `runs/pequin_rms_kept_clock.rst`). It
+  misses setup (-38.9 ps at SS), hold (-40.6 ps at FF), output hold on the agent outputs (-19.9 ps at FF) and slew
+  (436.0 ps on 84 pins), each listed in `signoff/pending`, and the skew across the levels (136.7 ps at SS,
+  145.4 ps at FF) and the port registers (+68.1 ps at SS, +92.7 ps at FF against 40 ps). Its sign-off read
+  SIGNOFF OPEN. The top is not signed off.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
-`runs/` and the commit of the files that made it. "Kept clock run" means the current databases of both levels,
-built with the RTL of 67015db, the tile routed again with the flow of 0e73eda and the top built with the flow of
-a494642, signed off with `--record`, and the project's own checks on them (`pequin_rms_kept_clock.rst`). "Ring
-output run" means the databases of both levels built with the RTL of dee3c53, the tile with the flow of f262668 and
-the top with the flow of 2cb4522 (`pequin_rms_ring_output.rst`), and "paired run" those of the RTL of 67015db, the
-tile with the flow of d56871d and the top with the flow of ec947a5 (`pequin_rms_paired_registers.rst`); both were
-replaced. "Whole run" means the databases of the `make signoff` of the flow of 1ebd1bd on the RTL of 977d66c,
-signed off with the files of 654d7f1. Figures of earlier passes are in `runs/runs.rst`.
+`runs/` and the commit of the files that made it. "Lag balance run" means the current databases of both levels,
+built from an empty build at 8 threads with the RTL of 67015db, the tile with the flow of 24505a5 and the top with
+the flow of ec04f9e, signed off with `--record`, and the project's own checks on them
+(`pequin_rms_lag_balance.rst`). "Kept clock run" means the databases that it replaced, of the RTL of 67015db, the
+tile routed with the flow of 0e73eda and the top built with the flow of a494642 (`pequin_rms_kept_clock.rst`).
+Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, open slack and IR, both listed: output setup -2.8 ps on `ring_nb_out[14]`; VDD 0.515%, VSS 0.437% against 0.4%; hold +6.4 ps at FF, 17.32 mW | `pequin_rms_kept_clock.rst`, kept clock run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, open slack, electrical and levels, all listed: setup -38.9 ps at SS, hold -40.6 ps at FF, output hold -19.9 ps at FF, slew 436.0 ps on 84 pins; levels open on the tile's OPEN report; 199.9 mW | `pequin_rms_kept_clock.rst`, kept clock run |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +11.4 ps at SS, hold +6.4 ps at FF, VDD 0.51%, VSS 0.43% against 0.6%, 17.19 mW | `pequin_rms_lag_balance.rst`, lag balance run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN in the kept clock run, with every miss listed: setup -38.9 ps at SS, hold -40.6 ps at FF, output hold -19.9 ps at FF, slew 436.0 ps on 84 pins; 199.9 mW. No finished layout with the flow of ec04f9e | `pequin_rms_kept_clock.rst`, kept clock run |
 | RTL comparison, top | every register and output paired and proven | passes on the final netlist (sign-off's rtl check, 7 of 7 items) | kept clock run |
-| Ring clock, setup | 943 ps, no negative slack | tile -2.8 ps on `ring_nb_out[14]` (listed); top -38.9 ps at SS, 17 endpoints (listed) | kept clock run, sign-off |
-| Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps; top -40.6 ps at FF (215 endpoints), -27.7 ps at SS; output hold -19.9 ps at FF on 771 agent outputs (all listed) | kept clock run, sign-off |
+| Ring clock, setup | 943 ps, no negative slack | tile +11.4 ps (lag balance run); top -38.9 ps at SS, 17 endpoints (kept clock run, listed) | sign-off |
+| Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps (lag balance run); top -40.6 ps at FF (215 endpoints), -27.7 ps at SS; output hold -19.9 ps at FF on 771 agent outputs (kept clock run, all listed) | sign-off |
 | Slew | 320 ps | tile met; top 436.0 ps at SS on 84 pins (listed) | kept clock run, sign-off |
-| `ring_clk` insertion, latest register | 600 ps | 595.8 ps (mean 483.2 ps), flat over both levels; tile alone 299.3 ps latest, 252.9 ps mean | kept clock run, `make check-clocks` |
-| `axi_clk` insertion, latest register | 710 ps | 520.6 ps (mean 485.7 ps) | as above |
-| Skew within a tile | 80 ps | 64.6 ps at SS, 52.1 ps at FF | as above |
-| Skew across the levels | 100 ps at SS and FF | 136.7 ps at SS, 145.4 ps at FF (listed) | as above |
-| Port registers | within 40 ps of their mean | top +68.1 ps at SS (2,328 outside), +92.7 ps at FF (2,353 outside), the worst in the bridge's direct queue and the mesh transmit registers; tile -39.0 ps at SS, +29.4 ps at FF; sign-off's clocks check passes | as above |
-| Skew between neighbouring tiles | 40 ps | 7.1 ps at SS, 6.2 ps at FF | as above |
+| `ring_clk` insertion, latest register | 600 ps | 595.8 ps (mean 483.2 ps), flat over both levels (kept clock run); tile alone 299.1 ps latest, 252.1 ps mean (lag balance run) | `make check-clocks` |
+| `axi_clk` insertion, latest register | 710 ps | 520.6 ps (mean 485.7 ps) | kept clock run, `make check-clocks` |
+| Skew within a tile | 80 ps | 63.3 ps at SS, 41.6 ps at FF | lag balance run, `make check-clocks` |
+| Skew across the levels | 100 ps at SS and FF | 136.7 ps at SS, 145.4 ps at FF (listed) | kept clock run, `make check-clocks` |
+| Port registers | within 40 ps of their mean | top +68.1 ps at SS (2,328 outside), +92.7 ps at FF (2,353 outside), the worst in the bridge's direct queue and the mesh transmit registers (kept clock run); tile -38.8 ps at SS, -22.2 ps at FF (lag balance run); sign-off's clocks check passes at both levels | `make check-clocks` |
+| Skew between neighbouring tiles | 40 ps | 7.1 ps at SS, 6.2 ps at FF | kept clock run, `make check-clocks` |
 | Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | sign-off's clock items pass (18 of 18) | kept clock run, sign-off |
 | Flat timing across the levels | no negative slack at SS and FF | setup -38.9 ps at SS (inside the top, into an SRAM address pin); hold -40.6 ps at FF (1,197 outputs, 194 paths inside the top, 20 inputs, 4 from a tile) | kept clock run, `make check-flat-timing` |
 | Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | kept clock run, `make check-floorplan` |
 | Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.09%, VSS 1.94% (tile and top summed) | kept clock run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.4%, top 2.0% | tile VDD 0.515%, VSS 0.437% at 17.32 mW, over its share (listed); top VDD 1.15%, VSS 1.11% at 199.9 mW | kept clock run, sign-off |
-| Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% misses 0.4% | `ring_tile_hot_spot.rst`, 78d089c |
-| SLVT share | at most 35% of cells | top 8.7% of 38,809 cells, tile 3.8% of 19,904 | kept clock run, `make check-slvt` |
-| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.4% of the core in cells after routing | kept clock run |
+| IR drop at the workload | tile 0.6%, top 1.8% | tile VDD 0.51%, VSS 0.43% at 17.19 mW (lag balance run); top VDD 1.15%, VSS 1.11% at 199.9 mW (kept clock run) | sign-off |
+| Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% | `ring_tile_hot_spot.rst`, 78d089c |
+| SLVT share | at most 35% of cells | top 8.7% of 38,809 cells (kept clock run); tile 5.4% of 19,849 (lag balance run) | `make check-slvt` |
+| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.2% of the core in cells after routing | lag balance run |
 | Top die area | goal 80,000 um2 | 78,915 um2 | kept clock run, sign-off |
 | Channels between tiles | at most 10 um | 4.32 um | kept clock run, `make check-floorplan` |
-| Cells | tile about 26,000, top about 17,000 of its own | tile 15,945 synthesized, 19,904 routed; top 26,019 synthesized (sign-off's count), 38,809 routed | kept clock run |
+| Cells | tile about 26,000, top about 17,000 of its own | tile 15,945 synthesized, 19,849 routed (lag balance run); top 26,019 synthesized (sign-off's count), 38,809 routed (kept clock run) | as stated |
 | Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | kept clock run, `make check-scan` |
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, RTL of ee435a9 |
 | Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of ee435a9 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (the one survivor is listed) | kept clock run, sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (lag balance run); top 29 of 30, 20 of 20, the one survivor listed (kept clock run) | sign-off |
 | Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | kept clock run, sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the kept clock run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 18.7 min (1,123 s, THREADS=3, beside both levels' sign-off) on a clean checkout with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 8fa6b49 |
+| CI | about 20 minutes | passed in 21.5 min (1,289 s, THREADS=3, beside the top's tree stage) on a clean clone with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 8f3613a |
 
 ## Tools
 
@@ -117,7 +110,7 @@ commit 2b7ea85 (THREADS=8, SIGNOFF_CORES=8). Other targets:
 | `make check-floorplan check-reset check-scan check-divider` | floorplan and scan targets, the four-state reset simulation, the scan shift through every chain, the divider's proof |
 | `make check-bumps` | that sign-off's bump feed points in `signoff/pequin_rms.toml` are the ones that `make top-bumps` writes from the top's grid |
 | `make check-flat-timing check-clocks check-slvt` | flat timing across the levels at SS and FF, clock arrivals (skew and insertion), and the SLVT share and utilization |
-| `make top-timing-eco top-timing-mend top-timing-touch top-clock-slew` | the top's timing ECO, mend, threshold touch and clock slew split on the ECO stage's database, outside the chain to the final stage, which reads the ECO stage's database since the kept clock run (`runs/pequin_rms_kept_clock.rst`); the chain last ran through to the final stage at 2cb4522 (ring output run); the clock slew split runs at six threads whatever `THREADS` says |
+| `make top-eco top-timing-eco top-timing-mend top-timing-touch top-clock-slew` | the top's ECO stage, timing ECO, mend, threshold touch and clock slew split on the routed database, outside the chain to the final stage, which reads the route stage's database; the timing ECO's probes and edits also run at the end of the tree stage, on the tree database with a global route's wires (`ECO_SOURCE=placed`); the clock slew split runs at six threads whatever `THREADS` says |
 | `make top-clock-mend` | a trial stage on the top's touched database that the final stage does not read: clock nets on a wide rule (`runs/pequin_rms_clock_mend.rst`) |
 | `make top-clock-image` | the top's routed clock nets over its floorplan, by net class (`build/pequin_rms/pequin_rms_clock_nets.png`) |
 | `make test-checks` | the project's checks on bad inputs from `tests/cases/`, each seen to fail; `scripts/test_checks.sh GROUP` runs one group (`floorplan`, `reset`, `scan`, `divider`, `flat`, `clocks`, `cells`, `views`, `bench`, `ir`, `bumps`, `workload`) |
