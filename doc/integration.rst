@@ -352,9 +352,12 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The top's layout with the flow of commit ec04f9e had not finished its route
-  when these notes were written. The figures below are those of the kept
-  clock run's top, the last finished one.
+- The top's layout with the flow of commit ec04f9e had not finished its
+  detailed route when these notes were written. At global route, after the
+  route stage's repairs, it read -81.1 ps of setup at SS on the
+  ``mesh_rx_flit`` inputs into ``rsp_flit`` and -31.9 ps of hold at FF inside
+  the directory. The figures below are those of the kept clock run's top, the
+  last finished one.
 - That top misses setup by 38.9 ps at SS (17 endpoints, the worst from the
   bridge's lookup queue into an SRAM address pin), hold by 40.6 ps at FF (215
   endpoints, the worst from ``mesh_rx_flit[237]``), output hold by 19.9 ps at

@@ -97,8 +97,11 @@ route, first, flow of 8f3613a  stopped   global route -59.6 ps setup, -91.4 ps h
                                          and was stopped
 route, flow of ec04f9e         running   global route as above; after the repairs,
                                          the hold repair bound by 10 ps of setup,
-                                         -47.0 ps setup and -31.9 ps hold; not
-                                         finished when this record was written
+                                         -47.0 ps setup and -31.9 ps hold; after the
+                                         legalization and incremental route -81.1 ps
+                                         setup at SS and -31.9 ps hold at FF; the
+                                         router at 40 violations in its 48th
+                                         iteration when this record was written
 =============================  ========  =============================================
 
 Tree stage
@@ -136,9 +139,42 @@ legalization with the unchanged cells locked found no site for some
 (DPL-0036), so every cell was legalized, with a largest move of 50.7 um. The
 port register probe found no register outside 30 ps at SS.
 
+Setup and hold after the route stage's repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the legalization and incremental global route of the route stage, the
+worst setup path at SS runs from ``mesh_rx_flit[156]`` into ``rsp_flit[156]``
+(from ``route_global_setup_paths.txt``)::
+
+  470.0  962.3 ^ input external delay
+   82.6 1046.7 ^ hold16908/Y (HB4xp67_ASAP7_75t_R)
+   39.8 1114.4 ^ eco_hold_136414089/Y (HB1xp67_ASAP7_75t_R)
+   ...    five more HB1xp67_ASAP7_75t_R, 55.5 to 62.9 ps each
+  448.0 1391.0   clock network delay (propagated), rsp_flit[156]
+  -81.1   slack (VIOLATED)
+
+The tree stage's probes asked for six delay cells there, timing each with its
+pin loads alone, and the edits admit cells as far as the pin's setup slack at
+SS allows, counting 30 ps a cell. Wired and at SS, each ``HB1xp67`` takes 40
+to 63 ps, so the count let through twice the delay that setup could spare. The
+route stage's hold repair then added a cell of 82.6 ps, within its bound as it
+read the wires at that moment. The input budget counts from the reference
+register at 492.3 ps, and the ``rsp_flit`` registers are clocked at 448.0 ps,
+so the window between hold and setup on these inputs is narrow at both
+corners. The mend, not made, is to count a delay cell at its wired delay at
+SS in the edits' setup allowance, and to probe the hold of these inputs with
+the new cells' wires estimated.
+
+The worst hold at FF, -31.9 ps, runs from ``u_directory.aux_presence[0]``,
+clocked at 317.8 ps, into ``u_directory.g_ring[1].entry[58]``, clocked at
+428.4 ps. The tree is balanced at SS, and the directory's registers in the
+north band spread by that much at FF.
+
 What is not done
 ----------------
 
 The top with the flow of ec04f9e has no finished layout in this record, so it
-has no sign-off and no own checks. The pending list keeps the kept clock run's
-rows for the top.
+has no sign-off and no own checks of its final database. The pending list
+keeps the kept clock run's rows for the top. On the databases of this run the
+project's reset simulation, divider proof, floorplan and bump checks pass, and
+the tile's scan shift passes (8 chains, 5,752 flops).

@@ -553,9 +553,9 @@ causes and fixes.
    * - ``ring_tile`` and ``pequin_rms`` from an empty build; tile ring output registers near their pins and in SL; top tree balanced on routed lags, hold mended from one-corner probes at global route in the tree stage; tile signed off, top route not finished
      - 67015db (RTL), 24505a5 (tile flow), ec04f9e (top flow)
      - tile GDS and sign-off (PASS); top tree and route
-     - tile +11.4 ps (sign-off); top -47.0 ps (route stage, global route)
+     - tile +11.4 ps (sign-off); top -81.1 ps (route stage, global route after legalization)
      - -
-     - tile +6.4 ps (sign-off, FF)
+     - tile +6.4 ps (sign-off, FF); top -31.9 ps (route stage, FF)
      - -
      - tile 0
      - -

@@ -21,12 +21,16 @@ one-corner probes before anything is routed, and whose final stage reads the rou
 - The tile passes sign-off: SIGNOFF PASS, setup +11.4 ps at SS, hold +6.4 ps at FF, static drop VDD 0.51% and
   VSS 0.43% against its share of 0.6%, 17.19 mW on the workload. Its northbound outputs, 2.8 ps short in the kept
   clock run, now meet their budget with the rest.
-- The top with the flow of ec04f9e was still routing when this commit was made, so it has no finished layout. Its
-  tree stage balanced the levels at global route to a skew of 73.7 ps at SS and 70.3 ps at FF (clock probe on the
-  tree database, against 136.7 ps and 145.4 ps in the kept clock run's sign-off) and put in 3,853 delay cells at
-  2,112 pins from the one-corner hold probes. A first route of the same tree database with the flow of 8f3613a,
-  whose hold repair at global route was unbound, fell to -141.5 ps of setup at SS and stopped with 40 to 50
-  router violations at its 55th iteration; it was stopped, and the bound of ec04f9e came from it.
+- The top with the flow of ec04f9e was still routing in detail when this commit was made (40 router violations
+  in its 48th iteration), so it has no finished layout and no sign-off. Its tree stage balanced the levels at
+  global route to a skew of 73.7 ps at SS and 70.3 ps at FF (clock probe on the tree database, against 136.7 ps
+  and 145.4 ps in the kept clock run's sign-off) and put in 3,853 delay cells at 2,112 pins from the one-corner
+  hold probes. After the route stage's repairs and legalization it read -81.1 ps of setup at SS, on
+  `mesh_rx_flit` inputs into `rsp_flit` through seven delay cells, and -31.9 ps of hold at FF, inside the
+  directory. The edits admit delay cells by the pin's setup slack at 30 ps a cell, where a wired
+  `HB1xp67_ASAP7_75t_R` takes 40 to 63 ps at SS (`runs/pequin_rms_lag_balance.rst`). A first route of the same
+  tree database with the flow of 8f3613a, whose hold repair at global route was unbound, fell to -141.5 ps of
+  setup and was stopped; the bound of ec04f9e came from it.
 - The last finished top layout is the kept clock run's (flow of a494642, `runs/pequin_rms_kept_clock.rst`). It
   misses setup (-38.9 ps at SS), hold (-40.6 ps at FF), output hold on the agent outputs (-19.9 ps at FF) and slew
   (436.0 ps on 84 pins), each listed in `signoff/pending`, and the skew across the levels (136.7 ps at SS,
