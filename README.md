@@ -81,7 +81,7 @@ Figures of earlier passes are in `runs/runs.rst`.
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20 (lag balance run); top 29 of 30, 20 of 20, the one survivor listed (kept clock run) | sign-off |
 | Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | kept clock run, sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the kept clock run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 21.5 min (1,289 s, THREADS=3, beside the top's tree stage) on a clean clone with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 8f3613a |
+| CI | about 20 minutes | passed in 21.9 min (1,314 s, THREADS=3, beside the top's route) on a clean clone with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 34f2b70 |
 
 ## Tools
 
