@@ -11,7 +11,7 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. Both levels were laid out
+**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. Both levels were built
 again from an empty build (`runs/pequin_rms_lag_balance.rst`, "lag balance run"): the tile with the flow of
 24505a5, which keeps each ring output's register, inverter and buffers within 100 um of its pin and gives those
 registers the SL flavour, and the top with the flow of ec04f9e, whose tree stage balances each branch with its
