@@ -3294,6 +3294,10 @@ module pequin_rms_tb;
     logic [31:0] value;
     longint      edges;
     longint      lookups_before;
+    logic [31:0] hits_before;
+    logic [31:0] err_count_before;
+    logic [31:0] err_where_before;
+    logic [31:0] irq_status_before;
     longint      write_done;
     longint      first_read;
     watchdog_limit = 20000;
@@ -3341,6 +3345,10 @@ module pequin_rms_tb;
     reg_write(REG_IRQ_ENABLE, 32'h5);
     reg_read(REG_SNOOP_LOOKUPS, value);
     lookups_before = value;
+    reg_read(REG_SNOOP_HITS, hits_before);
+    reg_read(REG_ERR_COUNT, err_count_before);
+    reg_read(REG_ERR_WHERE, err_where_before);
+    reg_read(REG_IRQ_STATUS, irq_status_before);
     agents_stream(1, 3);
     wait_cycles(30);
     u_agents.model.noise_in_reset = 1'b1;
@@ -3380,6 +3388,10 @@ module pequin_rms_tb;
       fail($sformatf("resets: AXI write taken at cycle %0d, before initialisation ended", write_done));
     end
     expect_reg(REG_SNOOP_LOOKUPS, 32'hFFFF_FFFF, 32'(lookups_before), "SNOOP_LOOKUPS kept over rst_n");
+    expect_reg(REG_SNOOP_HITS, 32'hFFFF_FFFF, hits_before, "SNOOP_HITS kept over rst_n");
+    expect_reg(REG_ERR_COUNT, 32'hFFFF_FFFF, err_count_before, "ERR_COUNT kept over rst_n");
+    expect_reg(REG_ERR_WHERE, 32'h7FF, err_where_before, "ERR_WHERE kept over rst_n");
+    expect_reg(REG_IRQ_STATUS, 32'h7, irq_status_before, "IRQ_STATUS[2:0] kept over rst_n");
     expect_reg(REG_IRQ_ENABLE, 32'hF, 32'h5, "IRQ_ENABLE kept over rst_n");
 
     // the noise that agents drove during rst_n must have been ignored
