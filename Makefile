@@ -67,7 +67,7 @@ $(1)-floorplan: $(1)-synth
 	$$(call stage,$(2),floorplan,2_1_floorplan.odb,$$(OPENROAD) $$(floorplan_script_$(2)),$(BUILD)/$(2)/1_synth.v.sha256 $$(settings_$(2)) $$(floorplan_script_$(2)) $$(floorplan_inputs_$(2)))
 
 $(1)-pdn: $(1)-floorplan
-	$$(call stage,$(2),pdn,2_2_pdn.odb,$$(OPENROAD) $$(pdn_script_$(2)),$(BUILD)/$(2)/2_1_floorplan.odb.sha256 $$(settings_$(2)) $$(pdn_script_$(2)))
+	$$(call stage,$(2),pdn,2_2_pdn.odb,$$(OPENROAD) $$(pdn_script_$(2)),$(BUILD)/$(2)/2_1_floorplan.odb.sha256 $$(settings_$(2)) $$(pdn_script_$(2)) $$(pdn_inputs_$(2)))
 
 $(1)-pins: $(1)-pdn
 	$$(call stage,$(2),pins,2_3_pins.odb,$$(OPENROAD) flow/pins.tcl,$(BUILD)/$(2)/2_2_pdn.odb.sha256 $$(settings_$(2)) flow/pins.tcl)
@@ -98,6 +98,7 @@ floorplan_script_$(TOP) := flow/top_floorplan.tcl
 pdn_script_$(TOP) := flow/top_pdn.tcl
 image_script_$(TOP) := flow/top_image.py
 floorplan_inputs_$(TOP) = $(BUILD)/$(TILE)/2_3_pins.odb.sha256 $(wildcard $(BUILD)/$(TILE)/$(TILE).lef)
+pdn_inputs_$(TOP) := flow/tie_supplies.tcl
 place_inputs_$(TOP) = flow/top_scan_exit.tcl $(wildcard $(BUILD)/$(TILE)/$(TILE)_SS.lib)
 top-floorplan: tile-pins
 
@@ -122,7 +123,7 @@ $(1)-route: $(1)-cts
 	$$(call stage,$(2),route,5_route.odb,$$(OPENROAD) flow/route.tcl,$(BUILD)/$(2)/4_cts.odb.sha256 $$(settings_$(2)) $$(sdc_$(2)) flow/route.tcl flow/hold_keep.tcl)
 
 $(1)-final: $$(final_after_$(2))
-	$$(call stage,$(2),final,6_final.odb,$$(final_levels_$(2)) $$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/$$(final_input_$(2)).sha256 $$(settings_$(2)) $$(final_settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
+	$$(call stage,$(2),final,6_final.odb,$$(final_levels_$(2)) $$(OPENROAD) flow/finish.tcl,$(BUILD)/$(2)/$$(final_input_$(2)).sha256 $$(settings_$(2)) $$(final_settings_$(2)) $$(sdc_$(2)) flow/finish.tcl flow/tie_supplies.tcl flow/flavour_eco.tcl flow/flavour_apply.tcl)
 
 $(1)-gds: $(1)-final
 	$$(call stage,$(2),gds,6_final.gds,$$(PYTHON_EXE) flow/gds.py,$(BUILD)/$(2)/6_final.odb.sha256 flow/platform.tcl flow/gds.py $$(gds_inputs_$(2)))
@@ -152,7 +153,7 @@ $(eval $(call backend_stages,top,$(TOP)))
 
 # Mend the routed top by ECO: slew on the test controls and the last hold misses
 top-eco: top-route
-	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl)
+	$(call stage,$(TOP),eco,5_2_eco.odb,$(OPENROAD) flow/top_eco.tcl,$(BUILD)/$(TOP)/5_route.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_eco.tcl flow/top_eco_probe.tcl flow/tie_supplies.tcl)
 
 # Mend the last hold, setup, slew and clock misses on the routed top, and route only the touched nets
 top-timing-eco: top-eco

@@ -35,7 +35,8 @@ foreach cell $fill_cells {
   }
 }
 filler_placement $fillers
-global_connect
+source flow/tie_supplies.tcl
+puts "finish: supply pins tied, [tie_supplies $block] kept cells among them"
 check_placement -verbose
 
 # Write the database before extraction

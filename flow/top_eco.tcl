@@ -224,19 +224,8 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
 # Tie the supply pins of the kept cells
-# global_connect passes over dont_touch cells, and sign-off of the second pass found the supply pins of the 4,640
-# agent port buffers and 288 fold buffers on no net, so that the drop analysis could not count their current.
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept $inst
-  }
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
+source flow/tie_supplies.tcl
+set kept [tie_supplies $block]
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -248,7 +237,7 @@ foreach inst [$block getInsts] {
 if {$open_supplies} {
   error "eco: $open_supplies supply pins are on no net"
 }
-puts "eco: supply pins of [llength $kept] kept cells tied"
+puts "eco: supply pins of $kept kept cells tied"
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 write_db $build_dir/5_2_eco.odb
 

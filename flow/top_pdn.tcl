@@ -114,7 +114,8 @@ puts "pdn: fixed $placed_buffers agent buffers in the column and blocked its $bl
 # Connect the supplies of cells, SRAMs and tiles
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source flow/tie_supplies.tcl
+puts "pdn: supply pins tied, [tie_supplies $block] kept cells among them"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the tile's M5 strap pairs from the gaps between its ring pins
