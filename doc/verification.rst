@@ -204,6 +204,8 @@ Run               What it does                                                  
                   an unmatched SRSP in ``IRQ_STATUS[3]``
 ``resets``        each reset alone in traffic, an AXI write held by ``rst_n``, noise  R13, R14,
                   on ignored inputs, first-cycle transfers, ``axi_aclk`` running,     5
+                  the snoop counters, ``ERR_COUNT``, ``ERR_WHERE`` and
+                  ``IRQ_STATUS`` kept over ``rst_n`` alone,
                   a ring reset while every stop grants credits at full rate and
                   one while the end tiles' eject queues are full, count 2, and
                   two ring resets with the adapter sending a SNP, then an RSP,
