@@ -70,11 +70,12 @@ step apply
 
 # Probe the port registers' clock arrivals at SS and the clock slew at TT
 # The project's clock check holds port registers within 40 ps of the mean arrival, inside sign-off's window of 5%
-# of the period (47.15 ps), and sign-off's clock slew limit is 60 ps at TT; the margins leave 10 ps of each for the
-# new wires.
+# of the period (47.15 ps), and sign-off's clock slew limit is 60 ps at TT. The port register margin leaves 10 ps
+# for the new wires, and the slew margin 15 ps, since with 10 ps two directory clock pins read 61.7 ps at TT in
+# sign-off of the routed top.
 probe SS func port_skew 30 BUFx2_ASAP7_75t_L 4 "$work/swapped.odb" &
 skew=$!
-probe TT func clock_slew 50 HB1xp67_ASAP7_75t_R 8 "$work/swapped.odb" &
+probe TT func clock_slew 45 HB1xp67_ASAP7_75t_R 8 "$work/swapped.odb" &
 slew=$!
 wait $skew
 wait $slew

@@ -252,3 +252,102 @@ proc cells_ahead {pin} {
   }
   return 0
 }
+
+# Place the delay cells of the agent ports' buffers in the buffer column
+# The column west of the tiles is blocked but for its buffers (flow/top_pdn.tcl), so the legalizer moved such cells
+# into the channels between the tiles, up to 50.7 um from their buffers, and the router left shorts at the tiles'
+# west pins and over the tiles on those nets. Each cell takes the free site nearest to its buffer in the column,
+# fixed, and the blockage over that site is split around it. Gives the number of cells placed.
+proc place_in_column {cells} {
+  set block [ord::get_db_block]
+  set tile_x [expr {1 << 62}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match ring_tile* [[$inst getMaster] getName]]} {
+      set tile_x [expr {min($tile_x, [[$inst getBBox] xMin])}]
+    }
+  }
+
+  # Collect the column's rows and what stands in them
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $tile_x} {
+      dict set rows [$box yMin] [list $row {}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $tile_x || ![dict exists $rows [$box yMin]] || [lsearch -exact $cells $inst] >= 0} continue
+    lassign [dict get $rows [$box yMin]] row taken
+    dict set rows [$box yMin] [list $row [lappend taken [list [$box xMin] [$box xMax]]]]
+  }
+  set rows_y [lsort -integer [dict keys $rows]]
+
+  # Give each cell the free site nearest to the buffer at the end of its chain
+  set placed {}
+  foreach inst $cells {
+    set target $inst
+    for {set depth 0} {$depth < 16 && ![string match port_buffer_* [$target getName]]} {incr depth} {
+      set next ""
+      foreach iterm [[[$target findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+          break
+        }
+      }
+      if {$next eq ""} break
+      set target $next
+    }
+    if {![string match port_buffer_* [$target getName]]} continue
+    lassign [$target getLocation] target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set nearest [lsearch -bisect -integer $rows_y $target_y]
+    set done 0
+    for {set step 0} {$step < 40 && !$done} {incr step} {
+      foreach index [list [expr {$nearest - $step}] [expr {$nearest + $step + 1}]] {
+        if {$done || $index < 0 || $index >= [llength $rows_y]} continue
+        set y [lindex $rows_y $index]
+        lassign [dict get $rows $y] row taken
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site} {
+          set free 1
+          foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            dict set rows $y [list $row [lappend taken [list $x [expr {$x + $width}]]]]
+            lappend placed $inst
+            set done 1
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # Split the blockages over the placed cells
+  foreach inst $placed {
+    set cell [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMin] != [$cell yMin] || [$box xMax] <= [$cell xMin] || [$box xMin] >= [$cell xMax]} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      odb::dbBlockage_destroy $blockage
+      if {$x0 < [$cell xMin]} {
+        odb::dbBlockage_create $block $x0 $y0 [$cell xMin] $y1
+      }
+      if {$x1 > [$cell xMax]} {
+        odb::dbBlockage_create $block [$cell xMax] $y0 $x1 $y1
+      }
+    }
+  }
+  return [llength $placed]
+}

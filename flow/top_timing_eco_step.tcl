@@ -230,6 +230,15 @@ switch $step {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
       -max_utilization $repair_max_utilization
 
+    # Place the agent buffers' delay cells beside their buffers
+    set column_cells {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]] && [$inst isDoNotTouch]} {
+        lappend column_cells $inst
+      }
+    }
+    puts "timing_eco: [place_in_column $column_cells] of [llength $column_cells] kept delay cells placed in the agent column"
+
     # Legalize the new, resized and moved cells only
     set locked {}
     foreach inst [$block getInsts] {
