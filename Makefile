@@ -138,7 +138,8 @@ cts_script_$(TILE) := flow/cts.tcl
 cts_script_$(TOP) := flow/top_cts.tcl
 macro_inputs_$(TOP) = flow/top_cts_balance.tcl flow/top_clock_split.tcl $(BUILD)/$(TILE)/$(TILE)_SS.lib.sha256 \
   $(BUILD)/$(TILE)/$(TILE)_FF.lib.sha256 $(BUILD)/$(TILE)/$(TILE)_TT.lib.sha256 flow/top_timing_eco.sh \
-  flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl
+  flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl \
+  flow/tie_supplies.tcl
 final_after_$(TILE) := tile-route
 final_input_$(TILE) := 5_route.odb
 final_after_$(TOP) := top-route
@@ -157,7 +158,7 @@ top-eco: top-route
 
 # Mend the last hold, setup, slew and clock misses on the routed top, and route only the touched nets
 top-timing-eco: top-eco
-	$(call stage,$(TOP),timing_eco,5_3_timing_eco.odb,env THREADS=$(THREADS) bash flow/top_timing_eco.sh,$(BUILD)/$(TOP)/5_2_eco.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_eco.sh flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl flow/top_clock_split.tcl)
+	$(call stage,$(TOP),timing_eco,5_3_timing_eco.odb,env THREADS=$(THREADS) bash flow/top_timing_eco.sh,$(BUILD)/$(TOP)/5_2_eco.odb.sha256 $(settings_$(TOP)) $(sdc_$(TOP)) flow/top_timing_eco.sh flow/top_timing_eco_step.tcl flow/top_timing_eco_probe.tcl flow/top_timing_eco_edits.tcl flow/flavour_eco.tcl flow/top_clock_split.tcl flow/tie_supplies.tcl)
 
 # Mend on the timing ECO's new wires: repeaters on long nets, the last hold misses and setup; route the touched nets
 top-timing-mend: top-timing-eco

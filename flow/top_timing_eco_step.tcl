@@ -268,7 +268,8 @@ switch $step {
 
     # Write the tree database again, for the route stage, where the source is the tree database
     if {$placed} {
-      global_connect
+      source flow/tie_supplies.tcl
+      puts "timing_eco: supply pins tied, [tie_supplies $block] kept cells among them"
       write_db $build_dir/4_cts.odb
       set channel [open $work/repair.txt w]
       puts $channel "port register edits [llength [read_list port_skew.txt]], clock drivers swapped or split [llength [read_list clock_slew.txt]]"
@@ -296,7 +297,8 @@ switch $step {
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/timing_eco_congestion.rpt
 
     # Tie the supply pins of the new cells
-    global_connect
+    source flow/tie_supplies.tcl
+    tie_supplies $block
     set open_supplies 0
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
