@@ -171,20 +171,17 @@ set skew_limit 100
 set hold_margin 6
 set setup_margin 15
 
-# Repair hold at global route with the tile's margin
-# The region's tree comes out about 80 ps later at global route than the tree stage estimates, and the trunk
-# about 28 ps, so hold read -159.2 ps there after a clean tree stage. The first pass left hold to the tree
-# stage, because its repair at global route took 56 minutes on 3,853 endpoints.
-set route_hold_margin 10
+# Leave hold at global route to the tree stage
+# The tree stage mends hold from one-corner probes on a global route's wires. With both corners loaded, the route
+# stage's hold repair put HB4 delay cells of 118 to 218 ps on setup paths in each of three runs: unbound, setup
+# went from +35.2 ps to -141.5 ps at SS on mesh_rx_valid's path into the mesh port's receive gates, and bound by
+# 10 ps of setup, from +35.2 ps to -47.0 ps and, in the next run, from +35.0 ps to -267.2 ps on the BIST write
+# data into the SRAMs. Its margin of -1 ns therefore leaves every endpoint to the tree stage's mend.
+set route_hold_margin -1000
 set route_setup_margin 35
 set repair_max_utilization 95
 
-# Bind the hold repair at global route by setup, and keep the clock tree's cells in place in the legalization
-# after it (flow/route.tcl)
-# The tree stage mends hold from one-corner probes at global route. Left unbound, the route stage's two-corner hold
-# repair then put delay cells of 118 ps and 218 ps on the path from mesh_rx_valid into the mesh port's receive
-# gates, and worst setup fell from +35.2 ps to -141.5 ps at SS.
-set route_hold_options {-setup_margin 10}
+# Keep the clock tree's cells in place in the legalization after the repairs at global route (flow/route.tcl)
 set route_keep_clock_cells 1
 
 # Keep the delay cells of the tree stage's hold mend through the setup repair at global route
