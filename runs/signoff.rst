@@ -1,10 +1,10 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit a6a25f0.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit a500867 with uncommitted changes.
 Do not edit it by hand.
 
-``ring_tile``: OPEN
+``ring_tile``: PASS
 -------------------
 
 .. list-table::
@@ -68,8 +68,8 @@ Do not edit it by hand.
      - pass
      - -
    * - ir
-     - open
-     - drop/VDD: 0.51486 % (at most 0.4), 3.6 mV at place3994 (36.666, 2.43); drop/VSS: 0.43686 % (at most 0.4), 3.06 mV at place3999 (36.126, 2.16)
+     - pass
+     - -
    * - drc
      - pass
      - -
@@ -83,8 +83,8 @@ Do not edit it by hand.
      - pass
      - -
    * - slack
-     - open
-     - output_setup/func/SS: -0.002756 ns (at least 0), ring_nb_out[14]$_DFF_P_/QN to ring_nb_out[14]; 2 of 867 endpoints miss, by 0.003766 ns in all
+     - pass
+     - -
    * - clocks
      - pass
      - -
@@ -113,7 +113,7 @@ Do not edit it by hand.
      - n/a
      - -
    * - record
-     - n/a
+     - pass
      - -
 
 .. list-table::
@@ -258,35 +258,35 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 3492.09954
+     - 3481.60194
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.14822614586230876
+     - 0.14739567872044507
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.2528944469749652
+     - 0.2521442294853964
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.1854872312239221
+     - 0.18471284492350487
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.14822614586230876
+     - 0.14739567872044507
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.2528944469749652
+     - 0.2521442294853964
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.1854872312239221
+     - 0.18471284492350487
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.14822614586230876
+     - 0.14739567872044507
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.2528944469749652
+     - 0.2521442294853964
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.1854872312239221
+     - 0.18471284492350487
    * - clock_latency_ns
-     - 0.2528944469749652
+     - 0.2521442294853964
    * - clock_power_mw
-     - 1.7655261747192563
+     - 1.7461302145740654
    * - clock_skew_ns
-     - 0.06462800000000002
+     - 0.06332099999999996
    * - clock_slew_ps
-     - 49.589
+     - 43.397
    * - combinational_power_mw
-     - 9.269248128347716
+     - 8.84632804939282
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -304,7 +304,7 @@ Do not edit it by hand.
    * - die_width_um
      - 46.062
    * - drc_stock_markers
-     - 18663
+     - 18708
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -312,33 +312,33 @@ Do not edit it by hand.
    * - exceptions
      - 6
    * - hold_slack_capture_FF_ns
-     - 0.006352
+     - 0.006368
    * - hold_slack_capture_SS_ns
-     - 0.015146
+     - 0.012597
    * - hold_slack_capture_TT_ns
-     - 0.01279
+     - 0.011857
    * - hold_slack_func_FF_ns
-     - 0.006352
+     - 0.006368
    * - hold_slack_func_SS_ns
-     - 0.015146
+     - 0.012597
    * - hold_slack_func_TT_ns
-     - 0.01279
+     - 0.011857
    * - hold_slack_ns
-     - 0.006352
+     - 0.006368
    * - hold_slack_shift_FF_ns
-     - 0.006352
+     - 0.006368
    * - hold_slack_shift_SS_ns
-     - 0.015146
+     - 0.012597
    * - hold_slack_shift_TT_ns
-     - 0.01279
+     - 0.011857
    * - internal_power_mw
-     - 9.305153118755898
+     - 9.222511944505106
    * - ir_drop_mv
-     - 3.6039999999999406
+     - 3.5479999999999956
    * - ir_drop_pct
-     - 0.5148571428571344
+     - 0.5068571428571422
    * - leakage_power_mw
-     - 0.031308941783312866
+     - 0.0415597324485283
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -356,67 +356,67 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 19904
+     - 19849
    * - port_skew_ns
-     - 0.038318446974965226
+     - 0.037988229485396374
    * - power_mw
-     - 17.31571746568926
+     - 17.19412595239307
    * - registers
      - 5752
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.7399999999999998
+     - 1.4920000000000002
    * - sequential_power_mw
-     - 6.280943162622288
+     - 6.601667688426183
    * - setup_slack_capture_FF_ns
-     - 5.591275
+     - 5.580996
    * - setup_slack_capture_SS_ns
-     - 5.326339
+     - 5.320434
    * - setup_slack_capture_TT_ns
-     - 5.496499
+     - 5.488797
    * - setup_slack_func_FF_ns
-     - 0.059979
+     - 0.08535
    * - setup_slack_func_SS_ns
-     - -0.002756
+     - 0.011351
    * - setup_slack_func_TT_ns
-     - 0.037056
+     - 0.060855
    * - setup_slack_ns
-     - -0.002756
+     - 0.011351
    * - setup_slack_shift_FF_ns
-     - 5.591275
+     - 5.580996
    * - setup_slack_shift_SS_ns
-     - 5.326339
+     - 5.320434
    * - setup_slack_shift_TT_ns
-     - 5.496499
+     - 5.488797
    * - switching_power_mw
-     - 7.979255429616136
+     - 7.930054313335839
    * - synth_cells
      - 15945
    * - timed_endpoints
      - 37191
    * - utilisation_pct
-     - 60.985169277922296
+     - 60.80369205331398
    * - vias
-     - 229265
+     - 229228
    * - wire_capacitance_FF_pf
-     - 36.56572662403995
+     - 36.437592511460146
    * - wire_capacitance_SS_pf
-     - 36.56572662403995
+     - 36.437592511460146
    * - wire_capacitance_TT_pf
-     - 36.56572662403995
+     - 36.437592511460146
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 27108.522
+     - 27082.674
    * - wire_length_M3_um
-     - 81352.632
+     - 80840.019
    * - wire_length_M4_um
-     - 32801.382
+     - 32519.517
    * - wire_length_M5_um
-     - 55496.196
+     - 55880.76
    * - wire_length_M6_um
-     - 926.352
+     - 929.376
    * - wire_length_M7_um
      - 0.0
    * - wire_length_M8_um
@@ -426,13 +426,13 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 197685.084
+     - 197252.346
    * - workload_energy_nj
-     - 43.25161466301781
+     - 42.94790046291026
    * - workload_ns
      - 2497.824
 
-``pequin_rms``: OPEN
+``pequin_rms``: FAIL
 --------------------
 
 .. list-table::
@@ -512,13 +512,13 @@ Do not edit it by hand.
      - -
    * - slack
      - open
-     - setup/func/SS: -0.038872 ns (at least 0), u_bridge.u_lookup_queue.entry[304]$_DFF_P_/QN to u_directory.g_way[1].u_sram.u_macro/addr_in[3]; 17 of 22797 endpoints miss, by 0.2748 ns in all; hold/func/SS: -0.027717 ns (at least 0), mesh_rx_flit[237] to rsp_flit[237]$_DFF_P_/D; 8 of 22797 endpoints miss, by 0.0607 ns in all; hold/func/TT: -0.03595 ns (at least 0), mesh_rx_flit[237] to rsp_flit[237]$_DFF_P_/D; 26 of 22797 endpoints miss, by 0.2375 ns in all; and 10 more
+     - setup/func/SS: -0.024627 ns (at least 0), u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[3].u_load_gate.u_cell/ENA; 9 of 22818 endpoints miss, by 0.07001 ns in all; hold/func/SS: -0.025509 ns (at least 0), count_hit$_SDFF_PP0_/QN to count_lookup$_SDFF_PP0_/SI; 3 of 22818 endpoints miss, by 0.03699 ns in all; hold/func/TT: -0.054846 ns (at least 0), count_hit$_SDFF_PP0_/QN to count_lookup$_SDFF_PP0_/SI; 54 of 22818 endpoints miss, by 1.115 ns in all; and 10 more
    * - clocks
-     - pass
-     - -
+     - fail
+     - port_skew/func/SS/ring_clk: 0.053106 ns (at most 0.04715), ring_rst$_DFF_P_/CLK at 0.5484, mean 0.4953; 8 of 570 port registers over; port_skew/func/TT/ring_clk: 0.060914 ns (at most 0.04715), u_directory.absent_entry_q[3][1]$_DFFE_PP_/CLK at 0.476, mean 0.4151; 10 of 570 port registers over; port_skew/func/FF/ring_clk: 0.067589 ns (at most 0.04715), u_directory.absent_entry_q[3][1]$_DFFE_PP_/CLK at 0.4409, mean 0.3733; 11 of 570 port registers over
    * - electrical
      - open
-     - slew/func/SS: 84 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.436 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4359 ns (at most 0.32); slew/func/TT: 57 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.4134 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4134 ns (at most 0.32); slew/func/FF: 42 pins over; worst u_bridge.u_direct_queue.entry[129]$_DFF_P_/D 0.4041 ns (at most 0.32), u_bridge.u_direct_queue.entry[417]$_DFF_P_/D 0.4041 ns (at most 0.32); and 6 more
+     - slew/func/SS: 155 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.486 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.482 ns (at most 0.32); slew/func/TT: 108 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.4822 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.4782 ns (at most 0.32); slew/func/FF: 93 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.4867 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.4825 ns (at most 0.32); and 6 more
    * - sdc
      - pass
      - -
@@ -532,8 +532,8 @@ Do not edit it by hand.
      - n/a
      - -
    * - levels
-     - open
-     - ring_tile: build/signoff/ring_tile/report.json says OPEN
+     - pass
+     - -
    * - goals
      - pass
      - -
@@ -686,41 +686,41 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5919.8445
+     - 5898.06198
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.37005062765957447
+     - 0.38651339361702125
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.48573703191489365
+     - 0.490478
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.4098027765957447
+     - 0.4217759574468085
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.3971299221811207
+     - 0.37331253240169887
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.5198269715029457
+     - 0.49528401260446636
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.43915268064118373
+     - 0.4150539349225921
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.396785616258623
+     - 0.37348037778980114
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.5193935271202489
+     - 0.49522290545110237
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.4387795045313134
+     - 0.41513940362505075
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.396785616258623
+     - 0.37348037778980114
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.5193935271202489
+     - 0.49522290545110237
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.4387795045313134
+     - 0.41513940362505075
    * - clock_latency_ns
-     - 0.5198269715029457
+     - 0.49528401260446636
    * - clock_power_mw
-     - 7.398973652300356
+     - 7.86335747807243
    * - clock_skew_ns
-     - 0.14543900000000004
+     - 0.146607
    * - clock_slew_ps
-     - 50.31
+     - 58.815
    * - combinational_power_mw
-     - 8.97427807224576
+     - 9.121460875507616
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -738,7 +738,7 @@ Do not edit it by hand.
    * - die_width_um
      - 55.566
    * - drc_stock_markers
-     - 461831
+     - 461016
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -746,33 +746,33 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - -0.040999
+     - -0.081319
    * - hold_slack_capture_SS_ns
-     - -0.027036
+     - -0.025509
    * - hold_slack_capture_TT_ns
-     - -0.035484
+     - -0.054846
    * - hold_slack_func_FF_ns
-     - -0.040637
+     - -0.081319
    * - hold_slack_func_SS_ns
-     - -0.027717
+     - -0.025509
    * - hold_slack_func_TT_ns
-     - -0.03595
+     - -0.054846
    * - hold_slack_ns
-     - -0.040999
+     - -0.081319
    * - hold_slack_shift_FF_ns
-     - -0.040999
+     - -0.081319
    * - hold_slack_shift_SS_ns
-     - -0.027036
+     - -0.025509
    * - hold_slack_shift_TT_ns
-     - -0.035484
+     - -0.054846
    * - internal_power_mw
-     - 35.94545072770973
+     - 36.47701213798961
    * - ir_drop_mv
-     - 8.077000000000002
+     - 8.464999999999945
    * - ir_drop_pct
-     - 1.1538571428571431
+     - 1.2092857142857065
    * - leakage_power_mw
-     - 1.1446887277328495
+     - 1.1481060234925964
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -780,7 +780,7 @@ Do not edit it by hand.
    * - macro_area_um2
      - 54966.90432
    * - macro_power_mw
-     - 178.35483851639816
+     - 177.38202911025485
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -792,69 +792,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 38809
+     - 40177
    * - port_skew_ns
-     - 0.03661497150294568
+     - 0.06758946759830115
    * - power_mw
-     - 199.9473488747831
+     - 199.5885046464821
    * - registers
      - 7393
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.467
+     - 1.2650000000000001
    * - sequential_power_mw
-     - 5.219258633830215
+     - 5.221657182659545
    * - setup_slack_capture_FF_ns
-     - 5.663238
+     - 5.686037
    * - setup_slack_capture_SS_ns
-     - 5.499568
+     - 5.525232
    * - setup_slack_capture_TT_ns
-     - 5.605211
+     - 5.628581
    * - setup_slack_func_FF_ns
-     - 0.225777
+     - 0.223598
    * - setup_slack_func_SS_ns
-     - -0.038872
+     - -0.024627
    * - setup_slack_func_TT_ns
-     - 0.144828
+     - 0.158678
    * - setup_slack_ns
-     - -0.038872
+     - -0.024627
    * - setup_slack_shift_FF_ns
-     - 5.663238
+     - 5.686037
    * - setup_slack_shift_SS_ns
-     - 5.499568
+     - 5.525232
    * - setup_slack_shift_TT_ns
-     - 5.605211
+     - 5.628581
    * - switching_power_mw
-     - 8.331470540281538
+     - 8.410379103947541
    * - synth_cells
      - 26019
    * - timed_endpoints
-     - 76136
+     - 76199
    * - utilisation_pct
-     - 81.79628230414399
+     - 81.76728505014901
    * - vias
-     - 451469
+     - 464181
    * - wire_capacitance_FF_pf
-     - 96.36983761015978
+     - 96.02147514200014
    * - wire_capacitance_SS_pf
-     - 96.36983761015978
+     - 96.02147514200014
    * - wire_capacitance_TT_pf
-     - 96.36983761015978
+     - 96.02147514200014
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 54406.494
+     - 50339.52
    * - wire_length_M3_um
-     - 179616.747
+     - 181689.0
    * - wire_length_M4_um
-     - 56959.667
+     - 60906.122
    * - wire_length_M5_um
-     - 150223.592
+     - 149199.696
    * - wire_length_M6_um
-     - 19705.268
+     - 16781.688
    * - wire_length_M7_um
-     - 65378.88
+     - 63561.664
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -862,8 +862,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 526290.648
+     - 522477.69
    * - workload_energy_nj
-     - 499.43328675580625
+     - 498.5369570300946
    * - workload_ns
      - 2497.824
