@@ -9,12 +9,11 @@ and it holds the eight cluster stop tiles ``u_tile_0`` (north) to ``u_tile_7``
 BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
-The current layout is that of the RTL of 67015db, built from an empty build,
-the tile with the flow of commit 24505a5 and the top with the flow of commit
-ec04f9e (run record *Both levels, laid out with the tree balanced on its
-routed lags*, the lag balance run). The tile is signed off. The top has no finished
-layout with that flow, and the last finished one, of the kept clock run, is
-not signed off (see `Open items`_). The
+The current layout is that of the RTL of 67015db, the tile built from an empty
+build with the flow of commit 24505a5 and the top with the flow of commit
+a500867 (run record *Both levels, with the agent buffers' delay cells in their
+column*, the agent column run). The tile is signed off. The top is not (see
+`Open items`_). The
 floorplan and pin places below were read from the top's database of commit
 9b40f24, and the scripts that set them are unchanged in the current flow.
 Every other figure names its run.
@@ -179,7 +178,7 @@ In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
 to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
 flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. In the
-kept clock run's layout they hold 53,408 flops in all (``make check-scan``).
+agent column run's layout they hold 53,408 flops in all (``make check-scan``).
 
 Port budgets
 ------------
@@ -265,18 +264,18 @@ the block the limit is shared between the levels, because their drops add.
 ============  ======================  ==========================  ===================================================
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
-tile          0.6%                    0.75%                       VDD 0.51%, VSS 0.43% (sign-off, lag
-                                                                  balance run)
-top           1.8%                    2.25%                       VDD 1.15%, VSS 1.11% (sign-off, kept
-                                                                  clock run)
-both          2.4%                    3.0%                        VDD 2.09%, VSS 1.94% at 1.25 times
-                                                                  (``make check-ir-scaled``, kept clock
-                                                                  run)
+tile          0.6%                    0.75%                       VDD 0.51%, VSS 0.43% (sign-off, agent
+                                                                  column run)
+top           1.8%                    2.25%                       VDD 1.21%, VSS 1.07% (sign-off, agent
+                                                                  column run)
+both          2.4%                    3.0%                        VDD 2.15%, VSS 1.88% at 1.25 times
+                                                                  (``make check-ir-scaled``, agent
+                                                                  column run)
 ============  ======================  ==========================  ===================================================
 
-Each directory SRAM is taken as 2 mW. The workload draws 199.9 mW in the top's
-sign-off of the kept clock run, tiles and SRAMs included, and 17.19 mW in the
-tile's own sign-off of the lag balance run.
+Each directory SRAM is taken as 2 mW. The workload draws 199.6 mW in the top's
+sign-off of the agent column run, tiles and SRAMs included, and 17.19 mW in the
+tile's own sign-off of that run.
 
 Hand-off views
 --------------
@@ -352,24 +351,22 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The top's layout with the flow of commit ec04f9e had not finished its
-  detailed route when these notes were written. At global route, after the
-  route stage's repairs, it read -81.1 ps of setup at SS on the
-  ``mesh_rx_flit`` inputs into ``rsp_flit`` and -31.9 ps of hold at FF inside
-  the directory. The figures below are those of the kept clock run's top, the
-  last finished one.
-- That top misses setup by 38.9 ps at SS (17 endpoints, the worst from the
-  bridge's lookup queue into an SRAM address pin), hold by 40.6 ps at FF (215
-  endpoints, the worst from ``mesh_rx_flit[237]``), output hold by 19.9 ps at
-  FF on 771 of the agent outputs ``agentN_tx_flit``, and the slew limit on 84
-  pins (436.0 ps against 320 ps). All are listed. Its RTL comparison, routing,
-  DRC, LVS and IR drop pass.
-- Flat timing across the levels misses setup (-38.9 ps at SS) and hold (-40.6
-  ps at FF) there; the skew across the levels (136.7 ps at SS, 145.4 ps at FF,
-  against 100 ps) and the port registers (+68.1 ps at SS, +92.7 ps at FF from
-  their mean, against 40 ps) miss too. On the tree database of the current
-  flow, with a global route's wires, the clock probe reads 73.7 ps at SS and
-  70.3 ps at FF for the skew across the levels.
+- The top misses setup by 24.6 ps at SS (9 endpoints, the worst from the
+  directory's M3 operation register into a tracker entry's load gate enable),
+  hold by 81.3 ps at FF (236 endpoints, the worst into SRAM way 3's write data,
+  whose clock the final stage reads 159.2 ps after the launching register's), 54.8 ps at
+  TT and 25.5 ps at SS, output hold by 0.07 ps at FF on ``agent3_tx_flit[170]``,
+  and the slew limit on 155 pins (486.0 ps against 320 ps, on the direct
+  queue's clock gate enables). Sign-off's clocks check fails on the port
+  registers (53.1 ps at SS, 67.6 ps at FF from their mean, against 47.15 ps).
+  All are listed. Its RTL comparison, grid, routing, DRC, LVS and IR drop pass.
+- Flat timing across the levels misses setup (-24.6 ps at SS) and hold (-81.3
+  ps at FF). The skew across the levels (136.3 ps at SS, 158.2 ps at FF,
+  against 100 ps), the port registers (+66.0 ps at SS, +109.1 ps at FF from
+  their mean, against 40 ps) and the latest ring clock register (604.9 ps
+  against 600 ps) miss too. On the tree database, with a global route's wires,
+  the clock probe of the lag balance run read 73.7 ps at SS and 70.3 ps at FF
+  for the skew across the levels.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One
@@ -387,6 +384,5 @@ figures in ``signoff/pending``.
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
 - ``make signoff`` has not run in one go from an empty build on the current
-  RTL and flow. The current top was built from synthesis in an empty build,
-  and the current tile was routed again from the clock tree database of an
-  earlier build.
+  RTL and flow. The current tile was built from an empty build, and the current
+  top from its synthesis, stage by stage.

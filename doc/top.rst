@@ -310,7 +310,11 @@ misses 10 ps in any mode at SS, TT or FF, as far as the pin's setup slack at SS
 allows, a clock cell ahead of each port register more than 30 ps before the
 mean arrival, and the clock slew splits. The new cells are legalized while the
 rows still have room, and the route stage's setup repair keeps buffers, so
-that the delay cells stay.
+that the delay cells stay. A delay cell ahead of an agent port's kept buffer
+goes on a free site beside that buffer in the column west of the tiles, and the
+column's blockage is split around it, because the legalizer would move it into
+a channel between tiles. The route stage's hold repair, whose session loads
+both corners, is given a margin of -1 ns, so that hold stays with this mend.
 
 Clock budget
 ~~~~~~~~~~~~

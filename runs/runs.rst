@@ -560,6 +560,26 @@ causes and fixes.
      - tile 0
      - -
      - ``pequin_rms_lag_balance.rst``
+   * - ``pequin_rms`` first route with the agent buffers' delay cells in their column and kept cells' supply pins tied; route stage's hold repair bound by 10 ps of setup
+     - 67015db (RTL), b1c11b5 (top flow)
+     - GDS and sign-off (FAIL on the port registers' clocks)
+     - -117.8 ps (sign-off)
+     - -2.50 ns
+     - -31.8 ps (sign-off, FF)
+     - 0
+     - 0
+     - 78,915 um2 die
+     - ``pequin_rms_column.rst``
+   * - ``pequin_rms`` agent column run: as above, with the route stage's two-corner hold repair left without work; tile rebuilt from an empty build, signed off (PASS)
+     - 67015db (RTL), 24505a5 (tile flow), a500867 (top flow)
+     - GDS and sign-off of both levels (tile PASS; top FAIL on the port registers' clocks, now listed)
+     - tile +11.4 ps; top -24.6 ps (sign-off)
+     - top -0.07 ns
+     - tile +6.4 ps; top -81.3 ps (sign-off, FF)
+     - 0
+     - 0
+     - 78,915 um2 die (top)
+     - ``pequin_rms_column.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of
