@@ -172,11 +172,9 @@ set hold_margin 6
 set setup_margin 15
 
 # Leave hold at global route to the tree stage
-# The tree stage mends hold from one-corner probes on a global route's wires. With both corners loaded, the route
-# stage's hold repair put HB4 delay cells of 118 to 218 ps on setup paths in each of three runs: unbound, setup
-# went from +35.2 ps to -141.5 ps at SS on mesh_rx_valid's path into the mesh port's receive gates, and bound by
-# 10 ps of setup, from +35.2 ps to -47.0 ps and, in the next run, from +35.0 ps to -267.2 ps on the BIST write
-# data into the SRAMs. Its margin of -1 ns therefore leaves every endpoint to the tree stage's mend.
+# The tree stage mends hold from one-corner probes on a global route's wires. The route stage's hold repair loads
+# both corners and, bound by setup or not, puts HB4 delay cells of over 100 ps on setup paths, so its margin of
+# -1 ns leaves every endpoint to the tree stage's mend.
 set route_hold_margin -1000
 set route_setup_margin 35
 set repair_max_utilization 95

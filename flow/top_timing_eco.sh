@@ -70,9 +70,8 @@ step apply
 
 # Probe the port registers' clock arrivals at SS and the clock slew at TT
 # The project's clock check holds port registers within 40 ps of the mean arrival, inside sign-off's window of 5%
-# of the period (47.15 ps), and sign-off's clock slew limit is 60 ps at TT. The port register margin leaves 10 ps
-# for the new wires, and the slew margin 15 ps, since with 10 ps two directory clock pins read 61.7 ps at TT in
-# sign-off of the routed top.
+# of the period (47.15 ps), and sign-off's clock slew limit is 60 ps at TT. The margins leave 10 ps of the port
+# registers' window and 15 ps of the slew limit for the routed wires.
 probe SS func port_skew 30 BUFx2_ASAP7_75t_L 4 "$work/swapped.odb" &
 skew=$!
 probe TT func clock_slew 45 HB1xp67_ASAP7_75t_R 8 "$work/swapped.odb" &

@@ -254,10 +254,10 @@ proc cells_ahead {pin} {
 }
 
 # Place the delay cells of the agent ports' buffers in the buffer column
-# The column west of the tiles is blocked but for its buffers (flow/top_pdn.tcl), so the legalizer moved such cells
-# into the channels between the tiles, up to 50.7 um from their buffers, and the router left shorts at the tiles'
-# west pins and over the tiles on those nets. Each cell takes the free site nearest to its buffer in the column,
-# fixed, and the blockage over that site is split around it. Gives the number of cells placed.
+# The column west of the tiles is blocked but for its buffers (flow/top_pdn.tcl), and the legalizer would put such
+# a cell in a channel between tiles, whose net then crosses the tile's west pins. Each cell takes the free site
+# nearest to its buffer in the column, fixed, and the blockage over that site is split around it. Gives the number
+# of cells placed.
 proc place_in_column {cells} {
   set block [ord::get_db_block]
   set tile_x [expr {1 << 62}]
