@@ -10,7 +10,7 @@ BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
 The current layout is that of the RTL of 67015db, the tile built from an empty
-build with the flow of commit 24505a5 and the top with the flow of commit
+build with the flow of commit 1492c7a and the top with the flow of commit
 a500867 (run record *Both levels, with the agent buffers' delay cells in their
 column*, the agent column run). The tile is signed off. The top is not (see
 `Open items`_). The

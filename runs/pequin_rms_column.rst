@@ -17,7 +17,8 @@ on items that the pending list did not cover:
 
 This run finds the causes, mends the flow and lays out the top again, with the
 RTL of 67015db, at 8 threads. The tile was built again from an empty build
-with the flow of 24505a5 and reads the same sign-off as in the lag balance run.
+with the flow of 1492c7a, whose final stage ties the supply pins of kept cells
+as well, and reads the same sign-off figures as in the lag balance run.
 
 Causes and changes
 ------------------

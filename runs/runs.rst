@@ -571,7 +571,7 @@ causes and fixes.
      - 78,915 um2 die
      - ``pequin_rms_column.rst``
    * - ``pequin_rms`` agent column run: as above, with the route stage's two-corner hold repair left without work; tile rebuilt from an empty build, signed off (PASS)
-     - 67015db (RTL), 24505a5 (tile flow), a500867 (top flow)
+     - 67015db (RTL), 1492c7a (tile flow), a500867 (top flow)
      - GDS and sign-off of both levels (tile PASS; top FAIL on the port registers' clocks, now listed)
      - tile +11.4 ps; top -24.6 ps (sign-off)
      - top -0.07 ns

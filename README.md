@@ -12,8 +12,8 @@ The routed tile: ring pins on the north and south edges, agent pins on the west 
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
 **Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The current layouts are those of
-the agent column run (`runs/pequin_rms_column.rst`): the tile built from an empty build with the flow of 24505a5,
-and the top with the flow of a500867. That flow ties the supply pins of kept cells, places the delay cells of the
+the agent column run (`runs/pequin_rms_column.rst`): the tile built from an empty build with the flow of 1492c7a,
+and the top with the flow of a500867 (later commits change only comments in the flow). That flow ties the supply pins of kept cells, places the delay cells of the
 agent ports' kept buffers beside their buffers in the column west of the tiles, and leaves hold at global route
 to the tree stage's one-corner mend.
 
@@ -37,7 +37,7 @@ The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's see
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
 `runs/` and the commit of the files that made it. "Agent column run" means the current databases of both levels,
-built at 8 threads with the RTL of 67015db, the tile from an empty build with the flow of 24505a5 and the top with
+built at 8 threads with the RTL of 67015db, the tile from an empty build with the flow of 1492c7a and the top with
 the flow of a500867, signed off with `--record`, and the project's own checks on them (`pequin_rms_column.rst`).
 "Lag balance run" and "kept clock run" are the earlier builds of `pequin_rms_lag_balance.rst` and
 `pequin_rms_kept_clock.rst`. Figures of earlier passes are in `runs/runs.rst`.
