@@ -99,7 +99,13 @@ Sign-off, ``signoff run signoff/pequin_rms.toml -j 10 --record``::
   SIGNOFF FAIL pequin_rms (not signed off): 26 passed; failed: clocks; open: slack, electrical
 
 The clocks check failed on the port registers, which the pending list did not
-list, and the list now has a row for them.
+list, and the list now has a row for them. With it, ``signoff run
+signoff/pequin_rms.toml --only slack,electrical,clocks`` on the same layout
+reads::
+
+  OPEN  electrical   10 of 19 items passed
+  OPEN  slack        41 of 54 items passed
+  OPEN  clocks       15 of 18 items passed
 
 =============================  ==================  ==================  ==================
 Top                            Lag balance run     First route         This run

@@ -21,7 +21,8 @@ to the tree stage's one-corner mend.
   VSS 0.43% against its share of 0.6%, 17.19 mW on the workload.
 - The top's grid, drop, LVS, routing, DRC and clock slew items pass (drop VDD 1.21% and VSS 1.07% against 1.8%,
   199.6 mW, clock slew 58.8 ps at TT, no router violation). Sign-off read SIGNOFF FAIL on the port registers'
-  clocks (53.1 ps at SS against 47.15 ps), which the pending list now holds. The other misses are listed there:
+  clocks (53.1 ps at SS against 47.15 ps), which the pending list now holds. With it, a run of the slack,
+  electrical and clocks checks (`signoff run --only slack,electrical,clocks`) reads all three OPEN. The other misses are listed there:
   setup -24.6 ps at SS, hold -81.3 ps at FF on SRAM way 3's write data, output hold -0.07 ps on one agent output,
   and slew 486.0 ps on the direct queue's clock gate enables. The project's clock check reads the skew across
   the levels at 136.3 ps at SS and 158.2 ps at FF, and the latest ring clock register at 604.9 ps against
