@@ -383,6 +383,7 @@ figures in ``signoff/pending``.
   input of the chain, and the stream writer stamps the date into the file. The
   final database is byte-identical to the one sign-off read (its recorded
   sha256 begins a79ba91d), but the two streams were not compared.
-- ``make signoff`` has not run in one go from an empty build on the current
-  RTL and flow. The current tile was built from an empty build, and the current
-  top from its synthesis, stage by stage.
+- ``make signoff`` has not run as one command on the current RTL and flow. The
+  current tile was built from an empty build, and the current top from its
+  synthesis by one ``make top-gds``, in a build folder that held a copy of the
+  tile's; sign-off and the project's checks were then run one by one.
