@@ -33,6 +33,9 @@ to the tree stage's one-corner mend.
   hold.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
+The bench's `resets` run checks that a ring reset alone keeps the snoop counters, `ERR_COUNT`, `ERR_WHERE` and
+`IRQ_STATUS`. A directory whose hit flag resets to 1, so that `SNOOP_HITS` counts during the ring reset, fails it
+(`tests/cases/snoop_hits_count_in_ring_reset.patch`).
 
 ## Targets and results
 
