@@ -78,7 +78,7 @@ the flow of a500867, signed off with `--record`, and the project's own checks on
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20, the one survivor listed | agent column run, sign-off |
 | Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | agent column run, sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the agent column run | `views.rst`, 85d3354 |
-| CI | about 20 minutes | passed in 21.5 min (1,289 s, THREADS=3, beside the top's route and sign-off) on a clean clone of a500867 with an empty home; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | a500867 |
+| CI | about 20 minutes | passed in 19.3 min (1,158 s, THREADS=4, beside the top's sign-off) on a clean clone of 530e5d9 with an empty home, and in 21.5 min (1,289 s, THREADS=3) on one of a500867; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 530e5d9 |
 
 ## Tools
 
