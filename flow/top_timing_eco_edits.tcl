@@ -289,8 +289,10 @@ proc place_in_column {cells} {
   foreach inst $cells {
     set target $inst
     for {set depth 0} {$depth < 16 && ![string match port_buffer_* [$target getName]]} {incr depth} {
+      set output [$target findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} break
       set next ""
-      foreach iterm [[[$target findITerm Y] getNet] getITerms] {
+      foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
           set next [$iterm getInst]
           break
@@ -300,7 +302,7 @@ proc place_in_column {cells} {
       set target $next
     }
     if {![string match port_buffer_* [$target getName]]} continue
-    lassign [$target getLocation] target_x target_y
+    set target_y [lindex [$target getLocation] 1]
     set width [[$inst getMaster] getWidth]
     set nearest [lsearch -bisect -integer $rows_y $target_y]
     set done 0
