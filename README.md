@@ -13,7 +13,8 @@ nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
 **Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The current layouts are those of
 the agent column run (`runs/pequin_rms_column.rst`): the tile built from an empty build with the flow of 1492c7a,
-and the top with the flow of a500867 (later commits change only comments in the flow). That flow ties the supply pins of kept cells, places the delay cells of the
+and the top with the flow of a500867 (later commits change only comments in the flow, and add a guard in the agent column placement that this run's
+two cells do not reach). That flow ties the supply pins of kept cells, places the delay cells of the
 agent ports' kept buffers beside their buffers in the column west of the tiles, and leaves hold at global route
 to the tree stage's one-corner mend.
 
