@@ -167,6 +167,9 @@ set balance_rounds 4
 set insertion_target 600
 set skew_limit 100
 
+# Slew margin of the test controls' repair on a global route's wires in the tree stage, in percent
+set test_control_slew_margin 20
+
 # Timing repair after the tree, with the tile's margins
 set hold_margin 6
 set setup_margin 15

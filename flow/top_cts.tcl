@@ -190,8 +190,12 @@ proc feed_segment {points y} {
 }
 
 # Feed the bands' registers, each band from a tap amid its registers on the feed's segment that passes its middle
+# The feed ends one stage short of the north band's middle, and that band's tap hangs on its last segment, so that
+# the north band comes no more stages from the root than the others. With the feed ending at the band's middle,
+# its tap was one feed buffer further on, and the balance left the north band's registers at 569.8 ps against a
+# target of 519.7 ps at SS, every other branch within 10 ps of it (trial of this flow at commit 0d20045).
 lassign [sink_middle [dict get $band_sinks north]] north_x north_y
-set feed_points [feed_line clock_region $north_y $trunk_stage_length]
+set feed_points [feed_line clock_region [expr {$north_y - round($trunk_stage_length * $units)}] $trunk_stage_length]
 set band_nets {}
 foreach band $band_names {
   set iterms [dict get $band_sinks $band]

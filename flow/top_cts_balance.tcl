@@ -482,6 +482,15 @@ proc estimate_parasitics {args} {
   }
 }
 
+# Repair the test controls' nets again on a global route's wires, with a margin
+# Repaired on placement estimates alone, the scan enable of the bridge direct queue's kept clock gate, whose 25
+# split parts lie over 120 um of the north band, read at most 253 ps on placement estimates of the tree database
+# (flow of commit 0d20045) and 486 ps against 320 ps once routed (sign-off of the agent column run), both at SS.
+unset_case_analysis $test_controls
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization -slew_margin $test_control_slew_margin
+set_case_analysis 0 $test_controls
+
 # Leave hold to the one-corner probes at global route below
 # The repair after the tree times both corners in one session, and on global route wires it ran for 56 minutes on
 # 3,853 endpoints in an earlier pass of this flow. The probes time hold one corner a session, as sign-off does.
