@@ -263,13 +263,17 @@ buffers hang on a tap beside the nearest leaf.
 The register region north of tile 0 has three bands: the bridge band between
 tile 0 and the SRAMs, the SRAMs' central channel, and the band north of the
 SRAMs. Two feeds of repeaters run from the trunk's north buffer up the trunk's
-column to the middle of the north band. The first, in stages of at most
-140 um, feeds a tap amid each band's ungated registers, from which the tree
-builder builds that band's register tree. The second, in stages of at most
-190 um (four stages), feeds a tap amid each band's clock gates, on the segment
-that passes the band's middle; its fewer stages let the gates' clocks arrive
-about a gate's delay ahead of the ungated registers, so that the registers
-behind the gates land with the others.
+column. The first, in stages of at most 140 um (four stages), ends one stage
+short of the north band's middle and feeds a tap amid each band's ungated
+registers, on the segment that passes the band's middle, the north band's tap
+on its last segment; each band's registers are then no more feed stages from
+the root than the others'. Ended at the north band's middle, with one stage
+more, it left that band's registers 50 ps after every other branch once
+balanced. The second, in stages of at most 190 um (four stages), runs to the
+middle of the north band's clock gates and feeds a tap amid each band's clock
+gates, on the segment that passes the band's middle; its fewer stages let the
+gates' clocks arrive about a gate's delay ahead of the ungated registers, so
+that the registers behind the gates land with the others.
 Every clock gate except the divider's is split into gates of at most 20
 registers and at most 30 um across (``ICGx5_ASAP7_75t_SL``), each placed amid
 its registers, and each band's gates hang in groups of at most 16 on
@@ -287,9 +291,11 @@ Balancing
 Each branch is balanced on its mean late arrival at SS after the trees are
 built. A tile pair counts at its clock pins plus the tile's insertion from its
 view. Routed, each branch comes out later than the placement estimate by its
-own amount, which grows with its wire over the SRAM band: the channel groups
-by about 6 to 30 ps, the bridge band's groups by 10 to 43 ps and the north
-band's by 85 to 110 ps. The stage therefore routes the tree globally once,
+own amount: in the tree stage of flow commit 56e689d, the channel groups by
+about 6 to 31 ps, the bridge band's groups by 1 to 34 ps, the north band's by
+22 to 47 ps and the gate groups by 12 to 77 ps (85 to 110 ps for the north
+band with its tap one feed stage further on, flow of commit 0d20045). The
+stage therefore routes the tree globally once,
 takes each branch's lag from that route, and adds it to the branch's offset.
 The later of the region's routed mean and the latest tile pair sets the
 target, and every other branch, each channel group and the divider's tree get
@@ -299,7 +305,10 @@ sizes every branch's pads before it changes any net, because a changed net has
 no estimated wire until the next estimate and would make the branches after it
 look early. The test controls' nets are repaired for slew with the functional
 case analysis lifted, since the split gates' scan enables spread over the
-region.
+region: once on placement estimates, and once more on a global route's wires
+with a slew margin of 20%, because the scan enable of the bridge direct
+queue's kept gate, whose 25 parts lie over 120 um of the north band, read
+253 ps on placement estimates and 486 ps routed.
 
 The setup repair after the tree is timed on global routes too, since a tree
 balanced for its routed lags reads skews on placement estimates that a route
