@@ -11,12 +11,15 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The current layouts are those of
+**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The figures below are those of
 the agent column run (`runs/pequin_rms_column.rst`): the tile built from an empty build with the flow of 1492c7a,
-and the top with the flow of a500867 (later commits change only comments in the flow, and add a guard in the agent column placement that this run's
-two cells do not reach). That flow ties the supply pins of kept cells, places the delay cells of the
+and the top with the flow of a500867. That flow ties the supply pins of kept cells, places the delay cells of the
 agent ports' kept buffers beside their buffers in the column west of the tiles, and leaves hold at global route
-to the tree stage's one-corner mend.
+to the tree stage's one-corner mend. The flow of 56e689d changes the top's tree stage: the register feed ends one
+stage short of the north band, whose registers the balance of the flow of 0d20045 had left 50 ps after every
+other branch, and the test controls' nets are repaired again on a global route's wires. A top laid out with it has
+not been signed off yet. The tile's stages are unchanged since, and the tile built again from an empty build at
+0d20045 read SIGNOFF PASS with the same figures.
 
 - The tile passes sign-off: SIGNOFF PASS, setup +11.4 ps at SS, hold +6.4 ps at FF, static drop VDD 0.51% and
   VSS 0.43% against its share of 0.6%, 17.19 mW on the workload.
