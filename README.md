@@ -17,9 +17,12 @@ and the top with the flow of a500867. That flow ties the supply pins of kept cel
 agent ports' kept buffers beside their buffers in the column west of the tiles, and leaves hold at global route
 to the tree stage's one-corner mend. The flow of 56e689d changes the top's tree stage: the register feed ends one
 stage short of the north band, whose registers the balance of the flow of 0d20045 had left 50 ps after every
-other branch, and the test controls' nets are repaired again on a global route's wires. A top laid out with it has
-not been signed off yet. The tile's stages are unchanged since, and the tile built again from an empty build at
-0d20045 read SIGNOFF PASS with the same figures.
+other branch, and the test controls' nets are repaired again on a global route's wires. The top laid out with it and the final
+stage of ddc69e2 (the north feed run, on the tile built again from an empty build at 0d20045, which read SIGNOFF
+PASS with the same figures) routes with no violation; its final stage reads setup -20.0 ps at SS and hold
+-29.5 ps at FF, and the project's clock check at SS reads the latest ring clock register at 590.6 ps (met),
+the skew across the levels at 119.6 ps and the port registers up to +64.4 ps (both missed). Its sign-off has
+not been read yet, so the figures below stay those of the agent column run.
 
 - The tile passes sign-off: SIGNOFF PASS, setup +11.4 ps at SS, hold +6.4 ps at FF, static drop VDD 0.51% and
   VSS 0.43% against its share of 0.6%, 17.19 mW on the workload.
