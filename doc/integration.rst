@@ -10,9 +10,9 @@ BIST and the eight directory SRAMs. What is seen at its ports is specified in
 *Pequin-RMS interface*, and the plan behind it in *Pequin-RMS specification*.
 
 The current layout is that of the RTL of 67015db, the tile built from an empty
-build with the flow of commit 1492c7a and the top with the flow of commit
-a500867 (run record *Both levels, with the agent buffers' delay cells in their
-column*, the agent column run). The tile is signed off. The top is not (see
+build at commit 0d20045 and the top with the tree stage of commit 56e689d and
+the final stage of commit ddc69e2 (run record *Top with the register feed one
+stage short of the north band*, the north feed run). The tile is signed off. The top is not (see
 `Open items`_). The
 floorplan and pin places below were read from the top's database of commit
 9b40f24, and the scripts that set them are unchanged in the current flow.
@@ -178,7 +178,7 @@ In function mode tie ``scan_en`` and ``test_mode`` low. For scan, raise
 edge and the whole block runs on ``clk``. ``scan_en`` is high to shift and low
 to capture. The eight chains enter at ``scan_in[7:0]``, pass the top's own
 flops and tiles 0 to 7 in order, and leave at ``scan_out[7:0]``. In the
-agent column run's layout they hold 53,408 flops in all (``make check-scan``).
+north feed run's layout they hold 53,408 flops in all (``make check-scan``).
 
 Port budgets
 ------------
@@ -264,17 +264,17 @@ the block the limit is shared between the levels, because their drops add.
 ============  ======================  ==========================  ===================================================
 Level         Share at the workload   Share at 1.25 times         Current layout
 ============  ======================  ==========================  ===================================================
-tile          0.6%                    0.75%                       VDD 0.51%, VSS 0.43% (sign-off, agent
-                                                                  column run)
-top           1.8%                    2.25%                       VDD 1.21%, VSS 1.07% (sign-off, agent
-                                                                  column run)
-both          2.4%                    3.0%                        VDD 2.15%, VSS 1.88% at 1.25 times
-                                                                  (``make check-ir-scaled``, agent
-                                                                  column run)
+tile          0.6%                    0.75%                       VDD 0.51%, VSS 0.43% (sign-off, north
+                                                                  feed run)
+top           1.8%                    2.25%                       VDD 1.23%, VSS 1.07% (sign-off, north
+                                                                  feed run)
+both          2.4%                    3.0%                        VDD 2.17%, VSS 1.88% at 1.25 times
+                                                                  (``make check-ir-scaled``, north
+                                                                  feed run)
 ============  ======================  ==========================  ===================================================
 
 Each directory SRAM is taken as 2 mW. The workload draws 199.6 mW in the top's
-sign-off of the agent column run, tiles and SRAMs included, and 17.19 mW in the
+sign-off of the north feed run, tiles and SRAMs included, and 17.19 mW in the
 tile's own sign-off of that run.
 
 Hand-off views
@@ -351,22 +351,22 @@ The block is not signed off. These items stand open, each with its figure from
 the current layout unless stated. Sign-off's misses are listed with their
 figures in ``signoff/pending``.
 
-- The top misses setup by 24.6 ps at SS (9 endpoints, the worst from the
+- The top misses setup by 20.0 ps at SS (40 endpoints, the worst from the
   directory's M3 operation register into a tracker entry's load gate enable),
-  hold by 81.3 ps at FF (236 endpoints, the worst into SRAM way 3's write data,
-  whose clock the final stage reads 159.2 ps after the launching register's), 54.8 ps at
-  TT and 25.5 ps at SS, output hold by 0.07 ps at FF on ``agent3_tx_flit[170]``,
-  and the slew limit on 155 pins (486.0 ps against 320 ps, on the direct
-  queue's clock gate enables). Sign-off's clocks check fails on the port
-  registers (53.1 ps at SS, 67.6 ps at FF from their mean, against 47.15 ps).
-  All are listed. Its RTL comparison, grid, routing, DRC, LVS and IR drop pass.
-- Flat timing across the levels misses setup (-24.6 ps at SS) and hold (-81.3
-  ps at FF). The skew across the levels (136.3 ps at SS, 158.2 ps at FF,
-  against 100 ps), the port registers (+66.0 ps at SS, +109.1 ps at FF from
-  their mean, against 40 ps) and the latest ring clock register (604.9 ps
-  against 600 ps) miss too. On the tree database, with a global route's wires,
-  the clock probe of the lag balance run read 73.7 ps at SS and 70.3 ps at FF
-  for the skew across the levels.
+  hold by 29.5 ps at FF (142 endpoints, the worst from the mesh port's FIFO
+  into the directory's M2 operation register), 14.6 ps at TT and 2.1 ps at SS,
+  output hold by 2.4 ps at FF on 23 agent outputs (``agent7_tx_flit[170]`` the
+  worst), the slew limit on 81 pins (371.7 ps against 320 ps) and the clock
+  slew limit at TT on 3 clock pins (63.4 ps against 60 ps). All are listed.
+  Its RTL comparison, grid, routing, DRC, LVS, IR drop and port register items
+  pass.
+- Flat timing across the levels misses setup (-20.0 ps at SS) and hold (-29.5
+  ps at FF). The skew across the levels (119.6 ps at SS, 124.4 ps at FF,
+  against 100 ps) and the port registers (+64.4 ps at SS, +85.3 ps at FF from
+  their mean, against 40 ps) miss too; the latest ring clock register meets its
+  limit (590.6 ps against 600 ps). The tree stage balanced every branch from
+  504.8 to 535.7 ps at SS on a global route of the tree; routed, the SRAM and
+  north bands' registers come 41 and 57 ps later than balanced.
 - The reservation bound is model checked at the tiles only up to 12 of the
   ring's 18 positions, and with the bridge as a token flit's destination the
   RTL lets a token SRSP pass while REQs take the mesh port in turn. One

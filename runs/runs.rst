@@ -580,6 +580,16 @@ causes and fixes.
      - 0
      - 78,915 um2 die (top)
      - ``pequin_rms_column.rst``
+   * - ``pequin_rms`` north feed run: register feed one stage short of the north band, test controls' nets repaired again on a global route's wires; tile rebuilt from an empty build at 0d20045, signed off (PASS)
+     - 67015db (RTL), 56e689d (top tree stage), ddc69e2 (top final stage)
+     - GDS and sign-off of both levels (tile PASS; top FAIL on clock slew at TT, now listed)
+     - tile +11.4 ps; top -20.0 ps (sign-off)
+     - top -0.25 ns
+     - tile +6.4 ps; top -29.5 ps (sign-off, FF)
+     - 0
+     - 0
+     - 78,915 um2 die (top)
+     - ``pequin_rms_north_feed.rst``
 
 The IR drop estimates after placement are in ``ring_tile_ir_place.txt`` (tile,
 0.89% against its share of 0.4%, and 0.52% after the closure run's padding of

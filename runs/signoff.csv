@@ -21,19 +21,19 @@ pequin_rms,bench_same_set_snoops_per_cycle,0.988
 pequin_rms,bench_snoop_lookups_per_cycle,1
 pequin_rms,bench_tracker_full_retries,32
 pequin_rms,bench_two_lane_flits_per_cycle,0.996
-pequin_rms,cell_area_um2,5898.06
+pequin_rms,cell_area_um2,5909.23
 pequin_rms,core_area_um2,75119.3
 pequin_rms,die_area_um2,78914.8
 pequin_rms,excepted_endpoints,2
 pequin_rms,exceptions,14
-pequin_rms,hold_slack_ns,-0.081319
+pequin_rms,hold_slack_ns,-0.02954
 pequin_rms,multicycles,3
 pequin_rms,period_ns,0.943
-pequin_rms,power_mw,199.589
-pequin_rms,setup_slack_ns,-0.024627
+pequin_rms,power_mw,199.552
+pequin_rms,setup_slack_ns,-0.020008
 pequin_rms,synth_cells,26019
 pequin_rms,timed_endpoints,76199
-pequin_rms,wire_length_um,522478
+pequin_rms,wire_length_um,526439
 ring_tile,bench_agent_flits_per_cycle,1
 ring_tile,bench_counter_snoops_per_cycle,0.972
 ring_tile,bench_cycles,2645

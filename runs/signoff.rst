@@ -1,7 +1,7 @@
 Sign-off results
 ================
 
-Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit a500867 with uncommitted changes.
+Written by ``scripts/signoff_table.py`` at the end of ``make signoff``, from the reports of commit 9d086d4 with uncommitted changes.
 Do not edit it by hand.
 
 ``ring_tile``: PASS
@@ -366,7 +366,7 @@ Do not edit it by hand.
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.4920000000000002
+     - 3.3269999999999995
    * - sequential_power_mw
      - 6.601667688426183
    * - setup_slack_capture_FF_ns
@@ -512,13 +512,13 @@ Do not edit it by hand.
      - -
    * - slack
      - open
-     - setup/func/SS: -0.024627 ns (at least 0), u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[3].u_load_gate.u_cell/ENA; 9 of 22818 endpoints miss, by 0.07001 ns in all; hold/func/SS: -0.025509 ns (at least 0), count_hit$_SDFF_PP0_/QN to count_lookup$_SDFF_PP0_/SI; 3 of 22818 endpoints miss, by 0.03699 ns in all; hold/func/TT: -0.054846 ns (at least 0), count_hit$_SDFF_PP0_/QN to count_lookup$_SDFF_PP0_/SI; 54 of 22818 endpoints miss, by 1.115 ns in all; and 10 more
+     - setup/func/SS: -0.020008 ns (at least 0), u_directory.m3_operation_q[0]$_DFF_P_/QN to u_directory.u_tracker.g_entry[4].u_load_gate.u_cell_part2/ENA; 40 of 22818 endpoints miss, by 0.2527 ns in all; hold/func/SS: -0.002077 ns (at least 0), u_directory.g_replay[2].operation[3]$_DFF_P_/QN to u_directory.m2_operation_q[3]$_SDFF_PN0_/D; 1 of 22818 endpoints miss, by 0.002077 ns in all; hold/func/TT: -0.014642 ns (at least 0), u_directory.g_replay[2].operation[3]$_DFF_P_/QN to u_directory.m2_operation_q[3]$_SDFF_PN0_/D; 16 of 22818 endpoints miss, by 0.1159 ns in all; and 10 more
    * - clocks
      - fail
-     - port_skew/func/SS/ring_clk: 0.053106 ns (at most 0.04715), ring_rst$_DFF_P_/CLK at 0.5484, mean 0.4953; 8 of 570 port registers over; port_skew/func/TT/ring_clk: 0.060914 ns (at most 0.04715), u_directory.absent_entry_q[3][1]$_DFFE_PP_/CLK at 0.476, mean 0.4151; 10 of 570 port registers over; port_skew/func/FF/ring_clk: 0.067589 ns (at most 0.04715), u_directory.absent_entry_q[3][1]$_DFFE_PP_/CLK at 0.4409, mean 0.3733; 11 of 570 port registers over
+     - slew/func/TT: 63.396 ps (at most 60), u_directory.g_ring[3].entry[57]$_DFF_P_/CLK; 3 of 7393 pins over; slew/shift/TT: 63.396 ps (at most 60), u_directory.g_ring[3].entry[57]$_DFF_P_/CLK; 3 of 7393 pins over; slew/capture/TT: 63.396 ps (at most 60), u_directory.g_ring[3].entry[57]$_DFF_P_/CLK; 3 of 7393 pins over; and 1 more
    * - electrical
      - open
-     - slew/func/SS: 155 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.486 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.482 ns (at most 0.32); slew/func/TT: 108 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.4822 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.4782 ns (at most 0.32); slew/func/FF: 93 pins over; worst u_bridge.u_direct_queue.g_kept.u_gate.u_cell/SE 0.4867 ns (at most 0.32), u_bridge.u_direct_queue.g_kept.u_gate.u_cell_part1/SE 0.4825 ns (at most 0.32); and 6 more
+     - slew/func/SS: 81 pins over; worst _40747_/B2 0.3717 ns (at most 0.32), place11597/A 0.3714 ns (at most 0.32); slew/func/TT: 42 pins over; worst u_bridge.u_srsp_queue.g_entry[0].u_gate.u_cell/SE 0.3571 ns (at most 0.32), u_bridge.u_srsp_queue.g_entry[1].u_gate.u_cell/SE 0.3571 ns (at most 0.32); slew/func/FF: 34 pins over; worst u_bridge.u_srsp_queue.g_entry[0].u_gate.u_cell/SE 0.3655 ns (at most 0.32), u_bridge.u_srsp_queue.g_entry[1].u_gate.u_cell/SE 0.3654 ns (at most 0.32); and 6 more
    * - sdc
      - pass
      - -
@@ -686,41 +686,41 @@ Do not edit it by hand.
    * - branches_percent
      - 100.0
    * - cell_area_um2
-     - 5898.06198
+     - 5909.23026
    * - clock_arrival_axi_clk_func_FF_ns
-     - 0.38651339361702125
+     - 0.4197603936170213
    * - clock_arrival_axi_clk_func_SS_ns
-     - 0.490478
+     - 0.5592673510638297
    * - clock_arrival_axi_clk_func_TT_ns
-     - 0.4217759574468085
+     - 0.46914905319148936
    * - clock_arrival_ring_clk_func_FF_ns
-     - 0.37331253240169887
+     - 0.3815516544732155
    * - clock_arrival_ring_clk_func_SS_ns
-     - 0.49528401260446636
+     - 0.5062499609535552
    * - clock_arrival_ring_clk_func_TT_ns
-     - 0.4150539349225921
+     - 0.4242318335388409
    * - clock_arrival_scan_clk_capture_FF_ns
-     - 0.37348037778980114
+     - 0.38203746828080615
    * - clock_arrival_scan_clk_capture_SS_ns
-     - 0.49522290545110237
+     - 0.5069240627620722
    * - clock_arrival_scan_clk_capture_TT_ns
-     - 0.41513940362505075
+     - 0.424802943865819
    * - clock_arrival_scan_clk_shift_FF_ns
-     - 0.37348037778980114
+     - 0.38203746828080615
    * - clock_arrival_scan_clk_shift_SS_ns
-     - 0.49522290545110237
+     - 0.5069240627620722
    * - clock_arrival_scan_clk_shift_TT_ns
-     - 0.41513940362505075
+     - 0.424802943865819
    * - clock_latency_ns
-     - 0.49528401260446636
+     - 0.5592673510638297
    * - clock_power_mw
-     - 7.86335747807243
+     - 7.754823465973004
    * - clock_skew_ns
-     - 0.146607
+     - 0.10538599999999998
    * - clock_slew_ps
-     - 58.815
+     - 63.395999999999994
    * - combinational_power_mw
-     - 9.121460875507616
+     - 9.166216480928735
    * - control_mutants_percent
      - 100.0
    * - core_area_um2
@@ -738,7 +738,7 @@ Do not edit it by hand.
    * - die_width_um
      - 55.566
    * - drc_stock_markers
-     - 461016
+     - 461065
    * - drc_violations
      - 0
    * - excepted_endpoints
@@ -746,33 +746,33 @@ Do not edit it by hand.
    * - exceptions
      - 14
    * - hold_slack_capture_FF_ns
-     - -0.081319
+     - -0.02954
    * - hold_slack_capture_SS_ns
-     - -0.025509
+     - -0.002077
    * - hold_slack_capture_TT_ns
-     - -0.054846
+     - -0.014642
    * - hold_slack_func_FF_ns
-     - -0.081319
+     - -0.02954
    * - hold_slack_func_SS_ns
-     - -0.025509
+     - -0.002077
    * - hold_slack_func_TT_ns
-     - -0.054846
+     - -0.014642
    * - hold_slack_ns
-     - -0.081319
+     - -0.02954
    * - hold_slack_shift_FF_ns
-     - -0.081319
+     - -0.02954
    * - hold_slack_shift_SS_ns
-     - -0.025509
+     - -0.002077
    * - hold_slack_shift_TT_ns
-     - -0.054846
+     - -0.014642
    * - internal_power_mw
-     - 36.47701213798961
+     - 36.31912437698341
    * - ir_drop_mv
-     - 8.464999999999945
+     - 8.60099999999997
    * - ir_drop_pct
-     - 1.2092857142857065
+     - 1.2287142857142814
    * - leakage_power_mw
-     - 1.1481060234925964
+     - 1.1446115326769863
    * - lines_percent
      - 100.0
    * - logic_cells
@@ -780,7 +780,7 @@ Do not edit it by hand.
    * - macro_area_um2
      - 54966.90432
    * - macro_power_mw
-     - 177.38202911025485
+     - 177.3820358623435
    * - multicycles
      - 3.0
    * - mutants_percent
@@ -792,69 +792,69 @@ Do not edit it by hand.
    * - period_ns
      - 0.943
    * - placed_cells
-     - 40177
+     - 40088
    * - port_skew_ns
-     - 0.06758946759830115
+     - 0.053414937237927784
    * - power_mw
-     - 199.5885046464821
+     - 199.5516924343718
    * - registers
      - 7393
    * - router_violations
      - 0
    * - rtl_simulation_s
-     - 1.2650000000000001
+     - 3.4620000000000006
    * - sequential_power_mw
-     - 5.221657182659545
+     - 5.248616625136204
    * - setup_slack_capture_FF_ns
-     - 5.686037
+     - 5.681179
    * - setup_slack_capture_SS_ns
-     - 5.525232
+     - 5.517205
    * - setup_slack_capture_TT_ns
-     - 5.628581
+     - 5.622675
    * - setup_slack_func_FF_ns
-     - 0.223598
+     - 0.239067
    * - setup_slack_func_SS_ns
-     - -0.024627
+     - -0.020008
    * - setup_slack_func_TT_ns
-     - 0.158678
+     - 0.148151
    * - setup_slack_ns
-     - -0.024627
+     - -0.020008
    * - setup_slack_shift_FF_ns
-     - 5.686037
+     - 5.681179
    * - setup_slack_shift_SS_ns
-     - 5.525232
+     - 5.517205
    * - setup_slack_shift_TT_ns
-     - 5.628581
+     - 5.622675
    * - switching_power_mw
-     - 8.410379103947541
+     - 8.534949533658311
    * - synth_cells
      - 26019
    * - timed_endpoints
      - 76199
    * - utilisation_pct
-     - 81.76728505014901
+     - 81.78215245079168
    * - vias
-     - 464181
+     - 469592
    * - wire_capacitance_FF_pf
-     - 96.02147514200014
+     - 96.92167049906041
    * - wire_capacitance_SS_pf
-     - 96.02147514200014
+     - 96.92167049906041
    * - wire_capacitance_TT_pf
-     - 96.02147514200014
+     - 96.92167049906041
    * - wire_length_M1_um
      - 0.0
    * - wire_length_M2_um
-     - 50339.52
+     - 55035.216
    * - wire_length_M3_um
-     - 181689.0
+     - 182769.261
    * - wire_length_M4_um
-     - 60906.122
+     - 57983.111
    * - wire_length_M5_um
-     - 149199.696
+     - 150551.02
    * - wire_length_M6_um
-     - 16781.688
+     - 18278.088
    * - wire_length_M7_um
-     - 63561.664
+     - 61821.824
    * - wire_length_M8_um
      - 0.0
    * - wire_length_M9_um
@@ -862,8 +862,8 @@ Do not edit it by hand.
    * - wire_length_Pad_um
      - 0.0
    * - wire_length_um
-     - 522477.69
+     - 526438.52
    * - workload_energy_nj
-     - 498.5369570300946
+     - 498.4450066031923
    * - workload_ns
      - 2497.824

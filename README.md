@@ -11,33 +11,25 @@ SRAMs. It is built in ASAP7 at 943 ps (1.06 GHz) with Yosys and OpenROAD from th
 The routed tile: ring pins on the north and south edges, agent pins on the west edge. The top's routed clock
 nets over its floorplan are in `runs/pequin_rms_clock_nets.png`.
 
-**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The figures below are those of
-the agent column run (`runs/pequin_rms_column.rst`): the tile built from an empty build with the flow of 1492c7a,
-and the top with the flow of a500867. That flow ties the supply pins of kept cells, places the delay cells of the
-agent ports' kept buffers beside their buffers in the column west of the tiles, and leaves hold at global route
-to the tree stage's one-corner mend. The flow of 56e689d changes the top's tree stage: the register feed ends one
-stage short of the north band, whose registers the balance of the flow of 0d20045 had left 50 ps after every
-other branch, and the test controls' nets are repaired again on a global route's wires. The top laid out with it and the final
-stage of ddc69e2 (the north feed run, on the tile built again from an empty build at 0d20045, which read SIGNOFF
-PASS with the same figures) routes with no violation; its final stage reads setup -20.0 ps at SS and hold
--29.5 ps at FF, and the project's clock check at SS reads the latest ring clock register at 590.6 ps (met),
-the skew across the levels at 119.6 ps and the port registers up to +64.4 ps (both missed). Its sign-off has
-not been read yet, so the figures below stay those of the agent column run.
+**Status: the tile is signed off, the top is not.** The RTL is that of 67015db. The current layouts are those of
+the north feed run (`runs/pequin_rms_north_feed.rst`): the tile built from an empty build at 0d20045, whose tile
+stages are those of every later commit, and the top with the tree stage of 56e689d and the final stage of
+ddc69e2, the flow at the head. The top's tree stage ends the register feed one stage short of the north band,
+whose registers the balance had left 50 ps after every other branch, and repairs the test controls' nets again on
+a global route's wires; the rest of the flow is that of the agent column run (`runs/pequin_rms_column.rst`).
 
 - The tile passes sign-off: SIGNOFF PASS, setup +11.4 ps at SS, hold +6.4 ps at FF, static drop VDD 0.51% and
   VSS 0.43% against its share of 0.6%, 17.19 mW on the workload.
-- The top's grid, drop, LVS, routing, DRC and clock slew items pass (drop VDD 1.21% and VSS 1.07% against 1.8%,
-  199.6 mW, clock slew 58.8 ps at TT, no router violation). Sign-off read SIGNOFF FAIL on the port registers'
-  clocks (53.1 ps at SS against 47.15 ps), which the pending list now holds. With it, a run of the slack,
-  electrical and clocks checks (`signoff run --only slack,electrical,clocks`) reads all three OPEN. The other misses are listed there:
-  setup -24.6 ps at SS, hold -81.3 ps at FF on SRAM way 3's write data, output hold -0.07 ps on one agent output,
-  and slew 486.0 ps on the direct queue's clock gate enables. The project's clock check reads the skew across
-  the levels at 136.3 ps at SS and 158.2 ps at FF, and the latest ring clock register at 604.9 ps against
-  600 ps. The top is not signed off.
-- A first route of the same top with the route stage's hold repair bound by 10 ps of setup (flow of b1c11b5) read
-  setup -117.8 ps and hold -31.8 ps in sign-off. That repair put delay cells of up to 178.3 ps on the BIST write
-  data into the SRAMs, so the flow of a500867 leaves it without work, which moves the top's miss from setup to
-  hold.
+- The top's grid, drop (VDD 1.23%, VSS 1.07% against 1.8%, 199.6 mW), LVS, routing, DRC, RTL comparison and
+  mutants items pass, with no router violation, and so does sign-off's port register item, listed before. Sign-off
+  read SIGNOFF FAIL on clock slew at TT (63.4 ps on 3 of 7,393 clock pins against 60 ps), which the pending
+  list now holds; slack and electrical read OPEN on their listed misses: setup -20.0 ps at SS (40 endpoints), hold -29.5 ps at FF
+  (142), -14.6 ps at TT (16) and -2.1 ps at SS (1), output hold -2.4 ps at FF on 23 agent outputs, and slew
+  371.7 ps on 81 pins against 320 ps. The project's clock check reads the latest ring clock register at
+  590.6 ps against 600 ps (met), the skew across the levels at 119.6 ps at SS and 124.4 ps at FF against
+  100 ps, and the port registers up to +64.4 ps at SS and +85.3 ps at FF against 40 ps. Routed, the SRAM and
+  north bands' registers come 41 and 57 ps later at SS than the tree stage balanced them. The top is not
+  signed off.
 
 The hot set phase meets its floor of 45 reads in 1,000 cycles at the bench's seed and on seeds 1 to 20.
 The bench's `resets` run checks that a ring reset alone keeps the snoop counters, `ERR_COUNT`, `ERR_WHERE` and
@@ -47,44 +39,44 @@ The bench's `resets` run checks that a ring reset alone keeps the snoop counters
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty unless stated, each with the run record in
-`runs/` and the commit of the files that made it. "Agent column run" means the current databases of both levels,
-built at 8 threads with the RTL of 67015db, the tile from an empty build with the flow of 1492c7a and the top with
-the flow of a500867, signed off with `--record`, and the project's own checks on them (`pequin_rms_column.rst`).
-"Lag balance run" and "kept clock run" are the earlier builds of `pequin_rms_lag_balance.rst` and
-`pequin_rms_kept_clock.rst`. Figures of earlier passes are in `runs/runs.rst`.
+`runs/` and the commit of the files that made it. "North feed run" means the current databases of both levels,
+built at 8 threads with the RTL of 67015db, the tile from an empty build at 0d20045 and the top with the tree stage
+of 56e689d and the final stage of ddc69e2, the top signed off with `--record`, the tile signed off, and the
+project's own checks on them (`pequin_rms_north_feed.rst`). "Agent column run" is the build before it
+(`pequin_rms_column.rst`, top flow of a500867). Figures of earlier passes are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +11.4 ps at SS, hold +6.4 ps at FF, VDD 0.51%, VSS 0.43% against 0.6%, 17.19 mW | `pequin_rms_column.rst`, agent column run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the port registers' clocks (53.1 ps at SS against 47.15 ps), since listed; open with listed misses: setup -24.6 ps at SS, hold -81.3 ps at FF, output hold -0.07 ps at FF, slew 486.0 ps on 155 pins; grid, drop, LVS, routing and DRC pass; 199.6 mW | `pequin_rms_column.rst`, agent column run |
-| RTL comparison, top | every register and output paired and proven | passes on the final netlist (sign-off's rtl check, 7 of 7 items) | agent column run |
-| Ring clock, setup | 943 ps, no negative slack | tile +11.4 ps; top -24.6 ps at SS, 9 endpoints (listed) | agent column run, sign-off |
-| Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps; top -81.3 ps at FF (236 endpoints), -54.8 ps at TT (54), -25.5 ps at SS (3); output hold -0.07 ps at FF on one agent output (all listed) | agent column run, sign-off |
-| Slew | 320 ps | tile met; top 486.0 ps at SS on 155 pins (listed) | agent column run, sign-off |
-| `ring_clk` insertion, latest register | 600 ps | 604.9 ps (mean 481.6 ps), flat over both levels (listed); tile alone 299.1 ps latest, 252.1 ps mean | agent column run, `make check-clocks` |
-| `axi_clk` insertion, latest register | 710 ps | 525.7 ps (mean 490.5 ps) | agent column run, `make check-clocks` |
-| Skew within a tile | 80 ps | 63.3 ps at SS, 41.6 ps at FF | agent column run, `make check-clocks` |
-| Skew across the levels | 100 ps at SS and FF | 136.3 ps at SS, 158.2 ps at FF (listed) | agent column run, `make check-clocks` |
-| Port registers | within 40 ps of their mean | top +66.0 ps at SS (57 outside), +109.1 ps at FF (1,868 outside), the worst on `mesh_tx_valid` and the mesh port's transmit credits; tile -38.8 ps at SS, -22.2 ps at FF; sign-off's clocks check fails at the top (53.1 ps at SS, 60.9 ps at TT, 67.6 ps at FF against 47.15 ps, listed) and passes at the tile | agent column run, `make check-clocks` and sign-off |
-| Skew between neighbouring tiles | 40 ps | 25.9 ps at SS, 23.7 ps at FF | agent column run, `make check-clocks` |
-| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | 58.8 ps at TT on 7,393 pins; sign-off's slew items pass | agent column run, sign-off |
-| Flat timing across the levels | no negative slack at SS and FF | setup -24.6 ps at SS (inside the top, into a tracker load gate enable); hold -81.3 ps at FF (227 endpoints inside the top, 171 agent outputs at -6.3 ps, 9 inputs at -22.2 ps; every path between the top and a tile and between tiles meets hold) | agent column run, `make check-flat-timing` |
-| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | agent column run, `make check-floorplan` |
-| Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.15%, VSS 1.88% (tile and top summed) | agent column run, `make check-ir-scaled` |
-| IR drop at the workload | tile 0.6%, top 1.8% | tile VDD 0.51%, VSS 0.43% at 17.19 mW; top VDD 1.21%, VSS 1.07% at 199.6 mW | agent column run, sign-off |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +11.4 ps at SS, hold +6.4 ps at FF, VDD 0.51%, VSS 0.43% against 0.6%, 17.19 mW | `pequin_rms_north_feed.rst`, north feed run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on clock slew (63.4 ps at TT on 3 of 7,393 clock pins against 60 ps), since listed; the port registers' clocks item passes and its row is gone; listed misses: setup -20.0 ps at SS, hold -29.5 ps at FF, output hold -2.4 ps at FF, slew 371.7 ps on 81 pins; grid, drop, LVS, routing, DRC, RTL comparison and mutants pass; 199.6 mW | `pequin_rms_north_feed.rst`, north feed run |
+| RTL comparison, top | every register and output paired and proven | passes on the final netlist (sign-off's rtl check, 7 of 7 items) | north feed run |
+| Ring clock, setup | 943 ps, no negative slack | tile +11.4 ps; top -20.0 ps at SS, 40 endpoints (listed) | north feed run, sign-off |
+| Hold, every mode at SS, TT and FF | no negative slack | tile +6.4 ps; top -29.5 ps at FF (142 endpoints), -14.6 ps at TT (16), -2.1 ps at SS (1); output hold -2.4 ps at FF on 23 agent outputs (all listed) | north feed run, sign-off |
+| Slew | 320 ps | tile met; top 371.7 ps at SS on 81 pins (listed) | north feed run, sign-off |
+| `ring_clk` insertion, latest register | 600 ps | 590.6 ps (mean 485.8 ps), flat over both levels; tile alone 299.1 ps latest, 252.1 ps mean | north feed run, `make check-clocks` |
+| `axi_clk` insertion, latest register | 710 ps | 598.5 ps (mean 559.3 ps) | north feed run, `make check-clocks` |
+| Skew within a tile | 80 ps | 63.3 ps at SS, 41.6 ps at FF | north feed run, `make check-clocks` |
+| Skew across the levels | 100 ps at SS and FF | 119.6 ps at SS, 124.4 ps at FF (listed) | north feed run, `make check-clocks` |
+| Port registers | within 40 ps of their mean | top +64.4 ps at SS (36 outside), +85.3 ps at FF (2,282 outside), the worst on the mesh port's transmit credits; tile -38.8 ps at SS, -22.2 ps at FF; sign-off's clocks check passes at the top and at the tile | north feed run, `make check-clocks` and sign-off |
+| Skew between neighbouring tiles | 40 ps | 16.6 ps at SS, 15.3 ps at FF | north feed run, `make check-clocks` |
+| Clock slew at the tiles' clock pins and registers | at most the tile's own driver, 60 ps at TT | 63.4 ps at TT on 3 of 7,393 pins, the worst on a directory register (listed) | north feed run, sign-off |
+| Flat timing across the levels | no negative slack at SS and FF | setup -20.0 ps at SS (40 endpoints inside the top, into a tracker load gate enable); hold -29.5 ps at FF (132 endpoints inside the top, 222 agent outputs at -8.7 ps, 10 inputs at -19.3 ps; every path between the top and a tile and between tiles meets setup and hold) | north feed run, `make check-flat-timing` |
+| Clock pin's place | beside the trunk's root, half a channel | clk 0.04 um from the middle of the channel between tiles 3 and 4, allowed 2.16 um; every floorplan and scan target of both levels passes | north feed run, `make check-floorplan` |
+| Static IR drop at 1.25 times the workload | 3% per rail | VDD 2.17%, VSS 1.88% (tile and top summed) | north feed run, `make check-ir-scaled` |
+| IR drop at the workload | tile 0.6%, top 1.8% | tile VDD 0.51%, VSS 0.43% at 17.19 mW; top VDD 1.23%, VSS 1.07% at 199.6 mW | north feed run, sign-off |
 | Hot-spot straps | no timing lost | none lost: setup +5.0 ps strapped against +0.7 ps without; without them VSS 0.496% | `ring_tile_hot_spot.rst`, 78d089c |
-| SLVT share | at most 35% of cells | top 9.2% of 40,177 cells; tile 5.4% of 19,849 | agent column run, `make check-slvt` |
-| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.2% of the core in cells after routing | agent column run |
-| Top die area | goal 80,000 um2 | 78,915 um2 | agent column run, sign-off |
-| Channels between tiles | at most 10 um | 4.32 um | agent column run, `make check-floorplan` |
-| Cells | tile about 26,000, top about 17,000 of its own | tile 15,945 synthesized, 19,849 routed; top 26,019 synthesized (sign-off's count), 40,177 routed | agent column run |
-| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | agent column run, `make check-scan` |
+| SLVT share | at most 35% of cells | top 8.5% of 40,088 cells; tile 5.4% of 19,849 | north feed run, `make check-slvt` |
+| Tile outline and utilization | about 3:1 at 52%; die area goal 6,200 um2 | 46.06 by 133.92 um, 6,168.6 um2; 60.2% of the core in cells after routing | north feed run |
+| Top die area | goal 80,000 um2 | 78,915 um2 | north feed run, sign-off |
+| Channels between tiles | at most 10 um | 4.32 um | north feed run, `make check-floorplan` |
+| Cells | tile about 26,000, top about 17,000 of its own | tile 15,945 synthesized, 19,849 routed; top 26,019 synthesized (sign-off's count), 40,088 routed | north feed run |
+| Scan | full scan, every chain shifts | tile 8 chains of 719 flops, ordered by clock gate group; top 8 chains, 53,408 flops, shift through every chain | north feed run, `make check-scan` |
 | Agent and snoop throughput | one flit per stop and lane a cycle, one snoop lookup a cycle | 1.000 flit a cycle, 1.000 lookup a cycle (0.988 on one set), with the mesh model keeping mesh rule 1; one snoop a cycle needs an adapter that returns every SRSP credit in the cycle after the answer, and with one cycle more in its credit loop the bridge filters at most 0.8 snoops a cycle | sign-off bench, RTL of ee435a9 |
 | Progress under a hot set | allocations complete and the set's reads go on | every allocation completes and every REQ is answered within its bound; at least 45 reads answered `DATA` in every 1,000 cycles, worst window 64 at the bench's seed and 58 to 76 on seeds 1 to 20 | bench with `+seed=1` to `+seed=20`, RTL of ee435a9 |
 | Reservation bound | count + 36 cycles | bench 50 at count 32, 36 at 18; model at 6 to 12 of 18 positions, bridge model at 18; open with the bridge's REQ turns; with the bridge as a token flit's destination it also needs an adapter that returns every SRSP credit in the cycle after the answer (mesh rule 1) | `doc/models.rst`, `signoff/pending` |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20, the one survivor listed | agent column run, sign-off |
-| Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | agent column run, sign-off |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the agent column run | `views.rst`, 85d3354 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20, the one survivor listed | north feed run, sign-off |
+| Coverage | lines and branches | 100% and 100% at the top (one exclusion with its reason) | north feed run, sign-off |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views`; built for an earlier structure, not for the north feed run | `views.rst`, 85d3354 |
 | CI | about 20 minutes | passed in 19.3 min (1,158 s, THREADS=4, beside the top's sign-off) on a clean clone of 530e5d9 with an empty home, and in 21.5 min (1,289 s, THREADS=3) on one of a500867; 11.1 min (669 s) at THREADS=8 at 2b7ea85 | 530e5d9 |
 
 ## Tools
