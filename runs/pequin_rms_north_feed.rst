@@ -130,7 +130,10 @@ The clocks check failed on clock slew at TT, 63.4 ps against 60 ps on 3 of
 7,393 clock pins (``u_directory.g_ring[3].entry[57]/CLK`` the worst), which the
 pending list did not hold, and on the pending row of the port registers' clocks,
 under which nothing fails any more. The row for clock slew is added and the
-port register row removed. The other figures against the agent column run:
+port register row removed. With them, ``signoff run signoff/pequin_rms.toml
+--only clocks -j 10`` on the same layout reads::
+
+  OPEN  clocks       15 of 18 items passed The other figures against the agent column run:
 
 =============================  ==================  ==================
 Top                            Agent column run    This run

@@ -23,7 +23,8 @@ a global route's wires; the rest of the flow is that of the agent column run (`r
 - The top's grid, drop (VDD 1.23%, VSS 1.07% against 1.8%, 199.6 mW), LVS, routing, DRC, RTL comparison and
   mutants items pass, with no router violation, and so does sign-off's port register item, listed before. Sign-off
   read SIGNOFF FAIL on clock slew at TT (63.4 ps on 3 of 7,393 clock pins against 60 ps), which the pending
-  list now holds; slack and electrical read OPEN on their listed misses: setup -20.0 ps at SS (40 endpoints), hold -29.5 ps at FF
+  list now holds; with it, `signoff run --only clocks` reads OPEN. Slack and electrical read OPEN on their
+  listed misses: setup -20.0 ps at SS (40 endpoints), hold -29.5 ps at FF
   (142), -14.6 ps at TT (16) and -2.1 ps at SS (1), output hold -2.4 ps at FF on 23 agent outputs, and slew
   371.7 ps on 81 pins against 320 ps. The project's clock check reads the latest ring clock register at
   590.6 ps against 600 ps (met), the skew across the levels at 119.6 ps at SS and 124.4 ps at FF against
